@@ -1,0 +1,99 @@
+{
+  "top": "lre_engine",
+  "files": [
+    "rtl/lre_pkg.sv",
+    "rtl/lre_engine_pkg.sv",
+    "rtl/lre_clock_gate.sv",
+    "rtl/lre_gated_reg.sv",
+    "rtl/lre_sram_256x64.sv",
+    "rtl/lre_sram_64x256.sv",
+    "rtl/lre_ring.sv",
+    "rtl/lre_flight_map.sv",
+    "rtl/lre_range_buffer.sv",
+    "rtl/lre_sent_port.sv",
+    "rtl/lre_walk.sv",
+    "rtl/lre_lane_setup.sv",
+    "rtl/lre_compare_row.sv",
+    "rtl/lre_step_accumulate.sv",
+    "rtl/lre_frame_update.sv",
+    "rtl/lre_timer_scan.sv",
+    "rtl/lre_event_queue.sv",
+    "rtl/lre_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lre_array_tb",
+    "files": [
+      "rtl/lre_pkg.sv",
+      "rtl/lre_engine_pkg.sv",
+      "rtl/lre_sync.sv",
+      "rtl/lre_reset_sync.sv",
+      "rtl/lre_skid_buffer.sv",
+      "rtl/lre_field_splitter.sv",
+      "rtl/lre_field_classifier.sv",
+      "rtl/lre_range_builder.sv",
+      "rtl/lre_ack_decoder.sv",
+      "rtl/lre_range_steer.sv",
+      "rtl/lre_event_merge.sv",
+      "rtl/lre_counters.sv",
+      "rtl/lre_axi_regs.sv",
+      "rtl/lre_timebase.sv",
+      "rtl/lre_array.sv",
+      "model/lre_ref_model.sv",
+      "tb/lre_array_bench_pkg.sv",
+      "tb/lre_array_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_engine0",
+    "plusargs": [
+      "+test=workload",
+      "+test=spaces",
+      "+test=decoder",
+      "+test=repeat",
+      "+test=time_threshold",
+      "+test=connections",
+      "+test=reset_alone",
+      "+test=reset_minimum",
+      "+test=backpressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lre_ref_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lre_engine/setup.tcl",
+    "sdc": [
+      "constraints/lre_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

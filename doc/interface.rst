@@ -1,0 +1,718 @@
+Interface specification
+=======================
+
+The loss-recovery engine array (``lre_array``) keeps a record of every QUIC packet that the
+appliance sends on its eight test ports, matches the peers' ACK frames against those records,
+declares packets lost by the packet and time thresholds of RFC 9002 (section 6.1), and keeps
+each connection's RTT estimate and NewReno congestion window (RFC 9002, sections 5 and 7). This
+document states what you see at the ports and registers of ``lre_array`` and of its hardened
+partition ``lre_engine``, fully enough to build a model or a testbench from it. The floorplan,
+clocking and pipeline are in the Design specification.
+
+Conventions
+-----------
+
+Packet numbers inside the block are 32 bits wide and compared in serial-number arithmetic: a is
+below b when ``(b - a) mod 2^32`` lies in 1 to 2^31 - 1. Times are counts of the 6.4 ns
+timebase tick (``now``) and are compared the same way. All buses are little-endian: bit 0 is
+the least significant bit, and byte 0 of a stream beat is ``data[7:0]``.
+
+A transfer on a valid/ready port happens in every rising edge of its clock at which both valid
+and ready are high. Valid never depends on ready. Once valid is high, the data and valid are
+held until the transfer. Ready may fall without a transfer.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+     - Reset
+     - Domain holds
+   * - ``core_clk``
+     - 1,204.7 ps
+     - reference
+     - ``core_rst_n``
+     - decoder, steering, merge, counters, ``now``, the eight engines
+   * - ``cfg_clk``
+     - 2,409.4 ps
+     - ``core_clk`` divided by 2, rising edges aligned, timed as synchronous
+     - ``cfg_rst_n``
+     - AXI4-Lite slave and configuration registers
+   * - ``time_clk``
+     - 6,400 ps
+     - asynchronous to both
+     - ``time_rst_n``
+     - 32-bit time count and its Gray code
+
+In the scan shift mode (``scan_en`` = 1, ``test_mode`` = 1) every clock runs at 100 MHz.
+
+Each reset is active low. You may assert and release it at any time, with no relation to its
+clock. It reaches its domain through a two-stage synchronizer in that domain, so it acts on the
+second or third rising edge of the domain's clock after each pin change. ``test_mode`` = 1
+bypasses every reset synchronizer, so that scan controls the resets directly.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it must cover
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - two synchronizer stages, the engine's registered reset port, and one cycle of reset at every core flip-flop
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - two synchronizer stages, one cycle of reset at every configuration flip-flop, and an AXI transfer in progress
+   * - ``time_rst_n``
+     - 4 ``time_clk`` cycles
+     - two synchronizer stages in the time domain, and at least three ``core_clk`` edges of the synchronized time reset, which the core sees through its own two-stage synchronizer
+
+The clocks must run during reset. The resets are independent: you can hold any set of them
+low and release them in any order.
+
+What each reset does alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n``
+   Every core-domain register with a defined reset value returns to it. Every connection is
+   closed, every buffer, pipeline stage, credit and event is dropped, every counter reads 0 and
+   ``now`` restarts from 0. The flight map and the memories are not cleared: a connection's
+   state is initialized by its open command, so stale contents are never read. While the core
+   reset is seen, ``ack_ready``, every ``sent_ready`` and ``evt_valid`` are 0. AXI transfers
+   still complete: a read of a counter returns 0, a read of ``TIME`` returns 0, and a write to
+   a counter has no effect.
+
+``cfg_rst_n``
+   The configuration registers return to their reset values, which the engines use at once.
+   While the configuration reset is seen, ``s_axi_awready``, ``s_axi_wready``,
+   ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, and a transfer in progress
+   is dropped without a response. Traffic on the core ports goes on.
+
+``time_rst_n``
+   The time count returns to 0 and holds there for 4 ``time_clk`` rising edges after the
+   reset is released, and reads 1 after the fifth, so that its Gray code then changes one bit
+   at a time. ``now`` never steps back
+   and never jumps: it holds its value while the core sees the synchronized time reset and for
+   two ``core_clk`` cycles after, then takes the next sample as its new base and goes on from
+   its held value. Nothing else changes. A time reset costs ``now`` the ticks it misses.
+
+``now``
+-------
+
+``now`` is a 32-bit core-domain count of 6.4 ns ticks. In each ``core_clk`` cycle it adds the
+difference between the two latest synchronized samples of the Gray-coded time count, limited to
+3. Because a tick is 5.3 core cycles, the limit never binds in normal operation. After a core
+reset, ``now`` stays 0 for three ``core_clk`` cycles and then follows the time count. ``now`` wraps
+after 2^32 ticks (27.5 s). Every engine registers ``now`` at its port, one cycle behind the top.
+
+Top level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``, ``cfg_clk``, ``time_clk``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``core_rst_n``, ``cfg_rst_n``, ``time_rst_n``
+     - in
+     - 1
+     - async
+     - resets, active low
+   * - ``ack_valid``, ``ack_ready``
+     - in, out
+     - 1
+     - core
+     - ACK stream handshake
+   * - ``ack_data``
+     - in
+     - 64
+     - core
+     - frame payload, byte 0 in bits 7:0
+   * - ``ack_keep``
+     - in
+     - 8
+     - core
+     - valid bytes of the beat, contiguous from byte 0
+   * - ``ack_last``
+     - in
+     - 1
+     - core
+     - final beat of the frame
+   * - ``ack_cid``
+     - in
+     - 9
+     - core
+     - bits 8:6 select the engine, bits 5:0 the connection; held for the whole frame
+   * - ``ack_space``
+     - in
+     - 2
+     - core
+     - packet-number space (0 Initial, 1 Handshake, 2 application data); held for the whole frame
+   * - ``sent_valid``, ``sent_ready``
+     - in, out
+     - 8
+     - core
+     - one handshake per engine
+   * - ``sent_data``
+     - in
+     - 768
+     - core
+     - engine k's record in bits 96k+95 to 96k
+   * - ``evt_valid``, ``evt_ready``
+     - out, in
+     - 1
+     - core
+     - event stream handshake
+   * - ``evt_data``
+     - out
+     - 128
+     - core
+     - event
+   * - ``s_axi_*``
+     - 
+     - 
+     - cfg
+     - AXI4-Lite slave: ``awvalid``, ``awready``, ``awaddr[11:0]``, ``awprot[2:0]``, ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``, ``arvalid``, ``arready``, ``araddr[11:0]``, ``arprot[2:0]``, ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - 
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36
+     - 
+     - scan chains: chain 4k+c is chain c of engine k, 32 and 33 are the top's core chains, 34 its cfg chain, 35 its time chain
+
+Every input and output of the top is registered at the port, so no path runs from an input
+to an output without a register. The external delays are the specification's: 540 ps on the
+ACK stream, 480 ps on the sent records, 600 ps on the events and 1,325 ps on the AXI4-Lite
+port, in and out, ready signals included.
+
+Engine ports
+------------
+
+Every copy of ``lre_engine`` has the same ports. Every input and output is registered at the
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, registered at the port
+   * - ``range_valid``
+     - in
+     - 1
+     - a range descriptor is on ``range_data`` this cycle
+   * - ``range_data``
+     - in
+     - 77
+     - range descriptor
+   * - ``range_credit``
+     - out
+     - 1
+     - one pulse for each descriptor that leaves the engine's 8-entry range buffer
+   * - ``range_dropped``
+     - out
+     - 1
+     - one pulse for each descriptor dropped because its connection is not open
+   * - ``sent_valid``, ``sent_ready``
+     - in, out
+     - 1
+     - sent-port handshake; ``sent_ready`` is registered
+   * - ``sent_data``
+     - in
+     - 96
+     - sent-port command
+   * - ``sent_held``
+     - out
+     - 1
+     - one pulse for each send command that finds its slot in flight and is held
+   * - ``sent_dropped``
+     - out
+     - 1
+     - one pulse for each sent-port command that is dropped
+   * - ``evt_valid``, ``evt_ready``
+     - out, in
+     - 1
+     - event handshake; ``evt_ready`` may be registered by the receiver
+   * - ``evt_data``
+     - out
+     - 125
+     - event, without the engine number
+   * - ``cfg_init_cwnd``
+     - in
+     - 24
+     - initial congestion window, bytes
+   * - ``cfg_min_cwnd``
+     - in
+     - 24
+     - minimum congestion window, bytes
+   * - ``cfg_max_datagram``
+     - in
+     - 14
+     - maximum datagram size, bytes
+   * - ``cfg_init_rtt``
+     - in
+     - 28
+     - initial RTT, ticks
+   * - ``cfg_max_ack_delay``
+     - in
+     - 24
+     - peer's maximum ACK delay, ticks
+   * - ``cfg_granularity``
+     - in
+     - 24
+     - timer granularity, ticks
+   * - ``now``
+     - in
+     - 32
+     - timebase
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains, one clock domain each
+
+The range port has no ready signal. The hub keeps one credit counter per engine, starts it at
+8 after reset, spends a credit on each descriptor it sends and gets one back with each
+``range_credit`` pulse, so the engine's buffer never overflows. A descriptor that arrives with
+the buffer full is a protocol error of the hub and is lost.
+
+The ``cfg_*`` inputs are static. They come from the configuration registers in the ``cfg_clk``
+domain and are timed as synchronous paths into ``core_clk``. A change takes effect in every
+engine within 3 ``core_clk`` cycles. If you change a value while traffic flows, each frame
+uses either the old or the new value, and the order is free.
+
+ACK stream
+----------
+
+One ACK frame (RFC 9000, section 19.3) is one packet on the ACK stream, starting with its type
+byte in byte 0 of the first beat. ``ack_keep`` marks the valid bytes of a beat and must be
+contiguous from byte 0. Every beat but the last has all eight bytes valid. ``ack_cid`` and
+``ack_space`` must hold for the whole frame.
+
+The decoder accepts frame types 0x02 (ACK) and 0x03 (ACK_ECN), each in a one-byte type field.
+It reads Largest Acknowledged, ACK Delay, ACK Range Count and First ACK Range, then each ACK
+Range (Gap and ACK Range Length), then the three ECN counts of an ACK_ECN frame, all as
+variable-length integers (RFC 9000, section 16). It checks the frame in 62-bit arithmetic. A
+frame is bad when any of these holds:
+
+- the type is neither 0x02 nor 0x03, or ``ack_space`` is 3;
+- the frame ends before its last field, or has bytes after it;
+- a beat other than the last has a byte that is not kept, or ``ack_keep`` is not contiguous
+  from byte 0, or the last beat keeps no byte;
+- a range reaches below packet number 0 (First ACK Range above Largest Acknowledged, or a
+  Gap or ACK Range Length that makes a smallest packet number negative);
+- its engine (``ack_cid[8:6]``) sees its Largest Acknowledged as 2^19 or more away from the
+  stored largest acknowledged of that connection and space (the engine checks this one).
+
+The decoder then clips every range and gap to the window of 32 packet numbers that ends at
+Largest Acknowledged (fewer when Largest Acknowledged is below 31), and cuts packet numbers to
+their low 32 bits. Ranges wholly below the window give no descriptor but are still parsed and
+checked.
+
+Range descriptors
+~~~~~~~~~~~~~~~~~
+
+The decoder sends each frame to its engine as one or more range descriptors, one per cycle at
+most, and never interleaves two frames. The descriptors of a frame tile its window from the top
+down: each covers one acknowledged range and the gap below it, and the last one's gap reaches
+the bottom of the window. A descriptor therefore covers ``range_length + gap_length`` packet
+numbers, from ``high`` downwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 5:0
+     - ``connection``
+     - ``ack_cid[5:0]``
+   * - 7:6
+     - ``space``
+     - ``ack_space``
+   * - 39:8
+     - ``high``
+     - highest packet number of the range, low 32 bits
+   * - 44:40
+     - ``range_length_m1``
+     - acknowledged packets in the range, minus 1
+   * - 49:45
+     - ``gap_length``
+     - unacknowledged packet numbers below the range that this descriptor also covers
+   * - 50
+     - ``first``
+     - first descriptor of the frame; its ``high`` is the frame's Largest Acknowledged
+   * - 51
+     - ``last``
+     - last descriptor of the frame
+   * - 52
+     - ``good``
+     - with ``last``: 1 if the frame passed every check of the decoder
+   * - 76:53
+     - ``ack_delay``
+     - with ``first``: ACK Delay in ticks, ``(ACK Delay << ACK_DELAY_EXP) * 625 / 4`` rounded down, saturating at 2^24 - 1
+
+Descriptors leave before the frame ends, so only the last one says whether the frame was
+good. A frame that fails a check, or ends early, still gets a last descriptor with ``good`` =
+0, issued after the frame's final beat. Descriptors already issued stand, and the fields of the
+bad last descriptor other than ``connection``, ``space`` and the flags carry no meaning. A
+frame that fails the type or ``ack_space`` check gets only one descriptor, with ``first`` =
+``last`` = 1, ``good`` = 0 and ``high`` = 0. A beat's bytes are taken up to its first byte
+that is not kept, and a last beat that keeps no byte counts as one byte; either makes the frame
+bad.
+
+Sent port
+---------
+
+Each engine has its own sent port, ``sent_valid[k]``, ``sent_ready[k]`` and
+``sent_data[96k+95:96k]`` at the top. A command is one of three kinds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``kind``
+     - 0 SEND, 1 OPEN, 2 RETIRE, 3 reserved
+   * - 7:2
+     - ``connection``
+     - connection within the engine
+   * - 9:8
+     - ``space``
+     - packet-number space, 0 to 2
+   * - 41:10
+     - ``packet_number``
+     - low 32 bits of the packet number (SEND, RETIRE)
+   * - 55:42
+     - ``size``
+     - bytes on the wire (SEND)
+   * - 56
+     - ``ack_eliciting``
+     - the packet is ack-eliciting (SEND)
+   * - 95:57
+     - reserved
+     - ignored
+
+SEND
+   Records a sent packet. Its slot within the connection is ``(packet_number + 8 * space) mod
+   32``, so the three spaces start 8 slots apart. The engine writes the record (send time,
+   size, flag, space and packet-number bits 19 to 5) into the slot's ring bank and sets the
+   slot's in-flight bit. The send time is ``now`` as the engine sees it in the cycle of the
+   write. If the slot still holds a packet in flight, the command is held at the port
+   (``sent_ready`` stays 0) until the slot is freed by an acknowledgement, a loss or a
+   RETIRE, and the ``HELD`` counter of the engine counts it once.
+
+OPEN
+   Opens the connection, or opens it again. The engine writes the connection's context with
+   the configured initial values (window ``INIT_CWND``, slow-start threshold unlimited, no
+   RTT sample, smoothed RTT ``INIT_RTT``, no recovery period), clears its 32 in-flight bits,
+   marks each of its three spaces as having no acknowledgement yet and no loss time, and sets
+   its open bit. Records still in flight are forgotten without an event.
+
+RETIRE
+   Clears the in-flight bit of the slot of (``space``, ``packet_number``), whichever packet
+   occupies it, without an event. The send scheduler issues it before a probe or any other
+   packet that needs an occupied slot, for example after it has decided by its own probe
+   timeout that the packet in the slot is gone.
+
+A SEND or RETIRE for a connection that is not open, a command with ``space`` = 3, and a command
+of kind 3 are dropped, counted in ``DROPPED``, and change nothing.
+
+Sender rules
+~~~~~~~~~~~~
+
+The block relies on two rules that the send scheduler keeps:
+
+1. Within one space, packet numbers are sent in increasing order.
+2. No packet of a space is sent while a packet of the same space that is 32 or more below it
+   is still in flight. A packet number whose slot is occupied by another space's packet may be
+   skipped (QUIC allows gaps in packet numbers). A packet number whose slot is occupied by an
+   older packet of the same space must not be skipped: the scheduler waits for the older
+   packet to be acknowledged or declared lost, or retires it.
+
+Rule 2 makes sure that every packet in flight stays inside the 32-number window of any later
+ACK frame of its space, so that it is either acknowledged or declared lost. A record whose slot
+is in flight is held at the port rather than written over, so a scheduler that breaks rule 2
+stalls its own engine's sent port but never corrupts a record.
+
+Loss recovery
+-------------
+
+Each engine keeps, for each of its 64 connections, a context (RTT state and congestion
+control) and, for each of the three spaces, the largest acknowledged packet number and a loss
+time. It processes each frame as a whole: nothing a frame does is visible until its last
+descriptor commits, and a frame whose last descriptor has ``good`` = 0 changes nothing.
+
+For a frame with Largest Acknowledged ``L`` in space ``s`` of connection ``c``, the engine
+examines every packet number ``p`` of the frame's descriptors. The packet ``p`` is present when
+its slot is in flight and the slot's record holds space ``s`` and the same bits 19 to 5 of the
+packet number. Then, in this order:
+
+1. Acknowledgement. A present packet inside a range is acknowledged. The acknowledged bytes
+   are the sum of the sizes of the acknowledged packets that were sent after the start of the
+   recovery period (all of them when no recovery period is open).
+2. RTT sample. If the packet ``L`` itself is acknowledged by this frame and is ack-eliciting,
+   then ``latest_rtt = now - send_time(L)``. On the connection's first sample, ``min_rtt`` and
+   ``smoothed_rtt`` take that value. On later samples ``min_rtt`` takes the smaller value, the
+   ACK delay is limited to ``MAX_ACK_DELAY``, and it is taken off ``latest_rtt`` when the
+   result is still at least ``min_rtt``; ``smoothed_rtt`` becomes ``(7 * smoothed_rtt +
+   adjusted_rtt) / 8``, rounded down (RFC 9002, section 5.3). RTT values saturate at 2^28 - 1.
+3. Window growth. When ``cwnd`` is below ``ssthresh``, ``cwnd`` grows by the acknowledged
+   bytes (slow start). Otherwise the acknowledged bytes are added to a byte count, and when
+   the count reaches ``cwnd``, ``cwnd`` is taken off it and ``cwnd`` grows by
+   ``MAX_DATAGRAM``, at most once per frame (RFC 9002, section 7.3).
+4. Loss by packet threshold. A present packet in a gap with ``p <= L - 3`` is lost.
+5. Loss by time threshold. The loss delay is ``max(9/8 * max(smoothed_rtt, latest_rtt),
+   GRANULARITY)``, with the RTT values after step 2 and the product rounded down. A present
+   packet in a gap with ``p = L - 1`` or ``p = L - 2`` is lost when ``now - send_time(p)`` is
+   at least the loss delay. Otherwise its loss time is ``send_time(p) + loss delay``.
+6. Window reduction. If any packet is lost and the latest-sent lost packet was sent after the
+   start of the recovery period (or no recovery period is open), a new recovery period starts
+   now: ``ssthresh = max(cwnd / 2, MIN_CWND)``, ``cwnd = ssthresh``, the byte count is cleared
+   (RFC 9002, section 7.3.2). Persistent congestion (section 7.6) is not detected.
+7. Commit. The in-flight bits of the acknowledged and lost packets are cleared. If ``L`` is
+   above the stored largest acknowledged (or none is stored), ``L`` is stored and the space's
+   loss time becomes the earliest loss time of step 5, or none. If ``L`` is not above the
+   stored one, the stored largest acknowledged and loss time are kept, because the frame is
+   older than one already committed and its window does not cover the newer packets.
+8. Event. The engine issues one ACK event.
+
+Because the recovery start and the send times are 32-bit times, they are compared correctly
+only within 2^31 ticks (13.7 s). The engine therefore closes a recovery period once its start
+is 2^30 ticks (6.9 s) old: in idle cycles it checks the connections that have a recovery
+period open and closes those that have aged. A closed period makes every packet count as sent
+after it.
+
+Timer
+~~~~~
+
+When the range buffer is empty, the engine checks the spaces that have a loss time, one per
+idle cycle in turn. When ``now`` has reached a space's loss time, the engine walks that space's
+window below its stored largest acknowledged, as a frame that acknowledges nothing: steps 4 to
+7 above apply, with ``L`` the stored largest acknowledged. It always issues a TIMER event. A
+timer walk that finds no lost packet leaves the window unchanged and stores the new loss time.
+
+A range for a connection that is not open is dropped and counted (``range_dropped``, and the
+``DROPPED`` counter of its engine), and gives no event.
+
+Events
+------
+
+Each committed frame gives one event, and so does each timer walk and each bad frame. The
+merge takes the eight engines' events round-robin and adds the engine number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``kind``
+     - 0 ACK, 1 TIMER, 2 ERROR
+   * - 3:2
+     - ``space``
+     - packet-number space
+   * - 9:4
+     - ``connection``
+     - connection within the engine
+   * - 41:10
+     - ``largest``
+     - the frame's Largest Acknowledged (ACK, ERROR), or the stored one (TIMER)
+   * - 73:42
+     - ``acked_mask``
+     - bit i set: packet ``largest - i`` was acknowledged by this frame
+   * - 105:74
+     - ``lost_mask``
+     - bit i set: packet ``largest - i`` was declared lost by this frame or walk
+   * - 124:106
+     - ``window``
+     - ``cwnd`` after the frame, in 16-byte units, saturating at 2^19 - 1 (8 MiB)
+   * - 127:125
+     - ``engine``
+     - engine number (top level only)
+
+An ERROR event has both masks 0 and the unchanged window. Events of one engine leave in the
+order of their frames. Events of different engines are ordered by the merge's round robin.
+
+Configuration and status registers
+----------------------------------
+
+The AXI4-Lite slave handles one read and one write at a time. A write takes its address and
+data in either order and answers with one response. Every register is 32 bits wide, and
+``wstrb`` selects the bytes written. The slave decodes address bits 11:2, and ignores bits 1:0,
+``awprot`` and ``arprot``. An address that names no register, or a write to a read-only
+register, answers SLVERR (2) and changes nothing. A read of such an address returns 0. Every
+other access answers OKAY (0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C52_4501
+     - block identifier and version
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 
+     - bit 0: core domain out of reset; bit 1: time domain out of reset as the core sees it
+   * - 0x008
+     - ``TIME``
+     - RO
+     - 0
+     - ``now``
+   * - 0x010
+     - ``INIT_CWND``
+     - RW
+     - 12,000
+     - initial congestion window, bytes, bits 23:0
+   * - 0x014
+     - ``MIN_CWND``
+     - RW
+     - 2,400
+     - minimum congestion window, bytes, bits 23:0
+   * - 0x018
+     - ``MAX_DATAGRAM``
+     - RW
+     - 1,200
+     - maximum datagram size, bytes, bits 13:0
+   * - 0x01C
+     - ``INIT_RTT``
+     - RW
+     - 52,031,250
+     - initial RTT, ticks (333 ms), bits 27:0
+   * - 0x020
+     - ``MAX_ACK_DELAY``
+     - RW
+     - 3,906,250
+     - peer's maximum ACK delay, ticks (25 ms), bits 23:0
+   * - 0x024
+     - ``GRANULARITY``
+     - RW
+     - 156,250
+     - timer granularity, ticks (1 ms), bits 23:0
+   * - 0x028
+     - ``ACK_DELAY_EXP``
+     - RW
+     - 3
+     - ACK delay exponent, bits 4:0, 0 to 20
+   * - 0x040
+     - ``FRAMES``
+     - RW1C
+     - 0
+     - ACK frames decoded good
+   * - 0x044
+     - ``BAD_FRAMES``
+     - RW1C
+     - 0
+     - ACK frames decoded bad
+   * - 0x100 + 16k
+     - ``ACKED[k]``
+     - RW1C
+     - 0
+     - packets acknowledged by engine k's events
+   * - 0x104 + 16k
+     - ``LOST[k]``
+     - RW1C
+     - 0
+     - packets declared lost by engine k's events
+   * - 0x108 + 16k
+     - ``HELD[k]``
+     - RW1C
+     - 0
+     - SEND commands of engine k held on a slot in flight
+   * - 0x10C + 16k
+     - ``DROPPED[k]``
+     - RW1C
+     - 0
+     - descriptors and sent-port commands that engine k dropped
+
+Bits of a RW register above its width read 0 and ignore writes. Only bits 4:0 of a write to
+``ACK_DELAY_EXP`` are stored, and a value above 20 in them is stored as 20. The counters are 32 bits and wrap. RW1C here means that a
+write with any strobe set clears the whole counter, whatever the data. Counters count when an
+event leaves the block (``ACKED``, ``LOST``), when a frame's last descriptor leaves the decoder
+(``FRAMES``, ``BAD_FRAMES``), or at the engine's pulse (``HELD``, ``DROPPED``). A counter shows
+a count 2 ``core_clk`` cycles after its event, and a clear takes effect 2 ``core_clk`` cycles
+after the write response.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A SEND and a walk step need one ring bank in one cycle
+     - The SEND writes first; the walk step waits one cycle. Neither is lost.
+   * - A SEND into a slot still in flight
+     - The SEND is held at the port until the slot is freed, and counted once in ``HELD``. Commands behind it wait.
+   * - A sent-port command and a frame or timer walk of the same connection
+     - The command waits while any frame or walk of its connection is between its first memory read and its commit. A frame therefore never commits over a record written after it examined the slot.
+   * - An OPEN and ranges of the same connection
+     - A frame uses the connection's state as it is when its first descriptor leaves the range buffer. A frame whose first descriptor leaves before the OPEN is applied commits first, then the OPEN is applied. A frame that starts after the OPEN sees the fresh state. Descriptors that leave while the connection is closed are dropped.
+   * - Two frames of one connection back to back
+     - The second frame sees everything the first committed: in-flight bits, largest acknowledged, loss time and context. A second frame whose first descriptor enters the range port at most 8 cycles after a first frame that has one descriptor of one step sees the first frame's context without waiting for the memory write.
+   * - The commit write and reads of the context and per-space memories
+     - Each memory has one port. The commit write goes first, then an OPEN initialization, then a frame's first read, then a timer read; the loser waits a cycle. A read that waits sees the written value.
+   * - A timer walk and a frame of the same space
+     - The timer runs only while the range buffer is empty, and a frame that arrives waits behind a walk in progress. The frame then sees the walk's result.
+   * - An AXI write that clears a counter and an update of that counter in one cycle
+     - The counter takes the update's increment, so the update is not lost.
+   * - An AXI write and a read of one register
+     - If both are taken in the same cycle, they complete together and the read returns the value from before the write.
+   * - A register read while the core domain is in reset
+     - The read completes and returns 0 for counters and ``TIME``; configuration registers return their values.
+   * - A register access while the configuration domain is in reset
+     - No AXI transfer is accepted until the reset ends.
+   * - Any access while the time domain is in reset
+     - Unaffected; ``TIME`` holds.
+
+Throughput
+----------
+
+The decoder issues at most one descriptor per cycle. A descriptor that covers N packet numbers
+holds its engine for ``ceil(N / WALK_WIDTH)`` cycles, and an engine takes a new frame's first
+descriptor in the cycle after the previous frame's last step. With ``WALK_WIDTH`` of 8 and
+frames of four ranges spread over the engines, the array sustains at least 750 ranges per
+1,000 core cycles (``ranges_per_kcycle``, the specification's figure).

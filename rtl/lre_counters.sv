@@ -1,0 +1,133 @@
+// Frame and event counters
+
+module lre_counters (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        frame_good,
+  input  logic        frame_bad,
+  input  logic        event_left,
+  input  logic [2:0]  event_engine,
+  input  logic [5:0]  event_acked,
+  input  logic [5:0]  event_lost,
+  input  logic [7:0]  sent_held,
+  input  logic [7:0]  range_dropped,
+  input  logic [7:0]  sent_dropped,
+  input  logic        clear_request,
+  input  logic [5:0]  clear_index,
+  input  logic [5:0]  read_index,
+  output logic [31:0] read_value
+);
+
+  localparam int COUNTERS = 34;
+
+  // Counter index: 0 FRAMES, 1 BAD_FRAMES, 2 + 4k + (0 ACKED, 1 LOST, 2 HELD, 3 DROPPED)
+  logic [COUNTERS-1:0][31:0] count;
+  logic [COUNTERS-1:0][5:0] increment;
+  logic [COUNTERS-1:0] clear;
+  logic [COUNTERS-1:0] update;
+  logic [COUNTERS-1:0] counter_clk;
+  logic [COUNTERS-1:0][31:0] next_count;
+  logic [31:0] acked_base;
+  logic [31:0] lost_base;
+  logic [31:0] acked_sum;
+  logic [31:0] lost_sum;
+
+  // Engine pulses
+  logic [7:0] held_pulse;
+  logic [7:0] range_dropped_pulse;
+  logic [7:0] sent_dropped_pulse;
+
+  // Clear handshake
+  logic clear_seen;
+  logic clear_now;
+
+  // Register the engine pulses after their long wires
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_pulse <= 8'd0;
+      range_dropped_pulse <= 8'd0;
+      sent_dropped_pulse <= 8'd0;
+      clear_seen <= 1'b0;
+    end else begin
+      held_pulse <= sent_held;
+      range_dropped_pulse <= range_dropped;
+      sent_dropped_pulse <= sent_dropped;
+      clear_seen <= clear_request;
+    end
+  end
+
+  // Clear in the first core cycle of the request only; it lasts two
+  assign clear_now = clear_request && !clear_seen;
+
+  // Decode the clear a cycle ahead of the counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        clear[i] <= clear_now && clear_index == 6'(i);
+      end
+    end
+  end
+
+  // Increments and clears
+  always_comb begin
+    increment[0] = 6'(frame_good);
+    increment[1] = 6'(frame_bad);
+    for (int k = 0; k < 8; k++) begin
+      increment[2+4*k] = (event_left && event_engine == 3'(k)) ? event_acked : 6'd0;
+      increment[3+4*k] = (event_left && event_engine == 3'(k)) ? event_lost : 6'd0;
+      increment[4+4*k] = 6'(held_pulse[k]);
+      increment[5+4*k] = 6'(range_dropped_pulse[k]) + 6'(sent_dropped_pulse[k]);
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      update[i] = clear[i] || increment[i] != 6'd0;
+    end
+  end
+
+  // Share one adder for each of ACKED and LOST, since one event leaves per cycle
+  always_comb begin
+    acked_base = clear[2+4*event_engine] ? 32'd0 : count[2+4*event_engine];
+    lost_base = clear[3+4*event_engine] ? 32'd0 : count[3+4*event_engine];
+    acked_sum = acked_base + 32'(event_acked);
+    lost_sum = lost_base + 32'(event_lost);
+  end
+
+  // Next values; a clear keeps an increment of the same cycle
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      next_count[i] = (clear[i] ? 32'd0 : count[i]) + 32'(increment[i]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      next_count[2+4*k] = (event_left && event_engine == 3'(k)) ? acked_sum : 32'd0;
+      next_count[3+4*k] = (event_left && event_engine == 3'(k)) ? lost_sum : 32'd0;
+    end
+  end
+
+  // Counters
+  for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
+    lre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (update[i] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk[i])
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge counter_clk[i]) begin
+      if (!rst_n) begin
+        value <= 32'd0;
+      end else begin
+        value <= next_count[i];
+      end
+    end
+
+    assign count[i] = value;
+  end
+
+  // Read port
+  assign read_value = (read_index < 6'(COUNTERS)) ? count[read_index] : 32'd0;
+
+endmodule

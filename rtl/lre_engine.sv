@@ -1,0 +1,674 @@
+// Loss-recovery engine
+
+module lre_engine
+  import lre_pkg::*;
+  import lre_engine_pkg::*;
+(
+  input  logic                         core_clk,
+  input  logic                         core_rst_n,
+
+  // Range descriptors
+  input  logic                         range_valid,
+  input  logic [RANGE_BITS-1:0]        range_data,
+  output logic                         range_credit,
+  output logic                         range_dropped,
+
+  // Sent-port commands
+  input  logic                         sent_valid,
+  output logic                         sent_ready,
+  input  logic [SENT_BITS-1:0]         sent_data,
+  output logic                         sent_held,
+  output logic                         sent_dropped,
+
+  // Events
+  output logic                         evt_valid,
+  input  logic                         evt_ready,
+  output logic [ENGINE_EVENT_BITS-1:0] evt_data,
+
+  // Configuration
+  input  logic [23:0]                  cfg_init_cwnd,
+  input  logic [23:0]                  cfg_min_cwnd,
+  input  logic [13:0]                  cfg_max_datagram,
+  input  logic [27:0]                  cfg_init_rtt,
+  input  logic [23:0]                  cfg_max_ack_delay,
+  input  logic [23:0]                  cfg_granularity,
+
+  // Timebase
+  input  logic [31:0]                  now,
+
+  // Scan
+  input  logic                         scan_en,
+  input  logic                         test_mode,
+  input  logic [ENGINE_SCAN_CHAINS-1:0] scan_in,
+  output logic [ENGINE_SCAN_CHAINS-1:0] scan_out
+);
+
+  localparam int EVENT_SLOTS = 4;
+
+  logic clk;
+
+  assign clk = core_clk;
+
+  // Chains are stitched by the flow
+  assign scan_out = '0;
+
+  // Port registers
+
+  logic        reset_n;
+  logic        reset;
+  logic [31:0] now_q;
+  logic [23:0] init_cwnd;
+  logic [23:0] min_cwnd;
+  logic [13:0] max_datagram;
+  logic [27:0] init_rtt;
+  logic [23:0] max_ack_delay;
+  logic [23:0] granularity;
+
+  always_ff @(posedge clk) begin
+    reset_n <= core_rst_n;
+    now_q <= now;
+    init_cwnd <= cfg_init_cwnd;
+    min_cwnd <= cfg_min_cwnd;
+    max_datagram <= cfg_max_datagram;
+    init_rtt <= cfg_init_rtt;
+    max_ack_delay <= cfg_max_ack_delay;
+    granularity <= cfg_granularity;
+  end
+
+  assign reset = !reset_n;
+
+  // Signals
+
+  // Range buffer and walk control
+  logic            head_valid;
+  range_t          head;
+  logic            head_pop;
+  logic            head_dropped;
+  logic            step_valid;
+  step_t           step;
+  logic [7:0]      walk_bank_read;
+  logic [7:0][7:0] walk_bank_address;
+  logic            frame_read;
+  logic            frame_active;
+  logic [5:0]      frame_connection;
+  logic [1:0]      frame_space;
+  logic            frame_loading;
+  logic            walk_idle;
+  logic            first_hazard;
+
+  // Compare pipeline
+  logic              s2_valid;
+  logic [5:0]        s2_connection;
+  bank_check_t [7:0] s2_checks;
+  step_info_t        s2_info;
+  logic [23:0]       s2_ack_delay;
+  logic              s3_valid;
+  step_info_t        s3_info;
+  bank_result_t [7:0] s3_results;
+  sample_t           s3_sample;
+  candidate_t        s3_candidate1;
+  candidate_t        s3_candidate2;
+  context_t          frame_context;
+  logic [31:0]       frame_stored_largest;
+  logic [31:0]       frame_now;
+  logic [31:0]       frame_now_delayed;
+  logic [27:0]       frame_saturated_adjusted;
+  logic              s4_valid;
+  logic [5:0]        s4_connection;
+  logic              summary_valid;
+  frame_summary_t    summary;
+
+  // Update stages
+  logic [2:0]        update_valid;
+  logic [2:0][5:0]   update_connection;
+  logic [1:0]        update_space;
+  logic              commit;
+  logic              commit_space_write;
+  logic [5:0]        commit_connection;
+  logic [1:0]        commit_space;
+  logic [31:0]       commit_keep;
+  context_t          commit_context;
+  space_state_t      commit_space_state;
+  logic              commit_next;
+  logic [5:0]        commit_next_connection;
+  logic              commit_loss_armed;
+  logic              commit_recovery_open;
+  logic              event_push;
+  engine_event_t     event_data;
+  logic              event_departed;
+
+  // Sent port
+  logic [5:0]        check_connection;
+  logic              row_read;
+  logic [31:0]       step_row;
+  logic              check_busy;
+  logic              apply_valid;
+  logic              apply_go;
+  logic [1:0]        apply_kind;
+  logic [5:0]        apply_connection;
+  logic [4:0]        apply_slot;
+  logic [2:0]        apply_bank;
+  logic [7:0]        apply_address;
+  logic [13:0]       apply_size;
+  logic              apply_ack_eliciting;
+  logic [1:0]        apply_space;
+  logic [14:0]       apply_tag;
+  logic              apply_send;
+  logic              apply_open;
+
+  // Timer scan
+  logic              probe_issue;
+  logic [5:0]        probe_connection;
+  logic [1:0]        probe_space;
+  logic              probe_busy;
+  logic [2:0]        probe_valid;
+  logic [2:0][5:0]   probe_stage_connection;
+  logic              probe_blocked;
+  logic              timer_start;
+  logic [5:0]        timer_connection;
+  logic [1:0]        timer_space;
+  logic [31:0]       timer_largest;
+  logic              age_clear;
+
+  // Connection flags
+  logic [63:0]       open;
+  logic [255:0]      largest_stored;
+  logic [255:0]      loss_armed;
+  logic [63:0]       recovery_open;
+
+  // Flight map
+  logic [31:0]       flight_row;
+  logic              flight_update;
+  logic [5:0]        flight_update_row;
+  logic [31:0]       flight_keep;
+  logic [31:0]       flight_set;
+
+  // Memories
+  logic [7:0]        bank_enable;
+  logic [7:0]        bank_write;
+  logic [7:0][7:0]   bank_address;
+  logic [63:0]       bank_write_data;
+  logic [7:0][63:0]  bank_read_data;
+  logic [7:0]        bank_reserved;
+  logic              context_enable;
+  logic              context_write;
+  logic [5:0]        context_address;
+  logic              context_commit;
+  context_t          open_context;
+  logic [255:0]      context_read_data;
+  context_t          context_read;
+  logic              space_enable;
+  logic              space_write;
+  logic [7:0]        space_address;
+  space_state_t      space_write_data;
+  space_state_t      space_read_data;
+
+  // Frame credits
+  logic [2:0]        frames_in_flight;
+  logic              event_credit;
+
+  // Range buffer
+
+  lre_range_buffer u_range_buffer (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .range_valid  (range_valid),
+    .range_data   (range_data),
+    .range_credit (range_credit),
+    .head_valid   (head_valid),
+    .head         (head),
+    .head_pop     (head_pop)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      range_dropped <= 1'b0;
+    end else begin
+      range_dropped <= head_dropped;
+    end
+  end
+
+  // Walk control (S1)
+
+  // Hold a frame's first step while an older frame of its connection is in S2 to S7
+  assign first_hazard =
+    (s2_valid && (s2_connection == frame_connection)) ||
+    (s3_valid && (s3_info.connection == frame_connection)) ||
+    (s4_valid && (s4_connection == frame_connection)) ||
+    (update_valid[0] && (update_connection[0] == frame_connection)) ||
+    (update_valid[1] && (update_connection[1] == frame_connection)) ||
+    (update_valid[2] && (update_connection[2] == frame_connection));
+
+  assign event_credit = (frames_in_flight != 3'(EVENT_SLOTS));
+  assign apply_send = apply_valid && (apply_kind == SENT_SEND);
+  assign apply_open = apply_valid && (apply_kind == SENT_OPEN);
+
+  lre_walk u_walk (
+    .clk               (clk),
+    .reset             (reset),
+    .head_valid        (head_valid),
+    .head              (head),
+    .head_pop          (head_pop),
+    .head_dropped      (head_dropped),
+    .open              (open),
+    .apply_valid       (apply_valid),
+    .apply_connection  (apply_connection),
+    .bank_reserved     (bank_reserved),
+    .first_hazard      (first_hazard),
+    .context_port_busy (commit_next || apply_open),
+    .space_port_busy   (commit_space_write),
+    .event_credit      (event_credit),
+    .recovery_open     (recovery_open[frame_connection]),
+    .probe_busy        (probe_busy),
+    .flight_row        (flight_row),
+    .row_read          (row_read),
+    .timer_start       (timer_start),
+    .timer_connection  (timer_connection),
+    .timer_space       (timer_space),
+    .timer_largest     (timer_largest),
+    .step_valid        (step_valid),
+    .step              (step),
+    .step_row          (step_row),
+    .bank_read         (walk_bank_read),
+    .bank_address      (walk_bank_address),
+    .frame_read        (frame_read),
+    .frame_active      (frame_active),
+    .frame_connection  (frame_connection),
+    .frame_space       (frame_space),
+    .frame_loading     (frame_loading),
+    .idle              (walk_idle)
+  );
+
+  // Frames between their first step and their event
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frames_in_flight <= 3'd0;
+    end else begin
+      frames_in_flight <= frames_in_flight + {2'd0, frame_read} - {2'd0, event_departed};
+    end
+  end
+
+  // Compare pipeline (S2 to S4)
+
+  lre_lane_setup u_lane_setup (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .step_valid     (step_valid),
+    .step           (step),
+    .flight_row     (step_row),
+    .max_ack_delay  (max_ack_delay),
+    .out_valid      (s2_valid),
+    .out_connection (s2_connection),
+    .checks         (s2_checks),
+    .info           (s2_info),
+    .ack_delay      (s2_ack_delay)
+  );
+
+  assign context_read = context_t'(context_read_data[CONTEXT_BITS-1:0]);
+
+  lre_compare_row u_compare_row (
+    .clk                      (clk),
+    .reset                    (reset),
+    .scan_en                  (scan_en),
+    .now                      (now_q),
+    .in_valid                 (s2_valid),
+    .in_checks                (s2_checks),
+    .in_info                  (s2_info),
+    .in_ack_delay             (s2_ack_delay),
+    .in_recovery_open         (recovery_open[s2_connection]),
+    .bank_data                (bank_read_data),
+    .context_data             (context_read),
+    .stored_largest           (space_read_data.largest),
+    .out_valid                (s3_valid),
+    .info                     (s3_info),
+    .results                  (s3_results),
+    .sample                   (s3_sample),
+    .candidate1               (s3_candidate1),
+    .candidate2               (s3_candidate2),
+    .frame_context            (frame_context),
+    .frame_stored_largest     (frame_stored_largest),
+    .frame_now                (frame_now),
+    .frame_now_delayed        (frame_now_delayed),
+    .frame_saturated_adjusted (frame_saturated_adjusted)
+  );
+
+  lre_step_accumulate u_step_accumulate (
+    .clk                      (clk),
+    .reset                    (reset),
+    .scan_en                  (scan_en),
+    .in_valid                 (s3_valid),
+    .in_info                  (s3_info),
+    .in_results               (s3_results),
+    .in_sample                (s3_sample),
+    .in_candidate1            (s3_candidate1),
+    .in_candidate2            (s3_candidate2),
+    .frame_now                (frame_now),
+    .frame_now_delayed        (frame_now_delayed),
+    .frame_saturated_adjusted (frame_saturated_adjusted),
+    .stage_valid              (s4_valid),
+    .stage_connection         (s4_connection),
+    .out_valid                (summary_valid),
+    .summary                  (summary)
+  );
+
+  // Update stages (S5 to S7)
+
+  lre_frame_update u_frame_update (
+    .clk                   (clk),
+    .reset                 (reset),
+    .scan_en               (scan_en),
+    .now                   (now_q),
+    .min_cwnd              (min_cwnd),
+    .max_datagram          (max_datagram),
+    .granularity           (granularity),
+    .in_valid              (summary_valid),
+    .in_summary            (summary),
+    .in_context            (frame_context),
+    .in_stored_largest     (frame_stored_largest),
+    .largest_stored        (largest_stored[{update_connection[0], update_space}]),
+    .recovery_open         (recovery_open[update_connection[0]]),
+    .stage_valid           (update_valid),
+    .stage_connection      (update_connection),
+    .update_space          (update_space),
+    .commit_next           (commit_next),
+    .commit_next_connection  (commit_next_connection),
+    .commit                (commit),
+    .commit_space_write    (commit_space_write),
+    .commit_connection     (commit_connection),
+    .commit_space          (commit_space),
+    .commit_keep           (commit_keep),
+    .commit_context        (commit_context),
+    .commit_space_state    (commit_space_state),
+    .commit_loss_armed     (commit_loss_armed),
+    .commit_recovery_open  (commit_recovery_open),
+    .event_valid           (event_push),
+    .event_data            (event_data)
+  );
+
+  lre_event_queue #(.SLOTS(EVENT_SLOTS)) u_event_queue (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (event_push),
+    .push_data (event_data),
+    .evt_valid (evt_valid),
+    .evt_ready (evt_ready),
+    .evt_data  (evt_data),
+    .departed  (event_departed)
+  );
+
+  // Sent port
+
+  // Hold a command while a frame, walk or probe of its connection is in progress
+  assign check_busy =
+    (frame_active && (frame_connection == check_connection)) ||
+    (frame_loading && (head.connection == check_connection)) ||
+    (s2_valid && (s2_connection == check_connection)) ||
+    (s3_valid && (s3_info.connection == check_connection)) ||
+    (s4_valid && (s4_connection == check_connection)) ||
+    (update_valid[0] && (update_connection[0] == check_connection)) ||
+    (update_valid[1] && (update_connection[1] == check_connection)) ||
+    (update_valid[2] && (update_connection[2] == check_connection)) ||
+    (probe_issue && (probe_connection == check_connection)) ||
+    (probe_valid[0] && (probe_stage_connection[0] == check_connection)) ||
+    (probe_valid[1] && (probe_stage_connection[1] == check_connection)) ||
+    (probe_valid[2] && (probe_stage_connection[2] == check_connection));
+
+  lre_sent_port u_sent_port (
+    .clk                 (clk),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .sent_valid          (sent_valid),
+    .sent_ready          (sent_ready),
+    .sent_data           (sent_data),
+    .sent_held           (sent_held),
+    .sent_dropped        (sent_dropped),
+    .check_connection    (check_connection),
+    .check_available     (!row_read),
+    .check_row           (flight_row),
+    .check_busy          (check_busy),
+    .open                (open),
+    .apply_stall         (commit || (apply_open && commit_next)),
+    .apply_valid         (apply_valid),
+    .apply_go            (apply_go),
+    .apply_kind          (apply_kind),
+    .apply_connection    (apply_connection),
+    .apply_slot          (apply_slot),
+    .apply_bank          (apply_bank),
+    .apply_address       (apply_address),
+    .apply_size          (apply_size),
+    .apply_ack_eliciting (apply_ack_eliciting),
+    .apply_space         (apply_space),
+    .apply_tag           (apply_tag)
+  );
+
+  // Timer scan
+
+  assign probe_blocked =
+    (apply_valid && (apply_connection == probe_connection)) ||
+    (s2_valid && (s2_connection == probe_connection)) ||
+    (s3_valid && (s3_info.connection == probe_connection)) ||
+    (s4_valid && (s4_connection == probe_connection)) ||
+    (update_valid[0] && (update_connection[0] == probe_connection)) ||
+    (update_valid[1] && (update_connection[1] == probe_connection)) ||
+    (update_valid[2] && (update_connection[2] == probe_connection));
+
+  lre_timer_scan u_timer_scan (
+    .clk              (clk),
+    .reset            (reset),
+    .now              (now_q),
+    .idle             (walk_idle),
+    .port_free        (!commit_next && !commit_space_write && !apply_valid),
+    .blocked          (probe_blocked),
+    .loss_armed       (loss_armed),
+    .recovery_open    (recovery_open),
+    .probe_issue      (probe_issue),
+    .probe_connection (probe_connection),
+    .probe_space      (probe_space),
+    .probe_busy       (probe_busy),
+    .stage_valid      (probe_valid),
+    .stage_connection (probe_stage_connection),
+    .space_data       (space_read_data),
+    .recovery_start   (context_read.recovery_start),
+    .timer_start      (timer_start),
+    .timer_connection (timer_connection),
+    .timer_space      (timer_space),
+    .timer_largest    (timer_largest),
+    .age_clear        (age_clear)
+  );
+
+  // Connection flags
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open <= '0;
+      largest_stored <= '0;
+      loss_armed <= '0;
+      recovery_open <= '0;
+    end else begin
+      if (apply_go && (apply_kind == SENT_OPEN)) begin
+        open[apply_connection] <= 1'b1;
+        for (int k = 0; k < 3; k++) begin
+          largest_stored[{apply_connection, 2'(k)}] <= 1'b0;
+          loss_armed[{apply_connection, 2'(k)}] <= 1'b0;
+        end
+        recovery_open[apply_connection] <= 1'b0;
+      end
+      if (commit_space_write && (commit_space != 2'd3)) begin
+        largest_stored[{commit_connection, commit_space}] <= 1'b1;
+        loss_armed[{commit_connection, commit_space}] <= commit_loss_armed;
+      end
+      if (commit) begin
+        recovery_open[commit_connection] <= commit_recovery_open;
+      end
+      if (age_clear) begin
+        recovery_open[timer_connection] <= 1'b0;
+      end
+    end
+  end
+
+  // Flight map
+
+  // A commit and a sent-port command never update the map in one cycle
+  always_comb begin
+    flight_update = commit || apply_go;
+    flight_update_row = commit ? commit_connection : apply_connection;
+    flight_keep = 32'hFFFF_FFFF;
+    flight_set = 32'd0;
+    if (commit) begin
+      flight_keep = commit_keep;
+    end else if (apply_kind == SENT_SEND) begin
+      flight_set = 32'd1 << apply_slot;
+    end else if (apply_kind == SENT_RETIRE) begin
+      flight_keep = ~(32'd1 << apply_slot);
+    end else begin
+      flight_keep = 32'd0;
+    end
+  end
+
+  lre_flight_map u_flight_map (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .update     (flight_update),
+    .update_row (flight_update_row),
+    .keep       (flight_keep),
+    .set        (flight_set),
+    .read_row   (row_read ? frame_connection : check_connection),
+    .read_bits  (flight_row)
+  );
+
+  // Ring banks
+
+  // The sent port writes first; a walk step that needs the bank waits
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_reserved[b] = apply_send && (apply_bank == 3'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_enable <= 8'd0;
+      bank_write <= 8'd0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        bank_enable[b] <= (apply_go && bank_reserved[b]) || walk_bank_read[b];
+        bank_write[b] <= apply_go && bank_reserved[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      bank_address[b] <= bank_reserved[b] ? apply_address : walk_bank_address[b];
+    end
+  end
+
+  lre_gated_reg #(.WIDTH(64)) u_bank_write_data (
+    .clk     (clk),
+    .enable  (apply_go && apply_send),
+    .scan_en (scan_en),
+    .d       ({apply_tag, apply_space, apply_ack_eliciting, apply_size, now_q}),
+    .q       (bank_write_data)
+  );
+
+  lre_ring u_ring (
+    .clk        (clk),
+    .enable     (bank_enable),
+    .write      (bank_write),
+    .address    (bank_address),
+    .write_data (bank_write_data),
+    .read_data  (bank_read_data)
+  );
+
+  // Context memory
+
+  // Commit write, then connection open, then a frame's first read, then a probe read.
+  // The commit's data comes straight from S7, one cycle after its address.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      context_enable <= 1'b0;
+      context_write <= 1'b0;
+    end else begin
+      context_enable <= commit_next || (apply_go && apply_open) || frame_read || probe_issue;
+      context_write <= commit_next || (apply_go && apply_open);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    context_commit <= commit_next;
+    if (commit_next) begin
+      context_address <= commit_next_connection;
+    end else if (apply_open) begin
+      context_address <= apply_connection;
+    end else if (frame_read) begin
+      context_address <= frame_connection;
+    end else begin
+      context_address <= probe_connection;
+    end
+  end
+
+  // Context of a newly opened connection
+  always_comb begin
+    open_context.ca_bytes = 32'd0;
+    open_context.recovery_start = 32'd0;
+    open_context.ssthresh = 32'hFFFF_FFFF;
+    open_context.cwnd = {8'd0, init_cwnd};
+    open_context.rtt_valid = 1'b0;
+    open_context.latest_rtt = 28'd0;
+    open_context.min_rtt = 28'd0;
+    open_context.smoothed_rtt = init_rtt;
+  end
+
+  lre_sram_64x256 u_context_memory (
+    .clk        (clk),
+    .enable     (context_enable),
+    .write      (context_write),
+    .address    (context_address),
+    .write_data ({{(256 - CONTEXT_BITS){1'b0}}, context_commit ? commit_context : open_context}),
+    .read_data  (context_read_data)
+  );
+
+  // Per-space memory
+
+  // Commit write, then a frame's first read, then a probe read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      space_enable <= 1'b0;
+      space_write <= 1'b0;
+    end else begin
+      space_enable <= commit_space_write || frame_read || probe_issue;
+      space_write <= commit_space_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_space_write) begin
+      space_address <= {commit_connection, commit_space};
+    end else if (frame_read) begin
+      space_address <= {frame_connection, frame_space};
+    end else begin
+      space_address <= {probe_connection, probe_space};
+    end
+  end
+
+  lre_gated_reg #(.WIDTH(64)) u_space_write_data (
+    .clk     (clk),
+    .enable  (commit_space_write),
+    .scan_en (scan_en),
+    .d       (commit_space_state),
+    .q       (space_write_data)
+  );
+
+  lre_sram_256x64 u_space_memory (
+    .clk        (clk),
+    .enable     (space_enable),
+    .write      (space_write),
+    .address    (space_address),
+    .write_data (space_write_data),
+    .read_data  (space_read_data)
+  );
+
+endmodule

@@ -1,0 +1,159 @@
+// Engine event merge
+
+module lre_event_merge (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [7:0]        engine_valid,
+  output logic [7:0]        engine_ready,
+  input  logic [7:0][124:0] engine_data,
+  output logic              evt_valid,
+  input  logic              evt_ready,
+  output logic [127:0]      evt_data,
+  output logic              event_left,
+  output logic [2:0]        event_engine,
+  output logic [5:0]        event_acked,
+  output logic [5:0]        event_lost
+);
+
+  // Round robin
+  logic [7:0] request;
+  logic [7:0] grant;
+  logic [2:0] pointer;
+  logic [2:0] chosen;
+  logic granted;
+  logic [2:0] occupancy;
+
+  // Event in transfer from an engine
+  logic arrive;
+  logic [2:0] arrive_engine;
+  logic [127:0] incoming;
+
+  // Spare entries behind the port register
+  logic [1:0][127:0] spare;
+  logic [1:0] spare_count;
+  logic [1:0] spare_count_next;
+  logic spare_read;
+  logic spare_write;
+  logic spare_read_pointer;
+  logic spare_write_pointer;
+  logic [1:0] spare_clk;
+
+  // Port side
+  logic pop;
+  logic load_output;
+  logic output_valid_next;
+  logic [5:0] acked_count;
+  logic [5:0] lost_count;
+
+  // Hold each engine's event in its own output register until the granted transfer
+  assign request = engine_valid & ~engine_ready;
+  assign arrive = engine_ready != 8'd0;
+  assign occupancy = 3'(evt_valid) + 3'(spare_count);
+
+  // Grant only when the port register and spares can take this event and the one in transfer
+  always_comb begin
+    logic [2:0] candidate;
+    grant = 8'd0;
+    chosen = pointer;
+    granted = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      candidate = pointer + 3'(i);
+      if (!granted && request[candidate] && (occupancy + 3'(arrive) <= 3'd2)) begin
+        grant[candidate] = 1'b1;
+        chosen = candidate;
+        granted = 1'b1;
+      end
+    end
+  end
+
+  // Select the event in transfer and add the engine number
+  always_comb begin
+    arrive_engine = 3'd0;
+    incoming = 128'd0;
+    for (int k = 0; k < 8; k++) begin
+      if (engine_ready[k]) begin
+        arrive_engine = arrive_engine | 3'(k);
+        incoming[124:0] = incoming[124:0] | engine_data[k];
+      end
+    end
+    incoming[127:125] = arrive_engine;
+  end
+
+  // Next state of the port register and the spares
+  assign pop = evt_valid && evt_ready;
+  assign load_output = !evt_valid || evt_ready;
+  assign spare_read = load_output && spare_count != 2'd0;
+  assign spare_write = arrive && !(load_output && spare_count == 2'd0);
+  assign output_valid_next = load_output ? (spare_count != 2'd0 || arrive) : 1'b1;
+  assign spare_count_next = spare_count - 2'(spare_read) + 2'(spare_write);
+
+  // Control registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= 3'd0;
+      engine_ready <= 8'd0;
+      evt_valid <= 1'b0;
+      spare_count <= 2'd0;
+      spare_read_pointer <= 1'b0;
+      spare_write_pointer <= 1'b0;
+      event_left <= 1'b0;
+    end else begin
+      if (granted) begin
+        pointer <= chosen + 3'd1;
+      end
+      engine_ready <= grant;
+      evt_valid <= output_valid_next;
+      spare_count <= spare_count_next;
+      if (spare_read) begin
+        spare_read_pointer <= ~spare_read_pointer;
+      end
+      if (spare_write) begin
+        spare_write_pointer <= ~spare_write_pointer;
+      end
+      event_left <= pop;
+    end
+  end
+
+  // Port register
+  always_ff @(posedge clk) begin
+    if (load_output) begin
+      evt_data <= (spare_count != 2'd0) ? spare[spare_read_pointer] : incoming;
+    end
+  end
+
+  // Write the free spare on every arrival, so that its gate never waits on the port's ready
+  for (genvar i = 0; i < 2; i++) begin : gen_spare
+    logic [127:0] entry;
+
+    lre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrive && spare_write_pointer == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk[i])
+    );
+
+    always_ff @(posedge spare_clk[i]) begin
+      entry <= incoming;
+    end
+
+    assign spare[i] = entry;
+  end
+
+  // Count the masks of the event on the port
+  always_comb begin
+    acked_count = 6'd0;
+    lost_count = 6'd0;
+    for (int i = 0; i < 32; i++) begin
+      acked_count = acked_count + 6'(evt_data[42+i]);
+      lost_count = lost_count + 6'(evt_data[74+i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_engine <= evt_data[127:125];
+    event_acked <= acked_count;
+    event_lost <= lost_count;
+  end
+
+endmodule

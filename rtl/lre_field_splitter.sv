@@ -1,0 +1,390 @@
+// ACK frame field splitter
+
+module lre_field_splitter (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             hold,
+  input  logic             beat_valid,
+  output logic             beat_ready,
+  input  logic [63:0]      beat_data,
+  input  logic [7:0]       beat_keep,
+  input  logic             beat_last,
+  input  logic [8:0]       beat_cid,
+  input  logic [1:0]       beat_space,
+  output logic             group_valid,
+  output logic [2:0]       field_valid,
+  output logic [2:0][1:0]  field_code,
+  output logic [2:0][63:0] field_bytes,
+  output logic [2:0]       field_final,
+  output logic             group_truncated,
+  output logic             group_keep_error,
+  output logic [2:0][2:0]  field_kind,
+  output logic [2:0][1:0]  field_rank,
+  output logic [2:0]       field_odd,
+  output logic [8:0]       group_cid,
+  output logic [1:0]       group_space
+);
+
+  localparam int DEPTH = 16;
+
+  // Byte queue, head at byte 0
+  logic [DEPTH-1:0][7:0] queue_data;
+  logic [DEPTH-1:0] queue_end;
+  logic [DEPTH-1:0] queue_error;
+  logic [4:0] queue_count;
+
+  // Frame information of the frames in the queue
+  logic [1:0][10:0] info;
+  logic info_read;
+  logic info_write;
+  logic [1:0] info_count;
+  logic [10:0] head_info;
+
+  // Input side frame state
+  logic frame_start;
+  logic error_pending;
+
+  // Field position in the frame
+  logic [2:0] field_index;
+  logic index_odd;
+  logic [2:0][2:0] kind;
+  logic [2:0][1:0] rank;
+  logic [2:0] odd;
+
+  // Beat intake
+  logic beat_take;
+  logic [3:0] beat_bytes;
+  logic beat_error;
+  logic [4:0] intake_bytes;
+
+  // Parse results
+  logic [DEPTH:0] available;
+  logic [DEPTH:0] end_before;
+  logic [4:0] end_next;
+  logic [1:0] code0;
+  logic [1:0] code1;
+  logic [1:0] code2;
+  logic [4:0] end0;
+  logic [4:0] end1;
+  logic [4:0] end2;
+  logic final0;
+  logic final1;
+  logic final2;
+  logic take0;
+  logic take1;
+  logic take2;
+  logic any_final;
+  logic truncated;
+  logic end_error;
+  logic [4:0] consumed;
+  logic [1:0] taken;
+  logic [63:0] bytes1;
+  logic [63:0] bytes2;
+
+  // Queue update
+  logic [DEPTH-1:0][7:0] joined_data;
+  logic [DEPTH-1:0] joined_end;
+  logic [DEPTH-1:0] joined_error;
+  logic [DEPTH-1:0][7:0] shifted_data;
+  logic [DEPTH-1:0] shifted_end;
+  logic [DEPTH-1:0] shifted_error;
+  logic output_clk;
+
+  // Count kept bytes and check the keep pattern
+  always_comb begin
+    beat_bytes = 4'd8;
+    for (int i = 7; i >= 0; i--) begin
+      if (!beat_keep[i]) begin
+        beat_bytes = 4'(i);
+      end
+    end
+    beat_error = (beat_keep & (beat_keep + 8'd1)) != 8'd0;
+    if (!beat_last && beat_keep != 8'hFF) begin
+      beat_error = 1'b1;
+    end
+    if (beat_last && beat_keep == 8'd0) begin
+      beat_error = 1'b1;
+      beat_bytes = 4'd1;
+    end
+  end
+
+  // Take a beat while a whole one fits whatever this cycle parses
+  assign beat_ready = (queue_count <= 5'd8) && (!frame_start || info_count != 2'd2);
+  assign beat_take = beat_valid & beat_ready;
+  assign intake_bytes = beat_take ? {1'b0, beat_bytes} : 5'd0;
+  assign info_write = beat_take & frame_start;
+
+  // Thermometer of held bytes and prefix of frame ends
+  always_comb begin
+    logic seen;
+    for (int i = 0; i <= DEPTH; i++) begin
+      available[i] = queue_count >= 5'(i);
+    end
+    seen = 1'b0;
+    for (int i = 0; i <= DEPTH; i++) begin
+      end_before[i] = seen;
+      if (i < DEPTH) begin
+        seen = seen | queue_end[i];
+      end
+    end
+    end_next = 5'd0;
+    for (int i = DEPTH; i >= 1; i--) begin
+      if (queue_end[i-1]) begin
+        end_next = 5'(i);
+      end
+    end
+  end
+
+  // Chain three variable-length fields from the head as products of the held length codes
+  always_comb begin
+    logic [DEPTH-1:0][1:0] code_at;
+    logic [DEPTH:0] fits;
+    logic [3:0] first;
+    logic [3:0][3:0] pair;
+    logic [3:0][3:0][3:0] triple;
+    logic first_fits;
+    logic first_final;
+    logic pair_fits;
+    logic pair_final;
+    logic triple_fits;
+    logic triple_final;
+    logic [4:0] start;
+    logic [4:0] stop;
+
+    for (int i = 0; i < DEPTH; i++) begin
+      code_at[i] = queue_data[i][7:6];
+    end
+    for (int i = 0; i <= DEPTH; i++) begin
+      fits[i] = available[i] || end_before[i];
+    end
+
+    first_fits = 1'b0;
+    first_final = 1'b0;
+    pair_fits = 1'b0;
+    pair_final = 1'b0;
+    triple_fits = 1'b0;
+    triple_final = 1'b0;
+    for (int c0 = 0; c0 < 4; c0++) begin
+      first[c0] = code_at[0] == 2'(c0);
+      first_fits = first_fits || (first[c0] && fits[1 << c0]);
+      first_final = first_final || (first[c0] && end_before[1 << c0]);
+      for (int c1 = 0; c1 < 4; c1++) begin
+        start = 5'((1 << c0) + (1 << c1));
+        pair[c0][c1] = first[c0] && code_at[1 << c0] == 2'(c1);
+        pair_fits = pair_fits || (pair[c0][c1] && fits[start]);
+        pair_final = pair_final || (pair[c0][c1] && end_before[start]);
+        for (int c2 = 0; c2 < 4; c2++) begin
+          stop = start + 5'(1 << c2);
+          if (start <= 5'd8) begin
+            triple[c0][c1][c2] = pair[c0][c1] && code_at[start] == 2'(c2);
+            triple_fits = triple_fits || (triple[c0][c1][c2] && fits[stop]);
+            triple_final = triple_final || (triple[c0][c1][c2] && end_before[stop]);
+          end else begin
+            triple[c0][c1][c2] = 1'b0;
+          end
+        end
+      end
+    end
+
+    // Positions and codes as sums of the same products, so that no adder sits in the loop
+    code0 = code_at[0];
+    code1 = 2'd0;
+    code2 = 2'd0;
+    end0 = 5'd0;
+    end1 = 5'd0;
+    end2 = 5'd0;
+    for (int c0 = 0; c0 < 4; c0++) begin
+      end0 = end0 | ({5{first[c0]}} & 5'(1 << c0));
+      code1 = code1 | ({2{first[c0]}} & code_at[1 << c0]);
+      for (int c1 = 0; c1 < 4; c1++) begin
+        end1 = end1 | ({5{pair[c0][c1]}} & 5'((1 << c0) + (1 << c1)));
+        if ((1 << c0) + (1 << c1) <= 8) begin
+          code2 = code2 | ({2{pair[c0][c1]}} & code_at[(1 << c0) + (1 << c1)]);
+        end
+        for (int c2 = 0; c2 < 4; c2++) begin
+          end2 = end2 | ({5{triple[c0][c1][c2]}} & 5'((1 << c0) + (1 << c1) + (1 << c2)));
+        end
+      end
+    end
+
+    final0 = first_final;
+    final1 = pair_final;
+    final2 = triple_final;
+    take0 = !hold && first_fits;
+    take1 = take0 && !final0 && pair_fits;
+    take2 = take1 && !final1 && triple_fits;
+  end
+
+  // Close the group
+  always_comb begin
+    any_final = (take0 && final0) || (take1 && final1) || (take2 && final2);
+    truncated = any_final && (end_next != (take2 ? end2 : take1 ? end1 : end0));
+    end_error = queue_error[end_next[3:0] - 4'd1];
+    if (any_final) begin
+      consumed = end_next;
+    end else if (take2) begin
+      consumed = end2;
+    end else if (take1) begin
+      consumed = end1;
+    end else if (take0) begin
+      consumed = end0;
+    end else begin
+      consumed = 5'd0;
+    end
+    taken = 2'(take0) + 2'(take1) + 2'(take2);
+  end
+
+  // Select the bytes of the second and third fields
+  always_comb begin
+    case (end0[3:0])
+      4'd1: bytes1 = queue_data[8:1];
+      4'd2: bytes1 = queue_data[9:2];
+      4'd4: bytes1 = queue_data[11:4];
+      default: bytes1 = queue_data[15:8];
+    endcase
+    case (end1[3:0])
+      4'd2: bytes2 = queue_data[9:2];
+      4'd3: bytes2 = queue_data[10:3];
+      4'd4: bytes2 = queue_data[11:4];
+      4'd5: bytes2 = queue_data[12:5];
+      4'd6: bytes2 = queue_data[13:6];
+      default: bytes2 = queue_data[15:8];
+    endcase
+  end
+
+  // Append the beat behind the held bytes
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [4:0] offset;
+      offset = 5'(i) - queue_count;
+      if (5'(i) < queue_count) begin
+        joined_data[i] = queue_data[i];
+        joined_end[i] = queue_end[i];
+        joined_error[i] = queue_error[i];
+      end else begin
+        joined_data[i] = beat_data[8*offset[2:0] +: 8];
+        joined_end[i] = beat_take && beat_last && (offset == intake_bytes - 5'd1);
+        joined_error[i] = beat_take && beat_last && (offset == intake_bytes - 5'd1) && (error_pending || beat_error);
+      end
+    end
+  end
+
+  // Drop the consumed bytes
+  always_comb begin
+    logic [DEPTH-1:0][9:0] joined;
+    logic [DEPTH-1:0][9:0] kept;
+    for (int i = 0; i < DEPTH; i++) begin
+      joined[i] = {joined_error[i], joined_end[i], joined_data[i]};
+    end
+    kept = joined >> (10 * consumed);
+    for (int i = 0; i < DEPTH; i++) begin
+      {shifted_error[i], shifted_end[i], shifted_data[i]} = kept[i];
+    end
+  end
+
+  // Queue registers
+  always_ff @(posedge clk) begin
+    queue_data <= shifted_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_end <= '0;
+      queue_error <= '0;
+      queue_count <= 5'd0;
+      frame_start <= 1'b1;
+      error_pending <= 1'b0;
+      field_index <= 3'd0;
+      index_odd <= 1'b0;
+    end else begin
+      queue_end <= shifted_end;
+      queue_error <= shifted_error;
+      queue_count <= queue_count + intake_bytes - consumed;
+      if (beat_take) begin
+        frame_start <= beat_last;
+        error_pending <= !beat_last && (error_pending || beat_error);
+      end
+      if (any_final) begin
+        field_index <= 3'd0;
+        index_odd <= 1'b0;
+      end else if (take0) begin
+        field_index <= (4'(field_index) + 4'(taken) > 4'd5) ? 3'd5 : field_index + 3'(taken);
+        index_odd <= index_odd ^ taken[0];
+      end
+    end
+  end
+
+  // Name each field's place: 0 to 4 the header fields, 5 past First ACK Range, ranked among those of the group
+  always_comb begin
+    logic [3:0] index;
+    logic [1:0] past;
+    past = 2'd0;
+    for (int j = 0; j < 3; j++) begin
+      index = 4'(field_index) + 4'(j);
+      kind[j] = (index > 4'd5) ? 3'd5 : index[2:0];
+      rank[j] = past;
+      odd[j] = index_odd ^ j[0];
+      if (index >= 4'd5) begin
+        past = past + 2'd1;
+      end
+    end
+  end
+
+  // Frame information queue
+  assign info_read = any_final;
+  assign head_info = info[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info_count <= 2'd0;
+    end else begin
+      info_count <= info_count + 2'(info_write) - 2'(info_read);
+    end
+  end
+
+  // Shift the information queue so that its head is entry 0
+  always_ff @(posedge clk) begin
+    if (info_read) begin
+      info[0] <= info[1];
+    end
+    if (info_write) begin
+      if (info_count - 2'(info_read) == 2'd0) begin
+        info[0] <= {beat_cid, beat_space};
+      end else begin
+        info[1] <= {beat_cid, beat_space};
+      end
+    end
+  end
+
+  // Group register, held while the pipeline holds
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else if (!hold) begin
+      group_valid <= take0;
+    end
+  end
+
+  lre_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (take0),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    field_valid <= {take2, take1, take0};
+    field_code <= {code2, code1, code0};
+    field_bytes <= {bytes2, bytes1, queue_data[7:0]};
+    field_final <= {take2 && final2, take1 && final1, take0 && final0};
+    group_truncated <= truncated;
+    group_keep_error <= any_final && end_error;
+    field_kind <= kind;
+    field_rank <= rank;
+    field_odd <= odd;
+    group_cid <= head_info[10:2];
+    group_space <= head_info[1:0];
+  end
+
+endmodule

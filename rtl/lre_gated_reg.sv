@@ -1,0 +1,26 @@
+// Clock-gated register
+
+module lre_gated_reg #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             enable,
+  input  logic             scan_en,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic gated_clk;
+
+  lre_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    q <= d;
+  end
+
+endmodule
