@@ -692,7 +692,7 @@ Where requests meet
    * - An OPEN and ranges of the same connection
      - A frame uses the connection's state as it is when its first descriptor leaves the range buffer. A frame whose first descriptor leaves before the OPEN is applied commits first, then the OPEN is applied. A frame that starts after the OPEN sees the fresh state. Descriptors that leave while the connection is closed are dropped.
    * - Two frames of one connection back to back
-     - The second frame sees everything the first committed: in-flight bits, largest acknowledged, loss time and context. A second frame whose first descriptor enters the range port at most 8 cycles after a first frame that has one descriptor of one step sees the first frame's context without waiting for the memory write.
+     - The second frame sees everything the first committed: in-flight bits, largest acknowledged, loss time and context. Its first step waits while the first frame is between its first read and the stage before its commit, issues in the cycle of the commit, and reads the committed state. When a frame of one one-step descriptor enters the range port in cycle 0, a second frame of its connection that entered by cycle 6 has the committed state in its registers at the end of cycle 8, memory read included.
    * - The commit write and reads of the context and per-space memories
      - Each memory has one port. The commit write goes first, then an OPEN initialization, then a frame's first read, then a timer read; the loser waits a cycle. A read that waits sees the written value.
    * - A timer walk and a frame of the same space

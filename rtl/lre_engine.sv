@@ -95,6 +95,9 @@ module lre_engine
   logic            frame_loading;
   logic            walk_idle;
   logic            first_hazard;
+  logic            commit_same;
+  logic [31:0]     walk_row;
+  logic            walk_recovery_open;
 
   // Compare pipeline
   logic              s2_valid;
@@ -130,7 +133,9 @@ module lre_engine
   context_t          commit_context;
   space_state_t      commit_space_state;
   logic              commit_next;
+  logic              commit_space_next;
   logic [5:0]        commit_next_connection;
+  logic [1:0]        commit_next_space;
   logic              commit_loss_armed;
   logic              commit_recovery_open;
   logic              event_push;
@@ -200,7 +205,6 @@ module lre_engine
   logic              space_enable;
   logic              space_write;
   logic [7:0]        space_address;
-  space_state_t      space_write_data;
   space_state_t      space_read_data;
 
   // Frame credits
@@ -231,14 +235,20 @@ module lre_engine
 
   // Walk control (S1)
 
-  // Hold a frame's first step while an older frame of its connection is in S2 to S7
+  // Hold a frame's first step while an older frame of its connection is in S2 to S6
   assign first_hazard =
     (s2_valid && (s2_connection == frame_connection)) ||
     (s3_valid && (s3_info.connection == frame_connection)) ||
     (s4_valid && (s4_connection == frame_connection)) ||
     (update_valid[0] && (update_connection[0] == frame_connection)) ||
-    (update_valid[1] && (update_connection[1] == frame_connection)) ||
-    (update_valid[2] && (update_connection[2] == frame_connection));
+    (update_valid[1] && (update_connection[1] == frame_connection));
+
+  // A first step may issue beside the S7 commit of its connection. The commit
+  // writes both memories before the step reads them, but the flight-map row and
+  // the recovery flag are taken here as the commit leaves them.
+  assign commit_same = commit && (commit_connection == frame_connection);
+  assign walk_row = commit_same ? (flight_row & commit_keep) : flight_row;
+  assign walk_recovery_open = recovery_open[frame_connection] || (commit_same && commit_recovery_open);
 
   assign event_credit = (frames_in_flight != 3'(EVENT_SLOTS));
   assign apply_send = apply_valid && (apply_kind == SENT_SEND);
@@ -257,11 +267,11 @@ module lre_engine
     .bank_reserved     (bank_reserved),
     .first_hazard      (first_hazard),
     .context_port_busy (commit_next || apply_open),
-    .space_port_busy   (commit_space_write),
+    .space_port_busy   (commit_space_next),
     .event_credit      (event_credit),
-    .recovery_open     (recovery_open[frame_connection]),
+    .recovery_open     (walk_recovery_open),
     .probe_busy        (probe_busy),
-    .flight_row        (flight_row),
+    .flight_row        (walk_row),
     .row_read          (row_read),
     .timer_start       (timer_start),
     .timer_connection  (timer_connection),
@@ -373,7 +383,9 @@ module lre_engine
     .stage_connection      (update_connection),
     .update_space          (update_space),
     .commit_next           (commit_next),
+    .commit_space_next     (commit_space_next),
     .commit_next_connection  (commit_next_connection),
+    .commit_next_space     (commit_next_space),
     .commit                (commit),
     .commit_space_write    (commit_space_write),
     .commit_connection     (commit_connection),
@@ -460,7 +472,7 @@ module lre_engine
     .reset            (reset),
     .now              (now_q),
     .idle             (walk_idle),
-    .port_free        (!commit_next && !commit_space_write && !apply_valid),
+    .port_free        (!commit_next && !commit_space_next && !apply_valid),
     .blocked          (probe_blocked),
     .loss_armed       (loss_armed),
     .recovery_open    (recovery_open),
@@ -633,20 +645,21 @@ module lre_engine
 
   // Per-space memory
 
-  // Commit write, then a frame's first read, then a probe read
+  // Commit write, then a frame's first read, then a probe read.
+  // As for the context, the commit's address comes from S6 and its data from S7.
   always_ff @(posedge clk) begin
     if (reset) begin
       space_enable <= 1'b0;
       space_write <= 1'b0;
     end else begin
-      space_enable <= commit_space_write || frame_read || probe_issue;
-      space_write <= commit_space_write;
+      space_enable <= commit_space_next || frame_read || probe_issue;
+      space_write <= commit_space_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit_space_write) begin
-      space_address <= {commit_connection, commit_space};
+    if (commit_space_next) begin
+      space_address <= {commit_next_connection, commit_next_space};
     end else if (frame_read) begin
       space_address <= {frame_connection, frame_space};
     end else begin
@@ -654,20 +667,12 @@ module lre_engine
     end
   end
 
-  lre_gated_reg #(.WIDTH(64)) u_space_write_data (
-    .clk     (clk),
-    .enable  (commit_space_write),
-    .scan_en (scan_en),
-    .d       (commit_space_state),
-    .q       (space_write_data)
-  );
-
   lre_sram_256x64 u_space_memory (
     .clk        (clk),
     .enable     (space_enable),
     .write      (space_write),
     .address    (space_address),
-    .write_data (space_write_data),
+    .write_data (commit_space_state),
     .read_data  (space_read_data)
   );
 

@@ -31,7 +31,9 @@ module lre_frame_update
 
   // Memory writes of the next cycle's commit
   output logic            commit_next,
+  output logic            commit_space_next,
   output logic [5:0]      commit_next_connection,
+  output logic [1:0]      commit_next_space,
 
   // Commit in S7
   output logic            commit,
@@ -372,7 +374,9 @@ module lre_frame_update
 
   // Commit
   assign commit_next = s6_valid && !s6.bad;
+  assign commit_space_next = commit_next && (s6.timer || s6.above);
   assign commit_next_connection = s6.connection;
+  assign commit_next_space = s6.space;
   assign commit = s7_valid && !s7.bad;
   assign commit_space_write = commit && (s7.timer || s7.above);
   assign commit_connection = s7.connection;
