@@ -477,23 +477,28 @@ time. It processes each frame as a whole: nothing a frame does is visible until 
 descriptor commits, and a frame whose last descriptor has ``good`` = 0 changes nothing.
 
 For a frame with Largest Acknowledged ``L`` in space ``s`` of connection ``c``, the engine
-examines every packet number ``p`` of the frame's descriptors. The packet ``p`` is present when
+examines every packet number ``p`` of the frame's descriptors that lies less than 32 below
+``L``. The packet ``p`` is present when
 its slot is in flight and the slot's record holds space ``s`` and the same bits 19 to 5 of the
 packet number. Then, in this order:
 
 1. Acknowledgement. A present packet inside a range is acknowledged. The acknowledged bytes
-   are the sum of the sizes of the acknowledged packets that were sent after the start of the
-   recovery period (all of them when no recovery period is open).
+   are the sum of the sizes of the acknowledged packets, ack-eliciting or not, that were sent
+   after the start of the recovery period (all of them when no recovery period is open). A
+   packet sent in the same tick as the start is not after it.
 2. RTT sample. If the packet ``L`` itself is acknowledged by this frame and is ack-eliciting,
    then ``latest_rtt = now - send_time(L)``. On the connection's first sample, ``min_rtt`` and
-   ``smoothed_rtt`` take that value. On later samples ``min_rtt`` takes the smaller value, the
+   ``smoothed_rtt`` take that value. Before the first sample ``latest_rtt`` is 0 and
+   ``smoothed_rtt`` is ``INIT_RTT`` (RFC 9002, appendix A.4). On later samples ``min_rtt`` takes the smaller value, the
    ACK delay is limited to ``MAX_ACK_DELAY``, and it is taken off ``latest_rtt`` when the
    result is still at least ``min_rtt``; ``smoothed_rtt`` becomes ``(7 * smoothed_rtt +
    adjusted_rtt) / 8``, rounded down (RFC 9002, section 5.3). RTT values saturate at 2^28 - 1.
 3. Window growth. When ``cwnd`` is below ``ssthresh``, ``cwnd`` grows by the acknowledged
    bytes (slow start). Otherwise the acknowledged bytes are added to a byte count, and when
    the count reaches ``cwnd``, ``cwnd`` is taken off it and ``cwnd`` grows by
-   ``MAX_DATAGRAM``, at most once per frame (RFC 9002, section 7.3).
+   ``MAX_DATAGRAM``, at most once per frame (RFC 9002, section 7.3). This step runs for every
+   good ACK frame, even one that acknowledges nothing new, so a carried byte count can grow
+   the window. ``cwnd`` and the byte count saturate at 2^32 - 1.
 4. Loss by packet threshold. A present packet in a gap with ``p <= L - 3`` is lost.
 5. Loss by time threshold. The loss delay is ``max(9/8 * max(smoothed_rtt, latest_rtt),
    GRANULARITY)``, with the RTT values after step 2 and the product rounded down. A present
@@ -521,12 +526,22 @@ Timer
 
 When the range buffer is empty, the engine checks the spaces that have a loss time, one per
 idle cycle in turn. When ``now`` has reached a space's loss time, the engine walks that space's
-window below its stored largest acknowledged, as a frame that acknowledges nothing: steps 4 to
-7 above apply, with ``L`` the stored largest acknowledged. It always issues a TIMER event. A
-timer walk that finds no lost packet leaves the window unchanged and stores the new loss time.
+window, the 31 packet numbers below its stored largest acknowledged, as a frame that
+acknowledges nothing: steps 4 to 7 above apply, with ``L`` the stored largest acknowledged,
+and the walk always stores its new loss time (or none). It always issues a TIMER event, and
+it never grows the window. A timer walk that finds no lost packet leaves the window
+unchanged. When two spaces are due at once, the order of their walks is free.
 
 A range for a connection that is not open is dropped and counted (``range_dropped``, and the
-``DROPPED`` counter of its engine), and gives no event.
+``DROPPED`` counter of its engine), and gives no event. The engine decides at a frame's first
+descriptor: if that one is dropped, every descriptor of the frame is dropped and counted. A
+descriptor without ``first`` that arrives with no frame in progress is dropped and counted.
+
+The engine reads ``now`` while it processes a frame, between the frame's first descriptor
+leaving the range buffer and its event, so a time compared with ``now`` is exact only to a
+few ticks. The engine starts a frame only while fewer than four of its frames wait for their
+events to leave, so event back-pressure stops the range buffer and never the late pipeline
+stages.
 
 Events
 ------
@@ -565,7 +580,9 @@ merge takes the eight engines' events round-robin and adds the engine number.
      - ``engine``
      - engine number (top level only)
 
-An ERROR event has both masks 0 and the unchanged window. Events of one engine leave in the
+An ERROR event has both masks 0 and the unchanged window. Its ``largest`` is the frame's
+Largest Acknowledged when the decoder had read the First ACK Range before the frame failed,
+and 0 otherwise, and its ``space`` is ``ack_space`` as received, 3 included. Events of one engine leave in the
 order of their frames. Events of different engines are ordered by the merge's round robin.
 
 Configuration and status registers
@@ -713,6 +730,9 @@ Throughput
 
 The decoder issues at most one descriptor per cycle. A descriptor that covers N packet numbers
 holds its engine for ``ceil(N / WALK_WIDTH)`` cycles, and an engine takes a new frame's first
-descriptor in the cycle after the previous frame's last step. With ``WALK_WIDTH`` of 8 and
+descriptor in the cycle after the previous frame's last step, unless the new frame waits for a
+frame of its own connection or for an event slot. Note that the last descriptor of a frame
+covers the window down to its bottom, so a frame of one short range still walks 32 packet
+numbers: this is an open item of the design review. With ``WALK_WIDTH`` of 8 and
 frames of four ranges spread over the engines, the array sustains at least 750 ranges per
 1,000 core cycles (``ranges_per_kcycle``, the specification's figure).

@@ -286,10 +286,9 @@ module lre_array_tb;
   logic [127:0] evt_sample = 0;
   bit evt_hold = 0;
   logic [127:0] evt_held_data = 0;
-  longint event_count[ENGINES];
   longint last_event_cycle = 0;
 
-  // Engine-level bookkeeping for figures
+  // Frames that are finished, for figures
   frame_request answered_frames[$];
 
   initial begin
@@ -297,7 +296,6 @@ module lre_array_tb;
       sent_current[e] = null;
       sent_idle[e] = 0;
       sent_fire[e] = 0;
-      event_count[e] = 0;
       for (int c = 0; c < CONNECTIONS; c++)
         for (int s = 0; s < SPACES; s++) begin
           last_sent_number[e][c][s] = 0;
@@ -380,7 +378,6 @@ module lre_array_tb;
       else begin
         text = model.observe_event(evt_sample, cycle);
         events_checked++;
-        event_count[evt_sample[127:125]]++;
         last_event_cycle = cycle;
         if (text != "")
           fail(text);
@@ -843,7 +840,7 @@ module lre_array_tb;
       return;
     end
 
-    // Counters lie between their values at the two ends of the read; a read across a core reset edge may see either side
+    // Counters lie between their values at the two ends of the read; across a core reset edge either side holds
     if (counter >= 0 && core_assert_cycle + RESET_REACH + 2 >= request.address_cycle - 8 &&
         core_assert_cycle <= request.response_cycle)
       return;
@@ -1441,7 +1438,7 @@ module lre_array_tb;
     main.idle_before = rng.below(knob_frame_idle_max + 1);
     item.frames.delete();
 
-    // Unsend gap numbers that were chosen to stay unsent: they are skipped packet numbers
+    // A bad frame first, then repeats or an older frame after
     if (rng.chance(knob_bad_percent))
       item.frames.push_back(bad_frame(main, e, c, s));
     item.frames.push_back(main);
@@ -1721,7 +1718,7 @@ module lre_array_tb;
     check_counters();
   endtask
 
-  // Corrupt a frame's bytes
+  // Frame from edited fields
   function automatic frame_request frame_with(int engine, int connection, int space, ack_fields fields,
                                               string label);
     byte unsigned bytes[$];
@@ -1729,7 +1726,7 @@ module lre_array_tb;
     return frame_of_bytes(engine, connection, space, bytes, label);
   endfunction
 
-  // Decoder: top_number ranges, top_number numbers, and frames that are bad
+  // Decoder: long ranges, large numbers, and frames that are bad
   task automatic test_decoder();
     logic [61:0] highs[$];
     logic [61:0] lows[$];

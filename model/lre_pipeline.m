@@ -1,0 +1,936 @@
+-- Loss-recovery engine pipeline model
+
+const
+  CONNECTIONS: 2;
+  WINDOW: 4;
+  WALK_WIDTH: 2;
+  NUMBERS: 4;
+  SECOND_NUMBERS: 1;
+  BUFFER_DEPTH: 2;
+  SENT_DEPTH: 1;
+  VERSIONS: 4;
+  REOPENS: 1;
+  FRAMES_IN_FLIGHT: 2;
+
+type
+  connection_t: 0..CONNECTIONS-1;
+  number_t: 0..NUMBERS-1;
+  next_t: 0..NUMBERS;
+  slot_t: 0..WINDOW-1;
+  bank_t: 0..WALK_WIDTH-1;
+  tag_t: 0..(NUMBERS-1)/WINDOW;
+  lane_t: 0..WINDOW-1;
+  walk_t: 0..WALK_WIDTH-1;
+  version_t: 0..VERSIONS-1;
+  lanes_t: array [lane_t] of boolean;
+
+  descriptor_t: record
+    connection: connection_t;
+    high: number_t;
+    range_length: 1..WINDOW;
+    gap_length: 0..WINDOW-1;
+    first: boolean;
+    last: boolean;
+    good: boolean;
+  end;
+
+  entry_t: record
+    valid: boolean;
+    largest: number_t;
+    loss_timer: boolean;
+  end;
+
+  step_t: record
+    valid: boolean;
+    connection: connection_t;
+    largest: number_t;
+    timer: boolean;
+    good: boolean;
+    first: boolean;
+    last: boolean;
+    lane: lane_t;
+    count: 0..WALK_WIDTH;
+    in_range: array [walk_t] of boolean;
+    match: array [walk_t] of boolean;
+    present: array [walk_t] of boolean;
+    read_version: version_t;
+    read_entry: entry_t;
+    ticket: version_t;
+  end;
+
+  frame_t: record
+    valid: boolean;
+    connection: connection_t;
+    largest: number_t;
+    timer: boolean;
+    good: boolean;
+    acked: lanes_t;
+    lost: lanes_t;
+    candidates: lanes_t;
+    read_version: version_t;
+    read_entry: entry_t;
+    ticket: version_t;
+    version: version_t;
+    entry: entry_t;
+  end;
+
+  result_t: record
+    valid: boolean;
+    connection: connection_t;
+    version: version_t;
+    entry: entry_t;
+  end;
+
+  command_kind_t: enum {SEND, OPEN, RETIRE};
+  command_t: record
+    kind: command_kind_t;
+    connection: connection_t;
+    number: number_t;
+    slot: slot_t;
+  end;
+
+  record_t: record
+    tag: tag_t;
+  end;
+
+var
+  -- Send scheduler and hub
+  sender_open: array [connection_t] of boolean;
+  opens: array [connection_t] of 0..REOPENS+1;
+  next_number: array [connection_t] of next_t;
+  hub: descriptor_t;
+  hub_valid: boolean;
+
+  -- Ports and range buffer
+  range_port: descriptor_t;
+  range_port_valid: boolean;
+  buffer: array [0..BUFFER_DEPTH-1] of descriptor_t;
+  buffer_count: 0..BUFFER_DEPTH;
+  sent_port: array [0..SENT_DEPTH-1] of command_t;
+  sent_count: 0..SENT_DEPTH;
+
+  -- Walk control (S1)
+  walk_offset: 0..WINDOW;
+  frame_active: boolean;
+  frame_connection: connection_t;
+  frame_largest: number_t;
+  frame_dropped: boolean;
+  frame_ticket: version_t;
+  timer_walk: boolean;
+  timer_read_version: version_t;
+  timer_read_entry: entry_t;
+
+  -- Stages S2 to S7
+  stage2: step_t;
+  stage3: step_t;
+  stage4: step_t;
+  pending: frame_t;
+  stage5: frame_t;
+  stage6: frame_t;
+  stage7: frame_t;
+
+  -- Forwarding registers of the update stages
+  rtt_result: result_t;
+  window_result: result_t;
+
+  -- Tables
+  open: array [connection_t] of boolean;
+  flight: array [connection_t] of array [slot_t] of boolean;
+  ring: array [connection_t] of array [slot_t] of record_t;
+  context_version: array [connection_t] of version_t;
+  space_entry: array [connection_t] of entry_t;
+
+  -- Updates each connection has issued, by first read order
+  issued: array [connection_t] of version_t;
+
+-- Arithmetic
+
+-- Packets each connection sends; the second one only serves to interleave
+function sent_limit(connection: connection_t): next_t;
+begin
+  if connection = 0 then
+    return NUMBERS;
+  end;
+  return SECOND_NUMBERS;
+end;
+
+function slot_of(number: number_t): slot_t;
+begin
+  return number % WINDOW;
+end;
+
+function bank_of(number: number_t): bank_t;
+begin
+  return number % WALK_WIDTH;
+end;
+
+function next_version(version: version_t): version_t;
+begin
+  return (version + 1) % VERSIONS;
+end;
+
+function window_lanes(number: number_t): 1..WINDOW;
+begin
+  if number + 1 < WINDOW then
+    return number + 1;
+  end;
+  return WINDOW;
+end;
+
+-- Lanes that an older frame already owns
+
+function frame_owns(frame: frame_t; connection: connection_t; number: number_t): boolean;
+begin
+  return frame.valid
+    & frame.connection = connection
+    & number <= frame.largest
+    & frame.largest - number < WINDOW
+    & (frame.acked[frame.largest - number] | frame.lost[frame.largest - number]);
+end;
+
+-- Give the lanes that an S4 step settles this cycle
+function step_owns(step: step_t; connection: connection_t; number: number_t): boolean;
+var
+  lane: 0..2*WINDOW;
+begin
+  if !step.valid | step.connection != connection | number > step.largest then
+    return false;
+  end;
+  lane := step.largest - number;
+  for index: walk_t do
+    if index < step.count & step.lane + index = lane & step.present[index] then
+      return step.in_range[index] | lane >= 3;
+    end;
+  end;
+  return false;
+end;
+
+-- Commit snoop
+
+procedure snoop_step(var step: step_t; commit: frame_t);
+begin
+  if step.valid & step.first & step.connection = commit.connection then
+    step.read_version := commit.version;
+    step.read_entry := commit.entry;
+  end;
+end;
+
+procedure snoop_frame(var frame: frame_t; commit: frame_t);
+begin
+  if frame.valid & frame.connection = commit.connection then
+    frame.read_version := commit.version;
+    frame.read_entry := commit.entry;
+  end;
+end;
+
+-- Queues
+
+procedure pop_buffer();
+begin
+  for index: 0..BUFFER_DEPTH-1 do
+    if index + 1 < buffer_count then
+      buffer[index] := buffer[index + 1];
+    end;
+  end;
+  buffer_count := buffer_count - 1;
+  undefine buffer[buffer_count];
+end;
+
+procedure pop_command();
+begin
+  for index: 0..SENT_DEPTH-1 do
+    if index + 1 < sent_count then
+      sent_port[index] := sent_port[index + 1];
+    end;
+  end;
+  sent_count := sent_count - 1;
+  undefine sent_port[sent_count];
+end;
+
+procedure push_command(kind: command_kind_t; connection: connection_t; number: number_t; slot: slot_t);
+begin
+  sent_port[sent_count].kind := kind;
+  sent_port[sent_count].connection := connection;
+  sent_port[sent_count].number := number;
+  sent_port[sent_count].slot := slot;
+  if kind != SEND then
+    undefine sent_port[sent_count].number;
+  end;
+  if kind = OPEN then
+    undefine sent_port[sent_count].slot;
+  end;
+  sent_count := sent_count + 1;
+end;
+
+procedure clear_step(var step: step_t);
+begin
+  undefine step;
+  step.valid := false;
+end;
+
+procedure clear_frame(var frame: frame_t);
+begin
+  undefine frame;
+  frame.valid := false;
+end;
+
+-- Work between a first read and a commit
+
+function in_progress(connection: connection_t): boolean;
+begin
+  return (frame_active & !frame_dropped & frame_connection = connection)
+    | (stage2.valid & stage2.connection = connection)
+    | (stage3.valid & stage3.connection = connection)
+    | (stage4.valid & stage4.connection = connection)
+    | (pending.valid & pending.connection = connection)
+    | (stage5.valid & stage5.connection = connection)
+    | (stage6.valid & stage6.connection = connection)
+    | (stage7.valid & stage7.connection = connection);
+end;
+
+-- One clock cycle
+
+procedure clock(late: 0..2; timer_connection: 0..CONNECTIONS);
+var
+  old2: step_t;
+  old3: step_t;
+  old4: step_t;
+  old_pending: frame_t;
+  old5: frame_t;
+  old6: frame_t;
+  old7: frame_t;
+  port_busy: boolean;
+  bank_busy: array [bank_t] of boolean;
+  command: command_t;
+  apply: boolean;
+  number: -WINDOW..NUMBERS-1;
+  lane: 0..2*WINDOW;
+  input_version: version_t;
+  input_entry: entry_t;
+  waiting: boolean;
+  head: descriptor_t;
+  total: 0..2*WINDOW;
+  step_lane: 0..2*WINDOW;
+  count: 0..2*WINDOW;
+  largest: number_t;
+  first: boolean;
+  last: boolean;
+  good: boolean;
+  proceed: boolean;
+  moved: boolean;
+  busy: array [connection_t] of boolean;
+  settling: array [connection_t] of boolean;
+  idle: boolean;
+begin
+  idle := !timer_walk & !frame_active & buffer_count = 0;
+  for connection: connection_t do
+    busy[connection] := in_progress(connection);
+    settling[connection] := (stage2.valid & stage2.connection = connection)
+      | (stage3.valid & stage3.connection = connection)
+      | (stage4.valid & stage4.connection = connection)
+      | (pending.valid & pending.connection = connection);
+  end;
+  old2 := stage2;
+  old3 := stage3;
+  old4 := stage4;
+  old_pending := pending;
+  old5 := stage5;
+  old6 := stage6;
+  old7 := stage7;
+  port_busy := false;
+  moved := false;
+  for bank: bank_t do
+    bank_busy[bank] := false;
+  end;
+
+  -- S7 commit
+  if old7.valid & (old7.good | old7.timer) then
+    for index: lane_t do
+      if old7.acked[index] | old7.lost[index] then
+        assert !(old7.acked[index] & old7.lost[index]) "packet both acknowledged and lost";
+        number := old7.largest - index;
+        assert flight[old7.connection][slot_of(number)] "commit ends a packet that is not in flight";
+        assert ring[old7.connection][slot_of(number)].tag = number / WINDOW "commit ends another packet than the frame named";
+        flight[old7.connection][slot_of(number)] := false;
+        undefine ring[old7.connection][slot_of(number)];
+      end;
+    end;
+    context_version[old7.connection] := old7.version;
+    space_entry[old7.connection] := old7.entry;
+    port_busy := true;
+  end;
+
+  -- S6 time threshold, window and loss time
+  stage7 := old6;
+  if old6.valid & (old6.good | old6.timer) then
+    if window_result.valid & window_result.connection = old6.connection then
+      input_version := window_result.version;
+      input_entry := window_result.entry;
+    else
+      input_version := old6.read_version;
+      input_entry := old6.read_entry;
+    end;
+    assert input_version = old6.ticket "S6 uses a stale context";
+    waiting := false;
+    for index: lane_t do
+      if old6.candidates[index] then
+        if (index = 2 & late >= 1) | (index = 1 & late = 2) then
+          stage7.lost[index] := true;
+        else
+          waiting := true;
+        end;
+      end;
+    end;
+    stage7.version := next_version(input_version);
+    stage7.entry := input_entry;
+    if old6.timer then
+      stage7.entry.loss_timer := waiting;
+    elsif !input_entry.valid | input_entry.largest < old6.largest then
+      stage7.entry.valid := true;
+      stage7.entry.largest := old6.largest;
+      stage7.entry.loss_timer := waiting;
+    end;
+    window_result.valid := true;
+    window_result.connection := old6.connection;
+    window_result.version := stage7.version;
+    window_result.entry := stage7.entry;
+  end;
+
+  -- S5 RTT estimator
+  stage6 := old5;
+  if old5.valid & (old5.good | old5.timer) then
+    if rtt_result.valid & rtt_result.connection = old5.connection then
+      input_version := rtt_result.version;
+    elsif window_result.valid & window_result.connection = old5.connection then
+      input_version := window_result.version;
+    else
+      input_version := old5.read_version;
+    end;
+    assert input_version = old5.ticket "S5 uses a stale context";
+    stage6.version := next_version(input_version);
+    rtt_result.valid := true;
+    rtt_result.connection := old5.connection;
+    rtt_result.version := stage6.version;
+    undefine rtt_result.entry;
+  end;
+
+  -- S4 byte sum and pending masks
+  clear_frame(stage5);
+  if old4.valid then
+    if old4.first then
+      assert !pending.valid "two frames in S4";
+      pending.valid := true;
+      pending.connection := old4.connection;
+      pending.largest := old4.largest;
+      pending.timer := old4.timer;
+      pending.read_version := old4.read_version;
+      pending.read_entry := old4.read_entry;
+      pending.ticket := old4.ticket;
+      for index: lane_t do
+        pending.acked[index] := false;
+        pending.lost[index] := false;
+        pending.candidates[index] := false;
+      end;
+    end;
+    for index: walk_t do
+      if index < old4.count & old4.present[index] then
+        lane := old4.lane + index;
+        if old4.in_range[index] then
+          pending.acked[lane] := true;
+        elsif lane >= 3 then
+          pending.lost[lane] := true;
+        else
+          pending.candidates[lane] := true;
+        end;
+      end;
+    end;
+    if old4.last then
+      pending.good := old4.good;
+      stage5 := pending;
+      clear_frame(pending);
+    end;
+  end;
+
+  -- S3 compare row, with older frames' masks forwarded by connection
+  stage4 := old3;
+  if old3.valid then
+    for index: walk_t do
+      if index < old3.count then
+        number := old3.largest - old3.lane - index;
+        stage4.present[index] := old3.match[index]
+          & flight[old3.connection][slot_of(number)]
+          & !(old3.first & step_owns(old4, old3.connection, number))
+          & !(old3.first & frame_owns(old_pending, old3.connection, number))
+          & !frame_owns(old5, old3.connection, number)
+          & !frame_owns(old6, old3.connection, number)
+          & !frame_owns(old7, old3.connection, number);
+      end;
+    end;
+  end;
+
+  -- S2 memories read
+  stage3 := old2;
+  clear_step(stage2);
+
+  -- Give every later frame of the connection the values that S7 writes
+  if old7.valid & (old7.good | old7.timer) then
+    snoop_step(stage3, old7);
+    snoop_step(stage4, old7);
+    snoop_frame(pending, old7);
+    snoop_frame(stage5, old7);
+    snoop_frame(stage6, old7);
+    snoop_frame(stage7, old7);
+    if timer_walk & frame_connection = old7.connection then
+      timer_read_version := old7.version;
+      timer_read_entry := old7.entry;
+    end;
+  end;
+
+  -- Sent port, which waits for frames of its connection
+  apply := false;
+  if sent_count > 0 then
+    command := sent_port[0];
+    apply := !busy[command.connection];
+    switch command.kind
+    case SEND:
+      if open[command.connection] then
+        apply := apply & !flight[command.connection][slot_of(command.number)];
+      end;
+    case OPEN:
+      apply := apply & !port_busy;
+    case RETIRE:
+    end;
+  end;
+  if apply then
+    pop_command();
+    moved := true;
+    switch command.kind
+    case SEND:
+      if open[command.connection] then
+        flight[command.connection][slot_of(command.number)] := true;
+        ring[command.connection][slot_of(command.number)].tag := command.number / WINDOW;
+        bank_busy[bank_of(command.number)] := true;
+      end;
+    case OPEN:
+      open[command.connection] := true;
+      for slot: slot_t do
+        flight[command.connection][slot] := false;
+        undefine ring[command.connection][slot];
+      end;
+      issued[command.connection] := next_version(issued[command.connection]);
+      context_version[command.connection] := issued[command.connection];
+      space_entry[command.connection].valid := false;
+      space_entry[command.connection].loss_timer := false;
+      undefine space_entry[command.connection].largest;
+      port_busy := true;
+
+      -- Forget forwarded results of the connection's previous life
+      if rtt_result.valid & rtt_result.connection = command.connection then
+        undefine rtt_result;
+        rtt_result.valid := false;
+      end;
+      if window_result.valid & window_result.connection = command.connection then
+        undefine window_result;
+        window_result.valid := false;
+      end;
+    case RETIRE:
+      if open[command.connection] then
+        flight[command.connection][command.slot] := false;
+        undefine ring[command.connection][command.slot];
+      end;
+    end;
+  end;
+
+  -- S1 walk control
+  proceed := false;
+  if !timer_walk & buffer_count > 0 & (frame_dropped | (buffer[0].first & !open[buffer[0].connection])) then
+
+    -- Drop a descriptor of a closed connection
+    frame_dropped := !buffer[0].last;
+    pop_buffer();
+    moved := true;
+  elsif timer_walk | buffer_count > 0 then
+    if timer_walk then
+      largest := frame_largest;
+      total := largest;
+      if total > WINDOW - 1 then
+        total := WINDOW - 1;
+      end;
+      step_lane := 1 + walk_offset;
+      first := walk_offset = 0;
+      good := true;
+    else
+      head := buffer[0];
+      assert head.first | frame_active "descriptor outside a frame";
+      if head.first then
+        largest := head.high;
+      else
+        largest := frame_largest;
+      end;
+      total := head.range_length + head.gap_length;
+      step_lane := largest - head.high + walk_offset;
+      first := head.first & walk_offset = 0;
+      good := head.good;
+    end;
+    count := total - walk_offset;
+    if count > WALK_WIDTH then
+      count := WALK_WIDTH;
+    end;
+    last := walk_offset + count = total & (timer_walk | head.last);
+
+    -- Wait for a bank that a SEND writes, and for the memory port
+    proceed := true;
+    for index: walk_t do
+      if index < count & bank_busy[bank_of(largest - step_lane - index)] then
+        proceed := false;
+      end;
+    end;
+    if first & !timer_walk & port_busy then
+      proceed := false;
+    end;
+
+    -- Wait for an older frame of the connection to settle its time threshold
+    if first & !timer_walk & settling[head.connection] then
+      proceed := false;
+    end;
+
+    if proceed then
+      moved := true;
+      stage2.valid := true;
+      if timer_walk then
+        stage2.connection := frame_connection;
+      else
+        stage2.connection := head.connection;
+      end;
+      stage2.largest := largest;
+      stage2.timer := timer_walk;
+      stage2.first := first;
+      stage2.last := last;
+      stage2.lane := step_lane;
+      stage2.count := count;
+      for index: walk_t do
+        if index < count then
+          number := largest - step_lane - index;
+          stage2.in_range[index] := !timer_walk & walk_offset + index < head.range_length;
+          stage2.match[index] := !isundefined(ring[stage2.connection][slot_of(number)].tag)
+            & ring[stage2.connection][slot_of(number)].tag = number / WINDOW;
+        end;
+      end;
+      if last then
+        stage2.good := good;
+      end;
+
+      -- Read the context and per-space memories on a frame's first step
+      if first then
+        if timer_walk then
+          stage2.read_version := timer_read_version;
+          stage2.read_entry := timer_read_entry;
+          stage2.ticket := frame_ticket;
+        else
+          port_busy := true;
+          frame_active := true;
+          frame_connection := head.connection;
+          frame_largest := largest;
+          frame_ticket := issued[head.connection];
+          stage2.read_version := context_version[head.connection];
+          stage2.read_entry := space_entry[head.connection];
+          stage2.ticket := frame_ticket;
+        end;
+      end;
+      if last & good & !timer_walk then
+        issued[stage2.connection] := next_version(issued[stage2.connection]);
+      end;
+
+      -- Step on, and release the descriptor after its last step
+      walk_offset := walk_offset + count;
+      if walk_offset = total then
+        walk_offset := 0;
+        if timer_walk then
+          timer_walk := false;
+          undefine timer_read_version;
+          undefine timer_read_entry;
+        else
+          pop_buffer();
+        end;
+        if last then
+          frame_active := false;
+          undefine frame_connection;
+          undefine frame_largest;
+          undefine frame_ticket;
+        end;
+      end;
+    end;
+  end;
+
+  -- Timer read, last in priority, while the range buffer is empty
+  if timer_connection < CONNECTIONS & idle & !port_busy & !settling[timer_connection] then
+    if open[timer_connection] & space_entry[timer_connection].loss_timer then
+      moved := true;
+      timer_walk := true;
+      walk_offset := 0;
+      frame_active := true;
+      frame_dropped := false;
+      frame_connection := timer_connection;
+      frame_largest := space_entry[timer_connection].largest;
+      frame_ticket := issued[timer_connection];
+      issued[timer_connection] := next_version(issued[timer_connection]);
+      timer_read_version := context_version[timer_connection];
+      timer_read_entry := space_entry[timer_connection];
+    end;
+  end;
+
+  -- Check that some work moved, unless nothing waits or a frame waits for the hub
+  assert moved
+    | old2.valid | old3.valid | old4.valid | old5.valid | old6.valid | old7.valid
+    | (frame_active & !timer_walk & buffer_count = 0)
+    | !(buffer_count > 0 | sent_count > 0 | timer_walk) "everything waits";
+
+  -- Drop forwarded results that the memories now hold as well
+  if old7.valid & (old7.good | old7.timer) then
+    if rtt_result.valid & rtt_result.connection = old7.connection & rtt_result.version = old7.version then
+      undefine rtt_result;
+      rtt_result.valid := false;
+    end;
+    if window_result.valid & window_result.connection = old7.connection & window_result.version = old7.version then
+      undefine window_result;
+      window_result.valid := false;
+    end;
+  end;
+
+  -- Count versions from zero again once a connection is idle
+  for connection: connection_t do
+    if open[connection] & !in_progress(connection) & !timer_walk
+       & !(rtt_result.valid & rtt_result.connection = connection)
+       & !(window_result.valid & window_result.connection = connection) then
+      assert context_version[connection] = issued[connection] "memory misses an update";
+      context_version[connection] := 0;
+      issued[connection] := 0;
+    end;
+  end;
+
+  -- Range port into the buffer
+  if range_port_valid then
+    buffer[buffer_count] := range_port;
+    buffer_count := buffer_count + 1;
+    range_port_valid := false;
+    undefine range_port;
+  end;
+end;
+
+startstate
+begin
+  for connection: connection_t do
+    sender_open[connection] := false;
+    opens[connection] := 0;
+    next_number[connection] := 0;
+    open[connection] := false;
+    issued[connection] := 0;
+    undefine context_version[connection];
+    undefine space_entry[connection];
+    for slot: slot_t do
+      undefine flight[connection][slot];
+      undefine ring[connection][slot];
+    end;
+  end;
+  undefine hub;
+  hub_valid := false;
+  undefine range_port;
+  range_port_valid := false;
+  undefine buffer;
+  buffer_count := 0;
+  undefine sent_port;
+  sent_count := 0;
+  walk_offset := 0;
+  frame_active := false;
+  undefine frame_connection;
+  undefine frame_largest;
+  frame_dropped := false;
+  undefine frame_ticket;
+  timer_walk := false;
+  undefine timer_read_version;
+  undefine timer_read_entry;
+  clear_step(stage2);
+  clear_step(stage3);
+  clear_step(stage4);
+  clear_frame(pending);
+  clear_frame(stage5);
+  clear_frame(stage6);
+  clear_frame(stage7);
+  undefine rtt_result;
+  rtt_result.valid := false;
+  undefine window_result;
+  window_result.valid := false;
+end;
+
+-- Send scheduler
+
+ruleset connection: connection_t do
+  rule "sender opens"
+    opens[connection] <= REOPENS & sent_count < SENT_DEPTH
+  ==>
+  begin
+    push_command(OPEN, connection, 0, 0);
+    sender_open[connection] := true;
+    opens[connection] := opens[connection] + 1;
+  end;
+
+  -- Send only into a free slot, as the sender rules demand
+  rule "sender sends"
+    sender_open[connection]
+    & next_number[connection] < sent_limit(connection)
+    & sent_count < SENT_DEPTH
+    & open[connection]
+    & !flight[connection][slot_of(next_number[connection])]
+    & forall index: 0..SENT_DEPTH-1 do
+        index < sent_count -> sent_port[index].kind != SEND | sent_port[index].connection != connection
+      end
+  ==>
+  begin
+    push_command(SEND, connection, next_number[connection], slot_of(next_number[connection]));
+    next_number[connection] := next_number[connection] + 1;
+  end;
+end;
+
+-- Retire the oldest packet in flight, as a probe timeout would
+ruleset connection: connection_t; number: number_t do
+  rule "sender retires"
+    sent_count < SENT_DEPTH
+    & open[connection]
+    & number < next_number[connection]
+    & flight[connection][slot_of(number)]
+    & ring[connection][slot_of(number)].tag = number / WINDOW
+    & forall older: number_t do
+        older < number & older + WINDOW > number -> !flight[connection][slot_of(older)]
+      end
+  ==>
+  begin
+    push_command(RETIRE, connection, 0, slot_of(number));
+  end;
+end;
+
+-- Hub: a frame's descriptors tile the window below its largest
+
+-- Count a connection's frames and walks inside the engine, to bound the hub
+function frames_inside(connection: connection_t): 0..16;
+var
+  count: 0..16;
+begin
+  count := 0;
+  if range_port_valid & range_port.connection = connection then
+    count := count + 1;
+  end;
+  for index: 0..BUFFER_DEPTH-1 do
+    if index < buffer_count & buffer[index].first & buffer[index].connection = connection
+       & (index > 0 | walk_offset = 0) then
+      count := count + 1;
+    end;
+  end;
+  if frame_active & frame_connection = connection then
+    count := count + 1;
+  end;
+  if stage2.valid & stage2.first & stage2.connection = connection then
+    count := count + 1;
+  end;
+  if stage3.valid & stage3.first & stage3.connection = connection then
+    count := count + 1;
+  end;
+  if stage4.valid & stage4.first & stage4.connection = connection then
+    count := count + 1;
+  end;
+  if stage5.valid & stage5.connection = connection then
+    count := count + 1;
+  end;
+  if stage6.valid & stage6.connection = connection then
+    count := count + 1;
+  end;
+  if stage7.valid & stage7.connection = connection then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+function frame_limit(connection: connection_t): 0..16;
+begin
+  if connection = 0 then
+    return FRAMES_IN_FLIGHT;
+  end;
+  return 1;
+end;
+
+ruleset connection: connection_t; largest: number_t; second: boolean; third: boolean; fourth: boolean; good: boolean do
+  rule "hub starts frame"
+    !hub_valid
+    & !range_port_valid
+    & buffer_count < BUFFER_DEPTH
+    & largest < next_number[connection]
+    & frames_inside(connection) < frame_limit(connection)
+    & (second -> largest >= 1)
+    & (third -> largest >= 2)
+    & (fourth -> largest >= 3)
+    & (!good -> !second & !third & !fourth)
+  ==>
+  var
+    acked: lanes_t;
+    lanes: 1..WINDOW;
+    lane: 0..WINDOW;
+    count: 0..2;
+    range_length: 0..WINDOW;
+    gap_length: 0..WINDOW;
+    descriptor: descriptor_t;
+  begin
+    acked[0] := true;
+    acked[1] := second;
+    acked[2] := third;
+    acked[3] := fourth;
+    lanes := window_lanes(largest);
+    lane := 0;
+    count := 0;
+    while lane < lanes do
+      range_length := 0;
+      while lane + range_length < lanes & acked[lane + range_length] do
+        range_length := range_length + 1;
+      end;
+      gap_length := 0;
+      while lane + range_length + gap_length < lanes & !acked[lane + range_length + gap_length] do
+        gap_length := gap_length + 1;
+      end;
+      descriptor.connection := connection;
+      descriptor.high := largest - lane;
+      descriptor.range_length := range_length;
+      descriptor.gap_length := gap_length;
+      descriptor.first := lane = 0;
+      lane := lane + range_length + gap_length;
+      descriptor.last := lane = lanes;
+      descriptor.good := good | !descriptor.last;
+      if count = 0 then
+        range_port := descriptor;
+        range_port_valid := true;
+      else
+        hub := descriptor;
+        hub_valid := true;
+      end;
+      count := count + 1;
+    end;
+  end;
+end;
+
+rule "hub sends descriptor"
+  hub_valid & !range_port_valid & buffer_count < BUFFER_DEPTH
+==>
+begin
+  range_port := hub;
+  range_port_valid := true;
+  hub_valid := false;
+  undefine hub;
+end;
+
+-- Clock
+
+ruleset late: 0..2; timer_connection: 0..CONNECTIONS do
+  rule "clock"
+    (late = 0 | exists index: lane_t do stage6.valid & stage6.candidates[index] end)
+  ==>
+  begin
+    clock(late, timer_connection);
+  end;
+end;
