@@ -4,8 +4,8 @@ const
   CONNECTIONS: 2;
   WINDOW: 4;
   WALK_WIDTH: 2;
-  NUMBERS: 4;
-  SECOND_NUMBERS: 1;
+  NUMBERS: 3;
+  SECOND_NUMBERS: 0;
   BUFFER_DEPTH: 2;
   SENT_DEPTH: 1;
   VERSIONS: 4;
@@ -145,7 +145,8 @@ var
 
 -- Arithmetic
 
--- Packets each connection sends; the second one only serves to interleave
+-- Packets each connection sends; the second connection sends none and only
+-- interleaves its frames, which name packet 0, with the first one's
 function sent_limit(connection: connection_t): next_t;
 begin
   if connection = 0 then
@@ -766,7 +767,7 @@ end;
 
 ruleset connection: connection_t do
   rule "sender opens"
-    opens[connection] <= REOPENS & sent_count < SENT_DEPTH
+    (opens[connection] = 0 | (connection = 0 & opens[connection] <= REOPENS)) & sent_count < SENT_DEPTH
   ==>
   begin
     push_command(OPEN, connection, 0, 0);
@@ -862,7 +863,7 @@ ruleset connection: connection_t; largest: number_t; second: boolean; third: boo
     !hub_valid
     & !range_port_valid
     & buffer_count < BUFFER_DEPTH
-    & largest < next_number[connection]
+    & (largest < next_number[connection] | (connection = 1 & largest = 0 & open[connection]))
     & frames_inside(connection) < frame_limit(connection)
     & (second -> largest >= 1)
     & (third -> largest >= 2)

@@ -28,8 +28,6 @@ module lre_counters (
   logic [COUNTERS-1:0] update;
   logic [COUNTERS-1:0] counter_clk;
   logic [COUNTERS-1:0][31:0] next_count;
-  logic [31:0] acked_base;
-  logic [31:0] lost_base;
   logic [31:0] acked_sum;
   logic [31:0] lost_sum;
 
@@ -60,14 +58,11 @@ module lre_counters (
   // Clear in the first core cycle of the request only; it lasts two
   assign clear_now = clear_request && !clear_seen;
 
-  // Decode the clear a cycle ahead of the counters
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      clear <= '0;
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        clear[i] <= clear_now && clear_index == 6'(i);
-      end
+  // Apply the clear at the edge that takes the increment of an event leaving with the write
+  // response, so that every later increment counts. A registered decode would wipe that one.
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      clear[i] = clear_now && clear_index == 6'(i);
     end
   end
 
@@ -88,20 +83,18 @@ module lre_counters (
 
   // Share one adder for each of ACKED and LOST, since one event leaves per cycle
   always_comb begin
-    acked_base = clear[2+4*event_engine] ? 32'd0 : count[2+4*event_engine];
-    lost_base = clear[3+4*event_engine] ? 32'd0 : count[3+4*event_engine];
-    acked_sum = acked_base + 32'(event_acked);
-    lost_sum = lost_base + 32'(event_lost);
+    acked_sum = count[2+4*event_engine] + 32'(event_acked);
+    lost_sum = count[3+4*event_engine] + 32'(event_lost);
   end
 
-  // Next values; a clear keeps an increment of the same cycle
+  // Select the clear behind the adders; a clear keeps an increment of the same cycle
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
-      next_count[i] = (clear[i] ? 32'd0 : count[i]) + 32'(increment[i]);
+      next_count[i] = clear[i] ? 32'(increment[i]) : count[i] + 32'(increment[i]);
     end
     for (int k = 0; k < 8; k++) begin
-      next_count[2+4*k] = (event_left && event_engine == 3'(k)) ? acked_sum : 32'd0;
-      next_count[3+4*k] = (event_left && event_engine == 3'(k)) ? lost_sum : 32'd0;
+      next_count[2+4*k] = clear[2+4*k] ? 32'(increment[2+4*k]) : acked_sum;
+      next_count[3+4*k] = clear[3+4*k] ? 32'(increment[3+4*k]) : lost_sum;
     end
   end
 

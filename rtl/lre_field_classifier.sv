@@ -173,20 +173,21 @@ module lre_field_classifier (
       ecn_used = ecn_used + 2'(ecn[j]);
     end
 
-    // The final field must be the frame's last expected one
+    // The final field must be the frame's last expected one. A count in the same group is
+    // checked by its value, because pairs_start then stops at the one pair field that fits.
     for (int j = 0; j < 3; j++) begin
       if (field_valid[j] && field_final[j]) begin
         if (field_kind[j] == KIND_FIRST) begin
-          complete = (count_value == 62'd0) && (ecn_next == 2'd0);
+          complete = (reload ? count_value == 62'd0 : pairs_left == 63'd0) && (ecn_next == 2'd0);
         end else begin
-          complete = (field_kind[j] == 3'd5) && (pairs_start == 3'(pairs_used)) && (ecn_left == ecn_used);
+          complete = (field_kind[j] == 3'd5) && (reload ? count_value == 62'd0 : pairs_start == 3'(pairs_used)) && (ecn_left == ecn_used);
         end
       end
     end
     if (field_final != 3'd0 && !complete) begin
       order_error = 1'b1;
     end
-    if (field_valid[0] && field_kind[0] == 3'd5) begin
+    if (ecn_used != 2'd0) begin
       ecn_next = ecn_left - ecn_used;
     end
     pairs_next = pairs_less[pairs_used];

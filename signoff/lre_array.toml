@@ -6,7 +6,7 @@ patience = 4
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/lre_array/1_synth.v"
+synth = "build/lre_array/synth.v"
 odb = "build/lre_array/6_final.odb"
 gds = "build/lre_array/6_final.gds"
 

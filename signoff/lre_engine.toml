@@ -5,7 +5,7 @@ design = "designs/lre_engine.json"
 patience = 4
 
 [files]
-synth = "build/lre_engine/1_synth.v"
+synth = "build/lre_engine/synth.v"
 odb = "build/lre_engine/6_final.odb"
 gds = "build/lre_engine/6_final.gds"
 
