@@ -1981,6 +1981,7 @@ module lre_array_tb;
   task automatic test_time_threshold();
     logic [61:0] highs[$];
     logic [61:0] lows[$];
+    watchdog_cycles = 120000;
     start_resets(0);
     configure(REGISTER_GRANULARITY, 8);
     configure(REGISTER_INIT_RTT, 100);
@@ -2062,6 +2063,103 @@ module lre_array_tb;
     step_time(40);
     wait_quiet();
     check_counters();
+    init_rtt_high_bits();
+    long_samples();
+    check_counters();
+  endtask
+
+  // Packets at L - 1 before the first RTT sample, with INIT_RTT above 2^16 ticks
+  task automatic init_rtt_high_bits();
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    logic [31:0] values[$];
+    values = '{32'h0001_0010, 32'h0002_0040, 32'h0054_3210, 32'h0ABC_0008, 32'h0FFF_FFFF};
+    foreach (values[k]) begin
+      phase($sformatf("INIT_RTT %0d ticks: L - 1 is not lost by the time threshold", values[k]));
+      configure(REGISTER_INIT_RTT, values[k]);
+      for (int e = 0; e < ENGINES; e++) begin
+        open_connection(e, 20 + k);
+        send_packet(e, 20 + k, 2, 0, 1200);
+        send_packet(e, 20 + k, 2, 1, 1200);
+        send_packet(e, 20 + k, 2, 2, 1200, 0);
+      end
+      wait_commands();
+      step_time(40);
+      highs = '{2, 0};
+      lows = '{2, 0};
+      for (int e = 0; e < ENGINES; e++)
+        put_frame(ack_frame(e, 20 + k, 2, highs, lows));
+      wait_quiet();
+    end
+    configure(REGISTER_INIT_RTT, 100);
+  endtask
+
+  // RTT samples above 8,192 ticks, and sends at growing distances from a recovery start
+  task automatic long_samples();
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    logic [31:0] now_value;
+    longint target;
+    logic [61:0] next_number;
+    phase("first flights for long RTT samples, and a loss at a time with 13 low bits clear");
+    for (int e = 0; e < ENGINES; e++) begin
+      open_connection(e, 40);
+      send_packet(e, 40, 2, 0, 1200);
+      send_packet(e, 40, 2, 1, 1200);
+      open_connection(e, 41);
+      for (int p = 0; p <= 5; p++)
+        if (p != 3)
+          send_packet(e, 41, 2, p, 1200);
+    end
+    wait_commands();
+
+    // Read now exactly while time stands still
+    axi_read(REGISTER_TIME, now_value);
+    target = (longint'(now_value) / 8192 + 1) * 8192;
+    step_time(int'(target - longint'(now_value)));
+    axi_read(REGISTER_TIME, now_value);
+    if (now_value % 8192 != 0)
+      fail($sformatf("TIME reads %0d, expected a multiple of 8,192", now_value));
+    highs = '{5, 1};
+    lows = '{4, 0};
+    for (int e = 0; e < ENGINES; e++)
+      put_frame(ack_frame(e, 41, 2, highs, lows));
+    wait_quiet();
+
+    // Sends 1, 2, 4 to 4,096 ticks after the recovery start; each frame's bytes just reach cwnd
+    next_number = 6;
+    for (int distance = 1; distance <= 4096; distance *= 2) begin
+      phase($sformatf("eight sends %0d ticks after the recovery start", distance));
+      step_time(distance - distance / 2);
+      for (int e = 0; e < ENGINES; e++) begin
+        connection_model state = model.connections[e][41];
+        longint needed = state.cwnd - state.byte_count;
+        for (int p = 0; p < 8; p++) begin
+          longint size = (p < 7) ? needed / 8 : needed - 7 * (needed / 8);
+          send_packet(e, 41, 2, next_number + p, int'(size));
+        end
+      end
+      wait_commands();
+      for (int e = 0; e < ENGINES; e++)
+        put_frame(ack_one(e, 41, 2, next_number + 7, next_number));
+      wait_quiet();
+      next_number += 8;
+    end
+
+    // First sample above 2^13 ticks, then a short one with L - 1 in the gap
+    phase("an RTT sample of over 8,192 ticks, then a short one");
+    for (int e = 0; e < ENGINES; e++)
+      put_frame(ack_one(e, 40, 2, 0, 0));
+    wait_quiet();
+    for (int e = 0; e < ENGINES; e++)
+      send_packet(e, 40, 2, 2, 1200);
+    wait_commands();
+    step_time(100);
+    highs = '{2};
+    lows = '{2};
+    for (int e = 0; e < ENGINES; e++)
+      put_frame(ack_frame(e, 40, 2, highs, lows));
+    wait_quiet();
   endtask
 
   // Connection life: opens, closed connections, retire, held sends, sizes, far frames
@@ -2148,6 +2246,10 @@ module lre_array_tb;
     wait_commands();
     step_time(5);
     send_packet(3, 41, 2, 24, 1500);
+
+    // Queue sends behind the held one, so that the port's buffer entries fill
+    for (int p = 25; p <= 28; p++)
+      send_packet(3, 41, 2, p, 1400 + p);
     send_packet(3, 42, 2, 0, 1300);
     wait_cycles(200);
     value = 0;
@@ -2157,7 +2259,7 @@ module lre_array_tb;
     exchange(ack_one(3, 41, 0, 8, 8));
     wait_commands();
     step_time(5);
-    exchange(ack_one(3, 41, 2, 24, 24));
+    exchange(ack_one(3, 41, 2, 28, 24));
     exchange(ack_one(3, 42, 2, 0, 0));
 
     phase("a frame 2^19 or more from the stored Largest Acknowledged");
@@ -2512,6 +2614,7 @@ module lre_array_tb;
 
   // Random mixed traffic
   task automatic test_random();
+    watchdog_cycles = 80000;
     start_resets(1);
     mixed_knobs();
     traffic_setup(6, 2);
@@ -2530,7 +2633,47 @@ module lre_array_tb;
     phase("drain");
     traffic_stop();
     traffic_finish();
+    connection_sweep();
     check_counters();
+  endtask
+
+  // Every slot of all 512 connections, acknowledged or lost once
+  task automatic connection_sweep();
+    int spaces[ENGINES][CONNECTIONS];
+    logic [61:0] bases[ENGINES][CONNECTIONS];
+    phase("open all 512 connections and fill their windows");
+    for (int c = 0; c < CONNECTIONS; c++)
+      for (int e = 0; e < ENGINES; e++) begin
+        spaces[e][c] = rng.below(3);
+        bases[e][c] = 62'h100_0000 + rng.below(1 << 20);
+        open_connection(e, c);
+        for (int p = 0; p < 32; p++)
+          send_packet(e, c, spaces[e][c], bases[e][c] + p, rng.between(40, 16383), rng.chance(85));
+      end
+    wait_commands(12000);
+
+    phase("one frame over each window");
+    for (int c = 0; c < CONNECTIONS; c++)
+      for (int e = 0; e < ENGINES; e++) begin
+        logic [61:0] highs[$];
+        logic [61:0] lows[$];
+        logic [61:0] bottom = bases[e][c];
+        logic [61:0] position = bottom + 31;
+        int length = rng.between(3, 12);
+
+        // Acknowledge L - 1 and L - 2, so that only the packet threshold declares losses
+        while (position >= bottom) begin
+          logic [61:0] low = (position - bottom + 1 > length) ? position - length + 1 : bottom;
+          highs.push_back(position);
+          lows.push_back(low);
+          if (low < bottom + 2)
+            break;
+          position = low - 1 - rng.between(1, 4);
+          length = rng.between(1, 8);
+        end
+        put_frame(ack_frame(e, c, spaces[e][c], highs, lows, rng.below(4000), rng.chance(20), "sweep"));
+      end
+    wait_quiet(20000);
   endtask
 
   // One-packet ranges to one connection: decoder-bound, not a walk of the whole window
