@@ -50,3 +50,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# Own engine test of recovery-period ageing
+[[fault]]
+patch = "tests/faults/no_recovery_ageing.patch"
+command = "make test-engine"
+says = "TEST FAIL"

@@ -1,0 +1,133 @@
+# Loss-recovery engine array
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+RTL := $(wildcard rtl/*.sv)
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+ENGINE := build/lre_engine
+TOP := build/lre_array
+
+# Run an OpenROAD stage of a level, keeping its log beside its database
+# (level, stage script, log name, extra environment)
+openroad_stage = mkdir -p build/$(1)/reports && \
+  $(3) LEVEL=$(1) $(OPENROAD) -no_init -exit flow/stages/$(2).tcl 2>&1 | tee build/$(1)/$(2)$(4).log
+
+# ---------------------------------------------------------------------------
+# Flow: synthesis through global placement, per level
+
+.PHONY: synth-engine place-engine views-engine synth-top place-top
+.PHONY: check-floorplan check-floorplan-engine check-floorplan-top
+
+synth-engine: $(ENGINE)/synth.v
+place-engine: $(ENGINE)/4_place.odb
+ENGINE_VIEWS := $(ENGINE)/views/lre_engine.lef $(ENGINE)/views/lre_engine_slow.lib \
+  $(ENGINE)/views/lre_engine_fast.lib $(ENGINE)/views/lre_engine_typical.lib
+views-engine: $(ENGINE_VIEWS)
+synth-top: $(TOP)/synth.v
+place-top: $(TOP)/4_place.odb
+
+# Engine
+$(ENGINE)/synth.v: $(RTL) flow/lib/kit.tcl flow/lib/synth.tcl flow/lre_engine/setup.tcl flow/lre_engine/synth.tcl
+	mkdir -p $(ENGINE)
+	$(YOSYS) -c flow/lre_engine/synth.tcl 2>&1 | tee $(ENGINE)/synth.log | sed -n '/^synthesis:\|ERROR/p'
+
+$(ENGINE)/2_floorplan.odb: $(ENGINE)/synth.v constraints/lre_engine.sdc $(FLOW_LIB) flow/stages/floorplan.tcl \
+    flow/lre_engine/setup.tcl flow/lre_engine/floorplan.tcl flow/lre_engine/pins.tcl
+	$(call openroad_stage,lre_engine,floorplan)
+
+$(ENGINE)/3_pdn.odb: $(ENGINE)/2_floorplan.odb flow/stages/power.tcl flow/lre_engine/power.tcl
+	$(call openroad_stage,lre_engine,power)
+
+$(ENGINE)/4_place.odb: $(ENGINE)/3_pdn.odb constraints/lre_engine.sdc flow/stages/place.tcl flow/lre_engine/pins.tcl
+	$(call openroad_stage,lre_engine,place)
+
+# The abstract comes with the slow corner's model; each corner has a session of its own
+$(ENGINE)/views/lre_engine.lef $(ENGINE)/views/lre_engine_slow.lib &: $(ENGINE)/4_place.odb flow/stages/views.tcl
+	$(call openroad_stage,lre_engine,views,CORNER=ss,_slow)
+
+$(ENGINE)/views/lre_engine_fast.lib: $(ENGINE)/4_place.odb flow/stages/views.tcl
+	$(call openroad_stage,lre_engine,views,CORNER=ff,_fast)
+
+$(ENGINE)/views/lre_engine_typical.lib: $(ENGINE)/4_place.odb flow/stages/views.tcl
+	$(call openroad_stage,lre_engine,views,CORNER=tt,_typical)
+
+# Top, with the engine as a black box in synthesis and by its views in layout
+$(TOP)/synth.v: $(RTL) flow/lib/kit.tcl flow/lib/synth.tcl flow/lre_array/setup.tcl flow/lre_array/synth.tcl
+	mkdir -p $(TOP)
+	$(YOSYS) -c flow/lre_array/synth.tcl 2>&1 | tee $(TOP)/synth.log | sed -n '/^synthesis:\|ERROR/p'
+
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v constraints/lre_array.sdc $(FLOW_LIB) flow/stages/floorplan.tcl \
+    flow/lre_array/setup.tcl flow/lre_array/floorplan.tcl flow/lre_array/pins.tcl $(ENGINE_VIEWS)
+	$(call openroad_stage,lre_array,floorplan)
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/stages/power.tcl flow/lre_array/power.tcl
+	$(call openroad_stage,lre_array,power)
+
+$(TOP)/4_place.odb: $(TOP)/3_pdn.odb constraints/lre_array.sdc flow/stages/place.tcl flow/lre_array/pins.tcl
+	$(call openroad_stage,lre_array,place)
+
+# Floorplan and scan targets of the placed levels
+check-floorplan: check-floorplan-engine check-floorplan-top
+
+check-floorplan-engine: $(ENGINE)/4_place.odb scripts/check_floorplan.tcl
+	LEVEL=lre_engine $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(ENGINE)/reports/check_floorplan.txt
+
+check-floorplan-top: $(TOP)/4_place.odb scripts/check_floorplan.tcl
+	LEVEL=lre_array $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/reports/check_floorplan.txt
+
+# ---------------------------------------------------------------------------
+# Other targets
+
+ENGINE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/lre_engine.json'))['files']))")
+SIM_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv tests/models/ICGx2_ASAP7_75t_R.sv
+
+.PHONY: test-engine model ci
+
+# Engine-level directed test of recovery ageing
+build/tests/engine_obj/Vlre_engine_recovery_tb: $(RTL) $(SIM_MODELS) tests/engine/lre_engine_recovery_tb.sv designs/lre_engine.json
+	mkdir -p build/tests
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module lre_engine_recovery_tb \
+	  -Mdir build/tests/engine_obj $(ENGINE_FILES) $(SIM_MODELS) tests/engine/lre_engine_recovery_tb.sv \
+	  > build/tests/engine_build.log 2>&1 || (tail -20 build/tests/engine_build.log; exit 1)
+
+test-engine: build/tests/engine_obj/Vlre_engine_recovery_tb
+	build/tests/engine_obj/Vlre_engine_recovery_tb | tee build/tests/engine_recovery.log
+	grep -q '^TEST PASS' build/tests/engine_recovery.log
+	! grep -q 'FAIL' build/tests/engine_recovery.log
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C model
+
+# Checks that CI runs on every landing
+ci:
+	scripts/ci.sh
+
+# The floorplan check must fail on a damaged placement
+.PHONY: check-floorplan-bad-input
+check-floorplan-bad-input: $(ENGINE)/4_place.odb scripts/check_floorplan.tcl tests/faults/turn_bank.tcl
+	$(OPENROAD) -no_init -exit tests/faults/turn_bank.tcl
+	if LEVEL=lre_engine PLACED_DB=$(ENGINE)/bad_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	    > $(ENGINE)/reports/check_floorplan_bad.txt 2>&1; then \
+	  echo "floorplan check passed a damaged placement"; exit 1; \
+	fi
+	grep 'FAILED' $(ENGINE)/reports/check_floorplan_bad.txt
+
+# Bench run of the open design-review row on one-packet ranges; it fails at present
+TOP_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+build/tests/bench_obj/Vlre_array_tb: $(RTL) $(SIM_MODELS) $(wildcard tb/*.sv) model/lre_ref_model.sv design.json
+	mkdir -p build/tests
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 --top-module lre_array_tb \
+	  -Mdir build/tests/bench_obj $(TOP_FILES) $(SIM_MODELS) > build/tests/bench_build.log 2>&1 \
+	  || (tail -20 build/tests/bench_build.log; exit 1)
+
+.PHONY: test-one-cycle-range
+test-one-cycle-range: build/tests/bench_obj/Vlre_array_tb
+	build/tests/bench_obj/Vlre_array_tb +test=one_cycle_range +period_ns=1.2047 | tee build/tests/one_cycle_range.log
+	tail -n 5 build/tests/one_cycle_range.log | grep -q '^BENCH PASS$$'

@@ -1,0 +1,284 @@
+# OpenROAD session procedures
+
+# Silence two known faults of the kit's Liberty: timing groups on output pins,
+# and arcs that differ between its corners
+suppress_message STA 1212
+suppress_message STA 1111
+
+# Corners by name, with their role in the names of the block views
+set corner_roles {ss slow ff fast tt typical}
+
+# Read the views of a level: LEF, unless a database holds them, and Liberty
+# of the corners ss and ff, or of one corner alone
+proc read_views {with_lef {corners {ss ff}}} {
+  global vts macro_masters block_views
+  if {$with_lef} {
+    foreach file [kit_lef $vts $macro_masters] {
+      read_lef $file
+    }
+    foreach block $block_views {
+      read_lef build/$block/views/$block.lef
+    }
+  }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set files [concat [kit_cell_liberty [string toupper $corner] $vts] [kit_macro_liberty $macro_masters]]
+    foreach block $block_views {
+      lappend files build/$block/views/${block}_[dict get $::corner_roles $corner].lib
+    }
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
+  }
+}
+
+# Prepare timing of a linked design: cells barred, constraints, wire parasitics
+proc prepare_timing {} {
+  set_dont_use [get_lib_cells $::kit_dont_use]
+  read_constraints
+  set_wire_parasitics
+}
+
+# Read the constraints and stop on any warning, such as a name that matches nothing
+proc read_constraints {} {
+  global sdc_file
+  tee -variable output [list read_sdc $sdc_file]
+  set problems [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $output]
+  if {[llength $problems]} {
+    error "$sdc_file: [llength $problems] warnings or errors:\n[join $problems \n]"
+  }
+}
+
+# Wire parasitics of the kit, with the clock estimated on M5
+proc set_wire_parasitics {} {
+  source $::kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Stop on unconstrained endpoints, unclocked registers, loops and other setup
+# faults. A level may name endpoints that it knows to have no path yet; a
+# warning passes only when every object that it lists is one of them.
+proc check_constraints {report} {
+  global unconstrained_allowed
+  tee -variable setup -quiet {check_setup -verbose}
+  set channel [open $report w]
+  puts $channel $setup
+  close $channel
+  set allowed {}
+  if {[info exists unconstrained_allowed]} {
+    set allowed $unconstrained_allowed
+  }
+
+  # Split the report into warnings and the objects listed under each
+  set warnings {}
+  foreach line [split $setup \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[string match "  *" $line] && [llength $warnings]} {
+      set last [lindex $warnings end]
+      lset warnings end [list [lindex $last 0] [concat [lindex $last 1] [list [string trim $line]]]]
+    } else {
+      lappend warnings [list $line {}]
+    }
+  }
+
+  set faults {}
+  set known 0
+  foreach warning $warnings {
+    lassign $warning header objects
+    set others {}
+    foreach object $objects {
+      set matched 0
+      foreach pattern $allowed {
+        if {[string match $pattern $object]} {
+          set matched 1
+        }
+      }
+      if {$matched} {
+        incr known
+      } else {
+        lappend others $object
+      }
+    }
+    if {![llength $objects] || [llength $others]} {
+      lappend faults "$header [lrange $others 0 20]"
+    }
+  }
+  if {[llength $faults]} {
+    error "check_setup found problems, see $report:\n[join $faults \n]"
+  }
+  puts "check_setup: clean, $known known endpoints without a path"
+}
+
+# Stop on a supply pin without a net, or a supply without a connected grid
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins are unconnected, such as [lrange $open 0 9]"
+  }
+  foreach net {VDD VSS} {
+    tee -variable output [list check_power_grid -net $net]
+    if {![regexp {PSM-0040} $output]} {
+      error "the grid of $net has unconnected shapes or instances"
+    }
+  }
+}
+
+# Macro instances by master name and instance pattern
+proc find_macros {master_pattern {name_pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $master_pattern [$master getName]]
+        && [string match $name_pattern [$inst getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+# Stop on a macro outside the core, overlapping another, or not fixed
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros [find_macros *]
+  set faults {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "[$macro getName] lies outside the core"
+    }
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "[$macro getName] is [$macro getPlacementStatus], not fixed"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "illegal macros:\n[join $faults \n]"
+  }
+  puts "macros: [llength $macros] placed legally"
+}
+
+# Area of the standard cells and macros, in um2
+proc cell_areas {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+# Timing, utilization and cell counts of a stage
+proc report_stage {stage} {
+  global build_dir
+  set report $build_dir/reports/$stage.txt
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+  lassign [cell_areas] cells macros
+  set counts {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavor]} {
+      dict incr counts $flavor
+    } else {
+      dict incr counts other
+    }
+    if {[regexp {^TAPCELL} $name]} {
+      dict incr counts taps
+    }
+  }
+  set total [expr {[llength [$block getInsts]] - ([dict exists $counts taps] ? [dict get $counts taps] : 0)}]
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr flops
+    }
+  }
+  set setup_wns [sta::worst_slack_scene ss max]
+  set setup_tns [sta::total_negative_slack_scene_cmd ss max]
+  set hold_wns [sta::worst_slack_scene ff min]
+  set hold_tns [sta::total_negative_slack_scene_cmd ff min]
+  set lines [list \
+    "stage $stage" \
+    [format "setup_wns_ss_ps %.1f" [expr {$setup_wns * 1e12}]] \
+    [format "setup_tns_ss_ps %.1f" [expr {$setup_tns * 1e12}]] \
+    [format "hold_wns_ff_ps %.1f" [expr {$hold_wns * 1e12}]] \
+    [format "hold_tns_ff_ps %.1f" [expr {$hold_tns * 1e12}]] \
+    [format "core_um %.3f %.3f" [expr {double([$core dx]) / $units}] [expr {double([$core dy]) / $units}]] \
+    [format "utilization %.4f" [expr {($cells + $macros) / $core_area}]] \
+    [format "cell_area_um2 %.1f" $cells] \
+    [format "macro_area_um2 %.1f" $macros] \
+    "cells $total" \
+    "scan_flops $flops" \
+    "cells_by_flavor $counts"]
+  set channel [open $report w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+  report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout slew cap} > $build_dir/reports/${stage}_setup_ss.txt
+  report_checks -path_delay min -scenes ff -group_path_count 5 > $build_dir/reports/${stage}_hold_ff.txt
+}
+
+# Lift the hard placement blockages and return their boxes in um. Global
+# placement counts a blockage into the fixed area of every region and then
+# diverges (GPL-0305); the rows under a keep-out are cut, so nothing can be
+# placed there meanwhile.
+proc lift_blockages {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $units}}]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  return $boxes
+}
+
+proc restore_blockages {boxes} {
+  foreach box $boxes {
+    create_blockage -region $box
+  }
+}

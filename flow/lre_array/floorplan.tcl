@@ -1,0 +1,131 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set grid_x 0.432
+set grid_y 2.16
+set engine_grid_y 4.32
+
+# Engine slots: a 3 by 3 grid with channels between and bands along the edges.
+# Engines sit on the site and M5 track grid in x, and on the row and M6 track
+# grid in y, so every copy sees the same tracks
+set engines [find_macros lre_engine u_engine*]
+if {[llength $engines] != 8} {
+  error "floorplan: expected 8 engines, found [llength $engines]"
+}
+set engine_width [expr {double([[[lindex $engines 0] getMaster] getWidth]) / $units}]
+set engine_height [expr {double([[[lindex $engines 0] getMaster] getHeight]) / $units}]
+set channel_x [expr {$grid_x * floor($channel / $grid_x)}]
+set band_x [expr {$grid_x * round($edge_band / $grid_x)}]
+set channel_y [expr {$grid_y * floor($channel / $grid_y)}]
+while {fmod($engine_height + $channel_y + 1e-6, $engine_grid_y) > 1e-3} {
+  set channel_y [expr {$channel_y - $grid_y}]
+}
+set band_y [expr {$engine_grid_y * round($edge_band / $engine_grid_y)}]
+set die_width [expr {2 * $band_x + 3 * $engine_width + 2 * $channel_x}]
+set die_height [expr {2 * $band_y + 3 * $engine_height + 2 * $channel_y}]
+puts [format "floorplan: die %.3f x %.3f um, channels %.3f and %.3f um, bands %.3f and %.3f um" \
+  $die_width $die_height $channel_x $channel_y $band_x $band_y]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $grid_x $grid_y [expr {$die_width - $grid_x}] [expr {$die_height - $grid_y}]]
+source $kit_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+# Slots by column and row from the south-west; the north-middle slot holds the keep-out and hub
+set slots {
+  {0 2} {2 2}
+  {0 1} {1 1} {2 1}
+  {0 0} {1 0} {2 0}
+}
+foreach engine $engines slot $slots {
+  lassign $slot column row
+  set x [expr {$band_x + $column * ($engine_width + $channel_x)}]
+  set y [expr {$band_y + $row * ($engine_height + $channel_y)}]
+  place_macro -macro_name [$engine getName] -location [list $x $y] -orientation R0 -exact
+}
+
+# Monitor keep-out on the north edge, its west edge a third of the way along it,
+# reaching the east edge of the middle slot, with 7% of the outline's area
+set keepout_west [expr {$grid_x * round($die_width / 3 / $grid_x)}]
+set keepout_east [expr {$band_x + 2 * $engine_width + $channel_x}]
+set keepout_height [expr {$keepout_fraction * $die_width * $die_height / ($keepout_east - $keepout_west)}]
+set keepout_height [expr {$grid_y * round($keepout_height / $grid_y)}]
+set keepout_south [expr {$die_height - $keepout_height}]
+set keepout [list $keepout_west $keepout_south $keepout_east $die_height]
+puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f um, %.2f%% of the outline" {*}$keepout \
+  [expr {100 * ($keepout_east - $keepout_west) * $keepout_height / $die_width / $die_height}]]
+
+# Keep-out: a hard placement blockage and routing blockages on M1 to M7
+create_blockage -region $keepout
+set keepout_box [lmap value $keepout {expr {round($value * $units)}}]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
+}
+
+# Cut the rows 1 um clear of the keep-out, so that no rail runs along its edge
+set row_halo [expr {round(1.08 * $units)}]
+lassign $keepout_box keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set keepout_x1 [expr {$keepout_x1 - $row_halo}]
+set keepout_y1 [expr {$keepout_y1 - $row_halo}]
+set keepout_x2 [expr {$keepout_x2 + $row_halo}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_y1 || [$box xMax] <= $keepout_x1 || [$box xMin] >= $keepout_x2} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  lassign [$row getOrigin] row_x row_y
+  set row_end [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($keepout_x1 - $row_x) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $site_width
+  }
+  set east_x [expr {$site_width * int(ceil(double($keepout_x2) / $site_width))}]
+  set east_sites [expr {($row_end - $east_x) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $site_width
+  }
+}
+
+# Hub below the keep-out, and the configuration, counters and timebase in the
+# south band, held there by their registers
+proc create_region {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "floorplan: region $name holds $count registers"
+}
+set hub_south [expr {$band_y + 2 * ($engine_height + $channel_y) - $channel_y}]
+create_region hub [list $keepout_west $hub_south $keepout_east $keepout_south] \
+  {u_decoder.* u_steer.* u_merge.*}
+create_region south_band [list 0 0 $die_width $band_y] \
+  {u_registers.* u_counters.* u_timebase.* u_cfg_reset_sync.* u_time_reset_sync.*}
+
+source flow/lre_array/pins.tcl
+
+# Taps, with rows kept clear of each engine's halo
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_[kit_vt_suffix [lindex $vts 0]] \
+  -endcap_master TAPCELL_ASAP7_75t_[kit_vt_suffix [lindex $vts 0]] \
+  -halo_width_x 1.08 -halo_width_y 1.08

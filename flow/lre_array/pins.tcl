@@ -1,0 +1,7 @@
+# Top ports
+
+# ACK and sent records west, events east, everything else south, none north
+set_io_pin_constraint -pin_names [get_ports {ack_* sent_*}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {evt_*}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {*clk *rst_n s_axi_* scan_* test_mode}] -region bottom:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks

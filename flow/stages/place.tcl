@@ -1,0 +1,39 @@
+# Placement stage
+
+source flow/lib/kit.tcl
+source flow/lib/session.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set_thread_count $place_thread_count
+
+read_db $build_dir/3_pdn.odb
+read_views 0
+prepare_timing
+check_constraints $build_dir/reports/4_place_check_setup.txt
+
+# Place, then let the pins follow the logic and place again
+set blockages [lift_blockages]
+global_placement -skip_io -density $place_density
+source flow/$design/pins.tcl
+global_placement -timing_driven -density $place_density
+restore_blockages $blockages
+estimate_parasitics -placement
+report_stage 4_place_global
+
+# Repair slew, capacitance and fanout. The scan enable reaches every flop but is
+# constant in the functional mode, and repair_design skips constant nets, so
+# free it for this step alone
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize, then repair setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+check_macros
+estimate_parasitics -placement
+check_constraints $build_dir/reports/4_place_check_setup.txt
+report_stage 4_place
+write_db $build_dir/4_place.odb
