@@ -351,7 +351,7 @@ begin
 end;
 
 -- Apply a command at once unless the port holds an earlier one
-procedure issue(kind: command_kind_t; connection: connection_t; space: space_t; number: number_t; delivered: boolean);
+procedure offer(kind: command_kind_t; connection: connection_t; space: space_t; number: number_t; delivered: boolean);
 var
   command: command_t;
 begin
@@ -417,7 +417,7 @@ ruleset connection: connection_t do
     !sender_open[connection] & sent_count < SENT_DEPTH
   ==>
   begin
-    issue(OPEN, connection, 0, 0, false);
+    offer(OPEN, connection, 0, 0, false);
     sender_open[connection] := true;
   end;
 end;
@@ -432,7 +432,7 @@ ruleset stream: stream_t; delivered: boolean do
   begin
     number := next_number[connection][space];
     ledger[connection][space][number] := IN_FLIGHT;
-    issue(SEND, connection, space, number, delivered);
+    offer(SEND, connection, space, number, delivered);
     next_number[connection][space] := number + 1;
   end;
   end;
@@ -458,7 +458,7 @@ ruleset stream: stream_t; number: number_t do
   begin
     cover "sender retires to send past a lost window" number + WINDOW <= next_number[connection][space];
     ledger[connection][space][number] := RETIRED;
-    issue(RETIRE, connection, space, number, false);
+    offer(RETIRE, connection, space, number, false);
   end;
   end;
 end;

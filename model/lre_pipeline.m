@@ -1,7 +1,7 @@
 -- Loss-recovery engine pipeline model
 
 const
-  CONNECTIONS: 2;
+  CONNECTIONS: 1;
   WINDOW: 4;
   WALK_WIDTH: 2;
   NUMBERS: 3;
@@ -74,13 +74,6 @@ type
     entry: entry_t;
   end;
 
-  result_t: record
-    valid: boolean;
-    connection: connection_t;
-    version: version_t;
-    entry: entry_t;
-  end;
-
   command_kind_t: enum {SEND, OPEN, RETIRE};
   command_t: record
     kind: command_kind_t;
@@ -129,10 +122,6 @@ var
   stage6: frame_t;
   stage7: frame_t;
 
-  -- Forwarding registers of the update stages
-  rtt_result: result_t;
-  window_result: result_t;
-
   -- Tables
   open: array [connection_t] of boolean;
   flight: array [connection_t] of array [slot_t] of boolean;
@@ -140,8 +129,8 @@ var
   context_version: array [connection_t] of version_t;
   space_entry: array [connection_t] of entry_t;
 
-  -- Updates each connection has issued, by first read order
-  issued: array [connection_t] of version_t;
+  -- Updates each connection has started, in first read order
+  started: array [connection_t] of version_t;
 
 -- Arithmetic
 
@@ -204,24 +193,6 @@ begin
     end;
   end;
   return false;
-end;
-
--- Commit snoop
-
-procedure snoop_step(var step: step_t; commit: frame_t);
-begin
-  if step.valid & step.first & step.connection = commit.connection then
-    step.read_version := commit.version;
-    step.read_entry := commit.entry;
-  end;
-end;
-
-procedure snoop_frame(var frame: frame_t; commit: frame_t);
-begin
-  if frame.valid & frame.connection = commit.connection then
-    frame.read_version := commit.version;
-    frame.read_entry := commit.entry;
-  end;
 end;
 
 -- Queues
@@ -320,16 +291,19 @@ var
   proceed: boolean;
   moved: boolean;
   busy: array [connection_t] of boolean;
-  settling: array [connection_t] of boolean;
+  unsettled: array [connection_t] of boolean;
+  bypass: boolean;
   idle: boolean;
 begin
   idle := !timer_walk & !frame_active & buffer_count = 0;
   for connection: connection_t do
     busy[connection] := in_progress(connection);
-    settling[connection] := (stage2.valid & stage2.connection = connection)
+    unsettled[connection] := (stage2.valid & stage2.connection = connection)
       | (stage3.valid & stage3.connection = connection)
       | (stage4.valid & stage4.connection = connection)
-      | (pending.valid & pending.connection = connection);
+      | (pending.valid & pending.connection = connection)
+      | (stage5.valid & stage5.connection = connection)
+      | (stage6.valid & stage6.connection = connection);
   end;
   old2 := stage2;
   old3 := stage3;
@@ -364,13 +338,8 @@ begin
   -- S6 time threshold, window and loss time
   stage7 := old6;
   if old6.valid & (old6.good | old6.timer) then
-    if window_result.valid & window_result.connection = old6.connection then
-      input_version := window_result.version;
-      input_entry := window_result.entry;
-    else
-      input_version := old6.read_version;
-      input_entry := old6.read_entry;
-    end;
+    input_version := old6.read_version;
+    input_entry := old6.read_entry;
     assert input_version = old6.ticket "S6 uses a stale context";
     waiting := false;
     for index: lane_t do
@@ -391,28 +360,14 @@ begin
       stage7.entry.largest := old6.largest;
       stage7.entry.loss_timer := waiting;
     end;
-    window_result.valid := true;
-    window_result.connection := old6.connection;
-    window_result.version := stage7.version;
-    window_result.entry := stage7.entry;
   end;
 
   -- S5 RTT estimator
   stage6 := old5;
   if old5.valid & (old5.good | old5.timer) then
-    if rtt_result.valid & rtt_result.connection = old5.connection then
-      input_version := rtt_result.version;
-    elsif window_result.valid & window_result.connection = old5.connection then
-      input_version := window_result.version;
-    else
-      input_version := old5.read_version;
-    end;
+    input_version := old5.read_version;
     assert input_version = old5.ticket "S5 uses a stale context";
     stage6.version := next_version(input_version);
-    rtt_result.valid := true;
-    rtt_result.connection := old5.connection;
-    rtt_result.version := stage6.version;
-    undefine rtt_result.entry;
   end;
 
   -- S4 byte sum and pending masks
@@ -473,25 +428,12 @@ begin
   stage3 := old2;
   clear_step(stage2);
 
-  -- Give every later frame of the connection the values that S7 writes
-  if old7.valid & (old7.good | old7.timer) then
-    snoop_step(stage3, old7);
-    snoop_step(stage4, old7);
-    snoop_frame(pending, old7);
-    snoop_frame(stage5, old7);
-    snoop_frame(stage6, old7);
-    snoop_frame(stage7, old7);
-    if timer_walk & frame_connection = old7.connection then
-      timer_read_version := old7.version;
-      timer_read_entry := old7.entry;
-    end;
-  end;
-
   -- Sent port, which waits for frames of its connection
   apply := false;
   if sent_count > 0 then
     command := sent_port[0];
     apply := !busy[command.connection];
+    cover "sent-port command waits for a frame of its connection" busy[command.connection];
     switch command.kind
     case SEND:
       if open[command.connection] then
@@ -518,22 +460,12 @@ begin
         flight[command.connection][slot] := false;
         undefine ring[command.connection][slot];
       end;
-      issued[command.connection] := next_version(issued[command.connection]);
-      context_version[command.connection] := issued[command.connection];
+      started[command.connection] := next_version(started[command.connection]);
+      context_version[command.connection] := started[command.connection];
       space_entry[command.connection].valid := false;
       space_entry[command.connection].loss_timer := false;
       undefine space_entry[command.connection].largest;
       port_busy := true;
-
-      -- Forget forwarded results of the connection's previous life
-      if rtt_result.valid & rtt_result.connection = command.connection then
-        undefine rtt_result;
-        rtt_result.valid := false;
-      end;
-      if window_result.valid & window_result.connection = command.connection then
-        undefine window_result;
-        window_result.valid := false;
-      end;
     case RETIRE:
       if open[command.connection] then
         flight[command.connection][command.slot] := false;
@@ -583,15 +515,20 @@ begin
     proceed := true;
     for index: walk_t do
       if index < count & bank_busy[bank_of(largest - step_lane - index)] then
+        cover "walk step waits for the bank a SEND writes" true;
         proceed := false;
       end;
     end;
-    if first & !timer_walk & port_busy then
+    bypass := first & !timer_walk & old7.valid & (old7.good | old7.timer)
+      & old7.connection = head.connection;
+    if first & !timer_walk & port_busy & !bypass then
+      cover "first read waits for a memory write" true;
       proceed := false;
     end;
 
-    -- Wait for an older frame of the connection to settle its time threshold
-    if first & !timer_walk & settling[head.connection] then
+    -- Wait while an older frame of the connection is short of its commit
+    if first & !timer_walk & unsettled[head.connection] then
+      cover "frame waits for an older frame of its connection" true;
       proceed := false;
     end;
 
@@ -628,18 +565,26 @@ begin
           stage2.read_entry := timer_read_entry;
           stage2.ticket := frame_ticket;
         else
-          port_busy := true;
           frame_active := true;
           frame_connection := head.connection;
           frame_largest := largest;
-          frame_ticket := issued[head.connection];
-          stage2.read_version := context_version[head.connection];
-          stage2.read_entry := space_entry[head.connection];
+          frame_ticket := started[head.connection];
           stage2.ticket := frame_ticket;
+
+          -- Take the commit of this cycle in place of the memory read
+          if bypass then
+            cover "first read takes the commit of its cycle" true;
+            stage2.read_version := old7.version;
+            stage2.read_entry := old7.entry;
+          else
+            port_busy := true;
+            stage2.read_version := context_version[head.connection];
+            stage2.read_entry := space_entry[head.connection];
+          end;
         end;
       end;
       if last & good & !timer_walk then
-        issued[stage2.connection] := next_version(issued[stage2.connection]);
+        started[stage2.connection] := next_version(started[stage2.connection]);
       end;
 
       -- Step on, and release the descriptor after its last step
@@ -664,17 +609,19 @@ begin
   end;
 
   -- Timer read, last in priority, while the range buffer is empty
-  if timer_connection < CONNECTIONS & idle & !port_busy & !settling[timer_connection] then
+  if timer_connection < CONNECTIONS & idle & !unsettled[timer_connection]
+     & (!port_busy | (old7.valid & (old7.good | old7.timer) & old7.connection = timer_connection)) then
     if open[timer_connection] & space_entry[timer_connection].loss_timer then
       moved := true;
+      cover "timer starts a walk" true;
       timer_walk := true;
       walk_offset := 0;
       frame_active := true;
       frame_dropped := false;
       frame_connection := timer_connection;
       frame_largest := space_entry[timer_connection].largest;
-      frame_ticket := issued[timer_connection];
-      issued[timer_connection] := next_version(issued[timer_connection]);
+      frame_ticket := started[timer_connection];
+      started[timer_connection] := next_version(started[timer_connection]);
       timer_read_version := context_version[timer_connection];
       timer_read_entry := space_entry[timer_connection];
     end;
@@ -686,26 +633,12 @@ begin
     | (frame_active & !timer_walk & buffer_count = 0)
     | !(buffer_count > 0 | sent_count > 0 | timer_walk) "everything waits";
 
-  -- Drop forwarded results that the memories now hold as well
-  if old7.valid & (old7.good | old7.timer) then
-    if rtt_result.valid & rtt_result.connection = old7.connection & rtt_result.version = old7.version then
-      undefine rtt_result;
-      rtt_result.valid := false;
-    end;
-    if window_result.valid & window_result.connection = old7.connection & window_result.version = old7.version then
-      undefine window_result;
-      window_result.valid := false;
-    end;
-  end;
-
   -- Count versions from zero again once a connection is idle
   for connection: connection_t do
-    if open[connection] & !in_progress(connection) & !timer_walk
-       & !(rtt_result.valid & rtt_result.connection = connection)
-       & !(window_result.valid & window_result.connection = connection) then
-      assert context_version[connection] = issued[connection] "memory misses an update";
+    if open[connection] & !in_progress(connection) & !timer_walk then
+      assert context_version[connection] = started[connection] "memory misses an update";
       context_version[connection] := 0;
-      issued[connection] := 0;
+      started[connection] := 0;
     end;
   end;
 
@@ -725,7 +658,7 @@ begin
     opens[connection] := 0;
     next_number[connection] := 0;
     open[connection] := false;
-    issued[connection] := 0;
+    started[connection] := 0;
     undefine context_version[connection];
     undefine space_entry[connection];
     for slot: slot_t do
@@ -757,10 +690,6 @@ begin
   clear_frame(stage5);
   clear_frame(stage6);
   clear_frame(stage7);
-  undefine rtt_result;
-  rtt_result.valid := false;
-  undefine window_result;
-  window_result.valid := false;
 end;
 
 -- Send scheduler

@@ -1,0 +1,187 @@
+Design review
+=============
+
+The architecture of ``lre_array`` was reviewed before any design work by reviewers who had
+only the customer's requirements and the architecture. Each finding below was shown with a
+concrete case worked through the design, and the design now carries its fix. Rows 1 to 14
+come from that review. Rows 15 to 20 come from a second review, after the interface
+specification had been written. A bench run is named by its ``+test=`` argument, and a
+Murphi model by its file name without the extension.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 34 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Every space numbers its packets from 0, and the slot was the packet number's low five
+       bits. A server's first flight (Initial 0, Handshake 0, 1-RTT 0) put three records in
+       one slot, so two of them ended as lost, and an ACK in one space could match another
+       space's record.
+     - serious
+     - The slot is (packet number + 8 x space) mod 32 and the record's tag holds the space.
+       A SEND onto a slot still in flight is held at the port and counted in ``HELD``.
+     - ``+test=spaces``; ``lre_messages``
+   * - 2
+     - A lossless flow's First ACK Range grows to every packet received (10^6 after a
+       second), so one frame held its engine for 125,001 cycles. A range of 2^32 packets or
+       more wrapped the 32-bit arithmetic to N = 0.
+     - serious
+     - The decoder checks the frame in 62 bits and clips every range and gap to the 32
+       packet numbers ending at Largest Acknowledged before it cuts numbers to 32 bits.
+     - ``+test=decoder``
+   * - 3
+     - Flight bits were cleared per range in S4. A truncated or malformed frame left its
+       first ranges acknowledged with no event, and two copies of one frame a cycle apart
+       both counted the same packets, doubling the bytes and the RTT sample.
+     - serious
+     - Acked and lost masks are kept per frame and committed at the last descriptor, or
+       dropped when it is flagged bad. A later frame of the same connection sees only
+       committed masks.
+     - ``+test=repeat``, ``+test=decoder``; ``lre_pipeline``
+   * - 4
+     - With two range credits and a round trip of three cycles or more, a four-range frame
+       took 5 cycles at best (800 ranges per 1,000 cycles) and 6 with any extra cycle (667),
+       below the specification's 750.
+     - serious
+     - Each engine has an 8-entry range buffer, the hub counts its credits, and
+       ``WALK_WIDTH`` is checked against the figure.
+     - ``+test=workload`` (``ranges_per_kcycle``)
+   * - 5
+     - A descriptor walks its gap too, so an ACK of 4 packets after a drop of 12 takes two
+       steps, not ceil(4/8) = 1, and a multi-range frame was seen by the next range 11
+       cycles after its first range.
+     - serious
+     - The gap walk stays, because a record newer than Largest Acknowledged shares a slot
+       inside the window and only its tag tells them apart. N is defined as the packet
+       numbers a descriptor covers, and the 8-cycle bound is stated for a frame of one
+       one-step descriptor.
+     - ``+test=repeat`` (spacings 1 to 8); ``lre_pipeline``
+   * - 6
+     - With packets 40, 41 and 42 sent, 41 dropped and an ACK of [42] and [40], only the
+       time threshold can declare 41 lost. The timer walk skipped S5 to S7, so the window was
+       never reduced, the loss time never rewritten, and the space was walked on every pass.
+     - serious
+     - A timer walk runs through S5 to S7 as a frame that acknowledges nothing, and its
+       event carries the window.
+     - ``+test=time_threshold``; ``lre_messages``
+   * - 7
+     - S3 applied the time threshold with the RTT from before the frame. With smoothed and
+       latest RTT at 10 ms and a new sample of 20 ms, a packet sent 20.1 ms earlier was
+       declared lost on an 11.25 ms delay, where RFC 9002 gives 22.5 ms.
+     - serious
+     - The RTT estimator runs first, and the time threshold for the two packets just below
+       the largest is settled after it with the new RTT.
+     - ``+test=time_threshold`` (rising sample); reference model loss sets
+   * - 8
+     - A time-domain reset restarted the count from 0. From a held value of 0xC000_0000,
+       ``now`` jumped 6.87 s forward and every packet in flight became lost. From
+       0x2000_0000 it froze for 3.4 s. The reset also changed 31 Gray bits at once.
+     - serious
+     - ``now`` is a core-domain accumulator of bounded differences. It stands still while
+       the synchronized time reset is seen and takes a new base after it. The time count
+       holds at zero for 4 cycles after its reset.
+     - ``+test=reset_alone``, ``+test=reset_minimum``; four-state simulation (not built
+       yet)
+   * - 9
+     - About 1,120 bits must cross the west engine column horizontally, against 786 to
+       1,049 channel and band tracks at 60% use.
+     - serious
+     - The engine routes signals on M2 to M5 only and shows M6 as its straps alone, so the
+       top runs its horizontal buses on M6 over the engines.
+     - Track budget in the Design specification, section "Top floorplan"; global-route
+       overflow of the first top run (not run yet)
+   * - 10
+     - Four 42 um banks in a side column need 168 um against a 146 um engine. A taller
+       engine made the top 423 by 564 um, far from square.
+     - serious
+     - Three banks stand in each side column (126 um). The other two banks and the
+       per-space and context memories stand in facing pairs along the south edge.
+     - Floorplan check in CI; engine floorplan script
+   * - 11
+     - The context and per-space memories have one port. A commit write and the next
+       frame's first read met in one cycle when ACK frames arrive 5.6 cycles apart, and the
+       timer scan and connection opens add accesses.
+     - minor
+     - Fixed priority (commit write, open, first read of a frame, timer read), with one
+       cycle of stall for the loser.
+     - ``lre_pipeline``; ``+test=connections``
+   * - 12
+     - After a core reset the timer scan read per-space entries of connections never
+       opened, which are unknown in four-state simulation and stale in silicon.
+     - minor
+     - The scan reads only connections whose open bit is set, and reset clears every open
+       bit.
+     - ``+test=reset_alone`` (access in the first cycle after reset); four-state simulation
+       (not built yet)
+   * - 13
+     - A third of a 498 um edge is 166 um, but the middle slot began at 174 um, so the
+       keep-out either overlapped the channel or did not start a third of the way in.
+     - minor
+     - The keep-out's west edge is placed a third of the way in, within 2 um, with 7% of the
+       outline's area. The channel beside it narrows to what is left.
+     - Floorplan check in CI
+   * - 14
+     - Long horizontal buses were put on M4, whose capacitance the kit update raises. A
+       500 um M4 run then takes about 360 ps, not 250 ps.
+     - minor
+     - Long buses run on M6 and M7. A long M4 wire is budgeted at its delay after the
+       update.
+     - Flat timing of ``lre_array`` and ``lre_array_eco`` (not run yet)
+   * - 15
+     - A connection with 32 packets in flight, all lost and no ACK coming, can never send
+       again. Every new packet number finds its slot in flight, so the SEND is held and the
+       engine's sent port blocks for good.
+     - serious
+     - The sent port takes a RETIRE command that frees a slot without an event. The sender
+       retires an occupied slot before a probe or any packet that needs it.
+     - ``+test=connections``; ``lre_messages``
+   * - 16
+     - A sender that skips a packet number whose slot holds an older packet of the same
+       space leaves that packet below every later window, so it is never acknowledged and
+       never declared lost.
+     - serious
+     - Sender rule 2 of the interface specification: no packet is sent 32 or more above an
+       older in-flight packet of its space, and only slots held by another space may be
+       skipped.
+     - Sender-rule assertion of the bench; ``lre_messages``
+   * - 17
+     - A one-packet range covers the whole 32-number window, because its gap reaches the
+       bottom. It holds the engine for 4 cycles at ``WALK_WIDTH`` 8, not one, and a
+       following range of the same connection sees the context about 11 cycles after the
+       first one entered, not 8.
+     - serious
+     - Open. The fix that would close it updates the context after the acknowledged lanes
+       and walks the gaps as a separate loss update that gives way to waiting ranges. It
+       changes the pipeline and its model and is not built.
+     - ``+test=one_cycle_range``, a listed miss: 115 one-packet frames per 1,000 cycles
+       against the decoder's 333
+   * - 18
+     - The recovery start is a 32-bit time compared with 32-bit send times, so the
+       comparison reverses 2^31 ticks (13.7 s) after a window reduction.
+     - serious
+     - A recovery period closes once its start is 2^30 ticks old. The engine checks the
+       connections with a period open in idle cycles.
+     - ``make test-engine``, an engine-level directed test that drives ``now`` across
+       2^31 ticks (the top-level bench cannot advance time that far); it fails with the
+       ageing removed
+   * - 19
+     - An older ACK frame that arrives after a newer one wrote "no loss time" over the
+       newer frame's loss time, so a packet that only the timer can declare lost stayed in
+       flight.
+     - serious
+     - A frame whose Largest Acknowledged is not above the stored one keeps the stored
+       largest and loss time. A timer walk that finds no loss leaves the window unchanged.
+     - ``+test=time_threshold``
+   * - 20
+     - The sent record as first laid out needed 73 bits, and a bank word has 64.
+     - serious
+     - The record keeps 32 time bits, 14 size bits, one flag, and a tag of the space and
+       packet-number bits 19 to 5. A frame whose Largest Acknowledged is 2^19 or more from
+       the stored one is bad.
+     - ``+test=connections`` (1,500-byte size, flag); ``+test=decoder`` (far
+       frame)

@@ -1,0 +1,429 @@
+Protocol models
+===============
+
+The engine's protocol and its pipeline are model-checked with two Murphi
+models in ``model/``. The message model, ``lre_messages.m``, holds the send
+scheduler, the peer, a timer and one engine that takes each ACK frame as one
+atomic action. The pipeline model, ``lre_pipeline.m``, holds the engine cycle by
+cycle, from the range buffer to the commit in S7, with all of its tables. Both
+are written from the interface specification and the engine architecture. The engine RTL was
+not consulted.
+
+Running the models
+------------------
+
+You run every model with ``make -C model model``. It needs the model checker
+``rumur`` (Debian package ``rumur``) and a C compiler. The target generates
+each verifier's C code into ``build/model/``, compiles it with ``cc -O2 -mcx16``
+and runs it on 4 threads for at most 300 s. The target fails on a model error,
+an assertion or invariant that fails, a ``cover`` statement that is never hit,
+a time-out, or a log without a verdict. Each passing run leaves a one-line
+summary in ``build/model/NAME.result`` and its full log beside it.
+
+The pipeline model runs in two sizes. ``lre_pipeline`` is the file as it
+stands, with one connection. ``lre_pipeline_two`` is derived from it by
+changing three constants (``CONNECTIONS`` 2, ``NUMBERS`` 2, ``REOPENS`` 0).
+
+Rumur's own deadlock check is turned off, because the environment (peer, hub,
+scheduler) can always act. Progress is checked by the models' own properties,
+described below.
+
+Results
+-------
+
+These figures come from one run of ``make -C model model``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verifier
+     - Size
+     - States
+     - Rules fired
+     - Time
+   * - ``lre_messages``
+     - 2 connections, window and ring of 4 slots, spaces 2 slots apart;
+       connection 0 sends 2 packets in space 0 and 5 in space 1,
+       connection 1 sends 1 packet in space 0
+     - 2,070,470
+     - 9,549,893
+     - 60 s
+   * - ``lre_pipeline``
+     - 1 connection, 1 space, ``WALK_WIDTH`` 2, window 4, 3 packets,
+       one re-open, at most 2 frames inside the engine
+     - 5,751,851
+     - 17,625,125
+     - 72 s
+   * - ``lre_pipeline_two``
+     - 2 connections, 1 space, ``WALK_WIDTH`` 2, window 4; connection 0
+       sends 2 packets with at most 2 frames inside, connection 1 sends
+       none and has at most 1 frame inside
+     - 2,680,832
+     - 10,650,332
+     - 47 s
+
+Message model
+-------------
+
+Contents
+~~~~~~~~
+
+The scheduler keeps a ledger of every packet it sent. It sends OPEN once per
+connection, sends in increasing order within a space, keeps sender rules 1
+to 3 (rule 3 is proposed below), may skip a number whose slot holds another
+space's packet, and retires the oldest packet of a space once that space can
+send no further (its probe timeout). It takes events from a one-entry event
+queue and checks each against its ledger.
+
+The sent port holds two commands. A command is applied as it arrives, unless
+an earlier command is still held; a SEND into a slot in flight is held there.
+The packet is delivered to the peer or lost when its record is written.
+
+The peer builds a frame from any packet that it has received within its
+window as the frame's largest, acknowledges any received subset of the
+window (the largest always), and may send the frame bad instead. Because the
+peer may use an older largest at any time, reordered and repeated frames are
+covered without a network queue. The engine tiles the frame into descriptors,
+walks them against the ring and commits the frame in one step: steps 1, 4, 5,
+7 and 8 of the specification's loss recovery. Time is abstract: when a gap
+packet 1 or 2 below the largest is found, the step chooses whether its loss
+time has passed, with the packet 2 below never younger than the packet 1
+below. The timer walks any space with a loss time, with the same choice.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+   * - Ownership
+     - An event may name only a packet that the scheduler has in flight, or
+       has retired and not yet seen ended. A commit may end only a present
+       packet. No packet is both acknowledged and lost. A RETIRE may end only
+       the packet it names.
+   * - Data
+     - A packet is present only when its slot is in flight and its record
+       holds the frame's space and tag. Any mismatch reaches the scheduler
+       as an event for a packet it does not have in flight.
+   * - Order
+     - Events leave one engine in commit order through one queue; the
+       scheduler checks each against the ledger state at that point.
+   * - Window claim
+     - Every packet in flight of a frame's space lies inside that frame's
+       window or above its largest.
+   * - Loss-time claim
+     - After every commit and walk, a packet left in flight at or below the
+       stored largest is 1 or 2 below it, and the space has a loss time. A
+       reordered older frame therefore never erases the newer loss time.
+   * - Progress
+     - In every state the scheduler is done, or one of its own actions (open,
+       send, skip, retire, take an event, or the engine applying a held
+       command) is possible. Each lowers the work left, so the scheduler can
+       always finish without help from the peer. This covers the
+       whole-window loss, where only a RETIRE lets the space go on.
+
+The ``cover`` statements show that the runs reach a RETIRE that finds its
+packet already ended, an event for a retired packet, a retire past a lost
+window, skipped numbers, slots holding another space's or another lap's
+packet, older frames that commit and keep the newer loss time, and timer
+losses.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+- RTT, congestion window and send times: the time threshold is a choice.
+- Re-opening a connection; each connection is opened once.
+- Packet-number wrap and the decoder's distance check of 2^19: numbers run
+  from 0 and never wrap, and tags are exact.
+- The third space. Connection 1 sends a single packet so that the run stays
+  under five minutes; it only shares the sent port and the event queue.
+- Frames older than the peer's current window of 4.
+- Event back-pressure beyond one queue entry.
+
+Pipeline model
+--------------
+
+Contents
+~~~~~~~~
+
+Each rule firing named ``clock`` is one ``core_clk`` cycle. Between cycles the
+hub may put one descriptor into the registered range port (within its
+credits) and the scheduler may put one command into the sent port. The cycle
+then moves every stage at once, from S7 back to the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or table
+     - In the model
+   * - P
+     - registered range port, range buffer of 2 entries, sent port of 1 entry
+   * - S1
+     - walk control over the head descriptor, ``WALK_WIDTH`` numbers per step,
+       bank reads, first read of the context and per-space memories, timer
+       read and timer walk
+   * - S2, S3
+     - step tokens; S3 compares tags read in S1 with the flight map of this
+       cycle, less the lanes owned by older frames of the connection (the
+       S4 step, the pending masks and the masks in S5 to S7, which include
+       the S7 commit of this cycle)
+   * - S4
+     - pending acked, lost and time-candidate masks of the frame
+   * - S5, S6
+     - RTT step and window step, each with its last-result register,
+       forwarded by connection; S6 settles the time threshold
+   * - S7
+     - commit: flight bits cleared, context and per-space entry written
+   * - Memories
+     - context and per-space entry per connection, one port, priority commit
+       write, OPEN initialization, first read, timer read; the loser waits
+   * - Banks
+     - ``WALK_WIDTH`` banks; a SEND takes its bank first and the walk step
+       that needs it waits
+   * - Sent port
+     - a command waits while a frame or walk of its connection is between
+       its first read and its commit
+
+The context is abstract. The memory holds a version that every commit and
+every OPEN advances, and each frame carries the version it read. A ghost
+count gives each frame, at its first read, the number of updates that must
+come before it.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+   * - Ownership and data
+     - At commit, every lane of the acked and lost masks is in flight and its
+       record holds the frame's tag, and no lane is both.
+   * - Order and forwarding
+     - The context version used in S5 and in S6 equals the frame's ghost
+       count, so every frame sees every earlier commit of its connection,
+       including a second frame that enters within 8 cycles of a one-step
+       frame. Once a connection is idle, the memory version equals the ghost
+       count.
+   * - Stale memory
+     - The flight map, records and memories are undefined until OPEN, so a
+       read of a connection that was never opened stops the run.
+   * - Deadlock
+     - In a cycle where nothing moves, no stage holds a token and a frame is
+       not waiting for the hub, nothing may wait in the buffer, the sent
+       port or walk control.
+
+The ``cover`` statements show commits that reach a frame which read before
+them, sent-port commands waiting for a frame, walk steps waiting for a SEND's
+bank, first reads waiting for a memory write, frames waiting for an older
+frame to settle, and timer walks.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+- One space only: the context and the per-space entry are read and written
+  together. The three per-space writes of an OPEN are therefore not modelled
+  (see the open point below).
+- No slot is reused by a later packet (3 packets in 4 slots), so tag
+  mismatches are checked in the message model only.
+- A range buffer of 2 entries and a sent port of 1 entry, where the design has
+  8 and 2, credits that return at once, and an event port that is always
+  ready.
+- At most 2 frames of connection 0 and 1 frame of connection 1 inside the
+  engine, and versions counted modulo 4.
+- RTT, window, send times and ``now``; the time threshold is a choice in S6.
+- Reset, counters, recovery-period ageing and the decoder.
+
+Findings
+--------
+
+Each finding below is given with its trace in short form, whether the
+specification or the model was wrong, and a testbench case at the top level.
+
+1. Held SEND stops the sent port for good (specification)
+   OPEN connection 0; SEND space 1 numbers 0, 1 and 2 (slots 2, 3 and 0),
+   number 0 delivered, 1 and 2 lost; SEND space 0 number 0 (slot 0) is held
+   behind space 1 number 2; OPEN connection 1 fills the port. No frame can
+   end space 1 number 2, and a RETIRE of it cannot enter the port, so both
+   connections stop. The specification allows the SEND because it only says
+   that such a number may be skipped. Testbench case: send Handshake 2 into
+   the slot of Initial 0 while Initial 0 is in flight; check that
+   ``sent_ready`` stays low, ``HELD`` counts 1, and that an ACK of Initial 0
+   releases the SEND in the cycle after its commit.
+
+2. RETIRE ends another space's packet (specification)
+   OPEN connection 0; SEND space 1 numbers 0 and 1, space 0 numbers 0 and 1
+   (number 0 lost); a frame of space 0 with largest 1 acknowledges 1 and
+   finds 0 past its loss time; before the scheduler takes that event it
+   sends space 1 number 2 into slot 0, now free, and then retires space 0
+   number 0 at its probe timeout. The RETIRE clears the flight bit of space 1
+   number 2, whose acknowledgement is then never reported. Testbench case:
+   the same sequence at the top level; with rule 3 the scheduler does not
+   send that SEND, and the testbench checks that a RETIRE clears whatever
+   record holds the slot.
+
+3. A younger frame acknowledges a packet that an older frame declares lost
+   (architecture)
+   SEND 0 and 1; frame A with largest 1 acknowledges 1 and keeps 0 as a gap
+   lane 1 below the largest; frame B with largest 0 follows one cycle later.
+   B's compare in S3 sees 0 in flight, since A settles its time threshold
+   only in S6. A finds 0 past its loss time and commits it lost; B then
+   commits 0 as acknowledged, and the commit finds it no longer in flight.
+   Testbench case: send packet 0, send packet 1 2 ms later, send an ACK of 1
+   (largest 1, First ACK Range 0) 0.1 ms after packet 1 and an ACK of 0
+   (largest 0) on the next ACK beat; expect 1 acknowledged and 0 lost in the
+   first event, and empty masks in the second.
+
+4. Forwarding misses a commit behind another connection's frame (architecture)
+   Connection 0 frame A, connection 1 frame B and connection 0 frame C, each
+   of one step, enter two cycles apart. C reads the memories before A's
+   commit write. When C reaches S5, A has committed and both last-result
+   registers hold B's result, so C uses its stale read. Testbench case: the
+   same three frames on one engine with two open connections; the window in
+   C's event must count the bytes of both A and C.
+
+5. A re-opened connection forwards its previous life (architecture)
+   OPEN, SEND 0, frame A of largest 0, OPEN again (it waits for A), then a
+   frame B. B's S5 takes A's result from the last-result register instead of
+   the fresh context. Testbench case: acknowledge a packet, re-open the
+   connection while that frame is in the pipeline, send and acknowledge a
+   packet; the window in the last event must grow from ``INIT_CWND``.
+
+6. Two timer walks of one window (model)
+   A timer walk whose single step leaves walk control in a cycle let the
+   model read the timer again in that same cycle; both walks declared the
+   packet lost. The specification reads the timer only in an idle cycle,
+   which the model had not kept, so the model was corrected. Testbench case:
+   leave one packet to the timer alone; exactly one TIMER event may name it.
+
+7. Model errors found on the way: a tag type too narrow for 6 packet
+   numbers; the ledger marked retired after a RETIRE that had already ended
+   its packet; S5 reading a result register that S6 had written in the same
+   cycle; a deadlock check that counted a frame waiting for the hub's next
+   descriptor. Each was a fault of the model and was corrected there.
+
+Decisions and proposed specification wording
+--------------------------------------------
+
+The models kept the specification where it was definite and decided the
+points below. Each is worded for the interface specification.
+
+Sender rule 3 (Sent port, Sender rules; findings 1 and 2)
+   "3. The scheduler never offers a SEND for a packet number whose slot
+   holds, by its own records, a packet in flight of any space. It skips the
+   number when the occupant belongs to another space, or retires the
+   occupant first. A held SEND stops every command behind it, a RETIRE of the
+   occupant included, so the hold only guards against a scheduler fault."
+
+RETIRE racing a commit (Sent port, RETIRE)
+   "A RETIRE can find its packet already acknowledged or lost by a frame
+   that committed before the RETIRE was applied. The engine then changes
+   nothing, and that frame's event reports the packet. The scheduler must
+   accept this one report for a packet that it has retired." RETIRE keeps
+   clearing whichever packet holds the slot, since with rule 3 the slot can
+   hold no other packet and the clear needs no bank read.
+
+Record before acknowledgement (Sent port, SEND)
+   "The scheduler offers a SEND before the packet leaves, so that its record
+   is written before an ACK of it can arrive. A frame that acknowledges a
+   packet whose record is not yet written does not see the packet." The
+   message model delivers a packet only once its record is written.
+
+Settling of time-threshold lanes (Where requests meet, two frames of one
+connection; finding 3)
+   "A frame's first step waits in walk control while an older frame or walk
+   of its connection is in S2, S3 or S4, and a timer read of a connection
+   waits in the same way. The older frame has then settled its time
+   threshold in S6 before the younger one compares the same packets."
+   The wait costs up to 3 cycles between frames of one connection; frames
+   of other connections are not held. It is a stall that the architecture does not
+   state; the model carries it and its cover shows it is reached.
+
+Commit snoop (Where requests meet, two frames of one connection; finding 4)
+   "From its first read to S6, every frame takes the commit write of its
+   connection in place of what it read." With this and the settling wait,
+   the last-result registers of S5 and S6 never supply a value that the
+   snoop has not, so they may be dropped. A second frame entering 1 to 8
+   cycles after a one-step frame reads in S1 before or after that frame's
+   write and gets its context either way, without waiting for the write.
+   This is a bypass that the architecture does not state; the model carries it.
+
+OPEN and forwarded results (Where requests meet, OPEN and ranges; finding 5)
+   "An OPEN clears every forwarded result of its connection. A frame uses
+   the connection's state as it is at the frame's first read, and a frame
+   whose first read comes after the OPEN's writes sees the fresh state."
+   This replaces "when its first descriptor leaves the range buffer", which
+   is later than the read.
+
+Idle cycle (Loss recovery, Timer; finding 6)
+   "An idle cycle is one in which the range buffer is empty and walk control
+   takes no step."
+
+Bad frames (Loss recovery)
+   "A frame whose last descriptor is flagged bad updates no forwarding
+   register and no memory."
+
+Sent-port wait
+   "The wait covers the commit cycle itself: a command of the connection is
+   applied at the earliest in the cycle after the commit."
+
+One-step frames (Where requests meet, two frames of one connection)
+   Every frame walks its whole window, so a frame of one one-step descriptor
+   exists only while its largest is below ``WALK_WIDTH``. The model checks
+   the stronger claim that no frame ever uses a stale context.
+
+Open point
+~~~~~~~~~~
+
+An OPEN writes three per-space entries, one per cycle, on a single port. A
+frame of that connection whose first read falls between those writes would
+see a half-opened connection. The pipeline model holds one space and does not
+show this case. A proposed rule is that first reads and timer reads of a
+connection wait until its OPEN has written every entry.
+
+Planted faults
+--------------
+
+Each fault below was planted in a copy under ``build/model/``, never in
+``model/``, and each failed as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model and size
+     - Planted fault
+     - Result
+     - States to the failure
+   * - message
+     - tag left out of the presence check
+     - "event names a packet the sender has no longer outstanding": the
+       record of space 1 number 4 answered for number 0, retired a lap before
+     - 34,154
+   * - message
+     - an older frame rewrites the loss time
+     - invariant "loss time covers packets left in flight" fails
+     - 3,093
+   * - message
+     - sender rule 3 removed (the specification as it stood)
+     - findings 1 and 2
+     - 129 and 3,417
+   * - pipeline, one connection
+     - settling wait removed
+     - "commit ends a packet that is not in flight" (finding 3)
+     - 49,054
+   * - pipeline, two connections
+     - settling wait removed
+     - "commit ends a packet that is not in flight"
+     - 103,236
+   * - pipeline, one connection
+     - sent-port wait removed
+     - "commit ends a packet that is not in flight": a re-open cleared the
+       flight bits under a frame in the pipeline
+     - 2,719
+   * - pipeline, two connections
+     - commit snoop removed, last-result registers as designed
+     - "S5 uses a stale context" (finding 4)
+     - 42,086

@@ -1,0 +1,1143 @@
+Design specification
+====================
+
+``lre_array`` is the QUIC loss-recovery engine array of the load-test appliance, built on
+ASAP7 for ``core_clk`` at 830.08 MHz. It holds eight copies of one hardened partition,
+``lre_engine``, one for each 100 GbE test port, and a small amount of shared logic. Each
+engine keeps a ring of 2,048 sent-packet records for 64 connections, walks the records
+against the ACK ranges that the top steers to it, declares losses by the packet and time
+thresholds of RFC 9002, and updates each connection's RTT estimate and NewReno window. The
+top decodes ACK frames, steers their ranges to the engines, merges the engines' events, holds
+configuration and counters behind AXI4-Lite, and brings the timebase in from ``time_clk``.
+
+This document gives the structure, pipeline, clocking, floorplans, power, timing budgets,
+test and verification of both levels. What you see at the ports and registers is in the
+Interface specification, which this document does not repeat, and what you need to place the
+block on a die is in the Integration notes.
+
+Architecture
+------------
+
+The top level ``lre_array`` places the engines ``u_engine0`` to ``u_engine7`` and these
+units of its own.
+
+.. list-table:: Units of ``lre_array``
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Unit
+     - Instance
+     - Job
+   * - ``lre_skid_buffer``
+     - ``u_ack_port``, ``u_sent_port``
+     - registered ACK and sent-record ports, with ready taken from a register
+   * - ``lre_ack_decoder``
+     - ``u_decoder``
+     - parses ACK and ACK_ECN frames (``lre_field_splitter``, ``lre_field_classifier``,
+       ``lre_range_builder``), checks them in 62 bits, clips them to the 32-number window
+       and sends at most one range descriptor per cycle
+   * - ``lre_range_steer``
+     - ``u_steer``
+     - broadcast bus of descriptors to the eight engines, with one credit counter per
+       engine that starts at 8
+   * - ``lre_event_merge``
+     - ``u_merge``
+     - one skid buffer per engine, round robin over the eight, engine number added,
+       registered event port
+   * - ``lre_counters``
+     - ``u_counters``
+     - ``FRAMES``, ``BAD_FRAMES`` and the per-engine ``ACKED``, ``LOST``, ``HELD`` and
+       ``DROPPED`` counters, in the core domain
+   * - ``lre_axi_regs``
+     - ``u_registers``
+     - AXI4-Lite slave and configuration registers, in the ``cfg_clk`` domain
+   * - ``lre_timebase``
+     - ``u_timebase``
+     - 32-bit time count and its Gray code in the ``time_clk`` domain, and ``now`` in the
+       core domain
+   * - ``lre_reset_sync``
+     - ``u_core_reset_sync``, ``u_cfg_reset_sync``, ``u_time_reset_sync``
+     - one reset synchronizer for each clock
+
+.. list-table:: Units of ``lre_engine``
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Unit
+     - Instance
+     - Job
+   * - ``lre_range_buffer``
+     - ``u_range_buffer``
+     - registered range port and the 8-entry descriptor buffer (stage P)
+   * - ``lre_walk``
+     - ``u_walk``
+     - walk control (S1): takes descriptors, forms the steps of ``WALK_WIDTH`` packet numbers
+       and the bank addresses, starts timer walks
+   * - ``lre_lane_setup``
+     - ``u_lane_setup``
+     - S2: lane positions, expected tags and the connection's flight-map row
+   * - ``lre_compare_row``
+     - ``u_compare_row``
+     - S3: compares the eight bank words with their lanes, loads the frame's context and
+       per-space state on its first step
+   * - ``lre_step_accumulate``
+     - ``u_step_accumulate``
+     - S4: byte sum, the frame's pending acked and lost masks, RTT sample
+   * - ``lre_frame_update``
+     - ``u_frame_update``
+     - S5 to S7: RTT estimator, time threshold, NewReno, commit and event
+   * - ``lre_event_queue``
+     - ``u_event_queue``
+     - four event slots and the registered event port
+   * - ``lre_sent_port``
+     - ``u_sent_port``
+     - registered sent port with two entries, slot check and apply stage
+   * - ``lre_timer_scan``
+     - ``u_timer_scan``
+     - loss-time and recovery-age scan of open connections in idle cycles
+   * - ``lre_flight_map``
+     - ``u_flight_map``
+     - in-flight bits of the 2,048 records, one clock-gated row of 32 per connection
+   * - ``lre_ring``
+     - ``u_ring``
+     - the eight ring banks ``u_ring.gen_bank[0..7].u_bank``
+   * - ``lre_sram_256x64``, ``lre_sram_64x256``
+     - ``u_space_memory``, ``u_context_memory``
+     - per-space memory and connection context memory
+
+Every memory sits behind a wrapper (``lre_sram_256x64`` around ``fakeram_256x64``,
+``lre_sram_64x256`` around ``fakeram7_64x256``), every clock gate behind ``lre_clock_gate``,
+and every synchronizer behind ``lre_sync`` or ``lre_reset_sync``.
+
+Engine pipeline
+---------------
+
+A descriptor that enters the range port at clock edge 1 moves through the stages below, one
+cycle each. Stage Sk works in cycle k + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Stage
+     - Cycle
+     - Work
+   * - P
+     - 1
+     - The port register holds the descriptor. With the buffer empty it is the head at once,
+       otherwise it joins the 8-entry buffer. Walk control takes the head into its
+       descriptor registers.
+   * - S1
+     - 2
+     - Walk control sends one step: the next ``WALK_WIDTH`` packet numbers of the
+       descriptor's span, from the top down. It forms the eight bank addresses, which are
+       registered at the memory pins, and reads the connection's flight-map row. The first
+       step of a frame also addresses the context and per-space memories.
+   * - S2
+     - 3
+     - The memories read. Lane setup registers, per bank, the lane's position, the expected
+       tag, the in-flight bit and whether the lane lies in the range or in its gap.
+   * - S3
+     - 4
+     - Compare row, straight from the memory outputs: a lane is present when its in-flight
+       bit is set and the record's tag matches. A present lane in the range is acknowledged,
+       a present lane in the gap at least 3 below the largest is lost. The first step loads
+       the frame's context, per-space state and ``now``.
+   * - S4
+     - 5
+     - Byte sum of the acknowledged sizes (an adder tree of eight 14-bit sizes), the
+       frame's pending acked and lost masks, the RTT sample when the largest is acknowledged
+       and ack-eliciting, and the send times of the two packets just below the largest.
+       The frame's last step passes a frame summary on.
+   * - S5
+     - 6
+     - RTT estimator, window growth, and the frame's Largest Acknowledged against the stored
+       one.
+   * - S6
+     - 7
+     - Loss delay from the new RTT, the window after a reduction, and the flight-map slots of
+       the masks.
+   * - S7
+     - 8
+     - Time threshold of the two packets below the largest, the window reduction, new loss
+       time. Commit clears the flight bits, writes the context and per-space memories and
+       the flags, and puts one event in the event queue. A frame flagged bad commits
+       nothing and gives an ERROR event.
+
+A timer walk enters at S1 with the stored largest acknowledged and acknowledges nothing, so
+it passes S5 to S7 like a frame.
+
+Tables
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Table
+     - Size
+     - Held in
+   * - Flight map
+     - 64 x 32 bits
+     - flip-flops, one gated row per connection; set by SEND, cleared by a commit, RETIRE
+       or OPEN
+   * - Open bits
+     - 64
+     - flip-flops, cleared by reset, set by OPEN
+   * - Largest stored
+     - 64 x 3
+     - flip-flops, whether a space has a largest acknowledged
+   * - Loss armed
+     - 64 x 3
+     - flip-flops, whether a space has a loss time
+   * - Recovery open
+     - 64
+     - flip-flops, whether a recovery period is open
+   * - Pending masks
+     - 2 x 32 bits
+     - S4 registers of the frame in progress, with its byte sum and RTT sample
+   * - Frame state
+     - 213 + 64 bits
+     - S3 registers, the context and per-space row read by the frame's first step
+   * - Update stages
+     - S5, S6, S7
+     - gated registers of the frame summary, the context and the new state
+   * - Event queue
+     - 4 x 125 bits
+     - flip-flops behind the event port
+
+Memory ports and stalls
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every memory has one port. A ring bank serves a SEND write or a walk read in a cycle. The
+context and per-space memories serve, in this order: the commit write, the initialization of
+an OPEN (context only), the first read of a frame, and a timer probe. The loser waits a
+cycle.
+
+.. list-table:: Stalls
+   :header-rows: 1
+   :widths: 40 60
+
+   * - A step or command waits
+     - While
+   * - A walk step
+     - the SEND in the apply stage writes one of the step's banks
+   * - The first step of a frame
+     - a frame of its connection is in S2 to S6, the context or per-space port is taken by a
+       commit or OPEN, or all four event slots are spoken for
+   * - The first descriptor of a frame
+     - a command of its connection is in the sent port's apply stage
+   * - A sent-port command
+     - a frame, walk or timer probe of its connection is between walk control and commit,
+       or a commit updates the flight map in this cycle
+   * - A SEND
+     - its slot is in flight (held at the port and counted once)
+   * - A timer probe
+     - walk control is busy or the range buffer is not empty, the memory port is taken, or a
+       command or frame of its connection is in progress
+
+The event queue has four slots and a frame takes its slot at its first step, so a commit
+never waits for ``evt_ready``.
+
+Context visibility
+~~~~~~~~~~~~~~~~~~
+
+The customer's bound is that a second range of a connection sees the context updated by a
+first one-cycle range at most 8 cycles after the first entered the registered range port,
+memory read included. The first range is in P in cycle 1 and in S7 in cycle 8, so its
+context is final at edge 9, and the second frame must use it from cycle 9 on.
+
+The engine keeps the order by a stall with a bypass from the commit. The first step of a
+frame waits while a frame of its connection is in S2 to S6, and may issue in the cycle of
+that frame's S7 commit. The commit writes the context and per-space memories at the end of
+S7, from addresses registered in S6, so the reads of a first step issued beside it return the
+committed rows. In that cycle S1 takes the connection's flight-map row with the commit's
+cleared bits removed, and treats the connection as in recovery when the commit opens a
+recovery period.
+
+.. list-table:: Second frame of one connection after a one-step frame that enters in cycle 0
+   :header-rows: 1
+
+   * - Second frame enters in cycle
+     - Its first step issues in cycle
+     - Committed state registered at the end of cycle
+   * - 1 to 6
+     - 7
+     - 8
+   * - 7
+     - 8
+     - 9
+   * - 8
+     - 9
+     - 10
+
+From spacing 7 on, the second frame waits for nothing, and its own port-to-read latency sets
+the figure. The committed state is in the memories and the flight map from the end of cycle
+7. The table was measured on the engine alone with a directed test of every spacing.
+
+Later descriptors of one frame see the earlier ones through the pending masks. Note also
+that the bound can hold only for a range of one step. A one-packet range covers the whole
+window (its gap reaches the bottom), so it takes ceil(32 / ``WALK_WIDTH``) steps, 4 at
+``WALK_WIDTH`` 8, and its result comes 3 cycles later. This is an open item of the design
+review (row 17).
+
+Cycle costs
+~~~~~~~~~~~
+
+A descriptor that covers N packet numbers (its range and the gap below it) holds walk
+control for ceil(N / ``WALK_WIDTH``) cycles. The descriptors of a frame tile at most 32
+numbers, and ceil(a) + ceil(b) <= ceil(a + b) + 1, so a frame of d descriptors costs at most
+ceil(32 / ``WALK_WIDTH``) + d - 1 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - ``WALK_WIDTH`` 8
+     - ``WALK_WIDTH`` 4
+   * - 1 descriptor of up to 8 numbers
+     - 1
+     - 2
+   * - 1 descriptor over the whole window
+     - 4
+     - 8
+   * - 4 descriptors tiling the window
+     - at most 7
+     - at most 11
+
+In the workload run the decoder sends at most one descriptor a cycle, round robin over the
+engines, so one engine receives at most one four-range frame in 32 cycles. Even at
+``WALK_WIDTH`` 4 an engine finishes such a frame in 11, so the array's figure
+(``ranges_per_kcycle``, at least 750) is set by the decoder and the credits, not by the walk.
+
+Memory layouts
+~~~~~~~~~~~~~~
+
+A packet's slot is (packet number + 8 x space) mod 32 within its connection. Its bank is
+the packet number's low three bits (equal to the slot's), and its row in that bank is
+connection x 4 + slot bits 4:3.
+
+.. list-table:: Ring bank word (``lre_pkg::record_t``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - send time (``now`` at the write)
+   * - 45:32
+     - size in bytes
+   * - 46
+     - ack-eliciting
+   * - 48:47
+     - space (tag)
+   * - 63:49
+     - packet-number bits 19:5 (tag)
+
+.. list-table:: Per-space memory word, row connection x 4 + space
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - largest acknowledged
+   * - 63:32
+     - loss time
+
+Rows with space 3 are unused. Whether a row holds a value is kept in the largest-stored and
+loss-armed bits, so an OPEN writes no per-space row.
+
+.. list-table:: Context memory word, row = connection (``lre_engine_pkg::context_t``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 27:0
+     - smoothed RTT, ticks
+   * - 55:28
+     - minimum RTT, ticks
+   * - 83:56
+     - latest RTT, ticks
+   * - 84
+     - RTT sample taken
+   * - 116:85
+     - congestion window, bytes
+   * - 148:117
+     - slow-start threshold, bytes
+   * - 180:149
+     - recovery start, ticks
+   * - 212:181
+     - congestion-avoidance byte count
+   * - 255:213
+     - zero
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 42
+
+   * - Clock
+     - Period
+     - Source
+     - Loads
+   * - ``core_clk``
+     - 1,204.7 ps
+     - south pin, trunk to four taps
+     - engines, hub, counters, ``now``, port registers of the streams
+   * - ``cfg_clk``
+     - 2,409.4 ps
+     - south pin, ``core_clk`` divided by 2 outside the block, rising edges aligned
+     - ``lre_axi_regs``, in the south band
+   * - ``time_clk``
+     - 6,400 ps
+     - south pin, asynchronous
+     - time count and Gray register, in the south band
+
+The engine has only ``core_clk``. ``cfg_clk`` arrives as its own pin because the chip's clock
+unit divides it, so the SDC creates it on that pin with twice the period and the same rising
+edge, and the paths between the two are timed as synchronous. The ``cfg_clk`` tree in the
+south band is balanced to the arrival of ``core_clk`` at the core registers that it
+exchanges data with (the counters and ``TIME`` read by AXI, the configuration outputs and the
+counter clear).
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Crossing
+     - Structure
+     - Timing
+   * - Time count into core
+     - Gray register in the time domain, ``lre_sync`` of 32 bits in the core domain whose
+       first stage sees only the Gray register, then decode and the ``now`` accumulator
+     - ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period and
+       ``set_false_path -hold``; the bits' skew stays far below the 6,400 ps between Gray
+       steps
+   * - Time reset into core
+     - the time-domain reset output through a second ``lre_sync`` in the core domain
+     - as above
+   * - Reset pins
+     - ``lre_reset_sync``, two stages in the domain's own clock
+     - ``set_max_delay`` with ``set_false_path -hold``
+   * - Core to cfg
+     - counters, ``TIME`` and ``STATUS`` read straight by the AXI slave
+     - synchronous, one ``core_clk`` period from a core edge to the next ``cfg_clk`` edge
+   * - Cfg to core
+     - configuration registers (static) and the counter clear, a cfg pulse that the core
+       takes once
+     - synchronous, one ``core_clk`` period
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are instantiated in the RTL through ``lre_clock_gate`` (``ICGx2_ASAP7_75t_R``).
+Their test enable is ``scan_en``, so every gate passes the clock during shift. The engine
+has about 90 of them: one per flight-map row, the range buffer entries, the pipeline stage
+registers, the event slots and the memory write data. The flow adds none.
+
+Scan shift
+~~~~~~~~~~
+
+In the mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and every clock runs at 100 MHz
+(10,000 ps). ``test_mode`` bypasses every reset synchronizer, so scan controls the resets.
+
+``core_clk`` trunk
+~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters on the south edge at x = 262.46 um, the middle of the edge, and runs as an
+H on M7 and M6 with double width and double spacing (a non-default rule of 0.064 um width and
+0.080 um spacing on both layers). It goes north on M7 over ``u_engine6`` to the centre of
+``u_engine3``, splits east and west on M6 over ``u_engine3`` to the middle of the two
+vertical channels, and splits again north and south on M7 to the four channel crossings
+around ``u_engine3``. Every tap is 250.80 + 85.49 + 81.60 = 417.89 um from the pin, so the taps
+are balanced by construction. The tree builder then builds each tap's own tree (named to it
+by net), balanced to the latest engine clock pin plus the engine's insertion delay from its
+timing view.
+
+.. list-table:: Taps (floorplan coordinates of the top, in um)
+   :header-rows: 1
+
+   * - Tap
+     - Position
+     - Engines
+     - Distance to the engines' clock pins
+   * - north-west
+     - 176.98, 332.40
+     - ``u_engine0``, ``u_engine2``
+     - 242.7, 91.5
+   * - north-east
+     - 347.95, 332.40
+     - ``u_engine1``, ``u_engine4``
+     - 242.7, 91.5
+   * - south-west
+     - 176.98, 169.20
+     - ``u_engine5``, ``u_engine6``
+     - 91.5, 91.5
+   * - south-east
+     - 347.95, 169.20
+     - ``u_engine7``, ``u_engine3``
+     - 91.5, 242.7
+
+When you place the engine's pins, put its clock pin at the middle of its north edge (79.49
+um from its west edge). A clock pin then lies 85.49 um east or west of its tap and 6 um
+(middle and south rows) or 157.2 um (north row, and ``u_engine3``) north of it.
+``cfg_clk`` and ``time_clk`` get small trees in the south band.
+
+Engine floorplan
+----------------
+
+Outline
+~~~~~~~
+
+The core's area comes from the 54% starting utilization, its shape from an aspect ratio of
+140 to 149, and its width must hold the south row of macros with its logic gaps. The core is
+set on a grid of 0.432 um across (the M4 pin tracks of the macros) and 2.16 um up (8 rows),
+and sits inside the outline with margins of 0.864 um and 2.16 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - ``fakeram_256x64``
+     - 702.24 um2
+     - 16.72 x 42.0 um
+   * - ``fakeram7_64x256``
+     - 1,556.10 um2
+     - 33.25 x 46.8 um
+   * - Macro area
+     - 7,876.26 um2
+     - 9 x 702.24 + 1,556.10
+   * - Standard-cell area after scan swap
+     - 4,634.7 um2 (estimate)
+     - trial mapping of the RTL at SS, every flop at the area of ``SDFHx1`` (0.3645 um2);
+       replaced by the first synthesis of the flow
+   * - Core area at 54%
+     - 23,168 um2
+     - (7,876.26 + 4,634.7) / 0.54
+   * - Minimum core width
+     - 148.15 um
+     - 5 x 16.72 + 33.25 + 3 x (10 + 0.432)
+   * - Core width
+     - 157.25 um
+     - (23,168 x 149 / 140)^0.5 = 157.03, up to the 0.432 um grid
+   * - Core height
+     - 146.88 um
+     - 23,168 / 157.25 = 147.34, to the 2.16 um grid
+   * - Utilization
+     - 54.2%
+     - 12,510.96 / (157.25 x 146.88)
+   * - Outline
+     - 158.98 x 151.20 um
+     - core and margins
+   * - Logic gap in front of each pin edge of the south row
+     - 13.47 um
+     - (157.25 - 2 x 16.72 - 3 x 16.72 - 33.25) / 3
+   * - Side column
+     - 126.0 um
+     - 3 x 42.0, under the core height
+
+The width binds only if the cells come out smaller than estimated: below 3,260 um2 of cells
+the core grows wider than the aspect ratio asks, to keep every logic gap at 10 um.
+
+Macros
+~~~~~~
+
+Every macro has its pins on one long edge, on M4. Orientation R0 puts them on the west edge,
+MY on the east edge. Each side column stands from the north edge down, so that the space
+above the south row stays open to the middle. The south row holds three facing pairs across
+logic gaps: the west column's lowest bank and bank 6, bank 7 and the per-space memory, and
+the context memory and the east column's lowest bank. Backs that face no pins abut.
+
+.. list-table:: Macro positions (lower-left corner in the core, um, before snapping to the
+   grid)
+   :header-rows: 1
+   :widths: 34 26 8 32
+
+   * - Macro
+     - Position
+     - Orient
+     - Pins face
+   * - ``u_ring.gen_bank[0..2].u_bank``
+     - 0; 103.68, 60.48, 17.28
+     - MY
+     - east, the compare row
+   * - ``u_ring.gen_bank[3..5].u_bank``
+     - 140.53; 103.68, 60.48, 17.28
+     - R0
+     - west, the compare row
+   * - ``u_ring.gen_bank[6].u_bank``
+     - 30.19, 0
+     - R0
+     - west, bank 2 across a gap
+   * - ``u_ring.gen_bank[7].u_bank``
+     - 46.91, 0
+     - MY
+     - east, the per-space memory across a gap
+   * - ``u_space_memory``
+     - 77.10, 0
+     - R0
+     - west, bank 7 across a gap
+   * - ``u_context_memory``
+     - 93.82, 0
+     - MY
+     - east, bank 5 across a gap
+
+The flight map and the compare row fill the middle, between the columns and above the south
+row. Walk control and lane setup sit near the ring banks' address pins, and the update stages
+(``u_frame_update``) next to the context memory's pins. Each logic gap holds the pin escape
+of the two macros that face across it and the hold buffers of their inputs. Tap cells keep
+1.08 um from every macro.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+Every port is on the north edge, on M5, between the two bank columns with 4 um to spare on
+each side (115.8 um): 354 inputs and 135 outputs, 489 pins, at least two tracks apart.
+Signals and the clock route on M2 to M5. M6 carries only the power straps, which are the
+engine's supply pins, and the engine's abstract shows M6 as those straps alone so that the
+top routes over it.
+
+Top floorplan
+-------------
+
+Slots
+~~~~~
+
+The eight engines and the keep-out fill a 3 by 3 grid of slots of 158.98 by 151.20 um (the
+engine's outline), with 12 um channels between slots and 12 um bands along the edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - West (x 12.00 to 170.98)
+     - Middle (x 182.98 to 341.95)
+     - East (x 353.95 to 512.93)
+   * - North (y 338.40 to 489.60)
+     - ``u_engine0``
+     - keep-out, hub below it
+     - ``u_engine1``
+   * - Middle (y 175.20 to 326.40)
+     - ``u_engine2``
+     - ``u_engine3``
+     - ``u_engine4``
+   * - South (y 12.00 to 163.20)
+     - ``u_engine5``
+     - ``u_engine6``
+     - ``u_engine7``
+
+Every engine is placed R0, so every copy has its clock pin in the same place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Width
+     - 524.93 um
+     - 3 x 158.98 + 2 x 12 + 2 x 12
+   * - Height
+     - 501.60 um
+     - 3 x 151.20 + 2 x 12 + 2 x 12
+   * - Area
+     - 263,304 um2
+     - 524.93 x 501.60, aspect 1.05
+   * - Keep-out area
+     - 18,431 um2
+     - 7% of the outline
+   * - Keep-out west edge
+     - x = 174.98 um
+     - 524.93 / 3
+   * - Keep-out
+     - 158.98 x 115.94 um
+     - as wide as a slot; x 174.98 to 333.95, y 385.66 to 501.60 (touches the north edge)
+   * - Channel west of the keep-out
+     - 4.00 um
+     - 174.98 - 170.98; a third of 3w + 48 lies 4 um past the west slot for any slot
+       width w
+   * - Hub
+     - 158.98 x 47.26 um
+     - x 182.98 to 341.95, y 338.40 to 385.66
+   * - Hub area
+     - 7,514 um2
+     - 158.98 x 47.26, plus 831 um2 in the 8 um strip east of the keep-out
+
+The keep-out has a hard placement blockage and routing blockages on M1 to M7. The hub holds
+the decoder, the steering and the merge. The AXI slave, the counters' read path and the
+timebase sit in the south band. The top's own logic (12,000 cells estimated, about 1,800 um2)
+fills the hub to under a quarter, which leaves room for the repeaters of the long wires.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ACK stream (86), sent records (8 x 98)
+     - 870
+   * - East
+     - events
+     - 130
+   * - South
+     - AXI4-Lite (112), clocks, resets, ``scan_*``, ``test_mode``
+     - 160
+   * - North
+     - none
+     - 0
+
+Each sent stream's pins are placed at the height of its engine's row, below the keep-out for
+``u_engine1``.
+
+Horizontal track budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Horizontal buses run on M6 over the engines, between the engines' M6 straps. A VDD and VSS
+pair of 0.288 um straps 0.096 um apart, with signal spacing on both sides, takes 13 tracks of
+0.064 um, and there is one pair every 10.8 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - M6 tracks over one engine row
+     - 2,362
+     - 151.20 / 0.064
+   * - Taken by straps
+     - 182
+     - 14 pairs x 13
+   * - Free
+     - 2,180
+     - 2,362 - 182
+   * - Budget at 60%
+     - 1,308
+     - 0.6 x 2,180
+
+The bits that must cross the boundary between the west column and the middle column:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Bus
+     - Bits
+     - Derivation
+   * - Five sent streams (``u_engine1``, 3, 4, 6, 7)
+     - 490
+     - 5 x (96 + valid + ready)
+   * - ACK stream, west pins to the hub
+     - 86
+     - 64 + 8 + 9 + 2 + valid, ready, last
+   * - Event links of ``u_engine0``, 2, 5
+     - 393
+     - 3 x (125 + valid + ready + four count pulses)
+   * - Range broadcast to the west column
+     - 80
+     - 77 + 3 valids
+   * - ``now``
+     - 32
+     -
+   * - Total
+     - 1,081
+     - 83% of one row's budget, 28% of three
+
+Each row carries its own: the north row 395 bits (sent to ``u_engine1``, ACK,
+``u_engine0``'s events, range broadcast), the middle row 327 and the south row 359, at most
+30% of a row's budget.
+
+The channels serve pin access, repeaters and short connections. A 12 um channel has 250
+horizontal M4 tracks and 187 on M6, 437 in all (M2 is left to the cells), so 60% is 262.
+Each horizontal channel carries the range broadcast and ``now`` along the engines whose north
+edges face it, with their valids and return pulses: 77 + 32 + 3 x 3 = 118 bits, 27% of its
+tracks. Events and sent streams reach a channel only to drop to their pins.
+
+Vertical buses run on M7. Between the north and middle rows, 1,051 bits cross vertically
+(events and pulses of six engines 786, range broadcast and valids 95, configuration 138,
+``now`` 32). With the top's M7 straps (0.544 um, a pair every 21.6 um) 7,722 of the 8,202
+M7 tracks across the die are free. The crossing uses 14% of them, 23% of the 60% budget. M8
+and M9 carry power only.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared as 1% inside the engine and 2% in the
+top, because the drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Grid
+   * - Engine
+     - M1 and M2 rails on every row, M5 vertical straps (0.12 um, a pair every 5.4 um), and
+       M6 horizontal straps (0.288 um, a pair every 10.8 um), which are the supply pins. M5
+       straps (a pair every 2.7 um) cross each macro's M4 supply pins in a macro grid.
+   * - Top
+     - M1 and M2 rails in the hub, bands and channels. M7 vertical straps (0.544 um, a pair
+       every 21.6 um) run over the whole die and join the engines' M6 straps. An M8 and M9
+       mesh (1.6 um straps) is fed by bump sources on M9 about 50 um apart for each rail.
+
+The M6 to M7 vias use a cut pitch that meets the deck's V6 spacing, and the M8 to M9 vias
+likewise. Every figure below is an estimate at 0.7 V. The macro figures are the
+specification's, and the logic figures come from switched capacitance (P = a C V^2 f).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 12 14 24
+
+   * - Load
+     - Count
+     - mW each
+     - mW per engine
+     - mW in the array
+   * - ``fakeram_256x64``
+     - 9
+     - 1.2
+     - 10.8
+     - 86.4
+   * - ``fakeram7_64x256``
+     - 1
+     - 2.5
+     - 2.5
+     - 20.0
+   * - Engine logic, clock: 7 pF of flop pins and tree, half of it gated off
+     -
+     -
+     - 1.4
+     - 11.4
+   * - Engine logic, data: 30,000 nodes of 1 fF at 10% activity
+     -
+     -
+     - 1.2
+     - 9.8
+   * - Engine leakage
+     -
+     -
+     - 0.2
+     - 1.6
+   * - Top logic, buses and trunk
+     -
+     -
+     -
+     - 6.0
+   * - Total
+     -
+     -
+     - 16.1
+     - 135.2
+
+The array draws about 193 mA at 0.7 V, 0.51 W/mm2 over the outline. With 11 x 11 bump
+sources per rail (50 um apart over 524.93 x 501.60 um), each source carries about 1.6 mA.
+The engine's 1% is 7 mV for about 23 mA.
+
+Timing budgets
+--------------
+
+Setup is judged at SS (0.63 V, 100 C) with 5% OCV and 36 ps of uncertainty, hold at FF
+with 8 ps.
+
+Top ports
+~~~~~~~~~
+
+Every top port is registered next to its pin, so the inside of each budget is a short
+path from the pin to the port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - External delay
+     - Left inside
+   * - ACK stream
+     - ``core_clk``
+     - 540 ps
+     - 628.7 ps
+   * - Sent records
+     - ``core_clk``
+     - 480 ps
+     - 688.7 ps
+   * - Events
+     - ``core_clk``
+     - 600 ps
+     - 568.7 ps
+   * - AXI4-Lite
+     - ``cfg_clk``
+     - 1,325 ps
+     - 1,048.4 ps
+
+The inside figure is the period less the external delay and the setup uncertainty. The port
+registers of each clock are kept within 30 ps of their mean clock arrival.
+
+Engine ports
+~~~~~~~~~~~~
+
+Every engine input and output is registered at the port, and the top registers the other
+end as well, apart from the sent streams' ready, which passes the top's skid-buffer logic
+first. A path across the boundary therefore runs from one register to another, and the input
+or output delay of the engine's SDC is the share of it that the top may use.
+
+.. list-table:: Top's share of the slowest path across the boundary
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Part
+     - ps
+     - Basis
+   * - Launch clock-to-output (``SDFHx1`` at SS, about 3 fF)
+     - 100
+     - Liberty
+   * - Wire from a west port register to ``u_engine1``'s pins, under the keep-out
+     - 250
+     - about 500 um repeated on M6 and M7
+   * - Skew between the two registers
+     - 30
+     - port register limit
+   * - 5% late derate
+     - 19
+     -
+   * - Total
+     - 399
+     -
+
+The engine's own share is an input buffer (25 ps), about 10 um of wire (10 ps), the port
+register's setup (40 ps), room for hold buffers (30 ps) and the uncertainty (36 ps), about
+140 ps. Outputs are alike: the engine's ``sent_ready`` reaches the top's skid buffer by the
+west edge over the same 500 um and then passes its select logic (about 100 ps), about 440 ps
+with derate.
+
+The flow's present figure of 30% of the period (361.4 ps) is below the top's 399 to 440 ps.
+Use 50% (602.4 ps) in both directions. The top then keeps 160 to 200 ps of margin on its
+slowest paths, and the engine keeps 602.4 - 36 = 566 ps for paths that need about 100 ps. The
+minimum input and output delay is 0, the shortest path (hub to ``u_engine3``, about 40 um),
+so the engine takes care of its own hold at the ports.
+
+Memories
+~~~~~~~~
+
+The memories have only a typical view, so their 218 ps clock-to-output is derated by 10% to
+239.8 ps, and their 50 ps setup and hold likewise. Their inputs need about 50 ps of hold at
+every corner, a few buffers on each, which sit in the pin gaps.
+
+.. list-table:: Budget of the compare row (memory output to S3 register)
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period less setup uncertainty
+     - 1,168.7
+   * - Memory clock-to-output with 10% derate
+     - -239.8
+   * - Setup of the S3 register
+     - -40
+   * - Skew from the memory clock to the S3 registers
+     - -50
+   * - Wire from the farthest bank, about 60 um of M4 and M5 at 1.45 times
+     - -45
+   * - ECO setup margin
+     - -80
+   * - Left for logic, before 5% derate
+     - 714
+   * - Left for logic
+     - 680
+
+Long wires
+~~~~~~~~~~
+
+A repeated M6 or M7 wire takes about 250 ps per 500 um (0.5 ps/um), and the kit update
+leaves those layers as they are. A long wire on M4 is budgeted at 1.45 times that, 0.725
+ps/um or 362 ps per 500 um, its figure after the update. The longest hub-to-engine wire is
+about 370 um (to ``u_engine5`` and ``u_engine7``), 185 ps, and the longest port-to-engine
+wire about 500 um, 250 ps, so no pipeline register is needed between the hub and an engine.
+
+ECO margin
+~~~~~~~~~~
+
+The kit update adds 12% to M2 to M5 capacitance. If up to 40% of a path's delay is wire load
+on those layers, the path slows by about 5%. Swapping banned SLVT cells of drive 1 or below
+costs about 2% more. Together that is about 7% of 1,168.7 ps, so every level keeps at least
+80 ps of setup slack at freeze. Flat timing reads hold inside an engine 4 to 6 ps worse than
+the engine alone, so the engine keeps 6 ps of hold margin.
+
+Resets
+------
+
+What each reset does, and its minimum length, are in the Interface specification, section
+"Clocks and resets". Each reset pin enters ``lre_reset_sync`` in its own domain: two
+flip-flops (``lre_sync``) clocked by that domain, and a multiplexer that passes the pin
+straight through when ``test_mode`` is 1. The output is a synchronous, active-low reset.
+Every flip-flop with a reset uses it synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Only control state is reset (valids, pointers, credits, counters and the
+open, armed and recovery bits). The flight map, the memories and the datapath registers are
+not, since an OPEN initializes a connection.
+
+The core reset reaches each engine as ``core_rst_n`` and is registered once more at the
+engine's port. The time reset is synchronized in the time domain for the count, and its
+synchronized value passes through a second ``lre_sync`` in the core domain, which tells the
+``now`` accumulator to stand still and take a new base.
+
+Scan
+----
+
+Each engine has 4 chains, each in one domain (``core_clk``). An engine holds 7,390 scan
+flip-flops (the flow's first synthesis), so an engine chain holds about 1,850 and two of them
+together would exceed the 2,500 limit. The top therefore gives every engine chain a scan port
+of its own: chain 4k + c is chain c of ``u_engine<k>``, chains 0 to 31. The top's own
+flip-flops form chains 32 and 33 (core), 34 (cfg) and 35 (time). ASAP7's ``SDFH`` has only an
+inverted output, so chains invert. No chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Engine scan flip-flops
+     - 7,390
+     - flow synthesis of the engine
+   * - Longest engine chain
+     - about 1,850
+     - 7,390 / 4
+   * - Top chains
+     - 36
+     - 32 engine chains and 4 of the top's own
+   * - Limit
+     - 2,500
+     - specification
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Cells at first synthesis
+     - Flip-flops
+   * - ``lre_engine`` at ``WALK_WIDTH`` 8
+     - 22,000
+     - to be measured
+     - to be measured
+   * - ``lre_array`` own logic
+     - 12,000
+     - to be measured
+     - to be measured
+
+``WALK_WIDTH`` (in ``lre_pkg``, 4 to 8) moves the size most: it sets the number of compare
+lanes, the byte-sum tree and the pending-mask logic. It is 8. The workload figure does not
+depend on it (see "Cycle costs"), but a one-packet range takes twice as long at 4. At the
+first synthesis the value that comes nearest 22,000 cells per engine is chosen. If you
+change it, run ``+test=workload`` again to confirm the throughput, and
+``+test=one_cycle_range``, whose figure depends on it.
+
+Verification
+------------
+
+The specification and the reference model (``model/lre_ref_model.sv``) came before the RTL.
+One self-checking bench of ``lre_array``, written from the specification by someone other
+than the RTL's author, checks every output against the model.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - four-range frames round robin over the engines, windows kept full; prints
+       ``FIGURE ranges_per_kcycle`` (at least 750) and gives the activity for power
+   * - ``+test=spaces``
+     - coalesced three-space first flight and ACKs in each space
+   * - ``+test=decoder``
+     - huge and wrapped ranges, Largest Acknowledged above 2^32, negative numbers, truncated
+       and over-long frames, bad type, keep and space, a frame 2^19 from the stored largest
+   * - ``+test=repeat``
+     - repeated frames, truncated frames after good descriptors, and a second range of a
+       connection at every spacing from 1 to 8 cycles
+   * - ``+test=time_threshold``
+     - loss found by the timer alone, rising RTT sample, reordered older frame
+   * - ``+test=connections``
+     - opens during traffic, ranges for closed connections, RETIRE after a lost window,
+       held SEND, size and flag kept
+   * - ``+test=reset_alone``
+     - each reset alone in mid-traffic, and an access on each port in the first cycle after
+   * - ``+test=reset_minimum``
+     - the resets at their minimum lengths, alone and together, from random states and in
+       each cycle of a transfer between clocks
+   * - ``+test=backpressure``
+     - back-pressure on every stream and the register tests
+   * - ``+test=random``
+     - random mixed traffic from a seed
+   * - ``+test=one_cycle_range``
+     - frames of one one-packet range each; a known miss (design review row 17), outside the
+       regular runs
+
+Two Murphi models run under ``make model``: ``lre_messages`` (records, ranges and events
+of one engine with two connections and a four-slot window) and ``lre_pipeline`` (the engine
+pipeline cycle by cycle with its tables, stalls and port priorities). Their sizes, run times,
+what they leave out and what they found are in the models' own document.
+
+The project's own scripts cover what the ``signoff`` command does not: the floorplan check
+(utilization, keep-out, pin sides, macro orientation, chains, routing layers), a shift
+simulation through every scan chain, a short four-state simulation in which no control
+output is unknown after reset, flat timing of the top with both netlists and every engine's
+parasitics, and the SLVT share of each level (at most 35%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Where
+     - What runs
+   * - CI, on every landing
+     - ``signoff run --only lock,design,bench`` for each level, with mutants from the first
+       landing whose bench passes and coverage from RTL freeze; ``signoff run --early`` on
+       each level; the flow of ``lre_engine`` through global placement, which fails on an
+       unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
+       supply; the floorplan check
+   * - ``make signoff``
+     - every level from a clean checkout to GDS, the ECO levels included, then ``signoff
+       run`` on each and the scan, four-state, flat-timing and SLVT scripts
+   * - ``make model``
+     - the two Murphi models, outside CI
+
+Kit update ECO
+--------------
+
+The kit update comes after freeze. It bans every SLVT combinational cell of drive strength 1
+or below, and it raises M2 to M5 wire capacitance by 12% with resistance unchanged. The
+ECO's own setup applies both to the installed kit at build time, as don't-use lists and
+scaled layer RC for placement, routing and extraction.
+
+The ECO is taken on the frozen databases as two levels, ``lre_engine_eco`` and
+``lre_array_eco``. Each keeps the floorplan, pins, macros and clock roots of its frozen
+level, swaps every banned cell for an allowed one, repairs timing at the new RC and routes
+incrementally. The frozen RTL and scripts stay as they are, so that make rebuilds the frozen
+databases, and any RTL or test change is a patch that make applies to a copy. Each ECO level
+has its own sign-off configuration with the same limits and a table of what must stay
+frozen. The ECO is done when no level holds a banned cell and each signs off at the new RC
+against the same targets.
+
+Margins kept for it from the first floorplan:
+
+- long buses on M6 and M7, which the update leaves unchanged;
+- M4 wires budgeted at their delay after the update;
+- 54% starting utilization, which leaves room to upsize cells;
+- at least 80 ps of setup slack at freeze.
