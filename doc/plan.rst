@@ -922,9 +922,11 @@ register's setup (40 ps), room for hold buffers (30 ps) and the uncertainty (36 
 west edge over the same 500 um and then passes its select logic (about 100 ps), about 440 ps
 with derate.
 
-The flow's present figure of 30% of the period (361.4 ps) is below the top's 399 to 440 ps.
-Use 50% (602.4 ps) in both directions. The top then keeps 160 to 200 ps of margin on its
-slowest paths, and the engine keeps 602.4 - 36 = 566 ps for paths that need about 100 ps. The
+The engine's constraints now give the outside 30% of the period (361.4 ps), which is below
+the top's 399 to 440 ps. The budget should be 50% (602.4 ps) in both directions: the top then
+keeps 160 to 200 ps of margin on its slowest paths, and the engine keeps 602.4 - 36 = 566 ps
+for paths that need about 100 ps. The change is open until the top's first timed placement
+confirms the top's share. The
 minimum input and output delay is 0, the shortest path (hub to ``u_engine3``, about 40 um),
 so the engine takes care of its own hold at the ports.
 

@@ -43,7 +43,41 @@ recovery-ageing scan only change behaviour after 2^30 ticks, which no top-level 
 the engine-level test (``make test-engine``) covers ageing itself but is not part of the
 sign-off bench.
 
-Follow-up. New bench cases were written for survivors 6, 14, 15, 19 and 22 (a sweep over all
-512 connections, large RTT samples and INIT_RTT values, sends at growing distances after a
-recovery start); see the run table for whether they landed. Until the draw passes, the
-mutant checks stand in ``signoff/pending``.
+Follow-up. New bench cases were written for the survivors (commit d213934): a sweep over all
+512 connections with full windows, large RTT samples and INIT_RTT values with high bits set,
+four sends queued behind a held SEND on engine 3, and sends at growing distances after a
+recovery start. All twelve runs still pass, in 16 s together. The mutant checks were then run
+again on the same draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Time
+   * - ``lre_array``
+     - 28 of 30, passed
+     - 18 of 20, passed
+     - 770 s at 7 jobs
+   * - ``lre_engine``
+     - 26 of 30, passed
+     - passed
+     - 379 s at 6 jobs
+
+Mutants that still survive, each a known weakness of the bench:
+
+- Top 13 and engine 2 (``lre_timer_scan.sv:61``): the choice of connections and spaces for
+  the recovery-age probe. Within the specification this changes only when idle probes
+  happen, until a recovery period is 2^30 ticks old, which no top-level run reaches. The
+  engine-level test ``make test-engine`` reaches it but is not part of the sign-off bench.
+- Top 22 and engine 18 (``lre_engine_pkg.sv:114`` and ``:120``): leaves of the serial compare
+  of send time against recovery start at bit positions above 13, which need ``now`` to pass
+  2^14 ticks or more after a recovery start.
+- Engine 1 (``lre_walk.sv:212``): bit 19 of the ACK delay register. By reading the RTL, it
+  can matter only for ACK delays of 2^19 ticks (3.4 ms) or more with a larger
+  ``MAX_ACK_DELAY``, which the bench does not send; not confirmed by a run.
+- Engine 12 (``lre_lane_setup.sv:33``): a lost reset of the lane-setup stage's valid flag.
+  Its effect after reset was not analysed.
+- Control 100 and 102: idle-scan advance and the idle condition during a dropped frame. By
+  reading the RTL, they change only the timing of probes; not confirmed by a run.

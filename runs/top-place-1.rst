@@ -1,0 +1,27 @@
+Top placement, first runs
+=========================
+
+The top was floorplanned as the design specification derives it: the engines in a 3 by 3 grid
+of slots (core 539.1 x 505.4 um), the keep-out in the north-middle slot with placement and
+routing blockages, the hub below it, and the south band. The hub units and the AXI and
+timebase units are held to their areas by inclusive regions, so that the placer keeps the
+decoder, steering and merge in the hub and the configuration logic in the south band.
+
+The first global placement stopped:
+
+.. code-block:: text
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an
+   invalid step length (Inf or NaN). This is often caused by numerical instability or high
+   placement density. Consider reducing placement density to potentially resolve the issue.
+
+Diagnosis. The top's own cells are 5,336 um2 in a 272,000 um2 core that the eight engines,
+the keep-out and the power grid almost fill, and the regions are small (the hub is about
+7,500 um2). With the regions in place, global placement diverged at a target density of 0.6
+and converged at 0.9, so the top's setup now asks for 0.9. Why the lower density diverges was
+not analysed further.
+
+After that change the global placement converged (top-place-2): setup WNS -231.1 ps and TNS
+-33,070 ps at SS before repair, hold WNS -9.9 ps at FF, 40,352 instances including 15,855
+taps. The worst setup paths were still being repaired when this record was written, so the
+top's figure at placement is open.
