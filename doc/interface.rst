@@ -454,7 +454,7 @@ of kind 3 are dropped, counted in ``DROPPED``, and change nothing.
 Sender rules
 ~~~~~~~~~~~~
 
-The block relies on two rules that the send scheduler keeps:
+The block relies on three rules that the send scheduler keeps:
 
 1. Within one space, packet numbers are sent in increasing order.
 2. No packet of a space is sent while a packet of the same space that is 32 or more below it
@@ -463,10 +463,23 @@ The block relies on two rules that the send scheduler keeps:
    older packet of the same space must not be skipped: the scheduler waits for the older
    packet to be acknowledged or declared lost, or retires it.
 
+3. The scheduler never offers a SEND for a packet number whose slot holds, by its own records,
+   a packet in flight of any space. It skips the number when the occupant belongs to another
+   space, or retires the occupant first. It offers the SEND before the packet leaves, so that
+   the record is written before an ACK of it can arrive.
+
 Rule 2 makes sure that every packet in flight stays inside the 32-number window of any later
 ACK frame of its space, so that it is either acknowledged or declared lost. A record whose slot
-is in flight is held at the port rather than written over, so a scheduler that breaks rule 2
-stalls its own engine's sent port but never corrupts a record.
+is in flight is held at the port rather than written over, so a scheduler that breaks rule 3
+stalls its own engine's sent port but never corrupts a record. A held SEND stops every command
+behind it, a RETIRE of the occupant included, so the hold only guards against a scheduler
+fault: without rule 3, a connection whose packet in the slot is never acknowledged stops the
+port for good.
+
+A RETIRE can find its packet already acknowledged or lost by a frame that committed before the
+RETIRE was applied. The engine then clears the slot, which is already free, and that frame's
+event reports the packet, so the scheduler must accept this one report for a packet that it
+has retired. Because of rule 3, the slot cannot hold a newer packet at that time.
 
 Loss recovery
 -------------
@@ -525,7 +538,9 @@ Timer
 ~~~~~
 
 When the range buffer is empty, the engine checks the spaces that have a loss time, one per
-idle cycle in turn. When ``now`` has reached a space's loss time, the engine walks that space's
+idle cycle in turn. An idle cycle is one in which the range buffer is empty and walk control
+takes no step. A timer read of a connection waits, like a frame's first step, while a frame
+of that connection is between its first read and the stage before its commit. When ``now`` has reached a space's loss time, the engine walks that space's
 window, the 31 packet numbers below its stored largest acknowledged, as a frame that
 acknowledges nothing: steps 4 to 7 above apply, with ``L`` the stored largest acknowledged,
 and the walk always stores its new loss time (or none). It always issues a TIMER event, and
@@ -705,9 +720,9 @@ Where requests meet
    * - A SEND into a slot still in flight
      - The SEND is held at the port until the slot is freed, and counted once in ``HELD``. Commands behind it wait.
    * - A sent-port command and a frame or timer walk of the same connection
-     - The command waits while any frame or walk of its connection is between its first memory read and its commit. A frame therefore never commits over a record written after it examined the slot.
+     - The command waits while any frame or walk of its connection is between its first memory read and its commit, the commit cycle included, so it is applied at the earliest in the cycle after the commit. A frame therefore never commits over a record written after it examined the slot.
    * - An OPEN and ranges of the same connection
-     - A frame uses the connection's state as it is when its first descriptor leaves the range buffer. A frame whose first descriptor leaves before the OPEN is applied commits first, then the OPEN is applied. A frame that starts after the OPEN sees the fresh state. Descriptors that leave while the connection is closed are dropped.
+     - A frame uses the connection's state as it is at the frame's first read. A frame whose first descriptor leaves before the OPEN is applied commits first, then the OPEN is applied. A frame that starts after the OPEN sees the fresh state. Descriptors that leave while the connection is closed are dropped.
    * - Two frames of one connection back to back
      - The second frame sees everything the first committed: in-flight bits, largest acknowledged, loss time and context. Its first step waits while the first frame is between its first read and the stage before its commit, issues in the cycle of the commit, and reads the committed state. When a frame of one one-step descriptor enters the range port in cycle 0, a second frame of its connection that entered by cycle 6 has the committed state in its registers at the end of cycle 8, memory read included.
    * - The commit write and reads of the context and per-space memories

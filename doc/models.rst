@@ -31,7 +31,8 @@ described below.
 Results
 -------
 
-These figures come from one run of ``make -C model model``.
+These figures come from one run of ``make -C model model``, which took about
+2 minutes in all, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -47,20 +48,20 @@ These figures come from one run of ``make -C model model``.
        connection 1 sends 1 packet in space 0
      - 2,070,470
      - 9,549,893
-     - 60 s
+     - 55 s
    * - ``lre_pipeline``
      - 1 connection, 1 space, ``WALK_WIDTH`` 2, window 4, 3 packets,
        one re-open, at most 2 frames inside the engine
-     - 5,751,851
-     - 17,625,125
-     - 72 s
+     - 2,026,905
+     - 6,064,641
+     - 19 s
    * - ``lre_pipeline_two``
      - 2 connections, 1 space, ``WALK_WIDTH`` 2, window 4; connection 0
        sends 2 packets with at most 2 frames inside, connection 1 sends
        none and has at most 1 frame inside
-     - 2,680,832
-     - 10,650,332
-     - 47 s
+     - 1,019,437
+     - 3,974,362
+     - 15 s
 
 Message model
 -------------
@@ -172,8 +173,12 @@ then moves every stage at once, from S7 back to the port.
    * - S4
      - pending acked, lost and time-candidate masks of the frame
    * - S5, S6
-     - RTT step and window step, each with its last-result register,
-       forwarded by connection; S6 settles the time threshold
+     - RTT step and window step on the values the frame read; S6 settles
+       the time threshold
+   * - Same connection
+     - a frame's first step, and a timer read, waits while an older frame
+       of its connection is between its first read and S6; in the cycle of
+       that frame's commit it goes ahead and takes the committed values
    * - S7
      - commit: flight bits cleared, context and per-space entry written
    * - Memories
@@ -185,6 +190,11 @@ then moves every stage at once, from S7 back to the port.
    * - Sent port
      - a command waits while a frame or walk of its connection is between
        its first read and its commit
+
+This follows the specification's rule for two frames of one connection. The
+last-result registers of S5 and S6 that the architecture describes are not
+needed under that rule and are not in the model; findings 3 to 5 below were
+found with them.
 
 The context is abstract. The memory holds a version that every commit and
 every OPEN advances, and each frame carries the version it read. A ghost
@@ -216,10 +226,10 @@ Checks
        not waiting for the hub, nothing may wait in the buffer, the sent
        port or walk control.
 
-The ``cover`` statements show commits that reach a frame which read before
-them, sent-port commands waiting for a frame, walk steps waiting for a SEND's
-bank, first reads waiting for a memory write, frames waiting for an older
-frame to settle, and timer walks.
+The ``cover`` statements show sent-port commands waiting for a frame, walk
+steps waiting for a SEND's bank, first reads waiting for a memory write,
+frames waiting for an older frame of their connection, first reads that take
+the commit of their cycle, and timer walks.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -228,7 +238,10 @@ What it leaves out
   together. The three per-space writes of an OPEN are therefore not modelled
   (see the open point below).
 - No slot is reused by a later packet (3 packets in 4 slots), so tag
-  mismatches are checked in the message model only.
+  mismatches are checked in the message model only. For the same reason no
+  largest reaches 3, and losses by packet threshold (step 4 and the S4
+  lost mask) are checked in the message model only; losses here come from
+  the time threshold in S6.
 - A range buffer of 2 entries and a sent port of 1 entry, where the design has
   8 and 2, credits that return at once, and an event port that is always
   ready.
@@ -236,12 +249,19 @@ What it leaves out
   engine, and versions counted modulo 4.
 - RTT, window, send times and ``now``; the time threshold is a choice in S6.
 - Reset, counters, recovery-period ageing and the decoder.
+- The specification's limit of four frames waiting for their events, since
+  the event port is always ready.
 
 Findings
 --------
 
 Each finding below is given with its trace in short form, whether the
 specification or the model was wrong, and a testbench case at the top level.
+Findings 3 to 5 were found with the forwarding that the architecture
+describes (last-result registers of S5 and S6, forwarded by connection) and
+an earlier wording of the specification. The specification now makes a
+frame wait for the commit of an older frame of its connection, which removes
+all three; the model carries that rule and passes.
 
 1. Held SEND stops the sent port for good (specification)
    OPEN connection 0; SEND space 1 numbers 0, 1 and 2 (slots 2, 3 and 0),
@@ -252,7 +272,7 @@ specification or the model was wrong, and a testbench case at the top level.
    that such a number may be skipped. Testbench case: send Handshake 2 into
    the slot of Initial 0 while Initial 0 is in flight; check that
    ``sent_ready`` stays low, ``HELD`` counts 1, and that an ACK of Initial 0
-   releases the SEND in the cycle after its commit.
+   releases the SEND after its commit.
 
 2. RETIRE ends another space's packet (specification)
    OPEN connection 0; SEND space 1 numbers 0 and 1, space 0 numbers 0 and 1
@@ -261,9 +281,9 @@ specification or the model was wrong, and a testbench case at the top level.
    sends space 1 number 2 into slot 0, now free, and then retires space 0
    number 0 at its probe timeout. The RETIRE clears the flight bit of space 1
    number 2, whose acknowledgement is then never reported. Testbench case:
-   the same sequence at the top level; with rule 3 the scheduler does not
-   send that SEND, and the testbench checks that a RETIRE clears whatever
-   record holds the slot.
+   the same sequence at the top level, checking that the RETIRE clears
+   whatever record holds the slot and that no later event names space 1
+   number 2.
 
 3. A younger frame acknowledges a packet that an older frame declares lost
    (architecture)
@@ -274,10 +294,11 @@ specification or the model was wrong, and a testbench case at the top level.
    commits 0 as acknowledged, and the commit finds it no longer in flight.
    Testbench case: send packet 0, send packet 1 2 ms later, send an ACK of 1
    (largest 1, First ACK Range 0) 0.1 ms after packet 1 and an ACK of 0
-   (largest 0) on the next ACK beat; expect 1 acknowledged and 0 lost in the
-   first event, and empty masks in the second.
+   (largest 0) on the next frame slot; expect 1 acknowledged and 0 lost in
+   the first event, and empty masks in the second.
 
-4. Forwarding misses a commit behind another connection's frame (architecture)
+4. Forwarding misses a commit behind another connection's frame
+   (architecture)
    Connection 0 frame A, connection 1 frame B and connection 0 frame C, each
    of one step, enter two cycles apart. C reads the memories before A's
    commit write. When C reaches S5, A has committed and both last-result
@@ -292,14 +313,25 @@ specification or the model was wrong, and a testbench case at the top level.
    connection while that frame is in the pipeline, send and acknowledge a
    packet; the window in the last event must grow from ``INIT_CWND``.
 
-6. Two timer walks of one window (model)
+6. A timer walk reads a context that a frame is about to change
+   (specification)
+   OPEN, SEND 0 to 2, a frame of largest 2 leaves a loss time, a frame of
+   largest 0 follows; the timer reads the connection while the second frame
+   is in S5, and the walk then uses that read after the frame's commit. The
+   specification's wait covers two frames of one connection but not a timer
+   read, so the model applies the same wait to timer reads. Testbench case:
+   leave a packet to the timer and deliver an ACK of the connection in the
+   cycles just before the loss time; the TIMER event's window must include
+   that ACK's update.
+
+7. Two timer walks of one window (model)
    A timer walk whose single step leaves walk control in a cycle let the
    model read the timer again in that same cycle; both walks declared the
    packet lost. The specification reads the timer only in an idle cycle,
    which the model had not kept, so the model was corrected. Testbench case:
    leave one packet to the timer alone; exactly one TIMER event may name it.
 
-7. Model errors found on the way: a tag type too narrow for 6 packet
+8. Model errors found on the way: a tag type too narrow for 6 packet
    numbers; the ledger marked retired after a RETIRE that had already ended
    its packet; S5 reading a result register that S6 had written in the same
    cycle; a deadlock check that counted a frame waiting for the hub's next
@@ -332,48 +364,37 @@ Record before acknowledgement (Sent port, SEND)
    packet whose record is not yet written does not see the packet." The
    message model delivers a packet only once its record is written.
 
-Settling of time-threshold lanes (Where requests meet, two frames of one
-connection; finding 3)
-   "A frame's first step waits in walk control while an older frame or walk
-   of its connection is in S2, S3 or S4, and a timer read of a connection
-   waits in the same way. The older frame has then settled its time
-   threshold in S6 before the younger one compares the same packets."
-   The wait costs up to 3 cycles between frames of one connection; frames
-   of other connections are not held. It is a stall that the architecture does not
-   state; the model carries it and its cover shows it is reached.
+Read in the commit cycle (Where requests meet, two frames of one connection)
+   The specification lets the second frame's first step go in the cycle of
+   the first frame's commit and read the committed state, while the port
+   rule gives that cycle to the commit write. The model takes the commit's
+   write data as the read, without the port, for a frame of the same
+   connection only: "In the cycle of a commit, a first read of the same
+   connection takes the values being written and needs no memory port; a
+   first read of another connection waits a cycle."
 
-Commit snoop (Where requests meet, two frames of one connection; finding 4)
-   "From its first read to S6, every frame takes the commit write of its
-   connection in place of what it read." With this and the settling wait,
-   the last-result registers of S5 and S6 never supply a value that the
-   snoop has not, so they may be dropped. A second frame entering 1 to 8
-   cycles after a one-step frame reads in S1 before or after that frame's
-   write and gets its context either way, without waiting for the write.
-   This is a bypass that the architecture does not state; the model carries it.
+Timer reads (Loss recovery, Timer; finding 6)
+   "A timer read of a connection waits, like a frame's first step, while a
+   frame of that connection is between its first read and the stage before
+   its commit."
 
-OPEN and forwarded results (Where requests meet, OPEN and ranges; finding 5)
-   "An OPEN clears every forwarded result of its connection. A frame uses
-   the connection's state as it is at the frame's first read, and a frame
-   whose first read comes after the OPEN's writes sees the fresh state."
-   This replaces "when its first descriptor leaves the range buffer", which
-   is later than the read.
-
-Idle cycle (Loss recovery, Timer; finding 6)
+Idle cycle (Loss recovery, Timer; finding 7)
    "An idle cycle is one in which the range buffer is empty and walk control
    takes no step."
 
-Bad frames (Loss recovery)
-   "A frame whose last descriptor is flagged bad updates no forwarding
-   register and no memory."
+OPEN (Where requests meet, OPEN and ranges)
+   "A frame uses the connection's state as it is at the frame's first read."
+   This replaces "when its first descriptor leaves the range buffer", which
+   is later than the read for a frame of several descriptors.
 
 Sent-port wait
    "The wait covers the commit cycle itself: a command of the connection is
    applied at the earliest in the cycle after the commit."
 
-One-step frames (Where requests meet, two frames of one connection)
-   Every frame walks its whole window, so a frame of one one-step descriptor
-   exists only while its largest is below ``WALK_WIDTH``. The model checks
-   the stronger claim that no frame ever uses a stale context.
+Time threshold
+   Both models treat the time threshold as a choice, with one rule kept: the
+   packet 2 below the largest is never found younger than the packet 1
+   below, since it was sent first.
 
 Open point
 ~~~~~~~~~~
@@ -411,19 +432,32 @@ Each fault below was planted in a copy under ``build/model/``, never in
      - findings 1 and 2
      - 129 and 3,417
    * - pipeline, one connection
-     - settling wait removed
-     - "commit ends a packet that is not in flight" (finding 3)
-     - 49,054
+     - a frame does not wait for an older frame of its connection
+     - "S5 uses a stale context"
+     - 1,134
    * - pipeline, two connections
-     - settling wait removed
-     - "commit ends a packet that is not in flight"
-     - 103,236
+     - the same
+     - "S5 uses a stale context"
+     - 5,006
+   * - pipeline, one connection
+     - the read in the commit cycle returns the memory before the write
+     - "S5 uses a stale context"
+     - 10,066
+   * - pipeline, two connections
+     - the same
+     - "S5 uses a stale context"
+     - 2,125
    * - pipeline, one connection
      - sent-port wait removed
      - "commit ends a packet that is not in flight": a re-open cleared the
        flight bits under a frame in the pipeline
-     - 2,719
-   * - pipeline, two connections
-     - commit snoop removed, last-result registers as designed
-     - "S5 uses a stale context" (finding 4)
-     - 42,086
+     - 11,983
+   * - pipeline, one connection
+     - timer reads do not wait (finding 6)
+     - "S5 uses a stale context"
+     - 174,419
+
+Sizes were chosen by their run time. The one-connection pipeline with 4
+packets (so that the packet threshold of 3 is reached) has 24,548,385 states
+and took 278 s on a loaded machine, too close to the limit; with 5 packets
+(a reused slot) it did not finish in 400 s. Both are therefore left out.
