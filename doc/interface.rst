@@ -208,7 +208,9 @@ Engine ports
 ------------
 
 Every copy of ``lre_engine`` has the same ports. Every input and output is registered at the
-port.
+port, with one exception: ``evt_ready`` drives the load enable of the event output register
+through one gate, because a registered copy would learn of a transfer a cycle late and send
+the event twice.
 
 .. list-table::
    :header-rows: 1

@@ -273,7 +273,8 @@ recovery period.
 
 From spacing 7 on, the second frame waits for nothing, and its own port-to-read latency sets
 the figure. The committed state is in the memories and the flight map from the end of cycle
-7. The table was measured on the engine alone with a directed test of every spacing.
+7. The table was measured on the engine alone with a directed test of every spacing, a scratch
+test that is not part of the repository.
 
 Later descriptors of one frame see the earlier ones through the pending masks. Note also
 that the bound can hold only for a range of one step. A one-packet range covers the whole

@@ -35,14 +35,13 @@ sdc = ["constraints/lre_array.sdc"]
 name = "shift"
 sdc = ["constraints/lre_array.sdc"]
 
-# Drivers and loads of the top's ports
+# Drivers and loads of every port; the budgets are the specification's, by interface
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.540]
-output_ns = [0.0, 0.540]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
-optional = true
 
 # Scan is stitched after synthesis
 [[inserted]]

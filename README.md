@@ -35,7 +35,7 @@ runs are not started. Figures below are from the runs named in `runs/`.
 | Engine setup WNS at SS after placement | no worse than -60 ps | +41.7 ps, TNS 0 | engine-place-1, 2dae3f5 RTL |
 | Top setup WNS at SS after placement | no worse than -60 ps | -231 ps after global placement, before repair; repair not finished | top-place-2 |
 | SLVT share of cells | at most 35% per level | engine 0% | engine-place-1 |
-| Engine context seen by a second range | at most 8 cycles after a one-cycle range entered | 8 cycles for a second frame entering 1 to 6 cycles after a one-step frame | directed spacing test on the engine, 2dae3f5 |
+| Engine context seen by a second range | at most 8 cycles after a one-cycle range entered | 8 cycles for a second frame entering 1 to 6 cycles after a one-step frame | a scratch engine-level spacing test (not committed), 2dae3f5; correctness at spacings 1 to 8 by `+test=repeat` |
 | One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, d213934 |
 | Early sign-off, placed engine | PASS or PARTIAL | PARTIAL: lock, placement, sdc, constrained, exceptions pass | engine-place-1 |
 | Floorplan check, engine | pass, and fail on a bad input | passes; fails on a turned ring bank | engine-place-1 |
