@@ -177,17 +177,16 @@ Scan
    * - Chains
      - Content
      - Domain
-   * - 0 to 15
-     - chain 4p + c runs through chain c of ``u_engine(2p)`` and then of
-       ``u_engine(2p+1)``
+   * - 0 to 31
+     - chain 4k + c is chain c of ``u_engine<k>``
      - ``core_clk``
-   * - 16, 17
+   * - 32, 33
      - the top's core-domain flip-flops
      - ``core_clk``
-   * - 18
+   * - 34
      - the configuration registers
      - ``cfg_clk``
-   * - 19
+   * - 35
      - the time count
      - ``time_clk``
 
@@ -197,8 +196,9 @@ flip-flops. The scan flip-flops of ASAP7 have only an inverted output, so each c
 at every stage. Every clock gate passes the clock while ``scan_en`` is 1. In functional use
 tie ``scan_en`` and ``test_mode`` to 0.
 
-No chain may exceed 2,500 flip-flops. At the engine's present size the chains 0 to 15 do not
-meet this (see the Design specification, section "Scan"), so the chain lengths are not final.
+No chain may exceed 2,500 flip-flops. An engine chain holds about 1,850 (Design
+specification, section "Scan"). The chains are not stitched yet, so their lengths are not
+final.
 
 Power
 -----
@@ -246,9 +246,9 @@ The block is not signed off. Until one run of ``make signoff`` gives SIGNOFF PAS
 level, ECO levels included, and the project's own scripts pass, every figure in these notes
 is a target or an estimate. The open items at this point:
 
-- the engine's context bound of 8 cycles (Design specification, section "Context
-  visibility") and the one-packet range of the design review, row 17;
-- the scan chain lengths;
+- the one-packet range of the design review, row 17, which holds an engine for the whole
+  window's walk;
+- the scan chain stitching and lengths;
 - every timing figure that rests on the typical-only memory views.
 
 The README keeps the current status table.
