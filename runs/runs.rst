@@ -40,7 +40,7 @@ routed.
      - ``top-place-1.rst``
    * - top-place-2
      - ``lre_array``
-     - global placement
+     - global placement and repair; detailed placement failed (DPL-0036)
      - -231.1
      - -33,070
      - -9.9

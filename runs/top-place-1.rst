@@ -23,5 +23,16 @@ not analysed further.
 
 After that change the global placement converged (top-place-2): setup WNS -231.1 ps and TNS
 -33,070 ps at SS before repair, hold WNS -9.9 ps at FF, 40,352 instances including 15,855
-taps. The worst setup paths were still being repaired when this record was written, so the
-top's figure at placement is open.
+taps. Repair then resized 336 instances and inserted 3,478 buffers in 1,636 nets, which grew
+the top's cell area by 19.6% to 5,763 um2, and the detailed placement failed:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 3070 instances:
+   [INFO DPL-0035]  gen_sent_port\[3\].u_sent_port.spare\[3\]_reg
+   [ERROR DPL-0036] Detailed placement failed.
+
+The 3,070 cells that could not be legalized include the sent-port skid buffers, which the
+placer put near the west pins. Their cause (too little free row area near the west edge and
+in the channels, or cells left over the engines' halos) is not yet diagnosed, so the top's
+timing at placement is open.

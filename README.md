@@ -11,13 +11,13 @@ registers and the timebase.
 ![Floorplan of lre_array](doc/images/lre_array_floorplan.png)
 
 *`lre_array` after floorplan and power grid (engines in the 3 by 3 grid, the keep-out at the
-north edge with the hub below it, M7 to M9 grid). The top's placement was still running at
-this landing, so this picture shows the floorplan, not the placed top.*
+north edge with the hub below it, M7 to M9 grid). The top's detailed placement has not
+succeeded yet, so this picture shows the floorplan, not the placed top.*
 
 **Status: not signed off.** The RTL, testbench, models, constraints and the flow through
 global placement are in place. The engine is placed at the real clock with positive slack.
-The top is floorplanned; its first placement stopped on a placer divergence, and the second
-was still in timing repair at this landing. Clock trees, routing, GDS and the full sign-off
+The top is floorplanned and globally placed, but its detailed placement failed on 3,070
+cells after timing repair, so the top has no timing figure at placement yet. Clock trees, routing, GDS and the full sign-off
 runs are not started. Figures below are from the runs named in `runs/`.
 
 ## Targets and measured results
@@ -32,8 +32,8 @@ runs are not started. Figures below are from the runs named in `runs/`.
 | Top's own cells | about 12,000 (planned), 24,000 ceiling | 32,135 synthesized (the size check allows 36,000) | flow synthesis of the top, d79ade3 |
 | `WALK_WIDTH` | 4 to 8 | 8 | walk-width |
 | Engine starting utilization | 54% | 54.4% (placed 54.7%) | engine-place-1 |
-| Engine setup WNS at SS after placement | no worse than -60 ps | +41.7 ps, TNS 0 | engine-place-1, 2dae3f5 RTL |
-| Top setup WNS at SS after placement | no worse than -60 ps | -231 ps after global placement, before repair; repair not finished | top-place-2 |
+| Engine setup WNS at SS after placement | no worse than -60 ps | +41.7 ps, TNS 0 | engine-place-1; repeated exactly by a clean-checkout CI run of commit 41d15e6 |
+| Top setup WNS at SS after placement | no worse than -60 ps | -231 ps after global placement, before repair; detailed placement then failed on 3,070 cells (DPL-0036) | top-place-2 |
 | SLVT share of cells | at most 35% per level | engine 0% | engine-place-1 |
 | Engine context seen by a second range | at most 8 cycles after a one-cycle range entered | 8 cycles for a second frame entering 1 to 6 cycles after a one-step frame | a scratch engine-level spacing test (not committed), 2dae3f5; correctness at spacings 1 to 8 by `+test=repeat` |
 | One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, d213934 |
@@ -53,7 +53,8 @@ configurations; the engine flow through placement at 1,204.7 ps; the floorplan c
 
 Open, each with its entry in `signoff/pending`, `runs/` or the review table:
 
-- The top's placement and its timing at placement (the placer diverged once, see
+- The top's placement: global placement converges, but detailed placement fails on 3,070
+  cells after repair, so the top's timing at placement is not measured (see
   `runs/top-place-1.rst`).
 - A one-packet range walks the whole 32-number window (review row 17, `one_cycle_range` in
   `signoff/pending`).
