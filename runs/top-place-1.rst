@@ -36,3 +36,28 @@ The 3,070 cells that could not be legalized include the sent-port skid buffers, 
 placer put near the west pins. Their cause (too little free row area near the west edge and
 in the channels, or cells left over the engines' halos) is not yet diagnosed, so the top's
 timing at placement is open.
+
+Worst paths of the top before and after global placement, for the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack at SS
+     - Note
+   * - ``u_timebase`` ``now[1]`` to ``now[26]``
+     - -546 to -729 ps at floorplan
+     - a ripple add of ``now`` that also drives the eight engines
+   * - ``u_decoder.u_splitter.queue_count[2]`` to ``queue_data[0]``
+     - -231 ps after global placement
+     - about 30 cell levels in the splitter's field loop
+
+Further causes found after this record's runs, with trial fixes not yet part of the flow:
+the hard keep-out blockage counted inside every region and made global placement diverge;
+global placement starts every cell at the die centre, which lies on ``u_engine3``, and the
+3,070 cells left there could not be legalized; a timing-driven second global placement
+diverged from the first (overflow 0.19 to 0.7); and ``repair_design`` stayed at its first
+iteration for over 30 minutes, probably on the broadcast nets to the eight engines. Lifting
+the blockage during global placement and spreading cells onto rows before it legalized every
+cell of a test database (largest move 133.8 um). These trials are not committed or measured
+with timing.

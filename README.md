@@ -29,7 +29,7 @@ runs are not started. Figures below are from the runs named in `runs/`.
 | Mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 18 of 20; engine 26 of 30 / passed | mutants-2, d213934 |
 | Coverage, lines and branches | 90% | not run yet (from RTL freeze) | |
 | Engine cells | about 22,000 (planned) | 38,444 synthesized, 27,990 by area mapping | engine-place-1, 2dae3f5; walk-width |
-| Top's own cells | about 12,000 (planned), 24,000 ceiling | 32,135 synthesized (the size check allows 36,000) | flow synthesis of the top, d79ade3 |
+| Top's own cells | about 12,000 (planned), 24,000 ceiling | 32,135 synthesized: over the specification's 24,000 ceiling, though within the 36,000 that the size check allows | flow synthesis of the top, d79ade3 |
 | `WALK_WIDTH` | 4 to 8 | 8 | walk-width |
 | Engine starting utilization | 54% | 54.4% (placed 54.7%) | engine-place-1 |
 | Engine setup WNS at SS after placement | no worse than -60 ps | +41.7 ps, TNS 0 | engine-place-1; repeated exactly by a clean-checkout CI run of commit 41d15e6 |
@@ -59,7 +59,8 @@ Open, each with its entry in `signoff/pending`, `runs/` or the review table:
 - A one-packet range walks the whole 32-number window (review row 17, `one_cycle_range` in
   `signoff/pending`).
 - Both levels are far above their planned sizes (engine 27,990 to 38,444 cells against
-  22,000; top 32,135 against 12,000); the flight map alone is about 7,150 cells.
+  22,000; top 32,135 against 12,000 and over the limits file's 24,000 ceiling); the flight
+  map alone is about 7,150 cells, and the top's 34 counters about 6,400.
 - The engine's port budget is 30% of the period in its constraints, where the design
   specification derives 50%.
 - Surviving mutants listed in `runs/mutants-1.rst`.
