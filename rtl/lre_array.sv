@@ -47,6 +47,9 @@ module lre_array (
 
   import lre_pkg::*;
 
+  // Sent command bits below the reserved field
+  localparam int SENT_KEPT = 57;
+
   // Domain resets
   logic core_reset_n;
   logic cfg_reset_n;
@@ -101,6 +104,7 @@ module lre_array (
   logic [31:0] counter_value;
   logic time_ready;
   logic [31:0] now;
+  logic [7:0][31:0] engine_now;
 
   // Reset synchronizers
   lre_reset_sync u_core_reset_sync (
@@ -172,21 +176,25 @@ module lre_array (
     .frame_bad         (frame_bad)
   );
 
-  // Sent ports
+  // Sent ports without the reserved bits, which the engines ignore
   for (genvar k = 0; k < 8; k++) begin : gen_sent_port
+    logic [SENT_KEPT-1:0] command;
+
     lre_skid_buffer #(
-      .WIDTH (96)
+      .WIDTH (SENT_KEPT)
     ) u_sent_port (
       .clk       (core_clk),
       .rst_n     (core_reset_n),
       .scan_en   (scan_en),
       .in_valid  (sent_valid[k]),
       .in_ready  (sent_ready[k]),
-      .in_data   (sent_data[96*k +: 96]),
+      .in_data   (sent_data[96*k +: SENT_KEPT]),
       .out_valid (engine_sent_valid[k]),
       .out_ready (engine_sent_ready[k]),
-      .out_data  (engine_sent_data[k])
+      .out_data  (command)
     );
+
+    assign engine_sent_data[k] = SENT_BITS'(command);
   end
 
   // Event port
@@ -268,8 +276,10 @@ module lre_array (
     .time_rst_n (time_reset_n),
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
+    .scan_en    (scan_en),
     .time_ready (time_ready),
-    .now        (now)
+    .now        (now),
+    .engine_now (engine_now)
   );
 
   // Scan chains: chain 4k+c is chain c of engine k, the top's own are 32 to 35
@@ -305,7 +315,7 @@ module lre_array (
     .cfg_init_rtt      (cfg_init_rtt),
     .cfg_max_ack_delay (cfg_max_ack_delay),
     .cfg_granularity   (cfg_granularity),
-    .now               (now),
+    .now               (engine_now[0]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (engine_scan_in[0]),
@@ -333,7 +343,7 @@ module lre_array (
     .cfg_init_rtt      (cfg_init_rtt),
     .cfg_max_ack_delay (cfg_max_ack_delay),
     .cfg_granularity   (cfg_granularity),
-    .now               (now),
+    .now               (engine_now[1]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (engine_scan_in[1]),
@@ -361,7 +371,7 @@ module lre_array (
     .cfg_init_rtt      (cfg_init_rtt),
     .cfg_max_ack_delay (cfg_max_ack_delay),
     .cfg_granularity   (cfg_granularity),
-    .now               (now),
+    .now               (engine_now[2]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (engine_scan_in[2]),
@@ -389,7 +399,7 @@ module lre_array (
     .cfg_init_rtt      (cfg_init_rtt),
     .cfg_max_ack_delay (cfg_max_ack_delay),
     .cfg_granularity   (cfg_granularity),
-    .now               (now),
+    .now               (engine_now[3]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (engine_scan_in[3]),
@@ -417,7 +427,7 @@ module lre_array (
     .cfg_init_rtt      (cfg_init_rtt),
     .cfg_max_ack_delay (cfg_max_ack_delay),
     .cfg_granularity   (cfg_granularity),
-    .now               (now),
+    .now               (engine_now[4]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (engine_scan_in[4]),
@@ -445,7 +455,7 @@ module lre_array (
     .cfg_init_rtt      (cfg_init_rtt),
     .cfg_max_ack_delay (cfg_max_ack_delay),
     .cfg_granularity   (cfg_granularity),
-    .now               (now),
+    .now               (engine_now[5]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (engine_scan_in[5]),
@@ -473,7 +483,7 @@ module lre_array (
     .cfg_init_rtt      (cfg_init_rtt),
     .cfg_max_ack_delay (cfg_max_ack_delay),
     .cfg_granularity   (cfg_granularity),
-    .now               (now),
+    .now               (engine_now[6]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (engine_scan_in[6]),
@@ -501,7 +511,7 @@ module lre_array (
     .cfg_init_rtt      (cfg_init_rtt),
     .cfg_max_ack_delay (cfg_max_ack_delay),
     .cfg_granularity   (cfg_granularity),
-    .now               (now),
+    .now               (engine_now[7]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (engine_scan_in[7]),

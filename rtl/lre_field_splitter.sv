@@ -61,6 +61,8 @@ module lre_field_splitter (
   // Parse results
   logic [DEPTH:0] available;
   logic [DEPTH:0] end_before;
+  logic [DEPTH:0] fits;
+  logic [DEPTH-1:0][1:0] code_at;
   logic [4:0] end_next;
   logic [1:0] code0;
   logic [1:0] code1;
@@ -77,7 +79,11 @@ module lre_field_splitter (
   logic any_final;
   logic truncated;
   logic end_error;
-  logic [4:0] consumed;
+  logic [DEPTH:0] consumed_select;
+  logic [4:0] held_bytes;
+  logic [4:0] count_next;
+  logic [DEPTH:0] available_next;
+  logic [DEPTH:0] end_before_next;
   logic [1:0] taken;
   logic [63:0] bytes1;
   logic [63:0] bytes2;
@@ -110,36 +116,29 @@ module lre_field_splitter (
   end
 
   // Take a beat while a whole one fits whatever this cycle parses
-  assign beat_ready = (queue_count <= 5'd8) && (!frame_start || info_count != 2'd2);
+  assign beat_ready = !available[9] && (!frame_start || info_count != 2'd2);
   assign beat_take = beat_valid & beat_ready;
   assign intake_bytes = beat_take ? {1'b0, beat_bytes} : 5'd0;
   assign info_write = beat_take & frame_start;
 
-  // Thermometer of held bytes and prefix of frame ends
+  // Find the first frame end and where a field end fits
   always_comb begin
-    logic seen;
-    for (int i = 0; i <= DEPTH; i++) begin
-      available[i] = queue_count >= 5'(i);
-    end
-    seen = 1'b0;
-    for (int i = 0; i <= DEPTH; i++) begin
-      end_before[i] = seen;
-      if (i < DEPTH) begin
-        seen = seen | queue_end[i];
-      end
-    end
     end_next = 5'd0;
     for (int i = DEPTH; i >= 1; i--) begin
       if (queue_end[i-1]) begin
         end_next = 5'(i);
       end
     end
+    for (int i = 0; i <= DEPTH; i++) begin
+      fits[i] = available[i] || end_before[i];
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      code_at[i] = queue_data[i][7:6];
+    end
   end
 
   // Chain three variable-length fields from the head as products of the held length codes
   always_comb begin
-    logic [DEPTH-1:0][1:0] code_at;
-    logic [DEPTH:0] fits;
     logic [3:0] first;
     logic [3:0][3:0] pair;
     logic [3:0][3:0][3:0] triple;
@@ -151,13 +150,6 @@ module lre_field_splitter (
     logic triple_final;
     logic [4:0] start;
     logic [4:0] stop;
-
-    for (int i = 0; i < DEPTH; i++) begin
-      code_at[i] = queue_data[i][7:6];
-    end
-    for (int i = 0; i <= DEPTH; i++) begin
-      fits[i] = available[i] || end_before[i];
-    end
 
     first_fits = 1'b0;
     first_final = 1'b0;
@@ -218,21 +210,74 @@ module lre_field_splitter (
 
   // Close the group
   always_comb begin
-    any_final = (take0 && final0) || (take1 && final1) || (take2 && final2);
     truncated = any_final && (end_next != (take2 ? end2 : take1 ? end1 : end0));
     end_error = queue_error[end_next[3:0] - 4'd1];
-    if (any_final) begin
-      consumed = end_next;
-    end else if (take2) begin
-      consumed = end2;
-    end else if (take1) begin
-      consumed = end1;
-    end else if (take0) begin
-      consumed = end0;
-    end else begin
-      consumed = 5'd0;
-    end
     taken = 2'(take0) + 2'(take1) + 2'(take2);
+  end
+
+  // Select the consumed length one-hot, straight from each chain of length codes and the fits
+  // at its fixed field ends, so that the byte shift does not wait for the take chain
+  always_comb begin
+    logic [DEPTH:0] next_at;
+    logic [DEPTH:0] kept_at;
+    logic chain;
+    logic fit0;
+    logic fit1;
+    logic fit2;
+    logic last0;
+    logic last1;
+    int end0_at;
+    int end1_at;
+    int end2_at;
+
+    // First frame end, one-hot
+    next_at = '0;
+    next_at[0] = !end_before[DEPTH];
+    for (int i = 1; i <= DEPTH; i++) begin
+      next_at[i] = queue_end[i-1] && !end_before[i-1];
+    end
+
+    // Length taken without a frame end, one-hot, and whether a taken field ends a frame
+    kept_at = '0;
+    any_final = 1'b0;
+    for (int c0 = 0; c0 < 4; c0++) begin
+      end0_at = 1 << c0;
+      fit0 = !hold && fits[end0_at];
+      last0 = end_before[end0_at];
+      kept_at[0] = kept_at[0] || (code_at[0] == 2'(c0) && !fit0);
+      for (int c1 = 0; c1 < 4; c1++) begin
+        end1_at = end0_at + (1 << c1);
+        chain = code_at[0] == 2'(c0) && code_at[end0_at] == 2'(c1);
+        fit1 = fit0 && !last0 && fits[end1_at];
+        last1 = end_before[end1_at];
+        kept_at[end0_at] = kept_at[end0_at] || (chain && fit0 && !fit1);
+        any_final = any_final || (chain && ((fit0 && last0) || (fit1 && last1)));
+        if (end1_at > 8) begin
+          kept_at[end1_at] = kept_at[end1_at] || (chain && fit1);
+        end else begin
+          for (int c2 = 0; c2 < 4; c2++) begin
+            end2_at = end1_at + (1 << c2);
+            fit2 = fit1 && !last1 && fits[end2_at];
+            kept_at[end1_at] = kept_at[end1_at] || (chain && code_at[end1_at] == 2'(c2) && fit1 && !fit2);
+            kept_at[end2_at] = kept_at[end2_at] || (chain && code_at[end1_at] == 2'(c2) && fit2);
+            any_final = any_final || (chain && code_at[end1_at] == 2'(c2) && fit2 && end_before[end2_at]);
+          end
+        end
+      end
+    end
+
+    // A group that reaches a frame end drops the queue up to that end
+    consumed_select = any_final ? next_at : kept_at;
+  end
+
+  // Count the bytes left, subtracting each possible length ahead of the select
+  assign held_bytes = queue_count + intake_bytes;
+
+  always_comb begin
+    count_next = 5'd0;
+    for (int i = 0; i <= DEPTH; i++) begin
+      count_next = count_next | ({5{consumed_select[i]}} & (held_bytes - 5'(i)));
+    end
   end
 
   // Select the bytes of the second and third fields
@@ -273,13 +318,34 @@ module lre_field_splitter (
   // Drop the consumed bytes
   always_comb begin
     logic [DEPTH-1:0][9:0] joined;
-    logic [DEPTH-1:0][9:0] kept;
+    logic [9:0] kept;
     for (int i = 0; i < DEPTH; i++) begin
       joined[i] = {joined_error[i], joined_end[i], joined_data[i]};
     end
-    kept = joined >> (10 * consumed);
     for (int i = 0; i < DEPTH; i++) begin
-      {shifted_error[i], shifted_end[i], shifted_data[i]} = kept[i];
+      kept = 10'd0;
+      for (int j = i; j < DEPTH; j++) begin
+        kept = kept | ({10{consumed_select[j-i]}} & joined[j]);
+      end
+      {shifted_error[i], shifted_end[i], shifted_data[i]} = kept;
+    end
+  end
+
+  // Register the thermometer of the bytes left and the prefix of their frame ends beside the queue
+  always_comb begin
+    for (int i = 0; i <= DEPTH; i++) begin
+      available_next[i] = count_next >= 5'(i);
+    end
+    for (int i = 0; i <= DEPTH; i++) begin
+      end_before_next[i] = 1'b0;
+      for (int p = 0; p <= DEPTH; p++) begin
+        logic seen;
+        seen = 1'b0;
+        for (int j = p; j < p + i && j < DEPTH; j++) begin
+          seen = seen | joined_end[j];
+        end
+        end_before_next[i] = end_before_next[i] | (consumed_select[p] & seen);
+      end
     end
   end
 
@@ -293,6 +359,8 @@ module lre_field_splitter (
       queue_end <= '0;
       queue_error <= '0;
       queue_count <= 5'd0;
+      available <= (DEPTH+1)'(1);
+      end_before <= '0;
       frame_start <= 1'b1;
       error_pending <= 1'b0;
       field_index <= 3'd0;
@@ -300,7 +368,9 @@ module lre_field_splitter (
     end else begin
       queue_end <= shifted_end;
       queue_error <= shifted_error;
-      queue_count <= queue_count + intake_bytes - consumed;
+      queue_count <= count_next;
+      available <= available_next;
+      end_before <= end_before_next;
       if (beat_take) begin
         frame_start <= beat_last;
         error_pending <= !beat_last && (error_pending || beat_error);
