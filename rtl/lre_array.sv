@@ -283,15 +283,8 @@ module lre_array (
   );
 
   // Scan chains: chain 4k+c is chain c of engine k, the top's own are 32 to 35
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      for (int c = 0; c < 4; c++) begin
-        engine_scan_in[k][c] = scan_in[4*k+c];
-        scan_out[4*k+c] = engine_scan_out[k][c];
-      end
-    end
-    scan_out[35:32] = 4'd0;
-  end
+  assign engine_scan_in = scan_in[31:0];
+  assign scan_out = {4'd0, engine_scan_out};
 
   // Engines
   lre_engine u_engine0 (

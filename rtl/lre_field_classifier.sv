@@ -77,11 +77,13 @@ module lre_field_classifier (
   // Decode each field as an RFC 9000 variable-length integer
   always_comb begin
     for (int j = 0; j < 3; j++) begin
+      logic [63:0] bytes;
+      bytes = field_bytes[j];
       case (field_code[j])
-        2'd0: value[j] = {56'd0, field_bytes[j][5:0]};
-        2'd1: value[j] = {48'd0, field_bytes[j][5:0], field_bytes[j][15:8]};
-        2'd2: value[j] = {32'd0, field_bytes[j][5:0], field_bytes[j][15:8], field_bytes[j][23:16], field_bytes[j][31:24]};
-        default: value[j] = {field_bytes[j][5:0], field_bytes[j][15:8], field_bytes[j][23:16], field_bytes[j][31:24], field_bytes[j][39:32], field_bytes[j][47:40], field_bytes[j][55:48], field_bytes[j][63:56]};
+        2'd0: value[j] = {56'd0, bytes[5:0]};
+        2'd1: value[j] = {48'd0, bytes[5:0], bytes[15:8]};
+        2'd2: value[j] = {32'd0, bytes[5:0], bytes[15:8], bytes[23:16], bytes[31:24]};
+        default: value[j] = {bytes[5:0], bytes[15:8], bytes[23:16], bytes[31:24], bytes[39:32], bytes[47:40], bytes[55:48], bytes[63:56]};
       endcase
     end
   end
@@ -111,6 +113,7 @@ module lre_field_classifier (
     logic [1:0] pairs_used;
     logic [1:0] ecn_used;
     logic complete;
+    logic [61:0] field_value;
 
     // A count in the group's first field can be followed by a pair in its last
     reload = 1'b0;
@@ -139,13 +142,14 @@ module lre_field_classifier (
     complete = 1'b0;
     for (int j = 0; j < 3; j++) begin
       role[j] = ROLE_OTHER;
+      field_value = value[j];
       pair[j] = field_valid[j] && field_kind[j] == 3'd5 && pairs_start > 3'(field_rank[j]);
       ecn[j] = field_valid[j] && field_kind[j] == 3'd5 && !pair[j] && (field_rank[j] - pairs_start[1:0] < ecn_left);
       if (field_valid[j]) begin
         case (field_kind[j])
           KIND_TYPE: begin
-            type_error = (field_code[j] != 2'd0) || (value[j][5:1] != 5'd1);
-            ecn_next = value[j][0] ? 2'd3 : 2'd0;
+            type_error = (field_code[j] != 2'd0) || (field_value[5:1] != 5'd1);
+            ecn_next = field_value[0] ? 2'd3 : 2'd0;
           end
           KIND_LARGEST: begin
             largest_valid = 1'b1;
@@ -199,8 +203,10 @@ module lre_field_classifier (
   // Clip each packet-number step to the window ahead of its role, 32 meaning outside it
   always_comb begin
     for (int j = 0; j < 3; j++) begin
+      logic [61:0] field_value;
       logic [5:0] clipped;
-      clipped = (value[j][61:5] != 57'd0) ? 6'd32 : 6'(value[j][4:0]);
+      field_value = value[j];
+      clipped = (field_value[61:5] != 57'd0) ? 6'd32 : 6'(field_value[4:0]);
       is_gap[j] = role[j] == ROLE_GAP;
       addend[j] = (role[j] != ROLE_OTHER) ? value[j] : 62'd0;
       if (role[j] == ROLE_OTHER) begin

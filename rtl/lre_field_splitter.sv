@@ -123,6 +123,7 @@ module lre_field_splitter (
 
   // Find the first frame end and where a field end fits
   always_comb begin
+    logic [7:0] byte_value;
     end_next = 5'd0;
     for (int i = DEPTH; i >= 1; i--) begin
       if (queue_end[i-1]) begin
@@ -133,15 +134,16 @@ module lre_field_splitter (
       fits[i] = available[i] || end_before[i];
     end
     for (int i = 0; i < DEPTH; i++) begin
-      code_at[i] = queue_data[i][7:6];
+      byte_value = queue_data[i];
+      code_at[i] = byte_value[7:6];
     end
   end
 
   // Chain three variable-length fields from the head as products of the held length codes
   always_comb begin
     logic [3:0] first;
-    logic [3:0][3:0] pair;
-    logic [3:0][3:0][3:0] triple;
+    logic [15:0] pair;
+    logic [63:0] triple;
     logic first_fits;
     logic first_final;
     logic pair_fits;
@@ -163,17 +165,17 @@ module lre_field_splitter (
       first_final = first_final || (first[c0] && end_before[1 << c0]);
       for (int c1 = 0; c1 < 4; c1++) begin
         start = 5'((1 << c0) + (1 << c1));
-        pair[c0][c1] = first[c0] && code_at[1 << c0] == 2'(c1);
-        pair_fits = pair_fits || (pair[c0][c1] && fits[start]);
-        pair_final = pair_final || (pair[c0][c1] && end_before[start]);
+        pair[4*c0+c1] = first[c0] && code_at[1 << c0] == 2'(c1);
+        pair_fits = pair_fits || (pair[4*c0+c1] && fits[start]);
+        pair_final = pair_final || (pair[4*c0+c1] && end_before[start]);
         for (int c2 = 0; c2 < 4; c2++) begin
           stop = start + 5'(1 << c2);
           if (start <= 5'd8) begin
-            triple[c0][c1][c2] = pair[c0][c1] && code_at[start] == 2'(c2);
-            triple_fits = triple_fits || (triple[c0][c1][c2] && fits[stop]);
-            triple_final = triple_final || (triple[c0][c1][c2] && end_before[stop]);
+            triple[16*c0+4*c1+c2] = pair[4*c0+c1] && code_at[start] == 2'(c2);
+            triple_fits = triple_fits || (triple[16*c0+4*c1+c2] && fits[stop]);
+            triple_final = triple_final || (triple[16*c0+4*c1+c2] && end_before[stop]);
           end else begin
-            triple[c0][c1][c2] = 1'b0;
+            triple[16*c0+4*c1+c2] = 1'b0;
           end
         end
       end
@@ -190,12 +192,12 @@ module lre_field_splitter (
       end0 = end0 | ({5{first[c0]}} & 5'(1 << c0));
       code1 = code1 | ({2{first[c0]}} & code_at[1 << c0]);
       for (int c1 = 0; c1 < 4; c1++) begin
-        end1 = end1 | ({5{pair[c0][c1]}} & 5'((1 << c0) + (1 << c1)));
+        end1 = end1 | ({5{pair[4*c0+c1]}} & 5'((1 << c0) + (1 << c1)));
         if ((1 << c0) + (1 << c1) <= 8) begin
-          code2 = code2 | ({2{pair[c0][c1]}} & code_at[(1 << c0) + (1 << c1)]);
+          code2 = code2 | ({2{pair[4*c0+c1]}} & code_at[(1 << c0) + (1 << c1)]);
         end
         for (int c2 = 0; c2 < 4; c2++) begin
-          end2 = end2 | ({5{triple[c0][c1][c2]}} & 5'((1 << c0) + (1 << c1) + (1 << c2)));
+          end2 = end2 | ({5{triple[16*c0+4*c1+c2]}} & 5'((1 << c0) + (1 << c1) + (1 << c2)));
         end
       end
     end

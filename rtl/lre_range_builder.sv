@@ -134,6 +134,7 @@ module lre_range_builder (
 
   // Form the ranges of the group
   always_comb begin
+    emission_t emission;
     open_next = range_open;
     high_next = range_high;
     low_next = range_low;
@@ -162,10 +163,12 @@ module lre_range_builder (
         ROLE_GAP: begin
           if (open_next && !step_final[j]) begin
             if (position[j+1] <= 6'(bottom)) begin
-              emit[emit_valid[0]].high = high_next;
-              emit[emit_valid[0]].low = low_next;
-              emit[emit_valid[0]].next = position[j+1];
-              emit[emit_valid[0]].first = !emitted_next;
+              emission = emit[emit_valid[0]];
+              emission.high = high_next;
+              emission.low = low_next;
+              emission.next = position[j+1];
+              emission.first = !emitted_next;
+              emit[emit_valid[0]] = emission;
               emit_valid[emit_valid[0]] = 1'b1;
               emitted_next = 1'b1;
               high_next = position[j+1];
@@ -183,17 +186,19 @@ module lre_range_builder (
       endcase
     end
     if (step_last) begin
-      emit[emit_valid[0]].first = !emitted_next;
-      emit[emit_valid[0]].last = 1'b1;
+      emission = emit[emit_valid[0]];
+      emission.first = !emitted_next;
+      emission.last = 1'b1;
       if (closed_next) begin
-        emit[emit_valid[0]].high = closed_high_next;
-        emit[emit_valid[0]].low = closed_low_next;
+        emission.high = closed_high_next;
+        emission.low = closed_low_next;
       end else if (open_next) begin
-        emit[emit_valid[0]].high = high_next;
-        emit[emit_valid[0]].low = low_next;
+        emission.high = high_next;
+        emission.low = low_next;
       end else begin
-        emit[emit_valid[0]].empty = 1'b1;
+        emission.empty = 1'b1;
       end
+      emit[emit_valid[0]] = emission;
       emit_valid[emit_valid[0]] = 1'b1;
     end
   end
@@ -284,30 +289,34 @@ module lre_range_builder (
   // Build the descriptors
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      emission_t emission;
+      entry_t entry;
       logic [4:0] low_clipped;
-      low_clipped = (slot[k].low > 6'(bottom)) ? bottom : slot[k].low[4:0];
-      built[k].engine = slot_cid[8:6];
-      built[k].range.connection = slot_cid[5:0];
-      built[k].range.space = slot_space;
-      built[k].range.first = slot[k].first;
-      built[k].range.last = slot[k].last;
-      if (slot[k].empty) begin
-        built[k].range.high = 32'd0;
-        built[k].range.range_length_m1 = 5'd0;
-        built[k].range.gap_length = 5'd0;
-        built[k].range.good = 1'b0;
-        built[k].range.ack_delay = 24'd0;
+      emission = slot[k];
+      low_clipped = (emission.low > 6'(bottom)) ? bottom : emission.low[4:0];
+      entry.engine = slot_cid[8:6];
+      entry.range.connection = slot_cid[5:0];
+      entry.range.space = slot_space;
+      entry.range.first = emission.first;
+      entry.range.last = emission.last;
+      if (emission.empty) begin
+        entry.range.high = 32'd0;
+        entry.range.range_length_m1 = 5'd0;
+        entry.range.gap_length = 5'd0;
+        entry.range.good = 1'b0;
+        entry.range.ack_delay = 24'd0;
       end else begin
-        built[k].range.high = largest[31:0] - 32'(slot[k].high);
-        built[k].range.range_length_m1 = low_clipped - slot[k].high[4:0];
-        if (slot[k].last) begin
-          built[k].range.gap_length = bottom - low_clipped;
+        entry.range.high = largest[31:0] - 32'(emission.high);
+        entry.range.range_length_m1 = low_clipped - emission.high[4:0];
+        if (emission.last) begin
+          entry.range.gap_length = bottom - low_clipped;
         end else begin
-          built[k].range.gap_length = slot[k].next[4:0] - slot[k].low[4:0] - 5'd1;
+          entry.range.gap_length = emission.next[4:0] - emission.low[4:0] - 5'd1;
         end
-        built[k].range.good = slot[k].last && !slot_bad && (offset <= {3'd0, largest});
-        built[k].range.ack_delay = slot[k].first ? delay_ticks : 24'd0;
+        entry.range.good = emission.last && !slot_bad && (offset <= {3'd0, largest});
+        entry.range.ack_delay = emission.first ? delay_ticks : 24'd0;
       end
+      built[k] = entry;
     end
   end
 
