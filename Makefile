@@ -8,6 +8,7 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 
 RTL := $(wildcard rtl/*.sv)
+ENGINE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/lre_engine.json'))['files']))")
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 ENGINE := build/lre_engine
 TOP := build/lre_array
@@ -15,7 +16,7 @@ TOP := build/lre_array
 # Run an OpenROAD stage of a level, keeping its log beside its database
 # (level, stage script, log name, extra environment)
 openroad_stage = mkdir -p build/$(1)/reports && \
-  $(3) LEVEL=$(1) $(OPENROAD) -no_init -exit flow/stages/$(2).tcl 2>&1 | tee build/$(1)/$(2)$(4).log
+  $(3) LEVEL=$(1) STAGE=$(2) $(OPENROAD) -no_init -exit flow/stages/run.tcl 2>&1 | tee build/$(1)/$(2)$(4).log
 
 # ---------------------------------------------------------------------------
 # Flow: synthesis through global placement, per level
@@ -32,7 +33,7 @@ synth-top: $(TOP)/synth.v
 place-top: $(TOP)/4_place.odb
 
 # Engine
-$(ENGINE)/synth.v: $(RTL) flow/lib/kit.tcl flow/lib/synth.tcl flow/lre_engine/setup.tcl flow/lre_engine/synth.tcl
+$(ENGINE)/synth.v: $(ENGINE_RTL) flow/lib/kit.tcl flow/lib/synth.tcl flow/lre_engine/setup.tcl flow/lre_engine/synth.tcl
 	mkdir -p $(ENGINE)
 	$(YOSYS) -c flow/lre_engine/synth.tcl 2>&1 | tee $(ENGINE)/synth.log | sed -n '/^synthesis:\|ERROR/p'
 
@@ -47,13 +48,13 @@ $(ENGINE)/4_place.odb: $(ENGINE)/3_pdn.odb constraints/lre_engine.sdc flow/stage
 	$(call openroad_stage,lre_engine,place)
 
 # The abstract comes with the slow corner's model; each corner has a session of its own
-$(ENGINE)/views/lre_engine.lef $(ENGINE)/views/lre_engine_slow.lib &: $(ENGINE)/4_place.odb flow/stages/views.tcl
+$(ENGINE)/views/lre_engine.lef $(ENGINE)/views/lre_engine_slow.lib &: $(ENGINE)/6_final.odb flow/stages/views.tcl
 	$(call openroad_stage,lre_engine,views,CORNER=ss,_slow)
 
-$(ENGINE)/views/lre_engine_fast.lib: $(ENGINE)/4_place.odb flow/stages/views.tcl
+$(ENGINE)/views/lre_engine_fast.lib: $(ENGINE)/6_final.odb flow/stages/views.tcl
 	$(call openroad_stage,lre_engine,views,CORNER=ff,_fast)
 
-$(ENGINE)/views/lre_engine_typical.lib: $(ENGINE)/4_place.odb flow/stages/views.tcl
+$(ENGINE)/views/lre_engine_typical.lib: $(ENGINE)/6_final.odb flow/stages/views.tcl
 	$(call openroad_stage,lre_engine,views,CORNER=tt,_typical)
 
 # Top, with the engine as a black box in synthesis and by its views in layout
@@ -70,6 +71,32 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/stages/power.tcl flow/lre_array/po
 
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb constraints/lre_array.sdc flow/stages/place.tcl flow/lre_array/pins.tcl
 	$(call openroad_stage,lre_array,place)
+
+# ---------------------------------------------------------------------------
+# Flow: scan stitching through GDS, the same stages at both levels
+# (level, build folder, level's own files)
+define backend
+$(2)/4_scan.odb: $(2)/4_place.odb flow/stages/scan.tcl flow/lib/stitch.tcl
+	$$(call openroad_stage,$(1),scan)
+
+$(2)/5_cts.odb: $(2)/4_scan.odb flow/stages/cts.tcl flow/$(1)/clock.tcl
+	$$(call openroad_stage,$(1),cts)
+
+$(2)/5_route.odb: $(2)/5_cts.odb flow/stages/route.tcl
+	$$(call openroad_stage,$(1),route)
+
+$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/5_route.odb flow/stages/final.tcl
+	$$(call openroad_stage,$(1),final)
+
+$(2)/6_final.gds: $(2)/6_final.def scripts/gds.sh
+	scripts/gds.sh $(1) $(2) $(3) 2>&1 | tee $(2)/gds.log
+endef
+$(eval $(call backend,lre_engine,$(ENGINE),))
+$(eval $(call backend,lre_array,$(TOP),$(ENGINE)/6_final.gds))
+
+.PHONY: gds-engine gds-top
+gds-engine: $(ENGINE)/6_final.gds $(ENGINE_VIEWS)
+gds-top: $(TOP)/6_final.gds
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: check-floorplan-engine check-floorplan-top
@@ -108,6 +135,11 @@ model:
 ci:
 	scripts/ci.sh
 
+# Both levels to GDS, the signoff command on each, and the own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # The floorplan check must fail on a damaged placement
 .PHONY: check-floorplan-bad-input
 check-floorplan-bad-input: $(ENGINE)/4_place.odb scripts/check_floorplan.tcl tests/faults/turn_bank.tcl
@@ -131,3 +163,6 @@ build/tests/bench_obj/Vlre_array_tb: $(RTL) $(SIM_MODELS) $(wildcard tb/*.sv) mo
 test-one-cycle-range: build/tests/bench_obj/Vlre_array_tb
 	build/tests/bench_obj/Vlre_array_tb +test=one_cycle_range +period_ns=1.2047 | tee build/tests/one_cycle_range.log
 	tail -n 5 build/tests/one_cycle_range.log | grep -q '^BENCH PASS$$'
+
+# Own checks and simulations, one file each
+-include $(wildcard mk/*.mk)

@@ -103,15 +103,26 @@ set_input_delay {*}$time_outside -min 0 [get_ports "scan_in\[$time_chain\]"]
 set_output_delay {*}$time_outside -max [expr {0.45 * $time_period}] [get_ports "scan_out\[$time_chain\]"]
 set_output_delay {*}$time_outside -min 0 [get_ports "scan_out\[$time_chain\]"]
 
-# Asynchronous resets, each referred to its own domain's clock
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
-set_input_delay {*}$time_outside 0 [get_ports time_rst_n]
-# Each reset is asserted at any time and reaches its domain through a two-stage
-# synchronizer, so only the wire to the first stage is bounded, to one core period
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n cfg_rst_n time_rst_n}]
-# The hold check of an asynchronous input has no meaning; the synchronizer resolves it
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n time_rst_n}]
+# Resets, each referred to its own domain's clock
+if {$shift} {
+  # In shift mode test_mode bypasses the synchronizers, so scan drives the
+  # resets and they get the scan ports' budget
+  set_input_delay {*}$core_outside -max [expr {0.45 * $core_period}] [get_ports core_rst_n]
+  set_input_delay {*}$cfg_outside -max [expr {0.45 * $cfg_period}] [get_ports cfg_rst_n]
+  set_input_delay {*}$time_outside -max [expr {0.45 * $time_period}] [get_ports time_rst_n]
+  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
+  set_input_delay {*}$time_outside -min 0 [get_ports time_rst_n]
+} else {
+  set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+  set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
+  set_input_delay {*}$time_outside 0 [get_ports time_rst_n]
+  # Each reset is asserted at any time and reaches its domain through a two-stage
+  # synchronizer, so only the wire to the first stage is bounded, to one core period
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n cfg_rst_n time_rst_n}]
+  # The hold check of an asynchronous input has no meaning; the synchronizer resolves it
+  set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n time_rst_n}]
+}
 
 # Time to core crossing
 set time_synchronizers [get_pins {u_timebase.u_gray_sync.stage1*_reg/D u_timebase.u_reset_sync.stage1*_reg/D}]

@@ -39,11 +39,11 @@ if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
 set_load 5 [all_outputs]
 
 # Port budgets
-# Every engine port is registered on both sides, so each side of the boundary
-# gets 30% of the period, the specification's partition budget
+# Every engine port is registered on both sides; the top's share of a path
+# across the boundary is 50% of the period, as the specification derives it
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set port_budget [expr {0.30 * $core_period}]
+set port_budget [expr {0.50 * $core_period}]
 
 # Range port
 set range_inputs [get_ports {range_valid range_data[*]}]

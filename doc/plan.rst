@@ -672,10 +672,16 @@ Every engine is placed R0, so every copy has its clock pin in the same place.
      - 7,514 um2
      - 158.98 x 47.26, plus 831 um2 in the 8 um strip east of the keep-out
 
-The keep-out has a hard placement blockage and routing blockages on M1 to M7. The hub holds
-the decoder, the steering and the merge. The AXI slave, the counters' read path and the
-timebase sit in the south band. The top's own logic (12,000 cells estimated, about 1,800 um2)
-fills the hub to under a quarter, which leaves room for the repeaters of the long wires.
+The keep-out has a hard placement blockage and routing blockages on M1 to M7. The hub is
+meant for the decoder, the steering and the merge, and the south band for the AXI slave, the
+counters' read path and the timebase. The top's own logic (12,000 cells estimated, about
+1,800 um2; 30,591 cells and about 4,400 um2 as synthesized) fills the hub to under a quarter,
+which leaves room for the repeaters of the long wires.
+
+The placer is not fenced to these areas. With the hub's and the band's registers held in
+inclusive regions, global placement diverged and left 5,124 of the top's cells over the
+engines, against 359 with no regions (runs/top-place-2.rst); the units then gather where
+their pins and the engines' pins draw them.
 
 Pins
 ~~~~
@@ -923,11 +929,9 @@ register's setup (40 ps), room for hold buffers (30 ps) and the uncertainty (36 
 west edge over the same 500 um and then passes its select logic (about 100 ps), about 440 ps
 with derate.
 
-The engine's constraints now give the outside 30% of the period (361.4 ps), which is below
-the top's 399 to 440 ps. The budget should be 50% (602.4 ps) in both directions: the top then
-keeps 160 to 200 ps of margin on its slowest paths, and the engine keeps 602.4 - 36 = 566 ps
-for paths that need about 100 ps. The change is open until the top's first timed placement
-confirms the top's share. The
+The engine's constraints give the outside 50% of the period (602.4 ps) in both directions,
+above the top's 399 to 440 ps: the top keeps 160 to 200 ps of margin on its slowest paths,
+and the engine keeps 602.4 - 36 = 566 ps for paths that need about 100 ps. The
 minimum input and output delay is 0, the shortest path (hub to ``u_engine3``, about 40 um),
 so the engine takes care of its own hold at the ports.
 

@@ -5,6 +5,8 @@ set kit_dir $::env(FLOW_HOME)/platforms/asap7
 # Cells that no stage may map to: the kit's weak and fractional sizes,
 # clock gates outside the RTL wrapper, and DFFHQx4, which has no scan twin
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*}
+# Delay cells for hold repair, taken back from that list
+set kit_hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # Suffix of a threshold flavor in cell names
 proc kit_vt_suffix {vt} {
@@ -51,4 +53,12 @@ proc kit_lef {vts masters} {
     lappend files $kit_dir/lef/$master.lef
   }
   return $files
+}
+
+# Fill and decap cells of the first flavor, widest first
+proc kit_fill_cells {vts} {
+  set suffix [kit_vt_suffix [lindex $vts 0]]
+  return [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    format %s_ASAP7_75t_%s $cell $suffix
+  }]
 }

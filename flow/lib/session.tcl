@@ -41,6 +41,8 @@ proc read_views {with_lef {corners {ss ff}}} {
 # Prepare timing of a linked design: cells barred, constraints, wire parasitics
 proc prepare_timing {} {
   set_dont_use [get_lib_cells $::kit_dont_use]
+  # Free the hold buffers, which the fractional-size pattern bars
+  unset_dont_use [get_lib_cells $::kit_hold_cells]
   read_constraints
   set_wire_parasitics
 }
@@ -281,4 +283,118 @@ proc restore_blockages {boxes} {
   foreach box $boxes {
     create_blockage -region $box
   }
+}
+
+# Move every movable cell that lies over a block, a memory or a hard placement
+# blockage to just outside its nearest edge. Repair and the tree builder put
+# buffers on long wires over the engines, where no row lies, and the detailed
+# placer's search for a site from there is slow and often fails.
+proc move_off_blocks {halo_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set halo [expr {round($halo_um * $units)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set cx [expr {$x + [$master getWidth] / 2}]
+    set cy [expr {$y + [$master getHeight] / 2}]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$cx <= $x1 || $cx >= $x2 || $cy <= $y1 || $cy >= $y2} {
+        continue
+      }
+      # Nearest edge that leads into the core
+      set exits {}
+      if {$x1 - $halo > [$core xMin]} { lappend exits [list [expr {$cx - $x1}] [expr {$x1 - $halo - [$master getWidth]}] $y] }
+      if {$x2 + $halo < [$core xMax]} { lappend exits [list [expr {$x2 - $cx}] [expr {$x2 + $halo}] $y] }
+      if {$y1 - $halo > [$core yMin]} { lappend exits [list [expr {$cy - $y1}] $x [expr {$y1 - $halo - [$master getHeight]}]] }
+      if {$y2 + $halo < [$core yMax]} { lappend exits [list [expr {$y2 - $cy}] $x [expr {$y2 + $halo}]] }
+      lassign [lindex [lsort -integer -index 0 $exits] 0] distance new_x new_y
+      $inst setLocation $new_x $new_y
+      incr moved
+      break
+    }
+  }
+  puts "move off blocks: $moved cells moved"
+}
+
+# Legalize; a level with blocks first moves cells off them
+proc legalize {} {
+  global legalize_options move_off_halo
+  if {[info exists move_off_halo]} {
+    move_off_blocks $move_off_halo
+  }
+  detailed_placement {*}$legalize_options
+}
+
+# Move each port register, with an inverter or buffer between it and its port,
+# to its pin, 2 um into the core. The specification registers every top port
+# next to its pin; global placement draws some of them towards the engines.
+proc move_port_registers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set inset 2000
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found} {
+      continue
+    }
+    set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    foreach inst [port_register_cells $net] {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "port registers: $moved cells moved to their pins"
+}
+
+# Registers on a port's net, through their data input or output, directly or
+# through one inverter or buffer, with that cell
+proc port_register_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin in {D QN}} {
+      lappend cells $inst
+    } elseif {[regexp {^(INV|BUF)} $master]} {
+      set other [expr {[$iterm isOutputSignal] ? [$inst findITerm A] : [$inst findITerm Y]}]
+      set other_net [$other getNet]
+      if {$other_net eq "NULL"} {
+        continue
+      }
+      foreach far [$other_net getITerms] {
+        if {[string match SDFH* [[[$far getInst] getMaster] getName]]
+            && [[$far getMTerm] getName] in {D QN}} {
+          lappend cells $inst [$far getInst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
 }

@@ -8,26 +8,12 @@ proc read_cell_libraries {{masters {}}} {
   }
 }
 
-# Elaborate the RTL from the top's file, searching for one module per file
+# Elaborate the RTL from the top's file, finding every other module in the
+# file of its name under rtl/
 proc read_rtl {top args} {
   global rtl_files
-  set dirs {rtl}
-  if {[info exists ::env(LRE_RTL_SEARCH)]} {
-    set dirs [concat $::env(LRE_RTL_SEARCH) $dirs]
-  }
-  set search {}
-  set top_file ""
-  foreach dir $dirs {
-    lappend search -y $dir
-    if {$top_file eq "" && [file exists $dir/$top.sv]} {
-      set top_file $dir/$top.sv
-    }
-  }
-  if {$top_file eq ""} {
-    error "no file $top.sv in $dirs"
-  }
-  read_slang --threads 4 -D SYNTHESIS --ignore-assertions --top $top --libext .sv {*}$search \
-    {*}$args {*}$rtl_files $top_file
+  read_slang --threads 4 -D SYNTHESIS --ignore-assertions --top $top -y rtl --libext .sv \
+    {*}$args {*}$rtl_files rtl/$top.sv
   setattr -unset init
 }
 

@@ -92,35 +92,9 @@ foreach row [$block getRows] {
   }
 }
 
-# Hub below the keep-out, and the configuration, counters and timebase in the
-# south band, held there by their registers
-proc create_region {name box patterns} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  puts "floorplan: region $name holds $count registers"
-}
-set hub_south [expr {$band_y + 2 * ($engine_height + $channel_y) - $channel_y}]
-create_region hub [list $keepout_west $hub_south $keepout_east $keepout_south] \
-  {u_decoder.* u_steer.* u_merge.*}
-create_region south_band [list 0 0 $die_width $band_y] \
-  {u_registers.* u_counters.* u_timebase.* u_cfg_reset_sync.* u_time_reset_sync.*}
+# The hub and the south band are not fenced: with the hub's and the band's
+# registers in inclusive regions, global placement diverged and left a sixth of
+# the top's cells over the engines
 
 source flow/lre_array/pins.tcl
 

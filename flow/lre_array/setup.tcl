@@ -21,10 +21,32 @@ set tap_distance 25
 
 # Placement
 set place_thread_count 4
-# The channels hold few cells, but global placement with the hub and band
-# regions diverged at a target density of 0.6 and converged at 0.9
-set place_density 0.9
+# The channels and bands hold few cells; at 0.6 global placement leaves 359
+# cells over the engines, which legalization moves off
+set place_density 0.6
+# A second, timing-driven placement from the first diverged here (overflow rose
+# from 0.19 to 0.7), so the pins stay where the floorplan put them
+set replace_after_pins 0
+# Port registers go to their pins after global placement, which drew sent_ready[1]
+# towards its engine (-448 ps at placement)
+set place_port_registers 1
+# Repair puts thousands of buffers on the broadcast nets over the engines: move
+# them to the nearest engine edge, 1.08 um out, and legalize from there along
+# the channels
+set move_off_halo 1.08
+set legalize_options {-max_displacement {100 100}}
 
 # The engines tie their scan outputs until the chains are stitched, so their
 # timing model has no arc to them and these top outputs have no path yet
 set unconstrained_allowed {scan_out*}
+
+# Clock trees and repair after them, in ps
+set trunk_tap_buffer BUFx16f_ASAP7_75t_L
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set setup_margin 10
+set hold_margin 15
+
+# Routing: long buses on M6 over the engines and on M7
+set route_adjustments {M2-M3 0.3 M4-M7 0.2}
+set route_thread_count 8

@@ -22,3 +22,18 @@ set tap_distance 25
 # Placement
 set place_thread_count 8
 set place_density 0.62
+set place_port_registers 0
+set replace_after_pins 1
+set legalize_options {}
+
+# Clock tree and repair after it, in ps
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set setup_margin 10
+set hold_margin 15
+
+# Routing
+# At 0.3 on M2 and M3 and 0.2 above, global routing spent over 45 minutes in its
+# extra iterations on local overflow; at 0.1 it ended in 34 s with 25% usage
+set route_adjustments {M2-M5 0.1}
+set route_thread_count 8

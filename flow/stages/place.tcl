@@ -10,12 +10,17 @@ read_views 0
 prepare_timing
 check_constraints $build_dir/reports/4_place_check_setup.txt
 
-# Place, then let the pins follow the logic and place again
+# Place, then let the pins follow the logic and place again where the level asks
 set blockages [lift_blockages]
 global_placement -skip_io -density $place_density
-source flow/$design/pins.tcl
-global_placement -timing_driven -density $place_density
+if {$replace_after_pins} {
+  source flow/$design/pins.tcl
+  global_placement -timing_driven -density $place_density
+}
 restore_blockages $blockages
+if {$place_port_registers} {
+  move_port_registers
+}
 estimate_parasitics -placement
 report_stage 4_place_global
 
@@ -27,10 +32,10 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize, then repair setup
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+legalize
 check_placement -verbose
 check_macros
 estimate_parasitics -placement

@@ -10,15 +10,16 @@ file mkdir $views_dir
 
 # Time one corner alone, so that the model gets that corner's delays, and
 # leave the port drivers out, since the top drives the ports
-read_db $build_dir/4_place.odb
+read_db $build_dir/6_final.odb
 read_views 0 $corner
 set sdc_without_drivers 1
+set ::clock_tree_built 1
 prepare_timing
+read_spef $build_dir/6_final.spef
 
 # The top derates the model's arcs itself, so they are written without derates;
 # every port is registered, so no memory lies on them
 unset_timing_derate
-estimate_parasitics -placement
 set role [dict get $corner_roles $corner]
 write_timing_model -library_name ${design}_$role -cell_name $design $views_dir/${design}_$role.lib
 

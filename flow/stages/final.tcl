@@ -1,0 +1,29 @@
+# Final stage: fill, supplies, extraction and the outputs
+
+source flow/lib/kit.tcl
+source flow/lib/session.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/5_route.odb
+read_views 0
+set ::clock_tree_built 1
+prepare_timing
+
+# Fill the rows, then tie every new supply pin to its net
+filler_placement [kit_fill_cells $vts]
+global_connect
+check_placement -verbose
+check_supplies
+
+# Outputs for sign-off and for the level above; the database and DEF come before
+# extraction, which drops the router's patches
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [kit_fill_cells $vts] $build_dir/6_final.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+report_stage 6_final
+report_clock_skew > $build_dir/reports/6_final_skew.txt
