@@ -38,6 +38,7 @@ module lre_event_merge (
   logic spare_read_pointer;
   logic spare_write_pointer;
   logic [1:0] spare_clk;
+  logic output_clk;
 
   // Port side
   logic pop;
@@ -115,11 +116,17 @@ module lre_event_merge (
     end
   end
 
-  // Port register
-  always_ff @(posedge clk) begin
-    if (load_output) begin
-      evt_data <= (spare_count != 2'd0) ? spare[spare_read_pointer] : incoming;
-    end
+  // Port register, loaded through its own gate, so that the port's ready drives
+  // one gate next to the pins and no data multiplexer
+  lre_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load_output),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    evt_data <= (spare_count != 2'd0) ? spare[spare_read_pointer] : incoming;
   end
 
   // Write the free spare on every arrival, so that its gate never waits on the port's ready
