@@ -71,6 +71,8 @@ package lre_reference_model;
   localparam longint RTT_LIMIT = (64'd1 << 28) - 1;
   localparam longint DELAY_LIMIT = (64'd1 << 24) - 1;
   localparam longint WINDOW_LIMIT = (64'd1 << 19) - 1;
+  localparam longint CWND_LIMIT = (64'd1 << 32) - 1;
+  localparam longint RECOVERY_AGE = 64'd1 << 30;
   localparam longint UNLIMITED = -1;
 
   // Decisions on time bounds
@@ -988,6 +990,16 @@ package lre_reference_model;
       for (int i = first_index; i < item.window_size; i++)
         present[i] = connection.present(space, largest - i);
 
+      // Close a recovery period whose start is 2^30 ticks old; the engine does it in an idle
+      // cycle, so the bench leaves idle time after a time step that ages one
+      if (connection.recovery_start != null) begin
+        if (item.now.lo - connection.recovery_start.hi >= RECOVERY_AGE)
+          connection.recovery_start = null;
+        else if (item.now.hi - connection.recovery_start.lo >= RECOVERY_AGE)
+          margin($sformatf("engine %0d conn %0d: age of the recovery period is undecided", item.engine,
+                           item.connection));
+      end
+
       // Step 1: acknowledgement
       acked = present & in_range;
       acked_bytes = 0;
@@ -1036,13 +1048,14 @@ package lre_reference_model;
       // Step 3: window growth, on every frame; a count carried over can grow cwnd with no new bytes
       if (!item.timer) begin
         if (connection.ssthresh == UNLIMITED || connection.cwnd < connection.ssthresh)
-          connection.cwnd += acked_bytes;
+          connection.cwnd = saturate(connection.cwnd + acked_bytes, CWND_LIMIT);
         else begin
-          connection.byte_count += acked_bytes;
-          if (connection.byte_count >= connection.cwnd) begin
-            connection.byte_count -= connection.cwnd;
-            connection.cwnd += config_registers.max_datagram;
-          end
+          longint count = connection.byte_count + acked_bytes;
+          if (count >= connection.cwnd) begin
+            connection.byte_count = saturate(count - connection.cwnd, CWND_LIMIT);
+            connection.cwnd = saturate(connection.cwnd + config_registers.max_datagram, CWND_LIMIT);
+          end else
+            connection.byte_count = saturate(count, CWND_LIMIT);
         end
       end
 

@@ -3,37 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-# Run one step and count it
-step() {
-  local name=$1
-  shift
-  echo "=== ci: $name"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== ci: $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== ci: $name FAILED in $((SECONDS - start)) s"
-  fi
-}
-
-# Require a signoff verdict line that is not a failure
-signoff_step() {
-  local log=$1
-  shift
-  signoff "$@" 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
-  if [ "$status" -ne 0 ]; then
-    return 1
-  fi
-  grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log"
-}
+source scripts/steps.sh
 
 mkdir -p build/ci
 
@@ -42,6 +12,12 @@ step "engine lock, design, bench, mutants" signoff_step build/ci/engine_bench.lo
   run signoff/lre_engine.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci_engine_bench
 step "top lock, design, bench, mutants" signoff_step build/ci/array_bench.log \
   run signoff/lre_array.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci_array_bench
+
+# Coverage of the RTL by the benches, at both levels
+step "engine coverage" signoff_step build/ci/engine_coverage.log \
+  run signoff/lre_engine.toml --only coverage -j 6 --out build/signoff/ci_engine_coverage
+step "top coverage" signoff_step build/ci/array_coverage.log \
+  run signoff/lre_array.toml --only coverage -j 6 --out build/signoff/ci_array_coverage
 
 # Own tests of the engine
 step "engine recovery ageing test" make test-engine
@@ -60,6 +36,4 @@ step "top early sign-off" signoff_step build/ci/array_early.log \
 step "engine floorplan check" make check-floorplan-engine
 step "floorplan check fails on a bad input" make check-floorplan-bad-input
 
-echo "ci summary: ${failures[*]:-no failures}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

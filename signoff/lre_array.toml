@@ -49,3 +49,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "lre_frame_update"
+text = ["s5_ca_bytes = (count[33:32] != 2'd0)"]
+reason = "this arm runs only while the byte count is below cwnd, which is below 2^32, so the sum never needs saturating"
+
+[[coverage.exclude]]
+module = "lre_step_accumulate"
+text = ["assign step_acked = info.offset[6:5] == 2'd0", "assign step_lost = info.offset[6:5] == 2'd0"]
+reason = "descriptors tile the 32 packet numbers below the frame's largest and a timer walk starts at 0, so no step begins 32 or more below the largest"
+
+[[coverage.exclude]]
+module = "lre_walk"
+text = ["current_offset <= current_offset[6] ? current_offset"]
+reason = "a descriptor starts at most 31 below the frame's largest and covers at most the rest of the 32-number window, so the step offset stays below 64"
+
+[[coverage.exclude]]
+module = "lre_counters"
+text = ["assign read_value = (read_index < 6'(COUNTERS))"]
+reason = "the register decoder gives only counter numbers 0 to 33, all below COUNTERS"

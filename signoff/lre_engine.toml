@@ -31,16 +31,16 @@ sdc = ["constraints/lre_engine.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.361]
-output_ns = [0.0, 0.361]
+input_ns = [0.0, 0.602]
+output_ns = [0.0, 0.602]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.361]
-output_ns = [0.0, 0.361]
+input_ns = [0.0, 0.602]
+output_ns = [0.0, 0.602]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -56,3 +56,26 @@ reason = "scan chains are stitched by the flow after placement"
 patch = "tests/faults/no_recovery_ageing.patch"
 command = "make test-engine"
 says = "TEST FAIL"
+
+# Engine bench that drives now directly, for recovery ageing and long RTT samples
+[[extra_bench]]
+top = "lre_engine_long_time_tb"
+files = ["model/lre_ref_model.sv", "tb/lre_array_bench_pkg.sv", "tests/coverage/lre_engine_long_time_tb.sv"]
+plusargs = ["+test=ageing", "+test=ack_delay"]
+timescale = "1ns/1ps"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "lre_frame_update"
+text = ["s5_ca_bytes = (count[33:32] != 2'd0)"]
+reason = "this arm runs only while the byte count is below cwnd, which is below 2^32, so the sum never needs saturating"
+
+[[coverage.exclude]]
+module = "lre_step_accumulate"
+text = ["assign step_acked = info.offset[6:5] == 2'd0", "assign step_lost = info.offset[6:5] == 2'd0"]
+reason = "descriptors tile the 32 packet numbers below the frame's largest and a timer walk starts at 0, so no step begins 32 or more below the largest"
+
+[[coverage.exclude]]
+module = "lre_walk"
+text = ["current_offset <= current_offset[6] ? current_offset"]
+reason = "a descriptor starts at most 31 below the frame's largest and covers at most the rest of the 32-number window, so the step offset stays below 64"

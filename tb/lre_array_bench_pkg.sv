@@ -72,6 +72,7 @@ package lre_array_bench_pkg;
     logic [61:0] lengths[$];
     logic [61:0] ecn[3];
     int largest_length;
+    int field_lengths[$];
 
     function new();
       frame_type = 8'h02;
@@ -98,21 +99,31 @@ package lre_array_bench_pkg;
       range_count = gaps.size();
     endfunction
 
+    // Length of the field at a position: the one asked for when it holds the value, else the shortest
+    function int length_of(int position, logic [61:0] value);
+      int shortest = (value < 64) ? 1 : (value < 16384) ? 2 : (value < 62'd1073741824) ? 4 : 8;
+      if (position < field_lengths.size())
+        if (field_lengths[position] > shortest)
+          return field_lengths[position];
+      return shortest;
+    endfunction
+
     function void encode(ref byte unsigned bytes[$]);
+      int position = 1;
       bytes.delete();
       bytes.push_back(frame_type);
-      push_varint(bytes, largest, largest_length);
-      push_varint(bytes, ack_delay);
-      push_varint(bytes, range_count);
-      push_varint(bytes, first_range);
+      push_varint(bytes, largest, (largest_length > 0) ? largest_length : length_of(0, largest));
+      push_varint(bytes, ack_delay, length_of(position++, ack_delay));
+      push_varint(bytes, range_count, length_of(position++, range_count));
+      push_varint(bytes, first_range, length_of(position++, first_range));
       foreach (gaps[k]) begin
-        push_varint(bytes, gaps[k]);
+        push_varint(bytes, gaps[k], length_of(position++, gaps[k]));
         if (k < lengths.size())
-          push_varint(bytes, lengths[k]);
+          push_varint(bytes, lengths[k], length_of(position++, lengths[k]));
       end
       if (frame_type == 8'h03)
         for (int i = 0; i < 3; i++)
-          push_varint(bytes, ecn[i]);
+          push_varint(bytes, ecn[i], length_of(position++, ecn[i]));
     endfunction
   endclass
 

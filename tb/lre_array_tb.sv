@@ -58,8 +58,8 @@ module lre_array_tb;
   // Test ports
   logic scan_en = 0;
   logic test_mode = 0;
-  logic [19:0] scan_in = 0;
-  logic [19:0] scan_out;
+  logic [35:0] scan_in = 0;
+  logic [35:0] scan_out;
 
   lre_array dut (
     .core_clk      (core_clk),
@@ -1820,6 +1820,17 @@ module lre_array_tb;
     fields.range_count = 62'h3FFF_FFFF_FFFF_FFFF;
     bad_frames.push_back(frame_with(2, 0, 2, fields, "huge ACK Range Count"));
 
+    // Distances past 2^62, with more ranges still to parse after them
+    fields.from_ranges(highs, lows);
+    fields.gaps[0] = 62'h3FFF_FFFF_FFFF_FFFF;
+    fields.lengths[0] = 62'h3FFF_FFFF_FFFF_FFFF;
+    for (int k = 0; k < 4; k++) begin
+      fields.gaps.push_back(62'h3FFF_FFFF_FFFF_FFF0 + k);
+      fields.lengths.push_back(62'h3FFF_FFFF_FFFF_FFFF);
+    end
+    fields.range_count = fields.gaps.size();
+    bad_frames.push_back(frame_with(2, 0, 2, fields, "gaps far below 0"));
+
     // Keep errors
     fields.from_ranges(highs, lows);
     request = frame_with(2, 0, 2, fields, "first beat not full");
@@ -1851,6 +1862,13 @@ module lre_array_tb;
     end
     $display("run decoder: %0d bad frames sent", bad_frames.size());
     wait_quiet();
+    check_counters();
+
+    phase("clear BAD_FRAMES and FRAMES, then count on");
+    axi_write(REGISTER_BAD_FRAMES, 32'h0, 4'h2);
+    axi_write(REGISTER_FRAMES, 32'hFFFF_FFFF, 4'h8);
+    check_counters();
+    exchange(copy_frame(bad_frames[0]));
     check_counters();
 
     phase("ACK_ECN frames with one range and with two");
@@ -1896,6 +1914,33 @@ module lre_array_tb;
     highs = '{top_number + 10, top_number + 5, top_number - 62'd4294967296 - 50};
     lows = '{top_number + 8, top_number + 2, top_number - 62'd4294967296 - 60};
     exchange(ack_frame(2, 7, 2, highs, lows, 62'h3FFF_FFFF_FFFF_FFFF, 1, "ACK_ECN with 8-byte fields"));
+    wait_quiet();
+    check_counters();
+
+    phase("fields of 1, 2, 4 and 8 bytes in every position");
+    open_connection(2, 40);
+    for (int p = 1000; p < 1032; p++)
+      send_packet(2, 40, 1, p, 1200);
+    wait_commands();
+    step_time(6);
+    for (int k = 0; k < 48; k++) begin
+      logic [61:0] position = 1031;
+      int ranges = rng.between(1, 4);
+      highs.delete();
+      lows.delete();
+      for (int r = 0; r < ranges; r++) begin
+        highs.push_back(position);
+        lows.push_back(position - rng.between(0, 3));
+        position = lows[r] - 2 - rng.below(3);
+      end
+      fields = new();
+      fields.from_ranges(highs, lows);
+      fields.frame_type = rng.chance(50) ? 8'h03 : 8'h02;
+      fields.ack_delay = rng.below(64);
+      for (int f = 0; f < 16; f++)
+        fields.field_lengths.push_back(1 << rng.below(4));
+      put_frame(frame_with(2, 40, 1, fields, "field lengths"));
+    end
     wait_quiet();
     check_counters();
   endtask
@@ -2061,6 +2106,25 @@ module lre_array_tb;
       exchange(ack_frame(5, c, 0, highs, lows));
     end
     step_time(40);
+    wait_quiet();
+    check_counters();
+
+    phase("a loss found by the timer alone on every engine");
+    for (int e = 0; e < ENGINES; e++) begin
+      open_connection(e, 7);
+      for (int p = 40; p <= 42; p++)
+        send_packet(e, 7, 2, p, 1200);
+    end
+    wait_commands();
+    step_time(60);
+    highs = '{42, 40};
+    lows = '{42, 40};
+    for (int e = 0; e < ENGINES; e++)
+      put_frame(ack_frame(e, 7, 2, highs, lows));
+    wait_quiet();
+    step_time(6);
+    wait_cycles(200);
+    step_time(1);
     wait_quiet();
     check_counters();
     init_rtt_high_bits();
@@ -2262,6 +2326,26 @@ module lre_array_tb;
     exchange(ack_one(3, 41, 2, 28, 24));
     exchange(ack_one(3, 42, 2, 0, 0));
 
+    phase("a SEND held on every engine until the ACK that frees its slot");
+    for (int e = 0; e < ENGINES; e++) begin
+      open_connection(e, 48);
+      send_packet(e, 48, 0, 8, 1200);
+    end
+    wait_commands();
+    step_time(5);
+    for (int e = 0; e < ENGINES; e++)
+      send_packet(e, 48, 2, 24, 1500);
+    wait_cycles(200);
+    check_counters();
+    for (int e = 0; e < ENGINES; e++)
+      put_frame(ack_one(e, 48, 0, 8, 8));
+    wait_quiet();
+    step_time(5);
+    for (int e = 0; e < ENGINES; e++)
+      put_frame(ack_one(e, 48, 2, 24, 24));
+    wait_quiet();
+    check_counters();
+
     phase("a frame 2^19 or more from the stored Largest Acknowledged");
     open_connection(3, 45);
     for (int p = 100; p <= 103; p++)
@@ -2298,6 +2382,26 @@ module lre_array_tb;
     step_time(1);
     wait_cycles(100);
     step_time(400);
+    wait_quiet();
+    check_counters();
+
+    phase("windows of 8 MiB and more saturate the event's window field");
+    configure(REGISTER_INIT_CWND, 32'h7F_FFF0);
+    open_connection(3, 46);
+    wait_commands();
+    configure(REGISTER_INIT_CWND, 32'hFF_FFFF);
+    open_connection(3, 47);
+    wait_commands();
+    for (int c = 46; c <= 47; c++)
+      for (int p = 0; p <= 3; p++)
+        send_packet(3, c, 2, p, 16383);
+    wait_commands();
+    step_time(5);
+    for (int c = 46; c <= 47; c++) begin
+      exchange(ack_one(3, c, 2, 0, 0));
+      exchange(ack_one(3, c, 2, 3, 1));
+    end
+    configure(REGISTER_INIT_CWND, 12000);
     wait_quiet();
     check_counters();
   endtask
@@ -2391,7 +2495,8 @@ module lre_array_tb;
   endtask
 
   // One minimum-length reset case from a random stopping point
-  task automatic reset_case(string name, bit core, bit configuration, bit timebase, int phase_index);
+  task automatic reset_case(string name, bit core, bit configuration, bit timebase, int phase_index,
+                            bit bypass = 0);
     axi_request write_request;
     axi_request read_request;
     logic [31:0] value;
@@ -2409,6 +2514,12 @@ module lre_array_tb;
     if (core && phase_index % 2 == 1) begin
       evt_low_left = 40;
       wait_cycles(30);
+    end
+
+    // Let test_mode bypass the reset synchronizers
+    if (bypass) begin
+      test_mode = 1;
+      wait_cycles(4);
     end
 
     // Resets at their minimum lengths, started at the chosen phase
@@ -2438,7 +2549,27 @@ module lre_array_tb;
         #(4 * 6.4);
         time_rst_n = 1;
       end
+
+      // Without a synchronizer a reset acts at the first edge, so the outputs show it by the second
+      if (bypass && core) begin
+        repeat (2) @(posedge core_clk);
+        #(0.1);
+        if (ack_ready !== 1'b0 || sent_ready !== 8'h00 || evt_valid !== 1'b0)
+          fail($sformatf("two core edges into a bypassed core reset: ack_ready %b sent_ready %b evt_valid %b",
+                         ack_ready, sent_ready, evt_valid));
+      end
+      if (bypass && configuration) begin
+        repeat (2) @(posedge cfg_clk);
+        #(0.1);
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+          fail($sformatf("two cfg edges into a bypassed cfg reset: awready %b wready %b arready %b",
+                         s_axi_awready, s_axi_wready, s_axi_arready));
+      end
     join
+    if (bypass) begin
+      repeat (4) @(posedge time_clk);
+      test_mode = 0;
+    end
     if (core) begin
       flush_queues();
       traffic_forget();
@@ -2474,6 +2605,7 @@ module lre_array_tb;
       reset_case($sformatf("core reset alone, case %0d", k), 1, 0, 0, k);
     reset_case("all three resets together", 1, 1, 1, 0);
     reset_case("all three resets together, second core cycle", 1, 1, 1, 1);
+    reset_case("all three resets together, synchronizers bypassed by test_mode", 1, 1, 1, 0, 1);
     phase("drain");
     traffic_finish();
     check_counters();
