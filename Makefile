@@ -33,7 +33,9 @@ synth-top: $(TOP)/synth.v
 place-top: $(TOP)/4_place.odb
 
 # Engine
-$(ENGINE)/synth.v: $(ENGINE_RTL) flow/lib/kit.tcl flow/lib/synth.tcl flow/lre_engine/setup.tcl flow/lre_engine/synth.tcl
+# Synthesis reads the first part of each level's setup; the rest of the setup
+# belongs to later stages, so it is not a prerequisite here
+$(ENGINE)/synth.v: $(ENGINE_RTL) flow/lib/kit.tcl flow/lib/synth.tcl flow/lre_engine/synth.tcl
 	mkdir -p $(ENGINE)
 	$(YOSYS) -c flow/lre_engine/synth.tcl 2>&1 | tee $(ENGINE)/synth.log | sed -n '/^synthesis:\|ERROR/p'
 
@@ -58,7 +60,7 @@ $(ENGINE)/views/lre_engine_typical.lib: $(ENGINE)/6_final.odb flow/stages/views.
 	$(call openroad_stage,lre_engine,views,CORNER=tt,_typical)
 
 # Top, with the engine as a black box in synthesis and by its views in layout
-$(TOP)/synth.v: $(RTL) flow/lib/kit.tcl flow/lib/synth.tcl flow/lre_array/setup.tcl flow/lre_array/synth.tcl
+$(TOP)/synth.v: $(RTL) flow/lib/kit.tcl flow/lib/synth.tcl flow/lre_array/synth.tcl
 	mkdir -p $(TOP)
 	$(YOSYS) -c flow/lre_array/synth.tcl 2>&1 | tee $(TOP)/synth.log | sed -n '/^synthesis:\|ERROR/p'
 
@@ -82,8 +84,11 @@ $(2)/4_scan.odb: $(2)/4_place.odb flow/stages/scan.tcl flow/lib/stitch.tcl
 $(2)/5_cts.odb: $(2)/4_scan.odb flow/stages/cts.tcl flow/$(1)/clock.tcl
 	$$(call openroad_stage,$(1),cts)
 
-$(2)/5_route.odb: $(2)/5_cts.odb flow/stages/route.tcl
+$(2)/5_grt.odb: $(2)/5_cts.odb flow/stages/route.tcl
 	$$(call openroad_stage,$(1),route)
+
+$(2)/5_route.odb: $(2)/5_grt.odb flow/stages/droute.tcl
+	$$(call openroad_stage,$(1),droute)
 
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/5_route.odb flow/stages/final.tcl
 	$$(call openroad_stage,$(1),final)

@@ -1,11 +1,11 @@
 Design review
 =============
 
-The architecture of ``lre_array`` was reviewed before any design work by reviewers who had
-only the customer's requirements and the architecture. Each finding below was shown with a
-concrete case worked through the design, and the design now carries its fix. Rows 1 to 14
-come from that review. Rows 15 to 20 come from a second review, after the interface
-specification had been written. A bench run is named by its ``+test=`` argument, and a
+Rows 1 to 14 are the findings raised against the architecture of ``lre_array`` before any
+design work, from the customer's requirements and the architecture alone. Rows 15 to 20 are
+a second set, raised after the interface specification had been written. Each finding came
+with a concrete case worked through the design; the table gives the fix that the design now
+carries, or the reason that none does. A bench run is named by its ``+test=`` argument, and a
 Murphi model by its file name without the extension.
 
 .. list-table::

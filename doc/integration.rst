@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-``lre_array`` is a hard macro for ASAP7 of about 525 by 502 um, with routing on M1 to M7,
+``lre_array`` is a hard macro for ASAP7 of 540.0 by 509.8 um, with routing on M1 to M7,
 power on M8 and M9, and one clock domain per input clock. Inside it are eight copies of the
 hardened partition ``lre_engine``. These notes tell you what you receive, how to connect the
 block, and what you must keep to when you drive it. Ports, formats, registers and reset
 behaviour are in the Interface specification. The floorplan, clocking and budgets are in the
-Design specification. The outline follows the engine's size, which is an estimate until the
-first synthesis, so the dimensions and coordinates here may still move by a few um.
+Design specification. The outline follows the engine's size (164.16 by 155.52 um with its
+margins), so the dimensions and coordinates here move if the engine grows.
 
 The block is not signed off yet. The README holds the status table of targets against
 measured results, and what is still open is listed there.

@@ -345,8 +345,8 @@ proc legalize {} {
   detailed_placement {*}$legalize_options
 }
 
-# Move each port register, with an inverter or buffer between it and its port,
-# to its pin, 2 um into the core. The specification registers every top port
+# Move each port register, with the inverters and buffers between it and its
+# port, to its pin, 2 um into the core. The specification registers every top port
 # next to its pin; global placement draws some of them towards the engines.
 proc move_port_registers {} {
   set block [ord::get_db_block]
@@ -364,7 +364,7 @@ proc move_port_registers {} {
     }
     set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
     set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
-    foreach inst [port_register_cells $net] {
+    foreach inst [port_register_cells $net [expr {[$bterm getIoType] eq "INPUT"}]] {
       $inst setLocation $x $y
       incr moved
     }
@@ -372,26 +372,26 @@ proc move_port_registers {} {
   puts "port registers: $moved cells moved to their pins"
 }
 
-# Registers on a port's net, through their data input or output, directly or
-# through one inverter or buffer, with that cell
-proc port_register_cells {net} {
+# Registers on a port's net, with the inverters and buffers between: forward to
+# data inputs from an input port, back to the driving output from an output port,
+# through up to three such cells
+proc port_register_cells {net forward {depth 3}} {
   set cells {}
   foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] == $forward} {
+      continue
+    }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* $master] && $pin in {D QN}} {
+    if {[string match SDFH* $master] && $pin eq ($forward ? "D" : "QN")} {
       lappend cells $inst
-    } elseif {[regexp {^(INV|BUF)} $master]} {
-      set other [expr {[$iterm isOutputSignal] ? [$inst findITerm A] : [$inst findITerm Y]}]
-      set other_net [$other getNet]
-      if {$other_net eq "NULL"} {
-        continue
-      }
-      foreach far [$other_net getITerms] {
-        if {[string match SDFH* [[[$far getInst] getMaster] getName]]
-            && [[$far getMTerm] getName] in {D QN}} {
-          lappend cells $inst [$far getInst]
+    } elseif {$depth > 0 && [regexp {^(INV|BUF)} $master]} {
+      set next [[$inst findITerm [expr {$forward ? "Y" : "A"}]] getNet]
+      if {$next ne "NULL"} {
+        set found [port_register_cells $next $forward [expr {$depth - 1}]]
+        if {[llength $found]} {
+          lappend cells $inst {*}$found
         }
       }
     }

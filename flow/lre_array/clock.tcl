@@ -68,7 +68,8 @@ legalize
 create_ndr -name trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.080 M7 0.080}
 assign_ndr -ndr trunk -net core_clk
 
-# Trees below each tap, and for cfg_clk, time_clk and every gated clock
+# Trees below each tap, and for cfg_clk, time_clk and every gated clock; the
+# names go as one string, since the tree builder reads braces as part of a name
 set tree_nets [lmap net [dict values $tap_nets] {$net getName}]
 lappend tree_nets [[[$block findBTerm cfg_clk] getNet] getName] [[[$block findBTerm time_clk] getNet] getName]
 foreach inst [$block getInsts] {
@@ -77,6 +78,6 @@ foreach inst [$block getInsts] {
   }
 }
 repair_clock_inverters
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -sink_clustering_size 20 \
+clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -repair_clock_nets -dont_use_dummy_load

@@ -47,6 +47,13 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set setup_margin 10
 set hold_margin 15
 
-# Routing: long buses on M6 over the engines and on M7
-set route_adjustments {M2-M3 0.3 M4-M7 0.2}
+# Routing: long buses on M6 over the engines and on M7; clocks on every signal
+# layer, since clocks held to M4 and up overflowed at the engine's pins
+set clock_layers {M2 M7}
+# The routers start at M2: M1 holds the cells' pins
+set route_layers {M2 M7}
+set route_adjustments {M2-M7 0.1}
 set route_thread_count 8
+
+# Own final check: port registers within 30 ps of their mean clock arrival
+set port_skew_limit_ps 60

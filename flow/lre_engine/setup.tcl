@@ -32,8 +32,13 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set setup_margin 10
 set hold_margin 15
 
-# Routing
+# Routing. Clocks restricted to M4 and M5 sent global routing into 25 and more
+# extra iterations on local overflow, so they take every signal layer
+set clock_layers {M2 M5}
 # At 0.3 on M2 and M3 and 0.2 above, global routing spent over 45 minutes in its
 # extra iterations on local overflow; at 0.1 it ended in 34 s with 25% usage
 set route_adjustments {M2-M5 0.1}
 set route_thread_count 8
+
+# Own final check: port registers within 30 ps of their mean clock arrival
+set port_skew_limit_ps 60

@@ -10,8 +10,12 @@ read_views 0
 set ::clock_tree_built 1
 prepare_timing
 
-# Global route on the level's layers, leaving a share of each layer for the detailed router
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+# Global route on the level's layers,
+# leaving a share of each layer for the detailed router
+if {![info exists route_layers]} {
+  set route_layers $signal_layers
+}
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -19,22 +23,17 @@ global_route -allow_congestion -congestion_report_file $build_dir/reports/5_grt_
 estimate_parasitics -global_routing
 report_stage 5_grt
 
-# Repair on the routed wires, rerouting only what changed
-global_route -start_incremental
+# Repair on the routed wires' parasitics, then legalize and reroute what changed;
+# rerouting during repair updates the routes after every buffer and took over 30 minutes
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
 legalize
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_grt_repair_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_grt_repaired
 write_db $build_dir/5_grt.odb
-
-# Detailed route
-set_thread_count $route_thread_count
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1 \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
-write_db $build_dir/5_route.odb
