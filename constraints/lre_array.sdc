@@ -102,6 +102,14 @@ set_input_delay {*}$time_outside -max [expr {0.45 * $time_period}] [get_ports "s
 set_input_delay {*}$time_outside -min 0 [get_ports "scan_in\[$time_chain\]"]
 set_output_delay {*}$time_outside -max [expr {0.45 * $time_period}] [get_ports "scan_out\[$time_chain\]"]
 set_output_delay {*}$time_outside -min 0 [get_ports "scan_out\[$time_chain\]"]
+if {!$shift} {
+  # Scan data is set up only in shift mode. With scan_en held at 0 every SDFH
+  # selects D (its function is SE ? SI : D), so no scan_in value reaches a
+  # register, and the interface specification gives scan_out no meaning
+  # outside shift; the hold checks stay
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # Resets, each referred to its own domain's clock
 if {$shift} {
