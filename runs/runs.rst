@@ -1,9 +1,9 @@
 Run table
 =========
 
-One row per run that decided something. Slack figures are at SS (setup) and FF (hold) with
-ideal clocks, since no clock tree is built yet. Overflow and DRC stay empty until a level is
-routed.
+One row per run that decided something. Slack figures are at SS (setup) and FF (hold), with
+ideal clocks before a level's clock tree and propagated clocks from it on. Overflow is the
+global router's; DRC is the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +78,83 @@ routed.
      -
      -
      - ``walk-width.rst``
+   * - engine-route-1 (placement)
+     - ``lre_engine``
+     - placement and repair, port budget 50%
+     - +53.2
+     - 0
+     - -12.6
+     -
+     -
+     - 54.5%, 37,987 cells
+     - ``engine-route-1.rst``
+   * - engine-route-1 (tree)
+     - ``lre_engine``
+     - scan stitching, clock tree, setup and hold repair
+     - -58.0
+     - -518
+     - +14.6
+     -
+     -
+     - 57.8%, 44,843 cells
+     - ``engine-route-1.rst``
+   * - engine-route-1 (global route)
+     - ``lre_engine``
+     - global route and repair on its parasitics
+     - -56.9
+     - -487
+     - +7.8
+     - 0
+     -
+     - 58.2%, 45,748 cells
+     - ``engine-route-1.rst``
+   * - engine-route-1 (detailed route)
+     - ``lre_engine``
+     - detailed routing, first pass
+     -
+     -
+     -
+     -
+     - 20,199
+     -
+     - ``engine-route-1.rst``
+   * - top-place-4
+     - ``lre_array``
+     - placement without regions, cells moved off the engines
+     - -448.3
+     - -781
+     - +15.2
+     -
+     -
+     - 36,762 cells
+     - ``top-place-3.rst``
+   * - top-place-5, top-place-6
+     - ``lre_array``
+     - port registers moved to their pins
+     - -452.7
+     - -83,087
+     - -9.6
+     -
+     -
+     - 37,042 cells
+     - ``top-place-3.rst``
+   * - top-cts-1
+     - ``lre_array``
+     - ``core_clk`` trunk to four taps, trees below, repair
+     - -1,011.8
+     - -489,797
+     - -347.0
+     -
+     -
+     - 44,732 cells
+     - ``top-cts-1.rst``
+   * - coverage-1
+     - both
+     - coverage, gate simulation of the synthesized netlists, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``coverage-1.rst``

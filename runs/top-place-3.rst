@@ -68,6 +68,13 @@ Placed results
      - -448.3 / -44,547
      - -9.6
      - 37,561
+   * - top-place-6
+     - port registers traced through up to three buffers in the signal's direction (906
+       cells moved); event port register behind its own gate (RTL of commit a3d0dcf,
+       30,303 cells synthesized)
+     - -452.7 / -83,087
+     - -9.6
+     - 37,042
 
 In top-place-4 the worst path is ``gen_sent_port[1].u_sent_port.in_ready_reg`` to
 ``sent_ready[1]``: the register and its inverter sat at (449, 501) um by ``u_engine1`` while
@@ -106,3 +113,45 @@ Fixes that followed: the port-register move now follows up to three inverters an
 the signal's direction; the event port register loads through its own clock gate, so that
 ``evt_ready`` no longer runs into the hub's data multiplexers (RTL, commit of the event
 merge). The splitter and range paths are open.
+
+Violating endpoints of top-place-6, with the scan ports still timed in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst bin (ps)
+     - Count
+     - Cause
+   * - ``gen_sent_port[*].u_sent_port.in_ready_reg/D``
+     - -500
+     - 8
+     - the skid buffer's control registers sit by the engine, its port registers by the pins
+   * - ``u_engine0``, ``u_engine1`` ``scan_in``; ``scan_out``
+     - -500
+     - 16
+     - scan ports timed at 45% of the core period in the functional mode; now set up in
+       shift mode only (commit 80ad98d)
+   * - ``evt_data[*]_reg/D``
+     - -400
+     - 126
+     - the merge's 8-way choice of engine data runs from every engine's pins to the east edge
+       in one cycle
+   * - ``u_engine1``, ``u_engine4`` ``cfg_*``
+     - -300
+     - 32
+     - one set of configuration registers in the south band drives all eight engines
+   * - ``u_decoder.u_splitter`` registers
+     - -300
+     - 36
+     - the ACK port registers now sit at the west pins, about 250 um from the hub
+   * - ``engine_now[*]_reg``, ``u_timebase.gen_copy[*]`` gates, ``u_counters``
+     - -200
+     - 18
+     -
+
+The fixes these call for are in the RTL and the floorplan: a register stage between the
+merge's choice and the event port register, a configuration copy near each pair of engines
+(the specification gives a change 3 cycles), the sent skid buffer's control kept by its pins
+with only the registered data crossing the die, and the hub nearer the ACK pins. None is made
+yet.

@@ -8,89 +8,109 @@ copies of the hardened partition `lre_engine` (2,048 records of 64 connections a
 macros each) and the shared logic: ACK frame decoder, range steering, event merge, AXI4-Lite
 registers and the timebase.
 
-![Floorplan of lre_array](doc/images/lre_array_floorplan.png)
+![Placed lre_array](doc/images/lre_array_placed.png)
 
-*`lre_array` after floorplan and power grid (engines in the 3 by 3 grid, the keep-out at the
-north edge with the hub below it, M7 to M9 grid). The top's detailed placement has not
-succeeded yet, so this picture shows the floorplan, not the placed top.*
+*`lre_array` after placement (run top-place-6): the eight engines in the 3 by 3 grid, the
+keep-out at the north edge, the top's own cells in the channels, the bands and the hub,
+port registers at their pins.*
 
-**Status: not signed off.** The RTL, testbench, models, constraints and the flow through
-global placement are in place. The engine is placed at the real clock with positive slack.
-The top is floorplanned and globally placed, but its detailed placement failed on 3,070
-cells after timing repair, so the top has no timing figure at placement yet. Clock trees, routing, GDS and the full sign-off
-runs are not started. Figures below are from the runs named in `runs/`.
+**Status: not signed off.** The RTL of both levels, the bench, the models, the constraints
+and the flow to GDS are in place. Both levels are placed at the real clock; the engine is
+taken through scan stitching, clock tree, repair and global routing, and its detailed routing
+was still converging when these figures were taken; the top has its clock tree. No level has
+been through a full `signoff run` yet. The RTL of commit 80ad98d is the one under test; it is
+not proposed for freeze, because the top still misses timing at placement by up to 500 ps
+(see below). Every figure names its run in `runs/`.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,000 | bench-2, d213934 |
-| Bench runs passing | all 12 | 12 of 12, 16 s together | bench-2, d213934 |
-| Mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 18 of 20; engine 26 of 30 / passed | mutants-2, d213934 |
-| Coverage, lines and branches | 90% | not run yet (from RTL freeze) | |
-| Engine cells | about 22,000 (planned) | 38,444 synthesized, 27,990 by area mapping | engine-place-1, 2dae3f5; walk-width |
-| Top's own cells | about 12,000 (planned), 24,000 ceiling | 32,135 synthesized: over the specification's 24,000 ceiling, though within the 36,000 that the size check allows | flow synthesis of the top, d79ade3 |
-| `WALK_WIDTH` | 4 to 8 | 8 | walk-width |
-| Engine starting utilization | 54% | 54.4% (placed 54.7%) | engine-place-1 |
-| Engine setup WNS at SS after placement | no worse than -60 ps | +41.7 ps, TNS 0 | engine-place-1; repeated exactly by a clean-checkout CI run of commit 41d15e6 |
-| Top setup WNS at SS after placement | no worse than -60 ps | -231 ps after global placement, before repair; detailed placement then failed on 3,070 cells (DPL-0036) | top-place-2 |
-| SLVT share of cells | at most 35% per level | engine 0% | engine-place-1 |
-| Engine context seen by a second range | at most 8 cycles after a one-cycle range entered | 8 cycles for a second frame entering 1 to 6 cycles after a one-step frame | a scratch engine-level spacing test (not committed), 2dae3f5; correctness at spacings 1 to 8 by `+test=repeat` |
+| ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,000 | bench, d4920e4 |
+| Bench runs passing | all 12, under 40 s together | 12 of 12, 23.1 s | coverage-1, d4920e4 |
+| Coverage, lines and branches | 90% each | top 99.86% / 99.38%; engine 100% / 98.97% | coverage-1, d4920e4 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 20; engine 29 / 20 | coverage-1, d4920e4 |
+| Gate-level simulation, synthesized netlists | every run passes | both levels pass, seeds 1 to 3 and all ones | coverage-1, 786fbcc |
+| Gate-level simulation, final netlists | every run passes | not run: no final database yet | |
+| Engine cells | about 22,000 (planned), 44,000 ceiling | 38,444 synthesized; 45,748 after the tree and hold repair, 6,850 of them delay cells | engine-place-1; engine-route-1 |
+| Top's own cells | about 12,000 (planned), 24,000 ceiling | 30,303 synthesized, over the ceiling (the size check allows 36,000) | flow synthesis of the top, a3d0dcf |
+| Engine starting utilization | 54% | 54.4% | engine-route-1 |
+| Engine setup WNS at SS, placed | no worse than -60 ps | +53.2 ps, TNS 0 | engine-route-1, 786fbcc |
+| Engine setup WNS at SS, after the tree and repair on global routes | | -56.9 ps, TNS -487 ps; hold +7.8 ps at FF | engine-route-1, 04039d0 |
+| Top setup WNS at SS, placed | no worse than -60 ps | -452.7 ps, TNS -83,087 ps (event data, sent ready, configuration to the far engines, splitter, scan ports) | top-place-3, 04039d0 |
+| SLVT share of cells | at most 35% per level | 0% at both levels | engine-route-1; top-place-3 |
+| Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains and 4 of its own | engine-route-1 |
 | One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, d213934 |
-| Early sign-off, placed engine | PASS or PARTIAL | PARTIAL: lock, placement, sdc, constrained, exceptions pass | engine-place-1 |
-| Floorplan check, engine | pass, and fail on a bad input | passes; fails on a turned ring bank | engine-place-1 |
-
-Commit d79ade3's RTL is the one under test and placement. The engine was placed from the RTL
-of commit 2dae3f5, which has the same engine RTL.
+| Full sign-off of each level | SIGNOFF PASS | not run | |
 
 ## What is closed and what is open
 
-Closed in this landing: the interface specification and the design specification with its
-derived floorplans, budgets and clocking; the review table with all twenty findings; both
-Murphi models (`make model`); the reference model and the self-checking bench with twelve
-passing runs; the full-size RTL of both levels; SDC by level and mode; the sign-off
-configurations; the engine flow through placement at 1,204.7 ps; the floorplan check; CI.
+Closed: the interface and design specifications; the review table with all twenty
+findings; both Murphi models (`make model`); the reference model and the self-checking bench
+(twelve runs, all passing); coverage (90% and more at both levels, in CI); mutants at both
+levels (in CI); gate-level simulation of both synthesized netlists; the full-size RTL of both
+levels; SDC by level and mode; the sign-off configurations; the engine's port budget at 50%
+of the period, as the design specification derives it; the flow from synthesis to GDS as
+scripted stages at both levels; scan stitching by location (four engine chains of about
+1,850 flip-flops, the top's four); the own checks and simulations with their failing bad
+inputs; CI.
 
 Open, each with its entry in `signoff/pending`, `runs/` or the review table:
 
-- The top's placement: global placement converges, but detailed placement fails on 3,070
-  cells after repair, so the top's timing at placement is not measured (see
-  `runs/top-place-1.rst`).
+- **Top timing at placement**: -452.7 ps against -60 ps (`runs/top-place-3.rst`), from the
+  event merge's 8-way choice feeding the port register in one cycle, one set of
+  configuration registers for all eight engines, the sent skid buffers split between their
+  pins and their engines, and the hub far from the ACK pins. Each needs an RTL or floorplan
+  change that is not made yet.
+- **Top clock tree**: the trunk to four taps is built, but the engines' clock pins arrive
+  at about 1,020 ps against about 400 to 620 ps at the top's registers, and `cfg_clk` is not
+  balanced to `core_clk` (the counters' read into `s_axi_rdata` misses by 336 ps).
+- **Engine detailed routing** converges slowly (20,199 violations after its first pass; see
+  `runs/engine-route-1.rst`), so the engine's GDS, views from the final layout and its full
+  sign-off run were not ready for this landing; the top's GDS and sign-off wait on them.
+- **Engine hold repair** puts 6,850 delay cells on the scan paths; stitching after the
+  tree, by leaf, should remove most of them. Setup after repair on the global routes is
+  -56.9 ps.
+- **Sizes**: engine 38,444 synthesized cells against 22,000 planned; top 30,303 against
+  12,000 planned and over the specification's 24,000 ceiling.
 - A one-packet range walks the whole 32-number window (review row 17, `one_cycle_range` in
   `signoff/pending`).
-- Both levels are far above their planned sizes (engine 27,990 to 38,444 cells against
-  22,000; top 32,135 against 12,000 and over the limits file's 24,000 ceiling); the flight
-  map alone is about 7,150 cells, and the top's 34 counters about 6,400.
-- The engine's port budget is 30% of the period in its constraints, where the design
-  specification derives 50%.
-- Surviving mutants listed in `runs/mutants-1.rst`.
-- Clock trees, scan stitching, routing, GDS, the full sign-off runs, coverage, gate-level
-  simulation, power and IR drop, and the project's own sign-off scripts (flat timing, scan
-  shift, four-state simulation, SLVT share, skew) are not built yet.
+- Survivors of the mutant draws (two at the top, one at the engine), listed in
+  `runs/coverage-1.rst`.
+- Gate-level simulation of the final netlists, power and IR drop, flat timing, scan shift of
+  the final netlists, and the final-layout checks wait on the routed databases.
 
 ## Building and testing
 
 You need the tools installed on this machine: Yosys (with `read_slang`), OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's
-sign-off and judges every check that it names. `make model` also needs the Debian package
-`rumur`. The ASAP7 views are read from `$FLOW_HOME/platforms/asap7` at run time and never
-copied here.
+sign-off and judges every check that it names; only its verdict SIGNOFF PASS signs a level
+off. `make model` also needs the Debian package `rumur`. The ASAP7 views are read from
+`$FLOW_HOME/platforms/asap7` at run time and never copied here.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: what CI runs (`.ci/run` calls it) |
-| `make synth-engine`, `make place-engine` | Engine synthesis, floorplan, power grid, global placement and repair |
-| `make views-engine` | Engine abstract LEF and Liberty for the top, one corner per session |
-| `make synth-top`, `make place-top` | The same for `lre_array`, with the engine as a hardened block |
+| `make signoff` | Builds both levels to GDS from a clean checkout, runs `signoff run` on the engine and then the top, and the own checks at both levels |
+| `make synth-engine`, `make place-engine` | Engine synthesis, floorplan, power grid, placement and repair |
+| `make gds-engine` | Engine scan stitching, clock tree, routing, fill, GDS and its views for the top |
+| `make synth-top`, `make place-top`, `make gds-top` | The same for `lre_array`, with the engine as a hardened block |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
+| `make check-final-engine`, `make check-final-top` | SLVT share, port-register clock skew, keep-out and channels of the final layouts |
+| `make flat-timing` | Flat timing of the top with every engine's netlist and parasitics (sta) |
+| `make scan-shift-engine`, `make scan-shift-top` | Shift simulation through every scan chain of the final netlists |
+| `make four-state-engine`, `make four-state-top` | Four-state simulation: no control output unknown after reset |
 | `make test-engine` | Engine-level directed test of recovery-period ageing |
 | `make model` | The two Murphi models (outside CI) |
-| `signoff run signoff/NAME.toml` | The sign-off of one level (`lre_engine` first, then `lre_array`) |
 
-`make ci` runs `signoff run --only lock,design,bench` at both levels, the engine test, the
-engine flow through global placement, `signoff run --early` on the placed engine and on the
-synthesized top, and the floorplan check (and that check on a deliberately bad input). It
-ends with a line `N passed, N failed`.
+Each own check has a target that runs it on a planted bad input and passes only when the
+check fails there: `check-floorplan-bad-input`, `check-final-bad-input`,
+`check-flat-bad-input`, `check-scan-shift-bad-input`, `check-four-state-bad-input`.
+
+`make ci` runs `signoff run --only lock,design,bench,mutants` and `--only coverage` at both
+levels, the engine test, the engine flow through placement, `signoff run --early` on the
+placed engine and on the synthesized top, and the floorplan check (and that check on a
+deliberately bad input). It ends with a line `N passed, N failed`.
 
 Build products go to `build/`. Make it a link to a folder outside the checkout if you want
 results to survive a new checkout; every result is rebuilt from committed files.
@@ -102,10 +122,11 @@ results to survive a new checkout; every result is rebuilt from committed files.
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the simulation models of the two memories |
 | `tb/`, `model/lre_ref_model.sv` | Self-checking top-level testbench and its reference model |
 | `model/*.m` | Murphi models of the sent/ACK message protocol and of the engine pipeline |
-| `tests/` | Engine-level directed test, the clock-gate cell model for simulation, planted faults |
+| `tests/` | Engine-level tests, the clock-gate cell model for simulation, planted faults |
 | `constraints/` | SDC by level, with the `func` and `shift` modes |
 | `flow/` | Tcl flow library (`flow/lib`), stage scripts (`flow/stages`) and per-block setup, floorplan, power, clock and ECO files |
 | `signoff/` | Sign-off configurations, the specification's limits, and the pending list |
-| `scripts/` | Own checks (floorplan), CI driver, layout picture |
+| `scripts/` | Own checks, CI and sign-off drivers, GDS stream, layout picture |
+| `mk/` | Make targets of the own checks and simulations |
 | `doc/` | Design specification, interface specification, design review, integration notes, models |
 | `runs/` | Run table and records of the runs that decided something |
