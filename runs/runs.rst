@@ -158,3 +158,13 @@ global router's; DRC is the detailed router's count.
      -
      -
      - ``coverage-1.rst``
+   * - own-checks-1
+     - both
+     - four-state, scan shift and final-layout checks on the latest databases
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``own-checks-1.rst``

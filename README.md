@@ -18,9 +18,10 @@ port registers at their pins.*
 and the flow to GDS are in place. Both levels are placed at the real clock; the engine is
 taken through scan stitching, clock tree, repair and global routing, and its detailed routing
 was still converging when these figures were taken; the top has its clock tree. No level has
-been through a full `signoff run` yet. The RTL of commit 80ad98d is the one under test; it is
-not proposed for freeze, because the top still misses timing at placement by up to 500 ps
-(see below). Every figure names its run in `runs/`.
+been through a full `signoff run` yet. The RTL of commit a3d0dcf (unchanged since) is the one
+under test and in layout; it is not proposed for freeze, because the top still misses timing
+at placement by up to 500 ps (see below). Every figure names its run in `runs/` and the
+commit that it came from.
 
 ## Targets and measured results
 
@@ -37,9 +38,12 @@ not proposed for freeze, because the top still misses timing at placement by up 
 | Engine starting utilization | 54% | 54.4% | engine-route-1 |
 | Engine setup WNS at SS, placed | no worse than -60 ps | +53.2 ps, TNS 0 | engine-route-1, 786fbcc |
 | Engine setup WNS at SS, after the tree and repair on global routes | | -56.9 ps, TNS -487 ps; hold +7.8 ps at FF | engine-route-1, 04039d0 |
-| Top setup WNS at SS, placed | no worse than -60 ps | -452.7 ps, TNS -83,087 ps (event data, sent ready, configuration to the far engines, splitter, scan ports) | top-place-3, 04039d0 |
+| Top setup WNS at SS, placed | no worse than -60 ps | -452.7 ps, TNS -83,087 ps (event data, sent ready, configuration to the far engines, splitter, and scan ports, which commit 80ad98d times in shift mode only) | top-place-3, 04039d0 |
 | SLVT share of cells | at most 35% per level | 0% at both levels | engine-route-1; top-place-3 |
-| Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains and 4 of its own | engine-route-1 |
+| Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains and its own 2,291, 2,291, 246 and 68 | engine-route-1; own-checks-1 |
+| Scan shift through every chain | every chain | engine 4 of 4 and top 36 of 36 pass, on netlists of the globally routed engine and the top after its tree (not yet the final ones) | own-checks-1, 8d005f8 |
+| Four-state simulation, no control output unknown after reset | both levels | pass at both levels (RTL) | own-checks-1, a3d0dcf |
+| Port registers' clock arrival | within 30 ps of the mean | engine: spread 114.6 ps at SS on its globally routed database | own-checks-1 |
 | One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, d213934 |
 | Full sign-off of each level | SIGNOFF PASS | not run | |
 
@@ -77,6 +81,8 @@ Open, each with its entry in `signoff/pending`, `runs/` or the review table:
   `signoff/pending`).
 - Survivors of the mutant draws (two at the top, one at the engine), listed in
   `runs/coverage-1.rst`.
+- **Engine port registers' clock arrival** spreads 114.6 ps at SS against the 60 ps that the
+  specification allows (`runs/own-checks-1.rst`).
 - Gate-level simulation of the final netlists, power and IR drop, flat timing, scan shift of
   the final netlists, and the final-layout checks wait on the routed databases.
 
