@@ -93,3 +93,33 @@ rerouted once after legalization, as the stock flow does. The worst setup path a
 ``now_q[5]`` to ``frame_now_delayed[29]`` (-56.9 ps), then ``u_frame_update.s7_delay[28]`` to
 the range buffer's clock-gate enables (-33.0 ps): a gate's enable loses the insertion delay
 below the gate.
+
+Detailed routing
+----------------
+
+``detailed_route`` on 8 threads from ``5_grt.odb``, M2 to M5. It had not converged when this
+record was written, so the engine has no routed database, GDS, final views or sign-off run
+yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Elapsed
+   * - first (iteration 0)
+     - 20,199 (eolKeepOut 7,024, metal spacing 3,832, shorts 3,719, recheck 3,827, end of
+       line 1,374, cut spacing 423)
+     - 31 min
+   * - second
+     - 5,271 (eolKeepOut 1,986, metal spacing 1,523, shorts 862, end of line 395, recheck
+       328, cut spacing 177)
+     - 54 min, beside a CI run
+   * - third
+     - 4,559 at 90% of the pass
+     -
+
+Two thirds of the markers are on M2 and M3, where the 6,850 delay cells and the dense rows
+beside the memories crowd the pins; the global router saw only 32% and 36% usage on those
+layers. The detailed router's first run stopped at once on its deprecated layer arguments
+(DRT-0509), so detailed routing became its own stage reading ``5_grt.odb``.

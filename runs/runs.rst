@@ -110,12 +110,12 @@ global router's; DRC is the detailed router's count.
      - ``engine-route-1.rst``
    * - engine-route-1 (detailed route)
      - ``lre_engine``
-     - detailed routing, first pass
+     - detailed routing, not converged: 20,199 after the first pass, 5,271 after the second
      -
      -
      -
      -
-     - 20,199
+     - 5,271
      -
      - ``engine-route-1.rst``
    * - top-place-4
@@ -140,7 +140,8 @@ global router's; DRC is the detailed router's count.
      - ``top-place-3.rst``
    * - top-cts-1
      - ``lre_array``
-     - ``core_clk`` trunk to four taps, trees below, repair
+     - ``core_clk`` trunk to four taps, trees below, repair; global route not ended in 90
+       minutes
      - -1,011.8
      - -489,797
      - -347.0

@@ -44,3 +44,15 @@ into ``s_axi_rdata`` (``cfg_clk``, about 324 ps): -336.4 ps. The design specific
 balances ``cfg_clk`` to ``core_clk`` at those registers; the tree builder balances each clock
 alone, so that balance is open, as is the trunk's own delay (the port drives about 420 um of
 wire to each tap unbuffered).
+
+Global routing
+--------------
+
+The top's routing stage from this tree had not finished its first global route after 90
+minutes (the process was in the maze router when this record was written). A scratch global
+route of the same database on M2 to M7 at 0.1 adjustment, with no timing loaded, still had
+overflow after 10 extra iterations and then began taking the clock nets' non-default rules
+off to relieve congestion (GRT-0273 on the counters' gated clocks), with a second round of
+iterations. The engines leave the top only M6 and M7 over their area, and the channels carry
+the rest; the horizontal track budget of the design specification is to be checked against
+this congestion before the top is routed again.

@@ -17,7 +17,8 @@ port registers at their pins.*
 **Status: not signed off.** The RTL of both levels, the bench, the models, the constraints
 and the flow to GDS are in place. Both levels are placed at the real clock; the engine is
 taken through scan stitching, clock tree, repair and global routing, and its detailed routing
-was still converging when these figures were taken; the top has its clock tree. No level has
+was still converging when these figures were taken (5,271 violations after two passes); the
+top has its clock tree, and its global routing does not yet converge. No level has
 been through a full `signoff run` yet. The RTL of commit a3d0dcf (unchanged since) is the one
 under test and in layout; it is not proposed for freeze, because the top still misses timing
 at placement by up to 500 ps (see below). Every figure names its run in `runs/` and the
@@ -69,9 +70,12 @@ Open, each with its entry in `signoff/pending`, `runs/` or the review table:
 - **Top clock tree**: the trunk to four taps is built, but the engines' clock pins arrive
   at about 1,020 ps against about 400 to 620 ps at the top's registers, and `cfg_clk` is not
   balanced to `core_clk` (the counters' read into `s_axi_rdata` misses by 336 ps).
-- **Engine detailed routing** converges slowly (20,199 violations after its first pass; see
-  `runs/engine-route-1.rst`), so the engine's GDS, views from the final layout and its full
-  sign-off run were not ready for this landing; the top's GDS and sign-off wait on them.
+- **Engine detailed routing** converges slowly (20,199 violations after its first pass,
+  5,271 after its second; see `runs/engine-route-1.rst`), so the engine's GDS, views from the
+  final layout and its full sign-off run were not ready for this landing; the top's GDS and
+  sign-off wait on them.
+- **Top global routing** had not ended after 90 minutes, and a scratch run still overflowed
+  after 10 extra iterations (`runs/top-cts-1.rst`).
 - **Engine hold repair** puts 6,850 delay cells on the scan paths; stitching after the
   tree, by leaf, should remove most of them. Setup after repair on the global routes is
   -56.9 ps.
