@@ -39,5 +39,5 @@ per cycle at either width, so it does not choose between them either.
 Width 4 is 141 cells nearer the 22,000 estimate, which is within mapping noise. Width 8 was
 kept because it halves the cycles that a long range or a window-bottom gap holds the engine
 (115 against 82 one-range frames per 1,000 cycles), which matters for the open design-review
-item on one-packet ranges. The 22,000-cell estimate of the plan is not reachable without
+item on one-packet ranges. The 22,000-cell estimate of the specification is not reachable without
 dropping a function: the engine is about 27% over it.

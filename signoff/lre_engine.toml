@@ -27,7 +27,7 @@ sdc = ["constraints/lre_engine.sdc"]
 name = "shift"
 sdc = ["constraints/lre_engine.sdc"]
 
-# Port budgets of the partition, from the plan's boundary budget
+# Port budgets of the partition, from the design specification's boundary budget
 [[timing.port]]
 name = "*"
 modes = ["func"]
