@@ -75,13 +75,10 @@ $(TOP)/4_place.odb: $(TOP)/3_pdn.odb constraints/lre_array.sdc flow/stages/place
 	$(call openroad_stage,lre_array,place)
 
 # ---------------------------------------------------------------------------
-# Flow: scan stitching through GDS, the same stages at both levels
+# Flow: clock trees and scan stitching through GDS, the same stages at both levels
 # (level, build folder, level's own files)
 define backend
-$(2)/4_scan.odb: $(2)/4_place.odb flow/stages/scan.tcl flow/lib/stitch.tcl
-	$$(call openroad_stage,$(1),scan)
-
-$(2)/5_cts.odb: $(2)/4_scan.odb flow/stages/cts.tcl flow/$(1)/clock.tcl
+$(2)/5_cts.odb: $(2)/4_place.odb flow/stages/cts.tcl flow/lib/stitch.tcl flow/$(1)/clock.tcl
 	$$(call openroad_stage,$(1),cts)
 
 $(2)/5_grt.odb: $(2)/5_cts.odb flow/stages/route.tcl

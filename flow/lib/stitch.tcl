@@ -86,7 +86,37 @@ proc scan_order {insts x y} {
   return $order
 }
 
-# Stitch every scan flop of the level into its chains, and write the order
+# Order flops leaf by leaf of the built clock tree: flops on one leaf net arrive
+# together, so a shift hop within a leaf needs no hold buffer, while one between
+# leaves meets their skew. The next leaf is the one with the flop nearest the
+# last; within a leaf, by nearest neighbour
+proc scan_order_by_leaf {insts x y} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [[$inst findITerm CLK] getNet] $inst
+  }
+  set order {}
+  while {[dict size $groups]} {
+    set best {}
+    dict for {net members} $groups {
+      foreach inst $members {
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          lassign [list $net $distance] best best_distance
+        }
+      }
+    }
+    set part [scan_order [dict get $groups $best] $x $y]
+    lappend order {*}$part
+    lassign [[lindex $part end] getLocation] x y
+    dict unset groups $best
+  }
+  return $order
+}
+
+# Stitch every scan flop of the level into its chains, and write the order.
+# Run once the clock tree is built, so that the order follows its leaves
 proc stitch_scan_chains {order_file} {
   set block [ord::get_db_block]
   set level [$block getName]
@@ -125,7 +155,7 @@ proc stitch_scan_chains {order_file} {
   dict for {domain chains} $domains {
     scan_port_net $block scan_in\[[lindex $chains 0]\]
     set box [[$block findBTerm scan_in\[[lindex $chains 0]\]] getBBox]
-    set order [scan_order [dict get $groups $domain] [$box xMin] [$box yMin]]
+    set order [scan_order_by_leaf [dict get $groups $domain] [$box xMin] [$box yMin]]
 
     # Cut the order into balanced chains
     set total [llength $order]

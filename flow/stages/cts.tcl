@@ -1,11 +1,12 @@
-# Clock tree stage
+# Clock tree stage, with the scan chains stitched on the built tree
 
 source flow/lib/kit.tcl
 source flow/lib/session.tcl
+source flow/lib/stitch.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/4_scan.odb
+read_db $build_dir/4_place.odb
 read_views 0
 prepare_timing
 
@@ -13,6 +14,11 @@ prepare_timing
 source flow/$design/clock.tcl
 set_placement_padding -global -left 0 -right 0
 legalize
+
+# Stitch the scan chains leaf by leaf of the tree. Stitched by location before the
+# tree, 70% of the engine's shift hops crossed leaves, and 4,666 of them were under
+# the hold margin at FF (runs/engine-route-2.rst)
+stitch_scan_chains $build_dir/reports/scan_chains.txt
 
 # Read the constraints again with the tree built, so that clocks propagate and
 # the port budgets count from the registers' mean clock arrival
