@@ -57,8 +57,14 @@ proc kit_lef {vts masters} {
 
 # Fill and decap cells of the first flavor, widest first
 proc kit_fill_cells {vts} {
-  set suffix [kit_vt_suffix [lindex $vts 0]]
-  return [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    format %s_ASAP7_75t_%s $cell $suffix
-  }]
+  # Fillers of every flavor in use: the detailed placer fills each flavor's gaps
+  # with its own (DPL-0050 otherwise)
+  set cells {}
+  foreach vt $vts {
+    set suffix [kit_vt_suffix $vt]
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend cells ${cell}_ASAP7_75t_$suffix
+    }
+  }
+  return $cells
 }

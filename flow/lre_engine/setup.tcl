@@ -38,7 +38,10 @@ set clock_layers {M2 M5}
 # At 0.3 on M2 and M3 and 0.2 above, global routing spent over 45 minutes in its
 # extra iterations on local overflow; at 0.1 it ended in 34 s with 25% usage
 set route_adjustments {M2-M5 0.1}
-set route_thread_count 8
+set route_thread_count 13
+# Each pass of the router takes 40 to 55 minutes here (runs/engine-route-2.rst); the
+# first full pass is bounded to its first two passes so that it reaches GDS
+set droute_end_iter 2
 
 # Own final check: port registers within 30 ps of their mean clock arrival
 set port_skew_limit_ps 60

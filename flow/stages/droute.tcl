@@ -10,5 +10,11 @@ if {![info exists route_layers]} {
   set route_layers $signal_layers
 }
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
+# A level may bound the router's passes, so that a run that stops converging ends
+# with its violations reported rather than at the session's end
+set options {}
+if {[info exists droute_end_iter]} {
+  lappend options -droute_end_iter $droute_end_iter
+}
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1 {*}$options
 write_db $build_dir/5_route.odb
