@@ -488,6 +488,25 @@ um from its west edge). A clock pin then lies 85.49 um east or west of its tap a
 (middle and south rows) or 157.2 um (north row, and ``u_engine3``) north of it.
 ``cfg_clk`` and ``time_clk`` get small trees in the south band.
 
+As built, the trunk refines this plan in three points (``flow/lre_array/clock.tcl``;
+runs/top-cts-1.rst and runs/top-cts-2.rst):
+
+- The H's branch points lie over ``u_engine3``, where no buffer can stand, and the port
+  cannot drive about 420 um of wire to each tap unbuffered (engine clock pins at about
+  1,021 ps in the first run). The trunk is buffered at the pin, in the south band, and in
+  the channel south of ``u_engine3``, which feeds the four tap buffers.
+- At each tap, each engine gets a driver of its own, and the top's registers of that
+  quadrant a root of their own, under which the tree builder builds their tree.
+- The tree builder does not balance its trees against the engines' insertion delay. After
+  the trees are built, a chain of buffers ahead of each engine driver, each register root and
+  ``cfg_clk`` brings every root to the latest: an engine counts as its clock pin plus the
+  ``max_clock_tree_path`` of its slow view, a register root as the mean arrival of its
+  registers. ``cfg_clk`` is balanced to ``core_clk`` in the same step.
+
+The engine's clock pin was placed by the pin placer with the other ports, at 140.03 um from
+its west edge rather than at the middle of its north edge, so the distances in the table
+above do not hold; the balance step does not depend on them.
+
 Engine floorplan
 ----------------
 
@@ -1008,6 +1027,11 @@ together would exceed the 2,500 limit. The top therefore gives every engine chai
 of its own: chain 4k + c is chain c of ``u_engine<k>``, chains 0 to 31. The top's own
 flip-flops form chains 32 and 33 (core), 34 (cfg) and 35 (time). ASAP7's ``SDFH`` has only an
 inverted output, so chains invert. No chain ends on the first stage of a synchronizer.
+
+The flow stitches the chains once the clock tree is built, leaf by leaf of the tree: a shift
+hop between two flip-flops on one leaf needs no hold buffer. Stitched by location before the
+tree, 70% of the engine's hops crossed leaves and hold repair put 6,850 delay cells on them;
+stitched by leaf, repair inserted 378 buffers in all (runs/engine-route-2.rst).
 
 .. list-table::
    :header-rows: 1

@@ -321,12 +321,32 @@ proc move_off_blocks {halo_um} {
       if {$cx <= $x1 || $cx >= $x2 || $cy <= $y1 || $cy >= $y2} {
         continue
       }
-      # Nearest edge that leads into the core
+      # Nearest edge that leads into the core, preferring one with room beyond it:
+      # the keep-out's west and east sides face channels of 4 and 8 um, and cells
+      # moved there piled up along them and wired across the keep-out
       set exits {}
-      if {$x1 - $halo > [$core xMin]} { lappend exits [list [expr {$cx - $x1}] [expr {$x1 - $halo - [$master getWidth]}] $y] }
-      if {$x2 + $halo < [$core xMax]} { lappend exits [list [expr {$x2 - $cx}] [expr {$x2 + $halo}] $y] }
-      if {$y1 - $halo > [$core yMin]} { lappend exits [list [expr {$cy - $y1}] $x [expr {$y1 - $halo - [$master getHeight]}]] }
-      if {$y2 + $halo < [$core yMax]} { lappend exits [list [expr {$y2 - $cy}] $x [expr {$y2 + $halo}]] }
+      set depth [expr {round($::move_off_room_um * $units)}]
+      if {$x1 - $halo > [$core xMin]} { lappend exits [list [expr {$cx - $x1}] [expr {$x1 - $halo - [$master getWidth]}] $y [expr {$x1 - $depth}] $cy] }
+      if {$x2 + $halo < [$core xMax]} { lappend exits [list [expr {$x2 - $cx}] [expr {$x2 + $halo}] $y [expr {$x2 + $depth}] $cy] }
+      if {$y1 - $halo > [$core yMin]} { lappend exits [list [expr {$cy - $y1}] $x [expr {$y1 - $halo - [$master getHeight]}] $cx [expr {$y1 - $depth}]] }
+      if {$y2 + $halo < [$core yMax]} { lappend exits [list [expr {$y2 - $cy}] $x [expr {$y2 + $halo}] $cx [expr {$y2 + $depth}]] }
+      set roomy {}
+      foreach exit $exits {
+        lassign $exit - - - px py
+        set free [expr {$px > [$core xMin] && $px < [$core xMax] && $py > [$core yMin] && $py < [$core yMax]}]
+        foreach other $boxes {
+          lassign $other ox1 oy1 ox2 oy2
+          if {$px > $ox1 && $px < $ox2 && $py > $oy1 && $py < $oy2} {
+            set free 0
+          }
+        }
+        if {$free} {
+          lappend roomy $exit
+        }
+      }
+      if {[llength $roomy]} {
+        set exits $roomy
+      }
       lassign [lindex [lsort -integer -index 0 $exits] 0] distance new_x new_y
       $inst setLocation $new_x $new_y
       incr moved

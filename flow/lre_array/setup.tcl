@@ -34,6 +34,10 @@ set place_port_registers 1
 # them to the nearest engine edge, 1.08 um out, and legalize from there along
 # the channels
 set move_off_halo 1.08
+# An edge is taken only with this much room beyond it, where one has it: the
+# keep-out then sheds its cells south into the hub, since its west side faces a
+# 4 um channel and its east side an 8 um strip and a channel before u_engine1
+set move_off_room_um 25.0
 set legalize_options {-max_displacement {100 100}}
 
 # The engines tie their scan outputs until the chains are stitched, so their
@@ -42,6 +46,9 @@ set unconstrained_allowed {scan_out*}
 
 # Clock trees and repair after them, in ps
 set trunk_tap_buffer BUFx16f_ASAP7_75t_L
+set engine_clock_buffer BUFx12f_ASAP7_75t_L
+# Chains that balance the clock roots (flow/lre_array/clock.tcl)
+set clock_delay_cell BUFx2_ASAP7_75t_L
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set setup_margin 10

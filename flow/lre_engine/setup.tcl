@@ -40,7 +40,7 @@ set clock_layers {M2 M5}
 set route_adjustments {M2-M5 0.1}
 set route_thread_count 13
 # Each pass of the router takes 40 to 55 minutes here (runs/engine-route-2.rst); the
-# first full pass is bounded to its first two passes so that it reaches GDS
+# first full pass is bounded to three passes (iterations 0 to 2) so that it reaches GDS
 set droute_end_iter 2
 
 # Own final check: port registers within 30 ps of their mean clock arrival
