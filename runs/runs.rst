@@ -169,3 +169,54 @@ global router's; DRC is the detailed router's count.
      -
      -
      - ``own-checks-1.rst``
+   * - engine-route-2 (tree and global route)
+     - ``lre_engine``
+     - scan stitched on the tree, leaf by leaf; repair on the global routes
+     - -67.2
+     - -5,280
+     - +15.0
+     - 0
+     -
+     - 41,719 cells, 56.5%
+     - ``engine-route-2.rst``
+   * - engine-route-2 (final)
+     - ``lre_engine``
+     - detailed routing bounded to three passes, fill, extraction, GDS, views, full
+       ``signoff run`` (SIGNOFF FAIL)
+     - -28.5
+     - -841
+     - +6.5
+     -
+     - 5,710
+     - core 162.4 x 151.2 um
+     - ``engine-route-2.rst``
+   * - top-place-7
+     - ``lre_array``
+     - keep-out cells moved south into the hub
+     - -682.4
+     - -157,829
+     - -9.6
+     -
+     -
+     - 37,760 cells
+     - ``top-cts-2.rst``
+   * - top-cts-2
+     - ``lre_array``
+     - buffered trunk, roots balanced by chains; repair copied a root ahead of its chain
+     - -847.3
+     - -444,868
+     - +14.9
+     -
+     -
+     - 42,797 cells
+     - ``top-cts-2.rst``
+   * - top-cts-3
+     - ``lre_array``
+     - engine drivers at their pins, copies of roots balanced too
+     - -816.3
+     - -420,886
+     - +14.9
+     -
+     -
+     - 43,238 cells
+     - ``top-cts-2.rst``

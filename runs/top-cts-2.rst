@@ -116,6 +116,42 @@ The balance does not hold through the stage. Read from ``5_cts.odb`` at SS:
   not the tree builder's own nets. The engine driver still ends in a long wire:
   ``u_engine1/core_clk`` sees a 709 ps slew at SS behind ``wire8431``.
 
-Next, in the clock stage: put each engine's driver next to its clock pin, mark the built
-trunk, drivers, roots and chains dont-touch before repair, and balance again after repair,
-counting every sink behind the tap.
+Third run: drivers at the pins, copies balanced
+-----------------------------------------------
+
+The same placement, with the clock stage of commit 6ed9778: each engine's driver stands
+2 um outside the engine's edge at its clock pin; the balance step takes every register root
+and every copy that the tree builder's clock-net repair made of one as a root of its own;
+the trunk, drivers, roots and chains are dont-touch after the balance, so that repair leaves
+them. (Marking them before the tree builder stopped its clock-net repair with RSZ-3006 on
+``clock_tap_sw_net``.) The tree builder again copied three register roots
+(``clone_1_clock_registers_se``, ``_ne``, ``_sw``); with them, fifteen roots ended within
+16.6 ps (964.1 to 980.7 ps), 252 delay buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS / TNS at FF (ps)
+     - Cells
+   * - tree built, balanced (``5_cts_built``)
+     - -817.8 / -457,585
+     - -181.1 / -95,334
+     -
+   * - after repair (``5_cts``)
+     - -816.3 / -420,886
+     - +14.9 / 0
+     - 43,238
+
+The worst setup endpoints are now RTL paths, not the clock: ``sent_valid[7]`` to
+``gen_sent_port[7].u_sent_port.in_ready_reg`` (-817.8 before repair), ``range_data[66]_reg``
+into ``u_engine5``, ``u_engine0`` and ``u_engine2`` (-802.8, -802.5, -761.4), ``evt_ready`` to
+the event output gate (-786.7), the counters into ``s_axi_rdata`` (-307.6). Hold before
+repair is worst at sent stream 7's port registers (-181.1 ps from ``sent_data[705]``): the
+registers under one root still spread, and these sit about 190 ps ahead of the ports' mean
+arrival, from which the port budgets count. Repair then inserted hold buffers until hold
+met.
+
+Next: balance the port registers within their root (the specification allows 30 ps either
+side of the mean), then the RTL changes for the listed paths, then route the top.

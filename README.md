@@ -14,81 +14,83 @@ registers and the timebase.
 keep-out at the north edge, the top's own cells in the channels, the bands and the hub,
 port registers at their pins.*
 
-**Status: not signed off.** The RTL of both levels, the bench, the models, the constraints
-and the flow to GDS are in place. Both levels are placed at the real clock; the engine is
-taken through scan stitching, clock tree, repair and global routing, and its detailed routing
-was still converging when these figures were taken (5,271 violations after two passes); the
-top has its clock tree, and its global routing does not yet converge. No level has
-been through a full `signoff run` yet. The RTL of commit a3d0dcf (unchanged since) is the one
-under test and in layout; it is not proposed for freeze, because the top still misses timing
-at placement by up to 500 ps (see below). Every figure names its run in `runs/` and the
-commit that it came from.
+![Final lre_engine](doc/images/lre_engine_final.png)
+
+*`lre_engine` as streamed to GDS (run engine-route-2): the ten memories along the west, east
+and south edges, the logic between them under its cell layers, the M5 and M6 grid.*
+
+**Status: not signed off.** The engine has been taken to GDS and through a full
+`signoff run`, which fails on routing, DRC, LVS shorts, setup slack (-28.5 ps), port buffers
+and unread inputs (`signoff/pending`, `runs/engine-route-2.rst`). The top is placed and has
+its clock trees, but it misses timing by about 820 ps and has no routed layout, GDS or
+sign-off run yet. The RTL of commit a3d0dcf (unchanged since) is the one under test and in
+layout; it is **not proposed for freeze**: the top's timing needs RTL changes that are not
+made. Figures below come from the commits named beside them; the flow and records of this
+README are at the head of main.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,000 | bench, d4920e4 |
+| ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,000 | bench, d4920e4; engine signoff run, 6ed9778 |
 | Bench runs passing | all 12, under 40 s together | 12 of 12, 23.1 s | coverage-1, d4920e4 |
 | Coverage, lines and branches | 90% each | top 99.86% / 99.38%; engine 100% / 98.97% | coverage-1, d4920e4 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 20; engine 29 / 20 | coverage-1, d4920e4 |
-| Gate-level simulation, synthesized netlists | every run passes | both levels pass, seeds 1 to 3 and all ones | coverage-1, 786fbcc |
-| Gate-level simulation, final netlists | every run passes | not run: no final database yet | |
-| Engine cells | about 22,000 (planned), 44,000 ceiling | 38,444 synthesized; 45,748 after the tree and hold repair, 6,850 of them delay cells | engine-place-1; engine-route-1 |
-| Top's own cells | about 12,000 (planned), 24,000 ceiling | 30,303 synthesized, over the ceiling (the size check allows 36,000) | flow synthesis of the top, a3d0dcf |
+| Gate-level simulation, synthesized netlists | every run passes | both levels pass | coverage-1, 786fbcc |
+| Gate-level simulation, final netlists | every run passes | engine: 24 of 24 in its signoff run; top: no final netlist | engine-route-2, 6ed9778 |
+| Engine cells | about 22,000 (planned), 44,000 ceiling | 38,434 synthesized; 41,719 after the tree and repair on global routes (378 hold buffers) | engine-route-2, 6ed9778 |
+| Top's own cells | about 12,000 (planned), 24,000 ceiling | 30,303 synthesized, over the ceiling; 43,238 after its tree and repair | top-cts-3, 6ed9778 |
 | Engine starting utilization | 54% | 54.4% | engine-route-1 |
 | Engine setup WNS at SS, placed | no worse than -60 ps | +53.2 ps, TNS 0 | engine-route-1, 786fbcc |
-| Engine setup WNS at SS, after the tree and repair on global routes | | -56.9 ps, TNS -487 ps; hold +7.8 ps at FF | engine-route-1, 04039d0 |
-| Top setup WNS at SS, placed | no worse than -60 ps | -452.7 ps, TNS -83,087 ps (event data, sent ready, configuration to the far engines, splitter, and scan ports, which commit 80ad98d times in shift mode only) | top-place-3, 04039d0 |
+| Engine setup / hold on the final layout (extracted) | 0 / 0 | -28.5 ps (68 endpoints, TNS -841 ps) / +6.5 ps, in signoff and in the flow | engine-route-2, 6ed9778 |
+| Engine detailed routing | no violation | 5,710 after three passes (2 h 3 min) | engine-route-2, 6ed9778 |
+| Engine static IR drop | at most 1% | VDD 0.514%, VSS 0.479% (signoff `ir`) | engine signoff run, 6ed9778 |
+| Engine power on the workload | | 41.09 mW at TT, `+test=workload` (signoff `power`) | engine signoff run, 6ed9778 |
+| Top setup WNS at SS, placed | no worse than -60 ps | -682.4 ps, TNS -157,829 ps | top-place-7, 6ed9778 |
+| Top setup / hold after its tree and repair | | -816.3 ps, TNS -420,886 ps / +14.9 ps | top-cts-3, 6ed9778 |
 | SLVT share of cells | at most 35% per level | 0% at both levels | engine-route-1; top-place-3 |
-| Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains and its own 2,291, 2,291, 246 and 68 | engine-route-1; own-checks-1 |
-| Scan shift through every chain | every chain | engine 4 of 4 and top 36 of 36 pass, on netlists of the globally routed engine and the top after its tree (not yet the final ones) | own-checks-1, 8d005f8 |
+| Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains and its own 2,291, 2,291, 246 and 68 | engine-route-2; top-cts-2 |
+| Scan shift through every chain | every chain | engine final netlist: 4 of 4 pass; top: 36 of 36 on the netlist after its first tree (own-checks-1), no final netlist | engine-route-2, 6ed9778; own-checks-1 |
 | Four-state simulation, no control output unknown after reset | both levels | pass at both levels (RTL) | own-checks-1, a3d0dcf |
-| Port registers' clock arrival | within 30 ps of the mean | engine: spread 114.6 ps at SS on its globally routed database | own-checks-1 |
+| Port registers' clock arrival | within 30 ps of the mean | engine final layout: 169.1 to 251.4 ps at SS, spread 82.3 ps | engine-route-2, 6ed9778 |
 | One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, d213934 |
-| Full sign-off of each level | SIGNOFF PASS | not run | |
+| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF FAIL (22 checks pass; routing, drc, lvs, slack, electrical, structure fail); top: not run | engine-route-2, 6ed9778 |
 
 ## What is closed and what is open
 
 Closed: the interface and design specifications; the review table with all twenty
 findings; both Murphi models (`make model`); the reference model and the self-checking bench
 (twelve runs, all passing); coverage (90% and more at both levels, in CI); mutants at both
-levels (in CI); gate-level simulation of both synthesized netlists; the full-size RTL of both
-levels; SDC by level and mode; the sign-off configurations; the engine's port budget at 50%
-of the period, as the design specification derives it; the flow from synthesis to GDS as
-scripted stages at both levels; scan stitching by location (four engine chains of about
-1,850 flip-flops, the top's four); the own checks and simulations with their failing bad
-inputs; CI.
+levels (in CI); gate-level simulation of both synthesized netlists and of the engine's final
+netlist; the full-size RTL of both levels; SDC by level and mode; the sign-off
+configurations; the engine's port budget at 50% of the period; the flow from synthesis to
+GDS as scripted stages at both levels; scan stitching on the built clock tree, leaf by leaf;
+the engine's GDS, views and first full sign-off run; the own checks and simulations with
+their failing bad inputs; CI.
 
 Open, each with its entry in `signoff/pending`, `runs/` or the review table:
 
-- **Top timing at placement**: -452.7 ps against -60 ps (`runs/top-place-3.rst`), from the
-  event merge's 8-way choice feeding the port register in one cycle, one set of
-  configuration registers for all eight engines, the sent skid buffers split between their
-  pins and their engines, and the hub far from the ACK pins. Each needs an RTL or floorplan
-  change that is not made yet.
-- **Top clock tree**: the trunk to four taps is built, but the engines' clock pins arrive
-  at about 1,020 ps against about 400 to 620 ps at the top's registers, and `cfg_clk` is not
-  balanced to `core_clk` (the counters' read into `s_axi_rdata` misses by 336 ps).
-- **Engine detailed routing** converges slowly (20,199 violations after its first pass,
-  5,271 after its second; see `runs/engine-route-1.rst`), so the engine's GDS, views from the
-  final layout and its full sign-off run were not ready for this landing; the top's GDS and
-  sign-off wait on them.
-- **Top global routing** had not ended after 90 minutes, and a scratch run still overflowed
-  after 10 extra iterations (`runs/top-cts-1.rst`).
-- **Engine hold repair** puts 6,850 delay cells on the scan paths; stitching after the
-  tree, by leaf, should remove most of them. Setup after repair on the global routes is
-  -56.9 ps.
-- **Sizes**: engine 38,444 synthesized cells against 22,000 planned; top 30,303 against
+- **Engine routing**: the detailed router takes about 45 minutes a pass and left 5,710
+  violations after three; DRC and LVS (190 shorts) fail with it. The logic between the
+  memories is placed at 70% to 90% locally while the core's free area is 39% used
+  (`runs/engine-route-2.rst`); spreading it is the next step.
+- **Engine timing**: -28.5 ps at SS on the final layout; no ECO yet. Port registers' clock
+  spread 82.3 ps against 60 ps. Four inputs without a port buffer and 52 unread inputs.
+- **Top timing**: -682.4 ps placed, -816.3 ps after its tree (`runs/top-cts-2.rst`): the sent
+  skid-buffer control, the event merge and its output gate, the range broadcast to the far
+  engines, configuration into the engines and the counters' read. Each needs an RTL change
+  that is not made yet, so the RTL is not ready to freeze.
+- **Top clock tree**: the trunk is buffered and every root balanced to within 20 ps, but the
+  registers under a root still spread (hold -181 ps at FF before repair at sent stream 7's
+  port registers).
+- **Top routing, GDS and sign-off**: the top has not been routed again since its keep-out fix;
+  no top GDS, views, flat timing or sign-off run.
+- **Sizes**: engine 38,434 synthesized cells against 22,000 planned; top 30,303 against
   12,000 planned and over the specification's 24,000 ceiling.
 - A one-packet range walks the whole 32-number window (review row 17, `one_cycle_range` in
   `signoff/pending`).
 - Survivors of the mutant draws (two at the top, one at the engine), listed in
   `runs/coverage-1.rst`.
-- **Engine port registers' clock arrival** spreads 114.6 ps at SS against the 60 ps that the
-  specification allows (`runs/own-checks-1.rst`).
-- Gate-level simulation of the final netlists, power and IR drop, flat timing, scan shift of
-  the final netlists, and the final-layout checks wait on the routed databases.
 
 ## Building and testing
 
@@ -103,7 +105,7 @@ off. `make model` also needs the Debian package `rumur`. The ASAP7 views are rea
 | `make ci` | The test command: what CI runs (`.ci/run` calls it) |
 | `make signoff` | Builds both levels to GDS from a clean checkout, runs `signoff run` on the engine and then the top, and the own checks at both levels |
 | `make synth-engine`, `make place-engine` | Engine synthesis, floorplan, power grid, placement and repair |
-| `make gds-engine` | Engine scan stitching, clock tree, routing, fill, GDS and its views for the top |
+| `make gds-engine` | Engine clock tree with scan stitching on it, routing, fill, GDS and its views for the top |
 | `make synth-top`, `make place-top`, `make gds-top` | The same for `lre_array`, with the engine as a hardened block |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
 | `make check-final-engine`, `make check-final-top` | SLVT share, port-register clock skew, keep-out and channels of the final layouts |
