@@ -197,8 +197,10 @@ at every stage. Every clock gate passes the clock while ``scan_en`` is 1. In fun
 tie ``scan_en`` and ``test_mode`` to 0.
 
 No chain may exceed 2,500 flip-flops. An engine chain holds about 1,850 (Design
-specification, section "Scan"). The chains are not stitched yet, so their lengths are not
-final.
+specification, section "Scan"). The flow stitches them on the built clock tree: each engine
+has chains of 1,848, 1,848, 1,847 and 1,847 flip-flops, and the top's own chains hold 2,291,
+2,291, 246 and 68. The order of each chain is written to the level's
+``reports/scan_chains.txt`` in the build folder.
 
 Power
 -----
@@ -248,7 +250,8 @@ is a target or an estimate. The open items at this point:
 
 - the one-packet range of the design review, row 17, which holds an engine for the whole
   window's walk;
-- the scan chain stitching and lengths;
+- the engine's routing, DRC and LVS, and the top's routing, GDS and sign-off run;
+- timing at both levels (the README's table);
 - every timing figure that rests on the typical-only memory views.
 
 The README keeps the current status table.
