@@ -166,7 +166,9 @@ Sign-off run
    * - structure
      - unread_input: 52 inputs (sent_data[30] to [34] and 47 more)
    * - record
-     - no row yet in runs/signoff.csv (a run with ``--record`` was started after this one)
+     - no row yet in runs/signoff.csv; a second run with ``--record`` on the same layout
+       (``-j 6``, 40 min beside a CI rehearsal) gave the same verdict on the other checks and
+       wrote the 14 figures to ``runs/signoff.csv``
 
 Passed, among others: gatesim (24 of 24 on the synthesized and final netlists), equiv,
 rtl, bench, coverage, mutants, crossings, clocks, corners, parasitics, ir (VDD 0.514%, VSS

@@ -54,7 +54,7 @@ README are at the head of main.
 | Four-state simulation, no control output unknown after reset | both levels | pass at both levels (RTL) | own-checks-1, a3d0dcf |
 | Port registers' clock arrival | within 30 ps of the mean | engine final layout: 169.1 to 251.4 ps at SS, spread 82.3 ps | engine-route-2, 6ed9778 |
 | One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, d213934 |
-| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF FAIL (22 checks pass; routing, drc, lvs, slack, electrical, structure fail); top: not run | engine-route-2, 6ed9778 |
+| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF FAIL (22 checks pass; routing, drc, lvs, slack, electrical, structure fail; figures recorded in `runs/signoff.csv`); top: not run | engine-route-2, 6ed9778 |
 
 ## What is closed and what is open
 
