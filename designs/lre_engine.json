@@ -41,6 +41,7 @@
       "rtl/lre_sync.sv",
       "rtl/lre_reset_sync.sv",
       "rtl/lre_skid_buffer.sv",
+      "rtl/lre_output_stage.sv",
       "rtl/lre_field_splitter.sv",
       "rtl/lre_field_classifier.sv",
       "rtl/lre_range_builder.sv",

@@ -38,12 +38,16 @@ units of its own.
        and sends at most one range descriptor per cycle
    * - ``lre_range_steer``
      - ``u_steer``
-     - broadcast bus of descriptors to the eight engines, with one credit counter per
-       engine that starts at 8
+     - one descriptor register for each engine, loaded only with that engine's
+       descriptors, and one credit counter per engine that starts at 8
    * - ``lre_event_merge``
      - ``u_merge``
-     - one skid buffer per engine, round robin over the eight, engine number added,
-       registered event port
+     - one skid buffer per engine, round robin over the eight, engine number added, an
+       output register with two spares
+   * - ``lre_output_stage``
+     - ``u_event_port``
+     - registered event port of two entries, with ready towards the merge taken from a
+       register
    * - ``lre_counters``
      - ``u_counters``
      - ``FRAMES``, ``BAD_FRAMES`` and the per-engine ``ACKED``, ``LOST``, ``HELD`` and
@@ -772,9 +776,9 @@ The bits that must cross the boundary between the west column and the middle col
    * - Event links of ``u_engine0``, 2, 5
      - 393
      - 3 x (125 + valid + ready + four count pulses)
-   * - Range broadcast to the west column
+   * - Descriptors to the west column's range registers
      - 80
-     - 77 + 3 valids
+     - 77 + 3 load enables
    * - ``now``
      - 32
      -
@@ -783,17 +787,17 @@ The bits that must cross the boundary between the west column and the middle col
      - 83% of one row's budget, 28% of three
 
 Each row carries its own: the north row 395 bits (sent to ``u_engine1``, ACK,
-``u_engine0``'s events, range broadcast), the middle row 327 and the south row 359, at most
+``u_engine0``'s events, descriptors), the middle row 327 and the south row 359, at most
 30% of a row's budget.
 
 The channels serve pin access, repeaters and short connections. A 12 um channel has 250
 horizontal M4 tracks and 187 on M6, 437 in all (M2 is left to the cells), so 60% is 262.
-Each horizontal channel carries the range broadcast and ``now`` along the engines whose north
-edges face it, with their valids and return pulses: 77 + 32 + 3 x 3 = 118 bits, 27% of its
-tracks. Events and sent streams reach a channel only to drop to their pins.
+Each horizontal channel carries the descriptors and ``now`` along the engines whose north
+edges face it, with their load enables and return pulses: 77 + 32 + 3 x 3 = 118 bits, 27% of
+its tracks. Events and sent streams reach a channel only to drop to their pins.
 
 Vertical buses run on M7. Between the north and middle rows, 1,051 bits cross vertically
-(events and pulses of six engines 786, range broadcast and valids 95, configuration 138,
+(events and pulses of six engines 786, descriptors and load enables 95, configuration 138,
 ``now`` 32). With the top's M7 straps (0.544 um, a pair every 21.6 um) 7,722 of the 8,202
 M7 tracks across the die are free. The crossing uses 14% of them, 23% of the 60% budget. M8
 and M9 carry power only.
@@ -883,6 +887,13 @@ Top ports
 
 Every top port is registered next to its pin, so the inside of each budget is a short
 path from the pin to the port register.
+
+``evt_ready`` reaches only the event port stage (``u_event_port``): the valid and spare
+registers, the clock gate of the output register and the register that marks an event as
+gone for the counters. The stage's ready towards the merge is a register, so the merge's
+grant and output logic in the hub never wait on the pin. The stage adds one cycle between
+the merge and ``evt_valid``. The counters take the event from the output register at the
+edge where it leaves, so a count still shows 2 cycles after the event.
 
 .. list-table::
    :header-rows: 1
@@ -991,6 +1002,15 @@ leaves those layers as they are. A long wire on M4 is budgeted at 1.45 times tha
 ps/um or 362 ps per 500 um, its figure after the update. The longest hub-to-engine wire is
 about 370 um (to ``u_engine5`` and ``u_engine7``), 185 ps, and the longest port-to-engine
 wire about 500 um, 250 ps, so no pipeline register is needed between the hub and an engine.
+
+The descriptor register is not kept in the hub. One register that drives all eight engines
+spreads each bit over the die (``range_data[66]_reg`` into ``u_engine5``, ``u_engine0`` and
+``u_engine2`` missed by 761 to 803 ps after the top's clock tree), so ``u_steer`` keeps one
+copy for each engine, loaded through its own clock gate only when a descriptor is sent to
+that engine. Each copy drives only its engine and is placed beside it, so the long wire runs
+from the decoder's queue to the copy. The copy takes the place of the shared register, so a
+descriptor still reaches the engine's range port in the cycle after the decoder hands it over,
+and the credit count does not change.
 
 ECO margin
 ~~~~~~~~~~

@@ -66,7 +66,7 @@ module lre_array (
   range_t descriptor;
   logic [2:0] descriptor_engine;
   logic [7:0] range_valid;
-  range_t range_data;
+  range_t [7:0] range_data;
   logic frame_good;
   logic frame_bad;
 
@@ -84,11 +84,13 @@ module lre_array (
   logic [7:0][3:0] engine_scan_in;
   logic [7:0][3:0] engine_scan_out;
 
-  // Event counting
+  // Merged events before the port stage
+  logic merged_valid;
+  logic merged_ready;
+  logic [127:0] merged_data;
+
+  // Event leaving the port
   logic event_left;
-  logic [2:0] event_engine;
-  logic [5:0] event_acked;
-  logic [5:0] event_lost;
 
   // Configuration and status
   logic [23:0] cfg_init_cwnd;
@@ -197,7 +199,7 @@ module lre_array (
     assign engine_sent_data[k] = SENT_BITS'(command);
   end
 
-  // Event port
+  // Event merge
   lre_event_merge u_merge (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
@@ -205,13 +207,25 @@ module lre_array (
     .engine_valid (engine_evt_valid),
     .engine_ready (engine_evt_ready),
     .engine_data  (engine_evt_data),
-    .evt_valid    (evt_valid),
-    .evt_ready    (evt_ready),
-    .evt_data     (evt_data),
-    .event_left   (event_left),
-    .event_engine (event_engine),
-    .event_acked  (event_acked),
-    .event_lost   (event_lost)
+    .out_valid    (merged_valid),
+    .out_ready    (merged_ready),
+    .out_data     (merged_data)
+  );
+
+  // Event port, the only logic that evt_ready reaches
+  lre_output_stage #(
+    .WIDTH (EVENT_BITS)
+  ) u_event_port (
+    .clk       (core_clk),
+    .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
+    .in_valid  (merged_valid),
+    .in_ready  (merged_ready),
+    .in_data   (merged_data),
+    .out_valid (evt_valid),
+    .out_ready (evt_ready),
+    .out_data  (evt_data),
+    .out_taken (event_left)
   );
 
   lre_counters u_counters (
@@ -221,9 +235,7 @@ module lre_array (
     .frame_good    (frame_good),
     .frame_bad     (frame_bad),
     .event_left    (event_left),
-    .event_engine  (event_engine),
-    .event_acked   (event_acked),
-    .event_lost    (event_lost),
+    .event_data    (evt_data),
     .sent_held     (engine_sent_held),
     .range_dropped (engine_range_dropped),
     .sent_dropped  (engine_sent_dropped),
@@ -291,7 +303,7 @@ module lre_array (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .range_valid       (range_valid[0]),
-    .range_data        (range_data),
+    .range_data        (range_data[0]),
     .range_credit      (engine_range_credit[0]),
     .range_dropped     (engine_range_dropped[0]),
     .sent_valid        (engine_sent_valid[0]),
@@ -319,7 +331,7 @@ module lre_array (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .range_valid       (range_valid[1]),
-    .range_data        (range_data),
+    .range_data        (range_data[1]),
     .range_credit      (engine_range_credit[1]),
     .range_dropped     (engine_range_dropped[1]),
     .sent_valid        (engine_sent_valid[1]),
@@ -347,7 +359,7 @@ module lre_array (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .range_valid       (range_valid[2]),
-    .range_data        (range_data),
+    .range_data        (range_data[2]),
     .range_credit      (engine_range_credit[2]),
     .range_dropped     (engine_range_dropped[2]),
     .sent_valid        (engine_sent_valid[2]),
@@ -375,7 +387,7 @@ module lre_array (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .range_valid       (range_valid[3]),
-    .range_data        (range_data),
+    .range_data        (range_data[3]),
     .range_credit      (engine_range_credit[3]),
     .range_dropped     (engine_range_dropped[3]),
     .sent_valid        (engine_sent_valid[3]),
@@ -403,7 +415,7 @@ module lre_array (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .range_valid       (range_valid[4]),
-    .range_data        (range_data),
+    .range_data        (range_data[4]),
     .range_credit      (engine_range_credit[4]),
     .range_dropped     (engine_range_dropped[4]),
     .sent_valid        (engine_sent_valid[4]),
@@ -431,7 +443,7 @@ module lre_array (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .range_valid       (range_valid[5]),
-    .range_data        (range_data),
+    .range_data        (range_data[5]),
     .range_credit      (engine_range_credit[5]),
     .range_dropped     (engine_range_dropped[5]),
     .sent_valid        (engine_sent_valid[5]),
@@ -459,7 +471,7 @@ module lre_array (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .range_valid       (range_valid[6]),
-    .range_data        (range_data),
+    .range_data        (range_data[6]),
     .range_credit      (engine_range_credit[6]),
     .range_dropped     (engine_range_dropped[6]),
     .sent_valid        (engine_sent_valid[6]),
@@ -487,7 +499,7 @@ module lre_array (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .range_valid       (range_valid[7]),
-    .range_data        (range_data),
+    .range_data        (range_data[7]),
     .range_credit      (engine_range_credit[7]),
     .range_dropped     (engine_range_dropped[7]),
     .sent_valid        (engine_sent_valid[7]),

@@ -1,22 +1,20 @@
 // Frame and event counters
 
 module lre_counters (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        frame_good,
-  input  logic        frame_bad,
-  input  logic        event_left,
-  input  logic [2:0]  event_engine,
-  input  logic [5:0]  event_acked,
-  input  logic [5:0]  event_lost,
-  input  logic [7:0]  sent_held,
-  input  logic [7:0]  range_dropped,
-  input  logic [7:0]  sent_dropped,
-  input  logic        clear_request,
-  input  logic [5:0]  clear_index,
-  input  logic [5:0]  read_index,
-  output logic [31:0] read_value
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         frame_good,
+  input  logic         frame_bad,
+  input  logic         event_left,
+  input  logic [127:0] event_data,
+  input  logic [7:0]   sent_held,
+  input  logic [7:0]   range_dropped,
+  input  logic [7:0]   sent_dropped,
+  input  logic         clear_request,
+  input  logic [5:0]   clear_index,
+  input  logic [5:0]   read_index,
+  output logic [31:0]  read_value
 );
 
   localparam int COUNTERS = 34;
@@ -30,6 +28,13 @@ module lre_counters (
   logic [COUNTERS-1:0][31:0] next_count;
   logic [31:0] acked_sum;
   logic [31:0] lost_sum;
+
+  // Event that left the port
+  logic [2:0] event_engine;
+  logic [5:0] event_acked;
+  logic [5:0] event_lost;
+  logic [5:0] acked_count;
+  logic [5:0] lost_count;
 
   // Engine pulses
   logic [7:0] held_pulse;
@@ -53,6 +58,22 @@ module lre_counters (
       sent_dropped_pulse <= sent_dropped;
       clear_seen <= clear_request;
     end
+  end
+
+  // Count the masks of the event on the port, taken at the edge where it leaves
+  always_comb begin
+    acked_count = 6'd0;
+    lost_count = 6'd0;
+    for (int i = 0; i < 32; i++) begin
+      acked_count = acked_count + 6'(event_data[42+i]);
+      lost_count = lost_count + 6'(event_data[74+i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_engine <= event_data[127:125];
+    event_acked <= acked_count;
+    event_lost <= lost_count;
   end
 
   // Clear in the first core cycle of the request only; it lasts two

@@ -7,13 +7,9 @@ module lre_event_merge (
   input  logic [7:0]        engine_valid,
   output logic [7:0]        engine_ready,
   input  logic [7:0][124:0] engine_data,
-  output logic              evt_valid,
-  input  logic              evt_ready,
-  output logic [127:0]      evt_data,
-  output logic              event_left,
-  output logic [2:0]        event_engine,
-  output logic [5:0]        event_acked,
-  output logic [5:0]        event_lost
+  output logic              out_valid,
+  input  logic              out_ready,
+  output logic [127:0]      out_data
 );
 
   // Round robin
@@ -29,7 +25,7 @@ module lre_event_merge (
   logic [2:0] arrive_engine;
   logic [127:0] incoming;
 
-  // Spare entries behind the port register
+  // Spare entries behind the output register
   logic [1:0][127:0] spare;
   logic [1:0] spare_count;
   logic [1:0] spare_count_next;
@@ -40,19 +36,16 @@ module lre_event_merge (
   logic [1:0] spare_clk;
   logic output_clk;
 
-  // Port side
-  logic pop;
+  // Output side
   logic load_output;
   logic output_valid_next;
-  logic [5:0] acked_count;
-  logic [5:0] lost_count;
 
   // Hold each engine's event in its own output register until the granted transfer
   assign request = engine_valid & ~engine_ready;
   assign arrive = engine_ready != 8'd0;
-  assign occupancy = 3'(evt_valid) + 3'(spare_count);
+  assign occupancy = 3'(out_valid) + 3'(spare_count);
 
-  // Grant only when the port register and spares can take this event and the one in transfer
+  // Grant only when the output register and spares can take this event and the one in transfer
   always_comb begin
     logic [2:0] candidate;
     grant = 8'd0;
@@ -81,9 +74,8 @@ module lre_event_merge (
     incoming[127:125] = arrive_engine;
   end
 
-  // Next state of the port register and the spares
-  assign pop = evt_valid && evt_ready;
-  assign load_output = !evt_valid || evt_ready;
+  // Next state of the output register and the spares
+  assign load_output = !out_valid || out_ready;
   assign spare_read = load_output && spare_count != 2'd0;
   assign spare_write = arrive && !(load_output && spare_count == 2'd0);
   assign output_valid_next = load_output ? (spare_count != 2'd0 || arrive) : 1'b1;
@@ -94,17 +86,16 @@ module lre_event_merge (
     if (!rst_n) begin
       pointer <= 3'd0;
       engine_ready <= 8'd0;
-      evt_valid <= 1'b0;
+      out_valid <= 1'b0;
       spare_count <= 2'd0;
       spare_read_pointer <= 1'b0;
       spare_write_pointer <= 1'b0;
-      event_left <= 1'b0;
     end else begin
       if (granted) begin
         pointer <= chosen + 3'd1;
       end
       engine_ready <= grant;
-      evt_valid <= output_valid_next;
+      out_valid <= output_valid_next;
       spare_count <= spare_count_next;
       if (spare_read) begin
         spare_read_pointer <= ~spare_read_pointer;
@@ -112,12 +103,10 @@ module lre_event_merge (
       if (spare_write) begin
         spare_write_pointer <= ~spare_write_pointer;
       end
-      event_left <= pop;
     end
   end
 
-  // Port register, loaded through its own gate, so that the port's ready drives
-  // one gate next to the pins and no data multiplexer
+  // Output register
   lre_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (load_output),
@@ -126,10 +115,10 @@ module lre_event_merge (
   );
 
   always_ff @(posedge output_clk) begin
-    evt_data <= (spare_count != 2'd0) ? spare[spare_read_pointer] : incoming;
+    out_data <= (spare_count != 2'd0) ? spare[spare_read_pointer] : incoming;
   end
 
-  // Write the free spare on every arrival, so that its gate never waits on the port's ready
+  // Write the free spare on every arrival, so that its gate never waits on the ready
   for (genvar i = 0; i < 2; i++) begin : gen_spare
     logic [127:0] entry;
 
@@ -145,22 +134,6 @@ module lre_event_merge (
     end
 
     assign spare[i] = entry;
-  end
-
-  // Count the masks of the event on the port
-  always_comb begin
-    acked_count = 6'd0;
-    lost_count = 6'd0;
-    for (int i = 0; i < 32; i++) begin
-      acked_count = acked_count + 6'(evt_data[42+i]);
-      lost_count = lost_count + 6'(evt_data[74+i]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    event_engine <= evt_data[127:125];
-    event_acked <= acked_count;
-    event_lost <= lost_count;
   end
 
 endmodule

@@ -1,24 +1,23 @@
 // Range descriptor steering
 
 module lre_range_steer (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            scan_en,
-  input  logic            descriptor_valid,
-  output logic            descriptor_ready,
-  input  lre_pkg::range_t descriptor,
-  input  logic [2:0]      descriptor_engine,
-  output logic [7:0]      range_valid,
-  output lre_pkg::range_t range_data,
-  input  logic [7:0]      range_credit,
-  output logic            frame_good,
-  output logic            frame_bad
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  descriptor_valid,
+  output logic                  descriptor_ready,
+  input  lre_pkg::range_t       descriptor,
+  input  logic [2:0]            descriptor_engine,
+  output logic [7:0]            range_valid,
+  output lre_pkg::range_t [7:0] range_data,
+  input  logic [7:0]            range_credit,
+  output logic                  frame_good,
+  output logic                  frame_bad
 );
 
   logic [7:0][3:0] credit;
   logic [7:0] spend;
   logic take;
-  logic data_clk;
 
   // Send when the target engine has buffer room
   assign descriptor_ready = credit[descriptor_engine] != 4'd0;
@@ -49,16 +48,24 @@ module lre_range_steer (
     end
   end
 
-  // Broadcast bus
-  lre_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
+  // Load each engine's own copy only for its descriptors, so that the copy is placed beside
+  // the engine and no register drives all eight
+  for (genvar k = 0; k < 8; k++) begin : gen_data
+    logic data_clk;
+    lre_pkg::range_t copy;
 
-  always_ff @(posedge data_clk) begin
-    range_data <= descriptor;
+    lre_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (spend[k]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      copy <= descriptor;
+    end
+
+    assign range_data[k] = copy;
   end
 
 endmodule
