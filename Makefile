@@ -78,7 +78,7 @@ $(TOP)/4_place.odb: $(TOP)/3_pdn.odb constraints/lre_array.sdc flow/stages/place
 # Flow: clock trees and scan stitching through GDS, the same stages at both levels
 # (level, build folder, level's own files)
 define backend
-$(2)/5_cts.odb: $(2)/4_place.odb flow/stages/cts.tcl flow/lib/stitch.tcl flow/$(1)/clock.tcl
+$(2)/5_cts.odb: $(2)/4_place.odb flow/stages/cts.tcl flow/lib/stitch.tcl flow/lib/balance.tcl flow/$(1)/clock.tcl
 	$$(call openroad_stage,$(1),cts)
 
 $(2)/5_grt.odb: $(2)/5_cts.odb flow/stages/route.tcl

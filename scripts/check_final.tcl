@@ -5,6 +5,7 @@
 # parasitics at the slow corner, and FLOORPLAN_DB another engine floorplan.
 source flow/lib/kit.tcl
 source flow/lib/session.tcl
+source flow/lib/balance.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set final_db [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$build_dir/6_final.odb"}]
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/lre_engine/2_floorplan.odb"}]
@@ -79,31 +80,12 @@ check clock {
   }
   set_propagated_clock [all_clocks]
 
-  # Find the cells behind the inputs and ahead of the outputs; clock and
-  # constant inputs are left out
-  set sources {}
-  set pins [[sta::top_instance] pin_iterator]
-  while {[$pins has_next]} {
-    set pin [$pins next]
-    if {[sta::pin_direction $pin] eq "input" && ![sta::is_clock_src $pin] && [sta::pin_case_logic_value $pin] ni {0 1}} {
-      lappend sources $pin
-    }
-  }
-  $pins finish
-  set ports {}
-  foreach inst [concat [get_fanout -from $sources -endpoints_only -only_cells -flat] \
-      [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
-    dict set ports [get_full_name $inst] 1
-  }
-
-  # Arrival midway between early and late at the flip-flops among them, in ps, per clock
+  # Midway between early and late arrival at the port registers, in ps, per clock
   set arrivals {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[dict exists $ports [get_full_name [$pin instance]]]} {
-      foreach clock [get_property $pin clocks] {
-        dict lappend arrivals [get_name $clock] \
-          [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-      }
+  foreach pin [port_register_clock_pins] {
+    foreach clock [get_property $pin clocks] {
+      dict lappend arrivals [get_name $clock] \
+        [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
     }
   }
   set limit [expr {[info exists port_skew_limit_ps] ? $port_skew_limit_ps : 60.0}]

@@ -79,3 +79,19 @@ reason = "descriptors tile the 32 packet numbers below the frame's largest and a
 module = "lre_walk"
 text = ["current_offset <= current_offset[6] ? current_offset"]
 reason = "a descriptor starts at most 31 below the frame's largest and covers at most the rest of the 32-number window, so the step offset stays below 64"
+
+# Inputs that the engine does not read
+[[allow]]
+what = "unread_input"
+names = ["sent_data[57]", "sent_data[58]", "sent_data[59]", "sent_data[60]", "sent_data[61]", "sent_data[62]", "sent_data[63]", "sent_data[64]", "sent_data[65]", "sent_data[66]", "sent_data[67]", "sent_data[68]", "sent_data[69]", "sent_data[70]", "sent_data[71]", "sent_data[72]", "sent_data[73]", "sent_data[74]", "sent_data[75]", "sent_data[76]", "sent_data[77]", "sent_data[78]", "sent_data[79]", "sent_data[80]", "sent_data[81]", "sent_data[82]", "sent_data[83]", "sent_data[84]", "sent_data[85]", "sent_data[86]", "sent_data[87]", "sent_data[88]", "sent_data[89]", "sent_data[90]", "sent_data[91]", "sent_data[92]", "sent_data[93]", "sent_data[94]", "sent_data[95]"]
+reason = "bits 95:57 of a sent-port command are reserved and ignored (interface specification, Sent port)"
+
+[[allow]]
+what = "unread_input"
+names = ["sent_data[30]", "sent_data[31]", "sent_data[32]", "sent_data[33]", "sent_data[34]", "sent_data[35]", "sent_data[36]", "sent_data[37]", "sent_data[38]", "sent_data[39]", "sent_data[40]", "sent_data[41]"]
+reason = "packet-number bits 31:20 of a SEND: a slot's record keeps bits 19 to 5 as its tag, and the decoder drops every frame whose Largest Acknowledged is 2^19 or more from the stored largest (interface specification, Sent port and ACK frames)"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine's reset is registered at its port with no synchronizer, so it has nothing for test mode to bypass; the port stays so that every level has the same test ports"

@@ -356,6 +356,16 @@ proc move_off_blocks {halo_um} {
   puts "move off blocks: $moved cells moved"
 }
 
+# Pad every cell by the level's number of sites on each side, for the global and
+# detailed placers alike; a level without one packs cells edge to edge
+proc apply_padding {} {
+  set sites 0
+  if {[info exists ::place_padding]} {
+    set sites $::place_padding
+  }
+  set_placement_padding -global -left $sites -right $sites
+}
+
 # Legalize; a level with blocks first moves cells off them
 proc legalize {} {
   global legalize_options move_off_halo
@@ -366,13 +376,14 @@ proc legalize {} {
 }
 
 # Move each port register, with the inverters and buffers between it and its
-# port, to its pin, 2 um into the core. The specification registers every top port
-# next to its pin; global placement draws some of them towards the engines.
+# port, to its pin, 2 um into the core, and return the cells moved. The
+# specification registers every top port next to its pin.
 proc move_port_registers {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set inset 2000
   set moved 0
+  set cells {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -386,10 +397,72 @@ proc move_port_registers {} {
     set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
     foreach inst [port_register_cells $net [expr {[$bterm getIoType] eq "INPUT"}]] {
       $inst setLocation $x $y
+      lappend cells $inst
       incr moved
     }
   }
   puts "port registers: $moved cells moved to their pins"
+
+  # Then the logic between an input and the port registers, such as a valid/ready
+  # port's control, which global placement had left beside the engines: sent_valid[7]
+  # ran across the die and back to its own port's ready register (-844 ps,
+  # runs/top-cts-2.rst)
+  set registers {}
+  foreach inst $cells {
+    dict set registers [$inst getName] 1
+  }
+  set cone_cells 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 16} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    foreach inst [lindex [port_cone $net $registers 4] 1] {
+      $inst setLocation $x $y
+      lappend cells $inst
+      incr cone_cells
+    }
+  }
+  puts "port registers: $cone_cells cells between inputs and port registers moved to the inputs"
+  return $cells
+}
+
+# Whether a net reaches a moved port register through at most depth combinational
+# cells, and the cells on the paths that do
+proc port_cone {net registers depth} {
+  set reached 0
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[dict exists $registers [$inst getName]]} {
+      set reached 1
+      continue
+    }
+    if {$depth == 0 || [$master isBlock] || [regexp {^(SDFH|DFF|ICG)} [$master getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lassign [port_cone [$output getNet] $registers [expr {$depth - 1}]] found below
+      if {$found} {
+        set reached 1
+        lappend cells $inst {*}$below
+      }
+    }
+  }
+  return [list $reached [lsort -unique $cells]]
 }
 
 # Registers on a port's net, with the inverters and buffers between: forward to

@@ -1,18 +1,4 @@
 # Top clock trees
-#
-# core_clk: a buffered trunk from the port to four taps at the channel crossings
-# around u_engine3. At each tap, one driver for each of its engines, whose wire runs
-# unbuffered to the engine's clock pin, and one root for the tree of the top's own
-# registers in that quadrant, which the tree builder builds. cfg_clk, time_clk and
-# every gated clock get the tree builder's trees too.
-#
-# The first run fed the taps straight from the port over about 420 um of wire and let
-# the tree builder reach the engines from the taps: the engines' clock pins arrived at
-# about 1,021 ps and the top's registers at 404 to 618 ps, and setup missed by
-# -1,011.8 ps (runs/top-cts-1.rst). Here the trunk is buffered, and once the trees
-# are built, balance_clock_roots delays each engine driver and each register root
-# so that the engines' registers (clock pin plus the insertion delay of the engine's
-# slow timing view) and the top's registers arrive together.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -88,20 +74,87 @@ dict for {name tap} $taps {
     $pin connect $net
     lappend clock_roots clock_engine_[string range $engine 8 end] $pin
   }
-  dict set register_nets $name [clock_buffer clock_registers_$name $cts_root_buffer $x $y $tap_net]
-  lappend clock_roots clock_registers_$name {}
+  dict set tap_nets $name $tap_net
 }
-set moved [dict create nw 0 ne 0 sw 0 se 0]
-foreach iterm $sinks {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    continue
+
+# Groups of nearby registers by k-means on their locations, about size registers
+# a group, seeded from registers spread evenly in x
+proc register_groups {iterms size} {
+  set points [lmap iterm $iterms {lrange [[$iterm getInst] getLocation] 0 1}]
+  set count [expr {max(1, int(ceil(double([llength $iterms]) / $size)))}]
+  set by_x [lsort -integer -index 0 $points]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centres [lindex $by_x [expr {int(($index + 0.5) * [llength $by_x] / $count)}]]
   }
-  set name [trunk_tap $centre $iterm]
-  $iterm disconnect
-  $iterm connect [dict get $register_nets $name]
-  dict incr moved $name
+  for {set round 0} {$round < 10} {incr round} {
+    set members [lrepeat $count {}]
+    foreach iterm $iterms point $points {
+      lassign $point x y
+      set best 0
+      set best_distance {}
+      set index 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset members $best [concat [lindex $members $best] [list [list $iterm $x $y]]]
+    }
+    set centres [lmap group $members centre $centres {
+      if {![llength $group]} {
+        set centre
+      } else {
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+          lassign $member - x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      }
+    }]
+  }
+  set groups {}
+  foreach group $members centre $centres {
+    if {[llength $group]} {
+      lappend groups [list $centre [lmap member $group {lindex $member 0}]]
+    }
+  }
+  return $groups
 }
-puts "trunk: registers on the taps $moved"
+
+# Each quadrant's registers in groups, each group under its own root at its centre,
+# fed from the quadrant's tap. One root a quadrant spread its registers over 411 to
+# 1,202 ps (runs/top-cts-2.rst): the west band's port registers alone span 500 um.
+set quadrant_sinks {}
+foreach iterm $sinks {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend quadrant_sinks [trunk_tap $centre $iterm] $iterm
+  }
+}
+dict for {name members} $quadrant_sinks {
+  set index 0
+  foreach group [register_groups $members $register_group_size] {
+    lassign $group location group_iterms
+    lassign $location x y
+    set root clock_registers_${name}_$index
+    set net [clock_buffer $root $cts_root_buffer $x $y [dict get $tap_nets $name]]
+    foreach iterm $group_iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict set register_nets $root $net
+    lappend clock_roots $root {}
+    puts "trunk: [llength $group_iterms] registers under $root"
+    incr index
+  }
+}
 global_connect
 legalize
 
@@ -245,7 +298,7 @@ foreach {name pin} $clock_roots {
   }
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^(clone_[0-9]+_)*clock_registers_(nw|ne|sw|se)$} [$inst getName]]} {
+  if {[regexp {^(clone_[0-9]+_)*clock_registers_(nw|ne|sw|se)_[0-9]+$} [$inst getName]]} {
     lappend roots [list registers [$inst getName] {}]
   }
 }

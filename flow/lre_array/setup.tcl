@@ -24,6 +24,9 @@ set place_thread_count 4
 # The channels and bands hold few cells; at 0.6 global placement leaves 359
 # cells over the engines, which legalization moves off
 set place_density 0.6
+set place_options {}
+# Input buffers at the pins, so that no input port meets logic directly
+set buffer_inputs 1
 # A second, timing-driven placement from the first diverged here (overflow rose
 # from 0.19 to 0.7), so the pins stay where the floorplan put them
 set replace_after_pins 0
@@ -50,7 +53,12 @@ set engine_clock_buffer BUFx12f_ASAP7_75t_L
 # Chains that balance the clock roots (flow/lre_array/clock.tcl)
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set cts_root_buffer BUFx12f_ASAP7_75t_L
+# Registers under one root of the top's own tree
+set register_group_size 300
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# No port register balance here: with the registers behind clock gates spread over
+# 200 ps, chains of up to 27 delay cells at 701 port registers took hold at FF to
+# -747 ps in a trial on the placement of top-place-7
 set setup_margin 10
 set hold_margin 15
 
@@ -60,6 +68,10 @@ set clock_layers {M2 M7}
 # The routers start at M2: M1 holds the cells' pins
 set route_layers {M2 M7}
 set route_adjustments {M2-M7 0.1}
+# Global routing's extra passes on overflow are bounded: with the stock fifty, the
+# route stage on top-cts-3 ran over 100 minutes on one thread without ending, while a
+# scratch run with one pass ended in 2 minutes at an overflow of 45,205
+set grt_congestion_iterations 10
 set route_thread_count 8
 
 # Own final check: port registers within 30 ps of their mean clock arrival

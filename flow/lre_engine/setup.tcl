@@ -22,6 +22,12 @@ set tap_distance 25
 # Placement
 set place_thread_count 8
 set place_density 0.62
+# A site of padding on each side and routability-driven placement: packed edge to
+# edge, the logic between the memories filled 70% to 90% of each 10 um bin and
+# the detailed router left 5,710 violations after three passes (runs/engine-route-2.rst)
+set place_padding 1
+set place_options {-routability_driven}
+set buffer_inputs 1
 set place_port_registers 0
 set replace_after_pins 1
 set legalize_options {}
@@ -29,19 +35,27 @@ set legalize_options {}
 # Clock tree and repair after it, in ps
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_cell BUFx2_ASAP7_75t_L
+# Port registers: chains of delay cells bring each leaf's early ones to a target
+# 15 ps below the late edge; a BUFx2 stage takes about 19 ps at SS
+set clock_delay_stage_ps 19.0
+set port_balance_tolerance_ps 15.0
 set setup_margin 10
 set hold_margin 15
 
 # Routing. Clocks restricted to M4 and M5 sent global routing into 25 and more
 # extra iterations on local overflow, so they take every signal layer
 set clock_layers {M2 M5}
-# At 0.3 on M2 and M3 and 0.2 above, global routing spent over 45 minutes in its
-# extra iterations on local overflow; at 0.1 it ended in 34 s with 25% usage
-set route_adjustments {M2-M5 0.1}
-set route_thread_count 13
-# Each pass of the router takes 40 to 55 minutes here (runs/engine-route-2.rst); the
-# first full pass is bounded to three passes (iterations 0 to 2) so that it reaches GDS
-set droute_end_iter 2
+# Shares of each layer kept from global routing for the detailed router. At 0.3 on
+# M2 and M3 and 0.2 above, a placement without padding overflowed locally and global
+# routing spent over 45 minutes in extra iterations; at 0.1 it ended in 34 s, but its
+# guides then packed the dense logic that the detailed router could not clear
+set route_adjustments {M2-M3 0.3 M4-M5 0.2}
+set route_thread_count 10
+# The router is bounded to five passes (iterations 0 to 4), so that a run that stops
+# converging still reaches the final stage with its violations listed. On the
+# unpadded placement each pass took 40 to 55 minutes (runs/engine-route-2.rst).
+set droute_end_iter 4
 
 # Own final check: port registers within 30 ps of their mean clock arrival
 set port_skew_limit_ps 60

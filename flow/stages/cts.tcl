@@ -3,6 +3,7 @@
 source flow/lib/kit.tcl
 source flow/lib/session.tcl
 source flow/lib/stitch.tcl
+source flow/lib/balance.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set_thread_count $thread_count
 
@@ -12,8 +13,18 @@ prepare_timing
 
 # Build the level's tree on the estimated clock wires
 source flow/$design/clock.tcl
-set_placement_padding -global -left 0 -right 0
+apply_padding
 legalize
+
+# Bring the port registers of each clock within the specification's skew where the
+# level asks, timed with the clocks propagated
+if {[info exists port_balance_tolerance_ps]} {
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  balance_port_registers $clock_delay_cell $clock_delay_stage_ps $port_balance_tolerance_ps
+  legalize
+}
 
 # Stitch the scan chains leaf by leaf of the tree. Stitched by location before the
 # tree, 70% of the engine's shift hops crossed leaves, and 4,666 of them were under

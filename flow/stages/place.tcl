@@ -10,12 +10,24 @@ read_views 0
 prepare_timing
 check_constraints $build_dir/reports/4_place_check_setup.txt
 
+# Give the placer the router's layers and their reserved shares, which
+# routability-driven placement reads
+if {![info exists route_layers]} {
+  set route_layers $signal_layers
+}
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+apply_padding
+set padding [expr {[info exists place_padding] ? $place_padding : 0}]
+
 # Place, then let the pins follow the logic and place again where the level asks
 set blockages [lift_blockages]
-global_placement -skip_io -density $place_density
+global_placement -skip_io -density $place_density -pad_left $padding -pad_right $padding
 if {$replace_after_pins} {
   source flow/$design/pins.tcl
-  global_placement -timing_driven -density $place_density
+  global_placement -timing_driven {*}$place_options -density $place_density -pad_left $padding -pad_right $padding
 }
 restore_blockages $blockages
 if {$place_port_registers} {
@@ -23,6 +35,11 @@ if {$place_port_registers} {
 }
 estimate_parasitics -placement
 report_stage 4_place_global
+
+# Buffer the inputs where the level asks, so that no input port meets logic directly
+if {$buffer_inputs} {
+  buffer_ports -inputs
+}
 
 # Repair slew, capacitance and fanout. The scan enable reaches every flop but is
 # constant in the functional mode, and repair_design skips constant nets, so

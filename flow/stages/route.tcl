@@ -19,7 +19,11 @@ set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -allow_congestion -congestion_report_file $build_dir/reports/5_grt_congestion.rpt
+set grt_options {}
+if {[info exists grt_congestion_iterations]} {
+  lappend grt_options -congestion_iterations $grt_congestion_iterations
+}
+global_route -allow_congestion {*}$grt_options -congestion_report_file $build_dir/reports/5_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_grt
 
@@ -31,9 +35,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
+apply_padding
 legalize
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_grt_repair_congestion.rpt
+global_route -end_incremental -allow_congestion {*}$grt_options -congestion_report_file $build_dir/reports/5_grt_repair_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_grt_repaired
 write_db $build_dir/5_grt.odb

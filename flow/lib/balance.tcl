@@ -1,0 +1,102 @@
+# Port register clock balance
+
+# Registers behind the data inputs and ahead of the outputs, as sta pins of
+# their clock inputs; clock and constant inputs are left out
+proc port_register_clock_pins {} {
+  set sources {}
+  set pins [[sta::top_instance] pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[sta::pin_direction $pin] eq "input" && ![sta::is_clock_src $pin] && [sta::pin_case_logic_value $pin] ni {0 1}} {
+      lappend sources $pin
+    }
+  }
+  $pins finish
+  set ports {}
+  foreach inst [concat [get_fanout -from $sources -endpoints_only -only_cells -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    dict set ports [get_full_name $inst] 1
+  }
+  set clock_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[dict exists $ports [get_full_name [$pin instance]]]} {
+      lappend clock_pins $pin
+    }
+  }
+  return $clock_pins
+}
+
+# Delay the port registers that the tree clocks early. A delay cannot make the late
+# ones earlier, so the target lies a tolerance below the 95th percentile of a clock's
+# port registers. Each leaf net's registers more than a tolerance below the target get
+# one chain of delay cells that brings their mean arrival to it. The tree builder
+# balances sinks by cluster, not by role, and leaves clock-gated port registers, such
+# as the engine's event outputs, 40 ps and more behind the rest.
+proc balance_port_registers {delay_cell stage_delay tolerance} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  set leaves {}
+  foreach pin [port_register_clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set clock [get_name [lindex $clocks 0]]
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend arrivals $clock $arrival
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaves [list $clock [[$iterm getNet] getName]] [list $iterm $arrival]
+  }
+
+  set chains 0
+  set cells 0
+  dict for {clock times} $arrivals {
+    set sorted [lsort -real $times]
+    set late [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+    set target [expr {$late - $tolerance}]
+    puts [format "port balance: %s, %d port registers, %.1f to %.1f ps, target %.1f ps" $clock \
+      [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
+
+    # Chains for the leaves whose registers come early
+    dict for {key members} $leaves {
+      lassign $key leaf_clock net_name
+      if {$leaf_clock ne $clock} {
+        continue
+      }
+      set early {}
+      set total 0.0
+      foreach member $members {
+        lassign $member iterm arrival
+        if {$arrival < $target - $tolerance} {
+          lappend early $iterm
+          set total [expr {$total + $arrival}]
+        }
+      }
+      if {![llength $early]} {
+        continue
+      }
+      set count [expr {int(round(($target - $total / [llength $early]) / $stage_delay))}]
+      if {$count < 1} {
+        continue
+      }
+
+      # Chain at the registers' centroid
+      set x 0
+      set y 0
+      foreach iterm $early {
+        lassign [[$iterm getInst] getLocation] ix iy
+        incr x $ix
+        incr y $iy
+      }
+      set location [list [expr {$x / [llength $early] / 1000.0}] [expr {$y / [llength $early] / 1000.0}]]
+      set loads [lmap iterm $early {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      incr chains
+      for {set stage 0} {$stage < $count} {incr stage} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $loads -location $location \
+          -buffer_name port_delay_${chains}_$stage -net_name port_delay_${chains}_$stage
+        incr cells
+      }
+    }
+  }
+  puts "port balance: $chains chains, $cells delay cells"
+}
