@@ -3,7 +3,11 @@ Design review
 
 Rows 1 to 14 are the findings raised against the architecture of ``lre_array`` before any
 design work, from the customer's requirements and the architecture alone. Rows 15 to 20 are
-a second set, raised after the interface specification had been written. Each finding came
+a second set, raised after the interface specification had been written. Row 21 was raised
+against the event port stage and the per-engine range registers, from the requirements, the
+plan, the specification and the change itself; its other cases (event order, loss and
+duplication under every ``evt_ready`` pattern, counter timing, reset in mid-traffic, credits
+and the per-engine copies) were worked through in simulation and found sound. Each finding came
 with a concrete case worked through the design; the table gives the fix that the design now
 carries, or the reason that none does. A bench run is named by its ``+test=`` argument, and a
 Murphi model by its file name without the extension.
@@ -185,3 +189,11 @@ Murphi model by its file name without the extension.
        the stored one is bad.
      - ``+test=connections`` (1,500-byte size, flag); ``+test=decoder`` (far
        frame)
+   * - 21
+     - The event port stage and the eight range registers add 798 core flip-flops. The top's
+       core domain then holds 5,380, and its two chains of 2,690 exceed the limit of 2,500,
+       so scan stitching stops the clock-tree stage.
+     - serious
+     - A third core chain, 36: ``scan_in`` and ``scan_out`` are 37 bits wide.
+     - scan stitching in the clock stage, which stops on a chain over 2,500; ``make
+       scan-shift-top``

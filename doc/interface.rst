@@ -195,9 +195,9 @@ Top level ports
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 36
+     - 37
      - 
-     - scan chains: chain 4k+c is chain c of engine k, 32 and 33 are the top's core chains, 34 its cfg chain, 35 its time chain; outside shift mode ``scan_in`` is not used and ``scan_out`` has no meaning, so do not sample it
+     - scan chains: chain 4k+c is chain c of engine k, 32, 33 and 36 are the top's core chains, 34 its cfg chain, 35 its time chain; outside shift mode ``scan_in`` is not used and ``scan_out`` has no meaning, so do not sample it
 
 Every input and output of the top is registered at the port, so no path runs from an input
 to an output without a register. The external delays are the specification's: 540 ps on the

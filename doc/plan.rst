@@ -1045,7 +1045,9 @@ Each engine has 4 chains, each in one domain (``core_clk``). An engine holds 7,3
 flip-flops (the flow's first synthesis), so an engine chain holds about 1,850 and two of them
 together would exceed the 2,500 limit. The top therefore gives every engine chain a scan port
 of its own: chain 4k + c is chain c of ``u_engine<k>``, chains 0 to 31. The top's own
-flip-flops form chains 32 and 33 (core), 34 (cfg) and 35 (time). ASAP7's ``SDFH`` has only an
+flip-flops form chains 32, 33 and 36 (core), 34 (cfg) and 35 (time): the top's 5,694
+flip-flops (synthesis of commit b9595ba) hold about 5,400 on ``core_clk``, more than two chains
+of 2,500. ASAP7's ``SDFH`` has only an
 inverted output, so chains invert. No chain ends on the first stage of a synchronizer.
 
 The flow stitches the chains once the clock tree is built, leaf by leaf of the tree: a shift

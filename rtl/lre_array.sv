@@ -41,8 +41,8 @@ module lre_array (
   output logic [1:0]   s_axi_rresp,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [35:0]  scan_in,
-  output logic [35:0]  scan_out
+  input  logic [36:0]  scan_in,
+  output logic [36:0]  scan_out
 );
 
   import lre_pkg::*;
@@ -296,7 +296,7 @@ module lre_array (
 
   // Scan chains: chain 4k+c is chain c of engine k, the top's own are 32 to 35
   assign engine_scan_in = scan_in[31:0];
-  assign scan_out = {4'd0, engine_scan_out};
+  assign scan_out = {5'd0, engine_scan_out};
 
   // Engines
   lre_engine u_engine0 (

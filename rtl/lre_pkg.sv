@@ -17,7 +17,7 @@ package lre_pkg;
   localparam int ENGINE_EVENT_BITS = 125;
   localparam int EVENT_BITS = 128;
   localparam int ENGINE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 36;
+  localparam int TOP_SCAN_CHAINS = 37;
 
   // Sent-port command kinds
   localparam logic [1:0] SENT_SEND = 2'd0;

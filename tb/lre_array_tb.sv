@@ -58,8 +58,8 @@ module lre_array_tb;
   // Test ports
   logic scan_en = 0;
   logic test_mode = 0;
-  logic [35:0] scan_in = 0;
-  logic [35:0] scan_out;
+  logic [36:0] scan_in = 0;
+  logic [36:0] scan_out;
 
   lre_array dut (
     .core_clk      (core_clk),

@@ -412,6 +412,7 @@ proc move_port_registers {} {
     dict set registers [$inst getName] 1
   }
   set cone_cells 0
+  set registers_by_name {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
@@ -430,7 +431,103 @@ proc move_port_registers {} {
     }
   }
   puts "port registers: $cone_cells cells between inputs and port registers moved to the inputs"
+
+  # And the registers in a loop with an output's port register, such as a port
+  # buffer's valid flags beside its ready, with the cells on the loop. Left where
+  # global placement put them, beside the engine that the buffer feeds, they stretched
+  # every cycle of the loop across the die (-938 ps on sent stream 7, runs/top-place-8.rst).
+  set loop_cells 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+
+    # Partners of the port register, then partners of those, two steps in all
+    set anchors [lmap register [port_register_cells $net 0] {
+      if {![string match SDFH* [[$register getMaster] getName]]} continue
+      set register
+    }]
+    for {set step 0} {$step < 2} {incr step} {
+      set found {}
+      foreach register $anchors {
+        set ahead [register_paths $register 0 5]
+        set behind [register_paths $register 1 5]
+        dict for {partner path} $ahead {
+          if {![dict exists $behind $partner] || [dict exists $registers $partner]} {
+            continue
+          }
+          set partner_inst [dict get $registers_by_name $partner]
+          lappend found $partner_inst
+          foreach inst [lsort -unique [concat [list $partner_inst] $path [dict get $behind $partner]]] {
+            if {[dict exists $registers [$inst getName]]} {
+              continue
+            }
+            $inst setLocation $x $y
+            dict set registers [$inst getName] 1
+            lappend cells $inst
+            incr loop_cells
+          }
+        }
+      }
+      set anchors $found
+    }
+  }
+  puts "port registers: $loop_cells cells in loops with output port registers moved to the outputs"
   return $cells
+}
+
+# Registers that a register reaches through at most depth combinational cells,
+# forward from its output or back from its data input, each with the cells on the
+# way; the registers are also kept by name in registers_by_name
+proc register_paths {register forward depth} {
+  upvar registers_by_name by_name
+  set paths {}
+  set frontier {}
+  foreach iterm [$register getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$forward ? [$iterm isOutputSignal] : $pin eq "D"} {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend frontier [list [$iterm getNet] {}]
+      }
+    }
+  }
+  for {set level 0} {$level <= $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net path
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] == $forward} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+          set pin [[$iterm getMTerm] getName]
+          if {($forward && $pin eq "D") || (!$forward && $pin in {Q QN})} {
+            dict set by_name [$inst getName] $inst
+            if {![dict exists $paths [$inst getName]]} {
+              dict set paths [$inst getName] $path
+            }
+          }
+          continue
+        }
+        if {[[$inst getMaster] isBlock] || [string match ICG* $master] || $level == $depth} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] == $forward && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend next [list [$other getNet] [concat $path [list $inst]]]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $paths
 }
 
 # Whether a net reaches a moved port register through at most depth combinational

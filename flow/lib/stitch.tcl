@@ -122,7 +122,7 @@ proc stitch_scan_chains {order_file} {
   set level [$block getName]
   set domains [dict get {
     lre_engine {core_clk {0 1 2 3}}
-    lre_array {core_clk {32 33} cfg_clk 34 time_clk 35}
+    lre_array {core_clk {32 33 36} cfg_clk 34 time_clk 35}
   } $level]
 
   # Group the flops by clock port

@@ -40,7 +40,7 @@ module four_state_tb;
   wire s_axi_bvalid;
   wire s_axi_arready;
   wire s_axi_rvalid;
-  wire [35:0] scan_out;
+  wire [36:0] scan_out;
 
   // Idle inputs: no valid, every consumer ready
   lre_array dut (
@@ -84,7 +84,7 @@ module four_state_tb;
     .s_axi_rresp   (),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (36'd0),
+    .scan_in       (37'd0),
     .scan_out      (scan_out)
   );
 `else
@@ -156,7 +156,7 @@ module four_state_tb;
     check("s_axi_bvalid", s_axi_bvalid);
     check("s_axi_arready", s_axi_arready);
     check("s_axi_rvalid", s_axi_rvalid);
-    check("scan_out[35:0]", scan_out);
+    check("scan_out[36:0]", scan_out);
 `else
     check("range_credit", range_credit);
     check("range_dropped", range_dropped);

@@ -5,7 +5,7 @@
 module scan_shift_tb;
 
 `ifdef TOP
-  localparam int CHAINS = 36;
+  localparam int CHAINS = 37;
 `else
   localparam int CHAINS = 4;
 `endif
