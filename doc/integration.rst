@@ -180,7 +180,7 @@ Scan
    * - 0 to 31
      - chain 4k + c is chain c of ``u_engine<k>``
      - ``core_clk``
-   * - 32, 33
+   * - 32, 33, 36
      - the top's core-domain flip-flops
      - ``core_clk``
    * - 34
@@ -198,8 +198,8 @@ tie ``scan_en`` and ``test_mode`` to 0.
 
 No chain may exceed 2,500 flip-flops. An engine chain holds about 1,850 (Design
 specification, section "Scan"). The flow stitches them on the built clock tree: each engine
-has chains of 1,848, 1,848, 1,847 and 1,847 flip-flops, and the top's own chains hold 2,291,
-2,291, 246 and 68. The order of each chain is written to the level's
+has chains of 1,848, 1,848, 1,847 and 1,847 flip-flops. The top's own core flip-flops (5,380
+at the synthesis of commit 11c7768) are cut into three chains of about 1,800. The order of each chain is written to the level's
 ``reports/scan_chains.txt`` in the build folder.
 
 Power

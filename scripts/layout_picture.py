@@ -1,6 +1,7 @@
 # Layout picture of a placed level
 #
 # Run as: klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd lefs=A.lef,B.lef -rd out=PNG
+# (a GDS file serves as def too; -rd layers=... limits the picture to those GDS layers)
 
 import pya
 
@@ -23,6 +24,15 @@ view.set_config("text-visible", "false")
 index = view.show_layout(layout, False)
 view.max_hier()
 view.add_missing_layers()
+
+# Show only the listed GDS layer numbers, where a list is given (-rd layers=19,20,30)
+if "layers" in globals():
+    shown = set(int(number) for number in globals()["layers"].split(","))
+    entry = view.begin_layers()
+    while not entry.at_end():
+        node = entry.current()
+        node.visible = node.source_layer in shown
+        entry.next()
 view.zoom_fit()
 
 # Save the picture at a fixed width

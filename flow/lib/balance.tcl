@@ -92,8 +92,10 @@ proc balance_port_registers {delay_cell stage_delay tolerance} {
       set loads [lmap iterm $early {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
       incr chains
       for {set stage 0} {$stage < $count} {incr stage} {
+        # The buffer and its net get different names: insert_buffer numbers both, and a
+        # netlist in which a cell and a net share a name does not compile
         insert_buffer -buffer_cell $delay_cell -load_pins $loads -location $location \
-          -buffer_name port_delay_${chains}_$stage -net_name port_delay_${chains}_$stage
+          -buffer_name port_delay_${chains}_$stage -net_name port_clock_${chains}_$stage
         incr cells
       }
     }
