@@ -220,3 +220,83 @@ global router's; DRC is the detailed router's count.
      -
      - 43,238 cells
      - ``top-cts-2.rst``
+   * - engine-route-3 (tree and global route)
+     - ``lre_engine``
+     - padded placement, port register balance; after repair on global routes
+     - -136.6
+     - -4,912
+     - -2.1
+     -
+     -
+     - 41,891 cells
+     - ``engine-route-3.rst``
+   * - engine-route-3 (final)
+     - ``lre_engine``
+     - detailed routing (five passes), fill, GDS
+     - -52.3
+     - -532
+     - +5.7
+     -
+     - 185
+     - 41,881 cells
+     - ``engine-route-3.rst``
+   * - top-place-8
+     - ``lre_array``
+     - port registers held at their pins through global placement (rejected)
+     - -773.1
+     - -713,691
+     - +15.3
+     -
+     -
+     - 38,102 cells
+     - ``top-place-8.rst``
+   * - top-place-9
+     - ``lre_array``
+     - port control moved to the pins after global placement
+     - -805.2
+     - -134,032
+     - +15.2
+     -
+     -
+     - 38,518 cells
+     - ``top-place-8.rst``
+   * - top-place-10
+     - ``lre_array``
+     - RTL b9595ba: event port stage, one range register per engine
+     - -938.2
+     - -11,982
+     - +15.2
+     -
+     -
+     - 42,139 cells
+     - ``top-place-8.rst``
+   * - top-place-11
+     - ``lre_array``
+     - RTL 11c7768; loops with output port registers moved to the pins
+     - -434.0
+     - -5,895
+     - +15.2
+     -
+     -
+     - 42,193 cells
+     - ``top-place-8.rst``
+   * - top-cts-4
+     - ``lre_array``
+     - register roots in groups; tree and repair
+     - -669.4
+     - -104,159
+     - -23.6
+     -
+     -
+     - 46,447 cells
+     - ``top-place-8.rst``
+   * - top-route-1
+     - ``lre_array``
+     - global route bounded to 10 extra passes, not ended in 65 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top-place-8.rst``

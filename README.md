@@ -10,87 +10,86 @@ registers and the timebase.
 
 ![Placed lre_array](doc/images/lre_array_placed.png)
 
-*`lre_array` after placement (run top-place-6): the eight engines in the 3 by 3 grid, the
-keep-out at the north edge, the top's own cells in the channels, the bands and the hub,
-port registers at their pins.*
+*`lre_array` after placement (run top-place-11, commit 11c7768): the eight engines in the 3 by
+3 grid, the keep-out at the north edge, the hub below it, the top's cells in the channels and
+bands.*
 
 ![Final lre_engine](doc/images/lre_engine_final.png)
 
-*`lre_engine` as streamed to GDS (run engine-route-2): the ten memories along the west, east
-and south edges, the logic between them under its cell layers, the M5 and M6 grid.*
+*`lre_engine` as streamed to GDS (run engine-route-3), metal layers M1 to M6 only: the ten
+memories along the west, east and south edges, the logic between them, the M5 and M6 straps.*
 
-**Status: not signed off.** The engine has been taken to GDS and through a full
-`signoff run`, which fails on routing, DRC, LVS shorts, setup slack (-28.5 ps), port buffers
-and unread inputs (`signoff/pending`, `runs/engine-route-2.rst`). The top is placed and has
-its clock trees, but it misses timing by about 820 ps and has no routed layout, GDS or
-sign-off run yet. The RTL of commit a3d0dcf (unchanged since) is the one under test and in
-layout; it is **not proposed for freeze**: the top's timing needs RTL changes that are not
-made. Figures below come from the commits named beside them; the flow and records of this
-README are at the head of main.
+**Status: not signed off.** The engine has been taken to GDS a third time, with its logic
+spread for the router: detailed routing now ends at 185 violations (5,710 before), and the
+final layout misses setup by 52.3 ps at SS. The top has new RTL for its long paths (the event
+port stage, one range register per engine, a third core scan chain) and misses timing by
+434 ps placed and 669 ps after its tree; its global route did not end within this
+session, so it has no routed layout, GDS or sign-off run yet. The RTL (commit 11c7768) is
+**not proposed for freeze**. Figures below come from the runs and commits named beside them;
+the flow and records of this README are at the head of main.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,000 | bench, d4920e4; engine signoff run, 6ed9778 |
-| Bench runs passing | all 12, under 40 s together | 12 of 12, 23.1 s | coverage-1, d4920e4 |
-| Coverage, lines and branches | 90% each | top 99.86% / 99.38%; engine 100% / 98.97% | coverage-1, d4920e4 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 20; engine 29 / 20 | coverage-1, d4920e4 |
+| ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,000 | bench, 11c7768 |
+| Bench runs passing | all 12 | 12 of 12 (17 of 17 bench items in `signoff`) | bench, 11c7768 |
+| Coverage, lines and branches | 90% each | top 99.86% / 99.39% | coverage, b9595ba |
+| Mutants caught, all modules / control | at least 85% / 70% | top: 28 of 30 (93.3%) / 20 of 20, two survivors listed below | mutants, b9595ba |
 | Gate-level simulation, synthesized netlists | every run passes | both levels pass | coverage-1, 786fbcc |
-| Gate-level simulation, final netlists | every run passes | engine: 24 of 24 in its signoff run; top: no final netlist | engine-route-2, 6ed9778 |
-| Engine cells | about 22,000 (planned), 44,000 ceiling | 38,434 synthesized; 41,719 after the tree and repair on global routes (378 hold buffers) | engine-route-2, 6ed9778 |
-| Top's own cells | about 12,000 (planned), 24,000 ceiling | 30,303 synthesized, over the ceiling; 43,238 after its tree and repair | top-cts-3, 6ed9778 |
-| Engine starting utilization | 54% | 54.4% | engine-route-1 |
-| Engine setup WNS at SS, placed | no worse than -60 ps | +53.2 ps, TNS 0 | engine-route-1, 786fbcc |
-| Engine setup / hold on the final layout (extracted) | 0 / 0 | -28.5 ps (68 endpoints, TNS -841 ps) / +6.5 ps, in signoff and in the flow | engine-route-2, 6ed9778 |
-| Engine detailed routing | no violation | 5,710 after three passes (2 h 3 min) | engine-route-2, 6ed9778 |
-| Engine static IR drop | at most 1% | VDD 0.514%, VSS 0.479% (signoff `ir`) | engine signoff run, 6ed9778 |
-| Engine power on the workload | | 41.09 mW at TT, `+test=workload` (signoff `power`) | engine signoff run, 6ed9778 |
-| Top setup WNS at SS, placed | no worse than -60 ps | -682.4 ps, TNS -157,829 ps | top-place-7, 6ed9778 |
-| Top setup / hold after its tree and repair | | -816.3 ps, TNS -420,886 ps / +14.9 ps | top-cts-3, 6ed9778 |
-| SLVT share of cells | at most 35% per level | 0% at both levels | engine-route-1; top-place-3 |
-| Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains and its own 2,291, 2,291, 246 and 68 | engine-route-2; top-cts-2 |
-| Scan shift through every chain | every chain | engine final netlist: 4 of 4 pass; top: 36 of 36 on the netlist after its first tree (own-checks-1), no final netlist | engine-route-2, 6ed9778; own-checks-1 |
-| Four-state simulation, no control output unknown after reset | both levels | pass at both levels (RTL) | own-checks-1, a3d0dcf |
-| Port registers' clock arrival | within 30 ps of the mean | engine final layout: 169.1 to 251.4 ps at SS, spread 82.3 ps | engine-route-2, 6ed9778 |
-| One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, d213934 |
-| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF FAIL (22 checks pass; routing, drc, lvs, slack, electrical, structure fail; figures recorded in `runs/signoff.csv`); top: not run | engine-route-2, 6ed9778 |
+| Gate-level simulation, final netlists | every run passes | engine: 24 of 24 in its signoff run; top: no final netlist | engine-route-3, e951516 |
+| Engine cells | about 22,000 (planned), 44,000 ceiling | 38,434 synthesized; 41,891 after its tree and repair on global routes (44 hold buffers) | engine-route-3, e951516 |
+| Top's own cells | about 12,000 (planned), 24,000 ceiling | 32,318 synthesized, over the ceiling; 46,447 after its tree and repair | top-place-8, 11c7768 |
+| Engine starting utilization | 54% | 54.4% | engine-route-3 (`make check-final-engine`) |
+| Engine setup / hold on the final layout (extracted) | 0 / 0 | -52.3 ps (TNS -532 ps) / +5.7 ps in the flow | engine-route-3, e951516 |
+| Engine detailed routing | no violation | 185 after five passes (2 h 55 min); 5,710 after three before | engine-route-3, e951516 |
+| Engine static IR drop | at most 1% | VDD 0.583%, VSS 0.556% (signoff `ir`) | engine-route-3, e951516 |
+| Engine power on the workload | | 41.15 mW at TT, `+test=workload` (signoff `power`) | engine-route-3, e951516 |
+| Top setup WNS at SS, placed | no worse than -60 ps | -434.0 ps, TNS -5,895 ps | top-place-11, 11c7768 |
+| Top setup / hold after its tree and repair | | -669.4 ps, TNS -104,159 ps / -23.6 ps | top-cts-4, 11c7768 |
+| SLVT share of cells | at most 35% per level | 0% at both levels | engine-route-3; top-place-3 |
+| Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains, three core chains of about 1,800, cfg 246, time 68 | engine-route-3; top-cts-4 |
+| Scan shift through every chain | every chain | engine final netlist: 4 of 4 pass; top: no final netlist | engine-route-3 |
+| Four-state simulation, no control output unknown after reset | both levels | top passes (RTL, 11c7768); engine passes (RTL, a3d0dcf) | own checks |
+| Port registers' clock arrival | within 30 ps of the mean | engine final layout: 199.0 to 270.9 ps at SS, spread 71.9 ps (82.3 before) | engine-route-3, e951516 |
+| One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, b9595ba |
+| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF FAIL (22 checks pass; routing 97 markers, drc 12, lvs 18 shorts, setup -52.3 ps and slew 12 pins fail; figures in `runs/signoff.csv`); top: not run | engine-route-3, e951516 |
 
 ## What is closed and what is open
 
-Closed: the interface and design specifications; the review table with all twenty
-findings; both Murphi models (`make model`); the reference model and the self-checking bench
-(twelve runs, all passing); coverage (90% and more at both levels, in CI); mutants at both
-levels (in CI); gate-level simulation of both synthesized netlists and of the engine's final
-netlist; the full-size RTL of both levels; SDC by level and mode; the sign-off
-configurations; the engine's port budget at 50% of the period; the flow from synthesis to
-GDS as scripted stages at both levels; scan stitching on the built clock tree, leaf by leaf;
-the engine's GDS, views and first full sign-off run; the own checks and simulations with
-their failing bad inputs; CI.
+Closed: the interface and design specifications; the review table with its 21 findings; both
+Murphi models (`make model`); the reference model and the self-checking bench (twelve runs, all
+passing); coverage (90% and more at both levels, in CI); mutants at both levels (in CI);
+gate-level simulation of both synthesized netlists; the full-size RTL of both levels; SDC by
+level and mode; the sign-off configurations; the flow from synthesis to GDS as scripted stages
+at both levels; scan stitching on the built clock tree, leaf by leaf; the engine's GDS, views
+and full sign-off runs; the own checks and simulations with their failing bad inputs; CI.
 
 Open, each with its entry in `signoff/pending`, `runs/` or the review table:
 
-- **Engine routing**: the detailed router takes about 45 minutes a pass and left 5,710
-  violations after three; DRC and LVS (190 shorts) fail with it. The logic between the
-  memories is placed at 70% to 90% locally while the core's free area is 39% used
-  (`runs/engine-route-2.rst`); spreading it is the next step.
-- **Engine timing**: -28.5 ps at SS on the final layout; no ECO yet. Port registers' clock
-  spread 82.3 ps against 60 ps. Four inputs without a port buffer and 52 unread inputs.
-- **Top timing**: -682.4 ps placed, -816.3 ps after its tree (`runs/top-cts-2.rst`): the sent
-  skid-buffer control, the event merge and its output gate, the range broadcast to the far
-  engines, configuration into the engines and the counters' read. Each needs an RTL change
-  that is not made yet, so the RTL is not ready to freeze.
-- **Top clock tree**: the trunk is buffered and every root balanced to within 20 ps, but the
-  registers under a root still spread (hold -181 ps at FF before repair at sent stream 7's
-  port registers).
-- **Top routing, GDS and sign-off**: the top has not been routed again since its keep-out fix;
-  no top GDS, views, flat timing or sign-off run.
-- **Sizes**: engine 38,434 synthesized cells against 22,000 planned; top 30,303 against
+- **Engine timing**: -52.3 ps at SS on the final layout. No timing repair runs on the routed
+  database yet: a scripted repair stage was tried on the previous layout, where its
+  incremental detailed route took 19 GB on three threads, and is not part of the flow.
+- **Engine routing**: 185 violations after five passes (`runs/engine-route-3.rst`); signoff
+  reads 97 routing markers, 12 DRC markers and 18 LVS shorts, most among the flight map's
+  gated clock nets at x 77 to 106 um, y 119 to 128 um. Slew misses on 12 pins.
+- **Engine port registers**: clock spread 71.9 ps against 60 ps after the new balance step.
+  The engine's outputs have no port buffers: `sent_ready` leaves it with 557.6 ps of slew.
+- **Top timing**: -434.0 ps placed (`runs/top-place-8.rst`): the sent ports' spare entry and
+  its clock gate stand beside the engine, so an engine's `sent_ready` runs to the port and
+  back; the counters' clear (-134.5 ps) and the AXI read data (-3.1 ps) follow.
+- **Top clock tree**: roots and engines are balanced to within 17 ps, but the registers behind
+  clock gates spread from 894 to 1,336 ps, and hold ends at -23.6 ps after 2,957 hold buffers.
+- **Top routing, GDS and sign-off**: the global route of the top ran over 65 minutes without
+  ending; no top GDS, views, flat timing or sign-off run.
+- **Sizes**: engine 38,434 synthesized cells against 22,000 planned; top 32,318 against
   12,000 planned and over the specification's 24,000 ceiling.
 - A one-packet range walks the whole 32-number window (review row 17, `one_cycle_range` in
   `signoff/pending`).
-- Survivors of the mutant draws (two at the top, one at the engine), listed in
-  `runs/coverage-1.rst`.
+- Survivors of the mutant draws: at the top, a serial-compare term stuck at 0 in
+  `u_engine2.u_step_accumulate` (`rtl/lre_engine_pkg.sv` line 120) and
+  `u_timebase.gen_copy[1].copy[23]` stuck at 0 (`rtl/lre_timebase.sv` line 130); at the
+  engine, the one listed in `runs/coverage-1.rst`. None has a better test yet.
 
 ## Building and testing
 
