@@ -292,7 +292,7 @@ global router's; DRC is the detailed router's count.
      - ``top-place-8.rst``
    * - top-route-1
      - ``lre_array``
-     - global route bounded to 10 extra passes, not ended in 65 minutes
+     - global route bounded to 10 extra passes, stopped after two hours, not ended
      -
      -
      -

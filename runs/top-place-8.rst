@@ -144,5 +144,8 @@ Global routing
 --------------
 
 The route stage of this run (10 extra global-routing passes, ``grt_congestion_iterations``)
-had not finished its global route after 65 minutes when this record was written; its
-figures are not measured.
+ran for two hours on one thread without finishing its global route, and was stopped, so its
+figures are not measured. A scratch global route of top-cts-3 with one extra pass had ended
+in 2 minutes at an overflow of 45,205, most of it on M7 (26,808) and M6 (11,721), in gcells
+over the engines that the report gives no vertical capacity although no strap or blockage
+was found there on M7; that cause is not found yet.

@@ -80,7 +80,7 @@ Open, each with its entry in `signoff/pending`, `runs/` or the review table:
   back; the counters' clear (-134.5 ps) and the AXI read data (-3.1 ps) follow.
 - **Top clock tree**: roots and engines are balanced to within 17 ps, but the registers behind
   clock gates spread from 894 to 1,336 ps, and hold ends at -23.6 ps after 2,957 hold buffers.
-- **Top routing, GDS and sign-off**: the global route of the top ran over 65 minutes without
+- **Top routing, GDS and sign-off**: the global route of the top ran two hours without
   ending; no top GDS, views, flat timing or sign-off run.
 - **Sizes**: engine 38,434 synthesized cells against 22,000 planned; top 32,318 against
   12,000 planned and over the specification's 24,000 ceiling.
