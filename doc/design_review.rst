@@ -7,10 +7,11 @@ a second set, raised after the interface specification had been written. Row 21 
 against the event port stage and the per-engine range registers, from the requirements, the
 plan, the specification and the change itself; its other cases (event order, loss and
 duplication under every ``evt_ready`` pattern, counter timing, reset in mid-traffic, credits
-and the per-engine copies) were worked through in simulation and found sound. Each finding came
-with a concrete case worked through the design; the table gives the fix that the design now
-carries, or the reason that none does. A bench run is named by its ``+test=`` argument, and a
-Murphi model by its file name without the extension.
+and the per-engine copies) were worked through in simulation and found sound. Row 22 was
+raised against the skid buffer's second copy of its entry flags, from the change itself.
+Each finding came with a concrete case worked through the design; the table gives the fix
+that the design now carries, or the reason that none does. A bench run is named by its
+``+test=`` argument, and a Murphi model by its file name without the extension.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +198,13 @@ Murphi model by its file name without the extension.
      - A third core chain, 36: ``scan_in`` and ``scan_out`` are 37 bits wide.
      - scan stitching in the clock stage, which stops on a chain over 2,500; ``make
        scan-shift-top``
+   * - 22
+     - The skid buffer's ready now keeps its own, inverted copy of the two entry flags. If
+       the copies ever differ, the ready admits a beat while both entries are full, and a
+       sent record or an ACK beat is overwritten in the primary entry without a trace.
+     - serious
+     - Both copies follow the same next-state equations from the same inputs and reset
+       values, so they stay equal by induction. Simulation checks it: every skid buffer
+       stops the run (``$fatal``) in any cycle out of reset where a flag and its copy agree
+       instead of being complements.
+     - every bench run (17 of 17 in ``signoff`` bench); ``+test=backpressure``

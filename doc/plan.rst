@@ -30,7 +30,9 @@ units of its own.
      - Job
    * - ``lre_skid_buffer``
      - ``u_ack_port``, ``u_sent_port``
-     - registered ACK and sent-record ports, with ready taken from a register
+     - registered ACK and sent-record ports, with ready taken from a register; the ready
+       keeps its own copy of the two entry flags, so that it stands at the input port while
+       the entries, their clock gates and the flags that drive them stand at the consumer
    * - ``lre_ack_decoder``
      - ``u_decoder``
      - parses ACK and ACK_ECN frames (``lre_field_splitter``, ``lre_field_classifier``,
