@@ -451,6 +451,10 @@ proc move_port_registers {} {
       if {![string match SDFH* [[$register getMaster] getName]]} continue
       set register
     }]
+    set loop {}
+    foreach register $anchors {
+      dict set loop [$register getName] 1
+    }
     for {set step 0} {$step < 2} {incr step} {
       set found {}
       foreach register $anchors {
@@ -462,6 +466,7 @@ proc move_port_registers {} {
           }
           set partner_inst [dict get $registers_by_name $partner]
           lappend found $partner_inst
+          dict set loop $partner 1
           foreach inst [lsort -unique [concat [list $partner_inst] $path [dict get $behind $partner]]] {
             if {[dict exists $registers [$inst getName]]} {
               continue
@@ -474,6 +479,29 @@ proc move_port_registers {} {
         }
       }
       set anchors $found
+    }
+
+    # Every cell on any path among the loop's registers, not only the first path found
+    # for each pair: a flag's copy for the ready sat at the port while a gate between
+    # it and the ready stood beside the engine (-422 ps, runs/top-route-1.rst)
+    if {[dict size $loop] > 1} {
+      foreach name [dict keys $loop] {
+        set register [$block findInst $name]
+        foreach iterm [$register getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          foreach inst [lindex [port_cone [$iterm getNet] $loop 5] 1] {
+            if {[dict exists $registers [$inst getName]]} {
+              continue
+            }
+            $inst setLocation $x $y
+            dict set registers [$inst getName] 1
+            lappend cells $inst
+            incr loop_cells
+          }
+        }
+      }
     }
   }
   puts "port registers: $loop_cells cells in loops with output port registers moved to the outputs"

@@ -4,11 +4,14 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set grid_x 0.432
 set grid_y 2.16
-set engine_grid_y 4.32
+# Engines step on the 2.16 um row pair grid in y. On a 4.32 um grid the channels
+# between the rows came to 8.64 um, and the global router overflowed along them,
+# where every engine's pins face north (runs/top-route-1.rst)
+set engine_grid_y 2.16
 
 # Engine slots: a 3 by 3 grid with channels between and bands along the edges.
-# Engines sit on the site and M5 track grid in x, and on the row and M6 track
-# grid in y, so every copy sees the same tracks
+# Engines sit on the site and M5 track grid in x, so every copy sees the same
+# tracks at its pins, and on the row grid in y
 set engines [find_macros lre_engine u_engine*]
 if {[llength $engines] != 8} {
   error "floorplan: expected 8 engines, found [llength $engines]"

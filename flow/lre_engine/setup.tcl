@@ -28,6 +28,9 @@ set place_density 0.62
 set place_padding 1
 set place_options {-routability_driven}
 set buffer_inputs 1
+# Output buffers at the pins: without them an engine's sent_ready left its register
+# with 557.6 ps of slew into the top's wire (runs/top-place-8.rst)
+set buffer_outputs 1
 set place_port_registers 0
 set replace_after_pins 1
 set legalize_options {}

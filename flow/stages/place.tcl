@@ -36,9 +36,13 @@ if {$place_port_registers} {
 estimate_parasitics -placement
 report_stage 4_place_global
 
-# Buffer the inputs where the level asks, so that no input port meets logic directly
+# Buffer the inputs where the level asks, so that no input port meets logic directly,
+# and the outputs, so that a port register's wire to its pin is driven at the pin
 if {$buffer_inputs} {
   buffer_ports -inputs
+}
+if {[info exists buffer_outputs] && $buffer_outputs} {
+  buffer_ports -outputs
 }
 
 # Repair slew, capacitance and fanout. The scan enable reaches every flop but is
