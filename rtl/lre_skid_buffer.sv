@@ -91,9 +91,13 @@ module lre_skid_buffer #(
   end
 
 `ifndef SYNTHESIS
-  // Simulation check that the two copies agree
+  // Simulation check that the two copies agree, from the first reset on: before
+  // it, both hold whatever the registers powered up with
+  bit reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n && ((primary_empty == primary_valid) || (spare_empty == spare_valid))) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && ((primary_empty == primary_valid) || (spare_empty == spare_valid))) begin
       $fatal(1, "%m: the ready's copy of the buffer flags differs from the flags");
     end
   end
