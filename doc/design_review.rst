@@ -204,7 +204,8 @@ that the design now carries, or the reason that none does. A bench run is named 
        sent record or an ACK beat is overwritten in the primary entry without a trace.
      - serious
      - Both copies follow the same next-state equations from the same inputs and reset
-       values, so they stay equal by induction. Simulation checks it: every skid buffer
-       stops the run (``$fatal``) in any cycle out of reset where a flag and its copy agree
-       instead of being complements.
+       values, so they stay equal by induction from the first reset. Simulation checks it:
+       every skid buffer stops the run (``$fatal``) in any cycle after the first reset where
+       a flag and its copy agree instead of being complements. A copy reset to the wrong
+       value stops ``+test=backpressure`` at 176 ns.
      - every bench run (17 of 17 in ``signoff`` bench); ``+test=backpressure``

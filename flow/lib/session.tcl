@@ -403,14 +403,20 @@ proc move_port_registers {} {
   }
   puts "port registers: $moved cells moved to their pins"
 
-  # Then the logic between an input and the port registers, such as a valid/ready
-  # port's control, which global placement had left beside the engines: sent_valid[7]
-  # ran across the die and back to its own port's ready register (-844 ps,
-  # runs/top-cts-2.rst)
+  # Their clock gates, which the input cones below may reach
   set registers {}
   foreach inst $cells {
     dict set registers [$inst getName] 1
   }
+  foreach inst [move_port_gates $registers] {
+    dict set registers [$inst getName] 1
+    lappend cells $inst
+  }
+
+  # Then the logic between an input and the port registers, such as a valid/ready
+  # port's control, which global placement had left beside the engines: sent_valid[7]
+  # ran across the die and back to its own port's ready register (-844 ps,
+  # runs/top-cts-2.rst)
   set cone_cells 0
   set registers_by_name {}
   foreach bterm [$block getBTerms] {
@@ -505,7 +511,55 @@ proc move_port_registers {} {
     }
   }
   puts "port registers: $loop_cells cells in loops with output port registers moved to the outputs"
+
+  # And the clock gates of registers moved in the loops
+  foreach inst [move_port_gates $registers] {
+    dict set registers [$inst getName] 1
+    lappend cells $inst
+  }
   return $cells
+}
+
+# Move each clock gate whose registers are mostly among the given moved cells (a
+# dict by name) to their centre, and return the gates moved. Left where global
+# placement put it, beside the logic that had drawn its registers, the event port's
+# output gate stood 400 um from its port, and the gate's enable from evt_ready
+# crossed the die (-1,151 ps, runs/top-route-1.rst)
+proc move_port_gates {registers} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $registers [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks 0
+    set moved_sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      incr sinks
+      if {[dict exists $registers [$sink getName]]} {
+        incr moved_sinks
+        lassign [$sink getLocation] sink_x sink_y
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+      }
+    }
+    if {$sinks > 0 && 2 * $moved_sinks > $sinks} {
+      $inst setLocation [expr {$sum_x / $moved_sinks}] [expr {$sum_y / $moved_sinks}]
+      lappend moved $inst
+    }
+  }
+  puts "port registers: [llength $moved] clock gates moved to their port registers"
+  return $moved
 }
 
 # Registers that a register reaches through at most depth combinational cells,

@@ -68,11 +68,15 @@ set clock_layers {M2 M7}
 # The routers start at M2: M1 holds the cells' pins
 set route_layers {M2 M7}
 set route_adjustments {M2-M7 0.1}
-# Global routing's extra passes on overflow are bounded: with the stock fifty, the
-# route stage on top-cts-3 ran over 100 minutes on one thread without ending, while a
-# scratch run with one pass ended in 2 minutes at an overflow of 45,205
-set grt_congestion_iterations 10
-set route_thread_count 8
+# Global routing's extra passes on overflow are bounded to one. With two or more,
+# the router on top-cts-5 went back to its first extra pass again and again (seen
+# with 2, 3, 5 and 10) and had not ended after 25 minutes; with one it ends in under
+# a minute, and the detailed router takes the overflow left (runs/top-route-1.rst)
+set grt_congestion_iterations 1
+set route_thread_count 10
+# Bounded to five passes, as at the engine, so that a run that stops converging
+# still reaches the final stage with its violations listed
+set droute_end_iter 4
 
 # Own final check: port registers within 30 ps of their mean clock arrival
 set port_skew_limit_ps 60
