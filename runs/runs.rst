@@ -300,3 +300,73 @@ global router's; DRC is the detailed router's count.
      -
      -
      - ``top-place-8.rst``
+   * - engine-route-4
+     - ``lre_engine``
+     - output buffers; GDS, views and sign-off (SIGNOFF FAIL: routing, drc, lvs, slew open)
+     - +17.2
+     - 0
+     - +4.2
+     -
+     - 161 (signoff 131 markers)
+     - 42,117 cells
+     - ``engine-route-4.rst``
+   * - top-place-12
+     - ``lre_array``
+     - RTL cf12d90 (skid buffer's ready copy); one-pass global route
+     - -422.5
+     - -152,700
+     - +15.2
+     - 40,285
+     -
+     - 44,042 cells
+     - ``top-route-2.rst``
+   * - top-place-13
+     - ``lre_array``
+     - channels between engine rows 10.8 um
+     - -400.0
+     - -53,656
+     - +15.1
+     - 31,597
+     -
+     - die 540.0 x 514.08 um
+     - ``top-route-2.rst``
+   * - top-place-14
+     - ``lre_array``
+     - engine abstract without M6 obstructions; event pins grouped
+     - -323.8
+     - -89,482
+     - +15.1
+     - 7,407
+     -
+     -
+     - ``top-route-2.rst``
+   * - top-cts-5
+     - ``lre_array``
+     - tree and repair on top-place-14
+     - -721.4
+     - -122,429
+     - -23.3
+     - 20,980
+     -
+     - 47,287 cells
+     - ``top-route-2.rst``
+   * - top-place-15
+     - ``lre_array``
+     - clock gates moved to their port registers
+     - -621.6
+     - -13,602
+     - +15.1
+     -
+     -
+     -
+     - ``top-route-2.rst``
+   * - top-place-16
+     - ``lre_array``
+     - moved gates are targets of the input-cone move; its tree built at -489.0 ps (top-cts-5: -1,151.3), repair stopped for time
+     - -304.0
+     - -13,583
+     - +15.1
+     -
+     -
+     -
+     - ``top-route-2.rst``

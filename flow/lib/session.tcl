@@ -489,7 +489,7 @@ proc move_port_registers {} {
 
     # Every cell on any path among the loop's registers, not only the first path found
     # for each pair: a flag's copy for the ready sat at the port while a gate between
-    # it and the ready stood beside the engine (-422 ps, runs/top-route-1.rst)
+    # it and the ready stood beside the engine (-422 ps, runs/top-route-2.rst)
     if {[dict size $loop] > 1} {
       foreach name [dict keys $loop] {
         set register [$block findInst $name]
@@ -524,7 +524,7 @@ proc move_port_registers {} {
 # dict by name) to their centre, and return the gates moved. Left where global
 # placement put it, beside the logic that had drawn its registers, the event port's
 # output gate stood 400 um from its port, and the gate's enable from evt_ready
-# crossed the die (-1,151 ps, runs/top-route-1.rst)
+# crossed the die (-1,151 ps, runs/top-route-2.rst)
 proc move_port_gates {registers} {
   set block [ord::get_db_block]
   set moved {}

@@ -6,7 +6,7 @@ set grid_x 0.432
 set grid_y 2.16
 # Engines step on the 2.16 um row pair grid in y. On a 4.32 um grid the channels
 # between the rows came to 8.64 um, and the global router overflowed along them,
-# where every engine's pins face north (runs/top-route-1.rst)
+# where every engine's pins face north (runs/top-route-2.rst)
 set engine_grid_y 2.16
 
 # Engine slots: a 3 by 3 grid with channels between and bands along the edges.

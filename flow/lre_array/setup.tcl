@@ -71,8 +71,12 @@ set route_adjustments {M2-M7 0.1}
 # Global routing's extra passes on overflow are bounded to one. With two or more,
 # the router on top-cts-5 went back to its first extra pass again and again (seen
 # with 2, 3, 5 and 10) and had not ended after 25 minutes; with one it ends in under
-# a minute, and the detailed router takes the overflow left (runs/top-route-1.rst)
+# a minute, and the detailed router takes the overflow left (runs/top-route-2.rst)
 set grt_congestion_iterations 1
+# No setup repair on the global routes: at -435 ps and 1,160 failing endpoints, its
+# first pass on top-cts-5 had not ended after 15 minutes; slew, capacitance and hold
+# are still repaired there (runs/top-route-2.rst)
+set route_repair_setup 0
 set route_thread_count 10
 # Bounded to five passes, as at the engine, so that a run that stops converging
 # still reaches the final stage with its violations listed

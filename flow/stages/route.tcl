@@ -30,7 +30,9 @@ report_stage 5_grt
 # Repair on the routed wires' parasitics, then legalize and reroute what changed;
 # rerouting during repair updates the routes after every buffer and took over 30 minutes
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+if {![info exists route_repair_setup] || $route_repair_setup} {
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]

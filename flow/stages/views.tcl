@@ -49,7 +49,7 @@ if {$corner eq "ss"} {
   # The abstract writer repeats the M6 supply straps, which are the supply pins'
   # shapes, as obstructions. The top's global router then gave M7 no capacity over
   # every strap row of every engine, and overflowed by 23,085 on M7; with the M6
-  # obstructions left out, by 4 (runs/top-route-1.rst). The pins keep the metal.
+  # obstructions left out, by 4 (runs/top-route-2.rst). The pins keep the metal.
   set channel [open $views_dir/$design.lef]
   set lines [split [read $channel] \n]
   close $channel

@@ -1,0 +1,127 @@
+Top global routing found, and the top's port logic drawn to its ports
+=====================================================================
+
+The top's global route had run two hours without ending (``top-place-8.rst``). This record
+follows the cause to the engine's abstract and two floorplan faults, and the top's worst
+paths through four placements. The engine views used here are early ones, written from the
+engine's ``4_place.odb`` (top-place-12) and ``5_cts.odb`` (from top-place-13 on) with
+``VIEWS_SOURCE`` (``flow/stages/views.tcl``), one corner a session, parasitics estimated
+from placement. SS for setup with ideal clocks before the tree, FF for hold.
+
+Zero vertical capacity over the engines
+---------------------------------------
+
+A one-pass global route of each placement (``global_route -congestion_iterations 1``,
+adjustment 0.1 on M2 to M7, 4 threads, under a minute) in a scratch session. On top-place-12:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             2898005        399082           13.77%             5 /  0 / 7731
+   M7             4978816        491162            9.87%             1 /  6 / 24243
+   Total         14322645       2384673           16.65%            19 / 16 / 40285
+
+M7 was 10% used and yet overflowed by 24,243. The congestion report gave 9,629 gcell edges a
+vertical capacity of 0, and 8,343 of those lie nowhere near an M7 strap of the top's grid
+(the straps were listed from the database and matched against the report's boxes). They lie
+on the rows of the engines' own M6 supply straps: at every 10.8 um of every engine, from
+4.716 um above its south edge. The abstract writer repeats those straps, which are the
+VDD and VSS pins' shapes, as M6 obstructions. Three scratch routes of one placement
+(top-place-13, written to DEF) with three copies of the engine's abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine abstract
+     - M7 overflow
+     - Total overflow
+   * - as written
+     - 23,085
+     - 31,597
+   * - supply pins without their M6 shapes, M6 obstructions kept
+     - 23,085
+     - 31,597
+   * - M6 obstructions left out, supply pins kept
+     - 4
+     - 7,997
+
+The global router takes a block's M6 obstruction rows as closing M7 above them, while the
+same shapes as pins do not. Fix: the views stage leaves the M6 obstructions out of the
+abstract (``flow/stages/views.tcl``); the pins keep the straps' metal for the router.
+
+Channels between the engine rows
+--------------------------------
+
+On top-place-12 the horizontal overflow (15,065) sat in the channels between the engine rows
+(8,181 of it in y 170 to 190 um), where every engine's 489 pins face north. The rows stood
+on a 4.32 um grid, which made those channels 8.64 um. On the 2.16 um row-pair grid they are
+10.8 um, within the specification's 12 um (``flow/lre_array/floorplan.tcl``); the die grows
+to 540.0 x 514.08 um. One-pass horizontal overflow fell from 15,065 to 7,727 (top-place-13).
+
+.. list-table:: One-pass global route of each placement
+   :header-rows: 1
+
+   * - Placement
+     - Change
+     - M2
+     - M6
+     - M7
+     - Total overflow
+   * - top-place-12
+     - RTL cf12d90, old floorplan and abstract
+     - 5,027
+     - 7,731
+     - 24,243
+     - 40,285
+   * - top-place-13
+     - channels 10.8 um
+     - 2,220
+     - 4,691
+     - 23,085
+     - 31,597
+   * - top-place-14
+     - abstract without M6 obstructions, event pins grouped
+     - 2,016
+     - 3,888
+     - 3
+     - 7,407
+
+The overflow left on top-place-14 is mostly over the north-west corner of ``u_engine7``
+(x 360 to 400 um, y 153 to 182 um, 4,328), where the configuration nets of that engine
+enter the channel above it from the vertical channel to its west.
+
+Worst paths at placement
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Setup WNS / TNS (ps)
+     - Worst path and cause
+     - Change for the next
+   * - top-place-12 (RTL cf12d90)
+     - -422.5 / -152,700
+     - ``gen_sent_port[7].u_sent_port.spare_empty_reg`` (at the west port) to a NOR2 beside
+       ``u_engine7`` (x 465.6 um) and back to ``in_ready_reg``: the loop move took one path
+       between each pair of loop registers, and the gate on the other stayed by the engine
+     - the loop move takes every cell on any path among the loop's registers
+   * - top-place-13
+     - -400.0 / -53,656
+     - ``u_event_port.spare_valid_reg`` to ``evt_data[37]_reg``: the 130 event pins were spread
+       over the whole 514 um east edge, and the output stage's select reached all of them
+     - event pins held to y 290 to 400 um (``flow/lre_array/pins.tcl``)
+   * - top-place-14
+     - -323.8 / -89,482
+     - ``u_core_reset_sync.synced_reg`` to ``engine_now[179]_reg`` and the port stages' ready
+       registers: the reset's fan-out through a chain of repair buffers
+     - open
+   * - top-place-15
+     - -621.6 / -13,602
+     - ``evt_ready`` to ``u_event_port.u_output_gate``: the gate now stands at its port
+       registers, but the NOR2 and inverter between the port and its enable stayed 400 um
+       away, since the input-cone move stopped at clock gates
+     - moved gates join the cone move's targets (``move_port_gates``)
+
+The sent ports' path of ``top-place-11`` (-434 ps) is gone from the worst list since the
+skid buffer's ready keeps its own flags (RTL cf12d90, design review row 22).
