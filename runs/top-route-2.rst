@@ -114,8 +114,9 @@ Worst paths at placement
    * - top-place-14
      - -323.8 / -89,482
      - ``u_core_reset_sync.synced_reg`` to ``engine_now[179]_reg`` and the port stages' ready
-       registers: the reset's fan-out through a chain of repair buffers
-     - open
+       registers: the reset's fan-out through a chain of repair buffers. After the tree
+       (top-cts-5) the worst was ``evt_ready`` to the event port's output gate (below)
+     - the port stages' clock gates follow their registers (``move_port_gates``)
    * - top-place-15
      - -621.6 / -13,602
      - ``evt_ready`` to ``u_event_port.u_output_gate``: the gate now stands at its port
@@ -125,3 +126,66 @@ Worst paths at placement
 
 The sent ports' path of ``top-place-11`` (-434 ps) is gone from the worst list since the
 skid buffer's ready keeps its own flags (RTL cf12d90, design review row 22).
+
+top-place-16 holds the placed figures of this change: -304.0 ps, TNS -13,583 ps, the worst
+paths now the reset's fan-out (open). Its tree built at -489.0 ps (hold -142.8 ps), against
+-1,151.3 ps for top-cts-5; its repair was stopped for time, so the layout below comes from
+top-cts-5.
+
+Clock tree (top-cts-5)
+----------------------
+
+On top-place-14, with the engine views of ``5_cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS / TNS at FF (ps)
+     - Cells
+   * - tree built (``5_cts_built``)
+     - -1,151.3 / -216,572
+     - -127.5 / -50,618
+     -
+   * - after repair (``5_cts``)
+     - -721.4 / -122,429
+     - -23.3 / -776
+     - 47,287
+
+The worst path after the tree ran from ``evt_ready`` (input delay 600 ps) across the die to
+``u_event_port.u_output_gate``, which global placement had left 400 um from its port
+registers; an ``INVx1`` drove 64 fF there at 811 ps of slew.
+
+A one-pass global route of ``5_cts.odb`` overflowed by 20,980, against 7,407 on the placement:
+CTS gives every root net its own non-default rule of double spacing, and one root,
+``clock_registers_se_0_net``, took 200 tracks in some gcells of the channel above
+``u_engine7``. With every non-default rule taken off, a scratch route overflowed by 19,306,
+so the rules are not the main cost. The rest lies in the west band at y 250 to 300 um,
+where the ACK and sent port registers stand (5,595), and over the north-west corner of
+``u_engine7`` (4,352).
+
+With two, three or five extra passes the global router ran its first extra pass again and
+again (``Start extra iteration 1/5`` five times in a row) and had not ended after 15 minutes;
+with one it ends in 37 s. The top now takes one pass (``grt_congestion_iterations``).
+
+Route stage
+-----------
+
+The first route stage on ``5_cts.odb`` (global route, then ``repair_design``, setup and hold
+repair, incremental global route) was stopped twice: setup repair had not ended its first
+pass after 15 minutes (-435.4 ps, 1,160 endpoints), and, with setup repair left out, hold
+repair (1,782 endpoints, -171.7 ps) had not ended its first pass after 25 minutes, each on
+one thread. ``repair_design`` found 269 slew violations and put 355 buffers on them. The
+top's route stage now repairs slew and capacitance only (``route_repair_setup``,
+``route_repair_hold``); setup and hold stay as the tree stage's repair left them.
+
+.. list-table:: Global route of top-cts-5
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS / TNS at FF (ps)
+   * - global route (``5_grt``)
+     - -435.4 / -130,495
+     - -171.7 / -91,402

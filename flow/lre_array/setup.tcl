@@ -73,10 +73,12 @@ set route_adjustments {M2-M7 0.1}
 # with 2, 3, 5 and 10) and had not ended after 25 minutes; with one it ends in under
 # a minute, and the detailed router takes the overflow left (runs/top-route-2.rst)
 set grt_congestion_iterations 1
-# No setup repair on the global routes: at -435 ps and 1,160 failing endpoints, its
-# first pass on top-cts-5 had not ended after 15 minutes; slew, capacitance and hold
-# are still repaired there (runs/top-route-2.rst)
+# No timing repair on the global routes, only slew and capacitance: on top-cts-5, at
+# -435 ps and 1,160 failing endpoints, the first pass of setup repair had not ended
+# after 15 minutes, and that of hold repair (1,782 endpoints) after 25, each on one
+# thread. Setup and hold are repaired after the tree (runs/top-route-2.rst)
 set route_repair_setup 0
+set route_repair_hold 0
 set route_thread_count 10
 # Bounded to five passes, as at the engine, so that a run that stops converging
 # still reaches the final stage with its violations listed

@@ -33,9 +33,11 @@ repair_design
 if {![info exists route_repair_setup] || $route_repair_setup} {
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 }
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {![info exists route_repair_hold] || $route_repair_hold} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 global_route -start_incremental
 apply_padding
 legalize
