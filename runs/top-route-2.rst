@@ -189,3 +189,55 @@ top's route stage now repairs slew and capacitance only (``route_repair_setup``,
    * - global route (``5_grt``)
      - -435.4 / -130,495
      - -171.7 / -91,402
+   * - after ``repair_design`` (``5_grt_repaired``)
+     - -435.4 / -127,726
+     - -171.7 / -91,425
+
+47,642 cells after the route stage. The route stage's first global route overflowed by
+23,569 (horizontal 13,221, vertical 10,348).
+
+Detailed routing, one pass
+--------------------------
+
+To reach a GDS and a sign-off run within the session, the detailed router was run for one
+pass (``DROUTE_END_ITER=0``, ``flow/stages/droute.tcl``; the level's bound stays at five
+passes) on 10 threads: 34.5 minutes, peak 18.4 GB, 75,039 violations (shorts, metal spacing
+and end-of-line keep-out 10,000 or more each in the report, which stops counting a kind at
+10,000; end-of-line spacing 5,454, cut spacing 4,442). A first five-pass run had reached
+17,542 violations at 20% of its first pass when it was stopped for time.
+
+Final stage
+-----------
+
+The first final stage stopped at the supply check: ``global_connect`` skips cells held with
+``dont_touch``, which the top's clock trunk, delay chains and repair's copies of its roots are,
+and left 572 supply pins open. The final stage now takes the hold off every cell before it
+fills and connects (``flow/stages/final.tcl``), and then ran through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS / TNS at SS, extracted (ps)
+     - -526.9 / -215,449
+   * - Hold WNS / TNS at FF (ps)
+     - -227.4 / -63,406
+   * - Cells with fill
+     - 214,785
+
+.. code-block:: text
+
+   u_ack_port.primary[66]_reg -> u_decoder.u_splitter.end_before[16]_reg         -526.87
+   u_counters.count[489]_reg -> s_axi_rdata[9]_reg (cfg_clk)                    -278.62
+   hold: gen_sent_port[5].u_sent_port.primary[53]_reg -> gen_sent_port[6].u_sent_port.primary[1]_reg  -227.39
+
+The worst setup path runs from the ACK port's registers at the west edge to the decoder in the
+hub; the worst hold paths are scan hops between the sent ports' entry registers at the west
+edge, which hang under clock gates whose trees are not balanced against each other.
+
+The scan order file of the top's own chains (32 to 36) for this layout was traced from
+``5_cts.odb`` (from each ``scan_in`` through buffers, inverters and hold cells to the next
+``SI``, to ``scan_out``): the clock stage's own order file had been overwritten by the tree
+stage of top-place-16. The same trace of the engine's ``5_cts.odb`` reproduced the engine's
+order file line for line. Chains 32 to 36: 1,800, 1,799, 246, 68 and 1,799 flip-flops.

@@ -10,7 +10,15 @@ read_views 0
 set ::clock_tree_built 1
 prepare_timing
 
-# Fill the rows, then tie every new supply pin to its net
+# Fill the rows, then tie every new supply pin to its net. global_connect skips
+# cells held with dont_touch, such as the top's clock trunk, its delay chains and
+# repair's copies of its roots (572 supply pins left open on top-route-2), and
+# nothing changes cells after this stage, so the hold is taken off first
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 filler_placement [kit_fill_cells $vts]
 global_connect
 check_placement -verbose
