@@ -370,3 +370,13 @@ global router's; DRC is the detailed router's count.
      -
      -
      - ``top-route-2.rst``
+   * - top-route-2
+     - ``lre_array``
+     - top-cts-5 routed: one global-route pass, slew repair, one detailed-route pass; final, GDS, sign-off (SIGNOFF FAIL)
+     - -526.9
+     - -215,449
+     - -227.4
+     - 23,569
+     - 75,039 (signoff 67,046 markers)
+     - 47,642 cells
+     - ``top-route-2.rst``
