@@ -10,9 +10,10 @@ registers and the timebase.
 
 ![Routed lre_array](doc/images/lre_array_final.png)
 
-*`lre_array` as streamed to GDS (run top-route-2, commit placement and tree on 66834ac, routing and final stage on 2dc9592): the eight engines in the
-3 by 3 grid with their own layouts merged, the keep-out at the north edge, the hub below it,
-the top's cells in the channels and bands, the M7 straps over the die.*
+*`lre_array` as streamed to GDS (run top-route-2; placement and tree on commit 66834ac,
+routing and final stage on 2dc9592), metal layers M5 to M7 only: the eight engines in the 3 by
+3 grid with their own layouts merged, the keep-out at the north edge (empty), the top's
+routing over the engines on M7.*
 
 ![Final lre_engine](doc/images/lre_engine_final.png)
 
@@ -26,8 +27,8 @@ items are the detailed router's 161 violations (131 markers in sign-off, 6 DRC m
 LVS shorts), 21 pins over the slew limit and the port registers' clock spread. The top was
 taken through its tree, routing, GDS and a full sign-off run for the first time, after its
 global route was mended (the engine's abstract closed M7 over every strap row). It misses
-timing by far (-721.4 ps after its tree, -526.9 ps on the final layout after its tree) and its routing is a first, one-pass look
-(75,039 violations). The RTL (commit 8f94864) is **not proposed for freeze**. Figures below
+timing by far (-721.4 ps after its tree, -526.9 ps on the final layout) and its routing is a
+first, one-pass look (75,039 violations). The RTL (commit 8f94864) is **not proposed for freeze**. Figures below
 come from the runs and commits named beside them; the flow and records of this README are at
 the head of main.
 
