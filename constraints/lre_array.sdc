@@ -79,14 +79,16 @@ set_input_delay {*}$cfg_outside -min 0 $axi_inputs
 set_output_delay {*}$cfg_outside -max 1325 $axi_outputs
 set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
-# Scan ports: every chain but the last two runs on core_clk, then one cfg_clk
-# and one time_clk chain; 45% of the period each way, no less than the ACK stream's
+# Scan ports: chains 34 and 35 run on cfg_clk and time_clk, every other chain on
+# core_clk; 45% of the period each way, no less than the ACK stream's
 set chains [llength [get_ports {scan_in[*]}]]
-set cfg_chain [expr {$chains - 2}]
-set time_chain [expr {$chains - 1}]
+set cfg_chain 34
+set time_chain 35
 set core_chain_ports {scan_en test_mode}
-for {set chain 0} {$chain < $cfg_chain} {incr chain} {
-  lappend core_chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {$chain ni [list $cfg_chain $time_chain]} {
+    lappend core_chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
 }
 set core_chain_inputs [get_ports -filter "direction == input" $core_chain_ports]
 set core_chain_outputs [get_ports -filter "direction == output" $core_chain_ports]
@@ -127,7 +129,14 @@ if {$shift} {
   set_input_delay {*}$time_outside 0 [get_ports time_rst_n]
   # Each reset is asserted at any time and reaches its domain through a two-stage
   # synchronizer, so only the wire to the first stage is bounded, to one core period
-  set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n cfg_rst_n time_rst_n}]
+  # counted from the port's input delay (the mean clock arrival). With test_mode at 0
+  # the pin's other load, the synchronizer's test bypass, passes nothing on; bounded
+  # without -to, that bypass input ended a path of its own, far from the port, at
+  # -279 ps after the tree (runs/top-route-3.rst)
+  set reset_first_stages [get_pins {u_core_reset_sync.u_sync.stage1*_reg/D
+    u_cfg_reset_sync.u_sync.stage1*_reg/D u_time_reset_sync.u_sync.stage1*_reg/D}]
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n cfg_rst_n time_rst_n}] \
+    -to $reset_first_stages
   # The hold check of an asynchronous input has no meaning; the synchronizer resolves it
   set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n time_rst_n}]
 }
