@@ -78,10 +78,11 @@ $(TOP)/4_place.odb: $(TOP)/3_pdn.odb constraints/lre_array.sdc flow/stages/place
 # Flow: clock trees and scan stitching through GDS, the same stages at both levels
 # (level, build folder, level's own files)
 define backend
-$(2)/5_cts.odb: $(2)/4_place.odb flow/stages/cts.tcl flow/lib/stitch.tcl flow/lib/balance.tcl flow/$(1)/clock.tcl
+$(2)/5_cts.odb: $(2)/4_place.odb flow/stages/cts.tcl flow/lib/stitch.tcl flow/lib/balance.tcl flow/$(1)/clock.tcl \
+    $(wildcard flow/$(1)/roots.tcl)
 	$$(call openroad_stage,$(1),cts)
 
-$(2)/5_grt.odb: $(2)/5_cts.odb flow/stages/route.tcl
+$(2)/5_grt.odb: $(2)/5_cts.odb flow/stages/route.tcl $(wildcard flow/$(1)/rebalance.tcl flow/$(1)/roots.tcl)
 	$$(call openroad_stage,$(1),route)
 
 $(2)/5_route.odb: $(2)/5_grt.odb flow/stages/droute.tcl
@@ -128,6 +129,11 @@ test-engine: build/tests/engine_obj/Vlre_engine_recovery_tb
 	build/tests/engine_obj/Vlre_engine_recovery_tb | tee build/tests/engine_recovery.log
 	grep -q '^TEST PASS' build/tests/engine_recovery.log
 	! grep -q 'FAIL' build/tests/engine_recovery.log
+
+# Bump feed points of the top's sign-off, from its power grid
+.PHONY: bump-sources
+bump-sources: $(TOP)/3_pdn.odb scripts/bump_sources.tcl
+	$(OPENROAD) -no_init -exit scripts/bump_sources.tcl
 
 # Murphi models, outside CI
 model:

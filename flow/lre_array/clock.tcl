@@ -1,21 +1,9 @@
 # Top clock trees
 
+source flow/lre_array/roots.tcl
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-
-# A clock buffer centred at x, y (database units), fed by a net; returns its output net
-proc clock_buffer {name master_name x y input} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  return $net
-}
 
 # Taps at the four channel crossings around u_engine3, each with the engines that
 # the specification gives it
@@ -56,23 +44,56 @@ set port_net [clock_buffer clock_trunk_port $trunk_tap_buffer $pin_x $band_y $tr
 set centre_net [clock_buffer clock_trunk_centre $trunk_tap_buffer $pin_x \
   [expr {[$centre yMin] - $half_y}] $port_net]
 
-set clock_roots {}
+# Repeaters at equal steps along an L-shaped path through the channels, its first
+# leg along x or y; returns the net at the path's end
+proc clock_path {name x1 y1 x2 y2 first_axis input} {
+  global trunk_tap_buffer clock_repeater_step_um
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [expr {$first_axis eq "x" ? [list $x2 $y1] : [list $x1 $y2]}] corner_x corner_y
+  set first [expr {abs($corner_x - $x1) + abs($corner_y - $y1)}]
+  set length [expr {$first + abs($x2 - $corner_x) + abs($y2 - $corner_y)}]
+  set count [expr {int(ceil(double($length) / ($clock_repeater_step_um * $units))) - 1}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {double($length) * $index / ($count + 1)}]
+    if {$distance <= $first} {
+      set fraction [expr {$first ? $distance / $first : 0.0}]
+      set x [expr {$x1 + ($corner_x - $x1) * $fraction}]
+      set y [expr {$y1 + ($corner_y - $y1) * $fraction}]
+    } else {
+      set fraction [expr {($distance - $first) / ($length - $first)}]
+      set x [expr {$corner_x + ($x2 - $corner_x) * $fraction}]
+      set y [expr {$corner_y + ($y2 - $corner_y) * $fraction}]
+    }
+    set net [clock_buffer ${name}_$index $trunk_tap_buffer $x $y $net]
+  }
+  return $net
+}
+
+# Taps and engine drivers, with repeaters in the channels on the way. Unrepeated,
+# the wires from the centre to the taps and on to the engines' pins took the pins
+# to 254 to 560 ps at SS, and the roots of the top's registers were delayed to
+# match them (top-cts-6, runs/top-route-3.rst)
+set centre_x $pin_x
+set centre_y [expr {[$centre yMin] - $half_y}]
 set register_nets {}
 dict for {name tap} $taps {
   lassign $tap x y engines
-  set tap_net [clock_buffer clock_tap_$name $trunk_tap_buffer $x $y $centre_net]
+  set tap_input [clock_path clock_repeater_$name $centre_x $centre_y $x $y x $centre_net]
+  set tap_net [clock_buffer clock_tap_$name $trunk_tap_buffer $x $y $tap_input]
   foreach engine $engines {
     # The driver stands 2 um outside the engine's edge at its clock pin, so that
     # the tap's wire, not the driver's, is the long one (709 ps of slew at the pin
     # with the driver at the tap, runs/top-cts-2.rst)
     set pin [[$block findInst $engine] findITerm core_clk]
-    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [$pin getAvgXY] found engine_pin_x engine_pin_y
     set engine_box [[$block findInst $engine] getBBox]
-    set net [clock_buffer clock_engine_[string range $engine 8 end] $engine_clock_buffer $pin_x \
-      [expr {[$engine_box yMax] + 2 * $units}] $tap_net]
+    set driver_y [expr {[$engine_box yMax] + 2 * $units}]
+    set index [string range $engine 8 end]
+    set driver_input [clock_path clock_repeater_engine_$index $x $y $engine_pin_x $driver_y y $tap_net]
+    set net [clock_buffer clock_engine_$index $engine_clock_buffer $engine_pin_x $driver_y $driver_input]
     $pin disconnect
     $pin connect $net
-    lappend clock_roots clock_engine_[string range $engine 8 end] $pin
   }
   dict set tap_nets $name $tap_net
 }
@@ -150,7 +171,6 @@ dict for {name members} $quadrant_sinks {
       $iterm connect $net
     }
     dict set register_nets $root $net
-    lappend clock_roots $root {}
     puts "trunk: [llength $group_iterms] registers under $root"
     incr index
   }
@@ -161,7 +181,7 @@ legalize
 # The trunk and the engine branches on double width and spacing
 create_ndr -name trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.080 M7 0.080}
 foreach net [$block getNets] {
-  if {[regexp {^clock_(trunk|tap|engine)_} [$net getName]]} {
+  if {[regexp {^clock_(trunk|tap|engine|repeater)_} [$net getName]]} {
     assign_ndr -ndr trunk -net [$net getName]
   }
 }
@@ -185,160 +205,12 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_c
 # the insertion delay of its slow view; the top's registers, and cfg_clk's, which
 # the specification times as synchronous to core_clk, count as their mean
 # arrival. Every root is delayed by a chain of buffers ahead of it to the latest.
+# The route stage balances them again on the global routes (rebalance.tcl).
 
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-
-# Insertion delay from the engine's clock pin to its registers in its slow view
-proc engine_insertion_delay {} {
-  set channel [open build/lre_engine/views/lre_engine_slow.lib]
-  set text [read $channel]
-  close $channel
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> delay]} {
-    error "clock balance: no max_clock_tree_path in the engine's slow view"
-  }
-  return $delay
-}
-
-# Clock pins of the registers and memories behind a net, through buffers,
-# inverters and clock gates
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
-    } elseif {[string match ICG* $master]} {
-      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
-proc sta_pin {iterm} {
-  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "clock balance: no timing pin for [[$iterm getInst] getName]"
-  }
-  return $pin
-}
-
-# Arrival of a root's registers at the slow corner, in ps
-proc root_arrival {root insertion} {
-  lassign $root kind name pin
-  if {$kind eq "engine"} {
-    return [expr {[get_property [sta_pin $pin] arrival_max_rise] + $insertion}]
-  }
-  set block [ord::get_db_block]
-  if {$kind eq "port"} {
-    set net [[$block findBTerm $name] getNet]
-  } else {
-    set net [[[$block findInst $name] findITerm Y] getNet]
-  }
-  set total 0.0
-  set count 0
-  foreach iterm [clock_sinks $net] {
-    set total [expr {$total + [get_property [sta_pin $iterm] arrival_max_rise]}]
-    incr count
-  }
-  if {$count == 0} {
-    error "clock balance: no registers behind $name"
-  }
-  return [expr {$total / $count}]
-}
-
-# Put count buffers ahead of a root: ahead of its buffer, or between a clock port
-# and its loads
-proc delay_root {root count} {
-  global clock_delay_cell
-  lassign $root kind name
-  set block [ord::get_db_block]
-  if {$kind eq "port"} {
-    set input [[$block findBTerm $name] getNet]
-    set loads {}
-    foreach iterm [$input getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    lassign [[$block findBTerm $name] getFirstPinLocation] found x y
-    set core [$block getCoreArea]
-    set y [expr {max($y, [$core yMin] + 2000)}]
-  } else {
-    set load [[$block findInst $name] findITerm A]
-    set input [$load getNet]
-    set loads [list $load]
-    lassign [[$block findInst $name] getLocation] x y
-  }
-  set net $input
-  for {set index 0} {$index < $count} {incr index} {
-    set net [clock_buffer clock_delay_[incr ::clock_delay_count] $clock_delay_cell $x $y $net]
-  }
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
-  }
-}
-
-set insertion [engine_insertion_delay]
-# Roots: the engine drivers, and every register root, with any copy that repair of
-# the clock nets made of one (clone_1_clock_registers_sw in the second run, which then
-# stood ahead of the chain)
-set roots {}
-foreach {name pin} $clock_roots {
-  if {$pin ne ""} {
-    lappend roots [list engine $name $pin]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[regexp {^(clone_[0-9]+_)*clock_registers_(nw|ne|sw|se)_[0-9]+$} [$inst getName]]} {
-    lappend roots [list registers [$inst getName] {}]
-  }
-}
-lappend roots [list port cfg_clk {}]
-
-# Rounds: chains from a first guess of one stage's delay, set high so that the
-# first round falls short, then corrections from the delay that the stages gave
-set ::clock_delay_count 0
-set stage_delay 20.0
-set arrivals [lmap root $roots {root_arrival $root $insertion}]
-for {set round 0} {$round < 4} {incr round} {
-  set target [tcl::mathfunc::max {*}$arrivals]
-  set counts {}
-  foreach root $roots arrival $arrivals {
-    set count [expr {int(floor(($target - $arrival) / $stage_delay + ($round ? 0.5 : 0.0)))}]
-    puts [format "clock balance round %d: %-22s %7.1f ps, target %7.1f ps, %d stages" \
-      $round [lindex $root 1] $arrival $target $count]
-    if {$count > 0} {
-      delay_root $root $count
-    }
-    lappend counts $count
-  }
-  if {[tcl::mathfunc::max {*}$counts] == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  set before $arrivals
-  set arrivals [lmap root $roots {root_arrival $root $insertion}]
-  set added 0.0
-  set stages 0
-  foreach old $before new $arrivals count $counts {
-    if {$count > 0} {
-      set added [expr {$added + $new - $old}]
-      incr stages $count
-    }
-  }
-  set stage_delay [expr {$added / $stages}]
-  puts [format "clock balance: %.1f ps a stage" $stage_delay]
-}
-puts "clock balance: $::clock_delay_count delay buffers"
+balance_roots 4 20.0 1 {} {estimate_parasitics -placement}
 
 # Keep the trunk, drivers, roots and chains as they are through repair
 set_dont_touch [get_cells -quiet {clock_* clone_*clock_registers_*}]

@@ -50,6 +50,8 @@ set unconstrained_allowed {scan_out*}
 # Clock trees and repair after them, in ps
 set trunk_tap_buffer BUFx16f_ASAP7_75t_L
 set engine_clock_buffer BUFx12f_ASAP7_75t_L
+# Longest unrepeated trunk wire in the channels
+set clock_repeater_step_um 70.0
 # Chains that balance the clock roots (flow/lre_array/clock.tcl)
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set cts_root_buffer BUFx12f_ASAP7_75t_L
@@ -80,6 +82,8 @@ set grt_congestion_iterations 1
 set route_repair_setup 0
 set route_repair_hold 0
 set route_thread_count 10
+# Clock roots balanced again on the global routes
+set post_global_route_tcl flow/lre_array/rebalance.tcl
 # Bounded to five passes, as at the engine, so that a run that stops converging
 # still reaches the final stage with its violations listed
 set droute_end_iter 4

@@ -44,5 +44,11 @@ legalize
 check_placement -verbose
 global_route -end_incremental -allow_congestion {*}$grt_options -congestion_report_file $build_dir/reports/5_grt_repair_congestion.rpt
 estimate_parasitics -global_routing
+
+# Level's own corrections on the global routes, each followed by its own
+# incremental route; ahead of repair_design they left it without parasitics (EST-0104)
+if {[info exists post_global_route_tcl]} {
+  source $post_global_route_tcl
+}
 report_stage 5_grt_repaired
 write_db $build_dir/5_grt.odb
