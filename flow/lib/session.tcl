@@ -403,6 +403,26 @@ proc move_port_registers {} {
   }
   puts "port registers: $moved cells moved to their pins"
 
+  # And the gate that feeds each port register's data input alone, such as the
+  # event port's select between its spare and its input: left beside the merge, it
+  # put 400 ps of wire ahead of the output registers (-350 ps after the tree,
+  # runs/top-route-3.rst)
+  set data_cells 0
+  foreach inst $cells {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL" || [llength [[$data getNet] getITerms]] != 2} {
+      continue
+    }
+    set driver [[$data getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]
+        || [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    [$driver getInst] setLocation {*}[$inst getLocation]
+    incr data_cells
+  }
+  puts "port registers: $data_cells gates ahead of their data inputs moved with them"
+
   # Their clock gates, which the input cones below may reach
   set registers {}
   foreach inst $cells {
@@ -669,4 +689,35 @@ proc port_register_cells {net forward {depth 3}} {
     }
   }
   return [lsort -unique $cells]
+}
+
+# Buffer each output port that a block's pin drives directly, with the buffer at
+# the pin, so that every switching port has a cell of its own behind it
+proc buffer_block_outputs {cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set buffer [odb::dbInst_create $block $master output_[$bterm getName]]
+    set output [odb::dbNet_create $block output_[$bterm getName]_net]
+    $bterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "output buffers behind block pins: $count"
 }

@@ -44,6 +44,8 @@ if {$buffer_inputs} {
 if {[info exists buffer_outputs] && $buffer_outputs} {
   buffer_ports -outputs
 }
+buffer_block_outputs BUFx4_ASAP7_75t_[kit_vt_suffix [lindex $vts 0]]
+global_connect
 
 # Repair slew, capacitance and fanout. The scan enable reaches every flop but is
 # constant in the functional mode, and repair_design skips constant nets, so
