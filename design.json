@@ -21,6 +21,7 @@
     "rtl/lre_engine.sv",
     "rtl/lre_sync.sv",
     "rtl/lre_reset_sync.sv",
+    "rtl/lre_reset_fanout.sv",
     "rtl/lre_skid_buffer.sv",
     "rtl/lre_output_stage.sv",
     "rtl/lre_field_splitter.sv",

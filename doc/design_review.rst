@@ -9,6 +9,8 @@ plan, the specification and the change itself; its other cases (event order, los
 duplication under every ``evt_ready`` pattern, counter timing, reset in mid-traffic, credits
 and the per-engine copies) were worked through in simulation and found sound. Row 22 was
 raised against the skid buffer's second copy of its entry flags, from the change itself.
+Row 23 comes from the timing of the top's first routed layout (run top-route-2), with the
+change to the top's RTL that answers it.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
 ``+test=`` argument, and a Murphi model by its file name without the extension.
@@ -209,3 +211,19 @@ that the design now carries, or the reason that none does. A bench run is named 
        a flag and its copy agree instead of being complements. A copy reset to the wrong
        value stops ``+test=backpressure`` at 176 ns.
      - every bench run (17 of 17 in ``signoff`` bench); ``+test=backpressure``
+   * - 23
+     - One synchronizer output drove the core reset of every unit of the top and the
+       ``core_rst_n`` port of all eight engines across the 540 um by 514 um die. On the top's
+       first routed layout (run top-route-2), after the clock tree,
+       ``u_core_reset_sync.synced_reg`` to ``ack_ready_reg`` failed setup by 489 ps, and the
+       sent ports' ``in_ready`` registers by 370 ps, with 1.37 ns of buffers on the way.
+     - serious
+     - ``lre_reset_fanout`` registers the synchronized reset after the test bypass, once for
+       each region: the ACK side, each sent port, the event side, the timebase's core side,
+       the ``STATUS`` bit and each engine. Its 20 registers carry the ``keep`` attribute,
+       and the synthesized top holds all 20. Every core unit and engine sees the reset one
+       cycle later, all in the same cycle. The minimum core reset stays 4 cycles, because
+       the register delays the start and the end of the reset alike.
+     - ``+test=reset_alone``, ``+test=reset_minimum`` (core reset reach of 5 cycles, test
+       bypass case); four-state simulation of the top; the top's next routed layout (not
+       run yet)

@@ -191,8 +191,10 @@ Scan
      - ``time_clk``
 
 Shift with ``scan_en`` = 1 and ``test_mode`` = 1 and every clock at 100 MHz.
-``test_mode`` bypasses the reset synchronizers, so the reset pins act directly on the
-flip-flops. The scan flip-flops of ASAP7 have only an inverted output, so each chain inverts
+``test_mode`` bypasses the reset synchronizers, so the reset pins reach the flip-flops
+without synchronization. The core reset still passes its region registers, which are scan
+flip-flops of the top's core chains, so it reaches the core flip-flops one edge after the
+pin. The scan flip-flops of ASAP7 have only an inverted output, so each chain inverts
 at every stage. Every clock gate passes the clock while ``scan_en`` is 1. In functional use
 tie ``scan_en`` and ``test_mode`` to 0.
 

@@ -51,9 +51,14 @@ Clocks and resets
 In the scan shift mode (``scan_en`` = 1, ``test_mode`` = 1) every clock runs at 100 MHz.
 
 Each reset is active low. You may assert and release it at any time, with no relation to its
-clock. It reaches its domain through a two-stage synchronizer in that domain, so it acts on the
-second or third rising edge of the domain's clock after each pin change. ``test_mode`` = 1
-bypasses every reset synchronizer, so that scan controls the resets directly.
+clock. It reaches its domain through a two-stage synchronizer in that domain, so ``cfg_rst_n``
+and ``time_rst_n`` act on the second or third rising edge of their clock after each pin change.
+The synchronized core reset then passes one more register on its way to each region of the
+die, so ``core_rst_n`` acts on the third or fourth rising edge of ``core_clk``. It acts in the
+same cycle in every core unit and at the ``core_rst_n`` port of every engine. ``test_mode`` = 1
+bypasses every reset synchronizer, so that scan controls the resets directly. The core reset
+still passes its region registers, so in test mode it acts on the first rising edge of
+``core_clk`` after the pin change.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -66,13 +71,18 @@ Minimum reset lengths
      - What it must cover
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - two synchronizer stages, the engine's registered reset port, and one cycle of reset at every core flip-flop
+     - two synchronizer stages, the region register, the engine's registered reset port, and one cycle of reset at every core flip-flop
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - two synchronizer stages, one cycle of reset at every configuration flip-flop, and an AXI transfer in progress
    * - ``time_rst_n``
      - 4 ``time_clk`` cycles
      - two synchronizer stages in the time domain, and at least three ``core_clk`` edges of the synchronized time reset, which the core sees through its own two-stage synchronizer
+
+A pin held low for 4 cycles gives at least 3 cycles of synchronized reset, even when the
+first stage takes the assertion a cycle late and the release on time. The core reset's region register and the engine's port
+register delay the start and the end of the reset by the same cycle, so they do not shorten
+it, and 4 ``core_clk`` cycles still give every core flip-flop at least 3 cycles of reset.
 
 The clocks must run during reset. The resets are independent: you can hold any set of them
 low and release them in any order.
@@ -629,7 +639,7 @@ other access answers OKAY (0).
      - ``STATUS``
      - RO
      - 
-     - bit 0: core domain out of reset; bit 1: time domain out of reset as the core sees it
+     - bit 0: core domain out of reset, from its own region register, so it changes in the same cycle as the core units; bit 1: time domain out of reset as the core sees it
    * - 0x008
      - ``TIME``
      - RO

@@ -64,6 +64,12 @@ units of its own.
    * - ``lre_reset_sync``
      - ``u_core_reset_sync``, ``u_cfg_reset_sync``, ``u_time_reset_sync``
      - one reset synchronizer for each clock
+   * - ``lre_reset_fanout``
+     - ``u_core_reset_fanout``
+     - one register of the synchronized core reset for each region of the die: the ACK side
+       (``u_ack_port``, ``u_ack_beat``, ``u_decoder``, ``u_steer``), each sent port, the
+       event side (``u_merge``, ``u_event_port``, ``u_counters``), the core side of
+       ``u_timebase``, the ``STATUS`` bit and each engine; 20 in all, kept apart in synthesis
 
 .. list-table:: Units of ``lre_engine``
    :header-rows: 1
@@ -1035,8 +1041,16 @@ asynchronous reset. Only control state is reset (valids, pointers, credits, coun
 open, armed and recovery bits). The flight map, the memories and the datapath registers are
 not, since an OPEN initializes a connection.
 
-The core reset reaches each engine as ``core_rst_n`` and is registered once more at the
-engine's port. The time reset is synchronized in the time domain for the count, and its
+The synchronized core reset, after the test bypass, passes ``lre_reset_fanout``: one
+register for each region of the die, placed near the units it serves. A single driver
+reached every core unit and engine across the 540 um by 514 um die through a chain of
+repair buffers, and missed timing by 489 ps after the clock tree (run top-route-2). Each region register
+drives a local net instead, so the wire across the die is a register-to-register path of
+its own. Every core unit and every engine takes the reset through exactly one region
+register, so all of them see it in the same cycle. The registers carry the ``keep``
+attribute, because synthesis otherwise merges equal registers into one. The core reset
+reaches each engine as ``core_rst_n`` from its region register and is registered once more
+at the engine's port. The time reset is synchronized in the time domain for the count, and its
 synchronized value passes through a second ``lre_sync`` in the core domain, which tells the
 ``now`` accumulator to stand still and take a new base.
 

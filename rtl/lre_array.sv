@@ -55,6 +55,14 @@ module lre_array (
   logic cfg_reset_n;
   logic time_reset_n;
 
+  // Core reset by region
+  logic ack_reset_n;
+  logic event_reset_n;
+  logic timebase_reset_n;
+  logic core_ready;
+  logic [7:0] sent_reset_n;
+  logic [7:0] engine_reset_n;
+
   // ACK stream after the port buffer
   logic beat_valid;
   logic beat_ready;
@@ -116,6 +124,17 @@ module lre_array (
     .sync_rst_n  (core_reset_n)
   );
 
+  // Register the core reset once per region of the die, after the test bypass. Every
+  // core unit and engine takes it through exactly one of these registers, so every
+  // pair of them sees the reset in the same cycle.
+  lre_reset_fanout #(
+    .REGIONS (20)
+  ) u_core_reset_fanout (
+    .clk            (core_clk),
+    .reset_n        (core_reset_n),
+    .region_reset_n ({engine_reset_n, sent_reset_n, core_ready, timebase_reset_n, event_reset_n, ack_reset_n})
+  );
+
   lre_reset_sync u_cfg_reset_sync (
     .clk         (cfg_clk),
     .async_rst_n (cfg_rst_n),
@@ -135,7 +154,7 @@ module lre_array (
     .WIDTH (84)
   ) u_ack_port (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (ack_reset_n),
     .scan_en   (scan_en),
     .in_valid  (ack_valid),
     .in_ready  (ack_ready),
@@ -147,7 +166,7 @@ module lre_array (
 
   lre_ack_decoder u_decoder (
     .clk                (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (ack_reset_n),
     .scan_en            (scan_en),
     .ack_delay_exponent (ack_delay_exponent),
     .beat_valid         (beat_valid),
@@ -165,7 +184,7 @@ module lre_array (
 
   lre_range_steer u_steer (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (ack_reset_n),
     .scan_en           (scan_en),
     .descriptor_valid  (descriptor_valid),
     .descriptor_ready  (descriptor_ready),
@@ -186,7 +205,7 @@ module lre_array (
       .WIDTH (SENT_KEPT)
     ) u_sent_port (
       .clk       (core_clk),
-      .rst_n     (core_reset_n),
+      .rst_n     (sent_reset_n[k]),
       .scan_en   (scan_en),
       .in_valid  (sent_valid[k]),
       .in_ready  (sent_ready[k]),
@@ -202,7 +221,7 @@ module lre_array (
   // Event merge
   lre_event_merge u_merge (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (event_reset_n),
     .scan_en      (scan_en),
     .engine_valid (engine_evt_valid),
     .engine_ready (engine_evt_ready),
@@ -217,7 +236,7 @@ module lre_array (
     .WIDTH (EVENT_BITS)
   ) u_event_port (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (event_reset_n),
     .scan_en   (scan_en),
     .in_valid  (merged_valid),
     .in_ready  (merged_ready),
@@ -230,7 +249,7 @@ module lre_array (
 
   lre_counters u_counters (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (event_reset_n),
     .scan_en       (scan_en),
     .frame_good    (frame_good),
     .frame_bad     (frame_bad),
@@ -266,7 +285,7 @@ module lre_array (
     .s_axi_rready       (s_axi_rready),
     .s_axi_rdata        (s_axi_rdata),
     .s_axi_rresp        (s_axi_rresp),
-    .core_ready         (core_reset_n),
+    .core_ready         (core_ready),
     .time_ready         (time_ready),
     .now                (now),
     .counter_value      (counter_value),
@@ -287,7 +306,7 @@ module lre_array (
     .time_clk   (time_clk),
     .time_rst_n (time_reset_n),
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (timebase_reset_n),
     .scan_en    (scan_en),
     .time_ready (time_ready),
     .now        (now),
@@ -301,7 +320,7 @@ module lre_array (
   // Engines
   lre_engine u_engine0 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (engine_reset_n[0]),
     .range_valid       (range_valid[0]),
     .range_data        (range_data[0]),
     .range_credit      (engine_range_credit[0]),
@@ -329,7 +348,7 @@ module lre_array (
 
   lre_engine u_engine1 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (engine_reset_n[1]),
     .range_valid       (range_valid[1]),
     .range_data        (range_data[1]),
     .range_credit      (engine_range_credit[1]),
@@ -357,7 +376,7 @@ module lre_array (
 
   lre_engine u_engine2 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (engine_reset_n[2]),
     .range_valid       (range_valid[2]),
     .range_data        (range_data[2]),
     .range_credit      (engine_range_credit[2]),
@@ -385,7 +404,7 @@ module lre_array (
 
   lre_engine u_engine3 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (engine_reset_n[3]),
     .range_valid       (range_valid[3]),
     .range_data        (range_data[3]),
     .range_credit      (engine_range_credit[3]),
@@ -413,7 +432,7 @@ module lre_array (
 
   lre_engine u_engine4 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (engine_reset_n[4]),
     .range_valid       (range_valid[4]),
     .range_data        (range_data[4]),
     .range_credit      (engine_range_credit[4]),
@@ -441,7 +460,7 @@ module lre_array (
 
   lre_engine u_engine5 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (engine_reset_n[5]),
     .range_valid       (range_valid[5]),
     .range_data        (range_data[5]),
     .range_credit      (engine_range_credit[5]),
@@ -469,7 +488,7 @@ module lre_array (
 
   lre_engine u_engine6 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (engine_reset_n[6]),
     .range_valid       (range_valid[6]),
     .range_data        (range_data[6]),
     .range_credit      (engine_range_credit[6]),
@@ -497,7 +516,7 @@ module lre_array (
 
   lre_engine u_engine7 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (engine_reset_n[7]),
     .range_valid       (range_valid[7]),
     .range_data        (range_data[7]),
     .range_credit      (engine_range_credit[7]),

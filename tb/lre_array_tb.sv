@@ -233,8 +233,10 @@ module lre_array_tb;
     time_release_cycle = cycle;
 
   // The synchronized reset acts on the third edge after the pin at the latest, and a registered
-  // output shows it one edge later
-  localparam int RESET_REACH = 4;
+  // output shows it one edge later. The core reset then passes a region register on its way
+  // to every core unit and engine, so the core domain shows it one edge later still.
+  localparam int CFG_RESET_REACH = 4;
+  localparam int CORE_RESET_REACH = 5;
 
   // Transfers credited to the model, outside the core reset
   function automatic bit core_quarantine();
@@ -246,8 +248,8 @@ module lre_array_tb;
   // Core reset surely seen by the design
   function automatic bit core_reset_seen();
     if (!core_rst_n)
-      return cycle >= core_assert_cycle + RESET_REACH;
-    return cycle <= core_release_cycle + 1 && core_release_cycle >= core_assert_cycle + RESET_REACH;
+      return cycle >= core_assert_cycle + CORE_RESET_REACH;
+    return cycle <= core_release_cycle + 1 && core_release_cycle >= core_assert_cycle + CORE_RESET_REACH;
   endfunction
 
   function automatic bit cfg_quarantine();
@@ -258,8 +260,8 @@ module lre_array_tb;
 
   function automatic bit cfg_reset_seen();
     if (!cfg_rst_n)
-      return cfg_cycle >= cfg_assert_cycle + RESET_REACH;
-    return cfg_cycle <= cfg_release_cycle + 1 && cfg_release_cycle >= cfg_assert_cycle + RESET_REACH;
+      return cfg_cycle >= cfg_assert_cycle + CFG_RESET_REACH;
+    return cfg_cycle <= cfg_release_cycle + 1 && cfg_release_cycle >= cfg_assert_cycle + CFG_RESET_REACH;
   endfunction
 
   // Stream drivers and their settings
@@ -319,7 +321,7 @@ module lre_array_tb;
     sent_drivers();
 
     // Apply the core reset to the model once it has surely acted
-    if (!core_reset_done && cycle >= core_assert_cycle + RESET_REACH) begin
+    if (!core_reset_done && cycle >= core_assert_cycle + CORE_RESET_REACH) begin
       core_reset_done = 1;
       model.reset_core();
       model.clear_all_counters();
@@ -583,7 +585,7 @@ module lre_array_tb;
     cfg_cycle++;
 
     // Apply the configuration reset to the model once it has surely acted
-    if (!cfg_reset_done && cfg_cycle >= cfg_assert_cycle + RESET_REACH) begin
+    if (!cfg_reset_done && cfg_cycle >= cfg_assert_cycle + CFG_RESET_REACH) begin
       cfg_reset_done = 1;
       model.reset_configuration();
     end
@@ -841,7 +843,7 @@ module lre_array_tb;
     end
 
     // Counters lie between their values at the two ends of the read; across a core reset edge either side holds
-    if (counter >= 0 && core_assert_cycle + RESET_REACH + 2 >= request.address_cycle - 8 &&
+    if (counter >= 0 && core_assert_cycle + CORE_RESET_REACH + 2 >= request.address_cycle - 8 &&
         core_assert_cycle <= request.response_cycle)
       return;
     if (counter >= 0) begin
@@ -885,7 +887,7 @@ module lre_array_tb;
   function automatic void check_time(axi_request request);
     longint value = request.read_data;
     if (!core_rst_n || core_release_cycle >= request.address_cycle - 2) begin
-      if (!core_rst_n && request.address_cycle > core_assert_cycle + RESET_REACH + 2 && value != 0)
+      if (!core_rst_n && request.address_cycle > core_assert_cycle + CORE_RESET_REACH + 2 && value != 0)
         fail($sformatf("TIME reads %0d during the core reset", value));
       last_time_value = -1;
       return;
@@ -2550,7 +2552,8 @@ module lre_array_tb;
         time_rst_n = 1;
       end
 
-      // Without a synchronizer a reset acts at the first edge, so the outputs show it by the second
+      // Without a synchronizer the outputs show a reset by the second edge. A cfg reset acts at
+      // the first, and the core reset's region registers take it at the first.
       if (bypass && core) begin
         repeat (2) @(posedge core_clk);
         #(0.1);
