@@ -9,8 +9,8 @@ plan, the specification and the change itself; its other cases (event order, los
 duplication under every ``evt_ready`` pattern, counter timing, reset in mid-traffic, credits
 and the per-engine copies) were worked through in simulation and found sound. Row 22 was
 raised against the skid buffer's second copy of its entry flags, from the change itself.
-Row 23 comes from the timing of the top's first routed layout (run top-route-2), with the
-change to the top's RTL that answers it.
+Rows 23 and 24 come from the timing of the top's first routed layout (run top-route-2), each
+with the change to the top's RTL that answers it.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
 ``+test=`` argument, and a Murphi model by its file name without the extension.
@@ -227,3 +227,18 @@ that the design now carries, or the reason that none does. A bench run is named 
      - ``+test=reset_alone``, ``+test=reset_minimum`` (core reset reach of 5 cycles, test
        bypass case); four-state simulation of the top; the top's next routed layout (not
        run yet)
+   * - 24
+     - The counters' read value was a 34-to-1 selection of the core-domain counters on an
+       index decoded from the AXI slave's read address register, and the path from a
+       counter through the selection to ``s_axi_rdata`` had one core period. It failed by
+       278.6 ps on the top's first routed layout (run top-route-2).
+     - serious
+     - The AXI slave registers the counter index at the read address handshake, and the
+       counters register the selected counter every core cycle, reset to 0 with the
+       counters. The index to the read register and the read register to ``s_axi_rdata``
+       each get one core period, and a read keeps its latency. A read returns the counter's
+       value in the core cycle after the address handshake, one cycle earlier than before
+       (Interface specification, section "Configuration and status registers").
+     - counter reads in every bench run, each held between the counter's values at the
+       two ends of the read; ``+test=backpressure`` (a clear in the same cycle as an
+       update)

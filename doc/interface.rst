@@ -717,7 +717,10 @@ write with any strobe set clears the whole counter, whatever the data. Counters 
 event leaves the block (``ACKED``, ``LOST``), when a frame's last descriptor leaves the decoder
 (``FRAMES``, ``BAD_FRAMES``), or at the engine's pulse (``HELD``, ``DROPPED``). A counter shows
 a count 2 ``core_clk`` cycles after its event, and a clear takes effect 2 ``core_clk`` cycles
-after the write response.
+after the write response. A read returns the counter's value in the ``core_clk`` cycle that
+starts at the edge where the read address is accepted, so it sees every event that came at
+least 2 ``core_clk`` cycles before that edge. The read data is registered at the next
+``cfg_clk`` edge.
 
 Where requests meet
 -------------------

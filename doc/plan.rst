@@ -411,8 +411,15 @@ The engine has only ``core_clk``. ``cfg_clk`` arrives as its own pin because the
 unit divides it, so the SDC creates it on that pin with twice the period and the same rising
 edge, and the paths between the two are timed as synchronous. The ``cfg_clk`` tree in the
 south band is balanced to the arrival of ``core_clk`` at the core registers that it
-exchanges data with (the counters and ``TIME`` read by AXI, the configuration outputs and the
-counter clear).
+exchanges data with (the counters' read register and ``TIME`` read by AXI, the configuration
+outputs, the counter read index and the counter clear).
+
+A counter read crosses twice. The AXI slave registers the counter index at the read address
+handshake, from ``s_axi_araddr``, at a ``cfg_clk`` edge that is also a ``core_clk`` edge. The
+counters select the counter on that index and register it at the next ``core_clk`` edge, and
+the slave registers the read data at the following ``cfg_clk`` edge. Each of the two paths
+gets one core period. The selection as one path from the counters to ``s_axi_rdata`` failed
+by 278.6 ps on the routed top (run top-route-2).
 
 Crossings
 ~~~~~~~~~
@@ -437,11 +444,11 @@ Crossings
      - ``lre_reset_sync``, two stages in the domain's own clock
      - ``set_max_delay`` with ``set_false_path -hold``
    * - Core to cfg
-     - counters, ``TIME`` and ``STATUS`` read straight by the AXI slave
+     - the counters' read register, ``TIME`` and ``STATUS`` read straight by the AXI slave
      - synchronous, one ``core_clk`` period from a core edge to the next ``cfg_clk`` edge
    * - Cfg to core
-     - configuration registers (static) and the counter clear, a cfg pulse that the core
-       takes once
+     - configuration registers (static), the counter read index and the counter clear, a
+       cfg pulse that the core takes once
      - synchronous, one ``core_clk`` period
 
 Clock gates

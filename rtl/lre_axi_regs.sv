@@ -83,6 +83,8 @@ module lre_axi_regs (
   logic write_counter;
   logic write_legal;
   logic [5:0] write_counter_index;
+  logic address_counter;
+  logic [5:0] address_counter_index;
   logic read_counter;
   logic [31:0] read_value;
   logic read_legal;
@@ -212,20 +214,36 @@ module lre_axi_regs (
     end
   end
 
+  // Decode a counter read from the address on the port
+  always_comb begin
+    address_counter = 1'b0;
+    address_counter_index = 6'd0;
+    if (s_axi_araddr == WORD_FRAMES) begin
+      address_counter = 1'b1;
+      address_counter_index = 6'd0;
+    end else if (s_axi_araddr == WORD_BAD_FRAMES) begin
+      address_counter = 1'b1;
+      address_counter_index = 6'd1;
+    end else if (s_axi_araddr[11:7] == 5'b00010) begin
+      address_counter = 1'b1;
+      address_counter_index = 6'd2 + {1'b0, s_axi_araddr[6:2]};
+    end
+  end
+
+  // Register the counter index at the address handshake. The core domain then has one core
+  // period to select the counter into its register and one to bring it here by read_go.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_counter <= 1'b0;
+      counter_read_index <= 6'd0;
+    end else if (read_address_take) begin
+      read_counter <= address_counter;
+      counter_read_index <= address_counter_index;
+    end
+  end
+
   // Decode the read
   always_comb begin
-    read_counter = 1'b0;
-    counter_read_index = 6'd0;
-    if (read_word == WORD_FRAMES) begin
-      read_counter = 1'b1;
-      counter_read_index = 6'd0;
-    end else if (read_word == WORD_BAD_FRAMES) begin
-      read_counter = 1'b1;
-      counter_read_index = 6'd1;
-    end else if (read_word[9:5] == 5'b00010) begin
-      read_counter = 1'b1;
-      counter_read_index = 6'd2 + {1'b0, read_word[4:0]};
-    end
     read_legal = 1'b1;
     case (read_word)
       WORD_ID: read_value = BLOCK_ID;

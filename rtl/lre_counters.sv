@@ -45,6 +45,9 @@ module lre_counters (
   logic clear_seen;
   logic clear_now;
 
+  // Read port
+  logic [31:0] selected;
+
   // Register the engine pulses after their long wires
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,7 +144,18 @@ module lre_counters (
     assign count[i] = value;
   end
 
-  // Read port
-  assign read_value = (read_index < 6'(COUNTERS)) ? count[read_index] : 32'd0;
+  // Select the counter to read
+  assign selected = (read_index < 6'(COUNTERS)) ? count[read_index] : 32'd0;
+
+  // Register the selection every core cycle. The index leaves a cfg_clk register and the
+  // read data is taken at the next cfg_clk edge, so the multiplexer and the wire to the
+  // AXI slave each get one core period.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_value <= 32'd0;
+    end else begin
+      read_value <= selected;
+    end
+  end
 
 endmodule

@@ -68,5 +68,5 @@ reason = "a descriptor starts at most 31 below the frame's largest and covers at
 
 [[coverage.exclude]]
 module = "lre_counters"
-text = ["assign read_value = (read_index < 6'(COUNTERS))"]
+text = ["assign selected = (read_index < 6'(COUNTERS))"]
 reason = "the register decoder gives only counter numbers 0 to 33, all below COUNTERS"
