@@ -258,10 +258,13 @@ module lre_array_tb;
     return cfg_cycle <= cfg_release_cycle + 1;
   endfunction
 
+  // With test_mode bypassing the synchronizer, the cfg domain can leave reset at the first edge
+  // after the pin, so the ports may be ready in the cycle after the release
   function automatic bit cfg_reset_seen();
     if (!cfg_rst_n)
       return cfg_cycle >= cfg_assert_cycle + CFG_RESET_REACH;
-    return cfg_cycle <= cfg_release_cycle + 1 && cfg_release_cycle >= cfg_assert_cycle + CFG_RESET_REACH;
+    return cfg_cycle <= cfg_release_cycle + (test_mode ? 0 : 1) &&
+           cfg_release_cycle >= cfg_assert_cycle + CFG_RESET_REACH;
   endfunction
 
   // Stream drivers and their settings
