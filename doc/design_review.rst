@@ -9,7 +9,7 @@ plan, the specification and the change itself; its other cases (event order, los
 duplication under every ``evt_ready`` pattern, counter timing, reset in mid-traffic, credits
 and the per-engine copies) were worked through in simulation and found sound. Row 22 was
 raised against the skid buffer's second copy of its entry flags, from the change itself.
-Rows 23 and 24 come from the timing of the top's first routed layout (run top-route-2), each
+Rows 23 to 25 come from the timing of the top's first routed layout (run top-route-2), each
 with the change to the top's RTL that answers it.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
@@ -242,3 +242,16 @@ that the design now carries, or the reason that none does. A bench run is named 
      - counter reads in every bench run, each held between the counter's values at the
        two ends of the read; ``+test=backpressure`` (a clear in the same cycle as an
        update)
+   * - 25
+     - ``u_ack_port`` stands at the west pins and fed ``u_decoder`` in the hub directly.
+       On the top's first routed layout (run top-route-2),
+       ``u_ack_port.primary[66]_reg`` to ``u_decoder.u_splitter.end_before[16]_reg`` failed
+       by 526.9 ps: about 330 ps of wire and 720 ps of splitter logic.
+     - serious
+     - A second 84-bit skid buffer, ``u_ack_beat``, registers the beat beside the decoder.
+       It adds 173 core flip-flops and one cycle of ACK latency, and keeps one beat per
+       cycle, because its ready comes from a register. The top's three core chains stay
+       under 2,500 flip-flops.
+     - ``+test=workload`` (``ranges_per_kcycle``), ``+test=decoder``,
+       ``+test=backpressure``; scan stitching in the clock stage, which stops on a chain
+       over 2,500

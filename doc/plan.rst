@@ -29,10 +29,12 @@ units of its own.
      - Instance
      - Job
    * - ``lre_skid_buffer``
-     - ``u_ack_port``, ``u_sent_port``
+     - ``u_ack_port``, ``u_ack_beat``, ``u_sent_port``
      - registered ACK and sent-record ports, with ready taken from a register; the ready
        keeps its own copy of the two entry flags, so that it stands at the input port while
-       the entries, their clock gates and the flags that drive them stand at the consumer
+       the entries, their clock gates and the flags that drive them stand at the consumer.
+       ``u_ack_beat`` registers the ACK beat a second time beside the decoder, one cycle
+       more of latency at full throughput
    * - ``lre_ack_decoder``
      - ``u_decoder``
      - parses ACK and ACK_ECN frames (``lre_field_splitter``, ``lre_field_classifier``,
@@ -909,6 +911,13 @@ gone for the counters. The stage's ready towards the merge is a register, so the
 grant and output logic in the hub never wait on the pin. The stage adds one cycle between
 the merge and ``evt_valid``. The counters take the event from the output register at the
 edge where it leaves, so a count still shows 2 cycles after the event.
+
+The ACK port (``u_ack_port``) stands at the west pins and the decoder in the hub. A beat
+that went straight from the port to the decoder's field splitter spent about 330 ps on the
+wire and 720 ps in the splitter, and failed by 526.9 ps on the routed top (run
+top-route-2). A second skid buffer (``u_ack_beat``) therefore registers the beat beside the
+decoder, so that the wire and the splitter each get a cycle. It adds one cycle of latency to
+the ACK path and keeps full throughput, because its ready also comes from a register.
 
 .. list-table::
    :header-rows: 1

@@ -64,6 +64,11 @@ module lre_array (
   logic [7:0] engine_reset_n;
 
   // ACK stream after the port buffer
+  logic port_beat_valid;
+  logic port_beat_ready;
+  logic [83:0] port_beat;
+
+  // ACK stream after the beat stage
   logic beat_valid;
   logic beat_ready;
   logic [83:0] beat;
@@ -159,6 +164,21 @@ module lre_array (
     .in_valid  (ack_valid),
     .in_ready  (ack_ready),
     .in_data   ({ack_space, ack_cid, ack_last, ack_keep, ack_data}),
+    .out_valid (port_beat_valid),
+    .out_ready (port_beat_ready),
+    .out_data  (port_beat)
+  );
+
+  // Register the beat again beside the decoder, since the port stands at the west pins
+  lre_skid_buffer #(
+    .WIDTH (84)
+  ) u_ack_beat (
+    .clk       (core_clk),
+    .rst_n     (ack_reset_n),
+    .scan_en   (scan_en),
+    .in_valid  (port_beat_valid),
+    .in_ready  (port_beat_ready),
+    .in_data   (port_beat),
     .out_valid (beat_valid),
     .out_ready (beat_ready),
     .out_data  (beat)
