@@ -715,7 +715,7 @@ Every engine is placed R0, so every copy has its clock pin in the same place.
 The keep-out has a hard placement blockage and routing blockages on M1 to M7. The hub is
 meant for the decoder, the steering and the merge, and the south band for the AXI slave, the
 counters' read path and the timebase. The top's own logic (12,000 cells estimated, about
-1,800 um2; 30,591 cells and about 4,400 um2 as synthesized) fills the hub to under a quarter,
+1,800 um2; 32,784 cells and about 4,170 um2 as synthesized) fills the hub to under a quarter,
 which leaves room for the repeaters of the long wires.
 
 The placer is not fenced to these areas. With the hub's and the band's registers held in
@@ -1077,9 +1077,9 @@ Each engine has 4 chains, each in one domain (``core_clk``). An engine holds 7,3
 flip-flops (the flow's first synthesis), so an engine chain holds about 1,850 and two of them
 together would exceed the 2,500 limit. The top therefore gives every engine chain a scan port
 of its own: chain 4k + c is chain c of ``u_engine<k>``, chains 0 to 31. The top's own
-flip-flops form chains 32, 33 and 36 (core), 34 (cfg) and 35 (time): the top's 5,694
-flip-flops (synthesis of commit b9595ba) hold about 5,400 on ``core_clk``, more than two chains
-of 2,500. ASAP7's ``SDFH`` has only an
+flip-flops form chains 32, 33 and 36 (core), 34 (cfg) and 35 (time): the top's 5,944
+flip-flops (synthesis of commit f8bb9f9) hold about 5,620 on ``core_clk``, more than two chains
+of 2,500, so each core chain holds about 1,875. ASAP7's ``SDFH`` has only an
 inverted output, so chains invert. No chain ends on the first stage of a synchronizer.
 
 The flow stitches the chains once the clock tree is built, leaf by leaf of the tree: a shift
