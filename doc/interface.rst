@@ -79,10 +79,11 @@ Minimum reset lengths
      - 4 ``time_clk`` cycles
      - two synchronizer stages in the time domain, and at least three ``core_clk`` edges of the synchronized time reset, which the core sees through its own two-stage synchronizer
 
-A pin held low for 4 cycles gives at least 3 cycles of synchronized reset, even when the
-first stage takes the assertion a cycle late and the release on time. The core reset's region register and the engine's port
-register delay the start and the end of the reset by the same cycle, so they do not shorten
-it, and 4 ``core_clk`` cycles still give every core flip-flop at least 3 cycles of reset.
+A pin held low for 4 cycles gives at least 3 cycles of synchronized reset, even when the first
+stage takes the assertion a cycle late and the release on time. The core reset's region
+register and the engine's port register delay the start and the end of the reset by the same
+cycle, so they do not shorten it, and 4 ``core_clk`` cycles still give every core flip-flop at
+least 3 cycles of reset.
 
 The clocks must run during reset. The resets are independent: you can hold any set of them
 low and release them in any order.
