@@ -9,6 +9,8 @@ plan, the specification and the change itself; its other cases (event order, los
 duplication under every ``evt_ready`` pattern, counter timing, reset in mid-traffic, credits
 and the per-engine copies) were worked through in simulation and found sound. Row 22 was
 raised against the skid buffer's second copy of its entry flags, from the change itself.
+Rows 23 to 25 come from the timing of the top's first routed layout (run top-route-2), each
+with the change to the top's RTL that answers it.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
 ``+test=`` argument, and a Murphi model by its file name without the extension.
@@ -209,3 +211,47 @@ that the design now carries, or the reason that none does. A bench run is named 
        a flag and its copy agree instead of being complements. A copy reset to the wrong
        value stops ``+test=backpressure`` at 176 ns.
      - every bench run (17 of 17 in ``signoff`` bench); ``+test=backpressure``
+   * - 23
+     - One synchronizer output drove the core reset of every unit of the top and the
+       ``core_rst_n`` port of all eight engines across the 540 um by 514 um die. On the top's
+       first routed layout (run top-route-2), after the clock tree,
+       ``u_core_reset_sync.synced_reg`` to ``ack_ready_reg`` failed setup by 489 ps, and the
+       sent ports' ``in_ready`` registers by 370 ps, with 1.37 ns of buffers on the way.
+     - serious
+     - ``lre_reset_fanout`` registers the synchronized reset after the test bypass, once for
+       each region: the ACK side, each sent port, the event side, the timebase's core side,
+       the ``STATUS`` bit and each engine. Its 20 registers carry the ``keep`` attribute,
+       and the synthesized top holds all 20. Every core unit and engine sees the reset one
+       cycle later, all in the same cycle. The minimum core reset stays 4 cycles, because
+       the register delays the start and the end of the reset alike.
+     - ``+test=reset_alone``, ``+test=reset_minimum`` (core reset reach of 5 cycles, test
+       bypass case); four-state simulation of the top; the top's next routed layout (not
+       run yet)
+   * - 24
+     - The counters' read value was a 34-to-1 selection of the core-domain counters on an
+       index decoded from the AXI slave's read address register, and the path from a
+       counter through the selection to ``s_axi_rdata`` had one core period. It failed by
+       278.6 ps on the top's first routed layout (run top-route-2).
+     - serious
+     - The AXI slave registers the counter index at the read address handshake, and the
+       counters register the selected counter every core cycle, reset to 0 with the
+       counters. The index to the read register and the read register to ``s_axi_rdata``
+       each get one core period, and a read keeps its latency. A read returns the counter's
+       value in the core cycle after the address handshake, one cycle earlier than before
+       (Interface specification, section "Configuration and status registers").
+     - counter reads in every bench run, each held between the counter's values at the
+       two ends of the read; ``+test=backpressure`` (a clear in the same cycle as an
+       update)
+   * - 25
+     - ``u_ack_port`` stands at the west pins and fed ``u_decoder`` in the hub directly.
+       On the top's first routed layout (run top-route-2),
+       ``u_ack_port.primary[66]_reg`` to ``u_decoder.u_splitter.end_before[16]_reg`` failed
+       by 526.9 ps: about 330 ps of wire and 720 ps of splitter logic.
+     - serious
+     - A second 84-bit skid buffer, ``u_ack_beat``, registers the beat beside the decoder.
+       It adds 173 core flip-flops and one cycle of ACK latency, and keeps one beat per
+       cycle, because its ready comes from a register. The top's three core chains stay
+       under 2,500 flip-flops.
+     - ``+test=workload`` (``ranges_per_kcycle``), ``+test=decoder``,
+       ``+test=backpressure``; scan stitching in the clock stage, which stops on a chain
+       over 2,500

@@ -191,15 +191,17 @@ Scan
      - ``time_clk``
 
 Shift with ``scan_en`` = 1 and ``test_mode`` = 1 and every clock at 100 MHz.
-``test_mode`` bypasses the reset synchronizers, so the reset pins act directly on the
-flip-flops. The scan flip-flops of ASAP7 have only an inverted output, so each chain inverts
+``test_mode`` bypasses the reset synchronizers, so the reset pins reach the flip-flops
+without synchronization. The core reset still passes its region registers, which are scan
+flip-flops of the top's core chains, so it reaches the core flip-flops one edge after the
+pin. The scan flip-flops of ASAP7 have only an inverted output, so each chain inverts
 at every stage. Every clock gate passes the clock while ``scan_en`` is 1. In functional use
 tie ``scan_en`` and ``test_mode`` to 0.
 
 No chain may exceed 2,500 flip-flops. An engine chain holds about 1,850 (Design
 specification, section "Scan"). The flow stitches them on the built clock tree: each engine
-has chains of 1,848, 1,848, 1,847 and 1,847 flip-flops. The top's own core flip-flops (5,380
-at the synthesis of commit 11c7768) are cut into three chains of about 1,800. The order of each chain is written to the level's
+has chains of 1,848, 1,848, 1,847 and 1,847 flip-flops. The top's own core flip-flops (about 5,620
+at the synthesis of commit f8bb9f9) are cut into three chains of about 1,875. The order of each chain is written to the level's
 ``reports/scan_chains.txt`` in the build folder.
 
 Power

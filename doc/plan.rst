@@ -29,10 +29,12 @@ units of its own.
      - Instance
      - Job
    * - ``lre_skid_buffer``
-     - ``u_ack_port``, ``u_sent_port``
+     - ``u_ack_port``, ``u_ack_beat``, ``u_sent_port``
      - registered ACK and sent-record ports, with ready taken from a register; the ready
        keeps its own copy of the two entry flags, so that it stands at the input port while
-       the entries, their clock gates and the flags that drive them stand at the consumer
+       the entries, their clock gates and the flags that drive them stand at the consumer.
+       ``u_ack_beat`` registers the ACK beat a second time beside the decoder, one cycle
+       more of latency at full throughput
    * - ``lre_ack_decoder``
      - ``u_decoder``
      - parses ACK and ACK_ECN frames (``lre_field_splitter``, ``lre_field_classifier``,
@@ -64,6 +66,12 @@ units of its own.
    * - ``lre_reset_sync``
      - ``u_core_reset_sync``, ``u_cfg_reset_sync``, ``u_time_reset_sync``
      - one reset synchronizer for each clock
+   * - ``lre_reset_fanout``
+     - ``u_core_reset_fanout``
+     - one register of the synchronized core reset for each region of the die: the ACK side
+       (``u_ack_port``, ``u_ack_beat``, ``u_decoder``, ``u_steer``), each sent port, the
+       event side (``u_merge``, ``u_event_port``, ``u_counters``), the core side of
+       ``u_timebase``, the ``STATUS`` bit and each engine; 20 in all, kept apart in synthesis
 
 .. list-table:: Units of ``lre_engine``
    :header-rows: 1
@@ -405,8 +413,15 @@ The engine has only ``core_clk``. ``cfg_clk`` arrives as its own pin because the
 unit divides it, so the SDC creates it on that pin with twice the period and the same rising
 edge, and the paths between the two are timed as synchronous. The ``cfg_clk`` tree in the
 south band is balanced to the arrival of ``core_clk`` at the core registers that it
-exchanges data with (the counters and ``TIME`` read by AXI, the configuration outputs and the
-counter clear).
+exchanges data with (the counters' read register and ``TIME`` read by AXI, the configuration
+outputs, the counter read index and the counter clear).
+
+A counter read crosses twice. The AXI slave registers the counter index at the read address
+handshake, from ``s_axi_araddr``, at a ``cfg_clk`` edge that is also a ``core_clk`` edge. The
+counters select the counter on that index and register it at the next ``core_clk`` edge, and
+the slave registers the read data at the following ``cfg_clk`` edge. Each of the two paths
+gets one core period. The selection as one path from the counters to ``s_axi_rdata`` failed
+by 278.6 ps on the routed top (run top-route-2).
 
 Crossings
 ~~~~~~~~~
@@ -431,11 +446,11 @@ Crossings
      - ``lre_reset_sync``, two stages in the domain's own clock
      - ``set_max_delay`` with ``set_false_path -hold``
    * - Core to cfg
-     - counters, ``TIME`` and ``STATUS`` read straight by the AXI slave
+     - the counters' read register, ``TIME`` and ``STATUS`` read straight by the AXI slave
      - synchronous, one ``core_clk`` period from a core edge to the next ``cfg_clk`` edge
    * - Cfg to core
-     - configuration registers (static) and the counter clear, a cfg pulse that the core
-       takes once
+     - configuration registers (static), the counter read index and the counter clear, a
+       cfg pulse that the core takes once
      - synchronous, one ``core_clk`` period
 
 Clock gates
@@ -700,7 +715,7 @@ Every engine is placed R0, so every copy has its clock pin in the same place.
 The keep-out has a hard placement blockage and routing blockages on M1 to M7. The hub is
 meant for the decoder, the steering and the merge, and the south band for the AXI slave, the
 counters' read path and the timebase. The top's own logic (12,000 cells estimated, about
-1,800 um2; 30,591 cells and about 4,400 um2 as synthesized) fills the hub to under a quarter,
+1,800 um2; 32,784 cells and about 4,170 um2 as synthesized) fills the hub to under a quarter,
 which leaves room for the repeaters of the long wires.
 
 The placer is not fenced to these areas. With the hub's and the band's registers held in
@@ -897,6 +912,13 @@ grant and output logic in the hub never wait on the pin. The stage adds one cycl
 the merge and ``evt_valid``. The counters take the event from the output register at the
 edge where it leaves, so a count still shows 2 cycles after the event.
 
+The ACK port (``u_ack_port``) stands at the west pins and the decoder in the hub. A beat
+that went straight from the port to the decoder's field splitter spent about 330 ps on the
+wire and 720 ps in the splitter, and failed by 526.9 ps on the routed top (run
+top-route-2). A second skid buffer (``u_ack_beat``) therefore registers the beat beside the
+decoder, so that the wire and the splitter each get a cycle. It adds one cycle of latency to
+the ACK path and keeps full throughput, because its ready also comes from a register.
+
 .. list-table::
    :header-rows: 1
 
@@ -1035,8 +1057,16 @@ asynchronous reset. Only control state is reset (valids, pointers, credits, coun
 open, armed and recovery bits). The flight map, the memories and the datapath registers are
 not, since an OPEN initializes a connection.
 
-The core reset reaches each engine as ``core_rst_n`` and is registered once more at the
-engine's port. The time reset is synchronized in the time domain for the count, and its
+The synchronized core reset, after the test bypass, passes ``lre_reset_fanout``: one
+register for each region of the die, placed near the units it serves. A single driver
+reached every core unit and engine across the 540 um by 514 um die through a chain of
+repair buffers, and missed timing by 489 ps after the clock tree (run top-route-2). Each region register
+drives a local net instead, so the wire across the die is a register-to-register path of
+its own. Every core unit and every engine takes the reset through exactly one region
+register, so all of them see it in the same cycle. The registers carry the ``keep``
+attribute, because synthesis otherwise merges equal registers into one. The core reset
+reaches each engine as ``core_rst_n`` from its region register and is registered once more
+at the engine's port. The time reset is synchronized in the time domain for the count, and its
 synchronized value passes through a second ``lre_sync`` in the core domain, which tells the
 ``now`` accumulator to stand still and take a new base.
 
@@ -1047,9 +1077,9 @@ Each engine has 4 chains, each in one domain (``core_clk``). An engine holds 7,3
 flip-flops (the flow's first synthesis), so an engine chain holds about 1,850 and two of them
 together would exceed the 2,500 limit. The top therefore gives every engine chain a scan port
 of its own: chain 4k + c is chain c of ``u_engine<k>``, chains 0 to 31. The top's own
-flip-flops form chains 32, 33 and 36 (core), 34 (cfg) and 35 (time): the top's 5,694
-flip-flops (synthesis of commit b9595ba) hold about 5,400 on ``core_clk``, more than two chains
-of 2,500. ASAP7's ``SDFH`` has only an
+flip-flops form chains 32, 33 and 36 (core), 34 (cfg) and 35 (time): the top's 5,944
+flip-flops (synthesis of commit f8bb9f9) hold about 5,620 on ``core_clk``, more than two chains
+of 2,500, so each core chain holds about 1,875. ASAP7's ``SDFH`` has only an
 inverted output, so chains invert. No chain ends on the first stage of a synchronizer.
 
 The flow stitches the chains once the clock tree is built, leaf by leaf of the tree: a shift
