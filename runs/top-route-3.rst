@@ -1,0 +1,141 @@
+Top rebuilt on the final engine views, with the RTL proposed for freeze
+=====================================================================
+
+The first routed top (``top-route-2.rst``) was built on early engine views and missed
+setup by 526.9 ps. This record follows its worst paths to their causes in the clock
+roots, the pins, the SDC and the RTL, shows two trial builds on the final engine views
+(top-place-17 and top-place-18, with their trees top-cts-6 and top-cts-7), and then the
+rebuild of the top from the new RTL to GDS and sign-off (top-place-19, top-cts-8,
+top-route-3). Setup is at SS and hold at FF, as in the flow's reports.
+
+Clock roots 400 ps apart after routing
+--------------------------------------
+
+On the final layout of top-route-2 the worst path, ``u_ack_port.primary[66]_reg`` to
+``u_decoder.u_splitter.end_before[16]_reg``, lost 400 ps to clock skew between two top
+register roots of one quadrant:
+
+.. code-block:: text
+
+   clock_tap_nw/Y                  286.7   (launch)
+   max_length12129/Y               398.7   repair buffer on the way to the copy's chain
+   clock_delay_176/Y               522.1   first of 23 delay cells at x 8 um
+   clone_1_clock_registers_nw_1/Y 1180.1
+   u_ack_port.primary[66]_reg/CLK 1267.8
+   clock_registers_nw_1/Y          779.5   (capture, one period later: 1984.2)
+
+The tree stage had balanced every root to 972 ps on wires estimated from placement.
+The copy of the root that the tree builder made stood at x 5.35 um, 175 um from its
+tap, and its chain of delay cells had been spread by legalization over y 241 to 281 um
+of the full west band, so that its last hops were 40 to 60 um long. Read on the tree
+stage's own database after repair, the four copies of roots already arrived 60 to 160
+ps after the others.
+
+Fix (``flow/lre_array/roots.tcl``, ``flow/lre_array/rebalance.tcl``): the balance can
+now shorten a chain as well as lengthen it, and the route stage balances the roots again
+on the global routes, with an incremental route after each round. On top-cts-7 the roots
+arrived at 884 to 998 ps on the global routes, and three rounds brought them within 14.5
+ps (setup -280.0 to -244.4 ps). A first version ran the balance ahead of
+``repair_design``, which then stopped with EST-0104 (inconsistent parasitics); it now
+runs after the route stage's repair.
+
+The trunk from the centre to the taps and on to the engines' clock pins was one
+unrepeated wire a leg, and brought the pins to 254 to 560 ps, so that every root of the
+top's registers was delayed to 955.7 ps. With a repeater every 70 um in the channels and
+the clock pin under the centre engine, the pins arrive at 491 to 525 ps on the same
+estimate, and the target falls to 898.5 ps (a trial on the placement of top-place-18).
+
+Pins
+----
+
+The pin placer put the ACK stream's 86 pins within 8 um (y 255.5 to 263.7 um), the
+event stream's 130 within 12 um, and interleaved the eight sent streams over y 232 to
+513 um each. The port registers follow their pins, and after the tree the west band
+carried 7,700 of a one-pass global route's 14,549 overflow (top-cts-6). Each sent stream
+now takes an even share of its engine's row on the west edge, the ACK stream the
+north row's lowest part, level with the hub, and the event stream the whole of its
+110 um on the east edge (``flow/lre_array/pins.tcl``). After the tree of top-place-18
+the one-pass overflow was 8,583, none of it in the west band.
+
+.. list-table:: One-pass global route (``-congestion_iterations 1``)
+   :header-rows: 1
+
+   * - Database
+     - Overflow
+     - West band (x below 50 um)
+   * - top-place-17, placed
+     - 7,640
+     - 104
+   * - top-place-18, placed
+     - 8,040
+     - 0
+   * - top-cts-6 (pins as before)
+     - 14,549
+     - 7,702
+   * - top-cts-7 (pins spread)
+     - 8,583
+     - 0
+
+Most of what remains is horizontal, on M6 over the north edges of ``u_engine6`` and
+``u_engine7`` (x 300 to 450 um, y 150 to 200 um), where the counters, the merge and the
+event port's spares gather around the south-east tap. The congestion report also shows
+gcells with a usage of 200 on the trunk's nets, whose non-default rule names only M6 and
+M7. Those entries are the report's: with the rule taken off, or extended to every layer,
+the router's own total stayed at 8,753 and 8,617.
+
+Constraints
+-----------
+
+The reset ports' bound (``set_max_delay -ignore_clock_latency``) had no ``-to``. With
+``test_mode`` at 0 the core synchronizer's test bypass passes nothing on, and the bound
+then ended a path of its own at the bypass gate, far from the port (-279.1 ps after the
+tree of top-place-16). The bound now names the synchronizers' first stages (+190.5 ps
+and +116.3 ps after the tree of top-place-17).
+
+The scan port budgets took chains 35 and 36 for cfg_clk and time_clk, while the stitcher
+and the interface specification put them on 34 and 35. Sign-off then read two chain ends
+as crossings without a bound. Chains 34 and 35 now get their own clocks' budgets.
+
+RTL
+---
+
+Three structural paths of top-route-2 called for RTL changes (design review rows 23 to
+25): the core reset's fan-out from one synchronizer across the die (-489 ps after the
+tree of top-place-16), the counters' 34-way read into ``s_axi_rdata`` in one core period
+(-278.6 ps), and the ACK port at the west pins feeding the decoder's splitter (-526.9
+ps). The core reset now passes one kept register per region (``lre_reset_fanout``, 20
+registers, all present in the netlist), the counter read is registered on each side,
+and a second skid buffer (``u_ack_beat``) registers the ACK beat beside the decoder.
+Synthesis: 32,784 cells and 5,944 flip-flops (32,318 and 5,712 before).
+
+Bench 17 of 17, coverage 99.86% of lines and 99.01% of branches, four-state checks pass
+at both levels. Mutants: 27 of 30 caught. The third survivor is new: bit 23 of engine 1's
+copy of ``now`` stuck at 0 (``lre_timebase.sv``), which needs 2^23 ticks (53.7 ms of
+``time_clk``) that no bench run reaches. A bench test that moved ``now`` forward by
+writing into the design killed it, but sign-off's design check refuses a bench that
+reaches inside the design, so the test was not kept and the mutant stays listed.
+
+Trials on the final engine views
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed WNS / TNS (ps)
+     - After the tree and repair, WNS / TNS / hold (ps)
+   * - top-place-17 / top-cts-6
+     - final engine views, old pins, first roots library
+     - -304.1 / -6,960
+     - -419.1 / -49,890 / +14.8
+   * - top-place-18 / top-cts-7
+     - pins spread
+     - -356.0 / -84,451
+     - -350.2 / -107,686 / +6.7
+
+On top-cts-6 the reset's fan-out still led (-419.1 ps, ``ack_ready_reg``). On top-cts-7
+the event port's select stood beside the merge, 400 ps of wire ahead of its output
+registers (-350.2 ps, ``u_event_port.spare_valid_reg`` to ``evt_data[35]_reg``). The
+placement stage now moves the gate that alone feeds a port register's data input with
+the register.
