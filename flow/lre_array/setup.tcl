@@ -75,12 +75,17 @@ set route_adjustments {M2-M7 0.1}
 # with 2, 3, 5 and 10) and had not ended after 25 minutes; with one it ends in under
 # a minute, and the detailed router takes the overflow left (runs/top-route-2.rst)
 set grt_congestion_iterations 1
-# No timing repair on the global routes, only slew and capacitance: on top-cts-5, at
-# -435 ps and 1,160 failing endpoints, the first pass of setup repair had not ended
-# after 15 minutes, and that of hold repair (1,782 endpoints) after 25, each on one
-# thread. Setup and hold are repaired after the tree (runs/top-route-2.rst)
-set route_repair_setup 0
+# Setup repair on the global routes; hold repair there is off. On top-cts-5 (1,160
+# failing endpoints) the first pass of setup repair had not ended after 15 minutes;
+# on top-cts-8 100 were left after the tree. Hold repair had not ended its first pass
+# after 25 minutes on top-cts-5 and 21 on top-cts-7, so rebalance.tcl mends hold with
+# delay cells instead (runs/top-route-3.rst)
+set route_repair_setup 1
 set route_repair_hold 0
+# Repeat long wires on the global routes: the event valid of u_engine0 reached the
+# merge over one wire of 81 fF, 634 ps with 234 ps of slew, which no slew limit
+# flagged (-519.4 ps after the tree, top-cts-8)
+set route_max_wire_um 200
 set route_thread_count 10
 # Clock roots balanced again on the global routes
 set post_global_route_tcl flow/lre_array/rebalance.tcl

@@ -29,7 +29,11 @@ report_stage 5_grt
 
 # Repair on the routed wires' parasitics, then legalize and reroute what changed;
 # rerouting during repair updates the routes after every buffer and took over 30 minutes
-repair_design
+set design_options {}
+if {[info exists route_max_wire_um]} {
+  lappend design_options -max_wire_length $route_max_wire_um
+}
+repair_design {*}$design_options
 if {![info exists route_repair_setup] || $route_repair_setup} {
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 }
