@@ -139,3 +139,58 @@ the event port's select stood beside the merge, 400 ps of wire ahead of its outp
 registers (-350.2 ps, ``u_event_port.spare_valid_reg`` to ``evt_data[35]_reg``). The
 placement stage now moves the gate that alone feeds a port register's data input with
 the register.
+
+Rebuild on the new RTL
+----------------------
+
+top-place-19 is the RTL of the merge commit 4fac1a2 with every change above, placed with
+the spread pins; top-cts-8 its tree; top-route-3 its routing, final stage and GDS. The
+stages ran one after another from the checkout (``flow/stages/run.tcl``), with the flow of
+commit e948fe1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS / TNS at FF (ps)
+     - Cells
+   * - placed (``4_place``)
+     - -417.4 / -4,944
+     - +15.2 / 0
+     -
+   * - tree built (``5_cts_built``)
+     - -554.0 / -161,291
+     - -281.0 / -57,384
+     -
+   * - after repair (``5_cts``)
+     - -519.3 / -12,966
+     - -147.4 / -1,943
+     - 47,712
+   * - global route (``5_grt``)
+     - -414.9 / -16,673
+     - -144.4 / -38,275
+     -
+   * - repair and root balance (``5_grt_balanced``)
+     - -248.9 / -3,895
+     - -75.0 / -12,213
+     -
+   * - hold mended (``5_grt_hold``)
+     - -248.9 / -3,829
+     - -74.4 / -7,667
+     - 49,663
+
+After the tree the worst path ran from ``u_engine0``'s event valid to the merge's pointer
+over one unrepeated wire of 81 fF (634 ps, 234 ps of slew), which the slew limit did not
+flag. The route stage now repeats wires over 200 um and repairs setup on the global
+routes again: 453 endpoints, -415.4 to -162.4 ps in 10 minutes. The root balance then
+took the useful skew that the merge had enjoyed (its registers were clocked 231 ps after
+the engine's pin) and left the merge's grant from ``u_engine5`` as the worst path, at
+-248.9 ps: the round robin over eight engines spread across the die is one cycle deep
+in the RTL. The hold mend found 716 inputs under its 15 ps margin and put 728 delay cells on those with setup room; the worst misses left are
+the sent ports' data inputs (-74.4 ps on ``sent_data[109]``), whose port registers are
+clocked later than the mean and have no setup room for a delay cell.
+
+The first global route of top-cts-8 (one pass, scratch session) overflowed by 11,927,
+6,102 of it on M6 and 3,733 on M2, most of it over the north edges of ``u_engine6`` and
+``u_engine7`` around the south-east tap.

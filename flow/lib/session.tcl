@@ -710,11 +710,14 @@ proc buffer_block_outputs {cell} {
     lassign [$bterm getFirstPinLocation] found x y
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    # The port keeps its net, so that no inner net carries the port's name: the
+    # netlist writer joins such a net to the port, which looped the buffer on itself
     set buffer [odb::dbInst_create $block $master output_[$bterm getName]]
-    set output [odb::dbNet_create $block output_[$bterm getName]_net]
-    $bterm connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
+    set input [odb::dbNet_create $block output_[$bterm getName]_net]
+    $driver disconnect
+    $driver connect $input
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr count

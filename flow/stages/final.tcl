@@ -20,6 +20,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 filler_placement [kit_fill_cells $vts]
+
+set block [ord::get_db_block]
+
+# Rename any inner net that carries a port's name without being on that port; the
+# netlist writer joins it to the port. The placement stage once left the engines'
+# scan outputs so, and the final netlist looped 12 output buffers on themselves
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename [$bterm getName]_inner
+    puts "final: net [$bterm getName] renamed [$bterm getName]_inner"
+  }
+}
 global_connect
 check_placement -verbose
 check_supplies
