@@ -225,8 +225,8 @@ that the design now carries, or the reason that none does. A bench run is named 
        cycle later, all in the same cycle. The minimum core reset stays 4 cycles, because
        the register delays the start and the end of the reset alike.
      - ``+test=reset_alone``, ``+test=reset_minimum`` (core reset reach of 5 cycles, test
-       bypass case); four-state simulation of the top; the top's next routed layout (not
-       run yet)
+       bypass case); four-state simulation of the top; the top's routed layout of run
+       top-route-3, where no reset path is among the failing ones
    * - 24
      - The counters' read value was a 34-to-1 selection of the core-domain counters on an
        index decoded from the AXI slave's read address register, and the path from a

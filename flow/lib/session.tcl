@@ -712,8 +712,9 @@ proc buffer_block_outputs {cell} {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
     # The port keeps its net, so that no inner net carries the port's name: the
     # netlist writer joins such a net to the port, which looped the buffer on itself
-    set buffer [odb::dbInst_create $block $master output_[$bterm getName]]
-    set input [odb::dbNet_create $block output_[$bterm getName]_net]
+    set name output_[string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master $name]
+    set input [odb::dbNet_create $block ${name}_net]
     $driver disconnect
     $driver connect $input
     [$buffer findITerm A] connect $input

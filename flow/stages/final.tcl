@@ -23,14 +23,19 @@ filler_placement [kit_fill_cells $vts]
 
 set block [ord::get_db_block]
 
-# Rename any inner net that carries a port's name without being on that port; the
-# netlist writer joins it to the port. The placement stage once left the engines'
-# scan outputs so, and the final netlist looped 12 output buffers on themselves
+# Rename any inner net that carries a port's name without being on that port, and
+# the output buffers' cells and nets named with a port's brackets. The netlist writer
+# joins the first to the port, which looped 32 output buffers on themselves, and
+# extraction and power read the second as bus bits (runs/top-route-3.rst)
 foreach bterm [$block getBTerms] {
   set net [$block findNet [$bterm getName]]
   if {$net ne "NULL" && [$bterm getNet] ne $net} {
-    $net rename [$bterm getName]_inner
-    puts "final: net [$bterm getName] renamed [$bterm getName]_inner"
+    $net rename [string map {[ _ ] {}} [$bterm getName]]_inner
+  }
+}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regexp {^output_.*\[} [$object getName]]} {
+    $object rename [string map {[ _ ] {}} [$object getName]]
   }
 }
 global_connect

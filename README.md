@@ -10,10 +10,10 @@ registers and the timebase.
 
 ![Routed lre_array](doc/images/lre_array_final.png)
 
-*`lre_array` as streamed to GDS (run top-route-2; placement and tree on commit 66834ac,
-routing and final stage on 2dc9592), metal layers M5 to M7 only: the eight engines in the 3 by
-3 grid with their own layouts merged, the keep-out at the north edge (empty), the top's
-routing over the engines on M7.*
+*`lre_array` as streamed to GDS (run top-route-3, RTL of commit 4fac1a2, flow of commit
+b003e0a), metal layers M5 to M7 only: the eight engines in the 3 by 3 grid with their own
+layouts merged, the keep-out at the north edge, the top's routing over the engines on M6 and
+M7. The densest routing lies over the north edges of the south-east engines.*
 
 ![Final lre_engine](doc/images/lre_engine_final.png)
 
@@ -21,94 +21,86 @@ routing over the engines on M7.*
 only: the ten memories along the west, east and south edges, the logic between them, the M5
 and M6 straps.*
 
-**Status: not signed off.** The engine has been taken to GDS a fourth time, with buffers at its
-outputs: it now meets setup (+17.2 ps at SS) and hold (+8.6 ps) in sign-off, and its open
-items are the detailed router's 161 violations (131 markers in sign-off, 6 DRC markers and 20
-LVS shorts), 21 pins over the slew limit and the port registers' clock spread. The top was
-taken through its tree, routing, GDS and a full sign-off run for the first time, after its
-global route was mended (the engine's abstract closed M7 over every strap row). It misses
-timing by far (-721.4 ps after its tree, -526.9 ps on the final layout) and its routing is a
-first, one-pass look (75,039 violations). The RTL (commit 8f94864) is **not proposed for freeze**. Figures below
-come from the runs and commits named beside them; the flow and records of this README are at
-the head of main.
+**Status: not signed off.** Both levels reach GDS and a full sign-off run, and every miss is
+listed in `signoff/pending`. The engine meets setup (+17.2 ps at SS) and hold (+8.6 ps) in
+sign-off; its run at this session's commits reads SIGNOFF OPEN, with routing, DRC, LVS and slew
+open. The top was rebuilt from new RTL on the final engine views (top-route-3): setup
+@@TOPSETUP@@ and hold @@TOPHOLD@@ in sign-off, against -526.9 ps and -243.3 ps on the first routed top, and
+20,107 router violations after five passes, against 75,039 after one. The RTL of commit
+**4fac1a2 is proposed for freeze**: the reset fan-out, the counter read and the ACK path that
+the first routed top reported are changed there, and what is left in timing is the event
+merge's one-cycle round robin across the die and the top's clock tree, which the flow
+addresses. Figures below come from the runs and commits named beside them; the flow and
+records of this README are at the head of main.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,000 | bench, 8f94864 |
-| Bench runs passing | all 12 | 12 of 12 (17 of 17 bench items in `signoff`) | bench, 8f94864 |
-| Coverage, lines and branches | 90% each | top 99.86% / 99.40%; engine 100% / 99.0% | coverage, cf12d90; engine-route-4 |
-| Mutants caught, all modules / control | at least 85% / 70% | top: 28 of 30 (93.3%) / 100%, two survivors listed below | mutants, cf12d90 |
-| Gate-level simulation, synthesized and final netlists | every run passes | engine: 24 of 24 (synthesized and final); top: 24 of 24 in its sign-off run | engine-route-4, 8f94864; top-route-2 |
+| ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,002 | bench, 4fac1a2 |
+| Bench runs passing | all 12 | 12 of 12 (17 of 17 bench items in `signoff`) | bench, 4fac1a2; top-route-3 sign-off |
+| Coverage, lines and branches | 90% each | top 99.86% / 99.01%; engine 100% / 99.0% | coverage, 4fac1a2; engine-route-4 |
+| Mutants caught, all modules / control | at least 85% / 70% | top: 27 of 30 (90.0%) / 100%, three survivors listed below | mutants, 4fac1a2 |
+| Gate-level simulation, synthesized and final netlists | every run passes | engine: 24 of 24; top: @@GATESIM@@ | engine-route-4; top-route-3 |
 | Engine cells | about 22,000 (planned), 44,000 ceiling | 38,444 synthesized; 42,117 placed in the final layout | engine-route-4, 66834ac |
-| Top's own cells | about 12,000 (planned), 24,000 ceiling | 32,318 synthesized, over the ceiling; 47,642 after its tree and repair on the global routes | top-route-2, 66834ac |
+| Top's own cells | about 12,000 (planned), 24,000 ceiling | 32,784 synthesized, over the ceiling; 49,663 after its tree and the route stage's repair | top-route-3, 4fac1a2 |
 | Engine starting utilization | 54% | 54.4% | engine-route-4 (`make check-final-engine`) |
-| Engine setup / hold on the final layout (extracted) | 0 / 0 | +17.2 ps / +8.6 ps in sign-off (+4.2 ps hold in the flow) | engine-route-4, 66834ac |
+| Engine setup / hold on the final layout (extracted) | 0 / 0 | +17.2 ps / +8.6 ps in sign-off | engine-route-4, 66834ac; sign-off again at e948fe1 |
 | Engine detailed routing | no violation | 161 after five passes (1 h 01 min); sign-off reads 131 markers | engine-route-4, 66834ac |
 | Engine static IR drop | at most 1% | VDD 0.583%, VSS 0.556% (signoff `ir`) | engine-route-4, 66834ac |
 | Engine power on the workload | | 41.15 mW at TT, `+test=workload` (signoff `power`) | engine-route-4, 66834ac |
-| Top setup WNS at SS, placed | no worse than -60 ps | -304.0 ps, TNS -13,583 ps (top-place-16); the routed layout comes from top-place-14 (-323.8 ps) | top-place-16, 73e1545 |
-| Top setup / hold after its tree and repair | | -721.4 ps, TNS -122,429 ps / -23.3 ps | top-cts-5, 66834ac |
-| Top global route (one extra pass) | no overflow | 45,205 before; 7,407 on top-place-14; 23,569 after the tree | top-route-2 |
-| Top final layout | 0 setup / 0 hold, no routing violation | setup -526.9 ps (TNS -215,449 ps) / hold -227.4 ps at the flow's corners; 75,039 router violations after one pass | top-route-2, placement and tree on 66834ac, routing and final stage on 2dc9592 |
-| Top static IR drop | at most 2% | VDD 3.41%, VSS 3.35% (signoff `ir`), with the supplies fed over the M9 pin shapes; worst inside `u_engine2` | top-route-2 |
-| SLVT share of cells | at most 35% per level | engine 0%; top 0% (0 of 47,634 cells) | engine-route-4; top-route-2 |
-| Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains, core chains of 1,800, 1,799 and 1,799, cfg 246, time 68 | engine-route-4; top-cts-5 |
-| Scan shift through every chain | every chain | engine final netlist: 4 of 4 pass; top final netlist: 37 of 37 chains pass (own order file of chains 32 to 36 traced, see below) | engine-route-4; top-route-2 |
-| Four-state simulation, no control output unknown after reset | both levels | both pass (RTL, 8f94864) | own checks |
-| Port registers' clock arrival | within 30 ps of the mean | engine final layout: 199.0 to 270.9 ps at SS, spread 71.9 ps; top: core_clk 714 port registers at 180.7 to 674.9 ps, spread 494.1 ps; cfg_clk 7.4 ps; time_clk 31.9 ps | engine-route-4; top-route-2 |
-| Flat timing across the hierarchy | 0 / 0 | both netlists, every engine's parasitics: func at SS setup -873.4 ps (core_clk), -278.6 ps (cfg_clk), hold -190.8 ps; at FF setup -236.3 ps, hold -212.3 ps (`make flat-timing`) | top-route-2 |
+| Top setup WNS at SS, placed | no worse than -60 ps | -417.4 ps, TNS -4,944 ps (the event merge's grant from `u_engine0`) | top-place-19, 4fac1a2 |
+| Top setup / hold after its tree and repair | | -519.3 ps, TNS -12,966 ps / -147.4 ps | top-cts-8, 4fac1a2 |
+| Top setup / hold after the route stage (global routes) | | -248.9 ps, TNS -3,829 ps / -74.4 ps | top-route-3, e948fe1 |
+| Top global route (one pass, after the tree) | no overflow | 11,927 (23,569 on the first routed top), 6,102 of it on M6 over the south-east engines' north edges | top-cts-8 |
+| Top detailed routing | no violation | 20,107 after five passes (3 h 04 min on 10 threads, peak 19.1 GB): 51,516, 30,008, 29,041, 22,007, 20,107 | top-route-3 |
+| Top final layout, flow's report | 0 setup / 0 hold | setup -360.0 ps (TNS -30,309 ps) / hold -78.4 ps | top-route-3 |
+| Top static IR drop | at most 2% | @@IR@@ | top-route-3 |
+| Top power on the workload | | @@POWER@@ | top-route-3 |
+| SLVT share of cells | at most 35% per level | engine 0%; top 0% (0 of 49,655 cells) | engine-route-4; top-route-3 (`make check-final-top`) |
+| Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains, core chains of 1,875, 1,874 and 1,874, cfg 253, time 68 | engine-route-4; top-cts-8 |
+| Scan shift through every chain | every chain | engine final netlist 4 of 4; top final netlist 37 of 37, with the order file of its own clock stage | engine-route-4; top-route-3 |
+| Four-state simulation, no control output unknown after reset | both levels | both pass | four-state, 4fac1a2 |
+| Port registers' clock arrival | within 30 ps of the mean | engine 71.9 ps spread; top core_clk 713 port registers at 217.8 to 642.6 ps (spread 424.8 ps), cfg_clk 21.6 ps, time_clk 15.6 ps | engine-route-4; top-route-3 |
+| Channels, keep-out | at most 12 um; keep-out empty | 10.8 and 11.664 um; one signal net (`net16625`) crosses the keep-out | top-route-3 (`make check-final-top`) |
+| Flat timing across the hierarchy | 0 / 0 | @@FLAT@@ | top-route-3 |
 | One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, b9595ba |
-| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF FAIL (22 checks pass; routing, drc, lvs, slew open; gatesim, failed in this run on a simulation check of the top's RTL, passes since; a stale setup row failed and is removed); top: SIGNOFF FAIL (16 checks pass, among them bench, gatesim, coverage, mutants, equiv and power at 340.8 mW; setup -526.9 ps, hold -243.3 ps; routing 67,046 markers, drc 7,988, lvs 1,453 shorts, ir 3.41%, clocks, slew, crossings and unread inputs not listed, the engine abstract older than the final one); figures in `runs/signoff.csv` | engine-route-4; top-route-2 |
+| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (25 checks pass; routing, drc, lvs, electrical open); top: @@TOPVERDICT@@; figures in `runs/signoff.csv` | engine, e948fe1; top-route-3, b003e0a |
 
 ## What is closed and what is open
 
-Closed: the interface and design specifications; the review table with its 22 findings; both
-Murphi models (`make model`); the reference model and the self-checking bench (twelve runs, all
-passing); coverage (90% and more at both levels, in CI); mutants at both levels (in CI);
-gate-level simulation of the engine's synthesized and final netlists; the full-size RTL of both
-levels; SDC by level and mode; the sign-off configurations; the flow from synthesis to GDS as
-scripted stages at both levels; scan stitching on the built clock tree, leaf by leaf; the
-engine's timing on its final layout; the engine's GDS, views and full sign-off runs; the top's
-first routed layout, GDS and full sign-off run; the own checks and simulations with their
-failing bad inputs; CI.
+Closed: the interface and design specifications; the review table with its 25 findings; both
+Murphi models (`make model`); the reference model and the self-checking bench; coverage and
+mutants at both levels (in CI); the RTL of both levels, proposed for freeze at 4fac1a2; SDC by
+level and mode; the sign-off configurations, with every crossing, unread input and constant
+output listed and the top's supplies fed at bump positions; the flow from synthesis to GDS as
+scripted stages at both levels; scan stitching on the built clock tree; both levels' GDS and
+full sign-off runs; the own checks with their failing bad inputs; CI.
 
 Open, each with its entry in `signoff/pending`, `runs/` or the review table:
 
-- **Engine routing**: 161 violations after five passes (`runs/engine-route-4.rst`); sign-off
-  reads 131 routing markers, 6 DRC markers and 20 LVS shorts, 48 of the markers among the
-  flight map's gated clock nets (x 80 to 120 um, y 120 to 140 um) and 40 by the pins of two
-  memories (x 60 to 80 um, y 40 to 60 um).
-- **Engine slew**: 21 pins over 320 ps at SS, worst 407 ps behind an input buffer. A repair
-  stage on the routed database was tried and stopped (its detailed route reported 706,117
-  violations); no repair on the routed database is in the flow.
-- **Engine port registers**: clock spread 71.9 ps against 60 ps.
-- **Top timing**: after the tree -721.4 ps (top-cts-5); the reset synchronizer's fan-out to the
-  port stages and the timebase copies (-304 ps placed on top-place-16), the counters into the
-  AXI read data, and the AXI write handshake. The route stage does no setup or hold repair on
-  the top: each took over 15 minutes a pass on one thread.
-- **Top clock tree**: the registers behind clock gates are not balanced against the roots:
-  the core_clk port registers spread over 494.1 ps (own check) and 320.8 ps (sign-off), and
-  the worst hold misses are scan hops between registers under different gates.
-- **Top routing**: the detailed router was run for one pass only in this run (`DROUTE_END_ITER=0`),
-  to reach a GDS and a sign-off run within the session: 75,039 violations.
-- **Top sign-off**: every failing item of its first run has a row in `signoff/pending`, written
-  after the run: crossings and unread inputs still to be listed, the engine abstract to be
-  replaced by the final one (the top was built on an abstract from the engine's tree stage),
-  the bump sources for IR (3.41% with the supplies fed over the M9 pins), scan_out port
-  buffers, and all that follows from timing and the one-pass routing. The run was made from a
-  copy of the checkout in another folder, where its lock item had nothing to compare (N/A).
-- **Sizes**: engine 38,444 synthesized cells against 22,000 planned; top 32,318 against
-  12,000 planned and over the specification's 24,000 ceiling.
-- A one-packet range walks the whole 32-number window (review row 17, `one_cycle_range` in
-  `signoff/pending`).
-- Survivors of the mutant draws: at the top, a serial-compare term stuck at 0 in
-  `u_engine2.u_step_accumulate` (`rtl/lre_engine_pkg.sv` line 120) and
-  `u_timebase.gen_copy[1].copy[23]` stuck at 0 (`rtl/lre_timebase.sv` line 130); at the
-  engine, the one listed in `runs/coverage-1.rst`. None has a better test yet.
-- The top's scan order file for this layout was traced from its database after the clock
-  stage's own report had been overwritten by a later trial (`runs/top-route-2.rst`).
+- **Top timing** (`runs/top-route-3.rst`): the event merge's round-robin grant from the far
+  engines is one cycle deep across the die (-248.9 ps on the global routes); the sent ports'
+  data inputs miss hold (-74.4 ps), because their port registers are clocked later than the
+  mean and have no setup room for delay cells.
+- **Top clock tree**: the roots are balanced on the global routes within 21 ps, but the
+  registers behind clock gates are not balanced against each other: core_clk port registers
+  spread over 424.8 ps.
+- **Top routing**: 20,107 violations after five passes, most of them where the global route
+  overflowed on M6 over the north edges of `u_engine6` and `u_engine7`, around the south-east
+  tap, where the counters, the merge and the event port's spares gather.
+- **Engine**: 161 router violations (131 markers, 6 DRC markers, 20 LVS shorts), 21 pins over
+  the slew limit, port registers' clock spread 71.9 ps.
+- **Sizes**: engine 38,444 synthesized cells against 22,000 planned; top 32,784 against 12,000
+  planned and over the specification's 24,000 ceiling.
+- A one-packet range walks the whole 32-number window (review row 17).
+- Mutant survivors at the top, none with a better test: a serial-compare term stuck at 0 in
+  `u_engine2.u_step_accumulate` (`rtl/lre_engine_pkg.sv` line 120), a timer-scan term
+  (`rtl/lre_timer_scan.sv` line 61), and bit 23 of engine 1's copy of `now` stuck at 0
+  (`rtl/lre_timebase.sv` line 130), which needs 2^23 ticks (53.7 ms of `time_clk`) that no
+  bench run reaches; a test that moved `now` by writing into the design killed it, but the
+  sign-off's design check refuses a bench that reaches inside the design. At the engine, the
+  survivor listed in `runs/coverage-1.rst`.
 
 ## Building and testing
 
