@@ -1,19 +1,18 @@
 name,figure,value
-lre_array,bench_cycles,12907
-lre_array,bench_ranges_per_kcycle,1000
-lre_array,cell_area_um2,6335.23
+lre_array,bench_cycles,12905
+lre_array,bench_ranges_per_kcycle,1002
+lre_array,cell_area_um2,6783.3
 lre_array,core_area_um2,274830
 lre_array,die_area_um2,277603
-lre_array,excepted_endpoints,218
+lre_array,excepted_endpoints,212
 lre_array,exceptions,8
-lre_array,hold_slack_ns,-0.243349
+lre_array,hold_slack_ns,-0.088991
 lre_array,max_delays_ns,11.2047
 lre_array,period_ns,1.2047
-lre_array,power_mw,340.776
-lre_array,setup_slack_ns,-0.52687
-lre_array,synth_cells,32310
-lre_array,timed_endpoints,28163
-lre_array,wire_length_um,1.34896e+06
+lre_array,setup_slack_ns,-0.360043
+lre_array,synth_cells,32776
+lre_array,timed_endpoints,29092
+lre_array,wire_length_um,1.33038e+06
 lre_engine,bench_cycles,12907
 lre_engine,bench_ranges_per_kcycle,1000
 lre_engine,cell_area_um2,6037.16

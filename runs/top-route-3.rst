@@ -194,3 +194,39 @@ clocked later than the mean and have no setup room for a delay cell.
 The first global route of top-cts-8 (one pass, scratch session) overflowed by 11,927,
 6,102 of it on M6 and 3,733 on M2, most of it over the north edges of ``u_engine6`` and
 ``u_engine7`` around the south-east tap.
+
+Detailed route and final stage
+------------------------------
+
+Five passes on 10 threads, 3 h 04 min, peak 19.1 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations
+     - 51,516
+     - 30,008
+     - 29,041
+     - 22,007
+     - 20,107
+
+The first routed top had 75,039 after its one pass. The final stage's report: setup
+-360.0 ps (TNS -30,309 ps), hold -78.4 ps (TNS -3,836 ps), 218,353 cells with fill. The
+worst setup paths remain the merge's grant from ``u_engine5``.
+
+Two faults of this session's own output buffers showed only in sign-off. The buffers that
+the placement stage put behind the engines' scan outputs took the ports' nets onto new
+nets and left the old nets, which kept the ports' names, on the engines' pins. The
+netlist writer joined those nets to the ports, and the final netlist looped 32 buffers on
+themselves (gate simulation did not build). With the old nets renamed in the final stage
+(commit b003e0a), extraction and power then read the buffers' own names,
+``output_scan_out[20]`` and so on, as bus bits: 64 nets without parasitics, and power and
+IR could not map the parasitics. The buffers and their nets are now named without
+brackets (commit ab73dae); the final stage renames any such name on a database placed
+before.

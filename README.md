@@ -25,7 +25,7 @@ and M6 straps.*
 listed in `signoff/pending`. The engine meets setup (+17.2 ps at SS) and hold (+8.6 ps) in
 sign-off; its run at this session's commits reads SIGNOFF OPEN, with routing, DRC, LVS and slew
 open. The top was rebuilt from new RTL on the final engine views (top-route-3): setup
-@@TOPSETUP@@ and hold @@TOPHOLD@@ in sign-off, against -526.9 ps and -243.3 ps on the first routed top, and
+-360.0 ps and hold -89.0 ps in sign-off, against -526.9 ps and -243.3 ps on the first routed top, and
 20,107 router violations after five passes, against 75,039 after one. The RTL of commit
 **4fac1a2 is proposed for freeze**: the reset fan-out, the counter read and the ACK path that
 the first routed top reported are changed there, and what is left in timing is the event
@@ -41,7 +41,7 @@ records of this README are at the head of main.
 | Bench runs passing | all 12 | 12 of 12 (17 of 17 bench items in `signoff`) | bench, 4fac1a2; top-route-3 sign-off |
 | Coverage, lines and branches | 90% each | top 99.86% / 99.01%; engine 100% / 99.0% | coverage, 4fac1a2; engine-route-4 |
 | Mutants caught, all modules / control | at least 85% / 70% | top: 27 of 30 (90.0%) / 100%, three survivors listed below | mutants, 4fac1a2 |
-| Gate-level simulation, synthesized and final netlists | every run passes | engine: 24 of 24; top: @@GATESIM@@ | engine-route-4; top-route-3 |
+| Gate-level simulation, synthesized and final netlists | every run passes | engine: 24 of 24; top: 24 of 24 in its sign-off run | engine-route-4; top-route-3 |
 | Engine cells | about 22,000 (planned), 44,000 ceiling | 38,444 synthesized; 42,117 placed in the final layout | engine-route-4, 66834ac |
 | Top's own cells | about 12,000 (planned), 24,000 ceiling | 32,784 synthesized, over the ceiling; 49,663 after its tree and the route stage's repair | top-route-3, 4fac1a2 |
 | Engine starting utilization | 54% | 54.4% | engine-route-4 (`make check-final-engine`) |
@@ -55,17 +55,17 @@ records of this README are at the head of main.
 | Top global route (one pass, after the tree) | no overflow | 11,927 (23,569 on the first routed top), 6,102 of it on M6 over the south-east engines' north edges | top-cts-8 |
 | Top detailed routing | no violation | 20,107 after five passes (3 h 04 min on 10 threads, peak 19.1 GB): 51,516, 30,008, 29,041, 22,007, 20,107 | top-route-3 |
 | Top final layout, flow's report | 0 setup / 0 hold | setup -360.0 ps (TNS -30,309 ps) / hold -78.4 ps | top-route-3 |
-| Top static IR drop | at most 2% | @@IR@@ | top-route-3 |
-| Top power on the workload | | @@POWER@@ | top-route-3 |
+| Top static IR drop | at most 2% | VDD 1.084%, VSS 1.26% (signoff `ir`, bump feed points; run of parasitics, power and ir after the rename, commit ab73dae) | top-route-3 |
+| Top power on the workload | | 11.70 mW in the same run, with no power counted for the engines; not yet explained (340.8 mW on top-route-2) | top-route-3 |
 | SLVT share of cells | at most 35% per level | engine 0%; top 0% (0 of 49,655 cells) | engine-route-4; top-route-3 (`make check-final-top`) |
 | Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains, core chains of 1,875, 1,874 and 1,874, cfg 253, time 68 | engine-route-4; top-cts-8 |
 | Scan shift through every chain | every chain | engine final netlist 4 of 4; top final netlist 37 of 37, with the order file of its own clock stage | engine-route-4; top-route-3 |
 | Four-state simulation, no control output unknown after reset | both levels | both pass | four-state, 4fac1a2 |
 | Port registers' clock arrival | within 30 ps of the mean | engine 71.9 ps spread; top core_clk 713 port registers at 217.8 to 642.6 ps (spread 424.8 ps), cfg_clk 21.6 ps, time_clk 15.6 ps | engine-route-4; top-route-3 |
 | Channels, keep-out | at most 12 um; keep-out empty | 10.8 and 11.664 um; one signal net (`net16625`) crosses the keep-out | top-route-3 (`make check-final-top`) |
-| Flat timing across the hierarchy | 0 / 0 | @@FLAT@@ | top-route-3 |
+| Flat timing across the hierarchy | 0 / 0 | not run on this layout within the session; -873.4 ps / -212.3 ps on top-route-2 | top-route-3 |
 | One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, b9595ba |
-| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (25 checks pass; routing, drc, lvs, electrical open); top: @@TOPVERDICT@@; figures in `runs/signoff.csv` | engine, e948fe1; top-route-3, b003e0a |
+| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (25 checks pass; routing, drc, lvs, electrical open); top: SIGNOFF FAIL (19 checks pass, among them bench, gatesim, coverage, mutants, equiv, crossings, structure, macros; parasitics, power and ir failed on the output buffers' bracketed names and pass or meet the limit after the rename; routing, drc, lvs, slack, clocks, electrical, levels open); figures in `runs/signoff.csv` | engine, e948fe1; top-route-3, b003e0a |
 
 ## What is closed and what is open
 
