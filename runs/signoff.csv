@@ -9,6 +9,7 @@ lre_array,exceptions,8
 lre_array,hold_slack_ns,-0.088991
 lre_array,max_delays_ns,11.2047
 lre_array,period_ns,1.2047
+lre_array,power_mw,340.87
 lre_array,setup_slack_ns,-0.360043
 lre_array,synth_cells,32776
 lre_array,timed_endpoints,29092
