@@ -23,6 +23,7 @@
     "rtl/lre_reset_sync.sv",
     "rtl/lre_reset_fanout.sv",
     "rtl/lre_skid_buffer.sv",
+    "rtl/lre_link_register.sv",
     "rtl/lre_output_stage.sv",
     "rtl/lre_field_splitter.sv",
     "rtl/lre_field_classifier.sv",

@@ -9,8 +9,9 @@ plan, the specification and the change itself; its other cases (event order, los
 duplication under every ``evt_ready`` pattern, counter timing, reset in mid-traffic, credits
 and the per-engine copies) were worked through in simulation and found sound. Row 22 was
 raised against the skid buffer's second copy of its entry flags, from the change itself.
-Rows 23 to 25 come from the timing of the top's first routed layout (run top-route-2), each
-with the change to the top's RTL that answers it.
+Rows 23 to 25 come from the timing of the top's first routed layout (run top-route-2), and
+row 26 from that of its second (run top-route-3), each with the change to the top's RTL that
+answers it.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
 ``+test=`` argument, and a Murphi model by its file name without the extension.
@@ -255,3 +256,19 @@ that the design now carries, or the reason that none does. A bench run is named 
      - ``+test=workload`` (``ranges_per_kcycle``), ``+test=decoder``,
        ``+test=backpressure``; scan stitching in the clock stage, which stops on a chain
        over 2,500
+   * - 26
+     - The merge's round robin read each engine's event output register directly. On the
+       top's second routed layout (run top-route-3), the grant from ``u_engine5``'s event
+       valid to ``u_merge.pointer[2]_reg`` failed setup by 360.0 ps, the worst of 618
+       failing endpoints: a wire across the die and the eight-way round robin in one core
+       period.
+     - serious
+     - A link register for each engine (``lre_link_register``, 125 bits, one entry) stands
+       between the engine's event port and the merge, its ready from a register. The wire
+       and the round robin each get a cycle. Each event arrives one cycle later, an engine
+       hands over at most one event in three cycles, and the order of one engine's events
+       is kept. A simulation check stops the run if a link is ever ready while full; a
+       copy whose ready follows the present flag instead of the next one
+       (``in_ready <= !full``) stops ``+test=backpressure`` at 2,255 ns.
+     - every bench run, the events of every engine checked in order against the model;
+       ``+test=backpressure``; ``+test=workload`` (``ranges_per_kcycle``)

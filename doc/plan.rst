@@ -46,8 +46,9 @@ units of its own.
        descriptors, and one credit counter per engine that starts at 8
    * - ``lre_event_merge``
      - ``u_merge``
-     - one skid buffer per engine, round robin over the eight, engine number added, an
-       output register with two spares
+     - one link register per engine (``gen_event_link[k].u_event_link``,
+       ``lre_link_register``, one entry, its ready from a register), round robin over the
+       eight links, engine number added, an output register with two spares
    * - ``lre_output_stage``
      - ``u_event_port``
      - registered event port of two entries, with ready towards the merge taken from a
@@ -918,6 +919,20 @@ wire and 720 ps in the splitter, and failed by 526.9 ps on the routed top (run
 top-route-2). A second skid buffer (``u_ack_beat``) therefore registers the beat beside the
 decoder, so that the wire and the splitter each get a cycle. It adds one cycle of latency to
 the ACK path and keeps full throughput, because its ready also comes from a register.
+
+Each engine's event port reaches the merge through a link register of its own
+(``lre_link_register``, 125 bits). With the engine's event output register feeding the
+round robin directly, the grant from ``u_engine5`` across the die to the merge's pointer
+failed by 360.0 ps on the routed top (run top-route-3): the wire and the eight-way round
+robin shared one cycle. The link takes the wire and the round robin its own cycle. Its
+ready is a register, held as the complement of its full flag, so the ready can stand at the
+engine's pins and the flag beside the merge; in reset and the cycle after it both are 0.
+The link adds one cycle between an engine's event and the merge. It holds one event, so an
+engine hands over at most one event in three cycles (the merge answers a valid with a
+registered grant); the workload (1,000 ranges per 1,000 cycles in four-range frames) needs one event in about 32 cycles per engine. The links
+add 1,016 core flip-flops: the top's 6,960 (synthesis of the link commit) hold about 6,640
+on ``core_clk``, so each of the three core chains holds about 2,210, under the limit of
+2,500. A two-entry skid buffer in each link would have taken 2,032 and a fourth core chain.
 
 .. list-table::
    :header-rows: 1

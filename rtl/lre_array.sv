@@ -94,6 +94,9 @@ module lre_array (
   logic [7:0] engine_evt_valid;
   logic [7:0] engine_evt_ready;
   logic [7:0][124:0] engine_evt_data;
+  logic [7:0] link_evt_valid;
+  logic [7:0] link_evt_ready;
+  logic [7:0][124:0] link_evt_data;
   logic [7:0][3:0] engine_scan_in;
   logic [7:0][3:0] engine_scan_out;
 
@@ -238,14 +241,34 @@ module lre_array (
     assign engine_sent_data[k] = SENT_BITS'(command);
   end
 
+  // Event links: one register per engine ahead of the merge, its ready from a
+  // register. The wire from each engine's event port and the merge's round robin
+  // then each get a cycle; in one cycle the grant from u_engine5 failed by 360.0 ps
+  // on the routed top (run top-route-3)
+  for (genvar k = 0; k < 8; k++) begin : gen_event_link
+    lre_link_register #(
+      .WIDTH (125)
+    ) u_event_link (
+      .clk       (core_clk),
+      .rst_n     (event_reset_n),
+      .scan_en   (scan_en),
+      .in_valid  (engine_evt_valid[k]),
+      .in_ready  (engine_evt_ready[k]),
+      .in_data   (engine_evt_data[k]),
+      .out_valid (link_evt_valid[k]),
+      .out_ready (link_evt_ready[k]),
+      .out_data  (link_evt_data[k])
+    );
+  end
+
   // Event merge
   lre_event_merge u_merge (
     .clk          (core_clk),
     .rst_n        (event_reset_n),
     .scan_en      (scan_en),
-    .engine_valid (engine_evt_valid),
-    .engine_ready (engine_evt_ready),
-    .engine_data  (engine_evt_data),
+    .engine_valid (link_evt_valid),
+    .engine_ready (link_evt_ready),
+    .engine_data  (link_evt_data),
     .out_valid    (merged_valid),
     .out_ready    (merged_ready),
     .out_data     (merged_data)

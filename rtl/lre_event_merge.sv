@@ -40,7 +40,7 @@ module lre_event_merge (
   logic load_output;
   logic output_valid_next;
 
-  // Hold each engine's event in its own output register until the granted transfer
+  // Hold each event in its engine's link until the granted transfer
   assign request = engine_valid & ~engine_ready;
   assign arrive = engine_ready != 8'd0;
   assign occupancy = 3'(out_valid) + 3'(spare_count);
