@@ -230,3 +230,81 @@ themselves (gate simulation did not build). With the old nets renamed in the fin
 IR could not map the parasitics. The buffers and their nets are now named without
 brackets (commit ab73dae); the final stage renames any such name on a database placed
 before.
+
+Sign-off of the renamed final layout
+------------------------------------
+
+The final stage ran again on the same routed database with the committed flow (commit
+ab73dae), and ``signoff run signoff/lre_array.toml -j 10 --record`` then judged it in full
+(figures in ``runs/signoff.csv``, commit 0481960): SIGNOFF FAIL, 21 checks passed, among
+them parasitics and power; ``ir`` failed, and routing, drc, lvs, slack, clocks,
+electrical and levels are open as listed in ``signoff/pending``.
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 635 s
+           note: each lre_engine counts with the 41.15 mW of its own run
+   FAIL  ir           0 of 2 items passed, 902 s
+           fail drop/VDD: 5.6071 % (at most 2), 39.3 mV at u_engine5 (94.176, 88.404)
+           fail drop/VSS: 5.0687 % (at most 2), 35.5 mV at u_engine7 (445.824, 88.02)
+
+Power is 340.87 mW on the workload: the 11.70 mW of the earlier run of parasitics, power
+and ir alone had no engine in it, because that run left out the ``levels`` check, through
+which each engine counts with its own run's power. With the engines' current, the top's
+grid drops 5.61% (VDD) and 5.07% (VSS), where the run without them read 1.084% and
+1.26%. The worst nodes are the engines' own; the top's cells reach 3.1% (21 mV) in the
+channels level with the engines' middles, and 1.4% or less beside the bump rows. The
+grid's M8 and M9 straps stand 25 um apart.
+
+A trial of the grid on the floorplan (``pdngen`` on ``2_floorplan.odb`` of the top, the
+bump feed points of ``scripts/bump_sources.tcl``, each engine at 41.15 mW, VDD solved
+with sign-off's layer resistances) reproduced 5.60% as built and read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+   * - as built: M7 every 8.64 um, M8 and M9 every 25 um
+     - 5.60%
+   * - M8 every 10 um
+     - 3.35%
+   * - M8 and M9 every 12.5 um
+     - 3.65%
+   * - M8 every 8 um
+     - 3.20%
+   * - M8 every 6.4 um
+     - 3.05%
+   * - M8 every 6.4 um, M9 every 12.5 um
+     - 3.01%
+   * - M8 every 6.4 um, M7 every 4.32 um
+     - 2.11%
+
+M8 and M9 carry no signals, so denser M8 straps cost no routing; the grid now has M8
+straps every 6.4 um (commit of this record). Denser M7 straps would take a quarter of
+the M7 tracks over the engines, where the vertical buses run, and are not taken yet. No
+layout has the new grid yet.
+
+Flat timing
+-----------
+
+``make flat-timing`` on this layout (both netlists, each engine copy's SPEF by ``-path``,
+both modes at SS and FF) fails, as expected from the open slack:
+
+.. code-block:: text
+
+   flat_timing: func ss setup/core_clk FAILED: worst -361.6 ps, TNS -37614.7 ps
+   flat_timing: func ss hold/core_clk FAILED: worst -48.5 ps, TNS -2110.2 ps
+   flat_timing: func ff hold/core_clk FAILED: worst -75.0 ps, TNS -3712.1 ps
+   flat_timing: func ff hold/time_clk FAILED: worst -8.3 ps, TNS -16.0 ps
+   flat_timing: shift ss hold/core_clk FAILED: worst -116.7 ps, TNS -2226.9 ps
+   flat_timing: shift ss hold/cfg_clk FAILED: worst -108.5 ps, TNS -108.5 ps
+   flat_timing: shift ss hold/time_clk FAILED: worst -69.4 ps, TNS -69.4 ps
+   FLAT TIMING FAIL
+
+Setup agrees with sign-off's -360.0 ps. Flat hold shows what the engine's timing model
+hides at the top: the range registers of the top into ``u_engine2``'s range buffer miss
+by up to 48.5 ps at SS, the timebase's ``limited[0]`` by 75.0 ps at FF. In the shift mode
+the three reset ports' paths to their synchronizers' first stages miss hold by 69.4 to
+116.7 ps at SS. All the other checks (setup in shift mode, cfg_clk and time_clk setup)
+pass.
