@@ -253,7 +253,7 @@ and ir alone had no engine in it, because that run left out the ``levels`` check
 which each engine counts with its own run's power. With the engines' current, the top's
 grid drops 5.61% (VDD) and 5.07% (VSS), where the run without them read 1.084% and
 1.26%. The worst nodes are the engines' own; the top's cells reach 3.1% (21 mV) in the
-channels level with the engines' middles, and 1.4% or less beside the bump rows. The
+channels level with the engines' middles, and 2.3 to 12.6 mV at worst in the other 60 um squares of the die. The
 grid's M8 and M9 straps stand 25 um apart.
 
 A trial of the grid on the floorplan (``pdngen`` on ``2_floorplan.odb`` of the top, the
