@@ -380,3 +380,43 @@ global router's; DRC is the detailed router's count.
      - 75,039 (signoff 67,046 markers)
      - 47,642 cells
      - ``top-route-2.rst``
+   * - top-place-17 / top-cts-6
+     - ``lre_array``
+     - final engine views, old pins, first roots library; tree and repair
+     - -304.1 placed; -419.1 after the tree
+     - -6,960; -49,890
+     - +14.8
+     - 7,640 placed; 14,549 after the tree (one pass)
+     -
+     -
+     - ``top-route-3.rst``
+   * - top-place-18 / top-cts-7
+     - ``lre_array``
+     - sent and event pins spread by engine row; tree and repair
+     - -356.0 placed; -350.2 after the tree
+     - -84,451; -107,686
+     - +6.7
+     - 8,040 placed; 8,583 after the tree (one pass)
+     -
+     -
+     - ``top-route-3.rst``
+   * - top-place-19 / top-cts-8
+     - ``lre_array``
+     - RTL of 4fac1a2, every change of top-route-3; tree, scan and repair
+     - -417.4 placed; -519.3 after the tree
+     - -4,944; -12,966
+     - -147.4
+     - 11,927 after the tree (one pass)
+     -
+     - 47,712 cells
+     - ``top-route-3.rst``
+   * - top-route-3
+     - ``lre_array``
+     - top-cts-8 routed: route stage with setup repair, root balance and hold mend; five detailed-route passes; final, GDS, sign-off (SIGNOFF FAIL on ir; the rest open)
+     - -248.9 global routes; -360.0 final
+     - -3,829; -30,309
+     - -74.4; -78.4 final; -89.0 sign-off
+     -
+     - 20,107 (sign-off 19,436 markers)
+     - 49,663 cells, 218,353 with fill
+     - ``top-route-3.rst``
