@@ -153,26 +153,35 @@ proc register_groups {iterms size} {
 # Each quadrant's registers in groups, each group under its own root at its centre,
 # fed from the quadrant's tap. One root a quadrant spread its registers over 411 to
 # 1,202 ps (runs/top-cts-2.rst): the west band's port registers alone span 500 um.
+# The clock gates form groups of their own. Among a root's registers a gate's
+# registers came about 300 ps after the rest, behind the gate and a tree of their
+# own, and the root's balance to the mean left the core port registers at 751 to
+# 1,059 ps, each gate's registers within 4 ps (runs/top-route-4.rst). Under roots of
+# their own, the gates' registers and the other registers each come to the common
+# arrival that the roots are balanced to.
 set quadrant_sinks {}
 foreach iterm $sinks {
   if {![[[$iterm getInst] getMaster] isBlock]} {
-    dict lappend quadrant_sinks [trunk_tap $centre $iterm] $iterm
+    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers"}]
+    dict lappend quadrant_sinks [list [trunk_tap $centre $iterm] $kind] $iterm
   }
 }
-dict for {name members} $quadrant_sinks {
-  set index 0
-  foreach group [register_groups $members $register_group_size] {
+set index_of {}
+dict for {key members} $quadrant_sinks {
+  lassign $key name kind
+  set size [expr {$kind eq "gates" ? $gate_group_size : $register_group_size}]
+  foreach group [register_groups $members $size] {
     lassign $group location group_iterms
     lassign $location x y
-    set root clock_registers_${name}_$index
+    dict incr index_of $name
+    set root clock_registers_${name}_[expr {[dict get $index_of $name] - 1}]
     set net [clock_buffer $root $cts_root_buffer $x $y [dict get $tap_nets $name]]
     foreach iterm $group_iterms {
       $iterm disconnect
       $iterm connect $net
     }
     dict set register_nets $root $net
-    puts "trunk: [llength $group_iterms] registers under $root"
-    incr index
+    puts "trunk: [llength $group_iterms] $kind under $root"
   }
 }
 global_connect
@@ -209,6 +218,9 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_c
 
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+set ::clock_gate_delay_count 0
+balance_gates $gate_balance_tolerance_ps 20.0
 estimate_parasitics -placement
 balance_roots 4 20.0 1 {} {estimate_parasitics -placement}
 

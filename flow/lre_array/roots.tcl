@@ -251,3 +251,79 @@ proc balance_roots {rounds stage_delay guessed begin update} {
   puts [format "clock balance: roots within %.1f ps, %d delay cells" $spread \
     [llength [lsearch -all -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] {^clock_delay_}]]]
 }
+
+# Root buffer above a clock pin, through the tree's buffers and inverters
+proc root_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(clone_[0-9]+_)*clock_registers_} [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Level the clock gates under each root: the tree builder gives each gate's registers
+# a tree of their own, and under one root they came 880 to 1,160 ps, each gate's within
+# 4 ps (runs/top-route-4.rst). Each gate whose registers' mean arrival lies more than
+# the tolerance below the latest gate of its root gets a chain of delay cells ahead of
+# its clock pin. The roots are balanced afterwards.
+proc balance_gates {tolerance stage_delay} {
+  global clock_delay_cell
+  set block [ord::get_db_block]
+  set by_root {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set root [root_above $clock_pin]
+    if {$root eq ""} {
+      continue
+    }
+    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} {
+      continue
+    }
+    set total 0.0
+    foreach sink $sinks {
+      set total [expr {$total + [get_property [sta_pin $sink] arrival_max_rise]}]
+    }
+    dict lappend by_root $root [list $inst [expr {$total / [llength $sinks]}]]
+  }
+  set chains 0
+  set cells 0
+  dict for {root gates} $by_root {
+    set latest [tcl::mathfunc::max {*}[lmap gate $gates {lindex $gate 1}]]
+    foreach gate $gates {
+      lassign $gate inst arrival
+      if {$arrival >= $latest - $tolerance} {
+        continue
+      }
+      set count [expr {int(round(($latest - $arrival) / $stage_delay))}]
+      if {$count < 1} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set net [$clock_pin getNet]
+      lassign [$inst getLocation] x y
+      $clock_pin disconnect
+      for {set index 0} {$index < $count} {incr index} {
+        set net [clock_buffer clock_gate_delay_[incr ::clock_gate_delay_count] $clock_delay_cell $x $y $net]
+        incr cells
+      }
+      $clock_pin connect $net
+      incr chains
+    }
+  }
+  puts "gate balance: [dict size $by_root] roots, $chains gates delayed, $cells delay cells"
+}

@@ -57,6 +57,10 @@ set clock_delay_cell BUFx2_ASAP7_75t_L
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 # Registers under one root of the top's own tree
 set register_group_size 300
+# Clock gates under one root of their own (flow/lre_array/clock.tcl)
+set gate_group_size 12
+# Gates under one root levelled to within this (flow/lre_array/roots.tcl)
+set gate_balance_tolerance_ps 15.0
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # No port register balance here: with the registers behind clock gates spread over
 # 200 ps, chains of up to 27 delay cells at 701 port registers took hold at FF to
