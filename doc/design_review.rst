@@ -269,6 +269,11 @@ that the design now carries, or the reason that none does. A bench run is named 
        hands over at most one event in three cycles, and the order of one engine's events
        is kept. A simulation check stops the run if a link is ever ready while full; a
        copy whose ready follows the present flag instead of the next one
-       (``in_ready <= !full``) stops ``+test=backpressure`` at 2,255 ns.
+       (``in_ready <= !full``) stops ``+test=backpressure`` at 2,255 ns. After the tree of
+       the first build with the links, the merge's grant register to its pointer failed by
+       264.3 ps with both registers side by side: the grant also drives the links and the
+       125-bit event selection. The round robin now reads its own copy of the grant, held
+       inverted; a simulation check stops the run if the copies differ, and a copy that
+       follows the grant uninverted stops ``+test=backpressure`` at 178 ns.
      - every bench run, the events of every engine checked in order against the model;
        ``+test=backpressure``; ``+test=workload`` (``ranges_per_kcycle``)

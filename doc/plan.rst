@@ -933,6 +933,9 @@ registered grant); the workload (1,000 ranges per 1,000 cycles in four-range fra
 add 1,016 core flip-flops: the top's 6,960 (synthesis of the link commit) hold about 6,640
 on ``core_clk``, so each of the three core chains holds about 2,210, under the limit of
 2,500. A two-entry skid buffer in each link would have taken 2,032 and a fourth core chain.
+The merge's grant register (``engine_ready``) drives the links, the 125-bit selection of
+the arriving event and the spares' gates; the round robin reads its own copy of it, held
+inverted (``idle``), which stands beside the pointer.
 
 .. list-table::
    :header-rows: 1

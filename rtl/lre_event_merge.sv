@@ -19,6 +19,9 @@ module lre_event_merge (
   logic [2:0] chosen;
   logic granted;
   logic [2:0] occupancy;
+  // The round robin's own copy of the last grant, held inverted: idle[k] == !engine_ready[k]
+  logic [7:0] idle;
+  logic arrive_copy;
 
   // Event in transfer from an engine
   logic arrive;
@@ -40,9 +43,15 @@ module lre_event_merge (
   logic load_output;
   logic output_valid_next;
 
-  // Hold each event in its engine's link until the granted transfer
-  assign request = engine_valid & ~engine_ready;
+  // Hold each event in its engine's link until the granted transfer. The grant
+  // register engine_ready drives the links, the event selection and the spares; the
+  // round robin reads its own copy, so that it stands beside the pointer. With one
+  // register, the grant to the pointer failed setup by 264.3 ps after the tree of the
+  // first build with the links (runs/top-route-4.rst), though both stood side by side.
+  // Both copies follow grant, so idle == ~engine_ready from reset on.
+  assign request = engine_valid & idle;
   assign arrive = engine_ready != 8'd0;
+  assign arrive_copy = idle != 8'hff;
   assign occupancy = 3'(out_valid) + 3'(spare_count);
 
   // Grant only when the output register and spares can take this event and the one in transfer
@@ -53,7 +62,7 @@ module lre_event_merge (
     granted = 1'b0;
     for (int i = 0; i < 8; i++) begin
       candidate = pointer + 3'(i);
-      if (!granted && request[candidate] && (occupancy + 3'(arrive) <= 3'd2)) begin
+      if (!granted && request[candidate] && (occupancy + 3'(arrive_copy) <= 3'd2)) begin
         grant[candidate] = 1'b1;
         chosen = candidate;
         granted = 1'b1;
@@ -86,6 +95,7 @@ module lre_event_merge (
     if (!rst_n) begin
       pointer <= 3'd0;
       engine_ready <= 8'd0;
+      idle <= 8'hff;
       out_valid <= 1'b0;
       spare_count <= 2'd0;
       spare_read_pointer <= 1'b0;
@@ -95,6 +105,7 @@ module lre_event_merge (
         pointer <= chosen + 3'd1;
       end
       engine_ready <= grant;
+      idle <= ~grant;
       out_valid <= output_valid_next;
       spare_count <= spare_count_next;
       if (spare_read) begin
@@ -105,6 +116,19 @@ module lre_event_merge (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Simulation check that the round robin's copy of the grant matches the grant, from
+  // the first reset on: before it, both hold whatever the registers powered up with
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && idle != ~engine_ready) begin
+      $fatal(1, "%m: the round robin's copy of the grant differs from the grant");
+    end
+  end
+`endif
 
   // Output register
   lre_clock_gate u_output_gate (
