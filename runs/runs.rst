@@ -380,3 +380,33 @@ global router's; DRC is the detailed router's count.
      - 75,039 (signoff 67,046 markers)
      - 47,642 cells
      - ``top-route-2.rst``
+   * - top-place-20 / top-cts-9 / top-grt-9
+     - ``lre_array``
+     - RTL 3d5946e (event links); placement, tree and repair, route stage to the global routes
+     - -679.1 placed; -793.1 after the tree; -422.4 global routes
+     - -3,481; -7,775; -12,972
+     - -16.6 after the tree; -196.6 global routes
+     - 13,989 in the congestion report
+     -
+     - 50,708 cells
+     - ``top-route-4.rst``
+   * - top-cts-10, top-cts-11 / top-grt-11
+     - ``lre_array``
+     - clock gates under roots of their own (10), and levelled (11), on top-place-20; route stage stopped
+     - -801.1 after the tree (11); -340.6 global routes before repair
+     - -21,464; -39,637
+     - -53.9; -90.8
+     -
+     -
+     -
+     - ``top-route-4.rst``
+   * - top-place-21 / top-cts-12 / top-grt-12
+     - ``lre_array``
+     - RTL 0057a81 (grant copy), flow eaf374e; placement, tree and repair, route stage
+     - -149.1 placed; -326.6 after the tree; -288.3 global routes before repair
+     - -3,787; -91,049; -58,552
+     - -64.8 after the tree; -138.1 global routes
+     -
+     -
+     - 48,672 cells after the tree
+     - ``top-route-4.rst``
