@@ -88,8 +88,8 @@ does the same (``at_mean_arrival``). Most of the top's registers stand behind cl
 and each gate's registers had a tree of their own below the gate, about 300 ps deeper than
 the registers beside the gate. The roots were balanced on the mean of all their
 registers, so the ungated registers came early and the gated ones late. Grouped by gate,
-the core port registers after the tree of top-place-20 (``diag`` script on the tree
-stage's database, placement estimates):
+the core port registers after each tree (``scripts/port_clocks.tcl`` on the tree stage's
+database, placement estimates; top-cts-12 is on the placement of top-place-21):
 
 .. list-table::
    :header-rows: 1
