@@ -443,10 +443,10 @@ global router's; DRC is the detailed router's count.
    * - top-place-21 / top-cts-12 / top-grt-12
      - ``lre_array``
      - RTL 0057a81 (grant copy), flow eaf374e; placement, tree and repair, route stage
-     - -149.1 placed; -326.6 after the tree; -288.3 global routes before repair
-     - -3,787; -91,049; -58,552
-     - -64.8 after the tree; -138.1 global routes
-     -
+     - -149.1 placed; -326.6 after the tree; -189.2 after the route stage
+     - -3,787; -91,049; -29,485
+     - -64.8 after the tree; -75.3 after the route stage
+     - 10,830 in the congestion report
      -
      - 48,672 cells after the tree
      - ``top-route-4.rst``

@@ -177,21 +177,30 @@ the check on the final layout has not been run on any of these builds.
    * - route stage (repair, root balance, hold mend)
      - -422.4 / -12,972 / -196.6
      - stopped
-     - not ended within the session's landing
+     - -189.2 / -29,485 / -75.3
 
-Setup WNS / TNS at SS and hold WNS at FF, in ps. After the tree of top-place-21 the worst
+Setup WNS / TNS at SS and hold WNS at FF, in ps. The route stage of top-grt-12 took 61
+minutes, 58 of them in ``repair_design`` on the global routes (one pass over 50,722 nets);
+its root balance brought the roots within the same 20 ps, and the hold mend put 744 delay
+cells on 797 inputs under its 15 ps margin and left 94 without setup room (hold TNS -234.9
+ps, against -7,667 ps on top-route-3). After the route stage the worst paths are the event
+port's spare flag to ``evt_data[124]`` (-189.2 ps) and the merge's output valid to its
+pointer (-160.7 ps). After the tree of top-place-21 the worst
 paths are the merge's output valid to its pointer (-326.6 ps: ``merged_valid_reg``, which
 also feeds the event port at the east pins, reaches the round robin through its occupancy
 test) and the
 event port's spare flag to ``evt_data[126]`` (-268.9 ps). The congestion report of
 top-grt-9's global route lists 6,984 gcells with an overflow summing to 13,989 (top-route-3:
-5,062 and 11,384).
+5,062 and 11,384); that of top-grt-12, 5,998 and 10,830.
 
 Open
 ----
 
-- The route stage's figures of top-grt-12 above are the last of the session; no build of
-  this record was routed in detail, so the sign-off of top-route-3 stands.
+- No build of this record was routed in detail: top-grt-12 still overflows and misses
+  setup by 189.2 ps on the global routes, so the sign-off of top-route-3 stands.
+- TNS on the global routes is -29,485 ps against -3,829 ps on top-route-3: the new tree
+  takes all registers to a later common arrival, and the failing endpoints have not been
+  broken down yet.
 - The gates are levelled after the tree only; the route stage balances the roots on the
   global routes but leaves the gates as they are.
 - The port registers that stand away from their pins (``event_left_reg``) and the event

@@ -54,7 +54,7 @@ at the head of main.
 | Top setup WNS at SS, placed | no worse than -60 ps | -149.1 ps, TNS -3,787 ps (-417.4 ps on top-place-19, the merge's grant from `u_engine0`) | top-place-21, 0057a81 |
 | Top setup / hold after its tree and repair | | -326.6 ps, TNS -91,049 ps / -64.8 ps (top-cts-8: -519.3 ps, -12,966 ps / -147.4 ps) | top-cts-12, 0057a81 and eaf374e |
 | Top setup / hold after the route stage (global routes) | | -248.9 ps, TNS -3,829 ps / -74.4 ps | top-route-3, e948fe1 |
-| Top setup / hold on the global routes of 0057a81 | | before repair -288.3 ps, TNS -58,552 ps / -138.1 ps; the route stage's repair had not ended when this was written | top-grt-12 |
+| Top setup / hold on the global routes of 0057a81 | | before repair -288.3 ps, TNS -58,552 ps / -138.1 ps; after the route stage (setup repair, root balance, hold mend) -189.2 ps, TNS -29,485 ps / -75.3 ps (TNS -234.9 ps) | top-grt-12 |
 | Top global route (one pass, after the tree) | no overflow | 11,927 (23,569 on the first routed top), 6,102 of it on M6 over the south-east engines' north edges | top-cts-8 |
 | Top detailed routing | no violation | 20,107 after five passes (3 h 04 min on 10 threads, peak 19.1 GB): 51,516, 30,008, 29,041, 22,007, 20,107 | top-route-3 |
 | Top final layout, flow's report | 0 setup / 0 hold | setup -360.0 ps (TNS -30,309 ps) / hold -78.4 ps | top-route-3 |
@@ -85,7 +85,7 @@ Open, each with its entry in `signoff/pending`, `runs/` or the review table:
 - **Top timing**: top-route-3 misses setup by 360.0 ps on the merge's grant across the die
   and hold by 89.0 ps on the sent ports' data inputs (`runs/top-route-3.rst`). With the
   event links and the grant copy, the build of 0057a81 (top-grt-12, `runs/top-route-4.rst`)
-  reads -288.3 ps on the global routes before repair; its worst paths are the merge's output valid to its
+  reads -189.2 ps on the global routes after the route stage (-248.9 ps on top-route-3); its worst paths are the merge's output valid to its
   pointer and the event port's flags, and it is not yet routed in detail. Flat timing of
   top-route-3 also shows hold misses across the engine boundary (-48.5 ps) and on the reset
   ports in the shift mode.
