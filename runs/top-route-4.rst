@@ -198,9 +198,8 @@ Open
 
 - No build of this record was routed in detail: top-grt-12 still overflows and misses
   setup by 189.2 ps on the global routes, so the sign-off of top-route-3 stands.
-- TNS on the global routes is -29,485 ps against -3,829 ps on top-route-3: the new tree
-  takes all registers to a later common arrival, and the failing endpoints have not been
-  broken down yet.
+- TNS on the global routes is -29,485 ps against -3,829 ps on top-route-3; its failing
+  endpoints have not been broken down yet.
 - The gates are levelled after the tree only; the route stage balances the roots on the
   global routes but leaves the gates as they are.
 - The port registers that stand away from their pins (``event_left_reg``) and the event
