@@ -248,6 +248,10 @@ electrical and levels are open as listed in ``signoff/pending``.
            fail drop/VDD: 5.6071 % (at most 2), 39.3 mV at u_engine5 (94.176, 88.404)
            fail drop/VSS: 5.0687 % (at most 2), 35.5 mV at u_engine7 (445.824, 88.02)
 
+With the IR drop's row added to ``signoff/pending``, a second full run from a checkout of
+commit 0481960 read SIGNOFF OPEN: 21 checks pass; routing, ir, drc, lvs, slack, clocks,
+electrical and levels are open.
+
 Power is 340.87 mW on the workload: the 11.70 mW of the earlier run of parasitics, power
 and ir alone had no engine in it, because that run left out the ``levels`` check, through
 which each engine counts with its own run's power. With the engines' current, the top's

@@ -24,10 +24,10 @@ and M6 straps.*
 **Status: not signed off.** Both levels reach GDS and a full sign-off run, and every miss is
 listed in `signoff/pending`. The engine meets setup (+17.2 ps at SS) and hold (+8.6 ps) in
 sign-off; its run reads SIGNOFF OPEN, with routing, DRC, LVS and slew open. The top's
-layout that stands signed off is top-route-3 (RTL of 4fac1a2): setup -360.0 ps and hold
+layout with a full sign-off run is top-route-3 (RTL of 4fac1a2): setup -360.0 ps and hold
 -89.0 ps in sign-off, 20,107 router violations after five passes, static IR drop 5.61%
-once the engines' power is counted, and SIGNOFF FAIL on `ir` alone, with every other miss
-open in `signoff/pending`. Since then the RTL gives each engine's events a link register
+once the engines' power is counted; its sign-off reads SIGNOFF OPEN (21 checks pass, every
+other miss in `signoff/pending`). Since then the RTL gives each engine's events a link register
 ahead of the merge and the merge's round robin its own copy of the grant (review row 26),
 and the top's tree puts the clock gates under roots of their own and levels them
 (`runs/top-route-4.rst`); these were judged after the tree and on the global routes, not
@@ -68,7 +68,7 @@ at the head of main.
 | Channels, keep-out | at most 12 um; keep-out empty | 10.8 and 11.664 um; one signal net (`net16625`) crosses the keep-out | top-route-3 (`make check-final-top`) |
 | Flat timing across the hierarchy | 0 / 0 | setup -361.6 ps; hold -75.0 ps at FF (the timebase) and -48.5 ps at SS (top range registers into `u_engine2`); in the shift mode the reset ports' synchronizer inputs miss hold by up to 116.7 ps | top-route-3 (`make flat-timing`) |
 | One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, b9595ba |
-| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (25 checks pass; routing, drc, lvs, electrical open); top: SIGNOFF FAIL (21 checks pass, among them bench, gatesim, coverage, mutants, equiv, crossings, structure, macros, parasitics, power; ir failed at 5.61%; routing, drc, lvs, slack, clocks, electrical, levels open); figures in `runs/signoff.csv` | engine, e948fe1; top-route-3 (final stage of ab73dae), 0481960 |
+| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (25 checks pass; routing, drc, lvs, electrical open); top: SIGNOFF OPEN (21 checks pass, among them bench, gatesim, coverage, mutants, equiv, crossings, structure, macros, parasitics, power; routing, ir, drc, lvs, slack, clocks, electrical, levels open; a first full run read SIGNOFF FAIL on `ir` before its row stood in `signoff/pending`); figures in `runs/signoff.csv` | engine, e948fe1; top-route-3 (final stage of ab73dae), sign-off from a checkout of 0481960 |
 
 ## What is closed and what is open
 
@@ -85,8 +85,10 @@ Open, each with its entry in `signoff/pending`, `runs/` or the review table:
 - **Top timing**: top-route-3 misses setup by 360.0 ps on the merge's grant across the die
   and hold by 89.0 ps on the sent ports' data inputs (`runs/top-route-3.rst`). With the
   event links and the grant copy, the build of 0057a81 (top-grt-12, `runs/top-route-4.rst`)
-  reads -189.2 ps on the global routes after the route stage (-248.9 ps on top-route-3); its worst paths are the merge's output valid to its
-  pointer and the event port's flags, and it is not yet routed in detail. Flat timing of
+  reads -189.2 ps on the global routes after the route stage (-248.9 ps on top-route-3),
+  TNS -29,485 ps (-3,829 ps); its worst paths are the event port's spare flag to
+  `evt_data` and the merge's output valid to its pointer, and it is not yet routed in
+  detail. Flat timing of
   top-route-3 also shows hold misses across the engine boundary (-48.5 ps) and on the reset
   ports in the shift mode.
 - **Top clock tree**: on top-route-3 the core port registers spread over 424.8 ps (own
