@@ -116,7 +116,7 @@ check-floorplan-top: $(TOP)/4_place.odb scripts/check_floorplan.tcl
 ENGINE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/lre_engine.json'))['files']))")
 SIM_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv tests/models/ICGx2_ASAP7_75t_R.sv
 
-.PHONY: test-engine model ci
+.PHONY: test-engine test-timebase model ci
 
 # Engine-level directed test of recovery ageing
 build/tests/engine_obj/Vlre_engine_recovery_tb: $(RTL) $(SIM_MODELS) tests/engine/lre_engine_recovery_tb.sv designs/lre_engine.json
@@ -129,6 +129,21 @@ test-engine: build/tests/engine_obj/Vlre_engine_recovery_tb
 	build/tests/engine_obj/Vlre_engine_recovery_tb | tee build/tests/engine_recovery.log
 	grep -q '^TEST PASS' build/tests/engine_recovery.log
 	! grep -q 'FAIL' build/tests/engine_recovery.log
+
+# Timebase alone past 2^23 ticks, every engine's copy of now against the register's
+TIMEBASE_FILES := rtl/lre_sync.sv rtl/lre_clock_gate.sv rtl/lre_timebase.sv tests/models/ICGx2_ASAP7_75t_R.sv \
+  tests/timebase/lre_timebase_tb.sv
+
+build/tests/timebase_obj/Vlre_timebase_tb: $(TIMEBASE_FILES)
+	mkdir -p build/tests
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -CFLAGS -O2 --top-module lre_timebase_tb \
+	  -Mdir build/tests/timebase_obj $(TIMEBASE_FILES) > build/tests/timebase_build.log 2>&1 \
+	  || (tail -20 build/tests/timebase_build.log; exit 1)
+
+test-timebase: build/tests/timebase_obj/Vlre_timebase_tb
+	build/tests/timebase_obj/Vlre_timebase_tb | tee build/tests/timebase.log
+	grep -q '^TEST PASS' build/tests/timebase.log
+	! grep -q 'FAIL' build/tests/timebase.log
 
 # Bump feed points of the top's sign-off, from its power grid
 .PHONY: bump-sources

@@ -19,8 +19,9 @@ step "engine coverage" signoff_step build/ci/engine_coverage.log \
 step "top coverage" signoff_step build/ci/array_coverage.log \
   run signoff/lre_array.toml --only coverage -j 6 --out build/signoff/ci_array_coverage
 
-# Own tests of the engine
+# Own tests of the engine and the timebase
 step "engine recovery ageing test" make test-engine
+step "timebase test past 2^23 ticks" make test-timebase
 
 # Engine flow through global placement
 step "engine flow through placement" make place-engine
