@@ -57,11 +57,12 @@ patch = "tests/faults/no_recovery_ageing.patch"
 command = "make test-engine"
 says = "TEST FAIL"
 
-# Engine bench that drives now directly, for recovery ageing and long RTT samples
+# Engine bench that drives now directly, for recovery ageing, long RTT samples and
+# recovery-start compares across every bit from 11 to 31
 [[extra_bench]]
 top = "lre_engine_long_time_tb"
 files = ["model/lre_ref_model.sv", "tb/lre_array_bench_pkg.sv", "tests/coverage/lre_engine_long_time_tb.sv"]
-plusargs = ["+test=ageing", "+test=ack_delay"]
+plusargs = ["+test=ageing", "+test=ack_delay", "+test=recovery_bits"]
 timescale = "1ns/1ps"
 
 # Code that no input reaches

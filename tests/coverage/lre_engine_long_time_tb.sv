@@ -320,51 +320,104 @@ module lre_engine_long_time_tb;
 
   // Runs
 
-  // Packets sent before a recovery start and acknowledged or lost after it aged
+  // Packets sent before a recovery start and acknowledged or lost after it aged. Connection 40
+  // has its period open while connection 8, which shares its low five bits, has none.
   task automatic test_ageing();
     logic [61:0] highs[$];
     logic [61:0] lows[$];
+    int connections[$];
+    connections = '{1, 40};
     start_reset();
 
     phase("three spaces in flight, then a loss in space 2 opens a recovery period");
-    open_connection(1);
-    send(1, 0, 0, 16000);
-    for (int p = 0; p <= 4; p++)
-      send(1, 1, p, 1000);
-    for (int p = 0; p <= 7; p++)
-      send(1, 2, p, 1000);
+    foreach (connections[i]) begin
+      open_connection(connections[i]);
+      send(connections[i], 0, 0, 16000);
+      for (int p = 0; p <= 4; p++)
+        send(connections[i], 1, p, 1000);
+      for (int p = 0; p <= 7; p++)
+        send(connections[i], 2, p, 1000);
+    end
     wait_commands();
     step_now(20);
     highs = '{7};
     lows = '{5};
-    put_frame(1, 2, highs, lows);
+    foreach (connections[i])
+      put_frame(connections[i], 2, highs, lows);
     wait_quiet();
 
-    phase("time moves 2^30 ticks on, and the engine closes the aged period while idle");
+    phase("time moves 2^30 ticks on, and the engine closes the aged periods while idle");
     step_now((64'd1 << 30) + 4096);
     wait_cycles(800);
 
     phase("a packet sent before the old start is acknowledged and counted");
     highs = '{0};
     lows = '{0};
-    put_frame(1, 0, highs, lows);
+    foreach (connections[i])
+      put_frame(connections[i], 0, highs, lows);
     wait_quiet();
 
     phase("losses of packets sent before the old start open a new period");
     highs = '{4};
     lows = '{4};
-    put_frame(1, 1, highs, lows);
+    foreach (connections[i])
+      put_frame(connections[i], 1, highs, lows);
     wait_quiet();
 
     phase("the new period counts later packets again");
-    for (int p = 8; p <= 11; p++)
-      send(1, 2, p, 1000);
+    foreach (connections[i])
+      for (int p = 8; p <= 11; p++)
+        send(connections[i], 2, p, 1000);
     wait_commands();
     step_now(30);
     highs = '{11};
     lows = '{8};
-    put_frame(1, 2, highs, lows);
+    foreach (connections[i])
+      put_frame(connections[i], 2, highs, lows);
     wait_quiet();
+  endtask
+
+  // A recovery start 2 ticks below 2^k and a loss sent 2 ticks above it, for k from 11 to 31.
+  // Each of connections 20 to 27 puts its second loss in a bank of its own, so that each lane's
+  // compare of send time and recovery start alone decides a window reduction.
+  task automatic test_recovery_bits();
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    start_reset();
+    for (int k = 11; k <= 31; k++) begin
+      longint start = (64'd1 << k) - 2;
+      phase($sformatf("recovery start at 2^%0d - 2, losses sent at 2^%0d + 2", k, k));
+
+      // Open afresh, so that no period of the last round is left to age
+      for (int c = 20; c < 28; c++) begin
+        open_connection(c);
+        for (int p = 0; p <= 3; p++)
+          send(c, 2, p, 1000);
+      end
+      wait_commands();
+
+      // Lose packet 0 at the start time
+      step_now(start - longint'(now));
+      highs = '{3};
+      lows = '{1};
+      for (int c = 20; c < 28; c++)
+        put_frame(c, 2, highs, lows);
+      wait_quiet();
+
+      // Send across the boundary, then lose the packet of bank c - 20
+      step_now(4);
+      for (int c = 20; c < 28; c++)
+        for (int p = c - 12; p <= c - 9; p++)
+          send(c, 2, p, 1000);
+      wait_commands();
+      step_now(20);
+      for (int c = 20; c < 28; c++) begin
+        highs = '{c - 9};
+        lows = '{c - 11};
+        put_frame(c, 2, highs, lows);
+      end
+      wait_quiet();
+    end
   endtask
 
   // An ACK delay with bit 19 set, taken off an RTT sample of 700,000 ticks
@@ -488,6 +541,7 @@ module lre_engine_long_time_tb;
     case (test_name)
       "ageing": test_ageing();
       "ack_delay": test_ack_delay();
+      "recovery_bits": test_recovery_bits();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(20);
