@@ -50,6 +50,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
+# The timebase test must catch a stuck bit of one engine's copy of now, which the top bench
+# cannot reach in its run time
+[[fault]]
+patch = "tests/faults/timebase_copy_bit23.patch"
+command = "make test-timebase"
+says = "TEST FAIL"
+
 # Code that no input reaches
 [[coverage.exclude]]
 module = "lre_frame_update"
