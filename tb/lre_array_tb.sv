@@ -2296,6 +2296,14 @@ module lre_array_tb;
     wait_quiet();
     check_counters();
 
+    phase("SEND and RETIRE for a closed connection are dropped and counted, on every engine");
+    for (int e = 0; e < ENGINES; e++) begin
+      send_packet(e, 62, 1, 5, 1200);
+      retire_packet(e, 62, 1, 5);
+    end
+    wait_commands();
+    check_counters();
+
     phase("RETIRE frees a slot for a probe after a whole window is lost");
     open_connection(3, 40);
     for (int p = 0; p < 32; p++)
