@@ -450,3 +450,13 @@ global router's; DRC is the detailed router's count.
      -
      - 48,672 cells after the tree
      - ``top-route-4.rst``
+   * - mutants-3
+     - both
+     - RTL mutants of 0057a81; timebase test and engine long-time cases for the top's three survivors
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants-3.rst``

@@ -11,7 +11,7 @@ module lre_timebase_tb;
   // The count holds at 0 for four edges after its reset
   localparam int START_EDGES = 4;
 
-  // Synchronizer, sample, limit, accumulator and copy registers, in ticks
+  // Lag of now behind the count, in ticks, through the synchronizer, sample, accumulator and copy
   localparam longint LAG_TICKS = 3;
 
   logic core_clk = 1'b0;
