@@ -1,10 +1,10 @@
 Mutant survivors of the RTL proposed for freeze
 ===============================================
 
-``signoff run signoff/lre_array.toml --only bench,mutants -j 4`` on the RTL and bench of
-commit 0057a81 (the same at f431557) catches 27 of the 30 mutants drawn over all modules (90%) and 20 of 20 in
-control logic. The bench passes 17 of 17 items in 106 s, and the mutants check takes 704 s at
-4 jobs. Three mutants survive:
+``signoff run signoff/lre_array.toml --only bench,mutants -j 4`` on the RTL and bench of commit
+0057a81 (the same at f431557) catches 27 of the 30 mutants drawn over all modules (90%) and 20
+of 20 in control logic. The bench passes 17 of 17 items in 106 s, and the mutants check takes
+704 s at 4 jobs. Three mutants survive:
 
 .. code-block:: text
 
@@ -163,6 +163,6 @@ figure by the top bench alone, which is what binds at a release, passes the 85% 
 (83.3% before). The engine's one survivor is the lost reset of ``u_lane_setup.out_valid``.
 
 The engine's mutants figure after the change is from a run at a9e09a5. Its coverage is from a
-run at 185e610, before the closed-connection case, which still read 28 of 30 mutants. Not run: gate-level
-simulation at either level, and ``make ci`` as a whole. The engine cases were not tried
-against the engine check's own draw, which holds neither of the two faults.
+run at 185e610, before the closed-connection case, which still read 28 of 30 mutants. Not run:
+gate-level simulation at either level, and ``make ci`` as a whole. The engine cases were not
+tried against the engine check's own draw, which holds neither of the two faults.
