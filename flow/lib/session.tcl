@@ -420,8 +420,17 @@ proc move_port_registers {} {
     }
     [$driver getInst] setLocation {*}[$inst getLocation]
     incr data_cells
+    # With the registers and gates that feed that gate alone, such as the event port's
+    # spare beside its output register: left beside the merge, the spare and its half
+    # of the select drew the select's register across the hub and back for each bit
+    # (-191.9 ps on top-grt-12, runs/top-route-5.rst)
+    foreach feeder [exclusive_fan_in [$driver getInst] 2] {
+      $feeder setLocation {*}[$inst getLocation]
+      lappend cells $feeder
+      incr data_cells
+    }
   }
-  puts "port registers: $data_cells gates ahead of their data inputs moved with them"
+  puts "port registers: $data_cells gates and registers ahead of their data inputs moved with them"
 
   # Their clock gates, which the input cones below may reach
   set registers {}
@@ -491,6 +500,14 @@ proc move_port_registers {} {
             continue
           }
           set partner_inst [dict get $registers_by_name $partner]
+          # On the second step, only a register whose own loops stay among the port's
+          # registers: the merge's output valid, partner of the event port's ready, also
+          # closes loops with the merge's pointer and the links, and at the port it
+          # stretched those across the die (-160.2 ps on top-grt-12, runs/top-route-5.rst)
+          if {$step > 0 && ![loops_within $partner_inst $loop $registers]} {
+            puts "port registers: [$partner_inst getName] left in place, its loops reach beyond the port"
+            continue
+          }
           lappend found $partner_inst
           dict set loop $partner 1
           foreach inst [lsort -unique [concat [list $partner_inst] $path [dict get $behind $partner]]] {
@@ -538,6 +555,83 @@ proc move_port_registers {} {
     lappend cells $inst
   }
   return $cells
+}
+
+# Cells and registers whose outputs feed only the given cell, through at most depth
+# levels of combinational cells: the cell's private fan-in
+proc exclusive_fan_in {cell depth} {
+  set owned [dict create [$cell getName] 1]
+  set found {}
+  set frontier [list $cell]
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $owned [$source getName]] || [$master isBlock] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        # Every load of every output must already be owned; scan inputs do not count,
+        # since the chains are stitched again by location after this move
+        set private 1
+        foreach output [$source getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isOutputSignal] || [[$load getMTerm] getName] eq "SI"} {
+              continue
+            }
+            if {![dict exists $owned [[$load getInst] getName]]} {
+              set private 0
+            }
+          }
+          if {[llength [[$output getNet] getBTerms]] > 0} {
+            set private 0
+          }
+        }
+        if {!$private} {
+          continue
+        }
+        dict set owned [$source getName] 1
+        lappend found $source
+        if {![string match SDFH* [$master getName]]} {
+          lappend next $source
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Whether every register that closes a loop with the given one (within five cells
+# each way) is in the loop or among the registers already moved
+proc loops_within {register loop registers} {
+  set registers_by_name {}
+  set ahead [register_paths $register 0 5]
+  set behind [register_paths $register 1 5]
+  dict for {partner path} $ahead {
+    if {$partner eq [$register getName] || ![dict exists $behind $partner]} {
+      continue
+    }
+    if {![dict exists $loop $partner] && ![dict exists $registers $partner]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Move each clock gate whose registers are mostly among the given moved cells (a
