@@ -554,6 +554,48 @@ proc move_port_registers {} {
     dict set registers [$inst getName] 1
     lappend cells $inst
   }
+
+  # Then the buffers and inverters that now drive only moved cells, to the middle of
+  # their loads, three levels up. Left where global placement put them, the event
+  # port's select buffers stayed beside the merge and took the select across the hub
+  # and back (-188.7 ps after the tree, runs/top-route-5.rst)
+  set followers 0
+  for {set level 0} {$level < 3} {incr level} {
+    foreach inst [$block getInsts] {
+      if {[dict exists $registers [$inst getName]] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"
+          || [llength [[$output getNet] getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      set sum_x 0
+      set sum_y 0
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isOutputSignal] || [[$load getMTerm] getName] eq "SI"} {
+          continue
+        }
+        if {![dict exists $registers [[$load getInst] getName]]} {
+          set loads -1
+          break
+        }
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+      if {$loads <= 0} {
+        continue
+      }
+      $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+      dict set registers [$inst getName] 1
+      lappend cells $inst
+      incr followers
+    }
+  }
+  puts "port registers: $followers buffers and inverters moved to the loads they drive"
   return $cells
 }
 

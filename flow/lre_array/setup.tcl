@@ -56,7 +56,7 @@ set clock_repeater_step_um 70.0
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 # Registers under one root of the top's own tree
-set register_group_size 300
+set register_group_size 100
 # Clock gates under one root of their own (flow/lre_array/clock.tcl)
 set gate_group_size 12
 # Gates under one root levelled to within this (flow/lre_array/roots.tcl)
