@@ -101,6 +101,15 @@ $(eval $(call backend,lre_array,$(TOP),$(ENGINE)/6_final.gds))
 gds-engine: $(ENGINE)/6_final.gds $(ENGINE_VIEWS)
 gds-top: $(TOP)/6_final.gds
 
+# Layout pictures of the README from the GDS files as they stand; nothing is rebuilt
+.PHONY: pictures
+pictures:
+	test -s $(ENGINE)/6_final.gds && test -s $(TOP)/6_final.gds
+	klayout -zz -r scripts/layout_picture.py -rd def=$(ENGINE)/6_final.gds -rd lefs= \
+	  -rd layers=19,20,30,40,50,60 -rd out=doc/images/lre_engine_final.png
+	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP)/6_final.gds -rd lefs= \
+	  -rd layers=50,60,70 -rd out=doc/images/lre_array_final.png
+
 # Floorplan and scan targets of the placed levels
 check-floorplan: check-floorplan-engine check-floorplan-top
 

@@ -460,3 +460,43 @@ global router's; DRC is the detailed router's count.
      -
      -
      - ``mutants-3.rst``
+   * - top-place-22 / top-cts-13 / top-grt-13
+     - ``lre_array``
+     - RTL 0057a81, flow f431557 (M8 straps every 6.4 um); placement, tree and repair, route stage
+     - -149.1 placed; -326.6 after the tree; -189.2 after the route stage
+     - -3,787; -91,049; -29,485
+     - -64.8 after the tree; -75.3 after the route stage
+     - 10,830 in the congestion report
+     -
+     - 51,347 cells after the route stage
+     - ``top-route-5.rst``
+   * - top-place-23 / top-cts-14 / top-grt-14
+     - ``lre_array``
+     - flow 51d12a6 (event port's spare and select at its pins); detailed route stopped after one pass
+     - -145.6 placed; -264.2 after the tree; -137.2 after the route stage
+     - -3,192; -56,526; -7,399
+     - -140.0 after the tree; -134.1 after the route stage
+     - 9,857 in the congestion report
+     - 40,784 after one pass
+     - 51,453 cells after the route stage
+     - ``top-route-5.rst``
+   * - top-place-24 / top-cts-15 / top-grt-15
+     - ``lre_array``
+     - flow 9070a48 (buffers follow moved port cells, roots of about 100 registers)
+     - -166.0 placed; -211.4 after the tree; -111.4 after the route stage
+     - -4,202; -23,681; -5,937
+     - -70.6 after the tree; -54.1 after the route stage
+     - 9,924 in the congestion report
+     -
+     - 51,508 cells after the route stage
+     - ``top-route-5.rst``
+   * - top-route-5
+     - ``lre_array``
+     - detailed route of top-grt-15 (three passes), final stage, GDS, full sign-off
+     - -300.9 final stage; -300.9 in sign-off
+     - -18,548
+     - -70.4 final stage; -47.3 in sign-off
+     -
+     - 10,066
+     - 217,450 cells with fill
+     - ``top-route-5.rst``

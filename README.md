@@ -10,10 +10,10 @@ registers and the timebase.
 
 ![Routed lre_array](doc/images/lre_array_final.png)
 
-*`lre_array` as streamed to GDS (run top-route-3, RTL of commit 4fac1a2, flow of commit
-b003e0a), metal layers M5 to M7 only: the eight engines in the 3 by 3 grid with their own
-layouts merged, the keep-out at the north edge, the top's routing over the engines on M6 and
-M7. The densest routing lies over the north edges of the south-east engines.*
+*`lre_array` as streamed to GDS (run top-route-5, RTL of commit 0057a81, flow of commit
+9070a48), metal layers M5 to M7 only (`make pictures`): the eight engines in the 3 by 3 grid
+with their own layouts merged, the keep-out at the north edge, the top's routing over the
+engines on M6 and M7 and through the hub below the keep-out.*
 
 ![Final lre_engine](doc/images/lre_engine_final.png)
 
@@ -21,54 +21,50 @@ M7. The densest routing lies over the north edges of the south-east engines.*
 only: the ten memories along the west, east and south edges, the logic between them, the M5
 and M6 straps.*
 
-**Status: not signed off.** Both levels reach GDS and a full sign-off run, and every miss is
-listed in `signoff/pending`. The engine meets setup (+17.2 ps at SS) and hold (+8.6 ps) in
-sign-off; its run reads SIGNOFF OPEN, with routing, DRC, LVS and slew open. The top's
-layout with a full sign-off run is top-route-3 (RTL of 4fac1a2): setup -360.0 ps and hold
--89.0 ps in sign-off, 20,107 router violations after five passes, static IR drop 5.61%
-once the engines' power is counted; its sign-off reads SIGNOFF OPEN (21 checks pass, every
-other miss in `signoff/pending`). Since then the RTL gives each engine's events a link register
-ahead of the merge and the merge's round robin its own copy of the grant (review row 26),
-and the top's tree puts the clock gates under roots of their own and levels them
-(`runs/top-route-4.rst`); these were judged after the tree and on the global routes, not
-yet routed in detail. The RTL of commit **0057a81 is proposed for freeze**. Figures below
-come from the runs and commits named beside them; the flow and records of this README are
-at the head of main.
+**Status: not signed off.** Both levels reach GDS and a full sign-off run on the RTL
+proposed for freeze, and every miss is listed in `signoff/pending`. The engine meets setup
+(+17.2 ps at SS) and hold (+8.6 ps) in sign-off; its run reads SIGNOFF OPEN (24 checks pass;
+routing, DRC, LVS and slew open). The top's final layout is top-route-5 (RTL of 0057a81):
+setup -300.9 ps and hold -47.3 ps (functional mode, FF) in sign-off, 10,066 router
+violations after three passes, static IR drop 3.05% with the engines' power; its sign-off
+reads SIGNOFF OPEN (22 checks pass; routing, ir, drc, lvs, slack, clocks, electrical and
+levels open). The RTL of commit **0057a81 is proposed for freeze**. Figures below come from
+the runs and commits named beside them; sign-off of both levels ran from a checkout of the
+flow of commit 68649f2.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,000 | bench, 0057a81 |
-| Bench runs passing | all 12 | 12 of 12 (17 of 17 bench items in `signoff`) | bench, 0057a81; top-route-3 sign-off |
+| Bench runs passing | all 12 | 12 of 12 (17 of 17 bench items in `signoff`) | bench, 0057a81; top-route-5 sign-off, 68649f2 |
 | Coverage, lines and branches | 90% each | top 99.87% / 99.02%; engine 100% / 99.0% | coverage, 0057a81; engine-route-4 |
-| Mutants caught, all modules / control | at least 85% / 70% | top: 27 of 30 (90.0%) / 100%, three survivors listed below | mutants, 0057a81 |
-| Gate-level simulation, synthesized and final netlists | every run passes | engine: 24 of 24; top: 24 of 24 in its sign-off run | engine-route-4; top-route-3 |
+| Mutants caught, all modules / control | at least 85% / 70% | top: 27 of 30 (90.0%) / 100%, three survivors listed below; engine: 29 of 30 / 100% | mutants-3 (`runs/mutants-3.rst`), 1cced9b |
+| Gate-level simulation, synthesized and final netlists | every run passes | engine: 24 of 24; top: 24 of 24 | engine and top sign-off of top-route-5 |
 | Engine cells | about 22,000 (planned), 44,000 ceiling | 38,444 synthesized; 42,117 placed in the final layout | engine-route-4, 66834ac |
-| Top's own cells | about 12,000 (planned), 24,000 ceiling | 34,137 synthesized (0057a81), over the ceiling; 49,663 after the tree and the route stage's repair on top-route-3 (32,784 synthesized, 4fac1a2) | top-place-21; top-route-3 |
+| Top's own cells | about 12,000 (planned), 24,000 ceiling | 34,137 synthesized (0057a81; 34,129 in sign-off's count), over the ceiling; 51,500 in the final layout without fill, 217,450 with it | top-route-5 |
 | Engine starting utilization | 54% | 54.4% | engine-route-4 (`make check-final-engine`) |
 | Engine setup / hold on the final layout (extracted) | 0 / 0 | +17.2 ps / +8.6 ps in sign-off | engine-route-4, 66834ac; sign-off again at e948fe1 |
 | Engine detailed routing | no violation | 161 after five passes (1 h 01 min); sign-off reads 131 markers | engine-route-4, 66834ac |
 | Engine static IR drop | at most 1% | VDD 0.583%, VSS 0.556% (signoff `ir`) | engine-route-4, 66834ac |
 | Engine power on the workload | | 41.15 mW at TT, `+test=workload` (signoff `power`) | engine-route-4, 66834ac |
-| Top setup WNS at SS, placed | no worse than -60 ps | -149.1 ps, TNS -3,787 ps (-417.4 ps on top-place-19, the merge's grant from `u_engine0`) | top-place-21, 0057a81 |
-| Top setup / hold after its tree and repair | | -326.6 ps, TNS -91,049 ps / -64.8 ps (top-cts-8: -519.3 ps, -12,966 ps / -147.4 ps) | top-cts-12, 0057a81 and eaf374e |
-| Top setup / hold after the route stage (global routes) | | -248.9 ps, TNS -3,829 ps / -74.4 ps | top-route-3, e948fe1 |
-| Top setup / hold on the global routes of 0057a81 | | before repair -288.3 ps, TNS -58,552 ps / -138.1 ps; after the route stage (setup repair, root balance, hold mend) -189.2 ps, TNS -29,485 ps / -75.3 ps (TNS -234.9 ps) | top-grt-12 |
-| Top global route (one pass, after the tree) | no overflow | 11,927 (23,569 on the first routed top), 6,102 of it on M6 over the south-east engines' north edges | top-cts-8 |
-| Top detailed routing | no violation | 20,107 after five passes (3 h 04 min on 10 threads, peak 19.1 GB): 51,516, 30,008, 29,041, 22,007, 20,107 | top-route-3 |
-| Top final layout, flow's report | 0 setup / 0 hold | setup -360.0 ps (TNS -30,309 ps) / hold -78.4 ps | top-route-3 |
-| Top static IR drop | at most 2% | VDD 5.61%, VSS 5.07% with each engine at its own run's power (signoff `ir`, bump feed points); a grid trial with M8 straps every 6.4 um read 3.05%, and that grid is committed but not yet in a layout | top-route-3 sign-off, 0481960; trial in `runs/top-route-3.rst` |
-| Top power on the workload | | 340.87 mW at TT, each engine counted at its own run's 41.15 mW (the 11.70 mW of a run without the `levels` check counted no engine) | top-route-3 sign-off, 0481960 |
-| SLVT share of cells | at most 35% per level | engine 0%; top 0% (0 of 49,655 cells) | engine-route-4; top-route-3 (`make check-final-top`) |
-| Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains, core chains of 1,875, 1,874 and 1,874, cfg 253, time 68 | engine-route-4; top-cts-8 |
-| Scan shift through every chain | every chain | engine final netlist 4 of 4; top final netlist 37 of 37, with the order file of its own clock stage | engine-route-4; top-route-3 |
+| Top setup WNS at SS, placed | no worse than -60 ps | -166.0 ps, TNS -4,202 ps (-417.4 ps on top-place-19) | top-place-24, 0057a81, flow 9070a48 |
+| Top setup / hold after its tree and repair | | -211.4 ps, TNS -23,681 ps / -70.6 ps (top-cts-12: -326.6 ps, -91,049 ps / -64.8 ps) | top-cts-15 |
+| Top setup / hold after the route stage (global routes) | | -111.4 ps, TNS -5,937 ps / -54.1 ps (top-grt-12: -189.2 ps, -29,485 ps / -75.3 ps) | top-grt-15 |
+| Top global route (one pass, after the tree) | no overflow | congestion report 5,276 gcells, overflow 9,924; 4,507 of those gcells in the keep-out, crossed by 17 nets of `u_engine0`'s event link | top-grt-15 |
+| Top detailed routing | no violation | 10,066 after three passes (1 h 46 min on 10 threads, bounded for the session): 41,058, 11,060, 10,066 (top-route-3: 29,041 after three, 20,107 after five) | top-route-5 |
+| Top final layout, flow's report | 0 setup / 0 hold | setup -300.9 ps (TNS -18,548 ps) / hold -70.4 ps | top-route-5 |
+| Top static IR drop | at most 2% | VDD 3.05%, VSS 3.07% with each engine at its own run's power (signoff `ir`, bump feed points), M8 straps every 6.4 um (5.61% on top-route-3) | top-route-5 sign-off |
+| Top power on the workload | | 344.64 mW at TT, each engine counted at its own run's 41.15 mW | top-route-5 sign-off |
+| SLVT share of cells | at most 35% per level | engine 0%; top 0% (0 of 51,500 cells) | engine-route-4; top-route-5 (`make check-final-top`) |
+| Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains, core chains of 2,216, 2,216 and 2,215, cfg 253, time 68 | engine-route-4; top-route-5 |
+| Scan shift through every chain | every chain | engine final netlist 4 of 4; top final netlist 37 of 37 | engine-route-4; top-route-5 |
 | Four-state simulation, no control output unknown after reset | both levels | both pass | four-state, 0057a81 |
-| Port registers' clock arrival | within 30 ps of the mean | engine 71.9 ps spread; top core_clk 713 port registers at 217.8 to 642.6 ps (spread 424.8 ps), cfg_clk 21.6 ps, time_clk 15.6 ps; with the clock gates under roots of their own and levelled, 695 of 704 core port registers within 60 ps of their mean after the tree (placement estimates) | engine-route-4; top-route-3; top-cts-12 |
-| Channels, keep-out | at most 12 um; keep-out empty | 10.8 and 11.664 um; one signal net (`net16625`) crosses the keep-out | top-route-3 (`make check-final-top`) |
+| Port registers' clock arrival | within 30 ps of the mean | engine 71.9 ps spread; top core_clk 107.6 ps in sign-off (7 of 699 over 60.2 ps); own check 219.0 to 766.4 ps over 712, a figure that counts the engines' clock pins without their insertion; cfg_clk 31.4 ps, time_clk 0.4 ps | engine-route-4; top-route-5 |
+| Channels, keep-out | at most 12 um; keep-out empty | 10.8 and 11.664 um; 16 signal nets cross the keep-out (`u_engine0`'s event link) | top-route-5 (`make check-final-top`) |
 | Flat timing across the hierarchy | 0 / 0 | setup -361.6 ps; hold -75.0 ps at FF (the timebase) and -48.5 ps at SS (top range registers into `u_engine2`); in the shift mode the reset ports' synchronizer inputs miss hold by up to 116.7 ps | top-route-3 (`make flat-timing`) |
 | One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, b9595ba |
-| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (25 checks pass; routing, drc, lvs, electrical open); top: SIGNOFF OPEN (21 checks pass, among them bench, gatesim, coverage, mutants, equiv, crossings, structure, macros, parasitics, power; routing, ir, drc, lvs, slack, clocks, electrical, levels open; a first full run read SIGNOFF FAIL on `ir` before its row stood in `signoff/pending`); figures in `runs/signoff.csv` | engine, e948fe1; top-route-3 (final stage of ab73dae), sign-off from a checkout of 0481960 |
+| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (24 checks pass; routing, drc, lvs, electrical open); top: SIGNOFF OPEN (22 checks pass, among them bench, gatesim, coverage, mutants, faults, equiv, crossings, structure, macros, parasitics, power; routing, ir, drc, lvs, slack, clocks, electrical, levels open); figures in `runs/signoff.csv` | engine-route-4 and top-route-5, both from a checkout of 68649f2 |
 
 ## What is closed and what is open
 
@@ -82,38 +78,42 @@ full sign-off runs; the own checks with their failing bad inputs; CI.
 
 Open, each with its entry in `signoff/pending`, `runs/` or the review table:
 
-- **Top timing**: top-route-3 misses setup by 360.0 ps on the merge's grant across the die
-  and hold by 89.0 ps on the sent ports' data inputs (`runs/top-route-3.rst`). With the
-  event links and the grant copy, the build of 0057a81 (top-grt-12, `runs/top-route-4.rst`)
-  reads -189.2 ps on the global routes after the route stage (-248.9 ps on top-route-3),
-  TNS -29,485 ps (-3,829 ps); its worst paths are the event port's spare flag to
-  `evt_data` and the merge's output valid to its pointer, and it is not yet routed in
-  detail. Flat timing of
-  top-route-3 also shows hold misses across the engine boundary (-48.5 ps) and on the reset
-  ports in the shift mode.
-- **Top clock tree**: on top-route-3 the core port registers spread over 424.8 ps (own
-  check) and 198.8 ps in sign-off. With the clock gates under roots of their own and
-  levelled, 695 of 704 came within 60 ps of their mean after the tree of top-cts-12; the
-  route stage does not yet level the gates again on the global routes, and the event
-  port's ungated flags arrive last.
-- **Top IR drop**: 5.61% with the engines' power; the committed grid (M8 straps every 6.4
-  um) read 3.05% in a trial, still over 2%; denser M7 straps (2.11% in the trial) would take
-  routing tracks over the engines.
-- **Top routing**: 20,107 violations after five passes, most of them where the global route
-  overflowed on M6 over the north edges of `u_engine6` and `u_engine7`, around the south-east
-  tap, where the counters, the merge and the event port's spares gather.
+- **Top timing**: top-route-5 misses setup by 300.9 ps on `u_engine0`'s event data into
+  its own link register, 23 of whose 125 registers the placer put east of the keep-out, so
+  that the routed wires go round it; the merge's grant to its 125-bit selection misses by
+  227.9 ps through the hub, where it passed within 4.9 ps on the global routes. Hold misses
+  by 47.3 ps at FF on `evt_ready` into the event port's late-clocked flags, and by up to
+  130.3 ps in the shift mode on the reset ports (`runs/top-route-5.rst`).
+- **Top clock tree**: the north-east register root spreads its registers over 221 um, and the
+  event port's and sent ports' flags come last: 107.6 ps of port-register skew in sign-off
+  (7 of 699 over 60.2 ps), clock slew up to 375 ps at TT. The own final check counts the
+  engines' clock pins without their insertion delay, so its core_clk figure (547.3 ps) says
+  little about the top's own registers (916.1 to 1,067.1 ps in a probe).
+- **Top IR drop**: 3.05% with the engines' power and M8 straps every 6.4 um; denser M7
+  straps (2.11% in a trial) would take routing tracks over the engines.
+- **Top routing and DRC**: 10,066 router violations after three passes, in the hub and
+  between the hub and the south row, with 681 LVS shorts among them. Sign-off's DRC also
+  finds 72,644 V6 spacing markers in the grid's via arrays from M2 to M7, whose connection
+  needs a cut pitch of its own (top-route-3 had them too). The keep-out is crossed by 16
+  nets of `u_engine0`'s link.
 - **Engine**: 161 router violations (131 markers, 6 DRC markers, 20 LVS shorts), 21 pins over
   the slew limit, port registers' clock spread 71.9 ps.
 - **Sizes**: engine 38,444 synthesized cells against 22,000 planned; top 34,137 against 12,000
   planned and over the specification's 24,000 ceiling.
 - A one-packet range walks the whole 32-number window (review row 17).
-- Mutant survivors at the top, none with a better test: a serial-compare term stuck at 0 in
-  `u_engine2.u_step_accumulate` (`rtl/lre_engine_pkg.sv` line 120), a timer-scan term
-  (`rtl/lre_timer_scan.sv` line 61), and bit 23 of engine 1's copy of `now` stuck at 0
-  (`rtl/lre_timebase.sv` line 130), which needs 2^23 ticks (53.7 ms of `time_clk`) that no
-  bench run reaches; a test that moved `now` by writing into the design killed it, but the
-  sign-off's design check refuses a bench that reaches inside the design. At the engine, the
-  survivor listed in `runs/coverage-1.rst`.
+- Mutant survivors at the top: a serial-compare leaf of `u_engine2.u_step_accumulate`
+  (`rtl/lre_engine_pkg.sv` line 120), a timer-scan term (`rtl/lre_timer_scan.sv` line 61)
+  and bit 23 of engine 1's copy of `now` (`rtl/lre_timebase.sv` line 130). Each shows only
+  once `now` passes 2^27, 2^30 or 2^23 ticks, which would take the top bench 2,930 s to
+  375,000 s of CPU against the sign-off's 40 s. The same faults are caught by
+  `make test-timebase` and by the engine's long-time bench (`+test=ageing`,
+  `+test=recovery_bits`), each seen to fail on a changed copy of the RTL
+  (`runs/mutants-3.rst`). At the engine, the lost reset of `u_lane_setup.out_valid`
+  survives.
+- Two weaknesses found by reading the RTL and not yet confirmed by a run: a sent-port
+  command also waits for a timer probe of its own connection, which the interface
+  specification does not list; and while commands arrive without a break on one engine,
+  its timer probes, and so its loss timers, are held off.
 
 ## Building and testing
 
@@ -136,6 +136,7 @@ off. `make model` also needs the Debian package `rumur`. The ASAP7 views are rea
 | `make scan-shift-engine`, `make scan-shift-top` | Shift simulation through every scan chain of the final netlists |
 | `make four-state-engine`, `make four-state-top` | Four-state simulation: no control output unknown after reset |
 | `make test-engine` | Engine-level directed test of recovery-period ageing |
+| `make test-timebase` | The timebase alone past 2^23 ticks: every engine's copy of `now` against the register's |
 | `make model` | The two Murphi models (outside CI) |
 
 Each own check has a target that runs it on a planted bad input and passes only when the
@@ -143,7 +144,7 @@ check fails there: `check-floorplan-bad-input`, `check-final-bad-input`,
 `check-flat-bad-input`, `check-scan-shift-bad-input`, `check-four-state-bad-input`.
 
 `make ci` runs `signoff run --only lock,design,bench,mutants` and `--only coverage` at both
-levels, the engine test, the engine flow through placement, `signoff run --early` on the
+levels, the engine test, the timebase test, the engine flow through placement, `signoff run --early` on the
 placed engine and on the synthesized top, and the floorplan check (and that check on a
 deliberately bad input). It ends with a line `N passed, N failed`.
 
