@@ -278,7 +278,30 @@ the router's markers. ``add_pdn_connect -layers {M2 M7}`` in ``flow/lre_array/po
 gives its V6 arrays the default cut pitch, and the deck wants 45 nm between V6 cuts. The
 grid needs a rebuild from the power stage for that, which this layout has not had.
 
-RESULTS_FLAT
+Flat timing
+-----------
+
+``make flat-timing`` (both netlists, each engine copy's SPEF by ``-path``, both modes at SS
+and FF) fails:
+
+.. code-block:: text
+
+   flat_timing: func ss setup/core_clk FAILED: worst -300.9 ps, TNS -19274.6 ps
+   flat_timing: func ss setup/cfg_clk FAILED: worst -149.1 ps, TNS -217.7 ps
+   flat_timing: func ss hold/core_clk FAILED: worst -4.0 ps, TNS -8.1 ps
+   flat_timing: func ff hold/core_clk FAILED: worst -32.0 ps, TNS -3101.0 ps
+   flat_timing: func ff hold/time_clk FAILED: worst -27.4 ps, TNS -195.7 ps
+   flat_timing: shift ss hold/cfg_clk FAILED: worst -136.2 ps, TNS -136.2 ps
+   flat_timing: shift ss hold/core_clk FAILED: worst -123.3 ps, TNS -131.4 ps
+   FLAT TIMING FAIL
+
+Setup on core_clk agrees with sign-off. cfg_clk's setup miss is ``time_ready_reg`` (core_clk)
+into ``s_axi_rdata[1]_reg``. The worst hold paths are ``clear_index`` into the counters at
+FF (-32.0 ps) and the timebase's count into its Gray register (-27.4 ps), behind the
+time_clk tree whose slew reaches 375 ps. No path to or from an engine is among the 30 hold
+paths reported at each corner, where top-route-3 missed by 48.5 ps into ``u_engine2``'s
+range buffer; engine-boundary paths may still miss by less than 32.0 ps.
+The shift mode's reset-port misses remain.
 
 Open
 ----

@@ -62,7 +62,7 @@ flow of commit 68649f2.
 | Four-state simulation, no control output unknown after reset | both levels | both pass | four-state, 0057a81 |
 | Port registers' clock arrival | within 30 ps of the mean | engine 71.9 ps spread; top core_clk 107.6 ps in sign-off (7 of 699 over 60.2 ps); own check 219.0 to 766.4 ps over 712, a figure that counts the engines' clock pins without their insertion; cfg_clk 31.4 ps, time_clk 0.4 ps | engine-route-4; top-route-5 |
 | Channels, keep-out | at most 12 um; keep-out empty | 10.8 and 11.664 um; 16 signal nets cross the keep-out (`u_engine0`'s event link) | top-route-5 (`make check-final-top`) |
-| Flat timing across the hierarchy | 0 / 0 | setup -361.6 ps; hold -75.0 ps at FF (the timebase) and -48.5 ps at SS (top range registers into `u_engine2`); in the shift mode the reset ports' synchronizer inputs miss hold by up to 116.7 ps | top-route-3 (`make flat-timing`) |
+| Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps (core_clk) and -149.1 ps (cfg_clk, `time_ready_reg` into the AXI read data); hold -32.0 ps at FF (the counters' clear index); in the shift mode the reset ports' synchronizer inputs miss hold by up to 136.2 ps | top-route-5 (`make flat-timing`) |
 | One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, b9595ba |
 | Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (24 checks pass; routing, drc, lvs, electrical open); top: SIGNOFF OPEN (22 checks pass, among them bench, gatesim, coverage, mutants, faults, equiv, crossings, structure, macros, parasitics, power; routing, ir, drc, lvs, slack, clocks, electrical, levels open); figures in `runs/signoff.csv` | engine-route-4 and top-route-5, both from a checkout of 68649f2 |
 
@@ -81,7 +81,7 @@ Open, each with its entry in `signoff/pending`, `runs/` or the review table:
 - **Top timing**: top-route-5 misses setup by 300.9 ps on `u_engine0`'s event data into
   its own link register, 23 of whose 125 registers the placer put east of the keep-out, so
   that the routed wires go round it; the merge's grant to its 125-bit selection misses by
-  227.9 ps through the hub, where it passed within 4.9 ps on the global routes. Hold misses
+  227.9 ps through the hub (4.9 ps on the global routes). Hold misses
   by 47.3 ps at FF on `evt_ready` into the event port's late-clocked flags, and by up to
   130.3 ps in the shift mode on the reset ports (`runs/top-route-5.rst`).
 - **Top clock tree**: the north-east register root spreads its registers over 221 um, and the
