@@ -137,6 +137,7 @@ off. `make model` also needs the Debian package `rumur`. The ASAP7 views are rea
 | `make four-state-engine`, `make four-state-top` | Four-state simulation: no control output unknown after reset |
 | `make test-engine` | Engine-level directed test of recovery-period ageing |
 | `make test-timebase` | The timebase alone past 2^23 ticks: every engine's copy of `now` against the register's |
+| `make pictures` | The README's layout pictures, from the GDS files as they stand |
 | `make model` | The two Murphi models (outside CI) |
 
 Each own check has a target that runs it on a planted bad input and passes only when the
