@@ -159,6 +159,15 @@ test-timebase: build/tests/timebase_obj/Vlre_timebase_tb
 bump-sources: $(TOP)/3_pdn.odb scripts/bump_sources.tcl
 	$(OPENROAD) -no_init -exit scripts/bump_sources.tcl
 
+# Cell count of each unit at both levels, from a synthesis that keeps the hierarchy
+.PHONY: unit-sizes
+unit-sizes:
+	mkdir -p build/lre_engine build/lre_array
+	LEVEL=lre_engine $(YOSYS) -c scripts/unit_sizes.tcl > build/lre_engine/unit_sizes.log 2>&1
+	LEVEL=lre_array $(YOSYS) -c scripts/unit_sizes.tcl > build/lre_array/unit_sizes.log 2>&1
+	python3 scripts/unit_sizes.py build/lre_engine/unit_sizes/lre_engine.json lre_engine
+	python3 scripts/unit_sizes.py build/lre_array/unit_sizes/lre_array.json lre_array
+
 # Murphi models, outside CI
 model:
 	$(MAKE) -C model

@@ -210,7 +210,7 @@ Power
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid ends in an M8 and M9
 mesh of 1.6 um straps. Place your bumps, or connect your grid, on the M9 straps at about
 50 um apart for each rail: 11 by 11 points per rail over the outline. The static IR-drop
-limit of 3% per rail is shared as 2% for the top's grid and 1% inside each engine, so your
+limit of 3% per rail is shared as 2.2% for the top's grid and 0.8% inside each engine, so your
 package and bump drop comes on top of it.
 
 .. list-table:: Power estimates at 0.7 V

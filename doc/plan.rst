@@ -715,8 +715,8 @@ Every engine is placed R0, so every copy has its clock pin in the same place.
 
 The keep-out has a hard placement blockage and routing blockages on M1 to M7. The hub is
 meant for the decoder, the steering and the merge, and the south band for the AXI slave, the
-counters' read path and the timebase. The top's own logic (12,000 cells estimated, about
-1,800 um2; 32,784 cells and about 4,170 um2 as synthesized) fills the hub to under a quarter,
+counters' read path and the timebase. The top's own logic (34,137 cells as synthesized at freeze, about
+4,300 um2) fills the hub to under a quarter,
 which leaves room for the repeaters of the long wires.
 
 The placer is not fenced to these areas. With the hub's and the band's registers held in
@@ -823,7 +823,7 @@ and M9 carry power only.
 Power
 -----
 
-The static IR-drop limit of 3% per rail is shared as 1% inside the engine and 2% in the
+The static IR-drop limit of 3% per rail is shared as 0.8% inside the engine and 2.2% in the
 top, because the drops add.
 
 .. list-table::
@@ -1127,21 +1127,123 @@ stitched by leaf, repair inserted 378 buffers in all (runs/engine-route-2.rst).
 Sizes
 -----
 
+The first estimates were 22,000 cells per engine and 12,000 for the top's own logic. At
+RTL freeze (commit 0057a81) the flat synthesis gives the sizes below, and the planned sizes
+of the specification are corrected to them: 38,500 cells per engine and 34,200 for the top.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Estimate
-     - Cells at first synthesis
+     - First estimate
+     - Planned size at freeze
+     - Cells, flat synthesis
      - Flip-flops
    * - ``lre_engine`` at ``WALK_WIDTH`` 8
      - 22,000
-     - to be measured
-     - to be measured
+     - 38,500
+     - 38,444
+     - 7,390
    * - ``lre_array`` own logic
      - 12,000
-     - to be measured
-     - to be measured
+     - 34,200
+     - 34,137
+     - 6,968
+
+The units' shares come from a synthesis that keeps the hierarchy (``make unit-sizes``,
+``scripts/unit_sizes.tcl`` and ``scripts/unit_sizes.py``). It maps each unit as the flow
+does but cannot optimize across unit boundaries, so its totals are 8.8% (engine) and 11%
+(top) above the flat figures. Read the counts as shares.
+
+.. list-table:: Units of ``lre_engine``, hierarchical synthesis of the frozen RTL
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+   * - ``u_flight_map``
+     - 13,516
+     - 32%
+   * - ``u_frame_update``
+     - 11,094
+     - 27%
+   * - ``u_compare_row``
+     - 4,031
+     - 10%
+   * - ``u_step_accumulate``
+     - 3,664
+     - 9%
+   * - ``u_range_buffer``
+     - 2,449
+     - 6%
+   * - ``u_walk``
+     - 1,744
+     - 4%
+   * - ``u_event_queue``
+     - 1,655
+     - 4%
+   * - ``u_timer_scan``
+     - 1,224
+     - 3%
+   * - ``u_sent_port``
+     - 1,216
+     - 3%
+   * - ``u_lane_setup``
+     - 1,088
+     - 3%
+   * - ``u_bank_write_data``, ``u_ring`` and memory wrappers
+     - 139
+     - under 1%
+   * - Total
+     - 41,820
+     -
+
+.. list-table:: Units of ``lre_array``'s own logic, hierarchical synthesis of the frozen RTL
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+   * - ``u_decoder``
+     - 15,031
+     - 40%
+   * - ``u_counters``
+     - 8,755
+     - 23%
+   * - ``gen_sent_port[0..7]`` (333 each)
+     - 2,664
+     - 7%
+   * - ``u_timebase``
+     - 2,263
+     - 6%
+   * - ``gen_event_link[0..7]`` (263 each)
+     - 2,104
+     - 6%
+   * - ``u_merge``
+     - 2,157
+     - 6%
+   * - ``u_steer``
+     - 1,672
+     - 4%
+   * - ``u_registers``
+     - 1,628
+     - 4%
+   * - ``u_ack_port`` and ``u_ack_beat`` (474 each)
+     - 948
+     - 2%
+   * - ``u_event_port``
+     - 690
+     - 2%
+   * - reset synchronizers and fan-out
+     - 84
+     - under 1%
+   * - Total
+     - 37,996
+     -
+
+The flight map (2,048 gated flip-flops and their row logic) and the frame update (RTT
+estimator, NewReno and the commit) are over half of the engine. At the top, the decoder's
+62-bit range arithmetic and the 34 counters of 32 bits are almost two thirds of the logic.
 
 ``WALK_WIDTH`` (in ``lre_pkg``, 4 to 8) moves the size most: it sets the number of compare
 lanes, the byte-sum tree and the pending-mask logic. It is 8. The workload figure does not

@@ -17,11 +17,11 @@ proc read_rtl {top args} {
   setattr -unset init
 }
 
-# Map to cells at the slow corner
-proc map_to_cells {} {
+# Map to cells at the slow corner; the unit size report keeps the hierarchy
+proc map_to_cells {{flatten -flatten}} {
   global vts kit_dont_use synth_period build_dir design
 
-  synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+  synth -top $design {*}$flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
   chformal -remove
   delete t:\$print
   opt -purge

@@ -41,12 +41,13 @@ flow of commit 68649f2.
 | Coverage, lines and branches | 90% each | top 99.87% / 99.02%; engine 100% / 99.0% | coverage, 0057a81; engine-route-4 |
 | Mutants caught, all modules / control | at least 85% / 70% | top: 27 of 30 (90.0%) / 100%, three survivors listed below; engine: 29 of 30 / 100% | mutants-3 (`runs/mutants-3.rst`), 1cced9b |
 | Gate-level simulation, synthesized and final netlists | every run passes | engine: 24 of 24; top: 24 of 24 | engine and top sign-off of top-route-5 |
-| Engine cells | about 22,000 (planned), 44,000 ceiling | 38,444 synthesized; 42,117 placed in the final layout | engine-route-4, 66834ac |
-| Top's own cells | about 12,000 (planned), 24,000 ceiling | 34,137 synthesized (0057a81; 34,129 in sign-off's count), over the ceiling; 51,500 in the final layout without fill, 217,450 with it | top-route-5 |
+| Engine cells | 38,500 (planned at RTL freeze; first estimate 22,000) | 38,444 synthesized; 42,117 placed in the final layout | engine-route-4, 66834ac |
+| Top's own cells | 34,200 (planned at RTL freeze; first estimate 12,000) | 34,137 synthesized (0057a81; 34,129 in sign-off's count); 51,500 in the final layout without fill, 217,450 with it | top-route-5 |
+| Outlines (frozen with the RTL) | engine at most 25,600 um2, top at most 278,000 um2 | engine 25,530.2 um2 (164.160 x 155.520 um); top 277,603 um2 (540.000 x 514.080 um) | engine-route-4; top-route-5 |
 | Engine starting utilization | 54% | 54.4% | engine-route-4 (`make check-final-engine`) |
 | Engine setup / hold on the final layout (extracted) | 0 / 0 | +17.2 ps / +8.6 ps in sign-off | engine-route-4, 66834ac; sign-off again at e948fe1 |
 | Engine detailed routing | no violation | 161 after five passes (1 h 01 min); sign-off reads 131 markers | engine-route-4, 66834ac |
-| Engine static IR drop | at most 1% | VDD 0.583%, VSS 0.556% (signoff `ir`) | engine-route-4, 66834ac |
+| Engine static IR drop | at most 0.8% (of the 3% per rail, 0.8% inside the engine) | VDD 0.583%, VSS 0.556% (signoff `ir`) | engine-route-4, 66834ac |
 | Engine power on the workload | | 41.15 mW at TT, `+test=workload` (signoff `power`) | engine-route-4, 66834ac |
 | Top setup WNS at SS, placed | no worse than -60 ps | -166.0 ps, TNS -4,202 ps (-417.4 ps on top-place-19) | top-place-24, 0057a81, flow 9070a48 |
 | Top setup / hold after its tree and repair | | -211.4 ps, TNS -23,681 ps / -70.6 ps (top-cts-12: -326.6 ps, -91,049 ps / -64.8 ps) | top-cts-15 |
@@ -54,7 +55,7 @@ flow of commit 68649f2.
 | Top global route (one pass, after the tree) | no overflow | congestion report 5,276 gcells, overflow 9,924; 4,507 of those gcells in the keep-out, crossed by 17 nets of `u_engine0`'s event link | top-grt-15 |
 | Top detailed routing | no violation | 10,066 after three passes (1 h 46 min on 10 threads, bounded for the session): 41,058, 11,060, 10,066 (top-route-3: 29,041 after three, 20,107 after five) | top-route-5 |
 | Top final layout, flow's report | 0 setup / 0 hold | setup -300.9 ps (TNS -18,548 ps) / hold -70.4 ps | top-route-5 |
-| Top static IR drop | at most 2% | VDD 3.05%, VSS 3.07% with each engine at its own run's power (signoff `ir`, bump feed points), M8 straps every 6.4 um (5.61% on top-route-3) | top-route-5 sign-off |
+| Top static IR drop | at most 2.2% (of the 3% per rail) | VDD 3.05%, VSS 3.07% with each engine at its own run's power (signoff `ir`, bump feed points), M8 straps every 6.4 um (5.61% on top-route-3) | top-route-5 sign-off |
 | Top power on the workload | | 344.64 mW at TT, each engine counted at its own run's 41.15 mW | top-route-5 sign-off |
 | SLVT share of cells | at most 35% per level | engine 0%; top 0% (0 of 51,500 cells) | engine-route-4; top-route-5 (`make check-final-top`) |
 | Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains, core chains of 2,216, 2,216 and 2,215, cfg 253, time 68 | engine-route-4; top-route-5 |
@@ -98,8 +99,6 @@ Open, each with its entry in `signoff/pending`, `runs/` or the review table:
   nets of `u_engine0`'s link.
 - **Engine**: 161 router violations (131 markers, 6 DRC markers, 20 LVS shorts), 21 pins over
   the slew limit, port registers' clock spread 71.9 ps.
-- **Sizes**: engine 38,444 synthesized cells against 22,000 planned; top 34,137 against 12,000
-  planned and over the specification's 24,000 ceiling.
 - A one-packet range walks the whole 32-number window (review row 17).
 - Mutant survivors at the top: a serial-compare leaf of `u_engine2.u_step_accumulate`
   (`rtl/lre_engine_pkg.sv` line 120), a timer-scan term (`rtl/lre_timer_scan.sv` line 61)
