@@ -139,6 +139,26 @@ test-engine: build/tests/engine_obj/Vlre_engine_recovery_tb
 	grep -q '^TEST PASS' build/tests/engine_recovery.log
 	! grep -q 'FAIL' build/tests/engine_recovery.log
 
+# Engine bench runs on the sent port's waits, the timer under a command stream, and a
+# reset of one cycle in mid-traffic
+LONG_TIME_FILES := model/lre_ref_model.sv tb/lre_array_bench_pkg.sv tests/coverage/lre_engine_long_time_tb.sv
+ENGINE_PORT_RUNS := probe_wait command_stream short_reset
+
+build/tests/long_time_obj/Vlre_engine_long_time_tb: $(RTL) $(SIM_MODELS) $(LONG_TIME_FILES) designs/lre_engine.json
+	mkdir -p build/tests
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --timescale 1ns/1ps \
+	  --top-module lre_engine_long_time_tb -Mdir build/tests/long_time_obj $(ENGINE_FILES) $(SIM_MODELS) \
+	  $(LONG_TIME_FILES) > build/tests/long_time_build.log 2>&1 || (tail -20 build/tests/long_time_build.log; exit 1)
+
+.PHONY: test-engine-ports
+test-engine-ports: build/tests/long_time_obj/Vlre_engine_long_time_tb
+	status=0; \
+	for run in $(ENGINE_PORT_RUNS); do \
+	  build/tests/long_time_obj/Vlre_engine_long_time_tb +test=$$run +period_ns=1.2047 | tee build/tests/engine_$$run.log; \
+	  tail -n 5 build/tests/engine_$$run.log | grep -q '^BENCH PASS$$' || status=1; \
+	done; \
+	exit $$status
+
 # Timebase alone past 2^23 ticks, every engine's copy of now against the register's
 TIMEBASE_FILES := rtl/lre_sync.sv rtl/lre_clock_gate.sv rtl/lre_timebase.sv tests/models/ICGx2_ASAP7_75t_R.sv \
   tests/timebase/lre_timebase_tb.sv

@@ -1,4 +1,4 @@
-// Engine testbench over long times
+// Engine testbench with time as an input
 
 `timescale 1ns/1ps
 
@@ -126,6 +126,19 @@ module lre_engine_long_time_tb;
   bit evt_fire = 0;
   logic [127:0] evt_sample = 0;
 
+  // Sent-port timing, and what the engine shows after a reset
+  int command_gap = 0;
+  int gap_left = 0;
+  int command_waited = 0;
+  int wait_most = 0;
+  longint stall_cycles = 0;
+  longint commands_taken = 0;
+  longint last_handshake_cycle = 0;
+  longint timer_event_cycle = -1;
+  bit reset_hold = 0;
+  bit watch_pulses = 0;
+  int pulses_seen = 0;
+
   // Core-cycle work: monitors first, then the drivers for the coming edge
   always @(negedge core_clk) begin
     cycle++;
@@ -133,6 +146,7 @@ module lre_engine_long_time_tb;
     event_monitor();
     range_driver();
     sent_driver();
+    pulse_monitor();
     drain_messages();
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run '%s' still going after %0d cycles", test_name, cycle));
@@ -152,6 +166,8 @@ module lre_engine_long_time_tb;
       events_checked++;
       if (text != "")
         fail(text);
+      if (evt_sample[1:0] == lre_pkg::EVENT_TIMER)
+        timer_event_cycle = cycle;
     end
     evt_ready = !evt_blocked && rng.chance(evt_ready_percent);
     evt_fire = (evt_valid === 1'b1) && evt_ready;
@@ -190,6 +206,8 @@ module lre_engine_long_time_tb;
     if (judging && range_credit === 1'b1)
       credits++;
     range_valid = 0;
+    if (reset_hold)
+      return;
 
     // Start the next frame when the last one has left
     if (descriptor_queue.size() == 0 && frame_queue.size() > 0) begin
@@ -212,14 +230,48 @@ module lre_engine_long_time_tb;
     if (sent_fire) begin
       model.sent_command(0, command_current, cycle);
       command_busy = 0;
+      commands_taken++;
+      last_handshake_cycle = cycle;
+      if (command_waited > wait_most)
+        wait_most = command_waited;
+      gap_left = command_gap;
     end
-    if (!command_busy && command_queue.size() > 0) begin
+
+    // Offer nothing while the engine takes a reset
+    if (reset_hold) begin
+      command_busy = 0;
+      sent_valid = 0;
+      sent_fire = 0;
+      return;
+    end
+
+    if (!command_busy && gap_left > 0)
+      gap_left--;
+    else if (!command_busy && command_queue.size() > 0) begin
       command_current = command_queue.pop_front();
       command_busy = 1;
+      command_waited = 0;
     end
     sent_valid = command_busy;
     sent_data = command_current;
     sent_fire = sent_valid && (sent_ready === 1'b1);
+    if (sent_valid && !sent_fire) begin
+      command_waited++;
+      stall_cycles++;
+    end
+  endfunction
+
+  // Count the outputs that a quiet engine must hold low
+  function automatic void pulse_monitor();
+    if (!watch_pulses)
+      return;
+    if (evt_valid !== 1'b0 || range_credit !== 1'b0 || range_dropped !== 1'b0 || sent_held !== 1'b0 ||
+        sent_dropped !== 1'b0) begin
+      pulses_seen++;
+      if (pulses_seen <= 4)
+        fail($sformatf("output after reset: evt_valid %b range_credit %b range_dropped %b sent_held %b sent_dropped %b",
+                       evt_valid, range_credit, range_dropped, sent_held, sent_dropped));
+    end
   endfunction
 
   // End of a run
@@ -289,6 +341,10 @@ module lre_engine_long_time_tb;
 
   function automatic void open_connection(int connection);
     command_queue.push_back(command_word(KIND_OPEN, connection, 0, 0, 0, 0));
+  endfunction
+
+  function automatic void retire(int connection, int space, int number);
+    command_queue.push_back(command_word(KIND_RETIRE, connection, space, 32'(number), 0, 0));
   endfunction
 
   // Frame acknowledging ranges, highest first
@@ -537,11 +593,270 @@ module lre_engine_long_time_tb;
     wait_quiet();
   endtask
 
+  // Sent-port and timer figures of a phase
+  function automatic void clear_port_figures();
+    wait_most = 0;
+    stall_cycles = 0;
+    commands_taken = 0;
+  endfunction
+
+  // Move now while traffic may flow; the model expects the timer walks at once
+  task automatic move_now(longint ticks, output longint moved_cycle);
+    void'(model.step_time(longint'(now) + ticks));
+    drain_messages();
+    @(negedge core_clk);
+    now = 32'(longint'(now) + ticks);
+    moved_cycle = cycle;
+  endtask
+
+  // Wait for a TIMER event after a cycle; -1 when none came within the limit
+  task automatic wait_timer_event(longint since, int limit, output longint latency);
+    longint start = cycle;
+    while (timer_event_cycle < since && cycle - start < limit)
+      @(posedge core_clk);
+    latency = (timer_event_cycle >= since) ? timer_event_cycle - since : -1;
+  endtask
+
+  // Give connection 1 a loss time 2 ticks ahead in space 2: the two packets below an
+  // acknowledged high stay in flight with an RTT sample of 20 ticks
+  task automatic arm_timer(int high);
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    for (int p = high - 2; p <= high; p++)
+      send(1, 2, p, 1000);
+    wait_commands();
+    step_now(20);
+    highs = '{high};
+    lows = '{high};
+    put_frame(1, 2, highs, lows);
+    wait_quiet();
+  endtask
+
+  // Commands that change nothing a probe reads: SEND and RETIRE pairs on free slots, then
+  // RETIREs of a free slot
+  int next_number[64][3];
+
+  function automatic void queue_probe_stream(int connection, int length);
+    int queued = 0;
+    while (queued < length)
+      for (int s = 0; s < 3; s++) begin
+        int p = next_number[connection][s];
+        if (p < 32) begin
+          next_number[connection][s] = p + 1;
+          if (((p + 8 * s) % 32) % 8 < 2)
+            continue;
+          send(connection, s, p, 1000);
+          retire(connection, s, p);
+          queued += 2;
+        end
+        else begin
+          retire(connection, s, 31);
+          queued++;
+        end
+      end
+  endfunction
+
+  // A stream of commands on a connection whose three spaces wait for a loss time that is far
+  // ahead, against the same stream on a connection with none. The commands change nothing
+  // that a timer probe reads, and no frame or walk of their connection is in progress, so none
+  // may wait at the port.
+  task automatic test_probe_wait();
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    int connections[3] = '{2, 1, 1};
+    int gaps[3] = '{1, 1, 0};
+    start_reset();
+    foreach (next_number[c, s])
+      next_number[c][s] = 3;
+
+    phase("connection 1 gets a loss time in each space, 112,500 ticks ahead");
+    open_connection(1);
+    open_connection(2);
+    for (int s = 0; s < 3; s++)
+      for (int p = 0; p <= 2; p++)
+        send(1, s, p, 1000);
+    wait_commands();
+    step_now(100000);
+    highs = '{2};
+    lows = '{2};
+    for (int s = 0; s < 3; s++)
+      put_frame(1, s, highs, lows);
+    wait_quiet();
+
+    foreach (connections[i]) begin
+      phase($sformatf("600 commands on connection %0d, %0d idle cycles between them", connections[i], gaps[i]));
+      clear_port_figures();
+      command_gap = gaps[i];
+      queue_probe_stream(connections[i], 600);
+      wait_commands();
+      $display("run %s: connection %0d, gap %0d: %0d commands, %0d cycles with sent_valid and no sent_ready, longest wait %0d cycles",
+               test_name, connections[i], gaps[i], commands_taken, stall_cycles, wait_most);
+      if (stall_cycles != 0)
+        fail($sformatf("connection %0d, gap %0d: commands waited %0d cycles at the port (longest %0d) with no frame or walk of their connection",
+                       connections[i], gaps[i], stall_cycles, wait_most));
+      wait_quiet();
+    end
+    command_gap = 0;
+  endtask
+
+  // Unbroken streams of SEND, RETIRE and OPEN commands on other connections while connection 1's
+  // loss time passes; its TIMER event must come within the bound as it does with no stream
+  localparam int TIMER_BOUND = 1000;
+
+  task automatic timer_latency(string name, longint latency, longint stream_end);
+    if (latency < 0)
+      fail($sformatf("%s: no TIMER event within %0d cycles", name, 4 * TIMER_BOUND));
+    else begin
+      if (stream_end < 0)
+        $display("run %s: %s: TIMER event %0d cycles after now passed the loss time", test_name, name, latency);
+      else
+        $display("run %s: %s: TIMER event %0d cycles after now passed the loss time, the stream ended %0d cycles after it",
+                 test_name, name, latency, stream_end);
+      if (latency > TIMER_BOUND)
+        fail($sformatf("%s: TIMER event %0d cycles after the loss time, bound %0d", name, latency, TIMER_BOUND));
+    end
+  endtask
+
+  task automatic test_command_stream();
+    longint moved;
+    longint latency;
+    start_reset();
+
+    phase("every connection open, connection 1 with a loss time");
+    for (int c = 1; c < 64; c++)
+      open_connection(c);
+    wait_commands();
+    arm_timer(22);
+
+    phase("loss time passes with the sent port idle");
+    move_now(5, moved);
+    wait_timer_event(moved, 4 * TIMER_BOUND, latency);
+    timer_latency("no stream", latency, -1);
+    wait_quiet();
+
+    phase("loss time passes during 1,984 SEND commands on connections 2 to 63, one per cycle");
+    arm_timer(25);
+    clear_port_figures();
+    for (int p = 0; p < 32; p++)
+      for (int c = 2; c < 64; c++)
+        send(c, 2, p, 100);
+    wait_cycles(50);
+    move_now(5, moved);
+    wait_commands();
+    wait_timer_event(moved, 4 * TIMER_BOUND, latency);
+    $display("run %s: SEND stream: %0d commands, %0d cycles with sent_valid and no sent_ready",
+             test_name, commands_taken, stall_cycles);
+    timer_latency("SEND stream", latency, last_handshake_cycle - moved);
+    wait_quiet();
+
+    phase("loss time passes during 1,984 RETIRE commands, one per cycle");
+    arm_timer(28);
+    clear_port_figures();
+    for (int p = 0; p < 32; p++)
+      for (int c = 2; c < 64; c++)
+        retire(c, 2, p);
+    wait_cycles(50);
+    move_now(5, moved);
+    wait_commands();
+    wait_timer_event(moved, 4 * TIMER_BOUND, latency);
+    $display("run %s: RETIRE stream: %0d commands, %0d cycles with sent_valid and no sent_ready",
+             test_name, commands_taken, stall_cycles);
+    timer_latency("RETIRE stream", latency, last_handshake_cycle - moved);
+    wait_quiet();
+
+    phase("loss time passes during 1,984 OPEN commands");
+    arm_timer(31);
+    clear_port_figures();
+    for (int k = 0; k < 1984; k++)
+      open_connection(2 + k % 62);
+    wait_cycles(50);
+    move_now(5, moved);
+    wait_commands();
+    wait_timer_event(moved, 4 * TIMER_BOUND, latency);
+    $display("run %s: OPEN stream: %0d commands, %0d cycles with sent_valid and no sent_ready",
+             test_name, commands_taken, stall_cycles);
+    timer_latency("OPEN stream", latency, last_handshake_cycle - moved);
+    wait_quiet();
+  endtask
+
+  // One cycle of reset at the engine's port, in each cycle of a frame's walk and commit, with
+  // commands in the sent port. The drivers go down with it, as the hub does. Nothing may come
+  // out afterwards, and an OPEN offered in the first cycle after the reset opens afresh.
+  task automatic short_reset();
+    @(posedge core_clk);
+    #(0.29);
+    core_rst_n = 0;
+    reset_hold = 1;
+    evt_blocked = 1;
+
+    // The port register takes the low at this edge, every flip-flop its reset at the next
+    @(posedge core_clk);
+    #(0.29);
+    core_rst_n = 1;
+    @(posedge core_clk);
+    #(0.29);
+    model.reset_core();
+    frame_queue.delete();
+    descriptor_queue.delete();
+    command_queue.delete();
+    credits = 8;
+    if (sent_ready !== 1'b0 || evt_valid !== 1'b0)
+      fail($sformatf("first cycle after reset: sent_ready %b evt_valid %b", sent_ready, evt_valid));
+    reset_hold = 0;
+    evt_blocked = 0;
+    watch_pulses = 1;
+    pulses_seen = 0;
+    open_connection(5);
+  endtask
+
+  task automatic test_short_reset();
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    start_reset();
+    for (int offset = 0; offset < 20; offset++) begin
+      phase($sformatf("reset %0d cycles after the first descriptor", offset));
+      open_connection(5);
+      for (int p = 0; p < 12; p++)
+        send(5, 2, p, 1000);
+      wait_commands();
+      step_now(20);
+      highs = '{11, 7};
+      lows = '{9, 4};
+      put_frame(5, 2, highs, lows);
+      for (int p = 12; p < 16; p++)
+        send(5, 2, p, 1000);
+      while (range_valid !== 1'b1)
+        @(posedge core_clk);
+      wait_cycles(offset);
+      short_reset();
+      wait_cycles(60);
+      watch_pulses = 0;
+      if (pulses_seen != 0)
+        fail($sformatf("reset %0d cycles after the first descriptor: %0d cycles of output from an empty engine",
+                       offset, pulses_seen));
+      wait_commands();
+      wait_quiet();
+    end
+
+    phase("a frame after the last reset");
+    for (int p = 0; p < 4; p++)
+      send(5, 2, p, 1000);
+    wait_commands();
+    step_now(20);
+    highs = '{3};
+    lows = '{2};
+    put_frame(5, 2, highs, lows);
+    wait_quiet();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "ageing": test_ageing();
       "ack_delay": test_ack_delay();
       "recovery_bits": test_recovery_bits();
+      "probe_wait": test_probe_wait();
+      "command_stream": test_command_stream();
+      "short_reset": test_short_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(20);
