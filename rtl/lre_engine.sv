@@ -144,6 +144,7 @@ module lre_engine
 
   // Sent port
   logic [5:0]        check_connection;
+  logic [1:0]        check_kind;
   logic              row_read;
   logic [31:0]       step_row;
   logic              check_busy;
@@ -235,8 +236,11 @@ module lre_engine
 
   // Walk control (S1)
 
-  // Hold a frame's first step while an older frame of its connection is in S2 to S6
+  // Hold a frame's first step while an older frame of its connection is in S2 to S6. A
+  // timer walk also waits for a command of its connection in the apply stage, because a
+  // SEND or RETIRE may pass the probe that starts the walk.
   assign first_hazard =
+    (apply_valid && (apply_connection == frame_connection)) ||
     (s2_valid && (s2_connection == frame_connection)) ||
     (s3_valid && (s3_info.connection == frame_connection)) ||
     (s4_valid && (s4_connection == frame_connection)) ||
@@ -413,7 +417,9 @@ module lre_engine
 
   // Sent port
 
-  // Hold a command while a frame, walk or probe of its connection is in progress
+  // Hold a command while a frame or walk of its connection is in progress, from the cycle
+  // in which a probe starts the walk. An OPEN also waits for every probe of its connection,
+  // which would otherwise start a walk on the old state.
   assign check_busy =
     (frame_active && (frame_connection == check_connection)) ||
     (frame_loading && (head.connection == check_connection)) ||
@@ -423,10 +429,12 @@ module lre_engine
     (update_valid[0] && (update_connection[0] == check_connection)) ||
     (update_valid[1] && (update_connection[1] == check_connection)) ||
     (update_valid[2] && (update_connection[2] == check_connection)) ||
-    (probe_issue && (probe_connection == check_connection)) ||
-    (probe_valid[0] && (probe_stage_connection[0] == check_connection)) ||
-    (probe_valid[1] && (probe_stage_connection[1] == check_connection)) ||
-    (probe_valid[2] && (probe_stage_connection[2] == check_connection));
+    (timer_start && (timer_connection == check_connection)) ||
+    ((check_kind == SENT_OPEN) && (
+      (probe_issue && (probe_connection == check_connection)) ||
+      (probe_valid[0] && (probe_stage_connection[0] == check_connection)) ||
+      (probe_valid[1] && (probe_stage_connection[1] == check_connection)) ||
+      (probe_valid[2] && (probe_stage_connection[2] == check_connection))));
 
   lre_sent_port u_sent_port (
     .clk                 (clk),
@@ -438,6 +446,7 @@ module lre_engine
     .sent_held           (sent_held),
     .sent_dropped        (sent_dropped),
     .check_connection    (check_connection),
+    .check_kind          (check_kind),
     .check_available     (!row_read),
     .check_row           (flight_row),
     .check_busy          (check_busy),

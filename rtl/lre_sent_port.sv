@@ -16,6 +16,7 @@ module lre_sent_port
 
   // Check stage
   output logic [5:0]           check_connection,
+  output logic [1:0]           check_kind,
   input  logic                 check_available,
   input  logic [31:0]          check_row,
   input  logic                 check_busy,
@@ -122,6 +123,7 @@ module lre_sent_port
   // Check the head command
   assign slot = head.packet_number[4:0] + {head.space, 3'd0};
   assign check_connection = head.connection;
+  assign check_kind = head.kind;
   assign invalid = (head.kind == 2'd3) || (head.space == 2'd3);
   assign apply_same = apply_valid && (apply_connection == head.connection);
   assign open_now = open[head.connection] || (apply_same && (apply_kind == SENT_OPEN));
