@@ -419,7 +419,9 @@ module lre_engine
 
   // Hold a command while a frame or walk of its connection is in progress, from the cycle
   // in which a probe starts the walk. An OPEN also waits for every probe of its connection,
-  // which would otherwise start a walk on the old state.
+  // which would otherwise start a walk on the old state. An OPEN never follows another OPEN,
+  // nor a SEND another SEND while a walk is in progress, so that a run of commands leaves
+  // the context port to the probes and the ring banks to the walk every other cycle.
   assign check_busy =
     (frame_active && (frame_connection == check_connection)) ||
     (frame_loading && (head.connection == check_connection)) ||
@@ -430,7 +432,8 @@ module lre_engine
     (update_valid[1] && (update_connection[1] == check_connection)) ||
     (update_valid[2] && (update_connection[2] == check_connection)) ||
     (timer_start && (timer_connection == check_connection)) ||
-    ((check_kind == SENT_OPEN) && (
+    ((check_kind == SENT_SEND) && apply_send && frame_active) ||
+    ((check_kind == SENT_OPEN) && (apply_open ||
       (probe_issue && (probe_connection == check_connection)) ||
       (probe_valid[0] && (probe_stage_connection[0] == check_connection)) ||
       (probe_valid[1] && (probe_stage_connection[1] == check_connection)) ||
@@ -468,7 +471,6 @@ module lre_engine
   // Timer scan
 
   assign probe_blocked =
-    (apply_valid && (apply_connection == probe_connection)) ||
     (s2_valid && (s2_connection == probe_connection)) ||
     (s3_valid && (s3_info.connection == probe_connection)) ||
     (s4_valid && (s4_connection == probe_connection)) ||
@@ -481,7 +483,7 @@ module lre_engine
     .reset            (reset),
     .now              (now_q),
     .idle             (walk_idle),
-    .port_free        (!commit_next && !commit_space_next && !apply_valid),
+    .port_free        (!commit_next && !commit_space_next && !apply_open),
     .blocked          (probe_blocked),
     .loss_armed       (loss_armed),
     .recovery_open    (recovery_open),
