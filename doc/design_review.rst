@@ -11,7 +11,8 @@ and the per-engine copies) were worked through in simulation and found sound. Ro
 raised against the skid buffer's second copy of its entry flags, from the change itself.
 Rows 23 to 25 come from the timing of the top's first routed layout (run top-route-2), and
 row 26 from that of its second (run top-route-3), each with the change to the top's RTL that
-answers it.
+answers it. Rows 27 and 28 were raised against the engine's RTL as proposed for freeze, and
+each failing case was run as a directed test of the engine before the change.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
 ``+test=`` argument, and a Murphi model by its file name without the extension.
@@ -277,3 +278,30 @@ that the design now carries, or the reason that none does. A bench run is named 
        follows the grant uninverted stops ``+test=backpressure`` at 178 ns.
      - every bench run, the events of every engine checked in order against the model;
        ``+test=backpressure``; ``+test=workload`` (``ranges_per_kcycle``)
+   * - 27
+     - A timer probe of a connection held every sent-port command of that connection for its
+       4 cycles, whether or not it found a loss time due, and a connection with a loss time
+       in each space had three probes in a row. Commands at one every other cycle on such a
+       connection, with no frame or walk of it in progress, waited 63 cycles at the port in
+       600 commands (longest 8), against none on a connection without loss times.
+     - minor
+     - A SEND or RETIRE waits from the cycle in which the probe starts a walk, because
+       neither changes what a probe reads. An OPEN still waits for every probe of its
+       connection. A timer walk's first step waits for a command of its connection in the
+       apply stage, so the walk reads the flight map after it (Interface specification,
+       sections "Sent port" and "Where requests meet").
+     - engine ``+test=probe_wait``
+   * - 28
+     - A timer probe waited for any command in the sent port's apply stage, although only an
+       OPEN takes the context port, and a walk step waited for the ring bank of each SEND. An
+       unbroken stream of 1,984 SEND, RETIRE or OPEN commands on other connections held
+       connection 1's timer for the whole stream: its TIMER event came 1,959 cycles after
+       its loss time, against 21 cycles with the port idle. A packet that only the time
+       threshold can declare lost was declared late, or never while the commands went on.
+     - serious
+     - A probe waits only for an OPEN. While a frame or walk is in progress a SEND never
+       follows another SEND, and an OPEN never follows another OPEN, so the walk and the
+       probes get the banks and the context port at least every other cycle. The TIMER
+       event of a due space is bounded at 1,000 cycles after its loss time (Interface
+       specification, section "Timer").
+     - engine ``+test=command_stream``

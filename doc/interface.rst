@@ -320,6 +320,14 @@ The range port has no ready signal. The hub keeps one credit counter per engine,
 ``range_credit`` pulse, so the engine's buffer never overflows. A descriptor that arrives with
 the buffer full is a protocol error of the hub and is lost.
 
+The engine's reset needs ``core_rst_n`` low at one rising edge of ``core_clk``: every engine
+flip-flop with a reset value takes it at the next edge. A transfer at either of these two
+edges is dropped with everything else in progress. In the cycle after the second edge,
+``sent_ready`` and ``evt_valid`` are 0, and from then on nothing of the traffic before the reset
+comes out: no event and no pulse on ``range_credit``, ``range_dropped``, ``sent_held`` or
+``sent_dropped``. A command offered in that first cycle is taken when ``sent_ready`` rises in the
+next.
+
 The ``cfg_*`` inputs are static. They come from the configuration registers in the ``cfg_clk``
 domain and are timed as synchronous paths into ``core_clk``. A change takes effect in every
 engine within 3 ``core_clk`` cycles. If you change a value while traffic flows, each frame
@@ -464,6 +472,14 @@ RETIRE
 A SEND or RETIRE for a connection that is not open, a command with ``space`` = 3, and a command
 of kind 3 are dropped, counted in ``DROPPED``, and change nothing.
 
+The port takes one command per cycle into a buffer of three. The command at the head waits
+only for a frame or walk of its own connection, for its slot (a held SEND), while a frame's
+first step waits to read the flight map, and for a cycle while a commit updates the flight
+map. In addition, an OPEN waits for a timer probe of its own connection and never follows
+another OPEN, and while a frame or walk is in progress a SEND never follows another SEND.
+Any other command, a SEND or RETIRE on a connection whose loss times are not yet due
+included, is applied in the cycle after it reaches the head.
+
 Sender rules
 ~~~~~~~~~~~~
 
@@ -559,6 +575,14 @@ acknowledges nothing: steps 4 to 7 above apply, with ``L`` the stored largest ac
 and the walk always stores its new loss time (or none). It always issues a TIMER event, and
 it never grows the window. A timer walk that finds no lost packet leaves the window
 unchanged. When two spaces are due at once, the order of their walks is free.
+
+Commands on the sent port do not stop the scan. A probe takes 4 cycles and the scan passes a
+space without a loss time in one, and a probe waits at most one cycle for an OPEN that takes
+the context port, so with the range buffer empty and no walk in progress every space that has
+a loss time is probed at least once in every 960 cycles (192 spaces of 5 cycles). When ``now``
+has reached the loss time of one space and no other space is due, its TIMER event is offered
+within 1,000 core cycles of the change of ``now`` at the engine's port, with ``evt_ready``
+high and whatever the sent port carries.
 
 A range for a connection that is not open is dropped and counted (``range_dropped``, and the
 ``DROPPED`` counter of its engine), and gives no event. The engine decides at a frame's first
@@ -732,11 +756,15 @@ Where requests meet
    * - Requests
      - Outcome
    * - A SEND and a walk step need one ring bank in one cycle
-     - The SEND writes first; the walk step waits one cycle. Neither is lost.
+     - The SEND writes first; the walk step waits one cycle. While a frame or walk is in progress, a SEND never follows another SEND, so a step waits at most one cycle for the banks. Neither is lost.
    * - A SEND into a slot still in flight
      - The SEND is held at the port until the slot is freed, and counted once in ``HELD``. Commands behind it wait.
    * - A sent-port command and a frame or timer walk of the same connection
-     - The command waits while any frame or walk of its connection is between its first memory read and its commit, the commit cycle included, so it is applied at the earliest in the cycle after the commit. A frame therefore never commits over a record written after it examined the slot.
+     - The command waits while any frame or walk of its connection is between its first memory read and its commit, the commit cycle included, so it is applied at the earliest in the cycle after the commit. A timer walk holds commands from the cycle in which its probe finds the loss time due, and its first read waits for a command of its connection that is being applied. A frame or walk therefore never commits over a record written after it examined the slot.
+   * - A sent-port command and a timer probe of the same connection
+     - A SEND or RETIRE does not wait for the probe, which reads nothing that they change. An OPEN waits while a probe of its connection is in progress (4 cycles, at most three probes in a row), so that no walk starts on the state before the OPEN.
+   * - Timer probes and sent-port commands without a break
+     - Of the sent-port commands, only an OPEN in the apply stage holds a probe, for a cycle, and an OPEN never follows another OPEN, so the probes go on. The TIMER event of a due space is offered within the bound of the section "Timer".
    * - An OPEN and ranges of the same connection
      - A frame uses the connection's state as it is at the frame's first read. A frame whose first descriptor leaves before the OPEN is applied commits first, then the OPEN is applied. A frame that starts after the OPEN sees the fresh state. Descriptors that leave while the connection is closed are dropped.
    * - Two frames of one connection back to back

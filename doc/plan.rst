@@ -237,19 +237,23 @@ cycle.
      - While
    * - A walk step
      - the SEND in the apply stage writes one of the step's banks
-   * - The first step of a frame
-     - a frame of its connection is in S2 to S6, the context or per-space port is taken by a
-       commit or OPEN, or all four event slots are spoken for
+   * - The first step of a frame or timer walk
+     - a frame of its connection is in S2 to S6, a command of its connection is in the sent
+       port's apply stage, the context or per-space port is taken by a commit or OPEN, or all
+       four event slots are spoken for
    * - The first descriptor of a frame
      - a command of its connection is in the sent port's apply stage
    * - A sent-port command
-     - a frame, walk or timer probe of its connection is between walk control and commit,
-       or a commit updates the flight map in this cycle
-   * - A SEND
-     - its slot is in flight (held at the port and counted once)
+     - a frame or walk of its connection is between walk control and commit (a timer walk
+       from the probe's result), or a commit updates the flight map in this cycle
+   * - An OPEN, in addition
+     - a timer probe of its connection is in progress, or an OPEN is in the apply stage
+   * - A SEND, in addition
+     - its slot is in flight (held at the port and counted once), or a SEND is in the apply
+       stage while a frame or walk is in progress
    * - A timer probe
-     - walk control is busy or the range buffer is not empty, the memory port is taken, or a
-       command or frame of its connection is in progress
+     - walk control is busy or the range buffer is not empty, a commit or an OPEN takes the
+       memory port, or a frame of its connection is in S2 to S7
 
 The event queue has four slots and a frame takes its slot at its first step, so a commit
 never waits for ``evt_ready``.
