@@ -500,3 +500,13 @@ global router's; DRC is the detailed router's count.
      - 10,066
      - 217,450 cells with fill
      - ``top-route-5.rst``
+   * - weak_engine, weak_top
+     - both
+     - RTL bench, mutants, coverage and faults after the sent-port and timer changes of f0c405f
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``weaknesses.rst``

@@ -39,7 +39,7 @@ flow of commit 68649f2.
 | ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,000 | bench, 0057a81 |
 | Bench runs passing | all 12 | 12 of 12 (17 of 17 bench items in `signoff`) | bench, 0057a81; top-route-5 sign-off, 68649f2 |
 | Coverage, lines and branches | 90% each | top 99.87% / 99.02%; engine 100% / 99.0% | coverage, 0057a81; engine-route-4 |
-| Mutants caught, all modules / control | at least 85% / 70% | top: 27 of 30 (90.0%) / 100%, three survivors listed below; engine: 29 of 30 / 100% | mutants-3 (`runs/mutants-3.rst`), 1cced9b |
+| Mutants caught, all modules / control | at least 85% / 70% | top: 27 of 30 (90.0%) / 100%, three survivors listed below; engine: 30 of 30 / 100% | mutants-3 (`runs/mutants-3.rst`), 1cced9b; engine: weak_engine (`runs/weaknesses.rst`), f0c405f |
 | Gate-level simulation, synthesized and final netlists | every run passes | engine: 24 of 24; top: 24 of 24 | engine and top sign-off of top-route-5 |
 | Engine cells | about 22,000 (planned), 44,000 ceiling | 38,444 synthesized; 42,117 placed in the final layout | engine-route-4, 66834ac |
 | Top's own cells | about 12,000 (planned), 24,000 ceiling | 34,137 synthesized (0057a81; 34,129 in sign-off's count), over the ceiling; 51,500 in the final layout without fill, 217,450 with it | top-route-5 |
@@ -68,7 +68,7 @@ flow of commit 68649f2.
 
 ## What is closed and what is open
 
-Closed: the interface and design specifications; the review table with its 26 findings; both
+Closed: the interface and design specifications; the review table with its 28 findings; both
 Murphi models (`make model`); the reference model and the self-checking bench; coverage and
 mutants at both levels (in CI); the RTL of both levels, proposed for freeze at 0057a81; SDC by
 level and mode; the sign-off configurations, with every crossing, unread input and constant
@@ -108,12 +108,11 @@ Open, each with its entry in `signoff/pending`, `runs/` or the review table:
   375,000 s of CPU against the sign-off's 40 s. The same faults are caught by
   `make test-timebase` and by the engine's long-time bench (`+test=ageing`,
   `+test=recovery_bits`), each seen to fail on a changed copy of the RTL
-  (`runs/mutants-3.rst`). At the engine, the lost reset of `u_lane_setup.out_valid`
-  survives.
-- Two weaknesses found by reading the RTL and not yet confirmed by a run: a sent-port
-  command also waits for a timer probe of its own connection, which the interface
-  specification does not list; and while commands arrive without a break on one engine,
-  its timer probes, and so its loss timers, are held off.
+  (`runs/mutants-3.rst`).
+- The engine's RTL changed after the layouts above: a SEND or RETIRE no longer waits for a
+  timer probe, and commands without a break no longer hold off the loss timers (review rows
+  27 and 28, `runs/weaknesses.rst`). The layouts and sign-off runs are of 0057a81, and the
+  timing of the changed sent-port and walk-control paths has not been checked in a layout.
 
 ## Building and testing
 
@@ -136,6 +135,7 @@ off. `make model` also needs the Debian package `rumur`. The ASAP7 views are rea
 | `make scan-shift-engine`, `make scan-shift-top` | Shift simulation through every scan chain of the final netlists |
 | `make four-state-engine`, `make four-state-top` | Four-state simulation: no control output unknown after reset |
 | `make test-engine` | Engine-level directed test of recovery-period ageing |
+| `make test-engine-ports` | Engine bench runs on the sent port's waits beside a timer probe, the timer under unbroken command streams, and a reset of one cycle in mid-traffic |
 | `make test-timebase` | The timebase alone past 2^23 ticks: every engine's copy of `now` against the register's |
 | `make pictures` | The README's layout pictures, from the GDS files as they stand |
 | `make model` | The two Murphi models (outside CI) |
