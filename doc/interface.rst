@@ -321,8 +321,10 @@ The range port has no ready signal. The hub keeps one credit counter per engine,
 the buffer full is a protocol error of the hub and is lost.
 
 The engine's reset needs ``core_rst_n`` low at one rising edge of ``core_clk``: every engine
-flip-flop with a reset value takes it at the next edge. A transfer at either of these two
-edges is dropped with everything else in progress. In the cycle after the second edge,
+flip-flop with a reset value takes it at the next edge. Until then the ports show their state
+from before the reset, so a descriptor or command taken at either of these two edges is
+dropped with everything else in progress, and an event taken at either edge is one from
+before the reset. In the cycle after the second edge,
 ``sent_ready`` and ``evt_valid`` are 0, and from then on nothing of the traffic before the reset
 comes out: no event and no pulse on ``range_credit``, ``range_dropped``, ``sent_held`` or
 ``sent_dropped``. A command offered in that first cycle is taken when ``sent_ready`` rises in the
