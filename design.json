@@ -30,6 +30,8 @@
     "rtl/lre_range_builder.sv",
     "rtl/lre_ack_decoder.sv",
     "rtl/lre_range_steer.sv",
+    "rtl/lre_event_pair.sv",
+    "rtl/lre_event_final.sv",
     "rtl/lre_event_merge.sv",
     "rtl/lre_counters.sv",
     "rtl/lre_axi_regs.sv",
