@@ -25,9 +25,10 @@ module lre_event_pair #(
   logic [1:0] idle;
   logic arrive_copy;
 
-  // Event in transfer from a link
+  // Event in transfer from a link, and the output register's flag
   logic arrive;
   logic [127:0] incoming;
+  logic full;
   logic output_clk;
 
   // Requests and transfers
@@ -36,9 +37,13 @@ module lre_event_pair #(
   assign arrive_copy = idle != 2'b11;
 
   // The output register is the only entry. Grant when it empties in this cycle and
-  // nothing is in transfer, so the ready from the final stage enters the grant: a
-  // pair then passes one event in three cycles, more than its share at full load.
-  assign room = !arrive_copy && (!out_valid || out_ready);
+  // nothing is in transfer, so the ready from the last stage enters the grant.
+  assign room = !arrive_copy && (!full || out_ready);
+
+  // Offer the event from its transfer cycle on. The last stage's grant is a register,
+  // so its transfer reads the output register a cycle later, once loaded; this saves
+  // a cycle of latency and lets a pair pass one event in two cycles.
+  assign out_valid = full || arrive_copy;
 
   always_comb begin
     logic candidate;
@@ -71,14 +76,14 @@ module lre_event_pair #(
       pointer <= 1'b0;
       link_ready <= 2'd0;
       idle <= 2'b11;
-      out_valid <= 1'b0;
+      full <= 1'b0;
     end else begin
       if (granted) begin
         pointer <= !chosen;
       end
       link_ready <= grant;
       idle <= ~grant;
-      out_valid <= arrive || (out_valid && !out_ready);
+      full <= arrive || (full && !out_ready);
     end
   end
 
