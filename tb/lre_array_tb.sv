@@ -293,6 +293,10 @@ module lre_array_tb;
   logic [127:0] evt_held_data = 0;
   longint last_event_cycle = 0;
 
+  // Events kept in order for the merge checks
+  bit evt_record = 0;
+  logic [127:0] evt_recorded[$];
+
   // Frames that are finished, for figures
   frame_request answered_frames[$];
 
@@ -384,6 +388,8 @@ module lre_array_tb;
         text = model.observe_event(evt_sample, cycle);
         events_checked++;
         last_event_cycle = cycle;
+        if (evt_record)
+          evt_recorded.push_back(evt_sample);
         if (text != "")
           fail(text);
       end
@@ -2625,6 +2631,88 @@ module lre_array_tb;
     check_counters();
   endtask
 
+  // Every engine loaded behind a held event port, then released at once
+  task automatic merge_fairness();
+    localparam int FRAMES = 12;
+    localparam int CONNECTION = 50;
+    // Events of other engines that may leave ahead of a waiting one, and the
+    // events that the merge and the port hold when the port is released
+    localparam int PASSED_OVER = 15;
+    localparam int HELD = 9;
+    int count[ENGINES];
+    int last[ENGINES];
+    int worst[ENGINES];
+    int share_worst = 0;
+    int first_done = -1;
+    int engine;
+    int passed;
+    string order = "";
+
+    phase("merge: twelve frames for every engine behind a held event port");
+    evt_mode = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      open_connection(e, CONNECTION);
+      for (int p = 0; p < FRAMES; p++)
+        send_packet(e, CONNECTION, 2, p, 1000);
+    end
+    wait_commands();
+
+    // Hold the port until every frame is in its engine and every event slot is full
+    evt_mode = 2;
+    for (int p = 0; p < FRAMES; p++)
+      for (int e = 0; e < ENGINES; e++)
+        put_frame(ack_one(e, CONNECTION, 2, p, p));
+    while (!drivers_idle())
+      wait_cycles(1);
+    wait_cycles(200);
+    if (evt_valid !== 1'b1)
+      fail("merge: no event offered behind the held port");
+
+    // Release the port and keep the order of what leaves
+    evt_recorded.delete();
+    evt_record = 1;
+    evt_mode = 0;
+    wait_quiet();
+    evt_record = 0;
+
+    // Check each engine's order and the events of others ahead of each event
+    foreach (count[e]) begin
+      count[e] = 0;
+      last[e] = -1;
+      worst[e] = 0;
+    end
+    foreach (evt_recorded[i]) begin
+      engine = evt_recorded[i][127:125];
+      passed = i - last[engine] - 1;
+      order = {order, $sformatf("%0d", engine)};
+      if (evt_recorded[i][9:4] != CONNECTION || evt_recorded[i][41:10] != 32'(count[engine]))
+        fail($sformatf("merge: engine %0d's event %0d is %s, expected the frame of largest %0d", engine,
+                       count[engine], event_text(evt_recorded[i]), count[engine]));
+      if (passed > PASSED_OVER)
+        fail($sformatf("merge: engine %0d's event %0d left after %0d events of other engines, more than %0d",
+                       engine, count[engine], passed, PASSED_OVER));
+
+      // Full load: both events granted after the release, and every engine still loaded
+      if (last[engine] >= HELD && first_done < 0 && passed > share_worst)
+        share_worst = passed;
+      worst[engine] = (passed > worst[engine]) ? passed : worst[engine];
+      last[engine] = i;
+      count[engine]++;
+      if (count[engine] == FRAMES && first_done < 0)
+        first_done = i;
+    end
+    foreach (count[e])
+      if (count[e] != FRAMES)
+        fail($sformatf("merge: engine %0d gave %0d events, expected %0d", e, count[e], FRAMES));
+    if (share_worst > ENGINES - 1)
+      fail($sformatf("merge: at full load an engine waited through %0d events of others, more than %0d",
+                     share_worst, ENGINES - 1));
+    $display("run %s: merge released %0d events in the engine order %s", test_name, evt_recorded.size(), order);
+    $display("run %s: merge passed engines 0 to 7 over at most %0d %0d %0d %0d %0d %0d %0d %0d events, and %0d at full load (events %0d to %0d)",
+             test_name, worst[0], worst[1], worst[2], worst[3], worst[4], worst[5], worst[6], worst[7], share_worst,
+             HELD, first_done);
+  endtask
+
   // Back-pressure on every stream, and the register file
   task automatic test_backpressure();
     logic [31:0] value;
@@ -2695,6 +2783,8 @@ module lre_array_tb;
     addresses = '{12000, 2400, 1200, 52031250, 3906250, 156250, 3};
     for (int k = 0; k < 7; k++)
       axi_write(REGISTER_INIT_CWND + 4 * k, addresses[k]);
+
+    merge_fairness();
 
     phase("back-pressure on every stream");
     background_knobs();
