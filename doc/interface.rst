@@ -575,7 +575,9 @@ Events
 ------
 
 Each committed frame gives one event, and so does each timer walk and each bad frame. The
-merge takes the eight engines' events round-robin and adds the engine number.
+top merges the eight engines' events in two levels of round robin and adds the engine number.
+Each of four pair stages takes turns between two engines (0 and 2, 1 and 4, 3 and 7, 5 and 6),
+and a last stage takes turns between the four pairs.
 
 .. list-table::
    :header-rows: 1
@@ -610,8 +612,19 @@ merge takes the eight engines' events round-robin and adds the engine number.
 
 An ERROR event has both masks 0 and the unchanged window. Its ``largest`` is the frame's
 Largest Acknowledged when the decoder had read the First ACK Range before the frame failed,
-and 0 otherwise, and its ``space`` is ``ack_space`` as received, 3 included. Events of one engine leave in the
-order of their frames. Events of different engines are ordered by the merge's round robin.
+and 0 otherwise, and its ``space`` is ``ack_space`` as received, 3 included.
+
+Events of one engine leave in the order of their frames. The order between engines is set by
+the two round robins, and no engine waits long behind the others:
+
+- Once an engine has handed an event to the top (a transfer on its own event port), at most
+  15 events of other engines leave on ``evt_data`` ahead of it. The count includes the events
+  that the top already holds when the engine hands its event over.
+- While every engine has events waiting, each engine gets one event in every eight that leave,
+  once the nine events that the merge and the event port held before have left.
+
+The merge passes up to one event per cycle in all, one in two cycles from each pair of engines
+and one in three cycles from each engine.
 
 Configuration and status registers
 ----------------------------------

@@ -44,11 +44,21 @@ units of its own.
      - ``u_steer``
      - one descriptor register for each engine, loaded only with that engine's
        descriptors, and one credit counter per engine that starts at 8
+   * - ``lre_link_register``
+     - ``gen_event_link[k].u_event_link``
+     - one event register per engine ahead of the merge, one entry, its ready from a
+       register
    * - ``lre_event_merge``
      - ``u_merge``
-     - one link register per engine (``gen_event_link[k].u_event_link``,
-       ``lre_link_register``, one entry, its ready from a register), round robin over the
-       eight links, engine number added, an output register with two spares
+     - the event merge, a tree of registered stages over the eight links (section "Event
+       merge")
+   * - ``lre_event_pair``
+     - ``u_merge.gen_pair[0..3].u_pair``
+     - round robin over the links of two neighbouring engines, engine number added, one
+       output register
+   * - ``lre_event_final``
+     - ``u_merge.u_final``
+     - round robin over the four pair stages, an output register with two spares
    * - ``lre_output_stage``
      - ``u_event_port``
      - registered event port of two entries, with ready towards the merge taken from a
@@ -714,10 +724,12 @@ Every engine is placed R0, so every copy has its clock pin in the same place.
      - 158.98 x 47.26, plus 831 um2 in the 8 um strip east of the keep-out
 
 The keep-out has a hard placement blockage and routing blockages on M1 to M7. The hub is
-meant for the decoder, the steering and the merge, and the south band for the AXI slave, the
-counters' read path and the timebase. The top's own logic (12,000 cells estimated, about
-1,800 um2; 32,784 cells and about 4,170 um2 as synthesized) fills the hub to under a quarter,
-which leaves room for the repeaters of the long wires.
+meant for the decoder and the steering, the four channel crossings around ``u_engine3`` for
+the merge's pair stages, the east band beside the event pins for its last stage and the
+event port, and the south band for the AXI slave, the counters' read path and the timebase.
+The top's own logic (12,000 cells estimated, about 1,800 um2; 34,667 cells and about 4,640
+um2 as synthesized at commit b17fc70) is spread over the hub, the crossings and the two
+bands.
 
 The placer is not fenced to these areas. With the hub's and the band's registers held in
 inclusive regions, global placement diverged and left 5,124 of the top's cells over the
@@ -791,9 +803,12 @@ The bits that must cross the boundary between the west column and the middle col
    * - ACK stream, west pins to the hub
      - 86
      - 64 + 8 + 9 + 2 + valid, ready, last
-   * - Event links of ``u_engine0``, 2, 5
-     - 393
-     - 3 x (125 + valid + ready + four count pulses)
+   * - Outputs of the north-west and south-west pair stages, east from their crossings
+     - 260
+     - 2 x (128 + valid + ready)
+   * - Count pulses of ``u_engine0``, 2, 5
+     - 12
+     - 3 x 4
    * - Descriptors to the west column's range registers
      - 80
      - 77 + 3 load enables
@@ -801,24 +816,29 @@ The bits that must cross the boundary between the west column and the middle col
      - 32
      -
    * - Total
-     - 1,081
-     - 83% of one row's budget, 28% of three
+     - 960
+     - 73% of one row's budget, 24% of three
 
-Each row carries its own: the north row 395 bits (sent to ``u_engine1``, ACK,
-``u_engine0``'s events, descriptors), the middle row 327 and the south row 359, at most
-30% of a row's budget.
+The north row carries 268 bits (sent to ``u_engine1``, ACK, ``u_engine0``'s pulses,
+descriptors) and the south row at least 232 (sent to ``u_engine6`` and ``u_engine7``,
+``u_engine5``'s pulses, ``now``). The two pair outputs run to the east edge at the height of
+the event pins. If both take the middle row, it carries 460 bits (with the sent streams of
+``u_engine3`` and ``u_engine4`` and ``u_engine2``'s pulses), 35% of a row's budget.
 
 The channels serve pin access, repeaters and short connections. A 12 um channel has 250
 horizontal M4 tracks and 187 on M6, 437 in all (M2 is left to the cells), so 60% is 262.
 Each horizontal channel carries the descriptors and ``now`` along the engines whose north
 edges face it, with their load enables and return pulses: 77 + 32 + 3 x 3 = 118 bits, 27% of
-its tracks. Events and sent streams reach a channel only to drop to their pins.
+its tracks. Sent streams reach a channel only to drop to their pins. An event link whose
+engine's pins face a channel runs along it to its crossing, at most one link in each part of
+a channel: 118 + 127 = 245 bits, 56% of its tracks.
 
-Vertical buses run on M7. Between the north and middle rows, 1,051 bits cross vertically
-(events and pulses of six engines 786, descriptors and load enables 95, configuration 138,
-``now`` 32). With the top's M7 straps (0.544 um, a pair every 21.6 um) 7,722 of the 8,202
-M7 tracks across the die are free. The crossing uses 14% of them, 23% of the 60% budget. M8
-and M9 carry power only.
+Vertical buses run on M7. Between the north and middle rows, at most 549 bits cross
+vertically (count pulses of six engines 24, the outputs of the two southern pair stages 260
+where the last stage stands above the channel, descriptors and load enables 95,
+configuration 138, ``now`` 32). With the top's M7 straps (0.544 um, a pair every 21.6 um)
+7,722 of the 8,202 M7 tracks across the die are free. The crossing uses 7% of them, 12% of
+the 60% budget. M8 and M9 carry power only.
 
 Power
 -----
@@ -909,7 +929,7 @@ path from the pin to the port register.
 ``evt_ready`` reaches only the event port stage (``u_event_port``): the valid and spare
 registers, the clock gate of the output register and the register that marks an event as
 gone for the counters. The stage's ready towards the merge is a register, so the merge's
-grant and output logic in the hub never wait on the pin. The stage adds one cycle between
+grant and output logic never wait on the pin. The stage adds one cycle between
 the merge and ``evt_valid``. The counters take the event from the output register at the
 edge where it leaves, so a count still shows 2 cycles after the event.
 
@@ -926,16 +946,11 @@ round robin directly, the grant from ``u_engine5`` across the die to the merge's
 failed by 360.0 ps on the routed top (run top-route-3): the wire and the eight-way round
 robin shared one cycle. The link takes the wire and the round robin its own cycle. Its
 ready is a register, held as the complement of its full flag, so the ready can stand at the
-engine's pins and the flag beside the merge; in reset and the cycle after it both are 0.
-The link adds one cycle between an engine's event and the merge. It holds one event, so an
-engine hands over at most one event in three cycles (the merge answers a valid with a
-registered grant); the workload (1,000 ranges per 1,000 cycles in four-range frames) needs one event in about 32 cycles per engine. The links
-add 1,016 core flip-flops: the top's 6,960 (synthesis of the link commit) hold about 6,640
-on ``core_clk``, so each of the three core chains holds about 2,210, under the limit of
-2,500. A two-entry skid buffer in each link would have taken 2,032 and a fourth core chain.
-The merge's grant register (``engine_ready``) drives the links, the 125-bit selection of
-the arriving event and the spares' gates; the round robin reads its own copy of it, held
-inverted (``idle``), which stands beside the pointer.
+engine's pins and the flag beside its pair stage; in reset and the cycle after it both are 0.
+It holds one event, so an engine hands over at most one event in three cycles (the pair
+stage answers a valid with a registered grant); the workload (1,000 ranges per 1,000 cycles
+in four-range frames) needs one event in about 32 cycles per engine. A two-entry skid buffer
+in each link would have taken 1,016 more flip-flops and a fourth core chain.
 
 .. list-table::
    :header-rows: 1
@@ -963,6 +978,97 @@ inverted (``idle``), which stands beside the pointer.
 
 The inside figure is the period less the external delay and the setup uncertainty. The port
 registers of each clock are kept within 30 ps of their mean clock arrival.
+
+Event merge
+~~~~~~~~~~~
+
+The merge (``lre_event_merge``) is a tree of registered stages. Four pair stages
+(``lre_event_pair``) each take turns between the links of two neighbouring engines and add
+the engine number, and a last stage (``lre_event_final``) takes turns between the four pairs
+and feeds ``u_event_port``. The pairs are the ``EVENT_PAIRS`` table of ``lre_array``, and
+they are the engines that share a tap of the clock trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Inputs
+     - Placed
+   * - ``u_merge.gen_pair[0].u_pair``
+     - ``u_engine0``, ``u_engine2``
+     - at the north-west channel crossing
+   * - ``u_merge.gen_pair[1].u_pair``
+     - ``u_engine1``, ``u_engine4``
+     - at the north-east channel crossing
+   * - ``u_merge.gen_pair[2].u_pair``
+     - ``u_engine3``, ``u_engine7``
+     - at the south-east channel crossing
+   * - ``u_merge.gen_pair[3].u_pair``
+     - ``u_engine5``, ``u_engine6``
+     - at the south-west channel crossing
+   * - ``u_merge.u_final``
+     - the four pair stages
+     - beside the event pins on the east edge
+
+A single round robin over the eight links stood in the hub below the keep-out, where all
+eight links (8 x 125 wires) converged. On the routed top of run top-route-5 the router left
+3,841 of its 10,066 violations in the hub, and the grant's 125-bit selection failed setup by
+227.9 ps through it. In the tree each link runs from its engine's pins to the nearest
+crossing, four 128-bit buses run from the crossings to the east edge, and no part of the
+event path passes the hub. A pair stage selects between two inputs and the last stage
+between four, where the single merge selected between eight.
+
+Every stage answers a valid with a registered grant, and its round robin reads its own copy
+of the grant, held inverted (``idle``), beside the pointer. The grant register drives the
+inputs' ready, the selection of the arriving event and the clock gates of the registers that
+take it. The last stage grants only while its output register and two spares have room for
+the event in transfer and one more, so it passes one event per cycle. It never grants one
+input in two cycles running, because the input's valid still shows the event in transfer.
+
+A pair stage holds one event, in its output register. It grants only when that register
+empties in the same cycle and no event is in transfer, so the last stage's grant, a
+register at the east edge, reaches the pair's round robin over the wire in one cycle. The
+pair offers its event to the last stage from the transfer cycle on: the last stage's grant
+is registered, so its own transfer reads the pair's output register a cycle later, once it
+is loaded. A pair therefore passes one event in two cycles, as many as the last stage takes
+from one input. Two spares in each pair stage would have added 1,024 flip-flops and taken the
+three core chains to about 2,734 each, over the limit of 2,500.
+
+.. list-table:: Event path from an engine's event port, idle merge, ``evt_ready`` high
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - transfer at the engine's event port into its link
+   * - 1
+     - the pair stage's grant is registered
+   * - 2
+     - the event is in the pair's output register, the last stage's grant is registered
+   * - 3
+     - the event is in the last stage's output register (``merged_valid``)
+   * - 4
+     - the event is in the event port's output register (``evt_valid``)
+   * - 5
+     - the event leaves
+
+The tree adds one cycle to the single merge, whose event left at edge 4.
+
+The bound on events of other engines ahead of one event (Interface specification, section
+"Events") is 15. When an engine hands over its event, the event port holds at most 2 events
+and the last stage at most 3, the one in transfer included. The pair stage may hold an older
+event of the same engine, which leaves after at most 3 events of the other pairs. The pair's
+round robin then serves the partner engine once, after at most 3 more events of other
+pairs, and serves this event next, after at most 3 more: 2 + 3 + 3 + 3 + 1 + 3 = 15. When
+every engine has events waiting, each pair is ready whenever the last stage comes round
+to it, so the last stage serves the pairs in turn and each pair serves its engines in turn,
+which gives each engine one event in eight.
+
+The tree holds 931 flip-flops, against 408 in the single merge: 132 to 134 in each pair
+stage (engine-number bits that are equal in both engines of a pair are constants) and 399 in
+the last stage. The top's 7,491 flip-flops (synthesis of commit b17fc70, 6,968 before) hold
+7,177 on ``core_clk``, so each of the three core chains holds about 2,392, under the limit of
+2,500.
 
 Engine ports
 ~~~~~~~~~~~~
@@ -1095,9 +1201,9 @@ Each engine has 4 chains, each in one domain (``core_clk``). An engine holds 7,3
 flip-flops (the flow's first synthesis), so an engine chain holds about 1,850 and two of them
 together would exceed the 2,500 limit. The top therefore gives every engine chain a scan port
 of its own: chain 4k + c is chain c of ``u_engine<k>``, chains 0 to 31. The top's own
-flip-flops form chains 32, 33 and 36 (core), 34 (cfg) and 35 (time): the top's 5,944
-flip-flops (synthesis of commit f8bb9f9) hold about 5,620 on ``core_clk``, more than two chains
-of 2,500, so each core chain holds about 1,875. ASAP7's ``SDFH`` has only an
+flip-flops form chains 32, 33 and 36 (core), 34 (cfg) and 35 (time): the top's 7,491
+flip-flops (synthesis of commit b17fc70) hold about 7,177 on ``core_clk``, more than two chains
+of 2,500, so each core chain holds about 2,392. ASAP7's ``SDFH`` has only an
 inverted output, so chains invert. No chain ends on the first stage of a synchronizer.
 
 The flow stitches the chains once the clock tree is built, leaf by leaf of the tree: a shift
