@@ -11,7 +11,8 @@ and the per-engine copies) were worked through in simulation and found sound. Ro
 raised against the skid buffer's second copy of its entry flags, from the change itself.
 Rows 23 to 25 come from the timing of the top's first routed layout (run top-route-2), and
 row 26 from that of its second (run top-route-3), each with the change to the top's RTL that
-answers it.
+answers it. Row 27 comes from the top's final layout (run top-route-5) and changes the top's
+architecture: the event merge becomes a tree.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
 ``+test=`` argument, and a Murphi model by its file name without the extension.
@@ -277,3 +278,26 @@ that the design now carries, or the reason that none does. A bench run is named 
        follows the grant uninverted stops ``+test=backpressure`` at 178 ns.
      - every bench run, the events of every engine checked in order against the model;
        ``+test=backpressure``; ``+test=workload`` (``ranges_per_kcycle``)
+   * - 27
+     - On the top's final layout (run top-route-5), all eight event links (8 x 125 wires)
+       converged on the merge's one round robin in the hub below the keep-out. The router
+       left 3,841 of its 10,066 violations in the hub, and the merge's grant register to its
+       125-bit selection of the arriving event (``gen_event_link.out_ready`` to
+       ``merged_data`` and the spares) failed setup by 227.9 ps through it.
+     - serious
+     - The merge is a tree of registered stages. Four pair stages
+       (``u_merge.gen_pair[0..3].u_pair``) each take turns between two neighbouring engines
+       (0 and 2, 1 and 4, 3 and 7, 5 and 6), add the engine number and hold one output
+       register, and are placed at the channel crossings around ``u_engine3``. The last
+       stage (``u_merge.u_final``), beside the event pins, takes turns between the pairs
+       with an output register and two spares. Every stage keeps a registered grant with its
+       own inverted copy, and selects between two or four inputs instead of eight. The merge
+       still passes one event per cycle, and each engine one in eight when all are loaded.
+       At most 15 events of other engines leave ahead of an event once its engine has handed
+       it over, and an event leaves one cycle later than before. The top gains 523
+       flip-flops, and its core chains hold about 2,392 each. Spares in the pair stages
+       would have taken them over 2,500.
+     - ``+test=backpressure`` (every engine loaded behind a held event port, then
+       released: each engine's order, at most 15 events of others ahead of an event and 7
+       at full load); every bench run, the events of every engine checked in order against
+       the model; the layout is still to be routed with the tree
