@@ -500,3 +500,13 @@ global router's; DRC is the detailed router's count.
      - 10,066
      - 217,450 cells with fill
      - ``top-route-5.rst``
+   * - merge-tree
+     - ``lre_array``
+     - RTL b17fc70 (event merge as a tree); synthesis, bench, mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     - 34,667 cells, 7,491 flip-flops at synthesis
+     - ``merge-tree.rst``

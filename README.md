@@ -81,7 +81,8 @@ Open, each with its entry in `signoff/pending`, `runs/` or the review table:
 - **Top timing**: top-route-5 misses setup by 300.9 ps on `u_engine0`'s event data into
   its own link register, 23 of whose 125 registers the placer put east of the keep-out, so
   that the routed wires go round it; the merge's grant to its 125-bit selection misses by
-  227.9 ps through the hub (4.9 ps on the global routes). Hold misses
+  227.9 ps through the hub (4.9 ps on the global routes); the merge is now a tree of pair
+  stages and a last stage, not yet laid out (`runs/merge-tree.rst`). Hold misses
   by 47.3 ps at FF on `evt_ready` into the event port's late-clocked flags, and by up to
   130.3 ps in the shift mode on the reset ports (`runs/top-route-5.rst`).
 - **Top clock tree**: the north-east register root spreads its registers over 221 um, and the
