@@ -50,10 +50,11 @@ module lre_array (
   // Sent command bits below the reserved field
   localparam int SENT_KEPT = 57;
 
-  // Engines of each event pair stage, neighbours on the die: u_engine0 and u_engine2
-  // in the west column, u_engine1 and u_engine4 in the east, u_engine3 and u_engine7
-  // across the south-east crossing, u_engine5 and u_engine6 in the south row
-  localparam logic [3:0][1:0][2:0] EVENT_PAIRS = {{3'd6, 3'd5}, {3'd7, 3'd3}, {3'd4, 3'd1}, {3'd2, 3'd0}};
+  // Engines of each event pair stage, neighbours on the die, pair 0 lowest:
+  // u_engine0 and u_engine2 in the west column, u_engine1 and u_engine4 in the east,
+  // u_engine3 and u_engine7 across the south-east crossing, u_engine5 and u_engine6
+  // in the south row
+  localparam logic [23:0] EVENT_PAIRS = {3'd6, 3'd5, 3'd7, 3'd3, 3'd4, 3'd1, 3'd2, 3'd0};
 
   // Domain resets
   logic core_reset_n;

@@ -1,7 +1,8 @@
 // Event merge of two engines
 
 module lre_event_pair #(
-  parameter logic [1:0][2:0] ENGINES = {3'd1, 3'd0}
+  // Engine numbers of inputs 1 and 0
+  parameter logic [5:0] ENGINES = {3'd1, 3'd0}
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -65,7 +66,7 @@ module lre_event_pair #(
     incoming = 128'd0;
     for (int k = 0; k < 2; k++) begin
       if (link_ready[k]) begin
-        incoming = incoming | {ENGINES[k], link_data[k]};
+        incoming = incoming | {ENGINES[3*k +: 3], link_data[k]};
       end
     end
   end
