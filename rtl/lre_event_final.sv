@@ -43,8 +43,8 @@ module lre_event_final (
   logic output_valid_next;
 
   // Hold each event in its pair stage until the granted transfer. The grant register
-  // pair_ready drives the pair stages, the event selection and the spares; the round
-  // robin reads its own copy, so that it stands beside the pointer.
+  // pair_ready drives the pair stages, the event selection and the spares, and the
+  // round robin reads its own copy, so that it stands beside the pointer.
   assign request = pair_valid & idle;
   assign arrive = pair_ready != 4'd0;
   assign arrive_copy = idle != 4'hf;

@@ -42,10 +42,11 @@ module lre_event_pair #(
   assign room = !arrive_copy && (!full || out_ready);
 
   // Offer the event from its transfer cycle on. The last stage's grant is a register,
-  // so its transfer reads the output register a cycle later, once loaded; this saves
-  // a cycle of latency and lets a pair pass one event in two cycles.
+  // so its transfer reads the output register a cycle later, once it is loaded. This
+  // saves a cycle of latency and lets a pair pass one event in two cycles.
   assign out_valid = full || arrive_copy;
 
+  // Grant the first request from the pointer on
   always_comb begin
     logic candidate;
     grant = 2'd0;
