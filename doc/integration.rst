@@ -201,7 +201,7 @@ tie ``scan_en`` and ``test_mode`` to 0.
 No chain may exceed 2,500 flip-flops. An engine chain holds about 1,850 (Design
 specification, section "Scan"). The flow stitches them on the built clock tree: each engine
 has chains of 1,848, 1,848, 1,847 and 1,847 flip-flops. The top's own core flip-flops (about
-7,177 at the synthesis of commit b17fc70) are cut into three chains of about 2,392. The
+7,177 at the synthesis of commit 5821040) are cut into three chains of about 2,392. The
 order of each chain is written to the level's ``reports/scan_chains.txt`` in the build
 folder.
 

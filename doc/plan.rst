@@ -727,8 +727,8 @@ The keep-out has a hard placement blockage and routing blockages on M1 to M7. Th
 meant for the decoder and the steering, the four channel crossings around ``u_engine3`` for
 the merge's pair stages, the east band beside the event pins for its last stage and the
 event port, and the south band for the AXI slave, the counters' read path and the timebase.
-The top's own logic (12,000 cells estimated, about 1,800 um2; 34,667 cells and about 4,640
-um2 as synthesized at commit b17fc70) is spread over the hub, the crossings and the two
+The top's own logic (12,000 cells estimated, about 1,800 um2; 35,124 cells and about 4,670
+um2 as synthesized at commit 5821040) is spread over the hub, the crossings and the two
 bands.
 
 The placer is not fenced to these areas. With the hub's and the band's registers held in
@@ -1066,7 +1066,7 @@ which gives each engine one event in eight.
 
 The tree holds 931 flip-flops, against 408 in the single merge: 132 to 134 in each pair
 stage (engine-number bits that are equal in both engines of a pair are constants) and 399 in
-the last stage. The top's 7,491 flip-flops (synthesis of commit b17fc70, 6,968 before) hold
+the last stage. The top's 7,491 flip-flops (synthesis of commit 5821040, 6,968 before) hold
 7,177 on ``core_clk``, so each of the three core chains holds about 2,392, under the limit of
 2,500.
 
@@ -1202,7 +1202,7 @@ flip-flops (the flow's first synthesis), so an engine chain holds about 1,850 an
 together would exceed the 2,500 limit. The top therefore gives every engine chain a scan port
 of its own: chain 4k + c is chain c of ``u_engine<k>``, chains 0 to 31. The top's own
 flip-flops form chains 32, 33 and 36 (core), 34 (cfg) and 35 (time): the top's 7,491
-flip-flops (synthesis of commit b17fc70) hold about 7,177 on ``core_clk``, more than two chains
+flip-flops (synthesis of commit 5821040) hold about 7,177 on ``core_clk``, more than two chains
 of 2,500, so each core chain holds about 2,392. ASAP7's ``SDFH`` has only an
 inverted output, so chains invert. No chain ends on the first stage of a synchronizer.
 

@@ -19,16 +19,16 @@ top-grt-15):
 Change
 ------
 
-The merge is now a tree of registered stages (commits da88d9c and b17fc70). Four pair stages
-(``lre_event_pair``, ``u_merge.gen_pair[0..3].u_pair``) each take turns between the links
-of two neighbouring engines, add the engine number and hold one output register. The pairs
-(0 and 2, 1 and 4, 3 and 7, 5 and 6) are the ``EVENT_PAIRS`` table of ``lre_array`` and are
-the engines that share a tap of the clock trunk, so each pair stage can stand at its channel
-crossing beside its engines. The last stage (``lre_event_final``, ``u_merge.u_final``) is
-the former merge over four 128-bit inputs, with its output register and two spares, and is
-meant to stand beside the event pins. Every stage keeps a registered grant, its own inverted
-copy of it beside the pointer, and the simulation check that the two agree. The link
-registers stay as they were.
+The merge is now a tree of registered stages (commits da88d9c, b17fc70 and 5821040). Four
+pair stages (``lre_event_pair``, ``u_merge.gen_pair[0..3].u_pair``) each take turns between
+the links of two neighbouring engines, add the engine number and hold one output register.
+The pairs (0 and 2, 1 and 4, 3 and 7, 5 and 6) are the ``EVENT_PAIRS`` table of
+``lre_array`` and are the engines that share a tap of the clock trunk, so each pair stage
+can stand at its channel crossing beside its engines. The last stage (``lre_event_final``,
+``u_merge.u_final``) is the former merge over four 128-bit inputs, with its output register
+and two spares, and is meant to stand beside the event pins. Every stage keeps a registered
+grant, its own inverted copy of it beside the pointer, and the simulation check that the two
+agree. The link registers stay as they were.
 
 A pair stage grants only when its output register empties in the same cycle, and offers
 its event to the last stage from the transfer cycle on, because the last stage's transfer
@@ -36,11 +36,15 @@ comes a cycle after its registered grant. The first version offered the event on
 was in the register. That cost a cycle of latency and limited a pair to one event in three
 cycles, so two engines of one pair shared 1/3 event per cycle (b17fc70 corrected it).
 
+The first versions held the pair table as a packed array parameter, which Icarus does not
+read, so the four-state simulation of the top stopped at compile. In 5821040 the table is a
+flat vector of 3-bit fields, and ``make four-state-top`` passes.
+
 The pair stages have no spares because of the scan chains. With two spares in each, the
 top's core chains would hold about 2,734 flip-flops each, and the flow's stitch stops on a
 chain over 2,500.
 
-.. list-table:: Registers per stage (synthesis of b17fc70)
+.. list-table:: Registers per stage (synthesis of 5821040)
    :header-rows: 1
 
    * - Stage
@@ -100,7 +104,7 @@ random ``evt_ready`` it also measured events of others ahead of an event: at mos
 
    * - Inputs loaded
      - Single merge (e7146f7)
-     - Tree (b17fc70)
+     - Tree (5821040)
    * - all eight engines
      - 19,995 events, at most 7 between two of one engine
      - 19,994 events, at most 7 between two of one engine
@@ -114,9 +118,10 @@ random ``evt_ready`` it also measured events of others ahead of an event: at mos
      - 4
      - 5
 
-``signoff run signoff/lre_array.toml --only lock,design,bench,mutants -j 3``: bench 17 of 17
-items in 238 s (``bench_ranges_per_kcycle`` 1001, ``bench_cycles`` 12,915). Mutants catch 27
-of 30 over all modules and 20 of 20 in control logic, in 866 s. The three survivors are
+``signoff run signoff/lre_array.toml --only lock,design,bench,mutants -j 3`` on the RTL of
+5821040 (the commits after it change only comments and documents): bench 17 of 17 items in
+244 s (``bench_ranges_per_kcycle`` 1001, ``bench_cycles`` 12,915). Mutants catch 27 of 30
+over all modules and 20 of 20 in control logic, in 879 s. The three survivors are
 those of run mutants-3 (``lre_timer_scan.sv:61``, ``lre_engine_pkg.sv:120``,
 ``lre_timebase.sv:130``). Four mutants fell in the merge and its links, and every run
 caught them. COVERAGE_RESULT
@@ -132,18 +137,27 @@ Synthesis
    * - Figure
      - e7146f7 (single merge)
      - b17fc70 (tree)
+     - 5821040 (tree, flat pair table)
    * - cells
      - 34,137
      - 34,667
+     - 35,124
    * - flip-flops
      - 6,968
+     - 7,491
      - 7,491
    * - cell area (um2)
      - 4,457.4
      - 4,643.1
+     - 4,674.5
    * - core flip-flops per scan chain (three chains)
      - about 2,218
      - about 2,392
+     - about 2,392
+
+b17fc70 and 5821040 describe the same logic, written differently, and their syntheses differ
+by 457 cells. 5821040 is the RTL at the end of this work: 987 cells (2.9%) and 523
+flip-flops more than e7146f7.
 
 Not checked
 -----------

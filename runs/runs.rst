@@ -502,11 +502,11 @@ global router's; DRC is the detailed router's count.
      - ``top-route-5.rst``
    * - merge-tree
      - ``lre_array``
-     - RTL b17fc70 (event merge as a tree); synthesis, bench, mutants and coverage
+     - RTL 5821040 (event merge as a tree); synthesis, bench, mutants and coverage
      -
      -
      -
      -
      -
-     - 34,667 cells, 7,491 flip-flops at synthesis
+     - 35,124 cells, 7,491 flip-flops at synthesis
      - ``merge-tree.rst``
