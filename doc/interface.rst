@@ -620,8 +620,9 @@ the two round robins, and no engine waits long behind the others:
 - Once an engine has handed an event to the top (a transfer on its own event port), at most
   15 events of other engines leave on ``evt_data`` ahead of it. The count includes the events
   that the top already holds when the engine hands its event over.
-- While every engine has events waiting, each engine gets one event in every eight that leave,
-  once the nine events that the merge and the event port held before have left.
+- While every engine has events waiting, each engine gets one event in every eight that leave.
+  When ``evt_ready`` rises after a stall, this holds once the events already granted inside
+  the merge and the event port (at most nine) have left.
 
 The merge passes up to one event per cycle in all, one in two cycles from each pair of engines
 and one in three cycles from each engine.
