@@ -510,3 +510,13 @@ global router's; DRC is the detailed router's count.
      -
      -
      - ``weaknesses.rst``
+   * - merge-tree
+     - ``lre_array``
+     - RTL 5821040 (event merge as a tree); synthesis, bench, mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     - 35,124 cells, 7,491 flip-flops at synthesis
+     - ``merge-tree.rst``
