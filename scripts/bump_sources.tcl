@@ -2,26 +2,29 @@
 
 # Writes the [power] sources of the top's sign-off from its power grid: a bump for
 # each rail every 50 um, VDD and VSS offset by 25 um in both directions, each on an
-# M9 strap of its net, with four points over the 16 um of the bump's pad
+# M9 strap of its net. A bump feeds its strap over the whole of its 16 um pad, so
+# each gets points of 1.6 um every 4 um along the strap and across its width
 read_db [expr {[info exists ::env(PDN_DB)] ? $::env(PDN_DB) : "build/lre_array/3_pdn.odb"}]
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set bump_pitch 50.0
 set pad_points {-6.0 -2.0 2.0 6.0}
+set pad_um 16.0
+set point_um 1.6
 
-# Strap centres of a net on M9, west to east
+# Strap centres and widths of a net on M9, west to east
 proc strap_centres {net} {
   global units
   set centres {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend centres [expr {([$box xMin] + [$box xMax]) / 2 / $units}]
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2 / $units}] [expr {([$box xMax] - [$box xMin]) / $units}]]
       }
     }
   }
-  return [lsort -real -unique $centres]
+  return [lsort -real -unique -index 0 $centres]
 }
 
 set output [expr {[info exists ::env(BUMP_TOML)] ? $::env(BUMP_TOML) : "signoff/lre_array.bumps.toml"}]
@@ -37,14 +40,22 @@ foreach {name first_strap first_y} {VDD 0 25.0 VSS 1 50.0} {
   }
   set points {}
   for {set index $first_strap} {$index < [llength $straps]} {incr index 2} {
-    set x [lindex $straps $index]
+    lassign [lindex $straps $index] x width
+    set across [expr {min($width, $pad_um)}]
+    set columns [expr {max(1, int(ceil($across / $point_um)))}]
+    set x_offsets {}
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend x_offsets [expr {$columns == 1 ? 0.0 : -($across - $point_um) / 2 + $column * ($across - $point_um) / ($columns - 1)}]
+    }
     for {set y $first_y} {$y + 8.0 <= $height} {set y [expr {$y + $bump_pitch}]} {
       foreach offset $pad_points {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        foreach x_offset $x_offsets {
+          lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $x_offset}] [expr {$y + $offset}]]
+        }
       }
     }
   }
-  puts "bump sources: $name, [llength $straps] straps, [expr {[llength $points] / [llength $pad_points]}] bumps"
+  puts "bump sources: $name, [llength $straps] straps, [llength $points] points"
   puts $channel "sources.$name = \[\n  [join $points ",\n  "]\n\]"
 }
 close $channel
