@@ -33,6 +33,11 @@ restore_blockages $blockages
 if {$place_port_registers} {
   move_port_registers
 }
+
+# Fence the level's groups where it has them
+if {[info exists place_regions_tcl]} {
+  source $place_regions_tcl
+}
 estimate_parasitics -placement
 report_stage 4_place_global
 
