@@ -55,6 +55,13 @@ proc read_constraints {} {
   if {[llength $problems]} {
     error "$sdc_file: [llength $problems] warnings or errors:\n[join $problems \n]"
   }
+  # Inputs whose hold the functional mode leaves out and the shift mode times, such
+  # as resets that scan drives through the synchronizers' bypass, get their hold
+  # checked in every flow session, so that repair holds them for both modes
+  global shift_hold_ports
+  if {[info exists shift_hold_ports]} {
+    reset_path -hold -from [get_ports $shift_hold_ports]
+  }
 }
 
 # Wire parasitics of the kit, with the clock estimated on M5

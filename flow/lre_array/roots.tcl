@@ -14,13 +14,18 @@ proc clock_buffer {name master_name x y input} {
   return $net
 }
 
-# Insertion delay from the engine's clock pin to its registers in its slow view
+# Insertion delay from the engine's clock pin to its port registers at the slow
+# corner, as the engine's views stage measured it on its final layout
 proc engine_insertion_delay {} {
-  set channel [open build/lre_engine/views/lre_engine_slow.lib]
+  set file build/lre_engine/views/lre_engine_slow_port_clock.txt
+  if {![file exists $file]} {
+    error "clock balance: $file is missing"
+  }
+  set channel [open $file]
   set text [read $channel]
   close $channel
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> delay]} {
-    error "clock balance: no max_clock_tree_path in the engine's slow view"
+  if {![regexp -line {^mean ([0-9.]+)$} $text -> delay]} {
+    error "clock balance: no mean arrival in $file"
   }
   return $delay
 }

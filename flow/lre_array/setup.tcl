@@ -42,6 +42,8 @@ set move_off_halo 1.08
 # 4 um channel and its east side an 8 um strip and a channel before u_engine1
 set move_off_room_um 25.0
 set legalize_options {-max_displacement {100 100}}
+# Each engine's event link in a fenced strip in front of its pins
+set place_regions_tcl flow/lre_array/regions.tcl
 
 # The engines tie their scan outputs until the chains are stitched, so their
 # timing model has no arc to them and these top outputs have no path yet
@@ -67,10 +69,17 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # -747 ps in a trial on the placement of top-place-7
 set setup_margin 10
 set hold_margin 15
+# The reset ports feed the synchronizers' first stages, whose hold the shift mode
+# times; left to the functional constraints alone they missed it by 130.3 ps at SS
+# in sign-off (runs/top-route-5.rst)
+set shift_hold_ports {core_rst_n cfg_rst_n time_rst_n}
 
-# Routing: long buses on M6 over the engines and on M7; clocks on every signal
-# layer, since clocks held to M4 and up overflowed at the engine's pins
-set clock_layers {M2 M7}
+# Routing: long buses on M6 over the engines and on M7. The global router holds
+# only the clock nets that drive other clock cells (the trunk, taps, repeaters and
+# the trees' upper levels) to these layers; nets to registers and engine pins take
+# the signal layers. With every layer open the trunk ran on M2 and M3 and reached the
+# engines' pins at 553 to 645 ps, with M6 and M7 at 424 to 505 ps (runs/top-clock-1.rst)
+set clock_layers {M6 M7}
 # The routers start at M2: M1 holds the cells' pins
 set route_layers {M2 M7}
 set route_adjustments {M2-M7 0.1}

@@ -32,6 +32,26 @@ unset_timing_derate
 set role [dict get $corner_roles $corner]
 write_timing_model -library_name ${design}_$role -cell_name $design $views_dir/${design}_$role.lib
 
+# Clock arrival at the port registers from the block's clock pin, for the top's
+# clock plan and its own skew check. The view's clock tree paths span every
+# register (the earliest and the latest), not the ones at the ports
+source flow/lib/balance.tcl
+set_propagated_clock [all_clocks]
+set port_arrivals [lmap pin [port_register_clock_pins] {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}]
+if {![llength $port_arrivals]} {
+  error "views: no port register found"
+}
+set channel [open $views_dir/${design}_${role}_port_clock.txt w]
+puts $channel "# Clock arrival at the port registers in ps from the clock pin, $role corner, $source"
+puts $channel [format "registers %d" [llength $port_arrivals]]
+puts $channel [format "mean %.1f" [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]]
+puts $channel [format "min %.1f" [tcl::mathfunc::min {*}$port_arrivals]]
+puts $channel [format "max %.1f" [tcl::mathfunc::max {*}$port_arrivals]]
+close $channel
+puts "views: port registers' clock arrival written to ${design}_${role}_port_clock.txt"
+
 # Abstract: M1 to M5 blocked except the pin band on the north edge, M6 the supply straps alone,
 # as pins
 if {$corner eq "ss"} {
