@@ -43,6 +43,13 @@ check-final-bad-input: scripts/check_final.tcl tests/faults/final_slvt.tcl tests
 	$(call final_fault,slvt,lre_engine,$(ENGINE_FINAL_DB),slvt)
 	$(call final_fault,keepout_cell,lre_array,$(TOP_FINAL_DB),keepout)
 	$(call final_fault,keepout_wire,lre_array,$(TOP_FINAL_DB),keepout)
+	sed 's/^mean .*/mean 900.0/' build/lre_engine/views/lre_engine_slow_port_clock.txt > $(CHECKS)/engine_port_clock_late.txt
+	if LEVEL=lre_array FINAL_DB=$(TOP_FINAL_DB) ENGINE_PORT_CLOCK=$(CHECKS)/engine_port_clock_late.txt \
+	    $(CHECK_FINAL) > $(CHECKS)/final_port_clock_late.txt 2>&1; then \
+	  echo "check_final passed engines whose port registers are clocked 900 ps after the pin"; exit 1; \
+	fi
+	grep '^check_final: clock/core_clk FAILED' $(CHECKS)/final_port_clock_late.txt
+	grep 'block clock pins counted' $(CHECKS)/final_port_clock_late.txt
 
 # Flat timing without the engine's parasitics must fail
 check-flat-bad-input: scripts/flat_timing.sh scripts/flat_timing.tcl

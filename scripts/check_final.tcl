@@ -60,8 +60,23 @@ check clock {
   foreach file [concat [kit_cell_liberty SS {LVT RVT SLVT}] [kit_macro_liberty $macro_masters]] {
     read_liberty $file
   }
+  # A hardened block's clock pin counts with the mean clock arrival at the block's
+  # port registers, which its views stage writes, so that they are compared with
+  # the top's own. ENGINE_PORT_CLOCK names another file, for example a damaged copy
+  set block_insertion {}
   foreach view $block_views {
     read_liberty build/$view/views/${view}_slow.lib
+    set file build/$view/views/${view}_slow_port_clock.txt
+    if {$view eq "lre_engine" && [info exists ::env(ENGINE_PORT_CLOCK)]} {
+      set file $::env(ENGINE_PORT_CLOCK)
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^mean ([0-9.]+)$} $text -> delay]} {
+      error "no mean arrival in $file"
+    }
+    dict set block_insertion $view $delay
   }
   set ::clock_tree_built 1
   read_constraints
@@ -82,11 +97,27 @@ check clock {
 
   # Midway between early and late arrival at the port registers, in ps, per clock
   set arrivals {}
+  set block_pins 0
   foreach pin [port_register_clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    set late 0.0
+    set early 0.0
+    if {[$master isBlock]} {
+      set view [$master getName]
+      if {![dict exists $block_insertion $view]} {
+        error "no view read for the block [$master getName]"
+      }
+      set late [dict get $block_insertion $view]
+      set early $late
+      incr block_pins
+    }
     foreach clock [get_property $pin clocks] {
       dict lappend arrivals [get_name $clock] \
-        [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        [expr {([get_property $pin arrival_max_rise] + $late + [get_property $pin arrival_min_rise] + $early) / 2.0}]
     }
+  }
+  if {$block_pins} {
+    puts "check_final: $block_pins block clock pins counted with their port registers' arrival ($block_insertion ps)"
   }
   set limit [expr {[info exists port_skew_limit_ps] ? $port_skew_limit_ps : 60.0}]
   set origin [expr {[info exists port_skew_limit_ps] ? "port_skew_limit_ps of $design" : "default"}]
