@@ -838,11 +838,62 @@ top, because the drops add.
        straps (a pair every 2.7 um) cross each macro's M4 supply pins in a macro grid.
    * - Top
      - M1 and M2 rails in the hub, bands and channels. M7 vertical straps (0.544 um, a pair
-       every 21.6 um) run over the whole die and join the engines' M6 straps. An M8 and M9
-       mesh (1.6 um straps) is fed by bump sources on M9 about 50 um apart for each rail.
+       every 8.64 um) over the bands and channels, and over each engine M7 pairs of 0.8 um
+       straps laid out from the engine's centre line, every 8.64 um, which join the engines'
+       M6 straps. M8 horizontal straps (1.6 um, every 6.4 um for each rail) and M9 vertical
+       straps (6.4 um, every 25 um for each rail), fed by a bump for each rail every 50 um.
 
-The M6 to M7 vias use a cut pitch that meets the deck's V6 spacing, and the M8 to M9 vias
-likewise. Every figure below is an estimate at 0.7 V. The macro figures are the
+The M2 to M7 stacks and the M6 to M7 vias use a cut pitch of 0.078 and 0.08 um, which
+meets the deck's V6 spacing of 45 nm, and the M8 to M9 vias one of 0.114 um.
+
+Top grid
+~~~~~~~~
+
+Each engine draws 41.15 mW on the workload at TT (run engine-route-4), 58.8 mA at 0.7 V,
+and the top's own logic about 15 mW, so the array draws about 490 mA on each rail. The top's
+2.2% is 15.4 mV. The bumps of a rail stand 50 um apart in both directions, so each feeds a
+cell of 2,500 um2, 5.8 mA over an engine.
+
+The sign-off drop analysis draws each engine's current from the middle of each of its M6
+straps, 14 straps of about 4.2 mA for each rail. That current reaches the M7 grid through
+the nearest M6 to M7 vias, along M6 at 1.32 ohm/um. With the die's M7 pitch the nearest
+strap of the west column lay 4.3 um from that point, which alone dropped about 7 mV, and the
+grid read 3.05% and 3.07% (run top-route-5). The M7 pairs over each engine therefore start
+from its centre line: the VDD strap ends 0.1 um west of it and the VSS strap starts 0.1 um
+east of it, and the pairs repeat every 8.64 um, the die's pitch, so that 21% of the M7
+tracks over the engines stay taken as before.
+
+Between the bumps the current runs along M9 and M7, since M8 runs across. A bump's 5.8 mA
+leaves along its M9 strap in both directions over 25 um, and with 1.6 um straps
+(0.25 ohm/um) that is a drop of about 9 mV before M7 shares it. With 6.4 um straps it is
+about 2 mV. M8 and M9 carry no signals, so the wider straps cost no tracks.
+
+Each bump is modelled as its 16 um pad over its M9 strap, points of 1.6 um every 4 um along
+the strap and across its width (``scripts/bump_sources.tcl``, ``make bump-sources``).
+
+.. list-table:: Static drop with every engine at 41.15 mW, grid on the floorplan (run top-grid-1)
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - M7 at the die's pitch, M9 1.6 um (top-route-5)
+     - 3.05%
+     - 3.07%
+   * - M7 pairs centred on each engine
+     - 1.85%
+     - 2.32%
+   * - centred, 0.8 um straps, M9 3.2 um
+     - 1.70%
+     - 2.04%
+   * - centred, 0.8 um straps, M9 6.4 um, bumps over their pads (built)
+     - 1.56%
+     - 1.84%
+
+The top's 2.2% leaves the engine's own 0.8% for the inside of each engine (0.58% in run
+engine-route-4).
+
+Every figure below is an estimate at 0.7 V. The macro figures are the
 specification's, and the logic figures come from switched capacitance (P = a C V^2 f).
 
 .. list-table::

@@ -60,7 +60,7 @@ proc read_constraints {} {
   # checked in every flow session, so that repair holds them for both modes
   global shift_hold_ports
   if {[info exists shift_hold_ports]} {
-    reset_path -hold -from [get_ports $shift_hold_ports]
+    sta::unset_path_exceptions -hold -from [get_ports $shift_hold_ports]
   }
 }
 

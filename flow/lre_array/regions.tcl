@@ -68,3 +68,143 @@ foreach engine [find_macros lre_engine u_engine*] {
   puts [format "link regions: %s, %d cells in %.2f %.2f %.2f %.2f um" [$engine getName] $members \
     [expr {double($x1) / $units}] [expr {double($y1) / $units}] [expr {double($x2) / $units}] [expr {double($y2) / $units}]]
 }
+
+# Merge tree, where the RTL has one: each pair stage in the channel crossing nearest
+# its two engines' links, the last stage in the east band beside the event pins, so
+# that no wire bundle of the tree crosses the hub under the keep-out
+set final_cells [lmap inst [$block getInsts] {
+  if {[string first "u_merge.u_final." [string map {\\ {}} [$inst getName]]] != 0} continue
+  set inst
+}]
+if {[llength $final_cells]} {
+  # Channel centres between the engine columns and rows
+  set column_edges {}
+  set row_edges {}
+  foreach engine [find_macros lre_engine u_engine*] {
+    set box [$engine getBBox]
+    dict set column_edges [$box xMin] [$box xMax]
+    dict set row_edges [$box yMin] [$box yMax]
+  }
+  proc channel_centres {edges} {
+    set starts [lsort -integer [dict keys $edges]]
+    set centres {}
+    foreach low [lrange $starts 0 end-1] high [lrange $starts 1 end] {
+      lappend centres [expr {([dict get $edges $low] + $high) / 2}]
+    }
+    return $centres
+  }
+  proc nearest {values target} {
+    set best [lindex $values 0]
+    foreach value $values {
+      if {abs($value - $target) < abs($best - $target)} {
+        set best $value
+      }
+    }
+    return $best
+  }
+  set channel_x [channel_centres $column_edges]
+  set channel_y [channel_centres $row_edges]
+  set channel_height [expr {[lindex [lsort -integer [dict keys $row_edges]] 1] - \
+    [dict get $row_edges [lindex [lsort -integer [dict keys $row_edges]] 0]]}]
+
+  # Each pair stage's engines, by the link registers that feed it
+  set pair_cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_merge\.gen_pair\[(\d+)\]\.u_pair\.} [string map {\\ {}} [$inst getName]] -> pair]} {
+      dict lappend pair_cells $pair $inst
+    }
+  }
+  set pair_links {}
+  foreach engine [find_macros lre_engine u_engine*] {
+    set index [string range [$engine getName] [string length u_engine] end]
+    set register [$block findInst "gen_event_link\\\[$index\\\].u_event_link.out_data\\\[0\\\]_reg"]
+    if {$register eq "NULL"} {
+      error "link regions: no first data register in link $index"
+    }
+    set frontier [list [[$register findITerm QN] getNet]]
+    set found {}
+    for {set depth 0} {$depth < 6 && $found eq "" && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set load [$iterm getInst]
+          if {[regexp {^u_merge\.gen_pair\[(\d+)\]\.u_pair\.} [string map {\\ {}} [$load getName]] -> pair]
+              && [[$load getMaster] isSequential]} {
+            set found $pair
+            break
+          }
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+        if {$found ne ""} break
+      }
+      set frontier $next
+    }
+    if {$found eq ""} {
+      error "link regions: link $index reaches no pair stage"
+    }
+    dict lappend pair_links $found $index
+  }
+
+  # A strip along the row channel, centred on the crossing
+  set strip_half [expr {round(15.0 * $units)}]
+  dict for {pair links} $pair_links {
+    set sum_x 0
+    set sum_y 0
+    foreach index $links {
+      set box [lindex [[$block findRegion event_link_$index] getBoundaries] 0]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set mean_x [expr {$sum_x / [llength $links]}]
+    set mean_y [expr {$sum_y / [llength $links]}]
+    set cx [nearest $channel_x $mean_x]
+    set cy [nearest $channel_y $mean_y]
+    set half_height [expr {$channel_height / 2 - $link_halo}]
+    set y1 [expr {[$core yMin] + $row_height * int(ceil(double($cy - $half_height - [$core yMin]) / $row_height))}]
+    set y2 [expr {[$core yMin] + $row_height * int(floor(double($cy + $half_height - [$core yMin]) / $row_height))}]
+    set x1 [expr {$cx - $strip_half}]
+    set x2 [expr {$cx + $strip_half}]
+    set region [odb::dbRegion_create $block event_pair_$pair]
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region event_pair_$pair]
+    foreach inst [dict get $pair_cells $pair] {
+      $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+      $inst setPlacementStatus PLACED
+      $group addInst $inst
+    }
+    puts [format "link regions: pair stage %s (engines %s), %d cells in %.2f %.2f %.2f %.2f um" $pair [join $links ,] \
+      [llength [dict get $pair_cells $pair]] [expr {double($x1) / $units}] [expr {double($y1) / $units}] \
+      [expr {double($x2) / $units}] [expr {double($y2) / $units}]]
+  }
+
+  # Last stage: the east band beside the event pins, clear of the port registers
+  set event_y {}
+  foreach bterm [$block getBTerms] {
+    if {[string match evt_data* [$bterm getName]]} {
+      lassign [$bterm getFirstPinLocation] found x y
+      lappend event_y $y
+    }
+  }
+  set east_engine [tcl::mathfunc::max {*}[dict values $column_edges]]
+  set x1 [expr {$east_engine + $link_halo}]
+  set x2 [expr {[$core xMax] - round(4.0 * $units)}]
+  set middle [expr {([tcl::mathfunc::min {*}$event_y] + [tcl::mathfunc::max {*}$event_y]) / 2}]
+  set half_span [expr {round(45.0 * $units)}]
+  set y1 [expr {[$core yMin] + $row_height * int(ceil(double($middle - $half_span - [$core yMin]) / $row_height))}]
+  set y2 [expr {[$core yMin] + $row_height * int(floor(double($middle + $half_span - [$core yMin]) / $row_height))}]
+  set region [odb::dbRegion_create $block event_final]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region event_final]
+  foreach inst $final_cells {
+    $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+    $inst setPlacementStatus PLACED
+    $group addInst $inst
+  }
+  puts [format "link regions: last stage, %d cells in %.2f %.2f %.2f %.2f um" [llength $final_cells] \
+    [expr {double($x1) / $units}] [expr {double($y1) / $units}] [expr {double($x2) / $units}] [expr {double($y2) / $units}]]
+}
