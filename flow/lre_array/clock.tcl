@@ -209,6 +209,11 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_c
   -sink_clustering_max_diameter 40 -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -repair_clock_nets -dont_use_dummy_load
 
+# Buffer the long wires to registers that stand far from the rest of their group,
+# such as port registers at the pins: the tree builder left 142 clock pins over
+# 50 ps of slew at TT, up to 455 ps at the event port's flags (top-cts-16)
+repair_clock_nets -max_wire_length $clock_max_wire_um
+
 # ---------------------------------------------------------------------------
 # Balance the roots. The engines' registers count from the engine's clock pin plus
 # the insertion delay of its slow view; the top's registers, and cfg_clk's, which
