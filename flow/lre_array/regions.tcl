@@ -43,13 +43,16 @@ foreach engine [find_macros lre_engine u_engine*] {
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region event_link_$index]
 
-  # The link's registers and clock gate, each data register at its pin's x
+  # The link's registers and clock gate, each data register at its pin's x. The
+  # flat netlist names a register after the net it drives, so the pair stage's grant
+  # (the link's out_ready) carries the link's name, and the link's full flag, which
+  # the pair stage reads, belongs beside the pair stage too; both stay out
   set prefix "gen_event_link\[$index\].u_event_link."
   set members 0
   set middle [expr {($x1 + $x2) / 2}]
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[string first $prefix $name] != 0} {
+    if {[string first $prefix $name] != 0 || [regexp {\.(out_ready|full)_reg$} $name]} {
       continue
     }
     set x $middle
@@ -62,7 +65,7 @@ foreach engine [find_macros lre_engine u_engine*] {
     $group addInst $inst
     incr members
   }
-  if {$members < 126} {
+  if {$members < 125} {
     error "link regions: [$engine getName] link has $members cells"
   }
   puts [format "link regions: %s, %d cells in %.2f %.2f %.2f %.2f um" [$engine getName] $members \
@@ -70,7 +73,7 @@ foreach engine [find_macros lre_engine u_engine*] {
 }
 
 # Merge tree, where the RTL has one: each pair stage in the channel crossing nearest
-# its two engines' links, the last stage in the east band beside the event pins, so
+# its two engines' links, the last stage in the channel between the east crossings, so
 # that no wire bundle of the tree crosses the hub under the keep-out
 set final_cells [lmap inst [$block getInsts] {
   if {[string first "u_merge.u_final." [string map {\\ {}} [$inst getName]]] != 0} continue
@@ -150,6 +153,41 @@ if {[llength $final_cells]} {
     dict lappend pair_links $found $index
   }
 
+  # The grant to each link and the link's full flag go with the pair stage that
+  # reads them, and the last stage's grant to each pair (named after the pair's
+  # out_ready) and its output registers (named after merged_valid and merged_data)
+  # with the last stage
+  dict for {pair links} $pair_links {
+    foreach index $links {
+      foreach role {out_ready full} {
+        set inst [$block findInst "gen_event_link\\\[$index\\\].u_event_link.${role}_reg"]
+        if {$inst eq "NULL"} {
+          error "link regions: no ${role}_reg in link $index"
+        }
+        dict lappend pair_cells $pair $inst
+      }
+    }
+  }
+  set final_grants 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_merge\.gen_pair\[\d+\]\.u_pair\.out_ready_reg$} $name]} {
+      lappend final_cells $inst
+      incr final_grants
+    } elseif {[regexp {^merged_(valid|data\[\d+\])_reg$} $name]} {
+      lappend final_cells $inst
+    }
+  }
+  if {$final_grants != [dict size $pair_cells]} {
+    error "link regions: $final_grants grants of the last stage for [dict size $pair_cells] pair stages"
+  }
+  foreach pair [dict keys $pair_cells] {
+    dict set pair_cells $pair [lmap inst [dict get $pair_cells $pair] {
+      if {[regexp {\.u_pair\.out_ready_reg$} [string map {\\ {}} [$inst getName]]]} continue
+      set inst
+    }]
+  }
+
   # A strip along the row channel, centred on the crossing
   set strip_half [expr {round(15.0 * $units)}]
   dict for {pair links} $pair_links {
@@ -182,19 +220,18 @@ if {[llength $final_cells]} {
       [expr {double($x2) / $units}] [expr {double($y2) / $units}]]
   }
 
-  # Last stage: the east band beside the event pins, clear of the port registers
-  set event_y {}
-  foreach bterm [$block getBTerms] {
-    if {[string match evt_data* [$bterm getName]]} {
-      lassign [$bterm getFirstPinLocation] found x y
-      lappend event_y $y
-    }
-  }
-  set east_engine [tcl::mathfunc::max {*}[dict values $column_edges]]
-  set x1 [expr {$east_engine + $link_halo}]
-  set x2 [expr {[$core xMax] - round(4.0 * $units)}]
-  set middle [expr {([tcl::mathfunc::min {*}$event_y] + [tcl::mathfunc::max {*}$event_y]) / 2}]
-  set half_span [expr {round(45.0 * $units)}]
+  # Last stage: in the channel between the middle and east columns, halfway between
+  # its two crossings, so that no pair stage is more than about 260 um of wire away
+  # (at the event pins the south-west pair was 520 um away, and its valid and the
+  # last stage's grant each cross that wire into a round robin in one cycle); its
+  # output registers reach the event port at the pins over a register-to-register wire
+  set east_channel [lindex $channel_x end]
+  set channel_width [expr {[lindex [lsort -integer [dict keys $column_edges]] end] - \
+    [dict get $column_edges [lindex [lsort -integer [dict keys $column_edges]] end-1]]}]
+  set x1 [expr {$east_channel - $channel_width / 2 + $link_halo}]
+  set x2 [expr {$east_channel + $channel_width / 2 - $link_halo}]
+  set middle [expr {([lindex $channel_y 0] + [lindex $channel_y end]) / 2}]
+  set half_span [expr {round(30.0 * $units)}]
   set y1 [expr {[$core yMin] + $row_height * int(ceil(double($middle - $half_span - [$core yMin]) / $row_height))}]
   set y2 [expr {[$core yMin] + $row_height * int(floor(double($middle + $half_span - [$core yMin]) / $row_height))}]
   set region [odb::dbRegion_create $block event_final]
