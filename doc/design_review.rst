@@ -14,7 +14,8 @@ row 26 from that of its second (run top-route-3), each with the change to the to
 answers it. Rows 27 and 28 were raised against the engine's RTL as proposed for freeze, and
 each failing case was run as a directed test of the engine before the change. Row 29 comes
 from the top's final layout (run top-route-5) and changes the top's architecture: the event
-merge becomes a tree.
+merge becomes a tree. Rows 30 to 32 were raised by a review of that change against the
+requirements and the specification.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
 ``+test=`` argument, and a Murphi model by its file name without the extension.
@@ -330,3 +331,36 @@ that the design now carries, or the reason that none does. A bench run is named 
        released: each engine's order, at most 15 events of others ahead of an event and 7
        at full load); every bench run, the events of every engine checked in order against
        the model; the layout is still to be routed with the tree
+   * - 30
+     - The flat netlist names a register after the net it drives, so each pair stage's grant
+       is ``gen_event_link[k].u_event_link.out_ready_reg`` and the last stage's grants are
+       ``u_merge.gen_pair[p].u_pair.out_ready_reg``. Fenced by name prefix, the grants stood
+       at the far end of their wires: the last stage's grant for pair 3 at the south-west
+       crossing, 520 um from the 128-bit select and the clock-gate enables that it drives.
+       ``merged_valid_reg`` and ``merged_data[*]_reg`` were not fenced at all.
+     - serious
+     - The placement fences each link's grant and full flag with its pair stage, and the
+       last stage's grants and output registers with the last stage, and stops when a
+       stage's register is missing.
+     - placement log of the next top build (``link regions`` lines); run top-clock-1
+   * - 31
+     - Between the stages a pair's valid crosses its wire into the last stage's round robin,
+       and the last stage's grant crosses it back into the pair's round robin, each in one
+       cycle. With the last stage at the event pins the south-west pair was 520 um away;
+       about 170 um of wire into the single merge's round robin had failed by 326.6 ps
+       (run top-route-4).
+     - serious
+     - The last stage stands in the channel between the two east crossings, at most about
+       260 um from a pair stage, and its output registers reach the event port over a
+       register-to-register wire. Registering the valid and grant at both ends would cut
+       the wire out of the round robins, at the cost of a pair's throughput, and is not
+       built; the placed and routed top decides.
+     - open until the top with the tree is routed
+   * - 32
+     - The one-in-eight share at full load was stated only for the release after a stall.
+       With seven engines loaded and the eighth joining later, the first eight events after
+       it joined held engine 5 twice and engine 6 not at all.
+     - minor
+     - The Interface specification counts the share from the cycle in which the last
+       engine's first event waits, after the events already granted (at most nine).
+     - review simulation of the merge; the Interface specification, section "Events"

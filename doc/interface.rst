@@ -647,8 +647,9 @@ the two round robins, and no engine waits long behind the others:
   15 events of other engines leave on ``evt_data`` ahead of it. The count includes the events
   that the top already holds when the engine hands its event over.
 - While every engine has events waiting, each engine gets one event in every eight that leave.
-  When ``evt_ready`` rises after a stall, this holds once the events already granted inside
-  the merge and the event port (at most nine) have left.
+  This holds once the events already granted inside the merge and the event port (at most
+  nine) have left, counted from the cycle in which the last engine's first event waits, and
+  again from the cycle in which ``evt_ready`` rises after a stall.
 
 The merge passes up to one event per cycle in all, one in two cycles from each pair of engines
 and one in three cycles from each engine.
