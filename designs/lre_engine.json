@@ -11,6 +11,7 @@
     "rtl/lre_flight_map.sv",
     "rtl/lre_range_buffer.sv",
     "rtl/lre_sent_port.sv",
+    "rtl/lre_walk_floor.sv",
     "rtl/lre_walk.sv",
     "rtl/lre_lane_setup.sv",
     "rtl/lre_compare_row.sv",

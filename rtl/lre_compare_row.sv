@@ -21,6 +21,19 @@ module lre_compare_row
   input  context_t                context_data,
   input  logic [31:0]             stored_largest,
 
+  // Older frame of the step's connection in S6 or S7: the flight bits it keeps,
+  // and whether it opens a recovery period
+  input  logic [31:0]             older_keep,
+  input  logic                    older_reduce,
+
+  // Commit in S7
+  input  logic                    commit,
+  input  logic [5:0]              commit_connection,
+  input  logic                    commit_space_write,
+  input  logic [1:0]              commit_space,
+  input  context_t                commit_context,
+  input  logic [31:0]             commit_largest,
+
   // To S4
   output logic                    out_valid,
   output step_info_t              info,
@@ -29,7 +42,8 @@ module lre_compare_row
   output candidate_t              candidate1,
   output candidate_t              candidate2,
 
-  // Frame registers, loaded by the first step
+  // Frame registers, loaded by the first step and kept up with the commits of the
+  // frame's connection
   output context_t                frame_context,
   output logic [31:0]             frame_stored_largest,
   output logic [31:0]             frame_now,
@@ -42,6 +56,16 @@ module lre_compare_row
   logic [23:0]       ack_delay;
   logic [31:0]       recovery_start;
   logic              frame_load;
+  logic [5:0]        owner_connection;
+  logic [1:0]        owner_space;
+  context_t          owner_context;
+  logic [31:0]       owner_largest;
+  logic              owner_context_commit;
+  logic              owner_largest_commit;
+  logic              load_context_commit;
+  logic              load_largest_commit;
+  context_t          load_context;
+  logic [31:0]       load_largest;
 
   // S3 registers
   always_ff @(posedge clk) begin
@@ -63,16 +87,52 @@ module lre_compare_row
   // Frame registers
   assign frame_load = out_valid && info.frame_first;
 
-  lre_gated_reg #(.WIDTH(CONTEXT_BITS + 32 + 32 + 32 + 28)) u_frame (
+  lre_gated_reg #(.WIDTH(32 + 32 + 28)) u_frame_time (
     .clk     (clk),
     .enable  (frame_load),
     .scan_en (scan_en),
-    .d       ({context_data, stored_largest, now, now - {8'd0, ack_delay}, 28'hFFF_FFFF - {4'd0, ack_delay}}),
-    .q       ({frame_context, frame_stored_largest, frame_now, frame_now_delayed, frame_saturated_adjusted})
+    .d       ({now, now - {8'd0, ack_delay}, 28'hFFF_FFFF - {4'd0, ack_delay}}),
+    .q       ({frame_now, frame_now_delayed, frame_saturated_adjusted})
+  );
+
+  lre_gated_reg #(.WIDTH(6 + 2)) u_frame_owner (
+    .clk     (clk),
+    .enable  (frame_load),
+    .scan_en (scan_en),
+    .d       ({info.connection, info.space}),
+    .q       ({owner_connection, owner_space})
+  );
+
+  // Take a commit of the frame's connection over the memory read and the registers,
+  // since the read may have left the memory before the commit's write
+  assign owner_context_commit = commit && (commit_connection == owner_connection);
+  assign owner_largest_commit = owner_context_commit && commit_space_write && (commit_space == owner_space);
+  assign load_context_commit = commit && (commit_connection == info.connection);
+  assign load_largest_commit = load_context_commit && commit_space_write && (commit_space == info.space);
+
+  assign frame_context = owner_context_commit ? commit_context : owner_context;
+  assign frame_stored_largest = owner_largest_commit ? commit_largest : owner_largest;
+  assign load_context = load_context_commit ? commit_context : context_data;
+  assign load_largest = load_largest_commit ? commit_largest : stored_largest;
+
+  lre_gated_reg #(.WIDTH(CONTEXT_BITS)) u_frame_context (
+    .clk     (clk),
+    .enable  (frame_load || owner_context_commit),
+    .scan_en (scan_en),
+    .d       (frame_load ? load_context : frame_context),
+    .q       (owner_context)
+  );
+
+  lre_gated_reg #(.WIDTH(32)) u_frame_largest (
+    .clk     (clk),
+    .enable  (frame_load || owner_largest_commit),
+    .scan_en (scan_en),
+    .d       (frame_load ? load_largest : frame_stored_largest),
+    .q       (owner_largest)
   );
 
   // A frame in recovery starts with an empty step, so its recovery start is registered here
-  assign recovery_start = frame_context.recovery_start;
+  assign recovery_start = owner_context.recovery_start;
 
   // Compare each bank's record with its lane
   always_comb begin
@@ -89,11 +149,11 @@ module lre_compare_row
       bank_result_t result;
       check = checks[b];
       record = record_t'(bank_data[b]);
-      present = check.active && check.flight &&
+      present = check.active && check.flight && older_keep[{check.slot_high, 3'(b)}] &&
                 (record.tag_space == info.space) && (record.tag_number == check.tag);
       acked = present && check.candidate;
       gap = present && !check.candidate;
-      after = !recovery_open || serial_after(record.send_time, recovery_start);
+      after = !older_reduce && (!recovery_open || serial_after(record.send_time, recovery_start));
       result.acked = acked;
       result.lost = gap && check.threshold;
       result.lost_after = gap && check.threshold && after;

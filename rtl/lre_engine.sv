@@ -96,17 +96,25 @@ module lre_engine
   logic            walk_idle;
   logic            first_hazard;
   logic            commit_same;
+  logic [31:0]     walk_keep;
   logic [31:0]     walk_row;
   logic            walk_recovery_open;
+  logic [4:0]      walk_floor;
 
   // Compare pipeline
   logic              s2_valid;
   logic [5:0]        s2_connection;
+  logic [31:0]       s2_keep;
+  logic              s2_recovery_open;
   bank_check_t [7:0] s2_checks;
   step_info_t        s2_info;
   logic [23:0]       s2_ack_delay;
   logic              s3_valid;
   step_info_t        s3_info;
+  logic              s3_after_next;
+  logic              s3_after_commit;
+  logic [31:0]       s3_keep;
+  logic              s3_reduce;
   bank_result_t [7:0] s3_results;
   sample_t           s3_sample;
   candidate_t        s3_candidate1;
@@ -118,6 +126,7 @@ module lre_engine
   logic [27:0]       frame_saturated_adjusted;
   logic              s4_valid;
   logic [5:0]        s4_connection;
+  logic              s4_candidates;
   logic              summary_valid;
   frame_summary_t    summary;
 
@@ -136,8 +145,12 @@ module lre_engine
   logic              commit_space_next;
   logic [5:0]        commit_next_connection;
   logic [1:0]        commit_next_space;
+  logic [31:0]       commit_next_clear;
+  logic              commit_next_reduce;
+  logic              commit_next_candidates;
   logic              commit_loss_armed;
   logic              commit_recovery_open;
+  logic              commit_reduce;
   logic              event_push;
   engine_event_t     event_data;
   logic              event_departed;
@@ -235,19 +248,21 @@ module lre_engine
 
   // Walk control (S1)
 
-  // Hold a frame's first step while an older frame of its connection is in S2 to S6
+  // Hold a frame's first step while an older frame of its connection is in S2 or S3,
+  // or in S4 with packets left to the time threshold. Its compare then meets that
+  // frame in S6 or later, when every flight bit the frame clears is known. A frame in
+  // S6 holds the memory port, so the step goes beside its commit at the latest.
   assign first_hazard =
     (s2_valid && (s2_connection == frame_connection)) ||
     (s3_valid && (s3_info.connection == frame_connection)) ||
-    (s4_valid && (s4_connection == frame_connection)) ||
-    (update_valid[0] && (update_connection[0] == frame_connection)) ||
-    (update_valid[1] && (update_connection[1] == frame_connection));
+    (s4_valid && (s4_connection == frame_connection) && s4_candidates);
 
   // A first step may issue beside the S7 commit of its connection. The commit
   // writes both memories before the step reads them, but the flight-map row and
   // the recovery flag are taken here as the commit leaves them.
   assign commit_same = commit && (commit_connection == frame_connection);
-  assign walk_row = commit_same ? (flight_row & commit_keep) : flight_row;
+  assign walk_keep = commit_same ? commit_keep : 32'hFFFF_FFFF;
+  assign walk_row = flight_row & walk_keep;
   assign walk_recovery_open = recovery_open[frame_connection] || (commit_same && commit_recovery_open);
 
   assign event_credit = (frames_in_flight != 3'(EVENT_SLOTS));
@@ -272,7 +287,10 @@ module lre_engine
     .recovery_open     (walk_recovery_open),
     .probe_busy        (probe_busy),
     .flight_row        (walk_row),
+    .row_commit        (commit_same),
+    .row_keep          (walk_keep),
     .row_read          (row_read),
+    .floor             (walk_floor),
     .timer_start       (timer_start),
     .timer_connection  (timer_connection),
     .timer_space       (timer_space),
@@ -288,6 +306,23 @@ module lre_engine
     .frame_space       (frame_space),
     .frame_loading     (frame_loading),
     .idle              (walk_idle)
+  );
+
+  // Walk floor of the head's connection
+  lre_walk_floor u_walk_floor (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .write            (commit_space_write && (commit_space != 2'd3)),
+    .write_connection (commit_connection),
+    .write_space      (commit_space),
+    .write_largest    (commit_space_state.largest[21:0]),
+    .clear            (apply_go && (apply_kind == SENT_OPEN)),
+    .clear_connection (apply_connection),
+    .connection       (head.connection),
+    .space            (head.space),
+    .largest          (head.high[21:0]),
+    .floor            (walk_floor)
   );
 
   // Frames between their first step and their event
@@ -309,12 +344,33 @@ module lre_engine
     .step           (step),
     .flight_row     (step_row),
     .max_ack_delay  (max_ack_delay),
+    .row_keep       (s2_keep),
     .out_valid      (s2_valid),
     .out_connection (s2_connection),
     .checks         (s2_checks),
     .info           (s2_info),
     .ack_delay      (s2_ack_delay)
   );
+
+  // Commits of the step's connection that come after its row was read
+  assign s2_keep = (commit && (commit_connection == s2_connection)) ? commit_keep : 32'hFFFF_FFFF;
+  assign s2_recovery_open = recovery_open[s2_connection] ||
+                            (commit && (commit_connection == s2_connection) && commit_recovery_open);
+  assign s3_after_next = commit_next && (commit_next_connection == s3_info.connection);
+  assign s3_after_commit = commit && (commit_connection == s3_info.connection);
+  assign s3_keep = (s3_after_next ? ~commit_next_clear : 32'hFFFF_FFFF) &
+                   (s3_after_commit ? commit_keep : 32'hFFFF_FFFF);
+  assign s3_reduce = (s3_after_next && commit_next_reduce) || (s3_after_commit && commit_reduce);
+
+`ifndef SYNTHESIS
+  // Simulation check of the first-step hold: a compare never meets an older frame of
+  // its connection whose time threshold is still open
+  always @(posedge clk) begin
+    if (!reset && s3_valid && s3_after_next && commit_next_candidates) begin
+      $fatal(1, "%m: a compare of connection %0d meets its older frame before the time threshold", s3_info.connection);
+    end
+  end
+`endif
 
   assign context_read = context_t'(context_read_data[CONTEXT_BITS-1:0]);
 
@@ -327,10 +383,18 @@ module lre_engine
     .in_checks                (s2_checks),
     .in_info                  (s2_info),
     .in_ack_delay             (s2_ack_delay),
-    .in_recovery_open         (recovery_open[s2_connection]),
+    .in_recovery_open         (s2_recovery_open),
     .bank_data                (bank_read_data),
     .context_data             (context_read),
     .stored_largest           (space_read_data.largest),
+    .older_keep               (s3_keep),
+    .older_reduce             (s3_reduce),
+    .commit                   (commit),
+    .commit_connection        (commit_connection),
+    .commit_space_write       (commit_space_write),
+    .commit_space             (commit_space),
+    .commit_context           (commit_context),
+    .commit_largest           (commit_space_state.largest),
     .out_valid                (s3_valid),
     .info                     (s3_info),
     .results                  (s3_results),
@@ -359,6 +423,7 @@ module lre_engine
     .frame_saturated_adjusted (frame_saturated_adjusted),
     .stage_valid              (s4_valid),
     .stage_connection         (s4_connection),
+    .stage_candidates         (s4_candidates),
     .out_valid                (summary_valid),
     .summary                  (summary)
   );
@@ -386,6 +451,9 @@ module lre_engine
     .commit_space_next     (commit_space_next),
     .commit_next_connection  (commit_next_connection),
     .commit_next_space     (commit_next_space),
+    .commit_next_clear     (commit_next_clear),
+    .commit_next_reduce    (commit_next_reduce),
+    .commit_next_candidates  (commit_next_candidates),
     .commit                (commit),
     .commit_space_write    (commit_space_write),
     .commit_connection     (commit_connection),
@@ -395,6 +463,7 @@ module lre_engine
     .commit_space_state    (commit_space_state),
     .commit_loss_armed     (commit_loss_armed),
     .commit_recovery_open  (commit_recovery_open),
+    .commit_reduce         (commit_reduce),
     .event_valid           (event_push),
     .event_data            (event_data)
   );

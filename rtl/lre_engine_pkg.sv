@@ -53,6 +53,7 @@ package lre_engine_pkg;
 
   // Bank lane set up in S2 for the compare row
   typedef struct packed {
+    logic [1:0]  slot_high;
     logic        active;
     logic        candidate;
     logic        threshold;

@@ -29,11 +29,16 @@ module lre_frame_update
   output logic [2:0][5:0] stage_connection,
   output logic [1:0]      update_space,
 
-  // Memory writes of the next cycle's commit
+  // Memory writes of the next cycle's commit, the flight bits it clears apart from
+  // the time threshold, whether those bits open a recovery period, and whether the
+  // time threshold is still to come
   output logic            commit_next,
   output logic            commit_space_next,
   output logic [5:0]      commit_next_connection,
   output logic [1:0]      commit_next_space,
+  output logic [31:0]     commit_next_clear,
+  output logic            commit_next_reduce,
+  output logic            commit_next_candidates,
 
   // Commit in S7
   output logic            commit,
@@ -45,6 +50,7 @@ module lre_frame_update
   output space_state_t    commit_space_state,
   output logic            commit_loss_armed,
   output logic            commit_recovery_open,
+  output logic            commit_reduce,
 
   // Event in S7
   output logic            event_valid,
@@ -377,6 +383,9 @@ module lre_frame_update
   assign commit_space_next = commit_next && (s6.timer || s6.above);
   assign commit_next_connection = s6.connection;
   assign commit_next_space = s6.space;
+  assign commit_next_clear = s6_clear;
+  assign commit_next_reduce = s6.lost_after;
+  assign commit_next_candidates = s6.candidate1.valid || s6.candidate2.valid;
   assign commit = s7_valid && !s7.bad;
   assign commit_space_write = commit && (s7.timer || s7.above);
   assign commit_connection = s7.connection;
@@ -398,6 +407,7 @@ module lre_frame_update
   end
   assign commit_loss_armed = keep1 || keep2;
   assign commit_recovery_open = s7.recovery_open || reduce;
+  assign commit_reduce = reduce;
 
   // Event; a bad frame reports the window it found
   assign event_valid = s7_valid;

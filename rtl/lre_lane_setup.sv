@@ -14,6 +14,9 @@ module lre_lane_setup
   input  logic [31:0]            flight_row,
   input  logic [23:0]            max_ack_delay,
 
+  // Bits that a commit of the step's connection keeps in this cycle
+  input  logic [31:0]            row_keep,
+
   // To S3
   output logic                   out_valid,
   output logic [5:0]             out_connection,
@@ -26,6 +29,7 @@ module lre_lane_setup
 
   step_t       current;
   logic [31:0] row;
+  logic [31:0] row_now;
 
   // S2 registers
   always_ff @(posedge clk) begin
@@ -45,6 +49,7 @@ module lre_lane_setup
   );
 
   assign out_connection = current.connection;
+  assign row_now = row & row_keep;
 
   // Per-bank lane, packet position and expected tag
   always_comb begin
@@ -64,7 +69,8 @@ module lre_lane_setup
       check.position0 = check.active && (position == 8'd0);
       check.position1 = check.active && (position == 8'd1);
       check.position2 = check.active && (position == 8'd2);
-      check.flight = row[{slot_high, 3'(b)}];
+      check.slot_high = slot_high;
+      check.flight = row_now[{slot_high, 3'(b)}];
       check.tag = current.top[19:5] - {14'd0, borrow};
       checks[b] = check;
     end

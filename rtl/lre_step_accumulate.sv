@@ -21,9 +21,10 @@ module lre_step_accumulate
   input  logic [31:0]         frame_now_delayed,
   input  logic [27:0]         frame_saturated_adjusted,
 
-  // Stage status
+  // Stage status, and whether the frame so far leaves packets to the time threshold
   output logic                stage_valid,
   output logic [5:0]          stage_connection,
+  output logic                stage_candidates,
 
   // Frame summary at the last step
   output logic                out_valid,
@@ -191,6 +192,7 @@ module lre_step_accumulate
   end
 
   assign out_valid = stage_valid && info.frame_last;
+  assign stage_candidates = summary.candidate1.valid || summary.candidate2.valid;
 
   // Keep the pending values between the steps of a frame
   lre_gated_reg #(.WIDTH(20 + 32 + 32 + 1 + 1 + 28 + 1 + 28 + 2 * $bits(candidate_t))) u_pending (

@@ -26,9 +26,15 @@ module lre_walk
   input  logic            event_credit,
   input  logic            recovery_open,
 
-  // Flight-map row of the frame, read at its first step
+  // Flight-map row of the frame, read at its first step, and a commit of the
+  // frame's connection in this cycle with the bits it keeps
   input  logic [31:0]     flight_row,
+  input  logic            row_commit,
+  input  logic [31:0]     row_keep,
   output logic            row_read,
+
+  // Lowest position of the head's window that can hold a packet in flight
+  input  logic [4:0]      floor,
 
   // Timer walk
   input  logic            probe_busy,
@@ -73,7 +79,10 @@ module lre_walk
   logic [23:0] frame_ack_delay;
   logic        frame_timer;
   logic [31:0] frame_row;
+  logic [4:0]  frame_floor;
 
+  logic        whole_left;
+  logic        floor_reached;
   logic        descriptor_done;
   logic [3:0]  lanes;
   logic [3:0]  range_lanes;
@@ -96,9 +105,11 @@ module lre_walk
   logic [6:0]  head_offset;
   logic [6:0]  timer_count;
 
-  // Lanes of this step
-  assign descriptor_done = (current_remaining <= STEP);
-  assign lanes = descriptor_done ? current_remaining[3:0] : 4'(W);
+  // Lanes of this step; a descriptor ends early once its step reaches the floor
+  assign whole_left = (current_remaining <= STEP);
+  assign floor_reached = ({1'b0, current_offset} + 8'(W - 1)) >= {3'd0, frame_floor};
+  assign descriptor_done = whole_left || floor_reached;
+  assign lanes = whole_left ? current_remaining[3:0] : 4'(W);
   assign range_lanes = (current_range >= STEP) ? 4'(W) : current_range[3:0];
 
   // Bank addresses
@@ -199,8 +210,18 @@ module lre_walk
       current_offset <= current_offset[6] ? current_offset : (current_offset + STEP);
     end
 
+    // The row follows the commits of the frame's connection that come after its read
     if (issue && first_step) begin
       frame_row <= flight_row;
+    end else if (row_commit) begin
+      frame_row <= frame_row & row_keep;
+    end
+
+    // A timer walk needs only the two packets below the stored largest
+    if (timer_start) begin
+      frame_floor <= 5'd2;
+    end else if (new_frame) begin
+      frame_floor <= floor;
     end
 
     if (timer_start) begin
@@ -236,10 +257,11 @@ module lre_walk
   end
   assign bank_read = bank_needed & {8{advance}};
 
-  // Nothing else changes the frame's row until it commits, so the row read at
-  // the first step serves every step, and the read port is free for the sent port
+  // Only commits of older frames change the frame's row until it commits, so the
+  // row read at the first step serves every step, and the read port is free for the
+  // sent port
   assign row_read = current_valid && first_step;
-  assign step_row = first_step ? flight_row : frame_row;
+  assign step_row = first_step ? flight_row : (row_commit ? (frame_row & row_keep) : frame_row);
   assign frame_read = issue && first_step;
 
   // Status
