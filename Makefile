@@ -182,7 +182,7 @@ check-floorplan-bad-input: $(ENGINE)/4_place.odb scripts/check_floorplan.tcl tes
 	fi
 	grep 'FAILED' $(ENGINE)/reports/check_floorplan_bad.txt
 
-# Bench run of the open design-review row on one-packet ranges; it fails at present
+# Bench run of one-packet ranges of one connection, also among the regular runs
 TOP_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
 build/tests/bench_obj/Vlre_array_tb: $(RTL) $(SIM_MODELS) $(wildcard tb/*.sv) model/lre_ref_model.sv design.json

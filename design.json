@@ -86,7 +86,7 @@
       "+test=workload",
       "+test=spaces",
       "+test=decoder",
-      "+test=repeat",
+      "+test=one_cycle_range",
       "+test=time_threshold",
       "+test=connections",
       "+test=reset_alone",

@@ -2822,50 +2822,141 @@ module lre_array_tb;
     wait_quiet(20000);
   endtask
 
-  // One-packet ranges to one connection: decoder-bound, not a walk of the whole window
-  task automatic test_one_cycle_range();
-    ack_fields fields;
+  // One-packet frame of space 2; a largest field of 8 bytes makes it two beats long
+  function automatic frame_request one_packet_frame(int engine, int connection, logic [61:0] largest,
+                                                    int largest_length, int idle = 0);
+    ack_fields fields = new();
     byte unsigned bytes[$];
+    frame_request request;
+    fields.largest = largest;
+    fields.largest_length = largest_length;
+    fields.first_range = 0;
+    fields.encode(bytes);
+    request = frame_of_bytes(engine, connection, 2, bytes, $sformatf("one packet %0d", largest));
+    request.idle_before = idle;
+    request.ranges = 1;
+    return request;
+  endfunction
+
+  // Open a connection and fill its window with 32 packets in space 2
+  task automatic fill_window(int engine, int connection, logic [61:0] base);
+    open_connection(engine, connection);
+    for (int p = 0; p < 32; p++)
+      send_packet(engine, connection, 2, base + p, 1200 + p);
+    wait_commands();
+  endtask
+
+  // Frames per 1,000 cycles between the first and the last event of a run of frames
+  function automatic longint frames_per_kcycle(frame_request frames[$]);
+    longint span = frames[frames.size() - 1].item.event_cycle - frames[0].item.event_cycle;
+    return (frames.size() - 1) * 1000 / (span > 0 ? span : 1);
+  endfunction
+
+  // One-packet ranges of one connection: each takes one step, and the next one of the
+  // connection goes on without waiting for the commit. The run starts with the repeat
+  // run's cases, whose resets it shares.
+  task automatic test_one_cycle_range();
     frame_request burst[$];
+    frame_request stream[$];
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
     longint total_cycles = 0;
     longint total_frames = 0;
     longint figure;
     longint bound;
+    longint offered;
+    longint least;
+    longint first_gap;
     int beats;
-    start_resets(0);
-    phase("window of 32 in flight");
-    open_connection(0, 0);
-    for (int p = 0; p < 32; p++)
-      send_packet(0, 0, 2, p, 1200);
-    wait_commands();
+    logic [61:0] base;
+
+    // Bursts at the decoder's rate, over windows full of records
+    base = 1000;
+    phase("window of 32 records from 1,000, first frame after the open");
+    fill_window(0, 0, base);
+    exchange(one_packet_frame(0, 0, base, 8));
     for (int b = 0; b < 4; b++) begin
-      phase($sformatf("burst %0d of 32 one-packet frames", b));
+      logic [61:0] low = base + 32 * b + (b == 0 ? 1 : 0);
+      logic [61:0] high = base + 32 * b + 31;
+      phase($sformatf("burst %0d: one-packet frames %0d to %0d back to back", b, low, high));
       burst.delete();
-      for (int k = 32 * b; k < 32 * b + 32; k++) begin
-        fields = new();
-        fields.largest = k;
-        fields.largest_length = 8;
-        fields.first_range = 0;
-        fields.encode(bytes);
-        burst.push_back(frame_of_bytes(0, 0, 2, bytes, "one packet"));
+      for (logic [61:0] k = low; k <= high; k++) begin
+        burst.push_back(one_packet_frame(0, 0, k, 8));
         put_frame(burst[burst.size() - 1]);
       end
       beats = burst[0].beats.size();
       wait_quiet();
-      total_cycles += burst[31].item.event_cycle - burst[0].item.event_cycle;
-      total_frames += 31;
-      for (int p = 32 * b + 32; p < 32 * b + 64; p++)
-        send_packet(0, 0, 2, p, 1200);
+      total_cycles += burst[burst.size() - 1].item.event_cycle - burst[0].item.event_cycle;
+      total_frames += burst.size() - 1;
+      for (int p = 0; p < 32; p++)
+        send_packet(0, 0, 2, high + 1 + p, 1200 + p);
       wait_commands();
     end
     figure = total_frames * 1000 / (total_cycles > 0 ? total_cycles : 1);
     bound = 1000 / (beats + 1);
     $display("FIGURE one_range_frames_per_kcycle %0d", figure);
-    $display("run one_cycle_range: %0d beats per frame, decoder-bound rate at least %0d frames per 1,000 cycles",
+    $display("run one_cycle_range: %0d beats per frame, decoder-bound rate %0d frames per 1,000 cycles",
              beats, bound);
     if (figure < bound)
-      fail($sformatf("one-packet frames retire at %0d per 1,000 cycles, below the decoder bound %0d: the engine walks the whole window",
-                     figure, bound));
+      fail($sformatf("one-packet frames retire at %0d per 1,000 cycles, below the decoder's %0d", figure, bound));
+
+    // One-beat frames of one connection at every spacing. A connection takes a frame in
+    // three cycles at most, and at five the second of a pair meets the first's commit
+    // and waits a cycle. The windows lose no packet here, so that no recovery period
+    // brings the timer scan's probes into the idle cycles.
+    for (int d = 1; d <= 8; d++) begin
+      phase($sformatf("one-packet frames of connection %0d every %0d cycles", 10 + d, d));
+      fill_window(0, 10 + d, base);
+      exchange(one_packet_frame(0, 10 + d, base, 0));
+      stream.delete();
+      for (int k = 1; k <= 24; k++) begin
+        stream.push_back(one_packet_frame(0, 10 + d, base + k, 0, d - 1));
+        put_frame(stream[stream.size() - 1]);
+      end
+      wait_quiet();
+      figure = frames_per_kcycle(stream);
+      offered = (stream[stream.size() - 1].first_cycle - stream[0].first_cycle) / (stream.size() - 1);
+      if (offered < 3)
+        offered = 3;
+      least = (stream.size() - 1) * 1000 / ((stream.size() - 1) * offered + 1);
+      first_gap = stream[1].item.event_cycle - stream[0].item.event_cycle;
+      $display("run one_cycle_range: spacing %0d: events of the first two %0d cycles apart, %0d frames per 1,000 cycles",
+               d, first_gap, figure);
+      $display("FIGURE one_range_frames_per_kcycle_spacing_%0d %0d", d, figure);
+      if (figure < least)
+        fail($sformatf("one-packet frames every %0d cycles retire at %0d per 1,000 cycles, below %0d", d, figure,
+                       least));
+      if (first_gap > offered + 1)
+        fail($sformatf("the second of two one-packet frames %0d cycles apart waited for the first's commit (events %0d cycles apart)",
+                       d, first_gap));
+    end
+
+    // Packets left to the thresholds, found by the next frames of each connection, and
+    // two one-packet ranges in one frame
+    for (int d = 1; d <= 8; d++) begin
+      phase($sformatf("gaps every %0d cycles", d));
+      for (int k = 26; k <= 30; k += 2)
+        put_frame(one_packet_frame(0, 10 + d, base + k, 0, d - 1));
+      highs = '{base + 31, base + 29};
+      lows = '{base + 31, base + 29};
+      put_frame(ack_frame(0, 10 + d, 2, highs, lows, 0, 0, "two one-packet ranges"));
+      wait_quiet();
+    end
+
+    // Older and repeated frames, a jump past the window, and another space
+    phase("older, repeated and far frames");
+    base = 5000;
+    fill_window(0, 30, base);
+    exchange(one_packet_frame(0, 30, base + 2, 0));
+    exchange(one_packet_frame(0, 30, base + 1, 0));
+    exchange(one_packet_frame(0, 30, base + 2, 0));
+    exchange(one_packet_frame(0, 30, base - 3, 0));
+    exchange(one_packet_frame(0, 30, base + 6, 0));
+    exchange(ack_one(0, 30, 1, 7, 7));
+    fill_window(0, 31, base);
+    exchange(one_packet_frame(0, 31, base, 0));
+    exchange(one_packet_frame(0, 31, base + 31, 0));
+    check_counters();
   endtask
 
   task automatic run_test();
@@ -2880,7 +2971,10 @@ module lre_array_tb;
       "reset_minimum": test_reset_minimum();
       "backpressure": test_backpressure();
       "random": test_random();
-      "one_cycle_range": test_one_cycle_range();
+      "one_cycle_range": begin
+        test_repeat();
+        test_one_cycle_range();
+      end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(20);
