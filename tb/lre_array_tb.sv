@@ -2956,6 +2956,17 @@ module lre_array_tb;
     fill_window(0, 31, base);
     exchange(one_packet_frame(0, 31, base, 0));
     exchange(one_packet_frame(0, 31, base + 31, 0));
+
+    // A frame 2^19 above the stored largest is bad and stores nothing, so the next
+    // frame still walks down to the packets above the stored largest, on every engine
+    phase("a far frame, then a window of packets in flight, on every engine");
+    base = 1000;
+    for (int e = 0; e < ENGINES; e++) begin
+      fill_window(e, 40, base);
+      exchange(one_packet_frame(e, 40, base, 0));
+      exchange(one_packet_frame(e, 40, base + (62'd1 << 19) + 10, 0));
+      exchange(one_packet_frame(e, 40, base + 31, 0));
+    end
     check_counters();
   endtask
 
