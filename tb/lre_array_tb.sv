@@ -2870,28 +2870,48 @@ module lre_array_tb;
     int beats;
     logic [61:0] base;
 
-    // Bursts at the decoder's rate, over windows full of records
+    // Bursts at the decoder's rate, over windows full of records, on eight connections in
+    // turn, so that each copy of a stored largest serves one
     base = 1000;
-    phase("window of 32 records from 1,000, first frame after the open");
-    fill_window(0, 0, base);
-    exchange(one_packet_frame(0, 0, base, 8));
-    for (int b = 0; b < 4; b++) begin
-      logic [61:0] low = base + 32 * b + (b == 0 ? 1 : 0);
-      logic [61:0] high = base + 32 * b + 31;
-      phase($sformatf("burst %0d: one-packet frames %0d to %0d back to back", b, low, high));
+    for (int c = 0; c < 8; c++) begin
+      phase($sformatf("connection %0d: window of 32 records from 1,000, then one-packet frames back to back", c));
+      fill_window(0, c, base);
+      exchange(one_packet_frame(0, c, base, 8));
       burst.delete();
-      for (logic [61:0] k = low; k <= high; k++) begin
-        burst.push_back(one_packet_frame(0, 0, k, 8));
+      for (logic [61:0] k = base + 1; k <= base + 31; k++) begin
+        burst.push_back(one_packet_frame(0, c, k, 8));
         put_frame(burst[burst.size() - 1]);
       end
       beats = burst[0].beats.size();
       wait_quiet();
       total_cycles += burst[burst.size() - 1].item.event_cycle - burst[0].item.event_cycle;
       total_frames += burst.size() - 1;
-      for (int p = 0; p < 32; p++)
-        send_packet(0, 0, 2, high + 1 + p, 1200 + p);
-      wait_commands();
     end
+
+    // Both spaces of one connection in turn, 16 packets each in their own slots
+    phase("connection 8: one-packet frames of spaces 1 and 2 in turn");
+    open_connection(0, 8);
+    for (int p = 0; p < 16; p++) begin
+      send_packet(0, 8, 2, base + p, 1200 + p);
+      send_packet(0, 8, 1, base + 24 + p, 1100 + p);
+    end
+    wait_commands();
+    exchange(one_packet_frame(0, 8, base, 8));
+    burst.delete();
+    burst.push_back(one_packet_frame(0, 8, base + 24, 8));
+    burst[0].space = 1;
+    put_frame(burst[0]);
+    for (int k = 1; k < 16; k++) begin
+      burst.push_back(one_packet_frame(0, 8, base + k, 8));
+      put_frame(burst[burst.size() - 1]);
+      burst.push_back(one_packet_frame(0, 8, base + 24 + k, 8));
+      burst[burst.size() - 1].space = 1;
+      put_frame(burst[burst.size() - 1]);
+    end
+    wait_quiet();
+    total_cycles += burst[burst.size() - 1].item.event_cycle - burst[2].item.event_cycle;
+    total_frames += burst.size() - 3;
+
     figure = total_frames * 1000 / (total_cycles > 0 ? total_cycles : 1);
     bound = 1000 / (beats + 1);
     $display("FIGURE one_range_frames_per_kcycle %0d", figure);
