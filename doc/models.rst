@@ -31,8 +31,9 @@ described below.
 Results
 -------
 
-These figures come from one run of ``make -C model model``, which took about
-2 minutes in all, compilation included.
+These figures come from one run of ``make model`` on the pipeline with the walk floor and
+the forwarding of the design specification's section "Context visibility" (run
+one-cycle-range), which took 1 min 58 s in all, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -48,20 +49,20 @@ These figures come from one run of ``make -C model model``, which took about
        connection 1 sends 1 packet in space 0
      - 2,070,470
      - 9,549,893
-     - 55 s
+     - 50 s
    * - ``lre_pipeline``
      - 1 connection, 1 space, ``WALK_WIDTH`` 2, window 4, 3 packets,
        one re-open, at most 2 frames inside the engine
-     - 2,026,905
-     - 6,064,641
-     - 19 s
+     - 2,561,622
+     - 7,599,237
+     - 25 s
    * - ``lre_pipeline_two``
      - 2 connections, 1 space, ``WALK_WIDTH`` 2, window 4; connection 0
        sends 2 packets with at most 2 frames inside, connection 1 sends
        none and has at most 1 frame inside
-     - 1,019,437
-     - 3,974,362
-     - 15 s
+     - 1,275,048
+     - 4,838,659
+     - 17 s
 
 Message model
 -------------
@@ -118,6 +119,10 @@ Checks
      - After every commit and walk, a packet left in flight at or below the
        stored largest is 1 or 2 below it, and the space has a loss time. A
        reordered older frame therefore never erases the newer loss time.
+   * - Walk floor
+     - For every good frame, no packet of its window more than 2 below the
+       stored largest of its space is present, so the engine's walk may stop
+       there. It is the loss-time claim seen from the next frame.
    * - Progress
      - In every state the scheduler is done, or one of its own actions (open,
        send, skip, retire, take an event, or the engine applying a held
@@ -162,28 +167,34 @@ then moves every stage at once, from S7 back to the port.
    * - P
      - registered range port, range buffer of 2 entries, sent port of 1 entry
    * - S1
-     - walk control over the head descriptor, ``WALK_WIDTH`` numbers per step,
-       bank reads, first read of the context and per-space memories, timer
-       read and timer walk
+     - walk control over the head descriptor, ``WALK_WIDTH`` numbers per step
+       down to the walk floor, bank reads, the flight row read by a frame's
+       first step and kept up with the commits of its connection, first read
+       of the context and per-space memories, timer read and timer walk
    * - S2, S3
-     - step tokens; S3 compares tags read in S1 with the flight map of this
-       cycle, less the lanes owned by older frames of the connection (the
-       S4 step, the pending masks and the masks in S5 to S7, which include
-       the S7 commit of this cycle)
+     - step tokens with the tags and flight bits read in S1; S2 removes the
+       bits that the S7 commit of this cycle clears, S3 those that an older
+       frame of the connection in S6 or the S7 commit clears
+   * - Frame registers
+     - the context version and per-space entry of the frame whose first
+       step passed S3 last, loaded from the read of S1 or from the commit of
+       their cycle, and taking every commit of their connection
    * - S4
-     - pending acked, lost and time-candidate masks of the frame
+     - pending acked, lost and time-candidate masks of the frame; the last
+       step takes the frame registers, or the commit of its cycle, to S5
    * - S5, S6
-     - RTT step and window step on the values the frame read; S6 settles
-       the time threshold
+     - RTT step and window step on the values passed to S5; S6 settles the
+       time threshold
    * - Same connection
-     - a frame's first step, and a timer read, waits while an older frame
-       of its connection is between its first read and S6; in the cycle of
-       that frame's commit it goes ahead and takes the committed values
+     - a frame's first step waits while an older frame of its connection is
+       in S2 or S3, or in S4 with time candidates; a timer read waits while
+       one is between its first read and its commit
    * - S7
      - commit: flight bits cleared, context and per-space entry written
    * - Memories
-     - context and per-space entry per connection, one port, priority commit
-       write, OPEN initialization, first read, timer read; the loser waits
+     - context and per-space entry per connection, one port, held by a frame
+       in S6 for its commit and by an OPEN; a first read or a timer read
+       then waits, and one beside the commit reads the written entry
    * - Banks
      - ``WALK_WIDTH`` banks; a SEND takes its bank first and the walk step
        that needs it waits
@@ -191,10 +202,13 @@ then moves every stage at once, from S7 back to the port.
      - a command waits while a frame or walk of its connection is between
        its first read and its commit
 
-This follows the specification's rule for two frames of one connection. The
-last-result registers of S5 and S6 that the architecture describes are not
-needed under that rule and are not in the model; findings 3 to 5 below were
-found with them.
+This follows the specification's rule for two frames of one connection, as
+the design specification's section "Context visibility" builds it. The
+last-result registers of S5 and S6 that the architecture first described are
+not in the model; findings 3 to 5 below were found with them. The model's walk
+floor is 2 below the per-space entry at the first step, or the bottom of the
+window. The engine's copy of the entry may be older or missing, which only
+lengthens the walk.
 
 The context is abstract. The memory holds a version that every commit and
 every OPEN advances, and each frame carries the version it read. A ghost
@@ -216,8 +230,11 @@ Checks
      - The context version used in S5 and in S6 equals the frame's ghost
        count, so every frame sees every earlier commit of its connection,
        including a second frame that enters within 8 cycles of a one-step
-       frame. Once a connection is idle, the memory version equals the ghost
-       count.
+       frame. So does the version behind the recovery state that S3 uses:
+       the commit of its cycle, the frame in S6, the memory for a first step,
+       or the frame registers. S3 never meets an older frame of its
+       connection in S6 that has time candidates. Once a connection is idle,
+       the memory version equals the ghost count.
    * - Stale memory
      - The flight map, records and memories are undefined until OPEN, so a
        read of a connection that was never opened stops the run.
@@ -228,8 +245,13 @@ Checks
 
 The ``cover`` statements show sent-port commands waiting for a frame, walk
 steps waiting for a SEND's bank, first reads waiting for a memory write,
-frames waiting for an older frame of their connection, first reads that take
-the commit of their cycle, and timer walks.
+frames waiting for an older frame of their connection, first steps that go
+beside an older frame of their connection in S4 and in S5, first reads beside
+a commit of their connection, S3 taking the masks of a frame in S6, lane
+setup taking a commit, frame registers loading a commit in place of the
+memory read and taking a later commit, and timer walks. The two-connection
+size has frames of one step only, so its derivation drops the cover of lane
+setup, which needs a later step.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -248,6 +270,11 @@ What it leaves out
 - At most 2 frames of connection 0 and 1 frame of connection 1 inside the
   engine, and versions counted modulo 4.
 - RTT, window, send times and ``now``; the time threshold is a choice in S6.
+  The recovery state is part of the abstract context: the model checks which
+  version S3 uses, not the values.
+- The walk floor never ends a walk early at these sizes, because no window
+  holds more than 3 packets below its largest. Its soundness is checked in
+  the message model instead.
 - Reset, counters, recovery-period ageing and the decoder.
 - The specification's limit of four frames waiting for their events, since
   the event port is always ready.
@@ -371,7 +398,10 @@ Read in the commit cycle (Where requests meet, two frames of one connection)
    write data as the read, without the port, for a frame of the same
    connection only: "In the cycle of a commit, a first read of the same
    connection takes the values being written and needs no memory port; a
-   first read of another connection waits a cycle."
+   first read of another connection waits a cycle." The engine as built
+   registers the commit's address a cycle early, from S6, so the model now
+   holds the port in that cycle, and a first read beside the commit, of any
+   connection, reads the written entry.
 
 Timer reads (Loss recovery, Timer; finding 6)
    "A timer read of a connection waits, like a frame's first step, while a
@@ -408,8 +438,10 @@ connection wait until its OPEN has written every entry.
 Planted faults
 --------------
 
-Each fault below was planted in a copy under ``build/model/``, never in
-``model/``, and each failed as expected.
+Each fault below was planted in a copy under ``build/``, never in ``model/``,
+and each failed as expected. The first table holds the faults planted in the
+pipeline model before the forwarding, the second those planted in the models as
+they now stand.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +488,68 @@ Each fault below was planted in a copy under ``build/model/``, never in
      - timer reads do not wait (finding 6)
      - "S5 uses a stale context"
      - 174,419
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model and size
+     - Planted fault
+     - Result
+     - States to the failure
+   * - message
+     - the walk floor 1 below the stored largest instead of 2
+     - "the walk floor passes over a packet in flight", on a packet 2 below
+     - 3,766
+   * - pipeline, one connection
+     - a first step goes beside an older frame in S4 that has time candidates
+     - "compare meets an older frame before its time threshold"; with that
+       assertion removed, "commit ends a packet that is not in flight"
+     - 21,740; 5,038
+   * - pipeline, one connection
+     - a first step goes beside an older frame in S3
+     - "S3 uses a stale recovery state"
+     - 2,453
+   * - pipeline, one connection
+     - the first step waits for nothing
+     - "S3 uses a stale recovery state"
+     - 4,299
+   * - pipeline, two connections
+     - the same
+     - "S3 uses a stale recovery state"
+     - 1,705
+   * - pipeline, one connection
+     - S3 keeps the flight bits that an older frame in S6 clears
+     - "commit ends a packet that is not in flight"
+     - 30,320
+   * - pipeline, one connection
+     - lane setup keeps the flight bits that the commit of its cycle clears
+     - "commit ends a packet that is not in flight"
+     - 135,898
+   * - pipeline, one connection
+     - the frame registers do not take the commits of their connection
+     - "S5 uses a stale context"
+     - 3,746
+   * - pipeline, one connection
+     - a first read goes while a frame in S6 holds the memory port
+     - "S3 uses a stale recovery state"
+     - 9,725
+   * - pipeline, one connection
+     - a first read beside a commit returns the memory before the write
+     - "S5 uses a stale context"
+     - 48,491
+   * - pipeline, two connections
+     - the same
+     - "S5 uses a stale context"
+     - 14,702
+   * - pipeline, one connection
+     - sent-port wait removed
+     - "S3 uses a stale recovery state": an OPEN applied under a frame in the
+       pipeline
+     - 541
+   * - pipeline, one connection
+     - timer reads do not wait
+     - "S3 uses a stale recovery state"
+     - 162,988
 
 Sizes were chosen by their run time. The one-connection pipeline with 4
 packets (so that the packet threshold of 3 is reached) has 24,548,385 states

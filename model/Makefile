@@ -20,15 +20,18 @@ all: model
 model: $(VERIFIERS:%=$(BUILD_DIR)/%.result)
 	@echo "model: every model passed"
 
-# Derive the two-connection size of the pipeline model
+# Derive the two-connection size of the pipeline model. Its frames have one step
+# each, so it drops the cover of a later step in S2 beside a commit.
 $(BUILD_DIR)/lre_pipeline_two.m: $(MODEL_DIR)/lre_pipeline.m | $(BUILD_DIR)
 	@echo "model: deriving $@"
 	sed -e 's/^  CONNECTIONS: 1;$$/  CONNECTIONS: 2;/' \
 	    -e 's/^  NUMBERS: 3;$$/  NUMBERS: 2;/' \
-	    -e 's/^  REOPENS: 1;$$/  REOPENS: 0;/' $< > $@
+	    -e 's/^  REOPENS: 1;$$/  REOPENS: 0;/' \
+	    -e '/cover "lane setup takes a commit of its connection"/d' $< > $@
 	grep -q '^  CONNECTIONS: 2;$$' $@
 	grep -q '^  NUMBERS: 2;$$' $@
 	grep -q '^  REOPENS: 0;$$' $@
+	! grep -q 'lane setup takes a commit' $@
 
 $(BUILD_DIR)/lre_messages.m $(BUILD_DIR)/lre_pipeline.m: $(BUILD_DIR)/%.m: $(MODEL_DIR)/%.m | $(BUILD_DIR)
 	cp $< $@

@@ -532,6 +532,19 @@ begin
   else
     check_window(frame.connection, frame.space, frame.largest);
 
+    -- The engine's walk stops 2 below the stored largest, so no packet further down
+    -- may be present
+    alias stored: largest[frame.connection][frame.space] do
+      for position: lane_t do
+        if position < window_lanes(frame.largest) & stored.valid then
+          if frame.largest - position + 2 < stored.number then
+            assert !present(frame.connection, frame.space, frame.largest - position)
+              "the walk floor passes over a packet in flight";
+          end;
+        end;
+      end;
+    end;
+
     -- Tile the window into descriptors and walk each
     lanes := window_lanes(frame.largest);
     lane := 0;

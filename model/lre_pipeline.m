@@ -52,6 +52,7 @@ type
     count: 0..WALK_WIDTH;
     in_range: array [walk_t] of boolean;
     match: array [walk_t] of boolean;
+    flight: array [walk_t] of boolean;
     present: array [walk_t] of boolean;
     read_version: version_t;
     read_entry: entry_t;
@@ -109,9 +110,18 @@ var
   frame_largest: number_t;
   frame_dropped: boolean;
   frame_ticket: version_t;
+  frame_row: array [slot_t] of boolean;
+  frame_floor: 0..WINDOW-1;
   timer_walk: boolean;
   timer_read_version: version_t;
   timer_read_entry: entry_t;
+
+  -- Frame registers of S3: the context and per-space entry of the frame whose
+  -- first step passed S3 last
+  regs_valid: boolean;
+  regs_connection: connection_t;
+  regs_version: version_t;
+  regs_entry: entry_t;
 
   -- Stages S2 to S7
   stage2: step_t;
@@ -178,21 +188,31 @@ begin
     & (frame.acked[frame.largest - number] | frame.lost[frame.largest - number]);
 end;
 
--- Give the lanes that an S4 step settles this cycle
-function step_owns(step: step_t; connection: connection_t; number: number_t): boolean;
-var
-  lane: 0..2*WINDOW;
+-- Whether the frame whose last step is in S4 leaves packets to the time threshold
+function s4_candidates(step: step_t; frame: frame_t; connection: connection_t): boolean;
 begin
-  if !step.valid | step.connection != connection | number > step.largest then
+  if !step.valid | step.connection != connection then
     return false;
   end;
-  lane := step.largest - number;
+  if !step.first & frame.valid then
+    for lane: lane_t do
+      if frame.candidates[lane] then
+        return true;
+      end;
+    end;
+  end;
   for index: walk_t do
-    if index < step.count & step.lane + index = lane & step.present[index] then
-      return step.in_range[index] | lane >= 3;
+    if index < step.count & step.present[index] & !step.in_range[index] & step.lane + index < 3 then
+      return true;
     end;
   end;
   return false;
+end;
+
+-- Whether a commit clears the slot of a number
+function commit_clears(frame: frame_t; connection: connection_t; number: number_t): boolean;
+begin
+  return frame.valid & (frame.good | frame.timer) & frame_owns(frame, connection, number);
 end;
 
 -- Queues
@@ -271,6 +291,7 @@ var
   old5: frame_t;
   old6: frame_t;
   old7: frame_t;
+  commit: boolean;
   port_busy: boolean;
   bank_busy: array [bank_t] of boolean;
   command: command_t;
@@ -279,6 +300,7 @@ var
   lane: 0..2*WINDOW;
   input_version: version_t;
   input_entry: entry_t;
+  used_version: version_t;
   waiting: boolean;
   head: descriptor_t;
   total: 0..2*WINDOW;
@@ -288,12 +310,14 @@ var
   first: boolean;
   last: boolean;
   good: boolean;
+  done: boolean;
   proceed: boolean;
   moved: boolean;
   busy: array [connection_t] of boolean;
   unsettled: array [connection_t] of boolean;
-  bypass: boolean;
   idle: boolean;
+  distance: -NUMBERS..NUMBERS;
+  floor_position: 0..WINDOW-1;
 begin
   idle := !timer_walk & !frame_active & buffer_count = 0;
   for connection: connection_t do
@@ -312,14 +336,14 @@ begin
   old5 := stage5;
   old6 := stage6;
   old7 := stage7;
-  port_busy := false;
+  commit := old7.valid & (old7.good | old7.timer);
   moved := false;
   for bank: bank_t do
     bank_busy[bank] := false;
   end;
 
   -- S7 commit
-  if old7.valid & (old7.good | old7.timer) then
+  if commit then
     for index: lane_t do
       if old7.acked[index] | old7.lost[index] then
         assert !(old7.acked[index] & old7.lost[index]) "packet both acknowledged and lost";
@@ -332,7 +356,25 @@ begin
     end;
     context_version[old7.connection] := old7.version;
     space_entry[old7.connection] := old7.entry;
-    port_busy := true;
+  end;
+
+  -- The memory port holds the write of a frame in S6 and the initialization of an OPEN
+  port_busy := old6.valid & (old6.good | old6.timer);
+
+  -- Frame registers take a commit of their connection
+  if regs_valid & commit & old7.connection = regs_connection then
+    cover "frame registers take a commit of their connection" true;
+    regs_version := old7.version;
+    regs_entry := old7.entry;
+  end;
+
+  -- Walk control's row takes a commit of its frame's connection
+  if frame_active & !frame_dropped & commit & old7.connection = frame_connection then
+    for slot: slot_t do
+      if !flight[frame_connection][slot] then
+        frame_row[slot] := false;
+      end;
+    end;
   end;
 
   -- S6 time threshold, window and loss time
@@ -370,7 +412,7 @@ begin
     stage6.version := next_version(input_version);
   end;
 
-  -- S4 byte sum and pending masks
+  -- S4 byte sum and pending masks; the last step takes the frame registers to S5
   clear_frame(stage5);
   if old4.valid then
     if old4.first then
@@ -379,8 +421,6 @@ begin
       pending.connection := old4.connection;
       pending.largest := old4.largest;
       pending.timer := old4.timer;
-      pending.read_version := old4.read_version;
-      pending.read_entry := old4.read_entry;
       pending.ticket := old4.ticket;
       for index: lane_t do
         pending.acked[index] := false;
@@ -401,31 +441,75 @@ begin
       end;
     end;
     if old4.last then
+      assert regs_valid & regs_connection = old4.connection "S5 finds the frame registers of another frame";
       pending.good := old4.good;
+      pending.read_version := regs_version;
+      pending.read_entry := regs_entry;
       stage5 := pending;
       clear_frame(pending);
+      regs_valid := false;
+      undefine regs_connection;
+      undefine regs_version;
+      undefine regs_entry;
     end;
   end;
 
-  -- S3 compare row, with older frames' masks forwarded by connection
+  -- S3 compare row; an older frame of the connection in S6 or S7 gives the flight
+  -- bits it clears and its recovery state
   stage4 := old3;
   if old3.valid then
+    assert !(old6.valid & (old6.good | old6.timer) & old6.connection = old3.connection
+             & exists index: lane_t do old6.candidates[index] end)
+      "compare meets an older frame before its time threshold";
+    if commit & old7.connection = old3.connection then
+      used_version := old7.version;
+    elsif old6.valid & (old6.good | old6.timer) & old6.connection = old3.connection then
+      cover "compare takes the masks of an older frame in S6" true;
+      used_version := next_version(old6.read_version);
+    elsif old3.first then
+      used_version := context_version[old3.connection];
+    else
+      used_version := regs_version;
+    end;
+    assert used_version = old3.ticket "S3 uses a stale recovery state";
     for index: walk_t do
       if index < old3.count then
         number := old3.largest - old3.lane - index;
         stage4.present[index] := old3.match[index]
-          & flight[old3.connection][slot_of(number)]
-          & !(old3.first & step_owns(old4, old3.connection, number))
-          & !(old3.first & frame_owns(old_pending, old3.connection, number))
-          & !frame_owns(old5, old3.connection, number)
-          & !frame_owns(old6, old3.connection, number)
-          & !frame_owns(old7, old3.connection, number);
+          & old3.flight[index]
+          & !commit_clears(old6, old3.connection, number)
+          & !(commit & commit_clears(old7, old3.connection, number));
+      end;
+    end;
+
+    -- The first step loads the frame registers, or the commit of its cycle
+    if old3.first then
+      regs_valid := true;
+      regs_connection := old3.connection;
+      if commit & old7.connection = old3.connection then
+        cover "frame registers load a commit in place of the memory read" true;
+        regs_version := old7.version;
+        regs_entry := old7.entry;
+      else
+        regs_version := old3.read_version;
+        regs_entry := old3.read_entry;
       end;
     end;
   end;
 
-  -- S2 memories read
+  -- S2 memories read; lane setup takes the commit of this cycle
   stage3 := old2;
+  if old2.valid & commit & old7.connection = old2.connection then
+    for index: walk_t do
+      if index < old2.count then
+        number := old2.largest - old2.lane - index;
+        if frame_owns(old7, old2.connection, number) then
+          cover "lane setup takes a commit of its connection" true;
+          stage3.flight[index] := false;
+        end;
+      end;
+    end;
+  end;
   clear_step(stage2);
 
   -- Sent port, which waits for frames of its connection
@@ -509,7 +593,23 @@ begin
     if count > WALK_WIDTH then
       count := WALK_WIDTH;
     end;
-    last := walk_offset + count = total & (timer_walk | head.last);
+
+    -- The floor: 2 below the stored largest, or the bottom of the window
+    if first & !timer_walk then
+      floor_position := WINDOW - 1;
+      if space_entry[head.connection].valid then
+        distance := largest - space_entry[head.connection].largest;
+        if distance < 0 then
+          floor_position := 0;
+        elsif distance + 2 < WINDOW then
+          floor_position := distance + 2;
+        end;
+      end;
+    else
+      floor_position := frame_floor;
+    end;
+    done := walk_offset + count = total | step_lane + count - 1 >= floor_position;
+    last := done & (timer_walk | head.last);
 
     -- Wait for a bank that a SEND writes, and for the memory port
     proceed := true;
@@ -519,22 +619,29 @@ begin
         proceed := false;
       end;
     end;
-    bypass := first & !timer_walk & old7.valid & (old7.good | old7.timer)
-      & old7.connection = head.connection;
-    if first & !timer_walk & port_busy & !bypass then
+    if first & !timer_walk & port_busy then
       cover "first read waits for a memory write" true;
       proceed := false;
     end;
 
-    -- Wait while an older frame of the connection is short of its commit
-    if first & !timer_walk & unsettled[head.connection] then
+    -- Wait while an older frame of the connection is in S2 or S3, or in S4 with
+    -- packets left to the time threshold
+    if first & !timer_walk
+       & ((old2.valid & old2.connection = head.connection)
+          | (old3.valid & old3.connection = head.connection)
+          | s4_candidates(old4, old_pending, head.connection)) then
       cover "frame waits for an older frame of its connection" true;
       proceed := false;
     end;
 
     if proceed then
       moved := true;
+      cover "first step goes beside an older frame of its connection in S4"
+        first & !timer_walk & old4.valid & old4.connection = head.connection;
+      cover "first step goes beside an older frame of its connection in S5"
+        first & !timer_walk & old5.valid & old5.connection = head.connection;
       stage2.valid := true;
+      frame_floor := floor_position;
       if timer_walk then
         stage2.connection := frame_connection;
       else
@@ -546,12 +653,20 @@ begin
       stage2.last := last;
       stage2.lane := step_lane;
       stage2.count := count;
+
+      -- Read the flight row on a frame's first step; later steps take walk control's copy
+      if first then
+        for slot: slot_t do
+          frame_row[slot] := flight[stage2.connection][slot];
+        end;
+      end;
       for index: walk_t do
         if index < count then
           number := largest - step_lane - index;
           stage2.in_range[index] := !timer_walk & walk_offset + index < head.range_length;
           stage2.match[index] := !isundefined(ring[stage2.connection][slot_of(number)].tag)
             & ring[stage2.connection][slot_of(number)].tag = number / WINDOW;
+          stage2.flight[index] := frame_row[slot_of(number)];
         end;
       end;
       if last then
@@ -563,33 +678,25 @@ begin
         if timer_walk then
           stage2.read_version := timer_read_version;
           stage2.read_entry := timer_read_entry;
-          stage2.ticket := frame_ticket;
         else
           frame_active := true;
           frame_connection := head.connection;
           frame_largest := largest;
           frame_ticket := started[head.connection];
-          stage2.ticket := frame_ticket;
-
-          -- Take the commit of this cycle in place of the memory read
-          if bypass then
-            cover "first read takes the commit of its cycle" true;
-            stage2.read_version := old7.version;
-            stage2.read_entry := old7.entry;
-          else
-            port_busy := true;
-            stage2.read_version := context_version[head.connection];
-            stage2.read_entry := space_entry[head.connection];
-          end;
+          cover "first read goes beside a commit of its connection"
+            commit & old7.connection = head.connection;
+          stage2.read_version := context_version[head.connection];
+          stage2.read_entry := space_entry[head.connection];
         end;
       end;
+      stage2.ticket := frame_ticket;
       if last & good & !timer_walk then
         started[stage2.connection] := next_version(started[stage2.connection]);
       end;
 
       -- Step on, and release the descriptor after its last step
       walk_offset := walk_offset + count;
-      if walk_offset = total then
+      if done then
         walk_offset := 0;
         if timer_walk then
           timer_walk := false;
@@ -603,6 +710,8 @@ begin
           undefine frame_connection;
           undefine frame_largest;
           undefine frame_ticket;
+          undefine frame_row;
+          undefine frame_floor;
         end;
       end;
     end;
@@ -610,7 +719,7 @@ begin
 
   -- Timer read, last in priority, while the range buffer is empty
   if timer_connection < CONNECTIONS & idle & !unsettled[timer_connection]
-     & (!port_busy | (old7.valid & (old7.good | old7.timer) & old7.connection = timer_connection)) then
+     & !(old7.valid & old7.connection = timer_connection) & !port_busy then
     if open[timer_connection] & space_entry[timer_connection].loss_timer then
       moved := true;
       cover "timer starts a walk" true;
@@ -621,6 +730,10 @@ begin
       frame_connection := timer_connection;
       frame_largest := space_entry[timer_connection].largest;
       frame_ticket := started[timer_connection];
+      frame_floor := 2;
+      for slot: slot_t do
+        frame_row[slot] := flight[timer_connection][slot];
+      end;
       started[timer_connection] := next_version(started[timer_connection]);
       timer_read_version := context_version[timer_connection];
       timer_read_entry := space_entry[timer_connection];
@@ -680,9 +793,15 @@ begin
   undefine frame_largest;
   frame_dropped := false;
   undefine frame_ticket;
+  undefine frame_row;
+  undefine frame_floor;
   timer_walk := false;
   undefine timer_read_version;
   undefine timer_read_entry;
+  regs_valid := false;
+  undefine regs_connection;
+  undefine regs_version;
+  undefine regs_entry;
   clear_step(stage2);
   clear_step(stage3);
   clear_step(stage4);
