@@ -3,7 +3,8 @@ Design review
 
 Rows 1 to 14 are the findings raised against the architecture of ``lre_array`` before any
 design work, from the customer's requirements and the architecture alone. Rows 15 to 20 are
-a second set, raised after the interface specification had been written. Row 21 was raised
+a second set, raised after the interface specification had been written. Row 17 stayed open
+at the RTL freeze, and its fix came later as a change to the engine's pipeline. Row 21 was raised
 against the event port stage and the per-engine range registers, from the requirements, the
 plan, the specification and the change itself; its other cases (event order, loss and
 duplication under every ``evt_ready`` pattern, counter timing, reset in mid-traffic, credits
@@ -50,7 +51,7 @@ that the design now carries, or the reason that none does. A bench run is named 
      - Acked and lost masks are kept per frame and committed at the last descriptor, or
        dropped when it is flagged bad. A later frame of the same connection sees only
        committed masks.
-     - ``+test=repeat``, ``+test=decoder``; ``lre_pipeline``
+     - the repeat cases of ``+test=one_cycle_range``, ``+test=decoder``; ``lre_pipeline``
    * - 4
      - With two range credits and a round trip of three cycles or more, a four-range frame
        took 5 cycles at best (800 ranges per 1,000 cycles) and 6 with any extra cycle (667),
@@ -68,7 +69,7 @@ that the design now carries, or the reason that none does. A bench run is named 
        inside the window and only its tag tells them apart. N is defined as the packet
        numbers a descriptor covers, and the 8-cycle bound is stated for a frame of one
        one-step descriptor.
-     - ``+test=repeat`` (spacings 1 to 8); ``lre_pipeline``
+     - ``+test=one_cycle_range`` (spacings 1 to 8); ``lre_pipeline``
    * - 6
      - With packets 40, 41 and 42 sent, 41 dropped and an ACK of [42] and [40], only the
        time threshold can declare 41 lost. The timer walk skipped S5 to S7, so the window was
@@ -163,11 +164,22 @@ that the design now carries, or the reason that none does. A bench run is named 
        following range of the same connection sees the context about 11 cycles after the
        first one entered, not 8.
      - serious
-     - Open. The fix that would close it updates the context after the acknowledged lanes
-       and walks the gaps as a separate loss update that gives way to waiting ranges. It
-       changes the pipeline and its model and is not built.
-     - ``+test=one_cycle_range``, a listed miss: 115 one-packet frames per 1,000 cycles
-       against the decoder's 333
+     - Walk control ends the walk 2 below the stored largest acknowledged of the frame's
+       space, since by sender rules 1 and 2 nothing further below is in flight, so a
+       one-packet range takes one step. It takes that largest from eight copies of recently
+       stored ones (``lre_walk_floor``), and a frame without a copy walks its whole window.
+       A second frame of the connection may start three cycles after the first, while the
+       first is in S4 (four when the first leaves a packet to the time threshold). S2 and
+       S3 remove the flight bits that the first frame clears in S6 and S7 and take its
+       recovery state, the S3 frame registers follow its commit, and S5 takes the commit
+       of its cycle. The committed context is in the second frame's registers at the end of
+       cycle 7 after the first was in the range port in cycle 0, or of cycle 8 when the
+       second arrives in cycle 5 or 6 (Design specification, section "Context
+       visibility").
+     - ``+test=one_cycle_range`` (run one-cycle-range): 333 one-packet frames per 1,000
+       cycles against the decoder's 333 (111 before), and one-packet frames of one
+       connection 1 to 8 cycles apart at the offered rate; ``lre_pipeline`` (forwarding),
+       ``lre_messages`` (walk floor)
    * - 18
      - The recovery start is a 32-bit time compared with 32-bit send times, so the
        comparison reverses 2^31 ticks (13.7 s) after a window reduction.

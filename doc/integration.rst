@@ -198,9 +198,10 @@ pin. The scan flip-flops of ASAP7 have only an inverted output, so each chain in
 at every stage. Every clock gate passes the clock while ``scan_en`` is 1. In functional use
 tie ``scan_en`` and ``test_mode`` to 0.
 
-No chain may exceed 2,500 flip-flops. An engine chain holds about 1,850 (Design
-specification, section "Scan"). The flow stitches them on the built clock tree: each engine
-has chains of 1,848, 1,848, 1,847 and 1,847 flip-flops. The top's own core flip-flops (about 5,620
+No chain may exceed 2,500 flip-flops. An engine chain holds about 1,920 (Design
+specification, section "Scan"). The flow stitches them on the built clock tree: the engine of
+run engine-route-4, before the walk floor added 280 flip-flops, has chains of 1,848, 1,848,
+1,847 and 1,847 flip-flops. The top's own core flip-flops (about 5,620
 at the synthesis of commit f8bb9f9) are cut into three chains of about 1,875. The order of each chain is written to the level's
 ``reports/scan_chains.txt`` in the build folder.
 
@@ -250,8 +251,8 @@ The block is not signed off. Until one run of ``make signoff`` gives SIGNOFF PAS
 level, ECO levels included, and the project's own scripts pass, every figure in these notes
 is a target or an estimate. The open items at this point:
 
-- the one-packet range of the design review, row 17, which holds an engine for the whole
-  window's walk;
+- the engine's layout of the RTL with the walk floor (design review, row 17), which adds
+  about 2,700 cells to the routed engine's 38,444 and has not been placed;
 - the engine's routing, DRC and LVS, and the top's routing, GDS and sign-off run;
 - timing at both levels (the README's table);
 - every timing figure that rests on the typical-only memory views.

@@ -504,9 +504,9 @@ descriptor commits, and a frame whose last descriptor has ``good`` = 0 changes n
 
 For a frame with Largest Acknowledged ``L`` in space ``s`` of connection ``c``, the engine
 examines every packet number ``p`` of the frame's descriptors that lies less than 32 below
-``L``. The packet ``p`` is present when
-its slot is in flight and the slot's record holds space ``s`` and the same bits 19 to 5 of the
-packet number. Then, in this order:
+``L``, except those that cannot be present (see "Walk floor" below). The packet ``p`` is
+present when its slot is in flight and the slot's record holds space ``s`` and the same bits
+19 to 5 of the packet number. Then, in this order:
 
 1. Acknowledgement. A present packet inside a range is acknowledged. The acknowledged bytes
    are the sum of the sizes of the acknowledged packets, ack-eliciting or not, that were sent
@@ -547,18 +547,41 @@ is 2^30 ticks (6.9 s) old: in idle cycles it checks the connections that have a 
 period open and closes those that have aged. A closed period makes every packet count as sent
 after it.
 
+Walk floor
+~~~~~~~~~~
+
+Once a frame with Largest Acknowledged ``S`` has committed in a space, every packet of that
+space that is still in flight and not above ``S`` is ``S - 1`` or ``S - 2``: the frame
+acknowledged or declared lost every other present packet of its window, and by sender rules 1
+and 2 nothing further below was in flight when ``S`` was sent or has been sent since. The
+engine therefore ends a frame's walk at the step that reaches 2 below the stored largest
+acknowledged of its space. This leaves every result of the steps above unchanged, provided
+that the peer acknowledges only packets that were sent (RFC 9000, section 13.1). If a frame's
+Largest Acknowledged was never sent, packets in flight more than 31 below it are not examined
+again, by later frames or by the timer.
+
+The engine keeps a copy of the low 22 bits of the largest acknowledged for the last eight
+connection and space pairs whose frames stored one, and an OPEN drops the copies of its
+connection. A frame whose connection and space have a copy walks from its Largest
+Acknowledged down to the floor, at most to the bottom of its window. Any other frame walks its
+whole window: a connection's first frame in a space, and a frame of a pair that eight other
+pairs have displaced since its last commit. The copy may lag commits still in the pipeline.
+It then lies below the stored largest, and the walk is longer than it needs to be but never
+shorter.
+
 Timer
 ~~~~~
 
 When the range buffer is empty, the engine checks the spaces that have a loss time, one per
 idle cycle in turn. An idle cycle is one in which the range buffer is empty and walk control
-takes no step. A timer read of a connection waits, like a frame's first step, while a frame
-of that connection is between its first read and the stage before its commit. When ``now`` has reached a space's loss time, the engine walks that space's
-window, the 31 packet numbers below its stored largest acknowledged, as a frame that
-acknowledges nothing: steps 4 to 7 above apply, with ``L`` the stored largest acknowledged,
-and the walk always stores its new loss time (or none). It always issues a TIMER event, and
-it never grows the window. A timer walk that finds no lost packet leaves the window
-unchanged. When two spaces are due at once, the order of their walks is free.
+takes no step. A timer read of a connection waits while a frame of that connection is between
+its first read and its commit. When ``now`` has reached a space's loss time, the engine walks
+that space's window below its stored largest acknowledged as a frame that acknowledges
+nothing: steps 4 to 7 above apply, with ``L`` the stored largest acknowledged, and the walk
+always stores its new loss time (or none). By the walk floor it examines only ``L - 1`` and
+``L - 2``. It always issues a TIMER event, and it never grows the window. A timer walk that
+finds no lost packet leaves the window unchanged. When two spaces are due at once, the order
+of their walks is free.
 
 A range for a connection that is not open is dropped and counted (``range_dropped``, and the
 ``DROPPED`` counter of its engine), and gives no event. The engine decides at a frame's first
@@ -740,7 +763,7 @@ Where requests meet
    * - An OPEN and ranges of the same connection
      - A frame uses the connection's state as it is at the frame's first read. A frame whose first descriptor leaves before the OPEN is applied commits first, then the OPEN is applied. A frame that starts after the OPEN sees the fresh state. Descriptors that leave while the connection is closed are dropped.
    * - Two frames of one connection back to back
-     - The second frame sees everything the first committed: in-flight bits, largest acknowledged, loss time and context. Its first step waits while the first frame is between its first read and the stage before its commit, issues in the cycle of the commit, and reads the committed state. When a frame of one one-step descriptor enters the range port in cycle 0, a second frame of its connection that entered by cycle 6 has the committed state in its registers at the end of cycle 8, memory read included.
+     - The second frame sees everything the first committed: in-flight bits, largest acknowledged, loss time and context. Its first step may issue three cycles after the first frame's last step, or four when the first frame leaves a packet 1 or 2 below its largest to the time threshold, and the first frame's commit reaches it on the way. When a frame of one one-step descriptor enters the range port in cycle 0, a second frame of its connection that entered by cycle 4 has the committed state in its registers at the end of cycle 7, and one that entered in cycle 5 or 6 at the end of cycle 8, memory read included.
    * - The commit write and reads of the context and per-space memories
      - Each memory has one port. The commit write goes first, then an OPEN initialization, then a frame's first read, then a timer read; the loser waits a cycle. A read that waits sees the written value.
    * - A timer walk and a frame of the same space
@@ -760,10 +783,14 @@ Throughput
 ----------
 
 The decoder issues at most one descriptor per cycle. A descriptor that covers N packet numbers
-holds its engine for ``ceil(N / WALK_WIDTH)`` cycles, and an engine takes a new frame's first
-descriptor in the cycle after the previous frame's last step, unless the new frame waits for a
-frame of its own connection or for an event slot. Note that the last descriptor of a frame
-covers the window down to its bottom, so a frame of one short range still walks 32 packet
-numbers: this is an open item of the design review. With ``WALK_WIDTH`` of 8 and
-frames of four ranges spread over the engines, the array sustains at least 750 ranges per
-1,000 core cycles (``ranges_per_kcycle``, the specification's figure).
+down to the walk floor holds its engine for ``ceil(N / WALK_WIDTH)`` cycles, at least one, and
+an engine takes a new frame's first descriptor in the cycle after the previous frame's last
+step, unless the new frame waits for a frame of its own connection or for an event slot. A
+frame of one range of up to 8 packets therefore takes one cycle when the engine has a copy of
+its space's largest acknowledged and its Largest Acknowledged is at most 5 above that copy
+(see "Walk floor"), and one connection can take such a frame every 3 cycles. Consecutive
+one-packet frames of a connection meet this, because the copy trails them by at most three.
+A frame in recovery takes one cycle more. With ``WALK_WIDTH`` of 8 and frames of four
+ranges spread over the engines, the array sustains at least 750 ranges per 1,000 core cycles
+(``ranges_per_kcycle``, the specification's figure). One-packet frames of two beats on one
+connection retire at the decoder's rate, 333 per 1,000 core cycles.

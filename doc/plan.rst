@@ -87,14 +87,19 @@ units of its own.
    * - ``lre_walk``
      - ``u_walk``
      - walk control (S1): takes descriptors, forms the steps of ``WALK_WIDTH`` packet numbers
-       and the bank addresses, starts timer walks
+       down to the walk floor and the bank addresses, starts timer walks
+   * - ``lre_walk_floor``
+     - ``u_walk_floor``
+     - eight copies of a stored largest acknowledged (connection, space and its low 22
+       bits) and the walk floor of the head descriptor's window
    * - ``lre_lane_setup``
      - ``u_lane_setup``
      - S2: lane positions, expected tags and the connection's flight-map row
    * - ``lre_compare_row``
      - ``u_compare_row``
      - S3: compares the eight bank words with their lanes, loads the frame's context and
-       per-space state on its first step
+       per-space state on its first step and keeps them up with the commits of its
+       connection
    * - ``lre_step_accumulate``
      - ``u_step_accumulate``
      - S4: byte sum, the frame's pending acked and lost masks, RTT sample
@@ -141,29 +146,37 @@ cycle each. Stage Sk works in cycle k + 1.
      - 1
      - The port register holds the descriptor. With the buffer empty it is the head at once,
        otherwise it joins the 8-entry buffer. Walk control takes the head into its
-       descriptor registers.
+       descriptor registers, and on a frame's first descriptor the floor from
+       ``u_walk_floor``.
    * - S1
      - 2
      - Walk control sends one step: the next ``WALK_WIDTH`` packet numbers of the
-       descriptor's span, from the top down. It forms the eight bank addresses, which are
-       registered at the memory pins, and reads the connection's flight-map row. The first
-       step of a frame also addresses the context and per-space memories.
+       descriptor's span, from the top down. The step that reaches the floor is the
+       descriptor's last. It forms the eight bank addresses, which are registered at the
+       memory pins, and reads the connection's flight-map row. The first step of a frame
+       also addresses the context and per-space memories.
    * - S2
      - 3
      - The memories read. Lane setup registers, per bank, the lane's position, the expected
-       tag, the in-flight bit and whether the lane lies in the range or in its gap.
+       tag, the flight-map slot, the in-flight bit less the bits that a commit of the step's
+       connection clears in this cycle, and whether the lane lies in the range or in its
+       gap.
    * - S3
      - 4
      - Compare row, straight from the memory outputs: a lane is present when its in-flight
-       bit is set and the record's tag matches. A present lane in the range is acknowledged,
-       a present lane in the gap at least 3 below the largest is lost. The first step loads
-       the frame's context, per-space state and ``now``.
+       bit is set, an older frame of its connection in S6 or S7 does not clear it, and the
+       record's tag matches. A present lane in the range is acknowledged, a present lane in
+       the gap at least 3 below the largest is lost. When that older frame opens a recovery
+       period, no lane counts as sent after the recovery start. The first step loads the
+       frame's context, per-space state and ``now``, or the commit of its connection in
+       this cycle, and the frame registers take every later commit of the connection.
    * - S4
      - 5
      - Byte sum of the acknowledged sizes (an adder tree of eight 14-bit sizes), the
        frame's pending acked and lost masks, the RTT sample when the largest is acknowledged
        and ack-eliciting, and the send times of the two packets just below the largest.
-       The frame's last step passes a frame summary on.
+       The frame's last step passes a frame summary on, with the frame registers or the
+       commit of its connection in this cycle.
    * - S5
      - 6
      - RTT estimator, window growth, and the frame's Largest Acknowledged against the stored
@@ -180,7 +193,7 @@ cycle each. Stage Sk works in cycle k + 1.
        nothing and gives an ERROR event.
 
 A timer walk enters at S1 with the stored largest acknowledged and acknowledges nothing, so
-it passes S5 to S7 like a frame.
+it passes S5 to S7 like a frame. Its floor is 2 below its largest, so it takes one step.
 
 Tables
 ~~~~~~
@@ -213,7 +226,12 @@ Tables
      - S4 registers of the frame in progress, with its byte sum and RTT sample
    * - Frame state
      - 213 + 64 bits
-     - S3 registers, the context and per-space row read by the frame's first step
+     - S3 registers, the context and per-space row read by the frame's first step, then
+       each commit of its connection
+   * - Walk floor
+     - 8 x 31 bits
+     - flip-flops, connection, space and largest acknowledged bits 21:0 of the last eight
+       pairs to store one, replaced oldest first, dropped by an OPEN of their connection
    * - Update stages
      - S5, S6, S7
      - gated registers of the frame summary, the context and the new state
@@ -238,8 +256,9 @@ cycle.
    * - A walk step
      - the SEND in the apply stage writes one of the step's banks
    * - The first step of a frame
-     - a frame of its connection is in S2 to S6, the context or per-space port is taken by a
-       commit or OPEN, or all four event slots are spoken for
+     - a frame of its connection is in S2 or S3, or in S4 with a packet 1 or 2 below its
+       largest left to the time threshold; the context or per-space port is taken by a
+       commit (a frame in S6) or an OPEN; or all four event slots are spoken for
    * - The first descriptor of a frame
      - a command of its connection is in the sent port's apply stage
    * - A sent-port command
@@ -259,51 +278,84 @@ Context visibility
 
 The customer's bound is that a second range of a connection sees the context updated by a
 first one-cycle range at most 8 cycles after the first entered the registered range port,
-memory read included. The first range is in P in cycle 1 and in S7 in cycle 8, so its
-context is final at edge 9, and the second frame must use it from cycle 9 on.
+memory read included. Counting the cycle in which the first range is in P as cycle 0, it is
+in S7 in cycle 7, and its commit is final at the end of that cycle, 8 cycles after it
+entered. A second frame that is in P by cycle 4 holds the committed state from that same
+edge on; one that arrives in cycle 5 or 6 reads it from the memory a cycle later.
 
-The engine keeps the order by a stall with a bypass from the commit. The first step of a
-frame waits while a frame of its connection is in S2 to S6, and may issue in the cycle of
-that frame's S7 commit. The commit writes the context and per-space memories at the end of
-S7, from addresses registered in S6, so the reads of a first step issued beside it return the
-committed rows. In that cycle S1 takes the connection's flight-map row with the commit's
-cleared bits removed, and treats the connection as in recovery when the commit opens a
-recovery period.
+The second frame's first step waits only while the first frame is in S2 or S3, so it can go
+while the first frame is in S4, three cycles behind it. Its compare in S3 then meets the first
+frame in S6 or S7, when every flight bit that frame clears is known, apart from the packets 1
+and 2 below its largest, which S7 settles by the time threshold. A first frame with such a
+packet therefore holds the second frame's first step for its S4 as well. The first frame's
+results reach the second frame on four paths:
 
-.. list-table:: Second frame of one connection after a one-step frame that enters in cycle 0
+- S3 removes from the in-flight bits of a step of the same connection the bits that a frame
+  in S6 clears (its acked and lost masks) and the bits that the S7 commit clears, and counts
+  no lane as sent after the recovery start when either frame opens a recovery period.
+- S2 removes the bits that the S7 commit clears, and walk control keeps the frame's row up
+  with the commits of its connection, for the steps that reach S3 after the commit.
+- The frame registers of S3 take each commit of their frame's connection, and a first step
+  that reaches S3 in the cycle of such a commit loads the commit in place of its memory read,
+  which left the memory before the write.
+- The last step of a frame passes the commit of its connection in that cycle to S5, in place
+  of the frame registers.
+
+A frame in S6 holds the context and per-space ports for its commit, so a first step that
+would go then goes a cycle later, beside the commit, and reads the written rows. In that cycle
+S1 takes the flight-map row with the commit's cleared bits removed, and treats the connection
+as in recovery when the commit opens a recovery period.
+
+.. list-table:: Second frame of one connection after a one-step frame in P in cycle 0
    :header-rows: 1
 
-   * - Second frame enters in cycle
+   * - Second frame in P in cycle
      - Its first step issues in cycle
-     - Committed state registered at the end of cycle
-   * - 1 to 6
+     - Committed state in its registers at the end of cycle
+     - Path
+   * - 1 to 4
+     - 4 or 5 (5 when the first frame leaves a packet to the time threshold)
+     - 7
+     - commit into the frame registers, or into S5
+   * - 5 or 6
      - 7
      - 8
+     - memory read beside the commit
    * - 7
      - 8
      - 9
+     - memory read
    * - 8
      - 9
      - 10
+     - memory read
 
-From spacing 7 on, the second frame waits for nothing, and its own port-to-read latency sets
-the figure. The committed state is in the memories and the flight map from the end of cycle
-7. The table was measured on the engine alone with a directed test of every spacing, a scratch
-test that is not part of the repository.
+From cycle 7 on, the second frame waits for nothing, and its own port-to-read latency sets
+the figure. The first-step cycles follow from the stalls above, and the top bench's
+``+test=one_cycle_range`` shows them in the spacing of the two frames' events (3, 3, 3, 4, 6,
+6, 7 and 8 cycles for frames 1 to 8 cycles apart, run one-cycle-range).
 
-Later descriptors of one frame see the earlier ones through the pending masks. Note also
-that the bound can hold only for a range of one step. A one-packet range covers the whole
-window (its gap reaches the bottom), so it takes ceil(32 / ``WALK_WIDTH``) steps, 4 at
-``WALK_WIDTH`` 8, and its result comes 3 cycles later. This is an open item of the design
-review (row 17).
+Later descriptors of one frame see the earlier ones through the pending masks. The bound holds
+for a frame of one step, which a one-packet range is once the walk floor (below) is known.
 
 Cycle costs
 ~~~~~~~~~~~
 
-A descriptor that covers N packet numbers (its range and the gap below it) holds walk
-control for ceil(N / ``WALK_WIDTH``) cycles. The descriptors of a frame tile at most 32
-numbers, and ceil(a) + ceil(b) <= ceil(a + b) + 1, so a frame of d descriptors costs at most
-ceil(32 / ``WALK_WIDTH``) + d - 1 cycles.
+Walk control ends a frame's walk at the step that reaches the walk floor, 2 below the stored
+largest acknowledged of the frame's space (Interface specification, section "Walk floor"). By
+sender rules 1 and 2 no packet further below can be in flight once a frame with that largest
+has committed, so nothing that the walk skips could be acknowledged or lost. The floor comes
+from ``u_walk_floor``, which keeps the largest stored by the last eight connection and space
+pairs to commit one, so a frame of another pair walks its whole window. Its copy may trail
+commits still in the pipeline, by three frames at most, so it holds 22 bits of the largest: the
+distance from a frame's Largest Acknowledged to the copy then stays below 4 x 2^19 for every
+frame that can commit, and the floor is never placed above the stored largest's. A timer
+walk's floor is 2 below its own largest, so it takes one step.
+
+A descriptor that covers N packet numbers above the floor (its range and the gap below it)
+holds walk control for ceil(N / ``WALK_WIDTH``) cycles, at least one. The descriptors of a
+frame tile at most 32 numbers, and ceil(a) + ceil(b) <= ceil(a + b) + 1, so a frame of d
+descriptors costs at most ceil(32 / ``WALK_WIDTH``) + d - 1 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -314,12 +366,20 @@ ceil(32 / ``WALK_WIDTH``) + d - 1 cycles.
    * - 1 descriptor of up to 8 numbers
      - 1
      - 2
+   * - 1 one-packet range, at most 5 above the copy of its space's largest
+     - 1
+     - 2
    * - 1 descriptor over the whole window
      - 4
      - 8
    * - 4 descriptors tiling the window
      - at most 7
      - at most 11
+
+A frame in recovery takes one empty step more. Frames of one connection follow each other
+every 3 cycles at most (see "Context visibility"), so one-packet frames of two beats, which the
+decoder sends every 3 cycles, retire at the decoder's rate of 333 per 1,000 cycles on one
+connection.
 
 In the workload run the decoder sends at most one descriptor a cycle, round robin over the
 engines, so one engine receives at most one four-range frame in 32 cycles. Even at
@@ -1091,9 +1151,9 @@ synchronized value passes through a second ``lre_sync`` in the core domain, whic
 Scan
 ----
 
-Each engine has 4 chains, each in one domain (``core_clk``). An engine holds 7,390 scan
-flip-flops (the flow's first synthesis), so an engine chain holds about 1,850 and two of them
-together would exceed the 2,500 limit. The top therefore gives every engine chain a scan port
+Each engine has 4 chains, each in one domain (``core_clk``). An engine holds 7,670 scan
+flip-flops (synthesis of the walk floor and forwarding change, 7,390 before it), so an engine
+chain holds about 1,920 and two of them together would exceed the 2,500 limit. The top therefore gives every engine chain a scan port
 of its own: chain 4k + c is chain c of ``u_engine<k>``, chains 0 to 31. The top's own
 flip-flops form chains 32, 33 and 36 (core), 34 (cfg) and 35 (time): the top's 5,944
 flip-flops (synthesis of commit f8bb9f9) hold about 5,620 on ``core_clk``, more than two chains
@@ -1112,11 +1172,11 @@ stitched by leaf, repair inserted 378 buffers in all (runs/engine-route-2.rst).
      - Value
      - Derivation
    * - Engine scan flip-flops
-     - 7,390
+     - 7,670
      - flow synthesis of the engine
    * - Longest engine chain
-     - about 1,850
-     - 7,390 / 4
+     - about 1,920
+     - 7,670 / 4
    * - Top chains
      - 36
      - 32 engine chains and 4 of the top's own
@@ -1171,9 +1231,15 @@ than the RTL's author, checks every output against the model.
    * - ``+test=decoder``
      - huge and wrapped ranges, Largest Acknowledged above 2^32, negative numbers, truncated
        and over-long frames, bad type, keep and space, a frame 2^19 from the stored largest
-   * - ``+test=repeat``
-     - repeated frames, truncated frames after good descriptors, and a second range of a
-       connection at every spacing from 1 to 8 cycles
+   * - ``+test=one_cycle_range``
+     - first the repeat cases (repeated frames, truncated frames after good descriptors, a
+       second range of a connection at every spacing from 1 to 8 cycles), then one-packet
+       frames over windows of 32 records: bursts at the decoder's rate on eight connections
+       and on two spaces of one, which print ``FIGURE one_range_frames_per_kcycle`` (at
+       least the decoder's 333), streams of one connection at every spacing from 1 to 8
+       cycles, gaps left to the packet threshold, older, repeated and far frames, and a far
+       frame followed by a window in flight on every engine. ``+test=repeat`` runs the
+       repeat cases alone.
    * - ``+test=time_threshold``
      - loss found by the timer alone, rising RTT sample, reordered older frame
    * - ``+test=connections``
@@ -1188,9 +1254,6 @@ than the RTL's author, checks every output against the model.
      - back-pressure on every stream and the register tests
    * - ``+test=random``
      - random mixed traffic from a seed
-   * - ``+test=one_cycle_range``
-     - frames of one one-packet range each; a known miss (design review row 17), outside the
-       regular runs
 
 Two Murphi models run under ``make model``: ``lre_messages`` (records, ranges and events
 of one engine with two connections and a four-slot window) and ``lre_pipeline`` (the engine

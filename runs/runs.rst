@@ -500,3 +500,13 @@ global router's; DRC is the detailed router's count.
      - 10,066
      - 217,450 cells with fill
      - ``top-route-5.rst``
+   * - one-cycle-range
+     - both
+     - RTL bench, mutants and coverage; engine synthesis
+     -
+     -
+     -
+     -
+     -
+     - engine 41,104 cells synthesized (38,444 before)
+     - ``one-cycle-range.rst``

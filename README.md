@@ -37,11 +37,11 @@ flow of commit 68649f2.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,000 | bench, 0057a81 |
-| Bench runs passing | all 12 | 12 of 12 (17 of 17 bench items in `signoff`) | bench, 0057a81; top-route-5 sign-off, 68649f2 |
-| Coverage, lines and branches | 90% each | top 99.87% / 99.02%; engine 100% / 99.0% | coverage, 0057a81; engine-route-4 |
-| Mutants caught, all modules / control | at least 85% / 70% | top: 27 of 30 (90.0%) / 100%, three survivors listed below; engine: 29 of 30 / 100% | mutants-3 (`runs/mutants-3.rst`), 1cced9b |
+| Bench runs passing | all 12 | 12 of 12 (17 of 17 bench items in `signoff`) | one-cycle-range, 319f83b; top-route-5 sign-off, 68649f2 |
+| Coverage, lines and branches | 90% each | top 99.87% / 99.44%; engine 100% / 99.10% | one-cycle-range, 319f83b |
+| Mutants caught, all modules / control | at least 85% / 70% | top: 27 of 30 (90.0%) / 100%, three survivors listed below; engine: 29 of 30 / 100% | one-cycle-range, 319f83b; mutants-3 (`runs/mutants-3.rst`) |
 | Gate-level simulation, synthesized and final netlists | every run passes | engine: 24 of 24; top: 24 of 24 | engine and top sign-off of top-route-5 |
-| Engine cells | about 22,000 (planned), 44,000 ceiling | 38,444 synthesized; 42,117 placed in the final layout | engine-route-4, 66834ac |
+| Engine cells | about 22,000 (planned), 44,000 ceiling | 41,104 synthesized with the walk floor (38,444 before it); 42,117 placed in the final layout of the earlier RTL | one-cycle-range; engine-route-4, 66834ac |
 | Top's own cells | about 12,000 (planned), 24,000 ceiling | 34,137 synthesized (0057a81; 34,129 in sign-off's count), over the ceiling; 51,500 in the final layout without fill, 217,450 with it | top-route-5 |
 | Engine starting utilization | 54% | 54.4% | engine-route-4 (`make check-final-engine`) |
 | Engine setup / hold on the final layout (extracted) | 0 / 0 | +17.2 ps / +8.6 ps in sign-off | engine-route-4, 66834ac; sign-off again at e948fe1 |
@@ -63,7 +63,7 @@ flow of commit 68649f2.
 | Port registers' clock arrival | within 30 ps of the mean | engine 71.9 ps spread; top core_clk 107.6 ps in sign-off (7 of 699 over 60.2 ps); own check 219.0 to 766.4 ps over 712, a figure that counts the engines' clock pins without their insertion; cfg_clk 31.4 ps, time_clk 0.4 ps | engine-route-4; top-route-5 |
 | Channels, keep-out | at most 12 um; keep-out empty | 10.8 and 11.664 um; 16 signal nets cross the keep-out (`u_engine0`'s event link) | top-route-5 (`make check-final-top`) |
 | Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps (core_clk) and -149.1 ps (cfg_clk, `time_ready_reg` into the AXI read data); hold -32.0 ps at FF (the counters' clear index); in the shift mode the reset ports' synchronizer inputs miss hold by up to 136.2 ps | top-route-5 (`make flat-timing`) |
-| One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, b9595ba |
+| One-packet range holds the engine | 1 cycle | 1 cycle once the engine holds a copy of its space's largest: 333 one-packet frames per 1,000 cycles against the decoder's 333 (115 before), frames of one connection 3 cycles apart | one-cycle-range, 319f83b |
 | Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (24 checks pass; routing, drc, lvs, electrical open); top: SIGNOFF OPEN (22 checks pass, among them bench, gatesim, coverage, mutants, faults, equiv, crossings, structure, macros, parasitics, power; routing, ir, drc, lvs, slack, clocks, electrical, levels open); figures in `runs/signoff.csv` | engine-route-4 and top-route-5, both from a checkout of 68649f2 |
 
 ## What is closed and what is open
@@ -98,9 +98,10 @@ Open, each with its entry in `signoff/pending`, `runs/` or the review table:
   nets of `u_engine0`'s link.
 - **Engine**: 161 router violations (131 markers, 6 DRC markers, 20 LVS shorts), 21 pins over
   the slew limit, port registers' clock spread 71.9 ps.
-- **Sizes**: engine 38,444 synthesized cells against 22,000 planned; top 34,137 against 12,000
+- **Sizes**: engine 41,104 synthesized cells against 22,000 planned; top 34,137 against 12,000
   planned and over the specification's 24,000 ceiling.
-- A one-packet range walks the whole 32-number window (review row 17).
+- The engine's RTL with the walk floor and the forwarding of review row 17 is not placed or
+  timed; the engine's layout figures above are of the RTL before it.
 - Mutant survivors at the top: a serial-compare leaf of `u_engine2.u_step_accumulate`
   (`rtl/lre_engine_pkg.sv` line 120), a timer-scan term (`rtl/lre_timer_scan.sv` line 61)
   and bit 23 of engine 1's copy of `now` (`rtl/lre_timebase.sv` line 130). Each shows only
