@@ -2987,6 +2987,32 @@ module lre_array_tb;
       exchange(one_packet_frame(e, 40, base + (62'd1 << 19) + 10, 0));
       exchange(one_packet_frame(e, 40, base + 31, 0));
     end
+
+    // Packets 1 and 2 below the largest that the time threshold declares lost: the next
+    // frame of the connection comes right behind and must not find them again. They are
+    // sent 40 ticks before the acknowledged packet, so the RTT sample stays short.
+    phase("losses by the time threshold in back-to-back frames of one connection");
+    configure(REGISTER_GRANULARITY, 20);
+    base = 2000;
+    for (int c = 41; c <= 42; c++) begin
+      open_connection(0, c);
+      for (int p = 0; p < 16; p++)
+        send_packet(0, c, 2, base + p, 1200 + p);
+    end
+    wait_commands();
+    exchange(one_packet_frame(0, 41, base, 0));
+    exchange(one_packet_frame(0, 42, base, 8));
+    step_time(40);
+    for (int c = 41; c <= 42; c++)
+      for (int p = 16; p < 32; p++)
+        send_packet(0, c, 2, base + p, 1200 + p);
+    wait_commands();
+    step_time(5);
+    put_frame(one_packet_frame(0, 41, base + 16, 0));
+    put_frame(one_packet_frame(0, 41, base + 17, 0));
+    put_frame(one_packet_frame(0, 42, base + 16, 8));
+    put_frame(one_packet_frame(0, 42, base + 17, 8));
+    wait_quiet();
     check_counters();
   endtask
 
