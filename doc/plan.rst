@@ -1237,9 +1237,9 @@ than the RTL's author, checks every output against the model.
        frames over windows of 32 records: bursts at the decoder's rate on eight connections
        and on two spaces of one, which print ``FIGURE one_range_frames_per_kcycle`` (at
        least the decoder's 333), streams of one connection at every spacing from 1 to 8
-       cycles, gaps left to the packet threshold, older, repeated and far frames, and a far
-       frame followed by a window in flight on every engine. ``+test=repeat`` runs the
-       repeat cases alone.
+       cycles, gaps left to the packet threshold, older, repeated and far frames, a far
+       frame followed by a window in flight on every engine, and losses by the time
+       threshold in back-to-back frames. ``+test=repeat`` runs the repeat cases alone.
    * - ``+test=time_threshold``
      - loss found by the timer alone, rising RTT sample, reordered older frame
    * - ``+test=connections``

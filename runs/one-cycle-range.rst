@@ -4,7 +4,7 @@ One-packet ranges in one step
 Design review row 17 had a one-packet range hold its engine for four cycles, and
 ``+test=one_cycle_range`` failed at 115 one-packet frames per 1,000 cycles against the
 decoder's 333. This record covers the change to the engine that closes it, from the RTL of
-commit e7146f7 (before) to commit 319f83b (after), and the runs that judged it.
+commit e7146f7 (before) to commit 670b0c4 (after), and the runs that judged it.
 
 Cause
 -----
@@ -13,8 +13,8 @@ Two limits stacked. The last descriptor of every frame covers the window down to
 so a frame of one packet walked 32 numbers in four steps. And the first step of a frame waited
 while an older frame of its connection was anywhere in S2 to S6, so even a frame of one step
 could follow another of its connection only six cycles later, beside its commit. The run as
-extended here (commit 319f83b's bench), built on the RTL of e7146f7, shows both and fails 16
-checks:
+extended here (the bench of commit 319f83b), built on the RTL of e7146f7, shows both and fails
+16 checks:
 
 .. code-block:: text
 
@@ -48,7 +48,7 @@ Results
 
    * - Figure
      - Before (e7146f7)
-     - After (319f83b)
+     - After (670b0c4)
    * - One-packet frames per 1,000 cycles, two-beat frames back to back
      - 115 (the run as it stood); 111 (the extended run)
      - 333, against the decoder's 333
@@ -79,19 +79,20 @@ meets the first frame in S6, which holds the memory port, and goes a cycle later
 Sign-off and models
 -------------------
 
-Every figure below comes from commit 319f83b: ``signoff run --only
+The sign-off figures below come from commit 670b0c4: ``signoff run --only
 lock,design,bench,mutants -j 4`` at both levels into ``build/signoff/range_top`` and
-``build/signoff/range_engine``, ``--only coverage`` into folders of their own, ``make model``
-and ``make test-engine test-timebase``. The lock and design checks passed at both levels.
+``build/signoff/range_engine``, and ``--only coverage`` into folders of their own. The lock
+and design checks passed at both levels. ``make model`` and ``make test-engine
+test-timebase`` ran on the same models and RTL, before the last two bench commits.
 
 .. code-block:: text
 
-   lre_array   PASS  bench     17 of 17 items passed, 139 s
-   lre_array   PASS  mutants   2 of 2 items passed, 762 s
-   lre_engine  PASS  bench     15 of 15 items passed, 254 s
-   lre_engine  PASS  mutants   2 of 2 items passed, 365 s
-   lre_engine  PASS  coverage  7 of 7 items passed, 117 s
-   lre_array   PASS  coverage  8 of 8 items passed, 128 s
+   lre_array   PASS  bench     17 of 17 items passed, 134 s
+   lre_array   PASS  mutants   2 of 2 items passed, 780 s
+   lre_engine  PASS  bench     15 of 15 items passed, 246 s
+   lre_engine  PASS  mutants   2 of 2 items passed, 369 s
+   lre_engine  PASS  coverage  7 of 7 items passed, 158 s
+   lre_array   PASS  coverage  8 of 8 items passed, 138 s
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +143,28 @@ to fail on a copy of the RTL with the change written in by hand:
      - one copy never taken as the oldest
      - bursts on eight connections in turn
      - 330 frames per 1,000 cycles, with the copy of the fourth connection left out
+
+Faults written by hand into copies of the RTL, one at a time, show what the run catches in
+the forwarding itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - ``+test=one_cycle_range``
+   * - S3 keeps the flight bits that an older frame in S6 clears
+     - event mismatch (repeat cases)
+   * - S2 keeps the flight bits that the commit of its cycle clears
+     - event mismatch (repeat cases)
+   * - the frame registers do not take the commits of their connection
+     - event mismatch (repeat cases)
+   * - a first step in S3 beside a commit loads the memory read
+     - event mismatch (repeat cases)
+   * - S3 ignores a recovery period that an older frame opens
+     - event mismatch (``one packet 1030``)
+   * - a first step goes beside an older frame in S4 with time candidates
+     - the engine's simulation check stops the run; without that check, event mismatch on
+       the time-threshold losses (``one packet 2017``), which the case was added for
 
 
 What was not run

@@ -37,9 +37,9 @@ flow of commit 68649f2.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,000 | bench, 0057a81 |
-| Bench runs passing | all 12 | 12 of 12 (17 of 17 bench items in `signoff`) | one-cycle-range, 319f83b; top-route-5 sign-off, 68649f2 |
-| Coverage, lines and branches | 90% each | top 99.87% / 99.44%; engine 100% / 99.10% | one-cycle-range, 319f83b |
-| Mutants caught, all modules / control | at least 85% / 70% | top: 27 of 30 (90.0%) / 100%, three survivors listed below; engine: 29 of 30 / 100% | one-cycle-range, 319f83b; mutants-3 (`runs/mutants-3.rst`) |
+| Bench runs passing | all 12 | 12 of 12 (17 of 17 bench items in `signoff`) | one-cycle-range, 670b0c4; top-route-5 sign-off, 68649f2 |
+| Coverage, lines and branches | 90% each | top 99.87% / 99.44%; engine 100% / 99.10% | one-cycle-range, 670b0c4 |
+| Mutants caught, all modules / control | at least 85% / 70% | top: 27 of 30 (90.0%) / 100%, three survivors listed below; engine: 29 of 30 / 100% | one-cycle-range, 670b0c4; mutants-3 (`runs/mutants-3.rst`) |
 | Gate-level simulation, synthesized and final netlists | every run passes | engine: 24 of 24; top: 24 of 24 | engine and top sign-off of top-route-5 |
 | Engine cells | about 22,000 (planned), 44,000 ceiling | 41,104 synthesized with the walk floor (38,444 before it); 42,117 placed in the final layout of the earlier RTL | one-cycle-range; engine-route-4, 66834ac |
 | Top's own cells | about 12,000 (planned), 24,000 ceiling | 34,137 synthesized (0057a81; 34,129 in sign-off's count), over the ceiling; 51,500 in the final layout without fill, 217,450 with it | top-route-5 |
@@ -63,7 +63,7 @@ flow of commit 68649f2.
 | Port registers' clock arrival | within 30 ps of the mean | engine 71.9 ps spread; top core_clk 107.6 ps in sign-off (7 of 699 over 60.2 ps); own check 219.0 to 766.4 ps over 712, a figure that counts the engines' clock pins without their insertion; cfg_clk 31.4 ps, time_clk 0.4 ps | engine-route-4; top-route-5 |
 | Channels, keep-out | at most 12 um; keep-out empty | 10.8 and 11.664 um; 16 signal nets cross the keep-out (`u_engine0`'s event link) | top-route-5 (`make check-final-top`) |
 | Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps (core_clk) and -149.1 ps (cfg_clk, `time_ready_reg` into the AXI read data); hold -32.0 ps at FF (the counters' clear index); in the shift mode the reset ports' synchronizer inputs miss hold by up to 136.2 ps | top-route-5 (`make flat-timing`) |
-| One-packet range holds the engine | 1 cycle | 1 cycle once the engine holds a copy of its space's largest: 333 one-packet frames per 1,000 cycles against the decoder's 333 (115 before), frames of one connection 3 cycles apart | one-cycle-range, 319f83b |
+| One-packet range holds the engine | 1 cycle | 1 cycle once the engine holds a copy of its space's largest: 333 one-packet frames per 1,000 cycles against the decoder's 333 (115 before), frames of one connection 3 cycles apart | one-cycle-range, 670b0c4 |
 | Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (24 checks pass; routing, drc, lvs, electrical open); top: SIGNOFF OPEN (22 checks pass, among them bench, gatesim, coverage, mutants, faults, equiv, crossings, structure, macros, parasitics, power; routing, ir, drc, lvs, slack, clocks, electrical, levels open); figures in `runs/signoff.csv` | engine-route-4 and top-route-5, both from a checkout of 68649f2 |
 
 ## What is closed and what is open
