@@ -177,9 +177,9 @@ that the design now carries, or the reason that none does. A bench run is named 
        second arrives in cycle 5 or 6 (Design specification, section "Context
        visibility").
      - ``+test=one_cycle_range`` (run one-cycle-range): 333 one-packet frames per 1,000
-       cycles against the decoder's 333 (111 before), and one-packet frames of one
-       connection 1 to 8 cycles apart at the offered rate; ``lre_pipeline`` (forwarding),
-       ``lre_messages`` (walk floor)
+       cycles against the decoder's 333 (115 before), and one-packet frames of one
+       connection 1 to 8 cycles apart at the offered rate, or one in 3 cycles when offered
+       faster; ``lre_pipeline`` (forwarding), ``lre_messages`` (walk floor)
    * - 18
      - The recovery start is a 32-bit time compared with 32-bit send times, so the
        comparison reverses 2^31 ticks (13.7 s) after a window reduction.
