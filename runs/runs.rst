@@ -520,3 +520,13 @@ global router's; DRC is the detailed router's count.
      -
      - 35,124 cells, 7,491 flip-flops at synthesis
      - ``merge-tree.rst``
+   * - one-cycle-range
+     - both
+     - RTL bench, mutants and coverage; engine synthesis
+     -
+     -
+     -
+     -
+     -
+     - engine 41,104 cells synthesized (38,444 before)
+     - ``one-cycle-range.rst``
