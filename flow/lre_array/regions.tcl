@@ -73,8 +73,8 @@ foreach engine [find_macros lre_engine u_engine*] {
 }
 
 # Merge tree, where the RTL has one: each pair stage in the channel crossing nearest
-# its two engines' links, the last stage in the channel between the east crossings, so
-# that no wire bundle of the tree crosses the hub under the keep-out
+# its two engines' links, the last stage in the hub between the north crossings, so
+# that the hub takes four 128-bit buses instead of eight 125-bit ones
 set final_cells [lmap inst [$block getInsts] {
   if {[string first "u_merge.u_final." [string map {\\ {}} [$inst getName]]] != 0} continue
   set inst
@@ -220,20 +220,20 @@ if {[llength $final_cells]} {
       [expr {double($x2) / $units}] [expr {double($y2) / $units}]]
   }
 
-  # Last stage: in the channel between the middle and east columns, halfway between
-  # its two crossings, so that no pair stage is more than about 260 um of wire away
-  # (at the event pins the south-west pair was 520 um away, and its valid and the
-  # last stage's grant each cross that wire into a round robin in one cycle); its
-  # output registers reach the event port at the pins over a register-to-register wire
-  set east_channel [lindex $channel_x end]
-  set channel_width [expr {[lindex [lsort -integer [dict keys $column_edges]] end] - \
-    [dict get $column_edges [lindex [lsort -integer [dict keys $column_edges]] end-1]]}]
-  set x1 [expr {$east_channel - $channel_width / 2 + $link_halo}]
-  set x2 [expr {$east_channel + $channel_width / 2 - $link_halo}]
-  set middle [expr {([lindex $channel_y 0] + [lindex $channel_y end]) / 2}]
-  set half_span [expr {round(30.0 * $units)}]
-  set y1 [expr {[$core yMin] + $row_height * int(ceil(double($middle - $half_span - [$core yMin]) / $row_height))}]
-  set y2 [expr {[$core yMin] + $row_height * int(floor(double($middle + $half_span - [$core yMin]) / $row_height))}]
+  # Last stage: in the hub above the middle column, between the two north crossings,
+  # about 100 um of wire from the north pair stages and 270 um from the south ones;
+  # its output registers reach the event port at the pins over a register-to-register
+  # wire. At the pins the south-west pair was 520 um away, and its valid and the last
+  # stage's grant each cross that wire into a round robin in one cycle; in the 11.7 um
+  # channel between the east crossings its 640 wires overflowed the global router by
+  # 12,865 in one tile (top-grt-17)
+  set middle_x [expr {([lindex $channel_x 0] + [lindex $channel_x end]) / 2}]
+  set hub_y [expr {[lindex $channel_y end] + $channel_height / 2 + $link_halo}]
+  set half_width [expr {round(30.0 * $units)}]
+  set x1 [expr {$middle_x - $half_width}]
+  set x2 [expr {$middle_x + $half_width}]
+  set y1 [expr {[$core yMin] + $row_height * int(ceil(double($hub_y - [$core yMin]) / $row_height))}]
+  set y2 [expr {$y1 + 44 * $row_height}]
   set region [odb::dbRegion_create $block event_final]
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region event_final]
