@@ -159,6 +159,19 @@ test-engine-ports: build/tests/long_time_obj/Vlre_engine_long_time_tb
 	done; \
 	exit $$status
 
+# Engine bench runs of the context bound and the walk cycles of a range under other work;
+# they fail on this RTL and stand in signoff/pending
+CONTEXT_BOUND_RUNS := context_bound walk_cost
+
+.PHONY: test-context-bound
+test-context-bound: build/tests/long_time_obj/Vlre_engine_long_time_tb
+	status=0; \
+	for run in $(CONTEXT_BOUND_RUNS); do \
+	  build/tests/long_time_obj/Vlre_engine_long_time_tb +test=$$run +period_ns=1.2047 | tee build/tests/engine_$$run.log; \
+	  tail -n 5 build/tests/engine_$$run.log | grep -q '^BENCH PASS$$' || status=1; \
+	done; \
+	exit $$status
+
 # Timebase alone past 2^23 ticks, every engine's copy of now against the register's
 TIMEBASE_FILES := rtl/lre_sync.sv rtl/lre_clock_gate.sv rtl/lre_timebase.sv tests/models/ICGx2_ASAP7_75t_R.sv \
   tests/timebase/lre_timebase_tb.sv

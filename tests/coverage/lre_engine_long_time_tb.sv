@@ -139,6 +139,13 @@ module lre_engine_long_time_tb;
   bit watch_pulses = 0;
   int pulses_seen = 0;
 
+  // Port log of the timing runs: first descriptors driven and events taken
+  bit direct = 0;
+  longint port_cycles[$];
+  lre_pkg::range_t port_ranges[$];
+  longint event_cycles[$];
+  logic [124:0] event_words[$];
+
   // Core-cycle work: monitors first, then the drivers for the coming edge
   always @(negedge core_clk) begin
     cycle++;
@@ -156,6 +163,17 @@ module lre_engine_long_time_tb;
 
   function automatic void event_monitor();
     string text;
+
+    // Take every event at once and keep it, with no model
+    if (direct) begin
+      evt_ready = 1;
+      if (evt_valid === 1'b1) begin
+        event_cycles.push_back(cycle);
+        event_words.push_back(evt_data);
+      end
+      return;
+    end
+
     if (!judging) begin
       evt_ready = 0;
       evt_fire = 0;
@@ -172,6 +190,10 @@ module lre_engine_long_time_tb;
     evt_ready = !evt_blocked && rng.chance(evt_ready_percent);
     evt_fire = (evt_valid === 1'b1) && evt_ready;
     evt_sample = {3'd0, evt_data};
+    if (evt_fire) begin
+      event_cycles.push_back(cycle);
+      event_words.push_back(evt_data);
+    end
   endfunction
 
   // Cut a frame into descriptors, each a range and the gap below it, from the top of its window down
@@ -203,7 +225,7 @@ module lre_engine_long_time_tb;
 
   // Range port with the hub's credits
   function automatic void range_driver();
-    if (judging && range_credit === 1'b1)
+    if ((judging || direct) && range_credit === 1'b1)
       credits++;
     range_valid = 0;
     if (reset_hold)
@@ -223,12 +245,17 @@ module lre_engine_long_time_tb;
       range_valid = 1;
       range_data = descriptor_queue.pop_front();
       credits--;
+      if (range_data.first) begin
+        port_cycles.push_back(cycle);
+        port_ranges.push_back(range_data);
+      end
     end
   endfunction
 
   function automatic void sent_driver();
     if (sent_fire) begin
-      model.sent_command(0, command_current, cycle);
+      if (!direct)
+        model.sent_command(0, command_current, cycle);
       command_busy = 0;
       commands_taken++;
       last_handshake_cycle = cycle;
@@ -849,6 +876,418 @@ module lre_engine_long_time_tb;
     wait_quiet();
   endtask
 
+  // Frame timing, from the ports
+
+  int next_packet[64];
+
+  function automatic void ack_one(int connection, int number);
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    highs = '{62'(number)};
+    lows = '{62'(number)};
+    put_frame(connection, 2, highs, lows);
+  endfunction
+
+  function automatic void ack_span(int connection, int high, int low);
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    highs = '{62'(high)};
+    lows = '{62'(low)};
+    put_frame(connection, 2, highs, lows);
+  endfunction
+
+  // Give each connection a stored largest of 109 in space 2, in order, so that the
+  // walk floor's copies are written in that order
+  task automatic prime(int first, int last);
+    for (int c = first; c <= last; c++) begin
+      open_connection(c);
+      for (int p = 100; p <= 109; p++)
+        send(c, 2, p, 1000);
+      next_packet[c] = 110;
+    end
+    wait_commands();
+    step_now(20);
+    for (int c = first; c <= last; c++)
+      ack_span(c, 109, 100);
+    wait_quiet();
+  endtask
+
+  // Send the next packets of a connection and return the first number
+  function automatic int send_next(int connection, int count);
+    int first = next_packet[connection];
+    for (int k = 0; k < count; k++)
+      send(connection, 2, first + k, 1000);
+    next_packet[connection] = first + count;
+    return first;
+  endfunction
+
+  // Cycle in which a frame's first descriptor is in the range port register, the
+  // descriptor having been driven in the cycle before
+  function automatic longint port_cycle(int connection, logic [31:0] high);
+    for (int k = port_ranges.size() - 1; k >= 0; k--)
+      if (port_ranges[k].connection == 6'(connection) && port_ranges[k].high == high)
+        return port_cycles[k] + 1;
+    return -1;
+  endfunction
+
+  // Commit cycle of a frame, the cycle before its event is first offered
+  function automatic longint commit_cycle(int kind, int connection, logic [31:0] largest);
+    for (int k = event_cycles.size() - 1; k >= 0; k--)
+      if (event_words[k][1:0] == 2'(kind) && event_words[k][9:4] == 6'(connection) &&
+          event_words[k][41:10] == largest)
+        return event_cycles[k] - 1;
+    return -1;
+  endfunction
+
+  // Cycles that a frame entering an idle engine holds walk control. Its commit comes
+  // 6 cycles after its last step, so a frame of one step commits in cycle 7.
+  function automatic int frame_cycles(string name, int connection, logic [31:0] high, int packets);
+    longint port = port_cycle(connection, high);
+    longint commit = commit_cycle(lre_pkg::EVENT_ACK, connection, high);
+    int held;
+    if (port < 0 || commit < 0) begin
+      fail($sformatf("%s: no port cycle or event for conn %0d largest %0d", name, connection, high));
+      return -1;
+    end
+    held = int'(commit - port) - 6;
+    $display("run %s: %s: range of %0d packets in the port in cycle 0, commit in cycle %0d, walk control held %0d cycles (ceil(N / 8) = %0d)",
+             test_name, name, packets, commit - port, held, (packets + 7) / 8);
+    return held;
+  endfunction
+
+  // Committed state of a first frame in the registers of a second frame of its connection,
+  // in cycles from the first frame's cycle in the port. The second frame loads its
+  // registers in S3 of its first step, 4 cycles before the commit of a one-step frame.
+  int bound_cases = 0;
+  int bound_misses = 0;
+
+  task automatic check_context(string name, int connection, int first_high, int second_high,
+                               int second_steps);
+    longint port = port_cycle(connection, first_high);
+    longint first_commit = commit_cycle(lre_pkg::EVENT_ACK, connection, first_high);
+    longint second_commit = commit_cycle(lre_pkg::EVENT_ACK, connection, second_high);
+    longint second_load;
+    longint seen;
+    if (port < 0 || first_commit < 0 || second_commit < 0) begin
+      fail($sformatf("%s: no port cycle or event for conn %0d", name, connection));
+      return;
+    end
+    first_commit -= port;
+    second_load = second_commit - port - 4 - (second_steps - 1);
+    seen = (first_commit > second_load) ? first_commit : second_load;
+    bound_cases++;
+    $display("run %s: %s: first frame commits in cycle %0d, second loads its registers in cycle %0d, state seen %0d cycles after the first entered (bound 8)",
+             test_name, name, first_commit, second_load, seen + 1);
+    if (seen + 1 > 8) begin
+      bound_misses++;
+      fail($sformatf("%s: second frame sees the first frame's state %0d cycles after it entered the range port, bound 8",
+                     name, seen + 1));
+    end
+  endtask
+
+  // Two one-packet frames of connection 1 back to back, after a lead of some cycles in
+  // which other work is offered
+  task automatic context_pair(output int first, output int second);
+    first = send_next(1, 2);
+    second = first + 1;
+    wait_commands();
+    step_now(20);
+  endtask
+
+  task automatic test_context_bound();
+    int first;
+    int second;
+    int other;
+    start_reset();
+
+    phase("connections 1 to 7 open, each with a stored largest in space 2");
+    prime(1, 7);
+
+    phase("two one-packet frames of connection 1 with nothing else in the engine");
+    context_pair(first, second);
+    ack_one(1, first);
+    ack_one(1, second);
+    wait_quiet();
+    check_context("alone", 1, first, second, 1);
+
+    // A SEND takes the banks of a first step in the cycle it is applied
+    for (int lead = 0; lead <= 3; lead++) begin
+      phase($sformatf("a SEND of connection 4 offered %0d cycles ahead of the first frame", lead));
+      context_pair(first, second);
+      other = send_next(4, 1);
+      wait_cycles(lead);
+      ack_one(1, first);
+      ack_one(1, second);
+      wait_quiet();
+      check_context($sformatf("SEND %0d cycles ahead", lead), 1, first, second, 1);
+      ack_one(4, other);
+      wait_quiet();
+    end
+
+    // An OPEN takes the context port in the cycle it is applied
+    for (int lead = 0; lead <= 3; lead++) begin
+      phase($sformatf("an OPEN of connection 30 offered %0d cycles ahead of the first frame", lead));
+      context_pair(first, second);
+      open_connection(30);
+      wait_cycles(lead);
+      ack_one(1, first);
+      ack_one(1, second);
+      wait_quiet();
+      check_context($sformatf("OPEN %0d cycles ahead", lead), 1, first, second, 1);
+    end
+
+    // Commits of frames ahead take the memory ports
+    phase("one-packet frames of connections 2 and 3 just ahead of the pair");
+    context_pair(first, second);
+    other = send_next(2, 1);
+    void'(send_next(3, 1));
+    wait_commands();
+    ack_one(2, other);
+    ack_one(3, other);
+    ack_one(1, first);
+    ack_one(1, second);
+    wait_quiet();
+    check_context("two frames ahead", 1, first, second, 1);
+
+    // Four frames whose events wait hold every event slot
+    phase("four events held at the port when the pair arrives, released 4 cycles later");
+    context_pair(first, second);
+    for (int c = 4; c <= 7; c++)
+      void'(send_next(c, 1));
+    wait_commands();
+    evt_blocked = 1;
+    for (int c = 4; c <= 7; c++)
+      ack_one(c, next_packet[c] - 1);
+    wait_cycles(16);
+    ack_one(1, first);
+    ack_one(1, second);
+    wait_cycles(5);
+    evt_blocked = 0;
+    wait_quiet();
+    check_context("event slots held", 1, first, second, 1);
+
+    $display("run %s: %0d of %0d cases within the bound of 8 cycles", test_name, bound_cases - bound_misses,
+             bound_cases);
+  endtask
+
+  // Walk cycles of one-packet and eight-packet ranges outside the copy's reach
+  task automatic test_walk_cost();
+    int first;
+    int second;
+    int held;
+    int over;
+    start_reset();
+
+    phase("nine connection and space pairs store a largest in turn");
+    prime(0, 8);
+
+    for (int round = 0; round < 2; round++) begin
+      phase($sformatf("round %0d: a one-packet range of each of the nine pairs, 20 cycles apart", round));
+      for (int c = 0; c <= 8; c++)
+        void'(send_next(c, 1));
+      wait_commands();
+      step_now(20);
+      for (int c = 0; c <= 8; c++) begin
+        ack_one(c, next_packet[c] - 1);
+        wait_cycles(20);
+      end
+      wait_quiet();
+      over = 0;
+      for (int c = 0; c <= 8; c++) begin
+        held = frame_cycles($sformatf("round %0d, pair %0d", round, c), c, next_packet[c] - 1, 1);
+        if (held > 1)
+          over++;
+      end
+      if (over > 0)
+        fail($sformatf("round %0d: %0d of 9 one-packet ranges held walk control more than ceil(1 / 8) = 1 cycle",
+                       round, over));
+    end
+
+    phase("two one-packet frames of pair 0 back to back, its copy displaced");
+    first = send_next(0, 2);
+    second = first + 1;
+    wait_commands();
+    step_now(20);
+    ack_one(0, first);
+    ack_one(0, second);
+    wait_quiet();
+    check_context("pair without a copy", 0, first, second, 4);
+
+    phase("connection 10 in recovery: two one-packet frames back to back");
+    open_connection(10);
+    for (int p = 100; p <= 109; p++)
+      send(10, 2, p, 1000);
+    wait_commands();
+    step_now(20);
+    ack_span(10, 109, 105);
+    wait_quiet();
+    for (int p = 110; p <= 111; p++)
+      send(10, 2, p, 1000);
+    wait_commands();
+    step_now(20);
+    ack_one(10, 110);
+    ack_one(10, 111);
+    wait_quiet();
+    held = frame_cycles("one-packet range in recovery", 10, 110, 1);
+    if (held > 1)
+      fail($sformatf("one-packet range in recovery held walk control %0d cycles, ceil(1 / 8) = 1", held));
+    check_context("recovery", 10, 110, 111, 2);
+
+    phase("a range of eight new packets on connection 11, its copy present");
+    prime(11, 11);
+    void'(send_next(11, 8));
+    wait_commands();
+    step_now(20);
+    ack_span(11, 117, 110);
+    wait_quiet();
+    held = frame_cycles("eight new packets", 11, 117, 8);
+    if (held > 1)
+      fail($sformatf("range of 8 packets held walk control %0d cycles, ceil(8 / 8) = 1", held));
+  endtask
+
+  // Copies of the walk floor are replaced in the order in which their pairs were first
+  // stored: a pair that stores again keeps its place in that order
+  task automatic test_floor_order();
+    int held;
+    start_reset();
+
+    phase("pairs 0 to 7 store a largest in turn, then pair 0 stores again");
+    prime(0, 7);
+    void'(send_next(0, 1));
+    wait_commands();
+    step_now(20);
+    ack_one(0, 110);
+    wait_quiet();
+
+    phase("pair 8 stores its first largest and takes the place of pair 0");
+    prime(8, 8);
+
+    phase("one-packet ranges of pairs 1 and 0, far apart");
+    void'(send_next(1, 1));
+    void'(send_next(0, 1));
+    wait_commands();
+    step_now(20);
+    ack_one(1, 110);
+    wait_cycles(30);
+    ack_one(0, 111);
+    wait_quiet();
+    held = frame_cycles("pair 1, first stored after pair 0", 1, 110, 1);
+    if (held != 1)
+      fail($sformatf("pair 1 held walk control %0d cycles, 1 expected with its copy present", held));
+    held = frame_cycles("pair 0, stored again after pairs 1 to 7", 0, 111, 1);
+    if (held != 32 / lre_pkg::WALK_WIDTH)
+      fail($sformatf("pair 0 held walk control %0d cycles, %0d expected with its copy replaced", held,
+                     32 / lre_pkg::WALK_WIDTH));
+  endtask
+
+  // Packet numbers wrap at 2^32: timer walks below a stored largest of 1 (connection 1)
+  // and of 0 (connection 2) reach 2^32 - 1 and 2^32 - 2
+  task automatic test_wrap();
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    start_reset();
+
+    phase("packets 2^32 - 3 to 2^32 + 1 in flight, 2^32 + 1 and 2^32 acknowledged alone");
+    open_connection(1);
+    open_connection(2);
+    for (int c = 1; c <= 2; c++)
+      for (int p = -3; p <= 2 - c; p++)
+        send(c, 2, p, 1000);
+    wait_commands();
+    step_now(20);
+    for (int c = 1; c <= 2; c++) begin
+      highs = '{62'h1_0000_0000 + 62'(2 - c)};
+      lows = highs;
+      put_frame(c, 2, highs, lows);
+    end
+    wait_quiet();
+
+    phase("the loss times pass: the timer walks declare the two packets below each largest lost");
+    step_now(400);
+    wait_quiet();
+  endtask
+
+  // A peer that acknowledges a packet never sent: packets further down than the walk's
+  // first step of each descriptor are passed over from then on
+  function automatic void direct_range(int high, int length, int gap, bit first, bit last);
+    lre_pkg::range_t descriptor = '0;
+    descriptor.connection = 6'd1;
+    descriptor.space = 2'd2;
+    descriptor.high = 32'(high);
+    descriptor.range_length_m1 = 5'(length - 1);
+    descriptor.gap_length = 5'(gap);
+    descriptor.first = first;
+    descriptor.last = last;
+    descriptor.good = last;
+    descriptor_queue.push_back(descriptor);
+  endfunction
+
+  task automatic direct_time(int ticks);
+    @(negedge core_clk);
+    now = now + 32'(ticks);
+    wait_cycles(20);
+  endtask
+
+  task automatic test_unsent();
+    logic [31:0] expected_acked[$];
+    logic [31:0] expected_lost[$];
+    logic [31:0] expected_largest[$];
+    start_reset();
+    direct = 1;
+
+    phase("packets 0 to 10 sent, 0 to 9 acknowledged");
+    open_connection(1);
+    for (int p = 0; p <= 10; p++)
+      send(1, 2, p, 1000);
+    wait_commands();
+    direct_time(50);
+    direct_range(9, 10, 0, 1, 1);
+    wait_cycles(30);
+
+    phase("the peer acknowledges 40, never sent, and 10 is lost by the packet threshold");
+    direct_range(40, 1, 31, 1, 1);
+    wait_cycles(30);
+
+    phase("packets 11 to 25 sent; 15, 13 and 11 acknowledged, then 16 to 25");
+    for (int p = 11; p <= 25; p++)
+      send(1, 2, p, 1000);
+    wait_commands();
+    direct_time(100);
+    direct_range(15, 1, 1, 1, 0);
+    direct_range(13, 1, 1, 0, 0);
+    direct_range(11, 1, 11, 0, 1);
+    wait_cycles(30);
+    direct_range(25, 10, 16, 1, 1);
+    wait_cycles(30);
+
+    phase("the peer acknowledges 41 and 16 to 25 again, then the timer scans");
+    direct_range(41, 1, 15, 1, 0);
+    direct_range(25, 10, 6, 0, 1);
+    wait_cycles(30);
+    direct_time(100000);
+    wait_cycles(1200);
+
+    // Events as the specification gives them: 14 keeps no loss time, because frame 15
+    // is not above 40, and 16 and 17 lie past the first step of their descriptor
+    expected_largest = '{9, 40, 15, 25, 41};
+    expected_acked = '{32'h0000_03FF, 32'h0000_0000, 32'h0000_0015, 32'h0000_00FF, 32'h0000_0000};
+    expected_lost = '{32'h0000_0000, 32'h4000_0000, 32'h0000_0008, 32'h0000_0000, 32'h0000_0000};
+    $display("run %s: %0d events against %0d expected", test_name, event_words.size(), expected_largest.size());
+    if (event_words.size() != expected_largest.size())
+      fail($sformatf("%0d events, %0d expected (no TIMER event)", event_words.size(), expected_largest.size()));
+    foreach (event_words[k]) begin
+      logic [124:0] word = event_words[k];
+      $display("run %s: event kind %0d largest %0d acked %08h lost %08h", test_name, word[1:0], word[41:10],
+               word[73:42], word[105:74]);
+      if (k < expected_largest.size() &&
+          (word[1:0] != lre_pkg::EVENT_ACK || word[41:10] != expected_largest[k] ||
+           word[73:42] != expected_acked[k] || word[105:74] != expected_lost[k]))
+        fail($sformatf("event %0d: largest %0d acked %08h lost %08h, expected ACK largest %0d acked %08h lost %08h",
+                       k, word[41:10], word[73:42], word[105:74], expected_largest[k], expected_acked[k],
+                       expected_lost[k]));
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "ageing": test_ageing();
@@ -857,6 +1296,11 @@ module lre_engine_long_time_tb;
       "probe_wait": test_probe_wait();
       "command_stream": test_command_stream();
       "short_reset": test_short_reset();
+      "context_bound": test_context_bound();
+      "walk_cost": test_walk_cost();
+      "floor_order": test_floor_order();
+      "wrap": test_wrap();
+      "unsent": test_unsent();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(20);
