@@ -103,7 +103,6 @@ module lre_walk
   logic [6:0]  head_range;
   logic [31:0] head_distance;
   logic [6:0]  head_offset;
-  logic [6:0]  timer_count;
 
   // Lanes of this step; a descriptor ends early once its step reaches the floor
   assign whole_left = (current_remaining <= STEP);
@@ -151,7 +150,6 @@ module lre_walk
   assign head_range = {2'd0, head.range_length_m1} + 7'd1;
   assign head_distance = frame_largest - head.high;
   assign head_offset = (head_distance[31:6] == 26'd0) ? {1'b0, head_distance[5:0]} : 7'd127;
-  assign timer_count = (timer_largest[31:5] == 27'd0) ? ({2'd0, timer_largest[4:0]} + 7'd1) : 7'd32;
 
   // Control
   always_ff @(posedge clk) begin
@@ -191,7 +189,9 @@ module lre_walk
   always_ff @(posedge clk) begin
     if (timer_start) begin
       current_top <= timer_largest[19:0];
-      current_remaining <= timer_count;
+      // Count a whole window below a largest under 32 too, because the numbers below
+      // it wrap to 2^32 - 1; the tag check passes over slots that were never sent
+      current_remaining <= 7'd32;
       current_range <= 7'd0;
       current_offset <= 7'd0;
       current_last <= 1'b1;
