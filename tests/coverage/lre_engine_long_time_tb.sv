@@ -955,9 +955,10 @@ module lre_engine_long_time_tb;
     return held;
   endfunction
 
-  // Committed state of a first frame in the registers of a second frame of its connection,
-  // in cycles from the first frame's cycle in the port. The second frame loads its
-  // registers in S3 of its first step, 4 cycles before the commit of a one-step frame.
+  // Committed state of a first frame seen by a second frame of its connection, in cycles
+  // from the first frame's cycle in the port. The second frame's memory read is done at
+  // the end of the cycle after its first step, 5 cycles before the commit of a one-step
+  // frame; a read before the first frame's commit takes it in the frame registers.
   int bound_cases = 0;
   int bound_misses = 0;
 
@@ -966,18 +967,18 @@ module lre_engine_long_time_tb;
     longint port = port_cycle(connection, first_high);
     longint first_commit = commit_cycle(lre_pkg::EVENT_ACK, connection, first_high);
     longint second_commit = commit_cycle(lre_pkg::EVENT_ACK, connection, second_high);
-    longint second_load;
+    longint second_read;
     longint seen;
     if (port < 0 || first_commit < 0 || second_commit < 0) begin
       fail($sformatf("%s: no port cycle or event for conn %0d", name, connection));
       return;
     end
     first_commit -= port;
-    second_load = second_commit - port - 4 - (second_steps - 1);
-    seen = (first_commit > second_load) ? first_commit : second_load;
+    second_read = second_commit - port - 5 - (second_steps - 1);
+    seen = (first_commit > second_read) ? first_commit : second_read;
     bound_cases++;
-    $display("run %s: %s: first frame commits in cycle %0d, second loads its registers in cycle %0d, state seen %0d cycles after the first entered (bound 8)",
-             test_name, name, first_commit, second_load, seen + 1);
+    $display("run %s: %s: first frame commits in cycle %0d, second frame's read done in cycle %0d, state seen %0d cycles after the first entered (bound 8)",
+             test_name, name, first_commit, second_read, seen + 1);
     if (seen + 1 > 8) begin
       bound_misses++;
       fail($sformatf("%s: second frame sees the first frame's state %0d cycles after it entered the range port, bound 8",
