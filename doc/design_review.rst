@@ -16,7 +16,9 @@ answers it. Rows 27 and 28 were raised against the engine's RTL as proposed for 
 each failing case was run as a directed test of the engine before the change. Row 29 comes
 from the top's final layout (run top-route-5) and changes the top's architecture: the event
 merge becomes a tree. Rows 30 to 32 were raised by a review of that change against the
-requirements and the specification.
+requirements and the specification. Rows 33 to 38 were raised by a review of the one-packet
+range change (the walk floor and the forwarding between stages), each with a case run on the
+engine; they reopen row 17 as partly fixed.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
 ``+test=`` argument, and a Murphi model by its file name without the extension.
@@ -179,11 +181,16 @@ that the design now carries, or the reason that none does. A bench run is named 
        of its cycle. The committed context is in the second frame's registers at the end of
        cycle 7 after the first was in the range port in cycle 0, or of cycle 8 when the
        second arrives in cycle 5 or 6 (Design specification, section "Context
-       visibility").
+       visibility"). Partly fixed: this holds only for a first frame of one step with
+       nothing else in the engine. A one-packet range of a pair without a walk-floor copy
+       still takes 4 cycles and is seen after 11, one in recovery takes 2 and is seen after
+       9, and waits for banks, memory ports or event slots add their cycles (rows 33 and
+       34). Open.
      - ``+test=one_cycle_range`` (run one-cycle-range): 333 one-packet frames per 1,000
        cycles against the decoder's 333 (115 before), and one-packet frames of one
        connection 1 to 8 cycles apart at the offered rate, or one in 3 cycles when offered
-       faster; ``lre_pipeline`` (forwarding), ``lre_messages`` (walk floor)
+       faster; ``lre_pipeline`` (forwarding), ``lre_messages`` (walk floor); engine
+       ``+test=context_bound`` and ``+test=walk_cost`` fail (run range-review)
    * - 18
      - The recovery start is a 32-bit time compared with 32-bit send times, so the
        comparison reverses 2^31 ticks (13.7 s) after a window reduction.
@@ -376,3 +383,71 @@ that the design now carries, or the reason that none does. A bench run is named 
      - The Interface specification counts the share from the cycle in which the last
        engine's first event waits, after the events already granted (at most nine).
      - review simulation of the merge; the Interface specification, section "Events"
+   * - 33
+     - The 8-cycle bound fails when other work holds a bank or a memory port early. A SEND
+       of another connection applied in the first frame's first-step cycle holds that step
+       a cycle, the first frame commits in cycle 8, and the second frame sees the state 9
+       cycles after the first entered. Two one-packet frames of other connections just
+       ahead of the pair hold the second frame's first step with their commits until cycle
+       7, and it reads the state after 9 cycles (10 to its frame registers). The
+       specification said that a new frame waits only for a frame of its own connection or
+       an event slot.
+     - serious
+     - The Interface specification lists every wait in its section "Throughput", and the
+       Design specification states the bound with its conditions and the figures of these
+       cases. The RTL is unchanged: a first step that went ahead of SEND writes and commits,
+       or a second memory port, changes the pipeline and needs a review of its own. The
+       miss stands in ``signoff/pending`` (``context_bound``).
+     - engine ``+test=context_bound`` (``make test-context-bound``), fails: 7 of 11 cases
+       within 8 cycles (run range-review)
+   * - 34
+     - ceil(N / 8) cycles and the bound hold only for some ranges. With nine connection and
+       space pairs storing in turn, no pair keeps its walk-floor copy, every one-packet
+       range walks the whole window in 4 steps, and a second frame sees the first after 11
+       cycles. A frame in recovery takes an empty step first (2 cycles, seen after 9). A
+       range of 8 new packets walks down to 2 below the copy, 11 numbers in 2 steps.
+     - serious
+     - The specifications state the conditions (a copy, out of recovery, the top at most
+       8 x ceil(N / 8) - 3 above the copy, no wait) and the cost outside them. The RTL is
+       unchanged, for the reason of row 33, and a copy for every connection was dropped for
+       its size (run one-cycle-range). Open in ``signoff/pending``.
+     - engine ``+test=walk_cost`` (``make test-context-bound``), fails (run range-review)
+   * - 35
+     - The walk floor's copies are replaced in the order in which pairs first stored one,
+       and a pair that stores again keeps its place. The specification said "the last eight
+       pairs": pairs 0 to 7 store, pair 0 stores again, pair 8 stores, and pair 0 has lost
+       its copy after only one other pair stored since its last commit.
+     - minor
+     - The specifications state the order as built. Replacement by recency would cost an
+       age order over the eight copies and gains nothing with nine pairs in turn.
+     - engine ``+test=floor_order``: pair 1 walks 1 cycle, pair 0 4 cycles
+   * - 36
+     - After a peer acknowledges a packet never sent, the stored largest lies above every
+       packet in flight. The specification said only that packets more than 31 below it
+       are not examined, but every packet 3 or more below it outside the first step of a
+       descriptor is passed over, packets sent later included: 14, 16 and 17 stay in flight
+       for good in the review's case.
+     - minor
+     - The Interface specification, section "Walk floor", states the consequence. Such an
+       acknowledgement is a protocol violation of the peer (RFC 9000, section 13.1), and
+       the scheduler can retire the packets.
+     - engine ``+test=unsent``: 18 to 25 acknowledged, 16 and 17 not, no TIMER event
+   * - 37
+     - A timer walk counted the numbers below its largest as if the space ended at 0, but
+       packet numbers wrap at 2^32. With a stored largest of 1 it did not reach 2^32 - 1,
+       the TIMER event's lost mask was 0x2 where 0x6 was due, and 2^32 - 1 stayed in flight
+       with no loss time. With 0 it lost neither packet.
+     - minor
+     - A timer walk counts a whole window below every largest (``lre_walk``). The tag check
+       passes over slots that were never sent.
+     - engine ``+test=wrap``, which failed before the change and passes after it (run
+       range-review)
+   * - 38
+     - The bound and the throughput section named neither event back-pressure, which holds a
+       first step while all four event slots wait, nor an OPEN that holds the context port.
+       With four events held for 4 cycles the second frame sees the state after 12 cycles,
+       and an OPEN applied in the first step's cycle gives 9.
+     - minor
+     - Both are listed among the waits of the Interface specification, section
+       "Throughput", and in the Design specification's table of cases.
+     - engine ``+test=context_bound`` (the OPEN and event-slot cases)

@@ -574,18 +574,29 @@ acknowledged or declared lost every other present packet of its window, and by s
 and 2 nothing further below was in flight when ``S`` was sent or has been sent since. The
 engine therefore ends a frame's walk at the step that reaches 2 below the stored largest
 acknowledged of its space. This leaves every result of the steps above unchanged, provided
-that the peer acknowledges only packets that were sent (RFC 9000, section 13.1). If a frame's
-Largest Acknowledged was never sent, packets in flight more than 31 below it are not examined
-again, by later frames or by the timer.
+that the peer acknowledges only packets that were sent (RFC 9000, section 13.1).
 
-The engine keeps a copy of the low 22 bits of the largest acknowledged for the last eight
-connection and space pairs whose frames stored one, and an OPEN drops the copies of its
-connection. A frame whose connection and space have a copy walks from its Largest
-Acknowledged down to the floor, at most to the bottom of its window. Any other frame walks its
-whole window: a connection's first frame in a space, and a frame of a pair that eight other
-pairs have displaced since its last commit. The copy may lag commits still in the pipeline.
-It then lies below the stored largest, and the walk is longer than it needs to be but never
-shorter.
+A peer that acknowledges a packet never sent breaks this. The stored largest then lies above
+every packet in flight, and every later walk still ends at the step that reaches 2 below it,
+so a frame whose Largest Acknowledged is below the stored one walks only the first step
+(``WALK_WIDTH`` numbers from the top) of each descriptor. A packet of the space 3 or more below
+the stored largest is examined only when such a step covers it, packets sent later included.
+A packet passed over is never acknowledged, declared lost or given a loss time, and stays in
+flight until the scheduler retires it or opens the connection again. For example, after 40 is
+acknowledged with only 0 to 25 ever sent, a frame that acknowledges 16 to 25 acknowledges 18 to
+25, and 16 and 17 stay in flight (engine bench, ``+test=unsent``).
+
+The engine keeps eight copies of the low 22 bits of a stored largest acknowledged, each with
+its connection and space, and an OPEN drops the copies of its connection. A frame that stores
+a largest writes the copy of its pair when there is one. Otherwise it replaces the copy that
+was written first for a new pair, in the order in which the eight pairs got their copies, so a
+pair that stores again keeps its place in that order and is not moved to the back. A frame
+whose connection and space have a copy walks from its Largest Acknowledged down to the floor,
+at most to the bottom of its window. Any other frame walks its whole window: a connection's
+first frame in a space, and a frame of a pair whose copy has been replaced. With more than
+eight pairs storing in turn, every frame walks its whole window. The copy may lag commits still
+in the pipeline. It then lies below the stored largest, and the walk is longer than it needs to
+be but never shorter.
 
 Timer
 ~~~~~
@@ -597,8 +608,9 @@ its first read and its commit. When ``now`` has reached a space's loss time, the
 that space's window below its stored largest acknowledged as a frame that acknowledges
 nothing: steps 4 to 7 above apply, with ``L`` the stored largest acknowledged, and the walk
 always stores its new loss time (or none). By the walk floor it examines only ``L - 1`` and
-``L - 2``. It always issues a TIMER event, and it never grows the window. A timer walk that
-finds no lost packet leaves the window unchanged. When two spaces are due at once, the order
+``L - 2``, counted modulo 2^32, so below a stored largest of 0 they are 2^32 - 1 and 2^32 - 2.
+It always issues a TIMER event, and it never grows the window. A timer walk that finds no lost
+packet leaves the window unchanged. When two spaces are due at once, the order
 of their walks is free.
 
 Commands on the sent port do not stop the scan. A probe takes 4 cycles and the scan passes a
@@ -808,7 +820,7 @@ Where requests meet
    * - An OPEN and ranges of the same connection
      - A frame uses the connection's state as it is at the frame's first read. A frame whose first descriptor leaves before the OPEN is applied commits first, then the OPEN is applied. A frame that starts after the OPEN sees the fresh state. Descriptors that leave while the connection is closed are dropped.
    * - Two frames of one connection back to back
-     - The second frame sees everything the first committed: in-flight bits, largest acknowledged, loss time and context. Its first step may issue three cycles after the first frame's last step, or four when the first frame leaves a packet 1 or 2 below its largest to the time threshold, and the first frame's commit reaches it on the way. When a frame of one one-step descriptor enters the range port in cycle 0, a second frame of its connection that entered by cycle 4 has the committed state in its registers at the end of cycle 7, and one that entered in cycle 5 or 6 at the end of cycle 8, memory read included.
+     - The second frame sees everything the first committed: in-flight bits, largest acknowledged, loss time and context. Its first step may issue three cycles after the first frame's last step, or four when the first frame leaves a packet 1 or 2 below its largest to the time threshold, and the first frame's commit reaches it on the way. When a frame of one one-step descriptor enters the range port in cycle 0 and takes its first step in cycle 1, a second frame of its connection that entered by cycle 4 has the committed state in its registers at the end of cycle 7, and one that entered in cycle 5 or 6 at the end of cycle 8, memory read included, provided that no wait of the section "Throughput" holds the second frame's first step. Each cycle that the first frame's first step waits, and each further step of its walk, makes the commit one cycle later. A second frame whose first step is held until cycle 7 or later has the state at the end of the cycle after that step, from the memory.
    * - The commit write and reads of the context and per-space memories
      - Each memory has one port. The commit write goes first, then an OPEN initialization, then a frame's first read, then a timer read; the loser waits a cycle. A read that waits sees the written value.
    * - A timer walk and a frame of the same space
@@ -827,15 +839,47 @@ Where requests meet
 Throughput
 ----------
 
-The decoder issues at most one descriptor per cycle. A descriptor that covers N packet numbers
-down to the walk floor holds its engine for ``ceil(N / WALK_WIDTH)`` cycles, at least one, and
-an engine takes a new frame's first descriptor in the cycle after the previous frame's last
-step, unless the new frame waits for a frame of its own connection or for an event slot. A
-frame of one range of up to 8 packets therefore takes one cycle when the engine has a copy of
-its space's largest acknowledged and its Largest Acknowledged is at most 5 above that copy
-(see "Walk floor"), and one connection can take such a frame every 3 cycles. Consecutive
-one-packet frames of a connection meet this, because the copy trails them by at most three.
-A frame in recovery takes one cycle more. With ``WALK_WIDTH`` of 8 and frames of four
-ranges spread over the engines, the array sustains at least 750 ranges per 1,000 core cycles
-(``ranges_per_kcycle``, the specification's figure). One-packet frames of two beats on one
-connection retire at the decoder's rate, 333 per 1,000 core cycles.
+The decoder issues at most one descriptor per cycle. Walk control takes one step per cycle, of
+``WALK_WIDTH`` packet numbers from the top of a descriptor down. A descriptor that covers N
+packet numbers down to the walk floor (its range and the gap below it, cut at the floor) takes
+``ceil(N / WALK_WIDTH)`` steps, at least one, and a frame in recovery takes one step more, an
+empty one ahead of the first. When its first descriptor is in the range port in cycle 0, with
+the range buffer empty and walk control idle, a frame takes its first step in cycle 1 unless a
+wait below holds it. It commits 6 cycles after its last step, and its event is offered on
+``evt_valid`` in the cycle after the commit when no earlier event of its engine waits. A new
+frame's first step can follow the previous frame's last step in the next cycle.
+
+A range of N packets holds its engine for ``ceil(N / WALK_WIDTH)`` cycles only when all of the
+following hold:
+
+- Its connection and space have a copy of the stored largest acknowledged (see "Walk floor").
+  Without one the walk covers the rest of the 32-number window, and a one-packet range takes 4
+  cycles at ``WALK_WIDTH`` 8. With more than eight connection and space pairs in use in turn,
+  no range has a copy.
+- Its top is at most ``WALK_WIDTH x ceil(N / WALK_WIDTH) - 3`` above the copy, because the
+  walk goes down to 2 below the stored largest. A one-packet range takes one cycle up to 5
+  above the copy, and a range of 6 to 8 new packets just above it takes two.
+- Its connection is not in recovery.
+- None of its steps waits.
+
+Each cycle of waiting or of a further step delays the frame's commit and event by one cycle.
+Any step waits one cycle while a SEND that is being applied writes one of its banks. A SEND
+never follows another SEND while a frame or walk is in progress, so this wait is never longer.
+A frame's first step also waits while:
+
+- a frame of its own connection is in S2 or S3, or in S4 with a packet 1 or 2 below its largest
+  left to the time threshold;
+- a command of its connection is in the sent port's apply stage;
+- the commit of an older frame of any connection (in S6) or an OPEN that is being applied
+  takes the context and per-space ports;
+- all four event slots are held by frames whose events have not yet left the event port.
+
+Walk control does not take a frame's first descriptor from the range buffer while a command of
+its connection is in the apply stage or a timer probe is in progress (at most 3 cycles), and a
+frame that arrives during a timer walk waits for the walk.
+
+Consecutive one-packet frames of a connection have their copy, because it trails them by at
+most three, and one connection can take such a frame every 3 cycles. With ``WALK_WIDTH`` of 8
+and frames of four ranges spread over the engines, the array sustains at least 750 ranges per
+1,000 core cycles (``ranges_per_kcycle``, the specification's figure). One-packet frames of
+two beats on one connection retire at the decoder's rate, 333 per 1,000 core cycles.

@@ -240,8 +240,9 @@ Tables
        each commit of its connection
    * - Walk floor
      - 8 x 31 bits
-     - flip-flops, connection, space and largest acknowledged bits 21:0 of the last eight
-       pairs to store one, replaced oldest first, dropped by an OPEN of their connection
+     - flip-flops, connection, space and largest acknowledged bits 21:0 of eight pairs that
+       stored one, rewritten in place by their pair, replaced in the order in which the pairs
+       got their copies, dropped by an OPEN of their connection
    * - Update stages
      - S5, S6, S7
      - gated registers of the frame summary, the context and the new state
@@ -271,7 +272,8 @@ cycle.
        apply stage; the context or per-space port is taken by a commit (a frame in S6) or an
        OPEN; or all four event slots are spoken for
    * - The first descriptor of a frame
-     - a command of its connection is in the sent port's apply stage
+     - a command of its connection is in the sent port's apply stage, or a timer probe is in
+       progress
    * - A sent-port command
      - a frame or walk of its connection is between walk control and commit (a timer walk
        from the probe's result), or a commit updates the flight map in this cycle
@@ -345,12 +347,52 @@ as in recovery when the commit opens a recovery period.
      - memory read
 
 From cycle 7 on, the second frame waits for nothing, and its own port-to-read latency sets
-the figure. The first-step cycles follow from the stalls above, and the top bench's
-``+test=one_cycle_range`` shows them in the spacing of the two frames' events (3, 3, 3, 4, 6,
+the figure. A memory read counts as done at the end of the cycle after the first step, when
+the row stands at the memory's output. The first-step cycles follow from the stalls above,
+and the top bench's ``+test=one_cycle_range`` shows them in the spacing of the two frames' events (3, 3, 3, 4, 6,
 6, 7 and 8 cycles for frames 1 to 8 cycles apart, run one-cycle-range).
 
-Later descriptors of one frame see the earlier ones through the pending masks. The bound holds
-for a frame of one step, which a one-packet range is once the walk floor (below) is known.
+Later descriptors of one frame see the earlier ones through the pending masks.
+
+These figures hold only when the first frame takes its first step in cycle 1 and walks one
+step, and when nothing but the first frame holds the second frame's first step. The first
+frame walks one step when its pair has a walk-floor copy, its connection is not in recovery,
+and its range ends at most 5 above the copy (see "Cycle costs"). Each cycle that its first
+step waits, for a bank that a SEND writes, for a commit or OPEN on the memory ports or for an
+event slot, and each further step of its walk, makes its commit and the second frame's view
+one cycle later. The second frame's first step waits in the same way, and then reads the
+state from the memory. The engine bench's ``+test=context_bound`` and ``+test=walk_cost``
+measure the cases below from the event port (run range-review). The customer's bound of 8
+cycles is missed in each case but the first, and the miss is open.
+
+.. list-table:: Committed state of a one-packet frame in a second frame of its connection,
+   both entering back to back, the first in P in cycle 0
+   :header-rows: 1
+
+   * - Other work
+     - First frame commits in cycle
+     - State seen, cycles after the first entered
+   * - none
+     - 7
+     - 8
+   * - a SEND of another connection applied in cycle 1
+     - 8
+     - 9
+   * - an OPEN of another connection applied in cycle 1
+     - 8
+     - 9
+   * - one-packet frames of two other connections just ahead
+     - 7
+     - 9, the second frame's first step held by three commits until cycle 7
+   * - four events waiting at the port, ``evt_ready`` low until cycle 4
+     - 11
+     - 12
+   * - no walk-floor copy of the pair (four steps)
+     - 10
+     - 11
+   * - connection in recovery (two steps)
+     - 8
+     - 9
 
 Cycle costs
 ~~~~~~~~~~~
@@ -359,17 +401,24 @@ Walk control ends a frame's walk at the step that reaches the walk floor, 2 belo
 largest acknowledged of the frame's space (Interface specification, section "Walk floor"). By
 sender rules 1 and 2 no packet further below can be in flight once a frame with that largest
 has committed, so nothing that the walk skips could be acknowledged or lost. The floor comes
-from ``u_walk_floor``, which keeps the largest stored by the last eight connection and space
-pairs to commit one, so a frame of another pair walks its whole window. Its copy may trail
-commits still in the pipeline, by three frames at most, so it holds 22 bits of the largest: the
-distance from a frame's Largest Acknowledged to the copy then stays below 4 x 2^19 for every
-frame that can commit, and the floor is never placed above the stored largest's. A timer
-walk's floor is 2 below its own largest, so it takes one step.
+from ``u_walk_floor``, which keeps eight copies of stored largest values, each with its
+connection and space. A commit that stores a largest rewrites its pair's copy in place, or
+else replaces the copy that was first given to a pair among the eight, so the order of
+replacement is the order of first storing and not of recent use. A frame of a pair without a
+copy walks its whole window, and with nine or more pairs storing in turn every frame does. A
+copy may trail commits still in the pipeline, by three frames at most, so it holds 22 bits of
+the largest: the distance from a frame's Largest Acknowledged to the copy then stays below
+4 x 2^19 for every frame that can commit, and the floor is never placed above the stored
+largest's. A timer walk's floor is 2 below its own largest, so it takes one step.
 
 A descriptor that covers N packet numbers above the floor (its range and the gap below it)
-holds walk control for ceil(N / ``WALK_WIDTH``) cycles, at least one. The descriptors of a
-frame tile at most 32 numbers, and ceil(a) + ceil(b) <= ceil(a + b) + 1, so a frame of d
-descriptors costs at most ceil(32 / ``WALK_WIDTH``) + d - 1 cycles.
+holds walk control for ceil(N / ``WALK_WIDTH``) cycles, at least one, when none of its steps
+waits (Interface specification, section "Throughput", lists the waits). A range of N packets
+meets the customer's ceil(N / 8) only when its pair has a copy, it is not in recovery, and its
+top is at most 8 x ceil(N / 8) - 3 above the copy. A range of 8 new packets just above the
+copy walks 11 numbers in two steps. The descriptors of a frame tile at most 32 numbers, and
+ceil(a) + ceil(b) <= ceil(a + b) + 1, so a frame of d descriptors costs at most
+ceil(32 / ``WALK_WIDTH``) + d - 1 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +432,12 @@ descriptors costs at most ceil(32 / ``WALK_WIDTH``) + d - 1 cycles.
    * - 1 one-packet range, at most 5 above the copy of its space's largest
      - 1
      - 2
+   * - 1 range of 8 new packets just above the copy
+     - 2
+     - 3
+   * - 1 one-packet range of a pair without a copy
+     - 4
+     - 8
    * - 1 descriptor over the whole window
      - 4
      - 8

@@ -64,7 +64,8 @@ flow of commit 68649f2.
 | Port registers' clock arrival | within 30 ps of the mean | engine 71.9 ps spread; top core_clk 107.6 ps in sign-off (7 of 699 over 60.2 ps); own check 219.0 to 766.4 ps over 712, a figure that counts the engines' clock pins without their insertion; cfg_clk 31.4 ps, time_clk 0.4 ps | engine-route-4; top-route-5 |
 | Channels, keep-out | at most 12 um; keep-out empty | 10.8 and 11.664 um; 16 signal nets cross the keep-out (`u_engine0`'s event link) | top-route-5 (`make check-final-top`) |
 | Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps (core_clk) and -149.1 ps (cfg_clk, `time_ready_reg` into the AXI read data); hold -32.0 ps at FF (the counters' clear index); in the shift mode the reset ports' synchronizer inputs miss hold by up to 136.2 ps | top-route-5 (`make flat-timing`) |
-| One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, b9595ba |
+| One-packet range holds the engine | 1 cycle | 1 cycle with a walk-floor copy and out of recovery (333 frames per 1,000 cycles against the decoder's 333); 4 cycles for a pair without a copy, 2 in recovery | one-cycle-range, 670b0c4; range-review |
+| Second range of a connection sees the first one's state | within 8 cycles | 8 cycles with no other work; 9 to 12 under other work, 11 without a copy, 9 in recovery (`make test-context-bound` fails) | range-review |
 | Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (24 checks pass; routing, drc, lvs, electrical open); top: SIGNOFF OPEN (22 checks pass, among them bench, gatesim, coverage, mutants, faults, equiv, crossings, structure, macros, parasitics, power; routing, ir, drc, lvs, slack, clocks, electrical, levels open); figures in `runs/signoff.csv` | engine-route-4 and top-route-5, both from a checkout of 68649f2 |
 
 ## What is closed and what is open
@@ -100,7 +101,9 @@ Open, each with its entry in `signoff/pending`, `runs/` or the review table:
   nets of `u_engine0`'s link.
 - **Engine**: 161 router violations (131 markers, 6 DRC markers, 20 LVS shorts), 21 pins over
   the slew limit, port registers' clock spread 71.9 ps.
-- A one-packet range walks the whole 32-number window (review row 17).
+- The 8-cycle context bound and ceil(N / 8) walk cycles per range hold only with a walk-floor
+  copy, out of recovery and with no other work in the engine (review rows 17, 33 and 34,
+  `runs/range-review.rst`).
 - Mutant survivors at the top: a serial-compare leaf of `u_engine2.u_step_accumulate`
   (`rtl/lre_engine_pkg.sv` line 120), a timer-scan term (`rtl/lre_timer_scan.sv` line 61)
   and bit 23 of engine 1's copy of `now` (`rtl/lre_timebase.sv` line 130). Each shows only
