@@ -530,3 +530,13 @@ global router's; DRC is the detailed router's count.
      -
      - engine 41,104 cells synthesized (38,444 before)
      - ``one-cycle-range.rst``
+   * - range-review
+     - both
+     - RTL engine bench and mutants, top bench and mutants (timer walk below a largest of 0 or 1)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``range-review.rst``
