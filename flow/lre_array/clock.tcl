@@ -212,13 +212,11 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_c
 # Buffer the long wires to registers that stand far from the rest of their group,
 # such as port registers at the pins: the tree builder left 142 clock pins over
 # 50 ps of slew at TT, up to 455 ps at the event port's flags (top-cts-16). The
-# trunk, taps and engine drivers are held, since their repeaters stand 70 um apart
-# by design: unheld, the repair put a buffer into every step of them and the latest
-# engine's registers came 181 ps later (top-cts-17)
-set trunk_nets [get_nets -quiet {clock_trunk_* clock_tap_* clock_repeater_* clock_engine_*}]
-set_dont_touch $trunk_nets
+# limit lies above the trunk's 70 um repeater step: at 60 um the repair put a buffer
+# into every step of the trunk and the engine drivers, and the latest engine's
+# registers came 181 ps later (top-cts-17). The repair cannot be kept off the trunk
+# by dont_touch, which stops it with RSZ-3006
 repair_clock_nets -max_wire_length $clock_max_wire_um
-unset_dont_touch $trunk_nets
 
 # ---------------------------------------------------------------------------
 # Balance the roots. The engines' registers count from the engine's clock pin plus

@@ -64,8 +64,9 @@ set gate_group_size 12
 # Gates under one root levelled to within this (flow/lre_array/roots.tcl)
 set gate_balance_tolerance_ps 15.0
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# Longest clock wire to a register; sign-off holds clock pins to 60 ps of slew at TT
-set clock_max_wire_um 60
+# Longest clock wire after the tree, above the trunk's repeater step; sign-off holds
+# clock pins to 60 ps of slew at TT
+set clock_max_wire_um 80
 # No port register balance here: with the registers behind clock gates spread over
 # 200 ps, chains of up to 27 delay cells at 701 port registers took hold at FF to
 # -747 ps in a trial on the placement of top-place-7
