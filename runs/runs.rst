@@ -540,3 +540,43 @@ global router's; DRC is the detailed router's count.
      -
      -
      - ``range-review.rst``
+   * - top-grid-1
+     - ``lre_array``
+     - grid trials on the floorplan of top-route-5, each engine at 41.15 mW
+     -
+     -
+     -
+     -
+     -
+     - drop 1.56% / 1.84% with the grid built (3.05% / 3.07% before)
+     - ``top-grid-1.rst``
+   * - top-place-25 / top-cts-16
+     - ``lre_array``
+     - RTL 0057a81; new grid, links fenced at their engines, clock nets on M6 and M7, roots balanced to the engines' port registers (route stage stopped)
+     - -301.6 placed; -407.9 after the tree
+     - -45,929; -109,349
+     - -39.7 after the tree
+     - 30,114 (7,502 gcells in the keep-out)
+     -
+     - 47,178 cells after the tree
+     - ``top-clock-1.rst``
+   * - top-place-27 / top-cts-17 / top-grt-17
+     - ``lre_array``
+     - merge tree; pair stages at the crossings, last stage between the east crossings (route stage stopped)
+     - -165.5 placed; -349.3 after the tree; -351.2 on the global routes
+     - -9,489; -39,081; -76,400
+     - -171.1 after the tree; -115.9 on the global routes
+     - 60,679 (50 gcells in the keep-out)
+     -
+     - 51,048 cells after the tree
+     - ``top-tree-1.rst``
+   * - top-place-28 / top-cts-18 / top-grt-18
+     - ``lre_array``
+     - last stage in the hub; long clock wires buffered above 80 um
+     - -165.5 placed; -262.4 after the tree; -272.3 on the global routes before repair
+     - -950.7; -28,080; -51,996
+     - -30.8 after the tree; -29.6 on the global routes
+     - 29,887 (25 gcells in the keep-out)
+     -
+     -
+     - ``top-tree-1.rst``

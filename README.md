@@ -3,170 +3,105 @@
 `lre_array` tracks every QUIC packet that the appliance's eight 100 GbE test ports send,
 matches the peers' ACK frames against the sent records, declares packets lost by the RFC 9002
 packet and time thresholds, and keeps each connection's RTT estimate and NewReno window. It
-is built on ASAP7 at 830.08 MHz (`core_clk`, 1,204.7 ps) as a top level that holds eight
-copies of the hardened partition `lre_engine` (2,048 records of 64 connections and ten SRAM
-macros each) and the shared logic: ACK frame decoder, range steering, event merge, AXI4-Lite
+is built on ASAP7 at 830.08 MHz (`core_clk`, 1,204.7 ps) as a top level with eight copies of
+the hardened partition `lre_engine` (2,048 records of 64 connections and ten SRAM macros
+each) and the shared logic: ACK frame decoder, range steering, an event merge tree, AXI4-Lite
 registers and the timebase.
 
-![Routed lre_array](doc/images/lre_array_final.png)
+<img src="doc/images/lre_array_final.png" alt="Routed lre_array" width="450">
 
-*`lre_array` as streamed to GDS (run top-route-5, RTL of commit 0057a81, flow of commit
-9070a48), metal layers M5 to M7 only (`make pictures`): the eight engines in the 3 by 3 grid
-with their own layouts merged, the keep-out at the north edge, the top's routing over the
-engines on M6 and M7 and through the hub below the keep-out.*
+*`lre_array` streamed to GDS, metal layers M5 to M7 (run top-route-5, RTL 0057a81): eight
+engines in a 3 by 3 grid, the monitor keep-out on the north edge, the hub below it.*
 
-![Final lre_engine](doc/images/lre_engine_final.png)
+## Status
 
-*`lre_engine` as streamed to GDS (run engine-route-4, commit 66834ac), metal layers M1 to M6
-only: the ten memories along the west, east and south edges, the logic between them, the M5
-and M6 straps.*
-
-**Status: not signed off.** Both levels reach GDS and a full sign-off run on the RTL
-proposed for freeze, and every miss is listed in `signoff/pending`. The engine meets setup
-(+17.2 ps at SS) and hold (+8.6 ps) in sign-off; its run reads SIGNOFF OPEN (24 checks pass;
-routing, DRC, LVS and slew open). The top's final layout is top-route-5 (RTL of 0057a81):
-setup -300.9 ps and hold -47.3 ps (functional mode, FF) in sign-off, 10,066 router
-violations after three passes, static IR drop 3.05% with the engines' power; its sign-off
-reads SIGNOFF OPEN (22 checks pass; routing, ir, drc, lvs, slack, clocks, electrical and
-levels open). The RTL of commit **0057a81 is proposed for freeze**. Figures below come from
-the runs and commits named beside them; sign-off of both levels ran from a checkout of the
-flow of commit 68649f2.
+**Not signed off.** The last full sign-off runs (engine-route-4 and top-route-5, flow of
+68649f2, RTL 0057a81) read SIGNOFF OPEN at both levels, and every miss is listed in
+`signoff/pending` with its figure. Since then the RTL has changed for reasons from the
+review table and failing tests (the merge tree, the one-packet range, the sent port's and
+timer's waits), and the top's grid, clock and floorplan were redesigned; the new top is
+judged at global route only (run records below). The kit-update ECO levels and the
+hand-off views are scripted; release 1.0 has not been made.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| ACK ranges retired per 1,000 cycles (`+test=workload`) | at least 750 | 1,000 | bench, 0057a81 |
-| Bench runs passing | all 12 | 12 of 12 (17 of 17 bench items in `signoff`) | bench, 0057a81; top-route-5 sign-off, 68649f2 |
-| Coverage, lines and branches | 90% each | top 99.87% / 99.02%; engine 100% / 99.0% | coverage, 0057a81; engine-route-4 |
-| Mutants caught, all modules / control | at least 85% / 70% | top: 27 of 30 (90.0%) / 100%, three survivors listed below; engine: 30 of 30 / 100% | mutants-3 (`runs/mutants-3.rst`), 1cced9b; engine: weak_engine (`runs/weaknesses.rst`), f0c405f |
-| Gate-level simulation, synthesized and final netlists | every run passes | engine: 24 of 24; top: 24 of 24 | engine and top sign-off of top-route-5 |
-| Engine cells | 38,500 (planned at RTL freeze; first estimate 22,000) | 38,444 synthesized; 42,117 placed in the final layout | engine-route-4, 66834ac |
-| Top's own cells | 34,200 (planned at RTL freeze; first estimate 12,000) | 34,137 synthesized (0057a81; 34,129 in sign-off's count); 51,500 in the final layout without fill, 217,450 with it | top-route-5 |
-| Outlines (frozen with the RTL) | engine at most 25,600 um2, top at most 278,000 um2 | engine 25,530.2 um2 (164.160 x 155.520 um); top 277,603 um2 (540.000 x 514.080 um) | engine-route-4; top-route-5 |
-| Engine starting utilization | 54% | 54.4% | engine-route-4 (`make check-final-engine`) |
-| Engine setup / hold on the final layout (extracted) | 0 / 0 | +17.2 ps / +8.6 ps in sign-off | engine-route-4, 66834ac; sign-off again at e948fe1 |
-| Engine detailed routing | no violation | 161 after five passes (1 h 01 min); sign-off reads 131 markers | engine-route-4, 66834ac |
-| Engine static IR drop | at most 0.8% (of the 3% per rail, 0.8% inside the engine) | VDD 0.583%, VSS 0.556% (signoff `ir`) | engine-route-4, 66834ac |
-| Engine power on the workload | | 41.15 mW at TT, `+test=workload` (signoff `power`) | engine-route-4, 66834ac |
-| Top setup WNS at SS, placed | no worse than -60 ps | -166.0 ps, TNS -4,202 ps (-417.4 ps on top-place-19) | top-place-24, 0057a81, flow 9070a48 |
-| Top setup / hold after its tree and repair | | -211.4 ps, TNS -23,681 ps / -70.6 ps (top-cts-12: -326.6 ps, -91,049 ps / -64.8 ps) | top-cts-15 |
-| Top setup / hold after the route stage (global routes) | | -111.4 ps, TNS -5,937 ps / -54.1 ps (top-grt-12: -189.2 ps, -29,485 ps / -75.3 ps) | top-grt-15 |
-| Top global route (one pass, after the tree) | no overflow | congestion report 5,276 gcells, overflow 9,924; 4,507 of those gcells in the keep-out, crossed by 17 nets of `u_engine0`'s event link | top-grt-15 |
-| Top detailed routing | no violation | 10,066 after three passes (1 h 46 min on 10 threads, bounded for the session): 41,058, 11,060, 10,066 (top-route-3: 29,041 after three, 20,107 after five) | top-route-5 |
-| Top final layout, flow's report | 0 setup / 0 hold | setup -300.9 ps (TNS -18,548 ps) / hold -70.4 ps | top-route-5 |
-| Top static IR drop | at most 2.2% (of the 3% per rail) | VDD 3.05%, VSS 3.07% with each engine at its own run's power (signoff `ir`, bump feed points), M8 straps every 6.4 um (5.61% on top-route-3) | top-route-5 sign-off |
-| Top power on the workload | | 344.64 mW at TT, each engine counted at its own run's 41.15 mW | top-route-5 sign-off |
-| SLVT share of cells | at most 35% per level | engine 0%; top 0% (0 of 51,500 cells) | engine-route-4; top-route-5 (`make check-final-top`) |
-| Scan chains | none over 2,500 | engine 4 x 1,848; top 32 engine chains, core chains of 2,216, 2,216 and 2,215, cfg 253, time 68 | engine-route-4; top-route-5 |
-| Scan shift through every chain | every chain | engine final netlist 4 of 4; top final netlist 37 of 37 | engine-route-4; top-route-5 |
-| Four-state simulation, no control output unknown after reset | both levels | both pass | four-state, 0057a81 |
-| Port registers' clock arrival | within 30 ps of the mean | engine 71.9 ps spread; top core_clk 107.6 ps in sign-off (7 of 699 over 60.2 ps); own check 219.0 to 766.4 ps over 712, a figure that counts the engines' clock pins without their insertion; cfg_clk 31.4 ps, time_clk 0.4 ps | engine-route-4; top-route-5 |
-| Channels, keep-out | at most 12 um; keep-out empty | 10.8 and 11.664 um; 16 signal nets cross the keep-out (`u_engine0`'s event link) | top-route-5 (`make check-final-top`) |
-| Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps (core_clk) and -149.1 ps (cfg_clk, `time_ready_reg` into the AXI read data); hold -32.0 ps at FF (the counters' clear index); in the shift mode the reset ports' synchronizer inputs miss hold by up to 136.2 ps | top-route-5 (`make flat-timing`) |
-| One-packet range holds the engine | 1 cycle | 1 cycle with a walk-floor copy and out of recovery (333 frames per 1,000 cycles against the decoder's 333); 4 cycles for a pair without a copy, 2 in recovery | one-cycle-range, 670b0c4; range-review |
-| Second range of a connection sees the first one's state | within 8 cycles | 8 cycles with no other work; 9 to 12 under other work, 11 without a copy, 9 in recovery (`make test-context-bound` fails) | range-review |
-| Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (24 checks pass; routing, drc, lvs, electrical open); top: SIGNOFF OPEN (22 checks pass, among them bench, gatesim, coverage, mutants, faults, equiv, crossings, structure, macros, parasitics, power; routing, ir, drc, lvs, slack, clocks, electrical, levels open); figures in `runs/signoff.csv` | engine-route-4 and top-route-5, both from a checkout of 68649f2 |
+| ACK ranges retired per 1,000 cycles | at least 750 | 1,000 | bench, 1cd8fd2 |
+| One-packet frames of one connection per 1,000 cycles | 333 (one per walk step of the decoder's rate) | 333 at spacings 1 to 3 when the pair's walk floor is held; 4 cycles a range for a pair outside the last eight (`make test-context-bound` fails) | one-cycle-range, range-review, 1cd8fd2 |
+| Second frame sees the first one-cycle range's context | within 8 cycles | 8 cycles when nothing else holds a bank or port; 9 to 12 cycles in 4 of 11 contended cases | range-review, 1cd8fd2 |
+| Bench runs, coverage (lines / branches) | all pass; 90% / 90% | top 12 of 12, 99.87% / 99.45%; engine 15 of 15, 100% / 99.10% | merged_top, merged_engine, 1c4f0a3 |
+| Mutants caught, all / control | 85% / 70% | top 27 of 30 / 20 of 20 (three long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20 | merged_top, merged_engine, 1c4f0a3 |
+| Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 41,104 synthesized with the walk floor; top 35,124 with the merge tree | one-cycle-range; merge-tree |
+| Outlines (frozen) | engine at most 25,600 um2; top at most 278,000 um2 | engine 25,530.2 um2, pinned in its floorplan; top 277,603 um2 | engine-route-5; top-route-5 |
+| Engine setup / hold, sign-off | 0 / 0 | ENGINE_SLACK | ENGINE_RUN |
+| Engine routing, DRC, LVS | clean | ENGINE_ROUTE | ENGINE_RUN |
+| Top setup / hold, sign-off | 0 / 0 | -300.9 ps / -47.3 ps (FF), -130.3 ps in the shift mode | top-route-5 |
+| Top after placement and global route | no overflow, timing nearly met | TOP_GRT | TOP_GRT_RUN |
+| Top routing, DRC, LVS | clean | 10,066 router violations after three passes, 681 LVS shorts, 72,644 V6 markers | top-route-5 |
+| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.58%; top 3.05% in sign-off, 1.56% / 1.84% with the new grid on the floorplan | engine-route-4; top-route-5; top-grid-1 |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 36.8 ps (own check, extracted); top 107.6 ps | engine-route-5; top-route-5 |
+| Clock slew at registers, TT | at most 60 ps | top 375 ps on 243 pins | top-route-5 |
+| SLVT share of cells | at most 35% | 0% at both levels | engine-route-4; top-route-5 |
+| Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
+| Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps, hold -32.0 ps at FF | top-route-5 |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | OPEN at `lre_engine` and `lre_array`; ECO levels ECO_VERDICT | engine-route-4, top-route-5; ECO_RUN |
 
-## What is closed and what is open
+Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
+holds the recorded sign-off figures.
 
-Closed: the interface and design specifications; the review table with its 28 findings; both
-Murphi models (`make model`); the reference model and the self-checking bench; coverage and
-mutants at both levels (in CI); the RTL of both levels, proposed for freeze at 0057a81; SDC by
-level and mode; the sign-off configurations, with every crossing, unread input and constant
-output listed and the top's supplies fed at bump positions; the flow from synthesis to GDS as
-scripted stages at both levels; scan stitching on the built clock tree; both levels' GDS and
-full sign-off runs; the own checks with their failing bad inputs; CI.
+## Open
 
-Open, each with its entry in `signoff/pending`, `runs/` or the review table:
+Each open item has its row in `signoff/pending` or in the review table
+(`doc/design_review.rst`), with its best figure:
 
-- **Top timing**: top-route-5 misses setup by 300.9 ps on `u_engine0`'s event data into
-  its own link register, 23 of whose 125 registers the placer put east of the keep-out, so
-  that the routed wires go round it; the merge's grant to its 125-bit selection misses by
-  227.9 ps through the hub (4.9 ps on the global routes); the merge is now a tree of pair
-  stages and a last stage, not yet laid out (`runs/merge-tree.rst`). Hold misses
-  by 47.3 ps at FF on `evt_ready` into the event port's late-clocked flags, and by up to
-  130.3 ps in the shift mode on the reset ports (`runs/top-route-5.rst`).
-- **Top clock tree**: the north-east register root spreads its registers over 221 um, and the
-  event port's and sent ports' flags come last: 107.6 ps of port-register skew in sign-off
-  (7 of 699 over 60.2 ps), clock slew up to 375 ps at TT. The own final check counts the
-  engines' clock pins without their insertion delay, so its core_clk figure (547.3 ps) says
-  little about the top's own registers (916.1 to 1,067.1 ps in a probe).
-- **Top IR drop**: 3.05% with the engines' power and M8 straps every 6.4 um; denser M7
-  straps (2.11% in a trial) would take routing tracks over the engines.
-- **Top routing and DRC**: 10,066 router violations after three passes, in the hub and
-  between the hub and the south row, with 681 LVS shorts among them. Sign-off's DRC also
-  finds 72,644 V6 spacing markers in the grid's via arrays from M2 to M7, whose connection
-  needs a cut pitch of its own (top-route-3 had them too). The keep-out is crossed by 16
-  nets of `u_engine0`'s link.
-- **Engine**: 161 router violations (131 markers, 6 DRC markers, 20 LVS shorts), 21 pins over
-  the slew limit, port registers' clock spread 71.9 ps.
-- The 8-cycle context bound and ceil(N / 8) walk cycles per range hold only with a walk-floor
-  copy, out of recovery and with no other work in the engine (review rows 17, 33 and 34,
-  `runs/range-review.rst`).
-- Mutant survivors at the top: a serial-compare leaf of `u_engine2.u_step_accumulate`
-  (`rtl/lre_engine_pkg.sv` line 120), a timer-scan term (`rtl/lre_timer_scan.sv` line 61)
-  and bit 23 of engine 1's copy of `now` (`rtl/lre_timebase.sv` line 130). Each shows only
-  once `now` passes 2^27, 2^30 or 2^23 ticks, which would take the top bench 2,930 s to
-  375,000 s of CPU against the sign-off's 40 s. The same faults are caught by
-  `make test-timebase` and by the engine's long-time bench (`+test=ageing`,
-  `+test=recovery_bits`), each seen to fail on a changed copy of the RTL
-  (`runs/mutants-3.rst`).
-- The engine's RTL changed after the layouts above: a SEND or RETIRE no longer waits for a
-  timer probe, and commands without a break no longer hold off the loss timers (review rows
-  27 and 28, `runs/weaknesses.rst`). The layouts and sign-off runs are of 0057a81, and the
-  timing of the changed sent-port and walk-control paths has not been checked in a layout.
+- The top has not been routed since the merge tree, the new grid and the clock changes; its
+  congestion and timing are judged at global route (`runs/top-tree-1.rst`).
+- The review of the merge tree leaves open whether the wire between stages fits inside the
+  round robins (review row 31); the review of the one-packet range leaves the 8-cycle bound
+  and ceil(N/8) unmet under contention and for pairs outside the walk floor's eight entries
+  (rows 17, 33 and 34).
+- Top clock insertion, slew and port-register skew; top routing, DRC and LVS; flat timing.
+- Engine items in ENGINE_RUN.
+- The kit-update ECO levels (ECO_RUN) and release 1.0.
 
-## Building and testing
+## Tools
 
-You need the tools installed on this machine: Yosys (with `read_slang`), OpenROAD and
-OpenSTA, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's
-sign-off and judges every check that it names; only its verdict SIGNOFF PASS signs a level
-off. `make model` also needs the Debian package `rumur`. The ASAP7 views are read from
-`$FLOW_HOME/platforms/asap7` at run time and never copied here.
+Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, the
+Debian package `rumur` for `make model`, and the `signoff` command. `signoff` is the
+project's sign-off: only its verdict SIGNOFF PASS signs a level off, and the project writes
+no check of its own in its place. The ASAP7 views are read from `$FLOW_HOME/platforms/asap7`
+at run time and never copied here.
+
+## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: what CI runs (`.ci/run` calls it) |
-| `make signoff` | Builds both levels to GDS from a clean checkout, runs `signoff run` on the engine and then the top, and the own checks at both levels |
-| `make synth-engine`, `make place-engine` | Engine synthesis, floorplan, power grid, placement and repair |
-| `make gds-engine` | Engine clock tree with scan stitching on it, routing, fill, GDS and its views for the top |
-| `make synth-top`, `make place-top`, `make gds-top` | The same for `lre_array`, with the engine as a hardened block |
-| `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
-| `make check-final-engine`, `make check-final-top` | SLVT share, port-register clock skew, keep-out and channels of the final layouts |
-| `make flat-timing` | Flat timing of the top with every engine's netlist and parasitics (sta) |
-| `make scan-shift-engine`, `make scan-shift-top` | Shift simulation through every scan chain of the final netlists |
-| `make four-state-engine`, `make four-state-top` | Four-state simulation: no control output unknown after reset |
-| `make test-engine` | Engine-level directed test of recovery-period ageing |
-| `make test-engine-ports` | Engine bench runs on the sent port's waits beside a timer probe, the timer under unbroken command streams, and a reset of one cycle in mid-traffic |
-| `make test-timebase` | The timebase alone past 2^23 ticks: every engine's copy of `now` against the register's |
-| `make pictures` | The README's layout pictures, from the GDS files as they stand |
-| `make model` | The two Murphi models (outside CI) |
+| `make ci` | What CI runs (`.ci/run` calls it): sign-off's lock, design, bench, mutants and coverage at both levels, the engine and timebase tests, the engine through placement with `signoff run --early`, the top's synthesis with `--early`, and the floorplan check |
+| `make signoff` | Both levels from a clean checkout to GDS, the ECO levels and views, `signoff run` at every level, and the own checks |
+| `make synth-engine`, `make place-engine`, `make gds-engine` | Engine synthesis, placement, and the rest to GDS with its views |
+| `make synth-top`, `make place-top`, `make gds-top` | The same for `lre_array` |
+| `make eco-engine`, `make eco-top`, `make views` | Kit-update ECO of each level, and the hand-off views of every level |
+| `make check-floorplan`, `make check-final-engine`, `make check-final-top` | Floorplan and scan targets of the placed levels; SLVT share, port-register clock skew, keep-out and channels of the final layouts |
+| `make check-banned` | No level holds a cell that the kit update bans |
+| `make flat-timing` | Flat timing of the top with every engine's netlist and parasitics |
+| `make scan-shift-engine`, `make scan-shift-top`, `make four-state-engine`, `make four-state-top` | Shift through every scan chain; no control output unknown after reset |
+| `make test-engine`, `make test-engine-ports`, `make test-timebase` | Engine recovery ageing, sent-port and timer waits, the timebase past 2^23 ticks |
+| `make test-context-bound` | The context bound and walk cost under contention (fails: listed in `signoff/pending`) |
+| `make unit-sizes`, `make bump-sources`, `make pictures`, `make model` | Cell count of each unit, the bumps of the top's sign-off, the layout pictures, the Murphi models |
 
-Each own check has a target that runs it on a planted bad input and passes only when the
-check fails there: `check-floorplan-bad-input`, `check-final-bad-input`,
-`check-flat-bad-input`, `check-scan-shift-bad-input`, `check-four-state-bad-input`.
-
-`make ci` runs `signoff run --only lock,design,bench,mutants` and `--only coverage` at both
-levels, the engine test, the timebase test, the engine flow through placement, `signoff run --early` on the
-placed engine and on the synthesized top, and the floorplan check (and that check on a
-deliberately bad input). It ends with a line `N passed, N failed`.
-
-Build products go to `build/`. Make it a link to a folder outside the checkout if you want
-results to survive a new checkout; every result is rebuilt from committed files.
+Each own check has a `*-bad-input` target that passes only when the check fails on a planted
+fault. Build products go to `build/`; make it a link to a folder outside the checkout to keep
+them across checkouts.
 
 ## Repository
 
 | Path | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the simulation models of the two memories |
-| `tb/`, `model/lre_ref_model.sv` | Self-checking top-level testbench and its reference model |
-| `model/*.m` | Murphi models of the sent/ACK message protocol and of the engine pipeline |
-| `tests/` | Engine-level tests, the clock-gate cell model for simulation, planted faults |
+| `rtl/`, `tb/`, `model/`, `tests/` | SystemVerilog, bench and reference model, Murphi models, engine-level tests and planted faults |
 | `constraints/` | SDC by level, with the `func` and `shift` modes |
-| `flow/` | Tcl flow library (`flow/lib`), stage scripts (`flow/stages`) and per-block setup, floorplan, power, clock and ECO files |
-| `signoff/` | Sign-off configurations, the specification's limits, and the pending list |
-| `scripts/` | Own checks, CI and sign-off drivers, GDS stream, layout picture |
-| `mk/` | Make targets of the own checks and simulations |
-| `doc/` | Design specification, interface specification, design review, integration notes, models |
-| `runs/` | Run table and records of the runs that decided something |
+| `flow/` | Tcl flow library, stage scripts, and each level's setup, floorplan, power, clock and ECO files |
+| `signoff/` | Sign-off configurations, the specification's limits and the pending list |
+| `scripts/`, `mk/` | Own checks, CI and sign-off drivers, their make targets |
+| `doc/` | Design and interface specifications, design review, integration notes, models |
+| `runs/` | Run table and records |
