@@ -74,6 +74,13 @@ check clock {
     set parasitics "extracted by the kit's rules"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    # Read the extraction back through a SPEF: extract_parasitics alone leaves the
+    # timer with no wire capacitance, which put the engine's port registers 150 ps
+    # early and 71.9 ps apart instead of 36.8 (runs/engine-route-5.rst)
+    set spef_file [file join [file dirname $final_db] check_final_[pid].spef]
+    write_spef $spef_file
+    read_spef $spef_file
+    file delete $spef_file
   } else {
     set parasitics "estimated from placement"
     estimate_parasitics -placement
