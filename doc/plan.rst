@@ -535,8 +535,9 @@ Engine floorplan
 Outline
 ~~~~~~~
 
-The core's area comes from the 54% starting utilization, its shape from an aspect ratio of
-140 to 149, and its width must hold the south row of macros with its logic gaps. The core is
+The outline is fixed in the floorplan script at the core that the synthesis of the frozen
+RTL gave at 54% starting utilization, with an aspect ratio of 140 to 149. A later netlist
+keeps it, and the floorplan stage prints its starting utilization against 54%. The core is
 set on a grid of 0.432 um across (the M4 pin tracks of the macros) and 2.16 um up (8 rows),
 and sits inside the outline with margins of 0.864 um and 2.16 um.
 
@@ -557,36 +558,26 @@ and sits inside the outline with margins of 0.864 um and 2.16 um.
      - 7,876.26 um2
      - 9 x 702.24 + 1,556.10
    * - Standard-cell area after scan swap
-     - 4,634.7 um2 (estimate)
-     - trial mapping of the RTL at SS, every flop at the area of ``SDFHx1`` (0.3645 um2);
-       replaced by the first synthesis of the flow
+     - 5,479 um2
+     - synthesis of the frozen RTL, 38,444 cells
    * - Core area at 54%
-     - 23,168 um2
-     - (7,876.26 + 4,634.7) / 0.54
-   * - Minimum core width
-     - 148.15 um
-     - 5 x 16.72 + 33.25 + 3 x (10 + 0.432)
+     - 24,732 um2
+     - (7,876.26 + 5,479) / 0.54
    * - Core width
-     - 157.25 um
-     - (23,168 x 149 / 140)^0.5 = 157.03, up to the 0.432 um grid
+     - 162.432 um
+     - (24,732 x 149 / 140)^0.5 = 162.24, up to the 0.432 um grid
    * - Core height
-     - 146.88 um
-     - 23,168 / 157.25 = 147.34, to the 2.16 um grid
-   * - Utilization
-     - 54.2%
-     - 12,510.96 / (157.25 x 146.88)
+     - 151.200 um
+     - 24,732 / 162.432 = 152.26, to the 2.16 um grid
+   * - Starting utilization
+     - 54.4%
+     - 13,355 / (162.432 x 151.200)
    * - Outline
-     - 158.98 x 151.20 um
-     - core and margins
-   * - Logic gap in front of each pin edge of the south row
-     - 13.47 um
-     - (157.25 - 2 x 16.72 - 3 x 16.72 - 33.25) / 3
+     - 164.160 x 155.520 um, 25,530.2 um2
+     - core and margins, against the goal of at most 25,600 um2
    * - Side column
      - 126.0 um
      - 3 x 42.0, under the core height
-
-The width binds only if the cells come out smaller than estimated: below 3,260 um2 of cells
-the core grows wider than the aspect ratio asks, to keep every logic gap at 10 um.
 
 Macros
 ~~~~~~
@@ -597,8 +588,14 @@ above the south row stays open to the middle. The south row holds three facing p
 logic gaps: the west column's lowest bank and bank 6, bank 7 and the per-space memory, and
 the context memory and the east column's lowest bank. Backs that face no pins abut.
 
-.. list-table:: Macro positions (lower-left corner in the core, um, before snapping to the
-   grid)
+The gaps are not equal. Bank 7 and the per-space memory bring 278 pins into the middle gap,
+and the per-space logic is placed there as well, so every wire of the gap leaves through its
+north end. With three gaps of 15.2 um the global router overflowed at that end, and the
+detailed router left 40 violations there (run engine-route-4). Bank 6 faces bank 2 only
+along its upper half, and its gap held almost no cells. The west gap is therefore 10.93 um,
+the east gap 14.70 um, and the middle gap takes the rest, 19.57 um.
+
+.. list-table:: Macro positions (lower-left corner in the core, um)
    :header-rows: 1
    :widths: 34 26 8 32
 
@@ -607,29 +604,29 @@ the context memory and the east column's lowest bank. Backs that face no pins ab
      - Orient
      - Pins face
    * - ``u_ring.gen_bank[0..2].u_bank``
-     - 0; 103.68, 60.48, 17.28
+     - 0; 108.00, 64.80, 21.60
      - MY
      - east, the compare row
    * - ``u_ring.gen_bank[3..5].u_bank``
-     - 140.53; 103.68, 60.48, 17.28
+     - 145.584; 108.00, 64.80, 21.60
      - R0
      - west, the compare row
    * - ``u_ring.gen_bank[6].u_bank``
-     - 30.19, 0
+     - 27.648, 0
      - R0
-     - west, bank 2 across a gap
+     - west, bank 2 across the west gap
    * - ``u_ring.gen_bank[7].u_bank``
-     - 46.91, 0
+     - 44.496, 0
      - MY
-     - east, the per-space memory across a gap
+     - east, the per-space memory across the middle gap
    * - ``u_space_memory``
-     - 77.10, 0
+     - 80.784, 0
      - R0
-     - west, bank 7 across a gap
+     - west, bank 7 across the middle gap
    * - ``u_context_memory``
-     - 93.82, 0
+     - 97.632, 0
      - MY
-     - east, bank 5 across a gap
+     - east, bank 5 across the east gap
 
 The flight map and the compare row fill the middle, between the columns and above the south
 row. Walk control and lane setup sit near the ring banks' address pins, and the update stages

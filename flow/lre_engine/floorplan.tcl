@@ -16,16 +16,22 @@ set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / 1000.0}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / 1000.0}]
 set context_width [expr {[[$context_memory getMaster] getWidth] / 1000.0}]
 
-# Size the core for the starting utilization at an aspect ratio of 149 to 140, but
-# no narrower than five banks, the context memory and three 10 um logic gaps
+# Outline frozen with the RTL: the core that 54% starting utilization gave the
+# frozen netlist. A later netlist keeps it and reports its own utilization.
+set core_width 162.432
+set core_height 151.200
 lassign [cell_areas] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set minimum_width [expr {5 * $bank_width + $context_width + 3 * (10 + $grid_x)}]
-set core_width [expr {max(sqrt($core_area / $aspect_ratio), $minimum_width)}]
-set core_width [expr {$grid_x * ceil($core_width / $grid_x)}]
-set core_height [expr {$grid_y * round($core_area / $core_width / $grid_y)}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: starting utilization %.1f%% against the specification's %.0f%%" \
+  [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+set minimum_width [expr {5 * $bank_width + $context_width + 3 * (10 + $grid_x)}]
+if {$core_width < $minimum_width} {
+  error "floorplan: core width $core_width is under the south row's $minimum_width"
+}
+
+# Create the outline
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -53,22 +59,30 @@ if {$core_height < 3 * ($bank_height + $grid_y)} {
 set y $core_height
 for {set row 0} {$row < 3} {incr row} {
   set y [lindex [place_memory [lindex $banks $row] 0 [expr {$y - $bank_height}] MY] 1]
-  place_memory [lindex $banks [expr {$row + 3}]] [expr {$core_width - $bank_width}] $y R0 floor
+  set east_column [lindex [place_memory [lindex $banks [expr {$row + 3}]] [expr {$core_width - $bank_width}] $y R0 floor] 0]
 }
 
-# South edge, west to east: bank 6 faces the west column across a logic gap,
-# bank 7 and the per-space memory face each other, and the context memory faces
-# the east column; unfaced backs abut
-set south_width [expr {3 * $bank_width + $context_width}]
-set logic_gap [expr {($core_width - 2 * $bank_width - $south_width) / 3}]
-if {$logic_gap < 10} {
-  error "floorplan: logic gap [format %.2f $logic_gap] um between facing memories is under 10 um"
+# South edge: bank 6 faces the west column across the west gap, and bank 7 backs
+# onto it; the context memory faces the east column across the east gap, and the
+# per-space memory backs onto it. Bank 7 and the per-space memory face each other
+# across the middle gap, which takes the rest of the width. With three equal gaps
+# of 15.2 um, the middle one held their 278 pins and the per-space logic, and global
+# routing overflowed at its mouth (runs/engine-route-5.rst); the west gap held
+# almost no cells, since bank 6 faces bank 2 only along its upper half.
+set west_gap 10.8
+set east_gap 14.7
+set bank_6 [lindex [place_memory [lindex $banks 6] [expr {$bank_width + $west_gap}] 0 R0] 0]
+set bank_7 [lindex [place_memory [lindex $banks 7] [expr {$bank_6 + $bank_width}] 0 MY] 0]
+set context [lindex [place_memory $context_memory [expr {$east_column - $east_gap - $context_width}] 0 MY floor] 0]
+set space [lindex [place_memory $space_memory [expr {$context - $bank_width}] 0 R0 floor] 0]
+set gaps [list [expr {$bank_6 - $bank_width}] [expr {$space - $bank_7 - $bank_width}] \
+  [expr {$east_column - $context - $context_width}]]
+foreach gap $gaps {
+  if {$gap < 10} {
+    error "floorplan: logic gap [format %.2f $gap] um between facing memories is under 10 um"
+  }
 }
-set x [lindex [place_memory [lindex $banks 6] [expr {$bank_width + $logic_gap}] 0 R0] 0]
-set x [lindex [place_memory [lindex $banks 7] [expr {$x + $bank_width}] 0 MY] 0]
-set x [lindex [place_memory $space_memory [expr {$x + $bank_width + $logic_gap}] 0 R0] 0]
-place_memory $context_memory [expr {$x + $bank_width}] 0 MY
-puts [format "floorplan: logic gap between facing memories %.2f um" $logic_gap]
+puts [format "floorplan: logic gaps between facing memories %.2f, %.2f and %.2f um" {*}$gaps]
 
 source flow/lre_engine/pins.tcl
 

@@ -3,7 +3,8 @@
 set design lre_engine
 set build_dir build/lre_engine
 set sdc_file constraints/lre_engine.sdc
-set thread_count 4
+# Threads pinned for every stage of this level
+set thread_count 6
 
 # Synthesis
 set rtl_files [lsort [glob rtl/*_pkg.sv]]
@@ -14,13 +15,12 @@ set block_views {}
 
 # Floorplan
 set target_utilization 0.54
-set aspect_ratio [expr {140.0 / 149.0}]
 set signal_layers {M2 M5}
 set pin_layer M5
 set tap_distance 25
 
 # Placement
-set place_thread_count 8
+set place_thread_count 6
 set place_density 0.62
 # A site of padding on each side and routability-driven placement: packed edge to
 # edge, the logic between the memories filled 70% to 90% of each 10 um bin and
@@ -54,7 +54,7 @@ set clock_layers {M2 M5}
 # routing spent over 45 minutes in extra iterations; at 0.1 it ended in 34 s, but its
 # guides then packed the dense logic that the detailed router could not clear
 set route_adjustments {M2-M3 0.3 M4-M5 0.2}
-set route_thread_count 10
+set route_thread_count 6
 # The router is bounded to five passes (iterations 0 to 4), so that a run that stops
 # converging still reaches the final stage with its violations listed. On the
 # unpadded placement each pass took 40 to 55 minutes (runs/engine-route-2.rst).
