@@ -28,6 +28,10 @@ set place_density 0.62
 set place_padding 1
 set place_options {-routability_driven}
 set buffer_inputs 1
+# Port buffers of a real drive: left to buffer_ports, the ports got the delay cell
+# HB3xp67, which then drove cfg registers 74 um from their pins at 400 ps of slew
+# (runs/engine-route-5.rst)
+set port_buffer_cell BUFx4_ASAP7_75t_R
 # Output buffers at the pins: without them an engine's sent_ready left its register
 # with 557.6 ps of slew into the top's wire (runs/top-place-8.rst)
 set buffer_outputs 1
@@ -54,6 +58,9 @@ set clock_layers {M2 M5}
 # routing spent over 45 minutes in extra iterations; at 0.1 it ended in 34 s, but its
 # guides then packed the dense logic that the detailed router could not clear
 set route_adjustments {M2-M3 0.3 M4-M5 0.2}
+# Repair slew on the global routes to 15% under the limit: the extracted wires
+# of five long repair nets came out 25 to 70 ps over what the routes estimated
+set route_slew_margin 15
 set route_thread_count 6
 # The router is bounded to five passes (iterations 0 to 4), so that a run that stops
 # converging still reaches the final stage with its violations listed. On the

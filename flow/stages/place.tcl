@@ -38,11 +38,15 @@ report_stage 4_place_global
 
 # Buffer the inputs where the level asks, so that no input port meets logic directly,
 # and the outputs, so that a port register's wire to its pin is driven at the pin
+set port_options {}
+if {[info exists port_buffer_cell]} {
+  lappend port_options -buffer_cell $port_buffer_cell
+}
 if {$buffer_inputs} {
-  buffer_ports -inputs
+  buffer_ports -inputs {*}$port_options
 }
 if {[info exists buffer_outputs] && $buffer_outputs} {
-  buffer_ports -outputs
+  buffer_ports -outputs {*}$port_options
 }
 buffer_block_outputs BUFx4_ASAP7_75t_[kit_vt_suffix [lindex $vts 0]]
 global_connect

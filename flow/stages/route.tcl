@@ -33,6 +33,9 @@ set design_options {}
 if {[info exists route_max_wire_um]} {
   lappend design_options -max_wire_length $route_max_wire_um
 }
+if {[info exists route_slew_margin]} {
+  lappend design_options -slew_margin $route_slew_margin
+}
 repair_design {*}$design_options
 if {![info exists route_repair_setup] || $route_repair_setup} {
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
