@@ -357,13 +357,19 @@ proc move_off_blocks {halo_um} {
 }
 
 # Pad every cell by the level's number of sites on each side, for the global and
-# detailed placers alike; a level without one packs cells edge to edge
+# detailed placers alike, and the level's listed masters by their own number; a
+# level without one packs cells edge to edge
 proc apply_padding {} {
   set sites 0
   if {[info exists ::place_padding]} {
     set sites $::place_padding
   }
   set_placement_padding -global -left $sites -right $sites
+  if {[info exists ::place_padding_masters]} {
+    dict for {master master_sites} $::place_padding_masters {
+      set_placement_padding -masters $master -left $master_sites -right $master_sites
+    }
+  }
 }
 
 # Legalize; a level with blocks first moves cells off them

@@ -26,6 +26,10 @@ set place_density 0.62
 # edge, the logic between the memories filled 70% to 90% of each 10 um bin and
 # the detailed router left 5,710 violations after three passes (runs/engine-route-2.rst)
 set place_padding 1
+# Clock gates and clock buffers get 8 sites a side: the 64 flight-map gates, their
+# root buffers and the four leaf buffers of each row stood in five tight piles
+# (runs/engine-route-5.rst)
+set place_padding_masters {ICGx2_ASAP7_75t_R 8 BUFx12f_ASAP7_75t_L 8}
 set place_options {-routability_driven}
 set buffer_inputs 1
 # Port buffers of a real drive: left to buffer_ports, the ports got the delay cell
