@@ -2,7 +2,8 @@
 
 # Run from the project's root: LEVEL=lre_array openroad -no_init -exit scripts/check_final.tcl
 # FINAL_DB names another database, for example a damaged copy, SPEF its
-# parasitics at the slow corner, and FLOORPLAN_DB another engine floorplan.
+# parasitics, FLOORPLAN_DB another engine floorplan, and CORNER (ss, tt or ff)
+# the corner of the clock check, ss unless set.
 source flow/lib/kit.tcl
 source flow/lib/session.tcl
 source flow/lib/balance.tcl
@@ -55,13 +56,14 @@ check slvt {
     [format "%d of %d cells SLVT, %.1f%% against the specification's 35%%" $slvt $cells [expr {100 * $share}]]
 }
 
-# Clock arrival at the port registers, at the slow corner with the clocks as built
+# Clock arrival at the port registers, at one corner with the clocks as built
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 check clock {
-  foreach file [concat [kit_cell_liberty SS {LVT RVT SLVT}] [kit_macro_liberty $macro_masters]] {
+  foreach file [concat [kit_cell_liberty [string toupper $corner] {LVT RVT SLVT}] [kit_macro_liberty $macro_masters]] {
     read_liberty $file
   }
   foreach view $block_views {
-    read_liberty build/$view/views/${view}_slow.lib
+    read_liberty build/$view/views/${view}_[dict get $corner_roles $corner].lib
   }
   set ::clock_tree_built 1
   read_constraints
@@ -97,7 +99,7 @@ check clock {
   }
   set limit [expr {[info exists port_skew_limit_ps] ? $port_skew_limit_ps : 60.0}]
   set origin [expr {[info exists port_skew_limit_ps] ? "port_skew_limit_ps of $design" : "default"}]
-  puts "check_final: clock parasitics $parasitics, skew limit $limit ps ($origin)"
+  puts "check_final: clock at $corner, parasitics $parasitics, skew limit $limit ps ($origin)"
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     if {![dict exists $arrivals $clock]} {
       verdict clock/$clock 0 "no port register found"

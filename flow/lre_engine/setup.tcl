@@ -52,6 +52,10 @@ set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_delay_stage_ps 19.0
 set port_balance_tolerance_ps 15.0
 set setup_margin 10
+# Hold inside the engine reads 4 to 6 ps worse in flat timing than alone, so the
+# final layout must keep at least 6 ps. At 20 ps, 6,960 endpoints, most of them
+# scan shift hops, fell under the margin after the tree against 2,344 at 15, and
+# repair added 6,000 cells (runs/engine-route-5.rst)
 set hold_margin 15
 
 # Routing. Clocks restricted to M4 and M5 sent global routing into 25 and more
