@@ -25,6 +25,19 @@ proc scan_clock_port {net} {
   error "scan stitch: clock net $start reaches no clock port"
 }
 
+# Whether a flop's clock passes a clock gate on its way from the port
+proc scan_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[set driver [scan_net_driver $net]] ne "NULL"} {
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return 1
+    }
+    set net [[$cell findITerm [expr {[$cell findITerm A] ne "NULL" ? "A" : "CLK"}]] getNet]
+  }
+  return 0
+}
+
 # Net behind a run of buffers, and the input pin that ends the run
 proc scan_source {net load} {
   while {[set driver [scan_net_driver $net]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -164,6 +177,22 @@ proc stitch_scan_chains {order_file} {
       set size [expr {$total / $count + ([lsearch $chains $index] < $total % $count)}]
       set chain [lrange $order 0 $size-1]
       set order [lrange $order $size end]
+
+      # Begin and end the chain on flops of the ungated tree, the nearest ones in
+      # from each end. The first and last flops sit on the scan ports, so they count
+      # among the port registers, and gated ones there came out 30 to 45 ps from the
+      # rest (runs/engine-route-5.rst)
+      set gated [lmap inst $chain {scan_gated $inst}]
+      set first [lsearch -exact $gated 0]
+      if {$first > 0} {
+        set chain [linsert [lreplace $chain $first $first] 0 [lindex $chain $first]]
+        set gated [linsert [lreplace $gated $first $first] 0 0]
+      }
+      set last [lsearch -exact [lreverse $gated] 0]
+      if {$last > 0} {
+        set index_last [expr {[llength $chain] - 1 - $last}]
+        set chain [concat [lreplace $chain $index_last $index_last] [list [lindex $chain $index_last]]]
+      }
 
       # Move synchronizer first stages off the end; their output must not reach a port
       for {set moved 0} {[string match *sync*.stage1* [[lindex $chain end] getName]] && $moved < $size} {incr moved} {

@@ -16,8 +16,14 @@ source flow/$design/clock.tcl
 apply_padding
 legalize
 
+# Stitch the scan chains leaf by leaf of the tree. Stitched by location before the
+# tree, 70% of the engine's shift hops crossed leaves, and 4,666 of them were under
+# the hold margin at FF (runs/engine-route-2.rst)
+stitch_scan_chains $build_dir/reports/scan_chains.txt
+
 # Bring the port registers of each clock within the specification's skew where the
-# level asks, timed with the clocks propagated
+# level asks, timed with the clocks propagated. The chains come first, so that the
+# balance also sees their first and last flops, which sit on the scan ports
 if {[info exists port_balance_tolerance_ps]} {
   set ::clock_tree_built 1
   read_constraints
@@ -25,11 +31,6 @@ if {[info exists port_balance_tolerance_ps]} {
   balance_port_registers $clock_delay_cell $clock_delay_stage_ps $port_balance_tolerance_ps
   legalize
 }
-
-# Stitch the scan chains leaf by leaf of the tree. Stitched by location before the
-# tree, 70% of the engine's shift hops crossed leaves, and 4,666 of them were under
-# the hold margin at FF (runs/engine-route-2.rst)
-stitch_scan_chains $build_dir/reports/scan_chains.txt
 
 # Read the constraints again with the tree built, so that clocks propagate and
 # the port budgets count from the registers' mean clock arrival
