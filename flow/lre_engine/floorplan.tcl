@@ -65,12 +65,14 @@ for {set row 0} {$row < 3} {incr row} {
 # South edge: bank 6 faces the west column across the west gap, and bank 7 backs
 # onto it; the context memory faces the east column across the east gap, and the
 # per-space memory backs onto it. Bank 7 and the per-space memory face each other
-# across the middle gap, which takes the rest of the width. With three equal gaps
-# of 15.2 um, the middle one held their 278 pins and the per-space logic, and global
-# routing overflowed at its mouth (runs/engine-route-5.rst); the west gap held
-# almost no cells, since bank 6 faces bank 2 only along its upper half.
+# across the middle gap, which takes the rest of the width. Every wire of the middle
+# and east gaps leaves through the gap's north end. With three equal gaps of 15.2 um
+# global routing overflowed at the middle one's, and with an east gap of 14.7 um the
+# context memory's 521 pins filled the east one's, so that a clock net of the frame
+# update went 250 um round bank 5 (runs/engine-route-5.rst). The west gap held almost
+# no cells, since bank 6 faces bank 2 only along its upper half.
 set west_gap 10.8
-set east_gap 14.7
+set east_gap 16.7
 set bank_6 [lindex [place_memory [lindex $banks 6] [expr {$bank_width + $west_gap}] 0 R0] 0]
 set bank_7 [lindex [place_memory [lindex $banks 7] [expr {$bank_6 + $bank_width}] 0 MY] 0]
 set context [lindex [place_memory $context_memory [expr {$east_column - $east_gap - $context_width}] 0 MY floor] 0]
