@@ -44,12 +44,15 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set port_budget [expr {0.50 * $core_period}]
+# The flow's repair may time input hold against an earlier arrival, as a margin for
+# the clock's shift between the global routes and extraction; sign-off never does
+set input_min [expr {[info exists ::input_hold_margin] ? -$::input_hold_margin : 0}]
 
 # Range port
 set range_inputs [get_ports {range_valid range_data[*]}]
 set range_outputs [get_ports {range_credit range_dropped}]
 set_input_delay {*}$outside -max $port_budget $range_inputs
-set_input_delay {*}$outside -min 0 $range_inputs
+set_input_delay {*}$outside -min $input_min $range_inputs
 set_output_delay {*}$outside -max $port_budget $range_outputs
 set_output_delay {*}$outside -min 0 $range_outputs
 
@@ -57,24 +60,24 @@ set_output_delay {*}$outside -min 0 $range_outputs
 set sent_inputs [get_ports {sent_valid sent_data[*]}]
 set sent_outputs [get_ports {sent_ready sent_held sent_dropped}]
 set_input_delay {*}$outside -max $port_budget $sent_inputs
-set_input_delay {*}$outside -min 0 $sent_inputs
+set_input_delay {*}$outside -min $input_min $sent_inputs
 set_output_delay {*}$outside -max $port_budget $sent_outputs
 set_output_delay {*}$outside -min 0 $sent_outputs
 
 # Event port
 set_input_delay {*}$outside -max $port_budget [get_ports evt_ready]
-set_input_delay {*}$outside -min 0 [get_ports evt_ready]
+set_input_delay {*}$outside -min $input_min [get_ports evt_ready]
 set_output_delay {*}$outside -max $port_budget [get_ports {evt_valid evt_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {evt_valid evt_data[*]}]
 
 # Configuration and timebase
 set static_inputs [get_ports {cfg_* now[*]}]
 set_input_delay {*}$outside -max $port_budget $static_inputs
-set_input_delay {*}$outside -min 0 $static_inputs
+set_input_delay {*}$outside -min $input_min $static_inputs
 
 # Reset and scan
 set test_inputs [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $port_budget $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -min $input_min $test_inputs
 set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

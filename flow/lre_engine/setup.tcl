@@ -66,14 +66,20 @@ set clock_layers {M2 M5}
 # routing spent over 45 minutes in extra iterations; at 0.1 it ended in 34 s, but its
 # guides then packed the dense logic that the detailed router could not clear
 set route_adjustments {M2-M3 0.3 M4-M5 0.2}
-# Repair slew on the global routes to 15% under the limit: the extracted wires
-# of five long repair nets came out 25 to 70 ps over what the routes estimated
+# Repair slew on the global routes to 15% under the limit: five long nets that
+# this repair had passed came out 10 to 71 ps over the limit once extracted
 set route_slew_margin 15
+# Inputs' hold repaired on the global routes against an arrival 15 ps early: the
+# cfg inputs' port registers lost about 20 ps of hold from the global routes to
+# extraction and ended at -5.7 ps at FF. Held so, all functional paths to 30 ps
+# instead, 7,257 endpoints fell under the margin.
+set route_input_hold_margin 15
 set route_thread_count 6
-# The router is bounded to five passes (iterations 0 to 4), so that a run that stops
+# The router is bounded to ten passes (iterations 0 to 9), so that a run that stops
 # converging still reaches the final stage with its violations listed. On the
-# unpadded placement each pass took 40 to 55 minutes (runs/engine-route-2.rst).
-set droute_end_iter 4
+# unpadded placement each pass took 40 to 55 minutes (runs/engine-route-2.rst);
+# on engine-route-5's the first five took 16 minutes and left one violation.
+set droute_end_iter 9
 
 # Own final check: port registers within 30 ps of their mean clock arrival
 set port_skew_limit_ps 60

@@ -45,6 +45,16 @@ if {![info exists route_repair_hold] || $route_repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
+# A level may time its inputs' hold against an earlier arrival for one more round
+if {[info exists route_input_hold_margin]} {
+  set ::input_hold_margin $route_input_hold_margin
+  read_constraints
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  unset ::input_hold_margin
+  read_constraints
+  estimate_parasitics -global_routing
+}
 global_route -start_incremental
 apply_padding
 legalize
