@@ -468,6 +468,50 @@ Scan shift
 In the mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and every clock runs at 100 MHz
 (10,000 ps). ``test_mode`` bypasses every reset synchronizer, so scan controls the resets.
 
+Engine clock tree
+~~~~~~~~~~~~~~~~~
+
+The engine's tree starts at its ``core_clk`` pin. The tree builder clusters up to 20
+nearby registers within 40 um under each LVT leaf buffer, and every clock gate roots a
+tree of its own. Root nets take the plain routing rule. The builder's double spacing on
+root nets put the 128 root nets of the 64 flight-map rows side by side, since each row's
+32 flip-flops span the whole flight map, and the detailed router left 48 violations among
+them (run engine-route-4). Clock gates and clock buffers are padded by 8 sites on each side.
+
+The port registers (every register behind an input or ahead of an output, the first and
+last flip-flop of each scan chain included) must arrive within 60 ps of each other. The
+tree builder balances by cluster, not by role, so after the tree the flow puts a chain of
+``BUFx2`` delay cells ahead of each leaf's early port registers, up to a target 15 ps below
+the 95th percentile of their arrivals. Each scan chain begins and ends on a flip-flop of
+the ungated tree, since a gated chain end came out 30 to 45 ps from the rest.
+
+The top's clock plan needs the engine's insertion delay, the clock arrival at the engine's
+registers from its ``core_clk`` pin. The timing views give the range over every register
+(rise ``min_clock_tree_path`` 216.5 ps and ``max_clock_tree_path`` 389.9 ps in the slow
+view). Paths across the boundary start and end at the port registers, so their mean is the
+figure to balance an engine by. The figures of run engine-route-5, on the final layout with
+extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+   * - SS
+     - 346.6
+     - 375.0
+     - 359.1
+   * - TT
+     - 258.0
+     - 280.8
+     - 267.2
+   * - FF
+     - 208.0
+     - 229.7
+     - 216.9
+
 ``core_clk`` trunk
 ~~~~~~~~~~~~~~~~~~
 
@@ -588,12 +632,15 @@ above the south row stays open to the middle. The south row holds three facing p
 logic gaps: the west column's lowest bank and bank 6, bank 7 and the per-space memory, and
 the context memory and the east column's lowest bank. Backs that face no pins abut.
 
-The gaps are not equal. Bank 7 and the per-space memory bring 278 pins into the middle gap,
-and the per-space logic is placed there as well, so every wire of the gap leaves through its
-north end. With three gaps of 15.2 um the global router overflowed at that end, and the
-detailed router left 40 violations there (run engine-route-4). Bank 6 faces bank 2 only
-along its upper half, and its gap held almost no cells. The west gap is therefore 10.93 um,
-the east gap 14.70 um, and the middle gap takes the rest, 19.57 um.
+The gaps are not equal. Every wire of the middle and east gaps leaves through the gap's north
+end. Bank 7 and the per-space memory bring 278 pins into the middle gap, and the per-space
+logic is placed there as well. With three gaps of 15.2 um the global router overflowed at
+the middle gap's north end, and the detailed router left 40 violations there (run
+engine-route-4). The context memory brings 521 pins into the east gap, and at 14.7 um its
+north end ran full, so that the global router sent a clock net of the frame update 250 um
+round bank 5 (run engine-route-5). Bank 6 faces bank 2 only along its upper half, and its
+gap held almost no cells. The west gap is therefore 10.93 um, the middle gap 17.41 um and
+the east gap 16.86 um.
 
 .. list-table:: Macro positions (lower-left corner in the core, um)
    :header-rows: 1
@@ -620,11 +667,11 @@ the east gap 14.70 um, and the middle gap takes the rest, 19.57 um.
      - MY
      - east, the per-space memory across the middle gap
    * - ``u_space_memory``
-     - 80.784, 0
+     - 78.624, 0
      - R0
      - west, bank 7 across the middle gap
    * - ``u_context_memory``
-     - 97.632, 0
+     - 95.472, 0
      - MY
      - east, bank 5 across the east gap
 
