@@ -500,3 +500,23 @@ global router's; DRC is the detailed router's count.
      - 10,066
      - 217,450 cells with fill
      - ``top-route-5.rst``
+   * - engine-route-5 (attempt A)
+     - ``lre_engine``
+     - gaps 10.93, 19.57 and 14.70 um, plain-rule clock roots, port buffers; final stage
+     - +12.5
+     - 0
+     - -5.7 (own session at FF)
+     - 9 gcells after repair
+     - 1 after 5 passes
+     - 41,883 cells after the route stage
+     - ``engine-route-5.rst``
+   * - engine-route-5
+     - ``lre_engine``
+     - gaps 10.93, 17.41 and 16.86 um, chains ending on the ungated tree; GDS, views, sign-off
+     - +19.1
+     - 0
+     - +2.4 (own session at FF)
+     - 153 gcells (170) after repair
+     - 18 after 9 passes
+     - 42,402 cells
+     - ``engine-route-5.rst``
