@@ -183,8 +183,10 @@ final layout (27 min):
 DRC now passes (the deck ran on 55 of the die's 272 windows), so its pending row is removed,
 as is the own check's port-skew row. The clock slew at one register is new: it hangs on the
 branch net ``clknet_1_0__leaf_u_compare_row.u_frame.gated_clk``, which runs from x 126 um,
-y 50 um into both the middle and the east gap, and it now stands in the pending list. With
-these rows the verdict reads SIGNOFF OPEN; that was not run again. The other 25 checks
+y 50 um into both the middle and the east gap, and it now stands in the pending list. A run of
+the five checks alone with the new rows (``--only clocks,drc,routing,lvs,electrical``) read
+OPEN for routing, lvs, clocks and electrical and PASS for drc, so the full run would now
+read SIGNOFF OPEN; the full run was not repeated. The other 25 checks
 pass, among them slack (setup +19.1 ps at SS, hold +2.4 ps at FF), equiv, bench, gatesim,
 coverage, mutants, crossings, ir (0.608%) and power (41.18 mW). Sign-off's own port skew is
 19.0 ps and its clock latency 365.6 ps.
