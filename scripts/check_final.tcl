@@ -2,7 +2,8 @@
 
 # Run from the project's root: LEVEL=lre_array openroad -no_init -exit scripts/check_final.tcl
 # FINAL_DB names another database, for example a damaged copy, SPEF its
-# parasitics at the slow corner, and FLOORPLAN_DB another engine floorplan.
+# parasitics, FLOORPLAN_DB another engine floorplan, and CORNER (ss, tt or ff)
+# the corner of the clock check, ss unless set.
 source flow/lib/kit.tcl
 source flow/lib/session.tcl
 source flow/lib/balance.tcl
@@ -55,9 +56,10 @@ check slvt {
     [format "%d of %d cells SLVT, %.1f%% against the specification's 35%%" $slvt $cells [expr {100 * $share}]]
 }
 
-# Clock arrival at the port registers, at the slow corner with the clocks as built
+# Clock arrival at the port registers, at one corner with the clocks as built
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 check clock {
-  foreach file [concat [kit_cell_liberty SS {LVT RVT SLVT}] [kit_macro_liberty $macro_masters]] {
+  foreach file [concat [kit_cell_liberty [string toupper $corner] {LVT RVT SLVT}] [kit_macro_liberty $macro_masters]] {
     read_liberty $file
   }
   # A hardened block's clock pin counts with the mean clock arrival at the block's
@@ -65,8 +67,9 @@ check clock {
   # the top's own. ENGINE_PORT_CLOCK names another file, for example a damaged copy
   set block_insertion {}
   foreach view $block_views {
-    read_liberty build/$view/views/${view}_slow.lib
-    set file build/$view/views/${view}_slow_port_clock.txt
+    set role [dict get $corner_roles $corner]
+    read_liberty build/$view/views/${view}_$role.lib
+    set file build/$view/views/${view}_${role}_port_clock.txt
     if {$view eq "lre_engine" && [info exists ::env(ENGINE_PORT_CLOCK)]} {
       set file $::env(ENGINE_PORT_CLOCK)
     }
@@ -89,6 +92,13 @@ check clock {
     set parasitics "extracted by the kit's rules"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    # Read the extraction back through a SPEF: extract_parasitics alone leaves the
+    # timer with no wire capacitance, which put the engine's port registers 150 ps
+    # early and 71.9 ps apart instead of 36.8 (runs/engine-route-5.rst)
+    set spef_file [file join [file dirname $final_db] check_final_[pid].spef]
+    write_spef $spef_file
+    read_spef $spef_file
+    file delete $spef_file
   } else {
     set parasitics "estimated from placement"
     estimate_parasitics -placement
@@ -121,7 +131,7 @@ check clock {
   }
   set limit [expr {[info exists port_skew_limit_ps] ? $port_skew_limit_ps : 60.0}]
   set origin [expr {[info exists port_skew_limit_ps] ? "port_skew_limit_ps of $design" : "default"}]
-  puts "check_final: clock parasitics $parasitics, skew limit $limit ps ($origin)"
+  puts "check_final: clock at $corner, parasitics $parasitics, skew limit $limit ps ($origin)"
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     if {![dict exists $arrivals $clock]} {
       verdict clock/$clock 0 "no port register found"

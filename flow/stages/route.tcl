@@ -33,6 +33,9 @@ set design_options {}
 if {[info exists route_max_wire_um]} {
   lappend design_options -max_wire_length $route_max_wire_um
 }
+if {[info exists route_slew_margin]} {
+  lappend design_options -slew_margin $route_slew_margin
+}
 repair_design {*}$design_options
 if {![info exists route_repair_setup] || $route_repair_setup} {
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
@@ -41,6 +44,16 @@ if {![info exists route_repair_hold] || $route_repair_hold} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+# A level may time its inputs' hold against an earlier arrival for one more round
+if {[info exists route_input_hold_margin]} {
+  set ::input_hold_margin $route_input_hold_margin
+  read_constraints
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  unset ::input_hold_margin
+  read_constraints
+  estimate_parasitics -global_routing
 }
 global_route -start_incremental
 apply_padding
