@@ -32,8 +32,8 @@ stood in one pile at the flight map's centre, and the four leaf buffers of every
 four piles. The tree builder gives each root net double spacing, so 128 double-spaced root
 nets ran side by side from the centre to the leaf piles. Of the detailed router's 76
 markers in that window, 44 named one of these root nets and 3 more another flight-map
-clock net. The tree is now built with ``-apply_ndr none``, and
-clock gates and clock buffers get 8 sites of padding on each side.
+clock net. The tree is now built with ``-apply_ndr none``, and clock gates and clock
+buffers get 8 sites of padding on each side.
 
 The gaps between the south row's memories. Every wire of the middle and east gaps leaves
 through the gap's north end. With three gaps of 15.2 um, the middle one (bank 7 and the
@@ -68,9 +68,9 @@ reserve of M3 and M5 to 0.1 at both north ends did not help (-346.7 ps, -168.6 p
 was dropped. This run therefore moved 2.16 um from the middle gap to the east one. That
 cured the clock net (the worst path on the global routes is now a data net into the
 context memory, repaired to +10.4 ps), but the middle gap's north end overflowed again.
-The two gaps need about 19.5 and 16.5 um, and 34.65 um is left beside the west gap, so
-neither floorplan holds both. The router's 18 violations of this run lie at the pin edges: 13 at bank 7's
-and the per-space memory's (x 59.6 to 81.2 um, y 35.6 to 43.3 um, M4 shorts to their pins
+The two gaps appear to need about 19.5 and 16.5 um, and 34.65 um is left beside the west
+gap, so neither floorplan serves both. The router's 18 violations of this run lie at the
+pin edges: 13 at bank 7's and the per-space memory's (x 59.6 to 81.2 um, y 35.6 to 43.3 um, M4 shorts to their pins
 and to the rails) and 5 on bank 5's pin ``read_data[63]`` at x 146.5 um, y 41.9 to 48.6 um.
 
 The router is now bounded to ten passes rather than five, since a pass takes minutes on
@@ -94,10 +94,11 @@ outputs), and the cfg registers stand up to 74 um from their pins. The port buff
 ``BUFx4_ASAP7_75t_R`` (level setting ``port_buffer_cell``): placement's repair then found 9
 slew violations where it had found 83. The rest of the 21 were five repair buffers and
 gates on long nets, 10 to 71 ps over the limit once extracted although repair on the global
-routes had passed them, so that repair now keeps 15% under the limit. No max_fanout was set, since no pin was over
-for fanout. On the final layout one pin is over at SS, ``place1911/Y`` at 324.3 ps (-4.3
+routes had passed them, so that repair now keeps 15% under the limit. No max_fanout was
+set, since no pin was over for fanout. On the final layout one pin is over at SS, ``place1911/Y`` at 324.3 ps (-4.3
 ps), where ``engine-route-4`` had 21. Attempt A had four, the worst a scan hop from
-``u_frame_update.s5_context[179]_reg`` at 591 ps whose wire left the middle gap by a detour.
+``u_frame_update.s5_context[179]_reg`` at 591 ps, a hop of about 41 um out of the middle
+gap.
 
 Port registers' clock
 ---------------------
@@ -112,8 +113,8 @@ capacitance on any net:
 
 It now writes the extraction to a SPEF and reads it. The top's final check takes the same
 path, so the figures of the ``top_port_skew`` row came from unannotated wires as well; the
-top was not checked again. On ``engine-route-4``'s final layout
-the port registers then arrive at 347.1 to 383.9 ps at SS (36.8 ps), 258.7 to 287.4 ps at TT
+top was not checked again. On ``engine-route-4``'s final layout the port registers then
+arrive at 347.1 to 383.9 ps at SS (36.8 ps), 258.7 to 287.4 ps at TT
 and 210.6 to 235.2 ps at FF.
 
 On the new tree the check found a real miss. The first and last flip-flop of each scan
@@ -124,7 +125,8 @@ with the two chain ends of ``u_frame_update.u_s7`` at 327 ps and two flight-map 
 at 404 and 408 ps. The chains are now stitched before the balance step, and each chain
 begins and ends on a flip-flop of the ungated tree. After the tree the port registers then
 lay at 348.7 to 374.9 ps (placement estimate). A balance target set 25 ps below the latest
-register instead (123 delay cells) was tried first and dropped with the floorplan above.
+register instead (123 delay cells) was tried first and dropped: it was the first run whose
+global routes sent the clock net above round bank 5.
 
 ``make check-final-engine``'s check on this run, extracted, one corner a session:
 
@@ -148,9 +150,9 @@ a wire, and the capture register's clock came 31 ps after the input delay's refe
 register. A functional margin of 30 ps on the global routes was tried and stopped, since
 7,257 endpoints fell under it. The inputs are now repaired for one more round on the global
 routes against an arrival 15 ps early (``input_hold_margin`` in the constraints, which
-sign-off leaves at 0); 81 endpoints took part. On the final layout, timed at FF in a session of its own with the extracted
-wires, functional hold ends at +2.4 ps (11 endpoints under 6 ps, all
-``u_frame_update.s6`` registers) and shift hold at +9.7 ps. The final stage's own report,
+sign-off leaves at 0); 81 endpoints took part. On the final layout, timed at FF in a
+session of its own with the extracted wires, functional hold ends at +2.4 ps (11 endpoints
+under 6 ps, all ``u_frame_update.s6`` registers) and shift hold at +9.7 ps. The final stage's own report,
 with both corners in one session, reads +1.6 ps. So the block does not keep the 4 to 6 ps
 that flat timing takes off inside it.
 
