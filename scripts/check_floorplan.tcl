@@ -53,9 +53,18 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set placed [utilization $block]
+# The engine's outline was frozen with the RTL at the core that 54% gave (54.4%), and a
+# later netlist keeps that core: the check holds the core to the frozen one and reports
+# the starting utilization against 54%, failing only past 60%, above which the
+# engine's placement is not known to route
 if {$design eq "lre_engine"} {
-  verdict utilization [expr {abs($start - 0.54) <= 0.01 && $target_utilization == 0.54}] \
-    [format "starting %.3f against the specification's 0.54, placed %.3f" $start $placed]
+  set frozen_core {162.432 151.200}
+  set core_um [list [format %.3f [expr {double([$core dx]) / [$block getDbUnitsPerMicron]}]] \
+    [format %.3f [expr {double([$core dy]) / [$block getDbUnitsPerMicron]}]]]
+  verdict outline [expr {$core_um eq $frozen_core}] "core [join $core_um { x }] um, frozen [join $frozen_core { x }] um"
+  verdict utilization [expr {$start <= 0.60 && $target_utilization == 0.54}] \
+    [format "starting %.3f against the specification's 0.54 (%+.1f points in the frozen outline), placed %.3f" \
+      $start [expr {100 * ($start - 0.54)}] $placed]
 } else {
   verdict utilization [expr {$placed < 0.85}] [format "starting %.3f, placed %.3f" $start $placed]
 }

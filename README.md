@@ -30,18 +30,18 @@ hand-off views are scripted; release 1.0 has not been made.
 | ACK ranges retired per 1,000 cycles | at least 750 | 1,000 | bench, 1cd8fd2 |
 | One-packet frames of one connection per 1,000 cycles | 333 (one per walk step of the decoder's rate) | 333 at spacings 1 to 3 when the pair's walk floor is held; 4 cycles a range for a pair outside the last eight (`make test-context-bound` fails) | one-cycle-range, range-review, 1cd8fd2 |
 | Second frame sees the first one-cycle range's context | within 8 cycles | 8 cycles when nothing else holds a bank or port; 9 to 12 cycles in 4 of 11 contended cases | range-review, 1cd8fd2 |
-| Bench runs, coverage (lines / branches) | all pass; 90% / 90% | top 12 of 12, 99.87% / 99.45%; engine 15 of 15, 100% / 99.10% | merged_top, merged_engine, 1c4f0a3 |
-| Mutants caught, all / control | 85% / 70% | top 27 of 30 / 20 of 20 (three long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20 | merged_top, merged_engine, 1c4f0a3 |
+| Bench runs, coverage (lines / branches) | all pass; 90% / 90% | top 12 of 12, 99.87% / 99.45%; engine 15 of 15, 100% / 99.10% | CI rehearsal of 1e5c7fd |
+| Mutants caught, all / control | 85% / 70% | top 27 of 30 / 20 of 20 (three long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20 | CI rehearsal of 1e5c7fd |
 | Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 41,104 synthesized with the walk floor; top 35,124 with the merge tree | one-cycle-range; merge-tree |
 | Outlines (frozen) | engine at most 25,600 um2; top at most 278,000 um2 | engine 25,530.2 um2, pinned in its floorplan; top 277,603 um2 | engine-route-5; top-route-5 |
-| Engine setup / hold, sign-off | 0 / 0 | ENGINE_SLACK | ENGINE_RUN |
-| Engine routing, DRC, LVS | clean | ENGINE_ROUTE | ENGINE_RUN |
+| Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +19.1 ps / +2.4 ps (RTL 0057a81) | engine-route-5 |
+| Engine routing, DRC, LVS | clean | 18 router violations at the south memories' pins, DRC clean in the sampled windows, 3 LVS shorts (161, 6 and 20 on engine-route-4) | engine-route-5 |
 | Top setup / hold, sign-off | 0 / 0 | -300.9 ps / -47.3 ps (FF), -130.3 ps in the shift mode | top-route-5 |
-| Top after placement and global route | no overflow, timing nearly met | TOP_GRT | TOP_GRT_RUN |
+| Top after placement and global route | no overflow, timing nearly met | merge tree, new grid and clock: placed -165.5 ps, TNS -950.7 ps; global routes before repair -272.3 ps, overflow 29,887 (25 gcells in the keep-out, 4,507 before) | top-grt-18 (`runs/top-tree-1.rst`) |
 | Top routing, DRC, LVS | clean | 10,066 router violations after three passes, 681 LVS shorts, 72,644 V6 markers | top-route-5 |
-| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.58%; top 3.05% in sign-off, 1.56% / 1.84% with the new grid on the floorplan | engine-route-4; top-route-5; top-grid-1 |
-| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 36.8 ps (own check, extracted); top 107.6 ps | engine-route-5; top-route-5 |
-| Clock slew at registers, TT | at most 60 ps | top 375 ps on 243 pins | top-route-5 |
+| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.61%; top 3.05% in sign-off, 1.56% / 1.84% with the new grid on the floorplan | engine-route-5; top-route-5; top-grid-1 |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 19.0 ps in sign-off, 28.4 ps in the own check; top 107.6 ps | engine-route-5; top-route-5 |
+| Clock slew at registers, TT | at most 60 ps | engine 89.5 ps on 1 pin; top 375 ps on 243 pins | engine-route-5; top-route-5 |
 | SLVT share of cells | at most 35% | 0% at both levels | engine-route-4; top-route-5 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps, hold -32.0 ps at FF | top-route-5 |
@@ -62,7 +62,7 @@ Each open item has its row in `signoff/pending` or in the review table
   and ceil(N/8) unmet under contention and for pairs outside the walk floor's eight entries
   (rows 17, 33 and 34).
 - Top clock insertion, slew and port-register skew; top routing, DRC and LVS; flat timing.
-- Engine items in ENGINE_RUN.
+- Engine: 18 router violations between the south memories, 3 LVS shorts, one clock pin at 89.5 ps of slew, hold margin +2.4 ps (engine-route-5, RTL 0057a81; the engine has not been laid out with the frozen RTL's later changes).
 - The kit-update ECO levels (ECO_RUN) and release 1.0.
 
 ## Tools
