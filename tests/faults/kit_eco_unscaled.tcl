@@ -1,0 +1,41 @@
+# Kit update views with one banned cell left off and M4 unscaled
+#
+# tclsh tests/faults/kit_eco_unscaled.tcl ECO_DIR OUTPUT_DIR
+
+lassign $argv eco_dir output_dir
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+file mkdir $output_dir
+file copy -force $eco_dir/setRC.tcl $output_dir/setRC.tcl
+
+# Drop the first fractional inverter from the list
+set channel [open $eco_dir/dont_use.txt]
+set lines [split [string trimright [read $channel] \n] \n]
+close $channel
+set dropped [lsearch -glob $lines INVxp*]
+puts "kit_eco_unscaled: [lindex $lines $dropped] left off the list"
+set channel [open $output_dir/dont_use.txt w]
+puts $channel [join [lreplace $lines $dropped $dropped] \n]
+close $channel
+
+# Take M4's tables back from the kit's rules
+set channel [open $eco_dir/rcx_patterns.rules]
+set eco_lines [split [read $channel] \n]
+close $channel
+set channel [open $kit_dir/rcx_patterns.rules]
+set kit_lines [split [read $channel] \n]
+close $channel
+set layer 0
+set restored 0
+set lines {}
+foreach kit_line $kit_lines eco_line $eco_lines {
+  regexp {^Metal (\d+) } $kit_line -> layer
+  if {$layer == 4 && $kit_line ne $eco_line} {
+    set eco_line $kit_line
+    incr restored
+  }
+  lappend lines $eco_line
+}
+puts "kit_eco_unscaled: $restored lines of M4 as the kit has them"
+set channel [open $output_dir/rcx_patterns.rules w]
+puts -nonewline $channel [join $lines \n]
+close $channel
