@@ -2,8 +2,12 @@
 
 KIT_ECO := build/kit_eco
 KIT_ECO_FILES := $(KIT_ECO)/dont_use.txt $(KIT_ECO)/setRC.tcl $(KIT_ECO)/rcx_patterns.rules
+ENGINE_ECO := build/lre_engine_eco
+TOP_ECO := build/lre_array_eco
+ECO_STAGE := flow/stages/eco.tcl flow/stages/run.tcl $(KIT_ECO_FILES)
+ECO_ROUTE := flow/stages/eco_route.tcl scripts/eco_route.sh
 
-.PHONY: kit-eco check-kit-eco check-kit-eco-bad-input
+.PHONY: kit-eco check-kit-eco check-kit-eco-bad-input eco-engine eco-top
 
 # ---------------------------------------------------------------------------
 # Kit update: banned cells, layer RC and extraction rules, from the installed kit
@@ -27,3 +31,44 @@ check-kit-eco-bad-input: $(KIT_ECO_FILES) scripts/check_kit_eco.tcl tests/faults
 	grep '^check_kit_eco: list FAILED: .*missing {INVxp' $(CHECKS)/kit_eco_unscaled.txt
 	grep '^check_kit_eco: rcx_patterns.rules FAILED' $(CHECKS)/kit_eco_unscaled.txt
 	grep -x 'CHECK KIT ECO FAIL' $(CHECKS)/kit_eco_unscaled.txt
+
+# ---------------------------------------------------------------------------
+# ECO levels
+
+eco-engine: $(ENGINE_ECO)/6_final.gds $(ENGINE_ECO)/views/lre_engine.lef $(ENGINE_ECO)/views/lre_engine_slow.lib \
+  $(ENGINE_ECO)/views/lre_engine_fast.lib $(ENGINE_ECO)/views/lre_engine_typical.lib
+eco-top: $(TOP_ECO)/6_final.gds
+
+$(ENGINE_ECO)/5_eco.odb: $(ENGINE)/6_final.odb $(ECO_STAGE) flow/lre_engine/eco.tcl flow/lre_engine_eco/setup.tcl
+	$(call openroad_stage,lre_engine_eco,eco)
+
+$(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.def $(ENGINE_ECO)/6_final.v $(ENGINE_ECO)/6_final.spef &: \
+    $(ENGINE_ECO)/5_eco.odb $(ECO_ROUTE)
+	scripts/eco_route.sh lre_engine_eco
+
+$(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/6_final.def scripts/gds.sh
+	scripts/gds.sh lre_engine $(ENGINE_ECO) 2>&1 | tee $(ENGINE_ECO)/gds.log
+
+# The engine ECO's abstract and models, for the top's ECO
+$(ENGINE_ECO)/views/lre_engine.lef $(ENGINE_ECO)/views/lre_engine_slow.lib &: $(ENGINE_ECO)/6_final.odb flow/stages/views.tcl
+	$(call openroad_stage,lre_engine_eco,views,CORNER=ss,_slow)
+
+$(ENGINE_ECO)/views/lre_engine_fast.lib: $(ENGINE_ECO)/6_final.odb flow/stages/views.tcl
+	$(call openroad_stage,lre_engine_eco,views,CORNER=ff,_fast)
+
+$(ENGINE_ECO)/views/lre_engine_typical.lib: $(ENGINE_ECO)/6_final.odb flow/stages/views.tcl
+	$(call openroad_stage,lre_engine_eco,views,CORNER=tt,_typical)
+
+ENGINE_ECO_VIEWS := $(ENGINE_ECO)/views/lre_engine.lef $(ENGINE_ECO)/views/lre_engine_slow.lib \
+  $(ENGINE_ECO)/views/lre_engine_fast.lib $(ENGINE_ECO)/views/lre_engine_typical.lib
+
+$(TOP_ECO)/5_eco.odb: $(TOP)/6_final.odb $(ENGINE_ECO_VIEWS) $(ECO_STAGE) flow/lre_array/eco.tcl \
+    flow/lre_array_eco/setup.tcl
+	$(call openroad_stage,lre_array_eco,eco)
+
+$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.spef &: \
+    $(TOP_ECO)/5_eco.odb $(ECO_ROUTE)
+	scripts/eco_route.sh lre_array_eco
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.def $(ENGINE_ECO)/6_final.gds scripts/gds.sh
+	scripts/gds.sh lre_array $(TOP_ECO) $(ENGINE_ECO)/6_final.gds 2>&1 | tee $(TOP_ECO)/gds.log

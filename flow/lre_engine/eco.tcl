@@ -1,4 +1,4 @@
-# Engine kit update ECO
+# Engine kit update ECO: views
 
-# The kit update ECO belongs to a later stage of the flow, which is not written yet
-error "ECO of lre_engine: stage not written yet"
+# Kit cells and memories at SS and FF; the database holds their abstracts
+read_views 0

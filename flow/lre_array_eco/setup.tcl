@@ -1,0 +1,25 @@
+# Top kit update ECO setup
+
+source flow/lre_array/setup.tcl
+
+# Frozen level, and the kit update's views
+set frozen_dir $build_dir
+set build_dir build/lre_array_eco
+set kit_eco_dir build/kit_eco
+set rcx_rules $kit_eco_dir/rcx_patterns.rules
+# Nets of the frozen route's violations are routed again with the changed ones
+set frozen_drc_report $frozen_dir/reports/5_route_drc.rpt
+
+# The engines by the views of their own ECO level
+set block_views {}
+set block_view_dirs {lre_engine build/lre_engine_eco/views}
+
+# Threads
+set thread_count 4
+set place_thread_count 4
+set route_thread_count 4
+
+# Repair at the new RC, in ps. Hold repair stays off, as in the frozen flow: its first
+# pass had not ended after 25 minutes at this size (runs/top-route-3.rst)
+set eco_hold_margin $hold_margin
+set eco_repair_hold 0
