@@ -7,7 +7,7 @@ TOP_ECO := build/lre_array_eco
 ECO_STAGE := flow/stages/eco.tcl flow/stages/run.tcl $(KIT_ECO_FILES)
 ECO_ROUTE := flow/stages/eco_route.tcl scripts/eco_route.sh
 
-.PHONY: kit-eco check-kit-eco check-kit-eco-bad-input eco-engine eco-top
+.PHONY: kit-eco check-kit-eco check-kit-eco-bad-input eco-engine eco-top check-banned check-banned-bad-input
 
 # ---------------------------------------------------------------------------
 # Kit update: banned cells, layer RC and extraction rules, from the installed kit
@@ -72,3 +72,29 @@ $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.v $(TOP_ECO)/6_
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.def $(ENGINE_ECO)/6_final.gds scripts/gds.sh
 	scripts/gds.sh lre_array $(TOP_ECO) $(ENGINE_ECO)/6_final.gds 2>&1 | tee $(TOP_ECO)/gds.log
+
+# ---------------------------------------------------------------------------
+# No level may hold a banned cell; each final netlist is read against the list
+
+BANNED_NETLISTS := lre_engine:$(ENGINE)/6_final.v lre_array:$(TOP)/6_final.v \
+  lre_engine_eco:$(ENGINE_ECO)/6_final.v lre_array_eco:$(TOP_ECO)/6_final.v
+
+check-banned: $(KIT_ECO)/dont_use.txt scripts/check_banned.tcl
+	mkdir -p $(CHECKS)
+	tclsh scripts/check_banned.tcl $(KIT_ECO)/dont_use.txt $(BANNED_NETLISTS) 2>&1 | tee $(CHECKS)/check_banned.txt
+
+# The check must fail on a netlist with one banned cell, and on an empty list
+check-banned-bad-input: $(KIT_ECO)/dont_use.txt scripts/check_banned.tcl tests/faults/banned_cell.tcl
+	mkdir -p $(CHECKS)
+	tclsh tests/faults/banned_cell.tcl $(KIT_ECO)/dont_use.txt $(ENGINE)/6_final.v $(CHECKS)/banned_cell.v
+	if tclsh scripts/check_banned.tcl $(KIT_ECO)/dont_use.txt lre_engine:$(CHECKS)/banned_cell.v \
+	    > $(CHECKS)/banned_cell.txt 2>&1; then \
+	  echo "the banned cell check passed a netlist with a banned cell"; exit 1; \
+	fi
+	grep '^check_banned: lre_engine FAILED: 1 banned' $(CHECKS)/banned_cell.txt
+	: > $(CHECKS)/banned_empty.txt
+	if tclsh scripts/check_banned.tcl $(CHECKS)/banned_empty.txt lre_engine:$(ENGINE)/6_final.v \
+	    > $(CHECKS)/banned_empty_list.txt 2>&1; then \
+	  echo "the banned cell check passed an empty list"; exit 1; \
+	fi
+	grep '^check_banned: list FAILED' $(CHECKS)/banned_empty_list.txt
