@@ -39,7 +39,13 @@ eco-engine: $(ENGINE_ECO)/6_final.gds $(ENGINE_ECO)/views/lre_engine.lef $(ENGIN
   $(ENGINE_ECO)/views/lre_engine_fast.lib $(ENGINE_ECO)/views/lre_engine_typical.lib
 eco-top: $(TOP_ECO)/6_final.gds
 
-$(ENGINE_ECO)/5_eco.odb: $(ENGINE)/6_final.odb $(ECO_STAGE) flow/lre_engine/eco.tcl flow/lre_engine_eco/setup.tcl
+# The frozen layout extracted at the new RC, in a session of its own
+$(ENGINE_ECO)/reports/eco_start.spef: $(ENGINE)/6_final.odb flow/stages/eco_start.tcl $(KIT_ECO_FILES) \
+    flow/lre_engine/eco.tcl flow/lre_engine_eco/setup.tcl
+	$(call openroad_stage,lre_engine_eco,eco_start)
+
+$(ENGINE_ECO)/5_eco.odb: $(ENGINE_ECO)/reports/eco_start.spef $(ECO_STAGE) flow/lre_engine/eco.tcl \
+    flow/lre_engine_eco/setup.tcl
 	$(call openroad_stage,lre_engine_eco,eco)
 
 $(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.def $(ENGINE_ECO)/6_final.v $(ENGINE_ECO)/6_final.spef &: \
@@ -62,7 +68,11 @@ $(ENGINE_ECO)/views/lre_engine_typical.lib: $(ENGINE_ECO)/6_final.odb flow/stage
 ENGINE_ECO_VIEWS := $(ENGINE_ECO)/views/lre_engine.lef $(ENGINE_ECO)/views/lre_engine_slow.lib \
   $(ENGINE_ECO)/views/lre_engine_fast.lib $(ENGINE_ECO)/views/lre_engine_typical.lib
 
-$(TOP_ECO)/5_eco.odb: $(TOP)/6_final.odb $(ENGINE_ECO_VIEWS) $(ECO_STAGE) flow/lre_array/eco.tcl \
+$(TOP_ECO)/reports/eco_start.spef: $(TOP)/6_final.odb $(ENGINE_ECO_VIEWS) flow/stages/eco_start.tcl \
+    $(KIT_ECO_FILES) flow/lre_array/eco.tcl flow/lre_array_eco/setup.tcl
+	$(call openroad_stage,lre_array_eco,eco_start)
+
+$(TOP_ECO)/5_eco.odb: $(TOP_ECO)/reports/eco_start.spef $(ECO_STAGE) flow/lre_array/eco.tcl \
     flow/lre_array_eco/setup.tcl
 	$(call openroad_stage,lre_array_eco,eco)
 

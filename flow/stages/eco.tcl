@@ -20,23 +20,15 @@ close $channel
 if {![dict size $banned]} {
   error "eco: $list_file lists no cell"
 }
-foreach file [list $kit_eco_dir/setRC.tcl $rcx_rules] {
+foreach file [list $kit_eco_dir/setRC.tcl $build_dir/reports/eco_start.spef] {
   if {![file exists $file]} {
     error "eco: $file is missing"
   }
 }
 
-# Read the frozen database, and time every flavor that it holds
+# Read the frozen database with the level's views
 read_db $frozen_dir/6_final.odb
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> suffix]} {
-    set vt [dict get {SL SLVT L LVT R RVT} $suffix]
-    if {$vt ni $vts} {
-      lappend vts $vt
-    }
-  }
-}
 source flow/$design/eco.tcl
 set ::clock_tree_built 1
 prepare_timing
@@ -51,27 +43,10 @@ puts "eco: [dict size $banned] banned cells, [llength $banned_cells] of them in 
 source $kit_eco_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# Time the frozen layout, extracted at the new RC
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/reports/eco_start.spef
+# Time at the new RC on the frozen layout's extraction, which the start stage
+# made in a session of its own: extraction drops the router's patches from the
+# wires that it reads, and this database is routed again
 read_spef $build_dir/reports/eco_start.spef
-
-# Count slew and capacitance violations beside the stage's timing. The fanout
-# count is left out: with no fanout limit set, it crashes OpenSTA (signal 11)
-proc report_eco_stage {stage} {
-  global build_dir
-  report_stage $stage
-  set lines [list \
-    "max_slew_violations [sta::max_slew_violation_count]" \
-    "max_capacitance_violations [sta::max_capacitance_violation_count]"]
-  set channel [open $build_dir/reports/$stage.txt a]
-  puts $channel [join $lines \n]
-  close $channel
-  puts [join $lines \n]
-  report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/${stage}_design_rules.txt
-}
-report_eco_stage eco_start
 
 # Replace each banned cell by its twin of the level's first flavor, which has the
 # same footprint and pins, so that neither its place nor its wires change
@@ -207,7 +182,7 @@ set removed [expr {[dict size $start_cells] + $added - [llength [$block getInsts
 # changed cell, and to the nets of the frozen route's violations, so that the
 # router may mend them; the routing stage leaves every other net as it is
 set frozen_violations {}
-if {[file exists $frozen_drc_report]} {
+if {[info exists frozen_drc_report] && [file exists $frozen_drc_report]} {
   set channel [open $frozen_drc_report]
   foreach {whole name} [regexp -all -inline {net:(\S+)} [read $channel]] {
     set net [$block findNet $name]
@@ -253,5 +228,13 @@ puts "eco: [join $summary {, }]"
 set channel [open $build_dir/reports/eco_summary.txt w]
 puts $channel [join $summary \n]
 close $channel
-report_eco_stage eco_repaired
+report_stage eco_repaired
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_repaired_design_rules.txt
+set lines [list \
+  "max_slew_violations [sta::max_slew_violation_count]" \
+  "max_capacitance_violations [sta::max_capacitance_violation_count]"]
+set channel [open $build_dir/reports/eco_repaired.txt a]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
 write_db $build_dir/5_eco.odb
