@@ -158,6 +158,7 @@ global_route -end_incremental -allow_congestion {*}$grt_options
 set added 0
 set resized 0
 set moved 0
+set moved_cells {}
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -174,8 +175,13 @@ foreach inst [$block getInsts] {
   if {[list $x $y] ne [$inst getLocation]} {
     incr moved
     dict set changed_cells $name 1
+    lappend moved_cells "$name $master [[$inst getMaster] getName] $x $y [join [$inst getLocation]]"
   }
 }
+# Start cells that legalization moved, which the frozen placement check lists
+set channel [open $build_dir/reports/eco_moved.txt w]
+puts $channel [join $moved_cells \n]
+close $channel
 set removed [expr {[dict size $start_cells] + $added - [llength [$block getInsts]]}]
 
 # Give new wires to every net that is new, whose pins changed or that reaches a

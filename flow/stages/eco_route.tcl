@@ -66,7 +66,13 @@ if {![info exists route_layers]} {
 }
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 set_thread_count $route_thread_count
+# DROUTE_END_ITER overrides the level's bound for one run, as in the routing stage;
+# the run's record then says so
 set options {}
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  set droute_end_iter $::env(DROUTE_END_ITER)
+  puts "eco_route: bounded to [expr {$droute_end_iter + 1}] passes by DROUTE_END_ITER"
+}
 if {[info exists droute_end_iter]} {
   lappend options -droute_end_iter $droute_end_iter
 }
