@@ -7,8 +7,9 @@ set frozen_dir $build_dir
 set build_dir build/lre_array_eco
 set kit_eco_dir build/kit_eco
 set rcx_rules $kit_eco_dir/rcx_patterns.rules
-# Nets of the frozen route's violations are routed again with the changed ones
-set frozen_drc_report $frozen_dir/reports/5_route_drc.rpt
+# The frozen route's violations stay as they are: they lie on 4,505 nets, and at the
+# engine the 111 nets of its violations, routed again with the changed ones, ended
+# in 232 of the router's 461 violations (runs/eco-1.rst)
 
 # The engines by the views of their own ECO level
 set block_views {}
