@@ -16,9 +16,9 @@ read_views 0
 # Engines by their ECO level's models. The database keeps the frozen engine's
 # abstract, which the ECO level must not have changed: its size and pins are
 # compared with the new abstract first
-foreach {block views_dir} $block_view_dirs {
-  set master [[ord::get_db] findMaster $block]
-  set channel [open $views_dir/$block.lef]
+foreach {block_name views_dir} $block_view_dirs {
+  set master [[ord::get_db] findMaster $block_name]
+  set channel [open $views_dir/$block_name.lef]
   set abstract [read $channel]
   close $channel
   regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $abstract -> width height
@@ -26,10 +26,10 @@ foreach {block views_dir} $block_view_dirs {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set held [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
   if {round($width * $units) != [$master getWidth] || round($height * $units) != [$master getHeight] || $pins ne $held} {
-    error "eco: $views_dir/$block.lef differs from the $block abstract of the frozen database in size or pins"
+    error "eco: $views_dir/$block_name.lef differs from the $block_name abstract of the frozen database in size or pins"
   }
-  puts "eco: $block abstract of $views_dir matches the database, [llength $pins] pins"
+  puts "eco: $block_name abstract of $views_dir matches the database, [llength $pins] pins"
   foreach corner {ss ff} {
-    read_liberty -corner $corner $views_dir/${block}_[dict get $corner_roles $corner].lib
+    read_liberty -corner $corner $views_dir/${block_name}_[dict get $corner_roles $corner].lib
   }
 }
