@@ -34,6 +34,7 @@ hand-off views are scripted; release 1.0 has not been made.
 | Mutants caught, all / control | 85% / 70% | top 27 of 30 / 20 of 20 (three long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20 | CI rehearsal of 1e5c7fd |
 | Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 41,104 synthesized with the walk floor; top 35,124 with the merge tree | one-cycle-range; merge-tree |
 | Outlines (frozen) | engine at most 25,600 um2; top at most 278,000 um2 | engine 25,530.2 um2, pinned in its floorplan; top 277,603 um2 | engine-route-5; top-route-5 |
+| Engine starting utilization | 54% | 55.5% in the outline frozen at 54.4%, with the walk floor's cells | CI rehearsal of 1e5c7fd (`make check-floorplan-engine`) |
 | Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +19.1 ps / +2.4 ps (RTL 0057a81) | engine-route-5 |
 | Engine routing, DRC, LVS | clean | 18 router violations at the south memories' pins, DRC clean in the sampled windows, 3 LVS shorts (161, 6 and 20 on engine-route-4) | engine-route-5 |
 | Top setup / hold, sign-off | 0 / 0 | -300.9 ps / -47.3 ps (FF), -130.3 ps in the shift mode | top-route-5 |
@@ -45,7 +46,7 @@ hand-off views are scripted; release 1.0 has not been made.
 | SLVT share of cells | at most 35% | 0% at both levels | engine-route-4; top-route-5 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps, hold -32.0 ps at FF | top-route-5 |
-| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | OPEN at `lre_engine` and `lre_array`; ECO levels ECO_VERDICT | engine-route-4, top-route-5; ECO_RUN |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | OPEN at `lre_engine` and `lre_array`; `lre_engine_eco` on engine-route-4's database: FAIL (routing, DRC, LVS, clock slew and slew carried over from that layout; setup +10.8 ps, hold +6.0 ps at the kit update's RC, no banned cell), `lre_array_eco` not run | engine-route-5, top-route-5; ECO trial on engine-route-4 |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
 holds the recorded sign-off figures.
@@ -63,7 +64,7 @@ Each open item has its row in `signoff/pending` or in the review table
   (rows 17, 33 and 34).
 - Top clock insertion, slew and port-register skew; top routing, DRC and LVS; flat timing.
 - Engine: 18 router violations between the south memories, 3 LVS shorts, one clock pin at 89.5 ps of slew, hold margin +2.4 ps (engine-route-5, RTL 0057a81; the engine has not been laid out with the frozen RTL's later changes).
-- The kit-update ECO levels (ECO_RUN) and release 1.0.
+- The kit-update ECO: scripted (`make eco-engine`, `make eco-top`, `make check-banned`) and tried on engine-route-4 only, before the frozen layouts exist; its record, the hand-off views target and release 1.0 are still to come.
 
 ## Tools
 
@@ -81,7 +82,7 @@ at run time and never copied here.
 | `make signoff` | Both levels from a clean checkout to GDS, the ECO levels and views, `signoff run` at every level, and the own checks |
 | `make synth-engine`, `make place-engine`, `make gds-engine` | Engine synthesis, placement, and the rest to GDS with its views |
 | `make synth-top`, `make place-top`, `make gds-top` | The same for `lre_array` |
-| `make eco-engine`, `make eco-top`, `make views` | Kit-update ECO of each level, and the hand-off views of every level |
+| `make eco-engine`, `make eco-top` | Kit-update ECO of each level on its frozen final database |
 | `make check-floorplan`, `make check-final-engine`, `make check-final-top` | Floorplan and scan targets of the placed levels; SLVT share, port-register clock skew, keep-out and channels of the final layouts |
 | `make check-banned` | No level holds a cell that the kit update bans |
 | `make flat-timing` | Flat timing of the top with every engine's netlist and parasitics |
