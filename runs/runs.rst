@@ -573,12 +573,12 @@ global router's; DRC is the detailed router's count.
    * - top-place-28 / top-cts-18 / top-grt-18
      - ``lre_array``
      - last stage in the hub; long clock wires buffered above 80 um
-     - -165.5 placed; -262.4 after the tree; -272.3 on the global routes before repair
-     - -950.7; -28,080; -51,996
-     - -30.8 after the tree; -29.6 on the global routes
-     - 29,887 (25 gcells in the keep-out)
+     - -165.5 placed; -262.4 after the tree; -272.3 on the global routes before repair; -243.6 after the route stage
+     - -950.7; -28,080; -51,996; -14,114
+     - -30.8 after the tree; -29.6 on the global routes; -3.7 after the route stage
+     - 29,887 before repair (25 gcells in the keep-out)
      -
-     -
+     - 50,730 cells after the route stage
      - ``top-tree-1.rst``
    * - engine-route-5 (attempt A)
      - ``lre_engine``

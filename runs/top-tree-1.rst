@@ -128,3 +128,33 @@ What is left for the next floorplan: spread each pair stage along its row channe
 of a strip at the crossing, give the crossings' tracks a budget in the specification, and
 judge again at global route before any detailed route. No detailed route was run on either
 build.
+
+The route stage of top-grt-18 then ran to its end (45 minutes): setup repair, the roots
+balanced again on the global routes, and hold mended with delay cells.
+
+.. code-block:: text
+
+   clock balance round 2: clock_registers_ne_5             816.2 ps, target   822.8 ps, +0 stages
+   clock balance round 2: cfg_clk                          827.1 ps, target   822.8 ps, +0 stages
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup WNS
+     - TNS
+     - Hold WNS
+   * - the roots' balance on the global routes
+     - -210.0 ps
+     - -11,646 ps
+     - -21.4 ps
+   * - the hold mend (end of the route stage, 50,730 cells)
+     - -243.6 ps
+     - -14,114 ps
+     - -3.7 ps
+
+The roots are balanced to 822.8 ps on the global routes (918.9 ps on top-grt-15). The worst
+paths are inside the decoder, ``u_decoder.field_bytes`` into the classifier's
+``pairs_left`` (-243.6 ps), none in the merge tree; top-grt-15 ended the route stage at
+-111.4 ps and -5,937 ps with hold at -54.1 ps. The route stage's incremental global route
+writes no congestion report, so the overflow after repair is not known.

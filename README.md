@@ -38,7 +38,7 @@ hand-off views are scripted; release 1.0 has not been made.
 | Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +19.1 ps / +2.4 ps (RTL 0057a81) | engine-route-5 |
 | Engine routing, DRC, LVS | clean | 18 router violations at the south memories' pins, DRC clean in the sampled windows, 3 LVS shorts (161, 6 and 20 on engine-route-4) | engine-route-5 |
 | Top setup / hold, sign-off | 0 / 0 | -300.9 ps / -47.3 ps (FF), -130.3 ps in the shift mode | top-route-5 |
-| Top after placement and global route | no overflow, timing nearly met | merge tree, new grid and clock: placed -165.5 ps, TNS -950.7 ps; global routes before repair -272.3 ps, overflow 29,887 (25 gcells in the keep-out, 4,507 before) | top-grt-18 (`runs/top-tree-1.rst`) |
+| Top after placement and global route | no overflow, timing nearly met | merge tree, new grid and clock: placed -165.5 ps, TNS -950.7 ps; global routes before repair -272.3 ps, overflow 29,887 (25 gcells in the keep-out, 4,507 before); after the route stage -243.6 ps, TNS -14,114 ps, hold -3.7 ps, roots at 822.8 ps (918.9 ps before) | top-grt-18 (`runs/top-tree-1.rst`) |
 | Top routing, DRC, LVS | clean | 10,066 router violations after three passes, 681 LVS shorts, 72,644 V6 markers | top-route-5 |
 | Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.61%; top 3.05% in sign-off, 1.56% / 1.84% with the new grid on the floorplan | engine-route-5; top-route-5; top-grid-1 |
 | Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 19.0 ps in sign-off, 28.4 ps in the own check; top 107.6 ps | engine-route-5; top-route-5 |
@@ -79,7 +79,7 @@ at run time and never copied here.
 | Command | What it does |
 |---|---|
 | `make ci` | What CI runs (`.ci/run` calls it): sign-off's lock, design, bench, mutants and coverage at both levels, the engine and timebase tests, the engine through placement with `signoff run --early`, the top's synthesis with `--early`, and the floorplan check |
-| `make signoff` | Both levels from a clean checkout to GDS, the ECO levels and views, `signoff run` at every level, and the own checks |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` at each level, and the own checks |
 | `make synth-engine`, `make place-engine`, `make gds-engine` | Engine synthesis, placement, and the rest to GDS with its views |
 | `make synth-top`, `make place-top`, `make gds-top` | The same for `lre_array` |
 | `make eco-engine`, `make eco-top` | Kit-update ECO of each level on its frozen final database |
