@@ -1217,7 +1217,8 @@ parasitics, and the SLVT share of each level (at most 35%).
        supply; the floorplan check
    * - ``make signoff``
      - every level from a clean checkout to GDS, the ECO levels included, then ``signoff
-       run`` on each and the scan, four-state, flat-timing and SLVT scripts
+       run`` on each, the scan, four-state, flat-timing, SLVT and banned-cell scripts, and
+       the hand-off views (``make views``)
    * - ``make model``
      - the two Murphi models, outside CI
 
@@ -1244,3 +1245,78 @@ Margins kept for it from the first floorplan:
 - M4 wires budgeted at their delay after the update;
 - 54% starting utilization, which leaves room to upsize cells;
 - at least 80 ps of setup slack at freeze.
+
+Kit update views
+~~~~~~~~~~~~~~~~
+
+``make kit-eco`` writes the update into ``build/kit_eco`` from the installed kit, and nothing
+of it is committed. ``scripts/kit_eco.tcl`` reads every cell group of the SLVT Liberty at SS
+and lists as banned each cell that has no ``ff``, ``latch`` or ``statetable`` group, drives
+an output with a function, and is named with drive ``x1`` or a fractional ``xp`` size: 93
+cells, ``TIEHIx1``, ``TIELOx1`` and the ``HB*xp67`` delay cells among them. The same script
+writes copies of the kit's layer RC (``setRC.tcl``) and extraction rules
+(``rcx_patterns.rules``) with the capacitance of M2 to M5 multiplied by 1.12. In the rules
+this is the coupling and fringe columns of every table of those layers; the resistance
+tables and the other layers stay as they are. The average signal wire of the layer RC file
+lies on M2 to M5 at both levels, so its capacitance takes the same factor.
+
+``make check-kit-eco`` checks the three files against the kit by other means: the banned
+list against the SLVT cell LEF and the kit's names of sequential cells, and the scale as the
+ratio of every scaled value to the kit's, with every other value unchanged.
+
+The update needs no RTL or test change, so no patch is applied and both ECO levels sign off
+the frozen synthesized netlists.
+
+ECO stages
+~~~~~~~~~~
+
+``make eco-engine`` and ``make eco-top`` run the ECO of a level on the frozen level's
+``6_final.odb`` in two stages, and write the level's outputs to ``build/lre_engine_eco`` or
+``build/lre_array_eco``. The first stage (``flow/stages/eco.tcl``, with the level's views in
+``flow/LEVEL/eco.tcl``) does the following:
+
+#. It reads the database, the Liberty of every flavor that the database holds, the banned
+   list as don't-use, and the scaled layer RC.
+#. It extracts the frozen layout with the scaled rules and times it at the new RC.
+#. It swaps each banned cell for its twin of the level's first flavor (LVT), which has the
+   same footprint and pins, so that neither its place nor its wires change. The count is in
+   ``reports/eco_banned.txt``.
+#. It removes the fill, routes globally on the frozen placement, and repairs slew, setup and
+   hold with the global router tracking each change. Buffer removal is skipped, so every
+   cell of the frozen level stays.
+#. It legalizes the new and resized cells with every other cell locked, and ends the
+   incremental global route.
+
+The second stage (``flow/stages/eco_route.tcl``) routes in detail only the nets that are new,
+whose pins changed or that reach a changed cell, and the nets of the frozen route's own
+violations. Every other net keeps its wires and loses its guides, so that the router leaves
+it as it is. The router can stop with DRT-1231 on a pin among the frozen wires of other
+nets. ``scripts/eco_route.sh`` then routes that pin's net as well, in a new attempt, up to six
+times. The stage fills the rows, connects the supplies, and writes ``6_final`` with its SPEF
+extracted at the new RC.
+
+The top's ECO reads the engine ECO's abstract and models from
+``build/lre_engine_eco/views`` and merges the engine ECO's GDS. It first checks that the new
+abstract has the size and pins of the engine that the frozen top holds. Hold repair stays off
+at the top, as in its frozen flow.
+
+``make check-banned`` reads the final netlist of every level, frozen and ECO, against the
+banned list, and fails on a missing or empty list, a netlist that can't be read, or any banned
+instance.
+
+Sign-off of the ECO levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/lre_engine_eco.toml`` and ``signoff/lre_array_eco.toml`` include the locked limits
+of their level, which are those of the frozen level, and carry the frozen level's checks.
+Their corners extract with the scaled rules. They name no Liberty of their own, since no
+level uses an SLVT cell and sign-off then reads no SLVT Liberty. The ``[frozen]`` table
+compares the final layout with the frozen ``6_final.odb`` and keeps the ports, pin shapes and
+order, outline, logic, clock tree and placement. The top's ECO level takes the engine ECO's
+views and the engine ECO's sign-off run.
+
+On the pre-closure engine of run engine-route-4 (run eco-engine-2, ``runs/eco-1.rst``) the
+ECO found no banned cell, since the engine uses LVT and RVT only. The new RC took setup from
++17.2 ps to -19.2 ps, and repair brought it to +10.8 ps after routing, with 24 cells added,
+73 resized and one moved. Its sign-off fails on routing, DRC, LVS and slew, as the frozen
+level's does, and on the clock slew of one pin.

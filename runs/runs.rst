@@ -500,3 +500,25 @@ global router's; DRC is the detailed router's count.
      - 10,066
      - 217,450 cells with fill
      - ``top-route-5.rst``
+   * - eco-engine-1
+     - ``lre_engine_eco``
+     - kit update ECO on engine-route-4; detailed route stopped in its first pass, the kept
+       wires having lost their patches to an extraction in the same session
+     - +10.2 after repair (estimated)
+     - 0
+     - +6.6
+     -
+     - 1,109,316 at 60% of the first pass
+     - 42,151 cells
+     - ``eco-1.rst``
+   * - eco-engine-2
+     - ``lre_engine_eco``
+     - kit update ECO on engine-route-4, extraction in a start stage; GDS, views and
+       sign-off at the new RC (SIGNOFF FAIL: routing, drc, lvs, clock slew, slew open)
+     - +10.8
+     - 0
+     - +7.3 (sign-off +6.0)
+     -
+     - 461 (signoff 138 markers)
+     - 42,141 cells placed
+     - ``eco-1.rst``

@@ -28,7 +28,10 @@ routing, DRC, LVS and slew open). The top's final layout is top-route-5 (RTL of 
 setup -300.9 ps and hold -47.3 ps (functional mode, FF) in sign-off, 10,066 router
 violations after three passes, static IR drop 3.05% with the engines' power; its sign-off
 reads SIGNOFF OPEN (22 checks pass; routing, ir, drc, lvs, slack, clocks, electrical and
-levels open). The RTL of commit **0057a81 is proposed for freeze**. Figures below come from
+levels open). The RTL of commit **0057a81 is proposed for freeze**. The kit update ECO
+(`runs/eco-1.rst`) ran on these pre-closure databases: the engine's ECO level meets setup
+(+10.8 ps) and hold (+6.0 ps) at the new RC in sign-off, holds no banned cell, and reads
+SIGNOFF FAIL on routing, DRC, LVS, slew and one pin's clock slew, each listed as pending. Figures below come from
 the runs and commits named beside them; sign-off of both levels ran from a checkout of the
 flow of commit 68649f2.
 
@@ -63,6 +66,8 @@ flow of commit 68649f2.
 | Port registers' clock arrival | within 30 ps of the mean | engine 71.9 ps spread; top core_clk 107.6 ps in sign-off (7 of 699 over 60.2 ps); own check 219.0 to 766.4 ps over 712, a figure that counts the engines' clock pins without their insertion; cfg_clk 31.4 ps, time_clk 0.4 ps | engine-route-4; top-route-5 |
 | Channels, keep-out | at most 12 um; keep-out empty | 10.8 and 11.664 um; 16 signal nets cross the keep-out (`u_engine0`'s event link) | top-route-5 (`make check-final-top`) |
 | Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps (core_clk) and -149.1 ps (cfg_clk, `time_ready_reg` into the AXI read data); hold -32.0 ps at FF (the counters' clear index); in the shift mode the reset ports' synchronizer inputs miss hold by up to 136.2 ps | top-route-5 (`make flat-timing`) |
+| Kit update: no banned cell at any level | none | 0 in `lre_engine`, `lre_array` and `lre_engine_eco` (`make check-banned`) | eco-engine-2 |
+| Engine ECO setup / hold at the new RC | 0 / 0 | +10.8 ps / +6.0 ps in sign-off; the frozen layout read -19.2 ps at the new RC | eco-engine-2 (`runs/eco-1.rst`) |
 | One-packet range holds the engine | 1 cycle | 4 cycles (walks the whole window): 115 frames per 1,000 cycles against 333 | `make test-one-cycle-range`, b9595ba |
 | Full sign-off of each level | SIGNOFF PASS | engine: SIGNOFF OPEN (24 checks pass; routing, drc, lvs, electrical open); top: SIGNOFF OPEN (22 checks pass, among them bench, gatesim, coverage, mutants, faults, equiv, crossings, structure, macros, parasitics, power; routing, ir, drc, lvs, slack, clocks, electrical, levels open); figures in `runs/signoff.csv` | engine-route-4 and top-route-5, both from a checkout of 68649f2 |
 
@@ -126,7 +131,7 @@ off. `make model` also needs the Debian package `rumur`. The ASAP7 views are rea
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: what CI runs (`.ci/run` calls it) |
-| `make signoff` | Builds both levels to GDS from a clean checkout, runs `signoff run` on the engine and then the top, and the own checks at both levels |
+| `make signoff` | Builds both levels and both kit update ECO levels to GDS from a clean checkout, runs `signoff run` on each, the own checks, and the hand-off views |
 | `make synth-engine`, `make place-engine` | Engine synthesis, floorplan, power grid, placement and repair |
 | `make gds-engine` | Engine clock tree with scan stitching on it, routing, fill, GDS and its views for the top |
 | `make synth-top`, `make place-top`, `make gds-top` | The same for `lre_array`, with the engine as a hardened block |
@@ -137,12 +142,17 @@ off. `make model` also needs the Debian package `rumur`. The ASAP7 views are rea
 | `make four-state-engine`, `make four-state-top` | Four-state simulation: no control output unknown after reset |
 | `make test-engine` | Engine-level directed test of recovery-period ageing |
 | `make test-timebase` | The timebase alone past 2^23 ticks: every engine's copy of `now` against the register's |
+| `make kit-eco`, `make check-kit-eco` | The kit update's banned-cell list, scaled layer RC and extraction rules in `build/kit_eco`, and their own check |
+| `make eco-engine`, `make eco-top` | The kit update ECO of each level on its frozen final database (`lre_engine_eco`, `lre_array_eco`), to GDS |
+| `make check-banned` | No level's final netlist holds a cell that the kit update bans |
+| `make views` | Hand-off views of every level in `build/views/LEVEL`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of each mode |
 | `make pictures` | The README's layout pictures, from the GDS files as they stand |
 | `make model` | The two Murphi models (outside CI) |
 
 Each own check has a target that runs it on a planted bad input and passes only when the
 check fails there: `check-floorplan-bad-input`, `check-final-bad-input`,
-`check-flat-bad-input`, `check-scan-shift-bad-input`, `check-four-state-bad-input`.
+`check-flat-bad-input`, `check-scan-shift-bad-input`, `check-four-state-bad-input`,
+`check-kit-eco-bad-input`, `check-banned-bad-input`.
 
 `make ci` runs `signoff run --only lock,design,bench,mutants` and `--only coverage` at both
 levels, the engine test, the timebase test, the engine flow through placement, `signoff run --early` on the
