@@ -113,7 +113,7 @@ set grt_options {}
 if {[info exists grt_congestion_iterations]} {
   lappend grt_options -congestion_iterations $grt_congestion_iterations
 }
-global_route -allow_congestion {*}$grt_options -congestion_report_file $build_dir/reports/eco_grt_congestion.rpt
+global_route -allow_congestion {*}$grt_options
 global_route -start_incremental
 
 # Repair slew, capacitance and fanout with the scan enable free, as in placement
@@ -150,8 +150,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-# The incremental route writes no congestion report: given a file, it wrote one
-# under a garbled name in the working folder
+# Neither route writes a congestion report: with a file given to the first, the
+# incremental route wrote its report under a garbled name in the working folder
 global_route -end_incremental -allow_congestion {*}$grt_options
 
 # Count what repair changed
