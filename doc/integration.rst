@@ -48,9 +48,13 @@ Both levels are built by the project's Makefile from its own checkout. You integ
      - level ``lre_array_eco`` and its run record
      - level ``lre_engine_eco``
 
+``make views`` writes every view of a level into ``build/views/LEVEL``, for ``lre_array``,
+``lre_engine`` and their kit update ECO levels ``lre_array_eco`` and ``lre_engine_eco``.
 Each Liberty view is written in a session with only its own corner loaded, from an SDC
-without driving cells. The memories have only a typical view, so every timing figure that
-passes through them is an estimate.
+without driving cells. The SPEF of each corner is extracted in that session with the
+level's rules, the kit's or, at an ECO level, the kit update's. The SDC of each mode is
+written as the slow corner reads it, with the port drivers. The memories have only a
+typical view, so every timing figure that passes through them is an estimate.
 
 Instantiating the block
 -----------------------

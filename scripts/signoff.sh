@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Sign-off run: build both levels to GDS, run the signoff command on each,
-# then the project's own checks at both levels
+# Sign-off run: build every level to GDS, the kit update ECO levels included,
+# run the signoff command on each, then the project's own checks and the
+# hand-off views
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,10 +17,21 @@ step "engine sign-off" signoff_step build/signoff_run/engine.log run signoff/lre
 step "top to GDS" make gds-top
 step "top sign-off" signoff_step build/signoff_run/array.log run signoff/lre_array.toml -j "$jobs"
 
-# Own checks at both levels
+# Kit update ECO: its views, the engine's ECO and sign-off, then the top's, which
+# reads the engine ECO's run
+step "kit update views" make check-kit-eco
+step "engine ECO to GDS and views" make eco-engine
+step "engine ECO sign-off" signoff_step build/signoff_run/engine_eco.log run signoff/lre_engine_eco.toml -j "$jobs"
+step "top ECO to GDS" make eco-top
+step "top ECO sign-off" signoff_step build/signoff_run/array_eco.log run signoff/lre_array_eco.toml -j "$jobs"
+
+# Own checks
 for target in check-final-engine check-final-top flat-timing scan-shift-engine scan-shift-top \
-    four-state-engine four-state-top; do
+    four-state-engine four-state-top check-banned; do
   step "$target" make "$target"
 done
+
+# Hand-off views of every level
+step "views" make views
 
 summary signoff
