@@ -56,7 +56,10 @@ write_spef $views_dir/${design}_$role.spef
 read_spef $views_dir/${design}_$role.spef
 
 # Timing model of the functional mode, without port drivers or derates: the
-# level above drives the ports and derates the arcs itself
+# level above drives the ports and derates the arcs itself. The constraints come
+# after the parasitics: read before them, as the views stage does, they gave the
+# engine's evt_valid a clock-to-output of 588.7 ps at SS in the model against the
+# 642.8 ps of its timed path
 set sdc_without_drivers 1
 prepare_timing
 unset_timing_derate
