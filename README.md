@@ -64,7 +64,7 @@ Each open item has its row in `signoff/pending` or in the review table
   (rows 17, 33 and 34).
 - Top clock insertion, slew and port-register skew; top routing, DRC and LVS; flat timing.
 - Engine: 18 router violations between the south memories, 3 LVS shorts, one clock pin at 89.5 ps of slew, hold margin +2.4 ps (engine-route-5, RTL 0057a81; the engine has not been laid out with the frozen RTL's later changes).
-- The kit-update ECO: scripted (`make eco-engine`, `make eco-top`, `make check-banned`) and tried on engine-route-4 only, before the frozen layouts exist; its record, the hand-off views target and release 1.0 are still to come.
+- The kit-update ECO: scripted (`make eco-engine`, `make eco-top`, `make check-banned`) and tried on engine-route-4 only, before the frozen layouts exist (`runs/eco-1.rst`); the top's ECO, the views of the final layouts (`make views`) and release 1.0 are still to come.
 
 ## Tools
 
@@ -85,6 +85,7 @@ at run time and never copied here.
 | `make eco-engine`, `make eco-top` | Kit-update ECO of each level on its frozen final database |
 | `make check-floorplan`, `make check-final-engine`, `make check-final-top` | Floorplan and scan targets of the placed levels; SLVT share, port-register clock skew, keep-out and channels of the final layouts |
 | `make check-banned` | No level holds a cell that the kit update bans |
+| `make views` | Hand-off views of every level into `build/views/LEVEL`: GDS, LEF abstract, netlist, Liberty and SPEF at SS, TT and FF (one session a corner), SDC of each mode |
 | `make flat-timing` | Flat timing of the top with every engine's netlist and parasitics |
 | `make scan-shift-engine`, `make scan-shift-top`, `make four-state-engine`, `make four-state-top` | Shift through every scan chain; no control output unknown after reset |
 | `make test-engine`, `make test-engine-ports`, `make test-timebase` | Engine recovery ageing, sent-port and timer waits, the timebase past 2^23 ticks |
