@@ -24,8 +24,16 @@ module lre_ack_decoder (
   logic group_valid;
   logic [2:0] field_valid;
   logic [2:0][1:0] field_code;
-  logic [2:0][63:0] field_bytes;
+  logic [2:0][61:0] field_value;
+  logic [2:0] field_zero;
+  logic [2:0] field_small;
+  logic [2:0][5:0] field_step;
   logic [2:0] field_final;
+  logic group_count;
+  logic group_count_first;
+  logic [2:0] group_ranges;
+  logic group_final_first;
+  logic group_final_range;
   logic group_truncated;
   logic group_keep_error;
   logic [2:0][2:0] field_kind;
@@ -53,29 +61,37 @@ module lre_ack_decoder (
   logic [1:0] step_space;
 
   lre_field_splitter u_splitter (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .hold             (hold),
-    .beat_valid       (beat_valid),
-    .beat_ready       (beat_ready),
-    .beat_data        (beat_data),
-    .beat_keep        (beat_keep),
-    .beat_last        (beat_last),
-    .beat_cid         (beat_cid),
-    .beat_space       (beat_space),
-    .group_valid      (group_valid),
-    .field_valid      (field_valid),
-    .field_code       (field_code),
-    .field_bytes      (field_bytes),
-    .field_final      (field_final),
-    .group_truncated  (group_truncated),
-    .group_keep_error (group_keep_error),
-    .field_kind       (field_kind),
-    .field_rank       (field_rank),
-    .field_odd        (field_odd),
-    .group_cid        (group_cid),
-    .group_space      (group_space)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .hold              (hold),
+    .beat_valid        (beat_valid),
+    .beat_ready        (beat_ready),
+    .beat_data         (beat_data),
+    .beat_keep         (beat_keep),
+    .beat_last         (beat_last),
+    .beat_cid          (beat_cid),
+    .beat_space        (beat_space),
+    .group_valid       (group_valid),
+    .field_valid       (field_valid),
+    .field_code        (field_code),
+    .field_value       (field_value),
+    .field_zero        (field_zero),
+    .field_small       (field_small),
+    .field_step        (field_step),
+    .field_final       (field_final),
+    .group_count       (group_count),
+    .group_count_first (group_count_first),
+    .group_ranges      (group_ranges),
+    .group_final_first (group_final_first),
+    .group_final_range (group_final_range),
+    .group_truncated   (group_truncated),
+    .group_keep_error  (group_keep_error),
+    .field_kind        (field_kind),
+    .field_rank        (field_rank),
+    .field_odd         (field_odd),
+    .group_cid         (group_cid),
+    .group_space       (group_space)
   );
 
   lre_field_classifier u_classifier (
@@ -87,8 +103,16 @@ module lre_ack_decoder (
     .group_valid        (group_valid),
     .field_valid        (field_valid),
     .field_code         (field_code),
-    .field_bytes        (field_bytes),
+    .field_value        (field_value),
+    .field_zero         (field_zero),
+    .field_small        (field_small),
+    .field_step         (field_step),
     .field_final        (field_final),
+    .group_count        (group_count),
+    .group_count_first  (group_count_first),
+    .group_ranges       (group_ranges),
+    .group_final_first  (group_final_first),
+    .group_final_range  (group_final_range),
     .group_truncated    (group_truncated),
     .group_keep_error   (group_keep_error),
     .field_kind         (field_kind),

@@ -15,8 +15,16 @@ module lre_field_splitter (
   output logic             group_valid,
   output logic [2:0]       field_valid,
   output logic [2:0][1:0]  field_code,
-  output logic [2:0][63:0] field_bytes,
+  output logic [2:0][61:0] field_value,
+  output logic [2:0]       field_zero,
+  output logic [2:0]       field_small,
+  output logic [2:0][5:0]  field_step,
   output logic [2:0]       field_final,
+  output logic             group_count,
+  output logic             group_count_first,
+  output logic [2:0]       group_ranges,
+  output logic             group_final_first,
+  output logic             group_final_range,
   output logic             group_truncated,
   output logic             group_keep_error,
   output logic [2:0][2:0]  field_kind,
@@ -87,6 +95,19 @@ module lre_field_splitter (
   logic [1:0] taken;
   logic [63:0] bytes1;
   logic [63:0] bytes2;
+
+  // Decoded fields
+  logic [2:0][61:0] value;
+  logic [2:0] zero;
+  logic [2:0] value_small;
+  logic [2:0][5:0] step;
+
+  // Taken fields by kind
+  logic count_taken;
+  logic count_first;
+  logic [2:0] ranges;
+  logic final_first;
+  logic final_range;
 
   // Queue update
   logic [DEPTH-1:0][7:0] joined_data;
@@ -300,6 +321,66 @@ module lre_field_splitter (
     endcase
   end
 
+  // Decode each field as an RFC 9000 variable-length integer
+  always_comb begin
+    logic [2:0][63:0] bytes;
+    logic [2:0][1:0] code;
+    bytes = {bytes2, bytes1, queue_data[7:0]};
+    code = {code2, code1, code0};
+    for (int j = 0; j < 3; j++) begin
+      case (code[j])
+        2'd0: value[j] = {56'd0, bytes[j][5:0]};
+        2'd1: value[j] = {48'd0, bytes[j][5:0], bytes[j][15:8]};
+        2'd2: value[j] = {32'd0, bytes[j][5:0], bytes[j][15:8], bytes[j][23:16], bytes[j][31:24]};
+        default: value[j] = {bytes[j][5:0], bytes[j][15:8], bytes[j][23:16], bytes[j][31:24], bytes[j][39:32], bytes[j][47:40], bytes[j][55:48], bytes[j][63:56]};
+      endcase
+      value_small[j] = value[j][61:4] == 58'd0;
+      zero[j] = value_small[j] && value[j][3:0] == 4'd0;
+    end
+  end
+
+  // Clip each field to the packet-number step that it adds if the classifier keeps it, 32
+  // meaning outside the window. First ACK Range and ACK Range Length add their value, a Gap
+  // adds two more, and the header fields add nothing.
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic [5:0] clipped;
+      clipped = (value[j][61:5] != 57'd0) ? 6'd32 : 6'(value[j][4:0]);
+      if (kind[j] < 3'd4) begin
+        step[j] = 6'd0;
+      end else if (kind[j] == 3'd5 && odd[j]) begin
+        step[j] = (clipped >= 6'd30) ? 6'd32 : clipped + 6'd2;
+      end else begin
+        step[j] = clipped;
+      end
+    end
+  end
+
+  // Flag a count among the taken fields and the kind of the frame's final field, and count
+  // the taken ACK Range and ECN fields as a thermometer, bit r set while there are more than r
+  always_comb begin
+    logic [2:0] taken_field;
+    logic [2:0] range_field;
+    logic [2:0] final_field;
+    taken_field = {take2, take1, take0};
+    final_field = {final2, final1, final0};
+    count_taken = 1'b0;
+    for (int j = 0; j < 3; j++) begin
+      count_taken = count_taken || (taken_field[j] && kind[j] == 3'd3);
+      range_field[j] = taken_field[j] && kind[j] == 3'd5;
+    end
+    count_first = take0 && kind[0] == 3'd3;
+    final_first = 1'b0;
+    final_range = 1'b0;
+    for (int j = 0; j < 3; j++) begin
+      final_first = final_first || (taken_field[j] && final_field[j] && kind[j] == 3'd4);
+      final_range = final_range || (taken_field[j] && final_field[j] && kind[j] == 3'd5);
+    end
+    ranges[0] = range_field != 3'd0;
+    ranges[1] = (range_field[0] && range_field[1]) || (range_field[1] && range_field[2]) || (range_field[0] && range_field[2]);
+    ranges[2] = range_field == 3'b111;
+  end
+
   // Append the beat behind the held bytes
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -448,8 +529,16 @@ module lre_field_splitter (
   always_ff @(posedge output_clk) begin
     field_valid <= {take2, take1, take0};
     field_code <= {code2, code1, code0};
-    field_bytes <= {bytes2, bytes1, queue_data[7:0]};
+    field_value <= value;
+    field_zero <= zero;
+    field_small <= value_small;
+    field_step <= step;
     field_final <= {take2 && final2, take1 && final1, take0 && final0};
+    group_count <= count_taken;
+    group_count_first <= count_first;
+    group_ranges <= ranges;
+    group_final_first <= final_first;
+    group_final_range <= final_range;
     group_truncated <= truncated;
     group_keep_error <= any_final && end_error;
     field_kind <= kind;
