@@ -18,7 +18,8 @@ from the top's final layout (run top-route-5) and changes the top's architecture
 merge becomes a tree. Rows 30 to 32 were raised by a review of that change against the
 requirements and the specification. Rows 33 to 38 were raised by a review of the one-packet
 range change (the walk floor and the forwarding between stages), each with a case run on the
-engine; they reopen row 17 as partly fixed.
+engine; they reopen row 17 as partly fixed. Row 39 comes from the timing of the top's global
+routes (run top-grt-18), with the change to the decoder that answers it.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
 ``+test=`` argument, and a Murphi model by its file name without the extension.
@@ -451,3 +452,22 @@ that the design now carries, or the reason that none does. A bench run is named 
      - Both are listed among the waits of the Interface specification, section
        "Throughput", and in the Design specification's table of cases.
      - engine ``+test=context_bound`` (the OPEN and event-slot cases)
+   * - 39
+     - The classifier decoded each field from its raw bytes and, in the same cycle, tested
+       62-bit values for zero, counted the group's pair fields, selected among 63-bit
+       subtractions of the pair count and added the clipped steps. On the top's global
+       routes (run top-grt-18, SS), ``u_decoder.field_bytes[7]_reg`` to
+       ``u_decoder.u_classifier.pairs_left[57]_reg`` took 1,317 ps through 33 cells
+       against the 1,204.7 ps period and missed setup by 243.6 ps, and the path into
+       ``u_decoder.step_prefix`` missed by 272.3 ps before repair.
+     - serious
+     - The splitter registers the decoded fields with their zero tests and clipped steps
+       and the group's field counts. The classifier keeps the pair count as a low part, a
+       high part that takes a borrow one 12-bit part a cycle, and a thermometer against 0
+       to 3, and selects every next value one-hot among values formed from registers
+       (Design specification, section "Decoder pipeline"). Latency and outputs at the
+       decoder's ports are unchanged. The classifier's longest path in the synthesized top
+       at SS with ideal clocks fell from 852.5 to 540.6 ps.
+     - ``make test-decoder-equivalence`` (the decoder against its RTL of commit 56f54a2,
+       every output in every cycle), the top bench, mutants and coverage (run
+       decoder-depth); the top's layout with the change is not yet run

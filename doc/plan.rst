@@ -139,6 +139,54 @@ Every memory sits behind a wrapper (``lre_sram_256x64`` around ``fakeram_256x64`
 ``lre_sram_64x256`` around ``fakeram7_64x256``), every clock gate behind ``lre_clock_gate``,
 and every synchronizer behind ``lre_sync`` or ``lre_reset_sync``.
 
+Decoder pipeline
+----------------
+
+The decoder takes a beat from ``u_ack_beat`` into its byte queue and works on up to three
+variable-length fields a cycle (a group) in three registered stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work and registers
+   * - Splitter
+     - ``lre_field_splitter`` keeps a queue of 16 bytes with a frame-end flag per byte and
+       takes up to three whole fields from its head, never past a frame end. It decodes
+       each field and registers, per field, the valid flag, length code, value (62 bits),
+       whether the value is 0 and whether it is below 16, the step that the field adds to
+       the window (its value clipped at 32, plus 2 for a Gap, 0 for a header field), the
+       final flag, kind, rank and odd flag. Per group it registers whether a count field was
+       taken and whether it is field 0, how many ACK Range and ECN fields were taken (a
+       thermometer), the kind of the frame's final field, the truncation and keep errors,
+       and the connection and space.
+   * - Classifier
+     - ``lre_field_classifier`` gives each field its role against the frame's parse state,
+       checks the order and the frame's end, adds the steps of the group as prefix sums,
+       scales ACK Delay and registers the group's step (roles, prefix sums, values of the
+       fields with a role, Gap count, Largest Acknowledged, ACK Delay, error flags). Its
+       parse state is the number of pair fields left and the ECN fields left.
+   * - Builder
+     - ``lre_range_builder`` places the field boundaries in the window below Largest
+       Acknowledged, forms at most two ranges per group into its emission registers and
+       keeps a queue of four descriptors. Its registered ``hold`` stops all three stages
+       while the queue has three entries or more.
+
+The number of pair fields left is held as 32 x ``pairs_high`` + ``pairs_low`` -
+``pairs_owed``, with ``pairs_above`` a thermometer of it against 0 to 3, so that a group's
+roles need no wide comparison. A group subtracts its pairs from ``pairs_low`` alone. A borrow
+out of ``pairs_low`` is taken from the 58-bit ``pairs_high`` one 12-bit part a cycle over the
+next five cycles, and its zero flag follows a cycle later. ``pairs_low`` restarts at 28 or
+more after a borrow and falls by at most 3 a group, so the high part is settled at least two
+cycles before a group can depend on it. A count field loads twice its value, and
+``pairs_owed`` holds the one pair field that may follow the count in its own group.
+
+The decode, zero tests and clipping stand ahead of the splitter's output registers, and
+every next value of the parse state is chosen one-hot among values formed from registers.
+The classifier's longest path in the synthesized top at SS with ideal clocks is 540.6 ps,
+against 852.5 ps when it decoded the fields itself (run decoder-depth).
+
 Engine pipeline
 ---------------
 
