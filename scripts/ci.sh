@@ -23,6 +23,10 @@ step "top coverage" signoff_step build/ci/array_coverage.log \
 step "engine recovery ageing test" make test-engine
 step "timebase test past 2^23 ticks" make test-timebase
 
+# Decoder against its RTL before the field-step change, and the comparison's own bad input
+step "decoder against its earlier RTL" make test-decoder-equivalence
+step "decoder comparison fails on a bad input" make check-decoder-equivalence-bad-input
+
 # Engine flow through global placement
 step "engine flow through placement" make place-engine
 step "engine early sign-off" signoff_step build/ci/engine_early.log \

@@ -78,7 +78,7 @@ at run time and never copied here.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (`.ci/run` calls it): sign-off's lock, design, bench, mutants and coverage at both levels, the engine and timebase tests, the engine through placement with `signoff run --early`, the top's synthesis with `--early`, and the floorplan check |
+| `make ci` | What CI runs (`.ci/run` calls it): sign-off's lock, design, bench, mutants and coverage at both levels, the engine and timebase tests, the decoder against its earlier RTL, the engine through placement with `signoff run --early`, the top's synthesis with `--early`, and the floorplan check |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` at each level, and the own checks |
 | `make synth-engine`, `make place-engine`, `make gds-engine` | Engine synthesis, placement, and the rest to GDS with its views |
 | `make synth-top`, `make place-top`, `make gds-top` | The same for `lre_array` |
@@ -89,6 +89,7 @@ at run time and never copied here.
 | `make flat-timing` | Flat timing of the top with every engine's netlist and parasitics |
 | `make scan-shift-engine`, `make scan-shift-top`, `make four-state-engine`, `make four-state-top` | Shift through every scan chain; no control output unknown after reset |
 | `make test-engine`, `make test-engine-ports`, `make test-timebase` | Engine recovery ageing, sent-port and timer waits, the timebase past 2^23 ticks |
+| `make test-decoder-equivalence` | The ACK decoder beside its RTL of commit 56f54a2, every output compared in every cycle |
 | `make test-context-bound` | The context bound and walk cost under contention (fails: listed in `signoff/pending`) |
 | `make unit-sizes`, `make bump-sources`, `make pictures`, `make model` | Cell count of each unit, the bumps of the top's sign-off, the layout pictures, the Murphi models |
 
