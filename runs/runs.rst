@@ -622,3 +622,14 @@ global router's; DRC is the detailed router's count.
      - 461 (signoff 138 markers)
      - 42,141 cells placed
      - ``eco-1.rst``
+   * - decoder-depth
+     - ``lre_array``
+     - RTL 9880765 (decoder field step); synthesis, timing without wires, bench, mutants,
+       coverage and the decoder against its earlier RTL
+     - classifier 540.6 at SS, ideal clocks, no wires (852.5 before)
+     -
+     -
+     -
+     -
+     - 34,283 cells, 7,533 flip-flops at synthesis
+     - ``decoder-depth.rst``
