@@ -19,7 +19,8 @@ merge becomes a tree. Rows 30 to 32 were raised by a review of that change again
 requirements and the specification. Rows 33 to 38 were raised by a review of the one-packet
 range change (the walk floor and the forwarding between stages), each with a case run on the
 engine; they reopen row 17 as partly fixed. Row 39 comes from the timing of the top's global
-routes (run top-grt-18), with the change to the decoder that answers it.
+routes (run top-grt-18), with the change to the decoder that answers it, and row 40 from the
+random frames of the comparison that checks that change.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
 ``+test=`` argument, and a Murphi model by its file name without the extension.
@@ -471,3 +472,14 @@ that the design now carries, or the reason that none does. A bench run is named 
      - ``make test-decoder-equivalence`` (the decoder against its RTL of commit 56f54a2,
        every output in every cycle), the top bench, mutants and coverage (run
        decoder-depth); the top's layout with the change is not yet run
+   * - 40
+     - A last beat with ``ack_keep`` = 0xC0 keeps bytes but not byte 0. The splitter takes
+       it as no byte, so no frame end enters the queue and the frame's information entry is
+       never read. The next frame's bytes join the unfinished one, and after two such beats
+       ``ack_ready`` stays low until a reset. The Interface specification makes the frame
+       bad and gives it a last descriptor with ``good`` = 0.
+     - serious
+     - None yet. The decoder before and after row 39's change behaves alike here, and the
+       fix changes the decoder's behaviour, so it is left for a change of its own.
+     - ``make test-decoder-equivalence`` counts the stalls that both copies share and
+       resets them (run decoder-depth)

@@ -61,7 +61,7 @@ Each open item has its row in `signoff/pending` or in the review table
   field step, its worst path there, is 311.9 ps shorter in synthesis since, and has not been
   laid out (`runs/decoder-depth.rst`, review row 39).
 - The decoder loses the frame end of a last beat whose byte 0 is not kept while a later byte
-  is, and two such beats stop the ACK port until a reset (`runs/decoder-depth.rst`).
+  is, and two such beats stop the ACK port until a reset (review row 40).
 - The review of the merge tree leaves open whether the wire between stages fits inside the
   round robins (review row 31); the review of the one-packet range leaves the 8-cycle bound
   and ceil(N/8) unmet under contention and for pairs outside the walk floor's eight entries
