@@ -475,8 +475,9 @@ that the design now carries, or the reason that none does. A bench run is named 
    * - 40
      - A last beat with ``ack_keep`` = 0xC0 keeps bytes but not byte 0. The splitter takes
        it as no byte, so no frame end enters the queue and the frame's information entry is
-       never read. The next frame's bytes join the unfinished one, and after two such beats
-       ``ack_ready`` stays low until a reset. The Interface specification makes the frame
+       never read. The next frame's bytes join the unfinished one, each later frame is
+       decoded with the connection and space of the frame before it, and after two such
+       beats ``ack_ready`` stays low until a reset. The Interface specification makes the frame
        bad and gives it a last descriptor with ``good`` = 0.
      - serious
      - None yet. The decoder before and after row 39's change behaves alike here, and the

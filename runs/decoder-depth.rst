@@ -161,7 +161,8 @@ top-grt-18 read 1,317 ps on the same path.
 The random comparison found a fault that both versions share. A last beat whose byte 0 is not
 kept while a later byte is (``ack_keep`` = 0xC0) is taken as no byte and adds no frame end, so
 the frame's information entry is never read. The next frame's bytes join the unfinished
-frame, and after two such beats ``ack_ready`` stays low until a reset. The Interface
+frame, each later frame is decoded with the connection and space of the frame before it, and
+after two such beats ``ack_ready`` stays low until a reset (review row 40). The Interface
 specification makes such a frame bad and expects its last descriptor, so the decoder misses
 it. The comparison resets both copies when they stall alike, and the fault is left for a
 change of its own.
