@@ -57,7 +57,11 @@ Each open item has its row in `signoff/pending` or in the review table
 (`doc/design_review.rst`), with its best figure:
 
 - The top has not been routed since the merge tree, the new grid and the clock changes; its
-  congestion and timing are judged at global route (`runs/top-tree-1.rst`).
+  congestion and timing are judged at global route (`runs/top-tree-1.rst`). The decoder's
+  field step, its worst path there, is 311.9 ps shorter in synthesis since, and has not been
+  laid out (`runs/decoder-depth.rst`, review row 39).
+- The decoder loses the frame end of a last beat whose byte 0 is not kept while a later byte
+  is, and two such beats stop the ACK port until a reset (review row 40).
 - The review of the merge tree leaves open whether the wire between stages fits inside the
   round robins (review row 31); the review of the one-packet range leaves the 8-cycle bound
   and ceil(N/8) unmet under contention and for pairs outside the walk floor's eight entries
@@ -78,7 +82,7 @@ at run time and never copied here.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (`.ci/run` calls it): sign-off's lock, design, bench, mutants and coverage at both levels, the engine and timebase tests, the engine through placement with `signoff run --early`, the top's synthesis with `--early`, and the floorplan check |
+| `make ci` | What CI runs (`.ci/run` calls it): sign-off's lock, design, bench, mutants and coverage at both levels, the engine and timebase tests, the decoder against its earlier RTL, the engine through placement with `signoff run --early`, the top's synthesis with `--early`, and the floorplan check |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` at each level, and the own checks |
 | `make synth-engine`, `make place-engine`, `make gds-engine` | Engine synthesis, placement, and the rest to GDS with its views |
 | `make synth-top`, `make place-top`, `make gds-top` | The same for `lre_array` |
@@ -89,6 +93,7 @@ at run time and never copied here.
 | `make flat-timing` | Flat timing of the top with every engine's netlist and parasitics |
 | `make scan-shift-engine`, `make scan-shift-top`, `make four-state-engine`, `make four-state-top` | Shift through every scan chain; no control output unknown after reset |
 | `make test-engine`, `make test-engine-ports`, `make test-timebase` | Engine recovery ageing, sent-port and timer waits, the timebase past 2^23 ticks |
+| `make test-decoder-equivalence` | The ACK decoder beside its RTL of commit 56f54a2, every output compared in every cycle |
 | `make test-context-bound` | The context bound and walk cost under contention (fails: listed in `signoff/pending`) |
 | `make unit-sizes`, `make bump-sources`, `make pictures`, `make model` | Cell count of each unit, the bumps of the top's sign-off, the layout pictures, the Murphi models |
 
