@@ -412,8 +412,10 @@ good. A frame that fails a check, or ends early, still gets a last descriptor wi
 bad last descriptor other than ``connection``, ``space`` and the flags carry no meaning. A
 frame that fails the type or ``ack_space`` check gets only one descriptor, with ``first`` =
 ``last`` = 1, ``good`` = 0 and ``high`` = 0. A beat's bytes are taken up to its first byte
-that is not kept, and a last beat that keeps no byte counts as one byte; either makes the frame
-bad.
+that is not kept. A last beat that does not keep byte 0 (``ack_keep`` of 0x00 or 0xC0, for
+example) counts as one byte, its byte 0, so that the frame still ends with that beat. Either
+makes the frame bad, and the next beat starts a new frame with its own ``ack_cid`` and
+``ack_space``.
 
 Sent port
 ---------

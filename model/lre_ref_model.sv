@@ -238,7 +238,8 @@ package lre_reference_model;
       logic [127:0] wide;
       byte unsigned frame_type;
 
-      // Collect the kept bytes and check the keep rules; kept bytes are the frame's bytes
+      // Collect each beat's bytes up to its first byte that is not kept, and check the keep
+      // rules. A last beat without byte 0 counts as that one byte, so the frame still ends there.
       bytes.delete();
       position = 0;
       foreach (beats[j]) begin
@@ -250,9 +251,10 @@ package lre_reference_model;
           keep_ok = beats[j].keep != 0 && ((beats[j].keep & (beats[j].keep + 8'd1)) == 0);
         if (!keep_ok && bad_beat < 0)
           bad_beat = j;
-        for (int b = 0; b < 8; b++)
-          if (beats[j].keep[b])
-            bytes.push_back(beats[j].data[8*b +: 8]);
+        for (int b = 0; b < 8 && beats[j].keep[b]; b++)
+          bytes.push_back(beats[j].data[8*b +: 8]);
+        if (final_beat && !beats[j].keep[0])
+          bytes.push_back(beats[j].data[7:0]);
       end
 
       // Check the space and the type

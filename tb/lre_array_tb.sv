@@ -1956,6 +1956,77 @@ module lre_array_tb;
     check_counters();
   endtask
 
+  // A copy of a frame with another keep on its last beat
+  function automatic frame_request keep_copy(frame_request original, logic [7:0] keep);
+    frame_request copy = copy_frame(original);
+    copy.beats[copy.beats.size() - 1].keep = keep;
+    copy.label = $sformatf("%0d beats, last keep %02h", copy.beats.size(), keep);
+    return copy;
+  endfunction
+
+  // Last beats that keep bytes but not byte 0, and every keep value on a last beat
+  task automatic test_keep();
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    logic [61:0] top_number;
+    frame_request two_beats;
+    frame_request one_beat;
+    frame_request other;
+
+    phase("open three connections on two engines and send their windows");
+    top_number = 62'd1000020;
+    open_connection(3, 1);
+    open_connection(5, 2);
+    open_connection(3, 3);
+    for (logic [61:0] p = top_number - 3; p <= top_number + 8; p++)
+      send_packet(3, 1, 2, p, 1111);
+    for (int p = 0; p < 13; p++)
+      send_packet(5, 2, 1, p, 1200);
+    for (int p = 100; p < 110; p++)
+      send_packet(3, 3, 0, p, 900);
+    wait_commands();
+    step_time(7);
+
+    // First ACK Range ends with the first beat, so every bad copy carries Largest Acknowledged
+    highs = '{top_number + 8, top_number + 4};
+    lows = '{top_number + 6, top_number + 1};
+    two_beats = ack_frame(3, 1, 2, highs, lows, 0, 0, "two beats");
+    one_beat = ack_one(5, 2, 1, 12, 8);
+    other = ack_one(3, 3, 0, 109, 100);
+
+    phase("a last beat with ack_keep C0 ends its frame, and the next frame keeps its own connection");
+    exchange(keep_copy(two_beats, 8'hC0));
+    exchange(other);
+    exchange(keep_copy(two_beats, 8'h40));
+    exchange(one_beat);
+    exchange(copy_frame(other));
+    exchange(copy_frame(two_beats));
+    wait_quiet();
+    if (ack_ready !== 1'b1)
+      fail($sformatf("ack_ready is %b with the stream idle after two last beats without byte 0", ack_ready));
+    check_counters();
+
+    phase("every keep value on the last of two beats, each frame followed by one of another engine");
+    ack_gap_percent = 20;
+    for (int keep = 0; keep < 256; keep++) begin
+      put_frame(keep_copy(two_beats, 8'(keep)));
+      put_frame(copy_frame(one_beat));
+    end
+    wait_quiet();
+    check_counters();
+
+    phase("every keep value on a frame of one beat, each followed by a frame of two");
+    for (int keep = 0; keep < 256; keep++) begin
+      put_frame(keep_copy(one_beat, 8'(keep)));
+      put_frame(copy_frame(two_beats));
+    end
+    wait_quiet();
+    ack_gap_percent = 0;
+    if (ack_ready !== 1'b1)
+      fail($sformatf("ack_ready is %b with the stream idle", ack_ready));
+    check_counters();
+  endtask
+
   // Repeated frames, truncated frames, and commits seen by the next range
   task automatic test_repeat();
     logic [61:0] highs[$];
@@ -3110,7 +3181,14 @@ module lre_array_tb;
     case (test_name)
       "workload": test_workload();
       "spaces": test_spaces();
-      "decoder": test_decoder();
+      "decoder": begin
+        test_decoder();
+        test_keep();
+      end
+      "keep": begin
+        start_resets(0);
+        test_keep();
+      end
       "repeat": test_repeat();
       "time_threshold": test_time_threshold();
       "connections": test_connections();
