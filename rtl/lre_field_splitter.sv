@@ -130,7 +130,9 @@ module lre_field_splitter (
     if (!beat_last && beat_keep != 8'hFF) begin
       beat_error = 1'b1;
     end
-    if (beat_last && beat_keep == 8'd0) begin
+
+    // Count a last beat without byte 0 as that one byte, so that it still ends its frame
+    if (beat_last && !beat_keep[0]) begin
       beat_error = 1'b1;
       beat_bytes = 4'd1;
     end
