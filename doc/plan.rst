@@ -1640,9 +1640,10 @@ than the RTL's author, checks every output against the model.
    * - ``+test=decoder``
      - huge and wrapped ranges, Largest Acknowledged above 2^32, negative numbers, truncated
        and over-long frames, bad type, keep and space, a frame 2^19 from the stored largest,
-       then the keep cases: last beats that keep bytes but not byte 0, each followed by a
-       frame of another engine and space, and every keep value on the last of two beats and on
-       a frame of one beat. ``+test=keep`` runs the keep cases alone.
+       groups of three fields whose steps together leave the window, then the keep cases:
+       last beats that keep bytes but not byte 0, each followed by a frame of another engine
+       and space, and every keep value on the last of two beats and on a frame of one beat.
+       ``+test=keep`` runs the keep cases alone.
    * - ``+test=one_cycle_range``
      - first the repeat cases (repeated frames, truncated frames after good descriptors, a
        second range of a connection at every spacing from 1 to 8 cycles), then one-packet

@@ -1928,6 +1928,27 @@ module lre_array_tb;
     wait_quiet();
     check_counters();
 
+    // With one-byte fields the splitter takes Count, First ACK Range and Gap as one group, and
+    // three range fields in each group after it. In each frame the steps of one such group,
+    // each below 32, leave the window together at a Gap.
+    phase("steps of one group that together leave the window");
+    open_connection(2, 41);
+    open_connection(2, 42);
+    for (int p = 19; p <= 50; p++) begin
+      send_packet(2, 41, 0, p, 1200);
+      send_packet(2, 42, 0, p, 1200);
+    end
+    wait_commands();
+    step_time(4);
+    highs = '{50, 15};
+    lows = '{30, 12};
+    exchange(ack_frame(2, 41, 0, highs, lows, 0, 0, "First ACK Range 20, Gap 13"));
+    highs = '{50, 48, 46, 35, 14};
+    lows = '{50, 48, 46, 26, 12};
+    exchange(ack_frame(2, 42, 0, highs, lows, 0, 0, "Gap 9, ACK Range Length 9, Gap 10"));
+    wait_quiet();
+    check_counters();
+
     phase("fields of 1, 2, 4 and 8 bytes in every position");
     open_connection(2, 40);
     for (int p = 1000; p < 1032; p++)
