@@ -41,6 +41,7 @@ decoder_runs = status=0; \
 
 $(DECODER_WORK)/obj/Vlre_decoder_equivalence_tb: $(DECODER_REFERENCE_FILE) $(DECODER_SHARED) $(DECODER_BENCH) \
     $(addprefix rtl/,$(addsuffix .sv,$(DECODER_MODULES)))
+	mkdir -p $(DECODER_WORK)
 	$(call decoder_bench,rtl,$(DECODER_WORK)/obj)
 
 test-decoder-equivalence: $(DECODER_WORK)/obj/Vlre_decoder_equivalence_tb
