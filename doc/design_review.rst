@@ -480,7 +480,12 @@ that the design now carries, or the reason that none does. A bench run is named 
        beats ``ack_ready`` stays low until a reset. The Interface specification makes the frame
        bad and gives it a last descriptor with ``good`` = 0.
      - serious
-     - None yet. The decoder before and after row 39's change behaves alike here, and the
-       fix changes the decoder's behaviour, so it is left for a change of its own.
-     - ``make test-decoder-equivalence`` counts the stalls that both copies share and
-       resets them (run decoder-depth)
+     - The splitter counts a last beat that does not keep byte 0 as one byte, its byte 0, as
+       it already did for a last beat that keeps no byte, so the beat carries the frame end
+       and the frame is bad. The Interface specification, section "ACK stream", states this
+       count. The decoder of commit 56f54a2 keeps the fault, so the decoder comparison keeps
+       byte 0 on every last beat that keeps a byte.
+     - top bench ``+test=decoder``, whose keep cases (alone ``+test=keep``) send two such
+       beats, each followed by a frame of another engine and space, then every keep value on
+       the last of two beats and on a frame of one beat. They failed before the change and
+       pass after it (run keep-frame-end).

@@ -633,3 +633,14 @@ global router's; DRC is the detailed router's count.
      -
      - 34,283 cells, 7,533 flip-flops at synthesis
      - ``decoder-depth.rst``
+   * - keep-frame-end
+     - ``lre_array``
+     - RTL 7ebda4e (a last beat without byte 0 ends its frame, review row 40); synthesis,
+       bench, mutants, coverage and the decoder against its earlier RTL
+     -
+     -
+     -
+     -
+     -
+     - 34,784 cells, 7,533 flip-flops at synthesis
+     - ``keep-frame-end.rst``
