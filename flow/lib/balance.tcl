@@ -102,3 +102,76 @@ proc balance_port_registers {delay_cell stage_delay tolerance} {
   }
   puts "port balance: $chains chains, $cells delay cells"
 }
+
+# Clock gate on the way from the clock port to a register's clock pin, or an empty string
+proc register_clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {[set driver [scan_net_driver $net]] ne "NULL"} {
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Delay the clock gates whose registers the tree clocks early. The tree builder roots
+# a tree at every gate and does not balance it against the ungated registers, so a
+# gated group can arrive 100 ps before them. Each gate whose registers' mean arrival
+# lies more than a tolerance below the ungated registers' mean gets one chain of
+# delay cells at its clock input.
+proc balance_clock_gates {delay_cell stage_delay tolerance} {
+  set ungated {}
+  set groups {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    set gate [register_clock_gate [sta::sta_to_db_pin $pin]]
+    if {$gate eq ""} {
+      lappend ungated $arrival
+    } else {
+      dict lappend groups [$gate getName] $arrival
+    }
+  }
+  set sum 0.0
+  foreach arrival $ungated {
+    set sum [expr {$sum + $arrival}]
+  }
+  set target [expr {$sum / [llength $ungated]}]
+  puts [format "gate balance: %d ungated registers, mean %.1f ps; %d clock gates" \
+    [llength $ungated] $target [dict size $groups]]
+
+  set block [ord::get_db_block]
+  set chains 0
+  set cells 0
+  dict for {name arrivals} $groups {
+    set sum 0.0
+    foreach arrival $arrivals {
+      set sum [expr {$sum + $arrival}]
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    if {$mean > $target - $tolerance} {
+      continue
+    }
+    set count [expr {int(round(($target - $mean) / $stage_delay))}]
+    set gate [$block findInst $name]
+    lassign [$gate getLocation] x y
+    set load [sta::find_pin "$name/CLK"]
+    incr chains
+    for {set stage 0} {$stage < $count} {incr stage} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $load] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name gate_delay_${chains}_$stage -net_name gate_clock_${chains}_$stage
+      incr cells
+    }
+    puts [format "gate balance: %s, %d registers at mean %.1f ps, %d delay cells" $name [llength $arrivals] $mean $count]
+  }
+  puts "gate balance: $chains chains, $cells delay cells"
+}

@@ -51,6 +51,11 @@ set clock_delay_cell BUFx2_ASAP7_75t_L
 # 15 ps below the late edge; a BUFx2 stage takes about 19 ps at SS
 set clock_delay_stage_ps 19.0
 set port_balance_tolerance_ps 15.0
+# Clock gates whose registers arrive more than 10 ps before the ungated ones get
+# a chain at their clock input: the tree left the compare row's gated groups 40 to
+# 95 ps early, and repair on the global routes then ended at -116 ps on paths from
+# ungated registers into them (runs/engine-route-6.rst)
+set gate_balance_tolerance_ps 10.0
 set setup_margin 10
 # Hold inside the engine reads 4 to 6 ps worse in flat timing than alone, so the
 # final layout must keep at least 6 ps. At 20 ps, 6,960 endpoints, most of them

@@ -16,6 +16,15 @@ source flow/$design/clock.tcl
 apply_padding
 legalize
 
+# Bring each clock gate's registers up to the ungated registers where the level asks
+if {[info exists gate_balance_tolerance_ps]} {
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  balance_clock_gates $clock_delay_cell $clock_delay_stage_ps $gate_balance_tolerance_ps
+  legalize
+}
+
 # Stitch the scan chains leaf by leaf of the tree. Stitched by location before the
 # tree, 70% of the engine's shift hops crossed leaves, and 4,666 of them were under
 # the hold margin at FF (runs/engine-route-2.rst)
