@@ -82,7 +82,7 @@ $(2)/5_cts.odb: $(2)/4_place.odb flow/stages/cts.tcl flow/lib/stitch.tcl flow/li
     $(wildcard flow/$(1)/roots.tcl)
 	$$(call openroad_stage,$(1),cts)
 
-$(2)/5_grt.odb: $(2)/5_cts.odb flow/stages/route.tcl $(wildcard flow/$(1)/rebalance.tcl flow/$(1)/roots.tcl)
+$(2)/5_grt.odb: $(2)/5_cts.odb flow/stages/route.tcl $(wildcard flow/$(1)/rebalance.tcl flow/$(1)/roots.tcl flow/$(1)/reroute.tcl)
 	$$(call openroad_stage,$(1),route)
 
 $(2)/5_route.odb: $(2)/5_grt.odb flow/stages/droute.tcl

@@ -175,3 +175,42 @@ proc balance_clock_gates {delay_cell stage_delay tolerance} {
   }
   puts "gate balance: $chains chains, $cells delay cells"
 }
+
+# Split each clock net whose flip-flops see a slow edge on the global routes: the
+# slow ones get a buffer of their own at their centroid. Memories are left out,
+# since a buffer at the centroid of two memories' clock pins came out 250 ps late
+# and left their address inputs 252 ps short of hold.
+proc split_slow_clock_nets {buffer_cell limit} {
+  set slow {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $limit} {
+      dict lappend slow [[$iterm getNet] getName] $pin
+    }
+  }
+  # Legalize first, which moves no cell of a legal placement: insert_buffer then
+  # finds the detailed placer ready, where on a fresh session it crashed (signal 8)
+  if {[dict size $slow]} {
+    legalize
+  }
+  set count 0
+  dict for {net pins} $slow {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set location [list [expr {$x / [llength $pins] / 1000.0}] [expr {$y / [llength $pins] / 1000.0}]]
+    incr count
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
+      -buffer_name clock_split_$count -net_name clock_split_net_$count
+    puts "clock split: $net, [llength $pins] registers over $limit ps"
+  }
+  puts "clock split: $count nets split"
+}

@@ -74,11 +74,17 @@ set route_adjustments {M2-M3 0.3 M4-M5 0.2}
 # Repair slew on the global routes to 15% under the limit: five long nets that
 # this repair had passed came out 10 to 71 ps over the limit once extracted
 set route_slew_margin 15
+# Clock nets whose registers see more than 65 ps of slew at SS on the global routes
+# get a buffer at those registers. The compare row's frame-context group spans the
+# middle and east gaps, and one of its nets reached 197 ps at TT against a limit of
+# 60 ps once routed (runs/engine-route-6.rst)
+set clock_split_slew_ps 65
 # Inputs' hold repaired on the global routes against an arrival 15 ps early: the
 # cfg inputs' port registers lost about 20 ps of hold from the global routes to
 # extraction and ended at -5.7 ps at FF. Held so, all functional paths to 30 ps
 # instead, 7,257 endpoints fell under the margin.
 set route_input_hold_margin 15
+set post_global_route_tcl flow/lre_engine/reroute.tcl
 set route_thread_count 6
 # The router is bounded to ten passes (iterations 0 to 9), so that a run that stops
 # converging still reaches the final stage with its violations listed. On the

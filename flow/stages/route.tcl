@@ -27,6 +27,13 @@ global_route -allow_congestion {*}$grt_options -congestion_report_file $build_di
 estimate_parasitics -global_routing
 report_stage 5_grt
 
+# Split clock nets that the global routes made slow, where the level asks
+if {[info exists clock_split_slew_ps]} {
+  source flow/lib/balance.tcl
+  split_slow_clock_nets [lindex $cts_buffers 0] $clock_split_slew_ps
+  estimate_parasitics -global_routing
+}
+
 # Repair on the routed wires' parasitics, then legalize and reroute what changed;
 # rerouting during repair updates the routes after every buffer and took over 30 minutes
 set design_options {}
