@@ -607,6 +607,16 @@ root nets put the 128 root nets of the 64 flight-map rows side by side, since ea
 32 flip-flops span the whole flight map, and the detailed router left 48 violations among
 them (run engine-route-4). Clock gates and clock buffers are padded by 8 sites on each side.
 
+The builder does not balance a gate's tree against the ungated registers either. On the
+current RTL the compare row's gated groups came 40 to 95 ps before the ungated registers,
+which cost the frame registers' setup 110 ps (run engine-route-6). After the tree the flow
+therefore puts a chain of ``BUFx2`` delay cells at the clock input of each gate whose
+registers arrive more than 10 ps before the ungated mean. Gated groups that arrive late,
+such as the flight-map rows, are left as they are. On the global routes, the flip-flops of
+a clock net that see more than 65 ps of slew at SS get a buffer of their own, since the
+frame-context group spans two logic gaps and the builder's clusters do not see the memories
+between them.
+
 The port registers (every register behind an input or ahead of an output, the first and
 last flip-flop of each scan chain included) must arrive within 60 ps of each other. The
 tree builder balances by cluster, not by role, so after the tree the flow puts a chain of
