@@ -626,10 +626,11 @@ the ungated tree, since a gated chain end came out 30 to 45 ps from the rest.
 
 The top's clock plan needs the engine's insertion delay, the clock arrival at the engine's
 registers from its ``core_clk`` pin. The timing views give the range over every register
-(rise ``min_clock_tree_path`` 216.5 ps and ``max_clock_tree_path`` 389.9 ps in the slow
-view). Paths across the boundary start and end at the port registers, so their mean is the
-figure to balance an engine by. The figures of run engine-route-5, on the final layout with
-extracted wires:
+(rise ``min_clock_tree_path`` 291.8 ps and ``max_clock_tree_path`` 426.9 ps in the slow
+view of run engine-route-6). Paths across the boundary start and end at the port registers, so their mean is the
+figure to balance an engine by. The views stage writes them for each corner, in a session
+of its own, to ``views/lre_engine_ROLE_port_clock.txt``. The figures of run engine-route-6,
+on the final layout with extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -639,17 +640,17 @@ extracted wires:
      - Latest (ps)
      - Mean (ps)
    * - SS
-     - 346.6
-     - 375.0
-     - 359.1
+     - 344.0
+     - 388.6
+     - 359.3
    * - TT
-     - 258.0
-     - 280.8
-     - 267.2
+     - 261.2
+     - 303.6
+     - 274.5
    * - FF
-     - 208.0
-     - 229.7
-     - 216.9
+     - 214.2
+     - 254.4
+     - 226.3
 
 ``core_clk`` trunk
 ~~~~~~~~~~~~~~~~~~

@@ -600,6 +600,50 @@ global router's; DRC is the detailed router's count.
      - 18 after 9 passes
      - 42,402 cells
      - ``engine-route-5.rst``
+   * - engine-route-6 (old flow)
+     - ``lre_engine``
+     - RTL of 56f54a2 on the flow and floorplan of engine-route-5; final stage, timing
+       sign-off only
+     - -79.1 (-116.4 after the route stage)
+     - -4,191.2
+     - +6.6 (sign-off +7.1 at FF, +2.2 at SS)
+     - 72 gcells (73) before repair, 79 (81) after
+     - 8 after 10 passes
+     - 45,030 cells
+     - ``engine-route-6.rst``
+   * - engine-route-6 (H)
+     - ``lre_engine``
+     - per-space memory moved to the west gap, banks 6 and 7 across the middle gap; tree and
+       global route without repair
+     - -13.2 after the tree; -437.8 on the global routes
+     - -102.3 after the tree
+     - +14.3 after the tree
+     - 108 gcells (121)
+     -
+     -
+     - ``engine-route-6.rst``
+   * - engine-route-6 (G)
+     - ``lre_engine``
+     - gate chains after the tree; route stage
+     - -5.9 after the tree; -126.8 on the global routes; -509.1 after the route stage
+     - -12,885.6 on the global routes; -1,989.2 after the route stage
+     - +11.8 after the route stage
+     - 64 gcells (70) before repair, 111 (117) after
+     -
+     - 44,870 cells after the route stage
+     - ``engine-route-6.rst``
+   * - engine-route-6
+     - ``lre_engine``
+     - RTL of 56f54a2; gate chains after the tree, slow clock nets split and a second repair on
+       the global routes; GDS, views, sign-off (SIGNOFF FAIL on a stale pending row; open:
+       routing, lvs, electrical)
+     - +17.7 (-15.4 after the route stage)
+     - 0
+     - +10.6 (sign-off at FF)
+     - 64 gcells (70) before repair, 102 (108) after
+     - 27 after 10 passes (signoff 28 markers)
+     - 44,829 cells
+     - ``engine-route-6.rst``
    * - eco-engine-1
      - ``lre_engine_eco``
      - kit update ECO on engine-route-4; detailed route stopped in its first pass, the kept
