@@ -222,15 +222,18 @@ final layout:
    SIGNOFF FAIL lre_engine (not signed off): 25 passed; failed: clocks; open: routing, lvs, electrical
 
 Setup is +17.7 ps at SS and hold +10.6 ps at FF (+30.4 ps at SS) in the functional mode, and
-the shift mode's hold is +10.7 ps at FF. The clock slew check passes at 56.2 ps (limit 60 ps at
-TT), so its pending row is removed, and the clocks check alone, run again with the new
-pending rows, CLOCKSRESULT. Sign-off's port skew is 24.5 ps and its clock latency 403.5 ps.
-The other 25 checks pass, among them equiv, bench, gatesim, coverage, mutants (86.7%, control
-100%), crossings, ir (0.349%) and power (41.59 mW). The LVS short of VDD to VSS runs through ``_00057_``, which the router shorted to
-both rails at the context memory's corner. The 8 slew pins are the loads of ``net8582``:
-the repair buffer ``wire8582`` at x 144.6 um, y 86.9 um drives them 84 um down to the bottom
-of the east gap, 9.6 ps over the limit. In the old flow's layout the worst such net was
-245 ps over.
+the shift mode's hold is +10.7 ps at FF. The clock slew check passes at 56.2 ps (limit 60 ps
+at TT), so its pending row is removed, and the clocks check alone, run again with the new
+pending rows (``--only clocks``), passes 10 of 10 items. The full run would therefore now
+read SIGNOFF OPEN, but it was not repeated. Sign-off's port skew is 24.5 ps and its clock
+latency 403.5 ps. 25 checks pass, among them equiv, bench, gatesim, coverage, mutants
+(86.7%, control 100%), crossings, ir (0.349%) and power (41.59 mW).
+
+The LVS short of VDD to VSS runs through ``_00057_``, which the router shorted to both rails
+at the context memory's corner. The 8 slew pins are the loads of ``net8582``: the repair
+buffer ``wire8582`` at x 144.6 um, y 86.9 um drives them 84 um down to the bottom of the
+east gap, 9.6 ps over the limit. In the old flow's layout the worst such net was 245 ps
+over.
 
 .. list-table::
    :header-rows: 1
