@@ -655,6 +655,16 @@ root nets put the 128 root nets of the 64 flight-map rows side by side, since ea
 32 flip-flops span the whole flight map, and the detailed router left 48 violations among
 them (run engine-route-4). Clock gates and clock buffers are padded by 8 sites on each side.
 
+The builder does not balance a gate's tree against the ungated registers either. On the
+current RTL the compare row's gated groups came 40 to 95 ps before the ungated registers,
+which cost the frame registers' setup 110 ps (run engine-route-6). After the tree the flow
+therefore puts a chain of ``BUFx2`` delay cells at the clock input of each gate whose
+registers arrive more than 10 ps before the ungated mean. Gated groups that arrive late,
+such as the flight-map rows, are left as they are. On the global routes, the flip-flops of
+a clock net that see more than 65 ps of slew at SS get a buffer of their own, since the
+frame-context group spans two logic gaps and the builder's clusters do not see the memories
+between them.
+
 The port registers (every register behind an input or ahead of an output, the first and
 last flip-flop of each scan chain included) must arrive within 60 ps of each other. The
 tree builder balances by cluster, not by role, so after the tree the flow puts a chain of
@@ -664,10 +674,11 @@ the ungated tree, since a gated chain end came out 30 to 45 ps from the rest.
 
 The top's clock plan needs the engine's insertion delay, the clock arrival at the engine's
 registers from its ``core_clk`` pin. The timing views give the range over every register
-(rise ``min_clock_tree_path`` 216.5 ps and ``max_clock_tree_path`` 389.9 ps in the slow
-view). Paths across the boundary start and end at the port registers, so their mean is the
-figure to balance an engine by. The figures of run engine-route-5, on the final layout with
-extracted wires:
+(rise ``min_clock_tree_path`` 291.8 ps and ``max_clock_tree_path`` 426.9 ps in the slow
+view of run engine-route-6). Paths across the boundary start and end at the port registers, so their mean is the
+figure to balance an engine by. The views stage writes them for each corner, in a session
+of its own, to ``views/lre_engine_ROLE_port_clock.txt``. The figures of run engine-route-6,
+on the final layout with extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -677,17 +688,17 @@ extracted wires:
      - Latest (ps)
      - Mean (ps)
    * - SS
-     - 346.6
-     - 375.0
-     - 359.1
+     - 344.0
+     - 388.6
+     - 359.3
    * - TT
-     - 258.0
-     - 280.8
-     - 267.2
+     - 261.2
+     - 303.6
+     - 274.5
    * - FF
-     - 208.0
-     - 229.7
-     - 216.9
+     - 214.2
+     - 254.4
+     - 226.3
 
 ``core_clk`` trunk
 ~~~~~~~~~~~~~~~~~~
