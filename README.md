@@ -15,13 +15,14 @@ engines in a 3 by 3 grid, the monitor keep-out on the north edge, the hub below 
 
 ## Status
 
-**Not signed off.** The last full sign-off runs (engine-route-4 and top-route-5, flow of
-68649f2, RTL 0057a81) read SIGNOFF OPEN at both levels, and every miss is listed in
-`signoff/pending` with its figure. Since then the RTL has changed for reasons from the
-review table and failing tests (the merge tree, the one-packet range, the sent port's and
-timer's waits), and the top's grid, clock and floorplan were redesigned; the new top is
-judged at global route only (run records below). The kit-update ECO levels and the
-hand-off views are scripted; release 1.0 has not been made.
+**Not signed off.** The engine's current layout, engine-route-6 (RTL of 56f54a2, the frozen
+RTL with the changes that the review table and failing tests gave reasons for), meets setup,
+hold and clock slew in sign-off and leaves 28 routing markers, 3 LVS shorts and 8 slew pins
+open. The top has been redesigned in floorplan, clock, grid and merge placement and is judged
+at global route only (`runs/top-pairs-1.rst`); its last routed layout, top-route-5 (RTL
+0057a81), is the source of its sign-off figures below. Every miss is listed in
+`signoff/pending` with its figure. The kit-update ECO levels and the hand-off views are
+scripted and the engine's ECO was tried on an earlier layout; release 1.0 has not been made.
 
 ## Targets and measured results
 
@@ -32,21 +33,21 @@ hand-off views are scripted; release 1.0 has not been made.
 | Second frame sees the first one-cycle range's context | within 8 cycles | 8 cycles when nothing else holds a bank or port; 9 to 12 cycles in 4 of 11 contended cases | range-review, 1cd8fd2 |
 | Bench runs, coverage (lines / branches) | all pass; 90% / 90% | top 12 of 12, 99.87% / 99.45%; engine 15 of 15, 100% / 99.10% | CI rehearsal of 1e5c7fd |
 | Mutants caught, all / control | 85% / 70% | top 27 of 30 / 20 of 20 (three long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20 | CI rehearsal of 1e5c7fd |
-| Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 41,104 synthesized with the walk floor; top 35,124 with the merge tree | one-cycle-range; merge-tree |
+| Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 41,104 synthesized, 44,829 placed and routed; top 34,784 synthesized with the shortened decoder and the keep fix | engine-route-6; keep-frame-end |
 | Outlines (frozen) | engine at most 25,600 um2; top at most 278,000 um2 | engine 25,530.2 um2, pinned in its floorplan; top 277,603 um2 | engine-route-5; top-route-5 |
-| Engine starting utilization | 54% | 55.5% in the outline frozen at 54.4%, with the walk floor's cells | CI rehearsal of 1e5c7fd (`make check-floorplan-engine`) |
-| Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +19.1 ps / +2.4 ps (RTL 0057a81) | engine-route-5 |
-| Engine routing, DRC, LVS | clean | 18 router violations at the south memories' pins, DRC clean in the sampled windows, 3 LVS shorts (161, 6 and 20 on engine-route-4) | engine-route-5 |
+| Engine starting utilization | 54% | 55.5% in the outline frozen at 54.4%, with the walk floor's cells (`make check-final-engine` fails on it) | engine-route-6 |
+| Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +17.7 ps / +10.6 ps | engine-route-6, 8165b04 |
+| Engine routing, DRC, LVS | clean | 28 routing markers (27 router violations after ten passes) at the context memory's north-east corner and bank 5's pins, DRC clean in the 55 windows that the deck ran on, 3 LVS shorts | engine-route-6 |
 | Top setup / hold, sign-off | 0 / 0 | -300.9 ps / -47.3 ps (FF), -130.3 ps in the shift mode | top-route-5 |
-| Top after placement and global route | no overflow, timing nearly met | merge tree, new grid and clock: placed -165.5 ps, TNS -950.7 ps; global routes before repair -272.3 ps, overflow 29,887 (25 gcells in the keep-out, 4,507 before); after the route stage -243.6 ps, TNS -14,114 ps, hold -3.7 ps, roots at 822.8 ps (918.9 ps before) | top-grt-18 (`runs/top-tree-1.rst`) |
+| Top after placement and global route | no overflow, timing nearly met | merge stages placed by data flow, the strip beside the keep-out closed, SLVT in repair: placed -42.7 ps; global routes before repair -238.9 ps, overflow 40,208 in the congestion report (33,622 on top-grt-18 by the same count); after the route stage -100.2 ps, TNS -1,658 ps, hold -34.5 ps | top-grt-21 (`runs/top-pairs-1.rst`) |
 | Top routing, DRC, LVS | clean | 10,066 router violations after three passes, 681 LVS shorts, 72,644 V6 markers | top-route-5 |
-| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.61%; top 3.05% in sign-off, 1.56% / 1.84% with the new grid on the floorplan | engine-route-5; top-route-5; top-grid-1 |
-| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 19.0 ps in sign-off, 28.4 ps in the own check; top 107.6 ps | engine-route-5; top-route-5 |
-| Clock slew at registers, TT | at most 60 ps | engine 89.5 ps on 1 pin; top 375 ps on 243 pins | engine-route-5; top-route-5 |
-| SLVT share of cells | at most 35% | 0% at both levels | engine-route-4; top-route-5 |
+| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.349%; top 3.05% in sign-off, 1.56% / 1.84% with the new grid on the floorplan | engine-route-6; top-route-5; top-grid-1 |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 24.5 ps in sign-off, 47.4 ps in the own check; top 107.6 ps | engine-route-6; top-route-5 |
+| Clock slew at registers, TT | at most 60 ps | engine 56.2 ps; top 375 ps on 243 pins | engine-route-6; top-route-5 |
+| SLVT share of cells | at most 35% | engine 0%; top 0% on top-route-5, 2% after the tree with SLVT open to repair | engine-route-6; top-route-5; top-grt-20 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps, hold -32.0 ps at FF | top-route-5 |
-| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | OPEN at `lre_engine` and `lre_array`; `lre_engine_eco` on engine-route-4's database: FAIL (routing, DRC, LVS, clock slew and slew carried over from that layout; setup +10.8 ps, hold +6.0 ps at the kit update's RC, no banned cell), `lre_array_eco` not run | engine-route-5, top-route-5; ECO trial on engine-route-4 |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` on engine-route-6: FAIL only on its stale clock-slew pending row, whose check passes alone since, so a full run reads OPEN (routing, LVS, slew); `lre_array` OPEN on top-route-5; `lre_engine_eco` on engine-route-4's database: FAIL (routing, DRC, LVS, clock slew and slew carried over from that layout; setup +10.8 ps, hold +6.0 ps at the kit update's RC, no banned cell); `lre_array_eco` not run | engine-route-6, top-route-5; ECO trial on engine-route-4 |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
 holds the recorded sign-off figures.
@@ -56,19 +57,21 @@ holds the recorded sign-off figures.
 Each open item has its row in `signoff/pending` or in the review table
 (`doc/design_review.rst`), with its best figure:
 
-- The top has not been routed since the merge tree, the new grid and the clock changes; its
-  congestion and timing are judged at global route (`runs/top-tree-1.rst`). The decoder's
-  field step, its worst path there, is 311.9 ps shorter in synthesis since, and has not been
-  laid out (`runs/decoder-depth.rst`, review row 39).
-- The decoder loses the frame end of a last beat whose byte 0 is not kept while a later byte
-  is, and two such beats stop the ACK port until a reset (review row 40).
+- The top has not been routed since the merge tree, the new grid, the clock and the merge
+  placement; the global router still overflows in the hub and the row channel below it
+  (`runs/top-pairs-1.rst`), so no detailed route was started. Top routing, DRC, LVS, timing,
+  clock slew and port-register skew, IR drop with the new grid, and flat timing stand at
+  top-route-5's figures.
+- Engine: 28 routing markers and 3 LVS shorts at the context memory's north-east corner and
+  bank 5's pins, 8 slew pins on one repair net, and the starting utilization over 54% in the
+  frozen outline (`runs/engine-route-6.rst`).
 - The review of the merge tree leaves open whether the wire between stages fits inside the
   round robins (review row 31); the review of the one-packet range leaves the 8-cycle bound
   and ceil(N/8) unmet under contention and for pairs outside the walk floor's eight entries
   (rows 17, 33 and 34).
-- Top clock insertion, slew and port-register skew; top routing, DRC and LVS; flat timing.
-- Engine: 18 router violations between the south memories, 3 LVS shorts, one clock pin at 89.5 ps of slew, hold margin +2.4 ps (engine-route-5, RTL 0057a81; the engine has not been laid out with the frozen RTL's later changes).
-- The kit-update ECO: scripted (`make eco-engine`, `make eco-top`, `make check-banned`) and tried on engine-route-4 only, before the frozen layouts exist (`runs/eco-1.rst`); the top's ECO, the views of the final layouts (`make views`) and release 1.0 are still to come.
+- The kit-update ECO: scripted (`make eco-engine`, `make eco-top`, `make check-banned`) and
+  tried on engine-route-4 only (`runs/eco-1.rst`); the top's ECO, the views of the final
+  layouts (`make views`) and release 1.0 are still to come.
 
 ## Tools
 
