@@ -8,10 +8,25 @@ suppress_message STA 1111
 # Corners by name, with their role in the names of the block views
 set corner_roles {ss slow ff fast tt typical}
 
+# Flavors of a level's layout: those of its synthesis and any that repair may add
+proc layout_flavors {} {
+  global vts repair_vts
+  set flavors $vts
+  if {[info exists repair_vts]} {
+    foreach vt $repair_vts {
+      if {$vt ni $flavors} {
+        lappend flavors $vt
+      }
+    }
+  }
+  return $flavors
+}
+
 # Read the views of a level: LEF, unless a database holds them, and Liberty
 # of the corners ss and ff, or of one corner alone
 proc read_views {with_lef {corners {ss ff}}} {
-  global vts macro_masters block_views
+  global macro_masters block_views
+  set vts [layout_flavors]
   if {$with_lef} {
     foreach file [kit_lef $vts $macro_masters] {
       read_lef $file

@@ -109,6 +109,8 @@ if {[llength $final_cells]} {
   set channel_y [channel_centres $row_edges]
   set channel_height [expr {[lindex [lsort -integer [dict keys $row_edges]] 1] - \
     [dict get $row_edges [lindex [lsort -integer [dict keys $row_edges]] 0]]}]
+  set channel_width [expr {[lindex [lsort -integer [dict keys $column_edges]] 1] - \
+    [dict get $column_edges [lindex [lsort -integer [dict keys $column_edges]] 0]]}]
 
   # Each pair stage's engines, by the link registers that feed it
   set pair_cells {}
@@ -188,60 +190,142 @@ if {[llength $final_cells]} {
     }]
   }
 
-  # A strip along the row channel, centred on the crossing
-  set strip_half [expr {round(15.0 * $units)}]
+  # Each pair stage in the row channel of its lower link, in the rows above that link,
+  # from the link to the column channel nearest the other link, or to the other link
+  # where both share the channel. Strips of 30 um at the crossings packed 250 input and
+  # 128 output wires into 12 by 8.6 um, and the global router overflowed by 5,152 there
+  # and over the engines beside them (top-grt-18)
+  set output_x {}
   dict for {pair links} $pair_links {
-    set sum_x 0
-    set sum_y 0
-    foreach index $links {
-      set box [lindex [[$block findRegion event_link_$index] getBoundaries] 0]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set boxes [lmap index $links {lindex [[$block findRegion event_link_$index] getBoundaries] 0}]
+    set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+    lassign $boxes lower upper
+    set y1 [$lower yMax]
+    set rows_above [lsort -integer [lmap y [dict keys $row_edges] {expr {$y > [$lower yMin] ? $y : [continue]}}]]
+    if {![llength $rows_above]} {
+      error "link regions: pair stage $pair has no engine row above its lower link"
     }
-    set mean_x [expr {$sum_x / [llength $links]}]
-    set mean_y [expr {$sum_y / [llength $links]}]
-    set cx [nearest $channel_x $mean_x]
-    set cy [nearest $channel_y $mean_y]
-    set half_height [expr {$channel_height / 2 - $link_halo}]
-    set y1 [expr {[$core yMin] + $row_height * int(ceil(double($cy - $half_height - [$core yMin]) / $row_height))}]
-    set y2 [expr {[$core yMin] + $row_height * int(floor(double($cy + $half_height - [$core yMin]) / $row_height))}]
-    set x1 [expr {$cx - $strip_half}]
-    set x2 [expr {$cx + $strip_half}]
+    set y2 [expr {[$core yMin] + $row_height * int(floor(double([lindex $rows_above 0] - $link_halo - [$core yMin]) / $row_height))}]
+    if {[$upper yMin] == [$lower yMin]} {
+      set x1 [expr {min([$lower xMin], [$upper xMin])}]
+      set x2 [expr {max([$lower xMax], [$upper xMax])}]
+    } else {
+      set other_x [expr {([$upper xMin] + [$upper xMax]) / 2}]
+      set lower_x [expr {([$lower xMin] + [$lower xMax]) / 2}]
+      set cx [nearest $channel_x [expr {($other_x + $lower_x) / 2}]]
+      set x1 [expr {min([$lower xMin], $cx - $channel_width / 2)}]
+      set x2 [expr {max([$lower xMax], $cx + $channel_width / 2)}]
+    }
     set region [odb::dbRegion_create $block event_pair_$pair]
     odb::dbBox_create $region $x1 $y1 $x2 $y2
     set group [odb::dbGroup_create $region event_pair_$pair]
+
+    # Put each output bit midway between the link registers of that bit
     foreach inst [dict get $pair_cells $pair] {
-      $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+      set x [expr {($x1 + $x2) / 2}]
+      if {[regexp {\.out_data\[(\d+)\]_reg$} [string map {\\ {}} [$inst getName]] -> bit] && $bit < 125} {
+        set x 0
+        foreach index $links {
+          set source [$block findInst "gen_event_link\\\[$index\\\].u_event_link.out_data\\\[$bit\\\]_reg"]
+          set x [expr {$x + [lindex [$source getLocation] 0] / [llength $links]}]
+        }
+      }
+      set x [expr {min(max($x, $x1), $x2 - [[$inst getMaster] getWidth])}]
+      $inst setLocation $x [expr {($y1 + $y2) / 2}]
       $inst setPlacementStatus PLACED
       $group addInst $inst
+      if {[info exists bit]} {
+        dict lappend output_x $bit $x
+        unset bit
+      }
     }
     puts [format "link regions: pair stage %s (engines %s), %d cells in %.2f %.2f %.2f %.2f um" $pair [join $links ,] \
       [llength [dict get $pair_cells $pair]] [expr {double($x1) / $units}] [expr {double($y1) / $units}] \
       [expr {double($x2) / $units}] [expr {double($y2) / $units}]]
   }
 
-  # Last stage: in the hub above the middle column, between the two north crossings,
-  # about 100 um of wire from the north pair stages and 270 um from the south ones;
-  # its output registers reach the event port at the pins over a register-to-register
-  # wire. At the pins the south-west pair was 520 um away, and its valid and the last
-  # stage's grant each cross that wire into a round robin in one cycle; in the 11.7 um
-  # channel between the east crossings its 640 wires overflowed the global router by
-  # 12,865 in one tile (top-grt-17)
+  # Last stage: along the hub's south edge, from the middle of the middle column to
+  # its east end, each bit at the mean of its pair stages' bits. At the pins the
+  # south-west pair was 520 um away, and its valid and the last stage's grant each
+  # cross that wire into a round robin in one cycle; in the 11.7 um channel between the
+  # east crossings its 640 wires overflowed the global router by 12,865 in one tile
+  # (top-grt-17); in 60 um at the hub's middle its registers piled up at one point
+  # (top-grt-18)
   set middle_x [expr {([lindex $channel_x 0] + [lindex $channel_x end]) / 2}]
   set hub_y [expr {[lindex $channel_y end] + $channel_height / 2 + $link_halo}]
-  set half_width [expr {round(30.0 * $units)}]
+  set half_width [expr {round(60.0 * $units)}]
   set x1 [expr {$middle_x - $half_width}]
-  set x2 [expr {$middle_x + $half_width}]
+  set x2 [expr {[dict get $column_edges [lindex [lsort -integer [dict keys $column_edges]] 1]] - $link_halo}]
   set y1 [expr {[$core yMin] + $row_height * int(ceil(double($hub_y - [$core yMin]) / $row_height))}]
   set y2 [expr {$y1 + 44 * $row_height}]
   set region [odb::dbRegion_create $block event_final]
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region event_final]
+
+  # Put each bit's output and spare registers at the mean of the pair stages' bit
   foreach inst $final_cells {
-    $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+    set x [expr {($x1 + $x2) / 2}]
+    if {[regexp {(?:merged_data|\.entry)\[(\d+)\]_reg$} [string map {\\ {}} [$inst getName]] -> bit]
+        && [dict exists $output_x $bit]} {
+      set sources [dict get $output_x $bit]
+      set x [expr {[tcl::mathop::+ {*}$sources] / [llength $sources]}]
+    }
+    set x [expr {min(max($x, $x1), $x2 - [[$inst getMaster] getWidth])}]
+    $inst setLocation $x [expr {($y1 + $y2) / 2}]
     $inst setPlacementStatus PLACED
     $group addInst $inst
   }
   puts [format "link regions: last stage, %d cells in %.2f %.2f %.2f %.2f um" [llength $final_cells] \
     [expr {double($x1) / $units}] [expr {double($y1) / $units}] [expr {double($x2) / $units}] [expr {double($y2) / $units}]]
 }
+
+# Move the combinational cells in front of the pair and last stages' registers to the
+# mean of the registers they feed. Global placement put the multiplexers beside the
+# registers' first places, which these regions then moved by up to 200 um.
+set cone_members {}
+foreach region [$block getRegions] {
+  if {![string match event_pair_* [$region getName]] && [$region getName] ne "event_final"} {
+    continue
+  }
+  foreach group [$region getGroups] {
+    foreach register [$group getInsts] {
+      set frontier [lmap iterm [$register getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        $iterm getNet
+      }]
+      lassign [$register getLocation] x y
+      for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [$driver getMaster]
+            if {[$master isSequential] || [$master isBlock] || [$driver getGroup] ne "NULL"
+                || [$driver isFixed] || [$master getType] ne "CORE"} {
+              continue
+            }
+            dict lappend cone_members [$driver getName] [list $x $y]
+            foreach input [$driver getITerms] {
+              if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend next [$input getNet]
+              }
+            }
+          }
+        }
+        set frontier $next
+      }
+    }
+  }
+}
+dict for {name points} $cone_members {
+  set inst [$block findInst $name]
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+puts "link regions: [dict size $cone_members] cells moved to the stage registers they feed"

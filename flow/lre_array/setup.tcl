@@ -21,6 +21,9 @@ set tap_distance 25
 
 # Placement
 set place_thread_count 4
+# Repair may take SLVT cells, which synthesis leaves out: the decoder's field step has
+# 33 levels of logic, 1,317 ps at SS in LVT and RVT on the global routes (top-grt-18)
+set repair_vts {SLVT}
 # The channels and bands hold few cells; at 0.6 global placement leaves 359
 # cells over the engines, which legalization moves off
 set place_density 0.6

@@ -83,7 +83,7 @@ set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 
 # Fill the rows and tie the new supply pins, as the final stage does
-filler_placement [kit_fill_cells $vts]
+filler_placement [kit_fill_cells [layout_flavors]]
 global_connect
 check_placement -verbose
 check_supplies
@@ -91,7 +91,7 @@ check_supplies
 # Outputs, with the parasitics extracted at the new RC
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [kit_fill_cells $vts] $build_dir/6_final.v
+write_verilog -remove_cells [kit_fill_cells [layout_flavors]] $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/6_final.spef

@@ -19,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 0
   }
 }
-filler_placement [kit_fill_cells $vts]
+filler_placement [kit_fill_cells [layout_flavors]]
 
 set block [ord::get_db_block]
 
@@ -46,7 +46,7 @@ check_supplies
 # extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [kit_fill_cells $vts] $build_dir/6_final.v
+write_verilog -remove_cells [kit_fill_cells [layout_flavors]] $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
