@@ -110,6 +110,14 @@ pictures:
 	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP)/6_final.gds -rd lefs= \
 	  -rd layers=50,60,70 -rd out=doc/images/lre_array_final.png
 
+# Placement map of a database, with the global router's congestion where given:
+# make layout-map ODB=build/lre_array/5_grt.odb CONGESTION=build/lre_array/reports/5_grt_congestion.rpt OUT=map.png
+.PHONY: layout-map
+layout-map:
+	test -n "$(ODB)" && test -n "$(OUT)"
+	ODB=$(ODB) OUT=$(OUT).txt $(OPENROAD) -no_init -exit scripts/layout_map.tcl
+	klayout -zz -r scripts/layout_map.py -rd dump=$(OUT).txt -rd out=$(OUT) $(if $(CONGESTION),-rd congestion=$(CONGESTION))
+
 # Floorplan and scan targets of the placed levels
 check-floorplan: check-floorplan-engine check-floorplan-top
 
