@@ -190,31 +190,60 @@ if {[llength $final_cells]} {
     }]
   }
 
-  # Each pair stage in the row channel of its lower link, in the rows above that link,
-  # from the link to the column channel nearest the other link, or to the other link
-  # where both share the channel. Strips of 30 um at the crossings packed 250 input and
-  # 128 output wires into 12 by 8.6 um, and the global router overflowed by 5,152 there
-  # and over the engines beside them (top-grt-18)
+  # Each pair stage in the row of its links that holds fewer links, the lower row on a
+  # tie, in the rows above that link, from the link to the column channel nearest the
+  # other link, or to the other link where both share the row, and never into the
+  # keep-out. Strips of 30 um at the crossings packed 250 input and 128 output wires into
+  # 12 by 8.6 um, and the global router overflowed by 5,152 there (top-grt-18); in the
+  # channel below the hub, beside three links, the two north pairs raised its overflow
+  # from 7,919 to 20,095 (top-grt-19)
+  set row_links {}
+  foreach engine [find_macros lre_engine u_engine*] {
+    set index [string range [$engine getName] [string length u_engine] end]
+    dict incr row_links [[lindex [[$block findRegion event_link_$index] getBoundaries] 0] yMin]
+  }
+  set keepouts [lmap obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] ne "M1"} continue
+    $obstruction getBBox
+  }]
   set output_x {}
   dict for {pair links} $pair_links {
     set boxes [lmap index $links {lindex [[$block findRegion event_link_$index] getBoundaries] 0}]
     set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
     lassign $boxes lower upper
-    set y1 [$lower yMax]
-    set rows_above [lsort -integer [lmap y [dict keys $row_edges] {expr {$y > [$lower yMin] ? $y : [continue]}}]]
-    if {![llength $rows_above]} {
-      error "link regions: pair stage $pair has no engine row above its lower link"
+    set home $lower
+    set other $upper
+    if {[dict get $row_links [$upper yMin]] < [dict get $row_links [$lower yMin]]} {
+      set home $upper
+      set other $lower
     }
-    set y2 [expr {[$core yMin] + $row_height * int(floor(double([lindex $rows_above 0] - $link_halo - [$core yMin]) / $row_height))}]
-    if {[$upper yMin] == [$lower yMin]} {
-      set x1 [expr {min([$lower xMin], [$upper xMin])}]
-      set x2 [expr {max([$lower xMax], [$upper xMax])}]
+    set y1 [$home yMax]
+    set rows_above [lsort -integer [lmap y [dict keys $row_edges] {expr {$y > [$home yMin] ? $y : [continue]}}]]
+    if {[llength $rows_above]} {
+      set top [expr {[lindex $rows_above 0] - $link_halo}]
     } else {
-      set other_x [expr {([$upper xMin] + [$upper xMax]) / 2}]
-      set lower_x [expr {([$lower xMin] + [$lower xMax]) / 2}]
-      set cx [nearest $channel_x [expr {($other_x + $lower_x) / 2}]]
-      set x1 [expr {min([$lower xMin], $cx - $channel_width / 2)}]
-      set x2 [expr {max([$lower xMax], $cx + $channel_width / 2)}]
+      set top [$core yMax]
+    }
+    set y2 [expr {[$core yMin] + $row_height * int(floor(double($top - [$core yMin]) / $row_height))}]
+    if {[$other yMin] == [$home yMin]} {
+      set x1 [expr {min([$home xMin], [$other xMin])}]
+      set x2 [expr {max([$home xMax], [$other xMax])}]
+    } else {
+      set other_x [expr {([$other xMin] + [$other xMax]) / 2}]
+      set home_x [expr {([$home xMin] + [$home xMax]) / 2}]
+      set cx [nearest $channel_x [expr {($other_x + $home_x) / 2}]]
+      set x1 [expr {min([$home xMin], $cx - $channel_width / 2)}]
+      set x2 [expr {max([$home xMax], $cx + $channel_width / 2)}]
+    }
+    foreach keepout $keepouts {
+      if {[$keepout yMin] >= $y2 || [$keepout yMax] <= $y1 || [$keepout xMin] >= $x2 || [$keepout xMax] <= $x1} {
+        continue
+      }
+      if {[$keepout xMin] >= [$home xMax]} {
+        set x2 [expr {[$keepout xMin] - $link_halo}]
+      } else {
+        set x1 [expr {[$keepout xMax] + $link_halo}]
+      }
     }
     set region [odb::dbRegion_create $block event_pair_$pair]
     odb::dbBox_create $region $x1 $y1 $x2 $y2
