@@ -146,14 +146,17 @@ check clock {
   }
 }
 
-# Top: nothing in the keep-out, the hard placement blockage on the north edge
+# Top: nothing in the keep-out, the largest hard placement blockage on the north edge
 if {$design eq "lre_array"} {
   check keepout {
     set keepout {}
+    set keepout_area 0
     foreach blockage [$block getBlockages] {
       set box [$blockage getBBox]
-      if {[$box yMax] == [[$block getDieArea] yMax] && ![$blockage isSoft]} {
+      if {[$box yMax] == [[$block getDieArea] yMax] && ![$blockage isSoft]
+          && [$box getDX] * [$box getDY] > $keepout_area} {
         set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set keepout_area [expr {[$box getDX] * [$box getDY]}]
       }
     }
     if {$keepout eq ""} {

@@ -203,11 +203,12 @@ if {$design eq "lre_array"} {
   verdict channels [expr {[llength $widths] == 4 && $widest <= 12.0}] \
     "channel widths [lmap width $widths {format %.3f $width}] um, at most 12"
 
-  # Keep-out: the hard placement blockage that touches the north edge
+  # Keep-out: the largest hard placement blockage that touches the north edge
   set keepout ""
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$box yMax] == [$die yMax] && ![$blockage isSoft]} {
+    if {[$box yMax] == [$die yMax] && ![$blockage isSoft]
+        && ($keepout eq "" || [$box getDX] * [$box getDY] > [$keepout getDX] * [$keepout getDY])} {
       set keepout $box
     }
   }

@@ -66,6 +66,24 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
 }
 
+# Close the strip between the keep-out and the engine west of it to cells and signal
+# wires too. Buses from the north band climbed down it towards the hub, and the global
+# router overflowed by 8,742 there and by 2,258 in the keep-out (top-grt-20); closed,
+# they reach the hub over the engine on M7 and M6
+set strip_west 0
+foreach engine $engines {
+  set box [$engine getBBox]
+  if {[$box xMax] <= [lindex $keepout_box 0] && [$box yMax] > [lindex $keepout_box 1]} {
+    set strip_west [expr {max($strip_west, [$box xMax])}]
+  }
+}
+set strip [list [expr {double($strip_west) / $units}] [lindex $keepout 1] [lindex $keepout 0] [lindex $keepout 3]]
+create_blockage -region $strip
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $strip_west [lindex $keepout_box 1] [lindex $keepout_box 0] [lindex $keepout_box 3]
+}
+puts [format "floorplan: strip beside the keep-out closed, %.3f %.3f %.3f %.3f um" {*}$strip]
+
 # Cut the rows 1 um clear of the keep-out, so that no rail runs along its edge
 set row_halo [expr {round(1.08 * $units)}]
 lassign $keepout_box keepout_x1 keepout_y1 keepout_x2 keepout_y2
