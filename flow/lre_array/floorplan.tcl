@@ -84,10 +84,10 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
 }
 puts [format "floorplan: strip beside the keep-out closed, %.3f %.3f %.3f %.3f um" {*}$strip]
 
-# Cut the rows 1 um clear of the keep-out, so that no rail runs along its edge
+# Cut the rows 1 um clear of the keep-out and the strip, so that no rail runs along their edges
 set row_halo [expr {round(1.08 * $units)}]
 lassign $keepout_box keepout_x1 keepout_y1 keepout_x2 keepout_y2
-set keepout_x1 [expr {$keepout_x1 - $row_halo}]
+set keepout_x1 [expr {min($keepout_x1, $strip_west) - $row_halo}]
 set keepout_y1 [expr {$keepout_y1 - $row_halo}]
 set keepout_x2 [expr {$keepout_x2 + $row_halo}]
 foreach row [$block getRows] {
