@@ -1257,19 +1257,32 @@ they are the engines that share a tap of the clock trunk.
      - Placed
    * - ``u_merge.gen_pair[0].u_pair``
      - ``u_engine0``, ``u_engine2``
-     - at the north-west channel crossing
+     - north band above ``u_engine0``
    * - ``u_merge.gen_pair[1].u_pair``
      - ``u_engine1``, ``u_engine4``
-     - at the north-east channel crossing
+     - north band above ``u_engine1``, to the east column channel
    * - ``u_merge.gen_pair[2].u_pair``
      - ``u_engine3``, ``u_engine7``
-     - at the south-east channel crossing
+     - south row channel above ``u_engine7``, to the east column channel
    * - ``u_merge.gen_pair[3].u_pair``
      - ``u_engine5``, ``u_engine6``
-     - at the south-west channel crossing
+     - south row channel above ``u_engine5`` and ``u_engine6``
    * - ``u_merge.u_final``
      - the four pair stages
-     - beside the event pins on the east edge
+     - along the hub's south edge, from the middle column's centre to its east end
+
+Each stage is placed by its region in ``flow/lre_array/regions.tcl``, after global
+placement. A pair stage stands in the row of its two links that holds fewer links (the lower
+row on a tie), in the rows above that link, and each of its output registers is set midway
+between the two link registers of its bit. Each bit of the last stage is set at the mean of
+its four pair stages' bits, and the multiplexers in front of these registers follow the
+registers that they feed. Set at the centre of a 30 um strip at each crossing, a pair
+stage's registers were legalized into one pile and its 378 wires overflowed the global
+router there (run top-grt-18); with both north pairs in the row channel below the hub, that
+channel's overflow more than doubled (top-grt-19). The 3.9 um strip between ``u_engine0`` and
+the keep-out is closed to cells and signal wires, so that the north-west pair's output and
+``u_engine1``'s sent stream reach the hub over ``u_engine0`` (top-grt-20, record
+``runs/top-pairs-1.rst``).
 
 A single round robin over the eight links stood in the hub below the keep-out, where all
 eight links (8 x 125 wires) converged. On the routed top of run top-route-5 the router left
