@@ -580,6 +580,26 @@ global router's; DRC is the detailed router's count.
      -
      - 50,730 cells after the route stage
      - ``top-tree-1.rst``
+   * - top-place-29 / top-cts-19 / top-grt-19
+     - ``lre_array``
+     - pair stages along the row channel of their lower link, placed by data flow; SLVT in repair (route stage stopped)
+     - -35.5 placed; -201.3 after the tree; -182.7 on the global routes before repair
+     - -117.0; -4,267; -10,870
+     - -206.9 after the tree; -132.5 on the global routes
+     - 58,934 (report sum; 33,622 on top-grt-18 by the same count)
+     -
+     - 49,131 cells after the tree
+     - ``top-pairs-1.rst``
+   * - top-place-30 / top-cts-20 / top-grt-20
+     - ``lre_array``
+     - north pairs in the north band
+     - -38.8 placed; -109.9 after the tree; -255.3 on the global routes before repair
+     - -147.4; -1,258; -14,564
+     - -207.8 after the tree; -115.0 on the global routes
+     - 42,233 (2,258 in 1,437 gcells of the keep-out)
+     -
+     -
+     - ``top-pairs-1.rst``
    * - engine-route-5 (attempt A)
      - ``lre_engine``
      - gaps 10.93, 19.57 and 14.70 um, plain-rule clock roots, port buffers; final stage
