@@ -586,19 +586,29 @@ global router's; DRC is the detailed router's count.
      - -35.5 placed; -201.3 after the tree; -182.7 on the global routes before repair
      - -117.0; -4,267; -10,870
      - -206.9 after the tree; -132.5 on the global routes
-     - 58,934 (report sum; 33,622 on top-grt-18 by the same count)
+     - 58,934 (report sum; top-grt-18 read 33,622 after its route stage by the same count)
      -
      - 49,131 cells after the tree
      - ``top-pairs-1.rst``
    * - top-place-30 / top-cts-20 / top-grt-20
      - ``lre_array``
-     - north pairs in the north band
-     - -38.8 placed; -109.9 after the tree; -255.3 on the global routes before repair
-     - -147.4; -1,258; -14,564
-     - -207.8 after the tree; -115.0 on the global routes
-     - 42,233 (2,258 in 1,437 gcells of the keep-out)
+     - north pairs in the north band; route stage
+     - -38.8 placed; -109.9 after the tree; -255.3 on the global routes before repair; -158.6 after the route stage
+     - -147.4; -1,258; -14,564; -6,879
+     - -207.8 after the tree; -115.0 on the global routes; +3.3 after the route stage
+     - 42,233 before repair (2,258 in 1,437 gcells of the keep-out), 43,928 after
      -
      -
+     - ``top-pairs-1.rst``
+   * - top-place-31 / top-cts-21 / top-grt-21
+     - ``lre_array``
+     - strip beside the keep-out closed; decoder's field step shortened; route stage
+     - -42.7 placed; -208.7 after the tree; -238.9 on the global routes before repair; -100.2 after the route stage
+     - -226.6; -1,201; -19,883; -1,658
+     - -49.3 after the tree; -67.0 on the global routes; -34.5 after the route stage
+     - 40,208 before repair, 44,467 after (787 in the keep-out)
+     -
+     - 50,017 cells after repair on the global routes
      - ``top-pairs-1.rst``
    * - engine-route-5 (attempt A)
      - ``lre_engine``
