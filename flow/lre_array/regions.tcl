@@ -109,6 +109,8 @@ if {[llength $final_cells]} {
   set channel_y [channel_centres $row_edges]
   set channel_height [expr {[lindex [lsort -integer [dict keys $row_edges]] 1] - \
     [dict get $row_edges [lindex [lsort -integer [dict keys $row_edges]] 0]]}]
+  set channel_width [expr {[lindex [lsort -integer [dict keys $column_edges]] 1] - \
+    [dict get $column_edges [lindex [lsort -integer [dict keys $column_edges]] 0]]}]
 
   # Each pair stage's engines, by the link registers that feed it
   set pair_cells {}
@@ -188,30 +190,76 @@ if {[llength $final_cells]} {
     }]
   }
 
-  # A strip along the row channel, centred on the crossing
-  set strip_half [expr {round(15.0 * $units)}]
+  # Each pair stage in the row of its links that holds fewer links, the lower row on a
+  # tie, in the rows above that link, from the link to the column channel nearest the
+  # other link, or to the other link where both share the row, and never into the
+  # keep-out. Strips of 30 um at the crossings packed 250 input and 128 output wires into
+  # 12 by 8.6 um, and the global router overflowed by 5,152 there (top-grt-18); in the
+  # channel below the hub, beside three links, the two north pairs raised its overflow
+  # from 7,919 to 20,095 (top-grt-19)
+  set row_links {}
+  foreach engine [find_macros lre_engine u_engine*] {
+    set index [string range [$engine getName] [string length u_engine] end]
+    dict incr row_links [[lindex [[$block findRegion event_link_$index] getBoundaries] 0] yMin]
+  }
+  set keepouts [lmap obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] ne "M1"} continue
+    $obstruction getBBox
+  }]
   dict for {pair links} $pair_links {
-    set sum_x 0
-    set sum_y 0
-    foreach index $links {
-      set box [lindex [[$block findRegion event_link_$index] getBoundaries] 0]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set boxes [lmap index $links {lindex [[$block findRegion event_link_$index] getBoundaries] 0}]
+    set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+    lassign $boxes lower upper
+    set home $lower
+    set other $upper
+    if {[dict get $row_links [$upper yMin]] < [dict get $row_links [$lower yMin]]} {
+      set home $upper
+      set other $lower
     }
-    set mean_x [expr {$sum_x / [llength $links]}]
-    set mean_y [expr {$sum_y / [llength $links]}]
-    set cx [nearest $channel_x $mean_x]
-    set cy [nearest $channel_y $mean_y]
-    set half_height [expr {$channel_height / 2 - $link_halo}]
-    set y1 [expr {[$core yMin] + $row_height * int(ceil(double($cy - $half_height - [$core yMin]) / $row_height))}]
-    set y2 [expr {[$core yMin] + $row_height * int(floor(double($cy + $half_height - [$core yMin]) / $row_height))}]
-    set x1 [expr {$cx - $strip_half}]
-    set x2 [expr {$cx + $strip_half}]
+    set y1 [$home yMax]
+    set rows_above [lsort -integer [lmap y [dict keys $row_edges] {expr {$y > [$home yMin] ? $y : [continue]}}]]
+    if {[llength $rows_above]} {
+      set top [expr {[lindex $rows_above 0] - $link_halo}]
+    } else {
+      set top [$core yMax]
+    }
+    set y2 [expr {[$core yMin] + $row_height * int(floor(double($top - [$core yMin]) / $row_height))}]
+    if {[$other yMin] == [$home yMin]} {
+      set x1 [expr {min([$home xMin], [$other xMin])}]
+      set x2 [expr {max([$home xMax], [$other xMax])}]
+    } else {
+      set other_x [expr {([$other xMin] + [$other xMax]) / 2}]
+      set home_x [expr {([$home xMin] + [$home xMax]) / 2}]
+      set cx [nearest $channel_x [expr {($other_x + $home_x) / 2}]]
+      set x1 [expr {min([$home xMin], $cx - $channel_width / 2)}]
+      set x2 [expr {max([$home xMax], $cx + $channel_width / 2)}]
+    }
+    foreach keepout $keepouts {
+      if {[$keepout yMin] >= $y2 || [$keepout yMax] <= $y1 || [$keepout xMin] >= $x2 || [$keepout xMax] <= $x1} {
+        continue
+      }
+      if {[$keepout xMin] >= [$home xMax]} {
+        set x2 [expr {[$keepout xMin] - $link_halo}]
+      } else {
+        set x1 [expr {[$keepout xMax] + $link_halo}]
+      }
+    }
     set region [odb::dbRegion_create $block event_pair_$pair]
     odb::dbBox_create $region $x1 $y1 $x2 $y2
     set group [odb::dbGroup_create $region event_pair_$pair]
+
+    # Put each output bit midway between the link registers of that bit
     foreach inst [dict get $pair_cells $pair] {
-      $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+      set x [expr {($x1 + $x2) / 2}]
+      if {[regexp {\.out_data\[(\d+)\]_reg$} [string map {\\ {}} [$inst getName]] -> bit] && $bit < 125} {
+        set x 0
+        foreach index $links {
+          set source [$block findInst "gen_event_link\\\[$index\\\].u_event_link.out_data\\\[$bit\\\]_reg"]
+          set x [expr {$x + [lindex [$source getLocation] 0] / [llength $links]}]
+        }
+      }
+      set x [expr {min(max($x, $x1), $x2 - [[$inst getMaster] getWidth])}]
+      $inst setLocation $x [expr {($y1 + $y2) / 2}]
       $inst setPlacementStatus PLACED
       $group addInst $inst
     }
@@ -220,28 +268,86 @@ if {[llength $final_cells]} {
       [expr {double($x2) / $units}] [expr {double($y2) / $units}]]
   }
 
-  # Last stage: in the hub above the middle column, between the two north crossings,
-  # about 100 um of wire from the north pair stages and 270 um from the south ones;
-  # its output registers reach the event port at the pins over a register-to-register
-  # wire. At the pins the south-west pair was 520 um away, and its valid and the last
-  # stage's grant each cross that wire into a round robin in one cycle; in the 11.7 um
-  # channel between the east crossings its 640 wires overflowed the global router by
-  # 12,865 in one tile (top-grt-17)
-  set middle_x [expr {([lindex $channel_x 0] + [lindex $channel_x end]) / 2}]
+  # Last stage: along the hub's south part, over its whole width and 24 um high, each
+  # bit's output and spare registers at the bit's place in that width, so that the four
+  # 128-bit buses fan out over the hub side by side. At the pins the south-west pair was
+  # 520 um away, and its valid and the last stage's grant each cross that wire into a round
+  # robin in one cycle; in the 11.7 um channel between the east crossings its 640 wires
+  # overflowed the global router by 12,865 in one tile (top-grt-17); with each bit at the
+  # mean of its pair stages' bits its registers gathered at the hub's south-east corner,
+  # beside u_engine3's link, and 13,452 of the overflow lay in that 50 um tile (top-grt-21)
   set hub_y [expr {[lindex $channel_y end] + $channel_height / 2 + $link_halo}]
-  set half_width [expr {round(30.0 * $units)}]
-  set x1 [expr {$middle_x - $half_width}]
-  set x2 [expr {$middle_x + $half_width}]
+  set middle_column [lindex [lsort -integer [dict keys $column_edges]] 1]
+  set x1 [expr {$middle_column + $link_halo}]
+  set x2 [expr {[dict get $column_edges $middle_column] - $link_halo}]
   set y1 [expr {[$core yMin] + $row_height * int(ceil(double($hub_y - [$core yMin]) / $row_height))}]
-  set y2 [expr {$y1 + 44 * $row_height}]
+  set y2 [expr {$y1 + 88 * $row_height}]
   set region [odb::dbRegion_create $block event_final]
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region event_final]
+
+  # Put each bit's output and spare registers at the bit's place across the hub
   foreach inst $final_cells {
-    $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+    set x [expr {($x1 + $x2) / 2}]
+    if {[regexp {(?:merged_data|\.entry)\[(\d+)\]_reg$} [string map {\\ {}} [$inst getName]] -> bit]} {
+      set x [expr {$x1 + ($x2 - $x1) * (2 * $bit + 1) / 256}]
+    }
+    set x [expr {min(max($x, $x1), $x2 - [[$inst getMaster] getWidth])}]
+    $inst setLocation $x [expr {($y1 + $y2) / 2}]
     $inst setPlacementStatus PLACED
     $group addInst $inst
   }
   puts [format "link regions: last stage, %d cells in %.2f %.2f %.2f %.2f um" [llength $final_cells] \
     [expr {double($x1) / $units}] [expr {double($y1) / $units}] [expr {double($x2) / $units}] [expr {double($y2) / $units}]]
 }
+
+# Move the combinational cells in front of the pair and last stages' registers to the
+# mean of the registers they feed. Global placement put the multiplexers beside the
+# registers' first places, which these regions then moved by up to 200 um.
+set cone_members {}
+foreach region [$block getRegions] {
+  if {![string match event_pair_* [$region getName]] && [$region getName] ne "event_final"} {
+    continue
+  }
+  foreach group [$region getGroups] {
+    foreach register [$group getInsts] {
+      set frontier [lmap iterm [$register getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        $iterm getNet
+      }]
+      lassign [$register getLocation] x y
+      for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [$driver getMaster]
+            if {[$master isSequential] || [$master isBlock] || [$driver getGroup] ne "NULL"
+                || [$driver isFixed] || [$master getType] ne "CORE"} {
+              continue
+            }
+            dict lappend cone_members [$driver getName] [list $x $y]
+            foreach input [$driver getITerms] {
+              if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend next [$input getNet]
+              }
+            }
+          }
+        }
+        set frontier $next
+      }
+    }
+  }
+}
+dict for {name points} $cone_members {
+  set inst [$block findInst $name]
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+puts "link regions: [dict size $cone_members] cells moved to the stage registers they feed"
