@@ -206,6 +206,7 @@ if {[llength $final_cells]} {
     if {[[[$obstruction getBBox] getTechLayer] getName] ne "M1"} continue
     $obstruction getBBox
   }]
+  set output_x {}
   dict for {pair links} $pair_links {
     set boxes [lmap index $links {lindex [[$block findRegion event_link_$index] getBoundaries] 0}]
     set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
@@ -262,35 +263,41 @@ if {[llength $final_cells]} {
       $inst setLocation $x [expr {($y1 + $y2) / 2}]
       $inst setPlacementStatus PLACED
       $group addInst $inst
+      if {[info exists bit]} {
+        dict lappend output_x $bit $x
+        unset bit
+      }
     }
     puts [format "link regions: pair stage %s (engines %s), %d cells in %.2f %.2f %.2f %.2f um" $pair [join $links ,] \
       [llength [dict get $pair_cells $pair]] [expr {double($x1) / $units}] [expr {double($y1) / $units}] \
       [expr {double($x2) / $units}] [expr {double($y2) / $units}]]
   }
 
-  # Last stage: along the hub's south part, over its whole width and 24 um high, each
-  # bit's output and spare registers at the bit's place in that width, so that the four
-  # 128-bit buses fan out over the hub side by side. At the pins the south-west pair was
-  # 520 um away, and its valid and the last stage's grant each cross that wire into a round
-  # robin in one cycle; in the 11.7 um channel between the east crossings its 640 wires
-  # overflowed the global router by 12,865 in one tile (top-grt-17); with each bit at the
-  # mean of its pair stages' bits its registers gathered at the hub's south-east corner,
-  # beside u_engine3's link, and 13,452 of the overflow lay in that 50 um tile (top-grt-21)
+  # Last stage: along the hub's south edge, from the middle of the middle column to
+  # its east end, each bit at the mean of its pair stages' bits. At the pins the
+  # south-west pair was 520 um away, and its valid and the last stage's grant each
+  # cross that wire into a round robin in one cycle; in the 11.7 um channel between the
+  # east crossings its 640 wires overflowed the global router by 12,865 in one tile
+  # (top-grt-17); in 60 um at the hub's middle its registers piled up at one point
+  # (top-grt-18)
+  set middle_x [expr {([lindex $channel_x 0] + [lindex $channel_x end]) / 2}]
   set hub_y [expr {[lindex $channel_y end] + $channel_height / 2 + $link_halo}]
-  set middle_column [lindex [lsort -integer [dict keys $column_edges]] 1]
-  set x1 [expr {$middle_column + $link_halo}]
-  set x2 [expr {[dict get $column_edges $middle_column] - $link_halo}]
+  set half_width [expr {round(60.0 * $units)}]
+  set x1 [expr {$middle_x - $half_width}]
+  set x2 [expr {[dict get $column_edges [lindex [lsort -integer [dict keys $column_edges]] 1]] - $link_halo}]
   set y1 [expr {[$core yMin] + $row_height * int(ceil(double($hub_y - [$core yMin]) / $row_height))}]
-  set y2 [expr {$y1 + 88 * $row_height}]
+  set y2 [expr {$y1 + 44 * $row_height}]
   set region [odb::dbRegion_create $block event_final]
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region event_final]
 
-  # Put each bit's output and spare registers at the bit's place across the hub
+  # Put each bit's output and spare registers at the mean of the pair stages' bit
   foreach inst $final_cells {
     set x [expr {($x1 + $x2) / 2}]
-    if {[regexp {(?:merged_data|\.entry)\[(\d+)\]_reg$} [string map {\\ {}} [$inst getName]] -> bit]} {
-      set x [expr {$x1 + ($x2 - $x1) * (2 * $bit + 1) / 256}]
+    if {[regexp {(?:merged_data|\.entry)\[(\d+)\]_reg$} [string map {\\ {}} [$inst getName]] -> bit]
+        && [dict exists $output_x $bit]} {
+      set sources [dict get $output_x $bit]
+      set x [expr {[tcl::mathop::+ {*}$sources] / [llength $sources]}]
     }
     set x [expr {min(max($x, $x1), $x2 - [[$inst getMaster] getWidth])}]
     $inst setLocation $x [expr {($y1 + $y2) / 2}]
