@@ -610,6 +610,16 @@ global router's; DRC is the detailed router's count.
      -
      - 50,017 cells after repair on the global routes
      - ``top-pairs-1.rst``
+   * - top-place-32 / top-cts-22 / top-grt-22
+     - ``lre_array``
+     - last stage over the hub's whole width (reverted; route stage stopped)
+     - -807.9 after the tree; -1,195.5 on the global routes before repair
+     - -186,378; -360,647
+     - -64.6 after the tree; -101.7 on the global routes
+     - 103,493 before repair
+     -
+     -
+     - ``top-pairs-1.rst``
    * - engine-route-5 (attempt A)
      - ``lre_engine``
      - gaps 10.93, 19.57 and 14.70 um, plain-rule clock roots, port buffers; final stage

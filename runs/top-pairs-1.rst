@@ -26,7 +26,7 @@ had put the registers first.
      - the strip between the keep-out and ``u_engine0`` closed to cells and signal wires;
        the decoder's shortened field step (``decoder-depth.rst``)
    * - top-place-32, top-cts-22, top-grt-22
-     - the last stage over the hub's whole width; the keep-frame-end fix
+     - the last stage over the hub's whole width (reverted); the keep-frame-end fix
        (``keep-frame-end.rst``)
 
 Global placement with the regions in place (a trial on the database of top-grt-18) diverged
@@ -127,8 +127,15 @@ cells and signal wires; the strip and the keep-out fell to 570 and 787, but the 
 channel below it rose to 13,574 and 12,490. There the last stage's registers, each set at the
 mean of its pair stages' bits, gathered at the hub's south-east corner beside ``u_engine3``'s
 link, where the four 128-bit buses now meet (13,452 of top-grt-21's overflow before repair lay
-in the 50 um tile at x 300 to 350 um, y 300 to 350 um). top-grt-22 spreads the last stage over
-the hub's whole width and 24 um of its height, each bit at its place across it.
+in the 50 um tile at x 300 to 350 um, y 300 to 350 um).
+
+top-grt-22 spread the last stage over the hub's whole width and 24 um of its height, each bit
+at its place across it. The legalizer keeps other cells out of a region, so the box displaced
+the decoder from the hub's south part: after the tree the decoder's builder
+(``u_decoder.step_addend[0]_reg`` to ``u_decoder.u_builder.offset[42]_reg``) missed setup by
+807.9 ps (TNS -186,378 ps), and the congestion report before repair read 103,493, 46,149 of it
+in the channel below the hub. The route stage was stopped and the change reverted; the flow
+keeps top-grt-21's placement of the last stage.
 
 The global router counts about 3.5 of M6's 8.9 tracks a gcell over the engines: a trial on
 the placed database of top-grt-20 reads 3,716,165 M6 resources with the engines and
