@@ -1809,8 +1809,10 @@ Sign-off of the ECO levels
 
 ``signoff/lre_engine_eco.toml`` and ``signoff/lre_array_eco.toml`` include the locked limits
 of their level, which are those of the frozen level, and carry the frozen level's checks.
-Their corners extract with the scaled rules. They name no Liberty of their own, since no
-level uses an SLVT cell and sign-off then reads no SLVT Liberty. The ``[frozen]`` table
+Their corners extract with the scaled rules. They name no Liberty of their own, since the
+engine uses no SLVT cell and sign-off then reads no SLVT Liberty. The top's layout takes SLVT
+cells in repair since run top-grt-19 (2% of its cells), so the top's ECO must replace the
+banned ones among them; its configuration has not yet been run on such a layout. The ``[frozen]`` table
 compares the final layout with the frozen ``6_final.odb`` and keeps the ports, pin shapes and
 order, outline, logic, clock tree and placement. The top's ECO level takes the engine ECO's
 views and the engine ECO's sign-off run.
@@ -1820,3 +1822,9 @@ ECO found no banned cell, since the engine uses LVT and RVT only. The new RC too
 +17.2 ps to -19.2 ps, and repair brought it to +10.8 ps after routing, with 24 cells added,
 73 resized and one moved. Its sign-off fails on routing, DRC, LVS and slew, as the frozen
 level's does, and on the clock slew of one pin.
+
+On the engine's current layout, engine-route-6 (run eco-engine-3, ``runs/eco-2.rst``), the
+ECO again found no banned cell. The new RC took setup from +17.7 ps to -38.8 ps; repair
+resized 30 cells and added 4, and reached +10.1 ps on the frozen routes, but the reroute of
+100 nets left -23.4 ps at sign-off, with hold at +6.8 ps. Its sign-off also fails on 4
+resized cells that legalization moved, which the except list does not name.

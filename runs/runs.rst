@@ -620,6 +620,16 @@ global router's; DRC is the detailed router's count.
      -
      -
      - ``top-pairs-1.rst``
+   * - eco-engine-3
+     - ``lre_engine_eco``
+     - kit update ECO on engine-route-6: repair, reroute of 100 nets, GDS, views; sign-off
+     - -23.4 (+10.1 before the reroute; -38.8 at the start)
+     - -158.9
+     - +6.8
+     -
+     - 21
+     - 4 cells added, 30 resized
+     - ``eco-2.rst``
    * - engine-route-5 (attempt A)
      - ``lre_engine``
      - gaps 10.93, 19.57 and 14.70 um, plain-rule clock roots, port buffers; final stage

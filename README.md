@@ -22,7 +22,8 @@ open. The top has been redesigned in floorplan, clock, grid and merge placement 
 at global route only (`runs/top-pairs-1.rst`); its last routed layout, top-route-5 (RTL
 0057a81), is the source of its sign-off figures below. Every miss is listed in
 `signoff/pending` with its figure. The kit-update ECO levels and the hand-off views are
-scripted and the engine's ECO was tried on an earlier layout; release 1.0 has not been made.
+scripted and the engine's ECO has run on engine-route-6 without signing off; release 1.0 has
+not been made.
 
 ## Targets and measured results
 
@@ -31,8 +32,8 @@ scripted and the engine's ECO was tried on an earlier layout; release 1.0 has no
 | ACK ranges retired per 1,000 cycles | at least 750 | 1,000 | bench, 1cd8fd2 |
 | One-packet frames of one connection per 1,000 cycles | 333 (one per walk step of the decoder's rate) | 333 at spacings 1 to 3 when the pair's walk floor is held; 4 cycles a range for a pair outside the last eight (`make test-context-bound` fails) | one-cycle-range, range-review, 1cd8fd2 |
 | Second frame sees the first one-cycle range's context | within 8 cycles | 8 cycles when nothing else holds a bank or port; 9 to 12 cycles in 4 of 11 contended cases | range-review, 1cd8fd2 |
-| Bench runs, coverage (lines / branches) | all pass; 90% / 90% | top 12 of 12, 99.87% / 99.45%; engine 15 of 15, 100% / 99.10% | CI rehearsal of 1e5c7fd |
-| Mutants caught, all / control | 85% / 70% | top 27 of 30 / 20 of 20 (three long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20 | CI rehearsal of 1e5c7fd |
+| Bench runs, coverage (lines / branches) | all pass; 90% / 90% | top 17 of 17 items, 99.29% / 98.57%; engine 15 of 15, 100% / 99.10% | CI rehearsal of 0824d25 |
+| Mutants caught, all / control | 85% / 70% | top 27 of 30 / 20 of 20 (three long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20 | CI rehearsal of 0824d25 |
 | Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 41,104 synthesized, 44,829 placed and routed; top 34,784 synthesized with the shortened decoder and the keep fix | engine-route-6; keep-frame-end |
 | Outlines (frozen) | engine at most 25,600 um2; top at most 278,000 um2 | engine 25,530.2 um2, pinned in its floorplan; top 277,603 um2 | engine-route-5; top-route-5 |
 | Engine starting utilization | 54% | 55.5% in the outline frozen at 54.4%, with the walk floor's cells (`make check-final-engine` fails on it) | engine-route-6 |
@@ -47,7 +48,7 @@ scripted and the engine's ECO was tried on an earlier layout; release 1.0 has no
 | SLVT share of cells | at most 35% | engine 0%; top 0% on top-route-5, 2% after the tree with SLVT open to repair | engine-route-6; top-route-5; top-grt-20 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps, hold -32.0 ps at FF | top-route-5 |
-| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` on engine-route-6: FAIL only on its stale clock-slew pending row, whose check passes alone since, so a full run reads OPEN (routing, LVS, slew); `lre_array` OPEN on top-route-5; `lre_engine_eco` on engine-route-4's database: FAIL (routing, DRC, LVS, clock slew and slew carried over from that layout; setup +10.8 ps, hold +6.0 ps at the kit update's RC, no banned cell); `lre_array_eco` not run | engine-route-6, top-route-5; ECO trial on engine-route-4 |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` on engine-route-6: FAIL only on its stale clock-slew pending row, whose check passes alone since, so a full run reads OPEN (routing, LVS, slew); `lre_array` OPEN on top-route-5; `lre_engine_eco` on engine-route-6's database: FAIL (setup -23.4 ps at the kit update's RC after the reroute, 4 moved cells that its except list does not name, 8 LVS shorts, 8 slew pins; no banned cell, hold +6.8 ps); `lre_array_eco` not run | engine-route-6, top-route-5; eco-engine-3 (`runs/eco-2.rst`) |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
 holds the recorded sign-off figures.
@@ -70,8 +71,9 @@ Each open item has its row in `signoff/pending` or in the review table
   and ceil(N/8) unmet under contention and for pairs outside the walk floor's eight entries
   (rows 17, 33 and 34).
 - The kit-update ECO: scripted (`make eco-engine`, `make eco-top`, `make check-banned`) and
-  tried on engine-route-4 only (`runs/eco-1.rst`); the top's ECO, the views of the final
-  layouts (`make views`) and release 1.0 are still to come.
+  run on engine-route-6, where it misses setup by 23.4 ps after its reroute and moves 4
+  cells that its except list does not name (`runs/eco-2.rst`); the top's ECO, the views of
+  the final layouts (`make views`) and release 1.0 are still to come.
 
 ## Tools
 
