@@ -55,7 +55,7 @@ set port_balance_tolerance_ps 15.0
 # a chain at their clock input: the tree left the compare row's gated groups 40 to
 # 95 ps early, and repair on the global routes then ended at -116 ps on paths from
 # ungated registers into them (runs/engine-route-6.rst)
-set gate_balance_tolerance_ps 10.0
+set gate_chain_tolerance_ps 10.0
 set setup_margin 10
 # Hold inside the engine reads 4 to 6 ps worse in flat timing than alone, so the
 # final layout must keep at least 6 ps. At 20 ps, 6,960 endpoints, most of them

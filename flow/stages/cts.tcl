@@ -17,11 +17,11 @@ apply_padding
 legalize
 
 # Bring each clock gate's registers up to the ungated registers where the level asks
-if {[info exists gate_balance_tolerance_ps]} {
+if {[info exists gate_chain_tolerance_ps]} {
   set ::clock_tree_built 1
   read_constraints
   estimate_parasitics -placement
-  balance_clock_gates $clock_delay_cell $clock_delay_stage_ps $gate_balance_tolerance_ps
+  balance_clock_gates $clock_delay_cell $clock_delay_stage_ps $gate_chain_tolerance_ps
   legalize
 }
 
