@@ -51,14 +51,19 @@ nets and the 14 nets of the frozen route's violations. Setup, met at +10.1 ps on
 routes, was lost again in the reroute: the worst path at sign-off is
 ``u_sent_port.entries[60]_reg`` to ``u_sent_port.count[1]_reg`` (-23.4 ps).
 
-``signoff run signoff/lre_engine_eco.toml`` (output in the build folder) reads, among its
-checks: frozen fails on 4 moved cells (the resized ``_36805_``, ``place4935``,
+``signoff run signoff/lre_engine_eco.toml -j 3`` (without ``--record``) reads SIGNOFF FAIL:
+23 checks pass, frozen, drc, slack and record fail, and routing, lvs, clocks and electrical
+are open under the pending rows of the trial on engine-route-4, which the run still read.
+Frozen fails on 4 moved cells (the resized ``_36805_``, ``place4935``,
 ``u_frame_update.s5[246]_reg`` and ``u_frame_update.s5_context[85]_reg``, which
 legalization moved by up to 0.8 um) and on the except entry ``place2342``, which was written
 for the trial on engine-route-4 and matches no change here; slack fails at -23.4 ps; lvs
-reads 8 shorts (3 on the frozen layout); electrical is open. Bench, equiv, grid, parasitics,
-corners, power, macros, crossings and placement pass. The drc and routing checks had not
-ended when this record was written.
+reads 8 shorts (3 on the frozen layout); electrical reads 8 slew pins (worst 361.3 ps at SS);
+clocks reads 61.2 ps of slew at TT on 2 of 7,670 clock pins; routing passes 4 of its 11 items.
+DRC judged no marker in the 55 windows that the deck ran on, so it failed only on the
+pending row written for the earlier trial, which is now removed. Record fails because the
+figures of this run were not written to ``runs/signoff.csv``. Bench, equiv, gatesim, mutants,
+grid, parasitics, corners, power, macros, crossings and placement pass.
 
 Not done: the except list for this layout, a repair round after the reroute, and the top's
 ECO, which reads these views.

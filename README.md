@@ -48,7 +48,7 @@ not been made.
 | SLVT share of cells | at most 35% | engine 0%; top 0% on top-route-5, 2% after the tree with SLVT open to repair | engine-route-6; top-route-5; top-grt-20 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps, hold -32.0 ps at FF | top-route-5 |
-| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` on engine-route-6: FAIL only on its stale clock-slew pending row, whose check passes alone since, so a full run reads OPEN (routing, LVS, slew); `lre_array` OPEN on top-route-5; `lre_engine_eco` on engine-route-6's database: FAIL (setup -23.4 ps at the kit update's RC after the reroute, 4 moved cells that its except list does not name, 8 LVS shorts, 8 slew pins; no banned cell, hold +6.8 ps); `lre_array_eco` not run | engine-route-6, top-route-5; eco-engine-3 (`runs/eco-2.rst`) |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` on engine-route-6: FAIL only on its stale clock-slew pending row, whose check passes alone since, so a full run reads OPEN (routing, LVS, slew); `lre_array` OPEN on top-route-5; `lre_engine_eco` on engine-route-6's database: FAIL (setup -23.4 ps at the kit update's RC after the reroute, 4 moved cells that its except list does not name, 8 LVS shorts, 8 slew pins, clock slew 61.2 ps on 2 pins; no banned cell, hold +6.8 ps, DRC clean in the sampled windows); `lre_array_eco` not run | engine-route-6, top-route-5; eco-engine-3 (`runs/eco-2.rst`) |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
 holds the recorded sign-off figures.
