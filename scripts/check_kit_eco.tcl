@@ -1,10 +1,10 @@
 # Check of the kit update views
 #
 # tclsh scripts/check_kit_eco.tcl ECO_DIR [KIT_DIR]
-# Compares the generated list, layer RC and extraction rules with the installed
-# kit, by means other than the generator's: the banned cells from the cell LEF
-# and the kit's naming of sequential cells, the scale as the ratio of each value
-# to the kit's.
+# Compares the generated list, Liberty, layer RC and extraction rules with the
+# installed kit, by means other than the generator's: the banned cells from the
+# cell LEF and the kit's naming of sequential cells, the scale as the ratio of
+# each value to the kit's.
 
 set cap_scale 1.12
 set scaled_layers {2 3 4 5}
@@ -54,6 +54,7 @@ foreach line [read_lines $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef] {
   }
 }
 set expected [lsort -unique $expected]
+set banned_cells $expected
 
 # Listed cells
 set list_file $eco_dir/dont_use.txt
@@ -170,6 +171,39 @@ if {![file exists $eco_dir/rcx_patterns.rules]} {
 } else {
   ratios rcx_patterns.rules [read_lines $kit_dir/rcx_patterns.rules] [read_lines $eco_dir/rcx_patterns.rules] {^\S+ \S+ \S+ \S+$} {1 2}
 }
+
+# Liberty without the banned cells: each corner's copy holds the kit's cells
+# less the banned ones that the LEF gives
+proc liberty_cells {path} {
+  set channel [open $path rb]
+  set data [read $channel]
+  close $channel
+  if {[string match *.gz $path]} {
+    set data [zlib gunzip $data]
+  }
+  return [lmap {whole name} [regexp -all -inline -line {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $data] {set name}]
+}
+set copies [glob -nocomplain -directory $eco_dir/lib *_SLVT_*.lib]
+set faults {}
+set kept 0
+foreach corner {SS TT FF} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set kit_file [glob -nocomplain -directory $kit_dir/lib/NLDM asap7sc7p5t_${group}_SLVT_${corner}_nldm_*.lib*]
+    set copy $eco_dir/lib/[regsub {\.gz$} [file tail [lindex $kit_file 0]] {}]
+    if {[llength $kit_file] != 1 || ![file exists $copy]} {
+      lappend faults "$group $corner missing"
+      continue
+    }
+    set want [lsort [lmap cell [liberty_cells [lindex $kit_file 0]] {expr {$cell in $banned_cells ? [continue] : $cell}}]]
+    set have [lsort [liberty_cells $copy]]
+    if {$want ne $have} {
+      lappend faults "[file tail $copy] holds [llength $have] cells against [llength $want]"
+    }
+    incr kept [llength $have]
+  }
+}
+report lib [expr {[llength $copies] == 15 && ![llength $faults]}] \
+  "[llength $copies] Liberty files, $kept cells kept at three corners; faults {$faults}"
 
 if {$failures} {
   puts "CHECK KIT ECO FAIL"

@@ -1,4 +1,5 @@
-# Kit update views with one banned cell left off and M4 unscaled
+# Kit update views with one banned cell left off, the kit's own SLVT inverters
+# at SS and M4 unscaled
 #
 # tclsh tests/faults/kit_eco_unscaled.tcl ECO_DIR OUTPUT_DIR
 
@@ -6,6 +7,18 @@ lassign $argv eco_dir output_dir
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $output_dir
 file copy -force $eco_dir/setRC.tcl $output_dir/setRC.tcl
+
+# Copy the Liberty, with the kit's inverters and buffers at SS in place of the copy
+file delete -force $output_dir/lib
+file copy -force $eco_dir/lib $output_dir/lib
+set library [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_*.lib.gz]
+set channel [open $library rb]
+set data [zlib gunzip [read $channel]]
+close $channel
+set channel [open $output_dir/lib/[file rootname [file tail $library]] wb]
+puts -nonewline $channel $data
+close $channel
+puts "kit_eco_unscaled: [file tail $library] as the kit has it"
 
 # Drop the first fractional inverter from the list
 set channel [open $eco_dir/dont_use.txt]
