@@ -21,7 +21,8 @@ check-kit-eco: $(KIT_ECO_FILES) scripts/check_kit_eco.tcl
 	mkdir -p $(CHECKS)
 	tclsh scripts/check_kit_eco.tcl $(KIT_ECO) 2>&1 | tee $(CHECKS)/check_kit_eco.txt
 
-# A list with a cell left off and rules with M4 unscaled must fail the check
+# A list with a cell left off, the kit's own SLVT inverters and rules with M4
+# unscaled must fail the check
 check-kit-eco-bad-input: $(KIT_ECO_FILES) scripts/check_kit_eco.tcl tests/faults/kit_eco_unscaled.tcl
 	mkdir -p $(CHECKS)
 	tclsh tests/faults/kit_eco_unscaled.tcl $(KIT_ECO) $(CHECKS)/kit_eco_unscaled
@@ -30,13 +31,14 @@ check-kit-eco-bad-input: $(KIT_ECO_FILES) scripts/check_kit_eco.tcl tests/faults
 	fi
 	grep '^check_kit_eco: list FAILED: .*missing {INVxp' $(CHECKS)/kit_eco_unscaled.txt
 	grep '^check_kit_eco: rcx_patterns.rules FAILED' $(CHECKS)/kit_eco_unscaled.txt
+	grep '^check_kit_eco: lib FAILED' $(CHECKS)/kit_eco_unscaled.txt
 	grep -x 'CHECK KIT ECO FAIL' $(CHECKS)/kit_eco_unscaled.txt
 
 # ---------------------------------------------------------------------------
 # ECO levels
 
 eco-engine: $(ENGINE_ECO)/6_final.gds $(ENGINE_ECO)/views/lre_engine.lef $(ENGINE_ECO)/views/lre_engine_slow.lib \
-  $(ENGINE_ECO)/views/lre_engine_fast.lib $(ENGINE_ECO)/views/lre_engine_typical.lib
+  $(ENGINE_ECO)/views/lre_engine_fast.lib $(ENGINE_ECO)/views/lre_engine_typical.lib signoff/lre_engine_eco.except.toml
 eco-top: $(TOP_ECO)/6_final.gds
 
 # The frozen layout extracted at the new RC, in a session of its own
@@ -44,13 +46,25 @@ $(ENGINE_ECO)/reports/eco_start.spef: $(ENGINE)/6_final.odb flow/stages/eco_star
     flow/lre_engine/eco.tcl flow/lre_engine_eco/setup.tcl
 	$(call openroad_stage,lre_engine_eco,eco_start)
 
-$(ENGINE_ECO)/5_eco.odb: $(ENGINE_ECO)/reports/eco_start.spef $(ECO_STAGE) flow/lre_engine/eco.tcl \
+# Two rounds of repair and routing, the second on the first one's extraction
+$(ENGINE_ECO)/5_eco_1.odb: $(ENGINE_ECO)/reports/eco_start.spef $(ECO_STAGE) flow/lre_engine/eco.tcl \
     flow/lre_engine_eco/setup.tcl
-	$(call openroad_stage,lre_engine_eco,eco)
+	$(call openroad_stage,lre_engine_eco,eco,ECO_ROUND=1,_1)
 
-$(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.def $(ENGINE_ECO)/6_final.v $(ENGINE_ECO)/6_final.spef &: \
-    $(ENGINE_ECO)/5_eco.odb $(ECO_ROUTE)
-	scripts/eco_route.sh lre_engine_eco
+$(ENGINE_ECO)/5_eco_route_1.odb $(ENGINE_ECO)/5_eco_route_1.spef &: $(ENGINE_ECO)/5_eco_1.odb $(ECO_ROUTE)
+	ECO_ROUND=1 scripts/eco_route.sh lre_engine_eco
+
+$(ENGINE_ECO)/5_eco_2.odb: $(ENGINE_ECO)/5_eco_route_1.odb $(ECO_STAGE) flow/lre_engine/eco.tcl \
+    flow/lre_engine_eco/setup.tcl
+	$(call openroad_stage,lre_engine_eco,eco,ECO_ROUND=2,_2)
+
+$(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.def $(ENGINE_ECO)/6_final.v $(ENGINE_ECO)/6_final.spef \
+  $(ENGINE_ECO)/reports/eco_changes.txt &: $(ENGINE_ECO)/5_eco_2.odb $(ECO_ROUTE)
+	ECO_ROUND=2 scripts/eco_route.sh lre_engine_eco
+
+# Except list of the frozen check, from the ECO's change log
+signoff/lre_engine_eco.except.toml: $(ENGINE_ECO)/reports/eco_changes.txt scripts/eco_except.tcl
+	tclsh scripts/eco_except.tcl lre_engine_eco
 
 $(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/6_final.def scripts/gds.sh
 	scripts/gds.sh lre_engine $(ENGINE_ECO) 2>&1 | tee $(ENGINE_ECO)/gds.log
@@ -72,13 +86,14 @@ $(TOP_ECO)/reports/eco_start.spef: $(TOP)/6_final.odb $(ENGINE_ECO_VIEWS) flow/s
     $(KIT_ECO_FILES) flow/lre_array/eco.tcl flow/lre_array_eco/setup.tcl
 	$(call openroad_stage,lre_array_eco,eco_start)
 
-$(TOP_ECO)/5_eco.odb: $(TOP_ECO)/reports/eco_start.spef $(ECO_STAGE) flow/lre_array/eco.tcl \
+# One round at the top
+$(TOP_ECO)/5_eco_1.odb: $(TOP_ECO)/reports/eco_start.spef $(ECO_STAGE) flow/lre_array/eco.tcl \
     flow/lre_array_eco/setup.tcl
-	$(call openroad_stage,lre_array_eco,eco)
+	$(call openroad_stage,lre_array_eco,eco,ECO_ROUND=1,_1)
 
-$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.spef &: \
-    $(TOP_ECO)/5_eco.odb $(ECO_ROUTE)
-	scripts/eco_route.sh lre_array_eco
+$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.spef \
+  $(TOP_ECO)/reports/eco_changes.txt &: $(TOP_ECO)/5_eco_1.odb $(ECO_ROUTE)
+	ECO_ROUND=1 scripts/eco_route.sh lre_array_eco
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.def $(ENGINE_ECO)/6_final.gds scripts/gds.sh
 	scripts/gds.sh lre_array $(TOP_ECO) $(ENGINE_ECO)/6_final.gds 2>&1 | tee $(TOP_ECO)/gds.log

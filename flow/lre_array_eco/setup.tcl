@@ -24,3 +24,11 @@ set route_thread_count 4
 # pass had not ended after 25 minutes at this size (runs/top-route-3.rst)
 set eco_hold_margin $hold_margin
 set eco_repair_hold 0
+
+# One round, with the flow's margins
+set eco_rounds 1
+set eco_setup_margins [list $setup_margin]
+set eco_slew_split_ps 300
+set eco_slew_buffer BUFx12f_ASAP7_75t_L
+set eco_clock_slew_ps 63
+set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

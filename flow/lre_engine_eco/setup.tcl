@@ -19,3 +19,18 @@ set route_thread_count 4
 # timing; the flow's 15 ps would buffer hundreds of paths that sign-off passes
 set eco_hold_margin 6
 set eco_repair_hold 1
+
+# Two rounds, the second on the extraction of the first one's routes. A single
+# round met setup by 10.1 ps on the frozen routes, and its reroute of 100 nets
+# left -23.4 ps at sign-off (runs/eco-2.rst), so the first round keeps more margin.
+set eco_rounds 2
+set eco_setup_margins {25 15}
+
+# Data loads over 300 ps of slew at SS get a buffer halfway from their driver,
+# 20 ps under the kit's 320 ps limit
+set eco_slew_split_ps 300
+set eco_slew_buffer BUFx12f_ASAP7_75t_L
+# Clock pins over 63 ps at SS read about 58 ps at TT, against sign-off's 60 ps
+# there; their net's driver takes the tree's largest buffer
+set eco_clock_slew_ps 63
+set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

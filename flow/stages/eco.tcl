@@ -20,14 +20,25 @@ close $channel
 if {![dict size $banned]} {
   error "eco: $list_file lists no cell"
 }
-foreach file [list $kit_eco_dir/setRC.tcl $build_dir/reports/eco_start.spef] {
+# Take the frozen layout in the first round and the routed layout of the round
+# before in a later one, each with its parasitics at the new RC
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set start_db $frozen_dir/6_final.odb
+  set start_spef $build_dir/reports/eco_start.spef
+} else {
+  set start_db $build_dir/5_eco_route_[expr {$round - 1}].odb
+  set start_spef $build_dir/5_eco_route_[expr {$round - 1}].spef
+}
+foreach file [list $kit_eco_dir/setRC.tcl $start_db $start_spef] {
   if {![file exists $file]} {
     error "eco: $file is missing"
   }
 }
+puts "eco: round $round on $start_db"
 
-# Read the frozen database with the level's views
-read_db $frozen_dir/6_final.odb
+# Read the database with the level's views
+read_db $start_db
 set block [ord::get_db_block]
 source flow/$design/eco.tcl
 set ::clock_tree_built 1
@@ -43,17 +54,12 @@ puts "eco: [dict size $banned] banned cells, [llength $banned_cells] of them in 
 source $kit_eco_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# Time at the new RC on the frozen layout's extraction, which the start stage
-# made in a session of its own: extraction drops the router's patches from the
-# wires that it reads, and this database is routed again
-read_spef $build_dir/reports/eco_start.spef
-
 # Replace each banned cell by its twin of the level's first flavor, which has the
 # same footprint and pins, so that neither its place nor its wires change
 set twin_suffix _ASAP7_75t_[kit_vt_suffix [lindex $vts 0]]
 set found 0
 set replaced 0
-set channel [open $build_dir/reports/eco_banned.txt w]
+set channel [open $build_dir/reports/eco_banned_$round.txt w]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![dict exists $banned [$master getName]]} {
@@ -73,7 +79,7 @@ puts $channel "banned_replaced $replaced"
 close $channel
 puts "eco: $found banned cells found, $replaced replaced"
 if {$replaced != $found} {
-  error "eco: [expr {$found - $replaced}] banned cells have no allowed twin, see $build_dir/reports/eco_banned.txt"
+  error "eco: [expr {$found - $replaced}] banned cells have no allowed twin, see $build_dir/reports/eco_banned_$round.txt"
 }
 
 # Record each cell's master and place and each net's pins, so that the changes
@@ -100,21 +106,17 @@ foreach net [$block getNets] {
   }
 }
 
-# Route globally on the frozen placement, so that the incremental route of the
-# changed nets sees the congestion of the rest
-if {![info exists route_layers]} {
-  set route_layers $signal_layers
-}
-set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-set grt_options {}
-if {[info exists grt_congestion_iterations]} {
-  lappend grt_options -congestion_iterations $grt_congestion_iterations
-}
-global_route -allow_congestion {*}$grt_options
-global_route -start_incremental
+# Time at the new RC on the layout's extraction, made in a session of its own:
+# extraction drops the router's patches from the wires that it reads, and this
+# database is routed again. Placement estimates come first, so that repair
+# estimates each net that it changes. With the extraction alone it took them by
+# wire load models (EST-0027), with no wire: a round met setup by 25.6 ps and
+# lost 75 ps in the reroute, on three clones 47 um from their driver. Global
+# routing moved to the routing stage: here it stopped on the placement estimates
+# (EST-0104), and repair from its own estimates stopped on a net that it had not
+# reached in full (RSZ-0074).
+estimate_parasitics -placement
+read_spef $start_spef
 
 # Repair slew, capacitance and fanout with the scan enable free, as in placement
 set design_options {}
@@ -125,21 +127,93 @@ unset_case_analysis [get_ports scan_en]
 repair_design {*}$design_options
 set_case_analysis 0 [get_ports scan_en]
 
+# Split each data net whose loads still see a slow edge: repair_design judges
+# nets by its own estimates, and passed a repeater net of 85 um that the
+# extraction read at 361 ps. The slow loads get a buffer halfway from the driver.
+set slow_loads {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $eco_slew_split_ps} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict lappend slow_loads [[$iterm getNet] getName] $pin
+    }
+  }
+}
+set split 0
+dict for {net_name pins} $slow_loads {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "eco: $net_name has [llength $pins] slow loads and no cell driver, left as it is"
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+    set x [expr {$x + ($pin_x + $driver_x) / 2.0 / [llength $pins]}]
+    set y [expr {$y + ($pin_y + $driver_y) / 2.0 / [llength $pins]}]
+  }
+  incr split
+  insert_buffer -buffer_cell $eco_slew_buffer -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco${round}_slew_$split -net_name eco${round}_slew_net_$split
+  puts "eco: $net_name split, [llength $pins] loads over $eco_slew_split_ps ps"
+}
+
+# Give the largest clock buffer to the driver of each clock net whose registers
+# see a slow edge. The registers and the tree stay in place, so only the
+# driver changes.
+set upsized {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $eco_clock_slew_ps} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $upsized [[$driver getInst] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set master [[$inst getMaster] getName]
+  set bigger [lindex $eco_clock_buffers end]
+  if {$master ni $eco_clock_buffers || $master eq $bigger} {
+    puts "eco: [get_full_name $pin] at [format %.1f $slew] ps, driver [$inst getName] ($master) not upsized"
+    continue
+  }
+  replace_cell [get_cells -of_objects $driver_pin] $bigger
+  dict set upsized [$inst getName] $bigger
+  puts "eco: [get_full_name $pin] at [format %.1f $slew] ps, clock driver [$inst getName] $master to $bigger"
+}
+
 # Repair setup, then hold with the test controls free. Buffer removal is
 # skipped, so that every cell of the frozen level stays
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
+set eco_setup_margin [lindex $eco_setup_margins [expr {min($round, [llength $eco_setup_margins]) - 1}]]
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffer_removal
 if {$eco_repair_hold} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 -skip_buffer_removal
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Legalize new and resized cells alone, with every unchanged cell locked
+# Legalize new and resized cells alone, with every cell of an unchanged
+# footprint locked. A swap between flavors keeps the footprint and every pin.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_[A-Z]+$} $master {}]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+      && [footprint [lindex [dict get $start_cells $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -150,13 +224,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-# Neither route writes a congestion report: with a file given to the first, the
-# incremental route wrote its report under a garbled name in the working folder
-global_route -end_incremental -allow_congestion {*}$grt_options
 
-# Count what repair changed
+# Count what repair changed. A cell swapped to another flavor in place keeps
+# its wires, so only added, resized and moved cells send their nets to the router.
 set added 0
 set resized 0
+set swapped 0
 set moved 0
 set moved_cells {}
 set changed_cells {}
@@ -168,18 +241,21 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $start_cells $name] master x y
-  if {$master ne [[$inst getMaster] getName]} {
+  set now [[$inst getMaster] getName]
+  if {[footprint $master] ne [footprint $now]} {
     incr resized
     dict set changed_cells $name 1
+  } elseif {$master ne $now} {
+    incr swapped
   }
   if {[list $x $y] ne [$inst getLocation]} {
     incr moved
     dict set changed_cells $name 1
-    lappend moved_cells "$name $master [[$inst getMaster] getName] $x $y [join [$inst getLocation]]"
+    lappend moved_cells "$name $master $now $x $y [join [$inst getLocation]]"
   }
 }
-# Start cells that legalization moved, which the frozen placement check lists
-set channel [open $build_dir/reports/eco_moved.txt w]
+# Cells of the round's start that legalization moved
+set channel [open $build_dir/reports/eco_moved_$round.txt w]
 puts $channel [join $moved_cells \n]
 close $channel
 set removed [expr {[dict size $start_cells] + $added - [llength [$block getInsts]]}]
@@ -188,7 +264,7 @@ set removed [expr {[dict size $start_cells] + $added - [llength [$block getInsts
 # changed cell, and to the nets of the frozen route's violations, so that the
 # router may mend them; the routing stage leaves every other net as it is
 set frozen_violations {}
-if {[info exists frozen_drc_report] && [file exists $frozen_drc_report]} {
+if {$round == 1 && [info exists frozen_drc_report] && [file exists $frozen_drc_report]} {
   set channel [open $frozen_drc_report]
   foreach {whole name} [regexp -all -inline {net:(\S+)} [read $channel]] {
     set net [$block findNet $name]
@@ -199,7 +275,7 @@ if {[info exists frozen_drc_report] && [file exists $frozen_drc_report]} {
   close $channel
 }
 set rerouted 0
-set channel [open $build_dir/reports/eco_reroute.txt w]
+set channel [open $build_dir/reports/eco_reroute_$round.txt w]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
@@ -222,25 +298,30 @@ foreach net [$block getNets] {
 }
 close $channel
 set summary [list \
+  "round $round" \
   "banned_found $found" \
   "banned_replaced $replaced" \
+  "slow_nets_split $split" \
+  "clock_drivers_upsized [dict size $upsized]" \
+  "setup_margin_ps $eco_setup_margin" \
   "cells_added $added" \
   "cells_resized $resized" \
+  "cells_swapped_flavor $swapped" \
   "cells_moved $moved" \
   "cells_removed $removed" \
   "frozen_violation_nets [dict size $frozen_violations]" \
   "nets_rerouted $rerouted"]
 puts "eco: [join $summary {, }]"
-set channel [open $build_dir/reports/eco_summary.txt w]
+set channel [open $build_dir/reports/eco_summary_$round.txt w]
 puts $channel [join $summary \n]
 close $channel
-report_stage eco_repaired
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_repaired_design_rules.txt
+report_stage eco_repaired_$round
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_repaired_${round}_design_rules.txt
 set lines [list \
   "max_slew_violations [sta::max_slew_violation_count]" \
   "max_capacitance_violations [sta::max_capacitance_violation_count]"]
-set channel [open $build_dir/reports/eco_repaired.txt a]
+set channel [open $build_dir/reports/eco_repaired_$round.txt a]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
-write_db $build_dir/5_eco.odb
+write_db $build_dir/5_eco_$round.odb

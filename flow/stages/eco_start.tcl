@@ -12,6 +12,14 @@ source flow/$design/eco.tcl
 set ::clock_tree_built 1
 prepare_timing
 
+# Record every frozen cell's master and place, against which the final stage
+# writes the ECO's change log
+set channel [open $build_dir/reports/eco_start_cells.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+close $channel
+
 # Extract with the kit update's rules. Nothing is written back to the database,
 # since extraction drops the router's patches from its wires.
 define_process_corner -ext_model_index 0 X
