@@ -37,17 +37,26 @@ lre_engine,setup_slack_ns,0.017726
 lre_engine,synth_cells,40823
 lre_engine,timed_endpoints,32926
 lre_engine,wire_length_um,392254
-lre_engine_eco,bench_cycles,12909
+lre_engine_eco,bench_cycles,12937
+lre_engine_eco,bench_one_range_frames_per_kcycle,333
+lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_1,333
+lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_2,333
+lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_3,333
+lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_4,250
+lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_5,198
+lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_6,166
+lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_7,142
+lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_8,125
 lre_engine_eco,bench_ranges_per_kcycle,1000
-lre_engine_eco,cell_area_um2,6038.57
+lre_engine_eco,cell_area_um2,6396.16
 lre_engine_eco,core_area_um2,24559.7
 lre_engine_eco,die_area_um2,25530.2
 lre_engine_eco,excepted_endpoints,0
 lre_engine_eco,exceptions,2
-lre_engine_eco,hold_slack_ns,0.006043
+lre_engine_eco,hold_slack_ns,0.008826
 lre_engine_eco,period_ns,1.2047
-lre_engine_eco,power_mw,41.2236
-lre_engine_eco,setup_slack_ns,0.010804
-lre_engine_eco,synth_cells,38434
-lre_engine_eco,timed_endpoints,31784
-lre_engine_eco,wire_length_um,368422
+lre_engine_eco,power_mw,41.678
+lre_engine_eco,setup_slack_ns,0.001984
+lre_engine_eco,synth_cells,40823
+lre_engine_eco,timed_endpoints,32926
+lre_engine_eco,wire_length_um,392282

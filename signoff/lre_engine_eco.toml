@@ -1,6 +1,7 @@
 # Engine kit update ECO sign-off configuration
 
-include = "signoff/lre_engine_eco.limits.toml"
+# The frozen check's except list is written from the ECO's change log
+include = ["signoff/lre_engine_eco.limits.toml", "signoff/lre_engine_eco.except.toml"]
 design = "designs/lre_engine.json"
 patience = 4
 
@@ -14,9 +15,6 @@ gds = "build/lre_engine_eco/6_final.gds"
 [frozen]
 start = "build/lre_engine/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-# Start cells that the ECO's legalization moved (reports/eco_moved.txt of the ECO level)
-except = ["place2342"]
-reason = "place2342, a buffer of the frozen placement, was upsized by setup repair from BUFx5 to BUFx6f and found no room in place, so legalization moved it 2.7 um west; every other start cell stayed"
 
 # Corners at the kit update's RC. The engine uses no SLVT cell, so sign-off reads
 # no SLVT Liberty and needs no copy without the banned cells; make check-banned

@@ -1,0 +1,170 @@
+Engine kit update ECO in two rounds
+===================================
+
+Run eco-engine-4 took the kit update on the engine's current layout, engine-route-6, with
+the stages of ``flow/stages/eco_start.tcl``, ``eco.tcl`` and ``eco_route.tcl`` run one by one
+on 4 threads (``ECO_ROUND=1`` and ``2``), then ``scripts/gds.sh`` and the views stage at
+each corner. The kit update's files were those of ``scripts/kit_eco.tcl``. The engine holds
+no SLVT cell, so the ECO is the new RC alone: ``0 banned cells found, 0 replaced``.
+
+Cause
+-----
+
+Run eco-engine-3 (``runs/eco-2.rst``) met setup by 10.1 ps after repair and ended at
+-23.4 ps after the reroute. The repair session timed the frozen layout by its extraction and
+had no estimate of its own, so every net that repair changed was timed by wire load models
+with no wire (EST-0027). A first trial of the two-round flow below, with margins of 25 and
+15 ps, showed the size of the error. Repair reached +25.6 ps, and the routed layout read
+-48.9 ps. Setup repair had cloned ``place3654``'s buffer three times next to its far loads,
+47 um east of the driver, and the wire to the clones took 181 ps::
+
+   28   52.99   63.40   52.50  761.43 v place3654/Y (BUFx10_ASAP7_75t_R)
+   11   14.96   44.82  181.63  943.06 v clone8617/Y (BUFx8_ASAP7_75t_R)
+
+The same estimate hid the slow loads of ``net8582`` from ``repair_design``, which drives them
+84 um from ``wire8582`` (361 ps at SS against 320 ps), so they stood unrepaired through both
+earlier runs.
+
+Fix
+---
+
+- Repair reads placement estimates before the extraction, so each net that it changes is
+  estimated from its Steiner tree and every other net keeps its extracted parasitics.
+  Estimating from the global routes instead stopped on a net that the router had not reached
+  in full (RSZ-0074). With placement estimates the stage stopped with EST-0104 ahead of
+  repair, where it routed globally, so the global route moved to the routing stage.
+- A second round repairs on the extraction of the first round's routes and routes its own
+  changes again (``eco_rounds 2``, margins 25 and 15 ps).
+- Data loads over 300 ps at SS get a BUFx12f halfway between their driver and their
+  centroid. Clock pins over 63 ps at SS (about 58 ps at TT) get the largest clock buffer as
+  their net's driver: ``clkbuf_2_2_0_u_flight_map.gen_row[46].u_row.gated_clk`` went from
+  BUFx12f to BUFx24.
+- A cell swapped to another flavor keeps its footprint and pins, so it stays locked and its
+  nets keep their wires. Repair swapped 83 cells in the first round and 24 in the second, and
+  only 116 and 16 nets were routed again.
+- The routing stage of the last round writes ``reports/eco_changes.txt``, every cell that was
+  added, removed, resized or moved against the frozen layout, and ``scripts/eco_except.tcl``
+  writes the frozen check's except list from it (``signoff/lre_engine_eco.except.toml``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen, new RC
+     - Round 1 repaired
+     - Round 1 routed
+     - Round 2 repaired
+     - Final (``6_final``)
+   * - Setup WNS at SS (ps)
+     - -38.8
+     - +24.3
+     - -127.5
+     - +17.5
+     - +2.0
+   * - Setup TNS at SS (ps)
+     - -607.7
+     - 0
+     - -2,946.4
+     - 0
+     - 0
+   * - Hold WNS at FF (ps)
+     - +7.4
+     - +7.4
+     - +7.5
+     - +7.5
+     - +7.2
+   * - Slew violations
+     - 8
+     - 0
+     - 1
+     - 0
+     - 0
+   * - Router violations
+     - 27 (engine-route-6)
+     -
+     - 5
+     -
+     - 5
+
+The first round split 5 nets, upsized one clock driver, added 9 cells, resized 22 and moved 8
+of them by up to 1.24 um, and routed 116 nets, the 14 nets of engine-route-6's own router
+violations among them. Its routes lost 151.8 ps on the path from ``u_frame_update.s5[125]_reg``
+through ``_36805_``, which was resized and moved 0.22 um, so its output net was routed again
+with 25.6 fF and 236 ps. The second round repaired that on the extraction (4 cells added,
+2 resized) and routed 16 nets. In all, against engine-route-6, 13 cells were added, 130
+resized (most of them flavor swaps) and 8 moved, and none removed.
+
+The detailed route converged in both rounds (1,409, 33, 17, 14, 14, 7, 7, 5, 5 and 5
+violations in the first, 9.4 min, 8.7 GB; 244 down to 5 in the second). Of the 5, one is
+inherited from engine-route-6 (``net3854`` against ``net3848`` at the context memory's pins,
+x 129.7 um, y 22.1 um). Routed again, the other 26 of engine-route-6's violations went. Four
+are the ECO's own: two M2 shorts beside ``place4935`` (x 55.1 um, y 94.8 um), which repair
+resized from BUFx2 to BUFx3 and legalization moved 0.81 um into the row of
+``clknet_leaf_24_core_clk_regs``, and two at the context memory's east pin edge (``net7917``
+at y 29.7 um, the gated clock of ``u_s7`` at y 49.0 um).
+
+Sign-off
+--------
+
+``signoff run signoff/lre_engine_eco.toml --out build/signoff_eco3 -j 4 --record``, 28 min:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 84 s
+           note: clock_tree: frozen.except allows 1 changes
+           note: placement: frozen.except allows 8 changes
+   OPEN  lvs          6 of 7 items passed, 131 s
+           fail shorts: 3 shorts: _00125_ to _08747_, net3848 to net3854, clknet_leaf_24_core_clk_regs to net4935
+   PASS  electrical   13 of 13 items passed, 258 s
+   PASS  slack        36 of 36 items passed, 258 s
+   PASS  clocks       10 of 10 items passed, 815 s
+   PASS  drc          3 of 3 items passed, 1587 s
+   SIGNOFF OPEN lre_engine_eco (not signed off): 28 passed; open: routing, lvs; not applicable: antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-engine-3 (``runs/eco-2.rst``)
+     - eco-engine-4
+   * - Setup WNS at SS
+     - -23.4 ps
+     - +2.0 ps
+   * - Hold WNS at FF
+     - +8.4 ps
+     - +8.8 ps
+   * - Slew pins over 320 ps
+     - 8 (worst 361.3 ps)
+     - 0
+   * - Clock slew at TT
+     - 61.2 ps on 2 pins
+     - 50.6 ps
+   * - Frozen check
+     - 4 unlisted moves, 1 stale entry
+     - pass, 8 cells listed
+   * - Routing markers
+     - 21 router violations
+     - 5 router violations, 5 markers in 3 rules
+   * - LVS shorts
+     - 8
+     - 3
+   * - Static drop
+     -
+     - 0.35% (2.4 mV)
+   * - Power
+     - 41.68 mW
+     - 41.68 mW
+
+The frozen check allows exactly the 8 cells of the generated list: 7 start cells that
+legalization moved after they were resized, and the clock driver, whose resize and move are
+a change of the clock tree. The banned-cell fault failed its check as it must. Sign-off wrote
+its figures to ``runs/signoff.csv``.
+
+Not run
+-------
+
+``make eco-engine`` was not used, since make would have rebuilt the frozen layout from its
+sources by date. The stages ran by hand in the order of its rules.
