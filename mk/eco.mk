@@ -46,7 +46,8 @@ $(ENGINE_ECO)/reports/eco_start.spef: $(ENGINE)/6_final.odb flow/stages/eco_star
     flow/lre_engine/eco.tcl flow/lre_engine_eco/setup.tcl
 	$(call openroad_stage,lre_engine_eco,eco_start)
 
-# Two rounds of repair and routing, the second on the first one's extraction
+# Three rounds of repair and routing, each on the extraction of the round before;
+# the third only swaps cells to LVT
 $(ENGINE_ECO)/5_eco_1.odb: $(ENGINE_ECO)/reports/eco_start.spef $(ECO_STAGE) flow/lre_engine/eco.tcl \
     flow/lre_engine_eco/setup.tcl
 	$(call openroad_stage,lre_engine_eco,eco,ECO_ROUND=1,_1)
@@ -58,9 +59,16 @@ $(ENGINE_ECO)/5_eco_2.odb: $(ENGINE_ECO)/5_eco_route_1.odb $(ECO_STAGE) flow/lre
     flow/lre_engine_eco/setup.tcl
 	$(call openroad_stage,lre_engine_eco,eco,ECO_ROUND=2,_2)
 
-$(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.def $(ENGINE_ECO)/6_final.v $(ENGINE_ECO)/6_final.spef \
-  $(ENGINE_ECO)/reports/eco_changes.txt &: $(ENGINE_ECO)/5_eco_2.odb $(ECO_ROUTE)
+$(ENGINE_ECO)/5_eco_route_2.odb $(ENGINE_ECO)/5_eco_route_2.spef &: $(ENGINE_ECO)/5_eco_2.odb $(ECO_ROUTE)
 	ECO_ROUND=2 scripts/eco_route.sh lre_engine_eco
+
+$(ENGINE_ECO)/5_eco_3.odb: $(ENGINE_ECO)/5_eco_route_2.odb $(ECO_STAGE) flow/lre_engine/eco.tcl \
+    flow/lre_engine_eco/setup.tcl
+	$(call openroad_stage,lre_engine_eco,eco,ECO_ROUND=3,_3)
+
+$(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.def $(ENGINE_ECO)/6_final.v $(ENGINE_ECO)/6_final.spef \
+  $(ENGINE_ECO)/reports/eco_changes.txt &: $(ENGINE_ECO)/5_eco_3.odb $(ECO_ROUTE)
+	ECO_ROUND=3 scripts/eco_route.sh lre_engine_eco
 
 # Except list of the frozen check, from the ECO's change log
 signoff/lre_engine_eco.except.toml: $(ENGINE_ECO)/reports/eco_changes.txt scripts/eco_except.tcl

@@ -22,9 +22,12 @@ set eco_repair_hold 1
 
 # Two rounds, the second on the extraction of the first one's routes. A single
 # round met setup by 10.1 ps on the frozen routes, and its reroute of 100 nets
-# left -23.4 ps at sign-off (runs/eco-2.rst), so the first round keeps more margin.
-set eco_rounds 2
-set eco_setup_margins {25 15}
+# left -23.4 ps at sign-off (runs/eco-2.rst). The reroute of a second round at
+# 15 ps lost 15.5 ps on 16 nets (runs/eco-3.rst).
+set eco_rounds 3
+set eco_setup_margins {25 20 15}
+# The third round only swaps cells on failing paths to LVT, which keeps every wire
+set eco_swap_rounds {3}
 
 # Data loads over 300 ps of slew at SS get a buffer halfway from their driver,
 # 20 ps under the kit's 320 ps limit

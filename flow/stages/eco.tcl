@@ -118,90 +118,123 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 read_spef $start_spef
 
-# Repair slew, capacitance and fanout with the scan enable free, as in placement
-set design_options {}
-if {[info exists route_max_wire_um]} {
-  lappend design_options -max_wire_length $route_max_wire_um
-}
-unset_case_analysis [get_ports scan_en]
-repair_design {*}$design_options
-set_case_analysis 0 [get_ports scan_en]
-
-# Split each data net whose loads still see a slow edge: repair_design judges
-# nets by its own estimates, and passed a repeater net of 85 um that the
-# extraction read at 361 ps. The slow loads get a buffer halfway from the driver.
-set slow_loads {}
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} {
-    continue
-  }
-  set slew [get_property $pin slew_max]
-  if {[string is double -strict $slew] && $slew > $eco_slew_split_ps} {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict lappend slow_loads [[$iterm getNet] getName] $pin
+# A swap round only moves cells on failing paths to the level's first flavor,
+# which keeps every wire, and times them again on the extraction after each
+# pass. Repair would estimate the nets of every cell that it touches from
+# placement, and a second round that met +18.5 ps so read -15.1 ps once routed,
+# on wires that it had not changed.
+set split 0
+set upsized {}
+set eco_setup_margin [lindex $eco_setup_margins [expr {min($round, [llength $eco_setup_margins]) - 1}]]
+if {[info exists eco_swap_rounds] && $round in $eco_swap_rounds} {
+  set fast_suffix _ASAP7_75t_[kit_vt_suffix [lindex $vts 0]]
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set swaps 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} $master $fast_suffix]]
+        if {$twin ne "NULL" && [$twin getName] ne $master && ![dict exists $banned [$twin getName]]
+            && [$inst swapMaster $twin]} {
+          incr swaps
+        }
+      }
+    }
+    read_spef $start_spef
+    puts [format "eco: swap pass %d, %d cells to %s, setup %.1f ps" $pass $swaps [lindex $vts 0] \
+      [expr {[sta::worst_slack_scene ss max] * 1e12}]]
+    if {!$swaps || [sta::worst_slack_scene ss max] * 1e12 >= $eco_setup_margin} {
+      break
     }
   }
-}
-set split 0
-dict for {net_name pins} $slow_loads {
-  set driver [[$block findNet $net_name] getFirstOutput]
-  if {$driver eq "NULL"} {
-    puts "eco: $net_name has [llength $pins] slow loads and no cell driver, left as it is"
-    continue
+} else {
+  # Repair slew, capacitance and fanout with the scan enable free, as in placement
+  set design_options {}
+  if {[info exists route_max_wire_um]} {
+    lappend design_options -max_wire_length $route_max_wire_um
   }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
-    set x [expr {$x + ($pin_x + $driver_x) / 2.0 / [llength $pins]}]
-    set y [expr {$y + ($pin_y + $driver_y) / 2.0 / [llength $pins]}]
-  }
-  incr split
-  insert_buffer -buffer_cell $eco_slew_buffer -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name eco${round}_slew_$split -net_name eco${round}_slew_net_$split
-  puts "eco: $net_name split, [llength $pins] loads over $eco_slew_split_ps ps"
-}
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$design_options
+  set_case_analysis 0 [get_ports scan_en]
 
-# Give the largest clock buffer to the driver of each clock net whose registers
-# see a slow edge. The registers and the tree stay in place, so only the
-# driver changes.
-set upsized {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    continue
+  # Split each data net whose loads still see a slow edge: repair_design judges
+  # nets by its own estimates, and passed a repeater net of 85 um that the
+  # extraction read at 361 ps. The slow loads get a buffer halfway from the driver.
+  set slow_loads {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $eco_slew_split_ps} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict lappend slow_loads [[$iterm getNet] getName] $pin
+      }
+    }
   }
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew] || $slew <= $eco_clock_slew_ps} {
-    continue
+  dict for {net_name pins} $slow_loads {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "eco: $net_name has [llength $pins] slow loads and no cell driver, left as it is"
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+      set x [expr {$x + ($pin_x + $driver_x) / 2.0 / [llength $pins]}]
+      set y [expr {$y + ($pin_y + $driver_y) / 2.0 / [llength $pins]}]
+    }
+    incr split
+    insert_buffer -buffer_cell $eco_slew_buffer -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco${round}_slew_$split -net_name eco${round}_slew_net_$split
+    puts "eco: $net_name split, [llength $pins] loads over $eco_slew_split_ps ps"
   }
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || [dict exists $upsized [[$driver getInst] getName]]} {
-    continue
-  }
-  set inst [$driver getInst]
-  set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set master [[$inst getMaster] getName]
-  set bigger [lindex $eco_clock_buffers end]
-  if {$master ni $eco_clock_buffers || $master eq $bigger} {
-    puts "eco: [get_full_name $pin] at [format %.1f $slew] ps, driver [$inst getName] ($master) not upsized"
-    continue
-  }
-  replace_cell [get_cells -of_objects $driver_pin] $bigger
-  dict set upsized [$inst getName] $bigger
-  puts "eco: [get_full_name $pin] at [format %.1f $slew] ps, clock driver [$inst getName] $master to $bigger"
-}
 
-# Repair setup, then hold with the test controls free. Buffer removal is
-# skipped, so that every cell of the frozen level stays
-set eco_setup_margin [lindex $eco_setup_margins [expr {min($round, [llength $eco_setup_margins]) - 1}]]
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffer_removal
-if {$eco_repair_hold} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 -skip_buffer_removal
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  # Give the largest clock buffer to the driver of each clock net whose registers
+  # see a slow edge. The registers and the tree stay in place, so only the
+  # driver changes.
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $eco_clock_slew_ps} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $upsized [[$driver getInst] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set master [[$inst getMaster] getName]
+    set bigger [lindex $eco_clock_buffers end]
+    if {$master ni $eco_clock_buffers || $master eq $bigger} {
+      puts "eco: [get_full_name $pin] at [format %.1f $slew] ps, driver [$inst getName] ($master) not upsized"
+      continue
+    }
+    replace_cell [get_cells -of_objects $driver_pin] $bigger
+    dict set upsized [$inst getName] $bigger
+    puts "eco: [get_full_name $pin] at [format %.1f $slew] ps, clock driver [$inst getName] $master to $bigger"
+  }
+
+  # Repair setup, then hold with the test controls free. Buffer removal is
+  # skipped, so that every cell of the frozen level stays
+  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffer_removal
+  if {$eco_repair_hold} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 -skip_buffer_removal
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
 }
 
 # Legalize new and resized cells alone, with every cell of an unchanged
@@ -261,15 +294,22 @@ close $channel
 set removed [expr {[dict size $start_cells] + $added - [llength [$block getInsts]]}]
 
 # Give new wires to every net that is new, whose pins changed or that reaches a
-# changed cell, and to the nets of the frozen route's violations, so that the
-# router may mend them; the routing stage leaves every other net as it is
-set frozen_violations {}
-if {$round == 1 && [info exists frozen_drc_report] && [file exists $frozen_drc_report]} {
-  set channel [open $frozen_drc_report]
+# changed cell, and to the nets of the last route's violations, so that the
+# router may mend them: the frozen route's in the first round, the round
+# before's in a later one. The routing stage leaves every other net as it is.
+set violation_report ""
+if {$round > 1} {
+  set violation_report $build_dir/reports/eco_route_drc_[expr {$round - 1}].rpt
+} elseif {[info exists frozen_drc_report]} {
+  set violation_report $frozen_drc_report
+}
+set violation_nets {}
+if {$violation_report ne "" && [file exists $violation_report]} {
+  set channel [open $violation_report]
   foreach {whole name} [regexp -all -inline {net:(\S+)} [read $channel]] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set frozen_violations $name 1
+      dict set violation_nets $name 1
     }
   }
   close $channel
@@ -282,7 +322,7 @@ foreach net [$block getNets] {
   }
   set touched [expr {![dict exists $start_nets [$net getName]]
                      || [dict get $start_nets [$net getName]] ne [net_pins $net]
-                     || [dict exists $frozen_violations [$net getName]]}]
+                     || [dict exists $violation_nets [$net getName]]}]
   foreach iterm [$net getITerms] {
     if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
       set touched 1
@@ -309,7 +349,7 @@ set summary [list \
   "cells_swapped_flavor $swapped" \
   "cells_moved $moved" \
   "cells_removed $removed" \
-  "frozen_violation_nets [dict size $frozen_violations]" \
+  "violation_nets [dict size $violation_nets]" \
   "nets_rerouted $rerouted"]
 puts "eco: [join $summary {, }]"
 set channel [open $build_dir/reports/eco_summary_$round.txt w]
