@@ -1758,11 +1758,14 @@ writes copies of the kit's layer RC (``setRC.tcl``) and extraction rules
 (``rcx_patterns.rules``) with the capacitance of M2 to M5 multiplied by 1.12. In the rules
 this is the coupling and fringe columns of every table of those layers; the resistance
 tables and the other layers stay as they are. The average signal wire of the layer RC file
-lies on M2 to M5 at both levels, so its capacitance takes the same factor.
+lies on M2 to M5 at both levels, so its capacitance takes the same factor. It also writes
+the SLVT Liberty of SS, TT and FF without the banned cells' groups (``lib/``), found by the
+same query, for the corners of a level that uses SLVT.
 
-``make check-kit-eco`` checks the three files against the kit by other means: the banned
-list against the SLVT cell LEF and the kit's names of sequential cells, and the scale as the
-ratio of every scaled value to the kit's, with every other value unchanged.
+``make check-kit-eco`` checks these files against the kit by other means: the banned list
+against the SLVT cell LEF and the kit's names of sequential cells, each Liberty copy against
+the kit's cells less those that the LEF bans, and the scale as the ratio of every scaled
+value to the kit's, with every other value unchanged.
 
 The update needs no RTL or test change, so no patch is applied and both ECO levels sign off
 the frozen synthesized netlists.
@@ -1771,29 +1774,47 @@ ECO stages
 ~~~~~~~~~~
 
 ``make eco-engine`` and ``make eco-top`` run the ECO of a level on the frozen level's
-``6_final.odb`` in two stages, and write the level's outputs to ``build/lre_engine_eco`` or
-``build/lre_array_eco``. The first stage (``flow/stages/eco.tcl``, with the level's views in
-``flow/LEVEL/eco.tcl``) does the following:
+``6_final.odb`` and write the level's outputs to ``build/lre_engine_eco`` or
+``build/lre_array_eco``. A start stage (``flow/stages/eco_start.tcl``) records every frozen
+cell's master and place and extracts the frozen layout with the scaled rules in a session of
+its own, since extraction drops the router's patches from the wires that it reads. Then come
+one or more rounds of two stages each (``eco_rounds``): three at the engine, the last of them
+a swap round, and one at the top. The repair stage (``flow/stages/eco.tcl``, with the level's views in ``flow/LEVEL/eco.tcl``)
+does the following:
 
-#. It reads the database, the Liberty of every flavor that the database holds, the banned
-   list as don't-use, and the scaled layer RC.
-#. It extracts the frozen layout with the scaled rules and times it at the new RC.
+#. It reads the database of the round, the frozen layout in the first and the routed layout
+   of the round before in a later one, with the Liberty of every flavor that it holds, the
+   banned list as don't-use, and the scaled layer RC.
 #. It swaps each banned cell for its twin of the level's first flavor (LVT), which has the
    same footprint and pins, so that neither its place nor its wires change. The count is in
-   ``reports/eco_banned.txt``.
-#. It removes the fill, routes globally on the frozen placement, and repairs slew, setup and
-   hold with the global router tracking each change. Buffer removal is skipped, so every
-   cell of the frozen level stays.
-#. It legalizes the new and resized cells with every other cell locked, and ends the
-   incremental global route.
+   ``reports/eco_banned_ROUND.txt``.
+#. It removes the fill, estimates every net from placement, and then reads the extraction
+   of the round's layout over those estimates. Each net that repair changes is then timed by
+   its own estimate, and every other net by its extraction.
+#. It repairs slew, capacitance and fanout, gives a buffer halfway from the driver to the
+   loads that are still over 300 ps at SS, and gives the largest clock buffer to the driver
+   of each clock net whose registers are over 63 ps at SS, which is about 58 ps at TT.
+#. It repairs setup with a margin of 25 ps in the first round and 20 ps in the second, and
+   hold with 6 ps. Buffer removal is skipped, so every cell of the frozen level stays.
+   A swap round does none of this. It moves the cells of the paths under a margin of 15 ps
+   to LVT, which keeps every pin and wire, and times them again on the extraction after
+   each pass. Repair estimates the nets of each cell that it touches from placement, which
+   is shorter than the wires that such a net keeps, so only a swap round reads the routed
+   layout exactly.
+#. It legalizes the new and resized cells with every other cell locked. A cell swapped to
+   another flavor keeps its footprint and pins, so it stays locked and keeps its wires.
 
-The second stage (``flow/stages/eco_route.tcl``) routes in detail only the nets that are new,
-whose pins changed or that reach a changed cell, and the nets of the frozen route's own
-violations. Every other net keeps its wires and loses its guides, so that the router leaves
-it as it is. The router can stop with DRT-1231 on a pin among the frozen wires of other
-nets. ``scripts/eco_route.sh`` then routes that pin's net as well, in a new attempt, up to six
-times. The stage fills the rows, connects the supplies, and writes ``6_final`` with its SPEF
-extracted at the new RC.
+The routing stage (``flow/stages/eco_route.tcl``) routes globally and then in detail only the
+nets that are new, whose pins changed or that reach a resized or moved cell, and the nets
+of the last route's violations, the frozen route's in the first round. Every other net keeps its wires and
+loses its guides, so that the router leaves it as it is. The router can stop with DRT-1231
+on a pin among the frozen wires of other nets. ``scripts/eco_route.sh`` then routes that
+pin's net as well, in a new attempt, up to six times. The stage fills the rows, connects the
+supplies, and extracts at the new RC. The last round writes ``6_final`` and the change log
+``reports/eco_changes.txt``: each cell that was added, removed, resized or moved against the
+frozen layout, and whether it drives a clock net. ``scripts/eco_except.tcl`` writes the
+frozen check's except list from the log (``signoff/lre_engine_eco.except.toml``), one reason
+for each cell.
 
 The top's ECO reads the engine ECO's abstract and models from
 ``build/lre_engine_eco/views`` and merges the engine ECO's GDS. It first checks that the new
@@ -1809,13 +1830,14 @@ Sign-off of the ECO levels
 
 ``signoff/lre_engine_eco.toml`` and ``signoff/lre_array_eco.toml`` include the locked limits
 of their level, which are those of the frozen level, and carry the frozen level's checks.
-Their corners extract with the scaled rules. They name no Liberty of their own, since the
-engine uses no SLVT cell and sign-off then reads no SLVT Liberty. The top's layout takes SLVT
-cells in repair since run top-grt-19 (2% of its cells), so the top's ECO must replace the
-banned ones among them; its configuration has not yet been run on such a layout. The ``[frozen]`` table
-compares the final layout with the frozen ``6_final.odb`` and keeps the ports, pin shapes and
-order, outline, logic, clock tree and placement. The top's ECO level takes the engine ECO's
-views and the engine ECO's sign-off run.
+Their corners extract with the scaled rules. The engine uses no SLVT cell, so its
+configuration names no Liberty and sign-off reads no SLVT Liberty. The top's layout takes
+SLVT cells in repair since run top-grt-19 (2% of its cells), so the top's ECO must replace
+the banned ones among them, and its corners read the kit's LVT and RVT Liberty with the
+build's SLVT copy, in which a banned cell cannot be timed. The ``[frozen]`` table compares
+the final layout with the frozen ``6_final.odb`` and keeps the ports, pin shapes and order,
+outline, logic, clock tree and placement, except for the cells that the generated list
+names. The top's ECO level takes the engine ECO's views and the engine ECO's sign-off run.
 
 On the pre-closure engine of run engine-route-4 (run eco-engine-2, ``runs/eco-1.rst``) the
 ECO found no banned cell, since the engine uses LVT and RVT only. The new RC took setup from
@@ -1827,4 +1849,24 @@ On the engine's current layout, engine-route-6 (run eco-engine-3, ``runs/eco-2.r
 ECO again found no banned cell. The new RC took setup from +17.7 ps to -38.8 ps; repair
 resized 30 cells and added 4, and reached +10.1 ps on the frozen routes, but the reroute of
 100 nets left -23.4 ps at sign-off, with hold at +6.8 ps. Its sign-off also fails on 4
-resized cells that legalization moved, which the except list does not name.
+resized cells that legalization moved, which the except list does not name. Its repair timed
+each net that it changed by wire load models with no wire.
+
+With repair on placement estimates of the changed nets and a second round on the first
+one's extraction (run eco-engine-4, ``runs/eco-3.rst``), setup went from -38.8 ps to +24.3 ps
+after the first repair, -127.5 ps after its route, +17.5 ps after the second repair and
++2.0 ps at sign-off, with hold at +8.8 ps. The ECO added 13 cells, resized 130 (most of them
+flavor swaps) and moved 8, the upsized clock driver among them. The 8 slew pins and the clock
+slew are mended (50.6 ps at TT). Sign-off reads SIGNOFF OPEN on 5 router violations and 3
+LVS shorts: one of them lies on engine-route-6's own nets at the context memory's pins, and
+the other four are the ECO's own, two beside a resized buffer that legalization moved under
+a clock wire.
+
+Run eco-engine-5 ran the second round again at 20 ps with the nets of the first round's
+violations, which left 1 router violation and -15.1 ps, and then a swap round, whose 55
+swaps to LVT took setup to +21.2 ps with every wire kept. Its sign-off reads SIGNOFF OPEN
+with 29 checks passed: setup +21.2 ps, hold +8.0 ps, clock slew 50.8 ps at TT, no slew pin
+and no LVS short. The one open item is a routing marker that engine-route-6 has too, M3
+spacing between ``u_s7``'s gated clock net and the context memory's north-east corner. The
+ECO added 14 cells, resized 194 (most of them flavor swaps) and moved 10, which the
+generated except list names.

@@ -1,10 +1,11 @@
-Engine kit update ECO in two rounds
-===================================
+Engine kit update ECO in rounds
+===============================
 
-Run eco-engine-4 took the kit update on the engine's current layout, engine-route-6, with
-the stages of ``flow/stages/eco_start.tcl``, ``eco.tcl`` and ``eco_route.tcl`` run one by one
-on 4 threads (``ECO_ROUND=1`` and ``2``), then ``scripts/gds.sh`` and the views stage at
-each corner. The kit update's files were those of ``scripts/kit_eco.tcl``. The engine holds
+Runs eco-engine-4 and eco-engine-5 took the kit update on the engine's current layout,
+engine-route-6, with the stages of ``flow/stages/eco_start.tcl``, ``eco.tcl`` and
+``eco_route.tcl`` run one by one on 4 threads (``ECO_ROUND=1`` to ``3``), then
+``scripts/gds.sh`` and the views stage at each corner. eco-engine-5 shares the first round
+of eco-engine-4. The kit update's files were those of ``scripts/kit_eco.tcl``. The engine holds
 no SLVT cell, so the ECO is the new RC alone: ``0 banned cells found, 0 replaced``.
 
 Cause
@@ -34,7 +35,7 @@ Fix
   in full (RSZ-0074). With placement estimates the stage stopped with EST-0104 ahead of
   repair, where it routed globally, so the global route moved to the routing stage.
 - A second round repairs on the extraction of the first round's routes and routes its own
-  changes again (``eco_rounds 2``, margins 25 and 15 ps).
+  changes again (margins of 25 and 15 ps in eco-engine-4).
 - Data loads over 300 ps at SS get a BUFx12f halfway between their driver and their
   centroid. Clock pins over 63 ps at SS (about 58 ps at TT) get the largest clock buffer as
   their net's driver: ``clkbuf_2_2_0_u_flight_map.gen_row[46].u_row.gated_clk`` went from
@@ -46,8 +47,8 @@ Fix
   added, removed, resized or moved against the frozen layout, and ``scripts/eco_except.tcl``
   writes the frozen check's except list from it (``signoff/lre_engine_eco.except.toml``).
 
-Results
--------
+eco-engine-4: two rounds
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +107,8 @@ resized from BUFx2 to BUFx3 and legalization moved 0.81 um into the row of
 ``clknet_leaf_24_core_clk_regs``, and two at the context memory's east pin edge (``net7917``
 at y 29.7 um, the gated clock of ``u_s7`` at y 49.0 um).
 
-Sign-off
---------
+Sign-off of eco-engine-4
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/lre_engine_eco.toml --out build/signoff_eco3 -j 4 --record``, 28 min:
 
@@ -124,44 +125,133 @@ Sign-off
    PASS  drc          3 of 3 items passed, 1587 s
    SIGNOFF OPEN lre_engine_eco (not signed off): 28 passed; open: routing, lvs; not applicable: antenna, rebuilt, levels, record
 
+Setup was +2.0 ps, hold +8.8 ps and clock slew 50.6 ps at TT.
+
+The frozen check allows exactly the 8 cells of the generated list: 7 start cells that
+legalization moved after they were resized, and the clock driver, whose resize and move are
+a change of the clock tree. The banned-cell fault failed its check as it must. Sign-off wrote
+its figures to ``runs/signoff.csv``, which eco-engine-5's run then replaced.
+
+eco-engine-5: the second round again and a swap round
+-----------------------------------------------------
+
+The second round ran again on the first round's routes with a margin of 20 ps, and also
+routed the nets of the first round's 5 router violations (42 nets in all). The router then
+converged to 1 violation (561, 22, 6, 4, 3, 3, 1, 1 and 1), but setup fell from +18.5 ps
+after repair to -15.1 ps (TNS -135.7 ps) once routed, on the path from
+``u_frame_update.s5[125]_reg`` through ``_36709_`` and ``_37959_``, whose wires the round had
+not changed. Repair had estimated the nets of every cell that it resized from placement, and
+the wires that those nets kept are longer (``_36709_`` drives 23.9 fF into 4 loads).
+
+A third round therefore only swaps cells on failing paths to LVT, which keeps every pin and
+wire, and times them again on the extraction after each pass:
+
+.. code-block:: text
+
+   eco: swap pass 1, 55 cells to LVT, setup 21.2 ps
+   eco: round 3, banned_found 0, banned_replaced 0, slow_nets_split 0, clock_drivers_upsized 0,
+        setup_margin_ps 15, cells_added 0, cells_resized 0, cells_swapped_flavor 55, cells_moved 0,
+        cells_removed 0, violation_nets 1, nets_rerouted 1
+
+It routed again only the net of the remaining violation, the gated clock of ``u_s7``, and the
+router again left that one violation: M3 spacing to the context memory's north-east corner
+(x 129.4 um, y 49.0 um), where engine-route-6's router left the same marker and 19 others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Round 1 routed
+     - Round 2 repaired
+     - Round 2 routed
+     - Round 3 swapped
+     - Final (``6_final``)
+   * - Setup WNS at SS (ps)
+     - -127.5
+     - +18.5
+     - -15.1
+     - +21.2
+     - +21.2
+   * - Hold WNS at FF (ps)
+     - +7.5
+     - +7.5
+     - +7.8
+     - +7.8
+     - +7.2
+   * - Router violations
+     - 5
+     -
+     - 1
+     -
+     - 1
+
+Against engine-route-6, eco-engine-5 added 14 cells, resized 194 (most of them flavor
+swaps) and moved 10, and removed none. The except list names those 10 moved cells, the
+clock driver among them.
+
+Sign-off of eco-engine-5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lre_engine_eco.toml --out build/signoff_eco3b -j 4 --record``, 29 min:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 107 s
+   PASS  lvs          7 of 7 items passed, 148 s
+   PASS  electrical   13 of 13 items passed, 348 s
+   PASS  slack        36 of 36 items passed, 350 s
+   PASS  clocks       10 of 10 items passed, 847 s
+   OPEN  routing      5 of 6 items passed, 1174 s
+           fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: clknet_2_0_0_u_frame_update.u_s7.gated_clk and inst:u_context_memory.u_macro at 129.357 48.966 um
+   PASS  drc          3 of 3 items passed, 1612 s
+   SIGNOFF OPEN lre_engine_eco (not signed off): 29 passed; open: routing; not applicable: antenna, rebuilt, levels, record
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - eco-engine-3 (``runs/eco-2.rst``)
      - eco-engine-4
+     - eco-engine-5
    * - Setup WNS at SS
      - -23.4 ps
      - +2.0 ps
+     - +21.2 ps
    * - Hold WNS at FF
      - +8.4 ps
      - +8.8 ps
+     - +8.0 ps
    * - Slew pins over 320 ps
      - 8 (worst 361.3 ps)
+     - 0
      - 0
    * - Clock slew at TT
      - 61.2 ps on 2 pins
      - 50.6 ps
+     - 50.8 ps
    * - Frozen check
      - 4 unlisted moves, 1 stale entry
      - pass, 8 cells listed
+     - pass, 10 cells listed
    * - Routing markers
      - 21 router violations
-     - 5 router violations, 5 markers in 3 rules
+     - 5
+     - 1, inherited
    * - LVS shorts
      - 8
      - 3
-   * - Static drop
+     - 0
+   * - Static drop (VDD)
      -
-     - 0.35% (2.4 mV)
+     - 0.35%
+     - 0.35%
    * - Power
      - 41.68 mW
      - 41.68 mW
+     - 41.68 mW
 
-The frozen check allows exactly the 8 cells of the generated list: 7 start cells that
-legalization moved after they were resized, and the clock driver, whose resize and move are
-a change of the clock tree. The banned-cell fault failed its check as it must. Sign-off wrote
-its figures to ``runs/signoff.csv``.
+The one open item is the marker that engine-route-6 also has, and it stays under the pending
+row ``lre_engine_eco:routing``. Sign-off wrote this run's figures to ``runs/signoff.csv``.
 
 Not run
 -------

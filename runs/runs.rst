@@ -630,6 +630,29 @@ global router's; DRC is the detailed router's count.
      - 21
      - 4 cells added, 30 resized
      - ``eco-2.rst``
+   * - eco-engine-5
+     - ``lre_engine_eco``
+     - eco-engine-4's first round, its second round again at 20 ps with the nets of the first
+       round's violations, and a round of swaps to LVT; GDS, views, sign-off (SIGNOFF OPEN:
+       routing, 1 marker inherited from engine-route-6)
+     - +21.2 (-15.1 after the second round's route)
+     - 0
+     - +8.0 (sign-off at FF)
+     -
+     - 1 (sign-off 1 marker)
+     - 14 cells added, 194 resized, 10 moved
+     - ``eco-3.rst``
+   * - eco-engine-4
+     - ``lre_engine_eco``
+     - kit update ECO on engine-route-6 in two rounds, repair on placement estimates of the
+       changed nets; GDS, views, sign-off (SIGNOFF OPEN: routing, lvs)
+     - +2.0 (-127.5 after the first round's route; +24.3 and +17.5 after each repair)
+     - 0
+     - +8.8 (sign-off at FF)
+     -
+     - 5 (sign-off 5 markers, 3 shorts)
+     - 13 cells added, 130 resized, 8 moved
+     - ``eco-3.rst``
    * - engine-route-5 (attempt A)
      - ``lre_engine``
      - gaps 10.93, 19.57 and 14.70 um, plain-rule clock roots, port buffers; final stage
