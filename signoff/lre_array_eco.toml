@@ -16,23 +16,27 @@ gds = "build/lre_array_eco/6_final.gds"
 start = "build/lre_array/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
 
-# Corners at the kit update's RC. The top uses no SLVT cell, so sign-off reads
-# no SLVT Liberty and needs no copy without the banned cells; make check-banned
-# reads every final netlist against the list.
+# Corners at the kit update's RC. The top's repair places SLVT cells, so each corner
+# reads the kit's LVT and RVT Liberty and the build's SLVT Liberty without the
+# banned cells, which sign-off then cannot time. make check-banned reads every
+# final netlist against the list too.
 [[corner]]
 name = "SS"
 role = "slow"
 rcx = "build/kit_eco/rcx_patterns.rules"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*", "build/kit_eco/lib/asap7sc7p5t_*_SLVT_SS_nldm_*.lib"]
 
 [[corner]]
 name = "TT"
 role = "typical"
 rcx = "build/kit_eco/rcx_patterns.rules"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*", "build/kit_eco/lib/asap7sc7p5t_*_SLVT_TT_nldm_*.lib"]
 
 [[corner]]
 name = "FF"
 role = "fast"
 rcx = "build/kit_eco/rcx_patterns.rules"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_2*.lib*", "build/kit_eco/lib/asap7sc7p5t_*_SLVT_FF_nldm_*.lib"]
 
 # Hardened engine, from its own ECO level
 [[macro]]
