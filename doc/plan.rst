@@ -1870,3 +1870,8 @@ and no LVS short. The one open item is a routing marker that engine-route-6 has 
 spacing between ``u_s7``'s gated clock net and the context memory's north-east corner. The
 ECO added 14 cells, resized 194 (most of them flavor swaps) and moved 10, which the
 generated except list names.
+
+The top's ECO has not run on a routed top of the current floorplan. A dry run on a copy of
+top-route-5, with 20 cells moved onto their banned SLVT twins, replaced all 20 by their LVT
+twins, and its repair placed 674 SLVT cells, none of them banned. The top's sign-off corners
+could not time the planted cells, and the banned-cell check failed on them.

@@ -253,8 +253,49 @@ Sign-off of eco-engine-5
 The one open item is the marker that engine-route-6 also has, and it stays under the pending
 row ``lre_engine_eco:routing``. Sign-off wrote this run's figures to ``runs/signoff.csv``.
 
+Top ECO dry run
+---------------
+
+There is no routed top of the current floorplan, so the top's ECO ran as a dry run on a copy
+of top-route-5's final database, which is older than the top's use of SLVT. Twenty
+``INVx1_ASAP7_75t_R`` of the copy were moved onto their banned twin ``INVx1_ASAP7_75t_SL``
+first, with the SLVT cell LEF read into it. The start stage (1.3 min) read -289.9 ps of setup
+and -120.8 ps of hold at the new RC, and the first round's repair stage (4.5 min) gave:
+
+.. code-block:: text
+
+   eco: 93 banned cells, 186 of them in the loaded Liberty
+   eco: 20 banned cells found, 20 replaced
+   eco: round 1, banned_found 20, banned_replaced 20, slow_nets_split 274, clock_drivers_upsized 40,
+        setup_margin_ps 10, cells_added 776, cells_resized 216, cells_swapped_flavor 592, cells_moved 93,
+        cells_removed 0, violation_nets 0, nets_rerouted 1952
+
+Each planted cell went back to its LVT twin in place (``_30648_ INVx1_ASAP7_75t_SL
+INVx1_ASAP7_75t_L``). Repair then placed 674 SLVT cells, none of them banned, by a count of
+the repaired database against the list. Its figures (-192.9 ps of setup after repair, 40
+clock drivers upsized, 117 slew pins left) are those of the old layout and say nothing of
+the top's ECO.
+
+The top's sign-off configuration read the same planted copy early
+(``signoff run signoff/lre_array_eco.toml --early``). With the SLVT Liberty without the banned
+cells, sign-off could not time the planted cells:
+
+.. code-block:: text
+
+   FAIL  constrained  16 of 19 items passed, 121 s
+           fail views: 1 cells or macros on signal nets have no Liberty view: INVx1_ASAP7_75t_SL
+
+The banned-cell check (``scripts/check_banned.tcl``, as ``make check-banned`` runs it) failed
+on the copy's netlist with one cell moved onto its banned twin by
+``tests/faults/banned_cell.tcl`` (``check_banned: lre_array_eco FAILED: 1 banned of 67563
+instances``), and
+``make check-banned-bad-input`` and ``make check-kit-eco-bad-input`` failed as they must.
+
 Not run
 -------
 
 ``make eco-engine`` was not used, since make would have rebuilt the frozen layout from its
-sources by date. The stages ran by hand in the order of its rules.
+sources by date. The stages ran by hand in the order of its rules. The third round of
+eco-engine-5 started from the second round's outputs copied to the names that a three-round
+run gives them. The top's ECO routing stage, GDS, views and sign-off were not run, and the
+top's ECO has no except list yet.

@@ -630,6 +630,17 @@ global router's; DRC is the detailed router's count.
      - 21
      - 4 cells added, 30 resized
      - ``eco-2.rst``
+   * - eco-top-dry
+     - ``lre_array_eco``
+     - dry run on a copy of top-route-5 with 20 cells moved onto banned SLVT twins: start
+       stage and first repair stage, no routing
+     - -192.9 after repair (-289.9 at the start)
+     -
+     - -199.5
+     -
+     -
+     - 20 banned cells replaced, 776 added
+     - ``eco-3.rst``
    * - eco-engine-5
      - ``lre_engine_eco``
      - eco-engine-4's first round, its second round again at 20 ps with the nets of the first
