@@ -1,4 +1,4 @@
-# Kit update ECO stage, on a level's frozen final database
+# Kit update ECO repair stage, one round on a level's frozen or ECO layout
 
 source flow/lib/kit.tcl
 source flow/lib/session.tcl
@@ -120,9 +120,9 @@ read_spef $start_spef
 
 # A swap round only moves cells on failing paths to the level's first flavor,
 # which keeps every wire, and times them again on the extraction after each
-# pass. Repair would estimate the nets of every cell that it touches from
-# placement, and a second round that met +18.5 ps so read -15.1 ps once routed,
-# on wires that it had not changed.
+# pass. Repair estimates the nets of every cell that it touches from placement:
+# a second round met +18.5 ps that way and read -15.1 ps once routed, on wires
+# that it had not changed.
 set split 0
 set upsized {}
 set eco_setup_margin [lindex $eco_setup_margins [expr {min($round, [llength $eco_setup_margins]) - 1}]]
