@@ -53,7 +53,7 @@ foreach pin [read_names $build_dir/reports/eco_access_$round.txt] {
 }
 
 # Route globally, so that the changed nets' guides see the congestion of the
-# rest. Neither route writes a congestion report: given a file, an incremental
+# rest. The route writes no congestion report: given a file, an incremental
 # route wrote its report under a garbled name in the working folder.
 if {![info exists route_layers]} {
   set route_layers $signal_layers
