@@ -70,9 +70,12 @@ for {set row 0} {$row < 3} {incr row} {
 # global routing overflowed at the middle one's, and with an east gap of 14.7 um the
 # context memory's 521 pins filled the east one's, so that a clock net of the frame
 # update went 250 um round bank 5 (runs/engine-route-5.rst). The west gap held almost
-# no cells, since bank 6 faces bank 2 only along its upper half.
-set west_gap 10.8
-set east_gap 16.7
+# no cells, since bank 6 faces bank 2 only along its upper half. At 16.86 um the east
+# gap's north end still overflowed on every vertical gcell across it, 518 nets for
+# about 590 tracks, and the global router sent the rest through the context memory's
+# corner (runs/engine-route-7.rst), so the west gap gives it most of a micron.
+set west_gap 10.0
+set east_gap 18.5
 set bank_6 [lindex [place_memory [lindex $banks 6] [expr {$bank_width + $west_gap}] 0 R0] 0]
 set bank_7 [lindex [place_memory [lindex $banks 7] [expr {$bank_6 + $bank_width}] 0 MY] 0]
 set context [lindex [place_memory $context_memory [expr {$east_column - $east_gap - $context_width}] 0 MY floor] 0]
@@ -87,6 +90,44 @@ foreach gap $gaps {
 puts [format "floorplan: logic gaps between facing memories %.2f, %.2f and %.2f um" {*}$gaps]
 
 source flow/lre_engine/pins.tcl
+
+# Cut the rows 2.16 um clear of the context memory's pin edge, and above its pin
+# corner for 5.4 um back from it. With the taps' halo of 1.08 um alone, logic and
+# hold buffers stood against the corner, where every wire between the east gap and
+# the update logic above the memory turns, and the router shorted through the corner
+# (runs/engine-route-6.rst, runs/engine-route-7.rst)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set context_box [$context_memory getBBox]
+set clearance [expr {round(2.16 * $units)}]
+set cut_x1 [expr {[$context_box xMax] - round(5.4 * $units)}]
+set cut_x2 [expr {[$context_box xMax] + $clearance}]
+set cut_y2 [expr {[$context_box yMax] + $clearance}]
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $cut_y2 || [$box xMax] <= $cut_x1 || [$box xMin] >= $cut_x2} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  lassign [$row getOrigin] row_x row_y
+  set row_end [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($cut_x1 - $row_x) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $site_width
+  }
+  set east_x [expr {$row_x + $site_width * int(ceil(double($cut_x2 - $row_x) / $site_width))}]
+  set east_sites [expr {($row_end - $east_x) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $site_width
+  }
+  incr cut_rows
+}
+puts "floorplan: $cut_rows rows cut clear of the context memory's pin edge and corner"
 
 # Taps, with rows kept clear of each memory's halo
 tapcell -distance $tap_distance \

@@ -71,9 +71,11 @@ set clock_layers {M2 M5}
 # routing spent over 45 minutes in extra iterations; at 0.1 it ended in 34 s, but its
 # guides then packed the dense logic that the detailed router could not clear
 set route_adjustments {M2-M3 0.3 M4-M5 0.2}
-# Repair slew on the global routes to 15% under the limit: five long nets that
-# this repair had passed came out 10 to 71 ps over the limit once extracted
-set route_slew_margin 15
+# Repair slew on the global routes to 25% under the limit. Without a margin, five
+# long nets came out 10 to 71 ps over the limit once extracted, and at 15% a repair
+# buffer's 84 um net down the east gap still came out at 329.6 ps against 320 ps
+# (runs/engine-route-6.rst)
+set route_slew_margin 25
 # Clock nets whose registers see more than 65 ps of slew at SS on the global routes
 # get a buffer at those registers. The compare row's frame-context group spans the
 # middle and east gaps, and one of its nets reached 197 ps at TT against a limit of
