@@ -694,6 +694,28 @@ global router's; DRC is the detailed router's count.
      - 27 after 10 passes (signoff 28 markers)
      - 44,829 cells
      - ``engine-route-6.rst``
+   * - engine-route-7 (region adjustments)
+     - ``lre_engine``
+     - tree-stage database of engine-route-6, global route with a lower M3 and M5 reserve in
+       the middle and east gaps
+     -
+     -
+     -
+     - 4,366 gcells (4,772), 3,730 of them over macros
+     -
+     -
+     - ``engine-route-7.rst``
+   * - engine-route-7
+     - ``lre_engine``
+     - gaps 10.06, 16.54 and 18.59 um, rows cut round the context memory's pin edge and
+       corner, slew margin 25%; GDS, views, sign-off (SIGNOFF PASS)
+     - +0.7 (+10.2 after the route stage, +14.2 in the final stage)
+     - 0
+     - +6.4 (sign-off at FF)
+     - 0 before repair, 1 gcell (1) after
+     - 0 after 5 passes (signoff 0 markers)
+     - 44,793 cells
+     - ``engine-route-7.rst``
    * - eco-engine-1
      - ``lre_engine_eco``
      - kit update ECO on engine-route-4; detailed route stopped in its first pass, the kept
