@@ -674,10 +674,10 @@ the ungated tree, since a gated chain end came out 30 to 45 ps from the rest.
 
 The top's clock plan needs the engine's insertion delay, the clock arrival at the engine's
 registers from its ``core_clk`` pin. The timing views give the range over every register
-(rise ``min_clock_tree_path`` 291.8 ps and ``max_clock_tree_path`` 426.9 ps in the slow
-view of run engine-route-6). Paths across the boundary start and end at the port registers, so their mean is the
+(rise ``min_clock_tree_path`` 269.6 ps and ``max_clock_tree_path`` 402.4 ps in the slow
+view of run engine-route-7). Paths across the boundary start and end at the port registers, so their mean is the
 figure to balance an engine by. The views stage writes them for each corner, in a session
-of its own, to ``views/lre_engine_ROLE_port_clock.txt``. The figures of run engine-route-6,
+of its own, to ``views/lre_engine_ROLE_port_clock.txt``. The figures of run engine-route-7,
 on the final layout with extracted wires:
 
 .. list-table::
@@ -688,17 +688,17 @@ on the final layout with extracted wires:
      - Latest (ps)
      - Mean (ps)
    * - SS
-     - 344.0
-     - 388.6
-     - 359.3
+     - 347.5
+     - 376.5
+     - 357.7
    * - TT
-     - 261.2
-     - 303.6
-     - 274.5
+     - 262.4
+     - 291.3
+     - 273.1
    * - FF
-     - 214.2
-     - 254.4
-     - 226.3
+     - 214.5
+     - 242.3
+     - 225.0
 
 ``core_clk`` trunk
 ~~~~~~~~~~~~~~~~~~
@@ -826,9 +826,12 @@ logic is placed there as well. With three gaps of 15.2 um the global router over
 the middle gap's north end, and the detailed router left 40 violations there (run
 engine-route-4). The context memory brings 521 pins into the east gap, and at 14.7 um its
 north end ran full, so that the global router sent a clock net of the frame update 250 um
-round bank 5 (run engine-route-5). Bank 6 faces bank 2 only along its upper half, and its
-gap held almost no cells. The west gap is therefore 10.93 um, the middle gap 17.41 um and
-the east gap 16.86 um.
+round bank 5 (run engine-route-5). At 16.86 um about 500 nets still had to leave the east
+gap through its north end, against about 590 vertical tracks after the global router's
+reserve, and the router cut through the context memory's north-east corner with the rest
+(runs engine-route-6 and engine-route-7). Bank 6 faces bank 2 only along its upper half,
+and its gap held almost no cells. The west gap is therefore 10.06 um, the middle gap
+16.54 um and the east gap 18.59 um.
 
 .. list-table:: Macro positions (lower-left corner in the core, um)
    :header-rows: 1
@@ -847,19 +850,19 @@ the east gap 16.86 um.
      - R0
      - west, the compare row
    * - ``u_ring.gen_bank[6].u_bank``
-     - 27.648, 0
+     - 26.784, 0
      - R0
      - west, bank 2 across the west gap
    * - ``u_ring.gen_bank[7].u_bank``
-     - 44.496, 0
+     - 43.632, 0
      - MY
      - east, the per-space memory across the middle gap
    * - ``u_space_memory``
-     - 78.624, 0
+     - 76.896, 0
      - R0
      - west, bank 7 across the middle gap
    * - ``u_context_memory``
-     - 95.472, 0
+     - 93.744, 0
      - MY
      - east, bank 5 across the east gap
 
@@ -867,7 +870,10 @@ The flight map and the compare row fill the middle, between the columns and abov
 row. Walk control and lane setup sit near the ring banks' address pins, and the update stages
 (``u_frame_update``) next to the context memory's pins. Each logic gap holds the pin escape
 of the two macros that face across it and the hold buffers of their inputs. Tap cells keep
-1.08 um from every macro.
+1.08 um from every macro. The rows keep 2.16 um from the context memory's pin edge, and
+above the memory they also keep 2.16 um clear of its top for the 5.4 um nearest its pin
+corner, so that the pin escape and the wires that turn from the east gap to the update
+logic above the memory find no cells there.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -1823,7 +1829,7 @@ ECO found no banned cell, since the engine uses LVT and RVT only. The new RC too
 73 resized and one moved. Its sign-off fails on routing, DRC, LVS and slew, as the frozen
 level's does, and on the clock slew of one pin.
 
-On the engine's current layout, engine-route-6 (run eco-engine-3, ``runs/eco-2.rst``), the
+On the engine layout of run engine-route-6 (run eco-engine-3, ``runs/eco-2.rst``), the
 ECO again found no banned cell. The new RC took setup from +17.7 ps to -38.8 ps; repair
 resized 30 cells and added 4, and reached +10.1 ps on the frozen routes, but the reroute of
 100 nets left -23.4 ps at sign-off, with hold at +6.8 ps. Its sign-off also fails on 4
