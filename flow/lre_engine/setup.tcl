@@ -71,6 +71,11 @@ set clock_layers {M2 M5}
 # routing spent over 45 minutes in extra iterations; at 0.1 it ended in 34 s, but its
 # guides then packed the dense logic that the detailed router could not clear
 set route_adjustments {M2-M3 0.3 M4-M5 0.2}
+# Setup on the global routes is repaired to 20 ps. At 10 ps, sign-off read a port
+# path 13 ps worse than the final stage did (evt_ready into evt_data[120]_reg at
+# +0.7 ps against +14.2 ps), since it times the port budgets from a mean clock
+# arrival taken on the extracted wires; at 20 ps it read +27.0 ps (runs/engine-route-7.rst)
+set route_setup_margin 20
 # Repair slew on the global routes to 25% under the limit. Without a margin, five
 # long nets came out 10 to 71 ps over the limit once extracted, and at 15% a repair
 # buffer's 84 um net down the east gap still came out at 329.6 ps against 320 ps

@@ -34,6 +34,11 @@ if {[info exists clock_split_slew_ps]} {
   estimate_parasitics -global_routing
 }
 
+# A level may repair setup on the global routes to a margin of its own
+if {[info exists route_setup_margin]} {
+  set setup_margin $route_setup_margin
+}
+
 # Repair on the routed wires' parasitics, then legalize and reroute what changed;
 # rerouting during repair updates the routes after every buffer and took over 30 minutes
 set design_options {}
