@@ -4,7 +4,8 @@ Engine to GDS, seventh pass
 The engine on the RTL and synthesis of ``engine-route-6`` (40,833 cells, 7,670
 flip-flops), in the same pinned outline, with the south row's gaps rebalanced and the rows
 cut back round the context memory's pin edge. Every stage from the floorplan on ran again,
-on 6 threads beside the top's job. SS for setup and FF for hold.
+on 6 threads beside the top's job, and the route stage ran a second time with setup
+repaired to a larger margin. SS for setup and FF for hold.
 
 The east gap
 ------------
@@ -23,9 +24,9 @@ those lie inside the memory, where the capacity is zero:
 
 ``_00057_`` runs from ``u_frame_update.s5_context`` in the east gap to ``_43762_`` above
 the memory, and the detailed router followed its guide into the memory's M4 supply pins.
-The corner itself was not the cause. The vertical gcells at the gap's north end (y 42 to 49 um)
-were all one over their capacity of 19 to 20 across the whole width of the gap, from x 129.4
-to 139.7 um. Every wire that leaves the east gap leaves it there, since the context memory
+The corner itself was not the cause. The vertical gcells at the gap's north end (y 42 to
+49 um) were all one over their capacity of 19 to 20 across the whole width of the gap, from
+x 129.4 to 139.7 um. Every wire that leaves the east gap leaves it there, since the context memory
 closes its west side and bank 5 its east side, and the corner is where the wires to the
 update logic above the memory turn west. On the layout of ``engine-route-6``, 518 nets join
 a cell or pin in the gap to one north of it, against about 590 vertical tracks (16.86 um,
@@ -53,26 +54,26 @@ nearest its pin corner:
    floorplan: 182 rows cut clear of the context memory's pin edge and corner
 
 The floorplan check passes (10 memories facing in, 489 pins on the north edge, starting
-utilization 55.5%). After placement 479 nets cross the gap's north end (495 on the
+utilization 55.5%), and so does the early sign-off run on the placed database (taps and
+constraints). After placement 479 nets cross the gap's north end (495 on the
 placement of ``engine-route-6``).
 
 The 8 slew pins of ``engine-route-6`` were the loads of ``net8582``, which a repair buffer
 drove 84 um down the east gap. Repair on the global routes now works to 25% under the
 320 ps limit (15% before). A bound on wire length would have split 1,041 nets over 60 um
 on ``engine-route-6``, among them the ring banks' outputs, which pass, so the margin was
-preferred. The first repair on
-the global routes found 51 slew violations and put 92 buffers on 48 nets (46, 81 and 44 on
-``engine-route-6``).
+preferred. The first repair on the global routes found 51 slew violations and put 92
+buffers on 48 nets (46, 81 and 44 on ``engine-route-6``).
 
-Results
--------
+First layout
+------------
 
 The global route of the tree stage's database ends without congestion, in under four
 minutes. On the tree stage's database of ``engine-route-6`` the same step, in a trial on 3
-threads, took ten minutes with its extra iterations and overflowed on 64 gcells. After repair and
-the second incremental route one gcell overflows by one, inside the memory's top edge at
-x 127.1 um, y 48.5 um (``net7896``, a repair buffer's net from the east gap to ``_44039_``
-above the memory). The whole route stage took 15 minutes (38 before).
+threads, took ten minutes with its extra iterations and overflowed on 64 gcells. After
+repair and the second incremental route one gcell overflows by one, inside the memory's
+top edge at x 127.1 um, y 48.5 um (``net7896``, a repair buffer's net from the east gap to
+``_44039_`` above the memory). The whole route stage took 15 minutes (38 before).
 
 .. code-block:: text
 
@@ -80,29 +81,12 @@ above the memory). The whole route stage took 15 minutes (38 before).
    stage 5_grt_repaired   setup_wns_ss_ps 10.2    hold_wns_ff_ps 15.0
    stage 6_final          setup_wns_ss_ps 14.2    hold_wns_ff_ps 3.8
 
-The detailed router finished in five passes and 11.5 minutes (12,120, 1,766, 988, 46, 0
-violations). The tree stage ended at -31.7 ps of setup (-5.9 ps on ``engine-route-6``),
-which the repair on the global routes recovered. The final layout has 44,793 cells.
+The tree stage ended at -31.7 ps of setup (-5.9 ps on ``engine-route-6``), which the repair
+on the global routes recovered. The detailed router finished in five passes and 11.5
+minutes (12,120, 1,766, 988, 46, 0 violations).
 
-Own checks on the final layout:
-
-.. code-block:: text
-
-   check_final: slvt ok: 0 of 44793 cells SLVT, 0.0% against the specification's 35%
-   check_final: clock/core_clk ok: 441 port registers, insertion 384.6 to 415.8 ps (mean 395.7), skew 31.2 ps against 60.0
-   check_final: utilization FAILED: starting 0.555 against the specification's 0.54 +- 0.01
-   SCAN SHIFT PASS
-
-The utilization check fails as on ``engine-route-6``, since the outline is pinned and the
-netlist is unchanged. The scan shift passes on all four chains. The views stage wrote the
-port registers' clock arrival at SS as 347.5 to 376.5 ps (mean 357.7), at TT 262.4 to
-291.3 ps (mean 273.1) and at FF 214.5 to 242.3 ps (mean 225.0).
-
-Sign-off
---------
-
-The first run, ``signoff run signoff/lre_engine.toml --out build/signoff_engine7 -j 6
---record``, passed every check but failed three of them on their pending rows alone:
+The first sign-off run, ``signoff run signoff/lre_engine.toml --out build/signoff_engine7
+-j 6 --record``, passed every check but failed three of them on their pending rows alone:
 
 .. code-block:: text
 
@@ -111,81 +95,135 @@ The first run, ``signoff run signoff/lre_engine.toml --out build/signoff_engine7
    FAIL  routing      6 of 7 items passed     fail pending/*: nothing fails under the pending row lre_engine:routing: remove the row
 
 With the rows ``lre_engine:routing``, ``lre_engine:lvs:shorts`` and
-``lre_engine:electrical:slew/*`` removed, the same command gives:
+``lre_engine:electrical:slew/*`` removed, the same command gave SIGNOFF PASS, with setup
+at +0.7 ps and hold at +6.4 ps at FF. The worst setup path is a port path, ``evt_ready``
+through a ``BUFx10`` that drives 78 loads into ``evt_data[120]_reg``. The flow reads it at
++14.2 ps with the same required time, since sign-off's input arrival is 13.5 ps later: it
+times the port budgets from a mean clock arrival taken on the extracted wires, where the
+flow takes its own in the session.
+
+Setup margin on the global routes
+---------------------------------
+
+The engine's route stage now repairs setup on the global routes to 20 ps
+(``route_setup_margin``, 10 ps at the tree stage as before). The route stage ran again on
+the same tree-stage database:
+
+.. code-block:: text
+
+   stage 5_grt_repaired   setup_wns_ss_ps 20.0    hold_wns_ff_ps 15.0
+   stage 6_final          setup_wns_ss_ps 28.8    hold_wns_ff_ps 5.9
+
+The same gcell overflows by one. The detailed router finished in seven passes and 12.9
+minutes (11,970, 1,717, 954, 40, 1, 1, 0 violations), and the final layout has 44,801
+cells. Own checks on it:
+
+.. code-block:: text
+
+   check_final: slvt ok: 0 of 44801 cells SLVT, 0.0% against the specification's 35%
+   check_final: clock/core_clk ok: 441 port registers, insertion 381.2 to 412.0 ps (mean 393.3), skew 30.8 ps against 60.0
+   check_final: utilization FAILED: starting 0.555 against the specification's 0.54 +- 0.01
+   SCAN SHIFT PASS
+
+The utilization check fails as on ``engine-route-6``, since the outline is pinned and the
+netlist is unchanged. The scan shift passes on all four chains. The views stage wrote the
+port registers' clock arrival at SS as 344.9 to 373.4 ps (mean 356.0), at TT 260.3 to
+288.2 ps (mean 271.7) and at FF 212.7 to 239.4 ps (mean 223.7).
+
+Sign-off
+--------
+
+``signoff run signoff/lre_engine.toml --out build/signoff_engine7 -j 6 --record`` on this
+layout, with the pending rows as above:
 
 .. code-block:: text
 
    PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
    PASS  electrical   13 of 13 items passed
    PASS  slack        36 of 36 items passed
    PASS  clocks       10 of 10 items passed
-   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
    PASS  drc          3 of 3 items passed     the deck ran on 55 of the die's 272 windows
    SIGNOFF PASS lre_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Setup is +0.7 ps at SS and hold +6.4 ps at FF (+32.9 ps at SS) in the functional mode, and
-the shift mode's hold is +6.4 ps at FF. The worst setup path is a port path, ``evt_ready``
-through a ``BUFx10`` that drives 78 loads into ``evt_data[120]_reg``, timed against the
-port budget from the port registers' mean clock arrival. The flow, whose own mean arrival
-is taken from its session, read it at +14.2 ps. The worst slew is 266.4 ps at SS
-(``place4024/A``), clock slew 43.1 ps at TT, port skew 17.2 ps and clock latency
-398.6 ps. IR drop is 0.360% and power 41.55 mW.
+Setup is +27.0 ps at SS, where the worst path is still ``evt_ready`` into the event data
+registers, and hold is +7.9 ps at FF (+32.8 ps at SS) in the functional mode, on
+``u_frame_update.s6[283]_reg`` into ``s7[283]_reg``. The shift mode's hold is +7.9 ps at
+FF. The worst slew is 264.6 ps at SS (``place4024/A``), clock slew 43.3 ps at TT, port
+skew 15.4 ps and clock latency 396.6 ps. IR drop is 0.360% and power 41.55 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``engine-route-6``
+     - First layout
      - This run
    * - South row gaps, west to east
      - 10.93, 17.41, 16.86 um
      - 10.06, 16.54, 18.59 um
+     - 10.06, 16.54, 18.59 um
    * - Global route overflow, before and after repair
      - 64 gcells (70), 102 (108)
+     - 0, 1 (1)
      - 0, 1 (1)
    * - Setup on the global routes after the route stage
      - -15.4 ps
      - +10.2 ps
+     - +20.0 ps
    * - Route stage, detailed router
      - 38 min, 27.3 min
      - 15 min, 11.5 min
+     - 16 min, 12.9 min
    * - Detailed router violations
      - 27 after 10 passes
      - 0 after 5 passes
+     - 0 after 7 passes
    * - Sign-off routing markers
      - 28
+     - 0
      - 0
    * - LVS shorts
      - 3
      - 0
+     - 0
    * - Pins over the 320 ps slew limit
      - 8 at SS (329.6 ps)
      - 0 (worst 266.4 ps at SS)
+     - 0 (worst 264.6 ps at SS)
    * - Clock slew at TT
      - 56.2 ps
      - 43.1 ps
+     - 43.3 ps
    * - Port skew (sign-off, own check)
      - 24.5 ps, 47.4 ps
      - 17.2 ps, 31.2 ps
+     - 15.4 ps, 30.8 ps
    * - Setup WNS at SS (sign-off)
      - +17.7 ps
      - +0.7 ps
+     - +27.0 ps
    * - Hold WNS at FF (sign-off)
      - +10.6 ps
      - +6.4 ps
+     - +7.9 ps
    * - IR drop
      - 0.349%
+     - 0.360%
      - 0.360%
    * - Cells, utilization in sign-off
      - 44,829, 58.4%
      - 44,793, 58.4%
+     - 44,801, 58.4%
    * - Verdict
      - SIGNOFF FAIL (routing, lvs, electrical open)
      - SIGNOFF PASS
+     - SIGNOFF PASS
 
-Setup margin fell from +17.7 to +0.7 ps, on a port path that the flow reads about 13 ps
-better than sign-off does, and hold at FF from +10.6 to +6.4 ps, which still keeps the
-4 ps that flat timing needs. Flat timing was not run, and the top has not been laid out
-again with this engine's views, so its ``levels`` check still meets ``engine-route-6``.
-The DRC deck ran on 55 of 272 windows, as sign-off samples them. The ECO level was not run
-on this layout.
+Hold at FF fell from +10.6 to +7.9 ps, which keeps the 4 ps that flat timing needs. Flat
+timing was not run, and the top has not been laid out again with this engine's views, so
+its ``levels`` check still meets ``engine-route-6``. The DRC deck ran on 55 of 272 windows,
+as sign-off samples them. The kit update ECO was not run on this layout. The first
+layout's database was replaced by this one, and its sign-off figures stand in the table
+only.

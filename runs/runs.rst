@@ -705,7 +705,7 @@ global router's; DRC is the detailed router's count.
      -
      -
      - ``engine-route-7.rst``
-   * - engine-route-7
+   * - engine-route-7 (setup margin 10 ps)
      - ``lre_engine``
      - gaps 10.06, 16.54 and 18.59 um, rows cut round the context memory's pin edge and
        corner, slew margin 25%; GDS, views, sign-off (SIGNOFF PASS)
@@ -715,6 +715,17 @@ global router's; DRC is the detailed router's count.
      - 0 before repair, 1 gcell (1) after
      - 0 after 5 passes (signoff 0 markers)
      - 44,793 cells
+     - ``engine-route-7.rst``
+   * - engine-route-7
+     - ``lre_engine``
+     - as above, with setup repaired to 20 ps on the global routes; GDS, views, sign-off
+       (SIGNOFF PASS)
+     - +27.0 (+20.0 after the route stage, +28.8 in the final stage)
+     - 0
+     - +7.9 (sign-off at FF)
+     - 0 before repair, 1 gcell (1) after
+     - 0 after 7 passes (signoff 0 markers)
+     - 44,801 cells
      - ``engine-route-7.rst``
    * - eco-engine-1
      - ``lre_engine_eco``

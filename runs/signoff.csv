@@ -25,18 +25,18 @@ lre_engine,bench_one_range_frames_per_kcycle_spacing_6,166
 lre_engine,bench_one_range_frames_per_kcycle_spacing_7,142
 lre_engine,bench_one_range_frames_per_kcycle_spacing_8,125
 lre_engine,bench_ranges_per_kcycle,1000
-lre_engine,cell_area_um2,6385.02
+lre_engine,cell_area_um2,6386.91
 lre_engine,core_area_um2,24559.7
 lre_engine,die_area_um2,25530.2
 lre_engine,excepted_endpoints,0
 lre_engine,exceptions,2
-lre_engine,hold_slack_ns,0.006415
+lre_engine,hold_slack_ns,0.007872
 lre_engine,period_ns,1.2047
-lre_engine,power_mw,41.5497
-lre_engine,setup_slack_ns,0.000714
+lre_engine,power_mw,41.549
+lre_engine,setup_slack_ns,0.027001
 lre_engine,synth_cells,40823
 lre_engine,timed_endpoints,32926
-lre_engine,wire_length_um,385966
+lre_engine,wire_length_um,385885
 lre_engine_eco,bench_cycles,12909
 lre_engine_eco,bench_ranges_per_kcycle,1000
 lre_engine_eco,cell_area_um2,6038.57
