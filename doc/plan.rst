@@ -674,7 +674,7 @@ the ungated tree, since a gated chain end came out 30 to 45 ps from the rest.
 
 The top's clock plan needs the engine's insertion delay, the clock arrival at the engine's
 registers from its ``core_clk`` pin. The timing views give the range over every register
-(rise ``min_clock_tree_path`` 269.6 ps and ``max_clock_tree_path`` 402.4 ps in the slow
+(rise ``min_clock_tree_path`` 269.4 ps and ``max_clock_tree_path`` 400.1 ps in the slow
 view of run engine-route-7). Paths across the boundary start and end at the port registers, so their mean is the
 figure to balance an engine by. The views stage writes them for each corner, in a session
 of its own, to ``views/lre_engine_ROLE_port_clock.txt``. The figures of run engine-route-7,
@@ -688,17 +688,17 @@ on the final layout with extracted wires:
      - Latest (ps)
      - Mean (ps)
    * - SS
-     - 347.5
-     - 376.5
-     - 357.7
+     - 344.9
+     - 373.4
+     - 356.0
    * - TT
-     - 262.4
-     - 291.3
-     - 273.1
+     - 260.3
+     - 288.2
+     - 271.7
    * - FF
-     - 214.5
-     - 242.3
-     - 225.0
+     - 212.7
+     - 239.4
+     - 223.7
 
 ``core_clk`` trunk
 ~~~~~~~~~~~~~~~~~~
