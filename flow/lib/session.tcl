@@ -22,6 +22,80 @@ proc layout_flavors {} {
   return $flavors
 }
 
+# Abstract of a hardened block as the level reads it. Where the level names
+# block_obstruction_layers, the block's full-area obstruction on those layers is
+# left out of a copy and kept in block_obstructions, for the floorplan to block the
+# same area by the level's own routing blockages. The global router counts a
+# block's obstruction on M5 against most of M6 above it too, but not a routing
+# blockage on M5 (runs/top-capacity-1.rst)
+proc block_abstract {block} {
+  global build_dir block_obstruction_layers block_obstructions
+  set file build/$block/views/$block.lef
+  if {![info exists block_obstruction_layers]} {
+    return $file
+  }
+  set input [open $file]
+  set lines [split [read $input] "\n"]
+  close $input
+  set kept {}
+  set removed {}
+  set section ""
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    } elseif {$section eq "obs" && $layer in $block_obstruction_layers
+              && [regexp {^\s*RECT\s+0\s+0\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1]} {
+      lappend removed $layer 0 0 $x1 $y1
+      continue
+    }
+    lappend kept $line
+  }
+  foreach layer $block_obstruction_layers {
+    if {$layer ni $removed} {
+      error "block_abstract: $block has no full-area obstruction on $layer"
+    }
+  }
+  dict set block_obstructions $block $removed
+  set copy $build_dir/${block}_abstract.lef
+  set output [open $copy w]
+  puts -nonewline $output [join $kept "\n"]
+  close $output
+  puts "block_abstract: $block, obstructions moved to the level: $removed"
+  return $copy
+}
+
+# Give each block's master back the obstructions that block_abstract left out,
+# so that the final database holds the block's own abstract
+proc restore_block_obstructions {} {
+  global block_views block_obstruction_layers block_obstructions
+  if {![info exists block_obstruction_layers]} {
+    return
+  }
+  set tech [ord::get_db_tech]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach block $block_views {
+    block_abstract $block
+    set master [[ord::get_db] findMaster $block]
+    foreach {layer x1 y1 x2 y2} [dict get $block_obstructions $block] {
+      set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+      set present 0
+      foreach obstruction [$master getObstructions] {
+        if {[[$obstruction getTechLayer] getName] eq $layer && [list [$obstruction xMin] \
+              [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]] eq $box} {
+          set present 1
+        }
+      }
+      if {!$present} {
+        odb::dbBox_create $master [$tech findLayer $layer] {*}$box
+        puts "restore_block_obstructions: $block $layer $box"
+      }
+    }
+  }
+}
+
 # Read the views of a level: LEF, unless a database holds them, and Liberty
 # of the corners ss and ff, or of one corner alone
 proc read_views {with_lef {corners {ss ff}}} {
@@ -32,7 +106,7 @@ proc read_views {with_lef {corners {ss ff}}} {
       read_lef $file
     }
     foreach block $block_views {
-      read_lef build/$block/views/$block.lef
+      read_lef [block_abstract $block]
     }
   }
   if {[llength $corners] > 1} {
