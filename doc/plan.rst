@@ -1009,6 +1009,14 @@ pair of 0.288 um straps 0.096 um apart, with signal spacing on both sides, takes
      - 1,308
      - 0.6 x 2,180
 
+The global router sees these tracks only if the engine's full-area obstruction on M5 stands
+in the top as routing blockages of its own. Read as part of the engine's abstract, that
+obstruction cost the router about 60% of M6 over the engines (3.7 million M6 resources
+against 6.7 million), and the buses detoured through the hub and the channel below it. The
+top's floorplan therefore reads a copy of the abstract without that rectangle and blocks the
+same area on M5, and the final stage gives the engine's master its rectangle back
+(``runs/top-capacity-1.rst``).
+
 The bits that must cross the boundary between the west column and the middle column:
 
 .. list-table::
