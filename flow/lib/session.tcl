@@ -22,18 +22,20 @@ proc layout_flavors {} {
   return $flavors
 }
 
-# Abstract of a hardened block as the level reads it. Where the level names
-# block_obstruction_layers, the block's full-area obstruction on those layers is
-# left out of a copy and kept in block_obstructions, for the floorplan to block the
-# same area by the level's own routing blockages. The global router counts a
-# block's obstruction on M5 against most of M6 above it too, but not a routing
-# blockage on M5 (runs/top-capacity-1.rst)
-proc block_abstract {block} {
-  global build_dir block_obstruction_layers block_obstructions
-  set file build/$block/views/$block.lef
-  if {![info exists block_obstruction_layers]} {
+# Abstract of a macro as the level reads it. The global router counts a macro's
+# obstruction on one layer against most of the layer above it as well, but not a
+# routing blockage of the level (runs/top-capacity-1.rst). For each master and
+# layer in moved_obstructions, a copy of the abstract leaves the full-area
+# rectangle out, the floorplan blocks the same area by routing blockages
+# (add_moved_obstructions), and the final stage gives the master its rectangle
+# back (restore_moved_obstructions)
+proc level_abstract {file} {
+  global build_dir moved_obstructions moved_rectangles
+  set master [file rootname [file tail $file]]
+  if {![info exists moved_obstructions] || ![dict exists $moved_obstructions $master]} {
     return $file
   }
+  set layers [dict get $moved_obstructions $master]
   set input [open $file]
   set lines [split [read $input] "\n"]
   close $input
@@ -46,40 +48,77 @@ proc block_abstract {block} {
       set section obs
     } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
       set layer $name
-    } elseif {$section eq "obs" && $layer in $block_obstruction_layers
-              && [regexp {^\s*RECT\s+0\s+0\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1]} {
-      lappend removed $layer 0 0 $x1 $y1
+    } elseif {$section eq "obs" && $layer in $layers
+              && [regexp {^\s*RECT\s+0(?:\.0*)?\s+0(?:\.0*)?\s+(\S+)\s+(\S+)\s*;} $line -> x2 y2]} {
+      lappend removed $layer 0 0 $x2 $y2
       continue
     }
     lappend kept $line
   }
-  foreach layer $block_obstruction_layers {
+  foreach layer $layers {
     if {$layer ni $removed} {
-      error "block_abstract: $block has no full-area obstruction on $layer"
+      error "level_abstract: $master has no full-area obstruction on $layer"
     }
   }
-  dict set block_obstructions $block $removed
-  set copy $build_dir/${block}_abstract.lef
+  dict set moved_rectangles $master $removed
+  file mkdir $build_dir/abstracts
+  set copy $build_dir/abstracts/$master.lef
   set output [open $copy w]
   puts -nonewline $output [join $kept "\n"]
   close $output
-  puts "block_abstract: $block, obstructions moved to the level: $removed"
+  puts "level_abstract: $master, obstructions moved to the level: $removed"
   return $copy
 }
 
-# Give each block's master back the obstructions that block_abstract left out,
-# so that the final database holds the block's own abstract
-proc restore_block_obstructions {} {
-  global block_views block_obstruction_layers block_obstructions
-  if {![info exists block_obstruction_layers]} {
+# Block each moved rectangle of every placed instance by a routing blockage
+proc add_moved_obstructions {} {
+  global moved_rectangles
+  if {![info exists moved_rectangles]} {
     return
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $moved_rectangles $master]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach {layer x1 y1 x2 y2} [dict get $moved_rectangles $master] {
+      set corners {}
+      foreach {x y} [list $x1 $y1 $x2 $y2] {
+        set point [odb::Point]
+        $point setX [expr {round($x * $units)}]
+        $point setY [expr {round($y * $units)}]
+        $transform apply $point
+        lappend corners [$point getX] [$point getY]
+      }
+      lassign $corners ax ay bx by
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]
+      incr count
+    }
+  }
+  puts "add_moved_obstructions: $count routing blockages"
+}
+
+# Give each master back the rectangles that level_abstract left out, so that the
+# final database holds the macros' own abstracts
+proc restore_moved_obstructions {} {
+  global moved_obstructions moved_rectangles macro_masters block_views
+  if {![info exists moved_obstructions]} {
+    return
+  }
+  foreach file [concat [kit_lef {} $macro_masters] [lmap block $block_views {set block build/$block/views/$block.lef}]] {
+    level_abstract $file
   }
   set tech [ord::get_db_tech]
   set units [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach block $block_views {
-    block_abstract $block
-    set master [[ord::get_db] findMaster $block]
-    foreach {layer x1 y1 x2 y2} [dict get $block_obstructions $block] {
+  dict for {name rectangles} $moved_rectangles {
+    set master [[ord::get_db] findMaster $name]
+    foreach {layer x1 y1 x2 y2} $rectangles {
       set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
       set present 0
       foreach obstruction [$master getObstructions] {
@@ -90,7 +129,7 @@ proc restore_block_obstructions {} {
       }
       if {!$present} {
         odb::dbBox_create $master [$tech findLayer $layer] {*}$box
-        puts "restore_block_obstructions: $block $layer $box"
+        puts "restore_moved_obstructions: $name $layer $box"
       }
     }
   }
@@ -103,10 +142,10 @@ proc read_views {with_lef {corners {ss ff}}} {
   set vts [layout_flavors]
   if {$with_lef} {
     foreach file [kit_lef $vts $macro_masters] {
-      read_lef $file
+      read_lef [level_abstract $file]
     }
     foreach block $block_views {
-      read_lef [block_abstract $block]
+      read_lef [level_abstract build/$block/views/$block.lef]
     }
   }
   if {[llength $corners] > 1} {

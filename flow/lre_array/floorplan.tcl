@@ -48,16 +48,9 @@ foreach engine $engines slot $slots {
   place_macro -macro_name [$engine getName] -location [list $x $y] -orientation R0 -exact
 }
 
-# Block each engine's own M5 area by routing blockages, in place of the obstruction
+# Block each engine's M5 area by routing blockages, in place of the obstruction
 # that the abstract read here leaves out
-foreach engine $engines {
-  set origin [$engine getBBox]
-  foreach {layer x1 y1 x2 y2} [dict get $block_obstructions lre_engine] {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [expr {[$origin xMin] + round($x1 * $units)}] [expr {[$origin yMin] + round($y1 * $units)}] \
-      [expr {[$origin xMin] + round($x2 * $units)}] [expr {[$origin yMin] + round($y2 * $units)}]
-  }
-}
+add_moved_obstructions
 
 # Monitor keep-out on the north edge, its west edge a third of the way along it,
 # reaching the east edge of the middle slot, with 7% of the outline's area

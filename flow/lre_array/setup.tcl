@@ -11,8 +11,8 @@ set synth_period 1204.7
 set vts {LVT RVT}
 set macro_masters {}
 set block_views {lre_engine}
-# Engines' M5 obstruction as the top's own routing blockages (see block_abstract)
-set block_obstruction_layers {M5}
+# Engines' M5 obstruction as the top's own routing blockages (see level_abstract)
+set moved_obstructions {lre_engine M5}
 
 # Floorplan
 set channel 12.0

@@ -7,7 +7,7 @@ set_thread_count $thread_count
 
 read_db $build_dir/5_route.odb
 read_views 0
-restore_block_obstructions
+restore_moved_obstructions
 set ::clock_tree_built 1
 prepare_timing
 
