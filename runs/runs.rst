@@ -738,3 +738,43 @@ global router's; DRC is the detailed router's count.
      -
      - 34,784 cells, 7,533 flip-flops at synthesis
      - ``keep-frame-end.rst``
+   * - top-place-33 / top-cts-23 / top-grt-23a
+     - ``lre_array``
+     - last stage's box over its bits' span; route stage stopped
+     - -88.1 placed; -249.6 on the global routes before repair
+     - -176.1; -7,934
+     - -39.9 on the global routes
+     -
+     -
+     - 48,948 cells on the global routes
+     - ``top-capacity-1.rst``
+   * - top-place-34 / top-cts-24 / top-grt-23
+     - ``lre_array``
+     - engines' M5 obstruction as the top's routing blockages; engine-route-6 views; route stage
+     - +0.5 placed; -397.3 after the tree; -385.8 on the global routes before repair; -139.6 after the route stage
+     - 0; -2,013; -17,778; -1,825
+     - -75.3 after the tree; -36.6 on the global routes; -4.8 after the route stage
+     - 2,242 gcells before repair (5,301 without 230 gcells of 150 or more); 2,470 after
+     -
+     - 51,338 cells after the route stage
+     - ``top-capacity-1.rst``
+   * - top-route-6
+     - ``lre_array``
+     - detailed route of top-grt-23, first pass (stopped in the second, then run again for one pass)
+     -
+     -
+     -
+     -
+     - 208,767 after the first pass
+     -
+     - ``top-capacity-1.rst``
+   * - top-place-35 / top-cts-25 / top-grt-24
+     - ``lre_array``
+     - top-place-34 with the counters' read register on its select (not kept); route stage
+     - 0.0 placed; -409.1 after the tree; -480.1 on the global routes before repair; -442.3 after the route stage
+     - 0; -4,825; -22,385; -7,442
+     - -71.6 after the tree; -46.2 on the global routes; +2.3 after the route stage
+     - 2,225 gcells before repair (5,349 without 216 of 150 or more)
+     -
+     - 51,193 cells after the route stage
+     - ``top-capacity-1.rst``

@@ -35,18 +35,15 @@ with the engine's abstract changed one item at a time. The resource table of the
 
 The router takes a macro's obstruction on M5 against most of M6 above it as well, in
 proportion to the area that it covers, while a routing blockage of the block itself blocks
-M5 alone. The detailed router reads the shapes and has no such loss. (The same holds for the
-memories in the engine, whose M4 obstruction cost the engine's global router 25% of M5: 601,346
-against 864,897 resources on the placement of engine-route-6. The engine's global routes had
-no overflow at placement either way, and the engine's flow is unchanged.)
+M5 alone. The detailed router works on the shapes themselves.
 
 Fix
 ---
 
 The top's floorplan reads a copy of the engine's abstract without the full-area rectangle on
-M5 (``block_abstract``, for the layers in ``block_obstruction_layers``) and blocks the same
-rectangle of each engine by a routing blockage on M5. The final stage gives the engine's
-master its rectangle back (``restore_block_obstructions``), so that the final database
+M5 (``level_abstract``, for the masters and layers in ``moved_obstructions``) and blocks the
+same rectangle of each engine by a routing blockage on M5 (``add_moved_obstructions``). The final stage gives the engine's
+master its rectangle back (``restore_moved_obstructions``), so that the final database
 holds the abstract that the views stage wrote, as sign-off's macros check requires.
 
 Result
@@ -145,3 +142,34 @@ M6 carried 296,259 um of wire against 154,964 um on top-route-5, as the router's
 allows, but the violations rose on every layer, M7 (30 on top-route-5) and the cut layers
 among them. The run was stopped in its second pass, since five passes would not have ended
 in the session.
+
+Counters' read register
+-----------------------
+
+The worst path after the route stage of top-grt-23 ran from the read index
+(``counter_read_index``, cfg_clk) through the counters' select into their read register
+(``counter_value``, core_clk) in one core period, with 647 ps of it in a wire of six
+buffers from the select to the register, which the placer had put near the AXI registers.
+top-place-35 moved each bit of the register onto the select cell that drives it after global
+placement. On top-grt-24 that path left the worst list, but the route stage ended at -442.3 ps
+(TNS -7,442 ps, hold +2.3 ps): the counters' own increment, 25 gates from
+``u_counters.sent_dropped_pulse[7]_reg`` to ``u_counters.count[1078]_reg``, with its capture
+clock 108 ps earlier than its launch. The move is not kept; it stays on the branch of that
+run.
+
+Earlier run
+-----------
+
+top-place-33 (the last stage's box narrowed to its bits' span, before this fix) was stopped
+in its route stage: placed -88.1 ps, first global route -249.6 ps (TNS -7,934 ps), hold
+-39.9 ps. It was not continued.
+
+Not done
+--------
+
+No final stage, sign-off run or flat timing was run on top-route-6, so the top's sign-off
+figures in ``signoff/pending`` still come from top-route-5. The engine's global router has
+the same loss over its memories, whose M4 obstruction costs it 30% of M5 (601,346 against
+864,897 M5 resources on engine-route-6's placement, which routed without overflow either
+way). The memories' pins lie inside that obstruction, so a routing blockage in its place
+would close their pin access, and the engine's flow is unchanged.
