@@ -22,6 +22,119 @@ proc layout_flavors {} {
   return $flavors
 }
 
+# Abstract of a macro as the level reads it. The global router counts a macro's
+# obstruction on one layer against most of the layer above it as well, but not a
+# routing blockage of the level (runs/top-capacity-1.rst). For each master and
+# layer in moved_obstructions, a copy of the abstract leaves the full-area
+# rectangle out, the floorplan blocks the same area by routing blockages
+# (add_moved_obstructions), and the final stage gives the master its rectangle
+# back (restore_moved_obstructions)
+proc level_abstract {file} {
+  global build_dir moved_obstructions moved_rectangles
+  set master [file rootname [file tail $file]]
+  if {![info exists moved_obstructions] || ![dict exists $moved_obstructions $master]} {
+    return $file
+  }
+  set layers [dict get $moved_obstructions $master]
+  set input [open $file]
+  set lines [split [read $input] "\n"]
+  close $input
+  set kept {}
+  set removed {}
+  set section ""
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    } elseif {$section eq "obs" && $layer in $layers
+              && [regexp {^\s*RECT\s+0(?:\.0*)?\s+0(?:\.0*)?\s+(\S+)\s+(\S+)\s*;} $line -> x2 y2]} {
+      lappend removed $layer 0 0 $x2 $y2
+      continue
+    }
+    lappend kept $line
+  }
+  foreach layer $layers {
+    if {$layer ni $removed} {
+      error "level_abstract: $master has no full-area obstruction on $layer"
+    }
+  }
+  dict set moved_rectangles $master $removed
+  file mkdir $build_dir/abstracts
+  set copy $build_dir/abstracts/$master.lef
+  set output [open $copy w]
+  puts -nonewline $output [join $kept "\n"]
+  close $output
+  puts "level_abstract: $master, obstructions moved to the level: $removed"
+  return $copy
+}
+
+# Block each moved rectangle of every placed instance by a routing blockage
+proc add_moved_obstructions {} {
+  global moved_rectangles
+  if {![info exists moved_rectangles]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $moved_rectangles $master]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach {layer x1 y1 x2 y2} [dict get $moved_rectangles $master] {
+      set corners {}
+      foreach {x y} [list $x1 $y1 $x2 $y2] {
+        set point [odb::Point]
+        $point setX [expr {round($x * $units)}]
+        $point setY [expr {round($y * $units)}]
+        $transform apply $point
+        lappend corners [$point getX] [$point getY]
+      }
+      lassign $corners ax ay bx by
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]
+      incr count
+    }
+  }
+  puts "add_moved_obstructions: $count routing blockages"
+}
+
+# Give each master back the rectangles that level_abstract left out, so that the
+# final database holds the macros' own abstracts
+proc restore_moved_obstructions {} {
+  global moved_obstructions moved_rectangles macro_masters block_views
+  if {![info exists moved_obstructions]} {
+    return
+  }
+  foreach file [concat [kit_lef {} $macro_masters] [lmap block $block_views {set block build/$block/views/$block.lef}]] {
+    level_abstract $file
+  }
+  set tech [ord::get_db_tech]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name rectangles} $moved_rectangles {
+    set master [[ord::get_db] findMaster $name]
+    foreach {layer x1 y1 x2 y2} $rectangles {
+      set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+      set present 0
+      foreach obstruction [$master getObstructions] {
+        if {[[$obstruction getTechLayer] getName] eq $layer && [list [$obstruction xMin] \
+              [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]] eq $box} {
+          set present 1
+        }
+      }
+      if {!$present} {
+        odb::dbBox_create $master [$tech findLayer $layer] {*}$box
+        puts "restore_moved_obstructions: $name $layer $box"
+      }
+    }
+  }
+}
+
 # Read the views of a level: LEF, unless a database holds them, and Liberty
 # of the corners ss and ff, or of one corner alone
 proc read_views {with_lef {corners {ss ff}}} {
@@ -29,10 +142,10 @@ proc read_views {with_lef {corners {ss ff}}} {
   set vts [layout_flavors]
   if {$with_lef} {
     foreach file [kit_lef $vts $macro_masters] {
-      read_lef $file
+      read_lef [level_abstract $file]
     }
     foreach block $block_views {
-      read_lef build/$block/views/$block.lef
+      read_lef [level_abstract build/$block/views/$block.lef]
     }
   }
   if {[llength $corners] > 1} {

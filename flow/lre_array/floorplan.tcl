@@ -48,6 +48,10 @@ foreach engine $engines slot $slots {
   place_macro -macro_name [$engine getName] -location [list $x $y] -orientation R0 -exact
 }
 
+# Block each engine's M5 area by routing blockages, in place of the obstruction
+# that the abstract read here leaves out
+add_moved_obstructions
+
 # Monitor keep-out on the north edge, its west edge a third of the way along it,
 # reaching the east edge of the middle slot, with 7% of the outline's area
 set keepout_west [expr {$grid_x * round($die_width / 3 / $grid_x)}]
