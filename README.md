@@ -15,15 +15,16 @@ engines in a 3 by 3 grid, the monitor keep-out on the north edge, the hub below 
 
 ## Status
 
-**Not signed off.** The engine's current layout, engine-route-6 (RTL of 56f54a2, the frozen
-RTL with the changes that the review table and failing tests gave reasons for), meets setup,
-hold and clock slew in sign-off and leaves 28 routing markers, 3 LVS shorts and 8 slew pins
-open. The top has been redesigned in floorplan, clock, grid and merge placement and is judged
-at global route only (`runs/top-pairs-1.rst`); its last routed layout, top-route-5 (RTL
-0057a81), is the source of its sign-off figures below. Every miss is listed in
-`signoff/pending` with its figure. The kit-update ECO levels and the hand-off views are
-scripted and the engine's ECO has run on engine-route-6 without signing off; release 1.0 has
-not been made.
+**Not signed off.** `lre_engine` signs off: its current layout, engine-route-7 (RTL of
+56f54a2, the frozen RTL with the changes that the review table and failing tests gave reasons
+for), gives SIGNOFF PASS. `lre_array` does not. Its floorplan, clock, grid and merge
+placement were redesigned, and the global router now sees the tracks over the engines
+(`runs/top-capacity-1.rst`), but the first detailed route of that design ended its first
+pass with 208,767 violations and was stopped, so its sign-off figures below still come from
+its last finished layout, top-route-5 (RTL 0057a81). Every miss is listed in
+`signoff/pending` with its figure. The engine's kit-update ECO signs off OPEN on one routing
+marker that its frozen layout (engine-route-6) already had; the top's ECO and release 1.0
+have not been made.
 
 ## Targets and measured results
 
@@ -34,21 +35,21 @@ not been made.
 | Second frame sees the first one-cycle range's context | within 8 cycles | 8 cycles when nothing else holds a bank or port; 9 to 12 cycles in 4 of 11 contended cases | range-review, 1cd8fd2 |
 | Bench runs, coverage (lines / branches) | all pass; 90% / 90% | top 17 of 17 items, 99.29% / 98.57%; engine 15 of 15, 100% / 99.10% | CI rehearsal of 0824d25 |
 | Mutants caught, all / control | 85% / 70% | top 27 of 30 / 20 of 20 (three long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20 | CI rehearsal of 0824d25 |
-| Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 41,104 synthesized, 44,829 placed and routed; top 34,784 synthesized with the shortened decoder and the keep fix | engine-route-6; keep-frame-end |
+| Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 41,104 synthesized, 44,801 placed and routed; top 34,784 synthesized with the shortened decoder and the keep fix | engine-route-7; keep-frame-end |
 | Outlines (frozen) | engine at most 25,600 um2; top at most 278,000 um2 | engine 25,530.2 um2, pinned in its floorplan; top 277,603 um2 | engine-route-5; top-route-5 |
-| Engine starting utilization | 54% | 55.5% in the outline frozen at 54.4%, with the walk floor's cells (`make check-final-engine` fails on it) | engine-route-6 |
-| Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +17.7 ps / +10.6 ps | engine-route-6, 8165b04 |
-| Engine routing, DRC, LVS | clean | 28 routing markers (27 router violations after ten passes) at the context memory's north-east corner and bank 5's pins, DRC clean in the 55 windows that the deck ran on, 3 LVS shorts | engine-route-6 |
+| Engine starting utilization | 54% | 55.5% in the outline frozen at 54.4%, with the walk floor's cells (`make check-final-engine` fails on it) | engine-route-7 |
+| Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +27.0 ps / +7.9 ps | engine-route-7, f623563 |
+| Engine routing, DRC, LVS | clean | no router violation after seven passes, no marker, DRC clean in the 55 windows that the deck ran on, no LVS short | engine-route-7, f623563 |
 | Top setup / hold, sign-off | 0 / 0 | -300.9 ps / -47.3 ps (FF), -130.3 ps in the shift mode | top-route-5 |
-| Top after placement and global route | no overflow, timing nearly met | merge stages placed by data flow, the strip beside the keep-out closed, SLVT in repair: placed -42.7 ps; global routes before repair -238.9 ps, overflow 40,208 in the congestion report (33,622 on top-grt-18 by the same count); after the route stage -100.2 ps, TNS -1,658 ps, hold -34.5 ps | top-grt-21 (`runs/top-pairs-1.rst`) |
-| Top routing, DRC, LVS | clean | 10,066 router violations after three passes, 681 LVS shorts, 72,644 V6 markers | top-route-5 |
-| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.349%; top 3.05% in sign-off, 1.56% / 1.84% with the new grid on the floorplan | engine-route-6; top-route-5; top-grid-1 |
-| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 24.5 ps in sign-off, 47.4 ps in the own check; top 107.6 ps | engine-route-6; top-route-5 |
-| Clock slew at registers, TT | at most 60 ps | engine 56.2 ps; top 375 ps on 243 pins | engine-route-6; top-route-5 |
-| SLVT share of cells | at most 35% | engine 0%; top 0% on top-route-5, 2% after the tree with SLVT open to repair | engine-route-6; top-route-5; top-grt-20 |
+| Top after placement and global route | no overflow, timing nearly met | the engines' M5 obstruction as the top's own blockages, so that the router sees M6 over the engines: placed +0.5 ps; 2,242 congested gcells before repair (14,950 on top-grt-22), 2,470 after; after the route stage -139.6 ps, TNS -1,825 ps, hold -4.8 ps | top-grt-23, ab3a436 (`runs/top-capacity-1.rst`) |
+| Top routing, DRC, LVS | clean | 10,066 router violations after three passes, 681 LVS shorts, 72,644 V6 markers (top-route-5); the present design's first pass left 208,767 violations (top-route-6, stopped) | top-route-5; top-route-6 |
+| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.360%; top 3.05% in sign-off, 1.56% / 1.84% with the new grid on the floorplan | engine-route-7; top-route-5; top-grid-1 |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 15.4 ps in sign-off, 30.8 ps in the own check; top 107.6 ps | engine-route-7; top-route-5 |
+| Clock slew at registers, TT | at most 60 ps | engine 43.3 ps; top 375 ps on 243 pins | engine-route-7; top-route-5 |
+| SLVT share of cells | at most 35% | engine 0%; top 0% on top-route-5, 2% after the tree with SLVT open to repair | engine-route-7; top-route-5; top-grt-20 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps, hold -32.0 ps at FF | top-route-5 |
-| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` on engine-route-6: FAIL only on its stale clock-slew pending row, whose check passes alone since, so a full run reads OPEN (routing, LVS, slew); `lre_array` OPEN on top-route-5; `lre_engine_eco` on engine-route-6's database: FAIL (setup -23.4 ps at the kit update's RC after the reroute, 4 moved cells that its except list does not name, 8 LVS shorts, 8 slew pins, clock slew 61.2 ps on 2 pins; no banned cell, hold +6.8 ps, DRC clean in the sampled windows); `lre_array_eco` not run | engine-route-6, top-route-5; eco-engine-3 (`runs/eco-2.rst`) |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` OPEN on top-route-5; `lre_engine_eco` OPEN on engine-route-6's database (setup +21.2 ps and hold +8.0 ps at the kit update's RC, no banned cell, frozen on its generated except list, one inherited routing marker); `lre_array_eco` not run | engine-route-7, f623563; top-route-5; eco-engine-5 (`runs/eco-3.rst`) |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
 holds the recorded sign-off figures.
@@ -58,22 +59,22 @@ holds the recorded sign-off figures.
 Each open item has its row in `signoff/pending` or in the review table
 (`doc/design_review.rst`), with its best figure:
 
-- The top has not been routed since the merge tree, the new grid, the clock and the merge
-  placement; the global router still overflows in the hub and the row channel below it
-  (`runs/top-pairs-1.rst`), so no detailed route was started. Top routing, DRC, LVS, timing,
-  clock slew and port-register skew, IR drop with the new grid, and flat timing stand at
-  top-route-5's figures.
-- Engine: 28 routing markers and 3 LVS shorts at the context memory's north-east corner and
-  bank 5's pins, 8 slew pins on one repair net, and the starting utilization over 54% in the
-  frozen outline (`runs/engine-route-6.rst`).
+- The top's present design (merge tree, grid, clock, merge placement, and the engines' M5
+  obstruction as its own blockages) reaches global route with 2,470 congested gcells and
+  -139.6 ps after the route stage; its first detailed route left 208,767 violations on every
+  layer from M2 to M7 after one pass and was stopped (`runs/top-capacity-1.rst`). Top
+  routing, DRC, LVS, timing, clock slew and port-register skew, IR drop with the new grid,
+  and flat timing stand at top-route-5's figures. The top still holds engine-route-6's views.
+- Engine: the starting utilization is 55.5% against 54% in the frozen outline (own check
+  only; `runs/engine-route-7.rst`).
 - The review of the merge tree leaves open whether the wire between stages fits inside the
   round robins (review row 31); the review of the one-packet range leaves the 8-cycle bound
   and ceil(N/8) unmet under contention and for pairs outside the walk floor's eight entries
   (rows 17, 33 and 34).
-- The kit-update ECO: scripted (`make eco-engine`, `make eco-top`, `make check-banned`) and
-  run on engine-route-6, where it misses setup by 23.4 ps after its reroute and moves 4
-  cells that its except list does not name (`runs/eco-2.rst`); the top's ECO, the views of
-  the final layouts (`make views`) and release 1.0 are still to come.
+- The kit-update ECO (`make eco-engine`, `make eco-top`, `make check-banned`): the engine's
+  signs off OPEN on engine-route-6 with one routing marker of that layout (`runs/eco-3.rst`);
+  the top's has run only as a dry run on a copy of top-route-5 with planted banned cells.
+  The views of the final layouts (`make views`) and release 1.0 are still to come.
 
 ## Tools
 
