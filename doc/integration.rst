@@ -1,60 +1,99 @@
 Integration notes
 =================
 
-``lre_array`` is a hard macro for ASAP7 of 540.0 by 509.8 um, with routing on M1 to M7,
-power on M8 and M9, and one clock domain per input clock. Inside it are eight copies of the
-hardened partition ``lre_engine``. These notes tell you what you receive, how to connect the
-block, and what you must keep to when you drive it. Ports, formats, registers and reset
-behaviour are in the Interface specification. The floorplan, clocking and budgets are in the
-Design specification. The outline follows the engine's size (164.16 by 155.52 um with its
-margins), so the dimensions and coordinates here move if the engine grows.
+``lre_array`` is a hard macro for ASAP7 of 540.000 by 514.080 um (277,603 um2). It routes
+signals on M1 to M7 and uses M8 and M9 for power only. It holds eight copies of the hardened
+partition ``lre_engine`` (164.16 by 155.52 um each) in a 3 by 3 grid whose north-middle slot
+is taken by the monitor keep-out, with the shared logic in the channels, the bands and the
+hub below the keep-out. The channels between the engines are 11.664 um wide between columns
+and 10.800 um between rows, and the bands along the edges 12.096 um (west and east) and
+12.960 um (south and north). Ports, formats, registers and reset behaviour are in the
+Interface specification. The floorplan, clocking and budgets are derived in the Design
+specification.
 
-The block is not signed off yet. The README holds the status table of targets against
-measured results, and what is still open is listed there.
+A figure measured on a layout names its run. The floorplan figures are those of run
+top-place-34, the placement of the present top. The block is not signed off yet, and the
+section "What is not signed off" below says what is missing.
 
-What you get
-------------
+What you receive
+----------------
 
-Both levels are built by the project's Makefile from its own checkout. You integrate
-``lre_array``; the views of ``lre_engine`` are there for flat timing and for review.
+``make views`` writes the hand-off views of every level into ``build/views/LEVEL``. The
+levels are ``lre_array`` and ``lre_engine`` and their kit update ECO levels
+``lre_array_eco`` and ``lre_engine_eco``, each from its level's final database. You
+integrate ``lre_array``. The views of ``lre_engine`` are there for flat timing and for
+review. Each corner and each mode is written in an OpenROAD session of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 26 14 60
 
-   * - View
-     - ``lre_array``
-     - ``lre_engine``
-   * - GDS
-     - full layout, engines included
-     - partition layout
-   * - LEF
-     - abstract with pins on the west, east and south edges, M1 to M7 blocked, M8 and M9
-       supply straps
-     - abstract with pins on the north edge on M5 and M6 shown as supply straps only
-   * - Liberty
-     - one per corner: SS (0.63 V, 100 C), FF, TT
-     - one per corner
-   * - Netlist
-     - synthesized and final (engines as instances)
-     - synthesized and final
-   * - SPEF
-     - one per corner, top level only
-     - one per corner
-   * - SDC
-     - one per mode: ``func`` and ``shift``
-     - one per mode
-   * - ECO record
-     - level ``lre_array_eco`` and its run record
-     - level ``lre_engine_eco``
+   * - File
+     - Corner or mode
+     - How it is made
+   * - ``DESIGN.gds``
+     -
+     - Copy of the level's final GDS, streamed from its final DEF with the kit's cell
+       layouts. The top's GDS has the engines' GDS merged in. The memories are empty cells,
+       because the kit has no layout for them.
+   * - ``DESIGN.lef``
+     -
+     - Top: an abstract written from the final database in a session of its own, with every
+       layer that the block uses blocked whole apart from the pins. Engine: the abstract of
+       its views stage, with M1 to M4 blocked, M5 blocked apart from a 0.3 um band along the
+       north edge that holds its 489 pins, and M6 carrying only the supply straps, which are
+       its supply pins.
+   * - ``DESIGN.v``
+     -
+     - Copy of the final netlist. The top's netlist holds the engines as instances.
+   * - ``DESIGN_slow.lib``
+     - SS
+     - Timing model of the functional mode, written after the SPEF of the same corner has
+       been extracted and read back. Only that corner's Liberty is loaded, with the
+       engines' models of the same corner at the top. The constraints are read without
+       ``set_driving_cell``, and the derates are removed before the model is written,
+       because the level above drives the ports and derates the arcs itself. The clocks are
+       propagated, so the arcs include the block's own clock insertion.
+   * - ``DESIGN_typical.lib``
+     - TT
+     - As for SS.
+   * - ``DESIGN_fast.lib``
+     - FF
+     - As for SS.
+   * - ``DESIGN_slow.spef``, ``DESIGN_typical.spef``, ``DESIGN_fast.spef``
+     - SS, TT, FF
+     - Extracted in the session of the corner's model with the level's rules: the kit's at
+       ``lre_array`` and ``lre_engine``, the kit update's (M2 to M5 capacitance times 1.12) at
+       the ECO levels. ASAP7 has one set of rules, so the three files of a level hold the
+       same values. The top's SPEF covers the top level only.
+   * - ``DESIGN_func.sdc``, ``DESIGN_shift.sdc``
+     - func, shift
+     - The level's constraints as the slow corner reads them on its SPEF, with the port
+       drivers (``BUFx4_ASAP7_75t_R`` on every input) and loads (5 fF on every output),
+       written back with ``write_sdc``.
 
-``make views`` writes every view of a level into ``build/views/LEVEL``, for ``lre_array``,
-``lre_engine`` and their kit update ECO levels ``lre_array_eco`` and ``lre_engine_eco``.
-Each Liberty view is written in a session with only its own corner loaded, from an SDC
-without driving cells. The SPEF of each corner is extracted in that session with the
-level's rules, the kit's or, at an ECO level, the kit update's. The SDC of each mode is
-written as the slow corner reads it, with the port drivers. The memories have only a
-typical view, so every timing figure that passes through them is an estimate.
+``DESIGN`` is ``lre_array`` or ``lre_engine``. After the kit update, take the views of the
+ECO level, which are extracted at the update's RC. ``make views`` has not been run on the
+final layouts yet. No top of the present design has been routed, and on engine-route-7 only
+the engine's own views stage ran, which writes the models and abstract that the top reads.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Supply, temperature
+     - Judged at it
+   * - SS
+     - 0.63 V, 100 C
+     - setup (36 ps of uncertainty) and hold (8 ps)
+   * - TT
+     - 0.70 V, 25 C
+     - power, static IR drop and clock slew
+   * - FF
+     - 0.77 V, 0 C
+     - hold (8 ps of uncertainty)
+
+Every corner is timed with 5% OCV.
 
 Instantiating the block
 -----------------------
@@ -83,34 +122,90 @@ section "Top level ports".
      .scan_out   (scan_out)
    );
 
-Pins are placed by interface: the ACK stream and the eight sent-record streams on the west
-edge (870 pins), the event stream on the east edge (130), and AXI4-Lite, clocks, resets and
-test ports on the south edge (160). The north edge has no pins. Place the receive parser and
-the send scheduler to the west of the block and the event consumer to the east.
+Pins are placed by interface. Place the receive parser and the send scheduler to the west of
+the block, the event consumer to the east, and the register bus, clocks and test controller
+to the south. Coordinates are from the block's lower-left corner.
 
-Every port is registered inside the block, next to its pin. The external delays that the
-block was built against are the specification's.
+.. list-table:: Pins on the floorplan of run top-place-34
+   :header-rows: 1
+   :widths: 10 40 8 8 34
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position
+   * - West
+     - ACK stream (86), sent streams 0 to 7 (98 each)
+     - 870
+     - M4
+     - Each sent stream in the row of its engine, from stream 0 at the top (y 447.4 to
+       500.8 um) to stream 7 at the bottom (y 13.2 to 64.5 um). The north row holds streams
+       0 and 1 and, below them, the ACK stream (y 345.9 to 392.7 um), level with the hub.
+   * - East
+     - event stream
+     - 130
+     - M4
+     - y 290.4 to 399.6 um
+   * - South
+     - AXI4-Lite (112), three clocks, three resets, ``scan_en``, ``test_mode``,
+       ``scan_in`` and ``scan_out`` (37 each)
+     - 194
+     - M5, M7
+     - ``core_clk`` on M7 at x 270.03 um, under the middle of ``u_engine3``. The other
+       clocks, the resets and the AXI4-Lite port at x 263.1 to 276.9 um. The test ports at
+       x 142.2 to 523.5 um.
+   * - North
+     - none
+     - 0
+     -
+     -
+
+The pins are placed before the scan chains are stitched. The inputs of the top's own chains
+(``scan_in[32]`` to ``scan_in[36]``) therefore stand in the south-west corner, beside the 14
+AXI4-Lite inputs that the block does not read (address bits 1:0, the protection bits and
+``s_axi_wdata[31:28]``).
+
+Port budgets
+------------
+
+Every port is registered inside the block, next to its pin. The external delays are the
+specification's and apply in and out, each stream's ready signal included. They count from
+the mean clock arrival at the block's port registers of that clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Clock
-     - Delay outside the block, in and out
+     - Delay outside the block
+     - Left inside
    * - ACK stream
      - ``core_clk``
      - 540 ps
+     - 628.7 ps
    * - Sent records
      - ``core_clk``
      - 480 ps
+     - 688.7 ps
    * - Events
      - ``core_clk``
      - 600 ps
+     - 568.7 ps
    * - AXI4-Lite
      - ``cfg_clk``
      - 1,325 ps
+     - 1,048.4 ps
 
-The budgets include each stream's ready signal.
+The inside figure is the period less the external delay and the 36 ps of setup uncertainty.
+The minimum external delay is 0 on every port. In the shift mode the scan ports, and the
+resets that scan then drives, get 45% of the 10,000 ps period in and out. Outside the shift
+mode only the hold of ``scan_in`` and ``scan_out`` is timed.
+
+The port registers of each clock must lie within 5% of the period of their mean clock
+arrival (60.2 ps for ``core_clk``). The engine meets it with 15.4 ps (run engine-route-7).
+The top does not yet: its last finished layout spread its ``core_clk`` port registers over
+107.6 ps (run top-route-5).
 
 Clocks
 ------
@@ -125,27 +220,50 @@ Clocks
      - 830.08 MHz (1,204.7 ps)
      - the reference
    * - ``cfg_clk``
-     - 415.04 MHz
-     - ``core_clk`` divided by 2 in your clock unit, every rising edge aligned with a rising
-       edge of ``core_clk``
+     - 415.04 MHz (2,409.4 ps)
+     - ``core_clk`` divided by 2 in your clock unit, in phase with it at the block's pins
    * - ``time_clk``
      - 156.25 MHz (6,400 ps)
-     - any phase; asynchronous to both
+     - any phase, asynchronous to both
 
-Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous, with 36 ps of setup
-and 8 ps of hold uncertainty. The skew between the two clocks at the block's pins must stay
-within that uncertainty, so route them from the divider as a matched pair. ``time_clk``
-crosses into the core only through a Gray-coded count and synchronizers. In scan shift every
-clock runs at 100 MHz. Every clock must run while its reset is asserted.
+``cfg_clk`` enters on a pin of its own. The constraints create it on that pin with twice the
+period of ``core_clk`` and the same rising edge, so every rising edge of ``cfg_clk`` at the
+pin coincides with a rising edge of ``core_clk`` at its pin. Paths between the two are timed
+as synchronous with one ``core_clk`` period, and the block balances its ``cfg_clk`` tree to
+the ``core_clk`` registers that it exchanges data with. Any skew between the two pins is not
+in the constraints and comes out of the 36 ps of setup and 8 ps of hold uncertainty, so
+route the two clocks from the divider as a matched pair.
+
+``time_clk`` crosses into the core only through a Gray-coded count and synchronizers. In the
+shift mode every clock runs at 100 MHz. Every clock must run while its reset is asserted.
 
 Reset sequencing
 ----------------
 
 The three resets are active low and independent. You can assert and release them at any
-time and in any order, without relation to any clock. Hold each one low for at least its
-minimum length (Interface specification, section "Minimum reset lengths"): 4 cycles of its
-own clock, so 25.6 ns for ``time_rst_n``. While a domain is in reset its ports accept no
-transfer.
+time and in any order, without relation to any clock. While a domain is in reset its ports
+accept no transfer. Hold each reset low for at least its minimum length (Interface
+specification, section "Minimum reset lengths").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - At the functional clock
+     - In the shift mode
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - 4.82 ns
+     - 40 ns
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - 9.64 ns
+     - 40 ns
+   * - ``time_rst_n``
+     - 4 ``time_clk`` cycles
+     - 25.6 ns
+     - 40 ns
 
 A start-up sequence that works:
 
@@ -162,103 +280,218 @@ afterwards. A time reset alone costs ``now`` the ticks it misses and changes not
 Sender rules
 ------------
 
-The send scheduler must keep the two rules of the Interface specification, section "Sender
-rules". Within one space, packet numbers go up. No packet is sent 32 or more above an older
-packet of its space that is still in flight, and a packet number may be skipped only when
-its slot holds another space's packet. When a slot is taken by a packet that the scheduler
-has given up on (after its own probe timeout, for example), it sends a RETIRE command for
-that packet before the new one.
+The send scheduler must keep the three rules of the Interface specification, section
+"Sender rules". A scheduler that breaks the third does not corrupt a record. The SEND is
+held at its engine's port until the slot is free, which stalls that engine's sent port, and
+``HELD`` counts it.
 
-A scheduler that breaks rule 2 does not corrupt a record. The SEND is held at its engine's
-port until the slot is free, which stalls that engine's sent port, and ``HELD`` counts it.
+Timing views
+------------
+
+The Liberty models of both levels have no path through a memory, because every port is
+registered. The engine's port registers are clocked at these arrivals from its ``core_clk``
+pin, which the views stage writes for each corner in a session of its own (run
+engine-route-7, 441 port registers, on the final layout with extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+   * - SS
+     - 344.9
+     - 373.4
+     - 356.0
+   * - TT
+     - 260.3
+     - 288.2
+     - 271.7
+   * - FF
+     - 212.7
+     - 239.4
+     - 223.7
+
+The engine's own constraints give the top 602.4 ps, half the period, outside each engine
+port in both directions. ``make flat-timing`` times the top with every engine's netlist and
+parasitics in place of its model. Note that the top's present layouts were built with the
+models of run engine-route-6. Run engine-route-7 laid out the same synthesized netlist again,
+and the top has not yet been built with its models.
 
 Scan
 ----
+
+Shift with ``scan_en`` = 1, ``test_mode`` = 1 and every clock at 100 MHz. ``test_mode``
+bypasses the reset synchronizers, so the reset pins reach the flip-flops without
+synchronization. The core reset still passes its region registers, which are scan
+flip-flops of the top's core chains, so it acts on the first rising edge of ``core_clk``
+after the pin changes. The scan flip-flops of ASAP7 have only an inverted output, so each
+chain inverts at every stage. Every clock gate passes the clock while ``scan_en`` is 1. In
+functional use tie ``scan_en`` and ``test_mode`` to 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Content
-     - Domain
+     - Clock
+     - Flip-flops
    * - 0 to 31
      - chain 4k + c is chain c of ``u_engine<k>``
      - ``core_clk``
+     - 1,918, 1,918, 1,917 and 1,917 for c = 0 to 3 (run engine-route-7)
    * - 32, 33, 36
      - the top's core-domain flip-flops
      - ``core_clk``
+     - 2,404 each (run top-cts-24)
    * - 34
      - the configuration registers
      - ``cfg_clk``
+     - 253 (run top-cts-24)
    * - 35
      - the time count
      - ``time_clk``
+     - 68 (run top-cts-24)
 
-Shift with ``scan_en`` = 1 and ``test_mode`` = 1 and every clock at 100 MHz.
-``test_mode`` bypasses the reset synchronizers, so the reset pins reach the flip-flops
-without synchronization. The core reset still passes its region registers, which are scan
-flip-flops of the top's core chains, so it reaches the core flip-flops one edge after the
-pin. The scan flip-flops of ASAP7 have only an inverted output, so each chain inverts
-at every stage. Every clock gate passes the clock while ``scan_en`` is 1. In functional use
-tie ``scan_en`` and ``test_mode`` to 0.
-
-No chain may exceed 2,500 flip-flops. An engine chain holds about 1,920 (Design
-specification, section "Scan"). The flow stitches them on the built clock tree: the engine of
-run engine-route-4, before the walk floor added 280 flip-flops, has chains of 1,848, 1,848,
-1,847 and 1,847 flip-flops. The top's own core flip-flops (about 7,177 at the synthesis of
-commit 5821040) are cut into three chains of about 2,392. The order of each chain is written
-to the level's ``reports/scan_chains.txt`` in the build folder.
+No chain may exceed 2,500 flip-flops. The flow stitches the chains on the built clock tree
+and writes the order of each chain to the level's ``reports/scan_chains.txt`` in the build
+folder. The shift simulation passes on the engine's four chains of run engine-route-7. On the
+top it last ran on top-route-5, whose core chains held 2,216, 2,216 and 2,215 flip-flops, and
+it has not run on the present design.
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid ends in an M8 and M9
-mesh of 1.6 um straps. Place your bumps, or connect your grid, on the M9 straps at about
-50 um apart for each rail: 11 by 11 points per rail over the outline. The static IR-drop
-limit of 3% per rail is shared as 2.2% for the top's grid and 0.8% inside each engine, so your
-package and bump drop comes on top of it.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid ends in M8 straps of
+1.6 um every 6.4 um and M9 straps of 6.4 um every 25 um for each rail, and the M9 straps
+are the supply pins. The sign-off drop analysis feeds each rail from 110 bumps, 11 columns
+of 10 at 50 um in both directions (``signoff/lre_array.bumps.toml``, written by
+``make bump-sources``). Place your bumps, or connect your grid, over the M9 straps at those
+points:
 
-.. list-table:: Power estimates at 0.7 V
+.. list-table::
    :header-rows: 1
 
-   * - Load
-     - mW
-   * - 72 memories ``fakeram_256x64`` at 1.2 mW
-     - 86.4
-   * - 8 memories ``fakeram7_64x256`` at 2.5 mW
-     - 20.0
-   * - Engine logic, 8 engines
-     - 22.8
-   * - Top logic, buses and clock trunk
-     - 6.0
-   * - Total, about 193 mA
-     - 135.2
+   * - Rail
+     - Bump centres (um)
+   * - ``VDD``
+     - x = 13.4 + 50i, y = 25 + 50j
+   * - ``VSS``
+     - x = 30.4 + 50i, y = 50 + 50j
 
-All of these are estimates. The memory figures are the specification's, and the logic
-figures are derived from switched capacitance. The workload run of the bench gives the
-activity for the measured figure.
+Here i runs from 0 to 10 and j from 0 to 9. The analysis models each bump as its 16 um pad
+over the strap.
+
+The static IR-drop limit of 3% per rail (21 mV at 0.7 V) is shared between the levels,
+because their drops add. Your package and bump drop comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop
+     - Run
+   * - Inside each engine
+     - 0.8%
+     - 0.360%
+     - engine-route-7, sign-off
+   * - Top grid
+     - 2.2%
+     - 3.05% on ``VDD``, 3.07% on ``VSS``
+     - top-route-5, sign-off, on the earlier grid
+   * - Top grid, present
+     - 2.2%
+     - 1.56% on ``VDD``, 1.84% on ``VSS``
+     - top-grid-1, a trial on the floorplan of top-route-5 with each engine at 41.15 mW,
+       not a sign-off run
+
+The sign-off of top-route-5 puts the block at 344.6 mW at TT on the bench's workload,
+counting each engine at its own run's figure, which is about 490 mA on each rail. One engine
+draws 41.55 mW (run engine-route-7), of which the specification's memory estimates make up
+13.3 mW.
 
 Keep-out for the process and thermal monitor
 --------------------------------------------
 
-The north edge has a keep-out for the die's process and thermal monitor, 159.0 by 115.9 um,
-from x = 175.0 to 334.0 um and from y = 385.7 um up to the north edge at 501.6 um, measured
-from the block's lower-left corner. It covers 7% of the outline, and its west edge lies a
-third of the way along the north edge. It holds no cells, and M1 to M7 are blocked for
-routing there. The block's M8 and M9 power mesh crosses it. Place the monitor there and
-bring its wiring in from the north.
+The north edge has a keep-out for the die's process and thermal monitor from x = 180.144 to
+352.080 um and from y = 401.760 um up to the north edge at 514.080 um, 171.936 by 112.320 um
+(floorplan of run top-place-34). It covers 6.96% of the outline. Its west edge lies a third
+of the way along the north edge, on the 0.432 um grid, and its east edge is that of the
+middle engine column. It holds a hard placement blockage and routing blockages on M1 to M7.
+The 3.888 um strip between ``u_engine0`` and the keep-out (x 176.256 to 180.144 um) is
+closed to cells and to signal wires on M2 to M7 as well, and the rows stop 1.08 um short of
+both. Only the M8 and M9 supply straps cross the keep-out (17 M8 and 7 M9 straps of each
+rail on the power grid of top-place-34). Place the monitor there and bring its wiring in
+from the north.
+
+Whether the router keeps out of it shows only on a routed layout. The last finished layout,
+top-route-5, had 16 signal nets in the keep-out (those of ``u_engine0``'s event link and its
+scan connection), and the present design has not been routed to the end.
+
+Figures that are estimates
+--------------------------
+
+The memories (``fakeram_256x64`` and ``fakeram7_64x256``) have only a typical view, which is
+read at every corner. The constraints derate their cell delays by 10%, early and late.
+Every timing figure of a path through a memory is therefore an estimate. That includes the
+engine's sign-off slack (setup +27.0 ps at SS, hold +7.9 ps at FF, run engine-route-7) and
+the slack of the ECO levels. The memories' power is the specification's estimate of 1.2 mW
+per ``fakeram_256x64`` and 2.5 mW per ``fakeram7_64x256``, so the power and the IR drop of
+both levels are estimates too. The top's own sign-off times each engine by its timing model
+and abstract, and only flat timing reads the engines' netlists.
+
+Kit update ECO
+--------------
+
+The kit update bans every SLVT combinational cell of drive strength 1 or below (93 cells) and
+raises M2 to M5 wire capacitance by 12%. It is taken as two levels, ``lre_engine_eco`` and
+``lre_array_eco``, on the frozen final databases, which keep their floorplan, pins, macros
+and clock roots (``make eco-engine``, ``make eco-top``). Each ECO level has its own sign-off
+configuration with the frozen level's limits and a table of what must stay frozen.
+``make check-banned`` reads every level's final netlist against the banned list.
+
+The record of the ECO is kept in the runs eco-engine-1 to eco-engine-5 and eco-top-dry, and
+in the change log that the last round writes to the level's ``reports/eco_changes.txt``. The
+frozen check's except list, ``signoff/lre_engine_eco.except.toml``, is generated from that
+log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Result
+   * - ``lre_engine_eco``
+     - Run eco-engine-5 on the layout of engine-route-6. The engine holds no SLVT cell, so
+       no cell was banned. Against engine-route-6, 14 cells were added, 194 resized (most of
+       them swaps of flavor) and 10 moved, and none removed. At the new RC, setup is +21.2 ps
+       at SS and hold +8.0 ps at FF. SIGNOFF OPEN, with 29 checks passed and one routing
+       marker that engine-route-6 already had (M3 spacing at the context memory's north-east
+       corner). The ECO has not run on engine-route-7.
+   * - ``lre_array_eco``
+     - Not run, since there is no routed top of the present design. A dry run on a copy of
+       top-route-5 with 20 cells moved onto banned SLVT twins replaced all 20.
 
 What is not signed off
 ----------------------
 
-The block is not signed off. Until one run of ``make signoff`` gives SIGNOFF PASS at every
-level, ECO levels included, and the project's own scripts pass, every figure in these notes
-is a target or an estimate. The open items at this point:
+The block is signed off when one run of ``make signoff`` gives SIGNOFF PASS at every level,
+ECO levels included, and the project's own checks pass. That has not happened. Each miss is
+listed with its figure in ``signoff/pending``, and the README keeps the table of targets
+against measured results (section "Targets and measured results").
 
-- the engine's layout of the RTL with the walk floor (design review, row 17), which adds
-  about 2,700 cells to the routed engine's 38,444 and has not been placed;
-- the engine's routing, DRC and LVS, and the top's routing, GDS and sign-off run;
-- timing at both levels (the README's table);
-- every timing figure that rests on the typical-only memory views.
-
-The README keeps the current status table.
+- ``lre_engine`` gives SIGNOFF PASS on run engine-route-7. The project's own utilization
+  check fails on it (55.5% against 54%), since the outline is pinned and the netlist grew
+  after freeze.
+- ``lre_array`` is not signed off. Its present floorplan, grid and clock reached the route
+  stage's global routes at -139.6 ps of setup and -4.8 ps of hold (run top-grt-23). Their
+  first detailed route (run top-route-6) left 208,767 violations after one pass and was
+  stopped. Its sign-off figures still come from top-route-5, an earlier grid and clock:
+  setup -300.9 ps at SS, hold -47.3 ps at FF, 10,066 router violations, 681 LVS shorts,
+  and flat timing at -300.9 ps of setup and -32.0 ps of hold.
+- The top's ECO (``lre_array_eco``) has not run, and the engine's ECO signs off OPEN on the
+  older engine layout (see the table above).
+- The hand-off views of the final layouts have not been written, and release 1.0 has not
+  been made.
