@@ -52,8 +52,8 @@ review. Each corner and each mode is written in an OpenROAD session of its own.
        been extracted and read back. Only that corner's Liberty is loaded, with the
        engines' models of the same corner at the top. The constraints are read without
        ``set_driving_cell``, and the derates are removed before the model is written,
-       because the level above drives the ports and derates the arcs itself. The clocks are
-       propagated, so the arcs include the block's own clock insertion.
+       because the level above drives the ports and derates the arcs itself. The arcs include
+       the block's own clock insertion, since the clocks are propagated.
    * - ``DESIGN_typical.lib``
      - TT
      - As for SS.
@@ -231,8 +231,8 @@ period of ``core_clk`` and the same rising edge, so every rising edge of ``cfg_c
 pin coincides with a rising edge of ``core_clk`` at its pin. Paths between the two are timed
 as synchronous with one ``core_clk`` period, and the block balances its ``cfg_clk`` tree to
 the ``core_clk`` registers that it exchanges data with. Any skew between the two pins is not
-in the constraints and comes out of the 36 ps of setup and 8 ps of hold uncertainty, so
-route the two clocks from the divider as a matched pair.
+in the constraints and comes out of the 36 ps of setup and 8 ps of hold uncertainty. Route
+the two clocks from the divider as a matched pair to keep it small.
 
 ``time_clk`` crosses into the core only through a Gray-coded count and synchronizers. In the
 shift mode every clock runs at 100 MHz. Every clock must run while its reset is asserted.
@@ -438,9 +438,9 @@ read at every corner. The constraints derate their cell delays by 10%, early and
 Every timing figure of a path through a memory is therefore an estimate. That includes the
 engine's sign-off slack (setup +27.0 ps at SS, hold +7.9 ps at FF, run engine-route-7) and
 the slack of the ECO levels. The memories' power is the specification's estimate of 1.2 mW
-per ``fakeram_256x64`` and 2.5 mW per ``fakeram7_64x256``, so the power and the IR drop of
-both levels are estimates too. The top's own sign-off times each engine by its timing model
-and abstract, and only flat timing reads the engines' netlists.
+per ``fakeram_256x64`` and 2.5 mW per ``fakeram7_64x256``, and the power and the IR drop of
+both levels are therefore estimates too. The top's own sign-off times each engine by its
+timing model and abstract, and only flat timing reads the engines' netlists.
 
 Kit update ECO
 --------------
@@ -464,12 +464,12 @@ log.
    * - Level
      - Result
    * - ``lre_engine_eco``
-     - Run eco-engine-5 on the layout of engine-route-6. The engine holds no SLVT cell, so
-       no cell was banned. Against engine-route-6, 14 cells were added, 194 resized (most of
-       them swaps of flavor) and 10 moved, and none removed. At the new RC, setup is +21.2 ps
-       at SS and hold +8.0 ps at FF. SIGNOFF OPEN, with 29 checks passed and one routing
-       marker that engine-route-6 already had (M3 spacing at the context memory's north-east
-       corner). The ECO has not run on engine-route-7.
+     - Run eco-engine-5 on the layout of engine-route-6. No cell was banned, because the
+       engine holds no SLVT cell. Against engine-route-6, 14 cells were added, 194 resized
+       (most of them swaps of flavor) and 10 moved, and none removed. At the new RC, setup
+       is +21.2 ps at SS and hold +8.0 ps at FF. SIGNOFF OPEN, with 29 checks passed and
+       one routing marker that engine-route-6 already had (M3 spacing at the context
+       memory's north-east corner). The ECO has not run on engine-route-7.
    * - ``lre_array_eco``
      - Not run, since there is no routed top of the present design. A dry run on a copy of
        top-route-5 with 20 cells moved onto banned SLVT twins replaced all 20.
