@@ -141,7 +141,37 @@ minutes on 10 threads and ended with 208,767 violations, five times top-route-5'
 M6 carried 296,259 um of wire against 154,964 um on top-route-5, as the router's capacity now
 allows, but the violations rose on every layer, M7 (30 on top-route-5) and the cut layers
 among them. The run was stopped in its second pass, since five passes would not have ended
-in the session.
+in the session. It was then run again for one pass alone (``DROUTE_END_ITER=0``), which
+gave the same count and wrote the router's report (62,890 markers with their places):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Markers
+   * - The corner where the channel west of the hub meets the closed strip and
+       ``u_engine0``'s east edge (x 174 to 182 um, y 396 to 410 um)
+     - 36,472
+   * - Rest of the hub
+     - 9,961
+   * - Channel below the hub and the north row
+     - 9,802
+   * - Channel west of the hub, further south
+     - 3,882
+   * - Everything else
+     - 2,773
+
+At that corner the route stage's repair had legalized 297 long-wire buffers (``wire*``) into
+an area of 18 by 12 um (x 174 to 192 um, y 390 to 402 um), among 418 cells. They drive the
+buses from the hub to the registers in the north band west of the keep-out (for example
+``wire13167`` to ``range_data[70]_reg`` at x 42 um, y 504 um) over ``u_engine0`` on M6 and
+M7, so each of them climbs from M1 to M6 or M7 beside the others; 20 such nets carry about
+1,500 markers each (shorts and cut spacing on V3 to V6, end-of-line keep-outs on M6 and
+M7). The global router had shown the corner as one of its few congested spots (226 of
+overflow in one gcell). The next layout has to spread these buffers along the channel, for
+example by letting repair buffer these buses where they leave the hub and by keeping the
+channel's north end free of cells, and then route again. The other 26,418 markers lie mostly
+in the hub and the channel below it.
 
 Counters' read register
 -----------------------
