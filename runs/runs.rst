@@ -832,7 +832,7 @@ global router's; DRC is the detailed router's count.
      -
      -
      -
-     - 208,767 after the first pass
+     - 208,767 after the first pass (62,890 markers in the report, 36,472 at one corner)
      -
      - ``top-capacity-1.rst``
    * - top-place-35 / top-cts-25 / top-grt-24
