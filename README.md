@@ -94,7 +94,7 @@ at run time and never copied here.
 | `make synth-top`, `make place-top`, `make gds-top` | The same for `lre_array` |
 | `make eco-engine`, `make eco-top` | Kit-update ECO of each level on its frozen final database |
 | `make check-floorplan`, `make check-final-engine`, `make check-final-top` | Floorplan and scan targets of the placed levels; SLVT share, port-register clock skew, keep-out and channels of the final layouts |
-| `make check-banned` | No level holds a cell that the kit update bans |
+| `make check-banned`, `make check-kit-eco` | No level holds a cell that the kit update bans; the kit update's files (don't-use list, SLVT Liberty without the banned cells, scaled rules) match the kit |
 | `make views` | Hand-off views of every level into `build/views/LEVEL`: GDS, LEF abstract, netlist, Liberty and SPEF at SS, TT and FF (one session a corner), SDC of each mode |
 | `make flat-timing` | Flat timing of the top with every engine's netlist and parasitics |
 | `make scan-shift-engine`, `make scan-shift-top`, `make four-state-engine`, `make four-state-top` | Shift through every scan chain; no control output unknown after reset |
