@@ -91,7 +91,14 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
 if {[info exists droute_end_iter]} {
   lappend options -droute_end_iter $droute_end_iter
 }
-detailed_route -output_drc $build_dir/reports/eco_route_drc_$round.rpt -verbose 1 {*}$options
+# A round that changed no net leaves the layout as the round before left it, and the
+# router stops on an empty guide set (DRT-0626), so its violations are carried over
+if {[dict size $routed] > 0} {
+  detailed_route -output_drc $build_dir/reports/eco_route_drc_$round.rpt -verbose 1 {*}$options
+} else {
+  file copy -force $build_dir/reports/eco_route_drc_[expr {$round - 1}].rpt $build_dir/reports/eco_route_drc_$round.rpt
+  puts "eco_route: no net changed in round $round, the router's report of round [expr {$round - 1}] carried over"
+}
 set_thread_count $thread_count
 set channel [open $build_dir/reports/eco_route_drc_$round.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
