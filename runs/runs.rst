@@ -794,3 +794,13 @@ global router's; DRC is the detailed router's count.
      -
      - 34,784 cells, 7,533 flip-flops at synthesis
      - ``keep-frame-end.rst``
+   * - eco-engine-6
+     - ``lre_engine_eco``
+     - kit update ECO on engine-route-7, three rounds (the third changed nothing), GDS, views, sign-off
+     - -9.5 at the new RC before repair; +19.6 final; +19.6 in sign-off
+     - 0 final
+     - +6.9 final; +9.4 in sign-off
+     -
+     - 0
+     - 8 cells added, 25 resized, 4 moved
+     - ``eco-4.rst``
