@@ -1877,6 +1877,11 @@ spacing between ``u_s7``'s gated clock net and the context memory's north-east c
 ECO added 14 cells, resized 194 (most of them flavor swaps) and moved 10, which the
 generated except list names.
 
+On the engine's signed-off layout, engine-route-7, the same stages (run eco-engine-6,
+``runs/eco-4.rst``) took setup from -9.5 ps at the new RC to +19.6 ps, with hold at +9.4 ps
+and no router violation. The third round found nothing to swap. The ECO added 8 cells,
+resized 25 (16 of them flavor swaps) and moved 4, and its sign-off reads SIGNOFF PASS.
+
 The top's ECO has not run on a routed top of the current floorplan. A dry run on a copy of
 top-route-5, with 20 cells moved onto their banned SLVT twins, replaced all 20 by their LVT
 twins, and its repair placed 674 SLVT cells, none of them banned. The top's sign-off corners
