@@ -452,7 +452,7 @@ and clock roots (``make eco-engine``, ``make eco-top``). Each ECO level has its 
 configuration with the frozen level's limits and a table of what must stay frozen.
 ``make check-banned`` reads every level's final netlist against the banned list.
 
-The record of the ECO is kept in the runs eco-engine-1 to eco-engine-5 and eco-top-dry, and
+The record of the ECO is kept in the runs eco-engine-1 to eco-engine-6 and eco-top-dry, and
 in the change log that the last round writes to the level's ``reports/eco_changes.txt``. The
 frozen check's except list, ``signoff/lre_engine_eco.except.toml``, is generated from that
 log.
@@ -464,12 +464,11 @@ log.
    * - Level
      - Result
    * - ``lre_engine_eco``
-     - Run eco-engine-5 on the layout of engine-route-6. No cell was banned, because the
-       engine holds no SLVT cell. Against engine-route-6, 14 cells were added, 194 resized
-       (most of them swaps of flavor) and 10 moved, and none removed. At the new RC, setup
-       is +21.2 ps at SS and hold +8.0 ps at FF. SIGNOFF OPEN, with 29 checks passed and
-       one routing marker that engine-route-6 already had (M3 spacing at the context
-       memory's north-east corner). The ECO has not run on engine-route-7.
+     - Run eco-engine-6 on the layout of engine-route-7. No cell was banned, because the
+       engine holds no SLVT cell. Against engine-route-7, 8 cells were added, 25 resized
+       (16 of them swaps of flavor) and 4 moved, and none removed. At the new RC, setup is
+       +19.6 ps at SS and hold +9.4 ps at FF, with no router violation. SIGNOFF PASS, with
+       30 checks passed.
    * - ``lre_array_eco``
      - Not run, since there is no routed top of the present design. A dry run on a copy of
        top-route-5 with 20 cells moved onto banned SLVT twins replaced all 20.
@@ -491,7 +490,7 @@ against measured results (section "Targets and measured results").
   stopped. Its sign-off figures still come from top-route-5, an earlier grid and clock:
   setup -300.9 ps at SS, hold -47.3 ps at FF, 10,066 router violations, 681 LVS shorts,
   and flat timing at -300.9 ps of setup and -32.0 ps of hold.
-- The top's ECO (``lre_array_eco``) has not run, and the engine's ECO signs off OPEN on the
-  older engine layout (see the table above).
+- The top's ECO (``lre_array_eco``) has not run. The engine's ECO gives SIGNOFF PASS on
+  engine-route-7 (see the table above).
 - The hand-off views of the final layouts have not been written, and release 1.0 has not
   been made.

@@ -22,9 +22,8 @@ placement were redesigned, and the global router now sees the tracks over the en
 (`runs/top-capacity-1.rst`), but the first detailed route of that design ended its first
 pass with 208,767 violations and was stopped, so its sign-off figures below still come from
 its last finished layout, top-route-5 (RTL 0057a81). Every miss is listed in
-`signoff/pending` with its figure. The engine's kit-update ECO signs off OPEN on one routing
-marker that its frozen layout (engine-route-6) already had; the top's ECO and release 1.0
-have not been made.
+`signoff/pending` with its figure. The engine's kit-update ECO on engine-route-7 gives SIGNOFF
+PASS; the top's ECO and release 1.0 have not been made.
 
 ## Targets and measured results
 
@@ -49,7 +48,7 @@ have not been made.
 | SLVT share of cells | at most 35% | engine 0%; top 0% on top-route-5, 2% after the tree with SLVT open to repair | engine-route-7; top-route-5; top-grt-20 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps, hold -32.0 ps at FF | top-route-5 |
-| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` OPEN on top-route-5; `lre_engine_eco` OPEN on engine-route-6's database (setup +21.2 ps and hold +8.0 ps at the kit update's RC, no banned cell, frozen on its generated except list, one inherited routing marker); `lre_array_eco` not run | engine-route-7, f623563; top-route-5; eco-engine-5 (`runs/eco-3.rst`) |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` OPEN on top-route-5; `lre_engine_eco` PASS on engine-route-7's database (setup +19.6 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array_eco` not run | engine-route-7, f623563; top-route-5; eco-engine-6, 8f7b4c0 (`runs/eco-4.rst`) |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
 holds the recorded sign-off figures.
@@ -72,8 +71,8 @@ Each open item has its row in `signoff/pending` or in the review table
   and ceil(N/8) unmet under contention and for pairs outside the walk floor's eight entries
   (rows 17, 33 and 34).
 - The kit-update ECO (`make eco-engine`, `make eco-top`, `make check-banned`): the engine's
-  signs off OPEN on engine-route-6 with one routing marker of that layout (`runs/eco-3.rst`);
-  the top's has run only as a dry run on a copy of top-route-5 with planted banned cells.
+  signs off PASS on engine-route-7 (`runs/eco-4.rst`); the top's has run only as a dry run
+  on a copy of top-route-5 with planted banned cells.
   The views of the final layouts (`make views`) and release 1.0 are still to come.
 
 ## Tools
