@@ -32,8 +32,8 @@ PASS; the top's ECO and release 1.0 have not been made.
 | ACK ranges retired per 1,000 cycles | at least 750 | 1,000 | bench, 1cd8fd2 |
 | One-packet frames of one connection per 1,000 cycles | 333 (one per walk step of the decoder's rate) | 333 at spacings 1 to 3 when the pair's walk floor is held; 4 cycles a range for a pair outside the last eight (`make test-context-bound` fails) | one-cycle-range, range-review, 1cd8fd2 |
 | Second frame sees the first one-cycle range's context | within 8 cycles | 8 cycles when nothing else holds a bank or port; 9 to 12 cycles in 4 of 11 contended cases | range-review, 1cd8fd2 |
-| Bench runs, coverage (lines / branches) | all pass; 90% / 90% | top 17 of 17 items, 99.29% / 98.57%; engine 15 of 15, 100% / 99.10% | CI rehearsal of 0824d25 |
-| Mutants caught, all / control | 85% / 70% | top 27 of 30 / 20 of 20 (three long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20 | CI rehearsal of 0824d25 |
+| Bench runs, coverage (lines / branches) | all pass; 90% / 90% | top 17 of 17 items, 99.29% / 98.57%; engine 15 of 15, 100% / 99.10% | CI rehearsal of fcc9308 |
+| Mutants caught, all / control | 85% / 70% | top 27 of 30 / 20 of 20 (three long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20 | CI rehearsal of fcc9308 |
 | Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 41,104 synthesized, 44,801 placed and routed; top 34,784 synthesized with the shortened decoder and the keep fix | engine-route-7; keep-frame-end |
 | Outlines (frozen) | engine at most 25,600 um2; top at most 278,000 um2 | engine 25,530.2 um2, pinned in its floorplan; top 277,603 um2 | engine-route-5; top-route-5 |
 | Engine starting utilization | 54% | 55.5% in the outline frozen at 54.4%, with the walk floor's cells (`make check-final-engine` fails on it) | engine-route-7 |
