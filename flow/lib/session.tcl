@@ -135,6 +135,38 @@ proc restore_moved_obstructions {} {
   }
 }
 
+# Cut every row that overlaps the box x1 y1 x2 y2 (database units) into the parts
+# west of x1 and east of x2, the east part starting on the row's site grid; returns
+# the number of rows cut
+proc cut_rows {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    lassign [$row getOrigin] row_x row_y
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $row_x) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $site_width
+    }
+    set east_x [expr {$row_x + $site_width * int(ceil(double($x2 - $row_x) / $site_width))}]
+    set east_sites [expr {($row_end - $east_x) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $site_width
+    }
+    incr count
+  }
+  return $count
+}
+
 # Read the views of a level: LEF, unless a database holds them, and Liberty
 # of the corners ss and ff, or of one corner alone
 proc read_views {with_lef {corners {ss ff}}} {

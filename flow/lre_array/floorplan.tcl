@@ -94,28 +94,7 @@ lassign $keepout_box keepout_x1 keepout_y1 keepout_x2 keepout_y2
 set keepout_x1 [expr {min($keepout_x1, $strip_west) - $row_halo}]
 set keepout_y1 [expr {$keepout_y1 - $row_halo}]
 set keepout_x2 [expr {$keepout_x2 + $row_halo}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y1 || [$box xMax] <= $keepout_x1 || [$box xMin] >= $keepout_x2} {
-    continue
-  }
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  set name [$row getName]
-  set orientation [$row getOrient]
-  lassign [$row getOrigin] row_x row_y
-  set row_end [$box xMax]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($keepout_x1 - $row_x) / $site_width}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $site_width
-  }
-  set east_x [expr {$site_width * int(ceil(double($keepout_x2) / $site_width))}]
-  set east_sites [expr {($row_end - $east_x) / $site_width}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $site_width
-  }
-}
+cut_rows $keepout_x1 $keepout_y1 $keepout_x2 [[$block getDieArea] yMax]
 
 # The hub and the south band are not fenced: with the hub's and the band's
 # registers in inclusive regions, global placement diverged and left a sixth of

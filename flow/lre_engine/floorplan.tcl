@@ -103,30 +103,7 @@ set clearance [expr {round(2.16 * $units)}]
 set cut_x1 [expr {[$context_box xMax] - round(5.4 * $units)}]
 set cut_x2 [expr {[$context_box xMax] + $clearance}]
 set cut_y2 [expr {[$context_box yMax] + $clearance}]
-set cut_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $cut_y2 || [$box xMax] <= $cut_x1 || [$box xMin] >= $cut_x2} {
-    continue
-  }
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  set name [$row getName]
-  set orientation [$row getOrient]
-  lassign [$row getOrigin] row_x row_y
-  set row_end [$box xMax]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($cut_x1 - $row_x) / $site_width}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $site_width
-  }
-  set east_x [expr {$row_x + $site_width * int(ceil(double($cut_x2 - $row_x) / $site_width))}]
-  set east_sites [expr {($row_end - $east_x) / $site_width}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $site_width
-  }
-  incr cut_rows
-}
+set cut_rows [cut_rows $cut_x1 [[$block getDieArea] yMin] $cut_x2 $cut_y2]
 puts "floorplan: $cut_rows rows cut clear of the context memory's pin edge and corner"
 
 # Taps, with rows kept clear of each memory's halo
