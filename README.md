@@ -61,7 +61,9 @@ Each open item has its row in `signoff/pending` or in the review table
 - The top's present design (merge tree, grid, clock, merge placement, and the engines' M5
   obstruction as its own blockages) reaches global route with 2,470 congested gcells and
   -139.6 ps after the route stage; its first detailed route left 208,767 violations on every
-  layer from M2 to M7 after one pass and was stopped (`runs/top-capacity-1.rst`). Top
+  layer from M2 to M7 after one pass and was stopped; more than half of its reported markers
+  lie at one corner of the west channel, where repair piled 297 long-wire buffers of the north
+  band's buses into 18 by 12 um (`runs/top-capacity-1.rst`). Top
   routing, DRC, LVS, timing, clock slew and port-register skew, IR drop with the new grid,
   and flat timing stand at top-route-5's figures. The top still holds engine-route-6's views.
 - Engine: the starting utilization is 55.5% against 54% in the frozen outline (own check
