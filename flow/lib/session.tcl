@@ -452,6 +452,20 @@ proc restore_blockages {boxes} {
   }
 }
 
+# Whether a point lies inside the core and outside every box
+proc point_free {x y core boxes} {
+  if {$x <= [$core xMin] || $x >= [$core xMax] || $y <= [$core yMin] || $y >= [$core yMax]} {
+    return 0
+  }
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Move every movable cell that lies over a block, a memory or a hard placement
 # blockage to just outside its nearest edge. Repair and the tree builder put
 # buffers on long wires over the engines, where no row lies, and the detailed
@@ -497,22 +511,24 @@ proc move_off_blocks {halo_um} {
       if {$x2 + $halo < [$core xMax]} { lappend exits [list [expr {$x2 - $cx}] [expr {$x2 + $halo}] $y [expr {$x2 + $depth}] $cy] }
       if {$y1 - $halo > [$core yMin]} { lappend exits [list [expr {$cy - $y1}] $x [expr {$y1 - $halo - [$master getHeight]}] $cx [expr {$y1 - $depth}]] }
       if {$y2 + $halo < [$core yMax]} { lappend exits [list [expr {$y2 - $cy}] $x [expr {$y2 + $halo}] $cx [expr {$y2 + $depth}]] }
+      # An exit whose landing place lies in another box is taken last: cells over
+      # u_engine0's north part went east into the closed strip beside the keep-out,
+      # and the legalizer piled 228 of them at the strip's south end (top-place-34)
       set roomy {}
+      set landing {}
       foreach exit $exits {
-        lassign $exit - - - px py
-        set free [expr {$px > [$core xMin] && $px < [$core xMax] && $py > [$core yMin] && $py < [$core yMax]}]
-        foreach other $boxes {
-          lassign $other ox1 oy1 ox2 oy2
-          if {$px > $ox1 && $px < $ox2 && $py > $oy1 && $py < $oy2} {
-            set free 0
+        lassign $exit - lx ly px py
+        if {[point_free [expr {$lx + [$master getWidth] / 2}] [expr {$ly + [$master getHeight] / 2}] $core $boxes]} {
+          lappend landing $exit
+          if {[point_free $px $py $core $boxes]} {
+            lappend roomy $exit
           }
-        }
-        if {$free} {
-          lappend roomy $exit
         }
       }
       if {[llength $roomy]} {
         set exits $roomy
+      } elseif {[llength $landing]} {
+        set exits $landing
       }
       lassign [lindex [lsort -integer -index 0 $exits] 0] distance new_x new_y
       $inst setLocation $new_x $new_y
