@@ -167,6 +167,24 @@ proc cut_rows {x1 y1 x2 y2} {
   return $count
 }
 
+# Give the routers the level's layers and the global router its reserved shares,
+# which routability-driven placement reads too, and return the global router's options
+proc router_layers {} {
+  global route_layers signal_layers clock_layers route_adjustments grt_congestion_iterations
+  if {![info exists route_layers]} {
+    set route_layers $signal_layers
+  }
+  set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+  foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  set options {}
+  if {[info exists grt_congestion_iterations]} {
+    lappend options -congestion_iterations $grt_congestion_iterations
+  }
+  return $options
+}
+
 # Read the views of a level: LEF, unless a database holds them, and Liberty
 # of the corners ss and ff, or of one corner alone
 proc read_views {with_lef {corners {ss ff}}} {

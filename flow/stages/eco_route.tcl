@@ -55,17 +55,7 @@ foreach pin [read_names $build_dir/reports/eco_access_$round.txt] {
 # Route globally, so that the changed nets' guides see the congestion of the
 # rest. The route writes no congestion report: given a file, an incremental
 # route wrote its report under a garbled name in the working folder.
-if {![info exists route_layers]} {
-  set route_layers $signal_layers
-}
-set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-set grt_options {}
-if {[info exists grt_congestion_iterations]} {
-  lappend grt_options -congestion_iterations $grt_congestion_iterations
-}
+set grt_options [router_layers]
 global_route -allow_congestion {*}$grt_options
 
 # Every other net keeps its wires and loses its guides, so that the detailed

@@ -12,13 +12,7 @@ check_constraints $build_dir/reports/4_place_check_setup.txt
 
 # Give the placer the router's layers and their reserved shares, which
 # routability-driven placement reads
-if {![info exists route_layers]} {
-  set route_layers $signal_layers
-}
-set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
+router_layers
 apply_padding
 set padding [expr {[info exists place_padding] ? $place_padding : 0}]
 

@@ -12,17 +12,7 @@ prepare_timing
 
 # Global route on the level's layers,
 # leaving a share of each layer for the detailed router
-if {![info exists route_layers]} {
-  set route_layers $signal_layers
-}
-set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-set grt_options {}
-if {[info exists grt_congestion_iterations]} {
-  lappend grt_options -congestion_iterations $grt_congestion_iterations
-}
+set grt_options [router_layers]
 global_route -allow_congestion {*}$grt_options -congestion_report_file $build_dir/reports/5_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_grt
