@@ -103,6 +103,10 @@ set grt_congestion_iterations 1
 # delay cells instead (runs/top-route-3.rst)
 set route_repair_setup 1
 set route_repair_hold 0
+# A second setup repair after legalization: repair on the global routes of
+# top-cts-26 reached +10.2 ps, and legalization, which moved 155 new cells off the
+# engines, and the incremental route left -263.9 ps (top-grt-25)
+set route_setup_rounds 2
 # Repeat long wires on the global routes: the event valid of u_engine0 reached the
 # merge over one wire of 81 fF, 634 ps with 234 ps of slew, which no slew limit
 # flagged (-519.4 ps after the tree, top-cts-8)

@@ -64,6 +64,18 @@ check_placement -verbose
 global_route -end_incremental -allow_congestion {*}$grt_options -congestion_report_file $build_dir/reports/5_grt_repair_congestion.rpt
 estimate_parasitics -global_routing
 
+# A level may repair setup again on the routes of the legalized cells, as often as
+# it asks: legalization moves the buffers that repair put over a block to its edge
+for {set round 2} {[info exists route_setup_rounds] && $round <= $route_setup_rounds} {incr round} {
+  report_stage 5_grt_round_$round
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  global_route -start_incremental
+  legalize
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion {*}$grt_options
+  estimate_parasitics -global_routing
+}
+
 # Level's own corrections on the global routes, each followed by its own
 # incremental route; ahead of repair_design they left it without parasitics (EST-0104)
 if {[info exists post_global_route_tcl]} {
