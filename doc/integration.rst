@@ -204,8 +204,8 @@ mode only the hold of ``scan_in`` and ``scan_out`` is timed.
 
 The port registers of each clock must lie within 5% of the period of their mean clock
 arrival (60.2 ps for ``core_clk``). The engine meets it with 15.4 ps (run engine-route-7).
-The top does not yet: its last finished layout spread its ``core_clk`` port registers over
-107.6 ps (run top-route-5).
+The top does not yet: its present layout spreads its ``core_clk`` port registers over
+127.1 ps at SS in sign-off (run top-route-8, a route of one pass).
 
 Clocks
 ------
@@ -399,13 +399,12 @@ because their drops add. Your package and bump drop comes on top of it.
      - engine-route-7, sign-off
    * - Top grid
      - 2.2%
+     - 1.57% on ``VDD``, 1.82% on ``VSS``
+     - top-route-8, sign-off, each engine at engine-route-7's power
+   * - Top grid, earlier
+     - 2.2%
      - 3.05% on ``VDD``, 3.07% on ``VSS``
      - top-route-5, sign-off, on the earlier grid
-   * - Top grid, present
-     - 2.2%
-     - 1.56% on ``VDD``, 1.84% on ``VSS``
-     - top-grid-1, a trial on the floorplan of top-route-5 with each engine at 41.15 mW,
-       not a sign-off run
 
 The sign-off of top-route-5 puts the block at 344.6 mW at TT on the bench's workload,
 counting each engine at its own run's figure, which is about 490 mA on each rail. One engine
@@ -426,9 +425,10 @@ both. Only the M8 and M9 supply straps cross the keep-out (17 M8 and 7 M9 straps
 rail on the power grid of top-place-34). Place the monitor there and bring its wiring in
 from the north.
 
-Whether the router keeps out of it shows only on a routed layout. The last finished layout,
-top-route-5, had 16 signal nets in the keep-out (those of ``u_engine0``'s event link and its
-scan connection), and the present design has not been routed to the end.
+Whether the router keeps out of it shows only on a routed layout. top-route-5 had 16 signal
+nets in the keep-out (those of ``u_engine0``'s event link and its scan connection); the
+present design's route of one pass, top-route-8, has 9, where that pass broke through the
+keep-out's blockages, and has not been routed to the end.
 
 Figures that are estimates
 --------------------------
@@ -484,13 +484,14 @@ against measured results (section "Targets and measured results").
 - ``lre_engine`` gives SIGNOFF PASS on run engine-route-7. The project's own utilization
   check fails on it (55.5% against 54%), since the outline is pinned and the netlist grew
   after freeze.
-- ``lre_array`` is not signed off. Its present floorplan, grid and clock reached the route
-  stage's global routes at -139.6 ps of setup and -4.8 ps of hold (run top-grt-23). Their
-  first detailed route (run top-route-6) left 208,767 violations after one pass and was
-  stopped. Its sign-off figures still come from top-route-5, an earlier grid and clock:
-  setup -300.9 ps at SS, hold -47.3 ps at FF, 10,066 router violations, 681 LVS shorts,
-  and flat timing at -300.9 ps of setup and -32.0 ps of hold.
-- The top's ECO (``lre_array_eco``) has not run. The engine's ECO gives SIGNOFF PASS on
-  engine-route-7 (see the table above).
+- ``lre_array`` is not signed off. Its present floorplan, grid and clock, with the views of
+  engine-route-7, reached the route stage's end at -51.9 ps of setup (run top-grt-27). One
+  detailed-route pass (run top-route-8) left 163,202 violations, half of its markers at one
+  corner of the keep-out; sign-off on that layout reads setup -114.3 ps at SS, hold met in
+  both modes, IR drop 1.57% and 1.82%, port-register spread 127.1 ps, clock slew 218.2 ps
+  at TT and 1,439 LVS shorts, and flat timing -114.3 ps of setup and -6.9 ps of hold at FF.
+- The top's ECO (``lre_array_eco``) ran its start and repair stages on top-route-8 and has
+  not finished its routing. The engine's ECO gives SIGNOFF PASS on engine-route-7 (see the
+  table above).
 - The hand-off views of the final layouts have not been written, and release 1.0 has not
   been made.

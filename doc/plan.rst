@@ -1075,6 +1075,22 @@ configuration 138, ``now`` 32). With the top's M7 straps (0.544 um, a pair every
 7,722 of the 8,202 M7 tracks across the die are free. The crossing uses 7% of them, 12% of
 the 60% budget. M8 and M9 carry power only.
 
+Repeaters over the engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A long wire between the hub, the bands and the channels crosses an engine, where no row
+lies, so the repair stages' buffers on it are moved to just outside the engine's nearest
+edge before legalization. An edge whose landing place lies inside the core and outside
+every block and blockage, with 25 um of room beyond it, comes first; then one with a free
+landing place; then the nearest. Taken by distance where no edge had that room, buffers over ``u_engine0``'s north part went into the strip closed
+beside the keep-out, and the detailed placer piled them at the strip's south end, where
+``top-route-6`` left 36,472 of its 62,890 first-pass markers (``runs/top-route-7.rst``).
+
+Setup is repaired on the global routes twice: once on the routes as placed, and once
+more on the routes of the legalized cells, since the move off the engines lengthens the
+wires that the first repair sized (``top-grt-25`` ended at -263.9 ps after one repair,
+``top-grt-27`` at -51.9 ps after two).
+
 Power
 -----
 
@@ -1144,6 +1160,10 @@ the strap and across its width (``scripts/bump_sources.tcl``, ``make bump-source
    * - centred, 0.8 um straps, M9 6.4 um, bumps over their pads (built)
      - 1.56%
      - 1.84%
+
+Sign-off on the first routed layout of the built grid (run top-route-8, each engine at
+engine-route-7's 41.55 mW) reads 1.57% on ``VDD`` and 1.82% on ``VSS``, and its grid check
+passes with the M6 to M7 connection at its own cut pitch.
 
 The top's 2.2% leaves the engine's own 0.8% for the inside of each engine (0.58% in run
 engine-route-4).

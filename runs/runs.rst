@@ -845,6 +845,56 @@ global router's; DRC is the detailed router's count.
      -
      - 51,193 cells after the route stage
      - ``top-capacity-1.rst``
+   * - top-place-36 / top-cts-26 / top-grt-25
+     - ``lre_array``
+     - legalization takes an exit with a free landing place first; engine-route-7 views; route stage
+     - +0.9 placed; -308.4 after the tree; -257.3 on the global routes before repair; -263.9 after the route stage
+     - 0; -2,202.5; -16,501.3; -2,238.6
+     - -18.7 placed; -23.7 after the tree; -41.0 on the global routes; -20.1 after the route stage
+     - 1,373 gcells before repair (143 of 150 or more apart); 2,498 after
+     -
+     - 50,649 cells after the route stage
+     - ``top-route-7.rst``
+   * - top-place-37 / top-cts-27 / top-grt-26
+     - ``lre_array``
+     - top-place-36 with signal wires estimated on M6 and M7 before global routing (not kept); stopped in the route stage
+     - +5.7 placed; -324.3 after the tree; -613.1 on the global routes before repair
+     - 0; -1,386.8; -30,821.6
+     - -18.8 placed; -19.8 after the tree; -49.4 on the global routes
+     - 1,794 gcells before repair (169 of 150 or more apart)
+     -
+     - 6,634 buffers from placement's repair (8,011 in top-place-36)
+     - ``top-route-7.rst``
+   * - top-route-7
+     - ``lre_array``
+     - detailed route of top-grt-25, stopped in its first pass
+     -
+     -
+     -
+     -
+     - 144,669 at 80% of the first pass
+     -
+     - ``top-route-7.rst``
+   * - top-grt-27
+     - ``lre_array``
+     - route stage on top-cts-26 with a second setup repair after legalization
+     - -51.9 after the route stage
+     - -540.8
+     - -20.1
+     - 2,480 gcells after the stage (144 of 150 or more apart)
+     -
+     - 50,653 cells
+     - ``top-route-7.rst``
+   * - top-route-8
+     - ``lre_array``
+     - detailed route of top-grt-27, one pass
+     -
+     -
+     -
+     -
+     - 163,202 after the pass; 31,918 of the report's 62,085 markers at the strip's south-west corner
+     -
+     - ``top-route-7.rst``
    * - eco-engine-6
      - ``lre_engine_eco``
      - kit update ECO on engine-route-7, three rounds (the third changed nothing), GDS, views, sign-off

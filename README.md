@@ -10,20 +10,21 @@ registers and the timebase.
 
 <img src="doc/images/lre_array_final.png" alt="Routed lre_array" width="450">
 
-*`lre_array` streamed to GDS, metal layers M5 to M7 (run top-route-5, RTL 0057a81): eight
-engines in a 3 by 3 grid, the monitor keep-out on the north edge, the hub below it.*
+*`lre_array` streamed to GDS, metal layers M5 to M7 (run top-route-8, one detailed-route
+pass, flow 6f1d01a, RTL 56f54a2; made by `make pictures`): eight engines in a 3 by 3 grid,
+the monitor keep-out on the north edge, the hub below it.*
 
 ## Status
 
 **Not signed off.** `lre_engine` signs off: its current layout, engine-route-7 (RTL of
 56f54a2, the frozen RTL with the changes that the review table and failing tests gave reasons
-for), gives SIGNOFF PASS. `lre_array` does not. Its floorplan, clock, grid and merge
-placement were redesigned, and the global router now sees the tracks over the engines
-(`runs/top-capacity-1.rst`), but the first detailed route of that design ended its first
-pass with 208,767 violations and was stopped, so its sign-off figures below still come from
-its last finished layout, top-route-5 (RTL 0057a81). Every miss is listed in
+for), gives SIGNOFF PASS. `lre_array` does not: its present floorplan, clock, grid and merge
+placement, with engine-route-7's views, meet the IR-drop split and hold in sign-off and miss
+setup by 114.3 ps, but its detailed route does not converge. The top figures below come from
+top-route-8 (flow of commit 6f1d01a, RTL 56f54a2), a route of one pass whose violations
+stand half at one corner of the keep-out (`runs/top-route-7.rst`). Every miss is listed in
 `signoff/pending` with its figure. The engine's kit-update ECO on engine-route-7 gives SIGNOFF
-PASS; the top's ECO and release 1.0 have not been made.
+PASS; the top's has run up to its routing stage, and release 1.0 has not been made.
 
 ## Targets and measured results
 
@@ -39,16 +40,16 @@ PASS; the top's ECO and release 1.0 have not been made.
 | Engine starting utilization | 54% | 55.5% in the outline frozen at 54.4%, with the walk floor's cells (`make check-final-engine` fails on it) | engine-route-7 |
 | Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +27.0 ps / +7.9 ps | engine-route-7, f623563 |
 | Engine routing, DRC, LVS | clean | no router violation after seven passes, no marker, DRC clean in the 55 windows that the deck ran on, no LVS short | engine-route-7, f623563 |
-| Top setup / hold, sign-off | 0 / 0 | -300.9 ps / -47.3 ps (FF), -130.3 ps in the shift mode | top-route-5 |
-| Top after placement and global route | no overflow, timing nearly met | the engines' M5 obstruction as the top's own blockages, so that the router sees M6 over the engines: placed +0.5 ps; 2,242 congested gcells before repair (14,950 on top-grt-22), 2,470 after; after the route stage -139.6 ps, TNS -1,825 ps, hold -4.8 ps | top-grt-23, ab3a436 (`runs/top-capacity-1.rst`) |
-| Top routing, DRC, LVS | clean | 10,066 router violations after three passes, 681 LVS shorts, 72,644 V6 markers (top-route-5); the present design's first pass left 208,767 violations (top-route-6, stopped) | top-route-5; top-route-6 |
-| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.360%; top 3.05% in sign-off, 1.56% / 1.84% with the new grid on the floorplan | engine-route-7; top-route-5; top-grid-1 |
-| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 15.4 ps in sign-off, 30.8 ps in the own check; top 107.6 ps | engine-route-7; top-route-5 |
-| Clock slew at registers, TT | at most 60 ps | engine 43.3 ps; top 375 ps on 243 pins | engine-route-7; top-route-5 |
-| SLVT share of cells | at most 35% | engine 0%; top 0% on top-route-5, 2% after the tree with SLVT open to repair | engine-route-7; top-route-5; top-grt-20 |
+| Top setup / hold, sign-off | 0 / 0 | -114.3 ps (107 of 17,523 endpoints) / met in both modes | top-route-8, 6f1d01a |
+| Top after placement and global route | no overflow, timing nearly met | placed +0.9 ps; after the route stage -51.9 ps, TNS -540.8 ps, hold -20.1 ps, 2,480 congested gcells (144 clock-root gcells of 150 or more among them) | top-grt-27, 6f1d01a (`runs/top-route-7.rst`) |
+| Top routing, DRC, LVS | clean | present floorplan: 163,202 violations after one pass, 31,918 of 62,085 reported markers at one corner of the keep-out, 1,439 LVS shorts (top-route-8); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-8, 6f1d01a; top-route-5 |
+| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.360%; top VDD 1.57%, VSS 1.82% | engine-route-7; top-route-8, 6f1d01a |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 15.4 ps in sign-off, 30.8 ps in the own check; top 127.1 ps in sign-off (60 of 699 over), 189.4 ps in the own check | engine-route-7; top-route-8, 6f1d01a |
+| Clock slew at registers, TT | at most 60 ps | engine 43.3 ps; top 218.2 ps, 278 of 7,533 pins over | engine-route-7; top-route-8, 6f1d01a |
+| SLVT share of cells | at most 35% | engine 0%; top 2.2% | engine-route-7; top-route-8, 6f1d01a |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
-| Flat timing across the hierarchy | 0 / 0 | setup -300.9 ps, hold -32.0 ps at FF | top-route-5 |
-| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` OPEN on top-route-5; `lre_engine_eco` PASS on engine-route-7's database (setup +19.6 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array_eco` not run | engine-route-7, f623563; top-route-5; eco-engine-6, 8f7b4c0 (`runs/eco-4.rst`) |
+| Flat timing across the hierarchy | 0 / 0 | setup -114.3 ps at SS; hold -6.9 ps at FF into `u_engine4`'s `now` copy; shift mode met | top-route-8, 6f1d01a |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` SIGNOFFVERDICT on top-route-8; `lre_engine_eco` PASS on engine-route-7's database (setup +19.6 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array_eco` not run (its routing stage did not finish) | engine-route-7, f623563; top-route-8, 6f1d01a; eco-engine-6, 8f7b4c0 (`runs/eco-4.rst`) |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
 holds the recorded sign-off figures.
@@ -58,14 +59,12 @@ holds the recorded sign-off figures.
 Each open item has its row in `signoff/pending` or in the review table
 (`doc/design_review.rst`), with its best figure:
 
-- The top's present design (merge tree, grid, clock, merge placement, and the engines' M5
-  obstruction as its own blockages) reaches global route with 2,470 congested gcells and
-  -139.6 ps after the route stage; its first detailed route left 208,767 violations on every
-  layer from M2 to M7 after one pass and was stopped; more than half of its reported markers
-  lie at one corner of the west channel, where repair piled 297 long-wire buffers of the north
-  band's buses into 18 by 12 um (`runs/top-capacity-1.rst`). Top
-  routing, DRC, LVS, timing, clock slew and port-register skew, IR drop with the new grid,
-  and flat timing stand at top-route-5's figures. The top still holds engine-route-6's views.
+- The top's detailed route: after one pass (top-route-8) half of the reported markers stand
+  within 6 by 9 um at the south-west corner of the strip beside the keep-out, where 135 nets
+  between the north band and a row of repair's buffers under the keep-out's south edge climb
+  to M6 and M7; the rest lie in the hub and the channel below it
+  (`runs/top-route-7.rst`). Setup (-114.3 ps), port-register spread (127.1 ps), clock slew
+  (218.2 ps), flat hold into one engine (-6.9 ps) and the top's ECO are open with it.
 - Engine: the starting utilization is 55.5% against 54% in the frozen outline (own check
   only; `runs/engine-route-7.rst`).
 - The review of the merge tree leaves open whether the wire between stages fits inside the
