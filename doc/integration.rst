@@ -400,13 +400,16 @@ because their drops add. Your package and bump drop comes on top of it.
    * - Top grid
      - 2.2%
      - 1.57% on ``VDD``, 1.82% on ``VSS``
-     - top-route-8, sign-off, each engine at engine-route-7's power
+     - top-route-8, sign-off, each engine at engine-route-7's power; its 0.8 um M7 and
+       6.4 um M9 straps break the kit's maximum widths (0.64 and 2.0 um), so the figure
+       is to be measured again on legal straps
    * - Top grid, earlier
      - 2.2%
      - 3.05% on ``VDD``, 3.07% on ``VSS``
      - top-route-5, sign-off, on the earlier grid
 
-The sign-off of top-route-5 puts the block at 344.6 mW at TT on the bench's workload,
+The sign-off of top-route-8 puts the block at 348.2 mW at TT on the bench's workload
+(344.6 mW on top-route-5),
 counting each engine at its own run's figure, which is about 490 mA on each rail. One engine
 draws 41.55 mW (run engine-route-7), of which the specification's memory estimates make up
 13.3 mW.

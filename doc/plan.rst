@@ -1163,7 +1163,10 @@ the strap and across its width (``scripts/bump_sources.tcl``, ``make bump-source
 
 Sign-off on the first routed layout of the built grid (run top-route-8, each engine at
 engine-route-7's 41.55 mW) reads 1.57% on ``VDD`` and 1.82% on ``VSS``, and its grid check
-passes with the M6 to M7 connection at its own cut pitch.
+passes with the M6 to M7 connection at its own cut pitch. Its DRC shows that the straps
+break the kit's maximum widths: 0.64 um on M7 (M7.W.2, 281 markers) and 2.0 um on M9
+(M9.W.5, 43), so the M7 and M9 straps are to be split into legal widths and the drop
+measured again (``runs/top-route-7.rst``).
 
 The top's 2.2% leaves the engine's own 0.8% for the inside of each engine (0.58% in run
 engine-route-4).

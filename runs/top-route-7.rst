@@ -129,7 +129,7 @@ Detailed route
 
 top-route-7 (detailed route of top-grt-25, bounded to three passes) was stopped in its first
 pass, at 80% with 144,669 violations, once top-grt-27 had met timing far better on the same
-placement; its first 20% had run at 3,328 to 61,167.
+placement; at 10% and 20% of that pass it had counted 3,328 and 61,167.
 
 top-route-8 is the detailed route of top-grt-27, bounded to one pass for this look
 (``DROUTE_END_ITER=0``): 47 minutes on 10 threads, 20.9 GB at its peak, 163,202 violations
@@ -239,7 +239,22 @@ SLVT (2.2%), cfg_clk (57.7 ps) and the channels pass. ``make flat-timing``: func
 cfg_clk and +15.3 ps on time_clk; the shift mode's hold passes at SS, where the reset
 ports' synchronizers missed by up to 136.2 ps on top-route-5.
 
-SIGNOFF_TAIL
+The run's verdict is SIGNOFF FAIL (22 checks passed; failed: ir, electrical, levels,
+record; open: routing, drc, lvs, slack, clocks). ``ir`` and ``levels`` failed only because
+their pending rows no longer applied: the drop is within 2.2%, and the levels check passes
+with the top holding engine-route-7's views and GDS, whose own run is SIGNOFF PASS; both rows
+are removed. ``electrical`` failed on the one capacitance pin, now listed. ``record`` failed
+because the run was made without ``--record``, so ``runs/signoff.csv`` still holds
+top-route-5's figures; that is listed too. The power figure is 348.21 mW at TT.
+
+DRC ran on 562 of the die's 2,808 windows and found 12,666 markers on 28 judged rules (and
+714,537 on 20 rules that stock blocks break too). Most stand in the hub and the channel
+below it where the route left its violations (M4.S.2 2,860, M6.S.1 1,200, M5.S.2 1,126,
+V4 spacing 1,031). Two come from the grid itself and need a change there: M7.W.2, the
+maximum M7 width of 0.64 um, broken by the 0.8 um M7 straps (281), and M9.W.5, the maximum
+M9 width of 2.0 um, broken by the 6.4 um M9 straps (43). The IR-drop figure above rests on
+those straps. V6 spacing fell from 72,644 markers to 482 with the M6 to M7 connection at
+its own cut pitch; the 482 lie in the channel below the hub, among the router's markers.
 
 Top ECO on top-route-8
 ----------------------
@@ -263,3 +278,4 @@ Open
 - Port-register spread and clock slew at the top's registers.
 - Flat hold into ``u_engine4``'s ``now`` copy (-6.9 ps at FF).
 - The top ECO's routing, GDS and sign-off.
+- The grid's M7 and M9 straps within their maximum widths, and the drop measured again.

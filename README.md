@@ -43,13 +43,13 @@ PASS; the top's has run up to its routing stage, and release 1.0 has not been ma
 | Top setup / hold, sign-off | 0 / 0 | -114.3 ps (107 of 17,523 endpoints) / met in both modes | top-route-8, 6f1d01a |
 | Top after placement and global route | no overflow, timing nearly met | placed +0.9 ps; after the route stage -51.9 ps, TNS -540.8 ps, hold -20.1 ps, 2,480 congested gcells (144 clock-root gcells of 150 or more among them) | top-grt-27, 6f1d01a (`runs/top-route-7.rst`) |
 | Top routing, DRC, LVS | clean | present floorplan: 163,202 violations after one pass, 31,918 of 62,085 reported markers at one corner of the keep-out, 1,439 LVS shorts (top-route-8); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-8, 6f1d01a; top-route-5 |
-| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.360%; top VDD 1.57%, VSS 1.82% | engine-route-7; top-route-8, 6f1d01a |
+| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.360%; top VDD 1.57%, VSS 1.82%, with M7 and M9 straps wider than the kit allows (DRC M7.W.2, M9.W.5) | engine-route-7; top-route-8, 6f1d01a |
 | Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 15.4 ps in sign-off, 30.8 ps in the own check; top 127.1 ps in sign-off (60 of 699 over), 189.4 ps in the own check | engine-route-7; top-route-8, 6f1d01a |
 | Clock slew at registers, TT | at most 60 ps | engine 43.3 ps; top 218.2 ps, 278 of 7,533 pins over | engine-route-7; top-route-8, 6f1d01a |
 | SLVT share of cells | at most 35% | engine 0%; top 2.2% | engine-route-7; top-route-8, 6f1d01a |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -114.3 ps at SS; hold -6.9 ps at FF into `u_engine4`'s `now` copy; shift mode met | top-route-8, 6f1d01a |
-| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` SIGNOFFVERDICT on top-route-8; `lre_engine_eco` PASS on engine-route-7's database (setup +19.6 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array_eco` not run (its routing stage did not finish) | engine-route-7, f623563; top-route-8, 6f1d01a; eco-engine-6, 8f7b4c0 (`runs/eco-4.rst`) |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` FAIL on top-route-8 (22 checks pass; the failures outside the pending list then were one capacitance pin, two stale pending rows and the unrecorded figures, all listed since); `lre_engine_eco` PASS on engine-route-7's database (setup +19.6 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array_eco` not run (its routing stage did not finish) | engine-route-7, f623563; top-route-8, 6f1d01a; eco-engine-6, 8f7b4c0 (`runs/eco-4.rst`) |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
 holds the recorded sign-off figures.
@@ -64,7 +64,9 @@ Each open item has its row in `signoff/pending` or in the review table
   between the north band and a row of repair's buffers under the keep-out's south edge climb
   to M6 and M7; the rest lie in the hub and the channel below it
   (`runs/top-route-7.rst`). Setup (-114.3 ps), port-register spread (127.1 ps), clock slew
-  (218.2 ps), flat hold into one engine (-6.9 ps) and the top's ECO are open with it.
+  (218.2 ps), flat hold into one engine (-6.9 ps) and the top's ECO are open with it. The
+  top grid's 0.8 um M7 and 6.4 um M9 straps break the kit's maximum widths (0.64 and 2.0 um),
+  so its IR-drop figure must be measured again on legal straps.
 - Engine: the starting utilization is 55.5% against 54% in the frozen outline (own check
   only; `runs/engine-route-7.rst`).
 - The review of the merge tree leaves open whether the wire between stages fits inside the
