@@ -19,8 +19,9 @@ the monitor keep-out on the north edge, the hub below it.*
 **Not signed off.** `lre_engine` signs off: its current layout, engine-route-7 (RTL of
 56f54a2, the frozen RTL with the changes that the review table and failing tests gave reasons
 for), gives SIGNOFF PASS. `lre_array` does not: its present floorplan, clock, grid and merge
-placement, with engine-route-7's views, meet the IR-drop split and hold in sign-off and miss
-setup by 114.3 ps, but its detailed route does not converge. The top figures below come from
+placement, with engine-route-7's views, meet hold in sign-off, and the IR-drop split on M7
+and M9 straps wider than the kit allows; they miss setup by 114.3 ps, and the detailed route
+does not converge. The top figures below come from
 top-route-8 (flow of commit 6f1d01a, RTL 56f54a2), a route of one pass whose violations
 stand half at one corner of the keep-out (`runs/top-route-7.rst`). Every miss is listed in
 `signoff/pending` with its figure. The engine's kit-update ECO on engine-route-7 gives SIGNOFF
@@ -74,8 +75,9 @@ Each open item has its row in `signoff/pending` or in the review table
   and ceil(N/8) unmet under contention and for pairs outside the walk floor's eight entries
   (rows 17, 33 and 34).
 - The kit-update ECO (`make eco-engine`, `make eco-top`, `make check-banned`): the engine's
-  signs off PASS on engine-route-7 (`runs/eco-4.rst`); the top's has run only as a dry run
-  on a copy of top-route-5 with planted banned cells.
+  signs off PASS on engine-route-7 (`runs/eco-4.rst`); the top's ran its start and repair
+  stages on top-route-8 (274 banned SLVT cells found and replaced), and its routing stage has
+  not finished (`runs/top-route-7.rst`).
   The views of the final layouts (`make views`) and release 1.0 are still to come.
 
 ## Tools
