@@ -895,6 +895,16 @@ global router's; DRC is the detailed router's count.
      - 163,202 after the pass; 31,918 of the report's 62,085 markers at the strip's south-west corner
      -
      - ``top-route-7.rst``
+   * - top-place-38 / top-cts-28 / top-grt-28
+     - ``lre_array``
+     - cells off a placement blockage spread in depth beyond its edge (not merged); route stage
+     - +0.9 placed; -308.4 after the tree; -264.5 on the global routes before repair; -96.3 after the route stage
+     - 0; -2,112.9; -462.2 after the route stage
+     - -18.7 placed; -23.5 after the tree; -22.0 after the route stage
+     - 2,536 gcells after the stage (143 of 150 or more apart)
+     -
+     - 283 cells in the rows at the keep-out's south edge (490 on top-grt-27)
+     - ``top-route-7.rst``
    * - eco-engine-6
      - ``lre_engine_eco``
      - kit update ECO on engine-route-7, three rounds (the third changed nothing), GDS, views, sign-off

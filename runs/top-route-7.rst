@@ -269,6 +269,18 @@ on a register of ``u_ack_beat`` and one of the merge's last stage, each of which
 then routes too; its third attempt was stopped after 12 minutes for the session's end, and
 no ECO GDS, except list or sign-off run exists.
 
+Shed cells spread in depth (not merged)
+---------------------------------------
+
+top-place-38 / top-cts-28 / top-grt-28 (branch of this session, commit fdabaf7, not on main)
+moved cells off a placement blockage as deep beyond its edge, scaled to the 25 um of room,
+as they lay inside it, so that the keep-out's shed cells no longer stand in one row. Placed
+timing equalled top-place-36's (+0.9 ps); the route stage ended at -96.3 ps (TNS -462.2 ps,
+hold -22.0 ps at FF) with 2,536 congested gcells (143 of 150 or more), against -51.9 ps and
+2,480 on top-grt-27. The rows at y 398 to 400 um between x 176 and 352 um hold 283 cells
+after the route stage, against 490 on top-grt-27. It was not routed in detail in the session,
+so its effect on the corner is not known.
+
 Open
 ----
 
