@@ -496,13 +496,13 @@ proc move_off_blocks {halo_um} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
     }
   }
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
       set box [$blockage getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1]
     }
   }
   set core [$block getCoreArea]
@@ -516,7 +516,7 @@ proc move_off_blocks {halo_um} {
     set cx [expr {$x + [$master getWidth] / 2}]
     set cy [expr {$y + [$master getHeight] / 2}]
     foreach box $boxes {
-      lassign $box x1 y1 x2 y2
+      lassign $box x1 y1 x2 y2 blockage
       if {$cx <= $x1 || $cx >= $x2 || $cy <= $y1 || $cy >= $y2} {
         continue
       }
@@ -525,10 +525,20 @@ proc move_off_blocks {halo_um} {
       # moved there piled up along them and wired across the keep-out
       set exits {}
       set depth [expr {round($::move_off_room_um * $units)}]
-      if {$x1 - $halo > [$core xMin]} { lappend exits [list [expr {$cx - $x1}] [expr {$x1 - $halo - [$master getWidth]}] $y [expr {$x1 - $depth}] $cy] }
-      if {$x2 + $halo < [$core xMax]} { lappend exits [list [expr {$x2 - $cx}] [expr {$x2 + $halo}] $y [expr {$x2 + $depth}] $cy] }
-      if {$y1 - $halo > [$core yMin]} { lappend exits [list [expr {$cy - $y1}] $x [expr {$y1 - $halo - [$master getHeight]}] $cx [expr {$y1 - $depth}]] }
-      if {$y2 + $halo < [$core yMax]} { lappend exits [list [expr {$y2 - $cy}] $x [expr {$y2 + $halo}] $cx [expr {$y2 + $depth}]] }
+      # Off a placement blockage, a cell lands as far beyond the edge, within the room,
+      # as it lay inside the blockage, scaled to the room: cells shed at the keep-out's
+      # south edge stood in one row, and the wires of those on the north band's buses
+      # all turned round the strip's corner to reach it (top-route-8)
+      set wide [expr {$blockage ? ($depth - 2 * $halo) / double($x2 - $x1) : 0}]
+      set tall [expr {$blockage ? ($depth - 2 * $halo) / double($y2 - $y1) : 0}]
+      set west [expr {round($halo + $wide * ($cx - $x1))}]
+      set east [expr {round($halo + $wide * ($x2 - $cx))}]
+      set south [expr {round($halo + $tall * ($cy - $y1))}]
+      set north [expr {round($halo + $tall * ($y2 - $cy))}]
+      if {$x1 - $halo > [$core xMin]} { lappend exits [list [expr {$cx - $x1}] [expr {$x1 - $west - [$master getWidth]}] $y [expr {$x1 - $depth}] $cy] }
+      if {$x2 + $halo < [$core xMax]} { lappend exits [list [expr {$x2 - $cx}] [expr {$x2 + $east}] $y [expr {$x2 + $depth}] $cy] }
+      if {$y1 - $halo > [$core yMin]} { lappend exits [list [expr {$cy - $y1}] $x [expr {$y1 - $south - [$master getHeight]}] $cx [expr {$y1 - $depth}]] }
+      if {$y2 + $halo < [$core yMax]} { lappend exits [list [expr {$y2 - $cy}] $x [expr {$y2 + $north}] $cx [expr {$y2 + $depth}]] }
       # An exit whose landing place lies in another box is taken last: cells over
       # u_engine0's north part went east into the closed strip beside the keep-out,
       # and the legalizer piled 228 of them at the strip's south end (top-place-34)
