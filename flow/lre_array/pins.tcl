@@ -49,8 +49,12 @@ proc engine_row {engines} {
 # top down. Left to the pin placer, the ACK stream's 86 pins stood within 8 um and
 # every sent stream was interleaved with the others over 260 um, and global routing
 # overflowed by 13,800 in the west band at the ACK pins (runs/top-route-2.rst).
-# Each row's span is shared evenly; the ACK stream takes the north row's lowest
-# part, level with the hub.
+# Each row's span is shared evenly. In the north row, the streams bound for the hub
+# and beyond it (u_engine1's sent stream, then the ACK stream) stand level with the
+# hub, below the keep-out's south edge, and u_engine0's sent stream above it: from
+# above that edge, u_engine1's stream turned down over u_engine0 to pass under the
+# keep-out, and its repeaters and wires piled up where the strip beside the keep-out
+# meets the channel (top-route-8).
 proc sent_stream {k} {
   set bits {}
   for {set bit [expr {96 * $k}]} {$bit < 96 * ($k + 1)} {incr bit} {
@@ -59,8 +63,18 @@ proc sent_stream {k} {
   return [concat [list "sent_valid\[$k\]" "sent_ready\[$k\]"] $bits]
 }
 set ack [stream_ports {ack_valid ack_ready ack_last ack_space* ack_cid* ack_keep* ack_data*}]
+set keepout_south [expr {[tcl::mathfunc::min {*}[lmap obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M1" || [$box yMax] != [$die yMax]} continue
+  $box yMin
+}]] / double($units)}]
+lassign [engine_row {u_engine0 u_engine1}] north_low north_high
+if {$keepout_south <= $north_low || $keepout_south >= $north_high} {
+  error "pins: keep-out's south edge $keepout_south um outside the north row"
+}
 set west_rows [list \
-  [engine_row {u_engine0 u_engine1}] [concat [sent_stream 0] [sent_stream 1] $ack] \
+  [list $keepout_south $north_high] [sent_stream 0] \
+  [list $north_low $keepout_south] [concat [sent_stream 1] $ack] \
   [engine_row {u_engine2 u_engine3 u_engine4}] [concat [sent_stream 2] [sent_stream 3] [sent_stream 4]] \
   [engine_row {u_engine5 u_engine6 u_engine7}] [concat [sent_stream 5] [sent_stream 6] [sent_stream 7]]]
 foreach {span names} $west_rows {

@@ -196,7 +196,13 @@ if {[llength $final_cells]} {
   # keep-out. Strips of 30 um at the crossings packed 250 input and 128 output wires into
   # 12 by 8.6 um, and the global router overflowed by 5,152 there (top-grt-18); in the
   # channel below the hub, beside three links, the two north pairs raised its overflow
-  # from 7,919 to 20,095 (top-grt-19)
+  # from 7,919 to 20,095 (top-grt-19).
+  # A link west of the keep-out and level with it is no home: the strip between them is
+  # closed, so the pair's output reaches the last stage only over the engine below, and
+  # repair's buffers on its straight line stood over the keep-out and were shed in one
+  # row under its south edge; 126 of them, with 23 on the other link's bus up to the
+  # pair, sat in that row, and the route piled up where the strip meets the channel
+  # (top-route-8). The pair stands by its other link instead
   set row_links {}
   foreach engine [find_macros lre_engine u_engine*] {
     set index [string range [$engine getName] [string length u_engine] end]
@@ -216,6 +222,12 @@ if {[llength $final_cells]} {
     if {[dict get $row_links [$upper yMin]] < [dict get $row_links [$lower yMin]]} {
       set home $upper
       set other $lower
+    }
+    foreach keepout $keepouts {
+      if {[$home xMax] <= [$keepout xMin] && [$home yMax] > [$keepout yMin] && [$home yMin] < [$keepout yMax]} {
+        lassign [list $other $home] home other
+        puts "link regions: pair stage $pair leaves the row west of the keep-out"
+      }
     }
     set y1 [$home yMax]
     set rows_above [lsort -integer [lmap y [dict keys $row_edges] {expr {$y > [$home yMin] ? $y : [continue]}}]]
