@@ -240,6 +240,15 @@ proc read_constraints {} {
   if {[info exists shift_hold_ports]} {
     sta::unset_path_exceptions -hold -from [get_ports $shift_hold_ports]
   }
+  # A level may time hold at its blocks' clock pins with more uncertainty than the
+  # constraints give, for the share of flat timing that the blocks' views leave out;
+  # sign-off reads the constraints alone
+  global block_hold_uncertainty
+  if {[info exists block_hold_uncertainty]} {
+    dict for {pins value} $block_hold_uncertainty {
+      set_clock_uncertainty -hold $value [get_pins $pins]
+    }
+  }
 }
 
 # Wire parasitics of the kit, with the clock estimated on M5

@@ -77,6 +77,11 @@ set clock_max_wire_um 80
 # -747 ps in a trial on the placement of top-place-7
 set setup_margin 10
 set hold_margin 15
+# Hold at the engines' inputs is timed with 10 ps more than the constraints' 8 ps of
+# uncertainty: flat timing with the engines' netlists read hold 4 to 7 ps worse than
+# the engines' views, and missed by 6.9 ps at FF into u_engine4's now copy where the
+# views showed it met (top-route-8, runs/top-route-7.rst)
+set block_hold_uncertainty {u_engine*/core_clk 18}
 # The reset ports feed the synchronizers' first stages, whose hold the shift mode
 # times; left to the functional constraints alone they missed it by 130.3 ps at SS
 # in sign-off (runs/top-route-5.rst)
