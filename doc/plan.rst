@@ -985,8 +985,11 @@ Pins
      - none
      - 0
 
-Each sent stream's pins are placed at the height of its engine's row, below the keep-out for
-``u_engine1``.
+Each sent stream's pins are placed at the height of its engine's row. In the north row,
+``u_engine1``'s sent stream and then the ACK stream stand below the keep-out's south edge,
+level with the hub that they pass, and ``u_engine0``'s stream above it; shared evenly over
+the whole row, ``u_engine1``'s stream entered above that edge and turned down over
+``u_engine0`` to pass under the keep-out (top-route-8).
 
 Horizontal track budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1109,10 +1112,10 @@ top, because the drops add.
        straps (a pair every 2.7 um) cross each macro's M4 supply pins in a macro grid.
    * - Top
      - M1 and M2 rails in the hub, bands and channels. M7 vertical straps (0.544 um, a pair
-       every 8.64 um) over the bands and channels, and over each engine M7 pairs of 0.8 um
-       straps laid out from the engine's centre line, every 8.64 um, which join the engines'
-       M6 straps. M8 horizontal straps (1.6 um, every 6.4 um for each rail) and M9 vertical
-       straps (6.4 um, every 25 um for each rail), fed by a bump for each rail every 50 um.
+       every 8.64 um) over the bands and channels, and over each engine M7 pairs of 0.544 um
+       straps laid out from the engine's centre line, every 5.76 um, which join the engines'
+       M6 straps. M8 horizontal and M9 vertical straps (1.6 um, a pair every 6.4 um on
+       each), fed by a bump for each rail every 50 um.
 
 The M2 to M7 stacks and the M6 to M7 vias use a cut pitch of 0.078 and 0.08 um, which
 meets the deck's V6 spacing of 45 nm, and the M8 to M9 vias one of 0.114 um.
@@ -1131,16 +1134,21 @@ the nearest M6 to M7 vias, along M6 at 1.32 ohm/um. With the die's M7 pitch the 
 strap of the west column lay 4.3 um from that point, which alone dropped about 7 mV, and the
 grid read 3.05% and 3.07% (run top-route-5). The M7 pairs over each engine therefore start
 from its centre line: the VDD strap ends 0.1 um west of it and the VSS strap starts 0.1 um
-east of it, and the pairs repeat every 8.64 um, the die's pitch, so that 21% of the M7
-tracks over the engines stay taken as before.
+east of it. The kit allows M7 0.64 um wide at most (M7.W.2), so the straps are 0.544 um, as
+over the channels, and a pair every 5.76 um carries the copper that 0.8 um straps every
+8.64 um did; with their spacing they take 22% of the M7 tracks over the engines, against 21%.
 
 Between the bumps the current runs along M9 and M7, since M8 runs across. A bump's 5.8 mA
-leaves along its M9 strap in both directions over 25 um, and with 1.6 um straps
-(0.25 ohm/um) that is a drop of about 9 mV before M7 shares it. With 6.4 um straps it is
-about 2 mV. M8 and M9 carry no signals, so the wider straps cost no tracks.
+leaves along its M9 strap in both directions over 25 um, and with one 1.6 um strap under
+the bump (0.25 ohm/um) that is a drop of about 9 mV before M7 shares it. The kit allows M9
+2.0 um wide at most (M9.W.5), so the M9 straps are 1.6 um, a pair every 6.4 um as on M8:
+a bump's 16 um pad then spans two or three straps of its rail, and each rail has as much
+M9 as with 6.4 um straps every 25 um. M8 and M9 carry no signals, so the straps cost no
+tracks.
 
-Each bump is modelled as its 16 um pad over its M9 strap, points of 1.6 um every 4 um along
-the strap and across its width (``scripts/bump_sources.tcl``, ``make bump-sources``).
+Each bump is modelled as its 16 um pad: points of 1.6 um every 4 um along each strap of its
+rail that the pad covers, across the covered width (``scripts/bump_sources.tcl``,
+``make bump-sources``).
 
 .. list-table:: Static drop with every engine at 41.15 mW, grid on the floorplan (run top-grid-1)
    :header-rows: 1
@@ -1157,16 +1165,19 @@ the strap and across its width (``scripts/bump_sources.tcl``, ``make bump-source
    * - centred, 0.8 um straps, M9 3.2 um
      - 1.70%
      - 2.04%
-   * - centred, 0.8 um straps, M9 6.4 um, bumps over their pads (built)
+   * - centred, 0.8 um straps, M9 6.4 um, bumps over their pads (built until top-route-8)
      - 1.56%
      - 1.84%
+   * - centred, 0.544 um straps every 5.76 um, M9 1.6 um every 6.4 um, each pad over the
+       straps it covers (built from top-place-39; run top-grid-2, on its floorplan)
+     - 1.41%
+     - 1.76%
 
 Sign-off on the first routed layout of the built grid (run top-route-8, each engine at
 engine-route-7's 41.55 mW) reads 1.57% on ``VDD`` and 1.82% on ``VSS``, and its grid check
-passes with the M6 to M7 connection at its own cut pitch. Its DRC shows that the straps
-break the kit's maximum widths: 0.64 um on M7 (M7.W.2, 281 markers) and 2.0 um on M9
-(M9.W.5, 43), so the M7 and M9 straps are to be split into legal widths and the drop
-measured again (``runs/top-route-7.rst``).
+passes with the M6 to M7 connection at its own cut pitch. Its DRC showed that those straps
+broke the kit's maximum widths: 0.64 um on M7 (M7.W.2, 281 markers) and 2.0 um on M9
+(M9.W.5, 43) (``runs/top-route-7.rst``); the grid of the last row of the table replaces them.
 
 The top's 2.2% leaves the engine's own 0.8% for the inside of each engine (0.58% in run
 engine-route-4).
@@ -1305,7 +1316,7 @@ they are the engines that share a tap of the clock trunk.
      - Placed
    * - ``u_merge.gen_pair[0].u_pair``
      - ``u_engine0``, ``u_engine2``
-     - north band above ``u_engine0``
+     - row channel above ``u_engine2``, to the west column channel
    * - ``u_merge.gen_pair[1].u_pair``
      - ``u_engine1``, ``u_engine4``
      - north band above ``u_engine1``, to the east column channel
@@ -1330,7 +1341,13 @@ router there (run top-grt-18); with both north pairs in the row channel below th
 channel's overflow more than doubled (top-grt-19). The 3.9 um strip between ``u_engine0`` and
 the keep-out is closed to cells and signal wires, so that the north-west pair's output and
 ``u_engine1``'s sent stream reach the hub over ``u_engine0`` (top-grt-20, record
-``runs/top-pairs-1.rst``).
+``runs/top-pairs-1.rst``). A pair stage whose fewer-links row lies west of the keep-out and
+level with it stands by its other link instead: from the north band above ``u_engine0``,
+the north-west pair's output had no way to the hub but over ``u_engine0``, repair's buffers
+on its straight line stood over the keep-out and were shed in one row under its south edge,
+and the route piled up where the strip meets the channel (126 of that row's buffers were on
+the pair's output and 23 on ``u_engine2``'s link up to it; top-route-8,
+``runs/top-route-9.rst``).
 
 A single round robin over the eight links stood in the hub below the keep-out, where all
 eight links (8 x 125 wires) converged. On the routed top of run top-route-5 the router left
@@ -1489,7 +1506,11 @@ The kit update adds 12% to M2 to M5 capacitance. If up to 40% of a path's delay 
 on those layers, the path slows by about 5%. Swapping banned SLVT cells of drive 1 or below
 costs about 2% more. Together that is about 7% of 1,168.7 ps, so every level keeps at least
 80 ps of setup slack at freeze. Flat timing reads hold inside an engine 4 to 6 ps worse than
-the engine alone, so the engine keeps 6 ps of hold margin.
+the engine alone, so the engine keeps 6 ps of hold margin. At the top the same share showed
+at the engines' inputs: flat timing missed hold by 6.9 ps at FF into ``u_engine4``'s ``now``
+copy where the engine's view showed it met (top-route-8). The top's flow therefore times hold
+at the engines' clock pins with 18 ps of uncertainty, the constraints' 8 ps and 10 ps more;
+sign-off reads the constraints alone.
 
 Resets
 ------
