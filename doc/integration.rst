@@ -73,9 +73,11 @@ review. Each corner and each mode is written in an OpenROAD session of its own.
        written back with ``write_sdc``.
 
 ``DESIGN`` is ``lre_array`` or ``lre_engine``. After the kit update, take the views of the
-ECO level, which are extracted at the update's RC. ``make views`` has not been run on the
-final layouts yet. No top of the present design has been routed, and on engine-route-7 only
-the engine's own views stage ran, which writes the models and abstract that the top reads.
+ECO level, which are extracted at the update's RC. The engine's files have been written
+from the final layouts of engine-route-7 (``lre_engine``) and eco-engine-6
+(``lre_engine_eco``), each corner and mode in a session of its own (run handoff-1,
+``runs/handoff-1.rst``); the top's wait for a final top layout, since no top of the present
+design has been routed to the end.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -496,5 +498,5 @@ against measured results (section "Targets and measured results").
 - The top's ECO (``lre_array_eco``) ran its start and repair stages on top-route-8 and has
   not finished its routing. The engine's ECO gives SIGNOFF PASS on engine-route-7 (see the
   table above).
-- The hand-off views of the final layouts have not been written, and release 1.0 has not
-  been made.
+- The hand-off views of the engine levels are written (handoff-1); those of the top levels
+  wait for a final top layout, and release 1.0 has not been made.
