@@ -202,12 +202,7 @@ if {[llength $final_cells]} {
   # repair's buffers on its straight line stood over the keep-out and were shed in one
   # row under its south edge; 126 of them, with 23 on the other link's bus up to the
   # pair, sat in that row, and the route piled up where the strip meets the channel
-  # (top-route-8). By its other link, in the row channel below that engine, the pair's
-  # 250 inputs and 128 outputs took that channel from 17 to 860 congested gcells
-  # (top-grt-29). Such a pair stands at the hub's west end, between the column channel
-  # and 40 um into the hub, from the last stage's rows up to the keep-out, with its
-  # output bits in order from south to north: both links reach it over the engines on
-  # M6 and M7 and its output runs into the hub
+  # (top-route-8). The pair stands by its other link instead
   set row_links {}
   foreach engine [find_macros lre_engine u_engine*] {
     set index [string range [$engine getName] [string length u_engine] end]
@@ -228,10 +223,10 @@ if {[llength $final_cells]} {
       set home $upper
       set other $lower
     }
-    set beside_hub ""
     foreach keepout $keepouts {
       if {[$home xMax] <= [$keepout xMin] && [$home yMax] > [$keepout yMin] && [$home yMin] < [$keepout yMax]} {
-        set beside_hub $keepout
+        lassign [list $other $home] home other
+        puts "link regions: pair stage $pair leaves the row west of the keep-out"
       }
     }
     set y1 [$home yMax]
@@ -262,37 +257,22 @@ if {[llength $final_cells]} {
         set x1 [expr {[$keepout xMax] + $link_halo}]
       }
     }
-    if {$beside_hub ne ""} {
-      set cx [nearest $channel_x [$beside_hub xMin]]
-      set x1 [expr {$cx - $channel_width / 2 + $link_halo}]
-      set x2 [expr {$x1 + round(40.0 * $units)}]
-      set final_top [expr {[lindex $channel_y end] + $channel_height / 2 + $link_halo + 45 * $row_height}]
-      set y1 [expr {[$core yMin] + $row_height * int(ceil(double($final_top - [$core yMin]) / $row_height))}]
-      set y2 [expr {[$core yMin] + $row_height * int(floor(double([$beside_hub yMin] - $link_halo - [$core yMin]) / $row_height))}]
-      puts "link regions: pair stage $pair at the hub's west end, its links west of the keep-out"
-    }
     set region [odb::dbRegion_create $block event_pair_$pair]
     odb::dbBox_create $region $x1 $y1 $x2 $y2
     set group [odb::dbGroup_create $region event_pair_$pair]
 
-    # Put each output bit midway between the link registers of that bit, or at the
-    # hub's west end in order from south to north
+    # Put each output bit midway between the link registers of that bit
     foreach inst [dict get $pair_cells $pair] {
       set x [expr {($x1 + $x2) / 2}]
-      set y [expr {($y1 + $y2) / 2}]
       if {[regexp {\.out_data\[(\d+)\]_reg$} [string map {\\ {}} [$inst getName]] -> bit] && $bit < 125} {
-        if {$beside_hub ne ""} {
-          set y [expr {round($y1 + ($bit + 0.5) * ($y2 - $y1) / 125.0)}]
-        } else {
-          set x 0
-          foreach index $links {
-            set source [$block findInst "gen_event_link\\\[$index\\\].u_event_link.out_data\\\[$bit\\\]_reg"]
-            set x [expr {$x + [lindex [$source getLocation] 0] / [llength $links]}]
-          }
+        set x 0
+        foreach index $links {
+          set source [$block findInst "gen_event_link\\\[$index\\\].u_event_link.out_data\\\[$bit\\\]_reg"]
+          set x [expr {$x + [lindex [$source getLocation] 0] / [llength $links]}]
         }
       }
       set x [expr {min(max($x, $x1), $x2 - [[$inst getMaster] getWidth])}]
-      $inst setLocation $x $y
+      $inst setLocation $x [expr {($y1 + $y2) / 2}]
       $inst setPlacementStatus PLACED
       $group addInst $inst
       if {[info exists bit]} {
