@@ -915,3 +915,53 @@ global router's; DRC is the detailed router's count.
      - 0
      - 8 cells added, 25 resized, 4 moved
      - ``eco-4.rst``
+   * - top-grid-2
+     - ``lre_array``
+     - drop trial on top-place-39's floorplan with the straps within the kit's widths, each engine at 41.15 mW
+     -
+     -
+     -
+     -
+     -
+     - drop 1.41% / 1.76% (1.56% / 1.84% with top-route-8's straps)
+     - ``top-route-9.rst``
+   * - handoff-1
+     - ``lre_engine``, ``lre_engine_eco``
+     - hand-off views of engine-route-7 and eco-engine-6, a session for each corner and mode
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff-1.rst``
+   * - top-place-39 / top-cts-29 / top-grt-29
+     - ``lre_array``
+     - north row's pins split at the keep-out's south edge, north-west pair by ``u_engine2``'s link, legal straps, 18 ps hold uncertainty at the engines; route stage
+     - -32.1 placed; -189.0 after the tree; -201.9 on the global routes before repair; -56.7 after the route stage
+     - -32.1; -3,528.0; -2,304.7 after the route stage
+     - -18.7 placed; -13.5 after the tree (3,971 hold buffers); -20.7 after the route stage
+     - 1,803 gcells on the first global route (167 of 150 or more apart); 3,233 after the stage, 860 in the row channel below ``u_engine0``
+     -
+     - 51,301 cells
+     - ``top-route-9.rst``
+   * - top-place-40 / top-cts-30
+     - ``lre_array``
+     - as top-place-39 without the shed cells' spread in depth; route stage stopped once top-grt-29 showed the row channel
+     - -4.7 placed; -189.0 after the tree
+     - -4.7; -3,028.6
+     - -18.7 placed; -11.5 after the tree (3,961 hold buffers)
+     -
+     -
+     -
+     - ``top-route-9.rst``
+   * - top-place-41 / top-cts-31 / top-grt-31
+     - ``lre_array``
+     - as top-place-39 with the north-west pair stage at the hub's west end; route stage stopped after its first global route
+     - -40.9 placed; -161.8 after the tree; -322.4 on the global routes before repair
+     - -42.3; -8,101.2; -49,508.9
+     - -18.7 placed; -74.1 after the tree (3,939 hold buffers); -58.2 on the first global routes
+     - 3,682 gcells on the first global route (132 of 150 or more apart), 644 in the hub (overflow 5,300)
+     -
+     -
+     - ``top-route-9.rst``

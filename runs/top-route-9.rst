@@ -1,0 +1,179 @@
+The corner's buses, legal grid straps and the engines' input hold
+=================================================================
+
+Runs top-grid-2, top-place-39 to top-route-9, top-place-40 / top-cts-30 and top-place-41
+onwards, on the RTL of main and the views and GDS of engine-route-7. All at the flow's pinned
+thread counts (placement 4, route stage and detailed route 10).
+
+What top-route-8 pointed to
+---------------------------
+
+The row of cells under the keep-out's south edge (x 176 to 262 um, y 397.5 to 402 um) held
+231 buffers and inverters on top-grt-27's routes. Each was traced in the database back
+through its buffer chain to the register or port that drives it and forward to its first
+load that is not a buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver, load
+     - Buffers in the row
+   * - ``u_merge.gen_pair[0].u_pair.out_data`` registers (north band above ``u_engine0``),
+       the last stage's multiplexers in the hub
+     - 126
+   * - ``gen_sent_port[1].u_sent_port.primary`` registers (west band), its ``spare``
+       registers (north band above ``u_engine1``)
+     - 57
+   * - ``gen_event_link[2]`` data registers (row channel above ``u_engine2``), the north-west
+       pair stage
+     - 23
+   * - others (resets, flags, pulses)
+     - 25
+
+So three buses made the corner: the north-west pair stage's output, ``u_engine1``'s sent
+stream, whose pins stood at y 393 to 447 um, above the keep-out's south edge, and
+``u_engine2``'s link up to that pair stage. Each runs from the north band or the west pins,
+level with the keep-out, to the hub or beyond it; repair's buffers on their straight lines
+stood over the keep-out and were shed to its south edge, and every wire then turned round
+the strip's south-west corner to reach them.
+
+Changes (commit ae8fda6 and after, branch of this session):
+
+- Pins: in the north row, ``u_engine1``'s sent stream and then the ACK stream stand below
+  the keep-out's south edge (y 345.6 to 401.8 um), and ``u_engine0``'s stream above it.
+- The north-west pair stage no longer stands in the north band west of the keep-out
+  (``flow/lre_array/regions.tcl``): first by ``u_engine2``'s link (top-place-39), then at the
+  hub's west end (top-place-41).
+- Cells shed off a placement blockage land as deep beyond its edge as they lay inside it,
+  scaled to the 25 um of room (the change of top-place-38, merged).
+- Grid within the kit's maximum widths (see below).
+- Hold at the engines' clock pins timed with 18 ps of uncertainty in the flow (see below).
+
+Grid straps within the kit's widths (top-grid-2)
+------------------------------------------------
+
+top-route-8's DRC found the grid's own straps over the kit's maximum widths: 0.8 um M7 straps
+over the engines (M7.W.2, 0.64 um) and 6.4 um M9 straps (M9.W.5, 2.0 um). The straps over the
+engines are now 0.544 um, a pair every 5.76 um from each engine's centre line, which keeps
+the copper of 0.8 um every 8.64 um; M9 has 1.6 um straps, a pair every 6.4 um as on M8, so a
+bump's 16 um pad spans two or three straps of its rail and each rail keeps its M9 copper.
+The bump model (``scripts/bump_sources.tcl``) now feeds every strap of the rail that a pad
+covers, over the covered width.
+
+top-grid-2 is the drop trial of top-grid-1 (each engine at 41.15 mW, the bump points fed,
+``analyze_power_grid`` on one rail; a script outside the flow, which read 1.56% and 1.84% on
+the grid that sign-off read as 1.57% and 1.82% on top-route-8) on top-place-39's floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - top-route-8's (0.8 um M7 over the engines, 6.4 um M9)
+     - 1.56%
+     - 1.84%
+   * - legal straps (top-place-39 on)
+     - 1.41%
+     - 1.76%
+
+Input hold into the engines
+---------------------------
+
+Flat timing of top-route-8 missed hold by 6.9 ps at FF into ``u_engine4``'s ``now`` copy, where
+the top's view of the engine showed it met: flat timing reads an engine's input hold 4 to 7
+ps worse than its view. The top's flow now sets 18 ps of hold uncertainty on the engines'
+clock pins (``block_hold_uncertainty``), the constraints' 8 ps and 10 ps more; sign-off reads
+the constraints alone. A check on top-grt-27's global routes showed that OpenSTA applies such
+a pin uncertainty to the engines' input hold checks: 16 ps on the clock pins moved the worst
+hold slack at the ``now`` pins from 12.5 to 4.5 ps, by the 8 ps added. The tree stage inserted 3,971 hold buffers on
+top-cts-29 against 2,990 on top-cts-26.
+
+Where the north-west pair stage stands
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-place-39 / top-cts-29 / top-grt-29: by ``u_engine2``'s link
+     - top-place-40 / top-cts-30: the same, shed cells not spread
+     - top-place-41 / top-cts-31 / top-grt-31: at the hub's west end
+   * - Placed, setup WNS / hold WNS
+     - -32.1 / -18.7 ps
+     - -4.7 / -18.7 ps
+     - -40.9 / -18.7 ps
+   * - After the tree
+     - -189.0 ps (TNS -3,528.0), hold -13.5 ps; 3,971 hold buffers
+     - -189.0 ps (TNS -3,028.6), hold -11.5 ps; 3,961 hold buffers
+     - -161.8 ps (TNS -8,101.2), hold -74.1 ps; 3,939 hold buffers
+   * - First global route, before repair
+     - -201.9 ps (TNS -15,669.5), hold -39.7 ps; 1,803 congested gcells
+     - stopped
+     - -322.4 ps (TNS -49,508.9), hold -58.2 ps; 3,682 congested gcells
+   * - After the route stage
+     - -56.7 ps (TNS -2,304.7), hold -20.7 ps; 3,233 congested gcells
+     -
+     - stopped
+
+Congested gcells on the first global route (top-grt-27's are those after its route stage;
+the 300 gcells along the keep-out's edge are the obstruction's own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - top-grt-27
+     - top-grt-29, first / after the stage
+     - top-grt-31, first
+   * - North band above ``u_engine0``
+     - 556 (2,681)
+     - 1 / 1
+     -
+   * - Over ``u_engine0``
+     - 557 (1,374)
+     - 182 (285) / 385 (700)
+     - 582 (2,758)
+   * - Strip beside the keep-out
+     - 276 (610)
+     - 13 (20) / 13
+     - 38 (83)
+   * - Row channel below ``u_engine0``
+     - 17 (51)
+     - 569 (1,945) / 860 (2,574)
+     - 193 (1,214)
+   * - Over ``u_engine2``
+     -
+     - 151 (295) / 389 (752)
+     - 38 (121)
+   * - Channel below the hub
+     - 211 (445)
+     - 108 (171) / 382 (810)
+     - 605 (2,962)
+   * - Hub
+     - 65 (131)
+     - 0 / 64 (125)
+     - 644 (5,300)
+   * - Column channel west of the hub
+     - 10 (39)
+     - 7 (10)
+     - 268 (1,792)
+   * - North band above ``u_engine1``
+     - 243 (746)
+     - 218 (579) / 222 (622)
+     - 256 (724)
+
+Both moves empty the north band above ``u_engine0`` and the strip, so the corner of
+top-route-8 is gone at global route. By ``u_engine2``'s link the pair's wires crowd the row
+channel below ``u_engine0``; at the hub's west end they crowd the hub, the channel below it
+and the column channel west of it, where the ACK stream, the decoder and ``u_engine1``'s sent
+stream already run, and timing is worse. top-grt-29 is the better of the two and goes on to
+detailed routing; top-cts-30 (without the spread in depth) was stopped once top-grt-29 had
+shown the row channel, since the pair's place, not the shed cells, decides it.
+
+The worst paths after top-grt-29's route stage run from ``u_engine1``'s sent data pins into
+its port registers in the west band (-56.7 ps): the input passes five hold buffers and the
+input buffer, about 650 ps at SS, while the port registers' clock arrives 58 ps before the
+mean that the input delay counts from. Those hold buffers were inserted by the tree stage and
+the route stage's hold repair before the roots were balanced again on the global routes;
+the balance moved these registers' clock earlier, and the buffers stayed. Not yet mended.
