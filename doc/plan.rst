@@ -1085,7 +1085,10 @@ A long wire between the hub, the bands and the channels crosses an engine, where
 lies, so the repair stages' buffers on it are moved to just outside the engine's nearest
 edge before legalization. An edge whose landing place lies inside the core and outside
 every block and blockage, with 25 um of room beyond it, comes first; then one with a free
-landing place; then the nearest. Taken by distance where no edge had that room, buffers over ``u_engine0``'s north part went into the strip closed
+landing place; then the nearest. Off a placement blockage (the keep-out and the strip), a
+cell lands as deep beyond the edge as it lay inside, scaled to the 25 um of room, so that
+the shed cells do not stand in one row under the keep-out's south edge (490 cells there on
+top-grt-27, 283 on top-grt-28). Taken by distance where no edge had that room, buffers over ``u_engine0``'s north part went into the strip closed
 beside the keep-out, and the detailed placer piled them at the strip's south end, where
 ``top-route-6`` left 36,472 of its 62,890 first-pass markers (``runs/top-route-7.rst``).
 

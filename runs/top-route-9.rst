@@ -163,6 +163,18 @@ the 300 gcells along the keep-out's edge are the obstruction's own):
      - 218 (579) / 222 (622)
      - 256 (724)
 
+.. figure:: ../doc/images/lre_array_top_grt_29_map.png
+   :width: 600
+
+   top-grt-29 after its route stage (``make layout-map``): cells in grey and by unit, the
+   global router's congested gcells in yellow to red. The worst lie in the row channel below
+   ``u_engine0`` at x 70 to 100 um (1,167 of the 1,534 gcells with overflow under 150 at
+   y 330 to 350 um between x 12 and 188 um), at the west end of the regions of ``u_engine2``'s link
+   and the north-west pair stage (x 90 to 188 um). The pair's output registers stand
+   midway between the two links' registers of their bit, and both links stand at the same
+   x (90 to 137 um), so the pair's 250 inputs and 128 outputs start there too; the nets in
+   those gcells were not traced one by one.
+
 Both moves empty the north band above ``u_engine0`` and the strip, so the corner of
 top-route-8 is gone at global route. By ``u_engine2``'s link the pair's wires crowd the row
 channel below ``u_engine0``; at the hub's west end they crowd the hub, the channel below it
