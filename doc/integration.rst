@@ -207,7 +207,7 @@ mode only the hold of ``scan_in`` and ``scan_out`` is timed.
 The port registers of each clock must lie within 5% of the period of their mean clock
 arrival (60.2 ps for ``core_clk``). The engine meets it with 15.4 ps (run engine-route-7).
 The top does not yet: its present layout spreads its ``core_clk`` port registers over
-127.1 ps at SS in sign-off (run top-route-8, a route of one pass).
+141.8 ps at SS in sign-off (run top-route-10, a route of one pass).
 
 Clocks
 ------
@@ -401,10 +401,14 @@ because their drops add. Your package and bump drop comes on top of it.
      - engine-route-7, sign-off
    * - Top grid
      - 2.2%
+     - 1.44% on ``VDD``, 1.82% on ``VSS``
+     - top-route-10, sign-off, each engine at engine-route-7's power, on straps within the
+       kit's maximum widths (0.544 um on M7, 1.6 um on M8 and M9)
+   * - Top grid, over-wide straps
+     - 2.2%
      - 1.57% on ``VDD``, 1.82% on ``VSS``
-     - top-route-8, sign-off, each engine at engine-route-7's power; its 0.8 um M7 and
-       6.4 um M9 straps break the kit's maximum widths (0.64 and 2.0 um), so the figure
-       is to be measured again on legal straps
+     - top-route-8, sign-off, with 0.8 um M7 and 6.4 um M9 straps over the kit's maximum
+       widths (0.64 and 2.0 um)
    * - Top grid, earlier
      - 2.2%
      - 3.05% on ``VDD``, 3.07% on ``VSS``
@@ -432,8 +436,8 @@ from the north.
 
 Whether the router keeps out of it shows only on a routed layout. top-route-5 had 16 signal
 nets in the keep-out (those of ``u_engine0``'s event link and its scan connection); the
-present design's route of one pass, top-route-8, has 9, where that pass broke through the
-keep-out's blockages, and has not been routed to the end.
+present design's routes of one pass had 9 (top-route-8) and 1 (top-route-10), where the pass
+broke through the keep-out's blockages; neither has been routed to the end.
 
 Figures that are estimates
 --------------------------
@@ -490,11 +494,12 @@ against measured results (section "Targets and measured results").
   check fails on it (55.5% against 54%), since the outline is pinned and the netlist grew
   after freeze.
 - ``lre_array`` is not signed off. Its present floorplan, grid and clock, with the views of
-  engine-route-7, reached the route stage's end at -51.9 ps of setup (run top-grt-27). One
-  detailed-route pass (run top-route-8) left 163,202 violations, half of its markers at one
-  corner of the keep-out; sign-off on that layout reads setup -114.3 ps at SS, hold met in
-  both modes, IR drop 1.57% and 1.82%, port-register spread 127.1 ps, clock slew 218.2 ps
-  at TT and 1,439 LVS shorts, and flat timing -114.3 ps of setup and -6.9 ps of hold at FF.
+  engine-route-7, reached the route stage's end at -56.7 ps of setup (run top-grt-29). One
+  detailed-route pass (run top-route-10) left 110,141 violations, most where the west
+  channels meet the hub's south-west corner; sign-off on that layout reads setup -110.7 ps
+  at SS, hold -10.3 ps at FF inside the top, IR drop 1.44% and 1.82%, port-register spread
+  141.8 ps, clock slew 188.1 ps at TT and 1,287 LVS shorts, and flat timing -278.0 ps of
+  setup and -10.3 ps of hold at FF.
 - The top's ECO (``lre_array_eco``) ran its start and repair stages on top-route-8 and has
   not finished its routing. The engine's ECO gives SIGNOFF PASS on engine-route-7 (see the
   table above).

@@ -189,3 +189,54 @@ input buffer, about 650 ps at SS, while the port registers' clock arrives 58 ps 
 mean that the input delay counts from. Those hold buffers were inserted by the tree stage and
 the route stage's hold repair before the roots were balanced again on the global routes;
 the balance moved these registers' clock earlier, and the buffers stayed. Not yet mended.
+
+Detailed route of top-grt-29
+----------------------------
+
+top-route-9 (the level's bound of five passes) ended its first pass at 110,141 violations
+after 50 minutes (top-route-8: 163,202), and then ran its second pass at about 1% in two
+minutes: it stood at 10% after some 20 minutes and was stopped, since its five passes could
+not end in the session. The router writes its database only at its end, so top-route-10
+repeated the first pass alone (``DROUTE_END_ITER=0``), to the same count (the runs are
+repeatable at the pinned thread count: the two counted the same at every tenth of the pass),
+56 minutes while a CI rehearsal ran beside it.
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0   2593      0   2109      0    796      0    557      0
+   EOL                  0      0   2844      0   2486      0   1891      0    726      0    279      0     76
+   Metal Spacing      148      0   2259      0   3850      0   1652      0   1972      0   3499      0    378
+   Short                0      1  12603    863  12499    246   5120    238   1642    162   2649    250    674
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area of the report's markers (51,600 in all)
+     - top-route-10
+     - top-route-8
+   * - Channel below the hub
+     - 16,066
+     - 8,610
+   * - Hub
+     - 13,939
+     - 8,786
+   * - Row channel below ``u_engine0``
+     - 5,154
+     -
+   * - Column channel west of the hub
+     - 4,030
+     - 1,170
+   * - Over ``u_engine0``
+     - 2,741
+     -
+   * - Corner of the strip (x 175 to 181 um, y 399 to 408 um)
+     - under 220 (the strip's area)
+     - 31,918
+
+The corner of top-route-8 is gone. The markers now gather where the west row channel, the
+west column channel and the hub's south-west corner meet (x 180 to 200 um, y 340 to 360 um:
+7,893; x 200 to 240 um: 7,793): the north-west pair stage's output runs east along the row
+channel into the last stage along the hub's south edge, and meets there the hub's own
+traffic. The final stage read setup -110.7 ps (TNS -9,243.2 ps) and hold -11.7 ps at FF on
+the one-pass route.

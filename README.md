@@ -10,8 +10,8 @@ registers and the timebase.
 
 <img src="doc/images/lre_array_final.png" alt="Routed lre_array" width="450">
 
-*`lre_array` streamed to GDS, metal layers M5 to M7 (run top-route-8, one detailed-route
-pass, flow 6f1d01a, RTL 56f54a2; made by `make pictures`): eight engines in a 3 by 3 grid,
+*`lre_array` streamed to GDS, metal layers M5 to M7 (run top-route-10, one detailed-route
+pass, flow 51e85d3, RTL 56f54a2; made by `make pictures`): eight engines in a 3 by 3 grid,
 the monitor keep-out on the north edge, the hub below it.*
 
 ## Status
@@ -19,13 +19,13 @@ the monitor keep-out on the north edge, the hub below it.*
 **Not signed off.** `lre_engine` signs off: its current layout, engine-route-7 (RTL of
 56f54a2, the frozen RTL with the changes that the review table and failing tests gave reasons
 for), gives SIGNOFF PASS. `lre_array` does not: its present floorplan, clock, grid and merge
-placement, with engine-route-7's views, meet hold in sign-off, and the IR-drop split on M7
-and M9 straps wider than the kit allows; they miss setup by 114.3 ps, and the detailed route
-does not converge. The top figures below come from
-top-route-8 (flow of commit 6f1d01a, RTL 56f54a2), a route of one pass whose violations
-stand half at one corner of the keep-out (`runs/top-route-7.rst`). Every miss is listed in
-`signoff/pending` with its figure. The engine's kit-update ECO on engine-route-7 gives SIGNOFF
-PASS; the top's has run up to its routing stage, and release 1.0 has not been made.
+placement, with engine-route-7's views, meet the IR-drop split on straps within the kit's
+widths, but miss setup by 110.7 ps and hold by 10.3 ps, and the detailed route does not
+converge. The top figures below come from top-route-10 (flow of commit 51e85d3, RTL 56f54a2),
+a route of one pass (`runs/top-route-9.rst`). Every miss is listed in `signoff/pending` with
+its figure. The engine's kit-update ECO on engine-route-7 gives SIGNOFF PASS, and the engine
+levels' hand-off views are written; the top's ECO has run up to its routing stage, and release
+1.0 has not been made.
 
 ## Targets and measured results
 
@@ -41,15 +41,15 @@ PASS; the top's has run up to its routing stage, and release 1.0 has not been ma
 | Engine starting utilization | 54% | 55.5% in the outline frozen at 54.4%, with the walk floor's cells (`make check-final-engine` fails on it) | engine-route-7 |
 | Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +27.0 ps / +7.9 ps | engine-route-7, f623563 |
 | Engine routing, DRC, LVS | clean | no router violation after seven passes, no marker, DRC clean in the 55 windows that the deck ran on, no LVS short | engine-route-7, f623563 |
-| Top setup / hold, sign-off | 0 / 0 | -114.3 ps (107 of 17,523 endpoints) / met in both modes | top-route-8, 6f1d01a |
-| Top after placement and global route | no overflow, timing nearly met | placed +0.9 ps; after the route stage -51.9 ps, TNS -540.8 ps, hold -20.1 ps, 2,480 congested gcells (144 clock-root gcells of 150 or more among them) | top-grt-27, 6f1d01a (`runs/top-route-7.rst`) |
-| Top routing, DRC, LVS | clean | present floorplan: 163,202 violations after one pass, 31,918 of 62,085 reported markers at one corner of the keep-out, 1,439 LVS shorts (top-route-8); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-8, 6f1d01a; top-route-5 |
-| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.360%; top VDD 1.57%, VSS 1.82%, with M7 and M9 straps wider than the kit allows (DRC M7.W.2, M9.W.5) | engine-route-7; top-route-8, 6f1d01a |
-| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 15.4 ps in sign-off, 30.8 ps in the own check; top 127.1 ps in sign-off (60 of 699 over), 189.4 ps in the own check | engine-route-7; top-route-8, 6f1d01a |
-| Clock slew at registers, TT | at most 60 ps | engine 43.3 ps; top 218.2 ps, 278 of 7,533 pins over | engine-route-7; top-route-8, 6f1d01a |
-| SLVT share of cells | at most 35% | engine 0%; top 2.2% | engine-route-7; top-route-8, 6f1d01a |
+| Top setup / hold, sign-off | 0 / 0 | -110.7 ps (284 of 17,523 endpoints) / -10.3 ps at FF (10 endpoints) | top-route-10, 51e85d3 |
+| Top after placement and global route | no overflow, timing nearly met | placed -32.1 ps; after the route stage -56.7 ps, TNS -2,304.7 ps, hold -20.7 ps, 3,233 congested gcells (860 in the row channel below `u_engine0`, where the north-west pair stage now stands) | top-grt-29, 51e85d3 (`runs/top-route-9.rst`) |
+| Top routing, DRC, LVS | clean | present floorplan: 110,141 violations after one pass, most where the west channels meet the hub's south-west corner, ROUTING_FIGURE, 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
+| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.360%; top VDD 1.44%, VSS 1.82% | engine-route-7; top-route-10, 51e85d3 |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 15.4 ps in sign-off, 30.8 ps in the own check; top 141.8 ps in sign-off (268 of 699 over), 246.5 ps in the own check | engine-route-7; top-route-10, 51e85d3 |
+| Clock slew at registers, TT | at most 60 ps | engine 43.3 ps; top 188.1 ps, 374 of 7,533 pins over | engine-route-7; top-route-10, 51e85d3 |
+| SLVT share of cells | at most 35% | engine 0%; top 1.8% | engine-route-7; top-route-10, 51e85d3 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
-| Flat timing across the hierarchy | 0 / 0 | setup -114.3 ps at SS; hold -6.9 ps at FF into `u_engine4`'s `now` copy; shift mode met | top-route-8, 6f1d01a |
+| Flat timing across the hierarchy | 0 / 0 | setup -278.0 ps at SS (into `u_engine2`'s sent entries, behind the one-pass route's detours); hold -10.3 ps at FF inside the top, -4.4 ps on `time_clk`; the engines' inputs no longer miss hold | top-route-10, 51e85d3 |
 | Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` FAIL on top-route-8 (22 checks pass; the failures outside the pending list then were one capacitance pin, two stale pending rows and the unrecorded figures, all listed since); `lre_engine_eco` PASS on engine-route-7's database (setup +19.6 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array_eco` not run (its routing stage did not finish) | engine-route-7, f623563; top-route-8, 6f1d01a; eco-engine-6, 8f7b4c0 (`runs/eco-4.rst`) |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
@@ -60,14 +60,14 @@ holds the recorded sign-off figures.
 Each open item has its row in `signoff/pending` or in the review table
 (`doc/design_review.rst`), with its best figure:
 
-- The top's detailed route: after one pass (top-route-8) half of the reported markers stand
-  within 6 by 9 um at the south-west corner of the strip beside the keep-out, where 135 nets
-  between the north band and a row of repair's buffers under the keep-out's south edge climb
-  to M6 and M7; the rest lie in the hub and the channel below it
-  (`runs/top-route-7.rst`). Setup (-114.3 ps), port-register spread (127.1 ps), clock slew
-  (218.2 ps), flat hold into one engine (-6.9 ps) and the top's ECO are open with it. The
-  top grid's 0.8 um M7 and 6.4 um M9 straps break the kit's maximum widths (0.64 and 2.0 um),
-  so its IR-drop figure must be measured again on legal straps.
+- The top's detailed route: top-route-8's corner at the strip beside the keep-out is gone
+  (the north-west pair stage and `u_engine1`'s sent pins moved, `runs/top-route-9.rst`), but
+  one pass still leaves 110,141 violations (top-route-10), most where the west row channel
+  (which now holds the north-west pair stage), the west column channel and the hub's
+  south-west corner meet, and the second pass runs too slowly to finish in a session.
+  Setup (-110.7 ps), hold inside the top (-10.3 ps at FF), port-register spread (141.8 ps),
+  clock slew (188.1 ps) and the top's ECO are open with it. The grid's straps are now within
+  the kit's widths and the drop is 1.44% and 1.82% against 2.2%.
 - Engine: the starting utilization is 55.5% against 54% in the frozen outline (own check
   only; `runs/engine-route-7.rst`).
 - The review of the merge tree leaves open whether the wire between stages fits inside the
@@ -78,7 +78,8 @@ Each open item has its row in `signoff/pending` or in the review table
   signs off PASS on engine-route-7 (`runs/eco-4.rst`); the top's ran its start and repair
   stages on top-route-8 (274 banned SLVT cells found and replaced), and its routing stage has
   not finished (`runs/top-route-7.rst`).
-  The views of the final layouts (`make views`) and release 1.0 are still to come.
+  The hand-off views of `lre_engine` and `lre_engine_eco` are written (`runs/handoff-1.rst`);
+  the top levels' views and release 1.0 wait for a final top layout.
 
 ## Tools
 
