@@ -43,7 +43,7 @@ levels' hand-off views are written; the top's ECO has run up to its routing stag
 | Engine routing, DRC, LVS | clean | no router violation after seven passes, no marker, DRC clean in the 55 windows that the deck ran on, no LVS short | engine-route-7, f623563 |
 | Top setup / hold, sign-off | 0 / 0 | -110.7 ps (284 of 17,523 endpoints) / -10.3 ps at FF (10 endpoints) | top-route-10, 51e85d3 |
 | Top after placement and global route | no overflow, timing nearly met | placed -32.1 ps; after the route stage -56.7 ps, TNS -2,304.7 ps, hold -20.7 ps, 3,233 congested gcells (860 in the row channel below `u_engine0`, where the north-west pair stage now stands) | top-grt-29, 51e85d3 (`runs/top-route-9.rst`) |
-| Top routing, DRC, LVS | clean | present floorplan: 110,141 violations after one pass, most where the west channels meet the hub's south-west corner, ROUTING_FIGURE, 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
+| Top routing, DRC, LVS | clean | present floorplan: 110,141 violations after one pass, most where the west channels meet the hub's south-west corner, 96,087 markers in sign-off's routing check, 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
 | Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.360%; top VDD 1.44%, VSS 1.82% | engine-route-7; top-route-10, 51e85d3 |
 | Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 15.4 ps in sign-off, 30.8 ps in the own check; top 141.8 ps in sign-off (268 of 699 over), 246.5 ps in the own check | engine-route-7; top-route-10, 51e85d3 |
 | Clock slew at registers, TT | at most 60 ps | engine 43.3 ps; top 188.1 ps, 374 of 7,533 pins over | engine-route-7; top-route-10, 51e85d3 |
