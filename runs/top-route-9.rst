@@ -240,3 +240,72 @@ west column channel and the hub's south-west corner meet (x 180 to 200 um, y 340
 channel into the last stage along the hub's south edge, and meets there the hub's own
 traffic. The final stage read setup -110.7 ps (TNS -9,243.2 ps) and hold -11.7 ps at FF on
 the one-pass route.
+
+Final stage, sign-off and own checks of top-route-10
+----------------------------------------------------
+
+The final stage, GDS and a full ``signoff run --record`` (``-j 6``) were made on top-route-10,
+the first layout with the grid's straps within the kit's widths. Its routing, LVS and DRC
+figures describe a route of one pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Item
+     - top-route-10
+     - top-route-8
+   * - Setup, func, SS (sign-off)
+     - -110.7 ps, 284 of 17,523 endpoints (``counter_read_index[0]`` into ``counter_value[2]``)
+     - -114.3 ps, 107 endpoints
+   * - Hold (sign-off)
+     - -10.3 ps at FF on 10 endpoints (``gen_sent_port[2]``'s primary into its spare registers),
+       -0.7 ps at TT on one, in both modes
+     - met
+   * - Static IR drop, TT, each engine at its own run's power
+     - VDD 1.44%, VSS 1.82% (limit 2.2%), on legal straps
+     - 1.57%, 1.82% on over-wide straps
+   * - Port-register clock spread, core_clk (sign-off)
+     - 141.8 ps at SS (268 of 699 over 60.2 ps), 146.4 ps at TT, 149.3 ps at FF;
+       ``gen_sent_port[1].u_sent_port.primary_valid_reg`` last
+     - 127.1 ps
+   * - Clock slew at registers, TT
+     - 188.1 ps, 374 of 7,533 pins over 60 ps
+     - 218.2 ps, 278 pins
+   * - Slew, SS
+     - 879 pins over 320 ps, worst 3.37 ns
+     - 685 pins
+   * - Capacitance
+     - none
+     - one hold buffer
+   * - LVS shorts
+     - 1,287
+     - 1,439
+   * - Sign-off routing check
+     - 96,087 markers (M2 shorts 12,639, M3 shorts 12,289, M2 end-of-line 10,710)
+     - 106,208
+
+The worst hold endpoints are the primary-to-spare moves inside ``u_engine2``'s sent port and
+``evt_data`` registers into their ports, all inside the top; flat timing agrees (below).
+
+Own checks on the same layout: ``make check-final-top`` fails on core_clk port registers at
+687.3 to 933.9 ps (246.5 ps against 60 ps, the engines' clock pins counted with their port
+insertion of 356.0 ps), time_clk 83.9 ps over its 2 port registers, and one signal net
+(``net14437``) across the keep-out; SLVT (1.8%), cfg_clk (45.4 ps) and the channels pass.
+``make flat-timing``: func setup at SS -278.0 ps on core_clk (TNS -9,804.5 ps), on
+``gen_sent_port[2]``'s ``spare_valid`` into ``u_engine2``'s sent entry registers, where the
+top's view reads -110.7 ps at worst: the engine's model bounds the input's slew, and the
+one-pass route left those nets detoured with slews far over the limit; cfg_clk +14.0 ps. Hold
+at FF -10.3 ps on core_clk (TNS -129.7 ps, the same endpoints as sign-off's), and no engine
+input among the misses, where top-route-8 missed by 6.9 ps into ``u_engine4``'s ``now`` copy;
+``time_clk`` -4.4 ps at SS (``scan_in[35]`` into the time reset synchronizer's first stage,
+in both modes).
+
+Hold buffers left on the sent ports' inputs
+-------------------------------------------
+
+A procedure that finds hold-buffer chains on setup-failing paths and the buffers that their
+hold slack no longer needs (at FF, keeping the 15 ps margin) found 104 chains on top-grt-29's
+global routes, one buffer free in each. Its removal (``remove_buffers`` with the 104 names,
+inside an incremental global route) had not finished after 15 minutes on one thread and was
+stopped; the procedure is not in the flow.
