@@ -293,9 +293,11 @@ Own checks on the same layout: ``make check-final-top`` fails on core_clk port r
 insertion of 356.0 ps), time_clk 83.9 ps over its 2 port registers, and one signal net
 (``net14437``) across the keep-out; SLVT (1.8%), cfg_clk (45.4 ps) and the channels pass.
 ``make flat-timing``: func setup at SS -278.0 ps on core_clk (TNS -9,804.5 ps), on
-``gen_sent_port[2]``'s ``spare_valid`` into ``u_engine2``'s sent entry registers, where the
-top's view reads -110.7 ps at worst: the engine's model bounds the input's slew, and the
-one-pass route left those nets detoured with slews far over the limit; cfg_clk +14.0 ps. Hold
+``gen_sent_port[2]``'s ``spare_valid`` into ``u_engine2``'s sent entry registers: the path
+reaches the engine's pin from an ``AO21x1`` driving 28.1 fF with 443 ps of slew, and the
+engine's first hold buffer then takes 259 ps. The top's view of the same layout reads
+-110.7 ps at worst, so the engine's model reads this input at least 167 ps more kindly; why
+was not traced. cfg_clk +14.0 ps. Hold
 at FF -10.3 ps on core_clk (TNS -129.7 ps, the same endpoints as sign-off's), and no engine
 input among the misses, where top-route-8 missed by 6.9 ps into ``u_engine4``'s ``now`` copy;
 ``time_clk`` -4.4 ps at SS (``scan_in[35]`` into the time reset synchronizer's first stage,

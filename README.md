@@ -49,7 +49,7 @@ levels' hand-off views are written; the top's ECO has run up to its routing stag
 | Clock slew at registers, TT | at most 60 ps | engine 43.3 ps; top 188.1 ps, 374 of 7,533 pins over | engine-route-7; top-route-10, 51e85d3 |
 | SLVT share of cells | at most 35% | engine 0%; top 1.8% | engine-route-7; top-route-10, 51e85d3 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
-| Flat timing across the hierarchy | 0 / 0 | setup -278.0 ps at SS (into `u_engine2`'s sent entries, behind the one-pass route's detours); hold -10.3 ps at FF inside the top, -4.4 ps on `time_clk`; the engines' inputs no longer miss hold | top-route-10, 51e85d3 |
+| Flat timing across the hierarchy | 0 / 0 | setup -278.0 ps at SS (into `u_engine2`'s sent entries, 443 ps of slew at the engine's pin; the top's view reads -110.7 ps); hold -10.3 ps at FF inside the top, -4.4 ps on `time_clk`; the engines' inputs no longer miss hold | top-route-10, 51e85d3 |
 | Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` FAIL on top-route-8 (22 checks pass; the failures outside the pending list then were one capacitance pin, two stale pending rows and the unrecorded figures, all listed since); `lre_engine_eco` PASS on engine-route-7's database (setup +19.6 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array_eco` not run (its routing stage did not finish) | engine-route-7, f623563; top-route-8, 6f1d01a; eco-engine-6, 8f7b4c0 (`runs/eco-4.rst`) |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
