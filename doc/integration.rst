@@ -414,8 +414,8 @@ because their drops add. Your package and bump drop comes on top of it.
      - 3.05% on ``VDD``, 3.07% on ``VSS``
      - top-route-5, sign-off, on the earlier grid
 
-The sign-off of top-route-8 puts the block at 348.2 mW at TT on the bench's workload
-(344.6 mW on top-route-5),
+The sign-off of top-route-10 puts the block at 348.2 mW at TT on the bench's workload
+(348.2 mW on top-route-8, 344.6 mW on top-route-5),
 counting each engine at its own run's figure, which is about 490 mA on each rail. One engine
 draws 41.55 mW (run engine-route-7), of which the specification's memory estimates make up
 13.3 mW.

@@ -284,6 +284,20 @@ figures describe a route of one pass.
    * - Sign-off routing check
      - 96,087 markers (M2 shorts 12,639, M3 shorts 12,289, M2 end-of-line 10,710)
      - 106,208
+   * - DRC (judged rules, 562 of 2,808 windows)
+     - 14,189 markers on 28 rules (M4.S.2 3,632, M5.S.2 1,492, M6.S.1 1,345, V4 spacing
+       1,082), the report's first locations of each rule at the hub's south-west corner and in
+       the channel below the hub; no width rule of the grid's straps
+     - 12,666 on 28 rules, with M7.W.2 (281) and M9.W.5 (43) from the straps
+   * - Power, TT
+     - 348.22 mW
+     - 348.21 mW
+
+The verdict is SIGNOFF FAIL (24 checks passed; failed: electrical and record; open: routing,
+drc, lvs, slack, clocks). ``electrical`` and ``record`` failed only on their pending rows,
+which no longer applied: no pin breaks its capacitance limit, and the run was made with
+``--record`` (its 24 figures are in ``runs/signoff.csv``); both rows are removed. ``ir`` and
+``grid`` pass on the new straps.
 
 The worst hold endpoints are the primary-to-spare moves inside ``u_engine2``'s sent port and
 ``evt_data`` registers into their ports, all inside the top; flat timing agrees (below).

@@ -43,14 +43,14 @@ levels' hand-off views are written; the top's ECO has run up to its routing stag
 | Engine routing, DRC, LVS | clean | no router violation after seven passes, no marker, DRC clean in the 55 windows that the deck ran on, no LVS short | engine-route-7, f623563 |
 | Top setup / hold, sign-off | 0 / 0 | -110.7 ps (284 of 17,523 endpoints) / -10.3 ps at FF (10 endpoints) | top-route-10, 51e85d3 |
 | Top after placement and global route | no overflow, timing nearly met | placed -32.1 ps; after the route stage -56.7 ps, TNS -2,304.7 ps, hold -20.7 ps, 3,233 congested gcells (860 in the row channel below `u_engine0`, where the north-west pair stage now stands) | top-grt-29, 51e85d3 (`runs/top-route-9.rst`) |
-| Top routing, DRC, LVS | clean | present floorplan: 110,141 violations after one pass, most where the west channels meet the hub's south-west corner, 96,087 markers in sign-off's routing check, 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
+| Top routing, DRC, LVS | clean | present floorplan: 110,141 violations after one pass, most where the west channels meet the hub's south-west corner, 96,087 markers in sign-off's routing check, DRC 14,189 markers on 28 judged rules in the 562 windows run (none from the grid), 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
 | Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.360%; top VDD 1.44%, VSS 1.82% | engine-route-7; top-route-10, 51e85d3 |
 | Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 15.4 ps in sign-off, 30.8 ps in the own check; top 141.8 ps in sign-off (268 of 699 over), 246.5 ps in the own check | engine-route-7; top-route-10, 51e85d3 |
 | Clock slew at registers, TT | at most 60 ps | engine 43.3 ps; top 188.1 ps, 374 of 7,533 pins over | engine-route-7; top-route-10, 51e85d3 |
 | SLVT share of cells | at most 35% | engine 0%; top 1.8% | engine-route-7; top-route-10, 51e85d3 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -278.0 ps at SS (into `u_engine2`'s sent entries, 443 ps of slew at the engine's pin; the top's view reads -110.7 ps); hold -10.3 ps at FF inside the top, -4.4 ps on `time_clk`; the engines' inputs no longer miss hold | top-route-10, 51e85d3 |
-| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` FAIL on top-route-8 (22 checks pass; the failures outside the pending list then were one capacitance pin, two stale pending rows and the unrecorded figures, all listed since); `lre_engine_eco` PASS on engine-route-7's database (setup +19.6 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array_eco` not run (its routing stage did not finish) | engine-route-7, f623563; top-route-8, 6f1d01a; eco-engine-6, 8f7b4c0 (`runs/eco-4.rst`) |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` FAIL on top-route-10 (24 checks pass; the two failures outside the pending list were its capacitance and record rows, which no longer applied and are removed; open: routing, DRC, LVS, slack, clocks; figures recorded in `runs/signoff.csv`); `lre_engine_eco` PASS on engine-route-7's database (setup +19.6 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array_eco` not run (its routing stage did not finish) | engine-route-7, f623563; top-route-10, 51e85d3; eco-engine-6, 8f7b4c0 (`runs/eco-4.rst`) |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
 holds the recorded sign-off figures.
