@@ -965,3 +965,23 @@ global router's; DRC is the detailed router's count.
      -
      -
      - ``top-route-9.rst``
+   * - top-route-9
+     - ``lre_array``
+     - detailed route of top-grt-29, five passes; stopped in its second pass
+     -
+     -
+     -
+     -
+     - 110,141 after the first pass; the second at 10% after about 20 minutes
+     -
+     - ``top-route-9.rst``
+   * - top-route-10
+     - ``lre_array``
+     - detailed route of top-grt-29, one pass; final stage, GDS, sign-off with ``--record``, own checks
+     - -110.7 final and in sign-off
+     - -9,243.2 final
+     - -11.7 final; -10.3 in sign-off (10 endpoints)
+     -
+     - 110,141 after the pass; 96,087 in sign-off's routing check; 1,287 LVS shorts
+     - IR 1.44% / 1.82%; 348.22 mW
+     - ``top-route-9.rst``
