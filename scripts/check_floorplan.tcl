@@ -26,6 +26,33 @@ proc verdict {name ok detail} {
   }
 }
 
+# Report a check whose miss may stand on a row of signoff/pending; a row with
+# nothing failing under it is a failure, so that it is removed
+set open_rows {}
+proc pending_verdict {name row ok detail} {
+  global failures open_rows
+  set listed 0
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[lindex [split $line] 0] eq $row} {
+      set listed 1
+    }
+  }
+  close $file
+  if {$ok && $listed} {
+    puts "check_floorplan: $name FAILED: $detail; nothing fails under the pending row $row: remove the row"
+    incr failures
+  } elseif {$ok} {
+    puts "check_floorplan: $name ok: $detail"
+  } elseif {$listed} {
+    puts "check_floorplan: $name OPEN on the pending row $row: $detail"
+    lappend open_rows $row
+  } else {
+    puts "check_floorplan: $name FAILED: $detail"
+    incr failures
+  }
+}
+
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -53,18 +80,16 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set placed [utilization $block]
-# The engine's outline was frozen with the RTL at the core that 54% gave (54.4%), and a
-# later netlist keeps that core: the check holds the core to the frozen one and reports
-# the starting utilization against 54%, failing only past 60%, above which the
-# engine's placement is not known to route
+# The engine's outline is pinned with its pins, so a larger netlist raises the
+# starting utilization inside it
 if {$design eq "lre_engine"} {
   set frozen_core {162.432 151.200}
   set core_um [list [format %.3f [expr {double([$core dx]) / [$block getDbUnitsPerMicron]}]] \
     [format %.3f [expr {double([$core dy]) / [$block getDbUnitsPerMicron]}]]]
   verdict outline [expr {$core_um eq $frozen_core}] "core [join $core_um { x }] um, frozen [join $frozen_core { x }] um"
-  verdict utilization [expr {$start <= 0.60 && $target_utilization == 0.54}] \
-    [format "starting %.3f against the specification's 0.54 (%+.1f points in the frozen outline), placed %.3f" \
-      $start [expr {100 * ($start - 0.54)}] $placed]
+  pending_verdict utilization engine_utilization \
+    [expr {abs($start - 0.54) <= 0.01 && $target_utilization == 0.54}] \
+    [format "starting %.3f against the specification's 0.54 +- 0.01, placed %.3f" $start $placed]
 } else {
   verdict utilization [expr {$placed < 0.85}] [format "starting %.3f, placed %.3f" $start $placed]
 }
@@ -284,5 +309,9 @@ verdict scan [expr {$scan_flops > 0 && [llength $other_flops] == 0 && [llength $
 if {$failures} {
   puts "check_floorplan: $design FAILED $failures checks"
   exit 1
+}
+if {[llength $open_rows]} {
+  puts "check_floorplan: $design OPEN on pending rows: [join $open_rows {, }]"
+  exit 0
 }
 puts "check_floorplan: $design passed"
