@@ -38,7 +38,7 @@ levels' hand-off views are written; the top's ECO has run up to its routing stag
 | Mutants caught, all / control | 85% / 70% | top 27 of 30 / 20 of 20 (three long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20 | CI rehearsal of fcc9308 |
 | Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 41,104 synthesized, 44,801 placed and routed; top 34,784 synthesized with the shortened decoder and the keep fix | engine-route-7; keep-frame-end |
 | Outlines (frozen) | engine at most 25,600 um2; top at most 278,000 um2 | engine 25,530.2 um2, pinned in its floorplan; top 277,603 um2 | engine-route-5; top-route-5 |
-| Engine starting utilization | 54% | 55.5% in the outline frozen at 54.4%, with the walk floor's cells (`make check-final-engine` fails on it) | engine-route-7 |
+| Engine starting utilization | 54% +- 1 point | 55.5% in the outline frozen at 54.4%, with the walk floor's cells: a miss of CI's floorplan check (reported OPEN on its pending row) and of `make check-final-engine` | engine-route-7 |
 | Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +27.0 ps / +7.9 ps | engine-route-7, f623563 |
 | Engine routing, DRC, LVS | clean | no router violation after seven passes, no marker, DRC clean in the 55 windows that the deck ran on, no LVS short | engine-route-7, f623563 |
 | Top setup / hold, sign-off | 0 / 0 | -110.7 ps (284 of 17,523 endpoints) / -10.3 ps at FF (10 endpoints) | top-route-10, 51e85d3 |
@@ -47,6 +47,7 @@ levels' hand-off views are written; the top's ECO has run up to its routing stag
 | Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.360%; top VDD 1.44%, VSS 1.82% | engine-route-7; top-route-10, 51e85d3 |
 | Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 15.4 ps in sign-off, 30.8 ps in the own check; top 141.8 ps in sign-off (268 of 699 over), 246.5 ps in the own check | engine-route-7; top-route-10, 51e85d3 |
 | Clock slew at registers, TT | at most 60 ps | engine 43.3 ps; top 188.1 ps, 374 of 7,533 pins over | engine-route-7; top-route-10, 51e85d3 |
+| Monitor keep-out | no cells or signal routing | top: no cell; one signal net (`net14437`) crosses it, where the one-pass route broke through its blockages (`make check-final-top` fails) | top-route-10, 51e85d3 |
 | SLVT share of cells | at most 35% | engine 0%; top 1.8% | engine-route-7; top-route-10, 51e85d3 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -278.0 ps at SS (into `u_engine2`'s sent entries, 443 ps of slew at the engine's pin; the top's view reads -110.7 ps); hold -10.3 ps at FF inside the top, -4.4 ps on `time_clk`; the engines' inputs no longer miss hold | top-route-10, 51e85d3 |
@@ -68,8 +69,11 @@ Each open item has its row in `signoff/pending` or in the review table
   Setup (-110.7 ps), hold inside the top (-10.3 ps at FF), port-register spread (141.8 ps),
   clock slew (188.1 ps) and the top's ECO are open with it. The grid's straps are now within
   the kit's widths and the drop is 1.44% and 1.82% against 2.2%.
-- Engine: the starting utilization is 55.5% against 54% in the frozen outline (own check
-  only; `runs/engine-route-7.rst`).
+- The monitor keep-out: one signal net (`net14437`) of top-route-10 crosses it
+  (`top_keepout`).
+- Engine: the starting utilization is 55.5% against 54% +- 1 point in the frozen outline, a
+  miss of CI's floorplan check (OPEN on `engine_utilization`) and of `make check-final-engine`
+  (`runs/engine-route-7.rst`).
 - The review of the merge tree leaves open whether the wire between stages fits inside the
   round robins (review row 31); the review of the one-packet range leaves the 8-cycle bound
   and ceil(N/8) unmet under contention and for pairs outside the walk floor's eight entries
@@ -94,7 +98,7 @@ at run time and never copied here.
 | Command | What it does |
 |---|---|
 | `make ci` | What CI runs (`.ci/run` calls it): sign-off's lock, design, bench, mutants and coverage at both levels, the engine and timebase tests, the decoder against its earlier RTL, the engine through placement with `signoff run --early`, the top's synthesis with `--early`, and the floorplan check |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` at each level, and the own checks |
+| `make signoff` | Both levels and both ECO levels from a clean checkout to GDS, `signoff run` at each level, the own checks and the views; it fails unless every level gives SIGNOFF PASS and every own check passes |
 | `make synth-engine`, `make place-engine`, `make gds-engine` | Engine synthesis, placement, and the rest to GDS with its views |
 | `make synth-top`, `make place-top`, `make gds-top` | The same for `lre_array` |
 | `make eco-engine`, `make eco-top` | Kit-update ECO of each level on its frozen final database |
