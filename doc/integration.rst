@@ -327,8 +327,9 @@ Scan
 Shift with ``scan_en`` = 1, ``test_mode`` = 1 and every clock at 100 MHz. ``test_mode``
 bypasses the reset synchronizers, so the reset pins reach the flip-flops without
 synchronization. The core reset still passes its region registers, which are scan
-flip-flops of the top's core chains, so it acts on the first rising edge of ``core_clk``
-after the pin changes. The scan flip-flops of ASAP7 have only an inverted output, so each
+flip-flops of the top's core chains, so they take the pin at the first rising edge of
+``core_clk`` after it changes and the core flip-flops take their reset state at the second.
+The scan flip-flops of ASAP7 have only an inverted output, so each
 chain inverts at every stage. Every clock gate passes the clock while ``scan_en`` is 1. In
 functional use tie ``scan_en`` and ``test_mode`` to 0.
 

@@ -53,12 +53,24 @@ In the scan shift mode (``scan_en`` = 1, ``test_mode`` = 1) every clock runs at 
 Each reset is active low. You may assert and release it at any time, with no relation to its
 clock. It reaches its domain through a two-stage synchronizer in that domain, so ``cfg_rst_n``
 and ``time_rst_n`` act on the second or third rising edge of their clock after each pin change.
+The flip-flops of their domain, and with them ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``, take their reset state at the next
+edge, and an AXI transfer taken at that edge is dropped with everything else in progress.
 The synchronized core reset then passes one more register on its way to each region of the
 die, so ``core_rst_n`` acts on the third or fourth rising edge of ``core_clk``. It acts in the
-same cycle in every core unit and at the ``core_rst_n`` port of every engine. ``test_mode`` = 1
-bypasses every reset synchronizer, so that scan controls the resets directly. The core reset
-still passes its region registers, so in test mode it acts on the first rising edge of
-``core_clk`` after the pin change.
+same cycle in every core unit and at the ``core_rst_n`` port of every engine. The top's core
+flip-flops, and with them ``ack_ready``, every ``sent_ready`` and ``evt_valid``, take their
+reset state at the next edge, and a beat or command taken at that edge is dropped with
+everything else in progress. The engines' flip-flops follow one edge later (see "Engine
+ports"). A release is counted the same way: the reset ends on the same edges after the pin
+rises, the flip-flops leave their reset state at the next edge, and ``ack_ready``, every
+``sent_ready`` and the AXI ready outputs rise at that edge.
+``test_mode`` = 1 bypasses every reset synchronizer, so that scan controls the resets
+directly, and the configuration and time flip-flops take their reset state at the first
+rising edge of their clock after the pin change. The core reset still passes its region
+registers, so in test mode it acts on the first rising edge of ``core_clk`` after the pin
+change, and the top's core flip-flops take their reset state at the second. ``ack_ready`` and
+``sent_ready`` are therefore still 1 after the first edge and fall only after the second.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -603,8 +615,9 @@ be but never shorter.
 Timer
 ~~~~~
 
-When the range buffer is empty, the engine checks the spaces that have a loss time, one per
-idle cycle in turn. An idle cycle is one in which the range buffer is empty and walk control
+When the range buffer is empty, the scan probes, one per idle cycle in turn, each space that
+has a loss time and, for its recovery age, each connection that has a recovery period open.
+An idle cycle is one in which the range buffer is empty and walk control
 takes no step. A timer read of a connection waits while a frame of that connection is between
 its first read and its commit. When ``now`` has reached a space's loss time, the engine walks
 that space's window below its stored largest acknowledged as a frame that acknowledges
@@ -673,9 +686,10 @@ and a last stage takes turns between the four pairs.
      - ``engine``
      - engine number (top level only)
 
-An ERROR event has both masks 0 and the unchanged window. Its ``largest`` is the frame's
-Largest Acknowledged when the decoder had read the First ACK Range before the frame failed,
-and 0 otherwise, and its ``space`` is ``ack_space`` as received, 3 included.
+An ERROR event has both masks 0 and the unchanged window. Its ``largest`` is the low 32 bits
+of Largest Acknowledged, as read from the bytes taken, once the frame has a byte of its First
+ACK Range, and 0 when the frame ends before that field or fails its type or ``ack_space``
+check. Its ``space`` is ``ack_space`` as received, 3 included.
 
 Events of one engine leave in the order of their frames. The order between engines is set by
 the two round robins, and no engine waits long behind the others:
@@ -794,12 +808,12 @@ Bits of a RW register above its width read 0 and ignore writes. Only bits 4:0 of
 ``ACK_DELAY_EXP`` are stored, and a value above 20 in them is stored as 20. The counters are 32 bits and wrap. RW1C here means that a
 write with any strobe set clears the whole counter, whatever the data. Counters count when an
 event leaves the block (``ACKED``, ``LOST``), when a frame's last descriptor leaves the decoder
-(``FRAMES``, ``BAD_FRAMES``), or at the engine's pulse (``HELD``, ``DROPPED``). A counter shows
-a count 2 ``core_clk`` cycles after its event, and a clear takes effect 2 ``core_clk`` cycles
-after the write response. A read returns the counter's value in the ``core_clk`` cycle that
-starts at the edge where the read address is accepted, so it sees every event that came at
-least 2 ``core_clk`` cycles before that edge. The read data is registered at the next
-``cfg_clk`` edge.
+(``FRAMES``, ``BAD_FRAMES``), or at the engine's pulse (``HELD``, ``DROPPED``). An event's
+cycle is the ``core_clk`` cycle in which its transfer or pulse is high. A read sees every event
+whose cycle ends before the edge at which its read address is accepted, and no later one. A
+clear removes every event whose cycle ends before the ``cfg_clk`` edge at which ``bvalid``
+rises, and keeps every later one, so a read issued after the write response sees the cleared
+counter. The read data is registered at the next ``cfg_clk`` edge.
 
 Where requests meet
 -------------------

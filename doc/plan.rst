@@ -1256,7 +1256,8 @@ registers, the clock gate of the output register and the register that marks an 
 gone for the counters. The stage's ready towards the merge is a register, so the merge's
 grant and output logic never wait on the pin. The stage adds one cycle between
 the merge and ``evt_valid``. The counters take the event from the output register at the
-edge where it leaves, so a count still shows 2 cycles after the event.
+edge where it leaves, and a read sees it as the Interface specification, section
+"Configuration and status registers", states.
 
 The ACK port (``u_ack_port``) stands at the west pins and the decoder in the hub. A beat
 that went straight from the port to the decoder's field splitter spent about 330 ps on the
