@@ -116,7 +116,9 @@ What each reset does alone
    The configuration registers return to their reset values, which the engines use at once.
    While the configuration reset is seen, ``s_axi_awready``, ``s_axi_wready``,
    ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, and a transfer in progress
-   is dropped without a response. Traffic on the core ports goes on.
+   is dropped without a response. When the reset acts on a counter write whose address and
+   data have both been taken and whose response has not completed, the write may or may not
+   clear the counter. Its response is dropped. Traffic on the core ports goes on.
 
 ``time_rst_n``
    The time count returns to 0 and holds there for 4 ``time_clk`` rising edges after the
@@ -344,8 +346,12 @@ next.
 
 The ``cfg_*`` inputs are static. They come from the configuration registers in the ``cfg_clk``
 domain and are timed as synchronous paths into ``core_clk``. A change takes effect in every
-engine within 3 ``core_clk`` cycles. If you change a value while traffic flows, each frame
-uses either the old or the new value, and the order is free.
+engine within 3 ``core_clk`` cycles, counted from the ``cfg_clk`` edge at which the slave has
+taken both the write's address and data. An OPEN transferred on the top's sent port 3 or more
+cycles after that edge uses the new ``INIT_CWND``. One transferred 3 or more cycles before it
+uses the old value if it does not wait at the sent port. Any other OPEN uses either. If you
+change a value while traffic flows, each frame uses either the old or the new value, and the
+order is free.
 
 ACK stream
 ----------
@@ -421,7 +427,9 @@ numbers, from ``high`` downwards.
 Descriptors leave before the frame ends, so only the last one says whether the frame was
 good. A frame that fails a check, or ends early, still gets a last descriptor with ``good`` =
 0, issued after the frame's final beat. Descriptors already issued stand, and the fields of the
-bad last descriptor other than ``connection``, ``space`` and the flags carry no meaning. A
+bad last descriptor other than ``connection``, ``space`` and the flags carry no meaning. A bad
+frame issues at most one descriptor for each of its ranges that reach into the window, and a
+single one when it ends before its First ACK Range. A
 frame that fails the type or ``ack_space`` check gets only one descriptor, with ``first`` =
 ``last`` = 1, ``good`` = 0 and ``high`` = 0. A beat's bytes are taken up to its first byte
 that is not kept. A last beat that does not keep byte 0 (``ack_keep`` of 0x00 or 0xC0, for
@@ -488,7 +496,8 @@ RETIRE
 A SEND or RETIRE for a connection that is not open, a command with ``space`` = 3, and a command
 of kind 3 are dropped, counted in ``DROPPED``, and change nothing.
 
-The port takes one command per cycle into a buffer of three. The command at the head waits
+The port takes one command per cycle into a buffer of three. How many commands the port
+takes behind a held SEND before ``sent_ready`` falls is free. The command at the head waits
 only for a frame or walk of its own connection, for its slot (a held SEND), while a frame's
 first step waits to read the flight map, and for a cycle while a commit updates the flight
 map. In addition, an OPEN waits for a timer probe of its own connection and never follows
@@ -604,7 +613,9 @@ The engine keeps eight copies of the low 22 bits of a stored largest acknowledge
 its connection and space, and an OPEN drops the copies of its connection. A frame that stores
 a largest writes the copy of its pair when there is one. Otherwise it replaces the copy that
 was written first for a new pair, in the order in which the eight pairs got their copies, so a
-pair that stores again keeps its place in that order and is not moved to the back. A frame
+pair that stores again keeps its place in that order and is not moved to the back. A new
+pair takes the next place in that order even while an OPEN has left another place empty.
+A frame
 whose connection and space have a copy walks from its Largest Acknowledged down to the floor,
 at most to the bottom of its window. Any other frame walks its whole window: a connection's
 first frame in a space, and a frame of a pair whose copy has been replaced. With more than
@@ -633,8 +644,9 @@ space without a loss time in one, and a probe waits at most one cycle for an OPE
 the context port, so with the range buffer empty and no walk in progress every space that has
 a loss time is probed at least once in every 960 cycles (192 spaces of 5 cycles). When ``now``
 has reached the loss time of one space and no other space is due, its TIMER event is offered
-within 1,000 core cycles of the change of ``now`` at the engine's port, with ``evt_ready``
-high and whatever the sent port carries.
+within 1,000 core cycles of the change of ``now`` at the engine's port, counted in the cycles
+in which the range buffer is empty and no frame is in progress, with ``evt_ready`` high and
+whatever the sent port carries. Frames of any connection defer the scan.
 
 A range for a connection that is not open is dropped and counted (``range_dropped``, and the
 ``DROPPED`` counter of its engine), and gives no event. The engine decides at a frame's first
@@ -650,7 +662,9 @@ stages.
 Events
 ------
 
-Each committed frame gives one event, and so does each timer walk and each bad frame. The
+Each committed frame gives one event, and so does each timer walk and each bad frame of an
+open connection. The descriptors of a bad frame of a connection that is not open are dropped
+and counted like any others, and the frame gives no event. The
 top merges the eight engines' events in two levels of round robin and adds the engine number.
 Each of four pair stages takes turns between two engines (0 and 2, 1 and 4, 3 and 7, 5 and 6),
 and a last stage takes turns between the four pairs.
@@ -703,7 +717,8 @@ the two round robins, and no engine waits long behind the others:
   again from the cycle in which ``evt_ready`` rises after a stall.
 
 The merge passes up to one event per cycle in all, one in two cycles from each pair of engines
-and one in three cycles from each engine.
+and one in three cycles from each engine. These rates limit what the merge takes in. Events
+held in the merge during a stall may leave back to back when ``evt_ready`` rises.
 
 Configuration and status registers
 ----------------------------------
@@ -732,12 +747,12 @@ other access answers OKAY (0).
      - ``STATUS``
      - RO
      - 
-     - bit 0: core domain out of reset, from its own region register, so it changes in the same cycle as the core units; bit 1: time domain out of reset as the core sees it
+     - bit 0: core domain out of reset, from its own region register, so it changes in the same cycle as the core units; bit 1: time domain out of reset as the core sees it, which does not depend on the core reset
    * - 0x008
      - ``TIME``
      - RO
      - 0
-     - ``now``
+     - ``now`` as it stands in the ``core_clk`` cycle that starts one cycle after the edge at which the read address is accepted
    * - 0x010
      - ``INIT_CWND``
      - RW
