@@ -878,7 +878,11 @@ empty one ahead of the first. When its first descriptor is in the range port in 
 the range buffer empty and walk control idle, a frame takes its first step in cycle 1 unless a
 wait below holds it. It commits 6 cycles after its last step, and its event is offered on
 ``evt_valid`` in the cycle after the commit when no earlier event of its engine waits. A new
-frame's first step can follow the previous frame's last step in the next cycle.
+frame's first step can follow the previous frame's last step in the next cycle. A good
+one-beat frame of type 0x02 with one range, whose descriptor takes one step, alone in the
+block with ``evt_ready`` high, has its event transferred 23 ``core_clk`` cycles after its beat.
+Each further step or wait adds a cycle. In a frame of several beats the count from the last
+beat can be a cycle shorter or longer, with the fields that the last beat holds.
 
 A range of N packets holds its engine for ``ceil(N / WALK_WIDTH)`` cycles only when all of the
 following hold:

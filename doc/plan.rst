@@ -1733,8 +1733,12 @@ than the RTL's author, checks every output against the model.
        and space, and every keep value on the last of two beats and on a frame of one beat.
        ``+test=keep`` runs the keep cases alone.
    * - ``+test=one_cycle_range``
-     - first the repeat cases (repeated frames, truncated frames after good descriptors, a
-       second range of a connection at every spacing from 1 to 8 cycles), then one-packet
+     - first the event latency from reset: a one-beat frame of one range and one step on
+       every engine, which prints ``FIGURE event_latency_cycles`` and fails unless it is the
+       Interface specification's 23 cycles, and two frames of one further step each, which
+       take one cycle more. Then the repeat cases (repeated frames, truncated frames after
+       good descriptors, a second range of a connection at every spacing from 1 to 8
+       cycles), then one-packet
        frames over windows of 32 records: bursts at the decoder's rate on eight connections
        and on two spaces of one, which print ``FIGURE one_range_frames_per_kcycle`` (at
        least the decoder's 333), streams of one connection at every spacing from 1 to 8

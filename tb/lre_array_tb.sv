@@ -3034,9 +3034,59 @@ module lre_array_tb;
     return (frames.size() - 1) * 1000 / (span > 0 ? span : 1);
   endfunction
 
+  // Event latency at the top, from the frame's last beat to its event, for a frame alone in
+  // the block with evt_ready high
+  localparam int EVENT_LATENCY = 23;
+
+  task automatic check_latency(frame_request request, int expected, output longint latency);
+    exchange(request);
+    wait_quiet();
+    latency = request.item.event_cycle - request.last_cycle;
+    $display("run %s: %s on engine %0d: event %0d cycles after the last beat", test_name, request.label,
+             request.cid[8:6], latency);
+    if (latency != expected)
+      fail($sformatf("%s on engine %0d: event %0d cycles after the last beat, not %0d", request.label,
+                     request.cid[8:6], latency, expected));
+  endtask
+
+  // A first frame stores each connection's largest, so that a one-packet frame just above
+  // it takes one step. The run starts from reset, so that no probe of the timer scan holds
+  // a frame.
+  task automatic test_event_latency();
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    frame_request request;
+    longint latency;
+    longint longest = 0;
+    start_resets(0);
+
+    for (int e = 0; e < ENGINES; e++) begin
+      phase($sformatf("engine %0d: a one-beat frame of one one-step descriptor", e));
+      fill_window(e, 50, 1000);
+      exchange(one_packet_frame(e, 50, 1000, 0));
+      wait_quiet();
+      check_latency(one_packet_frame(e, 50, 1001, 0), EVENT_LATENCY, latency);
+      if (latency > longest)
+        longest = latency;
+    end
+    $display("FIGURE event_latency_cycles %0d", longest);
+
+    // Add a step: a second descriptor, then a descriptor of two steps. The gap's packet is
+    // retired first, so that no loss time or recovery period brings probes to the engine.
+    phase("a further step adds a cycle");
+    retire_packet(3, 50, 2, 1003);
+    wait_commands();
+    highs = '{1004, 1002};
+    lows = '{1004, 1002};
+    request = ack_frame(3, 50, 2, highs, lows, 0, 0, "two one-step descriptors");
+    check_latency(request, EVENT_LATENCY + 1, latency);
+    check_latency(ack_one(3, 50, 2, 1013, 1005), EVENT_LATENCY + 1, latency);
+    check_counters();
+  endtask
+
   // One-packet ranges of one connection: each takes one step, and the next one of the
-  // connection goes on without waiting for the commit. The run starts with the repeat
-  // run's cases, whose resets it shares.
+  // connection goes on without waiting for the commit. The run starts with the event
+  // latency and then the repeat run's cases, whose reset it shares.
   task automatic test_one_cycle_range();
     frame_request burst[$];
     frame_request stream[$];
@@ -3218,6 +3268,7 @@ module lre_array_tb;
       "backpressure": test_backpressure();
       "random": test_random();
       "one_cycle_range": begin
+        test_event_latency();
         test_repeat();
         test_one_cycle_range();
       end
