@@ -1147,35 +1147,47 @@ module lre_engine_long_time_tb;
   endtask
 
   // Copies of the walk floor are replaced in the order in which their pairs were first
-  // stored: a pair that stores again keeps its place in that order
+  // stored: a pair that stores again keeps its place in that order, and a timer walk
+  // writes no copy
   task automatic test_floor_order();
     int held;
+    longint moved;
+    longint latency;
     start_reset();
 
-    phase("pairs 0 to 7 store a largest in turn, then pair 0 stores again");
+    // Retire 110 and 111 so that the timer walk finds no loss and opens no recovery period,
+    // which would add a step to pair 0's next range
+    phase("pairs 0 to 7 store a largest in turn, then pair 0 stores 112 with a loss time 25 ticks ahead");
     prime(0, 7);
-    void'(send_next(0, 1));
+    void'(send_next(0, 3));
     wait_commands();
-    step_now(20);
-    ack_one(0, 110);
+    step_now(200);
+    ack_one(0, 112);
     wait_quiet();
+    retire(0, 2, 110);
+    retire(0, 2, 111);
+    wait_commands();
 
     phase("pair 8 stores its first largest and takes the place of pair 0");
     prime(8, 8);
 
-    phase("one-packet ranges of pairs 1 and 0, far apart");
+    phase("one-packet ranges of pairs 1 and 0, far apart, after pair 0's timer walk");
     void'(send_next(1, 1));
     void'(send_next(0, 1));
     wait_commands();
+    moved = cycle;
     step_now(20);
+    wait_timer_event(moved, 2000, latency);
+    if (latency < 0)
+      fail("no TIMER event of pair 0");
     ack_one(1, 110);
     wait_cycles(30);
-    ack_one(0, 111);
+    ack_one(0, 113);
     wait_quiet();
     held = frame_cycles("pair 1, first stored after pair 0", 1, 110, 1);
     if (held != 1)
       fail($sformatf("pair 1 held walk control %0d cycles, 1 expected with its copy present", held));
-    held = frame_cycles("pair 0, stored again after pairs 1 to 7", 0, 111, 1);
+    held = frame_cycles("pair 0, stored again after pairs 1 to 7", 0, 113, 1);
     if (held != 32 / lre_pkg::WALK_WIDTH)
       fail($sformatf("pair 0 held walk control %0d cycles, %0d expected with its copy replaced", held,
                      32 / lre_pkg::WALK_WIDTH));
@@ -1210,9 +1222,9 @@ module lre_engine_long_time_tb;
 
   // A peer that acknowledges a packet never sent: packets further down than the walk's
   // first step of each descriptor are passed over from then on
-  function automatic void direct_range(int high, int length, int gap, bit first, bit last);
+  function automatic void direct_range(int high, int length, int gap, bit first, bit last, int connection = 1);
     lre_pkg::range_t descriptor = '0;
-    descriptor.connection = 6'd1;
+    descriptor.connection = 6'(connection);
     descriptor.space = 2'd2;
     descriptor.high = 32'(high);
     descriptor.range_length_m1 = 5'(length - 1);
@@ -1229,7 +1241,25 @@ module lre_engine_long_time_tb;
     wait_cycles(20);
   endtask
 
+  // Compare the events taken in direct mode with those expected, in order
+  task automatic check_events(logic [1:0] kinds[$], logic [31:0] largest[$], logic [31:0] acked[$],
+                              logic [31:0] lost[$], string missing);
+    $display("run %s: %0d events against %0d expected", test_name, event_words.size(), largest.size());
+    if (event_words.size() != largest.size())
+      fail($sformatf("%0d events, %0d expected%s", event_words.size(), largest.size(), missing));
+    foreach (event_words[k]) begin
+      logic [124:0] word = event_words[k];
+      $display("run %s: event kind %0d largest %0d acked %08h lost %08h", test_name, word[1:0], word[41:10],
+               word[73:42], word[105:74]);
+      if (k < largest.size() &&
+          (word[1:0] != kinds[k] || word[41:10] != largest[k] || word[73:42] != acked[k] || word[105:74] != lost[k]))
+        fail($sformatf("event %0d: kind %0d largest %0d acked %08h lost %08h, expected kind %0d largest %0d acked %08h lost %08h",
+                       k, word[1:0], word[41:10], word[73:42], word[105:74], kinds[k], largest[k], acked[k], lost[k]));
+    end
+  endtask
+
   task automatic test_unsent();
+    logic [1:0] expected_kinds[$];
     logic [31:0] expected_acked[$];
     logic [31:0] expected_lost[$];
     logic [31:0] expected_largest[$];
@@ -1270,23 +1300,73 @@ module lre_engine_long_time_tb;
 
     // Events as the specification gives them: 14 keeps no loss time, because frame 15
     // is not above 40, and 16 and 17 lie past the first step of their descriptor
+    for (int k = 0; k < 5; k++)
+      expected_kinds.push_back(lre_pkg::EVENT_ACK);
     expected_largest = '{9, 40, 15, 25, 41};
     expected_acked = '{32'h0000_03FF, 32'h0000_0000, 32'h0000_0015, 32'h0000_00FF, 32'h0000_0000};
     expected_lost = '{32'h0000_0000, 32'h4000_0000, 32'h0000_0008, 32'h0000_0000, 32'h0000_0000};
-    $display("run %s: %0d events against %0d expected", test_name, event_words.size(), expected_largest.size());
-    if (event_words.size() != expected_largest.size())
-      fail($sformatf("%0d events, %0d expected (no TIMER event)", event_words.size(), expected_largest.size()));
-    foreach (event_words[k]) begin
-      logic [124:0] word = event_words[k];
-      $display("run %s: event kind %0d largest %0d acked %08h lost %08h", test_name, word[1:0], word[41:10],
-               word[73:42], word[105:74]);
-      if (k < expected_largest.size() &&
-          (word[1:0] != lre_pkg::EVENT_ACK || word[41:10] != expected_largest[k] ||
-           word[73:42] != expected_acked[k] || word[105:74] != expected_lost[k]))
-        fail($sformatf("event %0d: largest %0d acked %08h lost %08h, expected ACK largest %0d acked %08h lost %08h",
-                       k, word[41:10], word[73:42], word[105:74], expected_largest[k], expected_acked[k],
-                       expected_lost[k]));
+    check_events(expected_kinds, expected_largest, expected_acked, expected_lost, " (no TIMER event)");
+  endtask
+
+  // A timer walk stores no largest, so it must leave the walk floor's copies alone. Pair T
+  // (connection 1) is walked by its timer after its copy was replaced, while pair A
+  // (connection 2) holds the oldest copy, 40, having sent only 0 to 25.
+  task automatic test_timer_floor();
+    logic [1:0] expected_kinds[$];
+    logic [31:0] expected_acked[$];
+    logic [31:0] expected_lost[$];
+    logic [31:0] expected_largest[$];
+    start_reset();
+    direct = 1;
+
+    phase("pair T sends 20 to 22 and stores 22, with 20 and 21 left to a loss time 2 ticks ahead");
+    for (int c = 1; c <= 9; c++)
+      open_connection(c);
+    for (int p = 20; p <= 22; p++)
+      send(1, 2, p, 1000);
+    wait_commands();
+    direct_time(20);
+    direct_range(22, 1, 2, 1, 1, 1);
+    wait_cycles(30);
+
+    phase("pair A stores 9, then 40 with only 0 to 10 sent, and sends 11 to 25");
+    for (int p = 0; p <= 10; p++)
+      send(2, 2, p, 1000);
+    wait_commands();
+    direct_range(9, 10, 0, 1, 1, 2);
+    wait_cycles(30);
+    direct_range(40, 1, 31, 1, 1, 2);
+    wait_cycles(30);
+    for (int p = 11; p <= 25; p++)
+      send(2, 2, p, 1000);
+    wait_commands();
+
+    phase("pairs of connections 3 to 9 store 100 in turn, the last one replacing T's copy");
+    for (int c = 3; c <= 9; c++)
+      send(c, 2, 100, 1000);
+    wait_commands();
+    for (int c = 3; c <= 9; c++) begin
+      direct_range(100, 1, 0, 1, 1, c);
+      wait_cycles(20);
     end
+
+    phase("T's loss time passes and its timer walk declares 20 and 21 lost");
+    direct_time(100);
+    wait_cycles(1200);
+
+    phase("A's peer acknowledges 16 to 25, with A's copy of 40 still present");
+    direct_range(25, 10, 16, 1, 1, 2);
+    wait_cycles(30);
+
+    // The last frame walks only its first step, 25 to 18, as it does with no timer walk
+    for (int k = 0; k < 12; k++)
+      expected_kinds.push_back((k == 10) ? lre_pkg::EVENT_TIMER : lre_pkg::EVENT_ACK);
+    expected_largest = '{22, 9, 40, 100, 100, 100, 100, 100, 100, 100, 22, 25};
+    expected_acked = '{32'h0000_0001, 32'h0000_03FF, 32'h0000_0000, 32'h0000_0001, 32'h0000_0001, 32'h0000_0001,
+                       32'h0000_0001, 32'h0000_0001, 32'h0000_0001, 32'h0000_0001, 32'h0000_0000, 32'h0000_00FF};
+    expected_lost = '{32'h0000_0000, 32'h0000_0000, 32'h4000_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000,
+                      32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0006, 32'h0000_0000};
+    check_events(expected_kinds, expected_largest, expected_acked, expected_lost, "");
   endtask
 
   task automatic run_test();
@@ -1302,6 +1382,7 @@ module lre_engine_long_time_tb;
       "floor_order": test_floor_order();
       "wrap": test_wrap();
       "unsent": test_unsent();
+      "timer_floor": test_timer_floor();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(20);
