@@ -136,6 +136,7 @@ module lre_engine
   logic [1:0]        update_space;
   logic              commit;
   logic              commit_space_write;
+  logic              commit_new_largest;
   logic [5:0]        commit_connection;
   logic [1:0]        commit_space;
   logic [31:0]       commit_keep;
@@ -312,12 +313,13 @@ module lre_engine
     .idle              (walk_idle)
   );
 
-  // Walk floor of the head's connection
+  // Walk floor of the head's connection. Only a commit that stores a new largest writes a
+  // copy, because a timer walk of a pair without one would take the place of another pair's.
   lre_walk_floor u_walk_floor (
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
-    .write            (commit_space_write && (commit_space != 2'd3)),
+    .write            (commit_new_largest && (commit_space != 2'd3)),
     .write_connection (commit_connection),
     .write_space      (commit_space),
     .write_largest    (commit_space_state.largest[21:0]),
@@ -460,6 +462,7 @@ module lre_engine
     .commit_next_candidates  (commit_next_candidates),
     .commit                (commit),
     .commit_space_write    (commit_space_write),
+    .commit_new_largest    (commit_new_largest),
     .commit_connection     (commit_connection),
     .commit_space          (commit_space),
     .commit_keep           (commit_keep),

@@ -43,6 +43,7 @@ module lre_frame_update
   // Commit in S7
   output logic            commit,
   output logic            commit_space_write,
+  output logic            commit_new_largest,
   output logic [5:0]      commit_connection,
   output logic [1:0]      commit_space,
   output logic [31:0]     commit_keep,
@@ -388,6 +389,7 @@ module lre_frame_update
   assign commit_next_candidates = s6.candidate1.valid || s6.candidate2.valid;
   assign commit = s7_valid && !s7.bad;
   assign commit_space_write = commit && (s7.timer || s7.above);
+  assign commit_new_largest = commit && !s7.timer && s7.above;
   assign commit_connection = s7.connection;
   assign commit_space = s7.space;
   assign commit_keep = ~(s7_clear | (lost1 ? slot1 : 32'd0) | (lost2 ? slot2 : 32'd0));
