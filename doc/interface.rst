@@ -589,16 +589,16 @@ acknowledged with only 0 to 25 ever sent, a frame that acknowledges 16 to 25 ack
 25, and 16 and 17 stay in flight (engine bench, ``+test=unsent``).
 
 The engine keeps eight copies of the low 22 bits of a stored largest acknowledged, each with
-its connection and space, and an OPEN drops the copies of its connection. A frame that stores
-a largest writes the copy of its pair when there is one. Otherwise it replaces the copy that
-was written first for a new pair, in the order in which the eight pairs got their copies, so a
-pair that stores again keeps its place in that order and is not moved to the back. A frame
-whose connection and space have a copy walks from its Largest Acknowledged down to the floor,
-at most to the bottom of its window. Any other frame walks its whole window: a connection's
-first frame in a space, and a frame of a pair whose copy has been replaced. With more than
-eight pairs storing in turn, every frame walks its whole window. The copy may lag commits still
-in the pipeline. It then lies below the stored largest, and the walk is longer than it needs to
-be but never shorter.
+its connection and space, and an OPEN drops the copies of its connection. A frame that stores a
+new largest acknowledged (step 7) writes the copy of its pair when there is one. Otherwise it
+replaces the copy that was written first for a new pair, in the order in which the eight pairs
+got their copies, so a pair that stores again keeps its place in that order and is not moved to
+the back. A timer walk stores no largest and writes no copy. A frame whose connection and space
+have a copy walks from its Largest Acknowledged down to the floor, at most to the bottom of its
+window. Any other frame walks its whole window: a connection's first frame in a space, and a
+frame of a pair whose copy has been replaced. With more than eight pairs storing in turn, every
+frame walks its whole window. The copy may lag commits still in the pipeline. It then lies
+below the stored largest, and the walk is longer than it needs to be but never shorter.
 
 Timer
 ~~~~~
@@ -608,8 +608,8 @@ idle cycle in turn. An idle cycle is one in which the range buffer is empty and 
 takes no step. A timer read of a connection waits while a frame of that connection is between
 its first read and its commit. When ``now`` has reached a space's loss time, the engine walks
 that space's window below its stored largest acknowledged as a frame that acknowledges
-nothing: steps 4 to 7 above apply, with ``L`` the stored largest acknowledged, and the walk
-always stores its new loss time (or none). By the walk floor it examines only ``L - 1`` and
+nothing: steps 4 to 7 above apply, with ``L`` the stored largest acknowledged, which the walk
+keeps. It stores its new loss time (or none). By the walk floor it examines only ``L - 1`` and
 ``L - 2``, counted modulo 2^32, so below a stored largest of 0 they are 2^32 - 1 and 2^32 - 2.
 It always issues a TIMER event, and it never grows the window. A timer walk that finds no lost
 packet leaves the window unchanged. When two spaces are due at once, the order

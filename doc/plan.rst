@@ -450,14 +450,17 @@ largest acknowledged of the frame's space (Interface specification, section "Wal
 sender rules 1 and 2 no packet further below can be in flight once a frame with that largest
 has committed, so nothing that the walk skips could be acknowledged or lost. The floor comes
 from ``u_walk_floor``, which keeps eight copies of stored largest values, each with its
-connection and space. A commit that stores a largest rewrites its pair's copy in place, or
-else replaces the copy that was first given to a pair among the eight, so the order of
-replacement is the order of first storing and not of recent use. A frame of a pair without a
-copy walks its whole window, and with nine or more pairs storing in turn every frame does. A
-copy may trail commits still in the pipeline, by three frames at most, so it holds 22 bits of
-the largest: the distance from a frame's Largest Acknowledged to the copy then stays below
-4 x 2^19 for every frame that can commit, and the floor is never placed above the stored
-largest's. A timer walk's floor is 2 below its own largest, so it takes one step.
+connection and space. A commit that stores a new largest (``commit_new_largest``) rewrites its
+pair's copy in place, or else replaces the copy that was first given to a pair among the
+eight, so the order of replacement is the order of first storing and not of recent use. A
+timer walk's commit writes the per-space entry with the largest unchanged, so it writes no
+copy. Otherwise a timer walk of a pair whose copy had been replaced would take the copy of
+another pair. A frame of a pair without a copy walks its whole window, and with nine or more
+pairs storing in turn every frame does. A copy may trail commits still in the pipeline, by
+three frames at most, so it holds 22 bits of the largest: the distance from a frame's Largest
+Acknowledged to the copy then stays below 4 x 2^19 for every frame that can commit, and the
+floor is never placed above the stored largest's. A timer walk's floor is 2 below its own
+largest, so it takes one step.
 
 A descriptor that covers N packet numbers above the floor (its range and the gap below it)
 holds walk control for ceil(N / ``WALK_WIDTH``) cycles, at least one, when none of its steps
