@@ -72,7 +72,7 @@ says = "BENCH FAIL"
 top = "lre_engine_long_time_tb"
 files = ["model/lre_ref_model.sv", "tb/lre_array_bench_pkg.sv", "tests/coverage/lre_engine_long_time_tb.sv"]
 plusargs = ["+test=ageing", "+test=ack_delay", "+test=recovery_bits", "+test=probe_wait", "+test=command_stream",
-            "+test=short_reset", "+test=floor_order", "+test=wrap", "+test=unsent"]
+            "+test=short_reset", "+test=floor_order", "+test=wrap", "+test=unsent", "+test=rtt_sample"]
 timescale = "1ns/1ps"
 
 # Code that no input reaches

@@ -37,9 +37,11 @@ module lre_engine_long_time_tb;
   localparam longint INIT_CWND = 12000;
   localparam longint MIN_CWND = 2400;
   localparam longint MAX_DATAGRAM = 1200;
-  localparam longint INIT_RTT = 100;
   localparam longint MAX_ACK_DELAY = 3906250;
-  localparam longint GRANULARITY = 8;
+
+  // RTT settings, which a run may change before its reset
+  longint init_rtt = 100;
+  longint granularity = 8;
 
   lre_engine dut (
     .core_clk          (core_clk),
@@ -59,9 +61,9 @@ module lre_engine_long_time_tb;
     .cfg_init_cwnd     (24'(INIT_CWND)),
     .cfg_min_cwnd      (24'(MIN_CWND)),
     .cfg_max_datagram  (14'(MAX_DATAGRAM)),
-    .cfg_init_rtt      (28'(INIT_RTT)),
+    .cfg_init_rtt      (28'(init_rtt)),
     .cfg_max_ack_delay (24'(MAX_ACK_DELAY)),
-    .cfg_granularity   (24'(GRANULARITY)),
+    .cfg_granularity   (24'(granularity)),
     .now               (now),
     .scan_en           (1'b0),
     .test_mode         (1'b0),
@@ -1289,6 +1291,127 @@ module lre_engine_long_time_tb;
     end
   endtask
 
+  // Lost mask, and window unless negative, of a connection's last ACK event with a largest
+  function automatic void expect_ack(string name, int connection, logic [31:0] largest, logic [31:0] lost,
+                                     int window = -1);
+    for (int k = event_words.size() - 1; k >= 0; k--) begin
+      logic [124:0] word = event_words[k];
+      if (word[1:0] == lre_pkg::EVENT_ACK && word[9:4] == 6'(connection) && word[41:10] == largest) begin
+        $display("run %s: %s: conn %0d largest %0d acked %08h lost %08h window %0d", test_name, name, connection,
+                 largest, word[73:42], word[105:74], word[124:106]);
+        if (word[105:74] != lost || (window >= 0 && word[124:106] != 19'(window)))
+          fail($sformatf("%s: conn %0d largest %0d lost %08h window %0d, expected lost %08h%s", name, connection,
+                         largest, word[105:74], word[124:106], lost,
+                         window >= 0 ? $sformatf(" window %0d", window) : ""));
+        return;
+      end
+    end
+    fail($sformatf("%s: no ACK event of conn %0d largest %0d", name, connection, largest));
+  endfunction
+
+  // An RTT sample needs the largest acknowledged newly acknowledged and any newly acknowledged
+  // packet ack-eliciting. Each case is followed by a probe frame that finds L - 1 and L - 2 30
+  // ticks old, lost only if the sample of 20 ticks brought the loss delay down to 22.
+  task automatic test_rtt_sample();
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    init_rtt = 200;
+    granularity = 0;
+    model.config_registers.init_rtt = init_rtt;
+    model.config_registers.granularity = granularity;
+    start_reset();
+
+    phase("L not ack-eliciting: 100 and 101 on conns 1 to 3, 9 below L on conn 4, another descriptor on conn 5, none ack-eliciting on conn 6");
+    for (int c = 1; c <= 6; c++)
+      open_connection(c);
+    for (int c = 1; c <= 3; c++) begin
+      send(c, 2, 100, 1000, 1);
+      send(c, 2, 101, 300, 0);
+    end
+    send(4, 2, 100, 1000, 1);
+    for (int p = 101; p <= 109; p++)
+      send(4, 2, p, 100, 0);
+    send(5, 2, 100, 1000, 1);
+    send(5, 2, 109, 100, 0);
+    send(6, 2, 100, 1000, 0);
+    send(6, 2, 101, 300, 0);
+    wait_commands();
+    step_now(20);
+    highs = '{101};
+    lows = '{100};
+    for (int c = 1; c <= 3; c++)
+      put_frame(c, 2, highs, lows);
+    put_frame(6, 2, highs, lows);
+    highs = '{109};
+    lows = '{100};
+    put_frame(4, 2, highs, lows);
+    highs = '{109, 100};
+    lows = '{109, 100};
+    put_frame(5, 2, highs, lows);
+    wait_quiet();
+    $display("run %s: model smoothed_rtt of conn 1 to 6: %0d %0d %0d %0d %0d %0d", test_name,
+             model.connections[0][1].smoothed_rtt.lo, model.connections[0][2].smoothed_rtt.lo,
+             model.connections[0][3].smoothed_rtt.lo, model.connections[0][4].smoothed_rtt.lo,
+             model.connections[0][5].smoothed_rtt.lo, model.connections[0][6].smoothed_rtt.lo);
+
+    phase("probes: L - 1 and L - 2 21 ticks old on conn 2, 22 on conn 3, 30 on the others");
+    for (int c = 1; c <= 6; c++) begin
+      int base = (c == 4 || c == 5) ? 110 : 102;
+      send(c, 2, base, 1000, 1);
+      send(c, 2, base + 1, 1000, 1);
+      send(c, 2, base + 2, 200, 0);
+    end
+    wait_commands();
+    step_now(21);
+    ack_one(2, 104);
+    wait_quiet();
+    step_now(1);
+    wait_quiet();
+    ack_one(3, 104);
+    wait_quiet();
+    step_now(8);
+    ack_one(1, 104);
+    ack_one(4, 112);
+    ack_one(5, 112);
+    ack_one(6, 104);
+    wait_quiet();
+    expect_ack("L - 1 and L - 2 21 ticks old", 2, 104, 32'h0);
+    expect_ack("L - 1 and L - 2 22 ticks old", 3, 104, 32'h6);
+    expect_ack("L - 1 and L - 2 30 ticks old", 1, 104, 32'h6, 421);
+    expect_ack("ack-eliciting packet 9 below L", 4, 112, 32'h6);
+    expect_ack("ack-eliciting packet in another descriptor", 5, 112, 32'h6);
+    expect_ack("no ack-eliciting packet", 6, 104, 32'h0);
+
+    phase("the remaining loss times pass");
+    step_now(300);
+    wait_quiet();
+
+    // The sample of 300 ticks leaves a loss delay of 337. Had the second frame taken a sample
+    // of 20 ticks from 100, the loss delay would be 298.
+    phase("conn 7: an ack-eliciting packet acknowledged again is not newly acknowledged");
+    open_connection(7);
+    send(7, 2, 100, 1000, 1);
+    wait_commands();
+    step_now(300);
+    ack_one(7, 100);
+    wait_quiet();
+    send(7, 2, 101, 1000, 0);
+    wait_commands();
+    step_now(20);
+    ack_span(7, 101, 100);
+    wait_quiet();
+    send(7, 2, 102, 1000, 1);
+    send(7, 2, 103, 1000, 1);
+    send(7, 2, 104, 200, 0);
+    wait_commands();
+    step_now(300);
+    ack_one(7, 104);
+    wait_quiet();
+    expect_ack("L - 1 and L - 2 300 ticks old after no sample", 7, 104, 32'h0);
+    step_now(100);
+    wait_quiet();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "ageing": test_ageing();
@@ -1302,6 +1425,7 @@ module lre_engine_long_time_tb;
       "floor_order": test_floor_order();
       "wrap": test_wrap();
       "unsent": test_unsent();
+      "rtt_sample": test_rtt_sample();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(20);
@@ -1313,9 +1437,9 @@ module lre_engine_long_time_tb;
     model.config_registers.init_cwnd = INIT_CWND;
     model.config_registers.min_cwnd = MIN_CWND;
     model.config_registers.max_datagram = MAX_DATAGRAM;
-    model.config_registers.init_rtt = INIT_RTT;
+    model.config_registers.init_rtt = init_rtt;
     model.config_registers.max_ack_delay = MAX_ACK_DELAY;
-    model.config_registers.granularity = GRANULARITY;
+    model.config_registers.granularity = granularity;
     model.config_registers.ack_delay_exp = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "ageing";
