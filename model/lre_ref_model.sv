@@ -979,6 +979,7 @@ package lre_reference_model;
       logic [31:0] acked;
       logic [31:0] lost;
       longint acked_bytes;
+      bit eliciting;
       bit any_lost;
       bit has_new_loss_time;
       span_t new_loss_time;
@@ -1020,8 +1021,12 @@ package lre_reference_model;
             acked_bytes += slot.size;
         end
 
-      // Step 2: RTT sample
-      if (acked[0] && connection.slots[slot_of(space, largest)].ack_eliciting) begin
+      // Step 2: RTT sample, when L and an ack-eliciting packet are newly acknowledged
+      eliciting = 0;
+      for (int i = 0; i < item.window_size; i++)
+        if (acked[i] && connection.slots[slot_of(space, largest - i)].ack_eliciting)
+          eliciting = 1;
+      if (acked[0] && eliciting) begin
         time_span sent = connection.slots[slot_of(space, largest)].send_time;
         span_t latest;
         latest.lo = saturate(item.now.lo - sent.hi, RTT_LIMIT);

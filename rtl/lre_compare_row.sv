@@ -159,7 +159,8 @@ module lre_compare_row
       result.lost_after = gap && check.threshold && after;
       result.size = (acked && after) ? record.size : 14'd0;
       results[b] = result;
-      sample.valid = sample.valid || (check.position0 && acked && record.ack_eliciting);
+      sample.valid = sample.valid || (check.position0 && acked);
+      sample.eliciting = sample.eliciting || (acked && record.ack_eliciting);
       sample.send_time = sample.send_time | (check.position0 ? record.send_time : 32'd0);
       candidate1.valid = candidate1.valid || (check.position1 && gap);
       candidate1.after = candidate1.after || (check.position1 && after);

@@ -79,9 +79,11 @@ package lre_engine_pkg;
     logic [31:0] send_time;
   } candidate_t;
 
-  // RTT sample of the largest acknowledged
+  // RTT sample of the largest acknowledged, and whether the step acknowledges an
+  // ack-eliciting packet
   typedef struct packed {
     logic        valid;
+    logic        eliciting;
     logic [31:0] send_time;
   } sample_t;
 

@@ -69,6 +69,7 @@ module lre_step_accumulate
   logic [31:0]        pending_lost;
   logic               pending_lost_after;
   logic               pending_sample_valid;
+  logic               pending_eliciting;
   logic [27:0]        pending_sample_rtt;
   logic               pending_sample_adjustable;
   logic [27:0]        pending_sample_adjusted;
@@ -94,6 +95,8 @@ module lre_step_accumulate
   logic               step_adjustable;
   logic [27:0]        step_adjusted;
   logic               first;
+  logic               frame_sample;
+  logic               frame_eliciting;
 
   // S4 registers
   always_ff @(posedge clk) begin
@@ -156,6 +159,11 @@ module lre_step_accumulate
   assign step_adjustable = saturated || !delayed_negative;
   assign step_adjusted = saturated ? frame_saturated_adjusted : elapsed_delayed[27:0];
 
+  // Take the sample when the frame newly acknowledges L and, in any of its steps, an
+  // ack-eliciting packet
+  assign frame_sample = sample.valid || (!first && pending_sample_valid);
+  assign frame_eliciting = sample.eliciting || (!first && pending_eliciting);
+
   // Frame summary
   always_comb begin
     summary.connection = info.connection;
@@ -168,13 +176,12 @@ module lre_step_accumulate
     summary.lost_mask = (first ? 32'd0 : pending_lost) | step_lost;
     summary.lost_after = (!first && pending_lost_after) ||
                          (bank_lost_after != 8'd0);
+    summary.sample_valid = frame_sample && frame_eliciting;
     if (sample.valid) begin
-      summary.sample_valid = 1'b1;
       summary.sample_rtt = step_rtt;
       summary.sample_adjustable = step_adjustable;
       summary.sample_adjusted = step_adjusted;
     end else begin
-      summary.sample_valid = !first && pending_sample_valid;
       summary.sample_rtt = pending_sample_rtt;
       summary.sample_adjustable = pending_sample_adjustable;
       summary.sample_adjusted = pending_sample_adjusted;
@@ -195,16 +202,16 @@ module lre_step_accumulate
   assign stage_candidates = summary.candidate1.valid || summary.candidate2.valid;
 
   // Keep the pending values between the steps of a frame
-  lre_gated_reg #(.WIDTH(20 + 32 + 32 + 1 + 1 + 28 + 1 + 28 + 2 * $bits(candidate_t))) u_pending (
+  lre_gated_reg #(.WIDTH(20 + 32 + 32 + 1 + 1 + 1 + 28 + 1 + 28 + 2 * $bits(candidate_t))) u_pending (
     .clk     (clk),
     .enable  (stage_valid && !info.frame_last),
     .scan_en (scan_en),
     .d       ({summary.bytes, summary.acked_mask, summary.lost_mask, summary.lost_after,
-               summary.sample_valid, summary.sample_rtt, summary.sample_adjustable, summary.sample_adjusted,
+               frame_sample, frame_eliciting, summary.sample_rtt, summary.sample_adjustable, summary.sample_adjusted,
                summary.candidate1, summary.candidate2}),
     .q       ({pending_bytes, pending_acked, pending_lost, pending_lost_after,
-               pending_sample_valid, pending_sample_rtt, pending_sample_adjustable, pending_sample_adjusted,
-               pending_candidate1, pending_candidate2})
+               pending_sample_valid, pending_eliciting, pending_sample_rtt, pending_sample_adjustable,
+               pending_sample_adjusted, pending_candidate1, pending_candidate2})
   );
 
 endmodule
