@@ -532,8 +532,9 @@ present when its slot is in flight and the slot's record holds space ``s`` and t
    are the sum of the sizes of the acknowledged packets, ack-eliciting or not, that were sent
    after the start of the recovery period (all of them when no recovery period is open). A
    packet sent in the same tick as the start is not after it.
-2. RTT sample. If the packet ``L`` itself is acknowledged by this frame and is ack-eliciting,
-   then ``latest_rtt = now - send_time(L)``. On the connection's first sample, ``min_rtt`` and
+2. RTT sample. If this frame acknowledges the packet ``L`` and at least one ack-eliciting
+   packet (``L`` itself or any other), then ``latest_rtt = now - send_time(L)`` (RFC 9002,
+   section 5.1). On the connection's first sample, ``min_rtt`` and
    ``smoothed_rtt`` take that value. Before the first sample ``latest_rtt`` is 0 and
    ``smoothed_rtt`` is ``INIT_RTT`` (RFC 9002, appendix A.4). On later samples ``min_rtt`` takes the smaller value, the
    ACK delay is limited to ``MAX_ACK_DELAY``, and it is taken off ``latest_rtt`` when the

@@ -232,7 +232,8 @@ cycle each. Stage Sk works in cycle k + 1.
      - 5
      - Byte sum of the acknowledged sizes (an adder tree of eight 14-bit sizes), the
        frame's pending acked and lost masks, the RTT sample when the largest is acknowledged
-       and ack-eliciting, and the send times of the two packets just below the largest.
+       and any step of the frame acknowledges an ack-eliciting packet (a flag kept over the
+       steps), and the send times of the two packets just below the largest.
        The frame's last step passes a frame summary on, with the frame registers or the
        commit of its connection in this cycle.
    * - S5
