@@ -196,3 +196,22 @@ Gate-level simulation, the Murphi models and the layouts were not run. The pipel
 starts a timer walk in one step with no probe stages, so it never had commands wait for a
 probe, and it leaves out the SEND and OPEN spacing and the timer walk's wait for a command in
 the apply stage.
+
+Found while correcting the interface specification
+--------------------------------------------------
+
+Reading the RTL against the interface specification's corrected sentences (commits b96faff and
+8df5c0f) showed three places where the reference model or the specification still differs
+from the design. None was changed, and no bench run covers the first two:
+
+- The reference model reports an ERROR event's largest only once the First ACK Range is
+  complete. The decoder reports it as soon as Largest Acknowledged is complete and the frame
+  has a byte of its First ACK Range, so a frame cut inside a multi-byte First ACK Range gives
+  Largest Acknowledged in the RTL and 0 in the model. No bench frame is cut there.
+- The reference model counts one dropped descriptor for a bad frame of a connection that is not
+  open, with a warning that the count is free. The specification now bounds it at one
+  descriptor for each range that reaches into the window, which the RTL meets (4, 3 and 2
+  descriptors for bad frames with 4, 3 and 2 such ranges, in a scratch run).
+- The interface specification, section "Timer", defines an idle cycle as one with the range
+  buffer empty and no step of walk control. The RTL also needs no frame waiting for its next
+  descriptor, no descriptor held at walk control and no drop in progress.
