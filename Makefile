@@ -147,10 +147,10 @@ test-engine: build/tests/engine_obj/Vlre_engine_recovery_tb
 	grep -q '^TEST PASS' build/tests/engine_recovery.log
 	! grep -q 'FAIL' build/tests/engine_recovery.log
 
-# Engine bench runs on the sent port's waits, the timer under a command stream, and a
-# reset of one cycle in mid-traffic
+# Engine bench runs on the sent port's waits, the timer under a command stream, a reset
+# of one cycle in mid-traffic, and commands under unbroken streams of ACK frames
 LONG_TIME_FILES := model/lre_ref_model.sv tb/lre_array_bench_pkg.sv tests/coverage/lre_engine_long_time_tb.sv
-ENGINE_PORT_RUNS := probe_wait command_stream short_reset
+ENGINE_PORT_RUNS := probe_wait command_stream short_reset own_frames other_frames port_stress
 
 build/tests/long_time_obj/Vlre_engine_long_time_tb: $(RTL) $(SIM_MODELS) $(LONG_TIME_FILES) designs/lre_engine.json
 	mkdir -p build/tests

@@ -91,11 +91,17 @@ command = "make test-engine"
 says = "TEST FAIL"
 
 # Engine bench that drives now directly, for recovery ageing, long RTT samples and
-# recovery-start compares across every bit from 11 to 31
+# recovery-start compares across every bit from 11 to 31; the sent port's waits beside a
+# probe, the timer under unbroken command streams, and a reset of one cycle in mid-traffic;
+# the walk floor's replacement order, timer walks below a largest of 0 or 1, and a peer that
+# acknowledges a packet never sent; commands under unbroken streams of ACK frames of their
+# own and of other connections, and the bound on the head command's wait under random traffic
 [[extra_bench]]
 top = "lre_engine_long_time_tb"
 files = ["model/lre_ref_model.sv", "tb/lre_array_bench_pkg.sv", "tests/coverage/lre_engine_long_time_tb.sv"]
-plusargs = ["+test=ageing", "+test=ack_delay", "+test=recovery_bits"]
+plusargs = ["+test=ageing", "+test=ack_delay", "+test=recovery_bits", "+test=probe_wait", "+test=command_stream",
+            "+test=short_reset", "+test=floor_order", "+test=wrap", "+test=unsent", "+test=own_frames",
+            "+test=other_frames", "+test=port_stress"]
 timescale = "1ns/1ps"
 
 # Code that no input reaches

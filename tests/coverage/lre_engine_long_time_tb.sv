@@ -126,7 +126,12 @@ module lre_engine_long_time_tb;
   bit evt_fire = 0;
   logic [127:0] evt_sample = 0;
 
-  // Sent-port timing, and what the engine shows after a reset
+  // Sent-port timing, and what the engine shows after a reset. While no frame of their
+  // connections is in progress and no SEND is held, commands must be taken within
+  // PORT_BOUND cycles: the engine's buffer then waits for one command to leave the head,
+  // which takes at most 10 cycles, and its ready follows a cycle later.
+  localparam int PORT_BOUND = 11;
+  bit port_bound_on = 0;
   int command_gap = 0;
   int gap_left = 0;
   int command_waited = 0;
@@ -164,10 +169,10 @@ module lre_engine_long_time_tb;
   function automatic void event_monitor();
     string text;
 
-    // Take every event at once and keep it, with no model
+    // Keep the events taken, with no model
     if (direct) begin
-      evt_ready = 1;
-      if (evt_valid === 1'b1) begin
+      evt_ready = rng.chance(evt_ready_percent);
+      if (evt_valid === 1'b1 && evt_ready) begin
         event_cycles.push_back(cycle);
         event_words.push_back(evt_data);
       end
@@ -261,6 +266,9 @@ module lre_engine_long_time_tb;
       last_handshake_cycle = cycle;
       if (command_waited > wait_most)
         wait_most = command_waited;
+      if (port_bound_on && command_waited > PORT_BOUND)
+        fail($sformatf("command %024h taken %0d cycles after it was offered, bound %0d", command_current,
+                       command_waited, PORT_BOUND));
       gap_left = command_gap;
     end
 
@@ -1289,6 +1297,257 @@ module lre_engine_long_time_tb;
     end
   endtask
 
+  // Sent-port commands under unbroken streams of ACK frames
+
+  bit flood_running = 0;
+
+  function automatic void ack_in_space(int connection, int space, int high, int low);
+    logic [61:0] highs[$];
+    logic [61:0] lows[$];
+    highs = '{62'(high)};
+    lows = '{62'(low)};
+    put_frame(connection, space, highs, lows);
+  endfunction
+
+  // One-beat frames that acknowledge a largest again, of the given connections in turn,
+  // at most one every period cycles and none while the range port's credits are spent
+  task automatic flood(int connections[$], int space, int largest, int period, int length);
+    longint stop = cycle + length;
+    longint last = -period;
+    int next = 0;
+    int frames = 0;
+    flood_running = 1;
+    while (cycle < stop) begin
+      if (cycle - last >= period && frame_queue.size() == 0 && descriptor_queue.size() == 0) begin
+        ack_in_space(connections[next], space, largest, largest);
+        next = (next + 1) % connections.size();
+        last = cycle;
+        frames++;
+      end
+      @(posedge core_clk);
+    end
+    flood_running = 0;
+    $display("run %s: flood of %0d frames over %0d cycles ended (cycle %0d)", test_name, frames, length, cycle);
+  endtask
+
+  task automatic wait_flood();
+    while (flood_running)
+      @(posedge core_clk);
+  endtask
+
+  // Every packet of a range must be reported exactly once as acknowledged
+  function automatic void check_reports(string name, int connection, int space, int first, int last);
+    for (int p = first; p <= last; p++) begin
+      int reports = 0;
+      foreach (event_words[k]) begin
+        logic [124:0] word = event_words[k];
+        logic [31:0] distance = word[41:10] - 32'(p);
+        if (word[1:0] == lre_pkg::EVENT_ACK && word[9:4] == 6'(connection) && word[3:2] == 2'(space) &&
+            distance < 32 && word[42 + distance[4:0]])
+          reports++;
+      end
+      if (reports != 1)
+        fail($sformatf("%s: packet %0d of conn %0d space %0d reported %0d times as acknowledged, once expected",
+                       name, p, connection, space, reports));
+    end
+  endfunction
+
+  // Case of the command's own connection: connection A's peer acknowledges packet 5 again
+  // and again while a SEND of A and sixteen SENDs of connection B wait behind it. B's packets
+  // are acknowledged 600 cycles later, during the stream, and again after it.
+  task automatic test_own_frames();
+    int periods[3] = '{4, 1, 8};
+    int lengths[3] = '{3000, 1000, 1000};
+    int own[$];
+    start_reset();
+    foreach (periods[i]) begin
+      int a = 1 + 2 * i;
+      int b = 2 + 2 * i;
+      phase($sformatf("conn %0d acknowledges packet 5 every %0d cycles for %0d cycles", a, periods[i], lengths[i]));
+      open_connection(a);
+      open_connection(b);
+      send(a, 2, 5, 1000);
+      wait_commands();
+      step_now(20);
+      clear_port_figures();
+      own = '{a};
+      fork
+        flood(own, 2, 5, periods[i], lengths[i]);
+      join_none
+      wait_cycles(40);
+      send(a, 2, 6, 1000);
+      for (int p = 10; p <= 25; p++)
+        send(b, 1, p, 1000);
+      wait_cycles(600);
+      phase($sformatf("conn %0d acknowledges 10 to 25 in space 1", b));
+      ack_in_space(b, 1, 25, 10);
+      wait_flood();
+      $display("run %s: period %0d: %0d commands taken, %0d cycles with sent_valid and no sent_ready, longest %0d",
+               test_name, periods[i], commands_taken, stall_cycles, wait_most);
+      phase($sformatf("conn %0d sends 26, then acknowledges 10 to 26", b));
+      send(b, 1, 26, 1000);
+      wait_commands();
+      ack_in_space(b, 1, 26, 10);
+      wait_quiet();
+      check_reports($sformatf("period %0d", periods[i]), b, 1, 10, 26);
+    end
+  endtask
+
+  // Case of other connections: one-packet frames of other connections, each pair with its
+  // walk-floor copy, keep some frame's first step pending in every cycle while six SENDs of
+  // connection 1 wait; connection 1's peer acknowledges them 600 cycles later
+  task automatic test_other_frames();
+    int periods[3] = '{1, 1, 3};
+    int counts[3] = '{1, 4, 2};
+    int others[$];
+    int first;
+    start_reset();
+
+    phase("connections 2 to 5 store a largest of 109 in space 2, connection 1 opens");
+    prime(2, 5);
+    open_connection(1);
+    next_packet[1] = 10;
+    wait_commands();
+    port_bound_on = 1;
+
+    foreach (periods[i]) begin
+      phase($sformatf("frames of %0d other connections, one every %0d cycles, for 1,500 cycles", counts[i], periods[i]));
+      others.delete();
+      for (int c = 0; c < counts[i]; c++)
+        others.push_back(2 + c);
+      clear_port_figures();
+      fork
+        flood(others, 2, 109, periods[i], 1500);
+      join_none
+      wait_cycles(40);
+      first = send_next(1, 6);
+      wait_cycles(600);
+      phase($sformatf("conn 1 acknowledges %0d to %0d", first, first + 5));
+      ack_span(1, first + 5, first);
+      wait_flood();
+      $display("run %s: period %0d, %0d connections: %0d commands taken, %0d cycles with sent_valid and no sent_ready, longest %0d",
+               test_name, periods[i], counts[i], commands_taken, stall_cycles, wait_most);
+      wait_quiet();
+      check_reports($sformatf("period %0d, %0d connections", periods[i], counts[i]), 1, 2, first, first + 5);
+    end
+
+    // OPEN never follows OPEN, and an OPEN in the apply stage waits for the commits ahead
+    phase("frames of 4 other connections back to back, OPENs of connections 10 to 25 among six SENDs of connection 1");
+    others = '{2, 3, 4, 5};
+    clear_port_figures();
+    fork
+      flood(others, 2, 109, 1, 1500);
+    join_none
+    wait_cycles(40);
+    first = next_packet[1];
+    for (int k = 0; k < 6; k++) begin
+      open_connection(10 + 2 * k);
+      open_connection(11 + 2 * k);
+      void'(send_next(1, 1));
+    end
+    wait_cycles(600);
+    ack_span(1, first + 5, first);
+    wait_flood();
+    $display("run %s: OPENs among SENDs: %0d commands taken, %0d cycles with sent_valid and no sent_ready, longest %0d",
+             test_name, commands_taken, stall_cycles, wait_most);
+    wait_quiet();
+    check_reports("OPENs among SENDs", 1, 2, first, first + 5);
+    port_bound_on = 0;
+  endtask
+
+  // Random commands of connections 4 to 15 beside random frames of connections 0 to 3, with
+  // event back-pressure and no model. Every SEND comes behind a RETIRE of its slot, so none
+  // is held, and each command must be taken within the port's bound.
+  lre_pkg::range_t stress_tail[$];
+
+  function automatic void stress_frame(int connection, int space, int largest, bit two);
+    lre_pkg::range_t descriptor = '0;
+    int first_range = rng.between(1, 4);
+    int first_gap = rng.between(1, 4);
+    descriptor.connection = 6'(connection);
+    descriptor.space = 2'(space);
+    descriptor.high = 32'(largest);
+    descriptor.range_length_m1 = 5'(first_range - 1);
+    descriptor.gap_length = two ? 5'(first_gap) : 5'(32 - first_range);
+    descriptor.first = 1;
+    descriptor.last = !two;
+    descriptor.good = !two;
+    descriptor.ack_delay = 24'd0;
+    descriptor_queue.push_back(descriptor);
+    if (two) begin
+      int second_range = rng.between(1, 4);
+      descriptor.high = 32'(largest - first_range - first_gap);
+      descriptor.range_length_m1 = 5'(second_range - 1);
+      descriptor.gap_length = 5'(32 - first_range - first_gap - second_range);
+      descriptor.first = 0;
+      descriptor.last = 1;
+      descriptor.good = 1;
+      stress_tail.push_back(descriptor);
+    end
+  endfunction
+
+  task automatic test_port_stress();
+    int next_send[16][3];
+    int open_percent[3] = '{40, 10, 10};
+    int ready_percent[3] = '{100, 100, 70};
+    int tail_percent[3] = '{0, 0, 30};
+    longint stop;
+    int tail_wait = 0;
+    start_reset();
+    direct = 1;
+
+    for (int c = 0; c < 16; c++)
+      open_connection(c);
+    wait_commands();
+    foreach (next_send[c, sp])
+      next_send[c][sp] = 100;
+    port_bound_on = 1;
+
+    // Frames of eight pairs (connections 0 to 3, spaces 1 and 2), which keep their
+    // walk-floor copies
+    foreach (open_percent[i]) begin
+      phase($sformatf("10,000 cycles: %0d%% OPEN, evt_ready %0d%%, %0d%% of frames of two descriptors",
+                      open_percent[i], ready_percent[i], tail_percent[i]));
+      evt_ready_percent = ready_percent[i];
+      clear_port_figures();
+      stop = cycle + 10000;
+      while (cycle < stop) begin
+        if (command_queue.size() < 4 && rng.chance(70)) begin
+          int c = rng.between(4, 15);
+          int sp = rng.below(3);
+          int roll = rng.below(100);
+          if (roll < open_percent[i])
+            open_connection(rng.between(8, 15));
+          else if (roll < open_percent[i] + 10)
+            retire(c, sp, next_send[c][sp] - 1 - rng.below(8));
+          else begin
+            retire(c, sp, next_send[c][sp]);
+            send(c, sp, next_send[c][sp], 1000);
+            next_send[c][sp]++;
+          end
+        end
+        if (stress_tail.size() > 0) begin
+          if (tail_wait > 0)
+            tail_wait--;
+          else if (descriptor_queue.size() == 0)
+            descriptor_queue.push_back(stress_tail.pop_front());
+        end
+        else if (descriptor_queue.size() < 2) begin
+          int c = rng.below(4);
+          int sp = rng.between(1, 2);
+          stress_frame(c, sp, 200 - rng.below(3), rng.chance(tail_percent[i]));
+          tail_wait = rng.chance(20) ? rng.below(12) : 0;
+        end
+        @(posedge core_clk);
+      end
+      $display("run %s: %0d commands taken, %0d cycles with sent_valid and no sent_ready, longest %0d; %0d events taken so far",
+               test_name, commands_taken, stall_cycles, wait_most, event_words.size());
+    end
+    port_bound_on = 0;
+    evt_ready_percent = 100;
+    wait_cycles(200);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "ageing": test_ageing();
@@ -1302,6 +1561,9 @@ module lre_engine_long_time_tb;
       "floor_order": test_floor_order();
       "wrap": test_wrap();
       "unsent": test_unsent();
+      "own_frames": test_own_frames();
+      "other_frames": test_other_frames();
+      "port_stress": test_port_stress();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(20);
