@@ -161,6 +161,8 @@ module lre_engine
   logic              row_read;
   logic [31:0]       step_row;
   logic              check_busy;
+  logic              check_waiting;
+  logic              check_turn;
   logic              apply_valid;
   logic              apply_go;
   logic [1:0]        apply_kind;
@@ -281,6 +283,9 @@ module lre_engine
     .head_pop          (head_pop),
     .head_dropped      (head_dropped),
     .open              (open),
+    .check_waiting     (check_waiting),
+    .check_connection  (check_connection),
+    .row_yield         (check_turn),
     .apply_valid       (apply_valid),
     .apply_connection  (apply_connection),
     .bank_reserved     (bank_reserved),
@@ -519,10 +524,13 @@ module lre_engine
     .sent_dropped        (sent_dropped),
     .check_connection    (check_connection),
     .check_kind          (check_kind),
-    .check_available     (!row_read),
+    .check_available     (!row_read || check_turn),
     .check_row           (flight_row),
     .check_busy          (check_busy),
+    .check_commit        (commit && (commit_connection == check_connection)),
     .open                (open),
+    .check_waiting       (check_waiting),
+    .check_turn          (check_turn),
     .apply_stall         (commit || (apply_open && commit_next)),
     .apply_valid         (apply_valid),
     .apply_go            (apply_go),
@@ -537,9 +545,60 @@ module lre_engine
     .apply_tag           (apply_tag)
   );
 
+`ifndef SYNTHESIS
+  // Simulation check of the wait at the head: behind a command other than a held SEND that
+  // has waited, no frame or probe of its connection starts, and the command leaves within
+  // 10 cycles of reaching the head or within 2 cycles of its connection's last commit
+  logic check_own;
+  int   head_age;
+  int   own_age;
+  bit   head_held_seen;
+
+  assign check_own =
+    (frame_active && (frame_connection == check_connection)) ||
+    (frame_loading && (head.connection == check_connection)) ||
+    (s2_valid && (s2_connection == check_connection)) ||
+    (s3_valid && (s3_info.connection == check_connection)) ||
+    (s4_valid && (s4_connection == check_connection)) ||
+    (update_valid[0] && (update_connection[0] == check_connection)) ||
+    (update_valid[1] && (update_connection[1] == check_connection)) ||
+    (update_valid[2] && (update_connection[2] == check_connection)) ||
+    (timer_start && (timer_connection == check_connection)) ||
+    (probe_issue && (probe_connection == check_connection)) ||
+    (probe_valid[0] && (probe_stage_connection[0] == check_connection)) ||
+    (probe_valid[1] && (probe_stage_connection[1] == check_connection)) ||
+    (probe_valid[2] && (probe_stage_connection[2] == check_connection));
+
+  always @(posedge clk) begin
+    if (!reset && u_sent_port.head_valid && (head_age > 0) && !head_held_seen &&
+        ((frame_loading && (head.connection == check_connection)) ||
+         (probe_issue && (probe_connection == check_connection)))) begin
+      $fatal(1, "%m: a frame or probe of connection %0d starts while a command of it waits at the sent port's head",
+             check_connection);
+    end
+    if (reset || !u_sent_port.head_valid || u_sent_port.pop) begin
+      if (!reset && u_sent_port.pop && !u_sent_port.drop && !head_held_seen && (head_age > 10) &&
+          !check_own && (own_age >= 2)) begin
+        $fatal(1, "%m: a command of connection %0d left the sent port's head %0d cycles after it arrived and %0d after its connection's last work",
+               check_connection, head_age, own_age + 1);
+      end
+      head_age <= 0;
+      own_age <= 1000;
+      head_held_seen <= 1'b0;
+    end else begin
+      head_age <= head_age + 1;
+      own_age <= check_own ? 0 : ((own_age < 1000) ? own_age + 1 : own_age);
+      head_held_seen <= head_held_seen || u_sent_port.held;
+    end
+  end
+`endif
+
   // Timer scan
 
+  // A command that waits at the head holds the probes of its connection, as walk control
+  // holds its frames, so that its wait ends
   assign probe_blocked =
+    (check_waiting && (check_connection == probe_connection)) ||
     (s2_valid && (s2_connection == probe_connection)) ||
     (s3_valid && (s3_info.connection == probe_connection)) ||
     (s4_valid && (s4_connection == probe_connection)) ||
@@ -627,7 +686,7 @@ module lre_engine
     .update_row (flight_update_row),
     .keep       (flight_keep),
     .set        (flight_set),
-    .read_row   (row_read ? frame_connection : check_connection),
+    .read_row   ((row_read && !check_turn) ? frame_connection : check_connection),
     .read_bits  (flight_row)
   );
 

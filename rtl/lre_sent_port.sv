@@ -20,7 +20,10 @@ module lre_sent_port
   input  logic                 check_available,
   input  logic [31:0]          check_row,
   input  logic                 check_busy,
+  input  logic                 check_commit,
   input  logic [63:0]          open,
+  output logic                 check_waiting,
+  output logic                 check_turn,
 
   // Apply stage
   input  logic                 apply_stall,
@@ -67,9 +70,11 @@ module lre_sent_port
   logic                  apply_same;
   logic                  slot_busy;
   logic                  held;
+  logic                  ready;
   logic                  go;
   logic                  pop;
   logic                  held_counted;
+  logic                  slot_held;
   logic [1:0]            count_next;
   logic [4:0]            slot;
 
@@ -141,7 +146,8 @@ module lre_sent_port
 
   assign held = head_valid && !drop && !check_busy && check_available && (head.kind == SENT_SEND) && slot_busy;
   assign apply_go = apply_valid && !apply_stall;
-  assign go = head_valid && !drop && !check_busy && check_available && !held && (!apply_valid || apply_go);
+  assign ready = head_valid && !drop && !check_busy && (!apply_valid || apply_go);
+  assign go = ready && check_available && !held;
   assign pop = drop || go;
   assign count_next = count + {1'b0, arrived} - {1'b0, pop};
 
@@ -168,6 +174,23 @@ module lre_sent_port
       held_counted <= held || (held_counted && !pop);
       sent_held <= held && !held_counted;
       sent_dropped <= drop;
+    end
+  end
+
+  // Head command that waits, and one that lost the flight-map read port to a frame's first
+  // step when nothing else held it. The second takes the port in the next cycle, and the
+  // step waits; with frames back to back some first step always waits to read, and the
+  // command would never get the port. A held SEND counts as neither until a commit of its
+  // connection, which may have freed its slot.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_held <= 1'b0;
+      check_waiting <= 1'b0;
+      check_turn <= 1'b0;
+    end else begin
+      slot_held <= !pop && (held || (slot_held && !check_commit));
+      check_waiting <= head_valid && !pop && !held && !(slot_held && !check_commit);
+      check_turn <= ready && !check_available && !(slot_held && !check_commit);
     end
   end
 

@@ -13,8 +13,11 @@ module lre_walk
   output logic            head_pop,
   output logic            head_dropped,
 
-  // Connection state and the sent port's apply stage
+  // Connection state and the sent port's check and apply stages
   input  logic [63:0]     open,
+  input  logic            check_waiting,
+  input  logic [5:0]      check_connection,
+  input  logic            row_yield,
   input  logic            apply_valid,
   input  logic [5:0]      apply_connection,
   input  logic [7:0]      bank_reserved,
@@ -123,20 +126,24 @@ module lre_walk
     end
   end
 
-  // Issue the step when its banks and, on a first step, its memories are free
+  // Issue the step when its banks and, on a first step, its memories and the flight-map
+  // read port are free
   assign first_step = !frame_started;
   assign conflict = |(bank_needed & bank_reserved) && !read_only;
   assign issue = current_valid && !conflict &&
-                 (!first_step || (!first_hazard && !context_port_busy && !space_port_busy && event_credit));
+                 (!first_step || (!first_hazard && !row_yield && !context_port_busy && !space_port_busy && event_credit));
 
   // Read only the memories on the first step of a frame in recovery, so that
   // the compare row finds the recovery start in a register
   assign read_only = first_step && recovery_open;
   assign advance = issue && !read_only;
 
-  // Take the next descriptor
+  // Take the next descriptor. A frame does not start while a command of its connection
+  // waits at the sent port's head or is being applied, so that frames of one connection
+  // cannot hold its commands for good.
   assign slot_free = !current_valid || (advance && descriptor_done);
-  assign head_held = apply_valid && (apply_connection == head.connection);
+  assign head_held = (apply_valid && (apply_connection == head.connection)) ||
+                     (check_waiting && (check_connection == head.connection));
   assign head_examine = head_valid && !probe_busy;
   assign new_frame = head_examine && head.first && !head_held && open[head.connection] && slot_free;
   assign drop_first = head_examine && head.first && !head_held && !open[head.connection];
