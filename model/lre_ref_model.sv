@@ -53,12 +53,15 @@ package lre_reference_model;
   localparam int COUNTERS = 34;
 
   // Times are kept as bounds in bench ticks. An engine sees a time_clk edge within NOW_LATENCY
-  // cycles, writes a SEND within SEND_LATENCY cycles of its handshake unless a frame of its
-  // connection is in progress, and reads a frame's first memory no sooner than FRAME_READ_DELAY
-  // cycles after its first beat. A decision that these bounds leave open is a margin fault of
-  // the bench, never a guess.
+  // cycles and reads a frame's first memory no sooner than FRAME_READ_DELAY cycles after its
+  // first beat. Unless a frame of its connection, or of a command ahead of it, is in progress,
+  // a command is seen by every frame that reads later than SEND_LATENCY cycles after its
+  // handshake, and a SEND is written and its counts made within SEND_WRITE_LATENCY cycles.
+  // Both follow from the interface specification's bound on the wait at the sent port's head.
+  // A decision that these bounds leave open is a margin fault of the bench, never a guess.
   localparam int NOW_LATENCY = 12;
   localparam int SEND_LATENCY = 40;
+  localparam int SEND_WRITE_LATENCY = 62;
   localparam int FRAME_READ_DELAY = 2;
 
   // Upper bound on a frame's time while free-running time has not yet been seen at its event
@@ -779,7 +782,7 @@ package lre_reference_model;
           (command.kind != KIND_OPEN && !connection.open)) begin
         command.dropped = 1;
         command.counter_entry = count(COUNTER_DROPPED + engine, 1, command.handshake_cycle,
-                                      command.arrival_cycle);
+                                      write_cycle(command));
         return 1;
       end
 
@@ -808,7 +811,7 @@ package lre_reference_model;
         if (!command.waiting) begin
           command.waiting = 1;
           command.counter_entry = count(COUNTER_HELD + engine, 1, command.handshake_cycle,
-                                        command.arrival_cycle);
+                                        write_cycle(command));
         end
         command.held = 1;
         command.done_cycle = NEVER;
@@ -823,9 +826,14 @@ package lre_reference_model;
       slot.ack_eliciting = command.ack_eliciting;
       slot.send_time = new(tick_lo_at(command.handshake_cycle - NOW_LATENCY), NEVER);
       if (command.blocker == null)
-        slot.send_time.hi = tick_hi_at(cycle) + ticks_in(SEND_LATENCY);
+        slot.send_time.hi = tick_hi_at(cycle) + ticks_in(SEND_WRITE_LATENCY);
       command.send_time = slot.send_time;
       return 1;
+    endfunction
+
+    // Latest cycle of a command's write and counts, once nothing holds it
+    function longint write_cycle(command_item command);
+      return (command.blocker == null) ? command.handshake_cycle + SEND_WRITE_LATENCY : NEVER;
     endfunction
 
     // Race of a command that arrived while a frame of its connection was in progress
@@ -1290,7 +1298,7 @@ package lre_reference_model;
           command.blocker = null;
           if (command.arrival_cycle == NEVER)
             command.arrival_cycle = event_cycle + SEND_LATENCY;
-          confirm(command.counter_entry, command.arrival_cycle);
+          confirm(command.counter_entry, event_cycle + SEND_WRITE_LATENCY);
           if (!command.held) begin
             command.done_cycle = event_cycle + SEND_LATENCY;
             if (command.send_time != null)
