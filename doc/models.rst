@@ -6,8 +6,7 @@ models in ``model/``. The message model, ``lre_messages.m``, holds the send
 scheduler, the peer, a timer and one engine that takes each ACK frame as one
 atomic action. The pipeline model, ``lre_pipeline.m``, holds the engine cycle by
 cycle, from the range buffer to the commit in S7, with all of its tables. Both
-are written from the interface specification and the engine architecture. The engine RTL was
-not consulted.
+are written from the interface specification and the engine architecture.
 
 Running the models
 ------------------
@@ -15,14 +14,15 @@ Running the models
 You run every model with ``make -C model model``. It needs the model checker
 ``rumur`` (Debian package ``rumur``) and a C compiler. The target generates
 each verifier's C code into ``build/model/``, compiles it with ``cc -O2 -mcx16``
-and runs it on 4 threads for at most 300 s. The target fails on a model error,
+and runs it on 4 threads (``THREADS``) for at most 300 s. The target fails on a model error,
 an assertion or invariant that fails, a ``cover`` statement that is never hit,
 a time-out, or a log without a verdict. Each passing run leaves a one-line
 summary in ``build/model/NAME.result`` and its full log beside it.
 
-The pipeline model runs in two sizes. ``lre_pipeline`` is the file as it
-stands, with one connection. ``lre_pipeline_two`` is derived from it by
-changing three constants (``CONNECTIONS`` 2, ``NUMBERS`` 2, ``REOPENS`` 0).
+The pipeline model runs in two sizes. ``lre_pipeline`` is the file with one
+connection, less two ``cover`` statements that need a second connection.
+``lre_pipeline_two`` is derived from it by changing three constants
+(``CONNECTIONS`` 2, ``NUMBERS`` 2, ``REOPENS`` 0).
 
 Rumur's own deadlock check is turned off, because the environment (peer, hub,
 scheduler) can always act. Progress is checked by the models' own properties,
@@ -31,9 +31,10 @@ described below.
 Results
 -------
 
-These figures come from one run of ``make model`` on the pipeline with the walk floor and
-the forwarding of the design specification's section "Context visibility" (run
-one-cycle-range), which took 1 min 58 s in all, compilation included.
+These figures come from one run of ``make model THREADS=3`` on the pipeline with the walk
+floor, the forwarding of the design specification's section "Context visibility" and the
+sent port's two flags of its section "Memory ports and stalls", which took 2 min 6 s in all,
+compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -49,20 +50,20 @@ one-cycle-range), which took 1 min 58 s in all, compilation included.
        connection 1 sends 1 packet in space 0
      - 2,070,470
      - 9,549,893
-     - 50 s
+     - 64 s
    * - ``lre_pipeline``
      - 1 connection, 1 space, ``WALK_WIDTH`` 2, window 4, 3 packets,
        one re-open, at most 2 frames inside the engine
-     - 2,561,622
-     - 7,599,237
-     - 25 s
+     - 1,817,039
+     - 5,266,423
+     - 22 s
    * - ``lre_pipeline_two``
      - 2 connections, 1 space, ``WALK_WIDTH`` 2, window 4; connection 0
        sends 2 packets with at most 2 frames inside, connection 1 sends
        none and has at most 1 frame inside
-     - 1,275,048
-     - 4,838,659
-     - 17 s
+     - 721,688
+     - 2,761,932
+     - 13 s
 
 Message model
 -------------
@@ -200,7 +201,10 @@ then moves every stage at once, from S7 back to the port.
        that needs it waits
    * - Sent port
      - a command waits while a frame or walk of its connection is between
-       its first read and its commit
+       its first read and its commit, and for the flight-map read port while
+       a first step of another connection needs it; once it has waited, no
+       frame or timer read of its connection starts, and a command that lost
+       the read port takes it in the next cycle
 
 This follows the specification's rule for two frames of one connection, as
 the design specification's section "Context visibility" builds it. The
@@ -238,20 +242,30 @@ Checks
    * - Stale memory
      - The flight map, records and memories are undefined until OPEN, so a
        read of a connection that was never opened stops the run.
+   * - Sent-port wait
+     - No frame and no timer walk of a connection starts while a command of
+       that connection waits at the head, so the command waits only for the
+       work that had started when it arrived.
    * - Deadlock
      - In a cycle where nothing moves, no stage holds a token and a frame is
        not waiting for the hub, nothing may wait in the buffer, the sent
        port or walk control.
 
 The ``cover`` statements show sent-port commands waiting for a frame, walk
-steps waiting for a SEND's bank, first reads waiting for a memory write,
+control holding a frame behind a command of its connection, commands losing
+the flight-map read port to a first step and taking it back, walk steps
+waiting for a SEND's bank, first reads waiting for a memory write,
 frames waiting for an older frame of their connection, first steps that go
 beside an older frame of their connection in S4 and in S5, first reads beside
 a commit of their connection, S3 taking the masks of a frame in S6, lane
 setup taking a commit, frame registers loading a commit in place of the
 memory read and taking a later commit, and timer walks. The two-connection
 size has frames of one step only, so its derivation drops the cover of lane
-setup, which needs a later step.
+setup, which needs a later step. Its SEND never meets a first step of the
+other connection, which needs the read port in the same cycle, so it also
+drops the cover of a step that waits for a SEND's bank. The one-connection
+size has no first step of another connection and drops the two covers of the
+read port.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -278,6 +292,13 @@ What it leaves out
 - Reset, counters, recovery-period ageing and the decoder.
 - The specification's limit of four frames waiting for their events, since
   the event port is always ready.
+- The sent port's apply stage: a command is applied in the cycle in which
+  it leaves the head, and the slot of a held SEND is read without the
+  flight-map read port.
+- The bound on a command's wait. The model checks that nothing of its
+  connection starts behind it and that nothing deadlocks; the engine bench
+  measures the bound (``+test=own_frames``, ``+test=other_frames``,
+  ``+test=port_stress``).
 
 Findings
 --------
@@ -550,6 +571,15 @@ they now stand.
      - timer reads do not wait
      - "S3 uses a stale recovery state"
      - 162,988
+   * - pipeline, one connection
+     - walk control starts a frame behind a command of its connection that
+       waits (engine bench ``+test=own_frames``)
+     - "a frame starts while a command of its connection waits"
+     - 430
+   * - pipeline, one connection
+     - a timer read does not wait for a command of its connection
+     - "a timer walk starts while a command of its connection waits"
+     - 67,695
 
 Sizes were chosen by their run time. The one-connection pipeline with 4
 packets (so that the packet threshold of 3 is reached) has 24,548,385 states

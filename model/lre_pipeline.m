@@ -103,6 +103,11 @@ var
   sent_port: array [0..SENT_DEPTH-1] of command_t;
   sent_count: 0..SENT_DEPTH;
 
+  -- The head command waited in the last cycle, and it lost the flight-map read
+  -- port to a first step while nothing else held it
+  command_waiting: boolean;
+  command_turn: boolean;
+
   -- Walk control (S1)
   walk_offset: 0..WINDOW;
   frame_active: boolean;
@@ -318,8 +323,27 @@ var
   idle: boolean;
   distance: -NUMBERS..NUMBERS;
   floor_position: 0..WINDOW-1;
+  present: boolean;
+  holding: boolean;
+  holding_connection: connection_t;
+  head_held: boolean;
+  first_pending: boolean;
+  ready: boolean;
+  held: boolean;
+  yield: boolean;
 begin
   idle := !timer_walk & !frame_active & buffer_count = 0;
+
+  -- A command that waited at the head holds new frames and timer reads of its connection
+  present := sent_count > 0;
+  holding := command_waiting & present;
+  if present then
+    holding_connection := sent_port[0].connection;
+  else
+    holding_connection := 0;
+  end;
+  head_held := holding & !timer_walk & buffer_count > 0 & !frame_dropped & buffer[0].first
+    & walk_offset = 0 & buffer[0].connection = holding_connection;
   for connection: connection_t do
     busy[connection] := in_progress(connection);
     unsettled[connection] := (stage2.valid & stage2.connection = connection)
@@ -512,22 +536,33 @@ begin
   end;
   clear_step(stage2);
 
-  -- Sent port, which waits for frames of its connection
+  -- Sent port, which waits for frames of its connection, and for the flight-map read
+  -- port while a first step of another connection needs it, unless it lost the port
+  -- in the last cycle. The model reads the slot of a held SEND without the port.
   apply := false;
-  if sent_count > 0 then
+  ready := false;
+  held := false;
+  yield := false;
+  if present then
     command := sent_port[0];
-    apply := !busy[command.connection];
+    first_pending := (timer_walk & walk_offset = 0 & frame_connection != command.connection)
+      | (!timer_walk & buffer_count > 0 & !frame_dropped & buffer[0].first & walk_offset = 0
+         & open[buffer[0].connection] & !head_held & buffer[0].connection != command.connection);
+    ready := !busy[command.connection];
     cover "sent-port command waits for a frame of its connection" busy[command.connection];
     switch command.kind
     case SEND:
-      if open[command.connection] then
-        apply := apply & !flight[command.connection][slot_of(command.number)];
-      end;
+      held := ready & open[command.connection] & flight[command.connection][slot_of(command.number)];
     case OPEN:
-      apply := apply & !port_busy;
+      ready := ready & !port_busy;
     case RETIRE:
     end;
+    yield := command_turn & ready & !held & first_pending;
+    apply := ready & !held & (!first_pending | yield);
+    cover "sent-port command loses the flight-map read port to a first step" ready & !held & !apply;
   end;
+  command_waiting := present & !apply & !held;
+  command_turn := ready & !held & !apply;
   if apply then
     pop_command();
     moved := true;
@@ -560,7 +595,9 @@ begin
 
   -- S1 walk control
   proceed := false;
-  if !timer_walk & buffer_count > 0 & (frame_dropped | (buffer[0].first & !open[buffer[0].connection])) then
+  if head_held then
+    cover "walk control holds a frame behind a command of its connection" true;
+  elsif !timer_walk & buffer_count > 0 & (frame_dropped | (buffer[0].first & !open[buffer[0].connection])) then
 
     -- Drop a descriptor of a closed connection
     frame_dropped := !buffer[0].last;
@@ -623,6 +660,10 @@ begin
       cover "first read waits for a memory write" true;
       proceed := false;
     end;
+    if first & yield then
+      cover "first step gives the flight-map read port to a command" true;
+      proceed := false;
+    end;
 
     -- Wait while an older frame of the connection is in S2 or S3, or in S4 with
     -- packets left to the time threshold
@@ -636,6 +677,8 @@ begin
 
     if proceed then
       moved := true;
+      assert !(first & !timer_walk & holding & head.connection = holding_connection)
+        "a frame starts while a command of its connection waits";
       cover "first step goes beside an older frame of its connection in S4"
         first & !timer_walk & old4.valid & old4.connection = head.connection;
       cover "first step goes beside an older frame of its connection in S5"
@@ -719,9 +762,12 @@ begin
 
   -- Timer read, last in priority, while the range buffer is empty
   if timer_connection < CONNECTIONS & idle & !unsettled[timer_connection]
-     & !(old7.valid & old7.connection = timer_connection) & !port_busy then
+     & !(old7.valid & old7.connection = timer_connection) & !port_busy
+     & !(holding & holding_connection = timer_connection) then
     if open[timer_connection] & space_entry[timer_connection].loss_timer then
       moved := true;
+      assert !(holding & holding_connection = timer_connection)
+        "a timer walk starts while a command of its connection waits";
       cover "timer starts a walk" true;
       timer_walk := true;
       walk_offset := 0;
@@ -787,6 +833,8 @@ begin
   buffer_count := 0;
   undefine sent_port;
   sent_count := 0;
+  command_waiting := false;
+  command_turn := false;
   walk_offset := 0;
   frame_active := false;
   undefine frame_connection;
