@@ -477,12 +477,21 @@ A SEND or RETIRE for a connection that is not open, a command with ``space`` = 3
 of kind 3 are dropped, counted in ``DROPPED``, and change nothing.
 
 The port takes one command per cycle into a buffer of three. The command at the head waits
-only for a frame or walk of its own connection, for its slot (a held SEND), while a frame's
-first step waits to read the flight map, and for a cycle while a commit updates the flight
-map. In addition, an OPEN waits for a timer probe of its own connection and never follows
-another OPEN, and while a frame or walk is in progress a SEND never follows another SEND.
-Any other command, a SEND or RETIRE on a connection whose loss times are not yet due
-included, is applied in the cycle after it reaches the head.
+only for a frame or walk of its own connection, for its slot (a held SEND), for the
+flight-map read port while a frame's first step needs it, and for a cycle while a commit
+updates the flight map. In addition, an OPEN waits for a timer probe of its own connection
+and never follows another OPEN, and while a frame or walk is in progress a SEND never follows
+another SEND. Any other command, a SEND or RETIRE on a connection whose loss times are not
+yet due included, is applied in the cycle after it reaches the head.
+
+Once the command at the head has waited a cycle, no frame and no timer probe of its
+connection starts until it has been applied, and a command that lost the flight-map read
+port to a first step takes the port in the next cycle. When no SEND is held, the command
+therefore leaves the head at most 10 cycles after it reached it, or at most 2 cycles after
+the commit of the last frame or timer walk of its connection that had started by then,
+whichever is later. A timer walk counts as started from its probe. The longest case is an
+OPEN behind another OPEN, because an OPEN in the apply stage waits until the commits of the
+frames that took their first step before it have passed.
 
 Sender rules
 ~~~~~~~~~~~~
@@ -606,7 +615,8 @@ Timer
 When the range buffer is empty, the engine checks the spaces that have a loss time, one per
 idle cycle in turn. An idle cycle is one in which the range buffer is empty and walk control
 takes no step. A timer read of a connection waits while a frame of that connection is between
-its first read and its commit. When ``now`` has reached a space's loss time, the engine walks
+its first read and its commit, and while a command of that connection waits at the sent
+port's head. When ``now`` has reached a space's loss time, the engine walks
 that space's window below its stored largest acknowledged as a frame that acknowledges
 nothing: steps 4 to 7 above apply, with ``L`` the stored largest acknowledged, and the walk
 always stores its new loss time (or none). By the walk floor it examines only ``L - 1`` and
@@ -814,11 +824,15 @@ Where requests meet
    * - A SEND into a slot still in flight
      - The SEND is held at the port until the slot is freed, and counted once in ``HELD``. Commands behind it wait.
    * - A sent-port command and a frame or timer walk of the same connection
-     - The command waits while any frame or walk of its connection is between its first memory read and its commit, the commit cycle included, so it is applied at the earliest in the cycle after the commit. A timer walk holds commands from the cycle in which its probe finds the loss time due, and its first read waits for a command of its connection that is being applied. A frame or walk therefore never commits over a record written after it examined the slot.
+     - The command waits while any frame or walk of its connection is between its first memory read and its commit, the commit cycle included, so it is applied at the earliest in the cycle after the commit. A timer walk holds commands from the cycle in which its probe finds the loss time due, and its first read waits for a command of its connection that is being applied. A frame or walk therefore never commits over a record written after it examined the slot. Once the command has waited at the head, walk control starts no frame and the scan no probe of its connection until the command has been applied, so frames that keep coming delay it only by the bound of the section "Sent port".
+   * - A sent-port command and the first step of a frame of another connection
+     - Both need the flight-map read port. The first step goes first. A command that lost the port while nothing else held it takes it in the next cycle, and that first step waits a cycle. Frames back to back therefore delay a command by one cycle, and a stream of commands leaves the first steps at least every other cycle.
+   * - A SEND and a frame that acknowledges its packet
+     - A frame sees the record when walk control starts it after the SEND reached the engine's head, because walk control then holds the frame until the SEND is applied. A command reaches the head 3 cycles after its transfer at the top when nothing is ahead of it. At most four commands can be ahead of it (one in the top's sent-port buffer, three in the engine), and by the bound of the section "Sent port" each leaves the head within 11 cycles of the one before it, so the SEND is at the head at most 3 + 4 x 11 = 47 cycles after its transfer. A frame's first descriptor reaches walk control at the earliest 10 cycles after the frame's first beat is transferred at the ACK port. A frame whose first beat is transferred 38 or more cycles after the SEND therefore sees the record, when no SEND is held and no command ahead of the SEND waits for a frame of its own connection. A command ahead that does stays at the head until at most 2 cycles after that frame's commit, and the figure grows by the difference. This is the time that sender rule 3 needs between a SEND and the first ACK of its packet.
    * - A sent-port command and a timer probe of the same connection
-     - A SEND or RETIRE does not wait for the probe, which reads nothing that they change. An OPEN waits while a probe of its connection is in progress (4 cycles, at most three probes in a row), so that no walk starts on the state before the OPEN.
+     - A SEND or RETIRE does not wait for the probe, which reads nothing that they change. An OPEN waits while a probe of its connection is in progress (4 cycles), and once it has waited no further probe of its connection starts, so that no walk starts on the state before the OPEN.
    * - Timer probes and sent-port commands without a break
-     - Of the sent-port commands, only an OPEN in the apply stage holds a probe, for a cycle, and an OPEN never follows another OPEN, so the probes go on. The TIMER event of a due space is offered within the bound of the section "Timer".
+     - Of the sent-port commands, only an OPEN in the apply stage holds every probe, for a cycle, and a command that waits at the head holds the probes of its own connection. An OPEN never follows another OPEN, so the probes go on. The TIMER event of a due space is offered within the bound of the section "Timer".
    * - An OPEN and ranges of the same connection
      - A frame uses the connection's state as it is at the frame's first read. A frame whose first descriptor leaves before the OPEN is applied commits first, then the OPEN is applied. A frame that starts after the OPEN sees the fresh state. Descriptors that leave while the connection is closed are dropped.
    * - Two frames of one connection back to back
@@ -872,13 +886,16 @@ A frame's first step also waits while:
 - a frame of its own connection is in S2 or S3, or in S4 with a packet 1 or 2 below its largest
   left to the time threshold;
 - a command of its connection is in the sent port's apply stage;
+- a sent-port command that lost the flight-map read port to a first step in the cycle before
+  takes the port (one cycle);
 - the commit of an older frame of any connection (in S6) or an OPEN that is being applied
   takes the context and per-space ports;
 - all four event slots are held by frames whose events have not yet left the event port.
 
 Walk control does not take a frame's first descriptor from the range buffer while a command of
-its connection is in the apply stage or a timer probe is in progress (at most 3 cycles), and a
-frame that arrives during a timer walk waits for the walk.
+its connection waits at the sent port's head or is in the apply stage, or while a timer probe
+is in progress (at most 3 cycles), and a frame that arrives during a timer walk waits for the
+walk.
 
 Consecutive one-packet frames of a connection have their copy, because it trails them by at
 most three, and one connection can take such a frame every 3 cycles. With ``WALK_WIDTH`` of 8

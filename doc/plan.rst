@@ -318,13 +318,15 @@ cycle.
      - a frame of its connection is in S2 or S3, or in S4 with a packet 1 or 2 below its
        largest left to the time threshold; a command of its connection is in the sent port's
        apply stage; the context or per-space port is taken by a commit (a frame in S6) or an
-       OPEN; or all four event slots are spoken for
+       OPEN; all four event slots are spoken for; or a sent-port command that lost the
+       flight-map read port to a first step in the cycle before takes it
    * - The first descriptor of a frame
-     - a command of its connection is in the sent port's apply stage, or a timer probe is in
-       progress
+     - a command of its connection waits at the sent port's head or is in its apply stage,
+       or a timer probe is in progress
    * - A sent-port command
      - a frame or walk of its connection is between walk control and commit (a timer walk
-       from the probe's result), or a commit updates the flight map in this cycle
+       from the probe's result), a frame's first step takes the flight-map read port, or a
+       commit updates the flight map in this cycle
    * - An OPEN, in addition
      - a timer probe of its connection is in progress, or an OPEN is in the apply stage
    * - A SEND, in addition
@@ -332,10 +334,21 @@ cycle.
        stage while a frame or walk is in progress
    * - A timer probe
      - walk control is busy or the range buffer is not empty, a commit or an OPEN takes the
-       memory port, or a frame of its connection is in S2 to S7
+       memory port, a frame of its connection is in S2 to S7, or a command of its connection
+       waits at the sent port's head
 
 The event queue has four slots and a frame takes its slot at its first step, so a commit
 never waits for ``evt_ready``.
+
+Two registered flags of the sent port keep frames from holding its commands for good. The
+first marks a head command that has waited, a held SEND excepted. While it is set, walk
+control takes no first descriptor and the scan issues no probe of that command's
+connection, so the command waits only for the frames and walks that had already started.
+The second marks a head command that lost the flight-map read port to a first step while
+nothing else held it. In the next cycle the first step waits and the command reads the
+port. A held SEND sets neither flag until a commit of its connection, which may have freed
+its slot. The wait at the head that results is bounded in the Interface specification,
+section "Sent port".
 
 Context visibility
 ~~~~~~~~~~~~~~~~~~
