@@ -458,19 +458,35 @@ proc report_stage {stage} {
 # Lift the hard placement blockages and return their boxes in um. Global
 # placement counts a blockage into the fixed area of every region and then
 # diverges (GPL-0305); the rows under a keep-out are cut, so nothing can be
-# placed there meanwhile.
+# placed there meanwhile. A partial blockage (a density cap) stays, since the
+# placer is what it is for.
 proc lift_blockages {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set boxes {}
   foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] >= 100} {
       set box [$blockage getBBox]
       lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $units}}]
       odb::dbBlockage_destroy $blockage
     }
   }
   return $boxes
+}
+
+# Remove the partial blockages (density caps), which serve global placement alone:
+# the detailed placer takes them for hard ones and fails on the cells that global
+# placement left inside (DPL-0036)
+proc drop_partial_blockages {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] < 100} {
+      odb::dbBlockage_destroy $blockage
+      incr count
+    }
+  }
+  return $count
 }
 
 proc restore_blockages {boxes} {
@@ -509,7 +525,7 @@ proc move_off_blocks {halo_um} {
     }
   }
   foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] >= 100} {
       set box [$blockage getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1]
     }

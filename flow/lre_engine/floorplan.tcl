@@ -89,6 +89,17 @@ foreach gap $gaps {
 }
 puts [format "floorplan: logic gaps between facing memories %.2f, %.2f and %.2f um" {*}$gaps]
 
+# Cap the placement density in the middle gap. Every wire of the gap leaves through its
+# north end, so the gap should hold the logic of the two memories that face it and
+# little else. Uncapped, the placer filled it with frame-update and step-accumulate
+# registers, whose wide buses all left through the mouth, and global routing
+# overflowed there and along the top edges of the south memories
+# (runs/engine-route-8.rst)
+set middle_gap_density 40
+create_blockage -region [list [expr {$margin_x + $bank_7 + $bank_width}] $margin_y \
+  [expr {$margin_x + $space}] [expr {$margin_y + $bank_height}]] -max_density $middle_gap_density
+puts "floorplan: placement density in the middle gap capped at $middle_gap_density%"
+
 source flow/lre_engine/pins.tcl
 
 # Cut the rows 2.16 um clear of the context memory's pin edge, and above its pin

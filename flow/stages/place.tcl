@@ -24,6 +24,7 @@ if {$replace_after_pins} {
   global_placement -timing_driven {*}$place_options -density $place_density -pad_left $padding -pad_right $padding
 }
 restore_blockages $blockages
+puts "place: [drop_partial_blockages] partial blockages removed after global placement"
 if {$place_port_registers} {
   move_port_registers
 }
