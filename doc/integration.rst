@@ -293,7 +293,7 @@ Timing views
 The Liberty models of both levels have no path through a memory, because every port is
 registered. The engine's port registers are clocked at these arrivals from its ``core_clk``
 pin, which the views stage writes for each corner in a session of its own (run
-engine-route-7, 441 port registers, on the final layout with extracted wires):
+engine-route-9, 443 port registers, on the final layout with extracted wires):
 
 .. list-table::
    :header-rows: 1
@@ -303,23 +303,21 @@ engine-route-7, 441 port registers, on the final layout with extracted wires):
      - Latest (ps)
      - Mean (ps)
    * - SS
-     - 344.9
-     - 373.4
-     - 356.0
+     - 322.0
+     - 361.2
+     - 330.1
    * - TT
-     - 260.3
-     - 288.2
-     - 271.7
+     - 243.7
+     - 281.1
+     - 252.0
    * - FF
-     - 212.7
-     - 239.4
-     - 223.7
+     - 197.7
+     - 235.2
+     - 207.6
 
 The engine's own constraints give the top 602.4 ps, half the period, outside each engine
 port in both directions. ``make flat-timing`` times the top with every engine's netlist and
-parasitics in place of its model. Note that the top's present layouts were built with the
-models of run engine-route-6. Run engine-route-7 laid out the same synthesized netlist again,
-and the top has not yet been built with its models.
+parasitics in place of its model.
 
 Scan
 ----

@@ -691,10 +691,10 @@ the ungated tree, since a gated chain end came out 30 to 45 ps from the rest.
 
 The top's clock plan needs the engine's insertion delay, the clock arrival at the engine's
 registers from its ``core_clk`` pin. The timing views give the range over every register
-(rise ``min_clock_tree_path`` 269.4 ps and ``max_clock_tree_path`` 400.1 ps in the slow
-view of run engine-route-7). Paths across the boundary start and end at the port registers, so their mean is the
+(rise ``min_clock_tree_path`` 271.9 ps and ``max_clock_tree_path`` 411.5 ps in the slow
+view of run engine-route-9). Paths across the boundary start and end at the port registers, so their mean is the
 figure to balance an engine by. The views stage writes them for each corner, in a session
-of its own, to ``views/lre_engine_ROLE_port_clock.txt``. The figures of run engine-route-7,
+of its own, to ``views/lre_engine_ROLE_port_clock.txt``. The figures of run engine-route-9,
 on the final layout with extracted wires:
 
 .. list-table::
@@ -705,17 +705,17 @@ on the final layout with extracted wires:
      - Latest (ps)
      - Mean (ps)
    * - SS
-     - 344.9
-     - 373.4
-     - 356.0
+     - 322.0
+     - 361.2
+     - 330.1
    * - TT
-     - 260.3
-     - 288.2
-     - 271.7
+     - 243.7
+     - 281.1
+     - 252.0
    * - FF
-     - 212.7
-     - 239.4
-     - 223.7
+     - 197.7
+     - 235.2
+     - 207.6
 
 ``core_clk`` trunk
 ~~~~~~~~~~~~~~~~~~
@@ -849,6 +849,14 @@ reserve, and the router cut through the context memory's north-east corner with 
 (runs engine-route-6 and engine-route-7). Bank 6 faces bank 2 only along its upper half,
 and its gap held almost no cells. The west gap is therefore 10.06 um, the middle gap
 16.54 um and the east gap 18.59 um.
+
+The middle gap carries a partial placement blockage that caps its density at 40% during
+global placement, so that it holds the two facing memories' logic and little else. Left
+open, the placer filled 28% of it with frame-update and step-accumulate registers whose buses
+all left through the gap's mouth, and the global router overflowed 520 gcells there and
+along the south memories' top edges (run engine-route-8). With the cap the gap holds 11% and
+global routing has no overflow (run engine-route-9). The detailed placer would take the cap
+for a hard blockage, so it is removed once global placement ends.
 
 .. list-table:: Macro positions (lower-left corner in the core, um)
    :header-rows: 1

@@ -24,6 +24,7 @@ lre_array,synth_cells,34776
 lre_array,timed_endpoints,35474
 lre_array,wire_length_um,1.6026e+06
 lre_engine,bench_cycles,12937
+lre_engine,bench_event_latency_cycles,23
 lre_engine,bench_one_range_frames_per_kcycle,333
 lre_engine,bench_one_range_frames_per_kcycle_spacing_1,333
 lre_engine,bench_one_range_frames_per_kcycle_spacing_2,333
@@ -34,18 +35,18 @@ lre_engine,bench_one_range_frames_per_kcycle_spacing_6,166
 lre_engine,bench_one_range_frames_per_kcycle_spacing_7,142
 lre_engine,bench_one_range_frames_per_kcycle_spacing_8,125
 lre_engine,bench_ranges_per_kcycle,1000
-lre_engine,cell_area_um2,6386.91
+lre_engine,cell_area_um2,6382.5
 lre_engine,core_area_um2,24559.7
 lre_engine,die_area_um2,25530.2
 lre_engine,excepted_endpoints,0
 lre_engine,exceptions,2
-lre_engine,hold_slack_ns,0.007872
+lre_engine,hold_slack_ns,0.009451
 lre_engine,period_ns,1.2047
-lre_engine,power_mw,41.549
-lre_engine,setup_slack_ns,0.027001
-lre_engine,synth_cells,40823
-lre_engine,timed_endpoints,32926
-lre_engine,wire_length_um,385885
+lre_engine,power_mw,41.5509
+lre_engine,setup_slack_ns,0.026848
+lre_engine,synth_cells,40829
+lre_engine,timed_endpoints,32946
+lre_engine,wire_length_um,374663
 lre_engine_eco,bench_cycles,12937
 lre_engine_eco,bench_one_range_frames_per_kcycle,333
 lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_1,333
