@@ -20,7 +20,10 @@ requirements and the specification. Rows 33 to 38 were raised by a review of the
 range change (the walk floor and the forwarding between stages), each with a case run on the
 engine; they reopen row 17 as partly fixed. Row 39 comes from the timing of the top's global
 routes (run top-grt-18), with the change to the decoder that answers it, and row 40 from the
-random frames of the comparison that checks that change.
+random frames of the comparison that checks that change. Rows 41 to 43 are faults of the
+engine seen at the block's ports on the design of commit d691256, each with a case that
+failed before its change and passes after it; run engine-route-9 lays out and signs off the
+engine with all three.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
 ``+test=`` argument, and a Murphi model by its file name without the extension.
@@ -489,3 +492,43 @@ that the design now carries, or the reason that none does. A bench run is named 
        beats, each followed by a frame of another engine and space, then every keep value on
        the last of two beats and on a frame of one beat. They failed before the change and
        pass after it (run keep-frame-end).
+   * - 41
+     - Connection A's peer acknowledges packet 5 in a one-beat frame every 1 to 8 cycles
+       while a SEND of A, then SENDs of B, wait at engine k's sent port. The check stage
+       held A's command while any frame of A was in flight, walk control kept starting new
+       frames of A, and the first steps of other connections' frames took the flight-map read
+       port in every cycle. No command was applied until the frames stopped (up to 3,035
+       cycles); B's first ACK found no records and stored 25 as its largest, so B's packets
+       10 to 18 were never reported.
+     - serious
+     - Once a command has waited at the head, walk control starts no new frame and the
+       scan no probe of its connection, and a first step of another connection gives the
+       flight-map read port to the command for a cycle. The Interface specification, sections
+       "Sent port" and "Where requests meet", bounds the wait and states when a frame is
+       sure to see a SEND. Throughput and the one-connection rate are unchanged.
+     - engine long-time runs ``own_frames``, ``other_frames`` and ``port_stress``, and the
+       bound's assertion in the engine's simulation; they run at both engine sign-off
+       levels and in ``make test-engine-ports``
+   * - 42
+     - SENDs of packet 100 (ack-eliciting) and 101 (not) are acknowledged together 20
+       ticks later. The engine took an RTT sample only when the largest acknowledged was
+       itself ack-eliciting, so ``smoothed_rtt`` stayed at 200 ticks and a later frame
+       declared nothing lost where RFC 9002, section 5.1, samples and declares 102 and 103
+       lost.
+     - moderate
+     - The sample is taken when the largest is newly acknowledged and any packet that the
+       frame newly acknowledges, in any step, is ack-eliciting; the flag is gathered over the
+       frame's steps. The Interface specification, section "Loss recovery", step 2, states
+       the RFC's condition.
+     - engine long-time run ``rtt_sample``, at both engine sign-off levels and in ``make
+       test-engine-ports``
+   * - 43
+     - A timer walk of a pair without a walk-floor copy took the place of the oldest of
+       eight copies, so that pair's next frame walked its whole window: acked mask 0x3ff
+       where the specification's own example gives 0xff, and 4 cycles a range where 1 would
+       do.
+     - moderate
+     - Only a commit that stores a new largest writes a walk-floor copy (Interface
+       specification, section "Walk floor").
+     - engine long-time runs ``timer_floor`` and ``floor_order`` (with a timer walk), at
+       both engine sign-off levels
