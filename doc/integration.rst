@@ -74,9 +74,9 @@ review. Each corner and each mode is written in an OpenROAD session of its own.
 
 ``DESIGN`` is ``lre_array`` or ``lre_engine``. After the kit update, take the views of the
 ECO level, which are extracted at the update's RC. The engine's files have been written
-from the final layouts of engine-route-7 (``lre_engine``) and eco-engine-6
-(``lre_engine_eco``), each corner and mode in a session of its own (run handoff-1,
-``runs/handoff-1.rst``); the top's wait for a final top layout, since no top of the present
+from the final layouts of engine-route-9 (``lre_engine``) and eco-engine-7
+(``lre_engine_eco``), each corner and mode in a session of its own (``make views-lre_engine
+views-lre_engine_eco``, the stages of run handoff-1, ``runs/handoff-1.rst``); the top's wait for a final top layout, since no top of the present
 design has been routed to the end.
 
 .. list-table:: Corners
@@ -205,7 +205,7 @@ resets that scan then drives, get 45% of the 10,000 ps period in and out. Outsid
 mode only the hold of ``scan_in`` and ``scan_out`` is timed.
 
 The port registers of each clock must lie within 5% of the period of their mean clock
-arrival (60.2 ps for ``core_clk``). The engine meets it with 15.4 ps (run engine-route-7).
+arrival (60.2 ps for ``core_clk``). The engine meets it with 26.2 ps (run engine-route-9).
 The top does not yet: its present layout spreads its ``core_clk`` port registers over
 141.8 ps at SS in sign-off (run top-route-10, a route of one pass).
 
@@ -341,7 +341,7 @@ functional use tie ``scan_en`` and ``test_mode`` to 0.
    * - 0 to 31
      - chain 4k + c is chain c of ``u_engine<k>``
      - ``core_clk``
-     - 1,918, 1,918, 1,917 and 1,917 for c = 0 to 3 (run engine-route-7)
+     - 1,919, 1,919, 1,919 and 1,918 for c = 0 to 3 (run engine-route-9)
    * - 32, 33, 36
      - the top's core-domain flip-flops
      - ``core_clk``
@@ -357,7 +357,7 @@ functional use tie ``scan_en`` and ``test_mode`` to 0.
 
 No chain may exceed 2,500 flip-flops. The flow stitches the chains on the built clock tree
 and writes the order of each chain to the level's ``reports/scan_chains.txt`` in the build
-folder. The shift simulation passes on the engine's four chains of run engine-route-7. On the
+folder. The shift simulation passes on the engine's four chains of run engine-route-9. On the
 top it last ran on top-route-5, whose core chains held 2,216, 2,216 and 2,215 flip-flops, and
 it has not run on the present design.
 
@@ -396,8 +396,8 @@ because their drops add. Your package and bump drop comes on top of it.
      - Run
    * - Inside each engine
      - 0.8%
-     - 0.360%
-     - engine-route-7, sign-off
+     - 0.361%
+     - engine-route-9, sign-off
    * - Top grid
      - 2.2%
      - 1.44% on ``VDD``, 1.82% on ``VSS``
@@ -416,7 +416,7 @@ because their drops add. Your package and bump drop comes on top of it.
 The sign-off of top-route-10 puts the block at 348.2 mW at TT on the bench's workload
 (348.2 mW on top-route-8, 344.6 mW on top-route-5),
 counting each engine at its own run's figure, which is about 490 mA on each rail. One engine
-draws 41.55 mW (run engine-route-7), of which the specification's memory estimates make up
+draws 41.55 mW (runs engine-route-7 and engine-route-9), of which the specification's memory estimates make up
 13.3 mW.
 
 Keep-out for the process and thermal monitor
@@ -444,7 +444,7 @@ Figures that are estimates
 The memories (``fakeram_256x64`` and ``fakeram7_64x256``) have only a typical view, which is
 read at every corner. The constraints derate their cell delays by 10%, early and late.
 Every timing figure of a path through a memory is therefore an estimate. That includes the
-engine's sign-off slack (setup +27.0 ps at SS, hold +7.9 ps at FF, run engine-route-7) and
+engine's sign-off slack (setup +26.8 ps at SS, hold +9.5 ps at FF, run engine-route-9) and
 the slack of the ECO levels. The memories' power is the specification's estimate of 1.2 mW
 per ``fakeram_256x64`` and 2.5 mW per ``fakeram7_64x256``, and the power and the IR drop of
 both levels are therefore estimates too. The top's own sign-off times each engine by its
@@ -489,16 +489,18 @@ ECO levels included, and the project's own checks pass. That has not happened. E
 listed with its figure in ``signoff/pending``, and the README keeps the table of targets
 against measured results (section "Targets and measured results").
 
-- ``lre_engine`` gives SIGNOFF PASS on run engine-route-7. The project's own utilization
+- ``lre_engine`` gives SIGNOFF PASS on run engine-route-9. The project's own utilization
   check fails on it (55.5% against 54%), since the outline is pinned and the netlist grew
-  after freeze.
-- ``lre_array`` is not signed off. Its present floorplan, grid and clock, with the views of
-  engine-route-7, reached the route stage's end at -56.7 ps of setup (run top-grt-29). One
+  after freeze. Of its 30 mutants the design's own bench alone catches 83.3%, under the
+  release bar of 85%; the engine's long-time runs catch the other five.
+- ``lre_array`` is not signed off. Its last routed layout, on the RTL of commit 56f54a2 and
+  with the views of engine-route-7, reached the route stage's end at -56.7 ps of setup (run top-grt-29). One
   detailed-route pass (run top-route-10) left 110,141 violations, most where the west
   channels meet the hub's south-west corner; sign-off on that layout reads setup -110.7 ps
   at SS, hold -10.3 ps at FF inside the top, IR drop 1.44% and 1.82%, port-register spread
   141.8 ps, clock slew 188.1 ps at TT and 1,287 LVS shorts, and flat timing -278.0 ps of
-  setup and -10.3 ps of hold at FF.
+  setup and -10.3 ps of hold at FF. The top on the present RTL and the engine of
+  engine-route-9 (run top-route-11) has not been routed to the end or signed off.
 - The top's ECO (``lre_array_eco``) ran its start and repair stages on top-route-8 and has
   not finished its routing. The engine's ECO gives SIGNOFF PASS on engine-route-7 (see the
   table above).

@@ -985,3 +985,36 @@ global router's; DRC is the detailed router's count.
      - 110,141 after the pass; 96,087 in sign-off's routing check; 1,287 LVS shorts
      - IR 1.44% / 1.82%; 348.22 mW
      - ``top-route-9.rst``
+   * - engine-route-8
+     - ``lre_engine``
+     - RTL of 5678313 (the three engine repairs) from synthesis, flow of engine-route-7;
+       stopped in the route stage's hold repair
+     - +9.2 placed; -5.2 after the tree; -543.2 on the first global route; +20.0 after setup repair
+     - -42,211.4 on the first global route
+     - -42.6 on the first global route
+     - 520 gcells, in and around the middle gap's mouth
+     -
+     - middle gap 28% filled after placement
+     - ``engine-route-8.rst``
+   * - engine-route-9
+     - ``lre_engine``
+     - as engine-route-8, with the middle gap's density capped at 40% in global placement;
+       GDS, views, sign-off (SIGNOFF PASS), own checks
+     - +17.7 placed; +9.3 after the tree; -125.3 on the first global route; +20.1 after the
+       route stage; +26.8 final and in sign-off
+     - 0
+     - +5.5 final; +9.5 in sign-off (FF)
+     - 0
+     - 0 after 8 passes (signoff 0 markers)
+     - 44,713 cells; middle gap 11.4% filled after placement
+     - ``engine-route-8.rst``
+   * - eco-engine-7
+     - ``lre_engine_eco``
+     - kit update ECO on engine-route-9, three rounds (the third changed nothing), GDS, views
+     - -21.4 at the new RC before repair; +24.4 final
+     - 0
+     - +7.8 final
+     -
+     - 0 in both routed rounds
+     - 10 cells added, 19 resized, 64 flavor swaps, 11 moved
+     - ``eco-5.rst``

@@ -1,0 +1,33 @@
+Top on the present RTL and the engine of engine-route-9
+=======================================================
+
+``lre_array`` on the RTL of commit 5678313 (the decoder of ``runs/decoder-depth.rst`` and
+``runs/keep-frame-end.rst``, which no routed top had before) and the flow of commit ac3a95c,
+with the engines of engine-route-9 (``runs/engine-route-8.rst``). To start the top while the
+engine was still being routed, its views were written from engine-route-9's tree-stage
+database (``VIEWS_SOURCE=5_cts``, each corner in a session of its own), and the top's stages
+ran on those, with ``DROUTE_END_ITER=0`` for a detailed route of one pass. The final
+engine views differ from these early ones by the wires' extraction: the port registers'
+clock arrival at SS was 313.1 to 355.4 ps (mean 327.9) in the early view and 322.0 to
+361.2 ps (mean 330.1) in the final one. Place on 4 threads, route on 10. SS for setup and FF
+for hold.
+
+.. code-block:: text
+
+   synthesis            34,784 cells
+   stage 2_floorplan    setup_wns_ss_ps 382.5    hold_wns_ff_ps -29.4
+   stage 4_place        setup_wns_ss_ps -2.7     hold_wns_ff_ps -28.9    43,322 cells
+   stage 5_cts_built    setup_wns_ss_ps -334.2   hold_wns_ff_ps -303.0
+   stage 5_cts          setup_wns_ss_ps -162.8   hold_wns_ff_ps -90.2    45,371 cells
+   stage 5_grt          setup_wns_ss_ps -201.3   hold_wns_ff_ps -56.5
+
+The placement stage took 58 minutes, most of it in ``repair_design``, and the tree stage 12.
+Placement ends 29.4 ps better than on top-route-10 (-32.1 ps). The first global route
+overflows 1,878 gcells (1,076 horizontal, 802 vertical), against 3,233 after top-grt-29's
+route stage. By 50 um squares, 406 lie at x 50 to 100 um, y 300 to 350 um, over
+``u_engine2``'s north pin band and the row channel above it (y 334.8 to 345.6 um); 719 lie
+at x 150 to 200 um, y 300 to 450 um, where ``u_engine0`` and ``u_engine2`` meet the column
+channel (x 176.3 to 187.9 um) and the hub's west side; and 264 lie at y 500 to 514 um, x 200
+to 350 um, inside the monitor keep-out (x 180.1 to 352.1 um, y 401.8 um to the north edge),
+where the north band above the engines is cut by it. Routes there are the kind that crossed
+the keep-out on top-route-10.

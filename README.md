@@ -14,18 +14,29 @@ registers and the timebase.
 pass, flow 51e85d3, RTL 56f54a2; made by `make pictures`): eight engines in a 3 by 3 grid,
 the monitor keep-out on the north edge, the hub below it.*
 
+<img src="doc/images/lre_engine_final.png" alt="Routed lre_engine" width="300">
+
+*`lre_engine` streamed to GDS, metal layers M1 to M6 (run engine-route-9, flow ac3a95c, RTL
+5678313; the engine's half of `make pictures`): the ring banks in columns on the west and
+east edges, the south row of memories with its three gaps, the pins on the north edge.*
+
 ## Status
 
-**Not signed off.** `lre_engine` signs off: its current layout, engine-route-7 (RTL of
-56f54a2, the frozen RTL with the changes that the review table and failing tests gave reasons
-for), gives SIGNOFF PASS. `lre_array` does not: its present floorplan, clock, grid and merge
-placement, with engine-route-7's views, meet the IR-drop split on straps within the kit's
-widths, but miss setup by 110.7 ps and hold by 10.3 ps, and the detailed route does not
-converge. The top figures below come from top-route-10 (flow of commit 51e85d3, RTL 56f54a2),
-a route of one pass (`runs/top-route-9.rst`). Every miss is listed in `signoff/pending` with
-its figure. The engine's kit-update ECO on engine-route-7 gives SIGNOFF PASS, and the engine
-levels' hand-off views are written; the top's ECO has run up to its routing stage, and release
-1.0 has not been made.
+**Not signed off.** `lre_engine` signs off: its current layout, engine-route-9 (RTL of
+5678313, with the repairs of the sent port's wait against ACK frames, the RTT sample by
+RFC 9002 and the walk-floor write), gives SIGNOFF PASS, and so does its kit-update ECO on
+that layout (eco-engine-7). `lre_array` does not. Its last routed layout, top-route-10
+(flow of 51e85d3, RTL 56f54a2, engine views of engine-route-7), missed setup by 110.7 ps
+and hold by 10.3 ps, and its detailed route did not converge; the top figures below come
+from it (`runs/top-route-9.rst`) unless a row names top-route-11. The top on the present
+RTL and the engine of engine-route-9 (top-route-11, laid out on the engine's tree-stage
+views) has reached its route stage; it has no detailed route or sign-off yet. Every miss is
+listed in `signoff/pending` with its figure. The top's ECO has run up to its routing stage
+on an older layout, and release 1.0 has not been made.
+
+The repairs of the three engine faults were taken by a new engine layout, not by a
+functional ECO: no ECO or metal-change script for them exists, and the kit-update ECO
+scripts (`make eco-engine`, `make eco-top`) run at the commit that this README describes.
 
 ## Targets and measured results
 
@@ -34,22 +45,22 @@ levels' hand-off views are written; the top's ECO has run up to its routing stag
 | ACK ranges retired per 1,000 cycles | at least 750 | 1,000 | bench, 1cd8fd2 |
 | One-packet frames of one connection per 1,000 cycles | 333 (one per walk step of the decoder's rate) | 333 at spacings 1 to 3 when the pair's walk floor is held; 4 cycles a range for a pair outside the last eight (`make test-context-bound` fails) | one-cycle-range, range-review, 1cd8fd2 |
 | Second frame sees the first one-cycle range's context | within 8 cycles | 8 cycles when nothing else holds a bank or port; 9 to 12 cycles in 4 of 11 contended cases | range-review, 1cd8fd2 |
-| Bench runs, coverage (lines / branches) | all pass; 90% / 90% | top 17 of 17 items, 99.29% / 98.57%; engine 15 of 15, 100% / 99.10% | CI rehearsal of fcc9308 |
-| Mutants caught, all / control | 85% / 70% | top 27 of 30 / 20 of 20 (three long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20 | CI rehearsal of fcc9308 |
-| Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 41,104 synthesized, 44,801 placed and routed; top 34,784 synthesized with the shortened decoder and the keep fix | engine-route-7; keep-frame-end |
+| Bench runs, coverage (lines / branches) | all pass; 90% / 90% | top 17 of 17 items, 99.29% / 98.42%; engine 15 of 15, 100% / 98.70% (99.7% / 98.3% by the design's own bench alone) | CI rehearsal of 5678313; engine-route-9 sign-off |
+| Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20 (two long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20, of which the design's own bench alone catches 83.3% / 100%: the other five are caught by the engine's long-time runs, and the release bar, which counts the own bench alone, is missed | CI rehearsal of 5678313; engine-route-9 sign-off |
+| Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 40,839 synthesized, 44,713 placed and routed; top 34,784 synthesized | engine-route-9; top-route-11 |
 | Outlines (frozen) | engine at most 25,600 um2; top at most 278,000 um2 | engine 25,530.2 um2, pinned in its floorplan; top 277,603 um2 | engine-route-5; top-route-5 |
-| Engine starting utilization | 54% +- 1 point | 55.5% in the outline frozen at 54.4%, with the walk floor's cells: a miss of CI's floorplan check (reported OPEN on its pending row) and of `make check-final-engine` | engine-route-7 |
-| Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +27.0 ps / +7.9 ps | engine-route-7, f623563 |
-| Engine routing, DRC, LVS | clean | no router violation after seven passes, no marker, DRC clean in the 55 windows that the deck ran on, no LVS short | engine-route-7, f623563 |
+| Engine starting utilization | 54% +- 1 point | 55.5% in the outline frozen at 54.4%: a miss of CI's floorplan check (reported OPEN on its pending row) and of `make check-final-engine` | engine-route-9 |
+| Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +26.8 ps / +9.5 ps | engine-route-9 |
+| Engine routing, DRC, LVS | clean | no router violation after eight passes, no marker, DRC clean in the 55 windows that the deck ran on, no LVS short | engine-route-9 |
 | Top setup / hold, sign-off | 0 / 0 | -110.7 ps (284 of 17,523 endpoints) / -10.3 ps at FF (10 endpoints) | top-route-10, 51e85d3 |
-| Top after placement and global route | no overflow, timing nearly met | placed -32.1 ps; after the route stage -56.7 ps, TNS -2,304.7 ps, hold -20.7 ps, 3,233 congested gcells (860 in the row channel below `u_engine0`, where the north-west pair stage now stands) | top-grt-29, 51e85d3 (`runs/top-route-9.rst`) |
+| Top after placement and global route | no overflow, timing nearly met | top-route-11: placed -2.7 ps; first global route -201.3 ps, hold -56.5 ps, 1,878 congested gcells; top-grt-29: after the route stage -56.7 ps, TNS -2,304.7 ps, hold -20.7 ps, 3,233 congested gcells | top-route-11 (`runs/top-route-11.rst`); top-grt-29, 51e85d3 (`runs/top-route-9.rst`) |
 | Top routing, DRC, LVS | clean | present floorplan: 110,141 violations after one pass, most where the west channels meet the hub's south-west corner, 96,087 markers in sign-off's routing check, DRC 14,189 markers on 28 judged rules in the 562 windows run (none from the grid), 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
-| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.360%; top VDD 1.44%, VSS 1.82% | engine-route-7; top-route-10, 51e85d3 |
-| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 15.4 ps in sign-off, 30.8 ps in the own check; top 141.8 ps in sign-off (268 of 699 over), 246.5 ps in the own check | engine-route-7; top-route-10, 51e85d3 |
-| Clock slew at registers, TT | at most 60 ps | engine 43.3 ps; top 188.1 ps, 374 of 7,533 pins over | engine-route-7; top-route-10, 51e85d3 |
+| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.361%; top VDD 1.44%, VSS 1.82% | engine-route-9; top-route-10, 51e85d3 |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 26.2 ps in sign-off, 40.5 ps in the own check; top 141.8 ps in sign-off (268 of 699 over), 246.5 ps in the own check | engine-route-9; top-route-10, 51e85d3 |
+| Clock slew at registers, TT | at most 60 ps | engine 44.0 ps; top 188.1 ps, 374 of 7,533 pins over | engine-route-9; top-route-10, 51e85d3 |
 | Monitor keep-out | no cells or signal routing | top: no cell; one signal net (`net14437`) crosses it, where the one-pass route broke through its blockages (`make check-final-top` fails) | top-route-10, 51e85d3 |
-| SLVT share of cells | at most 35% | engine 0%; top 1.8% | engine-route-7; top-route-10, 51e85d3 |
-| Scan chains | at most 2,500 flip-flops | engine 4 of about 1,920; top core chains of about 2,392 | synthesis of 1cd8fd2 |
+| SLVT share of cells | at most 35% | engine 0%; top 1.8% | engine-route-9; top-route-10, 51e85d3 |
+| Scan chains | at most 2,500 flip-flops | engine 4 of 1,918 to 1,919, shifted clean; top core chains of about 2,392 | engine-route-9; synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -278.0 ps at SS (into `u_engine2`'s sent entries, 443 ps of slew at the engine's pin; the top's view reads -110.7 ps); hold -10.3 ps at FF inside the top, -4.4 ps on `time_clk`; the engines' inputs no longer miss hold | top-route-10, 51e85d3 |
 | Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` FAIL on top-route-10 (24 checks pass; the two failures outside the pending list were its capacitance and record rows, which no longer applied and are removed; open: routing, DRC, LVS, slack, clocks; figures recorded in `runs/signoff.csv`); `lre_engine_eco` PASS on engine-route-7's database (setup +19.6 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array_eco` not run (its routing stage did not finish) | engine-route-7, f623563; top-route-10, 51e85d3; eco-engine-6, 8f7b4c0 (`runs/eco-4.rst`) |
 
@@ -68,22 +79,29 @@ Each open item has its row in `signoff/pending` or in the review table
   south-west corner meet, and the second pass runs too slowly to finish in a session.
   Setup (-110.7 ps), hold inside the top (-10.3 ps at FF), port-register spread (141.8 ps),
   clock slew (188.1 ps) and the top's ECO are open with it. The grid's straps are now within
-  the kit's widths and the drop is 1.44% and 1.82% against 2.2%.
+  the kit's widths and the drop is 1.44% and 1.82% against 2.2%. These figures are of the
+  engine of engine-route-7 and the top's RTL of 56f54a2; the top on the present RTL and
+  engine (top-route-11, `runs/top-route-11.rst`) has no detailed route or sign-off yet, so
+  which items of `signoff/pending` still fail on it is not known.
 - The monitor keep-out: one signal net (`net14437`) of top-route-10 crosses it
   (`top_keepout`).
 - Engine: the starting utilization is 55.5% against 54% +- 1 point in the frozen outline, a
   miss of CI's floorplan check (OPEN on `engine_utilization`) and of `make check-final-engine`
-  (`runs/engine-route-7.rst`).
+  (engine-route-9, `runs/engine-route-8.rst`).
+- Engine mutants: 30 of 30 are caught, but the design's own bench alone catches 83.3%,
+  under the release bar of 85% that counts it alone; the other five are caught only by the
+  engine's long-time runs (engine-route-9 sign-off). Release 1.0 needs a better own bench.
 - The review of the merge tree leaves open whether the wire between stages fits inside the
   round robins (review row 31); the review of the one-packet range leaves the 8-cycle bound
   and ceil(N/8) unmet under contention and for pairs outside the walk floor's eight entries
   (rows 17, 33 and 34).
 - The kit-update ECO (`make eco-engine`, `make eco-top`, `make check-banned`): the engine's
-  signs off PASS on engine-route-7 (`runs/eco-4.rst`); the top's ran its start and repair
-  stages on top-route-8 (274 banned SLVT cells found and replaced), and its routing stage has
-  not finished (`runs/top-route-7.rst`).
-  The hand-off views of `lre_engine` and `lre_engine_eco` are written (`runs/handoff-1.rst`);
-  the top levels' views and release 1.0 wait for a final top layout.
+  runs on engine-route-9 (eco-engine-7, `runs/eco-5.rst`); the top's ran its start and
+  repair stages on top-route-8 (274 banned SLVT cells found and replaced), and its routing
+  stage has not finished (`runs/top-route-7.rst`).
+  The hand-off views of `lre_engine` and `lre_engine_eco` are written from engine-route-9 and
+  eco-engine-7 (`make views-lre_engine views-lre_engine_eco`); the top levels' views and
+  release 1.0 wait for a final top layout.
 
 ## Tools
 
