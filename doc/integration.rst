@@ -460,7 +460,7 @@ and clock roots (``make eco-engine``, ``make eco-top``). Each ECO level has its 
 configuration with the frozen level's limits and a table of what must stay frozen.
 ``make check-banned`` reads every level's final netlist against the banned list.
 
-The record of the ECO is kept in the runs eco-engine-1 to eco-engine-6 and eco-top-dry, and
+The record of the ECO is kept in the runs eco-engine-1 to eco-engine-7 and eco-top-dry, and
 in the change log that the last round writes to the level's ``reports/eco_changes.txt``. The
 frozen check's except list, ``signoff/lre_engine_eco.except.toml``, is generated from that
 log.
@@ -472,10 +472,10 @@ log.
    * - Level
      - Result
    * - ``lre_engine_eco``
-     - Run eco-engine-6 on the layout of engine-route-7. No cell was banned, because the
-       engine holds no SLVT cell. Against engine-route-7, 8 cells were added, 25 resized
-       (16 of them swaps of flavor) and 4 moved, and none removed. At the new RC, setup is
-       +19.6 ps at SS and hold +9.4 ps at FF, with no router violation. SIGNOFF PASS, with
+     - Run eco-engine-7 on the layout of engine-route-9. No cell was banned, because the
+       engine holds no SLVT cell. Against engine-route-9, 10 cells were added, 19 resized,
+       64 swapped to another flavor and 11 moved, and none removed. At the new RC, setup is
+       +24.4 ps at SS and hold +9.4 ps at FF, with no router violation. SIGNOFF PASS, with
        30 checks passed.
    * - ``lre_array_eco``
      - Not run, since there is no routed top of the present design. A dry run on a copy of
@@ -502,7 +502,8 @@ against measured results (section "Targets and measured results").
   setup and -10.3 ps of hold at FF. The top on the present RTL and the engine of
   engine-route-9 (run top-route-11) has not been routed to the end or signed off.
 - The top's ECO (``lre_array_eco``) ran its start and repair stages on top-route-8 and has
-  not finished its routing. The engine's ECO gives SIGNOFF PASS on engine-route-7 (see the
+  not finished its routing. The engine's ECO gives SIGNOFF PASS on engine-route-9 (see the
   table above).
-- The hand-off views of the engine levels are written (handoff-1); those of the top levels
+- The hand-off views of the engine levels are written from engine-route-9 and eco-engine-7;
+  those of the top levels
   wait for a final top layout, and release 1.0 has not been made.

@@ -1967,7 +1967,11 @@ generated except list names.
 On the engine's signed-off layout, engine-route-7, the same stages (run eco-engine-6,
 ``runs/eco-4.rst``) took setup from -9.5 ps at the new RC to +19.6 ps, with hold at +9.4 ps
 and no router violation. The third round found nothing to swap. The ECO added 8 cells,
-resized 25 (16 of them flavor swaps) and moved 4, and its sign-off reads SIGNOFF PASS.
+resized 25 (16 of them flavor swaps) and moved 4, and its sign-off reads SIGNOFF PASS. On
+the layout of the repaired RTL, engine-route-9, the same stages (run eco-engine-7,
+``runs/eco-5.rst``) took setup from -21.4 ps to +24.4 ps with hold at +9.4 ps; the ECO added
+10 cells, resized 19, swapped 64 to another flavor and moved 11, and its sign-off reads
+SIGNOFF PASS.
 
 The top's ECO has not run on a routed top of the current floorplan. A dry run on a copy of
 top-route-5, with 20 cells moved onto their banned SLVT twins, replaced all 20 by their LVT

@@ -43,3 +43,25 @@ an access point.
 ``scripts/eco_except.tcl`` read 104 changes from the ECO's change log and listed the 11
 resized cells that legalization moved (0.05 to 10.48 um) in
 ``signoff/lre_engine_eco.except.toml``.
+
+Sign-off
+--------
+
+``signoff run signoff/lre_engine_eco.toml -j 6 --record`` (into the default folder, whose
+report the top's ECO configuration reads; 47 minutes, with the engine's own long-time runs
+and the ``lane_setup_valid_reset`` planted fault of the engine's configuration):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   SIGNOFF PASS lre_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Setup is +24.4 ps at SS (``u_walk.current_valid_reg`` into ``apply_space[1]_reg``) and hold
++9.4 ps at FF, at the kit update's RC. No pin is over the slew limit (worst 295.4 ps at SS),
+clock slew is 46.3 ps at TT, port skew 27.3 ps at SS, IR drop 0.362% and 0.332%, power
+41.63 mW. The frozen check finds no change outside the generated except list, and every
+name on it matches a change.

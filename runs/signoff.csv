@@ -48,6 +48,7 @@ lre_engine,synth_cells,40829
 lre_engine,timed_endpoints,32946
 lre_engine,wire_length_um,374663
 lre_engine_eco,bench_cycles,12937
+lre_engine_eco,bench_event_latency_cycles,23
 lre_engine_eco,bench_one_range_frames_per_kcycle,333
 lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_1,333
 lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_2,333
@@ -58,15 +59,15 @@ lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_6,166
 lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_7,142
 lre_engine_eco,bench_one_range_frames_per_kcycle_spacing_8,125
 lre_engine_eco,bench_ranges_per_kcycle,1000
-lre_engine_eco,cell_area_um2,6388.24
+lre_engine_eco,cell_area_um2,6384.79
 lre_engine_eco,core_area_um2,24559.7
 lre_engine_eco,die_area_um2,25530.2
 lre_engine_eco,excepted_endpoints,0
 lre_engine_eco,exceptions,2
-lre_engine_eco,hold_slack_ns,0.009432
+lre_engine_eco,hold_slack_ns,0.009441
 lre_engine_eco,period_ns,1.2047
-lre_engine_eco,power_mw,41.6308
-lre_engine_eco,setup_slack_ns,0.019579
-lre_engine_eco,synth_cells,40823
-lre_engine_eco,timed_endpoints,32926
-lre_engine_eco,wire_length_um,385949
+lre_engine_eco,power_mw,41.632
+lre_engine_eco,setup_slack_ns,0.024364
+lre_engine_eco,synth_cells,40829
+lre_engine_eco,timed_endpoints,32946
+lre_engine_eco,wire_length_um,374785

@@ -25,7 +25,7 @@ east edges, the south row of memories with its three gaps, the pins on the north
 **Not signed off.** `lre_engine` signs off: its current layout, engine-route-9 (RTL of
 5678313, with the repairs of the sent port's wait against ACK frames, the RTT sample by
 RFC 9002 and the walk-floor write), gives SIGNOFF PASS, and so does its kit-update ECO on
-that layout (eco-engine-7). `lre_array` does not. Its last routed layout, top-route-10
+that layout (eco-engine-7, `runs/eco-5.rst`). `lre_array` does not. Its last routed layout, top-route-10
 (flow of 51e85d3, RTL 56f54a2, engine views of engine-route-7), missed setup by 110.7 ps
 and hold by 10.3 ps, and its detailed route did not converge; the top figures below come
 from it (`runs/top-route-9.rst`) unless a row names top-route-11. The top on the present
@@ -62,7 +62,7 @@ scripts (`make eco-engine`, `make eco-top`) run at the commit that this README d
 | SLVT share of cells | at most 35% | engine 0%; top 1.8% | engine-route-9; top-route-10, 51e85d3 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of 1,918 to 1,919, shifted clean; top core chains of about 2,392 | engine-route-9; synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -278.0 ps at SS (into `u_engine2`'s sent entries, 443 ps of slew at the engine's pin; the top's view reads -110.7 ps); hold -10.3 ps at FF inside the top, -4.4 ps on `time_clk`; the engines' inputs no longer miss hold | top-route-10, 51e85d3 |
-| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-7 (29 checks); `lre_array` FAIL on top-route-10 (24 checks pass; the two failures outside the pending list were its capacitance and record rows, which no longer applied and are removed; open: routing, DRC, LVS, slack, clocks; figures recorded in `runs/signoff.csv`); `lre_engine_eco` PASS on engine-route-7's database (setup +19.6 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array_eco` not run (its routing stage did not finish) | engine-route-7, f623563; top-route-10, 51e85d3; eco-engine-6, 8f7b4c0 (`runs/eco-4.rst`) |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-9 (29 checks); `lre_engine_eco` PASS on eco-engine-7 (30 checks: setup +24.4 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array` FAIL on top-route-10 (24 checks pass; open: routing, DRC, LVS, slack, clocks; figures recorded in `runs/signoff.csv`), and not run on top-route-11; `lre_array_eco` not run (its routing stage did not finish) | engine-route-9 (`runs/engine-route-8.rst`); eco-engine-7 (`runs/eco-5.rst`); top-route-10, 51e85d3 |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
 holds the recorded sign-off figures.
@@ -96,7 +96,7 @@ Each open item has its row in `signoff/pending` or in the review table
   and ceil(N/8) unmet under contention and for pairs outside the walk floor's eight entries
   (rows 17, 33 and 34).
 - The kit-update ECO (`make eco-engine`, `make eco-top`, `make check-banned`): the engine's
-  runs on engine-route-9 (eco-engine-7, `runs/eco-5.rst`); the top's ran its start and
+  signs off PASS on engine-route-9 (eco-engine-7, `runs/eco-5.rst`); the top's ran its start and
   repair stages on top-route-8 (274 banned SLVT cells found and replaced), and its routing
   stage has not finished (`runs/top-route-7.rst`).
   The hand-off views of `lre_engine` and `lre_engine_eco` are written from engine-route-9 and
