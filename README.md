@@ -25,8 +25,8 @@ east edges, the south row of memories with its three gaps, the pins on the north
 **Not signed off.** `lre_engine` signs off: its current layout, engine-route-9 (RTL of
 5678313, with the repairs of the sent port's wait against ACK frames, the RTT sample by
 RFC 9002 and the walk-floor write), gives SIGNOFF PASS, and so does its kit-update ECO on
-that layout (eco-engine-7, `runs/eco-5.rst`). `lre_array` does not. Its last routed layout, top-route-10
-(flow of 51e85d3, RTL 56f54a2, engine views of engine-route-7), missed setup by 110.7 ps
+that layout (eco-engine-7, `runs/eco-5.rst`). `lre_array` does not. Its last routed
+layout, top-route-10 (flow of 51e85d3, RTL 56f54a2, engine views of engine-route-7), missed setup by 110.7 ps
 and hold by 10.3 ps, and its detailed route did not converge; the top figures below come
 from it (`runs/top-route-9.rst`) unless a row names top-route-11. The top on the present
 RTL and the engine of engine-route-9 (top-route-11, laid out on the engine's tree-stage
@@ -35,8 +35,9 @@ listed in `signoff/pending` with its figure. The top's ECO has run up to its rou
 on an older layout, and release 1.0 has not been made.
 
 The repairs of the three engine faults were taken by a new engine layout, not by a
-functional ECO: no ECO or metal-change script for them exists, and the kit-update ECO
-scripts (`make eco-engine`, `make eco-top`) run at the commit that this README describes.
+functional ECO, so no ECO or metal-change script for them exists. The kit-update ECO scripts
+(`make eco-engine`, `make eco-top`) stay in the flow; the engine's ran on the flow of commit
+ac3a95c (eco-engine-7).
 
 ## Targets and measured results
 
