@@ -465,13 +465,20 @@ proc lift_blockages {} {
   set units [$block getDbUnitsPerMicron]
   set boxes {}
   foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [$blockage getMaxDensity] >= 100} {
+    if {![$blockage isSoft] && ![partial_blockage $blockage]} {
       set box [$blockage getBBox]
       lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $units}}]
       odb::dbBlockage_destroy $blockage
     }
   }
   return $boxes
+}
+
+# A partial blockage caps the density under it (between 0 and 100%); a hard one reads
+# a density of 0
+proc partial_blockage {blockage} {
+  set density [$blockage getMaxDensity]
+  return [expr {![$blockage isSoft] && $density > 0 && $density < 100}]
 }
 
 # Remove the partial blockages (density caps), which serve global placement alone:
@@ -481,7 +488,7 @@ proc drop_partial_blockages {} {
   set block [ord::get_db_block]
   set count 0
   foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [$blockage getMaxDensity] < 100} {
+    if {[partial_blockage $blockage]} {
       odb::dbBlockage_destroy $blockage
       incr count
     }
@@ -525,7 +532,7 @@ proc move_off_blocks {halo_um} {
     }
   }
   foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [$blockage getMaxDensity] >= 100} {
+    if {![$blockage isSoft] && ![partial_blockage $blockage]} {
       set box [$blockage getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1]
     }
