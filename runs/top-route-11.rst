@@ -31,3 +31,31 @@ channel (x 176.3 to 187.9 um) and the hub's west side; and 264 lie at y 500 to 5
 to 350 um, inside the monitor keep-out (x 180.1 to 352.1 um, y 401.8 um to the north edge),
 where the north band above the engines is cut by it. Routes there are the kind that crossed
 the keep-out on top-route-10.
+
+Route stage and one detailed-route pass
+---------------------------------------
+
+The route stage ran ``repair_design`` for about 55 minutes on one thread, then setup and
+hold repair on the global routes:
+
+.. code-block:: text
+
+   stage 5_grt_repaired   setup_wns_ss_ps -88.3    setup_tns_ss_ps -2324.1   hold_wns_ff_ps -9.0
+
+The incremental global route after repair still ends with congestion (GRT-0115). The
+detailed router's first pass took 69 minutes on 10 threads and left 88,219 violations
+(top-route-10: 110,141). Before the final stage the engine's views in the top's build were
+replaced by the final ones of engine-route-9 (Liberty at each corner, abstract, GDS), so the
+final stage and everything after it time the engines by their routed layouts:
+
+.. code-block:: text
+
+   stage 6_final   setup_wns_ss_ps -122.4   setup_tns_ss_ps -7062.2   hold_wns_ff_ps -28.3   hold_tns_ff_ps -207.2
+
+The worst setup paths are the decoder's ``step_delay[3]_reg`` into
+``u_builder.delay_ticks[0..2]_reg`` (-122.4 to -113.3 ps), the counters' read index into
+the counter values (-114.3 ps, as on top-route-10) and ``s_axi_wvalid`` into the write
+data registers (-105.2 ps). The worst hold paths are ``sent_valid[3]`` into its sent port's
+``in_ready_reg`` (-28.3 ps), the timebase's synchronized Gray count into its sample
+registers (-16.9 ps) and a sent port's primary into its spare registers (-10.0 ps). The
+final layout has 50,258 cells besides 152,211 fillers.

@@ -10,9 +10,10 @@ registers and the timebase.
 
 <img src="doc/images/lre_array_final.png" alt="Routed lre_array" width="450">
 
-*`lre_array` streamed to GDS, metal layers M5 to M7 (run top-route-10, one detailed-route
-pass, flow 51e85d3, RTL 56f54a2; made by `make pictures`): eight engines in a 3 by 3 grid,
-the monitor keep-out on the north edge, the hub below it.*
+*`lre_array` streamed to GDS, metal layers M5 to M7 (run top-route-11, one detailed-route
+pass, flow ac3a95c, RTL 5678313, engines of engine-route-9; the top's half of `make
+pictures`): eight engines in a 3 by 3 grid, the monitor keep-out on the north edge, the hub
+below it.*
 
 <img src="doc/images/lre_engine_final.png" alt="Routed lre_engine" width="300">
 
