@@ -1018,3 +1018,16 @@ global router's; DRC is the detailed router's count.
      - 0 in both routed rounds
      - 10 cells added, 19 resized, 64 flavor swaps, 11 moved
      - ``eco-5.rst``
+   * - top-route-11
+     - ``lre_array``
+     - RTL of 5678313 and flow of ac3a95c on engine-route-9's tree-stage views (final views
+       from the final stage on); one detailed-route pass; GDS, own checks, sign-off with
+       ``--only`` (slack, clocks, electrical, routing; LVS)
+     - -2.7 placed; -162.8 after the tree; -201.3 on the first global route; -88.3 after the
+       route stage; -122.4 final and in sign-off
+     - -7,062.2 final
+     - -28.3 final; -28.2 in sign-off (FF, 56 endpoints)
+     - 1,878 gcells before repair
+     - 88,219 after the pass; 1,450 LVS shorts
+     - 50,250 cells besides fillers
+     - ``top-route-11.rst``

@@ -59,3 +59,52 @@ data registers (-105.2 ps). The worst hold paths are ``sent_valid[3]`` into its 
 ``in_ready_reg`` (-28.3 ps), the timebase's synchronized Gray count into its sample
 registers (-16.9 ps) and a sent port's primary into its spare registers (-10.0 ps). The
 final layout has 50,258 cells besides 152,211 fillers.
+
+Own checks and partial sign-off
+-------------------------------
+
+``make check-final-top`` on the final database:
+
+.. code-block:: text
+
+   check_final: slvt ok: 753 of 50250 cells SLVT, 1.5% against the specification's 35%
+   check_final: clock/cfg_clk ok: 103 port registers, insertion 846.1 to 886.8 ps (mean 861.7), skew 40.7 ps against 60.0
+   check_final: clock/core_clk FAILED: 713 port registers, insertion 798.3 to 997.0 ps (mean 851.8), skew 198.7 ps against 60.0
+   check_final: clock/time_clk FAILED: 2 port registers, insertion 383.2 to 500.9 ps (mean 442.0), skew 117.7 ps against 60.0
+   check_final: keepout FAILED: not computed: no hard placement blockage touches the north edge
+   check_final: channels ok: channel widths 11.664 11.664 10.800 10.800 um, at most 12
+
+The keep-out could not be judged because the flow of commit ac3a95c took the keep-out's two
+hard blockages, whose density reads 0, for partial ones: it kept them through global
+placement and removed them after it (``place: 2 partial blockages removed after global
+placement``). The rows under the keep-out are cut, and a count on the final database found
+no cell in it; its routing blockages were not judged. Commit 33be2ff counts a blockage as
+partial only for a density between 0 and 100%, and was checked on both floorplans: the
+top's two blockages are lifted and restored, the engine's 40% cap kept and then removed.
+
+Sign-off ran with ``--only`` on the parts that judge the layout's timing, wires and
+connections (``--only slack,clocks,electrical,routing -j 8``, and ``--only lvs -j 4`` once
+the GDS was streamed), with the pending list as narrowed to the items of top-route-10:
+
+.. code-block:: text
+
+   FAIL  slack        25 of 32 items passed
+     fail hold/func/SS: -0.0072 ns, scan_in[34] to s_axi_rdata[8]_reg/SI; 2 of 17524 endpoints miss
+     fail hold/shift/SS: -0.0072 ns, scan_in[34] to s_axi_rdata[8]_reg/SI; 2 of 17527 endpoints miss
+     fail pending/hold/func/TT: nothing fails under the pending row lre_array:slack:hold/func/TT: remove the row
+     fail pending/hold/shift/TT: nothing fails under the pending row lre_array:slack:hold/shift/TT: remove the row
+     fail setup/func/SS: -0.12241 ns, u_decoder.step_delay[3]_reg/QN to u_decoder.u_builder.delay_ticks[0]_reg/D; 168 of 17523 endpoints miss [open]
+     fail hold/func/FF: -0.028206 ns, sent_valid[3] to gen_sent_port[3].u_sent_port.in_ready_reg/D; 56 of 17524 endpoints miss [open]
+     fail hold/shift/FF: -0.028206 ns, as hold/func/FF [open]
+   FAIL  electrical   1 of 13 items passed
+     fail capacitance/{func,shift}/{SS,TT,FF}: 1 pins over; worst hold10967/Y 29.22 to 29.3 fF (at most 23.04)
+     fail slew/shift/SS: 1124 pins over; worst _51851_/A1 2.79 ns (at most 0.32)
+     fail slew/shift/TT: 232 pins over; fail slew/shift/FF: 185 pins over
+     fail slew/func/SS, TT, FF: 1124, 232, 185 pins over [open]
+   OPEN  lvs          6 of 7 items passed
+     fail shorts: 1450 shorts: _13809_ to evt_data[36], VDD to VSS to _00001_ to _00004_, ... [open]
+
+The narrowed rows did what they were narrowed for: the new misses (hold at SS, the slew of
+the shift mode, one capacitance pin) came out as failures, not as open items, and the two
+hold rows at TT, under which nothing fails any more, were named for removal. The pending
+list now carries top-route-11's figures, with rows for the new misses.

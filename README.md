@@ -54,14 +54,14 @@ ac3a95c (eco-engine-7).
 | Engine starting utilization | 54% +- 1 point | 55.5% in the outline frozen at 54.4%: a miss of CI's floorplan check (reported OPEN on its pending row) and of `make check-final-engine` | engine-route-9 |
 | Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +26.8 ps / +9.5 ps | engine-route-9 |
 | Engine routing, DRC, LVS | clean | no router violation after eight passes, no marker, DRC clean in the 55 windows that the deck ran on, no LVS short | engine-route-9 |
-| Top setup / hold, sign-off | 0 / 0 | -110.7 ps (284 of 17,523 endpoints) / -10.3 ps at FF (10 endpoints) | top-route-10, 51e85d3 |
+| Top setup / hold, sign-off | 0 / 0 | top-route-11: -122.4 ps (168 of 17,523 endpoints) / -28.2 ps at FF (56 endpoints), -7.2 ps at SS (2); top-route-10: -110.7 ps / -10.3 ps at FF | top-route-11 (partial sign-off: slack, clocks, electrical, routing, LVS); top-route-10, 51e85d3 |
 | Top after placement and global route | no overflow, timing nearly met | top-route-11: placed -2.7 ps; first global route -201.3 ps, hold -56.5 ps, 1,878 congested gcells; top-grt-29: after the route stage -56.7 ps, TNS -2,304.7 ps, hold -20.7 ps, 3,233 congested gcells | top-route-11 (`runs/top-route-11.rst`); top-grt-29, 51e85d3 (`runs/top-route-9.rst`) |
-| Top routing, DRC, LVS | clean | present floorplan: 110,141 violations after one pass, most where the west channels meet the hub's south-west corner, 96,087 markers in sign-off's routing check, DRC 14,189 markers on 28 judged rules in the 562 windows run (none from the grid), 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
+| Top routing, DRC, LVS | clean | present floorplan: 88,219 violations after one pass of top-route-11 (routing and LVS of its sign-off below when run); top-route-10: 110,141 after one pass, most where the west channels meet the hub's south-west corner, 96,087 markers in sign-off's routing check, DRC 14,189 markers on 28 judged rules in the 562 windows run (none from the grid), 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
 | Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.361%; top VDD 1.44%, VSS 1.82% | engine-route-9; top-route-10, 51e85d3 |
-| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 26.2 ps in sign-off, 40.5 ps in the own check; top 141.8 ps in sign-off (268 of 699 over), 246.5 ps in the own check | engine-route-9; top-route-10, 51e85d3 |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 26.2 ps in sign-off, 40.5 ps in the own check; top 198.7 ps in the own check on top-route-11; 141.8 ps in sign-off (268 of 699 over) and 246.5 ps in the own check on top-route-10 | engine-route-9; top-route-11; top-route-10, 51e85d3 |
 | Clock slew at registers, TT | at most 60 ps | engine 44.0 ps; top 188.1 ps, 374 of 7,533 pins over | engine-route-9; top-route-10, 51e85d3 |
-| Monitor keep-out | no cells or signal routing | top: no cell; one signal net (`net14437`) crosses it, where the one-pass route broke through its blockages (`make check-final-top` fails) | top-route-10, 51e85d3 |
-| SLVT share of cells | at most 35% | engine 0%; top 1.8% | engine-route-9; top-route-10, 51e85d3 |
+| Monitor keep-out | no cells or signal routing | top-route-10: no cell, one signal net (`net14437`) crosses it (`make check-final-top` fails); top-route-11: no cell, and the own check could not judge its wires, since that flow removed the keep-out's placement blockages after global placement (mended in 33be2ff) | top-route-10, 51e85d3; top-route-11 |
+| SLVT share of cells | at most 35% | engine 0%; top 1.5% | engine-route-9; top-route-11 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of 1,918 to 1,919, shifted clean; top core chains of about 2,392 | engine-route-9; synthesis of 1cd8fd2 |
 | Flat timing across the hierarchy | 0 / 0 | setup -278.0 ps at SS (into `u_engine2`'s sent entries, 443 ps of slew at the engine's pin; the top's view reads -110.7 ps); hold -10.3 ps at FF inside the top, -4.4 ps on `time_clk`; the engines' inputs no longer miss hold | top-route-10, 51e85d3 |
 | Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-9 (29 checks); `lre_engine_eco` PASS on eco-engine-7 (30 checks: setup +24.4 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array` FAIL on top-route-10 (24 checks pass; open: routing, DRC, LVS, slack, clocks; figures recorded in `runs/signoff.csv`), and not run on top-route-11; `lre_array_eco` not run (its routing stage did not finish) | engine-route-9 (`runs/engine-route-8.rst`); eco-engine-7 (`runs/eco-5.rst`); top-route-10, 51e85d3 |
