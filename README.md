@@ -30,9 +30,12 @@ that layout (eco-engine-7, `runs/eco-5.rst`). `lre_array` does not. Its last rou
 layout, top-route-10 (flow of 51e85d3, RTL 56f54a2, engine views of engine-route-7), missed setup by 110.7 ps
 and hold by 10.3 ps, and its detailed route did not converge; the top figures below come
 from it (`runs/top-route-9.rst`) unless a row names top-route-11. The top on the present
-RTL and the engine of engine-route-9 (top-route-11, laid out on the engine's tree-stage
-views) has reached its route stage; it has no detailed route or sign-off yet. Every miss is
-listed in `signoff/pending` with its figure. The top's ECO has run up to its routing stage
+RTL and the engine of engine-route-9, top-route-11 (laid out on the engine's tree-stage
+views, timed on its final ones), has had one detailed-route pass (88,219 violations) and a
+sign-off run of its timing, electrical, routing and LVS checks: setup -122.4 ps, hold
+-28.2 ps at FF and -7.2 ps at SS, 1,450 LVS shorts (`runs/top-route-11.rst`); its DRC,
+clock and full sign-off runs have not been made. Every miss is listed in `signoff/pending`
+with its figure. The top's ECO has run up to its routing stage
 on an older layout, and release 1.0 has not been made.
 
 The repairs of the three engine faults were taken by a new engine layout, not by a
@@ -56,7 +59,7 @@ ac3a95c (eco-engine-7).
 | Engine routing, DRC, LVS | clean | no router violation after eight passes, no marker, DRC clean in the 55 windows that the deck ran on, no LVS short | engine-route-9 |
 | Top setup / hold, sign-off | 0 / 0 | top-route-11: -122.4 ps (168 of 17,523 endpoints) / -28.2 ps at FF (56 endpoints), -7.2 ps at SS (2); top-route-10: -110.7 ps / -10.3 ps at FF | top-route-11 (partial sign-off: slack, clocks, electrical, routing, LVS); top-route-10, 51e85d3 |
 | Top after placement and global route | no overflow, timing nearly met | top-route-11: placed -2.7 ps; first global route -201.3 ps, hold -56.5 ps, 1,878 congested gcells; top-grt-29: after the route stage -56.7 ps, TNS -2,304.7 ps, hold -20.7 ps, 3,233 congested gcells | top-route-11 (`runs/top-route-11.rst`); top-grt-29, 51e85d3 (`runs/top-route-9.rst`) |
-| Top routing, DRC, LVS | clean | present floorplan: 88,219 violations after one pass of top-route-11 (routing and LVS of its sign-off below when run); top-route-10: 110,141 after one pass, most where the west channels meet the hub's south-west corner, 96,087 markers in sign-off's routing check, DRC 14,189 markers on 28 judged rules in the 562 windows run (none from the grid), 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
+| Top routing, DRC, LVS | clean | present floorplan: 88,219 violations after one pass of top-route-11, 1,450 LVS shorts; top-route-10: 110,141 after one pass, most where the west channels meet the hub's south-west corner, 96,087 markers in sign-off's routing check, DRC 14,189 markers on 28 judged rules in the 562 windows run (none from the grid), 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
 | Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.361%; top VDD 1.44%, VSS 1.82% | engine-route-9; top-route-10, 51e85d3 |
 | Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 26.2 ps in sign-off, 40.5 ps in the own check; top 198.7 ps in the own check on top-route-11; 141.8 ps in sign-off (268 of 699 over) and 246.5 ps in the own check on top-route-10 | engine-route-9; top-route-11; top-route-10, 51e85d3 |
 | Clock slew at registers, TT | at most 60 ps | engine 44.0 ps; top 188.1 ps, 374 of 7,533 pins over | engine-route-9; top-route-10, 51e85d3 |
@@ -81,10 +84,11 @@ Each open item has its row in `signoff/pending` or in the review table
   south-west corner meet, and the second pass runs too slowly to finish in a session.
   Setup (-110.7 ps), hold inside the top (-10.3 ps at FF), port-register spread (141.8 ps),
   clock slew (188.1 ps) and the top's ECO are open with it. The grid's straps are now within
-  the kit's widths and the drop is 1.44% and 1.82% against 2.2%. These figures are of the
-  engine of engine-route-7 and the top's RTL of 56f54a2; the top on the present RTL and
-  engine (top-route-11, `runs/top-route-11.rst`) has no detailed route or sign-off yet, so
-  which items of `signoff/pending` still fail on it is not known.
+  the kit's widths and the drop is 1.44% and 1.82% against 2.2%. On the present RTL and
+  engine, top-route-11's one pass leaves 88,219 violations and its partial sign-off misses
+  setup by 122.4 ps and hold by 28.2 ps at FF and 7.2 ps at SS, with 1,450 LVS shorts
+  (`runs/top-route-11.rst`); the pending rows carry these figures, and those of the checks
+  not yet run on it (DRC, routing markers, clocks) are top-route-10's.
 - The monitor keep-out: one signal net (`net14437`) of top-route-10 crosses it
   (`top_keepout`).
 - Engine: the starting utilization is 55.5% against 54% +- 1 point in the frozen outline, a
