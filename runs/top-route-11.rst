@@ -108,3 +108,22 @@ The narrowed rows did what they were narrowed for: the new misses (hold at SS, t
 the shift mode, one capacitance pin) came out as failures, not as open items, and the two
 hold rows at TT, under which nothing fails any more, were named for removal. The pending
 list now carries top-route-11's figures, with rows for the new misses.
+
+The clock and routing checks of the same run:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 19 items passed
+     fail slew/shift/TT: 160.72 ps (at most 60), range_valid[2]_reg/CLK; 97 of 7533 pins over
+     fail port_skew/func/SS/core_clk: 0.11289 ns (at most 0.060235), gen_sent_port[4].u_sent_port.primary_valid_reg/CLK; 353 of 699 port registers over [open]
+     fail slew/func/TT: 160.72 ps, 97 of 7533 pins over [open]
+     fail port_skew/func/TT/core_clk: 0.11619 ns; 41 of 699 over [open]
+     fail port_skew/func/FF/core_clk: 0.11689 ns; 5 of 699 over [open]
+   FAIL  routing      4 of 48 items passed
+     fail shorts: 17334 shorts: _30086_ to _30092_ on M2 at 1.964 167.625 um, ...
+     43 rules/RULE/LAYER items, 73,589 markers in all
+   SIGNOFF FAIL lre_array (not signed off): 0 passed; failed: routing, slack, clocks, electrical
+
+The clock slew of the shift mode and the routing check's ``shorts`` item were outside the
+narrowed rows and now have rows of their own. The DRC deck, the grid's IR drop and the other
+checks have not run on this layout.
