@@ -32,9 +32,10 @@ and hold by 10.3 ps, and its detailed route did not converge; the top figures be
 from it (`runs/top-route-9.rst`) unless a row names top-route-11. The top on the present
 RTL and the engine of engine-route-9, top-route-11 (laid out on the engine's tree-stage
 views, timed on its final ones), has had one detailed-route pass (88,219 violations) and a
-sign-off run of its timing, electrical, routing and LVS checks: setup -122.4 ps, hold
--28.2 ps at FF and -7.2 ps at SS, 1,450 LVS shorts (`runs/top-route-11.rst`); its DRC,
-clock and full sign-off runs have not been made. Every miss is listed in `signoff/pending`
+sign-off run of its timing, clock, electrical, routing and LVS checks: setup -122.4 ps,
+hold -28.2 ps at FF and -7.2 ps at SS, port-register spread 112.9 ps, 17,334 routing shorts
+and 1,450 LVS shorts (`runs/top-route-11.rst`); its DRC and full sign-off runs have not
+been made. Every miss is listed in `signoff/pending`
 with its figure. The top's ECO has run up to its routing stage
 on an older layout, and release 1.0 has not been made.
 
@@ -59,10 +60,10 @@ ac3a95c (eco-engine-7).
 | Engine routing, DRC, LVS | clean | no router violation after eight passes, no marker, DRC clean in the 55 windows that the deck ran on, no LVS short | engine-route-9 |
 | Top setup / hold, sign-off | 0 / 0 | top-route-11: -122.4 ps (168 of 17,523 endpoints) / -28.2 ps at FF (56 endpoints), -7.2 ps at SS (2); top-route-10: -110.7 ps / -10.3 ps at FF | top-route-11 (partial sign-off: slack, clocks, electrical, routing, LVS); top-route-10, 51e85d3 |
 | Top after placement and global route | no overflow, timing nearly met | top-route-11: placed -2.7 ps; first global route -201.3 ps, hold -56.5 ps, 1,878 congested gcells; top-grt-29: after the route stage -56.7 ps, TNS -2,304.7 ps, hold -20.7 ps, 3,233 congested gcells | top-route-11 (`runs/top-route-11.rst`); top-grt-29, 51e85d3 (`runs/top-route-9.rst`) |
-| Top routing, DRC, LVS | clean | present floorplan: 88,219 violations after one pass of top-route-11, 1,450 LVS shorts; top-route-10: 110,141 after one pass, most where the west channels meet the hub's south-west corner, 96,087 markers in sign-off's routing check, DRC 14,189 markers on 28 judged rules in the 562 windows run (none from the grid), 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
+| Top routing, DRC, LVS | clean | present floorplan: 88,219 violations after one pass of top-route-11, 73,589 markers and 17,334 shorts in sign-off's routing check, 1,450 LVS shorts; top-route-10: 110,141 after one pass, most where the west channels meet the hub's south-west corner, 96,087 markers in sign-off's routing check, DRC 14,189 markers on 28 judged rules in the 562 windows run (none from the grid), 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
 | Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.361%; top VDD 1.44%, VSS 1.82% | engine-route-9; top-route-10, 51e85d3 |
-| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 26.2 ps in sign-off, 40.5 ps in the own check; top 198.7 ps in the own check on top-route-11; 141.8 ps in sign-off (268 of 699 over) and 246.5 ps in the own check on top-route-10 | engine-route-9; top-route-11; top-route-10, 51e85d3 |
-| Clock slew at registers, TT | at most 60 ps | engine 44.0 ps; top 188.1 ps, 374 of 7,533 pins over | engine-route-9; top-route-10, 51e85d3 |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 26.2 ps in sign-off, 40.5 ps in the own check; top 112.9 ps in sign-off (353 of 699 over) and 198.7 ps in the own check on top-route-11; 141.8 ps in sign-off (268 of 699 over) and 246.5 ps in the own check on top-route-10 | engine-route-9; top-route-11; top-route-10, 51e85d3 |
+| Clock slew at registers, TT | at most 60 ps | engine 44.0 ps; top 160.7 ps, 97 of 7,533 pins over (top-route-10: 188.1 ps) | engine-route-9; top-route-11 |
 | Monitor keep-out | no cells or signal routing | top-route-10: no cell, one signal net (`net14437`) crosses it (`make check-final-top` fails); top-route-11: no cell, and the own check could not judge its wires, since that flow removed the keep-out's placement blockages after global placement (mended in 33be2ff) | top-route-10, 51e85d3; top-route-11 |
 | SLVT share of cells | at most 35% | engine 0%; top 1.5% | engine-route-9; top-route-11 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of 1,918 to 1,919, shifted clean; top core chains of about 2,392 | engine-route-9; synthesis of 1cd8fd2 |
@@ -88,7 +89,7 @@ Each open item has its row in `signoff/pending` or in the review table
   engine, top-route-11's one pass leaves 88,219 violations and its partial sign-off misses
   setup by 122.4 ps and hold by 28.2 ps at FF and 7.2 ps at SS, with 1,450 LVS shorts
   (`runs/top-route-11.rst`); the pending rows carry these figures, and those of the checks
-  not yet run on it (DRC, routing markers, clocks) are top-route-10's.
+  not yet run on it (DRC) are top-route-10's.
 - The monitor keep-out: one signal net (`net14437`) of top-route-10 crosses it
   (`top_keepout`).
 - Engine: the starting utilization is 55.5% against 54% +- 1 point in the frozen outline, a
