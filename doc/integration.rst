@@ -207,7 +207,7 @@ mode only the hold of ``scan_in`` and ``scan_out`` is timed.
 The port registers of each clock must lie within 5% of the period of their mean clock
 arrival (60.2 ps for ``core_clk``). The engine meets it with 26.2 ps (run engine-route-9).
 The top does not yet: its present layout spreads its ``core_clk`` port registers over
-141.8 ps at SS in sign-off (run top-route-10, a route of one pass).
+112.9 ps at SS in sign-off (run top-route-11, a route of one pass; 141.8 ps on top-route-10).
 
 Clocks
 ------
@@ -500,7 +500,10 @@ against measured results (section "Targets and measured results").
   at SS, hold -10.3 ps at FF inside the top, IR drop 1.44% and 1.82%, port-register spread
   141.8 ps, clock slew 188.1 ps at TT and 1,287 LVS shorts, and flat timing -278.0 ps of
   setup and -10.3 ps of hold at FF. The top on the present RTL and the engine of
-  engine-route-9 (run top-route-11) has not been routed to the end or signed off.
+  engine-route-9 (run top-route-11) had one detailed-route pass (88,219 violations); a
+  sign-off run of its timing, clock, electrical, routing and LVS checks reads setup
+  -122.4 ps at SS, hold -28.2 ps at FF and -7.2 ps at SS, port-register spread 112.9 ps,
+  17,334 routing shorts and 1,450 LVS shorts.
 - The top's ECO (``lre_array_eco``) ran its start and repair stages on top-route-8 and has
   not finished its routing. The engine's ECO gives SIGNOFF PASS on engine-route-9 (see the
   table above).
