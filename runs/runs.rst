@@ -1031,3 +1031,62 @@ global router's; DRC is the detailed router's count.
      - 88,219 after the pass; 1,450 LVS shorts
      - 50,250 cells besides fillers
      - ``top-route-11.rst``
+   * - engine-route-10
+     - ``lre_engine``
+     - engine-route-9 rebuilt from synthesis on an empty build folder (flow of 33be2ff); GDS,
+       views, sign-off (SIGNOFF PASS)
+     - +9.3 after the tree; +20.1 after the route stage; +26.8 final and in sign-off
+     - 0
+     - +5.5 final; +9.5 in sign-off (FF)
+     -
+     - 0
+     - as engine-route-9
+     - ``top-route-12.rst``
+   * - top-place-42 / top-cts-32
+     - ``lre_array``
+     - ``make`` from synthesis on engine-route-10's final views, flow of 33be2ff (keep-out
+       blockages kept to the end)
+     - +1.7 placed; -269.0 after the tree
+     - 0 placed
+     - -31.8 placed; -120.6 after the tree (3,484 hold buffers)
+     -
+     -
+     - 49,641 cells after the tree
+     - ``top-route-12.rst``
+   * - top-place-43 / top-cts-33 / top-grt-33
+     - ``lre_array``
+     - as top-place-42, placed on the engine's tree-stage views; tree and route stage on the
+       final views; not routed in detail
+     - -2.7 placed; -269.0 after the tree; -397.5 on the first global route; -78.7 after the
+       route stage
+     - -4,520.5 after the route stage
+     - -118.7 after the tree; -6.8 after the route stage
+     - 1,463 gcells on the first global route
+     -
+     - 51,534 cells after the route stage
+     - ``top-route-12.rst``
+   * - top-cts-34, top-cts-35 / top-grt-35
+     - ``lre_array``
+     - trial, not kept: clock groups split to a span of 60 um, roots at a member register;
+       on top-place-43's and top-place-42's placements
+     - -159.1 and -291.8 after the tree; -409.3 after top-grt-35's route stage
+     -
+     - -103.8 and -103.9 after the tree (3,842 hold buffers in top-cts-35); +14.6 after the
+       route stage
+     - 1,803 gcells on top-grt-35's first global route
+     -
+     - port registers' clock 1,030 to 1,176 ps at SS after the tree (977 to 1,343 without)
+     - ``top-route-12.rst``
+   * - top-route-12
+     - ``lre_array``
+     - top-place-42 / top-cts-32 through ``make``: route stage, one detailed-route pass,
+       final stage, GDS, sign-off with ``--record``, own checks, flat timing
+     - -373.4 on the first global route; -123.1 after the route stage; -152.7 final and in
+       sign-off (228 endpoints)
+     - -9,841.6 final
+     - +4.1 after the route stage; -35.9 final; -22.2 in sign-off (FF, 17 endpoints)
+     -
+     - 84,737 after the pass; 77,372 markers and 20,211 shorts in sign-off's routing check;
+       DRC 12,255 markers on 26 judged rules in 562 windows; 1,426 LVS shorts
+     - 51,579 cells; IR 1.99% / 1.82%; 348.5 mW
+     - ``top-route-12.rst``

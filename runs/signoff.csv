@@ -1,5 +1,6 @@
 name,figure,value
 lre_array,bench_cycles,12937
+lre_array,bench_event_latency_cycles,23
 lre_array,bench_one_range_frames_per_kcycle,333
 lre_array,bench_one_range_frames_per_kcycle_spacing_1,333
 lre_array,bench_one_range_frames_per_kcycle_spacing_2,333
@@ -10,19 +11,19 @@ lre_array,bench_one_range_frames_per_kcycle_spacing_6,166
 lre_array,bench_one_range_frames_per_kcycle_spacing_7,142
 lre_array,bench_one_range_frames_per_kcycle_spacing_8,125
 lre_array,bench_ranges_per_kcycle,1000
-lre_array,cell_area_um2,8012.03
+lre_array,cell_area_um2,8083.11
 lre_array,core_area_um2,274830
 lre_array,die_area_um2,277603
 lre_array,excepted_endpoints,212
 lre_array,exceptions,8
-lre_array,hold_slack_ns,-0.010334
+lre_array,hold_slack_ns,-0.022218
 lre_array,max_delays_ns,11.2047
 lre_array,period_ns,1.2047
-lre_array,power_mw,348.221
-lre_array,setup_slack_ns,-0.110734
+lre_array,power_mw,348.49
+lre_array,setup_slack_ns,-0.152709
 lre_array,synth_cells,34776
 lre_array,timed_endpoints,35474
-lre_array,wire_length_um,1.6026e+06
+lre_array,wire_length_um,1.61054e+06
 lre_engine,bench_cycles,12937
 lre_engine,bench_event_latency_cycles,23
 lre_engine,bench_one_range_frames_per_kcycle,333
