@@ -207,7 +207,7 @@ mode only the hold of ``scan_in`` and ``scan_out`` is timed.
 The port registers of each clock must lie within 5% of the period of their mean clock
 arrival (60.2 ps for ``core_clk``). The engine meets it with 26.2 ps (run engine-route-9).
 The top does not yet: its present layout spreads its ``core_clk`` port registers over
-112.9 ps at SS in sign-off (run top-route-11, a route of one pass; 141.8 ps on top-route-10).
+115.1 ps at SS and 132.8 ps at FF in sign-off (run top-route-12, a route of one pass).
 
 Clocks
 ------
@@ -400,9 +400,10 @@ because their drops add. Your package and bump drop comes on top of it.
      - engine-route-9, sign-off
    * - Top grid
      - 2.2%
-     - 1.44% on ``VDD``, 1.82% on ``VSS``
-     - top-route-10, sign-off, each engine at engine-route-7's power, on straps within the
-       kit's maximum widths (0.544 um on M7, 1.6 um on M8 and M9)
+     - 1.99% on ``VDD``, 1.82% on ``VSS``
+     - top-route-12, sign-off, each engine at its own run's power, on straps within the
+       kit's maximum widths (0.544 um on M7, 1.6 um on M8 and M9); top-route-10 read 1.44%
+       and 1.82% on the same grid
    * - Top grid, over-wide straps
      - 2.2%
      - 1.57% on ``VDD``, 1.82% on ``VSS``
@@ -413,8 +414,8 @@ because their drops add. Your package and bump drop comes on top of it.
      - 3.05% on ``VDD``, 3.07% on ``VSS``
      - top-route-5, sign-off, on the earlier grid
 
-The sign-off of top-route-10 puts the block at 348.2 mW at TT on the bench's workload
-(348.2 mW on top-route-8, 344.6 mW on top-route-5),
+The sign-off of top-route-12 puts the block at 348.5 mW at TT on the bench's workload
+(348.2 mW on top-route-10 and top-route-8, 344.6 mW on top-route-5),
 counting each engine at its own run's figure, which is about 490 mA on each rail. One engine
 draws 41.55 mW (runs engine-route-7 and engine-route-9), of which the specification's memory estimates make up
 13.3 mW.
@@ -435,8 +436,9 @@ from the north.
 
 Whether the router keeps out of it shows only on a routed layout. top-route-5 had 16 signal
 nets in the keep-out (those of ``u_engine0``'s event link and its scan connection); the
-present design's routes of one pass had 9 (top-route-8) and 1 (top-route-10), where the pass
-broke through the keep-out's blockages; neither has been routed to the end.
+present design's routes of one pass had 9 (top-route-8), 1 (top-route-10) and 1
+(top-route-12), where the pass broke through the keep-out's blockages; none has been routed
+to the end. No cell stands in it on any of them.
 
 Figures that are estimates
 --------------------------
@@ -493,17 +495,13 @@ against measured results (section "Targets and measured results").
   check fails on it (55.5% against 54%), since the outline is pinned and the netlist grew
   after freeze. Of its 30 mutants the design's own bench alone catches 83.3%, under the
   release bar of 85%; the engine's long-time runs catch the other five.
-- ``lre_array`` is not signed off. Its last routed layout, on the RTL of commit 56f54a2 and
-  with the views of engine-route-7, reached the route stage's end at -56.7 ps of setup (run top-grt-29). One
-  detailed-route pass (run top-route-10) left 110,141 violations, most where the west
-  channels meet the hub's south-west corner; sign-off on that layout reads setup -110.7 ps
-  at SS, hold -10.3 ps at FF inside the top, IR drop 1.44% and 1.82%, port-register spread
-  141.8 ps, clock slew 188.1 ps at TT and 1,287 LVS shorts, and flat timing -278.0 ps of
-  setup and -10.3 ps of hold at FF. The top on the present RTL and the engine of
-  engine-route-9 (run top-route-11) had one detailed-route pass (88,219 violations); a
-  sign-off run of its timing, clock, electrical, routing and LVS checks reads setup
-  -122.4 ps at SS, hold -28.2 ps at FF and -7.2 ps at SS, port-register spread 112.9 ps,
-  17,334 routing shorts and 1,450 LVS shorts.
+- ``lre_array`` is not signed off. Its newest layout, on the RTL of commit 5678313 with the
+  engines of engine-route-10 (run top-route-12), reached the route stage's end at
+  -123.1 ps of setup; one detailed-route pass left 84,737 violations. Sign-off on that
+  layout reads setup -152.7 ps at SS, hold -22.2 ps at FF inside the top, IR drop 1.99%
+  and 1.82% (passing), port-register spread 115.1 ps, clock slew 191.7 ps at TT, 1,426 LVS
+  shorts and 12,255 DRC markers in the windows run, and flat timing -235.2 ps of setup and
+  -22.2 ps of hold at FF; one signal net crosses the monitor keep-out.
 - The top's ECO (``lre_array_eco``) ran its start and repair stages on top-route-8 and has
   not finished its routing. The engine's ECO gives SIGNOFF PASS on engine-route-9 (see the
   table above).

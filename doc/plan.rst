@@ -1207,7 +1207,8 @@ passes with the M6 to M7 connection at its own cut pitch. Its DRC showed that th
 broke the kit's maximum widths: 0.64 um on M7 (M7.W.2, 281 markers) and 2.0 um on M9
 (M9.W.5, 43) (``runs/top-route-7.rst``); the grid of the last row of the table replaces them,
 and sign-off on its first routed layout (run top-route-10) reads 1.44% on ``VDD`` and 1.82% on
-``VSS`` (``runs/top-route-9.rst``).
+``VSS`` (``runs/top-route-9.rst``), and on top-route-12 1.99% and 1.82%
+(``runs/top-route-12.rst``).
 
 The top's 2.2% leaves the engine's own 0.8% for the inside of each engine (0.58% in run
 engine-route-4).

@@ -10,34 +10,32 @@ registers and the timebase.
 
 <img src="doc/images/lre_array_final.png" alt="Routed lre_array" width="450">
 
-*`lre_array` streamed to GDS, metal layers M5 to M7 (run top-route-11, one detailed-route
-pass, flow ac3a95c, RTL 5678313, engines of engine-route-9; the top's half of `make
+*`lre_array` streamed to GDS, metal layers M5 to M7 (run top-route-12, one detailed-route
+pass, flow 33be2ff, RTL 5678313, engines of engine-route-10; the top's half of `make
 pictures`): eight engines in a 3 by 3 grid, the monitor keep-out on the north edge, the hub
 below it.*
 
 <img src="doc/images/lre_engine_final.png" alt="Routed lre_engine" width="300">
 
-*`lre_engine` streamed to GDS, metal layers M1 to M6 (run engine-route-9, flow ac3a95c, RTL
-5678313; the engine's half of `make pictures`): the ring banks in columns on the west and
+*`lre_engine` streamed to GDS, metal layers M1 to M6 (run engine-route-10, which repeats
+engine-route-9 figure for figure; flow 33be2ff, RTL 5678313; the engine's half of `make pictures`): the ring banks in columns on the west and
 east edges, the south row of memories with its three gaps, the pins on the north edge.*
 
 ## Status
 
 **Not signed off.** `lre_engine` signs off: its current layout, engine-route-9 (RTL of
 5678313, with the repairs of the sent port's wait against ACK frames, the RTT sample by
-RFC 9002 and the walk-floor write), gives SIGNOFF PASS, and so does its kit-update ECO on
-that layout (eco-engine-7, `runs/eco-5.rst`). `lre_array` does not. Its last routed
-layout, top-route-10 (flow of 51e85d3, RTL 56f54a2, engine views of engine-route-7), missed setup by 110.7 ps
-and hold by 10.3 ps, and its detailed route did not converge; the top figures below come
-from it (`runs/top-route-9.rst`) unless a row names top-route-11. The top on the present
-RTL and the engine of engine-route-9, top-route-11 (laid out on the engine's tree-stage
-views, timed on its final ones), has had one detailed-route pass (88,219 violations) and a
-sign-off run of its timing, clock, electrical, routing and LVS checks: setup -122.4 ps,
-hold -28.2 ps at FF and -7.2 ps at SS, port-register spread 112.9 ps, 17,334 routing shorts
-and 1,450 LVS shorts (`runs/top-route-11.rst`); its DRC and full sign-off runs have not
-been made. Every miss is listed in `signoff/pending`
-with its figure. The top's ECO has run up to its routing stage
-on an older layout, and release 1.0 has not been made.
+RFC 9002 and the walk-floor write), gives SIGNOFF PASS, and so does its rebuild from
+synthesis, engine-route-10, with the same figures, and its kit-update ECO (eco-engine-7 on
+engine-route-9, `runs/eco-5.rst`). `lre_array` does not. Its newest layout, top-route-12
+(RTL 5678313, flow 33be2ff, engines of engine-route-10, one detailed-route pass), gives
+SIGNOFF FAIL on two stale pending rows, since removed, and is otherwise open on routing,
+DRC, LVS, clocks and electrical: setup -152.7 ps, hold -22.2 ps at FF, port-register spread
+115.1 ps, clock slew 191.7 ps, 84,737 router violations after the pass, 1,426 LVS shorts;
+IR drop, the grid and every check of the design and its bench pass
+(`runs/top-route-12.rst`). The top figures below come from top-route-12 unless a row names
+another run. Every miss is listed in `signoff/pending` with its figure. The top's ECO has
+run up to its routing stage on an older layout, and release 1.0 has not been made.
 
 The repairs of the three engine faults were taken by a new engine layout, not by a
 functional ECO, so no ECO or metal-change script for them exists. The kit-update ECO scripts
@@ -53,22 +51,22 @@ ac3a95c (eco-engine-7).
 | Second frame sees the first one-cycle range's context | within 8 cycles | 8 cycles when nothing else holds a bank or port; 9 to 12 cycles in 4 of 11 contended cases | range-review, 1cd8fd2 |
 | Bench runs, coverage (lines / branches) | all pass; 90% / 90% | top 17 of 17 items, 99.29% / 98.42%; engine 15 of 15, 100% / 98.70% (99.7% / 98.3% by the design's own bench alone) | CI rehearsal of 5678313; engine-route-9 sign-off |
 | Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20 (two long-time survivors, caught by `make test-timebase` and the engine's long-time runs); engine 30 of 30 / 20 of 20, of which the design's own bench alone catches 83.3% / 100%: the other five are caught by the engine's long-time runs, and the release bar, which counts the own bench alone, is missed | CI rehearsal of 5678313; engine-route-9 sign-off |
-| Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 40,839 synthesized, 44,713 placed and routed; top 34,784 synthesized | engine-route-9; top-route-11 |
+| Cells (planned at RTL freeze) | engine 38,500; top 34,200 | engine 40,839 synthesized, 44,713 placed and routed; top 34,784 synthesized, 51,579 placed and routed | engine-route-10; top-route-12 |
 | Outlines (frozen) | engine at most 25,600 um2; top at most 278,000 um2 | engine 25,530.2 um2, pinned in its floorplan; top 277,603 um2 | engine-route-5; top-route-5 |
 | Engine starting utilization | 54% +- 1 point | 55.5% in the outline frozen at 54.4%: a miss of CI's floorplan check (reported OPEN on its pending row) and of `make check-final-engine` | engine-route-9 |
 | Engine setup / hold, sign-off | 0 / 0 (4 to 6 ps of hold margin kept for flat timing) | +26.8 ps / +9.5 ps | engine-route-9 |
 | Engine routing, DRC, LVS | clean | no router violation after eight passes, no marker, DRC clean in the 55 windows that the deck ran on, no LVS short | engine-route-9 |
-| Top setup / hold, sign-off | 0 / 0 | top-route-11: -122.4 ps (168 of 17,523 endpoints) / -28.2 ps at FF (56 endpoints), -7.2 ps at SS (2); top-route-10: -110.7 ps / -10.3 ps at FF | top-route-11 (partial sign-off: slack, clocks, electrical, routing, LVS); top-route-10, 51e85d3 |
-| Top after placement and global route | no overflow, timing nearly met | top-route-11: placed -2.7 ps; first global route -201.3 ps, hold -56.5 ps, 1,878 congested gcells; top-grt-29: after the route stage -56.7 ps, TNS -2,304.7 ps, hold -20.7 ps, 3,233 congested gcells | top-route-11 (`runs/top-route-11.rst`); top-grt-29, 51e85d3 (`runs/top-route-9.rst`) |
-| Top routing, DRC, LVS | clean | present floorplan: 88,219 violations after one pass of top-route-11, 73,589 markers and 17,334 shorts in sign-off's routing check, 1,450 LVS shorts; top-route-10: 110,141 after one pass, most where the west channels meet the hub's south-west corner, 96,087 markers in sign-off's routing check, DRC 14,189 markers on 28 judged rules in the 562 windows run (none from the grid), 1,287 LVS shorts (top-route-10); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-10, 51e85d3; top-route-5 |
-| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.361%; top VDD 1.44%, VSS 1.82% | engine-route-9; top-route-10, 51e85d3 |
-| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 26.2 ps in sign-off, 40.5 ps in the own check; top 112.9 ps in sign-off (353 of 699 over) and 198.7 ps in the own check on top-route-11; 141.8 ps in sign-off (268 of 699 over) and 246.5 ps in the own check on top-route-10 | engine-route-9; top-route-11; top-route-10, 51e85d3 |
-| Clock slew at registers, TT | at most 60 ps | engine 44.0 ps; top 160.7 ps, 97 of 7,533 pins over (top-route-10: 188.1 ps) | engine-route-9; top-route-11 |
-| Monitor keep-out | no cells or signal routing | top-route-10: no cell, one signal net (`net14437`) crosses it (`make check-final-top` fails); top-route-11: no cell, and the own check could not judge its wires, since that flow removed the keep-out's placement blockages after global placement (mended in 33be2ff) | top-route-10, 51e85d3; top-route-11 |
-| SLVT share of cells | at most 35% | engine 0%; top 1.5% | engine-route-9; top-route-11 |
+| Top setup / hold, sign-off | 0 / 0 | -152.7 ps (228 of 17,523 endpoints) / -22.2 ps at FF (17 endpoints); top-route-11: -122.4 ps / -28.2 ps; top-route-10: -110.7 ps / -10.3 ps | top-route-12 |
+| Top after placement and global route | no overflow, timing nearly met | placed +1.7 ps; first global route -373.4 ps; after the route stage -123.1 ps, hold +4.1 ps, with congestion left (GRT-0115); top-grt-29: after the route stage -56.7 ps, 3,233 congested gcells | top-route-12 (`runs/top-route-12.rst`); top-grt-29, 51e85d3 (`runs/top-route-9.rst`) |
+| Top routing, DRC, LVS | clean | 84,737 violations after one pass, 77,372 markers on 41 rule items and 20,211 shorts in sign-off's routing check, DRC 12,255 markers on 26 judged rules in the 562 windows run, 1,426 LVS shorts (top-route-11: 88,219 after one pass; top-route-10: 110,141); best: 10,066 after three passes, 681 shorts on the earlier floorplan (top-route-5) | top-route-12; top-route-5 |
+| Static IR drop per rail | engine 0.8%, top 2.2% | engine 0.361%; top VDD 1.99%, VSS 1.82% | engine-route-9; top-route-12 |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean | engine 26.2 ps in sign-off, 40.5 ps in the own check; top 115.1 ps at SS in sign-off (135 of 699 over; 132.8 ps at FF) and 223.5 ps in the own check | engine-route-9; top-route-12 |
+| Clock slew at registers, TT | at most 60 ps | engine 44.0 ps; top 191.7 ps, 279 of 7,533 pins over (top-route-11: 160.7 ps) | engine-route-9; top-route-12 |
+| Monitor keep-out | no cells or signal routing | no cell; one signal net (`net14926`) crosses it (`make check-final-top` fails; top-route-10: `net14437`) | top-route-12 |
+| SLVT share of cells | at most 35% | engine 0%; top 2.6% | engine-route-9; top-route-12 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of 1,918 to 1,919, shifted clean; top core chains of about 2,392 | engine-route-9; synthesis of 1cd8fd2 |
-| Flat timing across the hierarchy | 0 / 0 | setup -278.0 ps at SS (into `u_engine2`'s sent entries, 443 ps of slew at the engine's pin; the top's view reads -110.7 ps); hold -10.3 ps at FF inside the top, -4.4 ps on `time_clk`; the engines' inputs no longer miss hold | top-route-10, 51e85d3 |
-| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-9 (29 checks); `lre_engine_eco` PASS on eco-engine-7 (30 checks: setup +24.4 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array` FAIL on top-route-10 (24 checks pass; open: routing, DRC, LVS, slack, clocks; figures recorded in `runs/signoff.csv`), and not run on top-route-11; `lre_array_eco` not run (its routing stage did not finish) | engine-route-9 (`runs/engine-route-8.rst`); eco-engine-7 (`runs/eco-5.rst`); top-route-10, 51e85d3 |
+| Flat timing across the hierarchy | 0 / 0 | setup -235.2 ps at SS on core_clk (into `u_engine2`'s sent entries; the top's view reads -105.2 ps) and -143.3 ps on cfg_clk; hold -22.2 ps at FF inside the top, -1.9 ps on cfg_clk; no engine input misses hold | top-route-12 |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-9 (29 checks) and on its rebuild engine-route-10 (30 checks); `lre_engine_eco` PASS on eco-engine-7 (30 checks: setup +24.4 ps and hold +9.4 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array` FAIL on top-route-12 (24 checks pass; failed only on two stale pending rows, since removed; open: routing, DRC, LVS, clocks, electrical; figures recorded in `runs/signoff.csv`); `lre_array_eco` not run (its routing stage did not finish) | engine-route-10 (`runs/top-route-12.rst`); eco-engine-7 (`runs/eco-5.rst`); top-route-12 |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
 holds the recorded sign-off figures.
@@ -78,19 +76,17 @@ holds the recorded sign-off figures.
 Each open item has its row in `signoff/pending` or in the review table
 (`doc/design_review.rst`), with its best figure:
 
-- The top's detailed route: top-route-8's corner at the strip beside the keep-out is gone
-  (the north-west pair stage and `u_engine1`'s sent pins moved, `runs/top-route-9.rst`), but
-  one pass still leaves 110,141 violations (top-route-10), most where the west row channel
-  (which now holds the north-west pair stage), the west column channel and the hub's
-  south-west corner meet, and the second pass runs too slowly to finish in a session.
-  Setup (-110.7 ps), hold inside the top (-10.3 ps at FF), port-register spread (141.8 ps),
-  clock slew (188.1 ps) and the top's ECO are open with it. The grid's straps are now within
-  the kit's widths and the drop is 1.44% and 1.82% against 2.2%. On the present RTL and
-  engine, top-route-11's one pass leaves 88,219 violations and its partial sign-off misses
-  setup by 122.4 ps and hold by 28.2 ps at FF and 7.2 ps at SS, with 1,450 LVS shorts
-  (`runs/top-route-11.rst`); the pending rows carry these figures, and those of the checks
-  not yet run on it (DRC) are top-route-10's.
-- The monitor keep-out: one signal net (`net14437`) of top-route-10 crosses it
+- The top's detailed route: one pass of top-route-12 leaves 84,737 violations (top-route-10:
+  110,141), and the second pass runs too slowly to finish in a session
+  (`runs/top-route-9.rst`). Setup (-152.7 ps), hold inside the top (-22.2 ps at FF),
+  port-register spread (115.1 ps in sign-off, 223.5 ps in the own check), clock slew
+  (191.7 ps), 1,426 LVS shorts, the DRC markers and the top's ECO are open with it
+  (`runs/top-route-12.rst`). The spread comes from the top's clock grouping: a root of port
+  registers strewn along the die's edges stood 140 um from its registers; a trial with
+  compact groups brought the port registers' clock at SS to 1,030 to 1,176 ps after the tree
+  (977 to 1,343 ps without), but lost 286 ps of setup at the route stage between
+  neighbouring groups, and is not in the flow.
+- The monitor keep-out: one signal net (`net14926`) of top-route-12 crosses it
   (`top_keepout`).
 - Engine: the starting utilization is 55.5% against 54% +- 1 point in the frozen outline, a
   miss of CI's floorplan check (OPEN on `engine_utilization`) and of `make check-final-engine`
