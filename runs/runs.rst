@@ -1077,6 +1077,17 @@ global router's; DRC is the detailed router's count.
      -
      - port registers' clock 1,030 to 1,176 ps at SS after the tree (977 to 1,343 without)
      - ``top-route-12.rst``
+   * - top-grt-36
+     - ``lre_array``
+     - trial, not kept: top-grt-35's route stage with six rounds of root balance on the
+       global routes
+     - -429.9 after the route stage
+     -
+     - +14.6 after the route stage
+     -
+     -
+     - roots within 27.8 ps (70.8 ps on top-grt-35)
+     - ``top-route-12.rst``
    * - top-route-12
      - ``lre_array``
      - top-place-42 / top-cts-32 through ``make``: route stage, one detailed-route pass,

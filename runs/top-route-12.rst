@@ -75,6 +75,17 @@ grouping and root placement, and a fix has to keep the balance of neighbouring g
 group the port registers alone. top-cts-34 ran the same change on top-place-43's
 placement (-159.1 ps and -103.8 ps after the tree); its route stage was not run.
 
+top-grt-36 ran top-grt-35's route stage again on the same tree with six rounds of the root
+balance on the global routes in place of three, since top-grt-35's three rounds had left
+the roots 70.8 ps apart against the 19 ps aimed at (``cfg_clk`` swung by +15 and -17
+stages). The roots came within 27.8 ps (1,964 delay cells), but setup ended at -429.9 ps
+and hold at +14.6 ps, on the same worst path. There the capture register's clock
+arrives 131 ps before the launch register's. The three hold buffers on the path (hold8846
+to hold8848) come from the tree stage's repair, which saw the two groups skewed the other
+way on placement parasitics. So the loss comes from the skew between neighbouring small
+groups moving between the placement and global-route estimates, not from the roots'
+balance. A next trial should split only the groups of port registers.
+
 Route stage and one detailed-route pass: top-route-12
 -----------------------------------------------------
 
@@ -159,8 +170,10 @@ from 1.44% on top-route-10 to 1.99%, worst at a clock leaf buffer in the west co
 beside the ``nw`` tap, 0.21 points under the limit; not traced further. ``--record`` wrote
 the run's main figures to ``runs/signoff.csv``.
 
-A check of the updated rows, ``--only slack,electrical,clocks --out
-build/signoff_pending12``, is recorded below.
+The updated rows were checked on the same layout with two runs of their own,
+``--only slack,electrical,clocks`` and ``--only routing,drc,lvs``: every failure is open on
+its row and no row is left without a failure (both SIGNOFF PARTIAL: open slack, clocks,
+electrical; open routing, drc, lvs).
 
 Flat timing of top-route-12
 ---------------------------
