@@ -428,9 +428,9 @@ Descriptors leave before the frame ends, so only the last one says whether the f
 good. A frame that fails a check, or ends early, still gets a last descriptor with ``good`` =
 0, issued after the frame's final beat. Descriptors already issued stand, and the fields of the
 bad last descriptor other than ``connection``, ``space`` and the flags carry no meaning. A bad
-frame issues at most one descriptor for each of its ranges that reach into the window, and a
-single one when it ends before its First ACK Range. A
-frame that fails the type or ``ack_space`` check gets only one descriptor, with ``first`` =
+frame issues at most one descriptor for each of its ranges that reach into the window, a range
+whose Gap was read before the frame failed included, and a single one when it ends before its
+First ACK Range. A frame that fails the type or ``ack_space`` check gets only one descriptor, with ``first`` =
 ``last`` = 1, ``good`` = 0 and ``high`` = 0. A beat's bytes are taken up to its first byte
 that is not kept. A last beat that does not keep byte 0 (``ack_keep`` of 0x00 or 0xC0, for
 example) counts as one byte, its byte 0, so that the frame still ends with that beat. Either
@@ -637,8 +637,8 @@ Timer
 
 When the range buffer is empty, the scan probes, one per idle cycle in turn, each space that
 has a loss time and, for its recovery age, each connection that has a recovery period open.
-An idle cycle is one in which the range buffer is empty and walk control
-takes no step. A timer read of a connection waits while a frame of that connection is between
+An idle cycle is one in which the range buffer is empty and walk control is idle: it takes no
+step, holds no descriptor or frame that waits for its next one, and drops nothing. A timer read of a connection waits while a frame of that connection is between
 its first read and its commit, and while a command of that connection waits at the sent
 port's head. When ``now`` has reached a space's loss time, the engine walks
 that space's window below its stored largest acknowledged as a frame that acknowledges

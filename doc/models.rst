@@ -431,7 +431,8 @@ Timer reads (Loss recovery, Timer; finding 6)
 
 Idle cycle (Loss recovery, Timer; finding 7)
    "An idle cycle is one in which the range buffer is empty and walk control
-   takes no step."
+   is idle: it takes no step, holds no descriptor or frame that waits for its
+   next one, and drops nothing."
 
 OPEN (Where requests meet, OPEN and ranges)
    "A frame uses the connection's state as it is at the frame's first read."
