@@ -159,7 +159,7 @@ module lre_engine
   // Sent port
   logic [5:0]        check_connection;
   logic [1:0]        check_kind;
-  logic              row_read;
+  logic              command_yield;
   logic [31:0]       step_row;
   logic              check_busy;
   logic              check_waiting;
@@ -288,10 +288,12 @@ module lre_engine
     .check_connection  (check_connection),
     .row_yield         (check_turn),
     .apply_valid       (apply_valid),
+    .apply_go          (apply_go),
     .apply_connection  (apply_connection),
     .bank_reserved     (bank_reserved),
     .first_hazard      (first_hazard),
-    .context_port_busy (commit_next || apply_open),
+    .commit_port_busy  (commit_next),
+    .apply_open        (apply_open),
     .space_port_busy   (commit_space_next),
     .event_credit      (event_credit),
     .recovery_open     (walk_recovery_open),
@@ -299,7 +301,7 @@ module lre_engine
     .flight_row        (walk_row),
     .row_commit        (commit_same),
     .row_keep          (walk_keep),
-    .row_read          (row_read),
+    .command_yield     (command_yield),
     .floor             (walk_floor),
     .timer_start       (timer_start),
     .timer_connection  (timer_connection),
@@ -527,14 +529,14 @@ module lre_engine
     .sent_dropped        (sent_dropped),
     .check_connection    (check_connection),
     .check_kind          (check_kind),
-    .check_available     (!row_read || check_turn),
+    .check_available     (!frame_read),
     .check_row           (flight_row),
     .check_busy          (check_busy),
     .check_commit        (commit && (commit_connection == check_connection)),
     .open                (open),
     .check_waiting       (check_waiting),
     .check_turn          (check_turn),
-    .apply_stall         (commit || (apply_open && commit_next)),
+    .apply_stall         (commit || (apply_open && commit_next) || command_yield),
     .apply_valid         (apply_valid),
     .apply_go            (apply_go),
     .apply_kind          (apply_kind),
@@ -689,13 +691,14 @@ module lre_engine
     .update_row (flight_update_row),
     .keep       (flight_keep),
     .set        (flight_set),
-    .read_row   ((row_read && !check_turn) ? frame_connection : check_connection),
+    .read_row   (frame_read ? frame_connection : check_connection),
     .read_bits  (flight_row)
   );
 
   // Ring banks
 
-  // The sent port writes first; a walk step that needs the bank waits
+  // The sent port writes first and a walk step that needs the bank waits, except that a SEND
+  // lets a first step go ahead of it as walk control asks (command_yield)
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       bank_reserved[b] = apply_send && (apply_bank == 3'(b));
@@ -716,7 +719,7 @@ module lre_engine
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      bank_address[b] <= bank_reserved[b] ? apply_address : walk_bank_address[b];
+      bank_address[b] <= (apply_go && bank_reserved[b]) ? apply_address : walk_bank_address[b];
     end
   end
 
@@ -739,7 +742,8 @@ module lre_engine
 
   // Context memory
 
-  // Commit write, then connection open, then a frame's first read, then a probe read.
+  // Commit write, then connection open, then a frame's first read, then a probe read; an OPEN
+  // lets a first step go ahead of it as walk control asks (command_yield).
   // The commit's data comes straight from S7, one cycle after its address.
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -755,7 +759,7 @@ module lre_engine
     context_commit <= commit_next;
     if (commit_next) begin
       context_address <= commit_next_connection;
-    end else if (apply_open) begin
+    end else if (apply_go && apply_open) begin
       context_address <= apply_connection;
     end else if (frame_read) begin
       context_address <= frame_connection;

@@ -178,10 +178,10 @@ module lre_sent_port
   end
 
   // Head command that waits, and one that lost the flight-map read port to a frame's first
-  // step when nothing else held it. The second takes the port in the next cycle, and the
-  // step waits; with frames back to back some first step always waits to read, and the
-  // command would never get the port. A held SEND counts as neither until a commit of its
-  // connection, which may have freed its slot.
+  // step that read it while nothing else held the command. The second takes the port in the
+  // next cycle, and the next first step waits; with frames back to back a first step may read
+  // in every cycle, and the command would never get the port. A held SEND counts as neither
+  // until a commit of its connection, which may have freed its slot.
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_held <= 1'b0;

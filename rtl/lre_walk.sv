@@ -19,12 +19,14 @@ module lre_walk
   input  logic [5:0]      check_connection,
   input  logic            row_yield,
   input  logic            apply_valid,
+  input  logic            apply_go,
   input  logic [5:0]      apply_connection,
   input  logic [7:0]      bank_reserved,
 
   // Conditions for the first step of a frame
   input  logic            first_hazard,
-  input  logic            context_port_busy,
+  input  logic            commit_port_busy,
+  input  logic            apply_open,
   input  logic            space_port_busy,
   input  logic            event_credit,
   input  logic            recovery_open,
@@ -34,7 +36,9 @@ module lre_walk
   input  logic [31:0]     flight_row,
   input  logic            row_commit,
   input  logic [31:0]     row_keep,
-  output logic            row_read,
+
+  // The command in the apply stage waits a cycle for the first step
+  output logic            command_yield,
 
   // Lowest position of the head's window that can hold a packet in flight
   input  logic [4:0]      floor,
@@ -91,7 +95,11 @@ module lre_walk
   logic [3:0]  range_lanes;
   logic [7:0]  bank_needed;
   logic        conflict;
+  logic        command_conflict;
   logic        first_step;
+  logic        first_pending;
+  logic        first_waited;
+  logic        other_hold;
   logic        read_only;
   logic        issue;
   logic        advance;
@@ -127,11 +135,19 @@ module lre_walk
   end
 
   // Issue the step when its banks and, on a first step, its memories and the flight-map
-  // read port are free
+  // read port are free. A first step that has waited a cycle for nothing but a command of
+  // another connection that took its bank, the context port or the read port goes ahead of
+  // the command in the apply stage that would hold it again: that command waits a cycle,
+  // so that a step waits at most one cycle for such commands.
   assign first_step = !frame_started;
-  assign conflict = |(bank_needed & bank_reserved) && !read_only;
+  assign first_pending = current_valid && first_step;
+  assign other_hold = first_hazard || commit_port_busy || space_port_busy || !event_credit;
+  assign command_conflict = |(bank_needed & bank_reserved) && !read_only;
+  assign command_yield = first_pending && first_waited && !other_hold && !row_yield &&
+                         (command_conflict || apply_open);
+  assign conflict = command_conflict && !command_yield;
   assign issue = current_valid && !conflict &&
-                 (!first_step || (!first_hazard && !row_yield && !context_port_busy && !space_port_busy && event_credit));
+                 (!first_step || (!other_hold && !row_yield && !(apply_open && !command_yield)));
 
   // Read only the memories on the first step of a frame in recovery, so that
   // the compare row finds the recovery start in a register
@@ -165,7 +181,11 @@ module lre_walk
       frame_more <= 1'b0;
       frame_started <= 1'b0;
       drop_mode <= 1'b0;
+      first_waited <= 1'b0;
     end else begin
+      first_waited <= first_pending && !issue && !other_hold &&
+                      ((apply_go && (command_conflict || apply_open)) || row_yield);
+
       if (timer_start || new_frame || continue_frame) begin
         current_valid <= 1'b1;
       end else if (advance && descriptor_done) begin
@@ -266,8 +286,7 @@ module lre_walk
 
   // Only commits of older frames change the frame's row until it commits, so the
   // row read at the first step serves every step, and the read port is free for the
-  // sent port
-  assign row_read = current_valid && first_step;
+  // sent port in every other cycle
   assign step_row = first_step ? flight_row : (row_commit ? (frame_row & row_keep) : frame_row);
   assign frame_read = issue && first_step;
 

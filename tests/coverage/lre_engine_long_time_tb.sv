@@ -1081,6 +1081,69 @@ module lre_engine_long_time_tb;
              bound_cases);
   endtask
 
+  // A SEND of another connection that is applied in the first frame's first-step cycle holds
+  // that step for its bank, and the frame commits in cycle 8. A command right behind the SEND,
+  // of another connection, must not hold the step again: with each follower and each lead, the
+  // first frame commits by cycle 8 (Interface specification, sections "Throughput" and "Where
+  // requests meet"; design specification, "Context visibility").
+  task automatic test_behind_send();
+    string followers[4] = '{"nothing", "a SEND of connection 5", "a RETIRE of the SEND's packet",
+                            "an OPEN of connection 30"};
+    int first;
+    int second;
+    int other;
+    int behind;
+    longint port;
+    longint commit;
+    longint latest;
+    start_reset();
+
+    phase("connections 1 to 7 open, each with a stored largest in space 2");
+    prime(1, 7);
+
+    foreach (followers[f]) begin
+      latest = 0;
+      for (int lead = 0; lead <= 6; lead++) begin
+        phase($sformatf("a SEND of connection 4 and behind it %s, offered %0d cycles ahead of the first frame",
+                        followers[f], lead));
+        context_pair(first, second);
+        other = send_next(4, 1);
+        behind = -1;
+        case (f)
+          1: behind = send_next(5, 1);
+          2: retire(4, 2, other);
+          3: open_connection(30);
+          default: ;
+        endcase
+        wait_cycles(lead);
+        ack_one(1, first);
+        ack_one(1, second);
+        wait_quiet();
+        port = port_cycle(1, first);
+        commit = commit_cycle(lre_pkg::EVENT_ACK, 1, first);
+        if (port < 0 || commit < 0) begin
+          fail($sformatf("%s, lead %0d: no port cycle or event for conn 1", followers[f], lead));
+        end else begin
+          commit -= port;
+          if (commit > latest)
+            latest = commit;
+          $display("run %s: SEND then %s, lead %0d: first frame commits in cycle %0d", test_name, followers[f],
+                   lead, commit);
+          if (commit > 8)
+            fail($sformatf("SEND then %s, lead %0d: first frame commits in cycle %0d, 8 at the latest",
+                           followers[f], lead, commit));
+        end
+        if (f != 2)
+          ack_one(4, other);
+        if (behind >= 0)
+          ack_one(5, behind);
+        wait_quiet();
+      end
+      $display("run %s: SEND then %s: latest first-frame commit over leads 0 to 6 in cycle %0d", test_name,
+               followers[f], latest);
+    end
+  endtask
+
   // Walk cycles of one-packet and eight-packet ranges outside the copy's reach
   task automatic test_walk_cost();
     int first;
@@ -1760,6 +1823,7 @@ module lre_engine_long_time_tb;
       "command_stream": test_command_stream();
       "short_reset": test_short_reset();
       "context_bound": test_context_bound();
+      "behind_send": test_behind_send();
       "walk_cost": test_walk_cost();
       "floor_order": test_floor_order();
       "wrap": test_wrap();
