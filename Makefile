@@ -148,10 +148,10 @@ test-engine: build/tests/engine_obj/Vlre_engine_recovery_tb
 	! grep -q 'FAIL' build/tests/engine_recovery.log
 
 # Engine bench runs on the sent port's waits, the timer under a command stream, a reset
-# of one cycle in mid-traffic, commands under unbroken streams of ACK frames, and the RTT sample of
-# frames whose largest is not ack-eliciting
+# of one cycle in mid-traffic, commands under unbroken streams of ACK frames, the RTT sample of
+# frames whose largest is not ack-eliciting, and commands right behind a SEND that holds a first step
 LONG_TIME_FILES := model/lre_ref_model.sv tb/lre_array_bench_pkg.sv tests/coverage/lre_engine_long_time_tb.sv
-ENGINE_PORT_RUNS := probe_wait command_stream short_reset own_frames other_frames port_stress rtt_sample
+ENGINE_PORT_RUNS := probe_wait command_stream short_reset own_frames other_frames port_stress rtt_sample behind_send
 
 build/tests/long_time_obj/Vlre_engine_long_time_tb: $(RTL) $(SIM_MODELS) $(LONG_TIME_FILES) designs/lre_engine.json
 	mkdir -p build/tests

@@ -159,6 +159,7 @@ module lre_engine
   // Sent port
   logic [5:0]        check_connection;
   logic [1:0]        check_kind;
+  logic              row_read;
   logic              command_yield;
   logic [31:0]       step_row;
   logic              check_busy;
@@ -286,7 +287,7 @@ module lre_engine
     .open              (open),
     .check_waiting     (check_waiting),
     .check_connection  (check_connection),
-    .row_yield         (check_turn),
+    .row_turn          (check_turn),
     .apply_valid       (apply_valid),
     .apply_go          (apply_go),
     .apply_connection  (apply_connection),
@@ -301,6 +302,7 @@ module lre_engine
     .flight_row        (walk_row),
     .row_commit        (commit_same),
     .row_keep          (walk_keep),
+    .row_read          (row_read),
     .command_yield     (command_yield),
     .floor             (walk_floor),
     .timer_start       (timer_start),
@@ -529,7 +531,7 @@ module lre_engine
     .sent_dropped        (sent_dropped),
     .check_connection    (check_connection),
     .check_kind          (check_kind),
-    .check_available     (!frame_read),
+    .check_available     (!row_read),
     .check_row           (flight_row),
     .check_busy          (check_busy),
     .check_commit        (commit && (commit_connection == check_connection)),
@@ -691,7 +693,7 @@ module lre_engine
     .update_row (flight_update_row),
     .keep       (flight_keep),
     .set        (flight_set),
-    .read_row   (frame_read ? frame_connection : check_connection),
+    .read_row   (row_read ? frame_connection : check_connection),
     .read_bits  (flight_row)
   );
 

@@ -147,7 +147,7 @@ module lre_sent_port
   assign held = head_valid && !drop && !check_busy && check_available && (head.kind == SENT_SEND) && slot_busy;
   assign apply_go = apply_valid && !apply_stall;
   assign ready = head_valid && !drop && !check_busy && (!apply_valid || apply_go);
-  assign go = ready && check_available && !held;
+  assign go = ready && (check_available || (head.kind != SENT_SEND)) && !held;
   assign pop = drop || go;
   assign count_next = count + {1'b0, arrived} - {1'b0, pop};
 
@@ -177,11 +177,11 @@ module lre_sent_port
     end
   end
 
-  // Head command that waits, and one that lost the flight-map read port to a frame's first
-  // step that read it while nothing else held the command. The second takes the port in the
-  // next cycle, and the next first step waits; with frames back to back a first step may read
-  // in every cycle, and the command would never get the port. A held SEND counts as neither
-  // until a commit of its connection, which may have freed its slot.
+  // Head command that waits, and a SEND that lost the flight-map read port to a frame's first
+  // step when nothing else held it. The SEND takes the port in the next cycle, and the step
+  // waits; with frames back to back some first step always needs the port, and the SEND would
+  // never get it. Only a SEND reads its row. A held SEND counts as neither until a commit of
+  // its connection, which may have freed its slot.
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_held <= 1'b0;
@@ -190,7 +190,7 @@ module lre_sent_port
     end else begin
       slot_held <= !pop && (held || (slot_held && !check_commit));
       check_waiting <= head_valid && !pop && !held && !(slot_held && !check_commit);
-      check_turn <= ready && !check_available && !(slot_held && !check_commit);
+      check_turn <= ready && (head.kind == SENT_SEND) && !check_available && !(slot_held && !check_commit);
     end
   end
 

@@ -17,7 +17,7 @@ module lre_walk
   input  logic [63:0]     open,
   input  logic            check_waiting,
   input  logic [5:0]      check_connection,
-  input  logic            row_yield,
+  input  logic            row_turn,
   input  logic            apply_valid,
   input  logic            apply_go,
   input  logic [5:0]      apply_connection,
@@ -37,7 +37,9 @@ module lre_walk
   input  logic            row_commit,
   input  logic [31:0]     row_keep,
 
-  // The command in the apply stage waits a cycle for the first step
+  // The flight-map read port serves the first step in this cycle, and the command in the
+  // apply stage waits a cycle for it
+  output logic            row_read,
   output logic            command_yield,
 
   // Lowest position of the head's window that can hold a packet in flight
@@ -100,6 +102,7 @@ module lre_walk
   logic        first_pending;
   logic        first_waited;
   logic        other_hold;
+  logic        turn_hold;
   logic        read_only;
   logic        issue;
   logic        advance;
@@ -137,17 +140,18 @@ module lre_walk
   // Issue the step when its banks and, on a first step, its memories and the flight-map
   // read port are free. A first step that has waited a cycle for nothing but a command of
   // another connection that took its bank, the context port or the read port goes ahead of
-  // the command in the apply stage that would hold it again: that command waits a cycle,
-  // so that a step waits at most one cycle for such commands.
+  // the next such command: a SEND's turn at the read port passes, and a command in the apply
+  // stage that would hold the step waits a cycle. A step thus never waits two cycles in a
+  // row for nothing but commands of other connections.
   assign first_step = !frame_started;
   assign first_pending = current_valid && first_step;
   assign other_hold = first_hazard || commit_port_busy || space_port_busy || !event_credit;
+  assign turn_hold = row_turn && !first_waited;
   assign command_conflict = |(bank_needed & bank_reserved) && !read_only;
-  assign command_yield = first_pending && first_waited && !other_hold && !row_yield &&
-                         (command_conflict || apply_open);
+  assign command_yield = first_pending && first_waited && !other_hold && (command_conflict || apply_open);
   assign conflict = command_conflict && !command_yield;
   assign issue = current_valid && !conflict &&
-                 (!first_step || (!other_hold && !row_yield && !(apply_open && !command_yield)));
+                 (!first_step || (!other_hold && !turn_hold && !(apply_open && !command_yield)));
 
   // Read only the memories on the first step of a frame in recovery, so that
   // the compare row finds the recovery start in a register
@@ -184,7 +188,7 @@ module lre_walk
       first_waited <= 1'b0;
     end else begin
       first_waited <= first_pending && !issue && !other_hold &&
-                      ((apply_go && (command_conflict || apply_open)) || row_yield);
+                      ((apply_go && (command_conflict || apply_open)) || turn_hold);
 
       if (timer_start || new_frame || continue_frame) begin
         current_valid <= 1'b1;
@@ -286,7 +290,8 @@ module lre_walk
 
   // Only commits of older frames change the frame's row until it commits, so the
   // row read at the first step serves every step, and the read port is free for the
-  // sent port in every other cycle
+  // sent port
+  assign row_read = first_pending && !turn_hold;
   assign step_row = first_step ? flight_row : (row_commit ? (frame_row & row_keep) : frame_row);
   assign frame_read = issue && first_step;
 

@@ -69,13 +69,15 @@ says = "BENCH FAIL"
 # the walk floor's replacement order, timer walks below a largest of 0 or 1, a peer that
 # acknowledges a packet never sent, a timer walk that must leave the walk floor alone, and RTT
 # samples whose largest is not ack-eliciting; commands under unbroken streams of ACK frames of
-# their own and of other connections, and the bound on the head command's wait under random traffic
+# their own and of other connections, the bound on the head command's wait under random traffic,
+# and commands right behind a SEND that holds a frame's first step
 [[extra_bench]]
 top = "lre_engine_long_time_tb"
 files = ["model/lre_ref_model.sv", "tb/lre_array_bench_pkg.sv", "tests/coverage/lre_engine_long_time_tb.sv"]
 plusargs = ["+test=ageing", "+test=ack_delay", "+test=recovery_bits", "+test=probe_wait", "+test=command_stream",
             "+test=short_reset", "+test=floor_order", "+test=wrap", "+test=unsent", "+test=timer_floor",
-            "+test=rtt_sample", "+test=own_frames", "+test=other_frames", "+test=port_stress"]
+            "+test=rtt_sample", "+test=own_frames", "+test=other_frames", "+test=port_stress",
+            "+test=behind_send"]
 timescale = "1ns/1ps"
 
 # Code that no input reaches

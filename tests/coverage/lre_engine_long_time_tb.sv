@@ -1095,6 +1095,7 @@ module lre_engine_long_time_tb;
     int behind;
     longint port;
     longint commit;
+    longint read;
     longint latest;
     start_reset();
 
@@ -1121,14 +1122,16 @@ module lre_engine_long_time_tb;
         wait_quiet();
         port = port_cycle(1, first);
         commit = commit_cycle(lre_pkg::EVENT_ACK, 1, first);
-        if (port < 0 || commit < 0) begin
+        read = commit_cycle(lre_pkg::EVENT_ACK, 1, second);
+        if (port < 0 || commit < 0 || read < 0) begin
           fail($sformatf("%s, lead %0d: no port cycle or event for conn 1", followers[f], lead));
         end else begin
           commit -= port;
+          read -= port + 5;
           if (commit > latest)
             latest = commit;
-          $display("run %s: SEND then %s, lead %0d: first frame commits in cycle %0d", test_name, followers[f],
-                   lead, commit);
+          $display("run %s: SEND then %s, lead %0d: first frame commits in cycle %0d, second frame sees it %0d cycles after the first entered",
+                   test_name, followers[f], lead, commit, ((commit > read) ? commit : read) + 1);
           if (commit > 8)
             fail($sformatf("SEND then %s, lead %0d: first frame commits in cycle %0d, 8 at the latest",
                            followers[f], lead, commit));
