@@ -20,7 +20,7 @@ a time-out, or a log without a verdict. Each passing run leaves a one-line
 summary in ``build/model/NAME.result`` and its full log beside it.
 
 The pipeline model runs in two sizes. ``lre_pipeline`` is the file with one
-connection, less two ``cover`` statements that need a second connection.
+connection, less three ``cover`` statements that need a second connection.
 ``lre_pipeline_two`` is derived from it by changing three constants
 (``CONNECTIONS`` 2, ``NUMBERS`` 2, ``REOPENS`` 0).
 
@@ -31,10 +31,10 @@ described below.
 Results
 -------
 
-These figures come from one run of ``make model THREADS=3`` on the pipeline with the walk
-floor, the forwarding of the design specification's section "Context visibility" and the
-sent port's two flags of its section "Memory ports and stalls", which took 2 min 6 s in all,
-compilation included.
+These figures come from one run of ``make -C model`` on 4 threads, on the pipeline with the
+walk floor, the forwarding of the design specification's section "Context visibility", and
+the sent port's two flags and the arbitration of the flight-map read port of its section
+"Memory ports and stalls". The run took 1 min 3 s in all, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -50,20 +50,20 @@ compilation included.
        connection 1 sends 1 packet in space 0
      - 2,070,470
      - 9,549,893
-     - 64 s
+     - 31 s
    * - ``lre_pipeline``
      - 1 connection, 1 space, ``WALK_WIDTH`` 2, window 4, 3 packets,
        one re-open, at most 2 frames inside the engine
      - 1,817,039
      - 5,266,423
-     - 22 s
+     - 12 s
    * - ``lre_pipeline_two``
      - 2 connections, 1 space, ``WALK_WIDTH`` 2, window 4; connection 0
        sends 2 packets with at most 2 frames inside, connection 1 sends
        none and has at most 1 frame inside
-     - 721,688
-     - 2,761,932
-     - 13 s
+     - 727,222
+     - 2,799,166
+     - 7 s
 
 Message model
 -------------
@@ -201,10 +201,26 @@ then moves every stage at once, from S7 back to the port.
        that needs it waits
    * - Sent port
      - a command waits while a frame or walk of its connection is between
-       its first read and its commit, and for the flight-map read port while
-       a first step of another connection needs it; once it has waited, no
-       frame or timer read of its connection starts, and a command that lost
-       the read port takes it in the next cycle
+       its first read and its commit, and for the flight-map read port in a
+       cycle in which a first step of another connection reads it. Once it
+       has waited, no frame or timer read of its connection starts. A
+       command that lost the read port takes it in the next cycle, and the
+       first step due then waits (the turn).
+   * - Commands and first steps
+     - a SEND into a bank that a first step of another connection reads, or
+       an OPEN ahead of the first step of such a frame, is either applied
+       and holds the step, or it waits for the read port while the step
+       goes. A first step that waited the last cycle for nothing but
+       commands of other connections goes, and such a SEND or OPEN waits a
+       cycle.
+
+The engine checks a command at the head in one cycle and applies it from the
+apply stage in the next, while the model does both in one cycle. A command at
+the head of the model therefore stands for both stages, and it cannot tell
+whether a SEND or OPEN passed its check before a first step of another
+connection was due. Where the two orders differ, each ``clock`` firing takes
+one of them (``ahead``): the command counts as applied from the apply stage
+and holds the step, or it loses the read port to the step.
 
 This follows the specification's rule for two frames of one connection, as
 the design specification's section "Context visibility" builds it. The
@@ -246,6 +262,13 @@ Checks
      - No frame and no timer walk of a connection starts while a command of
        that connection waits at the head, so the command waits only for the
        work that had started when it arrived.
+   * - Read port
+     - No first step reads the flight-map row in a cycle in which a command
+       of another connection is applied, and a command loses the read port
+       only in a cycle in which a first step of another connection reads
+       it. No first step waits two cycles in a row for nothing but commands
+       of other connections (the turn, the bank of a SEND, the memory port
+       of an OPEN).
    * - Deadlock
      - In a cycle where nothing moves, no stage holds a token and a frame is
        not waiting for the hub, nothing may wait in the buffer, the sent
@@ -253,7 +276,8 @@ Checks
 
 The ``cover`` statements show sent-port commands waiting for a frame, walk
 control holding a frame behind a command of its connection, commands losing
-the flight-map read port to a first step and taking it back, walk steps
+the flight-map read port to a first step and taking it back, commands
+waiting a cycle for a first step that waited for commands, walk steps
 waiting for a SEND's bank, first reads waiting for a memory write,
 frames waiting for an older frame of their connection, first steps that go
 beside an older frame of their connection in S4 and in S5, first reads beside
@@ -261,11 +285,17 @@ a commit of their connection, S3 taking the masks of a frame in S6, lane
 setup taking a commit, frame registers loading a commit in place of the
 memory read and taking a later commit, and timer walks. The two-connection
 size has frames of one step only, so its derivation drops the cover of lane
-setup, which needs a later step. Its SEND never meets a first step of the
-other connection, which needs the read port in the same cycle, so it also
-drops the cover of a step that waits for a SEND's bank. The one-connection
-size has no first step of another connection and drops the two covers of the
-read port.
+setup, which needs a later step. The one-connection size has no first step of
+another connection and drops the three covers of the read port and of a
+command that waits for such a step.
+
+At the two-connection size the turn never holds a first step that nothing
+else holds. The first steps that a command meets all belong to the other
+connection, and two of them are at least three cycles apart, because the
+second waits while the first is in S2 and S3. The turn's cover is therefore
+hit only beside another wait, and no property fails in a copy without the
+turn. A copy with a third connection reaches the case (see the planted
+faults).
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -294,11 +324,16 @@ What it leaves out
   the event port is always ready.
 - The sent port's apply stage: a command is applied in the cycle in which
   it leaves the head, and the slot of a held SEND is read without the
-  flight-map read port.
+  flight-map read port. The model takes both orders of a SEND or OPEN and
+  a first step of another connection instead, as described above. A
+  command and the first step of a frame of its own connection can go in
+  one cycle, the command first, because a frame holds its connection's
+  commands only from its first step.
 - The bound on a command's wait. The model checks that nothing of its
-  connection starts behind it and that nothing deadlocks; the engine bench
-  measures the bound (``+test=own_frames``, ``+test=other_frames``,
-  ``+test=port_stress``).
+  connection starts behind it, that a first step waits at most one cycle
+  for commands of other connections, and that nothing deadlocks. The
+  engine bench measures the bound (``+test=own_frames``,
+  ``+test=other_frames``, ``+test=port_stress``).
 
 Findings
 --------
@@ -460,10 +495,11 @@ connection wait until its OPEN has written every entry.
 Planted faults
 --------------
 
-Each fault below was planted in a copy under ``build/``, never in ``model/``,
-and each failed as expected. The first table holds the faults planted in the
-pipeline model before the forwarding, the second those planted in the models as
-they now stand.
+Each fault below was planted in a copy in a build folder, never in
+``model/``, and each failed as expected, except the two faults of the turn
+at the two-connection size, which no property finds. The first table holds
+the faults planted in the pipeline model before the forwarding, the second
+those planted after it.
 
 .. list-table::
    :header-rows: 1
@@ -581,8 +617,49 @@ they now stand.
      - a timer read does not wait for a command of its connection
      - "a timer walk starts while a command of its connection waits"
      - 67,695
+   * - pipeline, two connections
+     - a command is applied in a cycle in which a first step of another
+       connection goes
+     - "a first step reads the flight-map row beside a command of another
+       connection"
+     - 953
+   * - pipeline, two connections
+     - a command waits for the read port whenever a first step of another
+       connection is due, also one that something else holds
+     - "a command waits for the flight-map read port while no first step
+       reads it"
+     - 545
+   * - pipeline, two connections
+     - a SEND or OPEN holds a first step that waited the last cycle for
+       commands
+     - "a first step waits two cycles in a row for commands of other
+       connections"
+     - 1,047
+   * - pipeline, two connections
+     - no turn after a lost read port
+     - no property fails, and the run fails only on the cover "first step
+       gives the flight-map read port to a command", which is not hit
+     - 725,530 (all)
+   * - pipeline, two connections
+     - the command with the turn is applied, but the first step is not held
+     - passes
+     - 727,222 (all)
+   * - pipeline, three connections, with an added assertion that no command
+       loses the read port two cycles in a row
+     - no turn after a lost read port
+     - "a command loses the read port twice in a row"
+     - 3,261
+   * - pipeline, three connections
+     - the command with the turn is applied, but the first step is not held
+     - "a first step reads the flight-map row beside a command of another
+       connection"
+     - 17,911
 
 Sizes were chosen by their run time. The one-connection pipeline with 4
 packets (so that the packet threshold of 3 is reached) has 24,548,385 states
 and took 278 s on a loaded machine, too close to the limit; with 5 packets
-(a reused slot) it did not finish in 400 s. Both are therefore left out.
+(a reused slot) it did not finish in 400 s. Both are therefore left out. The
+three-connection copy above is the two-connection size with a connection 2
+that, like connection 1, sends nothing and has one frame of largest 0 at a
+time. Without a fault it passes with 17,498,394 states in 242 s, so it is
+left out too.

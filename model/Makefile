@@ -21,29 +21,26 @@ model: $(VERIFIERS:%=$(BUILD_DIR)/%.result)
 	@echo "model: every model passed"
 
 # Derive the two-connection size of the pipeline model. Its frames have one step
-# each, so it drops the cover of a later step in S2 beside a commit. Only the first
-# connection sends, and its SEND never meets a first step of the other connection,
-# which needs the flight-map read port, so it also drops the cover of a step that
-# waits for a SEND's bank.
+# each, so it drops the cover of a later step in S2 beside a commit.
 $(BUILD_DIR)/lre_pipeline_two.m: $(MODEL_DIR)/lre_pipeline.m | $(BUILD_DIR)
 	@echo "model: deriving $@"
 	sed -e 's/^  CONNECTIONS: 1;$$/  CONNECTIONS: 2;/' \
 	    -e 's/^  NUMBERS: 3;$$/  NUMBERS: 2;/' \
 	    -e 's/^  REOPENS: 1;$$/  REOPENS: 0;/' \
-	    -e '/cover "lane setup takes a commit of its connection"/d' \
-	    -e '/cover "walk step waits for the bank a SEND writes"/d' $< > $@
+	    -e '/cover "lane setup takes a commit of its connection"/d' $< > $@
 	grep -q '^  CONNECTIONS: 2;$$' $@
 	grep -q '^  NUMBERS: 2;$$' $@
 	grep -q '^  REOPENS: 0;$$' $@
 	! grep -q 'lane setup takes a commit' $@
-	! grep -q 'waits for the bank a SEND writes' $@
 
 # The one-connection size has no first step of another connection, so it drops the
-# covers of the flight-map read port
+# covers of the flight-map read port and of a command that waits for such a step
 $(BUILD_DIR)/lre_pipeline.m: $(MODEL_DIR)/lre_pipeline.m | $(BUILD_DIR)
 	sed -e '/cover "sent-port command loses the flight-map read port/d' \
-	    -e '/cover "first step gives the flight-map read port/d' $< > $@
+	    -e '/cover "first step gives the flight-map read port/d' \
+	    -e '/cover "sent-port command waits a cycle for a first step/d' $< > $@
 	! grep -q 'flight-map read port to a' $@
+	! grep -q 'waits a cycle for a first step' $@
 
 $(BUILD_DIR)/lre_messages.m: $(MODEL_DIR)/lre_messages.m | $(BUILD_DIR)
 	cp $< $@

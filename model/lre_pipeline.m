@@ -104,9 +104,13 @@ var
   sent_count: 0..SENT_DEPTH;
 
   -- The head command waited in the last cycle, and it lost the flight-map read
-  -- port to a first step while nothing else held it
+  -- port to a first step that took it
   command_waiting: boolean;
   command_turn: boolean;
+
+  -- The pending first step waited in the last cycle for nothing but a command of
+  -- another connection
+  first_waited: boolean;
 
   -- Walk control (S1)
   walk_offset: 0..WINDOW;
@@ -214,6 +218,64 @@ begin
   return false;
 end;
 
+-- Whether a frame's first step waits for an older frame of its connection
+function waits_for_older(connection: connection_t; s2: step_t; s3: step_t; s4: step_t; frame: frame_t): boolean;
+begin
+  return (s2.valid & s2.connection = connection)
+    | (s3.valid & s3.connection = connection)
+    | s4_candidates(s4, frame, connection);
+end;
+
+-- Whether the first step of the timer walk or of the head descriptor's frame is due,
+-- for a connection other than the given one
+function step_pending(connection: connection_t): boolean;
+begin
+  return (timer_walk & walk_offset = 0 & frame_connection != connection)
+    | (!timer_walk & buffer_count > 0 & !frame_dropped & buffer[0].first & walk_offset = 0
+       & open[buffer[0].connection] & buffer[0].connection != connection);
+end;
+
+-- Whether that first step reads a bank
+function first_reads_bank(bank: bank_t): boolean;
+var
+  largest: number_t;
+  step_lane: 0..1;
+  total: 0..2*WINDOW;
+begin
+  if timer_walk then
+    largest := frame_largest;
+    total := largest;
+    if total > WINDOW - 1 then
+      total := WINDOW - 1;
+    end;
+    step_lane := 1;
+  else
+    largest := buffer[0].high;
+    total := buffer[0].range_length + buffer[0].gap_length;
+    step_lane := 0;
+  end;
+  for index: walk_t do
+    if index < total & bank_of(largest - step_lane - index) = bank then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Whether applying the command holds that first step: a SEND into one of its banks,
+-- or an OPEN, which takes the memory port of a frame's first read
+function command_holds_step(command: command_t): boolean;
+begin
+  switch command.kind
+  case SEND:
+    return open[command.connection] & first_reads_bank(bank_of(command.number));
+  case OPEN:
+    return !timer_walk;
+  else
+    return false;
+  end;
+end;
+
 -- Whether a commit clears the slot of a number
 function commit_clears(frame: frame_t; connection: connection_t; number: number_t): boolean;
 begin
@@ -287,7 +349,7 @@ end;
 
 -- One clock cycle
 
-procedure clock(late: 0..2; timer_connection: 0..CONNECTIONS);
+procedure clock(late: 0..2; timer_connection: 0..CONNECTIONS; ahead: boolean);
 var
   old2: step_t;
   old3: step_t;
@@ -328,9 +390,14 @@ var
   holding_connection: connection_t;
   head_held: boolean;
   first_pending: boolean;
+  first_clear: boolean;
+  holds_step: boolean;
   ready: boolean;
   held: boolean;
   yield: boolean;
+  command_yield: boolean;
+  lost: boolean;
+  waited: boolean;
 begin
   idle := !timer_walk & !frame_active & buffer_count = 0;
 
@@ -537,17 +604,31 @@ begin
   clear_step(stage2);
 
   -- Sent port, which waits for frames of its connection, and for the flight-map read
-  -- port while a first step of another connection needs it, unless it lost the port
-  -- in the last cycle. The model reads the slot of a held SEND without the port.
+  -- port in a cycle in which a first step of another connection takes it, unless it
+  -- lost the port in the last cycle. Because a command is applied as it leaves the
+  -- head, a SEND into a bank of that step or an OPEN may instead count as applied from
+  -- the apply stage (ahead) and hold the step, but never a step that waited the last
+  -- cycle for commands. The slot of a held SEND is read without the port.
   apply := false;
   ready := false;
   held := false;
   yield := false;
+  command_yield := false;
+  lost := false;
+  first_pending := false;
+  first_clear := false;
+  holds_step := false;
   if present then
     command := sent_port[0];
-    first_pending := (timer_walk & walk_offset = 0 & frame_connection != command.connection)
-      | (!timer_walk & buffer_count > 0 & !frame_dropped & buffer[0].first & walk_offset = 0
-         & open[buffer[0].connection] & !head_held & buffer[0].connection != command.connection);
+    first_pending := step_pending(command.connection);
+    holds_step := first_pending & command_holds_step(command);
+    if first_pending then
+      if timer_walk then
+        first_clear := true;
+      else
+        first_clear := !port_busy & !waits_for_older(buffer[0].connection, old2, old3, old4, old_pending);
+      end;
+    end;
     ready := !busy[command.connection];
     cover "sent-port command waits for a frame of its connection" busy[command.connection];
     switch command.kind
@@ -558,11 +639,14 @@ begin
     case RETIRE:
     end;
     yield := command_turn & ready & !held & first_pending;
-    apply := ready & !held & (!first_pending | yield);
-    cover "sent-port command loses the flight-map read port to a first step" ready & !held & !apply;
+    command_yield := ready & !held & !yield & first_clear & holds_step & first_waited;
+    apply := ready & !held & !command_yield & (yield | !first_clear | (holds_step & ahead));
+    lost := ready & !held & !apply & !command_yield;
+    cover "sent-port command loses the flight-map read port to a first step" lost;
+    cover "sent-port command waits a cycle for a first step that waited for commands" command_yield;
   end;
   command_waiting := present & !apply & !held;
-  command_turn := ready & !held & !apply;
+  command_turn := lost;
   if apply then
     pop_command();
     moved := true;
@@ -667,10 +751,7 @@ begin
 
     -- Wait while an older frame of the connection is in S2 or S3, or in S4 with
     -- packets left to the time threshold
-    if first & !timer_walk
-       & ((old2.valid & old2.connection = head.connection)
-          | (old3.valid & old3.connection = head.connection)
-          | s4_candidates(old4, old_pending, head.connection)) then
+    if first & !timer_walk & waits_for_older(head.connection, old2, old3, old4, old_pending) then
       cover "frame waits for an older frame of its connection" true;
       proceed := false;
     end;
@@ -679,6 +760,8 @@ begin
       moved := true;
       assert !(first & !timer_walk & holding & head.connection = holding_connection)
         "a frame starts while a command of its connection waits";
+      assert !(first_pending & apply)
+        "a first step reads the flight-map row beside a command of another connection";
       cover "first step goes beside an older frame of its connection in S4"
         first & !timer_walk & old4.valid & old4.connection = head.connection;
       cover "first step goes beside an older frame of its connection in S5"
@@ -760,6 +843,14 @@ begin
     end;
   end;
 
+  -- A command waits for the read port only beside a first step that reads it, and a
+  -- first step waits at most one cycle for commands of other connections
+  assert !lost | (first_pending & proceed)
+    "a command waits for the flight-map read port while no first step reads it";
+  waited := first_clear & !proceed;
+  assert !(waited & first_waited) "a first step waits two cycles in a row for commands of other connections";
+  first_waited := waited;
+
   -- Timer read, last in priority, while the range buffer is empty
   if timer_connection < CONNECTIONS & idle & !unsettled[timer_connection]
      & !(old7.valid & old7.connection = timer_connection) & !port_busy
@@ -835,6 +926,7 @@ begin
   sent_count := 0;
   command_waiting := false;
   command_turn := false;
+  first_waited := false;
   walk_offset := 0;
   frame_active := false;
   undefine frame_connection;
@@ -1023,11 +1115,13 @@ end;
 
 -- Clock
 
-ruleset late: 0..2; timer_connection: 0..CONNECTIONS do
+-- A command that would hold a first step chooses whether it went ahead of the step
+ruleset late: 0..2; timer_connection: 0..CONNECTIONS; ahead: boolean do
   rule "clock"
     (late = 0 | exists index: lane_t do stage6.valid & stage6.candidates[index] end)
+    & (!ahead | (sent_count > 0 & step_pending(sent_port[0].connection) & command_holds_step(sent_port[0])))
   ==>
   begin
-    clock(late, timer_connection);
+    clock(late, timer_connection, ahead);
   end;
 end;
