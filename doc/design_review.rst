@@ -23,7 +23,9 @@ routes (run top-grt-18), with the change to the decoder that answers it, and row
 random frames of the comparison that checks that change. Rows 41 to 43 are faults of the
 engine seen at the block's ports on the design of commit d691256, each with a case that
 failed before its change and passes after it; run engine-route-9 lays out and signs off the
-engine with all three.
+engine with all three. Row 44 is a fault of the first of those changes, found against the
+design specification's context table, with a case that failed on commit 1e123ae and passes on
+the engine of run engine-route-11.
 Each finding came with a concrete case worked through the design; the table gives the fix
 that the design now carries, or the reason that none does. A bench run is named by its
 ``+test=`` argument, and a Murphi model by its file name without the extension.
@@ -532,3 +534,18 @@ that the design now carries, or the reason that none does. A bench run is named 
        specification, section "Walk floor").
      - engine long-time runs ``timer_floor`` and ``floor_order`` (with a timer walk), at
        both engine sign-off levels
+   * - 44
+     - A SEND of connection B is applied in the cycle of A's first step, which waits for the
+       SEND's bank, and a RETIRE of B or an OPEN of C is right behind it. The command behind
+       was refused the flight-map read port by the waiting step, took its turn in the next
+       cycle and held the step, and an OPEN then held it once more in the apply stage. A's
+       one-packet frame committed in cycle 9 or 10 where the design specification's context
+       table gives 8.
+     - moderate
+     - Only a SEND waits for the read port, which a RETIRE or an OPEN never reads. A first
+       step that has just waited a cycle for nothing but a command of another connection is
+       not held by the next one: a SEND's turn passes, and an OPEN, or a SEND whose bank the
+       step needs, waits a cycle in the apply stage (Interface specification, sections
+       "Throughput" and "Where requests meet").
+     - engine long-time run ``behind_send``, at both engine sign-off levels and in ``make
+       test-engine-ports``

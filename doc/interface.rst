@@ -499,15 +499,19 @@ of kind 3 are dropped, counted in ``DROPPED``, and change nothing.
 The port takes one command per cycle into a buffer of three. How many commands the port
 takes behind a held SEND before ``sent_ready`` falls is free. The command at the head waits
 only for a frame or walk of its own connection, for its slot (a held SEND), for the
-flight-map read port while a frame's first step needs it, and for a cycle while a commit
-updates the flight map. In addition, an OPEN waits for a timer probe of its own connection
+flight-map read port while a frame's first step needs it (a SEND only), and for a cycle while a
+commit updates the flight map. A RETIRE or an OPEN reads no flight-map row, so it never waits
+for that port. In the apply stage, an OPEN, or a SEND whose bank a first step needs, waits a
+cycle for a first step that has just waited a cycle for nothing but a command of another
+connection. In addition, an OPEN waits for a timer probe of its own connection
 and never follows another OPEN, and while a frame or walk is in progress a SEND never follows
 another SEND. Any other command, a SEND or RETIRE on a connection whose loss times are not
 yet due included, is applied in the cycle after it reaches the head.
 
 Once the command at the head has waited a cycle, no frame and no timer probe of its
-connection starts until it has been applied, and a command that lost the flight-map read
-port to a first step takes the port in the next cycle. When no SEND is held, the command
+connection starts until it has been applied, and a SEND that lost the flight-map read port to
+a first step takes the port in the next cycle, or in the cycle after when that step has just
+waited for a command. When no SEND is held, the command
 therefore leaves the head at most 10 cycles after it reached it, or at most 2 cycles after
 the commit of the last frame or timer walk of its connection that had started by then,
 whichever is later. A timer walk counts as started from its probe. The longest case is an
@@ -849,13 +853,13 @@ Where requests meet
    * - Requests
      - Outcome
    * - A SEND and a walk step need one ring bank in one cycle
-     - The SEND writes first; the walk step waits one cycle. While a frame or walk is in progress, a SEND never follows another SEND, so a step waits at most one cycle for the banks. Neither is lost.
+     - The SEND writes first; the walk step waits one cycle. A first step that has just waited a cycle for nothing but a command of another connection goes first instead, and the SEND waits a cycle in the apply stage. While a frame or walk is in progress, a SEND never follows another SEND, so a step waits at most one cycle for the banks. Neither is lost.
    * - A SEND into a slot still in flight
      - The SEND is held at the port until the slot is freed, and counted once in ``HELD``. Commands behind it wait.
    * - A sent-port command and a frame or timer walk of the same connection
      - The command waits while any frame or walk of its connection is between its first memory read and its commit, the commit cycle included, so it is applied at the earliest in the cycle after the commit. A timer walk holds commands from the cycle in which its probe finds the loss time due, and its first read waits for a command of its connection that is being applied. A frame or walk therefore never commits over a record written after it examined the slot. Once the command has waited at the head, walk control starts no frame and the scan no probe of its connection until the command has been applied, so frames that keep coming delay it only by the bound of the section "Sent port".
    * - A sent-port command and the first step of a frame of another connection
-     - Both need the flight-map read port. The first step goes first. A command that lost the port while nothing else held it takes it in the next cycle, and that first step waits a cycle. Frames back to back therefore delay a command by one cycle, and a stream of commands leaves the first steps at least every other cycle.
+     - Only a SEND needs the flight-map read port, to find whether its slot is in flight. The first step goes first. A SEND that lost the port while nothing else held it takes it in the next cycle, and that first step waits a cycle. A first step never waits two cycles in a row for nothing but commands of other connections: after such a cycle, a SEND's turn passes to the cycle after, and an OPEN, or a SEND whose bank the step needs, waits a cycle in the apply stage. A SEND of another connection applied in a frame's first-step cycle therefore costs the frame one cycle, with any command right behind it. Frames back to back delay a SEND by one or two cycles, and a stream of commands leaves the first steps at least every other cycle.
    * - A SEND and a frame that acknowledges its packet
      - A frame sees the record when walk control starts it after the SEND reached the engine's head, because walk control then holds the frame until the SEND is applied. A command reaches the head 3 cycles after its transfer at the top when nothing is ahead of it. At most four commands can be ahead of it (one in the top's sent-port buffer, three in the engine), and by the bound of the section "Sent port" each leaves the head within 11 cycles of the one before it, so the SEND is at the head at most 3 + 4 x 11 = 47 cycles after its transfer. A frame's first descriptor reaches walk control at the earliest 10 cycles after the frame's first beat is transferred at the ACK port. A frame whose first beat is transferred 38 or more cycles after the SEND therefore sees the record, when no SEND is held and no command ahead of the SEND waits for a frame of its own connection. A command ahead that does stays at the head until at most 2 cycles after that frame's commit, and the figure grows by the difference. This is the time that sender rule 3 needs between a SEND and the first ACK of its packet.
    * - A sent-port command and a timer probe of the same connection
@@ -867,7 +871,7 @@ Where requests meet
    * - Two frames of one connection back to back
      - The second frame sees everything the first committed: in-flight bits, largest acknowledged, loss time and context. Its first step may issue three cycles after the first frame's last step, or four when the first frame leaves a packet 1 or 2 below its largest to the time threshold, and the first frame's commit reaches it on the way. When a frame of one one-step descriptor enters the range port in cycle 0 and takes its first step in cycle 1, a second frame of its connection that entered by cycle 4 has the committed state in its registers at the end of cycle 7, and one that entered in cycle 5 or 6 at the end of cycle 8, memory read included, provided that no wait of the section "Throughput" holds the second frame's first step. Each cycle that the first frame's first step waits, and each further step of its walk, makes the commit one cycle later. A second frame whose first step is held until cycle 7 or later has the state at the end of the cycle after that step, from the memory.
    * - The commit write and reads of the context and per-space memories
-     - Each memory has one port. The commit write goes first, then an OPEN initialization, then a frame's first read, then a timer read; the loser waits a cycle. A read that waits sees the written value.
+     - Each memory has one port. The commit write goes first, then an OPEN initialization, then a frame's first read, then a timer read; the loser waits a cycle. A first read that has just waited a cycle for nothing but a command of another connection goes ahead of an OPEN. A read that waits sees the written value.
    * - A timer walk and a frame of the same space
      - The timer runs only while the range buffer is empty, and a frame that arrives waits behind a walk in progress. The frame then sees the walk's result.
    * - An AXI write that clears a counter and an update of that counter in one cycle
@@ -919,11 +923,15 @@ A frame's first step also waits while:
 - a frame of its own connection is in S2 or S3, or in S4 with a packet 1 or 2 below its largest
   left to the time threshold;
 - a command of its connection is in the sent port's apply stage;
-- a sent-port command that lost the flight-map read port to a first step in the cycle before
-  takes the port (one cycle);
+- a SEND that lost the flight-map read port to a first step in the cycle before takes the port
+  (one cycle);
 - the commit of an older frame of any connection (in S6) or an OPEN that is being applied
   takes the context and per-space ports;
 - all four event slots are held by frames whose events have not yet left the event port.
+
+A first step that has waited a cycle for nothing but a command of another connection (the bank
+that a SEND writes, a SEND's turn at the read port or an OPEN that is being applied) does not
+wait for the next such command in the cycle after.
 
 Walk control does not take a frame's first descriptor from the range buffer while a command of
 its connection waits at the sent port's head or is in the apply stage, or while a timer probe

@@ -305,7 +305,8 @@ Memory ports and stalls
 Every memory has one port. A ring bank serves a SEND write or a walk read in a cycle. The
 context and per-space memories serve, in this order: the commit write, the initialization of
 an OPEN (context only), the first read of a frame, and a timer probe. The loser waits a
-cycle.
+cycle. The one exception keeps a first step from waiting two cycles in a row for commands of
+other connections, as the last paragraph of this section describes.
 
 .. list-table:: Stalls
    :header-rows: 1
@@ -319,20 +320,24 @@ cycle.
      - a frame of its connection is in S2 or S3, or in S4 with a packet 1 or 2 below its
        largest left to the time threshold; a command of its connection is in the sent port's
        apply stage; the context or per-space port is taken by a commit (a frame in S6) or an
-       OPEN; all four event slots are spoken for; or a sent-port command that lost the
-       flight-map read port to a first step in the cycle before takes it
+       OPEN; all four event slots are spoken for; or a SEND that lost the flight-map read
+       port to a first step in the cycle before takes it
    * - The first descriptor of a frame
      - a command of its connection waits at the sent port's head or is in its apply stage,
        or a timer probe is in progress
    * - A sent-port command
      - a frame or walk of its connection is between walk control and commit (a timer walk
-       from the probe's result), a frame's first step takes the flight-map read port, or a
-       commit updates the flight map in this cycle
+       from the probe's result), or a commit updates the flight map in this cycle
+   * - A command in the apply stage, in addition
+     - an OPEN while a commit is in S6; an OPEN, or a SEND whose bank a first step needs,
+       for one cycle when that step has just waited a cycle for nothing but a command of
+       another connection
    * - An OPEN, in addition
      - a timer probe of its connection is in progress, or an OPEN is in the apply stage
    * - A SEND, in addition
-     - its slot is in flight (held at the port and counted once), or a SEND is in the apply
-       stage while a frame or walk is in progress
+     - a frame's first step takes the flight-map read port; its slot is in flight (held at
+       the port and counted once); or a SEND is in the apply stage while a frame or walk is
+       in progress
    * - A timer probe
      - walk control is busy or the range buffer is not empty, a commit or an OPEN takes the
        memory port, a frame of its connection is in S2 to S7, or a command of its connection
@@ -345,11 +350,22 @@ Two registered flags of the sent port keep frames from holding its commands for 
 first marks a head command that has waited, a held SEND excepted. While it is set, walk
 control takes no first descriptor and the scan issues no probe of that command's
 connection, so the command waits only for the frames and walks that had already started.
-The second marks a head command that lost the flight-map read port to a first step while
-nothing else held it. In the next cycle the first step waits and the command reads the
+The second (``check_turn``) marks a SEND that lost the flight-map read port to a first step
+while nothing else held it. In the next cycle the first step waits and the SEND reads the
 port. A held SEND sets neither flag until a commit of its connection, which may have freed
 its slot. The wait at the head that results is bounded in the Interface specification,
-section "Sent port".
+section "Sent port". Only a SEND reads its row of the flight map, so a RETIRE or an OPEN
+never waits for the read port.
+
+A registered flag of walk control (``first_waited``) keeps commands from holding a first step
+twice in a row. It marks a pending first step that waited the cycle before for nothing but a
+command of another connection: the bank that an applied SEND writes, the context port that an
+applied OPEN writes, or a SEND's turn at the read port. A frame of its own connection, a commit
+on the memory ports or a missing event slot clears it. While it is set, a SEND's turn does not
+hold the step, and an OPEN, or a SEND whose bank the step needs, waits a cycle in the apply
+stage (``command_yield``) while the step goes. A command that the apply stage holds for a commit
+has taken nothing, so an OPEN that waits for the commits ahead of it still holds the first
+steps until it is applied.
 
 Context visibility
 ~~~~~~~~~~~~~~~~~~
@@ -424,8 +440,9 @@ step waits, for a bank that a SEND writes, for a commit or OPEN on the memory po
 event slot, and each further step of its walk, makes its commit and the second frame's view
 one cycle later. The second frame's first step waits in the same way, and then reads the
 state from the memory. The engine bench's ``+test=context_bound`` and ``+test=walk_cost``
-measure the cases below from the event port (run range-review). The customer's bound of 8
-cycles is missed in each case but the first, and the miss is open.
+measure the cases below from the event port (run range-review), and ``+test=behind_send``
+the row of commands behind a SEND, over leads of 0 to 6 cycles (run engine-faults-2). The
+customer's bound of 8 cycles is missed in each case but the first, and the miss is open.
 
 .. list-table:: Committed state of a one-packet frame in a second frame of its connection,
    both entering back to back, the first in P in cycle 0
@@ -438,6 +455,10 @@ cycles is missed in each case but the first, and the miss is open.
      - 7
      - 8
    * - a SEND of another connection applied in cycle 1
+     - 8
+     - 9
+   * - a SEND of another connection applied in cycle 1, with a SEND, a RETIRE or an OPEN of
+       another connection right behind it
      - 8
      - 9
    * - an OPEN of another connection applied in cycle 1
