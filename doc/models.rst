@@ -20,7 +20,7 @@ a time-out, or a log without a verdict. Each passing run leaves a one-line
 summary in ``build/model/NAME.result`` and its full log beside it.
 
 The pipeline model runs in two sizes. ``lre_pipeline`` is the file with one
-connection, less three ``cover`` statements that need a second connection.
+connection, less eleven ``cover`` statements that need a second connection.
 ``lre_pipeline_two`` is derived from it by changing three constants
 (``CONNECTIONS`` 2, ``NUMBERS`` 2, ``REOPENS`` 0).
 
@@ -33,8 +33,9 @@ Results
 
 These figures come from one run of ``make -C model`` on 4 threads, on the pipeline with the
 walk floor, the forwarding of the design specification's section "Context visibility", and
-the sent port's two flags and the arbitration of the flight-map read port of its section
-"Memory ports and stalls". The run took 1 min 3 s in all, compilation included.
+the sent port's flags, the turn at the flight-map read port and the apply-stage wait of its
+section "Memory ports and stalls". The run took 2 min 12 s in all on a loaded machine,
+compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -50,20 +51,20 @@ the sent port's two flags and the arbitration of the flight-map read port of its
        connection 1 sends 1 packet in space 0
      - 2,070,470
      - 9,549,893
-     - 31 s
+     - 32 s
    * - ``lre_pipeline``
      - 1 connection, 1 space, ``WALK_WIDTH`` 2, window 4, 3 packets,
        one re-open, at most 2 frames inside the engine
-     - 1,817,039
-     - 5,266,423
-     - 12 s
+     - 2,000,585
+     - 5,855,597
+     - 13 s
    * - ``lre_pipeline_two``
      - 2 connections, 1 space, ``WALK_WIDTH`` 2, window 4; connection 0
-       sends 2 packets with at most 2 frames inside, connection 1 sends
-       none and has at most 1 frame inside
-     - 727,222
-     - 2,799,166
-     - 7 s
+       sends 2 packets and connection 1 none, each with at most 2 frames
+       inside
+     - 7,346,021
+     - 28,808,486
+     - 71 s
 
 Message model
 -------------
@@ -199,28 +200,25 @@ then moves every stage at once, from S7 back to the port.
    * - Banks
      - ``WALK_WIDTH`` banks; a SEND takes its bank first and the walk step
        that needs it waits
-   * - Sent port
+   * - Sent port, check
      - a command waits while a frame or walk of its connection is between
-       its first read and its commit, and for the flight-map read port in a
-       cycle in which a first step of another connection reads it. Once it
-       has waited, no frame or timer read of its connection starts. A
-       command that lost the read port takes it in the next cycle, and the
-       first step due then waits (the turn).
-   * - Commands and first steps
-     - a SEND into a bank that a first step of another connection reads, or
-       an OPEN ahead of the first step of such a frame, is either applied
-       and holds the step, or it waits for the read port while the step
-       goes. A first step that waited the last cycle for nothing but
-       commands of other connections goes, and such a SEND or OPEN waits a
-       cycle.
-
-The engine checks a command at the head in one cycle and applies it from the
-apply stage in the next, while the model does both in one cycle. A command at
-the head of the model therefore stands for both stages, and it cannot tell
-whether a SEND or OPEN passed its check before a first step of another
-connection was due. Where the two orders differ, each ``clock`` firing takes
-one of them (``ahead``): the command counts as applied from the apply stage
-and holds the step, or it loses the read port to the step.
+       its first read and its commit. Once it has waited, no frame or timer
+       read of its connection starts. A SEND also waits for the flight-map
+       read port in every cycle in which a first step of another connection
+       is due and the turn does not hold it, whether or not that step then
+       goes, and it then takes the turn. A RETIRE or an OPEN reads no row
+       and never waits for the port.
+   * - Turn
+     - the first step due in the next cycle waits and the SEND reads the
+       port, unless that step waited the last cycle for nothing but
+       commands of other connections (``first_waited``). The step then reads
+       the port, and the SEND loses it again and keeps its turn.
+   * - Sent port, apply stage
+     - a SEND into a bank of a first step of another connection, or an OPEN
+       beside the first step of such a frame, holds the step, except that it
+       waits a cycle (``command_yield``) when the step has ``first_waited``
+       set and nothing else holds it. An OPEN there also waits for the memory
+       port of a commit.
 
 This follows the specification's rule for two frames of one connection, as
 the design specification's section "Context visibility" builds it. The
@@ -234,6 +232,28 @@ The context is abstract. The memory holds a version that every commit and
 every OPEN advances, and each frame carries the version it read. A ghost
 count gives each frame, at its first read, the number of updates that must
 come before it.
+
+The engine checks a command at the head in one cycle and applies it from the
+apply stage in a later one, while it checks the next command. The model's sent
+port holds one command, which it checks and applies in the same cycle, except
+where the apply stage changes what a first step of another connection does.
+A SEND that passes its check through its turn while the step that the turn
+held needs its bank, and an OPEN that lets such a step go from the check stage
+or waits for a commit, stand in the apply stage for at least one cycle
+(``command_checked``) and are applied from there. Two choices stand for the
+cycle before a command reached the head:
+
+- A SEND or OPEN new at the head that would hold a first step of another
+  connection may have passed its check in the last cycle and stand in the
+  apply stage already (``ahead``). A SEND cannot have done so in a cycle in
+  which the read port served a first step. The model checks nothing else of
+  that cycle, so the choice also allows some orders that the engine cannot
+  produce.
+- A SEND that arrives right behind a RETIRE or OPEN that left the apply stage
+  beside a first step may have been checked beside it and lost the read port
+  (``behind``). This is the only way in which the model reaches a SEND with a
+  turn beside a step that has ``first_waited`` set, because with one entry it
+  never checks one command while it applies another.
 
 Checks
 ~~~~~~
@@ -263,21 +283,31 @@ Checks
        that connection waits at the head, so the command waits only for the
        work that had started when it arrived.
    * - Read port
-     - No first step reads the flight-map row in a cycle in which a command
-       of another connection is applied, and a command loses the read port
-       only in a cycle in which a first step of another connection reads
-       it. No first step waits two cycles in a row for nothing but commands
-       of other connections (the turn, the bank of a SEND, the memory port
-       of an OPEN).
+     - A RETIRE or an OPEN never waits for the flight-map read port, and a
+       RETIRE that nothing of its connection holds is applied. A SEND loses
+       the port only in a cycle in which the port serves a first step of
+       another connection, and it never reads its own row in such a cycle.
+       No first step goes while the port serves a SEND, and none reads the
+       row beside a SEND that is checked and applied in that cycle.
+   * - Waits for commands
+     - A SEND loses the read port at most two cycles in a row. No first step
+       waits two cycles in a row for nothing but commands of other
+       connections (the turn, the bank of a SEND, the memory port of an
+       OPEN).
    * - Deadlock
      - In a cycle where nothing moves, no stage holds a token and a frame is
        not waiting for the hub, nothing may wait in the buffer, the sent
        port or walk control.
 
 The ``cover`` statements show sent-port commands waiting for a frame, walk
-control holding a frame behind a command of its connection, commands losing
-the flight-map read port to a first step and taking it back, commands
-waiting a cycle for a first step that waited for commands, walk steps
+control holding a frame behind a command of its connection, SENDs losing
+the flight-map read port to a first step (one that something else holds,
+one that waited for commands while the SEND kept its turn, and one beside
+the command ahead of the SEND), the turn holding a first step, a SEND taking
+its turn into the apply stage and waiting a cycle there, an OPEN letting a
+first step go from the check stage and waiting in the apply stage for a
+commit, commands waiting a cycle for a first step that waited for commands,
+a first step going beside a RETIRE of another connection, walk steps
 waiting for a SEND's bank, first reads waiting for a memory write,
 frames waiting for an older frame of their connection, first steps that go
 beside an older frame of their connection in S4 and in S5, first reads beside
@@ -286,16 +316,14 @@ setup taking a commit, frame registers loading a commit in place of the
 memory read and taking a later commit, and timer walks. The two-connection
 size has frames of one step only, so its derivation drops the cover of lane
 setup, which needs a later step. The one-connection size has no first step of
-another connection and drops the three covers of the read port and of a
-command that waits for such a step.
+another connection and drops the eleven covers of the read port, the turn and
+the apply stage.
 
-At the two-connection size the turn never holds a first step that nothing
-else holds. The first steps that a command meets all belong to the other
-connection, and two of them are at least three cycles apart, because the
-second waits while the first is in S2 and S3. The turn's cover is therefore
-hit only beside another wait, and no property fails in a copy without the
-turn. A copy with a third connection reaches the case (see the planted
-faults).
+At the two-connection size the SENDs of connection 0 meet the frames of
+connection 1, two of which can be inside at a time. A SEND can therefore lose
+the read port to a first step that waits for the older frame of its
+connection, and its turn then holds that step alone. Connection 1 sends
+nothing, so its frames are the only first steps that a SEND meets.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -311,8 +339,8 @@ What it leaves out
 - A range buffer of 2 entries and a sent port of 1 entry, where the design has
   8 and 2, credits that return at once, and an event port that is always
   ready.
-- At most 2 frames of connection 0 and 1 frame of connection 1 inside the
-  engine, and versions counted modulo 4.
+- At most 2 frames of each connection inside the engine, and versions
+  counted modulo 4.
 - RTT, window, send times and ``now``; the time threshold is a choice in S6.
   The recovery state is part of the abstract context: the model checks which
   version S3 uses, not the values.
@@ -322,18 +350,23 @@ What it leaves out
 - Reset, counters, recovery-period ageing and the decoder.
 - The specification's limit of four frames waiting for their events, since
   the event port is always ready.
-- The sent port's apply stage: a command is applied in the cycle in which
-  it leaves the head, and the slot of a held SEND is read without the
-  flight-map read port. The model takes both orders of a SEND or OPEN and
-  a first step of another connection instead, as described above. A
-  command and the first step of a frame of its own connection can go in
+- Most of the sent port's apply stage. Outside the cases described above, a
+  command is applied in the cycle of its check. The model never checks a
+  command while another is applied, except through ``behind``, so it leaves
+  out the wait of a SEND behind a SEND in the apply stage while a walk is in
+  progress, and the apply stage's wait for a commit that updates the flight
+  map. The slot of a held SEND is read without the flight-map read port.
+- A command and the first step of a frame of its own connection can go in
   one cycle, the command first, because a frame holds its connection's
   commands only from its first step.
+- The first step of a timer walk reads no memory, because the model's timer
+  read already did, so neither a commit nor an OPEN holds it.
 - The bound on a command's wait. The model checks that nothing of its
-  connection starts behind it, that a first step waits at most one cycle
-  for commands of other connections, and that nothing deadlocks. The
-  engine bench measures the bound (``+test=own_frames``,
-  ``+test=other_frames``, ``+test=port_stress``).
+  connection starts behind it, that a SEND loses the read port at most two
+  cycles in a row, that a first step waits at most one cycle for commands of
+  other connections, and that nothing deadlocks. The engine bench measures
+  the bound (``+test=own_frames``, ``+test=other_frames``,
+  ``+test=port_stress``).
 
 Findings
 --------
@@ -496,10 +529,9 @@ Planted faults
 --------------
 
 Each fault below was planted in a copy in a build folder, never in
-``model/``, and each failed as expected, except the two faults of the turn
-at the two-connection size, which no property finds. The first table holds
-the faults planted in the pipeline model before the forwarding, the second
-those planted after it.
+``model/``, and each failed as expected. The first table holds the faults
+planted in the pipeline model before the forwarding, the second those
+planted after it.
 
 .. list-table::
    :header-rows: 1
@@ -618,48 +650,58 @@ those planted after it.
      - "a timer walk starts while a command of its connection waits"
      - 67,695
    * - pipeline, two connections
-     - a command is applied in a cycle in which a first step of another
-       connection goes
-     - "a first step reads the flight-map row beside a command of another
-       connection"
-     - 953
+     - a RETIRE or an OPEN waits for the read port and takes the turn, as a
+       SEND does
+     - "a RETIRE or an OPEN waits for the flight-map read port"; without
+       it, "a RETIRE waits while nothing of its connection holds it";
+       without both, no property fails and only the cover "first step goes
+       beside a RETIRE of another connection" is not hit
+     - 78; 482; 7,355,923 (all)
    * - pipeline, two connections
-     - a command waits for the read port whenever a first step of another
-       connection is due, also one that something else holds
-     - "a command waits for the flight-map read port while no first step
-       reads it"
-     - 545
-   * - pipeline, two connections
-     - a SEND or OPEN holds a first step that waited the last cycle for
-       commands
+     - no ``command_yield``
      - "a first step waits two cycles in a row for commands of other
-       connections"
-     - 1,047
+       connections": a SEND that took its turn holds the step again from
+       the apply stage
+     - 20,216
    * - pipeline, two connections
-     - no turn after a lost read port
-     - no property fails, and the run fails only on the cover "first step
-       gives the flight-map read port to a command", which is not hit
-     - 725,530 (all)
+     - the turn holds a first step that has ``first_waited`` set
+     - "a first step waits two cycles in a row for commands of other
+       connections": a SEND right behind an OPEN
+     - 1,223
    * - pipeline, two connections
-     - the command with the turn is applied, but the first step is not held
-     - passes
-     - 727,222 (all)
-   * - pipeline, three connections, with an added assertion that no command
-       loses the read port two cycles in a row
-     - no turn after a lost read port
-     - "a command loses the read port twice in a row"
-     - 3,261
-   * - pipeline, three connections
-     - the command with the turn is applied, but the first step is not held
-     - "a first step reads the flight-map row beside a command of another
+     - a SEND is checked in a cycle in which the read port serves a first
+       step
+     - "a SEND reads its flight-map row beside a first step of another
        connection"
-     - 17,911
+     - 101
+   * - pipeline, two connections
+     - a SEND waits for the read port only while the first step can go
+     - "a SEND reads its flight-map row beside a first step of another
+       connection"
+     - 2,392
+   * - pipeline, two connections
+     - no turn after a lost read port
+     - "a SEND loses the flight-map read port three cycles in a row"
+     - 4,772
+   * - pipeline, two connections
+     - the turn is taken, but the first step is not held
+     - "a first step goes while the flight-map read port serves a SEND"
+     - 8,469
+
+The missing ``command_yield`` is found only because a SEND that takes its
+turn into a bank of the step stands in the apply stage for a cycle, and the
+turn that holds a step with ``first_waited`` set only through ``behind``. In
+copies that apply such a SEND at once, or that have no ``behind``, these
+faults pass and only the covers of those two devices are not hit.
 
 Sizes were chosen by their run time. The one-connection pipeline with 4
 packets (so that the packet threshold of 3 is reached) has 24,548,385 states
 and took 278 s on a loaded machine, too close to the limit; with 5 packets
-(a reused slot) it did not finish in 400 s. Both are therefore left out. The
-three-connection copy above is the two-connection size with a connection 2
-that, like connection 1, sends nothing and has one frame of largest 0 at a
-time. Without a fault it passes with 17,498,394 states in 242 s, so it is
-left out too.
+(a reused slot) it did not finish in 400 s. Both are therefore left out. A
+copy with three connections, which is the two-connection size with a
+connection 2 that, like connection 1, sends nothing, and with one frame of
+largest 0 at a time for each of them, passes with 19,093,882 states in
+270 s. It is left out too. With a RETIRE or an OPEN that waits for the read
+port, and without the two assertions on RETIRE and OPEN, this copy passes as
+well (19,353,194 states in 275 s), and only the cover of a first step beside
+a RETIRE is not hit.

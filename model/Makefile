@@ -34,13 +34,17 @@ $(BUILD_DIR)/lre_pipeline_two.m: $(MODEL_DIR)/lre_pipeline.m | $(BUILD_DIR)
 	! grep -q 'lane setup takes a commit' $@
 
 # The one-connection size has no first step of another connection, so it drops the
-# covers of the flight-map read port and of a command that waits for such a step
+# covers of the flight-map read port and of commands that meet such a step
 $(BUILD_DIR)/lre_pipeline.m: $(MODEL_DIR)/lre_pipeline.m | $(BUILD_DIR)
 	sed -e '/cover "sent-port command loses the flight-map read port/d' \
 	    -e '/cover "first step gives the flight-map read port/d' \
-	    -e '/cover "sent-port command waits a cycle for a first step/d' $< > $@
+	    -e '/cover "sent-port command waits a cycle for a first step/d' \
+	    -e '/cover "SEND /d' \
+	    -e '/cover "OPEN in the /d' \
+	    -e '/cover "first step goes beside a RETIRE/d' $< > $@
 	! grep -q 'flight-map read port to a' $@
 	! grep -q 'waits a cycle for a first step' $@
+	! grep -q 'cover "SEND \|cover "OPEN in the \|beside a RETIRE' $@
 
 $(BUILD_DIR)/lre_messages.m: $(MODEL_DIR)/lre_messages.m | $(BUILD_DIR)
 	cp $< $@

@@ -11,6 +11,7 @@ const
   VERSIONS: 4;
   REOPENS: 1;
   FRAMES_IN_FLIGHT: 2;
+  SECOND_FRAMES: 2;
 
 type
   connection_t: 0..CONNECTIONS-1;
@@ -103,10 +104,18 @@ var
   sent_port: array [0..SENT_DEPTH-1] of command_t;
   sent_count: 0..SENT_DEPTH;
 
-  -- The head command waited in the last cycle, and it lost the flight-map read
-  -- port to a first step that took it
+  -- The head command waited in the last cycle, it passed its check and stands in
+  -- the apply stage, the head SEND lost the read port in the last cycle (its turn),
+  -- and it lost the port in the cycle before that as well
   command_waiting: boolean;
+  command_checked: boolean;
   command_turn: boolean;
+  turn_kept: boolean;
+
+  -- The read port served a first step in the last cycle, and a RETIRE or OPEN left
+  -- the apply stage beside it, so a SEND right behind that command lost the port
+  row_served: boolean;
+  row_lost: boolean;
 
   -- The pending first step waited in the last cycle for nothing but a command of
   -- another connection
@@ -227,7 +236,8 @@ begin
 end;
 
 -- Whether the first step of the timer walk or of the head descriptor's frame is due,
--- for a connection other than the given one
+-- for a connection other than the given one; the flight-map read port then serves
+-- that step unless the turn holds it
 function step_pending(connection: connection_t): boolean;
 begin
   return (timer_walk & walk_offset = 0 & frame_connection != connection)
@@ -312,6 +322,7 @@ begin
   sent_port[sent_count].connection := connection;
   sent_port[sent_count].number := number;
   sent_port[sent_count].slot := slot;
+  row_lost := false;
   if kind != SEND then
     undefine sent_port[sent_count].number;
   end;
@@ -394,10 +405,14 @@ var
   holds_step: boolean;
   ready: boolean;
   held: boolean;
-  yield: boolean;
+  turn_hold: boolean;
+  staged: boolean;
+  checked: boolean;
   command_yield: boolean;
   lost: boolean;
   waited: boolean;
+  row_read: boolean;
+  row_connection: connection_t;
 begin
   idle := !timer_walk & !frame_active & buffer_count = 0;
 
@@ -603,16 +618,18 @@ begin
   end;
   clear_step(stage2);
 
-  -- Sent port, which waits for frames of its connection, and for the flight-map read
-  -- port in a cycle in which a first step of another connection takes it, unless it
-  -- lost the port in the last cycle. Because a command is applied as it leaves the
-  -- head, a SEND into a bank of that step or an OPEN may instead count as applied from
-  -- the apply stage (ahead) and hold the step, but never a step that waited the last
-  -- cycle for commands. The slot of a held SEND is read without the port.
+  -- Sent port. A command waits at its check for frames of its connection, and a SEND
+  -- also for the flight-map read port while a first step of another connection is due
+  -- and the turn does not hold it. A command is checked and applied in one cycle,
+  -- except that a SEND into a bank of that step or an OPEN beside it can stand in the
+  -- apply stage (staged), where it holds the step unless the step waited the last cycle
+  -- for nothing but commands. The slot of a held SEND is read without the port.
+  turn_hold := command_turn & !first_waited;
   apply := false;
   ready := false;
   held := false;
-  yield := false;
+  staged := false;
+  checked := false;
   command_yield := false;
   lost := false;
   first_pending := false;
@@ -631,21 +648,56 @@ begin
     end;
     ready := !busy[command.connection];
     cover "sent-port command waits for a frame of its connection" busy[command.connection];
-    switch command.kind
-    case SEND:
+    if command.kind = SEND & !command_checked then
       held := ready & open[command.connection] & flight[command.connection][slot_of(command.number)];
-    case OPEN:
-      ready := ready & !port_busy;
-    case RETIRE:
     end;
-    yield := command_turn & ready & !held & first_pending;
-    command_yield := ready & !held & !yield & first_clear & holds_step & first_waited;
-    apply := ready & !held & !command_yield & (yield | !first_clear | (holds_step & ahead));
-    lost := ready & !held & !apply & !command_yield;
+    staged := command_checked | (ahead & ready & !held);
+    if staged then
+
+      -- Apply stage: an OPEN waits for the memory port of a commit
+      if command.kind = OPEN & port_busy then
+        cover "OPEN in the apply stage waits for a commit beside a first step" first_pending;
+      elsif holds_step & first_clear & first_waited then
+        command_yield := true;
+      else
+        apply := true;
+      end;
+    elsif ready & !held then
+
+      -- Check stage
+      switch command.kind
+      case SEND:
+        if first_pending & !turn_hold then
+          lost := true;
+        elsif holds_step then
+          cover "SEND takes its turn into the apply stage beside a first step" true;
+          checked := true;
+        else
+          apply := true;
+        end;
+      case OPEN:
+        if port_busy | (holds_step & first_clear) then
+          cover "OPEN in the check stage lets a first step of another connection go" !port_busy;
+          checked := true;
+        else
+          apply := true;
+        end;
+      case RETIRE:
+        apply := true;
+      end;
+    end;
+    assert !(lost & command.kind != SEND) "a RETIRE or an OPEN waits for the flight-map read port";
+    assert !(command.kind = RETIRE & ready & !apply) "a RETIRE waits while nothing of its connection holds it";
+    assert !(lost & turn_kept) "a SEND loses the flight-map read port three cycles in a row";
     cover "sent-port command loses the flight-map read port to a first step" lost;
+    cover "SEND loses the flight-map read port to a first step that something else holds" lost & !first_clear;
+    cover "SEND keeps its turn past a first step that waited for commands" lost & command_turn;
     cover "sent-port command waits a cycle for a first step that waited for commands" command_yield;
+    cover "SEND that took its turn waits a cycle in the apply stage" command_yield & command_checked & command.kind = SEND;
   end;
   command_waiting := present & !apply & !held;
+  command_checked := present & !apply & (staged | checked);
+  turn_kept := lost & command_turn;
   command_turn := lost;
   if apply then
     pop_command();
@@ -679,6 +731,8 @@ begin
 
   -- S1 walk control
   proceed := false;
+  row_read := false;
+  row_connection := 0;
   if head_held then
     cover "walk control holds a frame behind a command of its connection" true;
   elsif !timer_walk & buffer_count > 0 & (frame_dropped | (buffer[0].first & !open[buffer[0].connection])) then
@@ -744,9 +798,19 @@ begin
       cover "first read waits for a memory write" true;
       proceed := false;
     end;
-    if first & yield then
+    if first & turn_hold then
       cover "first step gives the flight-map read port to a command" true;
       proceed := false;
+    end;
+
+    -- The read port serves every first step that the turn does not hold
+    if first & !turn_hold then
+      row_read := true;
+      if timer_walk then
+        row_connection := frame_connection;
+      else
+        row_connection := head.connection;
+      end;
     end;
 
     -- Wait while an older frame of the connection is in S2 or S3, or in S4 with
@@ -760,8 +824,10 @@ begin
       moved := true;
       assert !(first & !timer_walk & holding & head.connection = holding_connection)
         "a frame starts while a command of its connection waits";
-      assert !(first_pending & apply)
-        "a first step reads the flight-map row beside a command of another connection";
+      assert !first | row_read "a first step goes while the flight-map read port serves a SEND";
+      assert !(first_pending & apply & !staged & command.kind = SEND)
+        "a first step reads the flight-map row beside a SEND of another connection";
+      cover "first step goes beside a RETIRE of another connection" first_pending & apply & command.kind = RETIRE;
       cover "first step goes beside an older frame of its connection in S4"
         first & !timer_walk & old4.valid & old4.connection = head.connection;
       cover "first step goes beside an older frame of its connection in S5"
@@ -843,10 +909,17 @@ begin
     end;
   end;
 
-  -- A command waits for the read port only beside a first step that reads it, and a
+  -- A SEND and a first step of another connection never share the read port, and a
   -- first step waits at most one cycle for commands of other connections
-  assert !lost | (first_pending & proceed)
-    "a command waits for the flight-map read port while no first step reads it";
+  row_lost := false;
+  if present then
+    assert !lost | (row_read & row_connection != command.connection)
+      "a SEND waits for the flight-map read port while no first step of another connection reads it";
+    assert !((apply | checked) & !staged & command.kind = SEND & row_read & row_connection != command.connection)
+      "a SEND reads its flight-map row beside a first step of another connection";
+    row_lost := row_read & apply & command.kind != SEND & (staged | command.kind = RETIRE);
+  end;
+  row_served := row_read & sent_count = 0;
   waited := first_clear & !proceed;
   assert !(waited & first_waited) "a first step waits two cycles in a row for commands of other connections";
   first_waited := waited;
@@ -926,6 +999,10 @@ begin
   sent_count := 0;
   command_waiting := false;
   command_turn := false;
+  command_checked := false;
+  turn_kept := false;
+  row_served := false;
+  row_lost := false;
   first_waited := false;
   walk_offset := 0;
   frame_active := false;
@@ -962,10 +1039,15 @@ ruleset connection: connection_t do
     sender_open[connection] := true;
     opens[connection] := opens[connection] + 1;
   end;
+end;
 
-  -- Send only into a free slot, as the sender rules demand
+-- Send only into a free slot, as the sender rules demand. A SEND that arrives right
+-- behind a RETIRE or OPEN that left the apply stage beside a first step stood in the
+-- check stage in that cycle, so it may arrive having lost the read port (behind).
+ruleset connection: connection_t; behind: boolean do
   rule "sender sends"
-    sender_open[connection]
+    (behind -> row_lost & step_pending(connection) & !in_progress(connection))
+    & sender_open[connection]
     & next_number[connection] < sent_limit(connection)
     & sent_count < SENT_DEPTH
     & open[connection]
@@ -977,6 +1059,11 @@ ruleset connection: connection_t do
   begin
     push_command(SEND, connection, next_number[connection], slot_of(next_number[connection]));
     next_number[connection] := next_number[connection] + 1;
+    if behind then
+      cover "SEND right behind another command loses the flight-map read port" true;
+      command_waiting := true;
+      command_turn := true;
+    end;
   end;
 end;
 
@@ -1043,7 +1130,7 @@ begin
   if connection = 0 then
     return FRAMES_IN_FLIGHT;
   end;
-  return 1;
+  return SECOND_FRAMES;
 end;
 
 ruleset connection: connection_t; largest: number_t; second: boolean; third: boolean; fourth: boolean; good: boolean do
@@ -1115,11 +1202,15 @@ end;
 
 -- Clock
 
--- A command that would hold a first step chooses whether it went ahead of the step
+-- A command new at the head that would hold a first step chooses whether it passed its
+-- check in the last cycle, which a SEND cannot have done while the read port served a
+-- first step
 ruleset late: 0..2; timer_connection: 0..CONNECTIONS; ahead: boolean do
   rule "clock"
     (late = 0 | exists index: lane_t do stage6.valid & stage6.candidates[index] end)
-    & (!ahead | (sent_count > 0 & step_pending(sent_port[0].connection) & command_holds_step(sent_port[0])))
+    & (!ahead | (sent_count > 0 & !command_waiting & !command_checked
+                 & step_pending(sent_port[0].connection) & command_holds_step(sent_port[0])
+                 & (sent_port[0].kind = OPEN | !row_served)))
   ==>
   begin
     clock(late, timer_connection, ahead);
