@@ -1145,6 +1145,38 @@ module lre_engine_long_time_tb;
       $display("run %s: SEND then %s: latest first-frame commit over leads 0 to 6 in cycle %0d", test_name,
                followers[f], latest);
     end
+
+    // A SEND that loses the read port to one first step takes it from the next, and then lets
+    // that step go ahead of it in the apply stage when the step needs its bank
+    for (int lead = 0; lead <= 6; lead++) begin
+      phase($sformatf("a SEND of connection 4 offered %0d cycles ahead of one-packet frames of connections 2 and 3 back to back",
+                      lead));
+      first = send_next(2, 1);
+      second = send_next(3, 1);
+      wait_commands();
+      step_now(20);
+      other = send_next(4, 1);
+      wait_cycles(lead);
+      ack_one(2, first);
+      ack_one(3, second);
+      wait_quiet();
+      for (int c = 2; c <= 3; c++) begin
+        int high = (c == 2) ? first : second;
+        port = port_cycle(c, high);
+        commit = commit_cycle(lre_pkg::EVENT_ACK, c, high);
+        if (port < 0 || commit < 0) begin
+          fail($sformatf("frames behind a SEND, lead %0d: no port cycle or event for conn %0d", lead, c));
+        end else begin
+          $display("run %s: frames behind a SEND, lead %0d: frame of conn %0d commits in cycle %0d of its own", test_name,
+                   lead, c, commit - port);
+          if (commit - port > 8)
+            fail($sformatf("frames behind a SEND, lead %0d: frame of conn %0d commits in cycle %0d, 8 at the latest",
+                           lead, c, commit - port));
+        end
+      end
+      ack_one(4, other);
+      wait_quiet();
+    end
   endtask
 
   // Walk cycles of one-packet and eight-packet ranges outside the copy's reach
