@@ -496,27 +496,26 @@ RETIRE
 A SEND or RETIRE for a connection that is not open, a command with ``space`` = 3, and a command
 of kind 3 are dropped, counted in ``DROPPED``, and change nothing.
 
-The port takes one command per cycle into a buffer of three. How many commands the port
-takes behind a held SEND before ``sent_ready`` falls is free. The command at the head waits
-only for a frame or walk of its own connection, for its slot (a held SEND), for the
-flight-map read port while a frame's first step needs it (a SEND only), and for a cycle while a
-commit updates the flight map. A RETIRE or an OPEN reads no flight-map row, so it never waits
-for that port. In the apply stage, an OPEN, or a SEND whose bank a first step needs, waits a
-cycle for a first step that has just waited a cycle for nothing but a command of another
-connection. In addition, an OPEN waits for a timer probe of its own connection
-and never follows another OPEN, and while a frame or walk is in progress a SEND never follows
-another SEND. Any other command, a SEND or RETIRE on a connection whose loss times are not
-yet due included, is applied in the cycle after it reaches the head.
+The port takes one command per cycle into a buffer of three. How many commands the port takes
+behind a held SEND before ``sent_ready`` falls is free. The command at the head waits only for
+a frame or walk of its own connection, for its slot (a held SEND), for the flight-map read port
+while a frame's first step needs it (a SEND only), and for a cycle while a commit updates the
+flight map. A RETIRE or an OPEN reads no flight-map row, so it never waits for that port. In
+the apply stage, an OPEN, or a SEND whose bank a first step needs, waits a cycle for a first
+step that has just waited a cycle for nothing but a command of another connection. In addition,
+an OPEN waits for a timer probe of its own connection and never follows another OPEN, and while
+a frame or walk is in progress a SEND never follows another SEND. Any other command, a SEND or
+RETIRE on a connection whose loss times are not yet due included, is applied in the cycle after
+it reaches the head.
 
-Once the command at the head has waited a cycle, no frame and no timer probe of its
-connection starts until it has been applied, and a SEND that lost the flight-map read port to
-a first step takes the port in the next cycle, or in the cycle after when that step has just
-waited for a command. When no SEND is held, the command
-therefore leaves the head at most 10 cycles after it reached it, or at most 2 cycles after
-the commit of the last frame or timer walk of its connection that had started by then,
-whichever is later. A timer walk counts as started from its probe. The longest case is an
-OPEN behind another OPEN, because an OPEN in the apply stage waits until the commits of the
-frames that took their first step before it have passed.
+Once the command at the head has waited a cycle, no frame and no timer probe of its connection
+starts until it has been applied, and a SEND that lost the flight-map read port to a first step
+takes the port in the next cycle, or in the cycle after when that step has just waited for a
+command. When no SEND is held, the command therefore leaves the head at most 10 cycles after it
+reached it, or at most 2 cycles after the commit of the last frame or timer walk of its
+connection that had started by then, whichever is later. A timer walk counts as started from
+its probe. The longest case is an OPEN behind another OPEN, because an OPEN in the apply stage
+waits until the commits of the frames that took their first step before it have passed.
 
 Sender rules
 ~~~~~~~~~~~~
