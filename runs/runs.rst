@@ -1101,3 +1101,63 @@ global router's; DRC is the detailed router's count.
        DRC 12,255 markers on 26 judged rules in 562 windows; 1,426 LVS shorts
      - 51,579 cells; IR 1.99% / 1.82%; 348.5 mW
      - ``top-route-12.rst``
+   * - engine-place-2
+     - ``lre_engine``
+     - trial, not kept: RTL of 53e07bf (the read address following ``frame_read``),
+       ``make gds-engine`` stopped in the tree stage
+     - -228.3 after global placement; -57.1 placed
+     -
+     - -12.3 placed
+     -
+     -
+     - frame_read ahead of the flight-map read and the SEND's slot check
+     - ``engine-faults-2.rst``
+   * - engine-route-11
+     - ``lre_engine``
+     - RTL of e36d0b7 from synthesis (flow of 33be2ff); GDS, views, sign-off (SIGNOFF PASS),
+       own checks
+     - -0.4 placed; +3.0 after the tree; -140.8 on the first global route; +20.2 after the
+       route stage; +27.3 final and in sign-off
+     - 0
+     - +5.1 final; +9.4 in sign-off (FF)
+     - 0
+     - 0 after 8 passes (signoff 0 markers)
+     - 45,340 cells; starting utilization 55.6%
+     - ``engine-faults-2.rst``
+   * - eco-engine-8
+     - ``lre_engine_eco``
+     - kit update ECO on engine-route-11, three rounds (the third changed nothing), GDS, views,
+       sign-off (SIGNOFF PASS)
+     - -3.2 at the new RC before repair; +18.7 final and in sign-off
+     - 0
+     - +6.8 final; +8.6 in sign-off (FF)
+     -
+     - 0 in both routed rounds
+     - 2 cells added, 50 resized, 12 moved
+     - ``engine-faults-2.rst``
+   * - top-place-44
+     - ``lre_array``
+     - trial, not kept: placement on engine-route-11's tree-stage views, stopped in placement
+       once the final views showed the engine's M5 wires in its pin band
+     - -2,100.8 after global placement
+     -
+     -
+     -
+     -
+     -
+     - ``top-route-13.rst``
+   * - top-route-13
+     - ``lre_array``
+     - top-route-12's netlist on engine-route-11's final views, ``DROUTE_END_ITER=0 make
+       gds-top`` from the floorplan; one detailed-route pass; sign-off with ``--record``, own
+       checks, flat timing
+     - +0.6 placed; -125.2 after the tree; -212.7 on the first global route; -45.9 after the
+       route stage; -140.2 final and in sign-off (256 endpoints)
+     - -10,158.4 final
+     - -83.8 after the tree (4,297 hold buffers); -13.1 after the route stage; -32.2 final;
+       -28.2 in sign-off (FF, 24 endpoints)
+     - 1,921 congestion markers
+     - 89,898 after the pass; 76,343 markers and 19,808 shorts in sign-off's routing check;
+       DRC 11,800 markers on 26 judged rules in 562 windows; 1,487 LVS shorts
+     - 50,837 cells; IR 1.44% / 1.82%; 348.3 mW
+     - ``top-route-13.rst``
