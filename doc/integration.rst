@@ -74,7 +74,7 @@ review. Each corner and each mode is written in an OpenROAD session of its own.
 
 ``DESIGN`` is ``lre_array`` or ``lre_engine``. After the kit update, take the views of the
 ECO level, which are extracted at the update's RC. The engine's files have been written
-from the final layouts of engine-route-9 (``lre_engine``) and eco-engine-7
+from the final layouts of engine-route-11 (``lre_engine``) and eco-engine-8
 (``lre_engine_eco``), each corner and mode in a session of its own (``make views-lre_engine
 views-lre_engine_eco``, the stages of run handoff-1, ``runs/handoff-1.rst``); the top's wait for a final top layout, since no top of the present
 design has been routed to the end.
@@ -205,9 +205,9 @@ resets that scan then drives, get 45% of the 10,000 ps period in and out. Outsid
 mode only the hold of ``scan_in`` and ``scan_out`` is timed.
 
 The port registers of each clock must lie within 5% of the period of their mean clock
-arrival (60.2 ps for ``core_clk``). The engine meets it with 26.2 ps (run engine-route-9).
+arrival (60.2 ps for ``core_clk``). The engine meets it with 24.1 ps (run engine-route-11).
 The top does not yet: its present layout spreads its ``core_clk`` port registers over
-115.1 ps at SS and 132.8 ps at FF in sign-off (run top-route-12, a route of one pass).
+102.7 ps at SS and 114.6 ps at FF in sign-off (run top-route-13, a route of one pass).
 
 Clocks
 ------
@@ -293,7 +293,7 @@ Timing views
 The Liberty models of both levels have no path through a memory, because every port is
 registered. The engine's port registers are clocked at these arrivals from its ``core_clk``
 pin, which the views stage writes for each corner in a session of its own (run
-engine-route-9, 443 port registers, on the final layout with extracted wires):
+engine-route-11, 440 port registers, on the final layout with extracted wires):
 
 .. list-table::
    :header-rows: 1
@@ -303,17 +303,17 @@ engine-route-9, 443 port registers, on the final layout with extracted wires):
      - Latest (ps)
      - Mean (ps)
    * - SS
-     - 322.0
-     - 361.2
-     - 330.1
+     - 329.4
+     - 363.2
+     - 342.8
    * - TT
-     - 243.7
-     - 281.1
-     - 252.0
+     - 247.8
+     - 281.6
+     - 260.0
    * - FF
-     - 197.7
-     - 235.2
-     - 207.6
+     - 201.7
+     - 235.3
+     - 213.2
 
 The engine's own constraints give the top 602.4 ps, half the period, outside each engine
 port in both directions. ``make flat-timing`` times the top with every engine's netlist and
@@ -341,25 +341,24 @@ functional use tie ``scan_en`` and ``test_mode`` to 0.
    * - 0 to 31
      - chain 4k + c is chain c of ``u_engine<k>``
      - ``core_clk``
-     - 1,919, 1,919, 1,919 and 1,918 for c = 0 to 3 (run engine-route-9)
+     - 1,919 for each c (run engine-route-11)
    * - 32, 33, 36
      - the top's core-domain flip-flops
      - ``core_clk``
-     - 2,404 each (run top-cts-24)
+     - 2,404 each (run top-route-13)
    * - 34
      - the configuration registers
      - ``cfg_clk``
-     - 253 (run top-cts-24)
+     - 253 (run top-route-13)
    * - 35
      - the time count
      - ``time_clk``
-     - 68 (run top-cts-24)
+     - 68 (run top-route-13)
 
 No chain may exceed 2,500 flip-flops. The flow stitches the chains on the built clock tree
 and writes the order of each chain to the level's ``reports/scan_chains.txt`` in the build
-folder. The shift simulation passes on the engine's four chains of run engine-route-9. On the
-top it last ran on top-route-5, whose core chains held 2,216, 2,216 and 2,215 flip-flops, and
-it has not run on the present design.
+folder. The shift simulation passes on the engine's four chains of run engine-route-11 and on
+all 37 chains of run top-route-13.
 
 Power
 -----
@@ -396,13 +395,13 @@ because their drops add. Your package and bump drop comes on top of it.
      - Run
    * - Inside each engine
      - 0.8%
-     - 0.361%
-     - engine-route-9, sign-off
+     - 0.258% on ``VDD``, 0.262% on ``VSS``
+     - engine-route-11, sign-off
    * - Top grid
      - 2.2%
-     - 1.99% on ``VDD``, 1.82% on ``VSS``
-     - top-route-12, sign-off, each engine at its own run's power, on straps within the
-       kit's maximum widths (0.544 um on M7, 1.6 um on M8 and M9); top-route-10 read 1.44%
+     - 1.44% on ``VDD``, 1.82% on ``VSS``
+     - top-route-13, sign-off, each engine at its own run's power, on straps within the
+       kit's maximum widths (0.544 um on M7, 1.6 um on M8 and M9); top-route-12 read 1.99%
        and 1.82% on the same grid
    * - Top grid, over-wide straps
      - 2.2%
@@ -414,10 +413,10 @@ because their drops add. Your package and bump drop comes on top of it.
      - 3.05% on ``VDD``, 3.07% on ``VSS``
      - top-route-5, sign-off, on the earlier grid
 
-The sign-off of top-route-12 puts the block at 348.5 mW at TT on the bench's workload
-(348.2 mW on top-route-10 and top-route-8, 344.6 mW on top-route-5),
+The sign-off of top-route-13 puts the block at 348.3 mW at TT on the bench's workload
+(348.5 mW on top-route-12, 344.6 mW on top-route-5),
 counting each engine at its own run's figure, which is about 490 mA on each rail. One engine
-draws 41.55 mW (runs engine-route-7 and engine-route-9), of which the specification's memory estimates make up
+draws 41.55 mW (runs engine-route-9 and engine-route-11), of which the specification's memory estimates make up
 13.3 mW.
 
 Keep-out for the process and thermal monitor
@@ -436,8 +435,8 @@ from the north.
 
 Whether the router keeps out of it shows only on a routed layout. top-route-5 had 16 signal
 nets in the keep-out (those of ``u_engine0``'s event link and its scan connection); the
-present design's routes of one pass had 9 (top-route-8), 1 (top-route-10) and 1
-(top-route-12), where the pass broke through the keep-out's blockages; none has been routed
+present design's routes of one pass had 9 (top-route-8), 1 (top-route-10), 1
+(top-route-12) and 1 (top-route-13), where the pass broke through the keep-out's blockages; none has been routed
 to the end. No cell stands in it on any of them.
 
 Figures that are estimates
@@ -446,7 +445,7 @@ Figures that are estimates
 The memories (``fakeram_256x64`` and ``fakeram7_64x256``) have only a typical view, which is
 read at every corner. The constraints derate their cell delays by 10%, early and late.
 Every timing figure of a path through a memory is therefore an estimate. That includes the
-engine's sign-off slack (setup +26.8 ps at SS, hold +9.5 ps at FF, run engine-route-9) and
+engine's sign-off slack (setup +27.3 ps at SS, hold +9.4 ps at FF, run engine-route-11) and
 the slack of the ECO levels. The memories' power is the specification's estimate of 1.2 mW
 per ``fakeram_256x64`` and 2.5 mW per ``fakeram7_64x256``, and the power and the IR drop of
 both levels are therefore estimates too. The top's own sign-off times each engine by its
@@ -462,7 +461,7 @@ and clock roots (``make eco-engine``, ``make eco-top``). Each ECO level has its 
 configuration with the frozen level's limits and a table of what must stay frozen.
 ``make check-banned`` reads every level's final netlist against the banned list.
 
-The record of the ECO is kept in the runs eco-engine-1 to eco-engine-7 and eco-top-dry, and
+The record of the ECO is kept in the runs eco-engine-1 to eco-engine-8 and eco-top-dry, and
 in the change log that the last round writes to the level's ``reports/eco_changes.txt``. The
 frozen check's except list, ``signoff/lre_engine_eco.except.toml``, is generated from that
 log.
@@ -474,10 +473,10 @@ log.
    * - Level
      - Result
    * - ``lre_engine_eco``
-     - Run eco-engine-7 on the layout of engine-route-9. No cell was banned, because the
-       engine holds no SLVT cell. Against engine-route-9, 10 cells were added, 19 resized,
-       64 swapped to another flavor and 11 moved, and none removed. At the new RC, setup is
-       +24.4 ps at SS and hold +9.4 ps at FF, with no router violation. SIGNOFF PASS, with
+     - Run eco-engine-8 on the layout of engine-route-11. No cell was banned, because the
+       engine holds no SLVT cell. Against engine-route-11, 2 cells were added, 50 resized
+       (17 of them to another flavor) and 12 moved, and none removed. At the new RC, setup is
+       +18.7 ps at SS and hold +8.6 ps at FF, with no router violation. SIGNOFF PASS, with
        30 checks passed.
    * - ``lre_array_eco``
      - Not run, since there is no routed top of the present design. A dry run on a copy of
@@ -491,20 +490,21 @@ ECO levels included, and the project's own checks pass. That has not happened. E
 listed with its figure in ``signoff/pending``, and the README keeps the table of targets
 against measured results (section "Targets and measured results").
 
-- ``lre_engine`` gives SIGNOFF PASS on run engine-route-9. The project's own utilization
-  check fails on it (55.5% against 54%), since the outline is pinned and the netlist grew
+- ``lre_engine`` gives SIGNOFF PASS on run engine-route-11. The project's own utilization
+  check fails on it (55.6% against 54%), since the outline is pinned and the netlist grew
   after freeze. Of its 30 mutants the design's own bench alone catches 83.3%, under the
   release bar of 85%; the engine's long-time runs catch the other five.
-- ``lre_array`` is not signed off. Its newest layout, on the RTL of commit 5678313 with the
-  engines of engine-route-10 (run top-route-12), reached the route stage's end at
-  -123.1 ps of setup; one detailed-route pass left 84,737 violations. Sign-off on that
-  layout reads setup -152.7 ps at SS, hold -22.2 ps at FF inside the top, IR drop 1.99%
-  and 1.82% (passing), port-register spread 115.1 ps, clock slew 191.7 ps at TT, 1,426 LVS
-  shorts and 12,255 DRC markers in the windows run, and flat timing -235.2 ps of setup and
-  -22.2 ps of hold at FF; one signal net crosses the monitor keep-out.
+- ``lre_array`` is not signed off. Its newest layout, on the RTL of commit e36d0b7 with the
+  engines of engine-route-11 (run top-route-13), reached the route stage's end at
+  -45.9 ps of setup; one detailed-route pass left 89,898 violations. Sign-off on that
+  layout reads setup -140.2 ps at SS, hold -28.2 ps at FF inside the top, IR drop 1.44%
+  and 1.82% (passing), port-register spread 102.7 ps, clock slew 133.3 ps at TT, 1,487 LVS
+  shorts and 11,800 DRC markers in the windows run, and flat timing -140.2 ps of setup and
+  -28.2 ps of hold at FF, with three bits of ``engine_now`` missing hold into ``u_engine2``
+  by up to 17.7 ps; one signal net crosses the monitor keep-out.
 - The top's ECO (``lre_array_eco``) ran its start and repair stages on top-route-8 and has
-  not finished its routing. The engine's ECO gives SIGNOFF PASS on engine-route-9 (see the
+  not finished its routing. The engine's ECO gives SIGNOFF PASS on engine-route-11 (see the
   table above).
-- The hand-off views of the engine levels are written from engine-route-9 and eco-engine-7;
+- The hand-off views of the engine levels are written from engine-route-11 and eco-engine-8;
   those of the top levels
   wait for a final top layout, and release 1.0 has not been made.

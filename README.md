@@ -39,7 +39,7 @@ routing stage on an older layout, and release 1.0 has not been made.
 The engine's fault repairs were taken by new engine layouts (engine-route-9, then
 engine-route-11), not by a functional ECO, so no ECO or metal-change script for them exists.
 The kit-update ECO scripts (`make eco-engine`, `make eco-top`) stay in the flow; the engine's
-ran on engine-route-11 with the flow of 33be2ff at commit e058340 (eco-engine-8).
+ran on engine-route-11 (RTL e36d0b7, flow 33be2ff) as eco-engine-8.
 
 ## Targets and measured results
 
@@ -63,7 +63,7 @@ ran on engine-route-11 with the flow of 33be2ff at commit e058340 (eco-engine-8)
 | Clock slew at registers, TT | at most 60 ps | engine 50.9 ps; top 133.3 ps, 159 of 7,533 pins over (top-route-12: 191.7 ps) | engine-route-11; top-route-13 |
 | Monitor keep-out | no cells or signal routing | no cell; one signal net (`net14443`) crosses it (`make check-final-top` fails; top-route-12: `net14926`) | top-route-13 |
 | SLVT share of cells | at most 35% | engine 0%; top 1.9% | engine-route-11; top-route-13 |
-| Scan chains | at most 2,500 flip-flops | engine 4 of 1,919, shifted clean; top core chains of about 2,392, shifted clean | engine-route-11; top-route-13 |
+| Scan chains | at most 2,500 flip-flops | engine 4 of 1,919, shifted clean; top core chains of 2,404, all 37 chains shifted clean | engine-route-11; top-route-13 |
 | Flat timing across the hierarchy | 0 / 0 | setup -140.2 ps at SS on core_clk (the top's own worst path, as its view reads) and -45.2 ps on cfg_clk (cfg_rst_n into its synchronizer); hold -28.2 ps at FF inside the top, -19.7 ps on cfg_clk; three bits of `engine_now` into `u_engine2` miss hold by up to 17.7 ps at FF, which the top's view of the engine does not show | top-route-13 |
 | Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-11 (29 checks); `lre_engine_eco` PASS on eco-engine-8 (30 checks: setup +18.7 ps and hold +8.6 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array` FAIL on top-route-13 (24 checks pass; failed: routing, slack and electrical, where the pending rows of top-route-12 did not match top-route-13's items; open: DRC, LVS, clocks; the rows are now rewritten for top-route-13, and `--only slack,electrical,clocks,lvs` and `--only routing` on it read OPEN; figures recorded in `runs/signoff.csv`); `lre_array_eco` not run (its routing stage did not finish) | engine-route-11, eco-engine-8 (`runs/engine-faults-2.rst`); top-route-13 (`runs/top-route-13.rst`) |
 
