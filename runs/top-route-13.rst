@@ -92,8 +92,8 @@ match top-route-13's items: new hold misses at SS and TT, new routing rule items
 (``Cut_Short/V1``, ``Min_Area/M5``, ``NS_Metal/M6`` and ``M7``), and rows under which nothing
 failed any more (``capacitance/*``, ``Min_Area/M4``). The rows of ``signoff/pending`` were then
 written again from this run's items, and ``signoff run ... --only slack,electrical,clocks,lvs``
-and ``--only routing`` on the same layout both read SIGNOFF PARTIAL, with every failure open
-on its row. The DRC rows were written from the same run's items and were not run again.
+``--only routing`` and ``--only drc`` on the same layout all read SIGNOFF PARTIAL, with every
+failure open on its row and no row left without a failure.
 
 The design, bench (17 of 17), coverage (99.29% of lines, 98.42% of branches), gate-level
 simulation, equivalence, crossings, IR drop, grid, placement and the engine's level check

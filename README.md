@@ -65,7 +65,7 @@ ran on engine-route-11 (RTL e36d0b7, flow 33be2ff) as eco-engine-8.
 | SLVT share of cells | at most 35% | engine 0%; top 1.9% | engine-route-11; top-route-13 |
 | Scan chains | at most 2,500 flip-flops | engine 4 of 1,919, shifted clean; top core chains of 2,404, all 37 chains shifted clean | engine-route-11; top-route-13 |
 | Flat timing across the hierarchy | 0 / 0 | setup -140.2 ps at SS on core_clk (the top's own worst path, as its view reads) and -45.2 ps on cfg_clk (cfg_rst_n into its synchronizer); hold -28.2 ps at FF inside the top, -19.7 ps on cfg_clk; three bits of `engine_now` into `u_engine2` miss hold by up to 17.7 ps at FF, which the top's view of the engine does not show | top-route-13 |
-| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-11 (29 checks); `lre_engine_eco` PASS on eco-engine-8 (30 checks: setup +18.7 ps and hold +8.6 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array` FAIL on top-route-13 (24 checks pass; failed: routing, slack and electrical, where the pending rows of top-route-12 did not match top-route-13's items; open: DRC, LVS, clocks; the rows are now rewritten for top-route-13, and `--only slack,electrical,clocks,lvs` and `--only routing` on it read OPEN; figures recorded in `runs/signoff.csv`); `lre_array_eco` not run (its routing stage did not finish) | engine-route-11, eco-engine-8 (`runs/engine-faults-2.rst`); top-route-13 (`runs/top-route-13.rst`) |
+| Full sign-off | SIGNOFF PASS at both levels and both ECO levels | `lre_engine` PASS on engine-route-11 (29 checks); `lre_engine_eco` PASS on eco-engine-8 (30 checks: setup +18.7 ps and hold +8.6 ps at the kit update's RC, no banned cell, frozen on its generated except list); `lre_array` FAIL on top-route-13 (24 checks pass; failed: routing, slack and electrical, where the pending rows of top-route-12 did not match top-route-13's items; open: DRC, LVS, clocks; the rows are now rewritten for top-route-13, and `--only slack,electrical,clocks,lvs`, `--only routing` and `--only drc` on it read OPEN; figures recorded in `runs/signoff.csv`); `lre_array_eco` not run (its routing stage did not finish) | engine-route-11, eco-engine-8 (`runs/engine-faults-2.rst`); top-route-13 (`runs/top-route-13.rst`) |
 
 Figures come from the run records in `runs/` (table in `runs/runs.rst`); `runs/signoff.csv`
 holds the recorded sign-off figures.
