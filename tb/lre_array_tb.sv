@@ -283,6 +283,10 @@ module lre_array_tb;
   logic [31:0] last_sent_number[ENGINES][CONNECTIONS][SPACES];
   bit has_sent_number[ENGINES][CONNECTIONS][SPACES];
 
+  // Handshake waits at the sent ports, checked while the bound is set
+  int sent_wait_bound = 0;
+  int sent_wait_most[ENGINES];
+
   // Event receiver settings: 0 always ready, 1 random, 2 held low
   int evt_mode = 0;
   int evt_ready_percent = 100;
@@ -305,6 +309,7 @@ module lre_array_tb;
       sent_current[e] = null;
       sent_idle[e] = 0;
       sent_fire[e] = 0;
+      sent_wait_most[e] = 0;
       for (int c = 0; c < CONNECTIONS; c++)
         for (int s = 0; s < SPACES; s++) begin
           last_sent_number[e][c][s] = 0;
@@ -526,6 +531,8 @@ module lre_array_tb;
       if (sent_fire[e]) begin
         sent_current[e].handshake_cycle = cycle;
         sent_current[e].finished = 1;
+        if (sent_current[e].waited > sent_wait_most[e])
+          sent_wait_most[e] = sent_current[e].waited;
         if (core_quarantine())
           sent_current[e].lost = 1;
         else begin
@@ -555,6 +562,13 @@ module lre_array_tb;
       if (sent_current[e] != null)
         sent_data[96*e +: 96] = sent_current[e].bits;
       sent_fire[e] = sent_valid[e] && (sent_ready[e] === 1'b1);
+      // Count the cycles that the offer waits
+      if (sent_valid[e] && !sent_fire[e]) begin
+        sent_current[e].waited++;
+        if (sent_wait_bound > 0 && sent_current[e].waited == sent_wait_bound + 1)
+          fail($sformatf("engine %0d: command %024h still not taken after %0d cycles at the sent port", e,
+                         sent_current[e].bits, sent_wait_bound));
+      end
     end
   endfunction
 
@@ -3248,6 +3262,106 @@ module lre_array_tb;
     check_counters();
   endtask
 
+  // A command offered right behind another is taken at the latest in the cycle after that one
+  // leaves the engine's head. That one reaches the head at most 47 cycles after its transfer
+  // (Interface specification, "Where requests meet") and leaves it within 10 more ("Sent port").
+  localparam int SENT_WAIT_BOUND = 47 + 10 + 1;
+
+  // Make frame k of a run over connections 2 to 5 in turn
+  function automatic frame_request turn_frame(int engine, int k, logic [61:0] first, int idle = 0);
+    return one_packet_frame(engine, 2 + k % 4, first + k / 4, 0, idle);
+  endfunction
+
+  // Fill the windows of connections 2 to 5 from a base, all in one tick
+  task automatic fill_turn_windows(int engine, logic [61:0] base);
+    for (int c = 2; c <= 5; c++)
+      for (int p = 0; p < 32; p++)
+        send_packet(engine, c, 2, base + p, 1000 + 40 * c + p);
+    wait_commands();
+    step_time(20);
+  endtask
+
+  // Queue SENDs of connection 1 and return the first packet number
+  function automatic logic [61:0] send_burst(int engine, ref logic [61:0] next, input int count);
+    logic [61:0] first = next;
+    for (int k = 0; k < count; k++)
+      send_packet(engine, 1, 2, next++, 1300 + k);
+    return first;
+  endfunction
+
+  // Run SENDs of connection 1 and OPENs of other connections on each engine in turn, beside
+  // one-packet frames of connections 2 to 5
+  task automatic test_commands();
+    logic [61:0] base = 1000;
+    logic [61:0] next;
+    logic [61:0] first;
+    watchdog_cycles = 200000;
+    start_resets(0);
+    sent_wait_bound = SENT_WAIT_BOUND;
+
+    for (int e = 0; e < ENGINES; e++) begin
+
+      // Open the connections and store a largest for each frame connection
+      phase($sformatf("engine %0d: connections 2 to 5 fill their windows and store a largest", e));
+      open_connection(e, 1);
+      for (int c = 2; c <= 5; c++)
+        open_connection(e, c);
+      fill_turn_windows(e, base);
+      for (int c = 2; c <= 5; c++)
+        put_frame(one_packet_frame(e, c, base, 0));
+      wait_quiet();
+      next = 0;
+
+      // Hold the event port. A first step then waits for an event slot and holds the
+      // flight-map read port in every cycle, and each SEND must take its turn.
+      phase($sformatf("engine %0d: 20 frames behind a held event port, then ten SENDs of connection 1", e));
+      sent_wait_most[e] = 0;
+      evt_mode = 2;
+      for (int k = 0; k < 20; k++)
+        put_frame(turn_frame(e, k, base + 1));
+      wait_cycles(60);
+      first = send_burst(e, next, 10);
+      wait_cycles(300);
+      evt_mode = 0;
+      wait_quiet();
+      $display("run %s: engine %0d: SENDs behind a held event port waited at most %0d cycles", test_name, e,
+               sent_wait_most[e]);
+
+      // Offer SENDs among frames back to back, then acknowledge every SEND of the engine
+      phase($sformatf("engine %0d: 104 frames back to back, six SENDs of connection 1 among them", e));
+      sent_wait_most[e] = 0;
+      for (int k = 0; k < 104; k++)
+        put_frame(turn_frame(e, k, base + 6));
+      wait_cycles(30);
+      void'(send_burst(e, next, 6));
+      wait_quiet();
+      $display("run %s: engine %0d: SENDs beside frames back to back waited at most %0d cycles", test_name, e,
+               sent_wait_most[e]);
+      step_time(4);
+      exchange(ack_one(e, 1, 2, next - 1, first));
+
+      // Space the frames 4 and then 7 cycles apart, which leaves some first steps in cycles
+      // that no commit holds. The OPENs come one at a time, at offsets that vary over five
+      // cycles, so that some reach the apply stage in such a cycle. The frames' windows have
+      // grown past INIT_CWND, so a frame that reads an opened context gives a wrong window.
+      phase($sformatf("engine %0d: 128 frames every 4 and then every 7 cycles, 64 OPENs of other connections among them", e));
+      fill_turn_windows(e, base + 32);
+      sent_wait_most[e] = 0;
+      for (int k = 0; k < 128; k++)
+        put_frame(turn_frame(e, k, base + 32, (k < 64) ? 3 : 6));
+      wait_cycles(10);
+      for (int k = 0; k < 64; k++)
+        open_connection(e, 16 + k % 40, 6 + k % 5);
+      wait_quiet();
+      $display("run %s: engine %0d: OPENs among the frames waited at most %0d cycles", test_name, e,
+               sent_wait_most[e]);
+    end
+
+    // Compare the counters
+    sent_wait_bound = 0;
+    check_counters();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3272,6 +3386,7 @@ module lre_array_tb;
         test_repeat();
         test_one_cycle_range();
       end
+      "commands": test_commands();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(20);
