@@ -94,7 +94,6 @@
       "+test=reset_alone",
       "+test=reset_minimum",
       "+test=backpressure",
-      "+test=commands",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -1803,12 +1803,12 @@ than the RTL's author, checks every output against the model.
      - the resets at their minimum lengths, alone and together, from random states and in
        each cycle of a transfer between clocks
    * - ``+test=backpressure``
-     - back-pressure on every stream and the register tests
-   * - ``+test=commands``
-     - on each engine in turn, SENDs of one connection while frames of four other connections
-       wait behind a held event port and while they come back to back, then OPENs of other
-       connections among frames 4 and 7 cycles apart. Every sent-port handshake must come
-       within 58 cycles, from the Interface specification's bound on the wait at the head.
+     - back-pressure on every stream and the register tests; then, on each engine in turn,
+       SENDs of one connection while frames of four other connections wait behind a held
+       event port and while they come back to back, and OPENs of other connections among
+       frames 4 and 7 cycles apart. Every sent-port handshake must come within 58 cycles,
+       from the Interface specification's bound on the wait at the head. The design check
+       allows 12 runs, so this part runs after the back-pressure tests
    * - ``+test=random``
      - random mixed traffic from a seed
 

@@ -3379,14 +3379,16 @@ module lre_array_tb;
       "connections": test_connections();
       "reset_alone": test_reset_alone();
       "reset_minimum": test_reset_minimum();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        test_commands();
+      end
       "random": test_random();
       "one_cycle_range": begin
         test_event_latency();
         test_repeat();
         test_one_cycle_range();
       end
-      "commands": test_commands();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(20);
