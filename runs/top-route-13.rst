@@ -106,6 +106,15 @@ hand to a copy of the RTL and run on the engine's long-time bench: survivor 17 s
 ``own_frames``, ``other_frames`` and ``port_stress`` at the head-wait assertion, and survivor
 101 fails ``other_frames`` and ``behind_send`` on an event mismatch and stops ``port_stress``.
 
+The design's own bench then got a test for both (4a8db96, run at the end of
+``+test=backpressure`` from bc0c121, since the design check allows 12 runs): on each engine
+in turn, SENDs of one connection behind a held event port and among frames back to back, and
+OPENs among frames 4 and 7 cycles apart, every handshake within 58 cycles. It fails on each
+mutant applied by hand in any one engine (a command still not taken after 58 cycles; windows
+of 75 where 3,406 is expected) and passes on the present RTL. In the CI rehearsal of bc0c121
+the top's mutants read 28 of 30 and 20 of 20, with only survivors 26 and 28 left, and the
+engine's own-bench figure for its control draw rose from 90% to 95%.
+
 Own checks
 ----------
 
